@@ -1,0 +1,231 @@
+Interface of sova_detector
+==========================
+
+The detector takes two equalized samples each ``clk_det`` cycle and returns two
+decisions with two extrinsic LLRs. Data moves on three valid/ready streams:
+samples from the equalizer on the west edge, a priori LLRs from the LDPC
+decoder and extrinsic LLRs back to it on the east edge. A four-phase register
+port on ``clk_cfg`` configures the detector and reads its counters. The
+algorithm behind the numbers below is defined in the specification.
+
+Ports
+-----
+
+===============  ===  ====  =========  ==========================================================
+Port             Dir  Bits  Clock      Function
+===============  ===  ====  =========  ==========================================================
+``clk_det``      in   1     .          detector clock, 900 MHz
+``rst_det_n``    in   1     async      detector reset, active low
+``smp_valid``    in   1     clk_det    a sample pair is offered
+``smp_ready``    out  1     clk_det    the detector takes the pair offered in this cycle
+``smp_data``     in   16    clk_det    [7:0] sample y(2n), [15:8] sample y(2n+1), two's complement
+``smp_first``    in   1     clk_det    the pair is the first of a sector
+``smp_last``     in   1     clk_det    the pair is the last of a sector, and ends a codeword
+``apr_valid``    in   1     clk_det    an a priori pair is offered
+``apr_ready``    out  1     clk_det    the detector takes the a priori pair offered in this cycle
+``apr_llr``      in   12    clk_det    [5:0] LLR of bit 2n, [11:6] of bit 2n+1, two's complement
+``ext_valid``    out  1     clk_det    an output pair is offered
+``ext_ready``    in   1     clk_det    the decoder takes the output pair offered in this cycle
+``ext_bit``      out  2     clk_det    decisions, [0] bit 2n, [1] bit 2n+1
+``ext_llr``      out  12    clk_det    extrinsic LLRs, [5:0] bit 2n, [11:6] bit 2n+1, -31 to +31
+``ext_first``    out  1     clk_det    the pair is the first of a sector
+``ext_last``     out  1     clk_det    the pair is the last of a sector
+``clk_cfg``      in   1     .          register port clock, 200 MHz, asynchronous to ``clk_det``
+``rst_cfg_n``    in   1     async      register port reset, active low
+``cfg_req``      in   1     clk_cfg    request, four-phase
+``cfg_we``       in   1     clk_cfg    1 for a write
+``cfg_addr``     in   6     clk_cfg    word address
+``cfg_wdata``    in   16    clk_cfg    write data
+``cfg_rdata``    out  16   clk_cfg    read data, valid while ``cfg_ack`` is high
+``cfg_ack``      out  1     clk_cfg    acknowledge, four-phase
+``scan_en``      in   1     .          scan shift enable, 0 in functional mode
+``scan_in``      in   8     .          scan chain inputs, chains 0 to 6 on clk_det, 7 on clk_cfg
+``scan_out``     out  8     .          scan chain outputs
+===============  ===  ====  =========  ==========================================================
+
+A bit value of 0 is written as level -1 and 1 as level +1. An LLR is
+ln P(0)/P(1), so a positive LLR favours 0.
+
+Streams
+-------
+
+A transfer takes place in each ``clk_det`` cycle in which both valid and
+ready are high at the rising edge. The detector follows these rules on every
+stream:
+
+* An input stream's ready is driven from a register. It never depends on the
+  same cycle's valid.
+* ``ext_valid`` and the output data are driven from registers. Once
+  ``ext_valid`` is high it stays high, with ``ext_bit``, ``ext_llr``,
+  ``ext_first`` and ``ext_last`` unchanged, until the cycle in which
+  ``ext_ready`` is high.
+* Every sample pair taken yields exactly one output pair, in order. Output
+  pairs are never lost or repeated, whatever ``ext_ready`` does.
+* With ``ext_ready`` held high and both inputs offered every cycle, one pair
+  leaves every cycle (1.8 Gb/s at 900 MHz), across sector boundaries too.
+
+A sector is the run of pairs from a pair with ``smp_first`` to the next pair
+with ``smp_last``. The first pair after a reset and the first pair after a
+pair with ``smp_last`` also start a sector, whether or not ``smp_first`` is
+set. Sectors may follow each other with no idle cycle. A sector
+holds at least 64 pairs, and every codeword in it is complete: the sector's
+last pair ends a codeword, whose length may then be shorter than the
+configured one. ``ext_first`` and ``ext_last`` mark the same pairs at the
+output.
+
+With the a priori input enabled for a sector, each of its sample pairs is
+matched with one a priori pair, in order, and the detector advances only when
+both are present. With it disabled, ``apr_ready`` stays low, ``apr_valid`` is
+ignored and the a priori LLRs are taken as 0. ``apr_ready`` is high when
+either the running sector or the next one uses the a priori input, so the
+decoder can supply the next sector's LLRs ahead of its samples.
+
+Latency
+-------
+
+Without back-pressure, the output pair of a sample pair is offered at most
+140 ``clk_det`` cycles after the pair was taken, for every ``WINDOW_BITS``
+from 20 to 48. The latency does not depend on the window.
+
+When the input stops after a sector's last pair, the detector runs internal
+pad steps to push that sector through, and its last output pair leaves within
+the same latency. Pad steps produce no output. The pad run ends at most 40
+cycles after the sector's last output pair has been transferred, and the next
+sector's first pair then starts a new 32-step epoch of the traceback memory.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pin and released through a
+two-flop synchronizer in their own domain. Hold ``rst_det_n`` low for at
+least 8 running ``clk_det`` cycles and ``rst_cfg_n`` for at least 4 running
+``clk_cfg`` cycles.
+
+=====================================  ==================================================================
+Event                                  Outcome
+=====================================  ==================================================================
+``rst_det_n`` low                      ``smp_ready``, ``apr_ready`` and ``ext_valid`` fall within 3
+                                       ``clk_det`` cycles. Every register of the detector, the tables and
+                                       the counters return to their reset values. Pairs in flight are
+                                       dropped. The register port stays up.
+First ``clk_det`` cycle after release  ``smp_ready`` and ``apr_ready`` stay low until the synchronizer has
+                                       released (at most 3 cycles). The first pair taken is handled as
+                                       the first pair of a sector, whether or not ``smp_first`` is set,
+                                       and starts epoch 0 of the traceback memory.
+``rst_cfg_n`` low                      ``cfg_ack`` falls and ``cfg_rdata`` clears within 3 ``clk_cfg``
+                                       cycles. The detector's data path and registers are not affected.
+Register request cut by ``rst_det_n``  The detector-ready flag on the ``clk_cfg`` side clears at once, so
+                                       an acknowledge already crossing is dropped and ``cfg_ack`` does not
+                                       rise. Once the reset has ended the request is performed again, on
+                                       the reset values. ``cfg_ack`` then rises as for any request.
+Register request cut by ``rst_cfg_n``  The request is abandoned and no acknowledge is given. A write took
+                                       effect if the request level had reached the ``clk_det`` side before
+                                       the reset, which depends on the phase of the two clocks. Read the
+                                       register back to find out.
+=====================================  ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset: the stream
+readies are low during a ``clk_det`` reset, and ``cfg_ack`` never rises while
+either domain is in reset. ``cfg_ack`` that is already high when
+``rst_det_n`` falls stays high until ``cfg_req`` falls.
+
+Register port
+-------------
+
+The master drives ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` and then raises
+``cfg_req``, and holds all four until ``cfg_ack`` is high. The block raises
+``cfg_ack`` once the access is done, with the read data on ``cfg_rdata``. The
+master then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The master
+may start the next request once ``cfg_ack`` is low.
+
+A request takes about 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``,
+with two synchronizers on the way. The request is performed in one
+``clk_det`` cycle. A read returns the register's value in that cycle, so a
+counter read during traffic gives a value between those at the request and at
+the acknowledge. ``cfg_rdata`` holds the last read data until the next request
+is taken, and is 0 after a write.
+
+Registers
+---------
+
+Addresses are word addresses. Reserved bits read 0 and ignore writes.
+Addresses not listed read 0 and ignore writes.
+
+=======  ================  ======  =======  =========================================================
+Address  Name              Access  Reset    Fields
+=======  ================  ======  =======  =========================================================
+0x00     ``ID``            RO      0x5356   block identifier
+0x01     ``CTRL``          RW      0x0000   [0] ``apr_en``: use the a priori input; [1] reserved for
+                                            output LLR scaling; [15:2] reserved
+0x02     ``CW_LEN``        RW      0x0080   [7:0] codeword length in bits; bit 0 reads 0
+0x03     ``METRIC_SHIFT``  RW      0x0002   [2:0] metric scale: the shift s is this value plus 4
+0x04     ``TAP0``          RW      0x0010   [5:0] target tap t0, two's complement
+0x05     ``TAP1``          RW      0x0010   [5:0] target tap t1
+0x06     ``TAP2``          RW      0x0030   [5:0] target tap t2 (-16)
+0x07     ``TAP3``          RW      0x0030   [5:0] target tap t3 (-16)
+0x08     ``PRED1``         RW      0x0000   [5:0] predictor tap p1 in units of 1/32
+0x09     ``PRED2``         RW      0x0000   [5:0] predictor tap p2 in units of 1/32
+0x0A     ``STATUS``        RO      0x0000   [0] table rebuild pending or running; [1] a rebuilt copy
+                                            waits for the next sector; [2] active table copy;
+                                            [3] inside a sector; [4] pad steps running
+0x0B     ``CLEAR``         WO      .        write 1 to clear: [0] codeword count, [1] sector count,
+                                            [2] error energy; reads 0
+0x0C     ``CW_COUNT_LO``   RO      0        codewords ended, [15:0]; reading it captures [31:16]
+0x0D     ``CW_COUNT_HI``   RO      0        [31:16] as captured by the last read of 0x0C
+0x0E     ``SEC_COUNT_LO``  RO      0        sectors ended, [15:0]; reading it captures [31:16]
+0x0F     ``SEC_COUNT_HI``  RO      0        [31:16] as captured by the last read of 0x0E
+0x10     ``ERR_LO``        RO      0        error energy of the last sector, [15:0]; reading it
+                                            captures [31:16]
+0x11     ``ERR_HI``        RO      0        [31:16] as captured by the last read of 0x10
+=======  ================  ======  =======  =========================================================
+
+``CW_LEN`` is taken as written, with bit 0 cleared and the value limited to
+40 to 128. The codeword and sector counters count steps taken into the
+detector: a codeword ends at every ``CW_LEN`` bits of a sector and at the
+sector's last pair. Both wrap at 2^32. The error energy is described in the
+specification. A clear and a count in the same cycle leave the counter at 0.
+
+When configuration takes effect
+-------------------------------
+
+``CTRL``, ``CW_LEN`` and the table registers (``METRIC_SHIFT``, ``TAP0`` to
+``TAP3``, ``PRED1``, ``PRED2``) are read back at once as written, and take
+effect at the first pair of the next sector. The sector that is running when
+the write arrives finishes with the old values, and so do its outputs.
+
+The branch-metric table has two copies. A write to a table register starts a
+rebuild of the copy that is not in use, which takes at most 64 ``clk_det``
+cycles once that copy is free. A copy is free once the last output of the
+sectors that used it has left the output stage. At the next sector's first
+pair the rebuilt copy becomes active. If the rebuild has not finished by then,
+that pair waits in the input buffer (``smp_ready`` falls once the buffer is
+full) until it has. A write during a rebuild restarts the rebuild with the new
+values.
+
+=====================================  ==================================================================
+Requests that meet                     Outcome
+=====================================  ==================================================================
+Register read during traffic           Returns the value in the cycle of the access (see above).
+Configuration write in mid-sector      Takes effect at the next sector's first pair.
+Table write during a rebuild           The rebuild restarts, and the next sector waits for it if needed.
+Table write with the free copy still   The rebuild waits until the older sector's outputs have left.
+in use by a sector's outputs
+Two writes before a sector starts      The last values written apply.
+Write to ``CLEAR`` and a count         The counter reads 0 afterwards.
+in one cycle
+Back-to-back sectors                   The next sector's first pair follows the last pair with no gap.
+Sector end with idle input             Pad steps run until the sector's outputs have left (see Latency).
+A sector starts during pad steps       The pad steps stop, and the sector starts at once. Its outputs
+                                       are then those of the model with the same number of pad steps.
+=====================================  ==================================================================
+
+Scan
+----
+
+In functional mode ``scan_en`` is 0. With ``scan_en`` at 1 and both clocks
+running at 100 MHz, each chain shifts one bit a cycle from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 are on ``clk_det`` and chain 7 on
+``clk_cfg``. The scan cells of the library have an inverting output, so a chain
+inverts the data once for each such cell. The chain map in the run record
+gives the length and polarity of each chain. The two flops that hold the
+detector-ready flag are not on any chain.

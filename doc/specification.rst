@@ -1,0 +1,470 @@
+sova_detector specification
+===========================
+
+``sova_detector`` is the parity-augmented soft-output Viterbi detector of a
+hard-disk read channel. Each ``clk_det`` cycle it takes two equalized samples
+and two a priori LLRs, runs one radix-4 step of a 16-state trellis, and
+returns two decisions with two extrinsic LLRs about 130 cycles later. The
+ports and registers are given in the interface document. This document defines what the detector computes,
+exactly enough that the reference model in ``model/`` reproduces every output
+bit, and how the units, memories, clocks and floorplan carry it out.
+
+Data flow
+---------
+
+A sample pair passes these units in order. All of them advance together on
+one pipeline enable.
+
+==================  =====================================================================
+Unit                Function
+==================  =====================================================================
+input stage         skid buffers for samples and a priori LLRs, edge registers, sector
+                    and codeword position, pad steps
+branch metrics      noise whitening, target table with its rebuild engine, 128 branch
+                    metrics a step
+ACS array           16 state slices, radix-4 add-compare-select with the masks, records
+traceback memory    twelve ``fakeram_32x46`` in four banks of three
+pass engines        two engines, each with a main path and ``WINDOW_BITS`` trackers
+reorder buffer      restores the order of decoded steps
+delay line          four ``fakeram7_64x28`` holding samples and a priori LLRs
+output stage        extrinsic LLRs, output FIFO, skid buffer on ``ext_ready``
+error monitor       squared error of each sector against the decided bits
+register port       ``clk_cfg`` bridge, configuration and status registers, counters
+==================  =====================================================================
+
+Numbers
+-------
+
+Bits a(k) take the values 0 and 1, written as levels x(k) = 2a(k) - 1.
+Samples y(k) are 8-bit two's complement. A priori LLRs La(k) are 6-bit two's
+complement, -32 to +31, and are 0 when the a priori input is off. Step n
+covers bits 2n and 2n+1. ``>>>`` is an arithmetic right shift (division by a
+power of two, rounded towards minus infinity). Every quantity below is an
+integer, and no intermediate value overflows the widths given.
+
+Configuration seen by a sector (taken at its first pair):
+
+=========  ====================  ==========================================
+Symbol     Register              Range
+=========  ====================  ==========================================
+t0..t3     ``TAP0`` .. ``TAP3``  -32 to +31, reset 16, 16, -16, -16 (EPR4)
+p1, p2     ``PRED1``, ``PRED2``  -32 to +31, in units of 1/32, reset 0
+s          ``METRIC_SHIFT``      4 to 11 (register value plus 4), reset 6
+L          ``CW_LEN``            even, 40 to 128 bits, reset 128
+apr_en     ``CTRL[0]``           reset 0
+=========  ====================  ==========================================
+
+Branch metrics
+--------------
+
+Whitening
+~~~~~~~~~
+
+The whitened sample, scaled by 32, is
+
+    Z(k) = 32 y(k) - p1 y(k-1) - p2 y(k-2)
+
+with |Z| <= 12288. In the first step of a sector, y(2n-1) and y(2n-2) are
+taken as 0. The scaled sample is Z'(k) = Z(k) >>> s (11 bits).
+
+Target table
+~~~~~~~~~~~~
+
+The whitened target is the convolution of the target with (32, -p1, -p2):
+
+    H0 = 32 t0
+    H1 = 32 t1 - p1 t0
+    H2 = 32 t2 - p1 t1 - p2 t0
+    H3 = 32 t3 - p1 t2 - p2 t1
+    H4 = -p1 t3 - p2 t2
+    H5 = -p2 t3
+
+A six-bit pattern q = {a(k-5), a(k-4), a(k-3), a(k-2), a(k-1), a(k)}, written
+with a(k-5) as its most significant bit, so that q[j] = a(k-j), has the
+noiseless whitened sample
+
+    G(q) = H0 x(k) + H1 x(k-1) + ... + H5 x(k-5)
+
+with |G| <= 18432. The complement of q has -G(q), so the table holds only the
+32 patterns with a(k-5) = 0:
+
+    T(i) = G({0, i}) >>> s,   i = 0..31   (12 bits)
+
+and the reference for any pattern is
+
+    R(q) = T(q[4:0])            when q[5] = 0
+    R(q) = -T(~q[4:0])          when q[5] = 1
+
+so one table entry and one adder serve both signs.
+
+Squared errors and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each bit k of the step and each of the 64 patterns q:
+
+    e(k, q)  = Z'(k) - R(q)
+    ec(k, q) = e clamped to -31..+31
+    sq(k, q) = floor(ec^2 / 4)          (0..240)
+
+The a priori cost of deciding bit value b against La is |La| when La > 0 and
+b = 1, or La < 0 and b = 0, and 0 otherwise.
+
+A radix-4 branch is named by its seven-bit pattern
+P = {a(2n-5), a(2n-4), ..., a(2n+1)}, with a(2n-5) as bit 6 and a(2n+1) as
+bit 0. Its metric is
+
+    BM(P) = min(100, sq(2n, P[6:1]) + sq(2n+1, P[5:0])
+                     + cost(La(2n), P[1]) + cost(La(2n+1), P[0]))
+
+In a pad step every BM(P) is 0.
+
+Trellis
+-------
+
+States
+~~~~~~
+
+The state after step n is the four-bit value
+
+    S = {a(2n+1), a(2n), a(2n-1), par}
+
+where par is the running parity (exclusive OR) of the bits of the current
+codeword up to a(2n+1). State 0 to 15 is this value read as a binary number.
+
+Each state has four candidate predecessors, which differ in a(2n-2) and
+a(2n-3). Candidate c = {c1, c0} = {a(2n-2), a(2n-3)} of state S has the
+predecessor
+
+    pred(S, c) = {S[1], c1, c0, S[0] xor S[3] xor S[2]}
+
+Per-survivor bits
+~~~~~~~~~~~~~~~~~
+
+Each state keeps the candidate d(S) it chose in the last step, which holds
+exactly {a(2n-2), a(2n-3)} of its survivor path. In step n, candidate c of
+state S with predecessor p = pred(S, c) and that predecessor's choice
+d = d(p) = {d1, d0} takes the branch
+
+    P = {d0, d1, c0, c1, S[1], S[2], S[3]}
+
+so bits a(2n-5) and a(2n-4), which the whitened target needs, come from the
+survivor rather than from the state.
+
+Masks
+~~~~~
+
+A candidate is valid when all of the following hold:
+
+* its predecessor is alive;
+* the run mask is on for the step, and neither P[5:1] nor P[4:0] alternates
+  (a run of more than three transitions, 10101 or 01010, that ends in this
+  step), or the run mask is off;
+* the step does not end a codeword, or the successor's parity S[0] is 0.
+
+The run mask is on in every real step except the first step of a sector. Pad
+steps have no mask beyond dead predecessors.
+
+Step classes
+~~~~~~~~~~~~
+
+A step belongs to one class, decoded from the sector and codeword position
+and registered one cycle ahead of the ACS:
+
+=============  ==========================================================
+Class bit      Set when
+=============  ==========================================================
+``restart``    the step is a sector's first step, or the first pad step
+               after a sector's last step
+``run_en``     a real step that is not a sector's first step
+``cw_end``     a real step that ends a codeword: step L/2 - 1 of each
+               codeword counted from the sector's first step, or the
+               sector's last step
+``pad``        a pad step
+=============  ==========================================================
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics PM(S) are 10 bits, taken modulo 1024. In a ``restart`` step
+the predecessors are replaced by the start values: PM 0 and alive for the
+eight states with S[0] = 0, dead for the others, and every d(S) = 0.
+
+For each state and candidate the sum is
+
+    sigma(c) = (PM(pred(S, c)) + BM(P)) mod 1024
+
+Sum a is below sum b when (a - b) mod 1024 >= 512. Candidate c wins when it
+is valid and, against every other valid candidate c', its sum is below that
+of c', or equal to it with c < c'. The state's new path metric is the
+winner's sum, d(S) becomes the winner c*, and the state is alive when any
+candidate is valid. A state with no valid candidate is dead; its record is
+{7, 7, 0} and its path metric is not used.
+
+The record of a state holds, for each of the two bits that the step decides,
+the distance to the best valid candidate that decides that bit the other way:
+
+    Dn = min over valid c with c1 != c*1 of (sigma(c) - sigma(c*)) mod 1024
+    Do = min over valid c with c0 != c*0 of (sigma(c) - sigma(c*)) mod 1024
+
+Each distance is stored in a three-bit companded code. A distance with no
+valid candidate gets code 7.
+
+======  ==========  ===========
+Code    Distance    Value used
+======  ==========  ===========
+0       0           0
+1       1           1
+2       2 to 3      2
+3       4 to 5      4
+4       6 to 8      6
+5       9 to 13     9
+6       14 to 19    14
+7       20 or more  20 (at least)
+======  ==========  ===========
+
+The record is eight bits: [1:0] c*, [4:2] the code of Dn, [7:5] the code of
+Do. The 16 records form the 128-bit decision word of the step, state S in
+bits [8S+7:8S].
+
+Compared-sum bound
+~~~~~~~~~~~~~~~~~~
+
+The modular compare is right only while the sums being compared lie within
+511 of each other. Branch metrics are at most 100. After a codeword end or a
+restart only the eight even-parity states are alive, and the run mask prunes
+some branches, so a live state is not reachable from every other in one step.
+From every live state, every state that can be alive is reached within four
+radix-4 steps under every mask and class sequence (the reachability depth;
+its proof is in the section below). The path metric of any live state is
+therefore at most 4 x 100 above the best one four steps earlier, which is no
+higher than any present metric, and a sum adds one more branch metric: any
+two compared sums differ by at most 5 x 100 = 500. The model checks this
+bound in every step it runs.
+
+Best state
+~~~~~~~~~~
+
+The best state after a step is the live state with the lowest path metric by
+the modular order, the lowest state number on a tie.
+
+Traceback
+---------
+
+Decision words
+~~~~~~~~~~~~~~
+
+Every step, real or pad, writes one 138-bit word into the traceback memory:
+
+==========  ==================================================================
+Bits        Content
+==========  ==================================================================
+[127:0]     the 16 records
+[128]       ``valid``: a real step, whose output leaves the block
+[129]       ``restart``: as the step class
+[130]       ``last``: the sector's last step
+[131]       ``first``: the sector's first step
+[135:132]   for a ``restart`` step, the best state after the step before (0 for
+            the first step after reset); else 0
+[136]       the table copy that the step used
+[137]       0
+==========  ==================================================================
+
+Banks and epochs
+~~~~~~~~~~~~~~~~
+
+Steps are counted from reset, pads included: step n is word n mod 32 of epoch
+n / 32, which is written to bank (n / 32) mod 4. A bank is three macros side
+by side, bits [45:0], [91:46] and [137:92].
+
+The pass of epoch e starts once word 31 of epoch e has been written. Its
+engine (e mod 2) reads bank e mod 4 from word 31 down to word 0 (converge),
+then bank (e - 1) mod 4 from word 31 down to word 0 (decode), one word a
+cycle. In every epoch one bank is written, one is converged, one waits and
+one is decoded, so each single-port bank sees at most one access a cycle.
+
+The converge read of word 31 is issued in the cycle after that word is
+written, and the best-state search finishes while the read is in flight. This
+alignment has no slack: one cycle later and the last decode read of a bank
+meets that bank's first write of the next round (R11).
+
+Main path
+~~~~~~~~~
+
+The pass starts at M = the best state after step 32e + 31. The pass of epoch
+0 after a reset has no earlier bank, so its decode half yields no output, and
+the logic that decides which steps leave the block never depends on a word
+that was not written since reset. In each word it
+reads, for step m, it takes the record r of state M_m. If the word is a
+``restart`` word, the path continues at the stored state in bits [135:132]:
+M_(m-1) = that state. Otherwise M_(m-1) = pred(M_m, r.c). In the decode half
+the step's decisions are a(2m) = M_m[2] and a(2m+1) = M_m[3].
+
+Trackers and reliabilities
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each word of the last ``WINDOW_BITS``/2 words of the converge half and in
+every word of the decode half, except a ``restart`` word, the engine starts
+two trackers at step m - 1: one at pred(M_m, r.c xor 2) carrying the code of
+Dn, and one at pred(M_m, r.c xor 1) carrying the code of Do. The trackers
+thus follow the single-flip paths, and their distances are the max-log
+distances at the merge.
+
+In each word, before the new trackers start, the reliability codes of step m
+begin at 7. Every tracker at step m whose state differs from M_m in bit 3
+lowers the code of a(2m+1) to its own code if that is smaller, and one that
+differs in bit 2 does the same for a(2m). Each tracker then moves to
+pred(T, c) of its own record's choice in that word. A tracker ends after it
+has been compared at ``WINDOW_BITS``/2 steps, and every tracker ends at a
+``restart`` word, after its comparison there. The engine therefore holds at
+most ``WINDOW_BITS`` trackers.
+
+Extrinsic LLRs
+~~~~~~~~~~~~~~
+
+For a decided bit a with reliability code r, value V(r) from the compand
+table, and the delayed a priori LLR La of the same bit:
+
+    L   = +V(r) when a = 0, -V(r) when a = 1
+    ext = L - La, limited to -31..+31
+
+When r = 7 the true distance is unknown above 20, so an ext whose sign is
+opposite to the decision (ext < 0 for a = 0, ext > 0 for a = 1) is set to 0
+(R2).
+
+Reorder buffer and delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decode half yields a bank's steps from word 31 down to word 0. A 32-entry
+buffer, written in descending and read in ascending address order in
+alternate epochs, restores the order. The four ``fakeram7_64x28`` macros
+delay each step's 28-bit word {La(2n+1), La(2n), y(2n+1), y(2n)} round-robin:
+step n goes to macro n mod 4 at address (n / 4) mod 64. The word written with
+step n is read by an access issued R steps later. R is not a multiple of
+four, so that access never meets the write of the same step in one macro
+(R10), and it is at most 255.
+
+Error monitor
+~~~~~~~~~~~~~
+
+For each output bit k of a sector the monitor computes
+
+    yhat(k) = t0 x(k) + t1 x(k-1) + t2 x(k-2) + t3 x(k-3)
+    err(k)  = (y(k) - yhat(k))^2
+
+with the decided bits, the delayed samples and the taps of the table copy in
+bit [136] of the step's word. Bits before the sector's first bit are taken as
+0. The sum over the sector's bits, saturated at 2^32 - 1, is copied to
+``ERR_LO``/``ERR_HI`` when the sector's last output pair leaves the output
+stage, and the sum then restarts at 0.
+
+Sectors, pad steps and flow control
+-----------------------------------
+
+Sectors follow each other directly (R1). The first step of a sector is a
+``restart`` step, and its word carries the best state after the previous
+step, so a pass that reaches it continues into the previous sector from that
+state, and trackers stop there.
+
+Pad steps run only after a sector's last step, while the next step cannot be
+taken, either because no sample pair waits or because the waiting pair is a
+sector's first and the table rebuild has not finished. A waiting a priori
+pair alone never starts a pad step. The first pad step after a last step is a
+``restart`` step. Pad steps never take an a priori pair. The pad run ends
+after the pad step that both completes at least P pad steps and fills word 31
+of an epoch, where P is the smallest number of pad steps that moves the
+sector's last step into the output FIFO. A sector arriving during the pad run
+stops it at once.
+
+The pipeline advances on one enable:
+
+    advance = output FIFO has room
+              and (pad step due
+                   or (sample pair waits
+                       and (a priori not needed or a priori pair waits)
+                       and not (the pair is a first pair and the rebuild is unfinished)))
+
+The a priori input is needed for a pair when the sector of that pair has
+``apr_en`` set (for a first pair, the value in ``CTRL``; else the running
+sector's). The enable is formed from registers alone. Only the output skid
+buffer at the east edge uses ``ext_ready`` directly (R7). The FIFO absorbs
+the steps already in flight when the enable falls.
+
+Configuration and table copies
+------------------------------
+
+``CTRL`` and ``CW_LEN`` are copied into the running settings when a sector's
+first pair is taken. The table registers are written into pending values. A
+write to one of them marks a rebuild as requested. The rebuild engine starts
+when a rebuild is requested and the inactive copy is free, and computes H0 to
+H5 and then T(0) to T(31) into the inactive copy, with the taps and the shift
+that it used. A copy is free when it differs from the copy of the last step
+that left the output stage (pad steps included), or when no step has left it
+since reset. A write during the rebuild starts it again. When a sector's
+first pair is taken and a finished copy waits, that copy becomes active for
+the sector (R5). Each step carries its copy's index, so steps of the previous
+sector still in the pipeline keep their own table.
+
+Pipeline and latency
+--------------------
+
+=============================================  ======
+Part                                           Cycles
+=============================================  ======
+bank schedule (fill, converge, decode, reorder)   128
+input register, branch metrics, ACS, record,      at most 12
+bank write, bank read, engine, output register
+sample to LLR, without back-pressure              at most 140
+=============================================  ======
+
+The schedule does not depend on ``WINDOW_BITS``, so the latency is the same
+at every window size.
+
+Clocks and resets
+-----------------
+
+The clock gates on ``clk_det``, one or more for each unit, take the pipeline
+enable ORed with the synchronized reset, so that a reset reaches every gated
+flop (R4). Every functional flop has a synchronous reset, because the scan
+flops have no asynchronous one. The register bridge, the skid buffers, the
+FIFO and the read holding registers run on the free clock.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The ``clk_cfg`` side captures a request into holding registers and raises a
+request level, which crosses through a two-flop synchronizer. The ``clk_det``
+side performs the access, holds the read data and raises an acknowledge level,
+which crosses back through a second synchronizer. Address, write data and read
+data stay stable while their level is high (a qualified crossing). The
+``clk_cfg`` side starts a request only when the synchronized acknowledge is
+low. A detector-ready flag on the ``clk_cfg`` side is cleared at once by
+``rst_det_n`` through flops with an asynchronous clear, and released through
+two ``clk_cfg`` flops. It gates ``cfg_ack`` and the capture of read data, so
+an acknowledge already crossing when ``clk_det`` resets is dropped (R6).
+
+Memories
+--------
+
+The logic reads a macro's output only in the cycle after a read access, and
+holds it in a register when the pipeline is stalled then. The project's own
+simulation models of both macros overwrite on write, give X for a read of a
+word never written, and stop the simulation with an error on a read and a
+write in one cycle (R10, R11, R12).
+
+Test vectors
+------------
+
+The model writes each bench case into ``tests/cases/`` as hex files, one
+value a line:
+
+=================  =============================================================
+File               Line
+=================  =============================================================
+``NAME.in.hex``    one sample pair: [15:0] ``smp_data``, [27:16] ``apr_llr``,
+                   [28] ``smp_first``, [29] ``smp_last``, [30] the pad run
+                   completes after this last pair before the next pair is offered
+``NAME.cfg.hex``   one register write: [15:0] data, [21:16] address,
+                   [41:22] the number of pairs taken before the write is issued
+``NAME.out.hex``   one output pair: [1:0] ``ext_bit``, [13:2] ``ext_llr``,
+                   [14] ``ext_first``, [15] ``ext_last``
+=================  =============================================================
