@@ -1,0 +1,634 @@
+#!/usr/bin/env python3
+# sova_detector reference model
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+NUM_STATES = 16
+PM_MODULUS = 1024
+BM_MAX = 100
+SUM_LIMIT = 511
+EPOCH_WORDS = 32
+LLR_LIMIT = 31
+CODE_TOP = 7
+DEAD_RECORD = (CODE_TOP << 5) | (CODE_TOP << 2)
+SECTOR_MIN_PAIRS = 64
+WINDOW_DEFAULT = 32
+PAD_LATENCY_DEFAULT = 136
+
+# compand table, lower edge of each code is also its value
+COMPAND_VALUES = (0, 1, 2, 4, 6, 9, 14, 20)
+
+# register addresses
+ADDR_CTRL = 0x01
+ADDR_CW_LEN = 0x02
+ADDR_METRIC_SHIFT = 0x03
+ADDR_TAP = (0x04, 0x05, 0x06, 0x07)
+ADDR_PRED = (0x08, 0x09)
+ADDR_CLEAR = 0x0B
+TABLE_ADDRESSES = (ADDR_METRIC_SHIFT,) + ADDR_TAP + ADDR_PRED
+
+REGISTER_RESET = {
+    ADDR_CTRL: 0x0000,
+    ADDR_CW_LEN: 0x0080,
+    ADDR_METRIC_SHIFT: 0x0002,
+    0x04: 0x0010,
+    0x05: 0x0010,
+    0x06: 0x0030,
+    0x07: 0x0030,
+    0x08: 0x0000,
+    0x09: 0x0000,
+}
+REGISTER_MASK = {
+    ADDR_CTRL: 0x0001,
+    ADDR_CW_LEN: 0x00FE,
+    ADDR_METRIC_SHIFT: 0x0007,
+    0x04: 0x003F,
+    0x05: 0x003F,
+    0x06: 0x003F,
+    0x07: 0x003F,
+    0x08: 0x003F,
+    0x09: 0x003F,
+}
+
+
+class ModelError(Exception):
+    pass
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def compand(distance):
+    code = 0
+    while code < CODE_TOP and distance >= COMPAND_VALUES[code + 1]:
+        code += 1
+    return code
+
+
+def extrinsic(bit, code, la):
+    value = COMPAND_VALUES[code]
+    llr = value if bit == 0 else -value
+    result = max(-LLR_LIMIT, min(LLR_LIMIT, llr - la))
+
+    # the top code only says "at least", so never turn against the decision
+    if code == CODE_TOP and ((bit == 0 and result < 0) or (bit == 1 and result > 0)):
+        result = 0
+    return result
+
+
+def predecessor(state, candidate):
+    bit3 = (state >> 1) & 1
+    parity = (state ^ (state >> 3) ^ (state >> 2)) & 1
+    return (bit3 << 3) | (candidate << 1) | parity
+
+
+def alternates(bits5):
+    return bits5 in (0b10101, 0b01010)
+
+
+def below(a, b):
+    return (a - b) % PM_MODULUS >= PM_MODULUS // 2
+
+
+# trellis constants
+PREDECESSOR = [[predecessor(s, c) for c in range(4)] for s in range(NUM_STATES)]
+
+# branch pattern without the survivor bits, P[4:0] = {c0, c1, S[1], S[2], S[3]}
+BRANCH_LOW = [
+    [((c & 1) << 4) | ((c >> 1) << 3) | (((s >> 1) & 1) << 2) | (((s >> 2) & 1) << 1) | ((s >> 3) & 1)
+     for c in range(4)]
+    for s in range(NUM_STATES)
+]
+
+# survivor bits P[6:5] = {d0, d1} for d = {d1, d0}
+SURVIVOR_HIGH = [((d & 1) << 6) | ((d >> 1) << 5) for d in range(4)]
+
+RUN_OK = [not alternates(x >> 1) and not alternates(x & 31) for x in range(64)]
+
+
+@dataclass
+class TableConfig:
+    taps: tuple = (16, 16, -16, -16)
+    pred: tuple = (0, 0)
+    shift: int = 6
+
+    def whitened_target(self):
+        t0, t1, t2, t3 = self.taps
+        p1, p2 = self.pred
+        return (
+            32 * t0,
+            32 * t1 - p1 * t0,
+            32 * t2 - p1 * t1 - p2 * t0,
+            32 * t3 - p1 * t2 - p2 * t1,
+            -p1 * t3 - p2 * t2,
+            -p2 * t3,
+        )
+
+    def table(self):
+        taps_h = self.whitened_target()
+        entries = []
+        for i in range(32):
+            g = -taps_h[5]
+            for j in range(5):
+                g += taps_h[j] * (2 * ((i >> j) & 1) - 1)
+            if abs(g) > 18432:
+                raise ModelError(f"noiseless sample {g} out of range")
+            entry = g >> self.shift
+            if not -2048 <= entry < 2048:
+                raise ModelError(f"table entry {entry} exceeds 12 bits")
+            entries.append(entry)
+        return entries
+
+    # Mirrored patterns share one entry, as in "Area Efficient and Low Power
+    # Folding Viterbi Detector for EPRML Read Channels", section IV.
+    def references(self):
+        entries = self.table()
+        return [entries[q] if q < 32 else -entries[~q & 31] for q in range(64)]
+
+
+@dataclass
+class SectorConfig:
+    table: TableConfig
+    copy: int
+    cw_len: int
+    apr_en: bool
+
+
+@dataclass
+class Sector:
+    samples: list
+    apriori: list = None
+    pads_after: object = 0
+    first_flag: bool = True
+
+    @property
+    def pairs(self):
+        return len(self.samples) // 2
+
+
+@dataclass
+class Write:
+    pairs_taken: int
+    address: int
+    data: int
+
+
+@dataclass
+class SectorReport:
+    config: SectorConfig
+    first_step: int
+    last_step: int
+    error_energy: int = 0
+    cw_count: int = 0
+    sec_count: int = 0
+    bit_errors: int = -1
+
+
+@dataclass
+class Result:
+    outputs: list = field(default_factory=list)
+    decisions: list = field(default_factory=list)
+    codes: list = field(default_factory=list)
+    extrinsic: list = field(default_factory=list)
+    sectors: list = field(default_factory=list)
+    steps: int = 0
+    max_sum_spread: int = 0
+    max_sum_spread_step: int = -1
+    max_pm_spread: int = 0
+    words: list = None
+
+
+def sector_branch_metrics(samples, apriori, table_config, apr_en):
+    y = np.asarray(samples, dtype=np.int64)
+    p1, p2 = table_config.pred
+    if y.min() < -128 or y.max() > 127:
+        raise ModelError("sample outside 8 bits")
+
+    # whiten samples, history before the sector taken as 0
+    y_1 = np.concatenate(([0], y[:-1]))
+    y_2 = np.concatenate(([0, 0], y[:-2]))
+    z = 32 * y - p1 * y_1 - p2 * y_2
+    if np.abs(z).max() > 12288:
+        raise ModelError("whitened sample out of range")
+    z_scaled = z >> table_config.shift
+
+    # square the errors against the 64 references
+    references = np.asarray(table_config.references(), dtype=np.int64)
+    error = np.clip(z_scaled[:, None] - references[None, :], -31, 31)
+    squares = (error * error) // 4
+
+    # charge a priori costs for bit values 0 and 1
+    if apr_en:
+        la = np.asarray(apriori, dtype=np.int64)
+        if la.min() < -32 or la.max() > 31:
+            raise ModelError("a priori LLR outside 6 bits")
+    else:
+        la = np.zeros_like(y)
+    cost = np.stack((np.maximum(-la, 0), np.maximum(la, 0)), axis=1)
+
+    # add up the radix-4 branch metrics
+    pattern = np.arange(128)
+    bm = (squares[0::2][:, pattern >> 1] + squares[1::2][:, pattern & 63]
+          + cost[0::2][:, (pattern >> 1) & 1] + cost[1::2][:, pattern & 1])
+    return np.minimum(bm, BM_MAX)
+
+
+class Detector:
+
+    def __init__(self, window_bits=WINDOW_DEFAULT, pad_latency=PAD_LATENCY_DEFAULT, keep_words=False):
+        if window_bits % 2 or not 20 <= window_bits <= 48:
+            raise ModelError("WINDOW_BITS must be even, 20 to 48")
+        self.window_bits = window_bits
+        self.pad_latency = pad_latency
+        self.keep_words = keep_words
+
+    # registers
+
+    def reset_registers(self):
+        self.registers = dict(REGISTER_RESET)
+        self.cw_count = 0
+        self.sec_count = 0
+
+    def write_register(self, address, data):
+        # The error energy is reported per sector, so CLEAR[2] has nothing to clear here.
+        if address == ADDR_CLEAR:
+            if data & 1:
+                self.cw_count = 0
+            if data & 2:
+                self.sec_count = 0
+            return False
+        if address not in REGISTER_MASK:
+            return False
+        self.registers[address] = data & REGISTER_MASK[address]
+        return address in TABLE_ADDRESSES
+
+    def apply_writes(self, pairs_taken):
+        table_written = False
+        while self.write_index < len(self.writes) and self.writes[self.write_index].pairs_taken <= pairs_taken:
+            write = self.writes[self.write_index]
+            table_written |= self.write_register(write.address, write.data)
+            self.write_index += 1
+        return table_written
+
+    def running_config(self, copy):
+        taps = tuple(signed(self.registers[a], 6) for a in ADDR_TAP)
+        pred = tuple(signed(self.registers[a], 6) for a in ADDR_PRED)
+        shift = self.registers[ADDR_METRIC_SHIFT] + 4
+        cw_len = min(128, max(40, self.registers[ADDR_CW_LEN] & 0xFE))
+        apr_en = bool(self.registers[ADDR_CTRL] & 1)
+        return SectorConfig(TableConfig(taps, pred, shift), copy, cw_len, apr_en)
+
+    # add-compare-select
+
+    def start_values(self):
+        alive = [s & 1 == 0 for s in range(NUM_STATES)]
+        return [0] * NUM_STATES, [0] * NUM_STATES, alive, [0] * NUM_STATES
+
+    def acs(self, bm, restart, run_en, cw_end, step):
+        if restart:
+            pm, pm_true, alive, choice = self.start_values()
+        else:
+            pm, pm_true, alive, choice = self.pm, self.pm_true, self.alive, self.choice
+        new_pm = [0] * NUM_STATES
+        new_true = [0] * NUM_STATES
+        new_alive = [False] * NUM_STATES
+        new_choice = [0] * NUM_STATES
+        records = [DEAD_RECORD] * NUM_STATES
+
+        for state in range(NUM_STATES):
+            if cw_end and state & 1:
+                continue
+
+            # gather valid candidates
+            valid = []
+            for c in range(4):
+                p = PREDECESSOR[state][c]
+                if not alive[p]:
+                    continue
+                pattern = SURVIVOR_HIGH[choice[p]] | BRANCH_LOW[state][c]
+                if run_en and not RUN_OK[pattern & 63]:
+                    continue
+                metric = bm[pattern]
+                valid.append((c, (pm[p] + metric) % PM_MODULUS, pm_true[p] + metric))
+            if not valid:
+                continue
+
+            # check the compared-sum bound
+            low = high = valid[0][2]
+            for v in valid:
+                low = min(low, v[2])
+                high = max(high, v[2])
+            spread = high - low
+            if spread > self.result.max_sum_spread:
+                self.result.max_sum_spread = spread
+                self.result.max_sum_spread_step = step
+            if spread > SUM_LIMIT:
+                raise ModelError(f"step {step} state {state}: compared sums differ by {spread}")
+
+            # select by the modular compare, lowest candidate on a tie
+            c_best, sigma_best, true_best = valid[0]
+            for c, sigma, true_sum in valid[1:]:
+                if below(sigma, sigma_best):
+                    c_best, sigma_best, true_best = c, sigma, true_sum
+            for c, sigma, _ in valid:
+                if c != c_best and not (below(sigma_best, sigma) or (sigma == sigma_best and c_best < c)):
+                    raise ModelError(f"step {step} state {state}: no winner")
+            if true_best != low:
+                raise ModelError(f"step {step} state {state}: modular compare disagrees")
+
+            # find the distances to the best opposite decisions
+            newer = older = None
+            for c, sigma, _ in valid:
+                distance = (sigma - sigma_best) % PM_MODULUS
+                if (c >> 1) != (c_best >> 1) and (newer is None or distance < newer):
+                    newer = distance
+                if (c & 1) != (c_best & 1) and (older is None or distance < older):
+                    older = distance
+            code_newer = CODE_TOP if newer is None else compand(newer)
+            code_older = CODE_TOP if older is None else compand(older)
+
+            records[state] = (code_older << 5) | (code_newer << 2) | c_best
+            new_pm[state] = sigma_best
+            new_true[state] = true_best
+            new_alive[state] = True
+            new_choice[state] = c_best
+
+        if not any(new_alive):
+            raise ModelError(f"step {step}: every state is dead")
+        self.pm, self.pm_true, self.alive, self.choice = new_pm, new_true, new_alive, new_choice
+
+        # check the live metric spread
+        live = [new_true[s] for s in range(NUM_STATES) if new_alive[s]]
+        self.result.max_pm_spread = max(self.result.max_pm_spread, max(live) - min(live))
+        return records
+
+    def best_state(self):
+        live = [s for s in range(NUM_STATES) if self.alive[s]]
+        for s in live:
+            if all(below(self.pm[s], self.pm[o]) or (self.pm[s] == self.pm[o] and s < o)
+                   for o in live if o != s):
+                return s
+        raise ModelError("no best state")
+
+    def take_step(self, bm, restart, run_en, cw_end, pad, first, last, copy):
+        step = len(self.records)
+        records = self.acs(bm, restart, run_en, cw_end, step)
+        stored = self.best if restart else 0
+        self.best = self.best_state()
+        self.records.append(records)
+        self.flags.append((not pad, restart, last, first, stored, copy))
+        self.best_after.append(self.best)
+
+    def word_value(self, step):
+        records = self.records[step]
+        valid, restart, last, first, stored, copy = self.flags[step]
+        value = 0
+        for state in range(NUM_STATES):
+            value |= records[state] << (8 * state)
+        value |= int(valid) << 128
+        value |= int(restart) << 129
+        value |= int(last) << 130
+        value |= int(first) << 131
+        value |= stored << 132
+        value |= copy << 136
+        return value
+
+    # pass engines
+
+    def run_pass(self, epoch):
+        half = self.window_bits // 2
+        top = EPOCH_WORDS * epoch + EPOCH_WORDS - 1
+        bottom = EPOCH_WORDS * (epoch - 1) if epoch > 0 else EPOCH_WORDS * epoch
+        state = self.best_after[top]
+        trackers = []
+
+        for m in range(top, bottom - 1, -1):
+            records = self.records[m]
+            restart = self.flags[m][1]
+            record = records[state]
+            choice = record & 3
+
+            # compare trackers at step m
+            code_low = code_high = CODE_TOP
+            moved = []
+            for tracker_state, code, compared in trackers:
+                if (tracker_state ^ state) & 8 and code < code_high:
+                    code_high = code
+                if (tracker_state ^ state) & 4 and code < code_low:
+                    code_low = code
+                compared += 1
+                if restart or compared == half:
+                    continue
+                moved.append((PREDECESSOR[tracker_state][records[tracker_state] & 3], code, compared))
+            trackers = moved
+
+            # start trackers on the single-flip paths
+            in_converge = m >= EPOCH_WORDS * epoch
+            if not restart and (not in_converge or m - EPOCH_WORDS * epoch < half):
+                trackers.append((PREDECESSOR[state][choice ^ 2], (record >> 2) & 7, 0))
+                trackers.append((PREDECESSOR[state][choice ^ 1], (record >> 5) & 7, 0))
+
+            if len(trackers) > self.window_bits:
+                raise ModelError(f"pass {epoch} holds {len(trackers)} trackers")
+            if not in_converge:
+                self.decoded[m] = ((state >> 2) & 1, (state >> 3) & 1, code_low, code_high)
+
+            state = self.flags[m][4] if restart else PREDECESSOR[state][choice]
+
+    # whole run
+
+    def run(self, sectors, writes=()):
+        self.reset_registers()
+        self.result = Result()
+        self.pm, self.pm_true, self.alive, self.choice = self.start_values()
+        self.best = 0
+        self.records = []
+        self.flags = []
+        self.best_after = []
+        self.decoded = {}
+        self.writes = sorted(writes, key=lambda w: w.pairs_taken)
+        self.write_index = 0
+        pairs_taken = 0
+        copy = 0
+        pad_bm = [0] * 128
+        table_write_pending = False
+
+        for number, sector in enumerate(sectors):
+            if sector.pairs < SECTOR_MIN_PAIRS or len(sector.samples) % 2:
+                raise ModelError(f"sector {number}: fewer than {SECTOR_MIN_PAIRS} pairs")
+
+            # apply writes issued up to the first pair
+            table_write_pending |= self.apply_writes(pairs_taken)
+            if table_write_pending:
+                copy ^= 1
+                table_write_pending = False
+            config = self.running_config(copy)
+            report = SectorReport(config, len(self.records), -1)
+            self.result.sectors.append(report)
+
+            # compute the sector's branch metrics
+            apriori = sector.apriori if sector.apriori is not None else [0] * len(sector.samples)
+            bm_rows = sector_branch_metrics(sector.samples, apriori, config.table, config.apr_en).tolist()
+            half_length = config.cw_len // 2
+
+            # run the real steps
+            for j in range(sector.pairs):
+                if j > 0:
+                    table_write_pending |= self.apply_writes(pairs_taken)
+                last = j == sector.pairs - 1
+                cw_end = (j + 1) % half_length == 0 or last
+                self.take_step(bm_rows[j], j == 0, j > 0, cw_end, False, j == 0, last, copy)
+                pairs_taken += 1
+                self.cw_count += int(cw_end)
+            self.sec_count += 1
+            report.last_step = len(self.records) - 1
+            report.cw_count = self.cw_count
+            report.sec_count = self.sec_count
+
+            # run the pad steps
+            pads = sector.pads_after
+            if number == len(sectors) - 1:
+                pads = "full"
+            if pads == "full":
+                last_step = len(self.records) - 1
+                pads = self.pad_latency
+                while (last_step + pads) % EPOCH_WORDS != EPOCH_WORDS - 1:
+                    pads += 1
+            for k in range(pads):
+                self.take_step(pad_bm, k == 0, False, False, True, False, False, copy)
+
+        self.result.steps = len(self.records)
+        self.sectors = sectors
+        self.trace()
+        if self.keep_words:
+            self.result.words = [self.word_value(n) for n in range(len(self.records))]
+        return self.result
+
+    def retrace(self, window_bits):
+        if window_bits % 2 or not 20 <= window_bits <= 48:
+            raise ModelError("WINDOW_BITS must be even, 20 to 48")
+        self.window_bits = window_bits
+        previous = self.result
+        self.result = Result(sectors=previous.sectors, steps=previous.steps,
+                             max_sum_spread=previous.max_sum_spread,
+                             max_sum_spread_step=previous.max_sum_spread_step,
+                             max_pm_spread=previous.max_pm_spread)
+        self.trace()
+        return self.result
+
+    def trace(self):
+        # run the pass of every complete epoch
+        self.decoded = {}
+        for epoch in range(len(self.records) // EPOCH_WORDS):
+            self.run_pass(epoch)
+        self.collect_outputs(self.sectors)
+
+    def collect_outputs(self, sectors):
+        result = self.result
+        for number, sector in enumerate(sectors):
+            report = result.sectors[number]
+            taps = report.config.table.taps
+            apriori = sector.apriori if report.config.apr_en and sector.apriori is not None \
+                else [0] * len(sector.samples)
+            bits = []
+            for step in range(report.first_step, report.last_step + 1):
+                if step not in self.decoded:
+                    raise ModelError(f"step {step} was never decoded")
+                bit_low, bit_high, code_low, code_high = self.decoded[step]
+                j = step - report.first_step
+                ext = []
+                for bit, code, la in ((bit_low, code_low, apriori[2 * j]), (bit_high, code_high, apriori[2 * j + 1])):
+                    ext.append(extrinsic(bit, code, la))
+                bits += [bit_low, bit_high]
+                first = j == 0
+                last = step == report.last_step
+                word = (bit_high << 1) | bit_low
+                word |= ((ext[1] & 63) << 6 | (ext[0] & 63)) << 2
+                word |= int(first) << 14 | int(last) << 15
+                result.outputs.append(word)
+                result.decisions += [bit_low, bit_high]
+                result.codes += [code_low, code_high]
+                result.extrinsic += ext
+
+            # sum the error energy over the sector
+            energy = 0
+            levels = [-1, -1, -1] + [2 * b - 1 for b in bits]
+            for k, sample in enumerate(sector.samples):
+                estimate = sum(taps[i] * levels[k + 3 - i] for i in range(4))
+                energy += (sample - estimate) ** 2
+            report.error_energy = min(energy, (1 << 32) - 1)
+
+
+# vector files
+
+def read_hex(path):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if line:
+                values.append(int(line, 16))
+    return values
+
+
+def read_case(stem):
+    sectors = []
+    current = None
+    for value in read_hex(stem + ".in.hex"):
+        y0 = signed(value, 8)
+        y1 = signed(value >> 8, 8)
+        la0 = signed(value >> 16, 6)
+        la1 = signed(value >> 22, 6)
+        first = (value >> 28) & 1
+        last = (value >> 29) & 1
+        pad_run = (value >> 30) & 1
+        if current is None:
+            current = Sector([], [], 0, bool(first))
+        elif first:
+            raise ModelError("smp_first inside a sector")
+        current.samples += [y0, y1]
+        current.apriori += [la0, la1]
+        if last:
+            current.pads_after = "full" if pad_run else 0
+            sectors.append(current)
+            current = None
+    if current is not None:
+        raise ModelError("last sector has no smp_last")
+    writes = []
+    for value in read_hex(stem + ".cfg.hex"):
+        writes.append(Write(value >> 22, (value >> 16) & 0x3F, value & 0xFFFF))
+    return sectors, writes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run a vector case through the reference model.")
+    parser.add_argument("stem", help="case path without suffix, e.g. tests/cases/workload")
+    parser.add_argument("--window", type=int, default=WINDOW_DEFAULT)
+    parser.add_argument("--words", help="write the decision words of every step to this file")
+    args = parser.parse_args()
+
+    sectors, writes = read_case(args.stem)
+    print(f"{args.stem}: {len(sectors)} sectors, {sum(s.pairs for s in sectors)} pairs, {len(writes)} writes")
+    detector = Detector(args.window, keep_words=bool(args.words))
+    result = detector.run(sectors, writes)
+    print(f"steps {result.steps}, largest compared-sum spread {result.max_sum_spread}, "
+          f"largest live metric spread {result.max_pm_spread}")
+    if args.words:
+        with open(args.words, "w") as handle:
+            for value in result.words:
+                handle.write(f"{value:035x}\n")
+    expected = read_hex(args.stem + ".out.hex")
+    mismatches = sum(1 for a, b in zip(result.outputs, expected) if a != b)
+    mismatches += abs(len(result.outputs) - len(expected))
+    print(f"{len(expected)} output pairs compared, {mismatches} mismatches")
+    return 1 if mismatches else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
