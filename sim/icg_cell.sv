@@ -1,0 +1,21 @@
+// Integrated clock gate model
+// This model stands in for the kit cell ICGx1_ASAP7_75t_R in the project's
+// own simulations only.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // latch the enable while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
