@@ -1,0 +1,1285 @@
+// Top-level testbench of sova_detector
+`timescale 1ns/1ps
+
+module sova_detector_tb;
+
+  localparam int MAX_PAIRS = 1 << 17;
+  localparam int MAX_WRITES = 4096;
+  localparam int LATENCY_LIMIT = 140;
+  localparam int PAD_WAIT = 48;
+  localparam int STALL_LIMIT = 4000;
+  localparam int CFG_TIMEOUT = 400;
+  localparam int TAIL_CYCLES = 300;
+
+  localparam logic [5:0] ADDR_ID = 6'h00;
+  localparam logic [5:0] ADDR_CTRL = 6'h01;
+  localparam logic [5:0] ADDR_CW_LEN = 6'h02;
+  localparam logic [5:0] ADDR_METRIC_SHIFT = 6'h03;
+  localparam logic [5:0] ADDR_TAP0 = 6'h04;
+  localparam logic [5:0] ADDR_PRED2 = 6'h09;
+  localparam logic [5:0] ADDR_STATUS = 6'h0A;
+  localparam logic [5:0] ADDR_CLEAR = 6'h0B;
+  localparam logic [5:0] ADDR_CW_COUNT_LO = 6'h0C;
+  localparam logic [5:0] ADDR_CW_COUNT_HI = 6'h0D;
+  localparam logic [5:0] ADDR_SEC_COUNT_LO = 6'h0E;
+  localparam logic [5:0] ADDR_SEC_COUNT_HI = 6'h0F;
+  localparam logic [5:0] ADDR_ERR_LO = 6'h10;
+  localparam logic [5:0] ADDR_ERR_HI = 6'h11;
+  localparam logic [15:0] ID_VALUE = 16'h5356;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_RUN = 1;
+  localparam int MODE_FROZEN = 2;
+
+  // DUT ports
+  logic        clk_det;
+  logic        rst_det_n;
+  logic        smp_valid;
+  logic        smp_ready;
+  logic [15:0] smp_data;
+  logic        smp_first;
+  logic        smp_last;
+  logic        apr_valid;
+  logic        apr_ready;
+  logic [11:0] apr_llr;
+  logic        ext_valid;
+  logic        ext_ready;
+  logic [1:0]  ext_bit;
+  logic [11:0] ext_llr;
+  logic        ext_first;
+  logic        ext_last;
+  logic        clk_cfg;
+  logic        rst_cfg_n;
+  logic        cfg_req;
+  logic        cfg_we;
+  logic [5:0]  cfg_addr;
+  logic [15:0] cfg_wdata;
+  logic [15:0] cfg_rdata;
+  logic        cfg_ack;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  sova_detector dut (
+    .clk_det   (clk_det),
+    .rst_det_n (rst_det_n),
+    .smp_valid (smp_valid),
+    .smp_ready (smp_ready),
+    .smp_data  (smp_data),
+    .smp_first (smp_first),
+    .smp_last  (smp_last),
+    .apr_valid (apr_valid),
+    .apr_ready (apr_ready),
+    .apr_llr   (apr_llr),
+    .ext_valid (ext_valid),
+    .ext_ready (ext_ready),
+    .ext_bit   (ext_bit),
+    .ext_llr   (ext_llr),
+    .ext_first (ext_first),
+    .ext_last  (ext_last),
+    .clk_cfg   (clk_cfg),
+    .rst_cfg_n (rst_cfg_n),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_rdata (cfg_rdata),
+    .cfg_ack   (cfg_ack),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  int cfg_port_errors;
+
+  sova_cfg_checker cfg_checker (
+    .clk_cfg     (clk_cfg),
+    .rst_cfg_n   (rst_cfg_n),
+    .rst_det_n   (rst_det_n),
+    .cfg_req     (cfg_req),
+    .cfg_we      (cfg_we),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .error_count (cfg_port_errors)
+  );
+
+  // Run options
+  string test_name;
+  string case_name;
+  string cases_dir;
+  int seed;
+  real period_ns;
+  int det_high_ps;
+  int det_low_ps;
+  real cfg_phase_ns;
+
+  // Vectors
+  logic [31:0] in_words [MAX_PAIRS];
+  logic [31:0] out_words [MAX_PAIRS];
+  logic [63:0] cfg_words [MAX_WRITES];
+  int in_count;
+  int out_count;
+  int cfg_count;
+  int cfg_pairs [MAX_WRITES];
+  bit pair_first [MAX_PAIRS];
+  bit pair_last [MAX_PAIRS];
+  bit pair_pad [MAX_PAIRS];
+  bit pair_need_apr [MAX_PAIRS];
+  int pair_sector [MAX_PAIRS];
+  int apr_list [MAX_PAIRS];
+  int apr_count;
+  int sector_count;
+  logic [31:0] expected_cw_count;
+  logic [31:0] expected_sec_count;
+  logic [15:0] expected_status;
+  logic [95:0] sector_words [MAX_WRITES];
+  int sector_word_count;
+  bit err_checkable;
+  bit counts_checkable;
+  bit case_uses_apr;
+
+  // Stream stimulus settings
+  int ext_low_per_mille;
+  int smp_gap_per_mille;
+  int smp_gap_max;
+  int apr_gap_per_mille;
+  int apr_gap_max;
+  int backpressure_from_pair;
+
+  // Stream state
+  int mode;
+  int cycle;
+  int det_edges_in_reset;
+  int det_edges_since_release;
+  int smp_next;
+  bit smp_offering;
+  int smp_gap_left;
+  int apr_ptr;
+  bit apr_offering;
+  int apr_gap_left;
+  int ext_low_left;
+  bit pad_wait;
+  int pad_wait_pair;
+  int pad_wait_left;
+  bit pad_status_sent;
+  bit pad_status_request;
+  int out_taken;
+  int head_offer_cycle;
+  bit head_seen;
+  bit ext_valid_last;
+  bit ext_taken_last;
+  logic [15:0] ext_word_last;
+  int accept_cycle [MAX_PAIRS];
+  bit accept_clean [MAX_PAIRS];
+  bit backpressure_since_empty;
+  int last_disturb_cycle;
+  int last_accept_cycle;
+  int last_output_cycle;
+  int first_output_cycle;
+  int latency_max;
+  int latency_checked;
+  int sectors_done;
+  int progress_stride;
+  int watchdog_cycles;
+
+  // Register port state
+  int next_write;
+  bit write_due;
+  bit cfg_auto;
+  bit cfg_idle;
+  int cfg_accesses;
+  logic [15:0] shadow [64];
+  realtime last_ack_rise;
+  int notes;
+
+  // Random number streams
+  int unsigned rng_smp;
+  int unsigned rng_apr;
+  int unsigned rng_ext;
+  int unsigned rng_misc;
+  int unsigned rng_cfg;
+
+  // Errors
+  int error_count;
+  string first_error;
+
+  function automatic int unsigned next_random(int unsigned state);
+    int unsigned x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  function automatic string llr_text(logic [11:0] llr);
+    return $sformatf("%0d %0d", $signed(llr[5:0]), $signed(llr[11:6]));
+  endfunction
+
+  function automatic string pair_text(logic [15:0] word);
+    return $sformatf("bit %b llr %s first %b last %b", word[1:0], llr_text(word[13:2]), word[14], word[15]);
+  endfunction
+
+  task automatic fail(input string reason);
+    $display("[%0.1f ns] test=%s cycle %0d", $realtime, test_name, cycle);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+    // Stop this process here, because the simulator ends the run only at the end of the time step
+    forever
+      #1000;
+  endtask
+
+  task automatic report_error(input string text);
+    error_count++;
+    if (error_count == 1)
+      first_error = text;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (error_count >= 10)
+      fail($sformatf("%0d errors, first: %s", error_count, first_error));
+  endtask
+
+  function automatic bit next_write_due();
+    return next_write < cfg_count && cfg_pairs[next_write] <= smp_next;
+  endfunction
+
+  task automatic note(input string text);
+    notes++;
+    if (notes <= 8)
+      $display("NOTE %s", text);
+  endtask
+
+  // Predict the readback of a write from the register table
+  function automatic logic [15:0] written_value(logic [5:0] addr, logic [15:0] data);
+    case (addr)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CTRL: return data & 16'h0001;
+      ADDR_CW_LEN: return data & 16'h00FE;
+      ADDR_METRIC_SHIFT: return data & 16'h0007;
+      6'h04, 6'h05, 6'h06, 6'h07, 6'h08, 6'h09: return data & 16'h003F;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic bit readback_checkable(logic [5:0] addr);
+    return !(addr == ADDR_STATUS || (addr >= ADDR_CW_COUNT_LO && addr <= 6'h11));
+  endfunction
+
+  function automatic int used_cw_len(logic [15:0] value);
+    int length;
+    length = int'(value[7:1]) * 2;
+    if (length < 40)
+      length = 40;
+    if (length > 128)
+      length = 128;
+    return length;
+  endfunction
+
+  function automatic logic [15:0] reset_value(logic [5:0] addr);
+    case (addr)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CW_LEN: return 16'h0080;
+      ADDR_METRIC_SHIFT: return 16'h0002;
+      6'h04, 6'h05: return 16'h0010;
+      6'h06, 6'h07: return 16'h0030;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // Generate both clocks with an arbitrary phase between them
+  initial begin
+    clk_det = 1'b0;
+    clk_cfg = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    det_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    det_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - det_high_ps;
+    cfg_phase_ns = 0.2 + 0.001 * ((seed * 7919) % 4600);
+    fork
+      forever begin
+        #(det_low_ps / 1000.0) clk_det = 1'b1;
+        #(det_high_ps / 1000.0) clk_det = 1'b0;
+      end
+      begin
+        #(cfg_phase_ns);
+        forever begin
+          #2.5 clk_cfg = 1'b1;
+          #2.5 clk_cfg = 1'b0;
+        end
+      end
+    join_none
+  end
+
+  // Count cycles and reset edges
+  always @(posedge clk_det) begin
+    cycle <= cycle + 1;
+    if (!rst_det_n) begin
+      det_edges_in_reset <= det_edges_in_reset + 1;
+      det_edges_since_release <= 0;
+    end else begin
+      det_edges_in_reset <= 0;
+      if (det_edges_since_release < 1000000)
+        det_edges_since_release <= det_edges_since_release + 1;
+    end
+  end
+
+  // Load one case from the model's hex files
+  task automatic load_case();
+    string path;
+    int file;
+    for (int i = 0; i < MAX_PAIRS; i++) begin
+      in_words[i] = 32'hFFFF_FFFF;
+      out_words[i] = 32'hFFFF_FFFF;
+    end
+    for (int i = 0; i < MAX_WRITES; i++)
+      cfg_words[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+
+    path = {cases_dir, "/", case_name, ".in.hex"};
+    $display("loading %s", path);
+    $readmemh(path, in_words);
+    path = {cases_dir, "/", case_name, ".out.hex"};
+    $display("loading %s", path);
+    $readmemh(path, out_words);
+    path = {cases_dir, "/", case_name, ".cfg.hex"};
+    $display("loading %s", path);
+    $readmemh(path, cfg_words);
+
+    // Read the model's per-sector register values where the case has them
+    sector_word_count = 0;
+    path = {cases_dir, "/", case_name, ".reg.hex"};
+    file = $fopen(path, "r");
+    if (file != 0) begin
+      $fclose(file);
+      for (int i = 0; i < MAX_WRITES; i++)
+        sector_words[i] = {96{1'b1}};
+      $display("loading %s", path);
+      $readmemh(path, sector_words);
+      while (sector_word_count < MAX_WRITES && sector_words[sector_word_count][95] === 1'b0)
+        sector_word_count++;
+    end
+
+    in_count = 0;
+    while (in_count < MAX_PAIRS && in_words[in_count][31] === 1'b0)
+      in_count++;
+    out_count = 0;
+    while (out_count < MAX_PAIRS && out_words[out_count][31:16] === 16'h0000)
+      out_count++;
+    cfg_count = 0;
+    while (cfg_count < MAX_WRITES && cfg_words[cfg_count][63:42] === 22'h0)
+      cfg_count++;
+
+    if (in_count == 0)
+      fail($sformatf("no sample pairs in %s/%s.in.hex", cases_dir, case_name));
+    if (in_count == MAX_PAIRS || cfg_count == MAX_WRITES)
+      fail("case longer than the testbench arrays");
+    if (out_count != in_count)
+      fail($sformatf("case has %0d sample pairs but %0d output pairs", in_count, out_count));
+    if (in_words[in_count - 1][29] !== 1'b1)
+      fail("the last sample pair of the case does not end a sector");
+    for (int i = 0; i < cfg_count; i++) begin
+      cfg_pairs[i] = int'(cfg_words[i][41:22]);
+      if (cfg_pairs[i] > in_count || (i > 0 && cfg_pairs[i] < cfg_pairs[i - 1]))
+        fail($sformatf("register write %0d is due after %0d pairs, out of order or past the case",
+                       i, cfg_pairs[i]));
+    end
+    $display("case %s: %0d pairs, %0d register writes", case_name, in_count, cfg_count);
+  endtask
+
+  // Derive sectors, a priori use, counters and status from the vectors
+  task automatic plan_case();
+    logic [15:0] ctrl;
+    logic [15:0] cw_len;
+    int write_index;
+    int sector_step;
+    int steps_per_codeword;
+    bit sector_apr;
+    bit table_written;
+    bit table_copy;
+    bit rebuilt_waiting;
+
+    ctrl = reset_value(ADDR_CTRL);
+    cw_len = reset_value(ADDR_CW_LEN);
+    write_index = 0;
+    sector_count = 0;
+    sector_step = 0;
+    steps_per_codeword = 64;
+    sector_apr = 1'b0;
+    table_written = 1'b0;
+    table_copy = 1'b0;
+    rebuilt_waiting = 1'b0;
+    apr_count = 0;
+    expected_cw_count = 0;
+    expected_sec_count = 0;
+    err_checkable = 1'b1;
+    counts_checkable = 1'b1;
+    case_uses_apr = 1'b0;
+
+    for (int i = 0; i <= in_count; i++) begin
+      // Apply the writes issued before pair i is taken
+      while (write_index < cfg_count && cfg_pairs[write_index] <= i) begin
+        logic [5:0] addr;
+        logic [15:0] data;
+        addr = cfg_words[write_index][21:16];
+        data = cfg_words[write_index][15:0];
+        if (addr == ADDR_CTRL) begin
+          ctrl = data;
+          if (data[0])
+            case_uses_apr = 1'b1;
+        end
+        if (addr == ADDR_CW_LEN)
+          cw_len = data;
+        if (addr >= ADDR_METRIC_SHIFT && addr <= ADDR_PRED2)
+          table_written = 1'b1;
+        if (addr == ADDR_CLEAR) begin
+          if (data[0])
+            expected_cw_count = 0;
+          if (data[1])
+            expected_sec_count = 0;
+          if (data[2])
+            err_checkable = 1'b0;
+          counts_checkable = 1'b0;
+        end
+        write_index++;
+      end
+      if (i == in_count)
+        break;
+
+      pair_last[i] = in_words[i][29];
+      pair_pad[i] = in_words[i][30];
+      pair_first[i] = (i == 0) || pair_last[i - 1];
+      if (pair_pad[i] && !pair_last[i])
+        fail($sformatf("pair %0d asks for a pad run but does not end a sector", i));
+      if (in_words[i][28] && !pair_first[i])
+        note($sformatf("pair %0d has smp_first inside a sector", i));
+
+      if (pair_first[i]) begin
+        sector_step = 0;
+        sector_apr = ctrl[0];
+        steps_per_codeword = used_cw_len(cw_len) / 2;
+        if (table_written) begin
+          table_copy = !table_copy;
+          table_written = 1'b0;
+        end
+        sector_count++;
+      end
+      pair_sector[i] = sector_count - 1;
+      pair_need_apr[i] = sector_apr;
+      if (sector_apr) begin
+        apr_list[apr_count] = i;
+        apr_count++;
+      end
+
+      // Count codeword and sector ends
+      if (pair_last[i] || (sector_step % steps_per_codeword) == steps_per_codeword - 1)
+        expected_cw_count++;
+      if (pair_last[i])
+        expected_sec_count++;
+      sector_step++;
+
+      // Compare the output flags with the sector flags
+      if (out_words[i][14] !== pair_first[i] || out_words[i][15] !== pair_last[i])
+        note($sformatf("output %0d flags first %b last %b, sample pair flags first %b last %b",
+                       i, out_words[i][14], out_words[i][15], pair_first[i], pair_last[i]));
+    end
+
+    // Cross-check the model's sector and codeword counts with the ones derived here
+    if (sector_word_count > 0) begin
+      logic [95:0] final_word;
+      final_word = sector_words[sector_word_count - 1];
+      if (final_word[95:64] != sector_count || final_word[63:32] != expected_cw_count)
+        note($sformatf("model's last sector record %0d sectors %0d codewords, derived %0d and %0d",
+                       final_word[95:64], final_word[63:32], sector_count, expected_cw_count));
+    end
+    if (sector_word_count == 0)
+      err_checkable = 1'b0;
+
+    rebuilt_waiting = table_written;
+    expected_status = {11'h0, 1'b0, 1'b0, table_copy, rebuilt_waiting, 1'b0};
+    progress_stride = (sector_count + 15) / 16;
+    $display("case %s: %0d sectors, %0d a priori pairs, expecting %0d codewords",
+             case_name, sector_count, apr_count, expected_cw_count);
+  endtask
+
+  // Make one access on the four-phase register port
+  task automatic cfg_access(input bit write, input logic [5:0] addr, input logic [15:0] data,
+                            output logic [15:0] rdata);
+    int waited;
+    @(negedge clk_cfg);
+    cfg_we = write;
+    cfg_addr = addr;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > CFG_TIMEOUT)
+        fail($sformatf("no cfg_ack for %s of address %h after %0d clk_cfg cycles",
+                       write ? "write" : "read", addr, CFG_TIMEOUT));
+    end while (cfg_ack !== 1'b1);
+    rdata = cfg_rdata;
+
+    // Hold the request a little, the acknowledge must stay up until it falls
+    rng_cfg = next_random(rng_cfg);
+    repeat (rng_cfg % 4)
+      @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > CFG_TIMEOUT)
+        fail($sformatf("cfg_ack stuck high after the request for address %h fell", addr));
+    end while (cfg_ack !== 1'b0);
+    cfg_accesses++;
+  endtask
+
+  task automatic cfg_write(input logic [5:0] addr, input logic [15:0] data);
+    logic [15:0] rdata;
+    cfg_access(1'b1, addr, data, rdata);
+    if (addr != ADDR_CLEAR && addr != ADDR_STATUS && !(addr >= ADDR_CW_COUNT_LO && addr <= 6'h11))
+      shadow[addr] = written_value(addr, data);
+  endtask
+
+  task automatic cfg_read(input logic [5:0] addr, output logic [15:0] rdata);
+    cfg_access(1'b0, addr, 16'h0000, rdata);
+  endtask
+
+  task automatic cfg_expect(input logic [5:0] addr, input logic [15:0] expected, input string what);
+    logic [15:0] rdata;
+    cfg_read(addr, rdata);
+    if (rdata !== expected)
+      report_error($sformatf("%s: address %h reads %h, expected %h", what, addr, rdata, expected));
+  endtask
+
+  // Write and read back, accepting the limited CW_LEN as well
+  task automatic cfg_write_check(input logic [5:0] addr, input logic [15:0] data);
+    logic [15:0] rdata;
+    logic [15:0] expected;
+    cfg_write(addr, data);
+    if (!readback_checkable(addr))
+      return;
+    cfg_read(addr, rdata);
+    expected = written_value(addr, data);
+    if (rdata === expected)
+      return;
+    if (addr == ADDR_CW_LEN && rdata === 16'(used_cw_len(data))) begin
+      note($sformatf("CW_LEN write %h reads back limited as %h", data, rdata));
+      shadow[addr] = rdata;
+      return;
+    end
+    report_error($sformatf("write %h to address %h reads back %h, expected %h", data, addr, rdata, expected));
+  endtask
+
+  // Serve the vectors' register writes and the status reads after pad runs
+  initial begin
+    cfg_idle = 1'b1;
+    forever begin
+      wait (cfg_auto && (write_due || pad_status_request));
+      cfg_idle = 1'b0;
+      @(posedge clk_det);
+      if (write_due) begin
+        logic [5:0] addr;
+        logic [15:0] data;
+        addr = cfg_words[next_write][21:16];
+        data = cfg_words[next_write][15:0];
+        $display("[%0.1f ns] cycle %0d: write %h to address %h after %0d pairs", $realtime, cycle, data, addr,
+                 cfg_pairs[next_write]);
+        cfg_write_check(addr, data);
+        next_write++;
+        write_due = next_write_due();
+      end else begin
+        check_sector_end(pad_wait_pair);
+        pad_status_request = 1'b0;
+      end
+      cfg_idle = 1'b1;
+    end
+  end
+
+  // Read the status, counters and error energy while the input waits after a pad run
+  task automatic check_sector_end(input int pair);
+    logic [15:0] status;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [95:0] record;
+    int sector;
+    sector = pair_sector[pair];
+    cfg_read(ADDR_STATUS, status);
+    if (status[4:3] !== 2'b00)
+      report_error($sformatf("STATUS %h after the pad run of pair %0d: pad steps or sector still active",
+                             status, pair));
+    $display("[%0.1f ns] cycle %0d: STATUS %h after the pad run of sector %0d", $realtime, cycle, status, sector);
+    if (sector >= sector_word_count)
+      return;
+    record = sector_words[sector];
+    if (err_checkable) begin
+      cfg_read(ADDR_ERR_LO, low);
+      cfg_read(ADDR_ERR_HI, high);
+      if ({high, low} !== record[31:0])
+        report_error($sformatf("ERR %0d after sector %0d, expected %0d", {high, low}, sector, record[31:0]));
+    end
+    if (counts_checkable) begin
+      cfg_read(ADDR_CW_COUNT_LO, low);
+      cfg_read(ADDR_CW_COUNT_HI, high);
+      if ({high, low} !== record[63:32])
+        report_error($sformatf("CW_COUNT %0d after sector %0d, expected %0d", {high, low}, sector, record[63:32]));
+      cfg_read(ADDR_SEC_COUNT_LO, low);
+      cfg_read(ADDR_SEC_COUNT_HI, high);
+      if ({high, low} !== record[95:64])
+        report_error($sformatf("SEC_COUNT %0d after sector %0d, expected %0d", {high, low}, sector,
+                               record[95:64]));
+    end
+  endtask
+
+  // Take the register port from the write server
+  task automatic cfg_take();
+    cfg_auto = 1'b0;
+    @(negedge clk_cfg);
+    wait (cfg_idle);
+  endtask
+
+  task automatic clear_stream_state();
+    smp_next = 0;
+    smp_offering = 1'b0;
+    smp_gap_left = 0;
+    apr_ptr = 0;
+    apr_offering = 1'b0;
+    apr_gap_left = 0;
+    ext_low_left = 0;
+    pad_wait = 1'b0;
+    pad_wait_left = 0;
+    pad_status_sent = 1'b0;
+    pad_status_request = 1'b0;
+    out_taken = 0;
+    head_seen = 1'b0;
+    ext_valid_last = 1'b0;
+    ext_taken_last = 1'b0;
+    ext_word_last = '0;
+    backpressure_since_empty = 1'b0;
+    last_disturb_cycle = cycle;
+    last_accept_cycle = cycle;
+    last_output_cycle = cycle;
+    first_output_cycle = -1;
+    sectors_done = 0;
+    next_write = 0;
+    write_due = next_write_due();
+    for (int i = 0; i < 64; i++)
+      shadow[i] = reset_value(6'(i));
+  endtask
+
+  // Offer the next sample pair or leave a gap
+  // Hold the input while a register write is due, so that the write lands before the next sector starts.
+  function automatic bit sample_may_start();
+    if (smp_next >= in_count || write_due || pad_wait)
+      return 1'b0;
+    if (smp_gap_left > 0) begin
+      smp_gap_left--;
+      return 1'b0;
+    end
+    if (smp_next > 0 && !pair_first[smp_next] && smp_gap_per_mille > 0) begin
+      rng_smp = next_random(rng_smp);
+      if (rng_smp % 1000 < smp_gap_per_mille) begin
+        rng_smp = next_random(rng_smp);
+        smp_gap_left = rng_smp % smp_gap_max;
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit apr_may_start();
+    int pair;
+    if (apr_ptr >= apr_count)
+      return 1'b0;
+    if (apr_gap_left > 0) begin
+      apr_gap_left--;
+      return 1'b0;
+    end
+    pair = apr_list[apr_ptr];
+    if (!pair_first[pair] && apr_gap_per_mille > 0) begin
+      rng_apr = next_random(rng_apr);
+      if (rng_apr % 1000 < apr_gap_per_mille) begin
+        rng_apr = next_random(rng_apr);
+        apr_gap_left = rng_apr % apr_gap_max;
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Keep ext_ready high while a write is due, so that the pairs already taken reach the counters before
+  // a CLEAR lands.
+  function automatic bit choose_ext_ready();
+    if (ext_low_per_mille == 0 || smp_next < backpressure_from_pair || write_due)
+      return 1'b1;
+    if (ext_low_left > 0) begin
+      ext_low_left--;
+      return 1'b0;
+    end
+    rng_ext = next_random(rng_ext);
+    if (rng_ext % 1000 < ext_low_per_mille) begin
+      rng_ext = next_random(rng_ext);
+      ext_low_left = (rng_ext % 4 != 0) ? 0 : 1 + (rng_ext >> 8) % 7;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Check one output pair against the model and the sign rule
+  task automatic check_output(input logic [15:0] actual);
+    logic [15:0] expected;
+    logic [11:0] la_pair;
+    expected = out_words[out_taken][15:0];
+    if (out_taken >= in_count) begin
+      report_error($sformatf("extra output pair %0d: %s", out_taken, pair_text(actual)));
+      return;
+    end
+    if (actual !== expected)
+      report_error($sformatf("pair %0d (sector %0d): expected %s, got %s", out_taken, pair_sector[out_taken],
+                             pair_text(expected), pair_text(actual)));
+    // Recover the reliability value V from the extrinsic and the La that was sent, V = ext + La for a 0 and
+    // -(ext + La) for a 1. A clamped extrinsic, or a zero that replaced an opposing sign at the top code,
+    // gives no value.
+    la_pair = pair_need_apr[out_taken] ? in_words[out_taken][27:16] : 12'h000;
+    for (int b = 0; b < 2; b++) begin
+      int ext;
+      int la;
+      int reliability;
+      bit decision;
+      ext = int'($signed(actual[2 + 6 * b +: 6]));
+      la = int'($signed(la_pair[6 * b +: 6]));
+      decision = actual[b];
+      reliability = decision ? -(ext + la) : ext + la;
+      if (ext == -32) begin
+        report_error($sformatf("pair %0d bit %0d: ext_llr -32 is outside -31 to +31", out_taken, b));
+        continue;
+      end
+      if (ext == 31 || ext == -31)
+        continue;
+      if (ext == 0 && (decision ? la < -20 : la > 20))
+        continue;
+      if (!(reliability inside {0, 1, 2, 4, 6, 9, 14, 20}))
+        report_error($sformatf("pair %0d bit %0d: ext %0d with La %0d and decision %0d gives no reliability value",
+                               out_taken, b, ext, la, decision));
+      else if (reliability == 20 && (decision ? ext > 0 : ext < 0))
+        report_error($sformatf("pair %0d bit %0d: ext %0d opposes decision %0d at the top reliability (La %0d)",
+                               out_taken, b, ext, decision, la));
+    end
+  endtask
+
+  // Drive and watch the three streams, half a cycle from each clk_det edge
+  always @(negedge clk_det) begin
+    logic [15:0] word_now;
+    word_now = {ext_last, ext_first, ext_llr, ext_bit};
+
+    // Check readies and valid low from the third edge in reset to the first edge after it
+    if ((!rst_det_n && det_edges_in_reset >= 3) || (rst_det_n && det_edges_since_release <= 1)) begin
+      if (smp_ready !== 1'b0 || apr_ready !== 1'b0 || ext_valid !== 1'b0)
+        report_error($sformatf("in reset: smp_ready %b apr_ready %b ext_valid %b", smp_ready, apr_ready,
+                               ext_valid));
+    end else if (rst_det_n && det_edges_since_release >= 3) begin
+      if ($isunknown({smp_ready, apr_ready, ext_valid, word_now, scan_out}))
+        report_error($sformatf("unknown output: smp_ready %b apr_ready %b ext_valid %b ext %h scan_out %h",
+                               smp_ready, apr_ready, ext_valid, word_now, scan_out));
+    end
+
+    if (mode == MODE_IDLE) begin
+      smp_valid = 1'b0;
+      apr_valid = 1'b0;
+      ext_ready = 1'b1;
+    end
+
+    if (mode == MODE_RUN && rst_det_n) begin
+      bit smp_take;
+      bit apr_take;
+      bit ext_take;
+
+      // Check that an offered pair stays until taken
+      if (ext_valid_last && !ext_taken_last && (ext_valid !== 1'b1 || word_now !== ext_word_last))
+        report_error($sformatf("output pair %0d changed before it was taken: %s, then valid %b %s", out_taken,
+                               pair_text(ext_word_last), ext_valid, pair_text(word_now)));
+
+      // Drive ext_ready and take the output pair
+      // A low ext_ready also counts for two more edges, because the pipeline enable sees a registered copy.
+      ext_ready = choose_ext_ready();
+      if (!ext_ready) begin
+        backpressure_since_empty = 1'b1;
+        last_disturb_cycle = cycle + 3;
+      end
+      if (ext_valid === 1'b1 && !head_seen) begin
+        head_seen = 1'b1;
+        head_offer_cycle = cycle + 1;
+      end
+      ext_take = (ext_valid === 1'b1) && ext_ready;
+      // Latency counts edges from the one that takes a sample pair to the first one that offers its output
+      // pair. It is checked only when ext_ready stayed high since the pipeline was last empty and nothing
+      // disturbed the stream between those two edges.
+      if (ext_take) begin
+        check_output(word_now);
+        if (out_taken < in_count && accept_clean[out_taken] && last_disturb_cycle < accept_cycle[out_taken]) begin
+          int latency;
+          latency = head_offer_cycle - accept_cycle[out_taken];
+          latency_checked++;
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency > LATENCY_LIMIT)
+            report_error($sformatf("pair %0d: latency %0d cycles, accepted at cycle %0d, offered at cycle %0d",
+                                   out_taken, latency, accept_cycle[out_taken], head_offer_cycle));
+        end
+        if (first_output_cycle < 0)
+          first_output_cycle = cycle + 1;
+        last_output_cycle = cycle + 1;
+        if (word_now[15]) begin
+          sectors_done++;
+          if (sectors_done % progress_stride == 0 || sectors_done == sector_count)
+            $display("[%0.1f ns] cycle %0d: sector %0d of %0d done, %0d of %0d pairs out", $realtime, cycle + 1,
+                     sectors_done, sector_count, out_taken + 1, in_count);
+        end
+        out_taken++;
+        head_seen = 1'b0;
+      end
+      ext_valid_last = (ext_valid === 1'b1);
+      ext_taken_last = ext_take;
+      ext_word_last = word_now;
+
+      // Hold the input after a flagged sector end until its pad run is over
+      if (pad_wait && out_taken > pad_wait_pair) begin
+        if (pad_wait_left > 0)
+          pad_wait_left--;
+        else if (!pad_status_sent) begin
+          pad_status_request = 1'b1;
+          pad_status_sent = 1'b1;
+        end else if (!pad_status_request)
+          pad_wait = 1'b0;
+      end
+
+      // Offer and take sample pairs
+      // A mid-sector gap or a stall delays the pairs in flight, so their latency is not checked.
+      if (!smp_offering && sample_may_start()) begin
+        smp_offering = 1'b1;
+        smp_data = in_words[smp_next][15:0];
+        smp_first = in_words[smp_next][28];
+        smp_last = in_words[smp_next][29];
+      end
+      smp_valid = smp_offering;
+      if (!smp_offering && smp_ready === 1'b1 && smp_next > 0 && smp_next < in_count && !pair_first[smp_next])
+        last_disturb_cycle = cycle + 1;
+      if (smp_offering && smp_ready !== 1'b1)
+        last_disturb_cycle = cycle + 1;
+      smp_take = smp_offering && (smp_ready === 1'b1);
+      if (smp_take) begin
+        accept_cycle[smp_next] = cycle + 1;
+        accept_clean[smp_next] = !backpressure_since_empty;
+        last_accept_cycle = cycle + 1;
+        if (pair_pad[smp_next]) begin
+          pad_wait = 1'b1;
+          pad_wait_pair = smp_next;
+          pad_status_sent = 1'b0;
+          rng_misc = next_random(rng_misc);
+          pad_wait_left = PAD_WAIT + rng_misc % 8;
+        end
+        smp_next++;
+        smp_offering = 1'b0;
+      end
+      write_due = next_write_due();
+
+      // Offer and take a priori pairs
+      if (case_uses_apr) begin
+        if (!apr_offering && apr_may_start()) begin
+          apr_offering = 1'b1;
+          apr_llr = in_words[apr_list[apr_ptr]][27:16];
+        end
+        apr_valid = apr_offering;
+        if (!apr_offering && apr_ready === 1'b1 && apr_ptr < apr_count)
+          last_disturb_cycle = cycle + 1;
+        apr_take = apr_offering && (apr_ready === 1'b1);
+        if (apr_take) begin
+          apr_ptr++;
+          apr_offering = 1'b0;
+        end
+      end else begin
+        // Offer junk that must be ignored while the a priori input is off
+        rng_apr = next_random(rng_apr);
+        apr_valid = rng_apr[3] || test_name == "workload";
+        apr_llr = rng_apr[27:16];
+        if (apr_ready !== 1'b0)
+          report_error("apr_ready high although no sector or CTRL enables the a priori input");
+      end
+
+      if (smp_next == out_taken && ext_ready)
+        backpressure_since_empty = 1'b0;
+
+      // Stop a run that makes no progress
+      if (out_taken < in_count && cycle - last_accept_cycle > STALL_LIMIT && cycle - last_output_cycle > STALL_LIMIT)
+        fail($sformatf("no pair taken or delivered for %0d cycles: %0d pairs taken, %0d out, write due %b, pad wait %b",
+                       STALL_LIMIT, smp_next, out_taken, write_due, pad_wait));
+    end else if (mode == MODE_RUN) begin
+      ext_valid_last = 1'b0;
+    end
+
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog: run longer than %0d clk_det cycles", watchdog_cycles));
+    if (cfg_port_errors > 0 && error_count == 0)
+      report_error("register port protocol error, see above");
+  end
+
+  // Reset both domains together
+  task automatic power_on_reset();
+    rst_det_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    fork
+      begin
+        repeat (16) @(posedge clk_det);
+        #(0.25 * period_ns);
+        rst_det_n = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge clk_cfg);
+        #1.3;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    $display("[%0.1f ns] resets released", $realtime);
+  endtask
+
+  always @(posedge cfg_ack)
+    last_ack_rise = $realtime;
+
+  // Hold rst_det_n low mid-cycle for a number of clk_det cycles
+  task automatic detector_reset(input int cycles_low);
+    @(posedge clk_det);
+    #(0.3 * period_ns);
+    rst_det_n = 1'b0;
+    repeat (cycles_low) @(posedge clk_det);
+    #(0.25 * period_ns);
+    rst_det_n = 1'b1;
+  endtask
+
+  // Wait for every output pair and watch the idle tail
+  task automatic finish_stream();
+    int tail_start;
+    cfg_auto = 1'b1;
+    wait (smp_next == in_count && out_taken == in_count && !pad_wait);
+    tail_start = cycle;
+    $display("[%0.1f ns] cycle %0d: all %0d output pairs checked", $realtime, cycle, out_taken);
+    while (cycle < tail_start + TAIL_CYCLES) begin
+      @(negedge clk_det);
+      if (ext_valid === 1'b1)
+        report_error($sformatf("output pair offered after the last expected one: %s",
+                               pair_text({ext_last, ext_first, ext_llr, ext_bit})));
+    end
+    wait (next_write == cfg_count && cfg_idle);
+    if (apr_ptr != apr_count)
+      report_error($sformatf("only %0d of %0d a priori pairs were taken", apr_ptr, apr_count));
+  endtask
+
+  // Read the counters and the status once the case has drained
+  task automatic check_counters();
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [15:0] status;
+    cfg_take();
+    cfg_read(ADDR_CW_COUNT_LO, low);
+    cfg_read(ADDR_CW_COUNT_HI, high);
+    if ({high, low} !== expected_cw_count)
+      report_error($sformatf("CW_COUNT %0d, expected %0d", {high, low}, expected_cw_count));
+    cfg_read(ADDR_SEC_COUNT_LO, low);
+    cfg_read(ADDR_SEC_COUNT_HI, high);
+    if ({high, low} !== expected_sec_count)
+      report_error($sformatf("SEC_COUNT %0d, expected %0d", {high, low}, expected_sec_count));
+    if (err_checkable) begin
+      cfg_read(ADDR_ERR_LO, low);
+      cfg_read(ADDR_ERR_HI, high);
+      if ({high, low} !== sector_words[sector_word_count - 1][31:0])
+        report_error($sformatf("ERR %0d, expected %0d for the last sector", {high, low},
+                               sector_words[sector_word_count - 1][31:0]));
+      else
+        $display("[%0.1f ns] error energy of the last sector %0d", $realtime, {high, low});
+    end
+    cfg_read(ADDR_STATUS, status);
+    if (status !== expected_status)
+      report_error($sformatf("STATUS %h at the end, expected %h", status, expected_status));
+    $display("[%0.1f ns] counters: %0d codewords, %0d sectors, STATUS %h", $realtime, expected_cw_count,
+             expected_sec_count, status);
+    cfg_auto = 1'b1;
+  endtask
+
+  // Play the whole case once
+  task automatic run_case();
+    clear_stream_state();
+    cfg_auto = 1'b1;
+    mode = MODE_RUN;
+    finish_stream();
+    check_counters();
+  endtask
+
+  // Check reset values, reserved bits and ignored writes
+  task automatic check_register_map();
+    logic [15:0] rdata;
+    $display("[%0.1f ns] checking reset values of all 64 addresses", $realtime);
+    for (int addr = 0; addr < 64; addr++)
+      cfg_expect(6'(addr), reset_value(6'(addr)), "reset value");
+    $display("[%0.1f ns] writing all ones to every register", $realtime);
+    for (int addr = 0; addr < 64; addr++) begin
+      if (6'(addr) == ADDR_CLEAR)
+        continue;
+      cfg_write(6'(addr), 16'hFFFF);
+      cfg_read(6'(addr), rdata);
+      if (!readback_checkable(6'(addr)))
+        continue;
+      if (6'(addr) == ADDR_CW_LEN && rdata === 16'h0080)
+        note("CW_LEN write FFFF reads back limited as 0080");
+      else if (rdata !== written_value(6'(addr), 16'hFFFF))
+        report_error($sformatf("write FFFF to address %h reads back %h, expected %h", 6'(addr), rdata,
+                               written_value(6'(addr), 16'hFFFF)));
+    end
+    detector_reset(12);
+    repeat (8) @(posedge clk_det);
+    $display("[%0.1f ns] checking that rst_det_n restored the registers", $realtime);
+    for (int addr = 0; addr < 16; addr++)
+      cfg_expect(6'(addr), reset_value(6'(addr)), "value after rst_det_n");
+  endtask
+
+  // Apply each reset alone in mid-traffic and across a register read
+  task automatic run_resets();
+    int trigger_pair;
+    logic [15:0] rdata;
+    int accept_wait;
+
+    check_register_map();
+    clear_stream_state();
+
+    // Pick a sector start about a third into the case for the detector reset
+    trigger_pair = -1;
+    for (int i = in_count / 3; i < in_count; i++)
+      if (pair_first[i] && i > 0) begin
+        trigger_pair = i;
+        break;
+      end
+    if (trigger_pair < 0)
+      trigger_pair = in_count / 3;
+
+    // Reset the detector in mid-traffic after a write that must not survive
+    cfg_auto = 1'b1;
+    mode = MODE_RUN;
+    wait (smp_next > trigger_pair);
+    cfg_take();
+    $display("[%0.1f ns] cycle %0d: writing PRED2 after pair %0d", $realtime, cycle, smp_next - 1);
+    cfg_write(ADDR_PRED2, 16'h0015);
+
+    // Let some outputs be compared first, but reset before a sector could start with the new PRED2
+    while (out_taken < 16 && smp_next < in_count && !(pair_first[smp_next] && smp_next > trigger_pair))
+      @(negedge clk_det);
+    $display("[%0.1f ns] cycle %0d: resetting the detector after %0d pairs in and %0d out", $realtime, cycle,
+             smp_next, out_taken);
+    mode = MODE_FROZEN;
+    detector_reset(12);
+    $display("[%0.1f ns] cycle %0d: detector reset released after %0d of %0d pairs out", $realtime, cycle, out_taken,
+             in_count);
+    clear_stream_state();
+    mode = MODE_RUN;
+    fork
+      begin
+        cfg_read(ADDR_PRED2, rdata);
+        if (rdata !== 16'h0000)
+          report_error($sformatf("PRED2 reads %h after the detector reset, expected 0000", rdata));
+        cfg_read(ADDR_CTRL, rdata);
+        if (rdata !== 16'h0000)
+          report_error($sformatf("CTRL reads %h after the detector reset, expected 0000", rdata));
+      end
+      begin
+        accept_wait = 0;
+        while (smp_next == 0 && accept_wait < 6) begin
+          @(negedge clk_det);
+          accept_wait++;
+        end
+        if (smp_next == 0 && !write_due)
+          report_error("the first pair after the detector reset was not taken within 6 cycles");
+        else
+          $display("[%0.1f ns] first pair after the reset taken %0d cycles after release", $realtime, accept_wait);
+      end
+    join
+    cfg_auto = 1'b1;
+
+    // Reset the register port in mid-traffic
+    wait (smp_next > (2 * in_count) / 3);
+    cfg_take();
+    $display("[%0.1f ns] cycle %0d: resetting the register port after pair %0d", $realtime, cycle, smp_next - 1);
+    @(posedge clk_cfg);
+    #1.1;
+    rst_cfg_n = 1'b0;
+    repeat (6) @(posedge clk_cfg);
+    #1.2;
+    rst_cfg_n = 1'b1;
+    cfg_expect(ADDR_CW_LEN, shadow[ADDR_CW_LEN], "CW_LEN after the register port reset");
+    cfg_expect(ADDR_ID, ID_VALUE, "ID after the register port reset");
+
+    // Cut a read with the register port reset
+    $display("[%0.1f ns] cycle %0d: cutting a read with the register port reset", $realtime, cycle);
+    @(negedge clk_cfg);
+    cfg_we = 1'b0;
+    cfg_addr = ADDR_ID;
+    cfg_req = 1'b1;
+    repeat (2) @(negedge clk_cfg);
+    #0.7;
+    rst_cfg_n = 1'b0;
+    cfg_req = 1'b0;
+    repeat (6) @(posedge clk_cfg);
+    #1.2;
+    rst_cfg_n = 1'b1;
+    cfg_expect(ADDR_ID, ID_VALUE, "ID after a read cut by the register port reset");
+    cfg_expect(ADDR_CW_LEN, shadow[ADDR_CW_LEN], "CW_LEN after a read cut by the register port reset");
+    cfg_auto = 1'b1;
+
+    finish_stream();
+    check_counters();
+
+    // Reset the detector at each phase of a register read
+    cfg_take();
+    mode = MODE_IDLE;
+    for (int phase = 0; phase < 20; phase++) begin
+      realtime request_time;
+      realtime reset_time;
+      real offset;
+      logic [15:0] expected;
+      cfg_write(ADDR_TAP0, 16'h0005);
+      offset = 2.5 * phase + 0.37;
+      fork
+        cfg_read(ADDR_TAP0, rdata);
+        begin
+          @(posedge cfg_req);
+          request_time = $realtime;
+          #(offset);
+          reset_time = $realtime;
+          rst_det_n = 1'b0;
+          repeat (10) @(posedge clk_det);
+          #(0.25 * period_ns);
+          rst_det_n = 1'b1;
+        end
+      join
+      expected = (last_ack_rise > request_time && last_ack_rise < reset_time) ? 16'h0005 : 16'h0010;
+      if (rdata !== expected)
+        report_error($sformatf("read of TAP0 with rst_det_n %0.2f ns after cfg_req: %h, expected %h", offset,
+                               rdata, expected));
+      else
+        $display("[%0.1f ns] phase %0d: rst_det_n %0.2f ns after cfg_req, TAP0 reads %h", $realtime, phase, offset,
+                 rdata);
+      repeat (4) @(posedge clk_cfg);
+    end
+  endtask
+
+  // Select and start the run
+  initial begin
+    error_count = 0;
+    first_error = "";
+    cycle = 0;
+    det_edges_in_reset = 0;
+    det_edges_since_release = 0;
+    mode = MODE_IDLE;
+    cfg_auto = 1'b0;
+    cfg_accesses = 0;
+    latency_max = 0;
+    latency_checked = 0;
+    notes = 0;
+    last_ack_rise = 0;
+    write_due = 1'b0;
+    pad_status_request = 1'b0;
+    smp_valid = 1'b0;
+    smp_data = '0;
+    smp_first = 1'b0;
+    smp_last = 1'b0;
+    apr_valid = 1'b0;
+    apr_llr = '0;
+    ext_ready = 1'b1;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_det_n = 1'b0;
+    rst_cfg_n = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_smp = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
+    rng_apr = 32'h2468_ACE1 ^ (seed * 32'h85EB_CA6B);
+    rng_ext = 32'h1357_9BDF ^ (seed * 32'hC2B2_AE35);
+    rng_misc = 32'h0F1E_2D3C ^ (seed * 32'h27D4_EB2F);
+    rng_cfg = 32'h3C6E_F372 ^ (seed * 32'h1656_67B1);
+    #0;
+    $display("test=%s case=%s seed=%0d clk_det period %0.3f ns, clk_cfg phase %0.3f ns", test_name, case_name,
+             seed, period_ns, cfg_phase_ns);
+
+    // Set the stream settings of each run
+    ext_low_per_mille = 0;
+    smp_gap_per_mille = 0;
+    smp_gap_max = 1;
+    apr_gap_per_mille = 0;
+    apr_gap_max = 1;
+    backpressure_from_pair = 0;
+    case (test_name)
+      "workload", "resets": ;
+      "backpressure": begin
+        ext_low_per_mille = 250;
+        smp_gap_per_mille = 100;
+        smp_gap_max = 4;
+        apr_gap_per_mille = 100;
+        apr_gap_max = 4;
+      end
+      "apriori": begin
+        smp_gap_per_mille = 3;
+        smp_gap_max = 3;
+        apr_gap_per_mille = 5;
+        apr_gap_max = 6;
+      end
+      "cwlen", "r3", "config", "drain": begin
+        ext_low_per_mille = 60;
+        smp_gap_per_mille = 5;
+        smp_gap_max = 3;
+        apr_gap_per_mille = 5;
+        apr_gap_max = 3;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    load_case();
+    plan_case();
+    if (test_name != "backpressure")
+      backpressure_from_pair = in_count / 2;
+    watchdog_cycles = 20 * in_count + 100000;
+    if (test_name == "resets")
+      watchdog_cycles = 2 * watchdog_cycles;
+    clear_stream_state();
+
+    power_on_reset();
+    if (test_name == "resets")
+      run_resets();
+    else
+      run_case();
+
+    repeat (10) @(posedge clk_det);
+    $display("summary: %0d pairs, latency checked on %0d pairs, largest %0d cycles, %0d register accesses",
+             in_count, latency_checked, latency_max, cfg_accesses);
+    if (test_name == "workload" && last_output_cycle > first_output_cycle)
+      $display("FIGURE throughput_mbps %0.2f",
+               2.0 * (in_count - 1) / ((last_output_cycle - first_output_cycle) * period_ns) * 1000.0);
+    if (test_name == "workload")
+      $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    if (cfg_port_errors > 0 && error_count == 0)
+      report_error("register port protocol error, see above");
+    if (error_count > 0)
+      fail($sformatf("%0d errors, first: %s", error_count, first_error));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
