@@ -54,6 +54,12 @@ L          ``CW_LEN``            even, 40 to 128 bits, reset 128
 apr_en     ``CTRL[0]``           reset 0
 =========  ====================  ==========================================
 
+A branch metric is in LLR units when 2^(2s-9) equals the noise variance in
+sample units squared, so set s to match the channel. The reset value s = 6
+suits a noise sigma near 3. At sigma 10, s = 8 is the matching value, and
+s = 6 then leaves nearly every bit at the top reliability code (see Quality
+of the window below).
+
 Branch metrics
 --------------
 
@@ -234,12 +240,35 @@ The modular compare is right only while the sums being compared lie within
 restart only the eight even-parity states are alive, and the run mask prunes
 some branches, so a live state is not reachable from every other in one step.
 From every live state, every state that can be alive is reached within four
-radix-4 steps under every mask and class sequence (the reachability depth;
-its proof is in the section below). The path metric of any live state is
+radix-4 steps under every mask and class sequence (the reachability depth,
+proved below). The path metric of any live state is
 therefore at most 4 x 100 above the best one four steps earlier, which is no
 higher than any present metric, and a sum adds one more branch metric: any
 two compared sums differ by at most 5 x 100 = 500. The model checks this
 bound in every step it runs.
+
+The proof is an exhaustive search (``model/reachability.py``, run by
+``make reachability``). Its extended state is the trellis state with the two
+survivor bits that the run mask reads. For every start state that can be
+alive after a codeword end, a restart or any ordinary step, and every
+position of the next codeword end, it finds the number of steps after which
+every state that can be alive is reached by a valid path. The largest such
+number is the depth D, and the bound is (D + 1) times the branch-metric cap.
+
+==========================================  ===  =====  ======
+Run                                         D    Bound  Result
+==========================================  ===  =====  ======
+as specified                                4    500    pass
+run limit of two transitions                4    500    pass
+run limit of one transition (a bad input)   6    700    fail
+branch-metric cap of 128 (a bad input)      4    640    fail
+==========================================  ===  =====  ======
+
+D = 4 is exact: no smaller depth holds even with the most favourable
+survivor bits. The bench case ``r3`` reaches a spread of exactly 500 at step
+278: a noiseless sector at s = 4 makes every branch off the written path cost
+100, and a 24-bit pattern across a codeword end leaves state 15 comparing
+400 + 100 with 0 + 0. The other cases reach 335 to 415.
 
 Best state
 ~~~~~~~~~~
@@ -307,7 +336,9 @@ every word of the decode half, except a ``restart`` word, the engine starts
 two trackers at step m - 1: one at pred(M_m, r.c xor 2) carrying the code of
 Dn, and one at pred(M_m, r.c xor 1) carrying the code of Do. The trackers
 thus follow the single-flip paths, and their distances are the max-log
-distances at the merge.
+distances at the merge. When the best candidate that flips the newer bit is
+c xor 3 rather than c xor 2, the tracker still follows c xor 2, so its older
+bits are approximate.
 
 In each word, before the new trackers start, the reliability codes of step m
 begin at 7. Every tracker at step m whose state differs from M_m in bit 3
@@ -317,6 +348,9 @@ pred(T, c) of its own record's choice in that word. A tracker ends after it
 has been compared at ``WINDOW_BITS``/2 steps, and every tracker ends at a
 ``restart`` word, after its comparison there. The engine therefore holds at
 most ``WINDOW_BITS`` trackers.
+
+The restart word that follows a sector's last step starts no tracker, so
+the last three bits of every sector leave at the top code.
 
 Extrinsic LLRs
 ~~~~~~~~~~~~~~
@@ -353,7 +387,7 @@ For each output bit k of a sector the monitor computes
 
 with the decided bits, the delayed samples and the taps of the table copy in
 bit [136] of the step's word. Bits before the sector's first bit are taken as
-0. The sum over the sector's bits, saturated at 2^32 - 1, is copied to
+bit value 0 (level -1). The sum over the sector's bits, saturated at 2^32 - 1, is copied to
 ``ERR_LO``/``ERR_HI`` when the sector's last output pair leaves the output
 stage, and the sum then restarts at 0.
 
@@ -372,8 +406,10 @@ pair alone never starts a pad step. The first pad step after a last step is a
 ``restart`` step. Pad steps never take an a priori pair. The pad run ends
 after the pad step that both completes at least P pad steps and fills word 31
 of an epoch, where P is the smallest number of pad steps that moves the
-sector's last step into the output FIFO. A sector arriving during the pad run
-stops it at once.
+sector's last step into the output FIFO (136 steps in this pipeline). A
+sector arriving during the pad run stops it at once. Because the next sector
+then starts at word 0 of an epoch and every tracker stops at the restart word,
+the outputs do not depend on P.
 
 The pipeline advances on one enable:
 
@@ -396,10 +432,12 @@ Configuration and table copies
 first pair is taken. The table registers are written into pending values. A
 write to one of them marks a rebuild as requested. The rebuild engine starts
 when a rebuild is requested and the inactive copy is free, and computes H0 to
-H5 and then T(0) to T(31) into the inactive copy, with the taps and the shift
-that it used. A copy is free when it differs from the copy of the last step
-that left the output stage (pad steps included), or when no step has left it
-since reset. A write during the rebuild starts it again. When a sector's
+H5 and then T(0) to T(31) into the inactive copy (39 cycles), which keeps the
+taps, the predictor and the shift that it used. A copy is free when it differs from the copy of the last step
+that left the output stage (pad steps included). Before any step has left the
+output stage after reset, a copy is free only if no sector has yet swapped
+to the other copy, since steps of the first sector may still be in flight. Copy 0 is active after reset, and both copies then hold the
+reset configuration. A write during the rebuild starts it again. When a sector's
 first pair is taken and a finished copy waits, that copy becomes active for
 the sector (R5). Each step carries its copy's index, so steps of the previous
 sector still in the pipeline keep their own table.
@@ -467,4 +505,42 @@ File               Line
                    [41:22] the number of pairs taken before the write is issued
 ``NAME.out.hex``   one output pair: [1:0] ``ext_bit``, [13:2] ``ext_llr``,
                    [14] ``ext_first``, [15] ``ext_last``
+``NAME.reg.hex``   one sector: [31:0] the error energy after its last output
+                   pair, [63:32] the codeword count and [95:64] the sector
+                   count after its last pair
 =================  =============================================================
+
+A write at pair index k applies before pair k. The generator keeps every
+write at least 64 pairs ahead of the next sector, so that the register port
+has finished, and leaves a table write 96 pairs for its rebuild, counted from
+the later of the write and the point where the inactive copy is free (192
+pairs after the first pair of the last sector that swapped copies). The next
+sector then never waits for a rebuild. The ``apr_llr`` field is 0 in sectors
+without a priori input, and whether a sector uses it follows from the
+``CTRL`` writes. Bit 30 is also set on the last pair of each case.
+
+Quality of the window
+---------------------
+
+``model/quality.py`` (``make quality``, 38 s) runs 24 sectors of 4096 bits of
+the model's channel (EPR4, white Gaussian noise of sigma 10 sample units,
+codewords of 128 bits) through the block's algorithm and through a max-log-MAP
+detector on the expanded 64-state trellis {a(2n-3) .. a(2n+1), par}, with
+the same quantized branch metrics, masks and start values (R9). The LLRs of
+the reference are clipped to +-20 before the comparison. Weak bits are those
+whose reference LLR lies within +-19.
+
+===  ======  ========  ========  =========  ==========  ===========  ========
+s    Window  BER       BER MAP   Mean diff  Weak bits   Correlation  Top code
+===  ======  ========  ========  =========  ==========  ===========  ========
+6    32      1.60e-03  1.48e-03  0.016      3.89        0.9996       0.998
+6    20      1.60e-03  1.48e-03  0.017      4.05        0.9996       0.998
+6    48      1.60e-03  1.48e-03  0.015      3.65        0.9996       0.998
+8    32      1.65e-03  1.65e-03  1.538      2.26        0.9877       0.436
+8    20      1.65e-03  1.65e-03  1.541      2.26        0.9877       0.437
+8    48      1.65e-03  1.65e-03  1.537      2.26        0.9878       0.436
+===  ======  ========  ========  =========  ==========  ===========  ========
+
+The decisions of the two detectors agree on 99.94% of bits or more. The window
+changes little at this noise, because competing paths merge within a few
+steps, so the window can be chosen for size within 20 to 48.

@@ -1,0 +1,105 @@
+{
+ "top": "sova_detector",
+ "files": [
+  "rtl/sova_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sync_2ff.sv",
+  "rtl/reset_sync.sv",
+  "rtl/ready_flag.sv",
+  "rtl/input_stage.sv",
+  "rtl/register_file.sv",
+  "rtl/register_bridge.sv",
+  "rtl/target_table.sv",
+  "rtl/whitening.sv",
+  "rtl/branch_error.sv",
+  "rtl/branch_square.sv",
+  "rtl/branch_sum.sv",
+  "rtl/branch_metrics.sv",
+  "rtl/acs_state.sv",
+  "rtl/best_state.sv",
+  "rtl/acs_array.sv",
+  "rtl/detector_front.sv",
+  "rtl/ram_32x46.sv",
+  "rtl/ram_64x28.sv",
+  "rtl/trace_banks.sv",
+  "rtl/pass_engine.sv",
+  "rtl/reorder_buffer.sv",
+  "rtl/delay_line.sv",
+  "rtl/error_monitor.sv",
+  "rtl/output_stage.sv",
+  "rtl/detector_back.sv",
+  "rtl/sova_detector.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_det",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  },
+  {
+   "port": "clk_cfg",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  }
+ ],
+ "reset": {
+  "port": "rst_det_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_cfg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "sova_detector_tb",
+  "files": [
+   "tb/sova_cfg_checker.sv",
+   "tb/sova_detector_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=backpressure +seed=1",
+   "+test=backpressure +seed=2",
+   "+test=apriori +seed=3",
+   "+test=cwlen +seed=4",
+   "+test=r3 +seed=5",
+   "+test=config +seed=6",
+   "+test=resets +seed=7",
+   "+test=drain +seed=8"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/sova_model.py",
+ "macros": [
+  "fakeram_32x46",
+  "fakeram7_64x28"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/sova_detector_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_throughput_mbps",
+  "claimed": 1800.18
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Area Efficient and Low Power Folding Viterbi Detector for EPRML Read Channels Application",
+   "A New Symbol Timing Algorithm for High Storage Density HDD"
+  ]
+ }
+}

@@ -1,0 +1,38 @@
+# Sign-off configuration of sova_detector
+include = "signoff/sova_detector.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/synth/sova_detector.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sova_detector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sova_detector_shift.sdc"]
+
+# Macros and their simulation models
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after global placement"
+
+# Workload for power
+[power]
+workload = "test=workload"
