@@ -17,6 +17,23 @@ sdc = ["constraints/sova_detector_func.sdc"]
 name = "shift"
 sdc = ["constraints/sova_detector_shift.sdc"]
 
+# Port budgets of the project's own
+# The scan ports carry data only in shift mode, where the tester times them.
+# In functional mode they still reach the first and last flop of a chain, so
+# they get half a clk_det period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# In shift mode both clocks run at 10 ns and every port gets 4 ns outside.
+[[timing.port]]
+name = ["smp_*", "apr_*", "ext_*", "cfg_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Macros and their simulation models
 [[macro]]
 name = "fakeram_32x46"

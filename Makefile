@@ -1,0 +1,122 @@
+# sova_detector implementation
+
+TOP := sova_detector
+THREADS ?= 8
+RTL_LIST ?= rtl/files.f
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export FLOW_DIR := $(BUILD)
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place check equivalence early picture ci clean FORCE
+
+include tools/tools.mk
+include model/model.mk
+include tests/bench.mk
+
+RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
+# Slow-corner views, for the equivalence check
+KIT_LIBERTY := $(foreach vt,LVT RVT SLVT, \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+all: check
+
+# Key each stage by the checksum of its inputs
+# A stage reruns only when that checksum changes: its scripts and settings,
+# the tool version and the key of the stage before it. File dates play no
+# part, so a fresh checkout over an old build reruns nothing.
+define update_key
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(filter-out FORCE,$(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key: $(@F) changed"; fi
+endef
+
+# Synthesize
+$(KEYS)/synth.key: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/$(TOP)_func.sdc FORCE
+	$(call update_key,$^,$(SYNTHESIS_VERSION) $(TOP))
+
+$(SYNTH_DIR)/$(TOP).v: $(KEYS)/synth.key
+	@mkdir -p $(LOGS)
+	$(SYNTHESIS) $(TOP) $(RTL_LIST) constraints/$(TOP)_func.sdc $(SYNTH_DIR) $(THREADS) 2>&1 | tee $(LOGS)/synth.log
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Run each layout stage on the checkpoint of the one before
+# Arguments: stage, its checkpoint, the stage before, that stage's checkpoint,
+# further inputs.
+define stage
+$(KEYS)/$(1).key: $(KEYS)/$(3).key flow/$(1).tcl flow/kit.tcl $(5) FORCE
+	$$(call update_key,$$^,$$(LAYOUT_VERSION))
+
+$(BUILD)/$(2): $(KEYS)/$(1).key | $(4)
+	@mkdir -p $(LOGS)
+	$$(LAYOUT) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+$(eval $(call stage,floorplan,1_floorplan.odb,synth,$(SYNTH_DIR)/$(TOP).v))
+$(eval $(call stage,macros,2_macros.odb,floorplan,$(BUILD)/1_floorplan.odb))
+$(eval $(call stage,pins,3_pins.odb,macros,$(BUILD)/2_macros.odb))
+$(eval $(call stage,pdn,4_pdn.odb,pins,$(BUILD)/3_pins.odb))
+$(eval $(call stage,scan_swap,5_scan.odb,pdn,$(BUILD)/4_pdn.odb))
+$(eval $(call stage,place,6_place.odb,scan_swap,$(BUILD)/5_scan.odb,flow/scan_stitch.tcl constraints/$(TOP)_func.sdc))
+
+floorplan: $(BUILD)/4_pdn.odb
+place: $(BUILD)/6_place.odb
+
+# Report the placed design
+$(KEYS)/report.key: $(KEYS)/place.key flow/report.tcl flow/kit.tcl FORCE
+	$(call update_key,$^,$(LAYOUT_VERSION))
+
+$(REPORTS)/summary.txt: $(KEYS)/report.key | $(BUILD)/6_place.odb
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(LAYOUT) flow/report.tcl 2>&1 | tee $(LOGS)/report.log
+
+# Check the placed design, as CI does
+check: $(BUILD)/6_place.odb $(REPORTS)/summary.txt
+	@mkdir -p $(LOGS)
+	CHECK_MODE=func $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/checks_func.log
+	CHECK_MODE=shift $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/checks_shift.log
+	CHECK_DB=$(BUILD)/1_floorplan.odb $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	CHECK_DB=$(BUILD)/6_place.odb $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
+
+# Prove the placed netlist equal to the RTL
+equivalence: $(BUILD)/6_place.odb
+	$(call run_equivalence,$(BUILD)/equivalence)
+
+# Run the early sign-off on the placed design
+early: $(BUILD)/6_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/6_place.def
+
+# Run what CI runs: the bench checks of sign-off, the flow through global
+# placement with its checks, equivalence and the early sign-off
+ci: check-tools
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/ci
+	$(MAKE) check
+	$(MAKE) equivalence
+	$(MAKE) early
+
+# Draw the placed layout
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(BUILD)/6_place.odb flow/picture.tcl
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+clean:
+	rm -rf $(SYNTH_DIR) $(KEYS) $(LOGS) $(REPORTS) $(BUILD)/equivalence $(BUILD)/*.odb $(BUILD)/*.def \
+	    $(BUILD)/*.v $(BUILD)/*.png
+
+FORCE:
