@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below has
 the case that fails, its severity, the fix now in the specification, and the
-test or run that covers it. A cover marked *planned* has not run yet.
+test or run that covers it. The bench runs named below pass in
+``signoff run --only lock,design,bench`` at commit 3681695 (throughput 1800.2
+Mb/s, latency 139 cycles). A cover marked *planned* has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,15 +24,16 @@ test or run that covers it. A cover marked *planned* has not run yet.
      - Sectors follow each other directly. A sector's first step is a restart
        step that stores the previous best final state; pad steps run only
        while no sample waits.
-     - Bench run ``test=workload`` (throughput figure), ``test=drain``
-       (planned)
+     - Bench runs ``test=workload`` (1800.2 Mb/s over eight back-to-back
+       sectors) and ``test=drain`` (idle input after a sector)
    * - R2
      - A saturated distance of 15 with La = +31 gives an extrinsic of -16,
        against the channel and the decoder.
      - serious
      - Companded distances whose top code means "at least 20"; at the top code
        an extrinsic of the sign opposite to the decision is set to 0.
-     - Bench run ``test=apriori`` against the model (planned)
+     - Bench run ``test=apriori`` against the model, with a check of the
+       sign rule on every output pair
    * - R3
      - After a codeword-end drop, sums four steps from the best path differ by
        up to 635 with branch metrics of 127, and the 10-bit compare picks the
@@ -38,15 +41,16 @@ test or run that covers it. A cover marked *planned* has not run yet.
      - serious
      - Branch metrics saturate at 100, so compared sums stay within 500; the
        reachability depth of 4 is proved by exhaustive search.
-     - ``model/reachability.py``; the model's bound check in every run; bench
-       run ``test=r3`` (planned)
+     - ``model/reachability.py`` (D = 4, fails at a one-transition limit or a
+       cap of 128); the model's bound check in every case; bench run
+       ``test=r3``, whose case reaches a spread of exactly 500
    * - R4
      - Clock gates took only the pipeline enable, so gated flops never saw
        their synchronous reset at power-up with idle streams.
      - serious
      - Gate enables are ORed with the synchronized reset; ``rst_det_n`` is held
        for at least 8 running cycles.
-     - Four-state simulation with idle streams; bench run ``test=resets``
+     - Bench run ``test=resets``; four-state simulation with idle streams
        (planned)
    * - R5
      - A tap write in mid-sector either changed detection mid-sector or rebuilt
@@ -54,7 +58,8 @@ test or run that covers it. A cover marked *planned* has not run yet.
      - serious
      - Two table copies; the rebuild fills the inactive copy, which becomes
        active at the next sector's first pair.
-     - Bench run ``test=config`` against the model (planned)
+     - Bench run ``test=config`` against the model (taps, predictor and shift
+       written in mid-sector)
    * - R6
      - An acknowledge already in the ``clk_cfg`` synchronizer when
        ``rst_det_n`` fell raised ``cfg_ack`` with cleared read data.
@@ -62,45 +67,50 @@ test or run that covers it. A cover marked *planned* has not run yet.
      - A detector-ready flag, cleared at once by ``rst_det_n`` and released
        through two ``clk_cfg`` flops, gates ``cfg_ack`` and the read capture;
        a pending request is performed again.
-     - Bench run ``test=resets``, reset at each phase of a read (planned)
+     - Bench run ``test=resets``: ``rst_det_n`` at 20 phases of a read
    * - R7
      - A registered ``ext_ready`` lost or repeated pairs on single-cycle lows.
      - serious
      - A two-entry skid buffer at the east edge advances on ``ext_ready``
        itself; only the pipeline enable uses registered state.
-     - Bench runs ``test=backpressure`` (planned)
+     - Bench runs ``test=backpressure`` with seeds 1 and 2, random
+       ``ext_ready`` with single-cycle lows
    * - R8
      - The enable waited for an a priori pair on the first pass, and for a
        sample during the drain.
      - moderate
      - The enable needs the a priori pair only when the sector uses it, and
        pad steps need no sample.
-     - Bench runs ``test=workload`` (first pass) and ``test=drain`` (planned)
+     - Bench runs ``test=workload`` (first pass, junk on ``apr_valid``) and
+       ``test=drain``
    * - R9
      - With the runner-up alone as competitor, one decided bit of a merge had
        no competitor and left at the cap.
      - moderate
      - Each record keeps a distance for each decided bit and each step starts
        two trackers.
-     - ``model/quality.py`` against max-log-MAP on the same trellis (planned)
+     - ``model/quality.py`` against max-log-MAP on the same trellis: BER
+       1.60e-3 against 1.48e-3 at s = 6, equal at s = 8 (specification,
+       Quality of the window)
    * - R10
      - With a delay of 137, the read of word n met the write of word n + 136
        in the same macro.
      - moderate
      - The rule is on the read-issue distance R, not a multiple of four, at
        most 255.
-     - Wrapper assertion and macro model in every bench run (planned)
+     - The wrapper assertion in every run of ``make bench``, which enables
+       assertions; R = 134
    * - R11
      - A registered best-state search made the last decode read of a bank meet
        its first rewrite.
      - minor
      - The converge read of word 31 is issued in the cycle after its write;
        the search finishes while the read is in flight.
-     - Wrapper assertion in every bench run (planned)
+     - The wrapper assertion in every run of ``make bench``
    * - R12
      - The kit's 32x46 model ORs writes and drives X when idle, corrupting
        words from step 128 on.
      - minor
      - The project's own macro models overwrite, give X for unwritten words and
        outside the cycle after a read.
-     - Every bench run passes step 128 (planned)
+     - Every bench case runs past step 128 with the project's models

@@ -544,3 +544,90 @@ s    Window  BER       BER MAP   Mean diff  Weak bits   Correlation  Top code
 The decisions of the two detectors agree on 99.94% of bits or more. The window
 changes little at this noise, because competing paths merge within a few
 steps, so the window can be chosen for size within 20 to 48.
+
+Floorplan
+---------
+
+Data flows from west to east, and the floorplan follows it. The die is a 2:1
+rectangle sized from the synthesized netlist at 46% utilization of the core,
+178.74 x 89.37 um with a core of 176.58 x 87.21 um (run ``trial-place-1``).
+
+============  =====================================================================
+Region        Contents
+============  =====================================================================
+west          sample skid buffer and port registers, the branch-metric pipeline
+centre-west   the ACS array, whose 16 slices the placer keeps together
+centre        the twelve traceback macros in two columns of six, banks 0 and 1 west
+              and 2 and 3 east, pin edges facing a shared 24 um channel that holds
+              bank control, the decision-word register, the read registers and both
+              pass engines
+east          reorder buffer, output stage and FIFO, error monitor, a priori skid
+              buffer and port registers
+north-east    the four delay macros, flush with the corner, pins west
+south         register bridge and configuration registers, by the south pins
+============  =====================================================================
+
+Each 32x46 macro has its 100 signal pins on one M4 edge, so the west column is
+mirrored and the east column is not. The channel width follows from the buses
+along it: the 138-bit write word to all twelve macros, four banks' address
+and controls, and the 138-bit read word of each pass engine, about 440 wires
+on the vertical layers, take 11 um; the channel's cells (about 8,000 cells)
+take 20 um at 60% fill along the 67 um column. Cells keep 2.16 um (eight rows)
+off every macro.
+
+Pins stand on their edges: ``clk_det`` at the south-west corner, the sample
+stream on the west edge, the a priori and extrinsic streams on the east edge
+below the delay macros, the register port and scan on the south edge. Port
+registers sit at their edges, so each port path is a register and a short
+wire.
+
+Clock tree and power
+--------------------
+
+``clk_det`` enters at the south-west corner. A buffered trunk on M5 and M6
+with a double-width rule carries it to the centre of the sinks, and a balanced
+tree drives the flops, the clock gates and all sixteen macro clock pins, which
+hang on the register tree rather than on a tree of their own. The targets at
+SS are 350 ps of insertion delay and 80 ps of skew, and the port registers are
+clocked within 55 ps of the mean arrival. ``clk_cfg`` drives only the register
+bridge, with a small tree in the south.
+
+The grid runs from the M1 and M2 rails through M5 straps every 5.4 um and M6
+straps to M7 straps every 4.32 um, which the SoC's grid feeds from above. Each
+SRAM has its own denser M5 and M6 straps. The static drop must stay under 2%
+of the supply on each rail with 1.2 mW per 32x46 and 0.9 mW per 64x28 macro
+at the workload's power.
+
+Derived sizes and margins
+-------------------------
+
+===============================  =================================================
+Item                             Size and margin
+===============================  =================================================
+branch metrics                   64 squared errors a bit, 128 metrics a step,
+                                 7 bits, cap 100
+compared sums                    at most 500 apart by the depth-4 proof; the
+                                 modular compare needs 511, a margin of 11
+decision word                    16 records of 8 bits and 10 spare bits, 138 bits,
+                                 three 46-bit macros a bank
+traceback memory                 4 banks of 32 words; the schedule fills,
+                                 converges, decodes and reorders in 128 cycles
+delay line                       4 x 64 = 256 words; read distance R = 134, not a
+                                 multiple of four, at most 255
+latency                          139 cycles measured against the limit of 140
+                                 (bench run ``test=workload``), one cycle of margin
+throughput                       one pair a cycle, 1800.2 Mb/s at 1.111 ns
+register access                  about 5 ``clk_cfg`` cycles from request to
+                                 acknowledge, 9 for a whole four-phase access
+cells at ``WINDOW_BITS`` = 32    42,555 synthesized (6,294 flops), 45,286 placed,
+                                 2,708 taps, 16 macros (run ``trial-place-1``)
+window                           about 142 cells a bit in synthesis, so 20 to 48
+                                 moves the size by -1,700 to +2,300 cells
+===============================  =================================================
+
+The flop count is about twice the plan's 3,400: the branch-metric pipeline
+registers its 128 errors, squares and metrics, each ACS slice registers its
+four candidate sums so that no select mux closes the recursion, and both
+table copies hold their 32 entries in flops. All timing figures rest on the
+macros' typical-only Liberty views with a 10% derate, so they are estimates
+for the paths that touch the macros.
