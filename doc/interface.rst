@@ -36,7 +36,7 @@ Port             Dir  Bits  Clock      Function
 ``cfg_we``       in   1     clk_cfg    1 for a write
 ``cfg_addr``     in   6     clk_cfg    word address
 ``cfg_wdata``    in   16    clk_cfg    write data
-``cfg_rdata``    out  16   clk_cfg    read data, valid while ``cfg_ack`` is high
+``cfg_rdata``    out  16    clk_cfg    read data, valid while ``cfg_ack`` is high
 ``cfg_ack``      out  1     clk_cfg    acknowledge, four-phase
 ``scan_en``      in   1     .          scan shift enable, 0 in functional mode
 ``scan_in``      in   8     .          scan chain inputs, chains 0 to 6 on clk_det, 7 on clk_cfg
@@ -67,7 +67,9 @@ stream:
 A sector is the run of pairs from a pair with ``smp_first`` to the next pair
 with ``smp_last``. The first pair after a reset and the first pair after a
 pair with ``smp_last`` also start a sector, whether or not ``smp_first`` is
-set. Sectors may follow each other with no idle cycle. A sector
+set. A pair with ``smp_first`` inside a sector starts a new sector at once,
+and the sector it cuts ends without a codeword end. Sectors may follow each
+other with no idle cycle. A sector
 holds at least 64 pairs, and every codeword in it is complete: the sector's
 last pair ends a codeword, whose length may then be shorter than the
 configured one. ``ext_first`` and ``ext_last`` mark the same pairs at the
@@ -118,6 +120,9 @@ Register request cut by ``rst_det_n``  The detector-ready flag on the ``clk_cfg`
                                        an acknowledge already crossing is dropped and ``cfg_ack`` does not
                                        rise. Once the reset has ended the request is performed again, on
                                        the reset values. ``cfg_ack`` then rises as for any request.
+Acknowledged request whose             If ``cfg_ack`` was high when ``rst_det_n`` fell and ``cfg_req`` is
+``cfg_req`` outlasts a ``rst_det_n``   still high when that reset ends, the access is performed once more;
+reset                                  a write is applied again, on the reset values.
 Register request cut by ``rst_cfg_n``  The request is abandoned and no acknowledge is given. A write took
                                        effect if the request level had reached the ``clk_det`` side before
                                        the reset, which depends on the phase of the two clocks. Read the
@@ -138,8 +143,8 @@ The master drives ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` and then raises
 master then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The master
 may start the next request once ``cfg_ack`` is low.
 
-A request takes about 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``,
-with two synchronizers on the way. The request is performed in one
+``cfg_ack`` rises about 4 ``clk_cfg`` cycles after ``cfg_req``, with two
+synchronizers on the way, and a whole four-phase access takes about 9. The request is performed in one
 ``clk_det`` cycle. A read returns the register's value in that cycle, so a
 counter read during traffic gives a value between those at the request and at
 the acknowledge. ``cfg_rdata`` holds the last read data until the next request
@@ -183,7 +188,8 @@ Address  Name              Access  Reset    Fields
 40 to 128. The codeword and sector counters count steps taken into the
 detector: a codeword ends at every ``CW_LEN`` bits of a sector and at the
 sector's last pair. Both wrap at 2^32. The error energy is described in the
-specification. A clear and a count in the same cycle leave the counter at 0.
+specification. A clear and a count in the same cycle leave the counter at 0. A clear does
+not change a HI half already captured by a LO read.
 
 When configuration takes effect
 -------------------------------

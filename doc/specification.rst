@@ -70,7 +70,7 @@ The whitened sample, scaled by 32, is
 
     Z(k) = 32 y(k) - p1 y(k-1) - p2 y(k-2)
 
-with |Z| <= 12288. In the first step of a sector, y(2n-1) and y(2n-2) are
+so Z lies within -12288..+12288. In the first step of a sector, y(2n-1) and y(2n-2) are
 taken as 0. The scaled sample is Z'(k) = Z(k) >>> s (11 bits).
 
 Target table
@@ -91,7 +91,7 @@ noiseless whitened sample
 
     G(q) = H0 x(k) + H1 x(k-1) + ... + H5 x(k-5)
 
-with |G| <= 18432. The complement of q has -G(q), so the table holds only the
+so G lies within -18432..+18432. The complement of q has -G(q), so the table holds only the
 32 patterns with a(k-5) = 0:
 
     T(i) = G({0, i}) >>> s,   i = 0..31   (12 bits)
@@ -112,7 +112,7 @@ For each bit k of the step and each of the 64 patterns q:
     ec(k, q) = e clamped to -31..+31
     sq(k, q) = floor(ec^2 / 4)          (0..240)
 
-The a priori cost of deciding bit value b against La is |La| when La > 0 and
+The a priori cost of deciding bit value b against La is abs(La) when La > 0 and
 b = 1, or La < 0 and b = 0, and 0 otherwise.
 
 A radix-4 branch is named by its seven-bit pattern
@@ -445,14 +445,14 @@ sector still in the pipeline keep their own table.
 Pipeline and latency
 --------------------
 
-=============================================  ======
-Part                                           Cycles
-=============================================  ======
-bank schedule (fill, converge, decode, reorder)   128
-input register, branch metrics, ACS, record,      at most 12
+===============================================  ===========
+Part                                             Cycles
+===============================================  ===========
+bank schedule (fill, converge, decode, reorder)  128
+input register, branch metrics, ACS, record,     at most 12
 bank write, bank read, engine, output register
-sample to LLR, without back-pressure              at most 140
-=============================================  ======
+sample to LLR, without back-pressure             at most 140
+===============================================  ===========
 
 The schedule does not depend on ``WINDOW_BITS``, so the latency is the same
 at every window size.
