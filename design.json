@@ -75,7 +75,8 @@
    "+test=r3 +seed=5",
    "+test=config +seed=6",
    "+test=resets +seed=7",
-   "+test=drain +seed=8"
+   "+test=drain +seed=8",
+   "+test=tables +seed=9"
   ]
  },
  "spec": "doc/specification.rst",

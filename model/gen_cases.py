@@ -19,6 +19,12 @@ BRIDGE_PAIRS = 64
 REBUILD_PAIRS = 96
 COPY_FREE_PAIRS = 192
 
+# The bench plays these cases without holding the input for a write. It serves
+# one write and its read-back at a time, about 90 clk_det cycles, so writes are
+# spaced to keep each one inside its own margin.
+UNHELD_CASES = ("tables",)
+UNHELD_SPACING_PAIRS = 96
+
 ADDR_CTRL = model.ADDR_CTRL
 ADDR_CW_LEN = model.ADDR_CW_LEN
 ADDR_METRIC_SHIFT = model.ADDR_METRIC_SHIFT
@@ -111,6 +117,11 @@ def check_writes(case):
                 pending_table = True
     for write in case.writes:
         assert 0 < write.pairs_taken < case.pairs, f"{case.name}: write outside the traffic"
+    if case.name in UNHELD_CASES:
+        taken = sorted(write.pairs_taken for write in case.writes)
+        for earlier, later in zip(taken, taken[1:]):
+            assert later - earlier >= UNHELD_SPACING_PAIRS, \
+                f"{case.name}: writes at pairs {earlier} and {later} too close without an input hold"
 
 
 # cases
@@ -241,6 +252,26 @@ def case_drain(case):
     case.add(3072, first_flag=False)
 
 
+def case_tables(case):
+    # Sector 0 is as short as the rebuild rule allows, so that its table write
+    # must start before any output has left, and the bench never stalls.
+    case.add(161)
+
+    # pairs 1 and 97: METRIC_SHIFT = 0 (s = 4) and CTRL.apr_en = 1 for sector 1
+    case.write(1, ADDR_METRIC_SHIFT, 0x0000)
+    case.write(97, ADDR_CTRL, 0x0001)
+
+    # Sector 1 is noisy at s = 4, so saturated branch metrics compete with
+    # unsaturated ones, and its a priori LLRs charge costs near the cap.
+    sector = case.add(2048, sigma=10.0)
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.2)
+
+    # pair 1161: METRIC_SHIFT = 2 (s = 6), rebuilt into copy 0 after sector 0 has left
+    case.write(1161, ADDR_METRIC_SHIFT, 0x0002)
+    sector = case.add(256, sigma=9.0)
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.2)
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -250,6 +281,7 @@ CASES = {
     "config": case_config,
     "resets": case_resets,
     "drain": case_drain,
+    "tables": case_tables,
 }
 
 

@@ -145,6 +145,8 @@ module sova_detector_tb;
   int apr_gap_per_mille;
   int apr_gap_max;
   int backpressure_from_pair;
+  bit hold_for_writes;
+  bit expect_ready;
 
   // Stream state
   int mode;
@@ -184,6 +186,7 @@ module sova_detector_tb;
 
   // Register port state
   int next_write;
+  int writes_landed;
   bit write_due;
   bit cfg_auto;
   bit cfg_idle;
@@ -553,11 +556,10 @@ module sova_detector_tb;
       report_error($sformatf("%s: address %h reads %h, expected %h", what, addr, rdata, expected));
   endtask
 
-  // Write and read back, accepting the limited CW_LEN as well
-  task automatic cfg_write_check(input logic [5:0] addr, input logic [15:0] data);
+  // Read back a write, accepting the limited CW_LEN as well
+  task automatic cfg_check_readback(input logic [5:0] addr, input logic [15:0] data);
     logic [15:0] rdata;
     logic [15:0] expected;
-    cfg_write(addr, data);
     if (!readback_checkable(addr))
       return;
     cfg_read(addr, rdata);
@@ -586,7 +588,9 @@ module sova_detector_tb;
         data = cfg_words[next_write][15:0];
         $display("[%0.1f ns] cycle %0d: write %h to address %h after %0d pairs", $realtime, cycle, data, addr,
                  cfg_pairs[next_write]);
-        cfg_write_check(addr, data);
+        cfg_write(addr, data);
+        writes_landed++;
+        cfg_check_readback(addr, data);
         next_write++;
         write_due = next_write_due();
       end else begin
@@ -663,6 +667,7 @@ module sova_detector_tb;
     first_output_cycle = -1;
     sectors_done = 0;
     next_write = 0;
+    writes_landed = 0;
     write_due = next_write_due();
     for (int i = 0; i < 64; i++)
       shadow[i] = reset_value(6'(i));
@@ -670,8 +675,10 @@ module sova_detector_tb;
 
   // Offer the next sample pair or leave a gap
   // Hold the input while a register write is due, so that the write lands before the next sector starts.
+  // The tables run does not hold it, because a held input stalls the pipeline and hides a rebuild that
+  // waits for a copy to be freed by a stall.
   function automatic bit sample_may_start();
-    if (smp_next >= in_count || write_due || pad_wait)
+    if (smp_next >= in_count || (write_due && hold_for_writes) || pad_wait)
       return 1'b0;
     if (smp_gap_left > 0) begin
       smp_gap_left--;
@@ -863,12 +870,20 @@ module sova_detector_tb;
         smp_last = in_words[smp_next][29];
       end
       smp_valid = smp_offering;
+
+      // Expect every pair to be taken at once where nothing stalls the pipeline
+      if (expect_ready && smp_offering && smp_next > 0 && smp_ready !== 1'b1)
+        report_error($sformatf("pair %0d of sector %0d waits with smp_ready low, although nothing stalls the pipeline",
+                               smp_next, pair_sector[smp_next]));
       if (!smp_offering && smp_ready === 1'b1 && smp_next > 0 && smp_next < in_count && !pair_first[smp_next])
         last_disturb_cycle = cycle + 1;
       if (smp_offering && smp_ready !== 1'b1)
         last_disturb_cycle = cycle + 1;
       smp_take = smp_offering && (smp_ready === 1'b1);
       if (smp_take) begin
+        if (pair_first[smp_next] && writes_landed < cfg_count && cfg_pairs[writes_landed] <= smp_next)
+          report_error($sformatf("sector %0d starts at pair %0d before the write due after %0d pairs has landed",
+                                 pair_sector[smp_next], smp_next, cfg_pairs[writes_landed]));
         accept_cycle[smp_next] = cycle + 1;
         accept_clean[smp_next] = !backpressure_since_empty;
         last_accept_cycle = cycle + 1;
@@ -1225,8 +1240,15 @@ module sova_detector_tb;
     apr_gap_per_mille = 0;
     apr_gap_max = 1;
     backpressure_from_pair = 0;
+    hold_for_writes = 1'b1;
+    expect_ready = 1'b0;
     case (test_name)
-      "workload", "resets": ;
+      "workload": expect_ready = 1'b1;
+      "tables": begin
+        hold_for_writes = 1'b0;
+        expect_ready = 1'b1;
+      end
+      "resets": ;
       "backpressure": begin
         ext_low_per_mille = 250;
         smp_gap_per_mille = 100;

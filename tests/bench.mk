@@ -13,7 +13,7 @@ BENCH_PERIOD_NS := 1.111
 BENCH_EXTRA_ARGS :=
 
 # One entry per run, with its plusargs
-BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3 config resets drain
+BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3 config resets drain tables
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_backpressure_1 := +test=backpressure +seed=1
 BENCH_ARGS_backpressure_2 := +test=backpressure +seed=2
@@ -23,6 +23,7 @@ BENCH_ARGS_r3 := +test=r3 +seed=5
 BENCH_ARGS_config := +test=config +seed=6
 BENCH_ARGS_resets := +test=resets +seed=7
 BENCH_ARGS_drain := +test=drain +seed=8
+BENCH_ARGS_tables := +test=tables +seed=9
 
 bench_space := $(subst ,, )
 BENCH_ENTRIES := $(foreach run,$(BENCH_RUNS),$(run):$(subst $(bench_space),:,$(BENCH_ARGS_$(run))))

@@ -1,0 +1,279 @@
+Verification of sova_detector
+=============================
+
+``sova_detector`` is verified at its ports against a bit-exact reference
+model. A self-checking testbench, ``sova_detector_tb``, plays the model's
+vectors into the detector, compares every output pair and register value with
+the model's, and checks the stream and register-port rules of the interface in
+every cycle. The same runs pass in Verilator, as sign-off runs them, and in
+the four-state simulator. Sign-off then measures their line and branch
+coverage and the share of injected faults (mutants) that they catch.
+
+Reference model and vectors
+---------------------------
+
+The model computes every bit that the detector shows at its ports, step by
+step rather than cycle by cycle, as described in Reference model, section
+Files. The bench therefore owns all timing: stream gaps, back-pressure,
+register access timing and resets. ``gen_cases.py`` writes each case into
+``tests/cases/`` in the formats of sova_detector specification, section Test
+vectors.
+
+====================================  ==================================================
+Command                               Result
+====================================  ==================================================
+``make cases``                        regenerates ``tests/cases/`` (about 20 s)
+``make cases CHECK_CASES=1``          also fails when the files differ from git
+``make model-check``                  self-test of the model and the reachability proof
+``check_model.py --all-vectors``      replays every committed case from its files
+====================================  ==================================================
+
+The bench issues a vector's register write once the stated number of pairs has
+been taken, and the model applies it before that pair. The generator places
+every write so that the outcome does not depend on the register port's timing
+or on the rebuild time, and asserts these rules. The margins are given in
+Reference model, section Vectors. As a result, in a correct design the next
+sector never waits for a table rebuild.
+
+Testbench
+---------
+
+The testbench instantiates the detector once, with ``clk_det`` at the period
+given by ``+period_ns`` (1.111 ns) and ``clk_cfg`` at 5 ns, at a phase that
+the seed sets. ``+test`` selects the case and the stimulus, and ``+seed``
+seeds the random gaps, back-pressure and register-port hold times. A run
+passes when its last line is ``BENCH PASS``. It stops at the tenth error with
+``BENCH FAIL`` and the first error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Run
+     - Stimulus
+     - Covers
+   * - ``+test=workload``
+     - eight sectors of 4096 bits back to back, no gaps, ``ext_ready`` high, junk on
+       ``apr_valid``
+     - throughput (``FIGURE throughput_mbps``, 1800.18) and latency (139 cycles), sectors
+       with no idle cycle (R1), a priori input off (R8)
+   * - ``+test=backpressure +seed=1`` and ``+seed=2``
+     - ``ext_ready`` low in 25% of cycles, mostly single cycles, sample gaps in 10% of pairs
+     - the output skid buffer (R7), a full pad run under back-pressure
+   * - ``+test=apriori +seed=3``
+     - rare gaps on both inputs
+     - a priori LLRs, the top-code sign rule (R2), s = 8
+   * - ``+test=cwlen +seed=4``
+     - ``ext_ready`` low in 6% of cycles in the second half of the case, rare input gaps
+     - codeword lengths 40 to 128, the limits of ``CW_LEN``, short last codewords
+   * - ``+test=r3 +seed=5``
+     - as ``cwlen``
+     - compared sums at the bound of 500 (R3)
+   * - ``+test=config +seed=6``
+     - as ``cwlen``
+     - table writes in mid-sector, a restarted rebuild, both predictor taps, coloured
+       noise (R5)
+   * - ``+test=resets +seed=7``
+     - reset values and write masks of all 64 addresses, two short sectors
+     - ``rst_det_n`` in mid-traffic after a write, ``rst_cfg_n`` in mid-traffic and across
+       a read, ``rst_det_n`` at 20 phases of a read (R4, R6)
+   * - ``+test=drain +seed=8``
+     - as ``cwlen``
+     - a full pad run with idle input, a first pair without ``smp_first``, status after
+       the pad run
+   * - ``+test=tables +seed=9``
+     - no gaps, ``ext_ready`` high, writes served without holding the input
+     - a rebuild started before any output has left, a rebuild into a copy freed with no
+       stall, saturated branch metrics at s = 4 with a priori costs
+
+The R numbers refer to Design review. In every run but ``tables`` the bench
+holds the sample input while it serves a vector write, so that the write lands
+before the next sector even under back-pressure. A held input stalls the
+pipeline, which can hide a rebuild that starts only after a stall. ``tables``
+therefore serves its writes with the input running, so that its sectors start
+on time only if the rebuild rules hold with no stall at all.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+===============================  ===================================================================
+Item                             Check
+===============================  ===================================================================
+output pairs                     every pair equals the model's (bits, LLRs, ``ext_first``,
+                                 ``ext_last``), in order, and none follows the last one for 300 cycles
+output hold                      an offered pair stays unchanged until ``ext_ready`` takes it
+LLR range and sign rule          ``ext_llr`` is never -32, ``ext_llr`` plus La gives a value of the
+                                 compand table, and no top-code extrinsic opposes its decision
+latency                          at most 140 cycles for every pair that no gap, stall or
+                                 back-pressure delayed
+reset                            ``smp_ready``, ``apr_ready`` and ``ext_valid`` low from the third
+                                 edge in reset to the first edge after it
+unknown values                   no X or Z on any output from the third edge after release
+a priori stream                  ``apr_ready`` low while no sector or ``CTRL`` uses the input, and
+                                 every a priori pair of the case taken
+register writes                  each write reads back as written, with ``CW_LEN`` limited to 40..128
+status and counters              ``STATUS``, ``ERR``, ``CW_COUNT`` and ``SEC_COUNT`` against the
+                                 model after every full pad run and at the end of the case
+register port protocol           ``cfg_ack`` only for a request, never within two ``clk_cfg`` edges of
+                                 ``rst_det_n``, high until ``cfg_req`` falls, read data 0 for a write
+                                 and stable while acknowledged, both cleared within three edges of
+                                 ``rst_cfg_n``
+memories                         one access a cycle in each macro (the wrappers' assertions, R10 and
+                                 R11), and no unknown control or address (the models' errors)
+progress                         a failure after 4,000 cycles with no pair taken or delivered, and
+                                 a watchdog of 20 cycles a pair plus 100,000
+===============================  ===================================================================
+
+The ``workload`` and ``tables`` runs also require every sample pair after the
+first to be taken in the cycle it is offered, because nothing stalls their
+pipeline. In ``tables``, which does not hold the input for writes, the bench
+also fails when a sector starts before a write due within the previous sector
+has landed.
+
+Running the bench
+-----------------
+
+Run ``make bench`` for the two-state runs and ``make bench-4state`` for the
+four-state runs. Both print one line for each run and leave the logs in
+``build/bench/logs`` and ``build/bench/4state``. The run list and the
+plusargs are in ``tests/bench.mk``, and ``design.json`` repeats the plusargs
+for sign-off.
+
+==================  ==========  ===========  ==========
+Run                 Pairs       Verilator    Four-state
+==================  ==========  ===========  ==========
+workload            16,384      334 ms       1,060 ms
+backpressure_1      3,072       92 ms        798 ms
+backpressure_2      3,072       90 ms        955 ms
+apriori             8,192       146 ms       843 ms
+cwlen               6,028       164 ms       735 ms
+r3                  576         49 ms        371 ms
+config              10,240      236 ms       866 ms
+resets              164         115 ms       491 ms
+drain               6,144       162 ms       955 ms
+tables              2,465       82 ms        680 ms
+total               56,337      1.5 s        7.8 s
+==================  ==========  ===========  ==========
+
+The Verilator figures exclude the build (about 40 s), and the total stays far
+below the 40 s that sign-off allows for all runs together. ``make bench``
+enables assertions (``--assert``), as sign-off does.
+
+Four-state runs
+---------------
+
+The four-state simulator runs the same testbench, RTL and macro models with
+the same plusargs. Every flop and memory word starts unknown, and the macro
+models return X for a word never written (R12). These runs therefore show that
+reset clears every flop whose value reaches a port, that no word read before
+it was written reaches a port, and that the clock gates pass the reset (R4).
+The bench's check of unknown outputs applies from the third ``clk_det`` edge
+after reset release.
+
+Coverage
+--------
+
+Sign-off's coverage check runs every run with line and branch coverage and
+counts a module's instances as one. With the nine runs and with all ten, it
+reached 100% of lines (764 of 764) and 99.7% of branches (346 of 347). The branch never taken is the
+saturation of the error monitor's 32-bit sum
+(``energy_q <= sum[32] ? 32'hFFFF_FFFF : sum[31:0]``). One bit adds at most
+256 squared (65,536) to the sum, so a sector must hold at least 32,768 pairs of
+extreme samples to reach 2^32. The longest bench sector holds 3,072 pairs.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over the whole RTL and 20 more in control logic,
+each one bit of an operator, condition, constant or register inverted or
+stuck, or a lost reset. A mutant is caught when a run fails or hangs. Mutants
+that a proof shows to change no output are replaced, and so are those that
+change only an idle RAM's pins.
+
+=====================================  =================  ==================
+Sign-off run                           All (bar 85%)      Control (bar 70%)
+=====================================  =================  ==================
+nine runs, before ``tables``           26 of 30           17 of 20
+ten runs, with ``tables``              28 of 30           19 of 20
+=====================================  =================  ==================
+
+The seven survivors of the nine-run draw and their verdicts are below. Each
+killed mutant was also applied by hand to a copy of the RTL, and only the
+``tables`` run failed on it.
+
+====  ================================================  ===========================================
+No.   Mutant                                            Verdict
+====  ================================================  ===========================================
+10    ``bm_run_en_q`` in the branch-metric pipeline     cannot show at the ports, see below
+      loses its reset
+12    bit 2 of the error magnitude of pattern 29        killed by ``tables``, output pair 843
+      (second bit) stuck at 0 in ``value >= 20``        differs from the model
+18    ``ack_q`` stuck at 1 in the register bridge's     cannot show under the interface, see below
+      ``finish``
+19    saturated branch metric 96 instead of 100         killed by ``tables``, output pair 173
+      (bit 2 of ``BM_MAX`` inverted, one branch)        differs from the model
+94    ``filled_q`` of the reorder buffer stuck at 1     cannot show at the ports, see below
+97    the condition that updates ``out_copy_q`` in      killed by ``tables``, pair 2211 (the third
+      the output stage inverted                         of sector 2) waits with ``smp_ready`` low
+102   ``swapped_q`` of the target table stuck at 1      killed by ``tables``, pair 163 (the third
+                                                        of sector 1) waits with ``smp_ready`` low
+====  ================================================  ===========================================
+
+Mutant 10 is masked by the pipeline. The branch-metric clock gate is enabled
+during reset, and ``bm_run_en_q`` loads ``run_en_q[3]``, which reset clears at
+its first edge. From the second of at least eight reset cycles on, the flop
+holds 0 in both designs.
+
+Mutant 18 changes ``finish`` only while a request is pending and not yet
+acknowledged with ``cfg_req`` low. A master may lower ``cfg_req`` early only
+when ``rst_cfg_n`` cuts the request, and the bridge's own reset follows two
+``clk_cfg`` edges later. In those two edges the mutant withdraws the request
+one edge early. Whether the cut access reaches ``clk_det`` depends on the
+phase of the clocks, and ``cfg_ack`` and ``cfg_rdata`` may take up to three
+edges to clear (Interface of sova_detector, section Resets), so no test can
+require either outcome.
+
+Mutant 94 makes the first decode epoch after reset present 32 reset entries
+to the output stage. Their valid bit is 0, so they push no output, and their
+only effect is that ``out_copy_valid`` rises about 32 steps early with copy 0.
+Before the first real output, the target table then finds copy 1 free until
+the first swap and copy 0 not free after it, exactly as it does from the swap
+flag. The two rules differ only after a second swap, which needs a rebuild into
+copy 0, which waits until a step of copy 1 has left the output stage.
+
+Mutant 97 lets a rebuild start only after a stall, and mutant 102 only after
+the first output has left. In the other runs a held input or back-pressure
+always supplied the stall in time, and no first sector was short enough.
+``tables`` runs with no stall at all, writes a table register in a first
+sector of 161 pairs and starts each sector as early as the rebuild rule
+allows, so a late rebuild makes a first pair wait.
+
+Mutant 19 lowers one saturated branch metric to 96. Mutant 12 lowers the capped
+metric of one pattern to a small value when its error magnitude is 20 to 23
+and, below 23, its a priori cost is large. Either matters only where the
+altered metric competes within 20 of a winning sum. Sector 1 of ``tables`` runs
+at s = 4 with noise of sigma 10 and strong a priori LLRs, so most branch
+metrics saturate and compete with unsaturated ones. The model, with each
+mutant applied to its branch metrics, predicts 420 differing output pairs for
+mutant 19 and 23 in four places for mutant 12.
+
+What is not verified
+--------------------
+
+* Only ``WINDOW_BITS`` = 32 is simulated. ``gen_cases.py --window N`` writes
+  vectors for other window sizes, but no run uses them.
+* Scan shift is not simulated. The bench holds ``scan_en`` at 0 and checks
+  ``scan_out`` only for unknown values.
+* No case cuts a sector with ``smp_first`` inside it.
+* No run writes ``CLEAR``. Its clear logic is reached only through reset.
+* The counters are not run to their wrap at 2^32, and the error energy is not
+  run to its saturation.
+* ``STATUS`` is read only after pad runs and at the end of a case, so its
+  rebuild bits are not checked while a rebuild runs.
+* ``clk_det`` runs only at 1.111 ns and ``clk_cfg`` only at 5 ns, and one
+  phase between them is used in each run.
+* The runs here simulate the RTL with the project's macro models. Runs on the
+  synthesized and final netlists belong to sign-off and are not reported here.
+* The detector's error rate against a max-log-MAP detector is measured on the
+  model alone (sova_detector specification, section Quality of the window).
+  The RTL is shown only to equal the model.
