@@ -1,0 +1,71 @@
+# Project checks outside sign-off
+
+SCRIPTS_DIR := build/scripts
+RTL_LIST ?= rtl/files.f
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+# The final layout once it exists, else the placed one
+SCAN_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/6_place.v)
+SCAN_DAMAGE ?=
+CLOCK_DEF ?= build/flow/final.def
+CLOCK_SPEF_DIR ?= build/signoff/sova_detector/parasitics
+CLOCK_CORNERS := SS TT FF
+FIGURES_DEF ?= $(firstword $(wildcard build/flow/final.def) build/flow/6_place.def)
+FIGURES_BENCH_LOG ?= $(firstword $(wildcard build/bench/logs/workload.log) $(SCRIPTS_DIR)/bench/logs/workload.log)
+OWN_CHECKS := scan-shift reset-check clock-report figures
+
+.PHONY: $(OWN_CHECKS) own-checks
+
+# Shift a pattern through every scan chain of the netlist
+# SCAN_DAMAGE=swap, cut or hold plants a fault in a copy first.
+scan-shift:
+	@THREADS=$(THREADS) scripts/scan_shift.sh $(SCAN_NETLIST) \
+	    $(SCRIPTS_DIR)/scan$(if $(SCAN_DAMAGE),_$(SCAN_DAMAGE)) $(SCAN_DAMAGE)
+
+# Reset the RTL in four states with idle streams, then pass one sector
+reset-check:
+	@test -n "$(FOUR_STATE_SIM_VERSION)" || { echo "reset-check: the four-state simulator is not installed"; exit 1; }
+	@mkdir -p $(SCRIPTS_DIR)/reset
+	@grep -v '^[[:space:]]*\(//\|#\|$$\)' $(RTL_LIST) > $(SCRIPTS_DIR)/reset/files.f
+	@printf '%s\n' $(sort $(wildcard sim/*.sv)) tb/reset_idle_tb.sv >> $(SCRIPTS_DIR)/reset/files.f
+	@$(call FOUR_STATE_RUN,$(SCRIPTS_DIR)/reset/files.f,reset_idle_tb,1) 2>&1 | tee $(SCRIPTS_DIR)/reset/run.log \
+	    && grep -q '^RESET CHECK PASS' $(SCRIPTS_DIR)/reset/run.log \
+	    || { echo "reset-check: FAIL, log in $(SCRIPTS_DIR)/reset/run.log"; exit 1; }
+
+# Measure clock insertion and skew at each corner, one session a corner
+clock-report:
+	@mkdir -p $(SCRIPTS_DIR)/clock
+	@rm -f $(SCRIPTS_DIR)/clock/*.txt $(SCRIPTS_DIR)/clock_report.txt
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    echo "clock-report: $$corner corner, log in $(SCRIPTS_DIR)/clock/$$corner.log"; \
+	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+	    CLOCK_TABLE=$(SCRIPTS_DIR)/clock/$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	        openroad -exit -no_splash scripts/clock_report.tcl > $(SCRIPTS_DIR)/clock/$$corner.log 2>&1 \
+	        || failed=$$((failed + 1)); \
+	    grep '^clock_report:' $(SCRIPTS_DIR)/clock/$$corner.log \
+	        || { echo "clock-report: $$corner gave no report"; failed=$$((failed + 1)); }; \
+	done; \
+	cat $(foreach corner,$(CLOCK_CORNERS),$(SCRIPTS_DIR)/clock/$(corner).txt) > $(SCRIPTS_DIR)/clock_report.txt; \
+	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL at $$failed corners"; exit 1; fi; \
+	echo "clock-report: pass, table in $(SCRIPTS_DIR)/clock_report.txt"
+
+# Print the layout and bench figures against their limits
+# The workload run is made here only when the bench has left no log.
+figures:
+	@if [ ! -f $(FIGURES_BENCH_LOG) ]; then \
+	    echo "figures: no workload log, running the workload"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench BENCH_RUNS=workload BENCH_DIR=$(SCRIPTS_DIR)/bench; \
+	fi
+	@python3 scripts/figures.py --def $(FIGURES_DEF) --bench-log $(FIGURES_BENCH_LOG) --platform $(PLATFORM_DIR)
+
+# Run every check above, each even when another fails
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own-checks: $$check"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "own-checks: $$check FAILED"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
