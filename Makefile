@@ -15,11 +15,13 @@ export FLOW_DIR := $(BUILD)
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check equivalence early picture ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final check equivalence early picture picture-routed signoff ci \
+    clean FORCE
 
 include tools/tools.mk
 include model/model.mk
 include tests/bench.mk
+include scripts/scripts.mk
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 # Slow-corner views, for the equivalence check
@@ -72,8 +74,28 @@ $(eval $(call stage,pdn,4_pdn.odb,pins,$(BUILD)/3_pins.odb))
 $(eval $(call stage,scan_swap,5_scan.odb,pdn,$(BUILD)/4_pdn.odb))
 $(eval $(call stage,place,6_place.odb,scan_swap,$(BUILD)/5_scan.odb,flow/scan_stitch.tcl constraints/$(TOP)_func.sdc))
 
+$(eval $(call stage,cts,7_cts.odb,place,$(BUILD)/6_place.odb,flow/corners.tcl constraints/$(TOP)_func.sdc))
+$(eval $(call stage,route_global,8_groute.odb,cts,$(BUILD)/7_cts.odb,flow/corners.tcl constraints/$(TOP)_func.sdc))
+$(eval $(call stage,route_detail,9_route.odb,route_global,$(BUILD)/8_groute.odb,flow/corners.tcl flow/routing.tcl constraints/$(TOP)_func.sdc))
+$(eval $(call stage,eco,final.odb,route_detail,$(BUILD)/9_route.odb,flow/corners.tcl flow/routing.tcl constraints/$(TOP)_func.sdc))
+
 floorplan: $(BUILD)/4_pdn.odb
 place: $(BUILD)/6_place.odb
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/9_route.odb
+eco: $(BUILD)/final.odb
+
+# Merge the final DEF with the cell layouts into GDS
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+$(KEYS)/gds.key: $(KEYS)/eco.key flow/merge_gds.py FORCE
+	$(call update_key,$^,$(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
+
+$(BUILD)/final.gds: $(KEYS)/gds.key | $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
+
+final: $(BUILD)/final.gds
 
 # Report the placed design
 $(KEYS)/report.key: $(KEYS)/place.key flow/report.tcl flow/kit.tcl FORCE
@@ -115,8 +137,20 @@ $(BUILD)/placed.png: $(BUILD)/6_place.odb flow/picture.tcl
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
+# Draw the routed layout
+picture-routed: $(BUILD)/routed.png
+
+$(BUILD)/routed.png: $(BUILD)/final.odb flow/picture_routed.tcl
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl 2>&1 | tee $(LOGS)/picture_routed.log
+
+# Build to GDS and run the whole sign-off
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) own-checks
+
 clean:
 	rm -rf $(SYNTH_DIR) $(KEYS) $(LOGS) $(REPORTS) $(BUILD)/equivalence $(BUILD)/*.odb $(BUILD)/*.def \
-	    $(BUILD)/*.v $(BUILD)/*.png
+	    $(BUILD)/*.v $(BUILD)/*.png $(BUILD)/*.gds
 
 FORCE:

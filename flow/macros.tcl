@@ -63,10 +63,13 @@ if {[llength $banks] != 12} { error "macros: found [llength $banks] traceback ma
 
 # Stack six macros a column, banks 0 and 1 west and banks 2 and 3 east, each
 # bank's three slices together. Pitches are whole M4 tracks.
+# The M4 obstruction that covers each macro is wide metal, which wants 72 nm
+# to its neighbour, so stacked macros stand that far apart at least.
+set wide_spacing 0.072
 set master [[lindex $banks 0 2] getMaster]
 set width [microns [$master getWidth]]
 set height [microns [$master getHeight]]
-set pitch [on_grid $height $y_grid up]
+set pitch [on_grid [expr {$height + $wide_spacing}] $y_grid up]
 set column_height [expr {5 * $pitch + $height}]
 if {$column_height + 2 * $halo > $core_uy - $core_ly} {
     error "macros: a column of six ($column_height um) does not fit the core height"
@@ -89,7 +92,7 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $banks]] {
 }
 
 # Delay line
-# The four 64x28 macros stack flush against the north-east corner of the core,
+# The four 64x28 macros stack against the north-east corner of the core,
 # pins west towards the output stage, so no short rows are left beside them.
 set delays {}
 foreach inst [instances_of fakeram7_64x28] {
@@ -102,7 +105,7 @@ if {[llength $delays] != 4} { error "macros: found [llength $delays] delay macro
 set master [[lindex $delays 0 1] getMaster]
 set width [microns [$master getWidth]]
 set height [microns [$master getHeight]]
-set pitch [on_grid $height $y_grid up]
+set pitch [on_grid [expr {$height + $wide_spacing}] $y_grid up]
 set x [on_grid [expr {$core_ux - $width}] $x_grid]
 set top_y [on_grid [expr {$core_uy - $height}] $y_grid]
 foreach entry [lsort -integer -index 0 $delays] {

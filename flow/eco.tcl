@@ -1,0 +1,79 @@
+# Timing ECO on the routed design
+
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/routing.tcl
+
+# Read the routed design
+read_db $flow_dir/9_route.odb
+set ::clock_tree_built 1
+read_corners func
+free_scan_enable
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Time it on extracted wires
+time_extracted $flow_dir/eco_start.spef
+report_corners eco_start
+
+# Find what is left at either corner
+proc setup_left {} {
+    expr {min([sta::worst_slack -max -scene ss], [sta::worst_slack -max -scene ff])}
+}
+proc hold_left {} {
+    expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}
+}
+proc limits_left {} {
+    expr {min([sta::max_slew_check_slack], [sta::max_capacitance_check_slack])}
+}
+
+# Repair what fails and route the changes
+# Each step runs only where its check fails, so that a clean design passes
+# through unchanged and the routed design stands as the final one. A round
+# sizes and buffers, places the new cells, routes the nets that changed,
+# writes the result and extracts again, up to three rounds. Fillers make way
+# for the new cells and come back after. The result is written before the
+# extraction, which drops the router's patches.
+foreach suffix {odb def v} {
+    file copy -force $flow_dir/9_route.$suffix $flow_dir/final.$suffix
+}
+set round 0
+while {min([setup_left], [hold_left], [limits_left]) < 0 && $round < 3} {
+    incr round
+    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, limits %.3f" \
+        $round [setup_left] [hold_left] [limits_left]]
+    remove_fillers
+    global_route -start_incremental
+    if {[limits_left] < 0} { repair_design }
+    if {[setup_left] < 0} { repair_timing -setup -setup_margin 5 }
+    if {[hold_left] < 0} { repair_timing -hold -hold_margin 5 }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args -output_drc $reports/drc_eco.rpt -verbose 0
+    if {[check_antennas -report_file $reports/antenna_eco.rpt] > 0} {
+        repair_antennas -ratio_margin 10
+        detailed_route {*}$route_args -output_drc $reports/drc_eco.rpt -verbose 0
+    }
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement
+    write_db $flow_dir/final.odb
+    write_def $flow_dir/final.def
+    write_verilog $flow_dir/final.v
+    time_extracted $flow_dir/eco_round_$round.spef
+    report_corners eco_round_$round
+}
+if {$round == 0} {
+    puts "eco: nothing to repair"
+}
+
+# Count what the router left
+puts "eco: [check_routes $reports/drc_check_final.rpt] rule violations, [check_antennas] antenna violations"
+
+# Report the final timing
+report_corners final
+report_cell_counts final
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} > $reports/paths_final_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} > $reports/hold_final_ff.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
