@@ -16,7 +16,7 @@ LLR_LIMIT = 31
 CODE_TOP = 7
 DEAD_RECORD = (CODE_TOP << 5) | (CODE_TOP << 2)
 SECTOR_MIN_PAIRS = 64
-WINDOW_DEFAULT = 32
+WINDOW_DEFAULT = 46
 PAD_LATENCY_DEFAULT = 136
 
 # compand table, lower edge of each code is also its value

@@ -1,6 +1,6 @@
 // SOVA detector top level
 module sova_detector #(
-  parameter int WINDOW_BITS = 32
+  parameter int WINDOW_BITS = 46
 ) (
   input  logic clk_det,
   input  logic rst_det_n,
