@@ -144,6 +144,11 @@ $(BUILD)/routed.png: $(BUILD)/final.odb flow/picture_routed.tcl
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl 2>&1 | tee $(LOGS)/picture_routed.log
 
+# Shrink the layout pictures for the documents
+doc-images: $(BUILD)/placed.png $(BUILD)/routed.png
+	convert $(BUILD)/placed.png -resize 900x -colors 64 -strip doc/images/placed.png
+	convert $(BUILD)/routed.png -resize 900x -colors 64 -strip doc/images/routed.png
+
 # Build to GDS and run the whole sign-off
 signoff: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(THREADS)

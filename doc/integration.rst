@@ -1,47 +1,47 @@
 Integration of sova_detector
 ============================
 
-The detector is delivered as a hard block of 178.74 x 89.37 um in ASAP7,
+The detector is delivered as a hard block of 181.44 x 90.72 um in ASAP7,
 placed and routed flat with the 7.5-track cells and sixteen SRAM macros. It
 uses the metal layers M1 to M7 for its signals, its clock and its supply
-grid, and nothing above M7. This page tells you where its pins are, how its
-clocks arrive, where your supply grid must reach it, and which timing views
-you can build. The function and timing of each port are given in the
-interface document (Interface of sova_detector).
+grid, and nothing above M7. The function and timing of each port are given
+in the interface document (Interface of sova_detector).
 
 Outline and pins
 ----------------
 
-Coordinates are in um from the lower-left corner of the die. The core lies
-1.08 um inside the die on every side.
+Coordinates are in um from the lower-left corner of the die, and the final
+DEF gives the exact place of every pin. The core lies 1.08 um inside the die
+on every side.
 
 ==========================================  =====  =====  ==========================
 Ports                                       Edge   Layer  Place along the edge
 ==========================================  =====  =====  ==========================
 ``clk_det``                                 south  M5     x = 3.0
 ``rst_det_n``                               south  M5     x = 10.0
-``smp_*``                                   west   M4     y = 51.8 to 59.8
-``apr_*``, ``ext_*``                        east   M4     y = 50.8 to 60.5
-``clk_cfg``, ``rst_cfg_n``, ``cfg_*``,      south  M5     x = 53.6 to 125.2
+``smp_*``                                   west   M4     y = 64.5 to 73.9
+``apr_*``, ``ext_*``                        east   M4     y = 54.8 to 62.2
+``clk_cfg``, ``rst_cfg_n``, ``cfg_*``,      south  M5     x = 54.4 to 127.0
 ``scan_en``, ``scan_in``, ``scan_out``
 ``VDD``, ``VSS``                            top    M7     straps over the whole height
 ==========================================  =====  =====  ==========================
 
 The sample stream faces the equalizer on the west, and the a priori and
 extrinsic streams face the LDPC decoder on the east, below the four delay
-macros in the north-east corner. Every signal port has a buffer or a port
-register close to its pin, so the wire inside the block is short.
+macros in the north-east corner. Every signal port has a buffer of its own
+inside the block.
 
 Clocks
 ------
 
 ``clk_det`` enters at the south-west corner, beside the clock synthesizer of
 the front end. A trunk of four buffers on wide M5 and M6 wires carries it
-about 136 um to the centre of its sinks, and a balanced tree of buffers on
-the upper clock layers drives the 6,255 flops, the ten clock gates and the
-clock pins of all sixteen SRAMs. The SRAMs hang on the same tree as the
-registers, so they see the same insertion delay. ``clk_cfg`` drives only the
-register bridge, through a small tree by the south pins.
+about 139 um to the centre of its sinks. From there a balanced tree of about
+220 buffers, whose upper levels also run on M5 and M6, drives the 6,487
+flops, the ten clock gates and the clock pins of all sixteen SRAMs. The SRAMs
+hang on the same tree as the registers, so they are clocked with the
+registers and not ahead of them. ``clk_cfg`` drives only the register
+bridge, through a small tree by the south pins.
 
 The table gives the mean arrival of each clock at the registers, which is the
 insertion delay that you balance the equalizer's and the decoder's clocks
@@ -49,18 +49,18 @@ against. The port budgets in the block's constraints count from this mean, so
 a port meets its budget when your clock reaches the far register at the same
 time.
 
-=======  ==========================  ==========================  =====================
-Corner   ``clk_det`` mean arrival     ``clk_cfg`` mean arrival     ``clk_det`` skew
-=======  ==========================  ==========================  =====================
-SS       222 ps                      52 ps                       22 ps
-TT       166 ps                      38 ps
-FF       137 ps                      32 ps
-=======  ==========================  ==========================  =====================
+=======  ==================  ==================
+Corner   ``clk_det``         ``clk_cfg``
+=======  ==================  ==================
+SS       237 ps              51 ps
+TT       179 ps              38 ps
+FF       149 ps              31 ps
+=======  ==================  ==================
 
-The port registers of ``clk_det`` are clocked within 10 ps of the mean at
-every corner, and the clock pins see at most 43 ps of slew at TT. The figures
-are those of the sign-off run on the final layout, with extracted wires and
-5% derates.
+The registers of ``clk_det`` lie within 25 ps of each other, its port
+registers within 13 ps of the mean at every corner, and the clock pins see
+at most 44 ps of slew at TT. The figures are those of the sign-off run on the
+final layout, with extracted wires and 5% derates.
 
 Supply grid
 -----------
@@ -79,7 +79,7 @@ via onto every M7 strap of the same supply that it crosses:
 Supply  M8 strap centres                     Feed points
 ======  ===================================  ======================
 VDD     y = 6.48 + 10.8 k um, k = 0 to 7     328
-VSS     y = 11.88 + 10.8 k um, k = 0 to 7    328
+VSS     y = 11.88 + 10.8 k um, k = 0 to 7    336
 ======  ===================================  ======================
 
 The sign-off feeds the block at exactly these crossings, listed under
@@ -90,17 +90,18 @@ script with ``FEED_PITCH`` set to it, and run the sign-off again.
 IR budget
 ~~~~~~~~~
 
-The block takes 82 mW at TT on the sustained workload, 18 mW of it in the
-SRAMs (1.2 mW for each 32x46 and 0.9 mW for each 64x28 macro, as the
-specification states). Its own static drop, from the feed points to the
-cells, is at most 2% of the supply on each rail:
+The block takes 82.1 mW at TT on the sustained workload. Of that, 59.0 mW
+is in the SRAMs, their Liberty power together with the 1.2 mW for each 32x46
+and 0.9 mW for each 64x28 macro that the specification adds. Its own static
+drop, from the feed points to the cells, must stay within 2% of the supply on
+each rail:
 
-======  ==============  =========================================
-Rail    Static drop     Worst place
-======  ==============  =========================================
-VDD     (to come)
-VSS     (to come)
-======  ==============  =========================================
+======  ===================  ==============================================
+Rail    Static drop          Worst place
+======  ===================  ==============================================
+VDD     12.4 mV (1.78%)      top 64x28 delay macro, at (170.3, 85.4)
+VSS     11.5 mV (1.65%)      third 64x28 delay macro, at (170.3, 72.8)
+======  ===================  ==============================================
 
 The drop in your grid down to the feed points comes on top of these, so your
 share of the chip's budget is what remains of it after the block's 2%.

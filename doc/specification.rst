@@ -550,7 +550,8 @@ Floorplan
 
 Data flows from west to east, and the floorplan follows it. The die is a 2:1
 rectangle sized from the synthesized netlist at 46% utilization of the core,
-178.74 x 89.37 um with a core of 176.58 x 87.21 um (run ``trial-place-1``).
+181.44 x 90.72 um with a core of 179.28 x 88.56 um at a window of 46 (run
+``final-w46``; 178.74 x 89.37 um at 32).
 
 ============  =====================================================================
 Region        Contents
@@ -619,13 +620,16 @@ latency                          139 cycles measured against the limit of 140
 throughput                       one pair a cycle, 1800.2 Mb/s at 1.111 ns
 register access                  about 5 ``clk_cfg`` cycles from request to
                                  acknowledge, 9 for a whole four-phase access
-cells at ``WINDOW_BITS`` = 32    42,555 synthesized (6,294 flops), 45,286 placed,
-                                 2,708 taps, 16 macros (run ``trial-place-1``)
-window                           about 142 cells a bit in synthesis, so 20 to 48
-                                 moves the size by -1,700 to +2,300 cells
+cells                            ``WINDOW_BITS`` = 46: 43,952 synthesized (6,526
+                                 flops), 47,968 placed with 242 clock and 897
+                                 hold buffers, 2,755 taps, 16 macros (run
+                                 ``final-w46``); 45,469 placed at 32
+window                           about 111 placed cells a bit; 46 is the value
+                                 nearest 48,000 placed cells (run
+                                 ``window-size``)
 ===============================  =================================================
 
-The flop count is about twice the plan's 3,400: the branch-metric pipeline
+The flop count is about twice the plan's 3,400 (6,294 at a window of 32): the branch-metric pipeline
 registers its 128 errors, squares and metrics, each ACS slice registers its
 four candidate sums so that no select mux closes the recursion, and both
 table copies hold their 32 entries in flops. All timing figures rest on the

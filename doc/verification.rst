@@ -260,10 +260,13 @@ mutant 19 and 23 in four places for mutant 12.
 What is not verified
 --------------------
 
-* Only ``WINDOW_BITS`` = 32 is simulated. ``gen_cases.py --window N`` writes
-  vectors for other window sizes, but no run uses them.
-* Scan shift is not simulated. The bench holds ``scan_en`` at 0 and checks
-  ``scan_out`` only for unknown values.
+* Only the default ``WINDOW_BITS`` of 46 is simulated at the top level (the
+  vectors were 32 before the window was chosen, and the back end's unit
+  checks ran 20, 32 and 48). ``gen_cases.py --window N`` writes vectors for
+  other window sizes, but no run uses them.
+* The testbench holds ``scan_en`` at 0 and checks ``scan_out`` only for
+  unknown values. Scan shift is simulated on the final netlist by the
+  project's own scan-shift check (see Sign-off scripts below), not on the RTL.
 * No case cuts a sector with ``smp_first`` inside it.
 * No run writes ``CLEAR``. Its clear logic is reached only through reset.
 * The counters are not run to their wrap at 2^32, and the error energy is not
@@ -277,3 +280,24 @@ What is not verified
 * The detector's error rate against a max-log-MAP detector is measured on the
   model alone (sova_detector specification, section Quality of the window).
   The RTL is shown only to equal the model.
+
+Sign-off scripts
+----------------
+
+``make own-checks`` runs the checks that the sign-off command does not make.
+
+==================  ==========================================================  =========================
+Target              What it checks                                              Shown failing on
+==================  ==========================================================  =========================
+``scan-shift``      traces the eight chains in the final netlist from           two SI pins swapped, a cut
+                    ``scan_in`` to ``scan_out`` and shifts a pattern through    SI pin, one flop with its
+                    each with the kit's cell models, at the chain's length      scan enable tied low
+                    and polarity
+``reset-check``     four-state simulation: reset with both streams idle,        the clock-gate enable
+                    then register reads and a short sector; no output may be    without the reset (R4),
+                    unknown after release                                       also a sign-off fault
+``clock-report``    insertion delay and skew of both clocks at SS, TT and FF,   a database with no tree
+                    counting flops and macro clock pins; 350 ps and 80 ps
+``figures``         SLVT share (at most 32%), utilization, latency and          a log without figures
+                    throughput from the bench
+==================  ==========================================================  =========================

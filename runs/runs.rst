@@ -30,3 +30,43 @@ macros are estimates.
      - not routed
      - 45,286
      - 6,597.6
+   * - ``route-w32`` first whole run
+     - 6e94051 (RTL)
+     - GDS and whole sign-off (FAIL: structure, crossings, 2 DRC markers)
+     - +44.3
+     - 0
+     - +8.1 (FF)
+     - 1 edge at global route, 0 after detailed route
+     - 2
+     - 46,347
+     - 6,689
+   * - ``route-w32`` second whole run
+     - 5da161f
+     - GDS and whole sign-off (all checks but record)
+     - +45.1
+     - 0
+     - +9.0 (FF)
+     - 1 edge at global route, 0 after detailed route
+     - 0
+     - 46,347
+     - 6,689
+   * - ``place-w44`` (window size)
+     - b563064 with a window of 44
+     - placement
+     - +50.1
+     - 0
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 46,802
+     - not read
+   * - ``final-w46``
+     - b34fc08
+     - GDS and whole sign-off (FAIL: VDD drop 2.51%)
+     - +46.4
+     - 0
+     - +9.4 (FF)
+     - 2 edges at global route, 0 after detailed route
+     - 0
+     - 47,968
+     - 6,918

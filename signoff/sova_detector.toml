@@ -487,6 +487,7 @@ sources.VSS = [
     ["M7", 167.240, 11.880],
     ["M7", 171.560, 11.880],
     ["M7", 175.880, 11.880],
+    ["M7", 180.200, 11.880],
     ["M7", 3.080, 22.680],
     ["M7", 7.400, 22.680],
     ["M7", 11.720, 22.680],
@@ -528,6 +529,7 @@ sources.VSS = [
     ["M7", 167.240, 22.680],
     ["M7", 171.560, 22.680],
     ["M7", 175.880, 22.680],
+    ["M7", 180.200, 22.680],
     ["M7", 3.080, 33.480],
     ["M7", 7.400, 33.480],
     ["M7", 11.720, 33.480],
@@ -569,6 +571,7 @@ sources.VSS = [
     ["M7", 167.240, 33.480],
     ["M7", 171.560, 33.480],
     ["M7", 175.880, 33.480],
+    ["M7", 180.200, 33.480],
     ["M7", 3.080, 44.280],
     ["M7", 7.400, 44.280],
     ["M7", 11.720, 44.280],
@@ -610,6 +613,7 @@ sources.VSS = [
     ["M7", 167.240, 44.280],
     ["M7", 171.560, 44.280],
     ["M7", 175.880, 44.280],
+    ["M7", 180.200, 44.280],
     ["M7", 3.080, 55.080],
     ["M7", 7.400, 55.080],
     ["M7", 11.720, 55.080],
@@ -651,6 +655,7 @@ sources.VSS = [
     ["M7", 167.240, 55.080],
     ["M7", 171.560, 55.080],
     ["M7", 175.880, 55.080],
+    ["M7", 180.200, 55.080],
     ["M7", 3.080, 65.880],
     ["M7", 7.400, 65.880],
     ["M7", 11.720, 65.880],
@@ -692,6 +697,7 @@ sources.VSS = [
     ["M7", 167.240, 65.880],
     ["M7", 171.560, 65.880],
     ["M7", 175.880, 65.880],
+    ["M7", 180.200, 65.880],
     ["M7", 3.080, 76.680],
     ["M7", 7.400, 76.680],
     ["M7", 11.720, 76.680],
@@ -733,6 +739,7 @@ sources.VSS = [
     ["M7", 167.240, 76.680],
     ["M7", 171.560, 76.680],
     ["M7", 175.880, 76.680],
+    ["M7", 180.200, 76.680],
     ["M7", 3.080, 87.480],
     ["M7", 7.400, 87.480],
     ["M7", 11.720, 87.480],
@@ -774,4 +781,5 @@ sources.VSS = [
     ["M7", 167.240, 87.480],
     ["M7", 171.560, 87.480],
     ["M7", 175.880, 87.480],
+    ["M7", 180.200, 87.480],
 ]

@@ -1,0 +1,43 @@
+final-w46: the routed database at WINDOW_BITS = 46 and its whole sign-off
+=========================================================================
+
+With the window at 46 (run ``window-size``) the block was built from its
+sources to GDS with the flow of commit 5da161f and the RTL of commit
+b34fc08, and the whole ``signoff run signoff/sova_detector.toml -j 8
+--record`` was run on it. The die grew to 181.44 x 90.72 um at 46%
+utilization. The clock tree reaches 6,503 clk_det sinks through 10 clock
+gates from a trunk of four buffers over 138.5 um.
+
+The run passed 28 checks and failed one::
+
+  FAIL  ir   drop/VDD 2.511 % (at most 2), 17.6 mV at u_back.u_delay.g_ram[0].u_ram.u_macro (172.987, 86.736)
+             drop/VSS 1.9334 % (at most 2), 13.5 mV at u_back.u_banks.g_bank[2].g_slice[1].u_ram.u_macro
+  SIGNOFF FAIL sova_detector (not signed off): 28 passed; failed: ir
+
+The feed points in the configuration were still those of the narrower die at
+a window of 32, so the M7 straps at the east edge of the wider die, beside the
+delay macros in the north-east corner where the worst drop lies, had none.
+The feed points were written again for the present die (one more strap
+column of each supply) and ``--only power,ir`` was run on the same database
+(run ``ir-w46``).
+
+==========================  =====================================================
+Figure                      Value
+==========================  =====================================================
+setup slack (SS)            +46.4 ps, in the ACS record path
+                            (``g_state[3].select_q`` to ``dw_records``)
+hold slack                  +33.5 ps at SS, +9.4 ps at FF
+clock arrival, clk_det      237 ps mean at SS; skew 17.7 ps; clock-pin slew
+                            42.7 ps at TT
+port registers              within 8.2 ps of the mean (limit 55.6 ps)
+placed cells                47,968, of them 242 clock and 897 hold buffers
+power (workload, TT)        82.9 mW, 100% of pins annotated
+DRC                         0 markers beyond the stock rules, on 38 of 190 windows
+LVS, routing                no open, short or rule violation on 54,399 nets
+coverage, mutants           100% lines, 99.7% branches; 28 of 30 and 19 of 20
+faults                      the R4 patch fails the reset check
+==========================  =====================================================
+
+Global routing ended with two overflowed gcell edges, which detailed routing
+cleared with no violation. No overflow at global routing is the flow's own
+target, and it stays open.
