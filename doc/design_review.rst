@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below has
 the case that fails, its severity, the fix now in the specification, and the
-test or run that covers it. The bench runs named below pass in
-``signoff run --only lock,design,bench`` at commit 3681695 (throughput 1800.2
-Mb/s, latency 139 cycles). A cover marked *planned* has not run yet.
+test or run that covers it. Every cover named below passed in the whole
+sign-off run ``final-w46`` or in ``make own-checks`` on the same database
+(throughput 1800.2 Mb/s, latency 139 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +50,9 @@ Mb/s, latency 139 cycles). A cover marked *planned* has not run yet.
      - serious
      - Gate enables are ORed with the synchronized reset; ``rst_det_n`` is held
        for at least 8 running cycles.
-     - Bench run ``test=resets``; four-state simulation with idle streams
-       (planned)
+     - Bench run ``test=resets``; the four-state reset check with idle
+       streams (``make reset-check``), which fails on the unfixed gate
+       enable, as a sign-off fault
    * - R5
      - A tap write in mid-sector either changed detection mid-sector or rebuilt
        the table from old values.

@@ -8,31 +8,57 @@ returns two decisions with two extrinsic LLRs, sustained at 1.8 Gb/s. Twelve
 32x46 SRAMs hold the traceback and four 64x28 SRAMs delay the samples to
 match it. A four-phase register port on `clk_cfg` configures it.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
-`doc/interface.rst`, the review findings in `doc/design_review.rst` and the
-runs in `runs/runs.rst`.
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, the
+review findings in `doc/design_review.rst`, the verification in
+`doc/verification.rst` and the runs in `runs/runs.rst`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit | State |
+Figures of the whole sign-off run `final-w46` on the routed database at
+`WINDOW_BITS` = 46 (RTL and flow of commit b34fc08), unless the row names
+another run. `own-w46` is `make own-checks` on the same database, with the
+parasitics of `final-w46`. Timing through the macros rests on their typical-only views with
+a 10% derate, so those paths are estimates.
+
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 1800 Mb/s | 1800.2 Mb/s | bench `test=workload`, 3681695 | met |
-| Latency | 140 cycles | 139 cycles | bench `test=workload`, 3681695 | met |
-| Setup at SS, placed | WNS >= -55 ps | +42.7 ps (ideal clocks) | `trial-place-1`, 23cdfaf | met |
-| Cells | about 48,000 placed | 45,286 placed at `WINDOW_BITS` = 32 | `trial-place-1`, 23cdfaf | open: tree and hold buffers not yet in |
-| Utilization | 46% at the start | 46.1% floorplan, 50.4% placed | `trial-place-1`, 23cdfaf | met |
-| SLVT share | at most 32% | 4.9% | `trial-place-1`, 23cdfaf | met |
-| Skew, insertion | 80 ps, 350 ps | not built | | open |
-| Static IR drop | 2% per rail | 1.24% (default activity, estimate) | `trial-place-1`, 23cdfaf | open: workload power not run |
-| Sign-off | SIGNOFF PASS | lock, design, bench pass | 3681695 | open |
+| Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | `final-w46`, bench `test=workload` | met |
+| Latency without back-pressure | 140 cycles | 139 cycles | `final-w46`, bench `test=workload` | met |
+| Setup at SS, 0.63 V, with OCV | slack at least 0 | +46.4 ps (func and shift, all corners) | `final-w46` | met |
+| Hold at SS and FF | slack at least 0 | +9.4 ps (FF) | `final-w46` | met |
+| Clock insertion delay, clk_det | at most 350 ps | 267 ps latest, 257 ps mean at SS | `own-w46` | met |
+| Clock skew, clk_det | at most 80 ps | 21.7 ps at SS, 14.4 at TT, 13.7 at FF | `own-w46` | met |
+| Port registers against the mean arrival | within 55 ps | 8.2 ps | `final-w46` | met |
+| Clock-pin slew at TT | at most 60 ps | 42.7 ps | `final-w46` | met |
+| Placed cells | about 48,000 | 47,968 (242 clock, 897 hold buffers) | `final-w46` | met |
+| Utilization | 46% at the start | 46.0% at floorplan, 51.4% final | `final-w46` | met |
+| SLVT share | at most 32% | 5.9% of 47,968 cells | `own-w46` | met |
+| Outline | 2:1 rectangle | 181.44 x 90.72 um | `final-w46` | met |
+| Signal layers | M1 to M7 | M1 to M7 | `final-w46` | met |
+| Static IR drop per rail | at most 2% | VDD 2.51%, VSS 1.93% with the feed points of the narrower die; rerun with the present die's points in `ir-w46` | `final-w46` | open |
+| Global route overflow | none | 2 gcell edges, cleared by detailed routing | `final-w46` | open |
+| DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | `final-w46` | met |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | `final-w46` | met |
+| Mutants | 85% and 70% caught | 93.3% and 95% | `final-w46` | met |
+| Scan shift through all eight chains | every chain | 7 chains of 926 to 927 flops on clk_det, 37 on clk_cfg, all pass | `own-w46` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `ir` alone, 28 checks passed | `final-w46` | open |
+
+The block is not signed off yet. The open items are listed in
+`signoff/pending`: the VDD drop of the last whole run and the overflow left
+at the end of global routing.
+
+The RTL is frozen at commit b34fc08. After it, an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
 
 ## Running
 
 The project needs the `signoff` command and the synthesis, layout,
-simulation and equivalence tools listed in `tools/README.rst`, with
-Verilator, OpenROAD, Yosys and KLayout.
+simulation and equivalence tools listed with their versions in
+`tools/README.rst`, with Verilator, OpenROAD, Yosys and KLayout.
 
 The test command, which CI runs, is:
 
@@ -44,7 +70,12 @@ endpoints, constraints that match nothing, macro legality, supply
 connections, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, and `signoff run --early` on the placed DEF.
 
+`make signoff` builds the block from its sources to GDS and runs the whole
+`signoff run signoff/sova_detector.toml` and the project's own checks (scan
+shift through every chain, the four-state reset check, clock insertion and
+skew at every corner, SLVT share and the bench figures). It runs outside CI.
+
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
 `make cases` (the model's vectors), `make model-check`, `make quality`,
-`make place`, `make picture`. Keep `build/` a link to a folder outside the
-checkout.
+`make place`, `make final` (to GDS), `make picture`, `make picture-routed`,
+`make doc-images`. Keep `build/` a link to a folder outside the checkout.
