@@ -19,7 +19,16 @@ a window of 32, so the M7 straps at the east edge of the wider die, beside the
 delay macros in the north-east corner where the worst drop lies, had none.
 The feed points were written again for the present die (one more strap
 column of each supply) and ``--only power,ir`` was run on the same database
-(run ``ir-w46``).
+(run ``ir-w46``). It gave the same figure::
+
+  fail drop/VDD: 2.511 % (at most 2), 17.6 mV at u_back.u_delay.g_ram[0].u_ram.u_macro (172.987, 86.736)
+
+so the missing column was not the cause. The worst point lies at the north
+edge, 4.7 um above the last row of VDD feed points (y = 82.08 um, with the
+rows every 10.8 um from y = 6.48 um), where the four delay macros draw their
+3.6 mW. The VSS rows are offset by half a pitch and reach y = 87.48 um, so
+VSS holds at 1.93%. The next fix is a feed row or a denser M7 grid along the
+north edge over the delay macros; it was not made in this run.
 
 ==========================  =====================================================
 Figure                      Value

@@ -70,3 +70,13 @@ macros are estimates.
      - 0
      - 47,968
      - 6,918
+   * - ``ir-w46``
+     - 8ab4f1d
+     - power and drop only, present die's feed points (FAIL: VDD 2.51%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 47,968
+     - 6,918

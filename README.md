@@ -38,7 +38,7 @@ a 10% derate, so those paths are estimates.
 | SLVT share | at most 32% | 5.9% of 47,968 cells | `own-w46` | met |
 | Outline | 2:1 rectangle | 181.44 x 90.72 um | `final-w46` | met |
 | Signal layers | M1 to M7 | M1 to M7 | `final-w46` | met |
-| Static IR drop per rail | at most 2% | VDD 2.51%, VSS 1.93% with the feed points of the narrower die; rerun with the present die's points in `ir-w46` | `final-w46` | open |
+| Static IR drop per rail | at most 2% | VDD 2.51% at the north-east delay macros, VSS 1.93% | `final-w46`, `ir-w46` | open |
 | Global route overflow | none | 2 gcell edges, cleared by detailed routing | `final-w46` | open |
 | DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | `final-w46` | met |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | `final-w46` | met |
@@ -47,8 +47,9 @@ a 10% derate, so those paths are estimates.
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `ir` alone, 28 checks passed | `final-w46` | open |
 
 The block is not signed off yet. The open items are listed in
-`signoff/pending`: the VDD drop of the last whole run and the overflow left
-at the end of global routing.
+`signoff/pending`: the VDD drop at the delay macros on the north edge, which
+lie beyond the last row of VDD feed points, and the overflow left at the end
+of global routing.
 
 The RTL is frozen at commit b34fc08. After it, an RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit.
