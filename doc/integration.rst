@@ -37,7 +37,7 @@ Clocks
 ``clk_det`` enters at the south-west corner, beside the clock synthesizer of
 the front end. A trunk of four buffers on wide M5 and M6 wires carries it
 about 139 um to the centre of its sinks. From there a balanced tree of about
-220 buffers, whose upper levels also run on M5 and M6, drives the 6,487
+240 buffers, whose upper levels also run on M5 and M6, drives the 6,487
 flops, the ten clock gates and the clock pins of all sixteen SRAMs. The SRAMs
 hang on the same tree as the registers, so they are clocked with the
 registers and not ahead of them. ``clk_cfg`` drives only the register
@@ -52,24 +52,25 @@ time.
 =======  ==================  ==================
 Corner   ``clk_det``         ``clk_cfg``
 =======  ==================  ==================
-SS       237 ps              51 ps
-TT       179 ps              38 ps
-FF       149 ps              31 ps
+SS       249 ps              51 ps
+TT       190 ps              38 ps
+FF       160 ps              31 ps
 =======  ==================  ==================
 
-The registers of ``clk_det`` lie within 25 ps of each other, its port
-registers within 13 ps of the mean at every corner, and the clock pins see
-at most 44 ps of slew at TT. The figures are those of the sign-off run on the
+The registers of ``clk_det`` lie within 22 ps of each other, its port
+registers within 8 ps of the mean at every corner, and the clock pins see
+at most 48 ps of slew at TT. The figures are those of the sign-off run on the
 final layout, with extracted wires and 5% derates.
 
 Supply grid
 -----------
 
 The block's grid runs from the M1 and M2 rails through M5 and M6 straps
-every 5.4 um to M7 straps every 4.32 um, one ``VDD`` and one ``VSS`` strap in
-each pitch. The ``VSS`` straps are centred at x = 3.080 + 4.32 k um and the
-``VDD`` straps at x = 3.528 + 4.32 k um, and each runs the whole height of
-the core. Each SRAM has its own denser M5 and M6 straps under the M7 straps.
+every 5.4 um to M7 straps 0.544 um wide every 4.32 um, one ``VDD`` and one
+``VSS`` strap in each pitch. The ``VSS`` straps are centred at
+x = 3.080 + 4.32 k um and the ``VDD`` straps at x = 3.784 + 4.32 k um, and
+each runs the whole height of the core. Each SRAM has its own denser M5
+straps (every 1.08 um) and M6 straps (every 1.35 um) under the M7 straps.
 
 Your grid must reach the block on M8 straps across the M7 straps, one
 ``VDD`` strap every 10.8 um and one ``VSS`` strap halfway between, with a V7
@@ -90,7 +91,7 @@ script with ``FEED_PITCH`` set to it, and run the sign-off again.
 IR budget
 ~~~~~~~~~
 
-The block takes 82.1 mW at TT on the sustained workload. Of that, 59.0 mW
+The block takes 83.0 mW at TT on the sustained workload. Of that, 59.0 mW
 is in the SRAMs, their Liberty power together with the 1.2 mW for each 32x46
 and 0.9 mW for each 64x28 macro that the specification adds. Its own static
 drop, from the feed points to the cells, must stay within 2% of the supply on
@@ -99,8 +100,8 @@ each rail:
 ======  ===================  ==============================================
 Rail    Static drop          Worst place
 ======  ===================  ==============================================
-VDD     12.4 mV (1.78%)      top 64x28 delay macro, at (170.3, 85.4)
-VSS     11.5 mV (1.65%)      third 64x28 delay macro, at (170.3, 72.8)
+VDD     9.5 mV (1.36%)       top 64x28 delay macro, at (173.0, 86.7)
+VSS     7.2 mV (1.02%)       second 64x28 delay macro, at (173.0, 80.3)
 ======  ===================  ==============================================
 
 The drop in your grid down to the feed points comes on top of these, so your

@@ -102,10 +102,12 @@ foreach net $trunk_nets {
 
 # Build the register trees of both clocks
 # The sixteen macros stay on the tap net, so the tree builder gives each its
-# own leaf within the register tree, balanced with the registers.
+# own leaf within the register tree, balanced with the registers. Leaves aim
+# at 55 ps of slew at SS, below the 60 ps that the clock pins may see at TT,
+# because a leaf that spans a macro column grows slower once routed.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-    -max_skew 40 -max_slew 60
+    -max_skew 40 -max_slew 55
 
 # Report where each macro's branch meets the rest of the tree
 foreach iterm $macro_pins {

@@ -116,334 +116,334 @@ workload = "test=workload"
 # Feed points where the parent's M8 straps cross the block's M7 straps, one
 # strap of each supply every 10.8 um; written by flow/power_sources.tcl
 sources.VDD = [
-    ["M7", 3.528, 6.480],
-    ["M7", 7.848, 6.480],
-    ["M7", 12.168, 6.480],
-    ["M7", 16.488, 6.480],
-    ["M7", 20.808, 6.480],
-    ["M7", 25.128, 6.480],
-    ["M7", 29.448, 6.480],
-    ["M7", 33.768, 6.480],
-    ["M7", 38.088, 6.480],
-    ["M7", 42.408, 6.480],
-    ["M7", 46.728, 6.480],
-    ["M7", 51.048, 6.480],
-    ["M7", 55.368, 6.480],
-    ["M7", 59.688, 6.480],
-    ["M7", 64.008, 6.480],
-    ["M7", 68.328, 6.480],
-    ["M7", 72.648, 6.480],
-    ["M7", 76.968, 6.480],
-    ["M7", 81.288, 6.480],
-    ["M7", 85.608, 6.480],
-    ["M7", 89.928, 6.480],
-    ["M7", 94.248, 6.480],
-    ["M7", 98.568, 6.480],
-    ["M7", 102.888, 6.480],
-    ["M7", 107.208, 6.480],
-    ["M7", 111.528, 6.480],
-    ["M7", 115.848, 6.480],
-    ["M7", 120.168, 6.480],
-    ["M7", 124.488, 6.480],
-    ["M7", 128.808, 6.480],
-    ["M7", 133.128, 6.480],
-    ["M7", 137.448, 6.480],
-    ["M7", 141.768, 6.480],
-    ["M7", 146.088, 6.480],
-    ["M7", 150.408, 6.480],
-    ["M7", 154.728, 6.480],
-    ["M7", 159.048, 6.480],
-    ["M7", 163.368, 6.480],
-    ["M7", 167.688, 6.480],
-    ["M7", 172.008, 6.480],
-    ["M7", 176.328, 6.480],
-    ["M7", 3.528, 17.280],
-    ["M7", 7.848, 17.280],
-    ["M7", 12.168, 17.280],
-    ["M7", 16.488, 17.280],
-    ["M7", 20.808, 17.280],
-    ["M7", 25.128, 17.280],
-    ["M7", 29.448, 17.280],
-    ["M7", 33.768, 17.280],
-    ["M7", 38.088, 17.280],
-    ["M7", 42.408, 17.280],
-    ["M7", 46.728, 17.280],
-    ["M7", 51.048, 17.280],
-    ["M7", 55.368, 17.280],
-    ["M7", 59.688, 17.280],
-    ["M7", 64.008, 17.280],
-    ["M7", 68.328, 17.280],
-    ["M7", 72.648, 17.280],
-    ["M7", 76.968, 17.280],
-    ["M7", 81.288, 17.280],
-    ["M7", 85.608, 17.280],
-    ["M7", 89.928, 17.280],
-    ["M7", 94.248, 17.280],
-    ["M7", 98.568, 17.280],
-    ["M7", 102.888, 17.280],
-    ["M7", 107.208, 17.280],
-    ["M7", 111.528, 17.280],
-    ["M7", 115.848, 17.280],
-    ["M7", 120.168, 17.280],
-    ["M7", 124.488, 17.280],
-    ["M7", 128.808, 17.280],
-    ["M7", 133.128, 17.280],
-    ["M7", 137.448, 17.280],
-    ["M7", 141.768, 17.280],
-    ["M7", 146.088, 17.280],
-    ["M7", 150.408, 17.280],
-    ["M7", 154.728, 17.280],
-    ["M7", 159.048, 17.280],
-    ["M7", 163.368, 17.280],
-    ["M7", 167.688, 17.280],
-    ["M7", 172.008, 17.280],
-    ["M7", 176.328, 17.280],
-    ["M7", 3.528, 28.080],
-    ["M7", 7.848, 28.080],
-    ["M7", 12.168, 28.080],
-    ["M7", 16.488, 28.080],
-    ["M7", 20.808, 28.080],
-    ["M7", 25.128, 28.080],
-    ["M7", 29.448, 28.080],
-    ["M7", 33.768, 28.080],
-    ["M7", 38.088, 28.080],
-    ["M7", 42.408, 28.080],
-    ["M7", 46.728, 28.080],
-    ["M7", 51.048, 28.080],
-    ["M7", 55.368, 28.080],
-    ["M7", 59.688, 28.080],
-    ["M7", 64.008, 28.080],
-    ["M7", 68.328, 28.080],
-    ["M7", 72.648, 28.080],
-    ["M7", 76.968, 28.080],
-    ["M7", 81.288, 28.080],
-    ["M7", 85.608, 28.080],
-    ["M7", 89.928, 28.080],
-    ["M7", 94.248, 28.080],
-    ["M7", 98.568, 28.080],
-    ["M7", 102.888, 28.080],
-    ["M7", 107.208, 28.080],
-    ["M7", 111.528, 28.080],
-    ["M7", 115.848, 28.080],
-    ["M7", 120.168, 28.080],
-    ["M7", 124.488, 28.080],
-    ["M7", 128.808, 28.080],
-    ["M7", 133.128, 28.080],
-    ["M7", 137.448, 28.080],
-    ["M7", 141.768, 28.080],
-    ["M7", 146.088, 28.080],
-    ["M7", 150.408, 28.080],
-    ["M7", 154.728, 28.080],
-    ["M7", 159.048, 28.080],
-    ["M7", 163.368, 28.080],
-    ["M7", 167.688, 28.080],
-    ["M7", 172.008, 28.080],
-    ["M7", 176.328, 28.080],
-    ["M7", 3.528, 38.880],
-    ["M7", 7.848, 38.880],
-    ["M7", 12.168, 38.880],
-    ["M7", 16.488, 38.880],
-    ["M7", 20.808, 38.880],
-    ["M7", 25.128, 38.880],
-    ["M7", 29.448, 38.880],
-    ["M7", 33.768, 38.880],
-    ["M7", 38.088, 38.880],
-    ["M7", 42.408, 38.880],
-    ["M7", 46.728, 38.880],
-    ["M7", 51.048, 38.880],
-    ["M7", 55.368, 38.880],
-    ["M7", 59.688, 38.880],
-    ["M7", 64.008, 38.880],
-    ["M7", 68.328, 38.880],
-    ["M7", 72.648, 38.880],
-    ["M7", 76.968, 38.880],
-    ["M7", 81.288, 38.880],
-    ["M7", 85.608, 38.880],
-    ["M7", 89.928, 38.880],
-    ["M7", 94.248, 38.880],
-    ["M7", 98.568, 38.880],
-    ["M7", 102.888, 38.880],
-    ["M7", 107.208, 38.880],
-    ["M7", 111.528, 38.880],
-    ["M7", 115.848, 38.880],
-    ["M7", 120.168, 38.880],
-    ["M7", 124.488, 38.880],
-    ["M7", 128.808, 38.880],
-    ["M7", 133.128, 38.880],
-    ["M7", 137.448, 38.880],
-    ["M7", 141.768, 38.880],
-    ["M7", 146.088, 38.880],
-    ["M7", 150.408, 38.880],
-    ["M7", 154.728, 38.880],
-    ["M7", 159.048, 38.880],
-    ["M7", 163.368, 38.880],
-    ["M7", 167.688, 38.880],
-    ["M7", 172.008, 38.880],
-    ["M7", 176.328, 38.880],
-    ["M7", 3.528, 49.680],
-    ["M7", 7.848, 49.680],
-    ["M7", 12.168, 49.680],
-    ["M7", 16.488, 49.680],
-    ["M7", 20.808, 49.680],
-    ["M7", 25.128, 49.680],
-    ["M7", 29.448, 49.680],
-    ["M7", 33.768, 49.680],
-    ["M7", 38.088, 49.680],
-    ["M7", 42.408, 49.680],
-    ["M7", 46.728, 49.680],
-    ["M7", 51.048, 49.680],
-    ["M7", 55.368, 49.680],
-    ["M7", 59.688, 49.680],
-    ["M7", 64.008, 49.680],
-    ["M7", 68.328, 49.680],
-    ["M7", 72.648, 49.680],
-    ["M7", 76.968, 49.680],
-    ["M7", 81.288, 49.680],
-    ["M7", 85.608, 49.680],
-    ["M7", 89.928, 49.680],
-    ["M7", 94.248, 49.680],
-    ["M7", 98.568, 49.680],
-    ["M7", 102.888, 49.680],
-    ["M7", 107.208, 49.680],
-    ["M7", 111.528, 49.680],
-    ["M7", 115.848, 49.680],
-    ["M7", 120.168, 49.680],
-    ["M7", 124.488, 49.680],
-    ["M7", 128.808, 49.680],
-    ["M7", 133.128, 49.680],
-    ["M7", 137.448, 49.680],
-    ["M7", 141.768, 49.680],
-    ["M7", 146.088, 49.680],
-    ["M7", 150.408, 49.680],
-    ["M7", 154.728, 49.680],
-    ["M7", 159.048, 49.680],
-    ["M7", 163.368, 49.680],
-    ["M7", 167.688, 49.680],
-    ["M7", 172.008, 49.680],
-    ["M7", 176.328, 49.680],
-    ["M7", 3.528, 60.480],
-    ["M7", 7.848, 60.480],
-    ["M7", 12.168, 60.480],
-    ["M7", 16.488, 60.480],
-    ["M7", 20.808, 60.480],
-    ["M7", 25.128, 60.480],
-    ["M7", 29.448, 60.480],
-    ["M7", 33.768, 60.480],
-    ["M7", 38.088, 60.480],
-    ["M7", 42.408, 60.480],
-    ["M7", 46.728, 60.480],
-    ["M7", 51.048, 60.480],
-    ["M7", 55.368, 60.480],
-    ["M7", 59.688, 60.480],
-    ["M7", 64.008, 60.480],
-    ["M7", 68.328, 60.480],
-    ["M7", 72.648, 60.480],
-    ["M7", 76.968, 60.480],
-    ["M7", 81.288, 60.480],
-    ["M7", 85.608, 60.480],
-    ["M7", 89.928, 60.480],
-    ["M7", 94.248, 60.480],
-    ["M7", 98.568, 60.480],
-    ["M7", 102.888, 60.480],
-    ["M7", 107.208, 60.480],
-    ["M7", 111.528, 60.480],
-    ["M7", 115.848, 60.480],
-    ["M7", 120.168, 60.480],
-    ["M7", 124.488, 60.480],
-    ["M7", 128.808, 60.480],
-    ["M7", 133.128, 60.480],
-    ["M7", 137.448, 60.480],
-    ["M7", 141.768, 60.480],
-    ["M7", 146.088, 60.480],
-    ["M7", 150.408, 60.480],
-    ["M7", 154.728, 60.480],
-    ["M7", 159.048, 60.480],
-    ["M7", 163.368, 60.480],
-    ["M7", 167.688, 60.480],
-    ["M7", 172.008, 60.480],
-    ["M7", 176.328, 60.480],
-    ["M7", 3.528, 71.280],
-    ["M7", 7.848, 71.280],
-    ["M7", 12.168, 71.280],
-    ["M7", 16.488, 71.280],
-    ["M7", 20.808, 71.280],
-    ["M7", 25.128, 71.280],
-    ["M7", 29.448, 71.280],
-    ["M7", 33.768, 71.280],
-    ["M7", 38.088, 71.280],
-    ["M7", 42.408, 71.280],
-    ["M7", 46.728, 71.280],
-    ["M7", 51.048, 71.280],
-    ["M7", 55.368, 71.280],
-    ["M7", 59.688, 71.280],
-    ["M7", 64.008, 71.280],
-    ["M7", 68.328, 71.280],
-    ["M7", 72.648, 71.280],
-    ["M7", 76.968, 71.280],
-    ["M7", 81.288, 71.280],
-    ["M7", 85.608, 71.280],
-    ["M7", 89.928, 71.280],
-    ["M7", 94.248, 71.280],
-    ["M7", 98.568, 71.280],
-    ["M7", 102.888, 71.280],
-    ["M7", 107.208, 71.280],
-    ["M7", 111.528, 71.280],
-    ["M7", 115.848, 71.280],
-    ["M7", 120.168, 71.280],
-    ["M7", 124.488, 71.280],
-    ["M7", 128.808, 71.280],
-    ["M7", 133.128, 71.280],
-    ["M7", 137.448, 71.280],
-    ["M7", 141.768, 71.280],
-    ["M7", 146.088, 71.280],
-    ["M7", 150.408, 71.280],
-    ["M7", 154.728, 71.280],
-    ["M7", 159.048, 71.280],
-    ["M7", 163.368, 71.280],
-    ["M7", 167.688, 71.280],
-    ["M7", 172.008, 71.280],
-    ["M7", 176.328, 71.280],
-    ["M7", 3.528, 82.080],
-    ["M7", 7.848, 82.080],
-    ["M7", 12.168, 82.080],
-    ["M7", 16.488, 82.080],
-    ["M7", 20.808, 82.080],
-    ["M7", 25.128, 82.080],
-    ["M7", 29.448, 82.080],
-    ["M7", 33.768, 82.080],
-    ["M7", 38.088, 82.080],
-    ["M7", 42.408, 82.080],
-    ["M7", 46.728, 82.080],
-    ["M7", 51.048, 82.080],
-    ["M7", 55.368, 82.080],
-    ["M7", 59.688, 82.080],
-    ["M7", 64.008, 82.080],
-    ["M7", 68.328, 82.080],
-    ["M7", 72.648, 82.080],
-    ["M7", 76.968, 82.080],
-    ["M7", 81.288, 82.080],
-    ["M7", 85.608, 82.080],
-    ["M7", 89.928, 82.080],
-    ["M7", 94.248, 82.080],
-    ["M7", 98.568, 82.080],
-    ["M7", 102.888, 82.080],
-    ["M7", 107.208, 82.080],
-    ["M7", 111.528, 82.080],
-    ["M7", 115.848, 82.080],
-    ["M7", 120.168, 82.080],
-    ["M7", 124.488, 82.080],
-    ["M7", 128.808, 82.080],
-    ["M7", 133.128, 82.080],
-    ["M7", 137.448, 82.080],
-    ["M7", 141.768, 82.080],
-    ["M7", 146.088, 82.080],
-    ["M7", 150.408, 82.080],
-    ["M7", 154.728, 82.080],
-    ["M7", 159.048, 82.080],
-    ["M7", 163.368, 82.080],
-    ["M7", 167.688, 82.080],
-    ["M7", 172.008, 82.080],
-    ["M7", 176.328, 82.080],
+    ["M7", 3.784, 6.480],
+    ["M7", 8.104, 6.480],
+    ["M7", 12.424, 6.480],
+    ["M7", 16.744, 6.480],
+    ["M7", 21.064, 6.480],
+    ["M7", 25.384, 6.480],
+    ["M7", 29.704, 6.480],
+    ["M7", 34.024, 6.480],
+    ["M7", 38.344, 6.480],
+    ["M7", 42.664, 6.480],
+    ["M7", 46.984, 6.480],
+    ["M7", 51.304, 6.480],
+    ["M7", 55.624, 6.480],
+    ["M7", 59.944, 6.480],
+    ["M7", 64.264, 6.480],
+    ["M7", 68.584, 6.480],
+    ["M7", 72.904, 6.480],
+    ["M7", 77.224, 6.480],
+    ["M7", 81.544, 6.480],
+    ["M7", 85.864, 6.480],
+    ["M7", 90.184, 6.480],
+    ["M7", 94.504, 6.480],
+    ["M7", 98.824, 6.480],
+    ["M7", 103.144, 6.480],
+    ["M7", 107.464, 6.480],
+    ["M7", 111.784, 6.480],
+    ["M7", 116.104, 6.480],
+    ["M7", 120.424, 6.480],
+    ["M7", 124.744, 6.480],
+    ["M7", 129.064, 6.480],
+    ["M7", 133.384, 6.480],
+    ["M7", 137.704, 6.480],
+    ["M7", 142.024, 6.480],
+    ["M7", 146.344, 6.480],
+    ["M7", 150.664, 6.480],
+    ["M7", 154.984, 6.480],
+    ["M7", 159.304, 6.480],
+    ["M7", 163.624, 6.480],
+    ["M7", 167.944, 6.480],
+    ["M7", 172.264, 6.480],
+    ["M7", 176.584, 6.480],
+    ["M7", 3.784, 17.280],
+    ["M7", 8.104, 17.280],
+    ["M7", 12.424, 17.280],
+    ["M7", 16.744, 17.280],
+    ["M7", 21.064, 17.280],
+    ["M7", 25.384, 17.280],
+    ["M7", 29.704, 17.280],
+    ["M7", 34.024, 17.280],
+    ["M7", 38.344, 17.280],
+    ["M7", 42.664, 17.280],
+    ["M7", 46.984, 17.280],
+    ["M7", 51.304, 17.280],
+    ["M7", 55.624, 17.280],
+    ["M7", 59.944, 17.280],
+    ["M7", 64.264, 17.280],
+    ["M7", 68.584, 17.280],
+    ["M7", 72.904, 17.280],
+    ["M7", 77.224, 17.280],
+    ["M7", 81.544, 17.280],
+    ["M7", 85.864, 17.280],
+    ["M7", 90.184, 17.280],
+    ["M7", 94.504, 17.280],
+    ["M7", 98.824, 17.280],
+    ["M7", 103.144, 17.280],
+    ["M7", 107.464, 17.280],
+    ["M7", 111.784, 17.280],
+    ["M7", 116.104, 17.280],
+    ["M7", 120.424, 17.280],
+    ["M7", 124.744, 17.280],
+    ["M7", 129.064, 17.280],
+    ["M7", 133.384, 17.280],
+    ["M7", 137.704, 17.280],
+    ["M7", 142.024, 17.280],
+    ["M7", 146.344, 17.280],
+    ["M7", 150.664, 17.280],
+    ["M7", 154.984, 17.280],
+    ["M7", 159.304, 17.280],
+    ["M7", 163.624, 17.280],
+    ["M7", 167.944, 17.280],
+    ["M7", 172.264, 17.280],
+    ["M7", 176.584, 17.280],
+    ["M7", 3.784, 28.080],
+    ["M7", 8.104, 28.080],
+    ["M7", 12.424, 28.080],
+    ["M7", 16.744, 28.080],
+    ["M7", 21.064, 28.080],
+    ["M7", 25.384, 28.080],
+    ["M7", 29.704, 28.080],
+    ["M7", 34.024, 28.080],
+    ["M7", 38.344, 28.080],
+    ["M7", 42.664, 28.080],
+    ["M7", 46.984, 28.080],
+    ["M7", 51.304, 28.080],
+    ["M7", 55.624, 28.080],
+    ["M7", 59.944, 28.080],
+    ["M7", 64.264, 28.080],
+    ["M7", 68.584, 28.080],
+    ["M7", 72.904, 28.080],
+    ["M7", 77.224, 28.080],
+    ["M7", 81.544, 28.080],
+    ["M7", 85.864, 28.080],
+    ["M7", 90.184, 28.080],
+    ["M7", 94.504, 28.080],
+    ["M7", 98.824, 28.080],
+    ["M7", 103.144, 28.080],
+    ["M7", 107.464, 28.080],
+    ["M7", 111.784, 28.080],
+    ["M7", 116.104, 28.080],
+    ["M7", 120.424, 28.080],
+    ["M7", 124.744, 28.080],
+    ["M7", 129.064, 28.080],
+    ["M7", 133.384, 28.080],
+    ["M7", 137.704, 28.080],
+    ["M7", 142.024, 28.080],
+    ["M7", 146.344, 28.080],
+    ["M7", 150.664, 28.080],
+    ["M7", 154.984, 28.080],
+    ["M7", 159.304, 28.080],
+    ["M7", 163.624, 28.080],
+    ["M7", 167.944, 28.080],
+    ["M7", 172.264, 28.080],
+    ["M7", 176.584, 28.080],
+    ["M7", 3.784, 38.880],
+    ["M7", 8.104, 38.880],
+    ["M7", 12.424, 38.880],
+    ["M7", 16.744, 38.880],
+    ["M7", 21.064, 38.880],
+    ["M7", 25.384, 38.880],
+    ["M7", 29.704, 38.880],
+    ["M7", 34.024, 38.880],
+    ["M7", 38.344, 38.880],
+    ["M7", 42.664, 38.880],
+    ["M7", 46.984, 38.880],
+    ["M7", 51.304, 38.880],
+    ["M7", 55.624, 38.880],
+    ["M7", 59.944, 38.880],
+    ["M7", 64.264, 38.880],
+    ["M7", 68.584, 38.880],
+    ["M7", 72.904, 38.880],
+    ["M7", 77.224, 38.880],
+    ["M7", 81.544, 38.880],
+    ["M7", 85.864, 38.880],
+    ["M7", 90.184, 38.880],
+    ["M7", 94.504, 38.880],
+    ["M7", 98.824, 38.880],
+    ["M7", 103.144, 38.880],
+    ["M7", 107.464, 38.880],
+    ["M7", 111.784, 38.880],
+    ["M7", 116.104, 38.880],
+    ["M7", 120.424, 38.880],
+    ["M7", 124.744, 38.880],
+    ["M7", 129.064, 38.880],
+    ["M7", 133.384, 38.880],
+    ["M7", 137.704, 38.880],
+    ["M7", 142.024, 38.880],
+    ["M7", 146.344, 38.880],
+    ["M7", 150.664, 38.880],
+    ["M7", 154.984, 38.880],
+    ["M7", 159.304, 38.880],
+    ["M7", 163.624, 38.880],
+    ["M7", 167.944, 38.880],
+    ["M7", 172.264, 38.880],
+    ["M7", 176.584, 38.880],
+    ["M7", 3.784, 49.680],
+    ["M7", 8.104, 49.680],
+    ["M7", 12.424, 49.680],
+    ["M7", 16.744, 49.680],
+    ["M7", 21.064, 49.680],
+    ["M7", 25.384, 49.680],
+    ["M7", 29.704, 49.680],
+    ["M7", 34.024, 49.680],
+    ["M7", 38.344, 49.680],
+    ["M7", 42.664, 49.680],
+    ["M7", 46.984, 49.680],
+    ["M7", 51.304, 49.680],
+    ["M7", 55.624, 49.680],
+    ["M7", 59.944, 49.680],
+    ["M7", 64.264, 49.680],
+    ["M7", 68.584, 49.680],
+    ["M7", 72.904, 49.680],
+    ["M7", 77.224, 49.680],
+    ["M7", 81.544, 49.680],
+    ["M7", 85.864, 49.680],
+    ["M7", 90.184, 49.680],
+    ["M7", 94.504, 49.680],
+    ["M7", 98.824, 49.680],
+    ["M7", 103.144, 49.680],
+    ["M7", 107.464, 49.680],
+    ["M7", 111.784, 49.680],
+    ["M7", 116.104, 49.680],
+    ["M7", 120.424, 49.680],
+    ["M7", 124.744, 49.680],
+    ["M7", 129.064, 49.680],
+    ["M7", 133.384, 49.680],
+    ["M7", 137.704, 49.680],
+    ["M7", 142.024, 49.680],
+    ["M7", 146.344, 49.680],
+    ["M7", 150.664, 49.680],
+    ["M7", 154.984, 49.680],
+    ["M7", 159.304, 49.680],
+    ["M7", 163.624, 49.680],
+    ["M7", 167.944, 49.680],
+    ["M7", 172.264, 49.680],
+    ["M7", 176.584, 49.680],
+    ["M7", 3.784, 60.480],
+    ["M7", 8.104, 60.480],
+    ["M7", 12.424, 60.480],
+    ["M7", 16.744, 60.480],
+    ["M7", 21.064, 60.480],
+    ["M7", 25.384, 60.480],
+    ["M7", 29.704, 60.480],
+    ["M7", 34.024, 60.480],
+    ["M7", 38.344, 60.480],
+    ["M7", 42.664, 60.480],
+    ["M7", 46.984, 60.480],
+    ["M7", 51.304, 60.480],
+    ["M7", 55.624, 60.480],
+    ["M7", 59.944, 60.480],
+    ["M7", 64.264, 60.480],
+    ["M7", 68.584, 60.480],
+    ["M7", 72.904, 60.480],
+    ["M7", 77.224, 60.480],
+    ["M7", 81.544, 60.480],
+    ["M7", 85.864, 60.480],
+    ["M7", 90.184, 60.480],
+    ["M7", 94.504, 60.480],
+    ["M7", 98.824, 60.480],
+    ["M7", 103.144, 60.480],
+    ["M7", 107.464, 60.480],
+    ["M7", 111.784, 60.480],
+    ["M7", 116.104, 60.480],
+    ["M7", 120.424, 60.480],
+    ["M7", 124.744, 60.480],
+    ["M7", 129.064, 60.480],
+    ["M7", 133.384, 60.480],
+    ["M7", 137.704, 60.480],
+    ["M7", 142.024, 60.480],
+    ["M7", 146.344, 60.480],
+    ["M7", 150.664, 60.480],
+    ["M7", 154.984, 60.480],
+    ["M7", 159.304, 60.480],
+    ["M7", 163.624, 60.480],
+    ["M7", 167.944, 60.480],
+    ["M7", 172.264, 60.480],
+    ["M7", 176.584, 60.480],
+    ["M7", 3.784, 71.280],
+    ["M7", 8.104, 71.280],
+    ["M7", 12.424, 71.280],
+    ["M7", 16.744, 71.280],
+    ["M7", 21.064, 71.280],
+    ["M7", 25.384, 71.280],
+    ["M7", 29.704, 71.280],
+    ["M7", 34.024, 71.280],
+    ["M7", 38.344, 71.280],
+    ["M7", 42.664, 71.280],
+    ["M7", 46.984, 71.280],
+    ["M7", 51.304, 71.280],
+    ["M7", 55.624, 71.280],
+    ["M7", 59.944, 71.280],
+    ["M7", 64.264, 71.280],
+    ["M7", 68.584, 71.280],
+    ["M7", 72.904, 71.280],
+    ["M7", 77.224, 71.280],
+    ["M7", 81.544, 71.280],
+    ["M7", 85.864, 71.280],
+    ["M7", 90.184, 71.280],
+    ["M7", 94.504, 71.280],
+    ["M7", 98.824, 71.280],
+    ["M7", 103.144, 71.280],
+    ["M7", 107.464, 71.280],
+    ["M7", 111.784, 71.280],
+    ["M7", 116.104, 71.280],
+    ["M7", 120.424, 71.280],
+    ["M7", 124.744, 71.280],
+    ["M7", 129.064, 71.280],
+    ["M7", 133.384, 71.280],
+    ["M7", 137.704, 71.280],
+    ["M7", 142.024, 71.280],
+    ["M7", 146.344, 71.280],
+    ["M7", 150.664, 71.280],
+    ["M7", 154.984, 71.280],
+    ["M7", 159.304, 71.280],
+    ["M7", 163.624, 71.280],
+    ["M7", 167.944, 71.280],
+    ["M7", 172.264, 71.280],
+    ["M7", 176.584, 71.280],
+    ["M7", 3.784, 82.080],
+    ["M7", 8.104, 82.080],
+    ["M7", 12.424, 82.080],
+    ["M7", 16.744, 82.080],
+    ["M7", 21.064, 82.080],
+    ["M7", 25.384, 82.080],
+    ["M7", 29.704, 82.080],
+    ["M7", 34.024, 82.080],
+    ["M7", 38.344, 82.080],
+    ["M7", 42.664, 82.080],
+    ["M7", 46.984, 82.080],
+    ["M7", 51.304, 82.080],
+    ["M7", 55.624, 82.080],
+    ["M7", 59.944, 82.080],
+    ["M7", 64.264, 82.080],
+    ["M7", 68.584, 82.080],
+    ["M7", 72.904, 82.080],
+    ["M7", 77.224, 82.080],
+    ["M7", 81.544, 82.080],
+    ["M7", 85.864, 82.080],
+    ["M7", 90.184, 82.080],
+    ["M7", 94.504, 82.080],
+    ["M7", 98.824, 82.080],
+    ["M7", 103.144, 82.080],
+    ["M7", 107.464, 82.080],
+    ["M7", 111.784, 82.080],
+    ["M7", 116.104, 82.080],
+    ["M7", 120.424, 82.080],
+    ["M7", 124.744, 82.080],
+    ["M7", 129.064, 82.080],
+    ["M7", 133.384, 82.080],
+    ["M7", 137.704, 82.080],
+    ["M7", 142.024, 82.080],
+    ["M7", 146.344, 82.080],
+    ["M7", 150.664, 82.080],
+    ["M7", 154.984, 82.080],
+    ["M7", 159.304, 82.080],
+    ["M7", 163.624, 82.080],
+    ["M7", 167.944, 82.080],
+    ["M7", 172.264, 82.080],
+    ["M7", 176.584, 82.080],
 ]
 sources.VSS = [
     ["M7", 3.080, 11.880],
