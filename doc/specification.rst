@@ -586,7 +586,8 @@ Clock tree and power
 --------------------
 
 ``clk_det`` enters at the south-west corner. A buffered trunk on M5 and M6
-with a double-width rule carries it to the centre of the sinks, and a balanced
+with a non-default rule (0.12 and 0.16 um wide, the widest legal widths
+near double, at double spacing) carries it to the centre of the sinks, and a balanced
 tree drives the flops, the clock gates and all sixteen macro clock pins, which
 hang on the register tree rather than on a tree of their own. The targets at
 SS are 350 ps of insertion delay and 80 ps of skew, and the port registers are
@@ -594,8 +595,9 @@ clocked within 55 ps of the mean arrival. ``clk_cfg`` drives only the register
 bridge, with a small tree in the south.
 
 The grid runs from the M1 and M2 rails through M5 straps every 5.4 um and M6
-straps to M7 straps every 4.32 um, which the SoC's grid feeds from above. Each
-SRAM has its own denser M5 and M6 straps. The static drop must stay under 2%
+straps to M7 straps 0.544 um wide every 4.32 um, which the SoC's grid feeds
+from above. Each SRAM has its own denser M5 straps and M6 straps every
+1.35 um, so each 6 um delay macro has four of each supply. The static drop must stay under 2%
 of the supply on each rail with 1.2 mW per 32x46 and 0.9 mW per 64x28 macro
 at the workload's power.
 

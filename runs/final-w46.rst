@@ -50,3 +50,41 @@ faults                      the R4 patch fails the reset check
 Global routing ended with two overflowed gcell edges, which detailed routing
 cleared with no violation. No overflow at global routing is the flow's own
 target, and it stays open.
+
+Grid fix and second whole run (final-w46b)
+------------------------------------------
+
+The M7 straps were widened from 0.288 to 0.544 um, the widest the layer
+allows, and the SRAM grid's M6 straps were put every 1.35 um instead of
+2.7 um, so that each 6 um delay macro has four straps of each supply up to
+M7. After that change ten clock pins on one leaf spanning the west macro
+column rose to 62.5 ps of slew at TT (limit 60), so the tree's slew target
+was set to 55 ps; the worst pin then read 48.1 ps. The flow was run again
+from the grid on and the whole sign-off was run on the result (run
+``final-w46b``, flow of the next commit). Every layout and timing check
+passed::
+
+  PASS drop/VDD 1.3581 % (at most 2), 9.51 mV at u_back.u_delay.g_ram[0].u_ram.u_macro
+  PASS drop/VSS 1.0214 % (at most 2), 7.15 mV at u_back.u_delay.g_ram[1].u_ram.u_macro
+  FAIL ir       nothing fails under the pending row sova_detector:ir:drop/VDD: remove the row
+  FAIL record   wire_length_um 3.5443e+05, recorded as 3.4094e+05
+
+Both failures are bookkeeping: the pending row was removed, and the routing
+figures were recorded again with ``--only routing --record``.
+
+==========================  =================================
+Figure                      final-w46b
+==========================  =================================
+setup slack (SS)            +35.5 ps
+hold slack (FF)             +12.4 ps
+clock arrival, clk_det      249 ps mean at SS, skew 21.9 ps
+clock-pin slew (TT)         48.1 ps
+placed cells                48,086 (257 clock, 992 hold buffers)
+static drop                 VDD 1.36%, VSS 1.02%
+power (workload, TT)        83.0 mW
+wire length                 354,429 um
+==========================  =================================
+
+The last full congestion table of global routing shows no overflow; the
+incremental reroute after repair prints no table, so its end state is not
+in the log and the overflow target stays open.

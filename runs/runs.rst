@@ -80,3 +80,13 @@ macros are estimates.
      - not run
      - 47,968
      - 6,918
+   * - ``final-w46b``
+     - the commit after 510f2df
+     - GDS and whole sign-off (layout and timing pass; pending row and record to renew)
+     - +35.5
+     - 0
+     - +12.4 (FF)
+     - 0 in the last full table; incremental reroute not reported
+     - 0
+     - 48,086
+     - 6,942
