@@ -61,7 +61,7 @@ M7. After that change ten clock pins on one leaf spanning the west macro
 column rose to 62.5 ps of slew at TT (limit 60), so the tree's slew target
 was set to 55 ps; the worst pin then read 48.1 ps. The flow was run again
 from the grid on and the whole sign-off was run on the result (run
-``final-w46b``, flow of the next commit). Every layout and timing check
+``final-w46b``, flow of fad2abb). Every layout and timing check
 passed::
 
   PASS drop/VDD 1.3581 % (at most 2), 9.51 mV at u_back.u_delay.g_ram[0].u_ram.u_macro

@@ -81,7 +81,7 @@ macros are estimates.
      - 47,968
      - 6,918
    * - ``final-w46b``
-     - the commit after 510f2df
+     - fad2abb
      - GDS and whole sign-off (layout and timing pass; pending row and record to renew)
      - +35.5
      - 0

@@ -14,4 +14,4 @@ sova_detector,power_mw,82.896
 sova_detector,setup_slack_ns,0.0464
 sova_detector,synth_cells,43936
 sova_detector,timed_endpoints,27742
-sova_detector,wire_length_um,340943
+sova_detector,wire_length_um,354429

@@ -19,7 +19,7 @@ review findings in `doc/design_review.rst`, the verification in
 
 Figures of the whole sign-off runs on the routed database at `WINDOW_BITS`
 = 46: `final-w46` (RTL and flow of b34fc08) and `final-w46b` (the grid and
-clock-slew fix of the commit after 510f2df). `own-w46` is `make own-checks` on the same database, with the
+clock-slew fix of fad2abb). `own-w46` is `make own-checks` on the same database, with the
 parasitics of `final-w46`. Timing through the macros rests on their typical-only views with
 a 10% derate, so those paths are estimates.
 
