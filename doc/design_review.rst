@@ -2,11 +2,14 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below has
-the case that fails, its severity, the fix now in the specification, and the
-test or run that covers it. Every cover named below passed in the whole
-sign-off run ``final-w46`` or in ``make own-checks`` on the same database
-(throughput 1800.2 Mb/s, latency 139 cycles).
+it and were given only the requirements and the plan. A second review of the
+plan, after the first layout, gave R13 to R17, and each of them was first
+tested on the design as it then stood. Each finding below has the case that
+fails, its severity, the fix now in the specification, and the test or run
+that covers it. The covers of R1 to R12 passed in the whole sign-off run
+``final-w46`` or in ``make own-checks`` on the same database (throughput
+1800.2 Mb/s, latency 139 cycles). The covers of R13 to R17 are listed with
+the runs that passed them in the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +118,58 @@ sign-off run ``final-w46`` or in ``make own-checks`` on the same database
      - The project's own macro models overwrite, give X for unwritten words and
        outside the cycle after a read.
      - Every bench case runs past step 128 with the project's models
+   * - R13
+     - A repeat pass whose first pair waits for its a priori pair stopped the
+       pad steps, so the previous pass's last LLRs, from which the decoder
+       computes that a priori pair, never left. Both streams obeyed
+       valid/ready and the block hung.
+     - serious
+     - A pad step is due whenever the next real step cannot be taken, for
+       want of a sample pair, of its a priori pair or of a finished rebuild.
+     - Bench run ``test=repeat``, in which a priori pairs are given only after
+       the previous sector's last output (it hung before the fix)
+   * - R14
+     - The last three bits of a sector are settled by the choice of the best
+       final state, for which no distance was kept, so they always left at the
+       top code, even when two final states differed by one.
+     - moderate
+     - A restart word carries, for each of the three bits, the best final
+       state that decides it the other way and its gap, and starts trackers
+       from them.
+     - Model check of the end reliabilities against the final path metrics;
+       bench run ``test=commit,ends,start`` against the model (case ``ends``)
+   * - R15
+     - The detector-ready flag, cleared at once by ``rst_det_n``, gated 17
+       ``clk_cfg`` flops with no timing relation to ``clk_cfg``, so a reset
+       just before an edge could load part of the read data or leave
+       ``cfg_ack`` metastable.
+     - serious
+     - The flag is gone. The ``clk_det`` side of the register port keeps its
+       acknowledge and read data through a detector reset and waits to perform
+       an access until the reset ends. No ``clk_cfg`` flop depends on
+       ``rst_det_n``.
+     - Sign-off's crossing check with ``rst_det_n`` declared to reach only its
+       synchronizer, which fails on the old netlist (the raw reset reached the
+       flag's second stage); bench run ``test=resets`` and the four-state
+       reset check (a detector reset at 20 phases of a read and of a write,
+       each access performed exactly once)
+   * - R16
+     - A sector's first step whitened its samples with samples and bits from
+       before the sector, which are unknown, so the correct path of a noiseless
+       sector was charged an error in that step.
+     - moderate
+     - The first step compares the raw samples with the four-tap target, from
+       a raw table that each copy holds beside the whitened one.
+     - Model check that a noiseless sector's written path costs 0 in every
+       step and that a sector's outputs do not depend on the sector before it;
+       bench run ``test=commit,ends,start`` (case ``start``)
+   * - R17
+     - A change of target and predictor takes six register writes. With each
+       write starting a rebuild, a sector that began between them was detected
+       with a target that was never programmed.
+     - serious
+     - The table registers are staged, and a write to ``TABLE_COMMIT`` commits
+       all of them at once, to take effect at one sector boundary.
+     - Bench run ``test=commit,ends,start`` (case ``commit``, with writes
+       spread across a sector boundary); model check of the same case; the
+       bench's check that a table write without a commit starts no rebuild

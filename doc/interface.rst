@@ -89,8 +89,10 @@ Without back-pressure, the output pair of a sample pair is offered at most
 140 ``clk_det`` cycles after the pair was taken, for every ``WINDOW_BITS``
 from 20 to 48. The latency does not depend on the window.
 
-When the input stops after a sector's last pair, the detector runs internal
-pad steps to push that sector through, and its last output pair leaves within
+When no step can be taken after a sector's last pair, because no pair is
+offered, or the next pair's a priori LLRs are missing, or the table rebuild
+has not finished, the detector runs internal pad steps to push that sector
+through, and its last output pair leaves within
 the same latency. Pad steps produce no output. The pad run ends at most 40
 cycles after the sector's last output pair has been transferred, and the next
 sector's first pair then starts a new 32-step epoch of the traceback memory.
@@ -109,20 +111,22 @@ Event                                  Outcome
 ``rst_det_n`` low                      ``smp_ready``, ``apr_ready`` and ``ext_valid`` fall within 3
                                        ``clk_det`` cycles. Every register of the detector, the tables and
                                        the counters return to their reset values. Pairs in flight are
-                                       dropped. The register port stays up.
+                                       dropped. The register port stays up, and its ``clk_det`` side
+                                       keeps any acknowledge and read data that it holds.
 First ``clk_det`` cycle after release  ``smp_ready`` and ``apr_ready`` stay low until the synchronizer has
                                        released (at most 3 cycles). The first pair taken is handled as
                                        the first pair of a sector, whether or not ``smp_first`` is set,
                                        and starts epoch 0 of the traceback memory.
 ``rst_cfg_n`` low                      ``cfg_ack`` falls and ``cfg_rdata`` clears within 3 ``clk_cfg``
-                                       cycles. The detector's data path and registers are not affected.
-Register request cut by ``rst_det_n``  The detector-ready flag on the ``clk_cfg`` side clears at once, so
-                                       an acknowledge already crossing is dropped and ``cfg_ack`` does not
-                                       rise. Once the reset has ended the request is performed again, on
-                                       the reset values. ``cfg_ack`` then rises as for any request.
-Acknowledged request whose             If ``cfg_ack`` was high when ``rst_det_n`` fell and ``cfg_req`` is
-``cfg_req`` outlasts a ``rst_det_n``   still high when that reset ends, the access is performed once more;
-reset                                  a write is applied again, on the reset values.
+                                       cycles. The ``clk_det`` side of the register port drops its
+                                       acknowledge. The detector's data path and registers are not
+                                       affected.
+Register request and ``rst_det_n``     An access that the ``clk_det`` side performed before the reset
+                                       completes as usual: ``cfg_ack`` rises with the data read then, and
+                                       a write took effect before the reset cleared the registers. An
+                                       access not yet performed waits and is performed in the first
+                                       ``clk_det`` cycle after the reset, on the reset values. Either
+                                       way it is performed exactly once, and ``cfg_ack`` rises once.
 Register request cut by ``rst_cfg_n``  The request is abandoned and no acknowledge is given. A write took
                                        effect if the request level had reached the ``clk_det`` side before
                                        the reset, which depends on the phase of the two clocks. Read the
@@ -130,9 +134,10 @@ Register request cut by ``rst_cfg_n``  The request is abandoned and no acknowled
 =====================================  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset: the stream
-readies are low during a ``clk_det`` reset, and ``cfg_ack`` never rises while
-either domain is in reset. ``cfg_ack`` that is already high when
-``rst_det_n`` falls stays high until ``cfg_req`` falls.
+readies are low during a ``clk_det`` reset, ``cfg_ack`` never rises while the
+register port is in reset, and no access is performed while the detector is
+in reset. ``cfg_ack`` that is already high when ``rst_det_n`` falls stays
+high until ``cfg_req`` falls.
 
 Register port
 -------------
@@ -182,6 +187,8 @@ Address  Name              Access  Reset    Fields
 0x10     ``ERR_LO``        RO      0        error energy of the last sector, [15:0]; reading it
                                             captures [31:16]
 0x11     ``ERR_HI``        RO      0        [31:16] as captured by the last read of 0x10
+0x12     ``TABLE_COMMIT``  WO      .        write 1 to [0] to commit the staged table registers;
+                                            reads 0
 =======  ================  ======  =======  =========================================================
 
 ``CW_LEN`` is taken as written, with bit 0 cleared and the value limited to
@@ -194,18 +201,25 @@ not change a HI half already captured by a LO read.
 When configuration takes effect
 -------------------------------
 
-``CTRL``, ``CW_LEN`` and the table registers (``METRIC_SHIFT``, ``TAP0`` to
-``TAP3``, ``PRED1``, ``PRED2``) are read back at once as written, and take
-effect at the first pair of the next sector. The sector that is running when
-the write arrives finishes with the old values, and so do its outputs.
+``CTRL`` and ``CW_LEN`` are read back at once as written, and take effect at
+the first pair of the next sector. The sector that is running when the write
+arrives finishes with the old values, and so do its outputs.
 
-The branch-metric table has two copies. A write to a table register starts a
-rebuild of the copy that is not in use, which takes at most 64 ``clk_det``
-cycles once that copy is free. A copy is free once the last output of the
-sectors that used it has left the output stage. At the next sector's first
-pair the rebuilt copy becomes active. If the rebuild has not finished by then,
-that pair waits in the input buffer (``smp_ready`` falls once the buffer is
-full) until it has. A write during a rebuild restarts the rebuild with the new
+The table registers (``METRIC_SHIFT``, ``TAP0`` to ``TAP3``, ``PRED1``,
+``PRED2``) are staged. A write is read back at once but does not reach the
+detector until 1 is written to ``TABLE_COMMIT[0]``. The commit takes all seven
+staged values together, so you can change the target and the predictor over
+several writes while sectors run, and every sector is detected with either
+the old or the new set, never a mix. Writes after a commit are staged for the
+next commit.
+
+The branch-metric table has two copies. A commit starts a rebuild of the copy
+that is not in use, which takes at most 64 ``clk_det`` cycles once that copy
+is free. A copy is free once the last output of the sectors that used it has
+left the output stage. At the next sector's first pair the rebuilt copy
+becomes active. If the rebuild has not finished by then, that pair waits in
+the input buffer (``smp_ready`` falls once the buffer is full) until it has.
+A commit during a rebuild restarts the rebuild with the newly committed
 values.
 
 =====================================  ==================================================================
@@ -213,14 +227,21 @@ Requests that meet                     Outcome
 =====================================  ==================================================================
 Register read during traffic           Returns the value in the cycle of the access (see above).
 Configuration write in mid-sector      Takes effect at the next sector's first pair.
-Table write during a rebuild           The rebuild restarts, and the next sector waits for it if needed.
-Table write with the free copy still   The rebuild waits until the older sector's outputs have left.
-in use by a sector's outputs
-Two writes before a sector starts      The last values written apply.
+Table write without a commit           Staged only. Sectors keep the last committed set.
+Table write between a commit and the   Staged only. The rebuild uses the values committed.
+start of its rebuild
+Commit during a rebuild                The rebuild restarts, and the next sector waits for it if needed.
+Commit with the free copy still in     The rebuild waits until the older sector's outputs have left.
+use by a sector's outputs
+Two commits before a sector starts     The last values committed apply.
+Two writes before a sector starts      The last values written apply (for table registers, once
+                                       committed).
 Write to ``CLEAR`` and a count         The counter reads 0 afterwards.
 in one cycle
 Back-to-back sectors                   The next sector's first pair follows the last pair with no gap.
 Sector end with idle input             Pad steps run until the sector's outputs have left (see Latency).
+Next sector's samples wait for their   Pad steps run as with idle input, so the decoder receives the
+a priori LLRs after a sector end       whole previous sector before it must supply those LLRs.
 A sector starts during pad steps       The pad steps stop, and the sector starts at once. Its outputs
                                        are then those of the model with the same number of pad steps.
 =====================================  ==================================================================
@@ -233,5 +254,4 @@ running at 100 MHz, each chain shifts one bit a cycle from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 are on ``clk_det`` and chain 7 on
 ``clk_cfg``. The scan cells of the library have an inverting output, so a chain
 inverts the data once for each such cell. The chain map in the run record
-gives the length and polarity of each chain. The two flops that hold the
-detector-ready flag are not on any chain.
+gives the length and polarity of each chain.

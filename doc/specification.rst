@@ -70,8 +70,13 @@ The whitened sample, scaled by 32, is
 
     Z(k) = 32 y(k) - p1 y(k-1) - p2 y(k-2)
 
-so Z lies within -12288..+12288. In the first step of a sector, y(2n-1) and y(2n-2) are
-taken as 0. The scaled sample is Z'(k) = Z(k) >>> s (11 bits).
+so Z lies within -12288..+12288. The scaled sample is Z'(k) = Z(k) >>> s (11 bits).
+
+The first step of a sector compares the raw samples instead, because the
+samples and bits before the sector are unknown. For both of its bits
+Z(k) = 32 y(k), and the references come from the raw table below. The
+first step's branches need only the five bits a(2n-3) to a(2n+1), which the
+trellis provides (R16).
 
 Target table
 ~~~~~~~~~~~~
@@ -102,6 +107,11 @@ and the reference for any pattern is
     R(q) = -T(~q[4:0])          when q[5] = 1
 
 so one table entry and one adder serve both signs.
+
+The raw table T0 is built in the same way with p1 = p2 = 0, so that
+H0..H3 = 32 t0..32 t3 and H4 = H5 = 0. T0(i) depends only on i[3:0], and
+each copy holds its 16 values. The first step of a sector uses R0(q), formed
+from T0 as R(q) is from T.
 
 Squared errors and branch metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,7 +297,8 @@ Every step, real or pad, writes one 138-bit word into the traceback memory:
 ==========  ==================================================================
 Bits        Content
 ==========  ==================================================================
-[127:0]     the 16 records
+[127:0]     the 16 records; in a ``restart`` word, bits [23:0] hold the three
+            end entries instead of records 0 to 2
 [128]       ``valid``: a real step, whose output leaves the block
 [129]       ``restart``: as the step class
 [130]       ``last``: the sector's last step
@@ -297,6 +308,17 @@ Bits        Content
 [136]       the table copy that the step used
 [137]       0
 ==========  ==================================================================
+
+The end entries describe the final states of the step before a ``restart``
+step, which is a sector's last step or a pad step. Let B be the stored state
+and PM the path metrics after that step. Entry e (e = 0, 1, 2) concerns state
+bit b = 3 - e. Its state A_e is the live state whose bit b differs from that
+of B and whose path metric is lowest by the modular order, the lowest state
+number on a tie. Its gap is (PM(A_e) - PM(B)) mod 1024. Entry e occupies bits
+[8e+7:8e] of the word: [3:0] A_e, [6:4] the compand code of the gap and [7]
+0. When no live state differs from B in bit b, the entry holds state 0 and
+code 7. In the first ``restart`` word after reset the entries are not
+defined, and no output depends on them.
 
 Banks and epochs
 ~~~~~~~~~~~~~~~~
@@ -340,17 +362,24 @@ distances at the merge. When the best candidate that flips the newer bit is
 c xor 3 rather than c xor 2, the tracker still follows c xor 2, so its older
 bits are approximate.
 
+A ``restart`` word in the same range starts three trackers at step m - 1
+instead, one at the state of each end entry, carrying the entry's code. The
+choice of the best final state is thus treated as a merge, and the last three
+bits of a sector get the distance to the best final state that decides them
+the other way (R14). The trackers of entries 0 and 1 live like the others. The
+tracker of entry 2 takes the second place of the engine's tracker store, so
+it is compared at one step fewer (``WINDOW_BITS``/2 - 1). Its first
+comparison, at step m - 1, cannot lower a code, because a state that differs
+from B in bit 3 or 2 makes entry 0 or 1 no worse.
+
 In each word, before the new trackers start, the reliability codes of step m
 begin at 7. Every tracker at step m whose state differs from M_m in bit 3
 lowers the code of a(2m+1) to its own code if that is smaller, and one that
 differs in bit 2 does the same for a(2m). Each tracker then moves to
 pred(T, c) of its own record's choice in that word. A tracker ends after it
 has been compared at ``WINDOW_BITS``/2 steps, and every tracker ends at a
-``restart`` word, after its comparison there. The engine therefore holds at
-most ``WINDOW_BITS`` trackers.
-
-The restart word that follows a sector's last step starts no tracker, so
-the last three bits of every sector leave at the top code.
+``restart`` word, after its comparison there, before the new ones start. The
+engine therefore holds at most ``WINDOW_BITS`` trackers.
 
 Extrinsic LLRs
 ~~~~~~~~~~~~~~
@@ -397,13 +426,16 @@ Sectors, pad steps and flow control
 Sectors follow each other directly (R1). The first step of a sector is a
 ``restart`` step, and its word carries the best state after the previous
 step, so a pass that reaches it continues into the previous sector from that
-state, and trackers stop there.
+state. Trackers stop there, and the end entries of the word start new ones in
+the previous sector.
 
 Pad steps run only after a sector's last step, while the next step cannot be
-taken, either because no sample pair waits or because the waiting pair is a
-sector's first and the table rebuild has not finished. A waiting a priori
-pair alone never starts a pad step. The first pad step after a last step is a
-``restart`` step. Pad steps never take an a priori pair. The pad run ends
+taken: no sample pair waits, or the waiting pair needs an a priori pair and
+none waits, or the waiting pair is a sector's first and the table rebuild has
+not finished. A repeat pass therefore never waits for a priori LLRs that the
+decoder can only compute from the previous pass's last outputs (R13). A waiting a
+priori pair alone never starts a pad step. The first pad step after a last
+step is a ``restart`` step. Pad steps never take an a priori pair. The pad run ends
 after the pad step that both completes at least P pad steps and fills word 31
 of an epoch, where P is the smallest number of pad steps that moves the
 sector's last step into the output FIFO (136 steps in this pipeline). A
@@ -413,11 +445,11 @@ the outputs do not depend on P.
 
 The pipeline advances on one enable:
 
-    advance = output FIFO has room
-              and (pad step due
-                   or (sample pair waits
-                       and (a priori not needed or a priori pair waits)
-                       and not (the pair is a first pair and the rebuild is unfinished)))
+    real step ready = sample pair waits
+                      and (a priori not needed or a priori pair waits)
+                      and not (the pair is a first pair and the rebuild is unfinished)
+    pad step due    = pad run and not real step ready
+    advance         = output FIFO has room and (real step ready or pad step due)
 
 The a priori input is needed for a pair when the sector of that pair has
 ``apr_en`` set (for a first pair, the value in ``CTRL``; else the running
@@ -429,15 +461,20 @@ Configuration and table copies
 ------------------------------
 
 ``CTRL`` and ``CW_LEN`` are copied into the running settings when a sector's
-first pair is taken. The table registers are written into pending values. A
-write to one of them marks a rebuild as requested. The rebuild engine starts
-when a rebuild is requested and the inactive copy is free, and computes H0 to
-H5 and then T(0) to T(31) into the inactive copy (39 cycles), which keeps the
-taps, the predictor and the shift that it used. A copy is free when it differs from the copy of the last step
+first pair is taken. The table registers (``METRIC_SHIFT``, ``TAP0`` to
+``TAP3``, ``PRED1`` and ``PRED2``) are staging registers: a write changes only
+the staged value. Writing 1 to ``TABLE_COMMIT[0]`` copies all seven staged
+values into the committed set at once and marks a rebuild as requested, so a
+change of target and predictor that takes several writes reaches the detector
+whole, at one sector boundary (R17). The rebuild engine starts when a rebuild
+is requested and the inactive copy is free. From the committed set it computes
+H0 to H5 and T(0) to T(31), then H0 to H5 again with p1 = p2 = 0 and T0(0) to
+T0(15), into the inactive copy (62 cycles). The copy keeps the taps, the
+predictor and the shift that it used. A copy is free when it differs from the copy of the last step
 that left the output stage (pad steps included). Before any step has left the
 output stage after reset, a copy is free only if no sector has yet swapped
 to the other copy, since steps of the first sector may still be in flight. Copy 0 is active after reset, and both copies then hold the
-reset configuration. A write during the rebuild starts it again. When a sector's
+reset configuration. A commit during the rebuild starts it again. When a sector's
 first pair is taken and a finished copy waits, that copy becomes active for
 the sector (R5). Each step carries its copy's index, so steps of the previous
 sector still in the pipeline keep their own table.
@@ -463,8 +500,10 @@ Clocks and resets
 The clock gates on ``clk_det``, one or more for each unit, take the pipeline
 enable ORed with the synchronized reset, so that a reset reaches every gated
 flop (R4). Every functional flop has a synchronous reset, because the scan
-flops have no asynchronous one. The register bridge, the skid buffers, the
-FIFO and the read holding registers run on the free clock.
+flops have no asynchronous one. The exception is the read holding register of
+the register port, which every read loads before its acknowledge rises. The
+register bridge, the skid buffers, the FIFO and the read holding registers
+run on the free clock.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -475,10 +514,18 @@ side performs the access, holds the read data and raises an acknowledge level,
 which crosses back through a second synchronizer. Address, write data and read
 data stay stable while their level is high (a qualified crossing). The
 ``clk_cfg`` side starts a request only when the synchronized acknowledge is
-low. A detector-ready flag on the ``clk_cfg`` side is cleared at once by
-``rst_det_n`` through flops with an asynchronous clear, and released through
-two ``clk_cfg`` flops. It gates ``cfg_ack`` and the capture of read data, so
-an acknowledge already crossing when ``clk_det`` resets is dropped (R6).
+low.
+
+The ``clk_det`` side of the bridge (the request synchronizer, the acknowledge
+level and the read holding register) belongs to the register port. It is
+reset by ``rst_cfg_n`` through a synchronizer of its own on ``clk_det``, and
+a detector reset leaves it alone. An access is performed only while the
+detector is out of reset, so one that arrives during a detector reset waits
+and is performed in the first cycle after it. An access performed before a
+detector reset keeps its acknowledge and read data until the four-phase
+handshake ends, so it completes with the data of the access (R6). No flop
+on ``clk_cfg`` depends on ``rst_det_n``, and nothing on either side changes
+in step with a reset pin (R15).
 
 Memories
 --------
@@ -512,8 +559,8 @@ File               Line
 
 A write at pair index k applies before pair k. The generator keeps every
 write at least 64 pairs ahead of the next sector, so that the register port
-has finished, and leaves a table write 96 pairs for its rebuild, counted from
-the later of the write and the point where the inactive copy is free (192
+has finished, and leaves a commit 96 pairs for its rebuild, counted from
+the later of the commit and the point where the inactive copy is free (192
 pairs after the first pair of the last sector that swapped copies). The next
 sector then never waits for a rebuild. The ``apr_llr`` field is 0 in sectors
 without a priori input, and whether a sector uses it follows from the
@@ -522,7 +569,7 @@ without a priori input, and whether a sector uses it follows from the
 Quality of the window
 ---------------------
 
-``model/quality.py`` (``make quality``, 38 s) runs 24 sectors of 4096 bits of
+``model/quality.py`` (``make quality``, 37 s) runs 24 sectors of 4096 bits of
 the model's channel (EPR4, white Gaussian noise of sigma 10 sample units,
 codewords of 128 bits) through the block's algorithm and through a max-log-MAP
 detector on the expanded 64-state trellis {a(2n-3) .. a(2n+1), par}, with
@@ -533,12 +580,12 @@ whose reference LLR lies within +-19.
 ===  ======  ========  ========  =========  ==========  ===========  ========
 s    Window  BER       BER MAP   Mean diff  Weak bits   Correlation  Top code
 ===  ======  ========  ========  =========  ==========  ===========  ========
-6    32      1.60e-03  1.48e-03  0.016      3.89        0.9996       0.998
-6    20      1.60e-03  1.48e-03  0.017      4.05        0.9996       0.998
-6    48      1.60e-03  1.48e-03  0.015      3.65        0.9996       0.998
-8    32      1.65e-03  1.65e-03  1.538      2.26        0.9877       0.436
-8    20      1.65e-03  1.65e-03  1.541      2.26        0.9877       0.437
-8    48      1.65e-03  1.65e-03  1.537      2.26        0.9878       0.436
+6    32      1.60e-03  1.48e-03  0.015      3.62        0.9996       0.998
+6    20      1.60e-03  1.48e-03  0.016      3.82        0.9996       0.998
+6    48      1.60e-03  1.48e-03  0.015      3.32        0.9997       0.998
+8    32      1.65e-03  1.65e-03  1.528      2.24        0.9880       0.436
+8    20      1.65e-03  1.65e-03  1.530      2.25        0.9880       0.436
+8    48      1.65e-03  1.65e-03  1.526      2.24        0.9881       0.436
 ===  ======  ========  ========  =========  ==========  ===========  ========
 
 The decisions of the two detectors agree on 99.94% of bits or more. The window
