@@ -78,7 +78,7 @@ def check_noiseless():
          [(401, 40, EPR4, "full", False), (410, 40, EPR4, 7, False), (64, 40, EPR4, 0, False)]),
         ("predictor, other taps, s = 7",
          [model.Write(0, a, v & 0x3F) for a, v in ((0x04, 12), (0x05, 20), (0x06, -12), (0x07, -20),
-                                                    (0x08, 16), (0x09, -4), (0x03, 3))],
+                                                    (0x08, 16), (0x09, -4), (0x03, 3), (0x12, 1))],
          [(500, 128, (12, 20, -12, -20), 0, False), (500, 128, (12, 20, -12, -20), 0, False)]),
         ("a priori on", [model.Write(0, model.ADDR_CTRL, 1)], [(700, 128, EPR4, 0, True)]),
     ]
@@ -126,6 +126,120 @@ def check_bound_fires():
     check("a branch cap of 128 stops the model", fired)
 
 
+def table_writes(taps, pred, shift):
+    writes = [model.Write(0, a, v & 0x3F) for a, v in zip(model.ADDR_TAP + model.ADDR_PRED, taps + pred)]
+    writes.append(model.Write(0, model.ADDR_METRIC_SHIFT, shift - 4))
+    writes.append(model.Write(0, model.ADDR_TABLE_COMMIT, 1))
+    return writes
+
+
+def check_end_entries():
+    print("end entries (R14)")
+    channel = Channel(13)
+    sectors = []
+    for pairs, pads in ((300, 0), (257, "full"), (200, 0), (333, 0), (128, "full"), (411, 0)):
+        sectors.append(model.Sector(channel.sector(pairs, 128, sigma=10.0)[1], None, pads))
+    result = model.Detector().run(sectors, table_writes(EPR4, (0, 0), 8))
+
+    # rebuild the codes of the last three bits from the final path metrics
+    mismatches = []
+    close = 0
+    end = 0
+    for number, (sector, report) in enumerate(zip(sectors, result.sectors)):
+        end += 2 * sector.pairs
+        metrics = report.final_metrics
+        best = report.final_best
+        expected = []
+        for k, bit in ((end - 3, 2), (end - 2, 4), (end - 1, 8)):
+            if result.decisions[k] != int(bool(best & bit)):
+                mismatches.append(f"sector {number} bit {k}: decision differs from the best final state")
+            gaps = [(metrics[s] - metrics[best]) % model.PM_MODULUS
+                    for s in range(model.NUM_STATES) if metrics[s] is not None and (s ^ best) & bit]
+            expected.append(model.compand(min(gaps)) if gaps else model.CODE_TOP)
+        if result.codes[end - 3:end] != expected:
+            mismatches.append(f"sector {number}: codes {result.codes[end - 3:end]}, from the metrics {expected}")
+        close += all(code < model.CODE_TOP for code in expected)
+    print(f"        {close} of {len(sectors)} sectors have all three end gaps below 20")
+    check("a sector ends with close final states", close > 0)
+    check("last three codes equal the compand code of the final metric gaps", not mismatches,
+          "; ".join(mismatches[:3]))
+
+
+def written_path_costs(samples, bits, earlier, table):
+    # the first step's start survivor choice stands for the two oldest bits
+    bm = model.sector_branch_metrics(samples, [0] * len(samples), table, False)
+    history = list(earlier) + bits
+    costs = []
+    for j in range(len(samples) // 2):
+        pattern = 0
+        for k in range(2 * j - 5, 2 * j + 2):
+            pattern = (pattern << 1) | (history[k + 3] if k >= -3 else 0)
+        costs.append(int(bm[j, pattern]))
+    return costs
+
+
+def check_first_step():
+    print("first step of a sector (R16)")
+    taps = (12, 22, -10, -24)
+    pred = (16, -6)
+
+    # noiseless sectors back to back, each with the previous one's bits before it
+    channel = Channel(21)
+    table = model.TableConfig(taps, pred, 7)
+    sectors = []
+    written = []
+    costly = []
+    for number in range(8):
+        earlier = channel.bits[-3:]
+        bits, samples = channel.sector(100, 128, taps)
+        costs = written_path_costs(samples, bits, earlier, table)
+        costly += [(number, j, c) for j, c in enumerate(costs) if c]
+        sectors.append(model.Sector(samples, None, 0))
+        written += bits
+    check("noiseless sectors with a predictor: written path costs 0 in every step, the first included",
+          not costly, f"sector, step, cost {costly[:4]}")
+    result = model.Detector().run(sectors, table_writes(taps, pred, 7))
+    errors = sum(a != b for a, b in zip(result.decisions, written))
+    check("those sectors decoded without error", errors == 0, f"{errors} errors")
+
+    # the same sector after two different ones of the same length
+    _, before_one = channel.sector(300, 128, taps, 8.0, 0.5)
+    _, before_two = channel.sector(300, 128, taps, 8.0, 0.5)
+    bits, samples = channel.sector(300, 128, taps)
+    outputs = []
+    for before in (before_one, before_two):
+        run = [model.Sector(before, None, 0), model.Sector(samples, None, 0)]
+        outputs.append(model.Detector().run(run, table_writes(taps, pred, 8)).outputs[300:])
+    check("a sector's outputs do not depend on the samples before it", outputs[0] == outputs[1],
+          f"{sum(a != b for a, b in zip(*outputs))} pairs differ")
+
+
+def check_commit():
+    print("table commit (R17)")
+    case, result, _ = gen_cases.build("commit", model.WINDOW_DEFAULT)
+    tables = [report.config.table for report in result.sectors]
+    check("sector 1, between the staged writes and the commit, runs the old set",
+          tables[1] == model.TableConfig(EPR4, (0, 0), 8), f"got {tables[1]}")
+    check("sector 2 runs the committed set without the later staged shift",
+          tables[2] == model.TableConfig(gen_cases.COMMIT_TAPS, gen_cases.COMMIT_PRED, 8), f"got {tables[2]}")
+    check("sector 3 runs the set of the commit that restarted the rebuild",
+          tables[3] == model.TableConfig(gen_cases.COMMIT_TAPS, (16, gen_cases.COMMIT_PRED[1]), 9), f"got {tables[3]}")
+
+    # the same writes issued together at their commits give the same outputs
+    commits = sorted(w.pairs_taken for w in case.writes if w.address == model.ADDR_TABLE_COMMIT)
+    moved = []
+    for write in case.writes:
+        if write.address in model.TABLE_ADDRESSES:
+            due = min(c for c in commits if c > write.pairs_taken)
+            moved.append(model.Write(due, write.address, write.data))
+        else:
+            moved.append(write)
+    moved.sort(key=lambda w: (w.pairs_taken, w.address == model.ADDR_TABLE_COMMIT))
+    together = model.Detector().run(case.sectors, moved)
+    check("staged writes act only at their commit", together.outputs == result.outputs,
+          f"{sum(a != b for a, b in zip(together.outputs, result.outputs))} pairs differ")
+
+
 def check_vectors(names):
     print("vectors")
     for name in names:
@@ -160,6 +274,9 @@ def main():
     check_noiseless()
     check_pad_latency()
     check_bound_fires()
+    check_end_entries()
+    check_first_step()
+    check_commit()
     if args.all_vectors:
         names = sorted(os.path.basename(p)[:-len(".in.hex")] for p in glob.glob(os.path.join(CASES_DIR, "*.in.hex")))
     else:

@@ -116,7 +116,7 @@ def main():
 
     rows = []
     for shift in args.shifts:
-        writes = [model.Write(0, model.ADDR_METRIC_SHIFT, shift - 4)]
+        writes = [model.Write(0, model.ADDR_METRIC_SHIFT, shift - 4), model.Write(0, model.ADDR_TABLE_COMMIT, 1)]
         detector = model.Detector(args.windows[0])
         result = detector.run(sectors, writes)
         print(f"s = {shift}: detector done at {time.time() - started:.0f} s, "

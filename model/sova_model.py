@@ -16,7 +16,7 @@ LLR_LIMIT = 31
 CODE_TOP = 7
 DEAD_RECORD = (CODE_TOP << 5) | (CODE_TOP << 2)
 SECTOR_MIN_PAIRS = 64
-WINDOW_DEFAULT = 46
+WINDOW_DEFAULT = 32
 PAD_LATENCY_DEFAULT = 136
 
 # compand table, lower edge of each code is also its value
@@ -29,6 +29,7 @@ ADDR_METRIC_SHIFT = 0x03
 ADDR_TAP = (0x04, 0x05, 0x06, 0x07)
 ADDR_PRED = (0x08, 0x09)
 ADDR_CLEAR = 0x0B
+ADDR_TABLE_COMMIT = 0x12
 TABLE_ADDRESSES = (ADDR_METRIC_SHIFT,) + ADDR_TAP + ADDR_PRED
 
 REGISTER_RESET = {
@@ -151,6 +152,10 @@ class TableConfig:
         entries = self.table()
         return [entries[q] if q < 32 else -entries[~q & 31] for q in range(64)]
 
+    # references of a sector's first step, from the target without the predictor
+    def raw_references(self):
+        return TableConfig(self.taps, (0, 0), self.shift).references()
+
 
 @dataclass
 class SectorConfig:
@@ -188,6 +193,8 @@ class SectorReport:
     cw_count: int = 0
     sec_count: int = 0
     bit_errors: int = -1
+    final_metrics: list = None
+    final_best: int = -1
 
 
 @dataclass
@@ -210,17 +217,18 @@ def sector_branch_metrics(samples, apriori, table_config, apr_en):
     if y.min() < -128 or y.max() > 127:
         raise ModelError("sample outside 8 bits")
 
-    # whiten samples, history before the sector taken as 0
-    y_1 = np.concatenate(([0], y[:-1]))
-    y_2 = np.concatenate(([0, 0], y[:-2]))
-    z = 32 * y - p1 * y_1 - p2 * y_2
+    # whiten the samples, leaving the first step raw
+    z = 32 * y
+    z[2:] -= p1 * y[1:-1] + p2 * y[:-2]
     if np.abs(z).max() > 12288:
         raise ModelError("whitened sample out of range")
     z_scaled = z >> table_config.shift
 
     # square the errors against the 64 references
-    references = np.asarray(table_config.references(), dtype=np.int64)
-    error = np.clip(z_scaled[:, None] - references[None, :], -31, 31)
+    references = np.empty((len(y), 64), dtype=np.int64)
+    references[:2] = table_config.raw_references()
+    references[2:] = table_config.references()
+    error = np.clip(z_scaled[:, None] - references, -31, 31)
     squares = (error * error) // 4
 
     # charge a priori costs for bit values 0 and 1
@@ -252,8 +260,16 @@ class Detector:
 
     def reset_registers(self):
         self.registers = dict(REGISTER_RESET)
+        self.committed = self.table_config(self.registers)
+        self.copy_tables = [self.committed, self.committed]
         self.cw_count = 0
         self.sec_count = 0
+
+    @staticmethod
+    def table_config(values):
+        taps = tuple(signed(values[a], 6) for a in ADDR_TAP)
+        pred = tuple(signed(values[a], 6) for a in ADDR_PRED)
+        return TableConfig(taps, pred, values[ADDR_METRIC_SHIFT] + 4)
 
     def write_register(self, address, data):
         # The error energy is reported per sector, so CLEAR[2] has nothing to clear here.
@@ -263,26 +279,32 @@ class Detector:
             if data & 2:
                 self.sec_count = 0
             return False
+        if address == ADDR_TABLE_COMMIT:
+            return self.commit_tables(data)
         if address not in REGISTER_MASK:
             return False
         self.registers[address] = data & REGISTER_MASK[address]
-        return address in TABLE_ADDRESSES
+        return False
+
+    # Table registers are staged, so only a commit requests a rebuild.
+    def commit_tables(self, data):
+        if not data & 1:
+            return False
+        self.committed = self.table_config(self.registers)
+        return True
 
     def apply_writes(self, pairs_taken):
-        table_written = False
+        rebuild = False
         while self.write_index < len(self.writes) and self.writes[self.write_index].pairs_taken <= pairs_taken:
             write = self.writes[self.write_index]
-            table_written |= self.write_register(write.address, write.data)
+            rebuild |= self.write_register(write.address, write.data)
             self.write_index += 1
-        return table_written
+        return rebuild
 
     def running_config(self, copy):
-        taps = tuple(signed(self.registers[a], 6) for a in ADDR_TAP)
-        pred = tuple(signed(self.registers[a], 6) for a in ADDR_PRED)
-        shift = self.registers[ADDR_METRIC_SHIFT] + 4
         cw_len = min(128, max(40, self.registers[ADDR_CW_LEN] & 0xFE))
         apr_en = bool(self.registers[ADDR_CTRL] & 1)
-        return SectorConfig(TableConfig(taps, pred, shift), copy, cw_len, apr_en)
+        return SectorConfig(self.copy_tables[copy], copy, cw_len, apr_en)
 
     # add-compare-select
 
@@ -368,17 +390,37 @@ class Detector:
         self.result.max_pm_spread = max(self.result.max_pm_spread, max(live) - min(live))
         return records
 
-    def best_state(self):
-        live = [s for s in range(NUM_STATES) if self.alive[s]]
-        for s in live:
+    def lowest_state(self, states):
+        for s in states:
             if all(below(self.pm[s], self.pm[o]) or (self.pm[s] == self.pm[o] and s < o)
-                   for o in live if o != s):
+                   for o in states if o != s):
                 return s
         raise ModelError("no best state")
 
+    def best_state(self):
+        return self.lowest_state([s for s in range(NUM_STATES) if self.alive[s]])
+
+    # Entry e holds the best final state that differs from the best one in
+    # state bit 3 - e, with the code of its metric gap.
+    def end_entries(self):
+        entries = []
+        for bit in (8, 4, 2):
+            others = [s for s in range(NUM_STATES) if self.alive[s] and (s ^ self.best) & bit]
+            if not others:
+                entries.append((0, CODE_TOP))
+                continue
+            state = self.lowest_state(others)
+            entries.append((state, compand((self.pm[state] - self.pm[self.best]) % PM_MODULUS)))
+        return entries
+
     def take_step(self, bm, restart, run_en, cw_end, pad, first, last, copy):
         step = len(self.records)
+        entries = self.end_entries() if restart else None
         records = self.acs(bm, restart, run_en, cw_end, step)
+        if restart:
+            self.entries[step] = entries
+            for e, (state, code) in enumerate(entries):
+                records[e] = (code << 4) | state
         stored = self.best if restart else 0
         self.best = self.best_state()
         self.records.append(records)
@@ -428,9 +470,15 @@ class Detector:
                 moved.append((PREDECESSOR[tracker_state][records[tracker_state] & 3], code, compared))
             trackers = moved
 
-            # start trackers on the single-flip paths
+            # start trackers on the single-flip paths, or on the end entries
             in_converge = m >= EPOCH_WORDS * epoch
-            if not restart and (not in_converge or m - EPOCH_WORDS * epoch < half):
+            starting = not in_converge or m - EPOCH_WORDS * epoch < half
+            if starting and restart:
+                # The third entry goes into the second place of the store, so
+                # it counts as compared once already.
+                for e, (entry_state, code) in enumerate(self.entries[m]):
+                    trackers.append((entry_state, code, int(e == 2)))
+            elif starting:
                 trackers.append((PREDECESSOR[state][choice ^ 2], (record >> 2) & 7, 0))
                 trackers.append((PREDECESSOR[state][choice ^ 1], (record >> 5) & 7, 0))
 
@@ -451,23 +499,25 @@ class Detector:
         self.records = []
         self.flags = []
         self.best_after = []
+        self.entries = {}
         self.decoded = {}
         self.writes = sorted(writes, key=lambda w: w.pairs_taken)
         self.write_index = 0
         pairs_taken = 0
         copy = 0
         pad_bm = [0] * 128
-        table_write_pending = False
+        rebuild = False
 
         for number, sector in enumerate(sectors):
             if sector.pairs < SECTOR_MIN_PAIRS or len(sector.samples) % 2:
                 raise ModelError(f"sector {number}: fewer than {SECTOR_MIN_PAIRS} pairs")
 
-            # apply writes issued up to the first pair
-            table_write_pending |= self.apply_writes(pairs_taken)
-            if table_write_pending:
+            # apply writes issued up to the first pair, and swap to a rebuilt copy
+            rebuild |= self.apply_writes(pairs_taken)
+            if rebuild:
                 copy ^= 1
-                table_write_pending = False
+                self.copy_tables[copy] = self.committed
+                rebuild = False
             config = self.running_config(copy)
             report = SectorReport(config, len(self.records), -1)
             self.result.sectors.append(report)
@@ -480,7 +530,7 @@ class Detector:
             # run the real steps
             for j in range(sector.pairs):
                 if j > 0:
-                    table_write_pending |= self.apply_writes(pairs_taken)
+                    rebuild |= self.apply_writes(pairs_taken)
                 last = j == sector.pairs - 1
                 cw_end = (j + 1) % half_length == 0 or last
                 self.take_step(bm_rows[j], j == 0, j > 0, cw_end, False, j == 0, last, copy)
@@ -488,6 +538,8 @@ class Detector:
                 self.cw_count += int(cw_end)
             self.sec_count += 1
             report.last_step = len(self.records) - 1
+            report.final_metrics = [self.pm[s] if self.alive[s] else None for s in range(NUM_STATES)]
+            report.final_best = self.best
             report.cw_count = self.cw_count
             report.sec_count = self.sec_count
 
