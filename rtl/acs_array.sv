@@ -84,6 +84,7 @@ module acs_array
 
   // track the best state
   logic [3:0] best_next;
+  logic [2:0][RECORD_WIDTH-1:0] end_entry;
 
   best_state u_best (
     .clk(gclk),
@@ -91,6 +92,7 @@ module acs_array
     .path_metric(path_metric),
     .alive(alive),
     .best_next(best_next),
+    .end_entry(end_entry),
     .best(dw_prev_best)
   );
 
@@ -142,7 +144,10 @@ module acs_array
       dw_copy_q <= 1'b0;
     end else begin
       dw_present_q <= acs_present_q;
-      dw_records_q <= record;
+      // A restart word carries the end entries in place of records 0 to 2,
+      // which no pass reads there.
+      dw_records_q[NUM_STATES-1:3] <= record[NUM_STATES-1:3];
+      dw_records_q[2:0] <= acs_restart_q ? end_entry : record[2:0];
       dw_valid_q <= acs_valid_q;
       dw_restart_q <= acs_restart_q;
       dw_last_q <= acs_last_q;

@@ -57,23 +57,6 @@ module acs_state
     return total[PM_WIDTH-1];
   endfunction
 
-  // compand a distance
-  function automatic logic [CODE_WIDTH-1:0] compand(input logic [PM_WIDTH-1:0] distance);
-    if (distance >= PM_WIDTH'(20))
-      return 3'd7;
-    else if (distance >= PM_WIDTH'(14))
-      return 3'd6;
-    else if (distance >= PM_WIDTH'(9))
-      return 3'd5;
-    else if (distance >= PM_WIDTH'(6))
-      return 3'd4;
-    else if (distance >= PM_WIDTH'(4))
-      return 3'd3;
-    else if (distance >= PM_WIDTH'(2))
-      return 3'd2;
-    return {2'b00, distance[0]};
-  endfunction
-
   // detect a long transition run
   function automatic logic alternates(input logic [4:0] bits);
     return (bits == 5'b10101) | (bits == 5'b01010);

@@ -22,6 +22,7 @@ module branch_metrics
   input  logic [1:0][1:0][5:0] copy_pred,
   input  logic [1:0][2:0] copy_shift,
   input  logic [1:0][TABLE_ENTRIES-1:0][TABLE_WIDTH-1:0] copy_entry,
+  input  logic [1:0][RAW_ENTRIES-1:0][TABLE_WIDTH-1:0] copy_raw,
   output logic bm_present,
   output logic bm_valid,
   output logic bm_restart,
@@ -107,20 +108,42 @@ module branch_metrics
     end
   end
 
-  // whiten in A1
+  // Whiten in A1. A sector's first step compares raw samples, because the
+  // samples and bits before the sector are unknown.
+  logic [1:0][5:0] step_pred;
   logic [14:0] whitened0;
   logic [14:0] whitened1;
+
+  assign step_pred = stp_first ? '0 : copy_pred[stp_copy];
 
   whitening u_whitening (
     .clk(gclk),
     .rst(rst),
-    .clear_history(stp_restart & stp_valid),
     .sample0(stp_y0),
     .sample1(stp_y1),
-    .pred(copy_pred[stp_copy]),
+    .pred(step_pred),
     .whitened0(whitened0),
     .whitened1(whitened1)
   );
+
+  // Select the table for A2, the raw one for a first step. The selects are
+  // registered one-hot, so the late table path is a single and-or level.
+  logic [3:0] table_select_q;
+  logic [TABLE_ENTRIES-1:0][TABLE_WIDTH-1:0] step_entry;
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      table_select_q <= 4'b0001;
+    else
+      table_select_q <= {stp_first & stp_copy, stp_first & ~stp_copy, ~stp_first & stp_copy, ~stp_first & ~stp_copy};
+  end
+
+  for (genvar i = 0; i < TABLE_ENTRIES; i++) begin : g_step_entry
+    assign step_entry[i] = ({TABLE_WIDTH{table_select_q[0]}} & copy_entry[0][i])
+                         | ({TABLE_WIDTH{table_select_q[1]}} & copy_entry[1][i])
+                         | ({TABLE_WIDTH{table_select_q[2]}} & copy_raw[0][i % RAW_ENTRIES])
+                         | ({TABLE_WIDTH{table_select_q[3]}} & copy_raw[1][i % RAW_ENTRIES]);
+  end
 
   // find the errors in A2
   logic [63:0][4:0] magnitude0;
@@ -131,7 +154,7 @@ module branch_metrics
     .rst(rst),
     .whitened(whitened0),
     .shift(copy_shift[copy_q[1]]),
-    .table_entry(copy_entry[copy_q[1]]),
+    .table_entry(step_entry),
     .magnitude(magnitude0)
   );
 
@@ -140,7 +163,7 @@ module branch_metrics
     .rst(rst),
     .whitened(whitened1),
     .shift(copy_shift[copy_q[1]]),
-    .table_entry(copy_entry[copy_q[1]]),
+    .table_entry(step_entry),
     .magnitude(magnitude1)
   );
 

@@ -41,6 +41,7 @@ module detector_front
   logic [1:0][1:0][5:0] copy_pred;
   logic [1:0][2:0] copy_shift;
   logic [1:0][TABLE_ENTRIES-1:0][TABLE_WIDTH-1:0] copy_entry;
+  logic [1:0][RAW_ENTRIES-1:0][TABLE_WIDTH-1:0] copy_raw;
 
   target_table u_table (
     .clk(clk),
@@ -60,7 +61,8 @@ module detector_front
     .copy_taps(copy_taps),
     .copy_pred(copy_pred),
     .copy_shift(copy_shift),
-    .copy_entry(copy_entry)
+    .copy_entry(copy_entry),
+    .copy_raw(copy_raw)
   );
 
   logic bm_present;
@@ -94,6 +96,7 @@ module detector_front
     .copy_pred(copy_pred),
     .copy_shift(copy_shift),
     .copy_entry(copy_entry),
+    .copy_raw(copy_raw),
     .bm_present(bm_present),
     .bm_valid(bm_valid),
     .bm_restart(bm_restart),

@@ -2,7 +2,6 @@ rtl/sova_pkg.sv
 rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
-rtl/ready_flag.sv
 rtl/input_stage.sv
 rtl/register_file.sv
 rtl/register_bridge.sv

@@ -169,9 +169,9 @@ module input_stage (
   assign apr_needed = head_first ? ctrl_apr_en : run_apr_en_q;
   assign real_ready = smp_head_valid_q & (~apr_needed | apr_head_valid_q) & ~(head_first & table_busy);
 
-  // A pair waiting during a pad run always starts a sector, so only the
-  // table rebuild can hold it back.
-  assign pad_due = pad_run_q & (~smp_head_valid_q | table_busy);
+  // Pad whenever the waiting first pair cannot go, so that a repeat pass
+  // waiting for a priori LLRs never holds back the sector before it.
+  assign pad_due = pad_run_q & ~real_ready;
 
   // decide the advance from registers
   assign take_real = ~rst & out_room & real_ready;

@@ -35,7 +35,9 @@ module pass_engine
   logic word_restart;
   logic [3:0] word_state;
   logic [RECORD_WIDTH-1:0] main_record;
+  logic in_range;
   logic spawn;
+  logic end_spawn;
   logic survive;
   logic [1:0][CODE_TOP-1:0] hit;
 
@@ -107,8 +109,11 @@ module pass_engine
   end
 
   // Start two trackers a word in the last SLOTS converge words and in every
-  // decode word. A restart word ends every tracker and starts none.
-  assign spawn = pending_q & ~word_restart & ~pass_start & (pending_decode_q | (pending_word_q < 5'(SLOTS)));
+  // decode word. A restart word ends every tracker and starts three from its
+  // end entries, the third one place on, as there are only two places a word.
+  assign in_range = pending_q & ~pass_start & (pending_decode_q | (pending_word_q < 5'(SLOTS)));
+  assign spawn = in_range & ~word_restart;
+  assign end_spawn = in_range & word_restart;
   assign survive = pending_q & ~word_restart & ~pass_start;
 
   always_ff @(posedge gclk) begin
@@ -118,14 +123,30 @@ module pass_engine
       tracker_code_q <= '0;
     end else begin
       // start on the paths that flip the newer and the older bit
-      tracker_valid_q[0] <= {2{spawn}};
-      tracker_state_q[0][0] <= predecessor(main_state_q, main_record[1:0] ^ 2'b10);
-      tracker_state_q[0][1] <= predecessor(main_state_q, main_record[1:0] ^ 2'b01);
-      tracker_code_q[0][0] <= main_record[4:2];
-      tracker_code_q[0][1] <= main_record[7:5];
+      tracker_valid_q[0] <= {2{spawn | end_spawn}};
+      if (word_restart) begin
+        tracker_state_q[0][0] <= records[0][3:0];
+        tracker_state_q[0][1] <= records[1][3:0];
+        tracker_code_q[0][0] <= records[0][6:4];
+        tracker_code_q[0][1] <= records[1][6:4];
+      end else begin
+        tracker_state_q[0][0] <= predecessor(main_state_q, main_record[1:0] ^ 2'b10);
+        tracker_state_q[0][1] <= predecessor(main_state_q, main_record[1:0] ^ 2'b01);
+        tracker_code_q[0][0] <= main_record[4:2];
+        tracker_code_q[0][1] <= main_record[7:5];
+      end
+
+      // start the third end tracker in the second place
+      tracker_valid_q[1][0] <= end_spawn | (tracker_valid_q[0][0] & survive);
+      tracker_state_q[1][0] <= word_restart ? records[2][3:0]
+                                            : predecessor(tracker_state_q[0][0], records[tracker_state_q[0][0]][1:0]);
+      tracker_code_q[1][0] <= word_restart ? records[2][6:4] : tracker_code_q[0][0];
+      tracker_valid_q[1][1] <= tracker_valid_q[0][1] & survive;
+      tracker_state_q[1][1] <= predecessor(tracker_state_q[0][1], records[tracker_state_q[0][1]][1:0]);
+      tracker_code_q[1][1] <= tracker_code_q[0][1];
 
       // move the others one step back
-      for (int i = 1; i < SLOTS; i++) begin
+      for (int i = 2; i < SLOTS; i++) begin
         for (int k = 0; k < 2; k++) begin
           tracker_valid_q[i][k] <= tracker_valid_q[i-1][k] & survive;
           tracker_state_q[i][k] <= predecessor(tracker_state_q[i-1][k], records[tracker_state_q[i-1][k]][1:0]);

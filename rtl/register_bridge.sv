@@ -2,7 +2,6 @@
 module register_bridge (
   input  logic clk,
   input  logic rst,
-  input  logic rst_det_n,
 
   input  logic cfg_req,
   input  logic cfg_we,
@@ -19,7 +18,6 @@ module register_bridge (
   input  logic [15:0] read_data
 );
 
-  logic det_ready;
   logic acknowledge_sync;
   logic start;
   logic done;
@@ -32,14 +30,6 @@ module register_bridge (
   logic [15:0] wdata_q;
   logic [15:0] rdata_q;
 
-  // Flag the detector reset. Reset crossing: rst_det_n clears the flag at
-  // once and its release passes two clk_cfg flops.
-  ready_flag u_ready (
-    .clk(clk),
-    .clear_n(rst_det_n),
-    .ready(det_ready)
-  );
-
   // synchronize the acknowledge level (two-flop synchronizer crossing)
   sync_2ff u_ack_sync (
     .clk(clk),
@@ -49,8 +39,8 @@ module register_bridge (
   );
 
   // decode handshake steps
-  assign start = cfg_req & ~request_q & ~ack_q & ~acknowledge_sync & det_ready;
-  assign done = request_q & ~ack_q & acknowledge_sync & det_ready;
+  assign start = cfg_req & ~request_q & ~ack_q & ~acknowledge_sync;
+  assign done = request_q & ~ack_q & acknowledge_sync;
   assign finish = ack_q & ~cfg_req;
 
   // drive request and acknowledge levels

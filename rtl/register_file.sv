@@ -2,6 +2,7 @@
 module register_file (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
 
   input  logic request,
   input  logic request_we,
@@ -47,6 +48,7 @@ module register_file (
   localparam logic [5:0] ADDR_SEC_COUNT_HI = 6'h0F;
   localparam logic [5:0] ADDR_ERR_LO = 6'h10;
   localparam logic [5:0] ADDR_ERR_HI = 6'h11;
+  localparam logic [5:0] ADDR_TABLE_COMMIT = 6'h12;
 
   localparam logic [15:0] BLOCK_ID = 16'h5356;
 
@@ -54,7 +56,7 @@ module register_file (
   logic access;
   logic write;
   logic read;
-  logic table_address;
+  logic commit_write;
   logic clear_write;
   logic [15:0] read_value;
 
@@ -65,6 +67,9 @@ module register_file (
   logic [2:0] shift_q;
   logic [3:0][5:0] tap_q;
   logic [1:0][5:0] pred_q;
+  logic [2:0] committed_shift_q;
+  logic [3:0][5:0] committed_tap_q;
+  logic [1:0][5:0] committed_pred_q;
   logic table_write_q;
   logic [31:0] cw_count_q;
   logic [31:0] sector_count_q;
@@ -73,10 +78,12 @@ module register_file (
   logic [15:0] sector_count_hi_q;
   logic [15:0] err_hi_q;
 
-  // synchronize the request level (two-flop synchronizer crossing)
+  // Synchronize the request level (two-flop synchronizer crossing). The
+  // handshake belongs to the register port, so a detector reset leaves it
+  // alone and only delays the access.
   sync_2ff u_req_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(port_rst),
     .d(request),
     .q(request_sync)
   );
@@ -84,15 +91,15 @@ module register_file (
   // Perform one access per request. Qualified crossing: the address and
   // write data come from clk_cfg holding registers and are only used while
   // request_sync is high.
-  assign access = request_sync & ~ack_q;
+  assign access = request_sync & ~ack_q & ~rst;
   assign write = access & request_we;
   assign read = access & ~request_we;
-  assign table_address = (request_addr >= ADDR_METRIC_SHIFT) & (request_addr <= ADDR_PRED2);
+  assign commit_write = write & (request_addr == ADDR_TABLE_COMMIT) & request_wdata[0];
   assign clear_write = write & (request_addr == ADDR_CLEAR);
 
   // raise and drop the acknowledge
   always_ff @(posedge clk) begin
-    if (rst)
+    if (port_rst)
       ack_q <= 1'b0;
     else if (access)
       ack_q <= 1'b1;
@@ -124,13 +131,26 @@ module register_file (
     end
   end
 
-  // Pulse the table write one cycle late, so the new values are already in
-  // place when the front end sees it.
+  // commit the staged table settings
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      committed_shift_q <= 3'd2;
+      committed_tap_q <= {6'h30, 6'h30, 6'h10, 6'h10};
+      committed_pred_q <= '0;
+    end else if (commit_write) begin
+      committed_shift_q <= shift_q;
+      committed_tap_q <= tap_q;
+      committed_pred_q <= pred_q;
+    end
+  end
+
+  // Pulse the table write one cycle late, so the committed values are
+  // already in place when the front end sees it.
   always_ff @(posedge clk) begin
     if (rst)
       table_write_q <= 1'b0;
     else
-      table_write_q <= write & table_address;
+      table_write_q <= commit_write;
   end
 
   // count codewords and sectors
@@ -197,11 +217,11 @@ module register_file (
   end
 
   // Hold read data for clk_cfg. Qualified crossing: rdata_q only changes
-  // while the acknowledge level is low.
+  // while the acknowledge level is low. It has no reset, because a reset
+  // that cleared it under a rising acknowledge would hand clk_cfg wrong
+  // data, and every read loads it before the acknowledge rises.
   always_ff @(posedge clk) begin
-    if (rst)
-      rdata_q <= '0;
-    else if (read)
+    if (read)
       rdata_q <= read_value;
   end
 
@@ -209,9 +229,9 @@ module register_file (
   assign read_data = rdata_q;
   assign ctrl_apr_en = apr_en_q;
   assign cw_len = cw_half_q;
-  assign cfg_tap = tap_q;
-  assign cfg_pred = pred_q;
-  assign cfg_shift = shift_q;
+  assign cfg_tap = committed_tap_q;
+  assign cfg_pred = committed_pred_q;
+  assign cfg_shift = committed_shift_q;
   assign cfg_table_write = table_write_q;
 
 endmodule

@@ -1,6 +1,6 @@
 // SOVA detector top level
 module sova_detector #(
-  parameter int WINDOW_BITS = 46
+  parameter int WINDOW_BITS = 32
 ) (
   input  logic clk_det,
   input  logic rst_det_n,
@@ -38,6 +38,7 @@ module sova_detector #(
 
   logic rst_det;
   logic rst_cfg;
+  logic rst_port;
 
   logic pipe_en;
   logic take_first;
@@ -101,6 +102,13 @@ module sova_detector #(
     .clk(clk_cfg),
     .rst_n(rst_cfg_n),
     .rst(rst_cfg)
+  );
+
+  // reset the register port's clk_det side with its own pin
+  reset_sync u_reset_port (
+    .clk(clk_det),
+    .rst_n(rst_cfg_n),
+    .rst(rst_port)
   );
 
   // take inputs and pace the pipeline
@@ -218,6 +226,7 @@ module sova_detector #(
   register_file u_regs (
     .clk(clk_det),
     .rst(rst_det),
+    .port_rst(rst_port),
     .request(request),
     .request_we(request_we),
     .request_addr(request_addr),
@@ -245,7 +254,6 @@ module sova_detector #(
   register_bridge u_bridge (
     .clk(clk_cfg),
     .rst(rst_cfg),
-    .rst_det_n(rst_det_n),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),

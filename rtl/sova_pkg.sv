@@ -36,6 +36,7 @@ package sova_pkg;
   // table entries
   localparam int TABLE_ENTRIES = 32;
   localparam int TABLE_WIDTH = 12;
+  localparam int RAW_ENTRIES = 16;
 
   // reliability code value, as in the compand table
   function automatic logic [4:0] code_value(input logic [2:0] code);
@@ -49,6 +50,23 @@ package sova_pkg;
       3'd6: code_value = 5'd14;
       default: code_value = 5'd20;
     endcase
+  endfunction
+
+  // compand a distance
+  function automatic logic [CODE_WIDTH-1:0] compand(input logic [PM_WIDTH-1:0] distance);
+    if (distance >= PM_WIDTH'(20))
+      return 3'd7;
+    else if (distance >= PM_WIDTH'(14))
+      return 3'd6;
+    else if (distance >= PM_WIDTH'(9))
+      return 3'd5;
+    else if (distance >= PM_WIDTH'(6))
+      return 3'd4;
+    else if (distance >= PM_WIDTH'(4))
+      return 3'd3;
+    else if (distance >= PM_WIDTH'(2))
+      return 3'd2;
+    return {2'b00, distance[0]};
   endfunction
 
   // predecessor of a state for candidate c = {a(2n-2), a(2n-3)}

@@ -19,7 +19,8 @@ module target_table
   output logic [1:0][3:0][5:0] copy_taps,
   output logic [1:0][1:0][5:0] copy_pred,
   output logic [1:0][2:0] copy_shift,
-  output logic [1:0][TABLE_ENTRIES-1:0][TABLE_WIDTH-1:0] copy_entry
+  output logic [1:0][TABLE_ENTRIES-1:0][TABLE_WIDTH-1:0] copy_entry,
+  output logic [1:0][RAW_ENTRIES-1:0][TABLE_WIDTH-1:0] copy_raw
 );
 
   localparam logic [3:0][5:0] RESET_TAPS = {6'h30, 6'h30, 6'h10, 6'h10};
@@ -27,8 +28,11 @@ module target_table
   localparam logic [2:0] RESET_SHIFT = 3'd2;
 
   // The engine counts from 25 so that the 32 table steps fill counts 32 to 63.
+  // The raw table runs the same counts with the predictor taken as 0 and
+  // stops after its 16 entries.
   localparam logic [5:0] FIRST_COUNT = 6'd25;
   localparam logic [5:0] LAST_COUNT = 6'd63;
+  localparam logic [5:0] RAW_LAST_COUNT = 6'd47;
 
   // read tap j, 0 outside t0..t3
   function automatic int tap_value(input logic [3:0][5:0] taps, input int j);
@@ -74,12 +78,19 @@ module target_table
     return position;
   endfunction
 
+  function automatic logic [RAW_ENTRIES-1:0][TABLE_WIDTH-1:0] reset_raw_entries();
+    for (int m = 0; m < RAW_ENTRIES; m++)
+      reset_raw_entries[m] = entry_value(RESET_TAPS, '0, RESET_SHIFT, m ^ (m >> 1));
+  endfunction
+
   localparam logic [TABLE_ENTRIES-1:0][TABLE_WIDTH-1:0] RESET_ENTRIES = reset_entries();
+  localparam logic [RAW_ENTRIES-1:0][TABLE_WIDTH-1:0] RESET_RAW_ENTRIES = reset_raw_entries();
 
   logic active_q;
   logic waiting_q;
   logic busy_q;
   logic running_q;
+  logic raw_q;
   logic swapped_q;
   logic [5:0] count_q;
   logic [5:0][12:0] coefficient_q;
@@ -94,6 +105,7 @@ module target_table
   logic target_free;
   logic start;
   logic finish;
+  logic phase_end;
   logic build_copy;
   logic walking;
 
@@ -108,7 +120,8 @@ module target_table
   assign target_free = out_copy_valid ? (out_copy != target) : ~(swapped_q | swap);
 
   assign start = (cfg_table_write | (busy_q & ~running_q)) & target_free;
-  assign finish = running_q & (count_q == LAST_COUNT) & ~cfg_table_write;
+  assign phase_end = running_q & ~raw_q & (count_q == LAST_COUNT) & ~cfg_table_write;
+  assign finish = running_q & raw_q & (count_q == RAW_LAST_COUNT) & ~cfg_table_write;
   assign walking = running_q & count_q[5];
 
   always_ff @(posedge clk) begin
@@ -130,10 +143,20 @@ module target_table
   always_ff @(posedge clk) begin
     if (rst)
       count_q <= FIRST_COUNT;
-    else if (start)
+    else if (start | phase_end)
       count_q <= FIRST_COUNT;
     else if (running_q)
       count_q <= count_q + 6'd1;
+  end
+
+  // build the raw table after the whitened one
+  always_ff @(posedge clk) begin
+    if (rst)
+      raw_q <= 1'b0;
+    else if (start)
+      raw_q <= 1'b0;
+    else if (phase_end)
+      raw_q <= 1'b1;
   end
 
   // load the settings of a copy
@@ -163,8 +186,8 @@ module target_table
 
   assign term = count_q[2:0] - 3'd1;
   assign build_taps = tap_q[build_copy];
-  assign build_pred1 = pred_q[build_copy][0];
-  assign build_pred2 = pred_q[build_copy][1];
+  assign build_pred1 = raw_q ? 6'sd0 : pred_q[build_copy][0];
+  assign build_pred2 = raw_q ? 6'sd0 : pred_q[build_copy][1];
 
   always_comb begin
     tap_now = '0;
@@ -233,7 +256,7 @@ module target_table
   always_ff @(posedge clk) begin
     if (rst)
       sum_q <= '0;
-    else if (start)
+    else if (start | phase_end)
       sum_q <= '0;
     else if (sum_enable)
       sum_q <= sum_add ? sum_q + change : sum_q - change;
@@ -251,7 +274,7 @@ module target_table
     logic entry_clk;
     logic [TABLE_ENTRIES-1:0][TABLE_WIDTH-1:0] entry_q;
 
-    assign entry_enable = rst | (walking & (build_copy == 1'(c)));
+    assign entry_enable = rst | (walking & ~raw_q & (build_copy == 1'(c)));
 
     clock_gate u_cg (
       .clk(clk),
@@ -269,6 +292,30 @@ module target_table
 
     for (genvar i = 0; i < TABLE_ENTRIES; i++) begin : g_entry
       assign copy_entry[c][i] = entry_q[position_of(i)];
+    end
+
+    logic raw_enable;
+    logic raw_clk;
+    logic [RAW_ENTRIES-1:0][TABLE_WIDTH-1:0] raw_entry_q;
+
+    assign raw_enable = rst | (walking & raw_q & (build_copy == 1'(c)));
+
+    clock_gate u_raw_cg (
+      .clk(clk),
+      .enable(raw_enable),
+      .test_enable(scan_en),
+      .gclk(raw_clk)
+    );
+
+    always_ff @(posedge raw_clk) begin
+      if (rst)
+        raw_entry_q <= RESET_RAW_ENTRIES;
+      else
+        raw_entry_q <= {new_entry, raw_entry_q[RAW_ENTRIES-1:1]};
+    end
+
+    for (genvar i = 0; i < RAW_ENTRIES; i++) begin : g_raw
+      assign copy_raw[c][i] = raw_entry_q[position_of(i)];
     end
   end
 

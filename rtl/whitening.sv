@@ -2,7 +2,6 @@
 module whitening (
   input  logic clk,
   input  logic rst,
-  input  logic clear_history,
   input  logic [7:0] sample0,
   input  logic [7:0] sample1,
   input  logic [1:0][5:0] pred,
@@ -33,8 +32,8 @@ module whitening (
   // take history from the step before
   assign current0 = sample0;
   assign current1 = sample1;
-  assign history0 = clear_history ? 8'sd0 : previous0_q;
-  assign history1 = clear_history ? 8'sd0 : previous1_q;
+  assign history0 = previous0_q;
+  assign history1 = previous1_q;
   assign pred1 = pred[0];
   assign pred2 = pred[1];
 
