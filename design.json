@@ -5,7 +5,6 @@
   "rtl/clock_gate.sv",
   "rtl/sync_2ff.sv",
   "rtl/reset_sync.sv",
-  "rtl/ready_flag.sv",
   "rtl/input_stage.sv",
   "rtl/register_file.sv",
   "rtl/register_bridge.sv",
@@ -76,7 +75,9 @@
    "+test=config +seed=6",
    "+test=resets +seed=7",
    "+test=drain +seed=8",
-   "+test=tables +seed=9"
+   "+test=tables +seed=9",
+   "+test=repeat +seed=10",
+   "+test=commit,ends,start +seed=11"
   ]
  },
  "spec": "doc/specification.rst",

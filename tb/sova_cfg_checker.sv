@@ -12,22 +12,26 @@ module sova_cfg_checker (
   output int          error_count
 );
 
+  localparam int DET_RESET_ACK_EDGES = 6;
+
   int cfg_edges_in_reset;
   int cfg_edges_since_release;
-  int det_edges_since_release;
+  int det_edges_in_reset;
   logic ack_last;
   logic req_edge;
   logic write_edge;
+  logic req_in_det_reset;
   logic [15:0] rdata_last;
 
   initial begin
     error_count = 0;
     cfg_edges_in_reset = 0;
     cfg_edges_since_release = 0;
-    det_edges_since_release = 0;
+    det_edges_in_reset = 0;
     ack_last = 1'b0;
     req_edge = 1'b0;
     write_edge = 1'b0;
+    req_in_det_reset = 1'b0;
     rdata_last = '0;
   end
 
@@ -49,10 +53,17 @@ module sova_cfg_checker (
       if (cfg_edges_since_release < 1000)
         cfg_edges_since_release <= cfg_edges_since_release + 1;
     end
-    if (!rst_det_n)
-      det_edges_since_release <= 0;
-    else if (det_edges_since_release < 1000)
-      det_edges_since_release <= det_edges_since_release + 1;
+    if (!rst_det_n) begin
+      if (det_edges_in_reset < 1000)
+        det_edges_in_reset <= det_edges_in_reset + 1;
+    end else
+      det_edges_in_reset <= 0;
+
+    // Note a request first seen while the detector is in reset
+    if (cfg_req && !req_edge)
+      req_in_det_reset <= !rst_det_n;
+    else if (rst_det_n)
+      req_in_det_reset <= 1'b0;
   end
 
   // Check the outputs half a cycle after each edge, against the inputs seen at that edge
@@ -65,13 +76,15 @@ module sova_cfg_checker (
       if ($isunknown(cfg_ack) || $isunknown(cfg_rdata))
         report($sformatf("unknown output after reset: cfg_ack %b cfg_rdata %h", cfg_ack, cfg_rdata));
 
-      // Acknowledge rises only for a request and only out of reset
+      // Acknowledge rises only for a request, and not for an access performed in a detector reset
+      // An access performed before rst_det_n fell is acknowledged within about three clk_cfg edges.
       if (cfg_ack === 1'b1 && ack_last === 1'b0) begin
         if (req_edge !== 1'b1)
           report("cfg_ack rose without cfg_req");
-        if (det_edges_since_release < 2)
-          report($sformatf("cfg_ack rose %0d clk_cfg edges after rst_det_n was last low",
-                           det_edges_since_release));
+        if (!rst_det_n && req_in_det_reset)
+          report("cfg_ack rose during a detector reset for a request raised in it");
+        if (!rst_det_n && det_edges_in_reset >= DET_RESET_ACK_EDGES)
+          report($sformatf("cfg_ack rose %0d clk_cfg edges into a detector reset", det_edges_in_reset));
         if (write_edge === 1'b1 && cfg_rdata !== 16'h0000)
           report($sformatf("cfg_rdata %h with the acknowledge of a write, expected 0000", cfg_rdata));
       end

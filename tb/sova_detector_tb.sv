@@ -10,12 +10,16 @@ module sova_detector_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int CFG_TIMEOUT = 400;
   localparam int TAIL_CYCLES = 300;
+  localparam int SWEEP_PHASES = 20;
+  localparam int SWEEP_RESET_CYCLES = 40;
+  localparam real ACK_AFTER_RESET_NS = 25.0;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
   localparam logic [5:0] ADDR_CW_LEN = 6'h02;
   localparam logic [5:0] ADDR_METRIC_SHIFT = 6'h03;
   localparam logic [5:0] ADDR_TAP0 = 6'h04;
+  localparam logic [5:0] ADDR_TAP1 = 6'h05;
   localparam logic [5:0] ADDR_PRED2 = 6'h09;
   localparam logic [5:0] ADDR_STATUS = 6'h0A;
   localparam logic [5:0] ADDR_CLEAR = 6'h0B;
@@ -25,6 +29,7 @@ module sova_detector_tb;
   localparam logic [5:0] ADDR_SEC_COUNT_HI = 6'h0F;
   localparam logic [5:0] ADDR_ERR_LO = 6'h10;
   localparam logic [5:0] ADDR_ERR_HI = 6'h11;
+  localparam logic [5:0] ADDR_TABLE_COMMIT = 6'h12;
   localparam logic [15:0] ID_VALUE = 16'h5356;
 
   localparam int MODE_IDLE = 0;
@@ -104,6 +109,8 @@ module sova_detector_tb;
   );
 
   // Run options
+  string test_list;
+  string test_names [$];
   string test_name;
   string case_name;
   string cases_dir;
@@ -147,6 +154,7 @@ module sova_detector_tb;
   int backpressure_from_pair;
   bit hold_for_writes;
   bit expect_ready;
+  bit decoder_holds_apr;
 
   // Stream state
   int mode;
@@ -159,6 +167,11 @@ module sova_detector_tb;
   int apr_ptr;
   bit apr_offering;
   int apr_gap_left;
+  int apr_wait_pair;
+  int apr_wait_left;
+  int apr_released_pair;
+  bit apr_status_sent;
+  bit apr_status_request;
   int ext_low_left;
   bit pad_wait;
   int pad_wait_pair;
@@ -176,6 +189,7 @@ module sova_detector_tb;
   bit backpressure_since_empty;
   int last_disturb_cycle;
   int last_accept_cycle;
+  int last_apr_cycle;
   int last_output_cycle;
   int first_output_cycle;
   int latency_max;
@@ -193,6 +207,7 @@ module sova_detector_tb;
   int cfg_accesses;
   logic [15:0] shadow [64];
   realtime last_ack_rise;
+  int ack_rises;
   int notes;
 
   // Random number streams
@@ -219,6 +234,12 @@ module sova_detector_tb;
     return $sformatf("%0d %0d", $signed(llr[5:0]), $signed(llr[11:6]));
   endfunction
 
+  function automatic string access_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
   function automatic string pair_text(logic [15:0] word);
     return $sformatf("bit %b llr %s first %b last %b", word[1:0], llr_text(word[13:2]), word[14], word[15]);
   endfunction
@@ -240,6 +261,11 @@ module sova_detector_tb;
     if (error_count >= 10)
       fail($sformatf("%0d errors, first: %s", error_count, first_error));
   endtask
+
+  // A repeat pass needs the decoder's a priori LLRs, which it computes from the whole previous pass
+  function automatic bit apr_held(int pair);
+    return decoder_holds_apr && pair > 0 && pair < in_count && pair_first[pair] && pair_need_apr[pair];
+  endfunction
 
   function automatic bit next_write_due();
     return next_write < cfg_count && cfg_pairs[next_write] <= smp_next;
@@ -397,9 +423,8 @@ module sova_detector_tb;
     int sector_step;
     int steps_per_codeword;
     bit sector_apr;
-    bit table_written;
+    bit commit_pending;
     bit table_copy;
-    bit rebuilt_waiting;
 
     ctrl = reset_value(ADDR_CTRL);
     cw_len = reset_value(ADDR_CW_LEN);
@@ -408,9 +433,8 @@ module sova_detector_tb;
     sector_step = 0;
     steps_per_codeword = 64;
     sector_apr = 1'b0;
-    table_written = 1'b0;
+    commit_pending = 1'b0;
     table_copy = 1'b0;
-    rebuilt_waiting = 1'b0;
     apr_count = 0;
     expected_cw_count = 0;
     expected_sec_count = 0;
@@ -432,8 +456,8 @@ module sova_detector_tb;
         end
         if (addr == ADDR_CW_LEN)
           cw_len = data;
-        if (addr >= ADDR_METRIC_SHIFT && addr <= ADDR_PRED2)
-          table_written = 1'b1;
+        if (addr == ADDR_TABLE_COMMIT && data[0])
+          commit_pending = 1'b1;
         if (addr == ADDR_CLEAR) begin
           if (data[0])
             expected_cw_count = 0;
@@ -460,14 +484,19 @@ module sova_detector_tb;
         sector_step = 0;
         sector_apr = ctrl[0];
         steps_per_codeword = used_cw_len(cw_len) / 2;
-        if (table_written) begin
+        if (commit_pending) begin
           table_copy = !table_copy;
-          table_written = 1'b0;
+          commit_pending = 1'b0;
         end
         sector_count++;
       end
       pair_sector[i] = sector_count - 1;
       pair_need_apr[i] = sector_apr;
+
+      // Check that the case gives a full pad run wherever the decoder holds its a priori pairs
+      if (decoder_holds_apr && apr_held(i) && !pair_pad[i - 1])
+        fail($sformatf("sector %0d uses a priori LLRs, but pair %0d before it does not ask for a full pad run",
+                       pair_sector[i], i - 1));
       if (sector_apr) begin
         apr_list[apr_count] = i;
         apr_count++;
@@ -497,8 +526,7 @@ module sova_detector_tb;
     if (sector_word_count == 0)
       err_checkable = 1'b0;
 
-    rebuilt_waiting = table_written;
-    expected_status = {11'h0, 1'b0, 1'b0, table_copy, rebuilt_waiting, 1'b0};
+    expected_status = {11'h0, 1'b0, 1'b0, table_copy, commit_pending, 1'b0};
     progress_stride = (sector_count + 15) / 16;
     $display("case %s: %0d sectors, %0d a priori pairs, expecting %0d codewords",
              case_name, sector_count, apr_count, expected_cw_count);
@@ -519,7 +547,7 @@ module sova_detector_tb;
       waited++;
       if (waited > CFG_TIMEOUT)
         fail($sformatf("no cfg_ack for %s of address %h after %0d clk_cfg cycles",
-                       write ? "write" : "read", addr, CFG_TIMEOUT));
+                       access_name(write), addr, CFG_TIMEOUT));
     end while (cfg_ack !== 1'b1);
     rdata = cfg_rdata;
 
@@ -578,7 +606,7 @@ module sova_detector_tb;
   initial begin
     cfg_idle = 1'b1;
     forever begin
-      wait (cfg_auto && (write_due || pad_status_request));
+      wait (cfg_auto && (write_due || pad_status_request || apr_status_request));
       cfg_idle = 1'b0;
       @(posedge clk_det);
       if (write_due) begin
@@ -593,27 +621,42 @@ module sova_detector_tb;
         cfg_check_readback(addr, data);
         next_write++;
         write_due = next_write_due();
-      end else begin
-        check_sector_end(pad_wait_pair);
+      end else if (pad_status_request) begin
+        check_sector_end(pad_wait_pair, 1'b1);
         pad_status_request = 1'b0;
+      end else begin
+        check_sector_end(apr_wait_pair - 1, 1'b0);
+        apr_status_request = 1'b0;
       end
       cfg_idle = 1'b1;
     end
   end
 
-  // Read the status, counters and error energy while the input waits after a pad run
-  task automatic check_sector_end(input int pair);
+  // Read the status, counters and error energy after a pad run
+  // A first pair that waits for its a priori pair may sit in the input buffer, so STATUS[3] is checked only
+  // while the sample input is held.
+  task automatic check_sector_end(input int pair, input bit input_held);
     logic [15:0] status;
     logic [15:0] low;
     logic [15:0] high;
     logic [95:0] record;
     int sector;
+    int polls;
     sector = pair_sector[pair];
     cfg_read(ADDR_STATUS, status);
-    if (status[4:3] !== 2'b00)
+    if (status[4] !== 1'b0 || (input_held && status[3] !== 1'b0))
       report_error($sformatf("STATUS %h after the pad run of pair %0d: pad steps or sector still active",
                              status, pair));
     $display("[%0.1f ns] cycle %0d: STATUS %h after the pad run of sector %0d", $realtime, cycle, status, sector);
+
+    // Poll until the pad run has ended, as a decoder would
+    polls = 0;
+    while (status[4] === 1'b1) begin
+      cfg_read(ADDR_STATUS, status);
+      polls++;
+    end
+    if (polls > 0)
+      $display("[%0.1f ns] cycle %0d: pad run ended after %0d more STATUS reads", $realtime, cycle, polls);
     if (sector >= sector_word_count)
       return;
     record = sector_words[sector];
@@ -650,6 +693,11 @@ module sova_detector_tb;
     apr_ptr = 0;
     apr_offering = 1'b0;
     apr_gap_left = 0;
+    apr_wait_pair = -1;
+    apr_wait_left = 0;
+    apr_released_pair = -1;
+    apr_status_sent = 1'b0;
+    apr_status_request = 1'b0;
     ext_low_left = 0;
     pad_wait = 1'b0;
     pad_wait_left = 0;
@@ -663,6 +711,7 @@ module sova_detector_tb;
     backpressure_since_empty = 1'b0;
     last_disturb_cycle = cycle;
     last_accept_cycle = cycle;
+    last_apr_cycle = cycle;
     last_output_cycle = cycle;
     first_output_cycle = -1;
     sectors_done = 0;
@@ -699,11 +748,13 @@ module sova_detector_tb;
     int pair;
     if (apr_ptr >= apr_count)
       return 1'b0;
+    pair = apr_list[apr_ptr];
+    if (apr_held(pair) && apr_released_pair != pair)
+      return 1'b0;
     if (apr_gap_left > 0) begin
       apr_gap_left--;
       return 1'b0;
     end
-    pair = apr_list[apr_ptr];
     if (!pair_first[pair] && apr_gap_per_mille > 0) begin
       rng_apr = next_random(rng_apr);
       if (rng_apr % 1000 < apr_gap_per_mille) begin
@@ -731,6 +782,20 @@ module sova_detector_tb;
       return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // Describe what the stimulus waits for in a stall report
+  function automatic string stall_text();
+    int pair;
+    if (apr_ptr >= apr_count)
+      return "";
+    pair = apr_list[apr_ptr];
+    if (!apr_held(pair) || apr_released_pair == pair)
+      return "";
+    if (out_taken < pair)
+      return $sformatf(", a priori pairs of sector %0d held for output pair %0d of the sector before",
+                       pair_sector[pair], pair - 1);
+    return $sformatf(", a priori pairs of sector %0d held for the end of the pad run", pair_sector[pair]);
   endfunction
 
   // Check one output pair against the model and the sign rule
@@ -887,7 +952,8 @@ module sova_detector_tb;
         accept_cycle[smp_next] = cycle + 1;
         accept_clean[smp_next] = !backpressure_since_empty;
         last_accept_cycle = cycle + 1;
-        if (pair_pad[smp_next]) begin
+        // Skip the pad wait where the decoder holds the next sector's a priori pairs instead
+        if (pair_pad[smp_next] && !apr_held(smp_next + 1)) begin
           pad_wait = 1'b1;
           pad_wait_pair = smp_next;
           pad_status_sent = 1'b0;
@@ -898,6 +964,27 @@ module sova_detector_tb;
         smp_offering = 1'b0;
       end
       write_due = next_write_due();
+
+      // Release a held sector's a priori pairs once the earlier outputs are in and the pad run has ended
+      if (apr_ptr < apr_count && apr_held(apr_list[apr_ptr]) && apr_released_pair != apr_list[apr_ptr] &&
+          out_taken >= apr_list[apr_ptr]) begin
+        if (apr_wait_pair != apr_list[apr_ptr]) begin
+          apr_wait_pair = apr_list[apr_ptr];
+          apr_status_sent = 1'b0;
+          rng_misc = next_random(rng_misc);
+          apr_wait_left = PAD_WAIT + rng_misc % 8;
+        end
+        if (apr_wait_left > 0)
+          apr_wait_left--;
+        else if (!apr_status_sent) begin
+          apr_status_request = 1'b1;
+          apr_status_sent = 1'b1;
+        end else if (!apr_status_request) begin
+          apr_released_pair = apr_wait_pair;
+          $display("[%0.1f ns] cycle %0d: a priori pairs of sector %0d released", $realtime, cycle,
+                   pair_sector[apr_wait_pair]);
+        end
+      end
 
       // Offer and take a priori pairs
       if (case_uses_apr) begin
@@ -912,6 +999,7 @@ module sova_detector_tb;
         if (apr_take) begin
           apr_ptr++;
           apr_offering = 1'b0;
+          last_apr_cycle = cycle + 1;
         end
       end else begin
         // Offer junk that must be ignored while the a priori input is off
@@ -925,10 +1013,13 @@ module sova_detector_tb;
       if (smp_next == out_taken && ext_ready)
         backpressure_since_empty = 1'b0;
 
-      // Stop a run that makes no progress
-      if (out_taken < in_count && cycle - last_accept_cycle > STALL_LIMIT && cycle - last_output_cycle > STALL_LIMIT)
-        fail($sformatf("no pair taken or delivered for %0d cycles: %0d pairs taken, %0d out, write due %b, pad wait %b",
-                       STALL_LIMIT, smp_next, out_taken, write_due, pad_wait));
+      // Stop a run in which no stream moves
+      if (out_taken < in_count && cycle - last_accept_cycle > STALL_LIMIT && cycle - last_apr_cycle > STALL_LIMIT &&
+          cycle - last_output_cycle > STALL_LIMIT)
+        fail({$sformatf("deadlock: no sample, a priori or output transfer for %0d cycles, ", STALL_LIMIT),
+              $sformatf("%0d of %0d sample pairs, %0d of %0d a priori pairs and %0d output pairs taken, ", smp_next,
+                        in_count, apr_ptr, apr_count, out_taken),
+              $sformatf("write due %b, pad wait %b%s", write_due, pad_wait, stall_text())});
     end else if (mode == MODE_RUN) begin
       ext_valid_last = 1'b0;
     end
@@ -958,14 +1049,20 @@ module sova_detector_tb;
     $display("[%0.1f ns] resets released", $realtime);
   endtask
 
-  always @(posedge cfg_ack)
+  always @(posedge cfg_ack) begin
     last_ack_rise = $realtime;
+    ack_rises++;
+  end
 
   // Hold rst_det_n low mid-cycle for a number of clk_det cycles
-  task automatic detector_reset(input int cycles_low);
+  task automatic detector_reset_start();
     @(posedge clk_det);
     #(0.3 * period_ns);
     rst_det_n = 1'b0;
+  endtask
+
+  task automatic detector_reset(input int cycles_low);
+    detector_reset_start();
     repeat (cycles_low) @(posedge clk_det);
     #(0.25 * period_ns);
     rst_det_n = 1'b1;
@@ -1029,12 +1126,40 @@ module sova_detector_tb;
     check_counters();
   endtask
 
-  // Check reset values, reserved bits and ignored writes
+  // Check that table writes are staged until a commit
+  // An idle detector frees the inactive copy at once and rebuilds it in at most 64 clk_det cycles, so STATUS
+  // shows 100 cycles later whether a rebuild was started.
+  task automatic check_table_staging();
+    logic [15:0] status;
+    $display("[%0.1f ns] checking that table writes wait for TABLE_COMMIT", $realtime);
+    cfg_write(ADDR_TAP0, 16'h0021);
+    cfg_write(ADDR_PRED2, 16'h0003);
+    cfg_write(ADDR_TABLE_COMMIT, 16'hFFFE);
+    repeat (100) @(posedge clk_det);
+    cfg_read(ADDR_STATUS, status);
+    if (status[2:0] !== 3'b000)
+      report_error($sformatf("STATUS %h after table writes without a commit, expected no rebuild", status));
+    cfg_expect(ADDR_TAP0, 16'h0021, "staged TAP0");
+    cfg_expect(ADDR_PRED2, 16'h0003, "staged PRED2");
+
+    cfg_write(ADDR_TABLE_COMMIT, 16'h0001);
+    repeat (100) @(posedge clk_det);
+    cfg_read(ADDR_STATUS, status);
+    if (status[2:0] !== 3'b010)
+      report_error($sformatf("STATUS %h after a commit, expected a rebuilt copy waiting (bit 1)", status));
+    cfg_expect(ADDR_TAP0, 16'h0021, "TAP0 after a commit");
+    cfg_expect(ADDR_TABLE_COMMIT, 16'h0000, "TABLE_COMMIT after a commit");
+  endtask
+
+  // Check reset values, reserved bits, ignored writes and the table staging
   task automatic check_register_map();
     logic [15:0] rdata;
     $display("[%0.1f ns] checking reset values of all 64 addresses", $realtime);
     for (int addr = 0; addr < 64; addr++)
       cfg_expect(6'(addr), reset_value(6'(addr)), "reset value");
+    check_table_staging();
+
+    // Write all ones everywhere, which also commits an all-ones table
     $display("[%0.1f ns] writing all ones to every register", $realtime);
     for (int addr = 0; addr < 64; addr++) begin
       if (6'(addr) == ADDR_CLEAR)
@@ -1049,14 +1174,177 @@ module sova_detector_tb;
         report_error($sformatf("write FFFF to address %h reads back %h, expected %h", 6'(addr), rdata,
                                written_value(6'(addr), 16'hFFFF)));
     end
+    for (int addr = ADDR_METRIC_SHIFT; addr <= ADDR_PRED2; addr++)
+      cfg_expect(6'(addr), written_value(6'(addr), 16'hFFFF), "staged value after the all-ones commit");
+
     detector_reset(12);
     repeat (8) @(posedge clk_det);
     $display("[%0.1f ns] checking that rst_det_n restored the registers", $realtime);
-    for (int addr = 0; addr < 16; addr++)
+    for (int addr = 0; addr <= ADDR_TABLE_COMMIT; addr++)
       cfg_expect(6'(addr), reset_value(6'(addr)), "value after rst_det_n");
   endtask
 
-  // Apply each reset alone in mid-traffic and across a register read
+  // Reset the detector at 20 phases of a register access
+  // The reset outlasts every acknowledge path, so cfg_ack rising before its release shows that clk_det performed
+  // the access before the reset, and rising after it that clk_det performed it after. The request level passes
+  // a clk_cfg capture and a two-flop synchronizer, so it cannot take effect before the third clk_det edge after
+  // the clk_cfg edge that sees cfg_req, and must have taken effect by the fourth clk_det edge after the next
+  // clk_cfg edge. The detector enters reset by the third clk_det edge after rst_det_n falls, and may enter it at
+  // once. Outside these bounds the outcome is known from the ports, and within them either is right. There an
+  // access that is lost in the reset and performed again looks like one performed after it, so the reset check
+  // with idle streams probes the clk_det side for that case.
+  task automatic sweep_reset_fall(input bit write);
+    int before_count;
+    int after_count;
+    before_count = 0;
+    after_count = 0;
+    $display("[%0.1f ns] sweeping rst_det_n over a register %s", $realtime, access_name(write));
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      realtime reset_time;
+      realtime reset_entered;
+      realtime release_time;
+      realtime earliest;
+      realtime latest;
+      real offset;
+      int rises_before;
+      bit performed_before;
+      string when;
+      logic [15:0] rdata;
+      logic [15:0] actual;
+      logic [15:0] expected;
+      string what;
+
+      // Start from a known TAP0 with the handshake at rest
+      cfg_write(ADDR_TAP0, 16'h0005);
+      repeat (4) @(posedge clk_cfg);
+      offset = 2.5 * phase + 0.37;
+      what = $sformatf("%s of TAP0 with rst_det_n %0.2f ns after cfg_req", access_name(write), offset);
+      rises_before = ack_rises;
+
+      // Run the access, the reset and the edge record together
+      fork
+        cfg_access(write, ADDR_TAP0, 16'h0025, rdata);
+        begin
+          @(posedge cfg_req);
+          #(offset);
+          reset_time = $realtime;
+          rst_det_n = 1'b0;
+          repeat (3) @(posedge clk_det);
+          reset_entered = $realtime;
+          repeat (SWEEP_RESET_CYCLES - 3) @(posedge clk_det);
+          #(0.25 * period_ns);
+          release_time = $realtime;
+          rst_det_n = 1'b1;
+        end
+        begin
+          @(posedge cfg_req);
+          @(posedge clk_cfg);
+          repeat (3) @(posedge clk_det);
+          earliest = $realtime;
+          @(posedge clk_cfg);
+          repeat (4) @(posedge clk_det);
+          latest = $realtime;
+        end
+      join
+      repeat (4) @(posedge clk_cfg);
+
+      // Decide from cfg_ack whether clk_det performed the access before the reset
+      performed_before = ack_rises > rises_before && last_ack_rise < release_time;
+      if (ack_rises - rises_before != 1)
+        report_error($sformatf("%s: cfg_ack rose %0d times", what, ack_rises - rises_before));
+      if (performed_before && reset_entered <= earliest)
+        report_error($sformatf("%s: %s%s", what, "cfg_ack rose during the reset, but the request cannot have ",
+                               "reached clk_det before it, so the access was performed in reset"));
+      if (!performed_before && reset_time > latest)
+        report_error($sformatf("%s: %s", what,
+                               "cfg_ack rose only after the reset, but clk_det must have performed the access before it"));
+      if (!performed_before && last_ack_rise - release_time > ACK_AFTER_RESET_NS)
+        report_error($sformatf("%s: cfg_ack rose %0.1f ns after the reset ended, expected the access at once",
+                               what, last_ack_rise - release_time));
+
+      // Check the value read, or read the write back
+      if (write) begin
+        cfg_read(ADDR_TAP0, actual);
+        expected = performed_before ? reset_value(ADDR_TAP0) : 16'h0025;
+      end else begin
+        actual = rdata;
+        expected = performed_before ? 16'h0005 : reset_value(ADDR_TAP0);
+      end
+      when = "after";
+      if (performed_before)
+        when = "before";
+      if (actual !== expected)
+        report_error($sformatf("%s: TAP0 %h, expected %h for an access performed %s the reset", what, actual,
+                               expected, when));
+      else
+        $display("[%0.1f ns] phase %0d: %s, performed %s the reset, TAP0 %h", $realtime, phase, what, when,
+                 actual);
+      if (performed_before)
+        before_count++;
+      else
+        after_count++;
+    end
+    if (before_count == 0 || after_count == 0)
+      report_error($sformatf("the rst_det_n sweep of a %s performed %0d accesses before the reset and %0d after",
+                             access_name(write), before_count, after_count));
+  endtask
+
+  // Release the detector reset at 20 phases of a register access raised during it
+  // The access must wait and be performed once, in the first clk_det cycle after the reset.
+  task automatic sweep_reset_release();
+    $display("[%0.1f ns] sweeping the release of rst_det_n over register accesses", $realtime);
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      realtime release_time;
+      real offset;
+      int rises_before;
+      bit write;
+      logic [15:0] rdata;
+      logic [15:0] actual;
+      logic [15:0] expected;
+      string what;
+
+      cfg_write(ADDR_TAP0, 16'h0005);
+      repeat (4) @(posedge clk_cfg);
+      write = phase[0];
+      offset = 0.53 * phase + 0.2;
+      what = $sformatf("%s of TAP0 with rst_det_n released %0.2f ns after cfg_req", access_name(write), offset);
+
+      // Raise the request during the reset and release it a little later
+      detector_reset_start();
+      repeat (12) @(posedge clk_det);
+      rises_before = ack_rises;
+      fork
+        cfg_access(write, ADDR_TAP0, 16'h0025, rdata);
+        begin
+          @(posedge cfg_req);
+          #(offset);
+          release_time = $realtime;
+          rst_det_n = 1'b1;
+        end
+      join
+      repeat (4) @(posedge clk_cfg);
+
+      // Check for one acknowledge, given soon after the release, and the value
+      if (ack_rises - rises_before != 1)
+        report_error($sformatf("%s: cfg_ack rose %0d times", what, ack_rises - rises_before));
+      if (last_ack_rise - release_time > ACK_AFTER_RESET_NS)
+        report_error($sformatf("%s: cfg_ack rose %0.1f ns after the release, expected the access at once", what,
+                               last_ack_rise - release_time));
+      if (write) begin
+        cfg_read(ADDR_TAP0, actual);
+        expected = 16'h0025;
+      end else begin
+        actual = rdata;
+        expected = reset_value(ADDR_TAP0);
+      end
+      if (actual !== expected)
+        report_error($sformatf("%s: TAP0 %h, expected %h", what, actual, expected));
+      else
+        $display("[%0.1f ns] phase %0d: %s, TAP0 %h", $realtime, phase, what, actual);
+    end
+  endtask
+
+  // Apply each reset alone in mid-traffic and across register accesses
   task automatic run_resets();
     int trigger_pair;
     logic [15:0] rdata;
@@ -1075,13 +1363,14 @@ module sova_detector_tb;
     if (trigger_pair < 0)
       trigger_pair = in_count / 3;
 
-    // Reset the detector in mid-traffic after a write that must not survive
+    // Reset the detector in mid-traffic after a committed write that must not survive
     cfg_auto = 1'b1;
     mode = MODE_RUN;
     wait (smp_next > trigger_pair);
     cfg_take();
-    $display("[%0.1f ns] cycle %0d: writing PRED2 after pair %0d", $realtime, cycle, smp_next - 1);
+    $display("[%0.1f ns] cycle %0d: writing and committing PRED2 after pair %0d", $realtime, cycle, smp_next - 1);
     cfg_write(ADDR_PRED2, 16'h0015);
+    cfg_write(ADDR_TABLE_COMMIT, 16'h0001);
 
     // Let some outputs be compared first, but reset before a sector could start with the new PRED2
     while (out_taken < 16 && smp_next < in_count && !(pair_first[smp_next] && smp_next > trigger_pair))
@@ -1102,6 +1391,9 @@ module sova_detector_tb;
         cfg_read(ADDR_CTRL, rdata);
         if (rdata !== 16'h0000)
           report_error($sformatf("CTRL reads %h after the detector reset, expected 0000", rdata));
+        cfg_read(ADDR_STATUS, rdata);
+        if (rdata[2:0] !== 3'b000)
+          report_error($sformatf("STATUS %h after the detector reset, expected no rebuild and copy 0", rdata));
       end
       begin
         accept_wait = 0;
@@ -1127,6 +1419,8 @@ module sova_detector_tb;
     repeat (6) @(posedge clk_cfg);
     #1.2;
     rst_cfg_n = 1'b1;
+    cfg_write(ADDR_TAP1, 16'h0017);
+    cfg_expect(ADDR_TAP1, 16'h0017, "TAP1 written in the first cycle after the register port reset");
     cfg_expect(ADDR_CW_LEN, shadow[ADDR_CW_LEN], "CW_LEN after the register port reset");
     cfg_expect(ADDR_ID, ID_VALUE, "ID after the register port reset");
 
@@ -1150,90 +1444,16 @@ module sova_detector_tb;
     finish_stream();
     check_counters();
 
-    // Reset the detector at each phase of a register read
+    // Reset the detector across register accesses
     cfg_take();
     mode = MODE_IDLE;
-    for (int phase = 0; phase < 20; phase++) begin
-      realtime request_time;
-      realtime reset_time;
-      real offset;
-      logic [15:0] expected;
-      cfg_write(ADDR_TAP0, 16'h0005);
-      offset = 2.5 * phase + 0.37;
-      fork
-        cfg_read(ADDR_TAP0, rdata);
-        begin
-          @(posedge cfg_req);
-          request_time = $realtime;
-          #(offset);
-          reset_time = $realtime;
-          rst_det_n = 1'b0;
-          repeat (10) @(posedge clk_det);
-          #(0.25 * period_ns);
-          rst_det_n = 1'b1;
-        end
-      join
-      expected = (last_ack_rise > request_time && last_ack_rise < reset_time) ? 16'h0005 : 16'h0010;
-      if (rdata !== expected)
-        report_error($sformatf("read of TAP0 with rst_det_n %0.2f ns after cfg_req: %h, expected %h", offset,
-                               rdata, expected));
-      else
-        $display("[%0.1f ns] phase %0d: rst_det_n %0.2f ns after cfg_req, TAP0 reads %h", $realtime, phase, offset,
-                 rdata);
-      repeat (4) @(posedge clk_cfg);
-    end
+    sweep_reset_fall(1'b0);
+    sweep_reset_fall(1'b1);
+    sweep_reset_release();
   endtask
 
-  // Select and start the run
-  initial begin
-    error_count = 0;
-    first_error = "";
-    cycle = 0;
-    det_edges_in_reset = 0;
-    det_edges_since_release = 0;
-    mode = MODE_IDLE;
-    cfg_auto = 1'b0;
-    cfg_accesses = 0;
-    latency_max = 0;
-    latency_checked = 0;
-    notes = 0;
-    last_ack_rise = 0;
-    write_due = 1'b0;
-    pad_status_request = 1'b0;
-    smp_valid = 1'b0;
-    smp_data = '0;
-    smp_first = 1'b0;
-    smp_last = 1'b0;
-    apr_valid = 1'b0;
-    apr_llr = '0;
-    ext_ready = 1'b1;
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    rst_det_n = 1'b0;
-    rst_cfg_n = 1'b0;
-
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = test_name;
-    if (!$value$plusargs("cases=%s", cases_dir))
-      cases_dir = "tests/cases";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    rng_smp = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
-    rng_apr = 32'h2468_ACE1 ^ (seed * 32'h85EB_CA6B);
-    rng_ext = 32'h1357_9BDF ^ (seed * 32'hC2B2_AE35);
-    rng_misc = 32'h0F1E_2D3C ^ (seed * 32'h27D4_EB2F);
-    rng_cfg = 32'h3C6E_F372 ^ (seed * 32'h1656_67B1);
-    #0;
-    $display("test=%s case=%s seed=%0d clk_det period %0.3f ns, clk_cfg phase %0.3f ns", test_name, case_name,
-             seed, period_ns, cfg_phase_ns);
-
-    // Set the stream settings of each run
+  // Set the stream settings of one test
+  task automatic set_stimulus();
     ext_low_per_mille = 0;
     smp_gap_per_mille = 0;
     smp_gap_max = 1;
@@ -1242,6 +1462,7 @@ module sova_detector_tb;
     backpressure_from_pair = 0;
     hold_for_writes = 1'b1;
     expect_ready = 1'b0;
+    decoder_holds_apr = 1'b0;
     case (test_name)
       "workload": expect_ready = 1'b1;
       "tables": begin
@@ -1262,7 +1483,15 @@ module sova_detector_tb;
         apr_gap_per_mille = 5;
         apr_gap_max = 6;
       end
-      "cwlen", "r3", "config", "drain": begin
+      "repeat": begin
+        ext_low_per_mille = 60;
+        smp_gap_per_mille = 3;
+        smp_gap_max = 3;
+        apr_gap_per_mille = 5;
+        apr_gap_max = 6;
+        decoder_holds_apr = 1'b1;
+      end
+      "cwlen", "r3", "config", "drain", "commit", "ends", "start": begin
         ext_low_per_mille = 60;
         smp_gap_per_mille = 5;
         smp_gap_max = 3;
@@ -1271,24 +1500,100 @@ module sova_detector_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
-    load_case();
-    plan_case();
-    if (test_name != "backpressure")
-      backpressure_from_pair = in_count / 2;
-    watchdog_cycles = 20 * in_count + 100000;
-    if (test_name == "resets")
-      watchdog_cycles = 2 * watchdog_cycles;
-    clear_stream_state();
+  // Split the comma-separated test list
+  task automatic split_tests();
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        if (i > from)
+          test_names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    if (test_names.size() == 0)
+      test_names.push_back("workload");
+  endtask
 
-    power_on_reset();
-    if (test_name == "resets")
-      run_resets();
-    else
-      run_case();
+  // Select and start the run
+  initial begin
+    error_count = 0;
+    first_error = "";
+    cycle = 0;
+    det_edges_in_reset = 0;
+    det_edges_since_release = 0;
+    mode = MODE_IDLE;
+    cfg_auto = 1'b0;
+    cfg_accesses = 0;
+    latency_max = 0;
+    latency_checked = 0;
+    notes = 0;
+    last_ack_rise = 0;
+    ack_rises = 0;
+    write_due = 1'b0;
+    pad_status_request = 1'b0;
+    apr_status_request = 1'b0;
+    decoder_holds_apr = 1'b0;
+    smp_valid = 1'b0;
+    smp_data = '0;
+    smp_first = 1'b0;
+    smp_last = 1'b0;
+    apr_valid = 1'b0;
+    apr_llr = '0;
+    ext_ready = 1'b1;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_det_n = 1'b0;
+    rst_cfg_n = 1'b0;
 
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    split_tests();
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_smp = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
+    rng_apr = 32'h2468_ACE1 ^ (seed * 32'h85EB_CA6B);
+    rng_ext = 32'h1357_9BDF ^ (seed * 32'hC2B2_AE35);
+    rng_misc = 32'h0F1E_2D3C ^ (seed * 32'h27D4_EB2F);
+    rng_cfg = 32'h3C6E_F372 ^ (seed * 32'h1656_67B1);
+    #0;
+
+    // Play each case from a reset of both domains
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      if (test_names.size() > 1 || !$value$plusargs("case=%s", case_name))
+        case_name = test_name;
+      $display("test=%s case=%s seed=%0d clk_det period %0.3f ns, clk_cfg phase %0.3f ns", test_name, case_name,
+               seed, period_ns, cfg_phase_ns);
+      set_stimulus();
+      load_case();
+      plan_case();
+      if (test_name != "backpressure")
+        backpressure_from_pair = in_count / 2;
+      watchdog_cycles = cycle + 20 * in_count + 100000;
+      if (test_name == "resets")
+        watchdog_cycles = cycle + 2 * (20 * in_count + 100000);
+      mode = MODE_IDLE;
+      clear_stream_state();
+
+      power_on_reset();
+      if (test_name == "resets")
+        run_resets();
+      else
+        run_case();
+      $display("[%0.1f ns] case %s done", $realtime, case_name);
+    end
+
+    mode = MODE_IDLE;
     repeat (10) @(posedge clk_det);
-    $display("summary: %0d pairs, latency checked on %0d pairs, largest %0d cycles, %0d register accesses",
+    $display("summary: %0d pairs in the last case, latency checked on %0d pairs, largest %0d cycles, %0d accesses",
              in_count, latency_checked, latency_max, cfg_accesses);
     if (test_name == "workload" && last_output_cycle > first_output_cycle)
       $display("FIGURE throughput_mbps %0.2f",

@@ -13,7 +13,9 @@ BENCH_PERIOD_NS := 1.111
 BENCH_EXTRA_ARGS :=
 
 # One entry per run, with its plusargs
-BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3 config resets drain tables
+# Sign-off takes twelve runs at most, so the last one plays three cases in turn.
+BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3 config resets drain tables repeat \
+  commit_ends_start
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_backpressure_1 := +test=backpressure +seed=1
 BENCH_ARGS_backpressure_2 := +test=backpressure +seed=2
@@ -24,6 +26,8 @@ BENCH_ARGS_config := +test=config +seed=6
 BENCH_ARGS_resets := +test=resets +seed=7
 BENCH_ARGS_drain := +test=drain +seed=8
 BENCH_ARGS_tables := +test=tables +seed=9
+BENCH_ARGS_repeat := +test=repeat +seed=10
+BENCH_ARGS_commit_ends_start := +test=commit,ends,start +seed=11
 
 bench_space := $(subst ,, )
 BENCH_ENTRIES := $(foreach run,$(BENCH_RUNS),$(run):$(subst $(bench_space),:,$(BENCH_ARGS_$(run))))
