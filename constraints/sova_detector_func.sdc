@@ -84,9 +84,9 @@ set_max_delay 1100 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clo
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_det]
 
 # Bound the asynchronous resets
-# rst_det_n and rst_cfg_n are asserted at any time and released through a
-# synchronizer in their own domain (rst_det_n also clears the detector-ready
-# flag at once), so they are bounded like a crossing.
+# rst_det_n and rst_cfg_n are asserted at any time and reach only the first
+# stage of their synchronizers (rst_cfg_n has one on each clock), so they are
+# bounded like a crossing.
 set async_reset [get_ports {rst_det_n rst_cfg_n}]
 set_max_delay 1100 -ignore_clock_latency -from $async_reset
 set_false_path -hold -from $async_reset

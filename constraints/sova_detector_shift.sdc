@@ -80,7 +80,8 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_det]
 
 # Bound the asynchronous resets
 # rst_det_n and rst_cfg_n may move at any time and are released through a
-# synchronizer in their own domain, so they are bounded like a crossing.
+# synchronizer (rst_cfg_n has one on each clock), so they are bounded like a
+# crossing.
 set async_reset [get_ports {rst_det_n rst_cfg_n}]
 set_max_delay 1100 -ignore_clock_latency -from $async_reset
 set_false_path -hold -from $async_reset

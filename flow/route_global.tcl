@@ -32,6 +32,10 @@ detailed_placement
 global_route -end_incremental
 check_placement
 
+# Route every net once more, so that the end state gets a congestion table
+# The incremental reroute reports no table of its own.
+global_route -congestion_report_file $reports/congestion_groute_final.rpt -verbose
+
 # Report
 estimate_parasitics -global_routing
 report_corners groute

@@ -53,11 +53,12 @@ reason = "the scan chains are stitched by the layout flow after global placement
 # Clock-domain crossings
 # The request level crosses into clk_det and the acknowledge level back into
 # clk_cfg, each through a two-flop synchronizer whose flops carry the
-# synchronous reset of their own domain.
+# synchronous reset of the register port, on clk_det from its own
+# synchronizer of rst_cfg_n.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.request_q", "u_regs.ack_q"]
-gated_by = ["u_reset_det.stage2_q", "u_reset_cfg.stage2_q"]
+gated_by = ["u_reset_port.stage2_q", "u_reset_cfg.stage2_q"]
 reason = "four-phase request and acknowledge levels of the register port"
 
 # Address, write enable and write data stay in the clk_cfg holding registers
@@ -70,29 +71,29 @@ reason = "held while the request level is high; sampled after its synchronizer"
 
 # Read data stays in the clk_det holding register while the acknowledge level
 # is high, and the clk_cfg side captures it only after its synchronized
-# acknowledge, gated by the detector-ready flag.
+# acknowledge. A detector reset leaves both alone.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q"]
 to = ["u_bridge.rdata_q"]
 reason = "held while the acknowledge level is high; captured after its synchronizer"
 
-# Both resets are asserted at any time and released through two flops of
-# their own domain; rst_det_n also clears the detector-ready flag in the
-# clk_cfg domain at once, through two flops with an asynchronous clear.
+# Both reset pins are asserted at any time and reach only the first stage of
+# their synchronizers. rst_cfg_n has one on each clock, because the register
+# port's clk_det side belongs to it. No flop has an asynchronous clear.
 [[crossing]]
 scheme = "reset"
 from = ["rst_det_n"]
-to = ["u_reset_det.stage1_q", "u_bridge.u_ready.stage1_q", "u_bridge.u_ready.stage2_q"]
+to = ["u_reset_det.stage1_q"]
 modes = ["func"]
-reason = "detector reset pin into its synchronizer and the detector-ready flag"
+reason = "detector reset pin into its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_reset_cfg.stage1_q"]
+to = ["u_reset_cfg.stage1_q", "u_reset_port.stage1_q"]
 modes = ["func"]
-reason = "register port reset pin into its synchronizer"
+reason = "register port reset pin into its synchronizers on clk_cfg and clk_det"
 
 # Netlist structure
 [[allow]]
@@ -157,6 +158,7 @@ sources.VDD = [
     ["M7", 167.944, 6.480],
     ["M7", 172.264, 6.480],
     ["M7", 176.584, 6.480],
+    ["M7", 180.904, 6.480],
     ["M7", 3.784, 17.280],
     ["M7", 8.104, 17.280],
     ["M7", 12.424, 17.280],
@@ -198,6 +200,7 @@ sources.VDD = [
     ["M7", 167.944, 17.280],
     ["M7", 172.264, 17.280],
     ["M7", 176.584, 17.280],
+    ["M7", 180.904, 17.280],
     ["M7", 3.784, 28.080],
     ["M7", 8.104, 28.080],
     ["M7", 12.424, 28.080],
@@ -239,6 +242,7 @@ sources.VDD = [
     ["M7", 167.944, 28.080],
     ["M7", 172.264, 28.080],
     ["M7", 176.584, 28.080],
+    ["M7", 180.904, 28.080],
     ["M7", 3.784, 38.880],
     ["M7", 8.104, 38.880],
     ["M7", 12.424, 38.880],
@@ -280,6 +284,7 @@ sources.VDD = [
     ["M7", 167.944, 38.880],
     ["M7", 172.264, 38.880],
     ["M7", 176.584, 38.880],
+    ["M7", 180.904, 38.880],
     ["M7", 3.784, 49.680],
     ["M7", 8.104, 49.680],
     ["M7", 12.424, 49.680],
@@ -321,6 +326,7 @@ sources.VDD = [
     ["M7", 167.944, 49.680],
     ["M7", 172.264, 49.680],
     ["M7", 176.584, 49.680],
+    ["M7", 180.904, 49.680],
     ["M7", 3.784, 60.480],
     ["M7", 8.104, 60.480],
     ["M7", 12.424, 60.480],
@@ -362,6 +368,7 @@ sources.VDD = [
     ["M7", 167.944, 60.480],
     ["M7", 172.264, 60.480],
     ["M7", 176.584, 60.480],
+    ["M7", 180.904, 60.480],
     ["M7", 3.784, 71.280],
     ["M7", 8.104, 71.280],
     ["M7", 12.424, 71.280],
@@ -403,6 +410,7 @@ sources.VDD = [
     ["M7", 167.944, 71.280],
     ["M7", 172.264, 71.280],
     ["M7", 176.584, 71.280],
+    ["M7", 180.904, 71.280],
     ["M7", 3.784, 82.080],
     ["M7", 8.104, 82.080],
     ["M7", 12.424, 82.080],
@@ -444,6 +452,7 @@ sources.VDD = [
     ["M7", 167.944, 82.080],
     ["M7", 172.264, 82.080],
     ["M7", 176.584, 82.080],
+    ["M7", 180.904, 82.080],
 ]
 sources.VSS = [
     ["M7", 3.080, 11.880],
