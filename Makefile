@@ -15,8 +15,8 @@ export FLOW_DIR := $(BUILD)
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final check equivalence early picture picture-routed signoff ci \
-    clean FORCE
+.PHONY: all synth floorplan place cts route eco final views check equivalence early picture picture-routed \
+    signoff ci clean FORCE
 
 include tools/tools.mk
 include model/model.mk
@@ -96,6 +96,18 @@ $(BUILD)/final.gds: $(KEYS)/gds.key | $(BUILD)/final.odb
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 final: $(BUILD)/final.gds
+
+# Write the hand-off views: GDS, netlist, LEF, SPEF, constraints and a
+# Liberty timing model for each corner, one session a corner
+VIEW_CORNERS := SS TT FF
+
+views: $(BUILD)/final.gds
+	@mkdir -p $(LOGS) $(BUILD)/views
+	$(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(LAYOUT) flow/views_timing.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
 
 # Report the placed design
 $(KEYS)/report.key: $(KEYS)/place.key flow/report.tcl flow/kit.tcl FORCE

@@ -124,8 +124,25 @@ the cell libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). ASAP7 has one set of extraction rules, which serves every corner.
 
 The SRAMs have a typical Liberty view only, which the constraints derate by
-10%, so every path into or out of a macro is an estimate. ``make final``
-builds the final netlist, DEF and GDS in ``build/flow``, and ``make
-signoff`` adds the sign-off's extracted SPEF for each corner under
-``build/signoff/sova_detector/parasitics``. A Liberty model and a LEF
-abstract of the block are not built yet.
+10%, so every path into or out of a macro is an estimate. ``make views``
+builds the hand-off views in ``build/flow/views``:
+
+=============================  ================================================
+File                           Content
+=============================  ================================================
+``sova_detector.gds``          the final layout, with the SRAMs as empty cells
+``sova_detector.lef``          the abstract, with every layer in use blocked
+``sova_detector.v``            the final netlist, without taps and fill
+``sova_detector.spef``         the routed wires, extracted with the kit's rules
+``sova_detector_SS.lib``,      a timing model of the functional mode for each
+``_TT.lib``, ``_FF.lib``       corner, each written in a session of its own
+``sova_detector_func.sdc``,    the block's constraints by mode
+``sova_detector_shift.sdc``
+=============================  ================================================
+
+The timing models are written without the constraints' input drivers, so
+your own drivers must be added in the parent, and they leave out the
+crossing exceptions inside the block, which makes them slightly pessimistic.
+Their area is the cell area, not the die's. ``make signoff`` also leaves the
+sign-off's extracted SPEF for each corner under
+``build/signoff/sova_detector/parasitics``.
