@@ -8,8 +8,9 @@ tested on the design as it then stood. Each finding below has the case that
 fails, its severity, the fix now in the specification, and the test or run
 that covers it. The covers of R1 to R12 passed in the whole sign-off run
 ``final-w46`` or in ``make own-checks`` on the same database (throughput
-1800.2 Mb/s, latency 139 cycles). The covers of R13 to R17 are listed with
-the runs that passed them in the verification plan.
+1800.2 Mb/s, latency 139 cycles). Those of R13 to R17, and those of R1 to
+R12 again, passed in the whole sign-off run ``final-w32`` and in ``make
+own-checks`` on its database.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Integration of sova_detector
 ============================
 
-The detector is delivered as a hard block of 181.44 x 90.72 um in ASAP7,
+The detector is delivered as a hard block of 182.52 x 91.26 um in ASAP7,
 placed and routed flat with the 7.5-track cells and sixteen SRAM macros. It
 uses the metal layers M1 to M7 for its signals, its clock and its supply
 grid, and nothing above M7. The function and timing of each port are given
@@ -19,9 +19,9 @@ Ports                                       Edge   Layer  Place along the edge
 ==========================================  =====  =====  ==========================
 ``clk_det``                                 south  M5     x = 3.0
 ``rst_det_n``                               south  M5     x = 10.0
-``smp_*``                                   west   M4     y = 64.5 to 73.9
-``apr_*``, ``ext_*``                        east   M4     y = 54.8 to 62.2
-``clk_cfg``, ``rst_cfg_n``, ``cfg_*``,      south  M5     x = 54.4 to 127.0
+``smp_*``                                   west   M4     y = 59.6 to 70.7
+``apr_*``, ``ext_*``                        east   M4     y = 53.6 to 62.4
+``clk_cfg``, ``rst_cfg_n``, ``cfg_*``,      south  M5     x = 54.8 to 127.7
 ``scan_en``, ``scan_in``, ``scan_out``
 ``VDD``, ``VSS``                            top    M7     straps over the whole height
 ==========================================  =====  =====  ==========================
@@ -36,31 +36,31 @@ Clocks
 
 ``clk_det`` enters at the south-west corner, beside the clock synthesizer of
 the front end. A trunk of four buffers on wide M5 and M6 wires carries it
-about 139 um to the centre of its sinks. From there a balanced tree of about
-240 buffers, whose upper levels also run on M5 and M6, drives the 6,487
-flops, the ten clock gates and the clock pins of all sixteen SRAMs. The SRAMs
-hang on the same tree as the registers, so they are clocked with the
+about 142 um to the centre of its sinks. From there a balanced tree of about
+230 buffers, whose upper levels also run on M5 and M6, drives the 6,745
+flops, the twelve clock gates and the clock pins of all sixteen SRAMs. The
+SRAMs hang on the same tree as the registers, so they are clocked with the
 registers and not ahead of them. ``clk_cfg`` drives only the register
 bridge, through a small tree by the south pins.
 
-The table gives the mean arrival of each clock at the registers, which is the
-insertion delay that you balance the equalizer's and the decoder's clocks
-against. The port budgets in the block's constraints count from this mean, so
-a port meets its budget when your clock reaches the far register at the same
-time.
+The table gives the mean arrival of each clock at the port registers, which
+is the insertion delay that you balance the equalizer's and the decoder's
+clocks against. The port budgets in the block's constraints count from this
+mean, so a port meets its budget when your clock reaches the far register at
+the same time.
 
 =======  ==================  ==================
 Corner   ``clk_det``         ``clk_cfg``
 =======  ==================  ==================
-SS       249 ps              51 ps
-TT       190 ps              38 ps
-FF       160 ps              31 ps
+SS       248 ps              56 ps
+TT       188 ps              42 ps
+FF       157 ps              34 ps
 =======  ==================  ==================
 
-The registers of ``clk_det`` lie within 22 ps of each other, its port
-registers within 8 ps of the mean at every corner, and the clock pins see
-at most 48 ps of slew at TT. The figures are those of the sign-off run on the
-final layout, with extracted wires and 5% derates.
+The registers of ``clk_det`` lie within 30 ps of each other, its port
+registers within 13 ps of the mean at every corner, and the clock pins see
+at most 40 ps of slew at TT. The figures are those of the sign-off run
+``final-w32`` on the final layout, with extracted wires and 5% derates.
 
 Supply grid
 -----------
@@ -79,7 +79,7 @@ via onto every M7 strap of the same supply that it crosses:
 ======  ===================================  ======================
 Supply  M8 strap centres                     Feed points
 ======  ===================================  ======================
-VDD     y = 6.48 + 10.8 k um, k = 0 to 7     328
+VDD     y = 6.48 + 10.8 k um, k = 0 to 7     336
 VSS     y = 11.88 + 10.8 k um, k = 0 to 7    336
 ======  ===================================  ======================
 
@@ -91,17 +91,18 @@ script with ``FEED_PITCH`` set to it, and run the sign-off again.
 IR budget
 ~~~~~~~~~
 
-The block takes 83.0 mW at TT on the sustained workload. Of that, 59.0 mW
-is in the SRAMs, their Liberty power together with the 1.2 mW for each 32x46
-and 0.9 mW for each 64x28 macro that the specification adds. Its own static
+The block takes 82.4 mW at TT on the sustained workload (run ``final-w32``).
+Of that, 41.0 mW is in the SRAMs, their Liberty power together with the
+1.2 mW for each 32x46 and 0.9 mW for each 64x28 macro that the specification
+adds. Its own static
 drop, from the feed points to the cells, must stay within 2% of the supply on
 each rail:
 
 ======  ===================  ==============================================
 Rail    Static drop          Worst place
 ======  ===================  ==============================================
-VDD     9.5 mV (1.36%)       top 64x28 delay macro, at (173.0, 86.7)
-VSS     7.2 mV (1.02%)       second 64x28 delay macro, at (173.0, 80.3)
+VDD     8.8 mV (1.26%)       top 64x28 delay macro, at (174.1, 87.3)
+VSS     7.2 mV (1.03%)       second 64x28 delay macro, at (174.1, 80.8)
 ======  ===================  ==============================================
 
 The drop in your grid down to the feed points comes on top of these, so your

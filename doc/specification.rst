@@ -597,8 +597,8 @@ Floorplan
 
 Data flows from west to east, and the floorplan follows it. The die is a 2:1
 rectangle sized from the synthesized netlist at 46% utilization of the core,
-181.44 x 90.72 um with a core of 179.28 x 88.56 um at a window of 46 (run
-``final-w46``; 178.74 x 89.37 um at 32).
+182.52 x 91.26 um with a core of 180.36 x 89.10 um at a window of 32 (run
+``final-w32``).
 
 ============  =====================================================================
 Region        Contents
@@ -659,7 +659,8 @@ branch metrics                   64 squared errors a bit, 128 metrics a step,
 compared sums                    at most 500 apart by the depth-4 proof; the
                                  modular compare needs 511, a margin of 11
 decision word                    16 records of 8 bits and 10 spare bits, 138 bits,
-                                 three 46-bit macros a bank
+                                 three 46-bit macros a bank; a restart word
+                                 reuses records 0 to 2 for its end entries
 traceback memory                 4 banks of 32 words; the schedule fills,
                                  converges, decodes and reorders in 128 cycles
 delay line                       4 x 64 = 256 words; read distance R = 134, not a
@@ -669,18 +670,20 @@ latency                          139 cycles measured against the limit of 140
 throughput                       one pair a cycle, 1800.2 Mb/s at 1.111 ns
 register access                  about 5 ``clk_cfg`` cycles from request to
                                  acknowledge, 9 for a whole four-phase access
-cells                            ``WINDOW_BITS`` = 46: 43,952 synthesized (6,526
-                                 flops), 47,968 placed with 242 clock and 897
-                                 hold buffers, 2,755 taps, 16 macros (run
-                                 ``final-w46``); 45,469 placed at 32
-window                           about 111 placed cells a bit; 46 is the value
-                                 nearest 48,000 placed cells (run
-                                 ``window-size``)
+cells                            ``WINDOW_BITS`` = 32: 44,259 synthesized (6,782
+                                 flops), 48,379 placed with 248 clock and 990
+                                 hold buffers, 2,783 taps, 16 macros (run
+                                 ``final-w32``)
+window                           about 111 placed cells a bit. Before the fixes of
+                                 R13 to R17, 46 was the value nearest 48,000
+                                 placed cells (run ``window-size``). The fixes
+                                 add about 2,400 cells, so the planned window of
+                                 32 now places 48,379 (run ``final-w32``)
 ===============================  =================================================
 
-The flop count is about twice the plan's 3,400 (6,294 at a window of 32): the branch-metric pipeline
+The flop count is about twice the plan's 3,400 (6,782 at a window of 32): the branch-metric pipeline
 registers its 128 errors, squares and metrics, each ACS slice registers its
 four candidate sums so that no select mux closes the recursion, and both
-table copies hold their 32 entries in flops. All timing figures rest on the
+table copies hold their 32 entries and 16 raw entries in flops. All timing figures rest on the
 macros' typical-only Liberty views with a 10% derate, so they are estimates
 for the paths that touch the macros.

@@ -71,12 +71,15 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
      - compared sums at the bound of 500 (R3)
    * - ``+test=config +seed=6``
      - as ``cwlen``
-     - table writes in mid-sector, a restarted rebuild, both predictor taps, coloured
-       noise (R5)
+     - table writes and commits in mid-sector, a restarted rebuild, both predictor taps,
+       coloured noise (R5)
    * - ``+test=resets +seed=7``
      - reset values and write masks of all 64 addresses, two short sectors
-     - ``rst_det_n`` in mid-traffic after a write, ``rst_cfg_n`` in mid-traffic and across
-       a read, ``rst_det_n`` at 20 phases of a read (R4, R6)
+     - ``rst_det_n`` in mid-traffic after a committed write, ``rst_cfg_n`` in mid-traffic
+       and across a read, an access in the first cycle after each reset, ``rst_det_n``
+       at 20 phases of a read and of a write and released at 20 phases of a waiting
+       request, each access acknowledged exactly once with the value of its time (R4, R6,
+       R15); table writes without a commit start no rebuild (R17)
    * - ``+test=drain +seed=8``
      - as ``cwlen``
      - a full pad run with idle input, a first pair without ``smp_first``, status after
@@ -85,6 +88,18 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
      - no gaps, ``ext_ready`` high, writes served without holding the input
      - a rebuild started before any output has left, a rebuild into a copy freed with no
        stall, saturated branch metrics at s = 4 with a priori costs
+   * - ``+test=repeat +seed=10``
+     - three sectors, each read twice; the a priori pairs of each repeat pass are given
+       only after the first pass's last output has been taken and ``STATUS`` shows the
+       pad run ended, while its first sample pair is offered at once
+     - pad steps while a first pair waits for its a priori pair (R13); the run deadlocked
+       on the RTL before the fix
+   * - ``+test=commit,ends,start +seed=11``
+     - three cases in turn, each from a reset of both domains, as ``cwlen``
+     - ``commit``: a new target and predictor written over six writes across a sector
+       boundary and committed later, a second commit during a rebuild (R17); ``ends``:
+       sectors at s = 8 whose last three bits get codes below 7 (R14); ``start``: a
+       predictor of 16 and -6 with sectors back to back and after pad runs (R16)
 
 The R numbers refer to Design review. In every run but ``tables`` the bench
 holds the sample input while it serves a vector write, so that the write lands
@@ -114,14 +129,15 @@ a priori stream                  ``apr_ready`` low while no sector or ``CTRL`` u
 register writes                  each write reads back as written, with ``CW_LEN`` limited to 40..128
 status and counters              ``STATUS``, ``ERR``, ``CW_COUNT`` and ``SEC_COUNT`` against the
                                  model after every full pad run and at the end of the case
-register port protocol           ``cfg_ack`` only for a request, never within two ``clk_cfg`` edges of
-                                 ``rst_det_n``, high until ``cfg_req`` falls, read data 0 for a write
-                                 and stable while acknowledged, both cleared within three edges of
-                                 ``rst_cfg_n``
+register port protocol           ``cfg_ack`` only for a request, never for a request first seen during
+                                 a detector reset while that reset lasts, high until ``cfg_req``
+                                 falls, read data 0 for a write and stable while acknowledged, both
+                                 cleared within three edges of ``rst_cfg_n``
 memories                         one access a cycle in each macro (the wrappers' assertions, R10 and
                                  R11), and no unknown control or address (the models' errors)
-progress                         a failure after 4,000 cycles with no pair taken or delivered, and
-                                 a watchdog of 20 cycles a pair plus 100,000
+progress                         a failure after 4,000 cycles with no sample, a priori or output pair
+                                 transferred (a deadlock), and a watchdog of 20 cycles a pair plus
+                                 100,000
 ===============================  ===================================================================
 
 The ``workload`` and ``tables`` runs also require every sample pair after the
@@ -142,17 +158,19 @@ for sign-off.
 ==================  ==========  ===========  ==========
 Run                 Pairs       Verilator    Four-state
 ==================  ==========  ===========  ==========
-workload            16,384      334 ms       1,060 ms
-backpressure_1      3,072       92 ms        798 ms
-backpressure_2      3,072       90 ms        955 ms
-apriori             8,192       146 ms       843 ms
-cwlen               6,028       164 ms       735 ms
-r3                  576         49 ms        371 ms
-config              10,240      236 ms       866 ms
-resets              164         115 ms       491 ms
-drain               6,144       162 ms       955 ms
-tables              2,465       82 ms        680 ms
-total               56,337      1.5 s        7.8 s
+workload            16,384      258 ms       1,035 ms
+backpressure_1      3,072       107 ms       512 ms
+backpressure_2      3,072       103 ms       578 ms
+apriori             8,192       233 ms       710 ms
+cwlen               6,028       125 ms       483 ms
+r3                  576         37 ms        361 ms
+config              10,240      191 ms       722 ms
+resets              164         132 ms       419 ms
+drain               6,144       134 ms       600 ms
+tables              2,561       58 ms        483 ms
+repeat              5,120       115 ms       677 ms
+commit_ends_start   11,399      287 ms       929 ms
+total               72,952      1.8 s        7.5 s
 ==================  ==========  ===========  ==========
 
 The Verilator figures exclude the build (about 40 s), and the total stays far
@@ -174,8 +192,10 @@ Coverage
 --------
 
 Sign-off's coverage check runs every run with line and branch coverage and
-counts a module's instances as one. With the nine runs and with all ten, it
-reached 100% of lines (764 of 764) and 99.7% of branches (346 of 347). The branch never taken is the
+counts a module's instances as one. With the twelve runs of sign-off run
+``final-w32`` it reached 100% of lines (810 of 810) and 99.7% of branches
+(369 of 370), as the ten runs had before the fixes of R13 to R17 (764 of 764
+and 346 of 347). The branch never taken is the
 saturation of the error monitor's 32-bit sum
 (``energy_q <= sum[32] ? 32'hFFFF_FFFF : sum[31:0]``). One bit adds at most
 256 squared (65,536) to the sum, so a sector must hold at least 32,768 pairs of
@@ -195,7 +215,14 @@ Sign-off run                           All (bar 85%)      Control (bar 70%)
 =====================================  =================  ==================
 nine runs, before ``tables``           26 of 30           17 of 20
 ten runs, with ``tables``              28 of 30           19 of 20
+twelve runs, ``final-w32``             28 of 30           19 of 20
 =====================================  =================  ==================
+
+The draw of ``final-w32``, on the RTL with the fixes of R13 to R17, left
+three survivors: 11 (``bm_run_en_q`` loses its reset), 19 (``ack_q`` stuck at
+1 in the bridge's ``finish``) and 94 (``filled_q`` stuck at 1). They are the
+same changes as survivors 10, 18 and 94 below, with the verdicts given
+there.
 
 The seven survivors of the nine-run draw and their verdicts are below. Each
 killed mutant was also applied by hand to a copy of the RTL, and only the
@@ -260,10 +287,18 @@ mutant 19 and 23 in four places for mutant 12.
 What is not verified
 --------------------
 
-* Only the default ``WINDOW_BITS`` of 46 is simulated at the top level (the
-  vectors were 32 before the window was chosen, and the back end's unit
-  checks ran 20, 32 and 48). ``gen_cases.py --window N`` writes vectors for
-  other window sizes, but no run uses them.
+* Only the default ``WINDOW_BITS`` of 32 is simulated at the top level (the
+  vectors were 46 before the fixes of R13 to R17 moved the window back to its
+  planned value). ``gen_cases.py --window N`` writes vectors for other window
+  sizes, but no run uses them.
+* No vector shows whether the tracker of end entry 2 is compared at
+  ``WINDOW_BITS``/2 - 1 steps or one more, because paths merge well within
+  the window in every case. Only the RTL's code and the model's follow the
+  specification there.
+* A reset pin that changes in a flop's setup window cannot show in an RTL
+  simulation. That no ``clk_cfg`` flop depends on ``rst_det_n`` (R15) is
+  shown by sign-off's crossing check, which lists ``rst_det_n`` into its
+  synchronizer alone.
 * The testbench holds ``scan_en`` at 0 and checks ``scan_out`` only for
   unknown values. Scan shift is simulated on the final netlist by the
   project's own scan-shift check (see Sign-off scripts below), not on the RTL.
@@ -271,8 +306,10 @@ What is not verified
 * No run writes ``CLEAR``. Its clear logic is reached only through reset.
 * The counters are not run to their wrap at 2^32, and the error energy is not
   run to its saturation.
-* ``STATUS`` is read only after pad runs and at the end of a case, so its
-  rebuild bits are not checked while a rebuild runs.
+* ``STATUS`` is read only after pad runs, at the end of a case and around
+  the staging check, so its rebuild bits are not checked while a rebuild
+  runs, and no run confirms that the second commit of ``commit`` lands during
+  the rebuild it is meant to restart (the outputs are the same either way).
 * ``clk_det`` runs only at 1.111 ns and ``clk_cfg`` only at 5 ns, and one
   phase between them is used in each run.
 * The runs here simulate the RTL with the project's macro models. Runs on the
@@ -295,7 +332,9 @@ Target              What it checks                                              
                     and polarity
 ``reset-check``     four-state simulation: reset with both streams idle,        the clock-gate enable
                     then register reads and a short sector; no output may be    without the reset (R4),
-                    unknown after release                                       also a sign-off fault
+                    unknown after release; a detector reset at 20 phases of a   also a sign-off fault;
+                    read and of a write, with probes of the ``clk_det`` side:   an acknowledge cleared
+                    each access performed once, never in reset (R15)            by the detector reset
 ``clock-report``    insertion delay and skew of both clocks at SS, TT and FF,   a database with no tree
                     counting flops and macro clock pins; 350 ps and 80 ps
 ``figures``         SLVT share (at most 32%), utilization, latency and          a log without figures

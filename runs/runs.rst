@@ -90,3 +90,13 @@ macros are estimates.
      - 0
      - 48,086
      - 6,942
+   * - ``final-w32``
+     - c0a8277
+     - GDS and whole sign-off (SIGNOFF PASS)
+     - +14.9
+     - 0
+     - +9.2 (FF)
+     - 0 on every layer after the final global route
+     - 0
+     - 48,379
+     - 7,041
