@@ -69,10 +69,12 @@ own-checks`` on its database.
      - An acknowledge already in the ``clk_cfg`` synchronizer when
        ``rst_det_n`` fell raised ``cfg_ack`` with cleared read data.
      - serious
-     - A detector-ready flag, cleared at once by ``rst_det_n`` and released
-       through two ``clk_cfg`` flops, gates ``cfg_ack`` and the read capture;
-       a pending request is performed again.
-     - Bench run ``test=resets``: ``rst_det_n`` at 20 phases of a read
+     - First a detector-ready flag that gated ``cfg_ack`` and the read
+       capture, which R15 showed unsafe. Now a detector reset leaves the
+       acknowledge and the read data of the ``clk_det`` side alone, so such
+       an access completes with the data it read.
+     - Bench run ``test=resets``: ``rst_det_n`` at 20 phases of a read and of
+       a write
    * - R7
      - A registered ``ext_ready`` lost or repeated pairs on single-cycle lows.
      - serious
