@@ -22,25 +22,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a 2:1 die for 46% utilization of the core
-# The core sits a margin m inside the die, so (2H - 2m)(H - 2m) = area / 0.46
-# gives the die height H. The lower-left margin keeps rows on the 0.54 um rail
-# pitch and sites on the 0.108 um grid shared by sites and M1 and M3 tracks.
-set utilization 0.46
+# Fix the outline frozen at RTL freeze
+# The die is the 2:1 outline sized for 46% utilization of the netlist at
+# freeze. Pins, macro places, straps and the supply feed points all follow
+# from it, so a netlist that grows shows as utilization instead.
+set die_width 182.52
+set die_height 91.26
 set margin 1.08
-set row_height 0.27
-set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $core_target)) / 4}]
-set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
-set die_height [expr {$rows * $row_height + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
-set sites [expr {int(($die_width - 2 * $margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
+
+# Stop on a netlist that no longer fits
+# Above 47% the placement margin that the timing closure counted on is gone.
+set max_utilization 0.47
+if {[info exists ::env(MAX_UTILIZATION)]} {
+    set max_utilization $::env(MAX_UTILIZATION)
+}
+if {$utilization > $max_utilization} {
+    error [format "floorplan: utilization %.1f%% is above %.1f%%, the netlist no longer fits the frozen outline" \
+        [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
 
 # Make the rows and routing tracks
 initialize_floorplan -site asap7sc7p5t \

@@ -75,3 +75,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 1800
+
+# outline at RTL freeze: 2:1 at 46% starting utilization, 182.52 x 91.26 um
+[[goal]]
+figure = "die_area_um2"
+min = 16600
+max = 16700
