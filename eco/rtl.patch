@@ -369,39 +369,141 @@ diff -ru a/rtl/output_stage.sv b/rtl/output_stage.sv
    input  logic [5:0] delayed_la0,
    input  logic [5:0] delayed_la1,
    input  logic ext_ready,
-@@ -56,12 +57,21 @@
+@@ -33,16 +34,23 @@
+   // a cycle.
+   localparam int FIFO_DEPTH = 2;
+   localparam int PAIR_WIDTH = 16;
++  localparam int EXTRA_WIDTH = 5;
  
-   // Turn a reliability code into an extrinsic LLR. At the top code the
-   // distance is only a lower bound, so a sign against the decision is unsafe.
+   logic advance;
+   logic [PAIR_WIDTH-1:0] pair;
++  logic [EXTRA_WIDTH-1:0] extra;
++  logic [6:0] difference_low;
++  logic [6:0] difference_high;
++  logic [EXTRA_WIDTH-1:0] extra_head;
+   logic [5:0] ext_low;
+   logic [5:0] ext_high;
++  logic [PAIR_WIDTH-1:0] head_out;
+   logic fifo_pop;
+   logic [1:0] fifo_count_next;
+   logic [PAIR_WIDTH-1:0] fifo_head;
+ 
+   logic [FIFO_DEPTH-1:0][PAIR_WIDTH-1:0] fifo_q;
++  logic [FIFO_DEPTH-1:0][EXTRA_WIDTH-1:0] extra_q;
+   logic write_pointer_q;
+   logic read_pointer_q;
+   logic [1:0] fifo_count_q;
+@@ -54,21 +62,36 @@
+   logic out_copy_q;
+   logic out_copy_valid_q;
+ 
+-  // Turn a reliability code into an extrinsic LLR. At the top code the
+-  // distance is only a lower bound, so a sign against the decision is unsafe.
 -  function automatic logic [5:0] extrinsic(input logic decision, input logic [CODE_WIDTH-1:0] code, input logic [5:0] apriori);
-+  // Scaling by 3/4 rounds to nearest with ties away from zero, on the
-+  // magnitude, so that it is symmetric about zero.
-+  function automatic logic [5:0] extrinsic(input logic decision, input logic [CODE_WIDTH-1:0] code, input logic [5:0] apriori,
-+      input logic scale);
++  // Take the extrinsic LLR before its clamp
++  function automatic logic [6:0] difference(input logic decision, input logic [CODE_WIDTH-1:0] code,
++      input logic [5:0] apriori);
      logic signed [6:0] level;
-     logic signed [6:0] difference;
-     logic signed [6:0] limited;
-+    logic [6:0] magnitude;
-+    logic [8:0] scaled_magnitude;
+-    logic signed [6:0] difference;
+-    logic signed [6:0] limited;
      level = decision ? -$signed({2'b00, code_value(code)}) : $signed({2'b00, code_value(code)});
      difference = level - 7'($signed(apriori));
-+    magnitude = difference[6] ? 7'(-difference) : 7'(difference);
+-    if (difference > 7'sd31)
++  endfunction
++
++  // Turn the difference into the extrinsic LLR. At the top code the distance
++  // is only a lower bound, so a sign against the decision is unsafe. Scaling
++  // by 3/4 rounds the magnitude to nearest with ties away from zero, so it is
++  // symmetric about zero.
++  function automatic logic [5:0] extrinsic(input logic decision, input logic top, input logic [6:0] raw,
++      input logic scale);
++    logic signed [6:0] value;
++    logic signed [6:0] limited;
++    logic [6:0] magnitude;
++    logic [8:0] scaled_magnitude;
++    value = $signed(raw);
++    magnitude = raw[6] ? 7'(-raw) : raw;
 +    scaled_magnitude = (9'(magnitude) * 9'd3 + 9'd2) >> 2;
 +    if (scale)
-+      difference = difference[6] ? -$signed(scaled_magnitude[6:0]) : $signed(scaled_magnitude[6:0]);
-     if (difference > 7'sd31)
++      value = raw[6] ? -$signed(scaled_magnitude[6:0]) : $signed(scaled_magnitude[6:0]);
++    if (value > 7'sd31)
        limited = 7'sd31;
-     else if (difference < -7'sd31)
-@@ -76,8 +86,8 @@
+-    else if (difference < -7'sd31)
++    else if (value < -7'sd31)
+       limited = -7'sd31;
+     else
+-      limited = difference;
+-    if (code == 3'(CODE_TOP) && (decision ? limited > 7'sd0 : limited < 7'sd0))
++      limited = value;
++    if (top && (decision ? limited > 7'sd0 : limited < 7'sd0))
+       limited = 7'sd0;
+     extrinsic = limited[5:0];
+   endfunction
+@@ -76,9 +99,13 @@
    assign advance = pipe_en & ~rst;
  
    // form the output pair
 -  assign ext_low = extrinsic(step_bits[0], step_codes[0], delayed_la0);
 -  assign ext_high = extrinsic(step_bits[1], step_codes[1], delayed_la1);
-+  assign ext_low = extrinsic(step_bits[0], step_codes[0], delayed_la0, step_scale);
-+  assign ext_high = extrinsic(step_bits[1], step_codes[1], delayed_la1, step_scale);
-   assign pair = {step_last, step_first, ext_high, ext_low, step_bits};
+-  assign pair = {step_last, step_first, ext_high, ext_low, step_bits};
++  // The FIFO holds the differences, and the clamp and scaling follow its
++  // read port, where the path from the reorder buffer has ended.
++  assign difference_low = difference(step_bits[0], step_codes[0], delayed_la0);
++  assign difference_high = difference(step_bits[1], step_codes[1], delayed_la1);
++  assign pair = {step_last, step_first, difference_high[5:0], difference_low[5:0], step_bits};
++  assign extra = {step_scale, step_codes[1] == 3'(CODE_TOP), step_codes[0] == 3'(CODE_TOP), difference_high[6],
++                  difference_low[6]};
    assign step_push = advance & step_present & step_valid;
+ 
+   // The input stage ends a pad run in the cycle that pushes a last step, so
+@@ -87,12 +114,14 @@
+ 
+   // queue pairs for the skid buffer
+   assign fifo_head = fifo_q[read_pointer_q];
++  assign extra_head = extra_q[read_pointer_q];
+   assign fifo_pop = (fifo_count_q != 2'd0) & ~spare_valid_q;
+   assign fifo_count_next = fifo_count_q + 2'(step_push) - 2'(fifo_pop);
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       fifo_q <= '0;
++      extra_q <= '0;
+       write_pointer_q <= 1'b0;
+       read_pointer_q <= 1'b0;
+       fifo_count_q <= '0;
+@@ -100,6 +129,7 @@
+     end else begin
+       if (step_push) begin
+         fifo_q[write_pointer_q] <= pair;
++        extra_q[write_pointer_q] <= extra;
+         write_pointer_q <= ~write_pointer_q;
+       end
+       if (fifo_pop)
+@@ -109,6 +139,11 @@
+     end
+   end
+ 
++  // finish the pair at the FIFO's read port
++  assign ext_low = extrinsic(fifo_head[0], extra_head[2], {extra_head[0], fifo_head[7:2]}, extra_head[4]);
++  assign ext_high = extrinsic(fifo_head[1], extra_head[3], {extra_head[1], fifo_head[13:8]}, extra_head[4]);
++  assign head_out = {fifo_head[15:14], ext_high, ext_low, fifo_head[1:0]};
++
+   // Skid buffer on ext_ready. Only this buffer sees ext_ready, and the FIFO
+   // refills it from registers, so a pair is never lost or sent twice.
+   always_ff @(posedge clk) begin
+@@ -124,11 +159,11 @@
+       end else begin
+         main_valid_q <= fifo_pop;
+         if (fifo_pop)
+-          main_q <= fifo_head;
++          main_q <= head_out;
+       end
+     end else if (fifo_pop) begin
+       spare_valid_q <= 1'b1;
+-      spare_q <= fifo_head;
++      spare_q <= head_out;
+     end
+   end
  
 diff -ru a/rtl/pass_engine.sv b/rtl/pass_engine.sv
 --- a/rtl/pass_engine.sv
