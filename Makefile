@@ -22,6 +22,7 @@ include tools/tools.mk
 include model/model.mk
 include tests/bench.mk
 include scripts/scripts.mk
+include eco/eco.mk
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 # Slow-corner views, for the equivalence check
