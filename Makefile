@@ -15,7 +15,7 @@ export FLOW_DIR := $(BUILD)
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final views check equivalence early picture picture-routed \
+.PHONY: all synth floorplan place cts route eco final eco-final views check equivalence early picture picture-routed \
     signoff ci clean FORCE
 
 include tools/tools.mk
@@ -97,6 +97,48 @@ $(BUILD)/final.gds: $(KEYS)/gds.key | $(BUILD)/final.odb
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 final: $(BUILD)/final.gds
+
+# Apply the functional ECO to the routed base database
+# Synthesis maps the output LLR core alone. The plan reads the base's final
+# netlist, finds the nets that the late changes attach to and writes the
+# edits; the ECO stage applies them, routes the changed nets and repairs.
+ECO_BUILD := $(ECO_DIR)/flow
+ECO_CORE := $(ECO_BUILD)/core/llr_output_core.v
+
+$(ECO_KEYS)/eco_core.key: flow/eco_scale.sv flow/eco_scale.sdc tools/synth.tcl FORCE
+	$(call update_key,$^,$(SYNTHESIS_VERSION) llr_output_core)
+
+$(ECO_CORE): $(ECO_KEYS)/eco_core.key
+	@mkdir -p $(ECO_BUILD)/core $(ECO_LOGS)
+	echo flow/eco_scale.sv > $(ECO_BUILD)/core/files.f
+	$(SYNTHESIS) llr_output_core $(ECO_BUILD)/core/files.f flow/eco_scale.sdc $(ECO_BUILD)/core $(THREADS) \
+	    2>&1 | tee $(ECO_LOGS)/eco_core.log
+
+$(ECO_KEYS)/eco_plan.key: $(KEYS)/eco.key $(ECO_KEYS)/eco_core.key $(ECO_KEYS)/synth.key flow/eco_plan.py \
+    flow/eco_netlist.py FORCE
+	$(call update_key,$^,eco plan)
+
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_KEYS)/eco_plan.key | $(BUILD)/final.odb $(ECO_CORE) $(ECO_DIR)/synth/$(TOP).v
+	@mkdir -p $(ECO_LOGS)
+	python3 flow/eco_plan.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) --scale-core $(ECO_CORE) \
+	    --registers $(ECO_DIR)/synth/registers.tsv --edits $@.new --report $(ECO_BUILD)/eco_plan.json \
+	    2>&1 | tee $(ECO_LOGS)/eco_plan.log
+	mv $@.new $@
+
+$(ECO_KEYS)/eco_change.key: $(ECO_KEYS)/eco_plan.key flow/eco_change.tcl flow/kit.tcl flow/corners.tcl \
+    flow/routing.tcl constraints/$(TOP)_func.sdc FORCE
+	$(call update_key,$^,$(LAYOUT_VERSION))
+
+$(ECO_BUILD)/final.odb: $(ECO_KEYS)/eco_change.key | $(ECO_BUILD)/eco_edits.tcl
+	FLOW_DIR=$(ECO_BUILD) BASE_FLOW_DIR=$(BUILD) $(LAYOUT) flow/eco_change.tcl 2>&1 | tee $(ECO_LOGS)/eco_change.log
+
+$(ECO_KEYS)/gds.key: $(ECO_KEYS)/eco_change.key flow/merge_gds.py FORCE
+	$(call update_key,$^,$(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
+
+$(ECO_BUILD)/final.gds: $(ECO_KEYS)/gds.key | $(ECO_BUILD)/final.odb
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_BUILD)/final.def $@ 2>&1 | tee $(ECO_LOGS)/gds.log
+
+eco-final: $(ECO_BUILD)/final.gds
 
 # Write the hand-off views: GDS, netlist, LEF, SPEF, constraints and a
 # Liberty timing model for each corner, one session a corner

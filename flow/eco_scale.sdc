@@ -1,0 +1,1 @@
+# The scaling core has no clock: its paths are timed in the block
