@@ -16,7 +16,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco final eco-final views check equivalence early picture picture-routed \
-    signoff ci clean FORCE
+    signoff own-checks-eco ci clean FORCE
 
 include tools/tools.mk
 include model/model.mk
@@ -204,10 +204,27 @@ doc-images: $(BUILD)/placed.png $(BUILD)/routed.png
 	convert $(BUILD)/placed.png -resize 900x -colors 64 -strip doc/images/placed.png
 	convert $(BUILD)/routed.png -resize 900x -colors 64 -strip doc/images/routed.png
 
-# Build to GDS and run the whole sign-off
-signoff: $(BUILD)/final.gds
-	signoff run signoff/$(TOP).toml -j $(THREADS)
-	$(MAKE) own-checks
+# Run the project's own checks on the ECO revision
+own-checks-eco: $(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_eco RTL_LIST=$(ECO_RTL_LIST) \
+	    SCAN_NETLIST=$(ECO_BUILD)/final.v CLOCK_DEF=$(ECO_BUILD)/final.def \
+	    CLOCK_SPEF_DIR=build/signoff/$(TOP)_eco/parasitics FIGURES_DEF=$(ECO_BUILD)/final.def \
+	    FIGURES_BENCH_LOG=$(ECO_BENCH_DIR)/logs/workload.log
+
+# Build both revisions to GDS and sign both off
+# Every step runs even when one before it fails. SIGNOFF_FLAGS=--release
+# applies the release bars.
+SIGNOFF_FLAGS ?=
+
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	@failed=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 4 steps failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(KEYS) $(LOGS) $(REPORTS) $(BUILD)/equivalence $(BUILD)/*.odb $(BUILD)/*.def \
