@@ -289,7 +289,7 @@ class Editor:
 
     def new_net(self, stem):
         self.count += 1
-        name = f'eco_{stem}_{self.count}'
+        name = f'eco_net_{stem}_{self.count}'
         self.netlist.nets[name] = []
         return name
 

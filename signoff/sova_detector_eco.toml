@@ -12,7 +12,7 @@ gds = "build/eco/flow/final.gds"
 # The ECO may add and move cells, but keeps the pins, the outline and the
 # clock tree of the base database.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 # The new flops of the ECO, which join existing clock leaves, are listed here
 except = []
