@@ -100,3 +100,13 @@ macros are estimates.
      - 0
      - 48,379
      - 7,041
+   * - ``clean-base``
+     - a9c7251
+     - fresh clone to GDS, whole sign-off and own checks (SIGNOFF PASS)
+     - +14.9
+     - 0
+     - +9.2 (FF)
+     - 0 on every layer after the final global route
+     - 0
+     - 48,379
+     - 7,041
