@@ -12,9 +12,14 @@ CLOCK_SPEF_DIR ?= build/signoff/sova_detector/parasitics
 CLOCK_CORNERS := SS TT FF
 FIGURES_DEF ?= $(firstword $(wildcard build/flow/final.def) build/flow/6_place.def)
 FIGURES_BENCH_LOG ?= $(firstword $(wildcard build/bench/logs/workload.log) $(SCRIPTS_DIR)/bench/logs/workload.log)
+MARGINS_LAYOUT ?= build/flow/final.def
+MARGINS_SPEF_DIR ?= $(CLOCK_SPEF_DIR)
+MARGINS_CORNERS := SS FF
+MARGINS_GROUPS ?=
+MARGINS_THREADS ?= 4
 OWN_CHECKS := scan-shift reset-check clock-report figures
 
-.PHONY: $(OWN_CHECKS) own-checks
+.PHONY: $(OWN_CHECKS) own-checks margins
 
 # Shift a pattern through every scan chain of the netlist
 # SCAN_DAMAGE=swap, cut or hold plants a fault in a copy first.
@@ -49,6 +54,26 @@ clock-report:
 	cat $(foreach corner,$(CLOCK_CORNERS),$(SCRIPTS_DIR)/clock/$(corner).txt) > $(SCRIPTS_DIR)/clock_report.txt; \
 	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL at $$failed corners"; exit 1; fi; \
 	echo "clock-report: pass, table in $(SCRIPTS_DIR)/clock_report.txt"
+
+# Report slack and density where the late changes land, one session a corner
+# SS gives setup and the density, FF gives hold.
+margins:
+	@mkdir -p $(SCRIPTS_DIR)/margins
+	@rm -f $(SCRIPTS_DIR)/margins/*.txt $(SCRIPTS_DIR)/margins/*.paths $(SCRIPTS_DIR)/margins.txt
+	@failed=0; \
+	for corner in $(MARGINS_CORNERS); do \
+	    echo "margins: $$corner corner, log in $(SCRIPTS_DIR)/margins/$$corner.log"; \
+	    MARGINS_CORNER=$$corner MARGINS_LAYOUT=$(MARGINS_LAYOUT) MARGINS_SPEF=$(MARGINS_SPEF_DIR)/$$corner.spef \
+	    MARGINS_TABLE=$(SCRIPTS_DIR)/margins/$$corner.txt MARGINS_PATHS=$(SCRIPTS_DIR)/margins/$$corner.paths \
+	    MARGINS_GROUPS=$(MARGINS_GROUPS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        openroad -threads $(MARGINS_THREADS) -exit -no_splash scripts/path_margins.tcl 2>&1 \
+	        | tee $(SCRIPTS_DIR)/margins/$$corner.log | grep --line-buffered '^margins:'; \
+	    if [ $${PIPESTATUS[0]} -ne 0 ] || [ ! -s $(SCRIPTS_DIR)/margins/$$corner.txt ]; then \
+	        echo "margins: $$corner FAILED"; failed=$$((failed + 1)); \
+	    else cat $(SCRIPTS_DIR)/margins/$$corner.txt >> $(SCRIPTS_DIR)/margins.txt; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "margins: FAIL at $$failed corners"; exit 1; fi; \
+	echo "margins: done, table in $(SCRIPTS_DIR)/margins.txt, paths in $(SCRIPTS_DIR)/margins"
 
 # Print the layout and bench figures against their limits
 # The workload run is made here only when the bench has left no log.
