@@ -176,6 +176,7 @@ class Netlist:
                     self.sinks[net].append((instance, pin))
         self.combinational = [name for name, master in self.master.items()
                               if self.library.is_combinational(master) and name in self.pins]
+        self._combinational_set = set(self.combinational)
         self.order = self.topological(self.combinational)
 
     def outputs(self, instance):
@@ -322,8 +323,11 @@ class Editor:
 
     def tcl(self):
         lines = ['# Edits of the functional ECO, written by flow/eco_plan.py']
+        # The database keeps the brackets of flattened register names
+        # escaped, as the synthesized netlist names them; lookups take either.
         for cell in self.cells:
-            lines.append(f'eco_cell {{{cell["name"]}}} {cell["master"]} {cell["near"][0]:.3f} {cell["near"][1]:.3f}')
+            name = cell['name'].replace('[', '\\[').replace(']', '\\]')
+            lines.append(f'eco_cell {{{name}}} {cell["master"]} {cell["near"][0]:.3f} {cell["near"][1]:.3f}')
         nets = sorted({net for _, _, net in self.connections if net.startswith('eco_')})
         for net in nets:
             lines.append(f'eco_net {{{net}}}')

@@ -4,11 +4,12 @@
 import argparse
 import json
 import os
+import random
 import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import MASK, Editor, Library, Netlist  # noqa: E402
+from eco_netlist import MASK, WIDTH, Editor, Library, Netlist  # noqa: E402
 
 VTS = ('LVT', 'RVT', 'SLVT')
 NUM_STATES = 16
@@ -57,10 +58,15 @@ class Plan:
     def value(self, name):
         return ~self.values[self.q_net(name)] & MASK
 
-    def find(self, signature, label):
+    def simulate_registers(self, settings):
+        """Simulate with some registers set, given as values of their outputs."""
+        forced = {self.q_net(name): ~value & MASK for name, value in settings.items()}
+        return self.netlist.simulate(seed=11, forced=forced)
+
+    def find(self, signature, label, values=None):
         """Nets equal to a signature, each with its polarity."""
         hits = []
-        for net, value in self.values.items():
+        for net, value in (values or self.values).items():
             if value == signature:
                 hits.append((net, False))
             elif value == (~signature & MASK):
@@ -337,22 +343,33 @@ def scaling_change(plan, scale_core):
     regs = 'u_regs'
     reset_value = plan.value('u_reset_det.stage2_q')
 
-    # Find the CTRL write strobe from apr_en_q's next state
-    apr = plan.value(f'{regs}.apr_en_q')
-    wdata0 = plan.value('u_bridge.wdata_q[0]')
-    d_apr = plan.values[plan.d_net(f'{regs}.apr_en_q')]
-    strobe = None
-    for net in sorted({netlist.pins[c][p] for c in netlist.fanin_cone([plan.d_net(f'{regs}.apr_en_q')])
-                       for p in netlist.outputs(c)}):
-        value = plan.values[net]
-        for polarity, select in ((False, value), (True, ~value & MASK)):
-            if ((select & wdata0) | (~select & apr)) & ~reset_value & MASK == d_apr:
-                strobe = (net, polarity)
-    if strobe is None:
-        raise RuntimeError('no CTRL write strobe found')
+    # Find the CTRL strobes in a simulation where most lanes access CTRL
+    # An access to one address is too rare among random values to tell nets
+    # apart, so half the lanes are made accesses to CTRL.
+    generator = random.Random(5)
+    hit = generator.getrandbits(WIDTH)
+    settings = {'u_reset_det.stage2_q': generator.getrandbits(WIDTH) & ~hit,
+                f'{regs}.u_req_sync.stage2_q': generator.getrandbits(WIDTH) | hit,
+                f'{regs}.ack_q': generator.getrandbits(WIDTH) & ~hit}
+    for b in range(6):
+        address_bit = generator.getrandbits(WIDTH)
+        settings[f'u_bridge.addr_q[{b}]'] = (address_bit | hit) if b == 0 else (address_bit & ~hit)
+    values = plan.simulate_registers(settings)
+
+    def register(name):
+        return ~values[plan.q_net(name)] & MASK
+
+    decode = MASK
+    for b in range(6):
+        decode &= register(f'u_bridge.addr_q[{b}]') if b == 0 else ~register(f'u_bridge.addr_q[{b}]')
+    access = register(f'{regs}.u_req_sync.stage2_q') & ~register(f'{regs}.ack_q') & \
+        ~register('u_reset_det.stage2_q')
+    write_enable = register('u_bridge.we_q')
+    near = netlist.location[plan.flop(f'{regs}.apr_en_q')]
+    strobe = plan.nearest(plan.find(access & write_enable & decode & MASK, 'CTRL write strobe', values), near)
+    read = plan.nearest(plan.find(access & ~write_enable & MASK, 'register read strobe', values), near)
 
     # Hold CTRL[1] beside CTRL[0]
-    near = netlist.location[plan.flop(f'{regs}.apr_en_q')]
     reset = plan.nearest(plan.find(reset_value, 'detector reset'), near)
     flop = plan.new_flop(f'{regs}.llr_scale_q', f'{regs}.apr_en_q')
     d_net = select_into(plan, strobe, plan.q_net('u_bridge.wdata_q[1]'), netlist.pins[flop]['QN'], reset, near)
@@ -361,20 +378,18 @@ def scaling_change(plan, scale_core):
     plan.refresh()
 
     # Read CTRL[1] back: rdata_q[1] takes llr_scale_q in a read of CTRL
-    address = [plan.value(f'u_bridge.addr_q[{b}]') for b in range(6)]
-    decode = MASK
-    for b in range(6):
-        decode &= address[b] if b == 0 else ~address[b]
-    access = plan.value('u_regs.u_req_sync.stage2_q') & ~plan.value('u_regs.ack_q') & ~reset_value
-    read_ctrl = access & ~plan.value('u_bridge.we_q') & decode & MASK
-    read_hit = plan.nearest(plan.find(read_ctrl, 'CTRL read strobe'), near)
     rdata = plan.flop(f'{regs}.rdata_q[1]')
-    rdata_near = netlist.location[rdata]
-    read_n = read_hit[0] if read_hit[1] else plan.gate('INVx1_ASAP7_75t_R', {'A': read_hit[0]}, 'Y', rdata_near)
-    term_n = plan.gate('OR2x2_ASAP7_75t_R', {'A': read_n, 'B': scale_n}, 'Y', rdata_near)
+    near = netlist.location[rdata]
+    address_n = [plan.q_net(f'u_bridge.addr_q[{b}]') for b in range(6)]
+    high_zero = plan.gate('AND4x1_ASAP7_75t_R', {'A': address_n[1], 'B': address_n[2], 'C': address_n[3],
+                                                  'D': address_n[4]}, 'Y', near)
+    address_one = plan.gate('INVx1_ASAP7_75t_R', {'A': address_n[0]}, 'Y', near)
+    read_ctrl = plan.gate('AND4x1_ASAP7_75t_R', {'A': address_n[5], 'B': high_zero, 'C': address_one,
+                                                 'D': positive(plan, read, near)}, 'Y', near)
+    scale_p = plan.gate('INVx1_ASAP7_75t_R', {'A': scale_n}, 'Y', near)
     old_d = netlist.pins[rdata]['D']
-    old_n = plan.gate('INVx1_ASAP7_75t_R', {'A': old_d}, 'Y', rdata_near)
-    plan.editor.connect(rdata, 'D', plan.gate('NAND2x1_ASAP7_75t_R', {'A': old_n, 'B': term_n}, 'Y', rdata_near))
+    plan.editor.connect(rdata, 'D', plan.gate('AO21x1_ASAP7_75t_R', {'A1': read_ctrl, 'A2': scale_p, 'B': old_d},
+                                              'Y', near))
     plan.refresh()
 
     # Carry the sector's scaling with each step into the input stage
