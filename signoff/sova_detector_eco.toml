@@ -14,13 +14,40 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-# The new flops of the ECO, which join existing clock leaves, are listed here
-except = []
+# The ECO's new flops join existing leaves of the tree, each beside the
+# register it copies: the boundary class bit, CTRL[1], the scaling bit on its
+# way from the input stage to the output FIFO, and the FIFO's new bits.
+except = [
+    "u_front.u_metrics.bm_boundary_q*",
+    "u_regs.llr_scale_q*",
+    "u_input.stp_scale_q*",
+    "u_front.u_metrics.scale_q*",
+    "u_front.u_metrics.bm_scale_q*",
+    "u_front.u_acs.acs_scale_q*",
+    "u_front.u_acs.dw_scale_q*",
+    "u_back.g_engine*.u_engine.held_q*137*",
+    "u_back.u_reorder.scale_q*",
+    "u_back.u_output.extra_q*",
+]
+reason = "new registers of the two late changes, each clocked from the leaf of the register beside it"
 
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 400
+
+# Recorded beside it, with no bound
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
 
 # Modes
 [[mode]]
