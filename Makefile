@@ -140,17 +140,87 @@ $(ECO_BUILD)/final.gds: $(ECO_KEYS)/gds.key | $(ECO_BUILD)/final.odb
 
 eco-final: $(ECO_BUILD)/final.gds
 
-# Write the hand-off views: GDS, netlist, LEF, SPEF, constraints and a
-# Liberty timing model for each corner, one session a corner
+# Write the hand-off views of one revision into its views folder
+# GDS, netlist, LEF, SPEF, the stand-alone constraints of each mode, the
+# clock insertion at each corner and a Liberty model at each corner, one
+# session a corner. Argument: the revision's flow folder, which holds
+# final.odb and final.gds.
+VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
+ECO_VIEWS_FLOW ?= $(ECO_BUILD)
 
-views: $(BUILD)/final.gds
-	@mkdir -p $(LOGS) $(BUILD)/views
-	$(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(LAYOUT) flow/views_timing.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+define write_views
+	@test -f "$(1)/final.odb" || { echo "views: no final.odb in '$(1)'"; exit 1; }
+	@rm -rf $(1)/views $(1)/views_work
+	@mkdir -p $(1)/views $(1)/logs
+	FLOW_DIR=$(1) $(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views.log
+	for mode in $(VIEW_MODES); do \
+	    FLOW_DIR=$(1) VIEW_MODE=$$mode $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(1)/logs/views_$$mode.log || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
+	for corner in $(VIEW_CORNERS); do \
+	    FLOW_DIR=$(1) VIEW_CORNER=$$corner $(LAYOUT) flow/views_clock.tcl 2>&1 \
+	        | tee $(1)/logs/views_clock_$$corner.log || exit 1; \
+	    FLOW_DIR=$(1) VIEW_CORNER=$$corner $(LAYOUT) flow/views_timing.tcl 2>&1 \
+	        | tee $(1)/logs/views_$$corner.log || exit 1; \
+	done
+	cp $(1)/final.gds $(1)/views/$(TOP).gds
+	@grep -h '^views: ' $(foreach corner,$(VIEW_CORNERS),$(1)/logs/views_clock_$(corner).log)
+endef
+
+.PHONY: views-base views-eco check-views check-views-eco
+
+views: views-base views-eco
+
+views-base: $(BUILD)/final.gds
+	$(call write_views,$(BUILD))
+
+views-eco: $(ECO_VIEWS_FLOW)/final.gds
+	$(call write_views,$(ECO_VIEWS_FLOW))
+
+# Check the stand-alone constraints of one revision in OpenSTA
+# Each mode is read at SS with only the written netlist and SPEF and the
+# kit's Liberty, and its slacks are compared with those of the project's
+# constraints on the same files. VIEWS_DAMAGE=drop (every delay of one input
+# deleted) or misspell (one port name changed) checks a damaged copy, which
+# must fail.
+VIEWS_DAMAGE ?=
+
+define check_views
+	@mkdir -p $(1)/views_check
+	@for mode in $(VIEW_MODES); do \
+	    sdc=$(1)/views/$(TOP)_$$mode.sdc; \
+	    if [ "$(VIEWS_DAMAGE)" = drop ]; then \
+	        awk '/^set_input_delay/ && port == "" { match($$0, /get_ports \{[^}]*\}/); port = substr($$0, RSTART, RLENGTH) } \
+	            !(/^set_input_delay/ && index($$0, port))' $$sdc > $(1)/views_check/$${mode}_drop.sdc; \
+	        sdc=$(1)/views_check/$${mode}_drop.sdc; \
+	    elif [ "$(VIEWS_DAMAGE)" = misspell ]; then \
+	        sed '0,/smp_data\[0\]/s/smp_data\[0\]/smp_dta[0]/' $$sdc > $(1)/views_check/$${mode}_misspell.sdc; \
+	        sdc=$(1)/views_check/$${mode}_misspell.sdc; \
+	    elif [ -n "$(VIEWS_DAMAGE)" ]; then \
+	        echo "check-views: VIEWS_DAMAGE must be drop or misspell"; exit 1; \
+	    fi; \
+	    for role in reference handoff; do \
+	        log=$(1)/views_check/$${mode}_$$role.log; \
+	        echo "check-views: $$mode mode, $$role session, log in $$log"; \
+	        if [ $$role = reference ]; then read_sdc=constraints/$(TOP)_$$mode.sdc; else read_sdc=$$sdc; fi; \
+	        HANDOFF_ROLE=$$role HANDOFF_MODE=$$mode HANDOFF_VIEWS=$(1)/views HANDOFF_SDC=$$read_sdc \
+	        HANDOFF_SLACKS=$(1)/views_check/$${mode}_$$role.txt \
+	        HANDOFF_REFERENCE=$(1)/views_check/$${mode}_reference.txt \
+	            sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_handoff.tcl > $$log 2>&1; \
+	        status=$$?; \
+	        grep '^check_handoff: ' $$log | sed 's/^check_handoff: /  /'; \
+	        grep -q '^check_handoff: PASS' $$log && [ $$status -eq 0 ] \
+	            || { echo "check-views: FAIL in $$mode mode, $$role session"; exit 1; }; \
+	    done; \
+	done; \
+	echo "check-views: pass, $(1)/views"
+endef
+
+check-views:
+	$(call check_views,$(BUILD))
+
+check-views-eco:
+	$(call check_views,$(ECO_VIEWS_FLOW))
 
 # Report the placed design
 $(KEYS)/report.key: $(KEYS)/place.key flow/report.tcl flow/kit.tcl FORCE
