@@ -120,30 +120,164 @@ Timing views
 ------------
 
 The block is timed in two modes, functional (``func``) and scan shift
-(``shift``), with the constraints in ``constraints/``, at three corners of
-the cell libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-0 C). ASAP7 has one set of extraction rules, which serves every corner.
+(``shift``), at three corners of the cell libraries: SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C). ASAP7 has one set of extraction rules,
+which serves every corner. The SRAMs have a typical Liberty view only, which
+the constraints derate by 10%, so every path into or out of a macro is an
+estimate.
 
-The SRAMs have a typical Liberty view only, which the constraints derate by
-10%, so every path into or out of a macro is an estimate. ``make views``
-builds the hand-off views in ``build/flow/views``:
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views of both revisions with the same commands,
+each from the revision's own routed database: the base from
+``build/flow/final.odb`` into ``build/flow/views``, and the ECO revision from
+``build/eco/flow/final.odb`` into ``build/eco/flow/views``. ``make views-base``
+and ``make views-eco`` write one revision, and ``ECO_VIEWS_FLOW`` points the
+second at another folder. Each views folder contains:
 
 =============================  ================================================
 File                           Content
 =============================  ================================================
 ``sova_detector.gds``          the final layout, with the SRAMs as empty cells
 ``sova_detector.lef``          the abstract, with every layer in use blocked
-``sova_detector.v``            the final netlist, without taps and fill
+``sova_detector.v``            the final netlist, without fill and tap cells
 ``sova_detector.spef``         the routed wires, extracted with the kit's rules
-``sova_detector_SS.lib``,      a timing model of the functional mode for each
+``sova_detector_func.sdc``,    the stand-alone constraints of each mode, with
+``sova_detector_shift.sdc``    the port delays resolved at SS
+``sova_detector_SS.lib``,      a timing model of the functional mode at each
 ``_TT.lib``, ``_FF.lib``       corner, each written in a session of its own
-``sova_detector_func.sdc``,    the block's constraints by mode
-``sova_detector_shift.sdc``
 =============================  ================================================
 
-The timing models are written without the constraints' input drivers, so
-your own drivers must be added in the parent, and they leave out the
-crossing exceptions inside the block, which makes them slightly pessimistic.
-Their area is the cell area, not the die's. ``make signoff`` also leaves the
-sign-off's extracted SPEF for each corner under
-``build/signoff/sova_detector/parasitics``.
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints count each port budget from the clock arrival
+at a register close to the mean of its tree, which a procedure of the
+sign-off tools finds when the file is read. The hand-off constraints are
+plain SDC and name only ports, clocks and library cells. ``flow/views_sdc.tcl``
+generates them from the routed database: it reads the block's constraints
+at SS with the extracted wires, writes them out again, and moves every port
+delay from that register to the clock port by the register's arrival. An
+input delay grows by the arrival and an output delay shrinks by it. As in
+OpenSTA, a ``-max`` delay takes the late arrival and a ``-min`` delay the
+early one. The first lines of each file name its generator and the arrivals
+it used, which were these on the base:
+
+=============  ======================  ======================
+Clock          Late arrival (-max)     Early arrival (-min)
+=============  ======================  ======================
+``clk_det``    278.48 ps               235.87 ps
+``clk_cfg``    61.36 ps                52.09 ps
+=============  ======================  ======================
+
+The 450 ps budget of the sample inputs, for example, becomes
+``set_input_delay -max 728.48`` and ``-min 235.87``, and that of
+``smp_ready`` becomes ``set_output_delay -max 171.52`` and ``-min -235.87``.
+The delays count from the clock edge at the input of the BUFx4 that the
+constraints place at every input, the clock ports included.
+
+The numbers hold at SS. At TT or FF, move each delay by the change of the
+mean insertion in the next table (late for ``-max``, early for ``-min``),
+in the same sense as above.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The table gives the arrival of the rising edge at the clock pins of every
+flop and SRAM, 6,761 pins on ``clk_det`` and 37 on ``clk_cfg``, with the
+constraints' 5% derates and BUFx4 clock drivers. ``make views`` measured it
+on the base database with the SPEF of the views, and each revision's figures
+stand in its ``logs/views_clock_SS.log`` (and ``_TT``, ``_FF``).
+
+======  =============  =========  ===============  ==========
+Corner  Clock          Late mean  Late range       Early mean
+======  =============  =========  ===============  ==========
+SS      ``clk_det``    278.0 ps   263.8-295.4 ps   236.3 ps
+SS      ``clk_cfg``    61.4 ps    60.8-61.8 ps     52.1 ps
+TT      ``clk_det``    207.6 ps   196.6-222.7 ps   177.6 ps
+TT      ``clk_cfg``    45.2 ps    44.6-45.5 ps     38.6 ps
+FF      ``clk_det``    170.8 ps   159.4-185.5 ps   147.0 ps
+FF      ``clk_cfg``    37.1 ps    36.5-37.4 ps     31.9 ps
+======  =============  =========  ===============  ==========
+
+The views' SPEF is extracted by the layout tool, and the sign-off extracts
+its own. With the sign-off's SS extraction on the same netlist, an OpenSTA
+session gave ``clk_det`` a late mean of 269.4 ps and a latest arrival of
+286.7 ps at SS, 8.6 ps less than the views' SPEF gives. The hand-off
+constraints and the figures above follow the views' SPEF.
+
+Checking the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` (``make check-views-eco`` for the ECO revision) reads
+each mode in a fresh OpenSTA session with only the written netlist and SPEF,
+that mode's hand-off constraints and the kit's SS Liberty. It fails on any
+warning while the constraints are read, such as a port name that matches
+nothing, on an unconstrained endpoint or input, and on a port or block
+slack that differs by more than 0.5 ps in functional mode, or 10 ps in
+shift mode, from the slack that the block's own constraints give on the same
+files. check_setup lists the two reset inputs and the first stages of their
+three synchronizers, and the check accepts them only because a
+``set_max_delay`` from the reset ports times each of them.
+
+On the base in functional mode at SS, every endpoint was constrained and
+every slack agreed within 0.07 ps (worst slack of each group, in ps):
+
+=================  ========  ========  ========  ========
+Ports              Setup,    Setup,    Hold,     Hold,
+                   hand-off  own       hand-off  own
+=================  ========  ========  ========  ========
+``apr`` inputs     84.72     84.65     92.71     92.75
+``apr`` outputs    171.75    171.83    172.25    172.21
+``cfg`` inputs     2103.48   2103.49   66.15     66.16
+``cfg`` outputs    2222.42   2222.41   179.75    179.74
+``ext`` inputs     127.93    127.86    70.34     70.38
+``ext`` outputs    273.77    273.84    131.61    131.57
+``rst`` inputs     955.10    955.10    none      none
+``scan`` inputs    249.37    249.29    45.17     45.17
+``scan`` outputs   192.11    192.18    174.15    174.11
+``smp`` inputs     185.58    185.50    76.14     76.18
+``smp`` outputs    210.35    210.42    270.81    270.77
+whole block        10.53     10.53     36.20     36.20
+=================  ========  ========  ========  ========
+
+No path reaches ``cfg_wdata[15:8]``, which are unconnected, or ``scan_en``,
+which case analysis holds. The check failed, as it must, on a copy with
+every delay of ``apr_llr[0]`` deleted (``VIEWS_DAMAGE=drop``, the input
+unconstrained) and on one with ``smp_data[0]`` misspelt
+(``VIEWS_DAMAGE=misspell``, a port not found).
+
+Shift mode is checked less fully. OpenSTA passes no clock edge through a
+clock gate whose SE is held at 1, so with ``scan_en`` at 1 it leaves 6,444
+endpoints behind the twelve clock gates unconstrained with either set of
+constraints. The check then requires the same endpoints with both, and it
+cannot show that the shift constraints time them. OpenSTA also chooses the
+reference register of the block's shift constraints among the registers
+that it sees clocked, so the ``clk_det`` port slacks differ by up to 6.49 ps
+from those of the hand-off constraints, whose reference is the one of
+functional mode.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written from the block's functional constraints without
+their input drivers, so your own drivers must be added in the parent. Their
+area is that of the die, 182.52 x 91.26 um = 16,656.775 um2, read from the
+database in place of the cell area (8,083.8 um2 on the base) that the model
+writer gives.
+
+The models leave out the path exceptions given with ``-to`` or
+``-through``. In the block these are the bounds on the crossings between
+``clk_det`` and ``clk_cfg``, a ``set_max_delay 1100 -ignore_clock_latency``
+and a ``set_false_path -hold`` in each direction. An exception that is left
+out can only make a model tighter than the block, because the path it
+relaxes is then held to an ordinary clock check. No port path crosses
+between the two clocks (``make check-views`` reports none on the base), so
+no arc of the models changes. The reset inputs keep what a model can carry
+of their exceptions, a setup arc against each clock whose synchronizer they
+reach and no hold arc. The block bounds them by 1100 ps whatever the clock,
+so you should declare them asynchronous in the parent.
+
+``make signoff`` also leaves the sign-off's extracted SPEF for each corner
+under ``build/signoff/sova_detector/parasitics``.
