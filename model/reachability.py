@@ -2,14 +2,34 @@
 # Reachability depth of the masked trellis
 
 import argparse
-import itertools
 import sys
 
 import sova_model as model
 
-CLASSES = ("restart", "run", "cw_end", "pad")
 MAX_DEPTH = 4
 DEPTH_SEARCH = 8
+
+# Classes that may follow each real step class. In the ECO revision the step
+# after a codeword end is a boundary step unless it ends a codeword itself,
+# and no other step is one.
+FOLLOWERS = {
+    "base": {
+        "restart": ("run", "cw_end"),
+        "run": ("run", "cw_end"),
+        "cw_end": ("run", "cw_end"),
+    },
+    "eco": {
+        "restart": ("run", "cw_end"),
+        "run": ("run", "cw_end"),
+        "boundary": ("run", "cw_end"),
+        "cw_end": ("boundary", "cw_end"),
+    },
+}
+
+
+# the (state, candidate) pairs that each state is a predecessor of
+SUCCESSORS = [[(s, c) for s in range(model.NUM_STATES) for c in range(4) if model.PREDECESSOR[s][c] == q]
+              for q in range(model.NUM_STATES)]
 
 
 def run_ok_table(max_transitions):
@@ -26,13 +46,24 @@ def run_ok_table(max_transitions):
 
 class Trellis:
 
-    def __init__(self, max_transitions):
+    def __init__(self, max_transitions, revision="base", boundary_transitions=2, any_order=False):
         self.run_ok = run_ok_table(max_transitions)
+        self.revision = revision
+        self.followers = dict(FOLLOWERS[revision])
+        if any_order:
+            real = tuple(cls for cls in self.followers if cls != "restart")
+            self.followers = {cls: real for cls in self.followers}
+        self.classes = tuple(self.followers) + ("pad",)
+        self.boundary_ok = run_ok_table(boundary_transitions) if revision == "eco" else None
 
     def transition_ok(self, survivor, candidate, state, cls):
-        if cls in ("run", "cw_end"):
+        if cls in ("run", "boundary", "cw_end"):
             pattern = model.SURVIVOR_HIGH[survivor] | model.BRANCH_LOW[state][candidate]
             if not self.run_ok[pattern]:
+                return False
+
+            # every ECO codeword end is also a boundary step
+            if self.boundary_ok is not None and cls in ("boundary", "cw_end") and not self.boundary_ok[pattern]:
                 return False
         if cls == "cw_end" and state & 1:
             return False
@@ -44,12 +75,10 @@ class Trellis:
             extended = {(s, 0) for s in range(model.NUM_STATES) if s & 1 == 0}
             cls = "pad"
         result = set()
-        for state in range(model.NUM_STATES):
-            for c in range(4):
-                p = model.PREDECESSOR[state][c]
-                for (q, d) in extended:
-                    if q == p and self.transition_ok(d, c, state, cls):
-                        result.add((state, c))
+        for (q, d) in extended:
+            for state, c in SUCCESSORS[q]:
+                if self.transition_ok(d, c, state, cls):
+                    result.add((state, c))
         return result
 
     def closure(self, start, classes):
@@ -65,25 +94,35 @@ class Trellis:
 
     def start_sets(self):
         after_restart = self.successors(set(), "restart")
-        real = self.closure(after_restart, ("run", "cw_end"))
-        pads = self.closure(after_restart, ("pad",))
-        return {
-            "restart": after_restart,
-            "run": self.successors(real, "run"),
-            "cw_end": self.successors(real, "cw_end"),
-            "pad": pads,
-        }
+        starts = {cls: set() for cls in self.followers}
+        starts["restart"] = set(after_restart)
+
+        # follow the class order until no step class gains an extended state
+        changed = True
+        while changed:
+            changed = False
+            for cls, followers in self.followers.items():
+                for follower in followers:
+                    reached = self.successors(starts[cls], follower)
+                    if not reached <= starts[follower]:
+                        starts[follower] |= reached
+                        changed = True
+        starts["pad"] = self.closure(after_restart, ("pad",))
+        return starts
 
     def bounded_step(self, bounded, alive, cls, robust):
         # a state joins when one of its candidates comes from a bounded state, for
         # every survivor choice that state may hold (robust) or for one (optimistic)
+        choices_of = {}
+        for q, d in alive:
+            choices_of.setdefault(q, []).append(d)
         result = set()
         for state in range(model.NUM_STATES):
             for c in range(4):
                 p = model.PREDECESSOR[state][c]
                 if p not in bounded:
                     continue
-                choices = [d for (q, d) in alive if q == p]
+                choices = choices_of.get(p, [])
                 checks = [self.transition_ok(d, c, state, cls) for d in choices]
                 if checks and (all(checks) if robust else any(checks)):
                     result.add(state)
@@ -91,23 +130,25 @@ class Trellis:
         return result
 
 
-def windows(depth):
-    for first in ("restart", "run", "cw_end"):
-        for rest in itertools.product(("run", "cw_end"), repeat=depth):
-            yield (first,) + rest
+def windows(trellis, depth):
+    for first in trellis.followers:
+        sequences = [(first,)]
+        for _ in range(depth):
+            sequences = [s + (cls,) for s in sequences for cls in trellis.followers[s[-1]]]
+        yield from sequences
     yield ("pad",) * (depth + 1)
 
 
 def covered(trellis, starts, sequence, robust):
-    alive_start = starts[sequence[0]]
+    alive_sets = [starts[sequence[0]]]
+    for cls in sequence[1:]:
+        alive_sets.append(trellis.successors(alive_sets[-1], cls))
     failures = []
-    for best in sorted({s for s, _ in alive_start}):
+    for best in sorted({s for s, _ in alive_sets[0]}):
         bounded = {best}
-        alive = alive_start
-        for cls in sequence[1:]:
+        for alive, cls in zip(alive_sets, sequence[1:]):
             bounded = trellis.bounded_step(bounded, alive, cls, robust)
-            alive = trellis.successors(alive, cls)
-        missing = {s for s, _ in alive} - bounded
+        missing = {s for s, _ in alive_sets[-1]} - bounded
         if missing:
             failures.append((best, sorted(missing)))
     return failures
@@ -119,21 +160,40 @@ def main():
                         help="longest transition run that the mask allows (3 in the design)")
     parser.add_argument("--branch-cap", type=int, default=model.BM_MAX,
                         help="branch metric saturation value (100 in the design)")
+    parser.add_argument("--revision", choices=model.REVISIONS, default="base",
+                        help="base, or eco for the run limit next to codeword boundaries")
+    parser.add_argument("--boundary-transitions", type=int, default=2,
+                        help="longest transition run that the ECO boundary mask allows (2 in the design)")
+    parser.add_argument("--any-order", action="store_true",
+                        help="let real step classes follow each other in any order, a superset of the design")
     args = parser.parse_args()
     if not 1 <= args.max_transitions <= 4:
         parser.error("--max-transitions must be 1 to 4")
+    if not 1 <= args.boundary_transitions <= 4:
+        parser.error("--boundary-transitions must be 1 to 4")
 
-    trellis = Trellis(args.max_transitions)
+    trellis = Trellis(args.max_transitions, args.revision, args.boundary_transitions, args.any_order)
     if args.max_transitions == 3 and trellis.run_ok[:64] != model.RUN_OK:
         print("FAIL: proof mask differs from the model mask")
         return 1
-    print(f"run mask: at most {args.max_transitions} transitions in a row, branch cap {args.branch_cap}")
+    if args.revision == "eco" and args.boundary_transitions == 2 and trellis.boundary_ok[:32] != model.BOUNDARY_OK:
+        print("FAIL: proof boundary mask differs from the model boundary mask")
+        return 1
+    print(f"{args.revision} revision, run mask: at most {args.max_transitions} transitions in a row, "
+          f"branch cap {args.branch_cap}")
+    if args.revision == "eco":
+        print(f"  boundary mask: at most {args.boundary_transitions} transitions ending in a boundary step")
+    order = "in any order" if args.any_order else "in the order that codeword ends impose"
+    print(f"  real step classes follow each other {order}")
 
     # list the extended states that can be alive
     starts = trellis.start_sets()
-    for cls in CLASSES:
+    for cls in trellis.classes:
         states = {s for s, _ in starts[cls]}
-        print(f"  after a {cls:7s} step: {len(starts[cls]):2d} extended states, {len(states):2d} states can be alive")
+        print(f"  after a {cls:8s} step: {len(starts[cls]):2d} extended states, {len(states):2d} states can be alive")
+        if not states:
+            print(f"FAIL: no state can be alive after a {cls} step")
+            return 1
 
     # search every window for the first depth that covers all live states
     print("  windows with a restart inside need no search, because every live metric")
@@ -145,7 +205,7 @@ def main():
         for k in range(1, DEPTH_SEARCH + 1):
             count = 0
             worst = None
-            for sequence in windows(k):
+            for sequence in windows(trellis, k):
                 count += 1
                 failures = covered(trellis, starts, sequence, robust)
                 if failures and worst is None:

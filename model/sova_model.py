@@ -18,6 +18,7 @@ DEAD_RECORD = (CODE_TOP << 5) | (CODE_TOP << 2)
 SECTOR_MIN_PAIRS = 64
 WINDOW_DEFAULT = 32
 PAD_LATENCY_DEFAULT = 136
+REVISIONS = ("base", "eco")
 
 # compand table, lower edge of each code is also its value
 COMPAND_VALUES = (0, 1, 2, 4, 6, 9, 14, 20)
@@ -55,6 +56,9 @@ REGISTER_MASK = {
     0x09: 0x003F,
 }
 
+# CTRL[1] llr_scale exists only in the ECO revision
+CTRL_MASK_ECO = 0x0003
+
 
 class ModelError(Exception):
     pass
@@ -72,10 +76,19 @@ def compand(distance):
     return code
 
 
-def extrinsic(bit, code, la):
+# 3/4 of the magnitude, rounded to nearest with ties away from zero
+def scale_three_quarters(value):
+    magnitude = (3 * abs(value) + 2) >> 2
+    return -magnitude if value < 0 else magnitude
+
+
+def extrinsic(bit, code, la, scale=False):
     value = COMPAND_VALUES[code]
     llr = value if bit == 0 else -value
-    result = max(-LLR_LIMIT, min(LLR_LIMIT, llr - la))
+    raw = llr - la
+    if scale:
+        raw = scale_three_quarters(raw)
+    result = max(-LLR_LIMIT, min(LLR_LIMIT, raw))
 
     # the top code only says "at least", so never turn against the decision
     if code == CODE_TOP and ((bit == 0 and result < 0) or (bit == 1 and result > 0)):
@@ -91,6 +104,10 @@ def predecessor(state, candidate):
 
 def alternates(bits5):
     return bits5 in (0b10101, 0b01010)
+
+
+def alternates_short(bits4):
+    return bits4 in (0b1010, 0b0101)
 
 
 def below(a, b):
@@ -111,6 +128,9 @@ BRANCH_LOW = [
 SURVIVOR_HIGH = [((d & 1) << 6) | ((d >> 1) << 5) for d in range(4)]
 
 RUN_OK = [not alternates(x >> 1) and not alternates(x & 31) for x in range(64)]
+
+# ECO boundary mask on P[4:0], three transitions ending at a(2n) or a(2n+1)
+BOUNDARY_OK = [not alternates_short(x >> 1) and not alternates_short(x & 15) for x in range(32)]
 
 
 @dataclass
@@ -163,6 +183,7 @@ class SectorConfig:
     copy: int
     cw_len: int
     apr_en: bool
+    llr_scale: bool = False
 
 
 @dataclass
@@ -208,6 +229,7 @@ class Result:
     max_sum_spread: int = 0
     max_sum_spread_step: int = -1
     max_pm_spread: int = 0
+    boundary_steps: int = 0
     words: list = None
 
 
@@ -249,12 +271,20 @@ def sector_branch_metrics(samples, apriori, table_config, apr_en):
 
 class Detector:
 
-    def __init__(self, window_bits=WINDOW_DEFAULT, pad_latency=PAD_LATENCY_DEFAULT, keep_words=False):
+    def __init__(self, window_bits=WINDOW_DEFAULT, pad_latency=PAD_LATENCY_DEFAULT, keep_words=False,
+                 revision="base"):
         if window_bits % 2 or not 20 <= window_bits <= 48:
             raise ModelError("WINDOW_BITS must be even, 20 to 48")
+        if revision not in REVISIONS:
+            raise ModelError(f"revision must be one of {', '.join(REVISIONS)}")
         self.window_bits = window_bits
         self.pad_latency = pad_latency
         self.keep_words = keep_words
+        self.revision = revision
+        self.eco = revision == "eco"
+        self.register_mask = dict(REGISTER_MASK)
+        if self.eco:
+            self.register_mask[ADDR_CTRL] = CTRL_MASK_ECO
 
     # registers
 
@@ -281,9 +311,9 @@ class Detector:
             return False
         if address == ADDR_TABLE_COMMIT:
             return self.commit_tables(data)
-        if address not in REGISTER_MASK:
+        if address not in self.register_mask:
             return False
-        self.registers[address] = data & REGISTER_MASK[address]
+        self.registers[address] = data & self.register_mask[address]
         return False
 
     # Table registers are staged, so only a commit requests a rebuild.
@@ -304,7 +334,8 @@ class Detector:
     def running_config(self, copy):
         cw_len = min(128, max(40, self.registers[ADDR_CW_LEN] & 0xFE))
         apr_en = bool(self.registers[ADDR_CTRL] & 1)
-        return SectorConfig(self.copy_tables[copy], copy, cw_len, apr_en)
+        llr_scale = bool(self.registers[ADDR_CTRL] & 2)
+        return SectorConfig(self.copy_tables[copy], copy, cw_len, apr_en, llr_scale)
 
     # add-compare-select
 
@@ -312,7 +343,7 @@ class Detector:
         alive = [s & 1 == 0 for s in range(NUM_STATES)]
         return [0] * NUM_STATES, [0] * NUM_STATES, alive, [0] * NUM_STATES
 
-    def acs(self, bm, restart, run_en, cw_end, step):
+    def acs(self, bm, restart, run_en, cw_end, step, boundary=False):
         if restart:
             pm, pm_true, alive, choice = self.start_values()
         else:
@@ -335,6 +366,8 @@ class Detector:
                     continue
                 pattern = SURVIVOR_HIGH[choice[p]] | BRANCH_LOW[state][c]
                 if run_en and not RUN_OK[pattern & 63]:
+                    continue
+                if boundary and not restart and not BOUNDARY_OK[pattern & 31]:
                     continue
                 metric = bm[pattern]
                 valid.append((c, (pm[p] + metric) % PM_MODULUS, pm_true[p] + metric))
@@ -413,10 +446,10 @@ class Detector:
             entries.append((state, compand((self.pm[state] - self.pm[self.best]) % PM_MODULUS)))
         return entries
 
-    def take_step(self, bm, restart, run_en, cw_end, pad, first, last, copy):
+    def take_step(self, bm, restart, run_en, cw_end, pad, first, last, copy, boundary=False, scale=False):
         step = len(self.records)
         entries = self.end_entries() if restart else None
-        records = self.acs(bm, restart, run_en, cw_end, step)
+        records = self.acs(bm, restart, run_en, cw_end, step, boundary)
         if restart:
             self.entries[step] = entries
             for e, (state, code) in enumerate(entries):
@@ -424,12 +457,12 @@ class Detector:
         stored = self.best if restart else 0
         self.best = self.best_state()
         self.records.append(records)
-        self.flags.append((not pad, restart, last, first, stored, copy))
+        self.flags.append((not pad, restart, last, first, stored, copy, scale))
         self.best_after.append(self.best)
 
     def word_value(self, step):
         records = self.records[step]
-        valid, restart, last, first, stored, copy = self.flags[step]
+        valid, restart, last, first, stored, copy, scale = self.flags[step]
         value = 0
         for state in range(NUM_STATES):
             value |= records[state] << (8 * state)
@@ -439,6 +472,7 @@ class Detector:
         value |= int(first) << 131
         value |= stored << 132
         value |= copy << 136
+        value |= int(scale) << 137
         return value
 
     # pass engines
@@ -527,13 +561,18 @@ class Detector:
             bm_rows = sector_branch_metrics(sector.samples, apriori, config.table, config.apr_en).tolist()
             half_length = config.cw_len // 2
 
-            # run the real steps
+            # run the real steps, with the ECO boundary mask next to every codeword end
+            scale = config.llr_scale
+            previous_cw_end = False
             for j in range(sector.pairs):
                 if j > 0:
                     rebuild |= self.apply_writes(pairs_taken)
                 last = j == sector.pairs - 1
                 cw_end = (j + 1) % half_length == 0 or last
-                self.take_step(bm_rows[j], j == 0, j > 0, cw_end, False, j == 0, last, copy)
+                boundary = self.eco and j > 0 and (cw_end or previous_cw_end)
+                self.take_step(bm_rows[j], j == 0, j > 0, cw_end, False, j == 0, last, copy, boundary, scale)
+                self.result.boundary_steps += int(boundary)
+                previous_cw_end = cw_end
                 pairs_taken += 1
                 self.cw_count += int(cw_end)
             self.sec_count += 1
@@ -553,7 +592,7 @@ class Detector:
                 while (last_step + pads) % EPOCH_WORDS != EPOCH_WORDS - 1:
                     pads += 1
             for k in range(pads):
-                self.take_step(pad_bm, k == 0, False, False, True, False, False, copy)
+                self.take_step(pad_bm, k == 0, False, False, True, False, False, copy, False, scale)
 
         self.result.steps = len(self.records)
         self.sectors = sectors
@@ -568,6 +607,7 @@ class Detector:
         self.window_bits = window_bits
         previous = self.result
         self.result = Result(sectors=previous.sectors, steps=previous.steps,
+                             boundary_steps=previous.boundary_steps,
                              max_sum_spread=previous.max_sum_spread,
                              max_sum_spread_step=previous.max_sum_spread_step,
                              max_pm_spread=previous.max_pm_spread)
@@ -596,7 +636,7 @@ class Detector:
                 j = step - report.first_step
                 ext = []
                 for bit, code, la in ((bit_low, code_low, apriori[2 * j]), (bit_high, code_high, apriori[2 * j + 1])):
-                    ext.append(extrinsic(bit, code, la))
+                    ext.append(extrinsic(bit, code, la, report.config.llr_scale))
                 bits += [bit_low, bit_high]
                 first = j == 0
                 last = step == report.last_step
@@ -662,12 +702,15 @@ def main():
     parser = argparse.ArgumentParser(description="Run a vector case through the reference model.")
     parser.add_argument("stem", help="case path without suffix, e.g. tests/cases/workload")
     parser.add_argument("--window", type=int, default=WINDOW_DEFAULT)
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="base, or eco for the boundary run limit and CTRL[1] llr_scale")
     parser.add_argument("--words", help="write the decision words of every step to this file")
     args = parser.parse_args()
 
     sectors, writes = read_case(args.stem)
-    print(f"{args.stem}: {len(sectors)} sectors, {sum(s.pairs for s in sectors)} pairs, {len(writes)} writes")
-    detector = Detector(args.window, keep_words=bool(args.words))
+    print(f"{args.stem}: {len(sectors)} sectors, {sum(s.pairs for s in sectors)} pairs, {len(writes)} writes, "
+          f"{args.revision} revision")
+    detector = Detector(args.window, keep_words=bool(args.words), revision=args.revision)
     result = detector.run(sectors, writes)
     print(f"steps {result.steps}, largest compared-sum spread {result.max_sum_spread}, "
           f"largest live metric spread {result.max_pm_spread}")
