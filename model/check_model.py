@@ -2,9 +2,12 @@
 # Reference model self-test
 
 import argparse
+import contextlib
 import glob
+import io
 import os
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -15,6 +18,7 @@ from channel import EPR4, Channel
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES_DIR = os.path.join(HERE, "..", "tests", "cases")
+ECO_CASES_DIR = os.path.join(CASES_DIR, "eco")
 
 passed = 0
 failed = 0
@@ -240,28 +244,197 @@ def check_commit():
           f"{sum(a != b for a, b in zip(together.outputs, result.outputs))} pairs differ")
 
 
-def check_vectors(names):
-    print("vectors")
+def check_vectors(names, revision="base"):
+    print("vectors" if revision == "base" else "ECO vectors")
+    directory = ECO_CASES_DIR if revision == "eco" else CASES_DIR
+    target = "make cases-eco" if revision == "eco" else "make cases"
     for name in names:
-        stem = os.path.join(CASES_DIR, name)
+        stem = os.path.join(directory, name)
         if not os.path.exists(stem + ".in.hex"):
-            check(f"{name} vectors present", False, "(run make cases)")
+            check(f"{name} vectors present", False, f"(run {target})")
             continue
         sectors, writes = model.read_case(stem)
-        result = model.Detector().run(sectors, writes)
+        result = model.Detector(revision=revision).run(sectors, writes)
         expected = model.read_hex(stem + ".out.hex")
         check(f"{name}: model reproduces {len(expected)} output pairs from the files", result.outputs == expected)
+
+        # an ECO copy of a base case plays the same pairs and writes
+        base_stem = os.path.join(CASES_DIR, name)
+        if revision == "eco" and name in gen_cases.CASES:
+            same = all(model.read_hex(stem + suffix) == model.read_hex(base_stem + suffix)
+                       for suffix in (".in.hex", ".cfg.hex"))
+            check(f"{name}: same sample pairs and writes as the base case", same)
+
+
+# ECO revision
+
+# 3/4 rounded to nearest, ties away from zero, from exact fractions
+def scaled_directly(raw):
+    quarter = Fraction(3 * abs(raw), 4)
+    magnitude = int(quarter + Fraction(1, 2))
+    return -magnitude if raw < 0 else magnitude
+
+
+def extrinsic_directly(bit, code, la, scale):
+    value = model.COMPAND_VALUES[code]
+    raw = (-value if bit else value) - la
+    ext = max(-31, min(31, scaled_directly(raw) if scale else raw))
+    if code == model.CODE_TOP and (ext > 0 if bit else ext < 0):
+        ext = 0
+    return ext
+
+
+def clear_scale(writes):
+    return [model.Write(w.pairs_taken, w.address, w.data & ~2 if w.address == model.ADDR_CTRL else w.data)
+            for w in writes]
+
+
+def scaled_mismatches(case, scaled, unscaled):
+    # recompute every output of the scaled run from the unscaled decisions and codes
+    mismatches = []
+    position = 0
+    for report, sector in zip(scaled.sectors, case.sectors):
+        for k in range(2 * sector.pairs):
+            la = sector.apriori[k] if report.config.apr_en else 0
+            bit = unscaled.decisions[position + k]
+            code = unscaled.codes[position + k]
+            expected = extrinsic_directly(bit, code, la, report.config.llr_scale)
+            if scaled.extrinsic[position + k] != expected:
+                mismatches.append((position + k, scaled.extrinsic[position + k], expected))
+        position += 2 * sector.pairs
+    return mismatches
+
+
+def boundary_runs(decisions, case, sectors):
+    # three transitions ending next to a codeword or sector end, from the bit positions alone
+    found = []
+    start = 0
+    for number, (sector, report) in enumerate(zip(case.sectors, sectors)):
+        bits = decisions[start:start + 2 * sector.pairs]
+        cw_len = report.config.cw_len
+        positions = set()
+        for end in list(range(cw_len, len(bits), cw_len)) + [len(bits)]:
+            positions |= set(range(end - 2, min(end + 2, len(bits))))
+        for k in sorted(positions):
+            window = bits[k - 3:k + 1]
+            if all(window[i] != window[i + 1] for i in range(3)):
+                found.append((number, k))
+        start += len(bits)
+    return found
+
+
+def expected_boundary_steps(case, sectors):
+    count = 0
+    for sector, report in zip(case.sectors, sectors):
+        half = report.config.cw_len // 2
+        ends = [(j + 1) % half == 0 or j == sector.pairs - 1 for j in range(sector.pairs)]
+        count += sum(ends[j] or ends[j - 1] for j in range(1, sector.pairs))
+    return count
+
+
+def check_eco():
+    print("ECO revision")
+
+    # scaling examples, and the rule against exact fractions over the whole range
+    examples = {1: 1, 2: 2, 3: 2, 6: 5, -2: -2, -6: -5, 40: 30, 41: 31, 42: 31, 52: 31, -51: -31}
+    got = {raw: max(-31, min(31, model.scale_three_quarters(raw))) for raw in examples}
+    check("scaling examples, ties away from zero and the clamp", got == examples, f"got {got}")
+    check("scaling equals 3/4 rounded half away from zero for -52..+52",
+          all(model.scale_three_quarters(raw) == scaled_directly(raw) for raw in range(-52, 53)))
+    check("scaling is symmetric about zero and keeps every nonzero value nonzero",
+          all(model.scale_three_quarters(-raw) == -model.scale_three_quarters(raw)
+              and (model.scale_three_quarters(raw) != 0) == (raw != 0) for raw in range(53)))
+
+    # CTRL[1] is reserved in the base and honoured in the ECO revision
+    case, scaled, _ = gen_cases.build("scaling", model.WINDOW_DEFAULT, "eco")
+    readback = {}
+    for revision in model.REVISIONS:
+        detector = model.Detector(revision=revision)
+        detector.run(case.sectors[:1], [model.Write(1, model.ADDR_CTRL, 0xFFFF)])
+        readback[revision] = detector.registers[model.ADDR_CTRL]
+    check("CTRL reads 0x0001 in the base and 0x0003 in the ECO revision after writing 0xFFFF",
+          readback == {"base": 1, "eco": 3}, f"got {readback}")
+    base = model.Detector().run(case.sectors, case.writes)
+    base_cleared = model.Detector().run(case.sectors, clear_scale(case.writes))
+    check("the base ignores CTRL[1]", base.outputs == base_cleared.outputs)
+
+    # recompute the scaled outputs from an unscaled run
+    detector = model.Detector(keep_words=True, revision="eco")
+    unscaled = detector.run(case.sectors, clear_scale(case.writes))
+    check("CTRL[1] changes no decision and no reliability code",
+          unscaled.decisions == scaled.decisions and unscaled.codes == scaled.codes)
+    mismatches = scaled_mismatches(case, scaled, unscaled)
+    check(f"scaling: {len(scaled.extrinsic)} outputs equal a direct computation from the unscaled run",
+          not mismatches, f"(bit, model, direct) {mismatches[:3]}")
+    mismatches = scaled_mismatches(case, unscaled, unscaled)
+    check("unscaled outputs equal the direct computation", not mismatches, f"{mismatches[:3]}")
+
+    # the comparison fails when ties are rounded towards zero
+    saved = model.scale_three_quarters
+    model.scale_three_quarters = lambda raw: (3 * raw) // 4 if raw >= 0 else -((-3 * raw) // 4)
+    try:
+        wrong = model.Detector(revision="eco").run(case.sectors, case.writes)
+    finally:
+        model.scale_three_quarters = saved
+    mismatches = scaled_mismatches(case, wrong, unscaled)
+    check(f"the direct computation catches ties rounded towards zero ({len(mismatches)} outputs)", len(mismatches) > 0)
+
+    # bit 137 of the decision word carries llr_scale
+    scaled_words = model.Detector(keep_words=True, revision="eco")
+    scaled_words.run(case.sectors, case.writes)
+    flags = [bool(scaled_words.word_value(n) >> 137) for n in range(scaled.steps)]
+    expected = []
+    for number, report in enumerate(scaled.sectors):
+        following = scaled.sectors[number + 1].first_step if number + 1 < len(scaled.sectors) else scaled.steps
+        expected += [report.config.llr_scale] * (following - report.first_step)
+    check("decision word bit 137 holds llr_scale in every step, pads included", flags == expected)
+    check("decision word bit 137 is 0 without CTRL[1]",
+          not any(detector.word_value(n) >> 137 for n in range(unscaled.steps)))
+
+    # decisions next to codeword ends obey the boundary limit in the ECO revision only
+    case, eco, _ = gen_cases.build("boundary", model.WINDOW_DEFAULT, "eco")
+    base = model.Detector().run(case.sectors, case.writes)
+    check("boundary steps are those that end a codeword or follow one",
+          eco.boundary_steps == expected_boundary_steps(case, eco.sectors),
+          f"{eco.boundary_steps} against {expected_boundary_steps(case, eco.sectors)}")
+    runs = boundary_runs(eco.decisions, case, eco.sectors)
+    check("ECO decisions hold no run of three transitions next to a codeword end", not runs, f"{runs[:4]}")
+    runs = boundary_runs(base.decisions, case, base.sectors)
+    print(f"        base decisions hold {len(runs)} such runs")
+    check("the same check finds the runs that the base keeps", len(runs) > 0)
+    saved = model.BOUNDARY_OK
+    model.BOUNDARY_OK = [True] * len(saved)
+    try:
+        unmasked = model.Detector(revision="eco").run(case.sectors, case.writes)
+    finally:
+        model.BOUNDARY_OK = saved
+    check("with the boundary mask open the ECO revision gives the base outputs", unmasked.outputs == base.outputs)
+
+
+def run_reachability(arguments):
+    saved = sys.argv
+    sys.argv = [saved[0]] + arguments
+    output = io.StringIO()
+    try:
+        with contextlib.redirect_stdout(output):
+            status = reachability.main()
+    finally:
+        sys.argv = saved
+    for line in output.getvalue().splitlines():
+        if line.startswith(("reachability depth", "compared sums")):
+            print(f"        {line}")
+    print(f"        proof exits with status {status}")
+    return status
 
 
 def check_reachability():
     print("reachability")
-    saved = sys.argv
-    sys.argv = [saved[0]]
-    try:
-        status = reachability.main()
-    finally:
-        sys.argv = saved
-    check("reachability depth within 4", status == 0)
+    check("base: reachability depth within 4", run_reachability([]) == 0)
+    check("ECO: reachability depth within 4 with the boundary mask", run_reachability(["--revision", "eco"]) == 0)
+    check("base: a run limit of one transition fails", run_reachability(["--max-transitions", "1"]) == 1)
+    check("base: a branch cap of 128 fails", run_reachability(["--branch-cap", "128"]) == 1)
+    check("ECO: a boundary limit of one transition fails",
+          run_reachability(["--revision", "eco", "--boundary-transitions", "1"]) == 1)
 
 
 def main():
@@ -277,11 +450,15 @@ def main():
     check_end_entries()
     check_first_step()
     check_commit()
+    check_eco()
     if args.all_vectors:
         names = sorted(os.path.basename(p)[:-len(".in.hex")] for p in glob.glob(os.path.join(CASES_DIR, "*.in.hex")))
+        eco_names = list(gen_cases.ALL_CASES)
     else:
         names = ["resets", "r3"]
+        eco_names = ["resets", "r3", "boundary", "scaling"]
     check_vectors(names)
+    check_vectors(eco_names, "eco")
     check_reachability()
 
     print(f"{passed} passed, {failed} failed")
