@@ -28,26 +28,46 @@ proc limits_left {} {
     expr {min([sta::max_slew_check_slack], [sta::max_capacitance_check_slack])}
 }
 
-# Repair what fails and route the changes
-# Each step runs only where its check fails, so that a clean design passes
-# through unchanged and the routed design stands as the final one. A round
-# sizes and buffers, places the new cells, routes the nets that changed,
-# writes the result and extracts again, up to three rounds. Fillers make way
-# for the new cells and come back after. The result is written before the
-# extraction, which drops the router's patches.
+# Pad hold at the SRAM inputs
+# The SRAMs' typical-only views give a flat 50 ps hold time at every corner,
+# so each SRAM input that keeps less than 15 ps of hold gets a buffer.
+proc macro_hold_short {target} {
+    set short {}
+    set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+    foreach pin $inputs {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $target} { lappend short $pin }
+    }
+    return $short
+}
+
+# Repair to the hand-off margins and route the changes
+# Setup keeps 25 ps at the flow's own timing, which reads about 9 ps below
+# sign-off at SS. Each step runs only where its margin is short, so that a
+# design that keeps them passes through unchanged and the routed design stands
+# as the final one. A round sizes and buffers, places the new cells, routes the
+# nets that changed, writes the result and extracts again, up to three rounds.
+# Fillers make way for the new cells and come back after. The result is
+# written before the extraction, which drops the router's patches.
+set setup_target 25
+set macro_hold_target 15
 foreach suffix {odb def v} {
     file copy -force $flow_dir/9_route.$suffix $flow_dir/final.$suffix
 }
 set round 0
-while {min([setup_left], [hold_left], [limits_left]) < 0 && $round < 3} {
+while {([setup_left] < $setup_target || [hold_left] < 0 || [limits_left] < 0 ||
+        [llength [macro_hold_short $macro_hold_target]] > 0) && $round < 3} {
     incr round
-    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, limits %.3f" \
-        $round [setup_left] [hold_left] [limits_left]]
+    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, limits %.3f, %d SRAM inputs short of hold" \
+        $round [setup_left] [hold_left] [limits_left] [llength [macro_hold_short $macro_hold_target]]]
     remove_fillers
     global_route -start_incremental
     if {[limits_left] < 0} { repair_design }
-    if {[setup_left] < 0} { repair_timing -setup -setup_margin 5 }
+    if {[setup_left] < $setup_target} { repair_timing -setup -setup_margin [expr {$setup_target + 5}] }
     if {[hold_left] < 0} { repair_timing -hold -hold_margin 5 }
+    foreach pin [macro_hold_short $macro_hold_target] {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_macro
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args -output_drc $reports/drc_eco.rpt -verbose 0
