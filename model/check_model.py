@@ -369,7 +369,7 @@ def check_eco():
     mismatches = scaled_mismatches(case, unscaled, unscaled)
     check("unscaled outputs equal the direct computation", not mismatches, f"{mismatches[:3]}")
 
-    # the comparison fails when ties are rounded towards zero
+    # the comparison fails when the scaling truncates
     saved = model.scale_three_quarters
     model.scale_three_quarters = lambda raw: (3 * raw) // 4 if raw >= 0 else -((-3 * raw) // 4)
     try:
@@ -377,7 +377,7 @@ def check_eco():
     finally:
         model.scale_three_quarters = saved
     mismatches = scaled_mismatches(case, wrong, unscaled)
-    check(f"the direct computation catches ties rounded towards zero ({len(mismatches)} outputs)", len(mismatches) > 0)
+    check(f"the direct computation catches a truncating scaling ({len(mismatches)} outputs)", len(mismatches) > 0)
 
     # bit 137 of the decision word carries llr_scale
     scaled_words = model.Detector(keep_words=True, revision="eco")
