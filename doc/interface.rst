@@ -165,8 +165,9 @@ Addresses not listed read 0 and ignore writes.
 Address  Name              Access  Reset    Fields
 =======  ================  ======  =======  =========================================================
 0x00     ``ID``            RO      0x5356   block identifier
-0x01     ``CTRL``          RW      0x0000   [0] ``apr_en``: use the a priori input; [1] reserved for
-                                            output LLR scaling; [15:2] reserved
+0x01     ``CTRL``          RW      0x0000   [0] ``apr_en``: use the a priori input; [1] ``llr_scale``:
+                                            scale output LLRs by 3/4 (ECO revision, reserved in the
+                                            base); [15:2] reserved
 0x02     ``CW_LEN``        RW      0x0080   [7:0] codeword length in bits; bit 0 reads 0
 0x03     ``METRIC_SHIFT``  RW      0x0002   [2:0] metric scale: the shift s is this value plus 4
 0x04     ``TAP0``          RW      0x0010   [5:0] target tap t0, two's complement
@@ -255,3 +256,59 @@ running at 100 MHz, each chain shifts one bit a cycle from ``scan_in[i]`` to
 ``clk_cfg``. The scan cells of the library have an inverting output, so a chain
 inverts the data once for each such cell. The chain map in the run record
 gives the length and polarity of each chain.
+
+ECO revision
+------------
+
+The block ships in two revisions, the base and the ECO revision. The ECO
+revision has the same ports, streams, latency and resets as the base. It
+differs in one register bit and in some output values:
+
+===========  ==============================  =========================================
+Item         Base                            ECO revision
+===========  ==============================  =========================================
+Ports        as listed above                 no change
+Registers    ``CTRL[1]`` reserved, reads 0   ``CTRL[1]`` ``llr_scale``, RW, reset 0
+             and ignores writes
+Decisions    run limit of three transitions  run limit of two transitions for runs
+             everywhere                      ending in the two bits on either side of
+                                             a codeword boundary, so decisions near
+                                             codeword boundaries can differ
+LLRs         base rule                       scaled by 3/4 before the clamp in
+                                             sectors with ``llr_scale`` set, and
+                                             changed near codeword boundaries
+===========  ==============================  =========================================
+
+The specification defines both changes. The drive maker has not yet
+qualified the revised code, and the decoder's owners have not yet approved
+the scaling.
+
+``CTRL[1]`` ``llr_scale``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Set ``llr_scale`` to have the extrinsic LLRs scaled by 3/4, rounded to
+nearest with ties away from zero, before they are limited to -31..+31. The
+decisions and the reliability codes do not change. The bit is reset to 0 with
+``CTRL[0]`` by the detector reset, and ``CTRL`` reads back at once as written,
+as {14'b0, ``llr_scale``, ``apr_en``}. Like ``apr_en``, ``llr_scale`` takes
+effect at the first pair of the next sector: every output pair of a sector
+uses the value in effect when that sector's first pair was taken, including
+the pairs still in flight when the next sector starts with another value.
+In the base, a write of 1 to ``CTRL[1]`` is ignored and the bit reads 0.
+
+=====================================  ==================================================================
+Requests that meet                     Outcome for ``llr_scale``
+=====================================  ==================================================================
+Write in mid-sector                    The running sector and its outputs keep the old value. The next
+                                       sector's first pair takes the new one.
+Two writes before a sector starts      The last value written applies.
+Back-to-back sectors with different    Each output pair carries the value of its own sector, so the
+values                                 change falls exactly at the first output pair of the new sector.
+Sector end with idle input, or the     Pad steps change nothing. The value applies from the next first
+next sector waits for a priori LLRs    pair taken.
+Register request and ``rst_det_n``     As for ``CTRL[0]``: a write performed before the reset is cleared
+                                       by it, and a write still waiting is performed in the first
+                                       ``clk_det`` cycle after the reset and applies from the next first
+                                       pair taken after it.
+Register request cut by ``rst_cfg_n``  The write may or may not have taken effect. Read ``CTRL`` back.
+=====================================  ==================================================================

@@ -687,3 +687,148 @@ four candidate sums so that no select mux closes the recursion, and both
 table copies hold their 32 entries and 16 raw entries in flops. All timing figures rest on the
 macros' typical-only Liberty views with a 10% derate, so they are estimates
 for the paths that touch the macros.
+
+ECO revision
+------------
+
+The block ships in two revisions. The base is the design described above,
+and its outputs do not change. The ECO revision adds two late changes, made
+as ECOs on the routed base database: a tighter run limit next to codeword
+boundaries, which is always on, and a scaling of the extrinsic LLRs, which
+``CTRL[1]`` turns on. The ports, the pipeline, the latency and the memories
+are those of the base.
+
+The drive maker has not yet qualified the revised code, and the decoder's
+owners have not yet approved the scaling.
+
+Boundary steps
+~~~~~~~~~~~~~~
+
+A codeword boundary lies between the last bit of one codeword and the first
+bit of the next in the same sector, and after the sector's last bit.
+Codewords have an even length and start at even bit offsets from the
+sector's first bit, so the two bits on either side of a boundary are the two
+bits of the step that ends a codeword and the two bits of the step after it.
+
+A boundary step is a real step with ``run_en`` set that ends a codeword
+(``cw_end``, which includes the sector's last step) or directly follows a
+step that ended one. The sector's last step is therefore a boundary step,
+and a last codeword of one step makes that step a boundary step on both
+counts. The sector's first step never is one, in back-to-back sectors too,
+because its run mask is off and a run ending in its bits would need bits from
+before the sector. Pad steps are never boundary steps. At every ``CW_LEN``,
+40 and 128 bits included, only the positions of the boundary steps change,
+and two boundaries share a step only with a short last codeword.
+
+Boundary mask
+~~~~~~~~~~~~~
+
+In a boundary step a candidate is also invalid when P[3:0] or P[4:1]
+alternates (1010 or 0101). That is a run of three transitions ending at
+a(2n+1) or at a(2n), one of the four bits next to the boundary. The base
+limit of three transitions (P[4:0] or P[5:1] alternating) stays in force in
+every real step, boundary steps included, and it alone applies to runs that
+end elsewhere, even when they cross a boundary.
+
+P[4:1] = {c0, c1, S[1], S[2]} and P[3:0] = {c1, S[1], S[2], S[3]} do not
+read the survivor bits, so the mask is a constant of each state and
+candidate. In the ACS it reads
+
+    boundary and not restart and RUN_BOUNDARY(S, c)
+
+A ``restart`` step is never a boundary step, and the term only keeps the
+logic exact.
+
+The class bit ``boundary`` is registered one cycle ahead of the ACS with the
+other class bits, from the class bits of the step entering the last
+branch-metric register and of the step in that register:
+
+    bm_boundary_q <= run_en_q[3] and (cw_end_q[3] or bm_cw_end_q)
+
+=============  ==========================================================
+Class bit      Set when (ECO revision only)
+=============  ==========================================================
+``boundary``   a real step with ``run_en`` that has ``cw_end`` or follows
+               a step with ``cw_end``
+=============  ==========================================================
+
+Compared-sum bound of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The boundary mask prunes more branches, so the reachability depth was proved
+again with ``make reachability-eco`` (``model/reachability.py --revision
+eco``). The search adds a boundary class and lets the real step classes
+follow each other only as codeword ends allow: after a codeword end comes a
+boundary step or another codeword end, and after any other real step comes
+an ordinary step or a codeword end. Every codeword end carries the boundary
+mask as well as the parity mask.
+
+================================================================  ===  =====  ======
+Run                                                               D    Bound  Result
+================================================================  ===  =====  ======
+ECO revision as specified (``--revision eco``)                    4    500    pass
+real step classes in any order (``--revision eco --any-order``)   4    500    pass
+boundary limit of one transition (a bad input)                    5    600    fail
+================================================================  ===  =====  ======
+
+D stays 4, so compared sums differ by at most 500 and the modular compare
+keeps its margin of 11 in the ECO revision. With the optimistic rule no
+smaller depth holds either. The bench case ``r3`` still reaches a spread of
+exactly 500 in the ECO revision, and the other ECO cases reach 335 to 414
+(``make cases-eco``).
+
+LLR scaling
+~~~~~~~~~~~
+
+When ``llr_scale`` is set for a sector, the output stage scales the
+extrinsic LLR before its clamp. The value scaled is
+
+    ext_raw = L - La       (-51 to +52, since abs(L) <= 20 and La is -32 to +31)
+
+and the output is
+
+    ext = sign(ext_raw) x floor((3 abs(ext_raw) + 2) / 4), limited to -31..+31
+
+which is 3/4 rounded to nearest, with ties away from zero, symmetric about
+zero. The top-code rule (R2) then applies as before. Scaling keeps the sign
+and maps every nonzero value to a nonzero one, so it zeroes the same
+outputs as the base rule. When ``llr_scale`` is clear, the base rule applies
+exactly.
+
+=======  ===========  ======
+ext_raw  3/4 ext_raw  ext
+=======  ===========  ======
+1        0.75         1
+2        1.5          2
+3        2.25         2
+6        4.5          5
+-2       -1.5         -2
+-6       -4.5         -5
+40       30           30
+41       30.75        31
+42       31.5         31
+52       39           31
+=======  ===========  ======
+
+At 42 the rounded value 32 is limited to 31.
+
+``llr_scale`` is ``CTRL[1]``. Like ``apr_en`` it is taken when a sector's
+first pair is taken, so every output pair of a sector uses the value in
+effect then. The input stage holds it in ``run_llr_scale_q``, and each step
+carries it through bit [137] of its decision word, which is 0 in the base,
+and through a 13th bit of its reorder-buffer entry to the output stage. Pad
+steps carry the value of the sector before them, and no output depends on
+it.
+
+ECO vectors
+~~~~~~~~~~~
+
+``tests/cases/eco/`` holds the vectors of the ECO revision in the formats
+given under Test vectors. Every base case is there under its own name, with the
+same sample pairs and writes and the outputs of the ECO model, so a
+testbench can run the ECO RTL on them. Two directed cases differ from the
+base model on their own stimulus and therefore fail on the base RTL:
+``boundary`` (runs of three transitions next to codeword and sector ends)
+and ``scaling`` (``CTRL[1]`` set and cleared between sectors). Their
+contents and the outputs that differ are listed in the reference model's
+notes, section ECO revision.
