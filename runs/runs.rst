@@ -110,3 +110,13 @@ macros are estimates.
      - 0
      - 48,379
      - 7,041
+   * - ``base-margins``
+     - 0b556c6
+     - timing ECO repaired to hand-off margins, GDS and whole sign-off (record renewed)
+     - +39.5
+     - 0
+     - +9.8 (FF)
+     - 0 on every layer after the final global route
+     - 0
+     - 48,396
+     - 7,042
