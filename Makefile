@@ -246,11 +246,14 @@ equivalence: $(BUILD)/6_place.odb
 early: $(BUILD)/6_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/6_place.def
 
-# Run what CI runs: the bench checks of sign-off, the flow through global
-# placement with its checks, equivalence and the early sign-off
+# Run what CI runs: the bench checks of sign-off on both revisions, the flow
+# through global placement with its checks, equivalence and the early sign-off
 ci: check-tools
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/ci
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/ci_eco
 	$(MAKE) check
 	$(MAKE) equivalence
 	$(MAKE) early
