@@ -7,6 +7,37 @@ uses the metal layers M1 to M7 for its signals, its clock and its supply
 grid, and nothing above M7. The function and timing of each port are given
 in the interface document (Interface of sova_detector).
 
+Revisions
+---------
+
+The block is delivered in two revisions with the same outline, pins, SRAMs,
+clock tree and timing budgets. The base is the design as frozen. The ECO
+revision adds two late changes, made as an ECO on the base's routed database
+(``make eco-final``), and is a separate set of views.
+
+==============================  ==============================  ==============================
+Item                            Base                            ECO revision
+==============================  ==============================  ==============================
+Ports                           as in the interface document    the same
+``CTRL[1]``                     reserved: reads 0, ignores      ``llr_scale``: reads back as
+                                writes                          written, 0 after a detector reset
+Run limit next to a codeword    three transitions, as           two transitions in the two bit
+boundary                        everywhere                      positions either side
+Extrinsic LLRs                  ``ext = L - La``, clamped       scaled by 3/4 before the clamp
+                                                                while ``llr_scale`` is 1
+Latency, throughput             139 cycles, 1.8 Gb/s            the same
+==============================  ==============================  ==============================
+
+Use the base with the drive maker's present code, whose data may hold a
+three-transition run next to a codeword boundary. The ECO revision prunes
+those runs, so on data written with the present code it decides such bits
+wrongly; it suits only the revised code, which the drive maker has not yet
+qualified. The scaling is off after every detector reset, so the ECO
+revision gives the base's LLR values until you write 1 to ``CTRL[1]``; the
+decoder's owners have not yet approved the scaling. Both approvals are
+outstanding at this hand-off. The interface document gives the register and
+the rule of each change, and the specification the algorithm.
+
 Outline and pins
 ----------------
 
