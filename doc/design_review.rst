@@ -10,7 +10,12 @@ that covers it. The covers of R1 to R12 passed in the whole sign-off run
 ``final-w46`` or in ``make own-checks`` on the same database (throughput
 1800.2 Mb/s, latency 139 cycles). Those of R13 to R17, and those of R1 to
 R12 again, passed in the whole sign-off run ``final-w32`` and in ``make
-own-checks`` on its database.
+own-checks`` on its database. A review of the ECO revision's sections by a
+reviewer who had no part in them, given only the requirements and those
+sections, gave R18 onward, whose fixes are in the specification and the
+interface. No whole sign-off run of the ECO revision with its vectors is
+recorded yet, so the bench covers of R18 onward (``make eco-bench``) have not
+yet passed in a recorded run.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +181,116 @@ own-checks`` on its database.
      - Bench run ``test=commit,ends,start`` (case ``commit``, with writes
        spread across a sector boundary); model check of the same case; the
        bench's check that a table write without a commit starts no rebuild
+   * - R18
+     - The ECO limit applies to runs "next to" a codeword boundary. With b the
+       first bit of a codeword, a run from a(b-1) to a(b+2) crosses the
+       boundary but ends outside a(b-2) to a(b+1), and a run from a(b-5) to
+       a(b-2) lies wholly before it, so either could be read as limited or
+       not.
+     - moderate
+     - A run is counted by its last bit: the first is kept, the second
+       pruned. The specification states this as the reading implemented,
+       which the drive maker must confirm before the revision is used, and
+       that another reading would change the mask only in the two boundary
+       steps and the two steps after them.
+     - ECO bench run ``test=r3,boundary`` (case ``boundary``, with a crossing
+       run kept at bit 122 and runs ending in the four bits pruned);
+       ``make reachability-eco`` (D = 4, bound 500)
+   * - R19
+     - The interface limited runs ending in the two bits on either side of
+       every codeword boundary, which includes the first two bits of a sector
+       that follows another at once. The ECO limits no run there.
+     - minor
+     - The interface limits runs ending in the two bits before or after each
+       codeword boundary inside a sector and in a sector's last two bits.
+       Runs that reach back across a sector's start are not limited, because
+       a sector's first step has no run mask.
+     - ECO bench run ``test=r3,boundary`` (case ``boundary``, four sectors
+       back to back, with a control run ending at bit 3 of a sector that
+       follows another at once)
+   * - R20
+     - A sector cut short by ``smp_first`` inside it: the ECO sections did not
+       say whether its last two bits get the limit of two, and they kept the
+       base limit in every real step, which includes a sector's first step.
+     - minor
+     - The cut sector's last step is not a codeword end and not a boundary
+       step, so its last two bits keep the limit of three. The base limit
+       holds in every real step with ``run_en``.
+     - Not covered. The model refuses cut sectors, so no vector has one, and
+       only the RTL's class formula carries the rule.
+   * - R21
+     - A first pair transferred at the port but held in the input buffer by
+       ``ext_ready`` back-pressure, a table rebuild or missing a priori LLRs,
+       with a ``CTRL[1]`` write while it waits. "Taken" did not say which
+       value the sector gets.
+     - moderate
+     - ``CTRL`` (both bits) and ``CW_LEN`` are copied when the sector's first
+       pair leaves the input buffer into the pipeline, so a held pair takes
+       the value in force when it leaves. The interface says so once under
+       When configuration takes effect, and in its ECO table.
+     - Base bench runs ``test=config`` and ``test=commit,ends,start`` and
+       ECO bench run ``test=drain,scaling`` for writes between sectors. The
+       held-back case is not covered by a directed test.
+   * - R22
+     - A ``CTRL`` write performed in the same ``clk_det`` cycle in which a
+       sector's first pair is taken into the pipeline.
+     - minor
+     - The sector gets the old value and the new one applies from the next
+       sector, because the first step samples the register before the write
+       lands. The interface's table of requests that meet has this row.
+     - Not covered by a directed test, because the vectors keep writes away
+       from sector starts. Only the RTL shows it.
+   * - R23
+     - A test of ``ERR_LO``/``ERR_HI`` or of the scan chains written for the
+       base fails on the ECO revision with the same stimulus, while the
+       interface named only one register bit and some output values as
+       different.
+     - minor
+     - The interface's ECO table lists the error energy among the values that
+       differ, because decisions near boundaries differ, and has a Scan row:
+       53 added flops, each joined to an existing chain just ahead of the
+       register it copies, so the chains grow by 53 in total, and each
+       revision's scan-shift check prints its own chain map.
+     - The error energy against the ECO model in every ECO bench run; the
+       scan-shift check of ``make own-checks-eco`` on the ECO's final netlist
+   * - R24
+     - The ECO sections gave no cell budget, so nothing showed that the late
+       changes fit the 400 added or moved cells allowed, or why the scaling
+       bit travels with every step rather than in a per-sector queue.
+     - minor
+     - The specification gives the budget and the counts of run
+       ``eco-dev-1`` (338 added, none moved or resized, 52 removed), and
+       rejects the queue because a sector cut by ``smp_first`` can be one
+       pair long, so up to about 139 sectors can be in flight.
+     - The goal of at most 400 cells added and moved in the ECO revision's
+       sign-off; run ``eco-dev-1`` (``cells_added=338 cells_moved=0``). The
+       final figure will come from the ECO revision's sign-off run.
+   * - R25
+     - The ECO sections did not say how the revision is built from the frozen
+       base or which checks sign it off.
+     - minor
+     - Already handled in the repository: the patches, the ECO stage on the
+       base's routed database, the revision's own sign-off configuration and
+       its views. The specification now references them under Building and
+       signing off the ECO revision.
+     - ``make eco-final`` and the ECO revision's sign-off run, whose frozen and
+       equivalence checks passed after the fixes of run ``eco-dev-1``
+   * - R26
+     - A ``CTRL[1]`` write raised in the first ``clk_cfg`` cycle after
+       ``rst_cfg_n``, or performed in the first ``clk_det`` cycle after
+       ``rst_det_n``, might be lost or reach the wrong sector.
+     - minor
+     - None needed, because the reset rules of ``CTRL[0]`` hold for
+       ``CTRL[1]`` as stated. The specification names the test.
+     - ECO bench run ``test=resets,scale_timing`` (test ``scale_timing``
+       writes ``CTRL[1]`` in both first cycles and checks the read-back and
+       the next sector's outputs)
+   * - R27
+     - Both revisions read ``ID`` 0x5356, so software cannot tell them apart
+       by the identifier.
+     - minor
+     - None. Software can write 1 to ``CTRL[1]`` and read it back while no
+       sector runs (the base reads 0), and a new ``ID`` would be a third
+       functional change that the late changes do not ask for.
+     - Model self-test (``CTRL`` reads 0x0001 in the base and 0x0003 in the
+       ECO revision after a write of 0xFFFF)

@@ -206,6 +206,12 @@ When configuration takes effect
 the first pair of the next sector. The sector that is running when the write
 arrives finishes with the old values, and so do its outputs.
 
+Both registers are copied when the sector's first pair leaves the input
+buffer into the pipeline, which can be later than its transfer at the port.
+A first pair held in the buffer by back-pressure from ``ext_ready``, by a
+table rebuild or by missing a priori LLRs takes the values in force when it
+leaves.
+
 The table registers (``METRIC_SHIFT``, ``TAP0`` to ``TAP3``, ``PRED1``,
 ``PRED2``) are staged. A write is read back at once but does not reach the
 detector until 1 is written to ``TABLE_COMMIT[0]``. The commit takes all seven
@@ -228,6 +234,9 @@ Requests that meet                     Outcome
 =====================================  ==================================================================
 Register read during traffic           Returns the value in the cycle of the access (see above).
 Configuration write in mid-sector      Takes effect at the next sector's first pair.
+``CTRL`` write performed in the        The sector gets the old value, and the new one applies from the
+``clk_det`` cycle in which a sector's  next sector. The first step samples the register before the write
+first pair leaves the input buffer     lands.
 Table write without a commit           Staged only. Sectors keep the last committed set.
 Table write between a commit and the   Staged only. The rebuild uses the values committed.
 start of its rebuild
@@ -262,22 +271,34 @@ ECO revision
 
 The block ships in two revisions, the base and the ECO revision. The ECO
 revision has the same ports, streams, latency and resets as the base. It
-differs in one register bit and in some output values:
+differs in one register bit, in some output and register values and in its
+scan chains:
 
-===========  ==============================  =========================================
-Item         Base                            ECO revision
-===========  ==============================  =========================================
-Ports        as listed above                 no change
-Registers    ``CTRL[1]`` reserved, reads 0   ``CTRL[1]`` ``llr_scale``, RW, reset 0
-             and ignores writes
-Decisions    run limit of three transitions  run limit of two transitions for runs
-             everywhere                      ending in the two bits on either side of
-                                             a codeword boundary, so decisions near
-                                             codeword boundaries can differ
-LLRs         base rule                       scaled by 3/4 before the clamp in
-                                             sectors with ``llr_scale`` set, and
-                                             changed near codeword boundaries
-===========  ==============================  =========================================
+============  ==============================  ===============================================
+Item          Base                            ECO revision
+============  ==============================  ===============================================
+Ports         as listed above                 no change
+Registers     ``CTRL[1]`` reserved, reads 0   ``CTRL[1]`` ``llr_scale``, RW, reset 0, copied
+              and ignores writes              with ``CTRL[0]`` when a sector's first pair
+                                              leaves the input buffer
+Decisions     run limit of three transitions  run limit of two transitions for runs ending
+              everywhere                      in the two bits before or after each codeword
+                                              boundary inside a sector, or in the last two
+                                              bits of a sector that ends with ``smp_last``,
+                                              so decisions there can differ. Runs that reach
+                                              back across a sector's start are not limited,
+                                              because a sector's first step has no run mask.
+LLRs          base rule                       scaled by 3/4 before the clamp in sectors with
+                                              ``llr_scale`` set, and changed near codeword
+                                              boundaries
+Error energy  ``ERR_LO``, ``ERR_HI`` as       can differ for the same stimulus, because
+              specified                       decisions near codeword boundaries differ
+Scan          chains as mapped by the base's  53 more flops, each joined to an existing chain
+              scan-shift check                just ahead of the register it copies, so the
+                                              chains are 53 flops longer in total. The ECO
+                                              revision's own scan-shift check prints its
+                                              chain map.
+============  ==============================  ===============================================
 
 The specification defines both changes. The drive maker has not yet
 qualified the revised code, and the decoder's owners have not yet approved
@@ -292,9 +313,9 @@ decisions and the reliability codes do not change. The bit is reset to 0 with
 ``CTRL[0]`` by the detector reset, and ``CTRL`` reads back at once as written,
 as {14'b0, ``llr_scale``, ``apr_en``}. Like ``apr_en``, ``llr_scale`` takes
 effect at the first pair of the next sector: every output pair of a sector
-uses the value in effect when that sector's first pair was taken, including
-the pairs still in flight when the next sector starts with another value.
-In the base, a write of 1 to ``CTRL[1]`` is ignored and the bit reads 0.
+uses the value in effect when that sector's first pair left the input buffer,
+including the pairs still in flight when the next sector starts with another
+value. In the base, a write of 1 to ``CTRL[1]`` is ignored and the bit reads 0.
 
 =====================================  ==================================================================
 Requests that meet                     Outcome for ``llr_scale``

@@ -720,6 +720,10 @@ before the sector. Pad steps are never boundary steps. At every ``CW_LEN``,
 40 and 128 bits included, only the positions of the boundary steps change,
 and two boundaries share a step only with a short last codeword.
 
+A sector cut short by ``smp_first`` inside it ends without a codeword end,
+so its last step is not a boundary step and its last two bits keep the
+limit of three.
+
 Boundary mask
 ~~~~~~~~~~~~~
 
@@ -727,8 +731,17 @@ In a boundary step a candidate is also invalid when P[3:0] or P[4:1]
 alternates (1010 or 0101). That is a run of three transitions ending at
 a(2n+1) or at a(2n), one of the four bits next to the boundary. The base
 limit of three transitions (P[4:0] or P[5:1] alternating) stays in force in
-every real step, boundary steps included, and it alone applies to runs that
-end elsewhere, even when they cross a boundary.
+every real step with ``run_en``, boundary steps included.
+
+A run is counted by its last bit. With b the first bit of a codeword, the
+limit of two applies to runs that end at a(b-2), a(b-1), a(b) or a(b+1). A
+run from a(b-1) to a(b+2) crosses the boundary but ends outside these four
+bits, so it keeps the limit of three, while a run from a(b-5) to a(b-2),
+which lies wholly before the boundary, is pruned. This is the reading
+implemented, and the drive maker, who owns the revised code, must confirm it
+before the ECO revision is used. Another reading, such as one that limits
+every run crossing the boundary or touching one of the four bits, would
+change the mask only in the two boundary steps and the two steps after them.
 
 P[4:1] = {c0, c1, S[1], S[2]} and P[3:0] = {c1, S[1], S[2], S[3]} do not
 read the survivor bits, so the mask is a constant of each state and
@@ -831,4 +844,54 @@ base model on their own stimulus and therefore fail on the base RTL:
 ``boundary`` (runs of three transitions next to codeword and sector ends)
 and ``scaling`` (``CTRL[1]`` set and cleared between sectors). Their
 contents and the outputs that differ are listed in the reference model's
-notes, section ECO revision.
+notes, section ECO revision. The testbench's directed test ``scale_timing``
+replays ``resets`` with ``CTRL[1]`` written in the first ``clk_cfg`` cycle
+after ``rst_cfg_n`` and in the first ``clk_det`` cycle after ``rst_det_n``,
+and checks the read-back and the next sector's outputs.
+
+Building and signing off the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base RTL and testbench stay frozen. The RTL and testbench changes of the
+ECO revision are kept as patches (``eco/rtl.patch``, ``eco/tb.patch``), which
+make applies to a copy of the base sources under ``build/eco/src``. The
+model's revision switch and the vectors in ``tests/cases/eco/`` are test
+inputs that the project writes, and they are kept with the model and the base
+vectors, so only the testbench change is a patch.
+
+``make eco-final`` builds the layout as a scripted stage on the base's
+routed database. ``flow/eco_plan.py`` finds the nets that the two changes
+attach to and writes the edits, and ``flow/eco_change.tcl`` applies them with
+every base cell locked, routes the changed nets and repairs timing.
+
+The ECO revision has its own sign-off configuration with the same locked
+limits as the base. Its ``[frozen]`` table starts at the base's final layout
+and keeps the pins, the pin order, the outline and the clock tree, except for
+the new flops, and a goal holds the cells added and moved to the budget
+below.
+Equivalence compares the final netlist with a new synthesis of the patched
+RTL. ``make views`` writes the GDS, netlist, LEF, SPEF, constraints and
+timing models of each revision.
+
+Cell budget
+~~~~~~~~~~~
+
+The requirements allow 400 added or moved cells. The ECO as built (run
+``eco-dev-1`` at commit 9effdf0, on the base of run ``clean-base``) gives
+these counts:
+
+========  =====  ===========================================================
+Cells     Count  Content
+========  =====  ===========================================================
+added     338    53 flops, the mask and shared-logic copies in the ACS, the
+                 copied transport of the scaling bit, and the output LLR core
+                 of 50 cells a lane
+moved     0
+resized   0
+removed   52     cells that the ECO leaves without loads
+========  =====  ===========================================================
+
+The final figure will be given by the ECO revision's sign-off run. A queue
+of per-sector scaling bits was rejected in favour of carrying the bit with
+every step, because a sector cut by ``smp_first`` can be a single pair long,
+so up to about 139 sectors can be in flight.
