@@ -15,3 +15,23 @@ sova_detector,setup_slack_ns,0.039476
 sova_detector,synth_cells,44243
 sova_detector,timed_endpoints,28764
 sova_detector,wire_length_um,339686
+sova_detector_eco,bench_cycles,17420
+sova_detector_eco,bench_latency_cycles,139
+sova_detector_eco,bench_throughput_mbps,1800.18
+sova_detector_eco,cell_area_um2,7083.11
+sova_detector_eco,core_area_um2,16070.1
+sova_detector_eco,die_area_um2,16656.8
+sova_detector_eco,eco_cells_changed,338
+sova_detector_eco,eco_cells_removed,52
+sova_detector_eco,eco_cells_resized,0
+sova_detector_eco,eco_nets_rerouted,991
+sova_detector_eco,excepted_endpoints,1076
+sova_detector_eco,exceptions,14
+sova_detector_eco,hold_slack_ns,0.009727
+sova_detector_eco,max_delays_ns,1.1
+sova_detector_eco,period_ns,1.111
+sova_detector_eco,power_mw,82.5185
+sova_detector_eco,setup_slack_ns,0.038678
+sova_detector_eco,synth_cells,44094
+sova_detector_eco,timed_endpoints,28984
+sova_detector_eco,wire_length_um,342503
