@@ -120,3 +120,53 @@ macros are estimates.
      - 0
      - 48,396
      - 7,042
+   * - ``eco-trial-1``
+     - e706fb8
+     - functional ECO to a routed database, scaling ahead of the FIFO (failed setup)
+     - -743.4 (flow)
+     - -14350.1 (flow)
+     - +10.3 (FF, flow)
+     - incremental only
+     - 0
+     - 319 added
+     - not measured
+   * - ``eco-trial-2``
+     - e706fb8
+     - functional ECO, scaling at the FIFO's read port
+     - +6.1 (flow)
+     - 0
+     - +10.2 (FF, flow)
+     - incremental only
+     - 0
+     - 317 added
+     - not measured
+   * - ``eco-dev-1``
+     - f091179
+     - ECO revision to GDS and whole sign-off (failed parasitics, frozen, crossings, equiv)
+     - not judged
+     - not judged
+     - not judged
+     - incremental only
+     - 0
+     - 338 added
+     - not measured
+   * - ``eco-dev-2``
+     - 9effdf0
+     - ECO revision to GDS and whole sign-off (layout and logic pass; no vectors)
+     - +10.2
+     - 0
+     - +8.8 (FF)
+     - incremental only
+     - 0
+     - 48,665
+     - not measured
+   * - ``eco-dev-3``
+     - 1dc3c96
+     - ECO revision on the repaired base, whole sign-off and own checks (SIGNOFF PASS)
+     - +38.7
+     - 0
+     - +9.7 (FF)
+     - incremental only
+     - 0
+     - 48,682
+     - 7,083
