@@ -44,3 +44,7 @@ coverage                       100%, 99.7%          100%, 99.7%
 mutants                        93.3%, 95.0%         93.3%, 95.0%
 utilization                    51.6%                51.9%
 =============================  ===================  ===================
+
+The clock figures of the base column are those of the clock report in run
+``clean-base``, whose tree ``base-margins`` keeps; no clock report was run
+on ``base-margins`` alone.
