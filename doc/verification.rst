@@ -340,3 +340,176 @@ Target              What it checks                                              
 ``figures``         SLVT share (at most 32%), utilization, latency and          a log without figures
                     throughput from the bench
 ==================  ==========================================================  =========================
+
+ECO revision
+------------
+
+The ECO revision (sova_detector specification, section ECO revision) is
+verified with the same testbench, patched, against the ECO vectors of the
+reference model. ``make eco-bench`` and ``make eco-bench-4state`` apply
+``eco/rtl.patch`` and ``eco/tb.patch`` to a copy of ``rtl/``, ``tb/`` and
+``sim/`` in ``build/eco/src`` and run the ECO run list of ``eco/eco.mk``. The
+copy is remade whenever the content of a base source or of either patch
+changes. Sign-off takes the same runs from ``eco/design.json`` through
+``signoff/sova_detector_eco.toml``, which includes the locked limits of the
+base.
+
+The patched testbench differs from the base one in these points:
+
+========================  ==============================================================
+Item                      ECO testbench
+========================  ==============================================================
+vectors                   read from ``tests/cases/eco/``, ``+cases=`` still overrides
+``CTRL``                  bits [1:0] read back as written (an all-ones write reads 0003),
+                          and both are 0 after ``rst_det_n``
+scaling of a sector       taken from the case's ``CTRL`` writes at the sector's first pair
+LLR range and sign rule   in a scaled sector every ``ext_llr`` must equal the scaled and
+                          limited L - La of some compand value, after the top-code rule
+``scale_timing``          a directed test of the register timing of ``CTRL[1]``, below
+========================  ==============================================================
+
+Runs
+~~~~
+
+Sign-off allows twelve runs, so the two directed vector cases and
+``scale_timing`` ride in runs that the base already has. The other nine runs
+play the base cases on the ECO vectors with the base plusargs and stimulus,
+and cover what they cover in the base. The times are those of ``make
+eco-bench`` and ``make eco-bench-4state`` on the committed vectors, without
+the build.
+
+=================  =====================================  ==========  ==========  ==========
+Run                Plusargs                               Pairs       Verilator   Four-state
+=================  =====================================  ==========  ==========  ==========
+workload           ``+test=workload``                     16,384      345 ms      1,055 ms
+backpressure_1     ``+test=backpressure +seed=1``         3,072       118 ms      682 ms
+backpressure_2     ``+test=backpressure +seed=2``         3,072       128 ms      540 ms
+apriori            ``+test=apriori +seed=3``              8,192       180 ms      709 ms
+cwlen              ``+test=cwlen +seed=4``                6,028       160 ms      586 ms
+r3_boundary        ``+test=r3,boundary +seed=5``          923         65 ms       393 ms
+config             ``+test=config +seed=6``               10,240      208 ms      759 ms
+resets_scale       ``+test=resets,scale_timing +seed=7``  328         196 ms      516 ms
+drain_scaling      ``+test=drain,scaling +seed=8``        6,848       197 ms      621 ms
+tables             ``+test=tables +seed=9``               2,561       84 ms       463 ms
+repeat             ``+test=repeat +seed=10``              5,120       156 ms      624 ms
+commit_ends_start  ``+test=commit,ends,start +seed=11``   11,399      418 ms      672 ms
+total                                                     74,167      2.3 s       7.6 s
+=================  =====================================  ==========  ==========  ==========
+
+The new cases cover the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Case
+     - Run
+     - Covers
+   * - ``boundary``
+     - r3_boundary
+     - four sectors back to back at noise sigma 4, two at ``CW_LEN`` 128 and two at 40
+       (written in the second sector), the last one ending in a codeword of two bits.
+       Runs of three transitions end in the bits next to codeword and sector ends, in the
+       first and last codeword of a sector too, where the ECO revision prunes them.
+       Control runs end inside a codeword, at a sector's fourth bit and two bits after a
+       boundary, where both revisions keep them.
+   * - ``scaling``
+     - drain_scaling
+     - five sectors. ``CTRL[1]`` is set with the a priori input for the second sector,
+       which is almost noiseless, so every bit leaves at the top code while its a priori
+       LLRs step L - La through -51 to +52 in both decisions (ties of both signs,
+       negative values, the top-code rule, saturation). The bit is cleared for the third
+       sector, set again for the fourth, which replays the third at s = 8 where the codes
+       spread, after a full pad run, and kept for the fifth without a priori input.
+   * - ``scale_timing``
+     - resets_scale
+     - the two sectors of the ECO ``resets`` case, played twice. First ``rst_cfg_n`` cuts
+       the port in the middle of the first sector while the input is held, and a write of
+       0002 to ``CTRL`` is raised so that the first ``clk_cfg`` edge after the release
+       sees ``cfg_req``. Then ``rst_det_n`` is asserted with the same write waiting and
+       the first pair offered, so the access is performed in the first ``clk_det``
+       cycle after the release, the cycle in which that pair enters the input buffer,
+       and ``CTRL`` is cleared again in the middle of the first sector. Each write must
+       be acknowledged once, read back, and change only the next sector's outputs.
+
+Because the ``resets`` case has no a priori input, the bench forms the scaled
+outputs of ``scale_timing`` from the model's unscaled ones, and the result is
+exact. The reset value and write mask of ``CTRL[1]`` are also checked by
+``resets``, whose all-ones write and detector reset now cover bit 1.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run ``eco_function`` (``signoff run signoff/sova_detector_eco.toml
+--only lock,design,bench,coverage,mutants``) passed all five checks on the
+committed ECO vectors.
+
+==========================  =======================  ====================
+Check                       Bar                      ``eco_function``
+==========================  =======================  ====================
+lines                       90%                      100% (838 of 838)
+branches                    90%                      99.7% (379 of 380)
+mutants, all                85% (26 of 30)           27 of 30
+mutants, control            70% (14 of 20)           19 of 20
+==========================  =======================  ====================
+
+The branch never taken is again the saturation of the error monitor's sum.
+Survivors 11 (``bm_run_en_q`` loses its reset), 19 (``ack_q`` stuck at 1 in
+the bridge's ``finish``) and 95 (``filled_q`` stuck at 1) are the changes of
+base survivors 10, 18 and 94, with the verdicts given under Mutants.
+Survivor 28 sticks ``valid[1]`` at 0 in the dead-state term of candidate 0's
+select in state 4, which matters only when candidate 1 is the only valid
+one. The same change was proved to change no output in the base (sign-off run
+``final-w32``) and in the first run of the ECO check, on the same RTL before
+the vectors were committed. In ``eco_function``, and again in ``eco_mutants``
+(the mutant check alone), its proof was stopped at its time limit, so the
+count of caught mutants depends on how fast the proof runs.
+
+No drawn mutant lies in the lines that the ECO adds. The ECO's own logic was
+therefore changed by hand in a copy of ``build/eco/src``, one change at a
+time, and the twelve ECO runs were played on each in Verilator:
+
+========================================================  ====================================================
+Change                                                    Runs that fail
+========================================================  ====================================================
+boundary mask removed                                     all twelve
+only P[3:0] checked                                       all but resets_scale
+only P[4:1] checked                                       all twelve
+boundary only in the step that ends a codeword            all twelve
+boundary only in the step after a codeword end            all but resets_scale
+scaling ignored                                           resets_scale, drain_scaling
+magnitude rounded down                                    resets_scale, drain_scaling
+ties rounded down                                         drain_scaling
+scaling after the clamp                                   drain_scaling
+``llr_scale`` taken by every step, not at the first pair  resets_scale, drain_scaling
+``llr_scale`` without reset                               resets_scale
+``CTRL[1]`` not read back                                 resets_scale, drain_scaling
+``llr_scale`` written from ``CTRL[0]``                    apriori, resets_scale, drain_scaling, tables, repeat
+``~restart`` dropped from the mask                        none
+``run_en`` dropped from the boundary bit                  none
+both of the last two                                      workload, repeat, commit_ends_start
+========================================================  ====================================================
+
+The mask's ``~restart`` term and the ``run_en`` factor of the class bit guard
+the same case, a ``restart`` step after a codeword end, so either one alone
+changes no output and no test can catch its loss. Two changes to the scaling
+arithmetic, ties rounded down and scaling after the clamp, are caught only by
+the ``scaling`` case.
+
+What is not verified in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench shows that the RTL equals the model. Whether the boundary rule,
+  as the specification reads it, is the limit that the drive maker wants is
+  open until the revised code is qualified.
+* A ``CTRL`` write performed in the same ``clk_det`` cycle as a sector's first
+  pair is not run, because which value that sector takes is not specified.
+  Every write in the runs lands at least several cycles before the next first
+  pair.
+* No case cuts a sector with ``smp_first``, so the rule that such a sector's
+  last step is no boundary step is not run.
+* The runs simulate the patched RTL. Runs on the ECO netlists, the frozen
+  layout check and the ECO's cell goal belong to the whole ECO sign-off and
+  are not reported here.
+* The points listed for the base under What is not verified apply to the ECO
+  revision as well.
