@@ -827,11 +827,20 @@ At 42 the rounded value 32 is limited to 31.
 
 ``llr_scale`` is ``CTRL[1]``. Like ``apr_en`` it is taken when a sector's
 first pair is taken, so every output pair of a sector uses the value in
-effect then. The input stage holds it in ``run_llr_scale_q``, and each step
-carries it through bit [137] of its decision word, which is 0 in the base,
-and through a 13th bit of its reorder-buffer entry to the output stage. Pad
-steps carry the value of the sector before them, and no output depends on
-it.
+effect then. The input stage copies it into ``stp_scale_q`` with each
+sector's first step and holds it until the next one. Each step carries it
+through the branch-metric and ACS pipeline into bit [137] of its decision
+word, which is 0 in the base, through the pass engines and a bit beside its
+reorder-buffer entry (``scale_q``) to the output stage. Pad steps carry the
+value of the sector before them, and no output depends on it.
+
+The output FIFO of the ECO revision holds each pair's two differences
+L - La in full (seven bits each), the two top-code flags and the scaling
+bit, and the clamp, the scaling and the top-code rule follow the FIFO's read
+port, ahead of the skid buffer. The difference is ready too late in the cycle
+for a scaling in front of the FIFO (run ``eco-trial-1``), while the path from
+the FIFO to the skid buffer has most of a cycle. The outputs are those of the
+rule above, one cycle of the pipeline being the same as in the base.
 
 ECO vectors
 ~~~~~~~~~~~
