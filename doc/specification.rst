@@ -839,8 +839,8 @@ L - La in full (seven bits each), the two top-code flags and the scaling
 bit, and the clamp, the scaling and the top-code rule follow the FIFO's read
 port, ahead of the skid buffer. The difference is ready too late in the cycle
 for a scaling in front of the FIFO (run ``eco-trial-1``), while the path from
-the FIFO to the skid buffer has most of a cycle. The outputs are those of the
-rule above, one cycle of the pipeline being the same as in the base.
+the FIFO to the skid buffer has most of a cycle. The outputs follow the rule
+above, and the latency is that of the base.
 
 ECO vectors
 ~~~~~~~~~~~
