@@ -13,9 +13,9 @@ R12 again, passed in the whole sign-off run ``final-w32`` and in ``make
 own-checks`` on its database. A review of the ECO revision's sections by a
 reviewer who had no part in them, given only the requirements and those
 sections, gave R18 onward, whose fixes are in the specification and the
-interface. No whole sign-off run of the ECO revision with its vectors is
-recorded yet, so the bench covers of R18 onward (``make eco-bench``) have not
-yet passed in a recorded run.
+interface. The covers of R18 onward that name a bench run or a check
+passed in the release run ``release-1.0`` (the ECO revision's whole sign-off
+and ``make own-checks-eco``); those marked not covered have no test.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +263,8 @@ yet passed in a recorded run.
        rejects the queue because a sector cut by ``smp_first`` can be one
        pair long, so up to about 139 sectors can be in flight.
      - The goal of at most 400 cells added and moved in the ECO revision's
-       sign-off; run ``eco-dev-1`` (``cells_added=338 cells_moved=0``). The
-       final figure will come from the ECO revision's sign-off run.
+       sign-off: run ``release-1.0`` gave ``cells_added=338 cells_moved=0``
+       (first seen in run ``eco-dev-1``).
    * - R25
      - The ECO sections did not say how the revision is built from the frozen
        base or which checks sign it off.

@@ -90,8 +90,11 @@ FF       157 ps              34 ps
 
 The registers of ``clk_det`` lie within 30 ps of each other, its port
 registers within 13 ps of the mean at every corner, and the clock pins see
-at most 40 ps of slew at TT. The figures are those of the sign-off run
-``final-w32`` on the final layout, with extracted wires and 5% derates.
+at most 40 ps of slew at TT. The figures are those of the base in the
+release sign-off run ``release-1.0`` on the final layout, with extracted
+wires and 5% derates. In the ECO revision, whose 53 new flops sit on
+existing leaves of the tree, the mean arrivals and the skew are the same
+within 0.2 ps and the clock-pin slew at TT is 43.1 ps.
 
 Supply grid
 -----------
@@ -122,7 +125,8 @@ script with ``FEED_PITCH`` set to it, and run the sign-off again.
 IR budget
 ~~~~~~~~~
 
-The block takes 82.4 mW at TT on the sustained workload (run ``final-w32``).
+The block takes 82.4 mW at TT on the sustained workload (run ``release-1.0``,
+base; 82.5 mW in the ECO revision).
 Of that, 41.0 mW is in the SRAMs, their Liberty power together with the
 1.2 mW for each 32x46 and 0.9 mW for each 64x28 macro that the specification
 adds. Its own static

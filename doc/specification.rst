@@ -598,7 +598,8 @@ Floorplan
 Data flows from west to east, and the floorplan follows it. The die is a 2:1
 rectangle sized from the synthesized netlist at 46% utilization of the core,
 182.52 x 91.26 um with a core of 180.36 x 89.10 um at a window of 32 (run
-``final-w32``).
+``final-w32``). The outline was frozen at RTL freeze, and the floorplan now
+keeps it and stops on a netlist above 47% utilization (run ``clean-base``).
 
 ============  =====================================================================
 Region        Contents
@@ -670,10 +671,10 @@ latency                          139 cycles measured against the limit of 140
 throughput                       one pair a cycle, 1800.2 Mb/s at 1.111 ns
 register access                  about 5 ``clk_cfg`` cycles from request to
                                  acknowledge, 9 for a whole four-phase access
-cells                            ``WINDOW_BITS`` = 32: 44,259 synthesized (6,782
-                                 flops), 48,379 placed with 248 clock and 990
+cells                            ``WINDOW_BITS`` = 32: 44,243 synthesized (6,782
+                                 flops), 48,396 placed with 248 clock and 1,007
                                  hold buffers, 2,783 taps, 16 macros (run
-                                 ``final-w32``)
+                                 ``release-1.0``, base)
 window                           about 111 placed cells a bit. Before the fixes of
                                  R13 to R17, 46 was the value nearest 48,000
                                  placed cells (run ``window-size``). The fixes
@@ -885,9 +886,9 @@ timing models of each revision.
 Cell budget
 ~~~~~~~~~~~
 
-The requirements allow 400 added or moved cells. The ECO as built (run
-``eco-dev-1`` at commit 9effdf0, on the base of run ``clean-base``) gives
-these counts:
+The requirements allow 400 added or moved cells. The ECO as built gives
+these counts in its release sign-off (run ``release-1.0``), as it did in
+run ``eco-dev-1`` on the earlier base:
 
 ========  =====  ===========================================================
 Cells     Count  Content
@@ -900,7 +901,7 @@ resized   0
 removed   52     cells that the ECO leaves without loads
 ========  =====  ===========================================================
 
-The final figure will be given by the ECO revision's sign-off run. A queue
-of per-sector scaling bits was rejected in favour of carrying the bit with
-every step, because a sector cut by ``smp_first`` can be a single pair long,
-so up to about 139 sectors can be in flight.
+The sign-off also counted 991 rerouted nets. A queue of per-sector scaling
+bits was rejected in favour of carrying the bit with every step, because a
+sector cut by ``smp_first`` can be a single pair long, so up to about 139
+sectors can be in flight.
