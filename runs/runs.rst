@@ -170,3 +170,13 @@ macros are estimates.
      - 0
      - 48,682
      - 7,083
+   * - ``release-1.0``
+     - a640653
+     - both revisions from a clean checkout, sign-off with release bars, own checks, views (SIGNOFF PASS on both)
+     - +39.5 base, +38.7 ECO
+     - 0
+     - +9.8 base, +9.7 ECO (FF)
+     - 0 on every layer (base); incremental only (ECO)
+     - 0
+     - 48,396 base, 48,682 ECO
+     - 7,042 base, 7,083 ECO

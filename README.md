@@ -8,7 +8,16 @@ returns two decisions with two extrinsic LLRs, sustained at 1.8 Gb/s. Twelve
 32x46 SRAMs hold the traceback and four 64x28 SRAMs delay the samples to
 match it. A four-phase register port on `clk_cfg` configures it.
 
-![Routed layout](doc/images/routed.png)
+The block is released in two revisions on one outline. The base is the
+design as frozen. The ECO revision adds two late changes, made as an ECO on
+the base's routed database: a run limit of two transitions in the two bit
+positions either side of each codeword boundary, and `CTRL[1]`
+(`llr_scale`), which scales the extrinsic LLRs by 3/4 before their clamp.
+The base suits the drive maker's present code. The ECO revision waits for
+the drive maker to qualify the revised code and for the decoder's owners to
+approve the scaling.
+
+![Routed layout of the base](doc/images/routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
@@ -17,71 +26,85 @@ review findings in `doc/design_review.rst`, the verification in
 
 ## Targets and results
 
-Figures of the whole sign-off run `final-w32` on the routed database at
-`WINDOW_BITS` = 32, built from commit c0a8277, which gave SIGNOFF PASS.
-`own-w32` is `make own-checks` on the same database, with the parasitics of
-`final-w32`. Timing through the macros rests on their typical-only views with
-a 10% derate, so those paths are estimates.
+Both revisions were built from a clean checkout of commit a640653 with an
+empty build folder by `make signoff SIGNOFF_FLAGS=--release` (run
+`release-1.0`): the base through the whole flow, the ECO revision by the
+functional ECO on the base's routed database. Sign-off (`signoff run
+--release`) and the project's own checks ran on each. Timing through the
+SRAMs rests on their typical-only views with a 10% derate, so those paths
+are estimates.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | `final-w32`, bench `test=workload` | met |
-| Latency without back-pressure | 140 cycles | 139 cycles | `final-w32`, bench `test=workload` | met |
-| Setup at SS, 0.63 V, with OCV | slack at least 0 | +14.9 ps (func and shift, all corners) | `final-w32` | met |
-| Hold at SS and FF | slack at least 0 | +9.2 ps (FF) | `final-w32` | met |
-| Clock insertion delay, clk_det | at most 350 ps | 287 ps latest, 269 ps mean at SS | `own-w32` | met |
-| Clock skew, clk_det | at most 80 ps | 30.0 ps at SS, 24.2 at TT, 24.7 at FF | `own-w32` | met |
-| Port registers against the mean arrival | within 55 ps | 12.4 ps | `final-w32` | met |
-| Clock-pin slew at TT | at most 60 ps | 39.6 ps | `final-w32` | met |
-| Placed cells | about 48,000 | 48,379 (248 clock, 990 hold buffers) | `final-w32` | met |
-| Utilization | 46% at the start | 45.9% at floorplan, 51.6% final | `final-w32` | met |
-| SLVT share | at most 32% | 5.1% of 48,379 cells | `own-w32` | met |
-| Outline | 2:1 rectangle | 182.52 x 91.26 um | `final-w32` | met |
-| Signal layers | M1 to M7 | M1 to M7 | `final-w32` | met |
-| Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | `final-w32` | met |
-| Global route overflow | none | 0 on every layer after the final global route | `final-w32` | met |
-| DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | `final-w32` | met |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | `final-w32` | met |
-| Mutants | 85% and 70% caught | 93.3% and 95% | `final-w32` | met |
-| Scan shift through all eight chains | every chain | 7 chains of 963 to 964 flops on clk_det, 37 on clk_cfg, all pass | `own-w32` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `final-w32` | met |
+| Target | Limit | Base | ECO revision |
+|---|---|---|---|
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable |
+| Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s |
+| Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles |
+| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.5 ps func, +451.4 ps shift | +38.7 ps func, +426.8 ps shift |
+| Hold at SS, TT and FF | slack at least 0 | +9.8 ps (FF) | +9.7 ps (FF) |
+| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.7 ps latest, 269.6 ps mean at SS |
+| Clock skew, clk_det | at most 80 ps | 30.0 ps at SS, 24.2 at TT, 24.7 at FF | 30.1 ps at SS |
+| Port registers against the mean arrival | within 55 ps | 12.7 ps | 12.7 ps |
+| Clock-pin slew at TT | at most 60 ps | 39.8 ps | 43.1 ps |
+| Placed cells | about 48,000 | 48,396 (248 clock, 1,007 hold buffers) | 48,682 |
+| ECO cells added and moved | at most 400 | . | 338 added, 0 moved (52 removed, 0 resized, 991 nets rerouted) |
+| Macros and clock tree in the ECO | unchanged | . | frozen check passed, 53 new flops on existing leaves |
+| Die area | 16,600 to 16,700 um2 | 16,656.8 um2 (182.52 x 91.26 um) | the same |
+| Utilization | 46% at the start | 45.9% at floorplan, 51.6% final | 51.9% final |
+| SLVT share | at most 32% | 5.1% of 48,396 cells | 5.1% of 48,682 cells |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
+| Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% |
+| Power, sustained workload at TT | . | 82.4 mW | 82.5 mW |
+| DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
+| Mutants | 85% and 70% caught | 93.3% and 95% | 90.0% and 95% |
+| Scan shift through every chain | every chain | 8 chains of 6,782 flops, all pass | 8 chains of 6,835 flops, all pass |
+| Four-state reset check | no unknown output | pass | pass |
 
-The block is signed off at these targets in run `final-w32`, with no item
-pending. The window was set back from 46 to its planned 32
-when the fixes of review findings R13 to R17 added about 2,400 cells (run
-record `runs/final-w32.rst`). `make views` writes the hand-off views (GDS,
-LEF, Liberty for each corner, netlist, SPEF and constraints), described in
-the integration notes.
+Both revisions are signed off at these targets in run `release-1.0`, with
+nothing pending. The run record is `runs/release-1.0.rst`; the ECO's earlier
+runs, failed ones included, are in `runs/runs.rst`. The figures of each
+configuration are recorded in `runs/signoff.csv`.
 
-The RTL was frozen at commit b34fc08 and changed after it only for the
-review findings R13 to R17 (commits ea28a31 to c0a8277), which the frozen
-design failed. It is frozen again at commit 8321cc7. After it, an RTL change
-needs a reason from a report, a review finding or a failing test, named in
-its commit.
+What stays open is written in the run record and the documents, mainly:
+the revised code and the scaling await the drive maker's and the decoder's
+owners' approval; the SRAM views are typical only; a sector cut short by
+`smp_first` and a `CTRL` write in the cycle that a sector's first pair is
+taken are specified but reached by no test (review findings R20 to R22);
+and the hand-off constraints hold at SS, with the other corners' insertion
+delays given in the integration notes.
 
+The RTL is frozen at commit 8321cc7 and the base's layout scripts with it,
+apart from the hand-off margins of the timing ECO stage (run
+`base-margins`). The late changes live only in `eco/`, applied to a copy.
 
 ## Running
 
-The project needs the `signoff` command and the synthesis, layout,
-simulation and equivalence tools listed with their versions in
-`tools/README.rst`, with Verilator, OpenROAD, Yosys and KLayout.
+The project needs the `signoff` command and the synthesis, layout, simulation
+and equivalence tools listed with their versions in `tools/README.rst`, with
+Verilator, OpenROAD, Yosys and KLayout.
 
 The test command, which CI runs, is:
 
     make ci
 
 It runs sign-off's bench checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the flow through global placement with its checks (unconstrained
-endpoints, constraints that match nothing, macro legality, supply
-connections, floorplan and scan targets), the equivalence of the placed
-netlist with the RTL, and `signoff run --early` on the placed DEF.
+`mutants`) on both revisions, the flow through global placement with its
+checks (unconstrained endpoints, constraints that match nothing, macro
+legality, supply connections, floorplan and scan targets), the equivalence of
+the placed netlist with the RTL, and `signoff run --early` on the placed DEF.
 
-`make signoff` builds the block from its sources to GDS and runs the whole
-`signoff run signoff/sova_detector.toml` and the project's own checks (scan
+`make signoff` builds both revisions from their sources to GDS, the ECO
+revision by `make eco-final` on the base's routed database, and runs the whole
+`signoff run` on `signoff/sova_detector.toml` and
+`signoff/sova_detector_eco.toml` and the project's own checks on each (scan
 shift through every chain, the four-state reset check, clock insertion and
-skew at every corner, SLVT share and the bench figures). It runs outside CI.
+skew at every corner, SLVT share and the bench figures). Add
+`SIGNOFF_FLAGS=--release` for the release bars. It runs outside CI.
 
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
-`make cases` (the model's vectors), `make model-check`, `make quality`,
-`make place`, `make final` (to GDS), `make views` (the hand-off views),
-`make picture`, `make picture-routed`, `make doc-images`. Keep `build/` a link to a folder outside the checkout.
+`make cases` (the model's vectors), `make model-check`, `make quality`, `make
+place`, `make final` (to GDS), `make eco-final` (the ECO revision to GDS),
+`make eco-bench`, `make views` (the hand-off views of both revisions), `make
+check-views` and `make check-views-eco` (the hand-off constraints alone time
+every endpoint), `make margins`, `make picture`, `make picture-routed`, `make
+doc-images`. Keep `build/` a link to a folder outside the checkout.
