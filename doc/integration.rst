@@ -221,9 +221,11 @@ Clock insertion
 
 The table gives the arrival of the rising edge at the clock pins of every
 flop and SRAM, 6,761 pins on ``clk_det`` and 37 on ``clk_cfg``, with the
-constraints' 5% derates and BUFx4 clock drivers. ``make views`` measured it
-on the base database with the SPEF of the views, and each revision's figures
-stand in its ``logs/views_clock_SS.log`` (and ``_TT``, ``_FF``).
+constraints' 5% derates and BUFx4 clock drivers. ``make views`` in run
+``release-1.0`` measured it on the base database with the SPEF of the views,
+and each revision's figures stand in its ``logs/views_clock_SS.log`` (and
+``_TT``, ``_FF``). The ECO revision's 6,814 ``clk_det`` pins arrive within
+0.2 ps of these means.
 
 ======  =============  =========  ===============  ==========
 Corner  Clock          Late mean  Late range       Early mean
@@ -256,26 +258,29 @@ files. check_setup lists the two reset inputs and the first stages of their
 three synchronizers, and the check accepts them only because a
 ``set_max_delay`` from the reset ports times each of them.
 
-On the base in functional mode at SS, every endpoint was constrained and
-every slack agreed within 0.07 ps (worst slack of each group, in ps):
+On the base in functional mode at SS (run ``release-1.0``), every endpoint
+was constrained and every slack agreed within 0.12 ps (worst slack of each
+group, in ps):
 
 =================  ========  ========  ========  ========
 Ports              Setup,    Setup,    Hold,     Hold,
                    hand-off  own       hand-off  own
 =================  ========  ========  ========  ========
-``apr`` inputs     84.72     84.65     92.71     92.75
-``apr`` outputs    171.75    171.83    172.25    172.21
+``apr`` inputs     84.67     84.65     92.66     92.77
+``apr`` outputs    171.79    171.81    172.31    172.19
 ``cfg`` inputs     2103.48   2103.49   66.15     66.16
 ``cfg`` outputs    2222.42   2222.41   179.75    179.74
-``ext`` inputs     127.93    127.86    70.34     70.38
-``ext`` outputs    273.77    273.84    131.61    131.57
+``ext`` inputs     127.88    127.86    70.28     70.39
+``ext`` outputs    273.82    273.84    131.67    131.55
 ``rst`` inputs     955.10    955.10    none      none
-``scan`` inputs    249.37    249.29    45.17     45.17
-``scan`` outputs   192.11    192.18    174.15    174.11
-``smp`` inputs     185.58    185.50    76.14     76.18
-``smp`` outputs    210.35    210.42    270.81    270.77
-whole block        10.53     10.53     36.20     36.20
+``scan`` inputs    249.35    249.34    45.17     45.17
+``scan`` outputs   192.16    192.17    174.20    174.09
+``smp`` inputs     185.52    185.50    76.04     76.15
+``smp`` outputs    210.39    210.41    270.86    270.75
+whole block        32.32     32.32     36.16     36.16
 =================  ========  ========  ========  ========
+
+The ECO revision's views passed the same check in the same run.
 
 No path reaches ``cfg_wdata[15:8]``, which are unconnected, or ``scan_en``,
 which case analysis holds. The check failed, as it must, on a copy with
