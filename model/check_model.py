@@ -244,6 +244,29 @@ def check_commit():
           f"{sum(a != b for a, b in zip(together.outputs, result.outputs))} pairs differ")
 
 
+def check_cuts():
+    print("cut sectors")
+    case = gen_cases.Case("cut", 3)
+    case.add(100, sigma=6.0, cut=70)
+    case.add(100, sigma=6.0)
+    result = model.Detector().run(case.sectors)
+    cut, whole = result.sectors
+    check("a cut sector's pairs carry no ext_last", not any(w >> 15 & 1 for w in result.outputs[:70]))
+    check("the cutting sector starts with ext_first and ends with ext_last",
+          result.outputs[70] >> 14 & 1 == 1 and result.outputs[-1] >> 15 & 1 == 1)
+    check("a cut sector ends no codeword at the cut and is not counted",
+          (cut.cw_count, cut.sec_count, whole.cw_count, whole.sec_count) == (1, 0, 3, 1),
+          f"counts {cut.cw_count} {cut.sec_count} {whole.cw_count} {whole.sec_count}")
+    check("a cut sector reports no error energy", cut.error_energy == 0 and whole.error_energy > 0)
+    check("the cutting sector starts with a restart step", model.Detector(keep_words=True).run(case.sectors).words[70] >> 129 & 1 == 1)
+    try:
+        model.Detector().run(case.sectors[:1])
+        refused = False
+    except model.ModelError:
+        refused = True
+    check("a cut sector with no sector after it is refused", refused)
+
+
 def check_vectors(names, revision="base"):
     print("vectors" if revision == "base" else "ECO vectors")
     directory = ECO_CASES_DIR if revision == "eco" else CASES_DIR
@@ -260,10 +283,11 @@ def check_vectors(names, revision="base"):
 
         # an ECO copy of a base case plays the same pairs and writes
         base_stem = os.path.join(CASES_DIR, name)
+        # The sector-start case writes CTRL[1] as well in the ECO revision.
         if revision == "eco" and name in gen_cases.CASES:
-            same = all(model.read_hex(stem + suffix) == model.read_hex(base_stem + suffix)
-                       for suffix in (".in.hex", ".cfg.hex"))
-            check(f"{name}: same sample pairs and writes as the base case", same)
+            suffixes = (".in.hex",) if name in gen_cases.DIRECTED_CASES else (".in.hex", ".cfg.hex")
+            same = all(model.read_hex(stem + suffix) == model.read_hex(base_stem + suffix) for suffix in suffixes)
+            check(f"{name}: same sample pairs{'' if len(suffixes) == 1 else ' and writes'} as the base case", same)
 
 
 # ECO revision
@@ -451,12 +475,13 @@ def main():
     check_first_step()
     check_commit()
     check_eco()
+    check_cuts()
     if args.all_vectors:
         names = sorted(os.path.basename(p)[:-len(".in.hex")] for p in glob.glob(os.path.join(CASES_DIR, "*.in.hex")))
         eco_names = list(gen_cases.ALL_CASES)
     else:
-        names = ["resets", "r3"]
-        eco_names = ["resets", "r3", "boundary", "scaling"]
+        names = ["resets", "r3", "cuts"]
+        eco_names = ["resets", "r3", "boundary", "scaling", "cut_runs"]
     check_vectors(names)
     check_vectors(eco_names, "eco")
     check_reachability()

@@ -28,6 +28,9 @@ COPY_FREE_PAIRS = 192
 UNHELD_CASES = ("tables",)
 UNHELD_SPACING_PAIRS = 96
 
+# cases whose writes their own bench places at sector starts
+DIRECTED_CASES = ("ctrl_start",)
+
 ADDR_CTRL = model.ADDR_CTRL
 ADDR_CW_LEN = model.ADDR_CW_LEN
 ADDR_METRIC_SHIFT = model.ADDR_METRIC_SHIFT
@@ -41,8 +44,9 @@ R3_PATTERN = "110010010110" + "011111101000"
 
 class Case:
 
-    def __init__(self, name, seed, window_bits=model.WINDOW_DEFAULT):
+    def __init__(self, name, seed, window_bits=model.WINDOW_DEFAULT, revision="base"):
         self.name = name
+        self.revision = revision
         self.window_bits = window_bits
         self.channel = Channel(seed)
         self.sectors = []
@@ -55,9 +59,16 @@ class Case:
         return sum(s.pairs for s in self.sectors)
 
     def add(self, pairs, cw_len=128, taps=EPR4, sigma=9.0, correlation=0.0, pads_after=0,
-            first_flag=True, fixed=None):
+            first_flag=True, fixed=None, cut=None):
+        tail = list(self.channel.bits)
         bits, samples = self.channel.sector(pairs, cw_len, taps, sigma, correlation, fixed)
-        self.sectors.append(model.Sector(samples, [0] * len(samples), pads_after, first_flag))
+
+        # A cut sector keeps its first pairs, and the next sector's smp_first
+        # ends it. The channel goes on from the bits that were written.
+        if cut is not None:
+            bits, samples = bits[:2 * cut], samples[:2 * cut]
+            self.channel.bits = (tail + bits)[-5:]
+        self.sectors.append(model.Sector(samples, [0] * len(samples), pads_after, first_flag, cut is not None))
         self.bits.append(bits)
         return self.sectors[-1]
 
@@ -127,6 +138,10 @@ def is_commit(write):
 
 
 def check_writes(case):
+    # The sector-start bench places the writes of its case by itself.
+    if case.name in DIRECTED_CASES:
+        return
+
     # config writes must land inside one sector and well before the next one
     firsts = case.first_pairs()
     last_swap = None
@@ -416,6 +431,96 @@ def case_commit(case):
     case.add(1024, taps=COMMIT_TAPS, **noise)
 
 
+# Sectors cut short by the next sector's smp_first. Each entry is the number
+# of pairs kept, with the place of the cut: steps L/2 - 1, L - 1 and so on end
+# codewords, so a cut after L/2 pairs ends in a codeword-end step, after L/2 + 1
+# in the step after it, and after L/2 - 1 one pair before a codeword end.
+CUTS_128 = ((10, "first codeword"), (1, "one pair"), (150, "third codeword"), (64, "codeword-end step"),
+            (65, "step after a codeword end"), (63, "one pair before a codeword end"))
+CUTS_40 = ((7, "first codeword"), (20, "codeword-end step"), (41, "step after a codeword end"),
+           (39, "one pair before a codeword end"), (90, "fifth codeword"))
+
+
+def case_cuts(case):
+    # pairs 1 and 2: METRIC_SHIFT = 4 (s = 8) and its commit, for sector 1 on,
+    # so that the codes spread at white noise sigma 10
+    case.write(1, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(2)
+
+    # sector 0 at CW_LEN 128 without a priori input, then six cut sectors back
+    # to back, each cut by the next one; pair 10 of the third cut sector:
+    # CTRL.apr_en = 1, which the sector that cuts it takes
+    case.add(200, sigma=10.0)
+    for pairs, place in CUTS_128:
+        first = case.pairs
+        sector = case.add(256, sigma=10.0, cut=pairs)
+        sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+        if place == "third codeword":
+            case.write(first + 10, ADDR_CTRL, 0x0001)
+
+    # Sector 7 is cut by none and ends in a full pad run. Two writes each to
+    # CW_LEN and CTRL in it leave CW_LEN = 40 and CTRL = 1 (apr_en, and in
+    # the ECO revision llr_scale cleared again) for sector 8 on.
+    first = case.pairs
+    sector = case.add(300, sigma=10.0, pads_after="full")
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    case.write(first + 5, ADDR_CW_LEN, 56)
+    case.write(first + 10, ADDR_CW_LEN, 40)
+    case.write(first + 11, ADDR_CTRL, 0x0003)
+    case.write(first + 12, ADDR_CTRL, 0x0001)
+
+    # five cut sectors at a codeword length of 40 with a priori LLRs, then a
+    # whole sector that follows the last cut at once
+    for pairs, _ in CUTS_40:
+        sector = case.add(128, cw_len=40, sigma=10.0, cut=pairs)
+        sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    first = case.pairs
+    sector = case.add(200, cw_len=40, sigma=10.0)
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+    # pair 10 of sector 13: CTRL.apr_en = 0 for sector 14 on; sector 14 is cut
+    # after 5 pairs by the last sector, back to back
+    case.write(first + 10, ADDR_CTRL, 0x0000)
+    case.add(100, cw_len=40, sigma=10.0, cut=5)
+    case.add(128, cw_len=40, sigma=10.0)
+
+
+# CTRL values written at the sector starts of the case below: in the base the
+# defined bit CTRL[0], in the ECO revision CTRL[1] as well
+START_WRITES = {
+    "base": {"back-pressure": 0x0001, "a priori": 0x0000, "rebuild": 0x0001, "take": 0x0000},
+    "eco": {"back-pressure": 0x0003, "a priori": 0x0001, "rebuild": 0x0002, "before take": 0x0001,
+            "take": 0x0003},
+}
+
+
+def case_ctrl_start(case):
+    # Six sectors of 128 pairs at white noise sigma 10. The sector-start bench
+    # holds the first pairs of sectors 1 to 3 in the input buffer, by
+    # back-pressure on ext_ready, by missing a priori LLRs and by a table
+    # rebuild, and performs a CTRL write while each waits, so the model
+    # applies those writes before the first pair. It performs the write at
+    # sector 4 in the cycle that takes its first pair, so the model applies
+    # that one after the first pair, and sector 5 follows at once.
+    values = START_WRITES[case.revision]
+    firsts = []
+    for number in range(6):
+        firsts.append(case.pairs)
+        sector = case.add(128, sigma=10.0, pads_after=0 if number == 4 else "full")
+        sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    case.write(firsts[1], ADDR_CTRL, values["back-pressure"])
+    case.write(firsts[2], ADDR_CTRL, values["a priori"])
+
+    # METRIC_SHIFT = 4 (s = 8) staged in sector 2 and committed at the start
+    # of sector 3, whose first pair then waits for the rebuild
+    case.write(firsts[2] + 10, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(firsts[3])
+    case.write(firsts[3], ADDR_CTRL, values["rebuild"])
+    if "before take" in values:
+        case.write(firsts[3] + 10, ADDR_CTRL, values["before take"])
+    case.write(firsts[4] + 1, ADDR_CTRL, values["take"])
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -430,6 +535,8 @@ CASES = {
     "ends": case_ends,
     "start": case_start,
     "commit": case_commit,
+    "cuts": case_cuts,
+    "ctrl_start": case_ctrl_start,
 }
 
 
@@ -540,11 +647,38 @@ def case_scaling(case):
     case.add(64, sigma=8.0)
 
 
+# Runs of three transitions at cut sector ends and after a cut: sector, full
+# length, pairs kept, runs pruned in the ECO revision, runs that it keeps
+CUT_RUNS_LAYOUT = (
+    (100, 70, {}, {139: 0}),
+    (100, 60, {}, {118: 1}),
+    (100, None, {127: 1, 199: 0}, {8: 0, 60: 1}),
+)
+
+
+def case_cut_runs(case):
+    # Three sectors back to back at white noise sigma 4 and CW_LEN 128. The
+    # first two are cut, one with a run ending at its last bit and one at the
+    # bit before, which the ECO revision keeps because a cut sector ends
+    # without a codeword end. The third starts its codewords afresh: a run
+    # ending next to its first boundary (bit 127) and one ending at its last
+    # bit are pruned, while runs ending at bit 8, where the boundary would be
+    # if the count went on from the cut sector, and at bit 60 are kept.
+    for pairs, cut, runs, controls in CUT_RUNS_LAYOUT:
+        fixed = boundary_bits(pairs, 128, runs, controls)
+        case.add(pairs, cw_len=128, sigma=4.0, fixed=fixed, cut=cut)
+
+
 ECO_CASES = {
     "boundary": case_boundary,
     "scaling": case_scaling,
+    "cut_runs": case_cut_runs,
 }
 ALL_CASES = {**CASES, **ECO_CASES}
+
+# Each case's seed follows its place in this list, which only grows at the end
+SEED_ORDER = ("workload", "backpressure", "apriori", "cwlen", "r3", "config", "resets", "drain", "tables", "repeat",
+              "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs")
 
 
 # files
@@ -562,11 +696,12 @@ def write_case(case, result, directory, revision="base"):
                 y0, y1 = sector.samples[2 * j], sector.samples[2 * j + 1]
                 la0, la1 = (sector.apriori[2 * j], sector.apriori[2 * j + 1]) if apr_en else (0, 0)
                 # the model drains after the last sector of every case
-                last = j == sector.pairs - 1
+                last = j == sector.pairs - 1 and not sector.cut
                 pad_run = last and (sector.pads_after == "full" or number == len(case.sectors) - 1)
+                first = j == 0 and sector.first_flag
                 value = (y0 & 0xFF) | (y1 & 0xFF) << 8
                 value |= ((la0 & 0x3F) | (la1 & 0x3F) << 6) << 16
-                value |= int(j == 0 and sector.first_flag) << 28
+                value |= int(first) << 28
                 value |= int(last) << 29
                 value |= int(pad_run) << 30
                 handle.write(f"{value:08x}\n")
@@ -591,10 +726,12 @@ def write_case(case, result, directory, revision="base"):
 def build(name, window_bits, revision="base"):
     if revision == "base" and name not in CASES:
         raise ValueError(f"case {name} exists only in the ECO revision")
-    case = Case(name, SEED + list(ALL_CASES).index(name), window_bits)
+    case = Case(name, SEED + SEED_ORDER.index(name), window_bits, revision)
     ALL_CASES[name](case)
-    for sector in case.sectors:
-        assert sector.pairs >= model.SECTOR_MIN_PAIRS
+    for number, sector in enumerate(case.sectors):
+        assert sector.pairs >= (1 if sector.cut else model.SECTOR_MIN_PAIRS)
+        assert not sector.cut or (number + 1 < len(case.sectors) and case.sectors[number + 1].first_flag), \
+            f"{name}: sector {number} is cut, so the next one must start with smp_first"
     check_writes(case)
     result = model.Detector(window_bits, revision=revision).run(case.sectors, case.writes)
 
@@ -677,6 +814,25 @@ def report_boundary(case, result, base):
                 assert eco_errors == 0, f"boundary: the ECO revision lost the control run at bit {end} of sector {number}"
             else:
                 assert eco_errors > 0, f"boundary: the ECO revision kept the run ending at bit {end} of sector {number}"
+
+
+def report_cut_runs(case, result, base):
+    # each designed run, with the decisions of both revisions on its four bits
+    print("  runs of three transitions (sector, last bit, place): bit errors base / ECO")
+    starts = [start for start, _ in sector_slices(case)]
+    for number, (_, cut, runs, controls) in enumerate(CUT_RUNS_LAYOUT):
+        for end, kept in sorted([(e, False) for e in runs] + [(e, True) for e in controls]):
+            span = range(starts[number] + end - 3, starts[number] + end + 1)
+            written = case.bits[number][end - 3:end + 1]
+            base_errors = sum(base.decisions[k] != w for k, w in zip(span, written))
+            eco_errors = sum(result.decisions[k] != w for k, w in zip(span, written))
+            place = "kept" if kept else "pruned"
+            print(f"    sector {number}{' (cut)' if cut else ''}, bit {end:3d}, {place}: {base_errors} / {eco_errors}")
+            assert base_errors == 0, f"cut_runs: the base lost the run ending at bit {end} of sector {number}"
+            if kept:
+                assert eco_errors == 0, f"cut_runs: the ECO revision lost the run at bit {end} of sector {number}"
+            else:
+                assert eco_errors > 0, f"cut_runs: the ECO revision kept the run ending at bit {end} of sector {number}"
 
 
 def report_scaling(case, result):
@@ -768,6 +924,8 @@ def main():
                 report_boundary(case, result, base)
             if name == "scaling":
                 report_scaling(case, result)
+            if name == "cut_runs":
+                report_cut_runs(case, result, base)
             if name in ECO_CASES:
                 assert pairs > 0, f"{name}: the base gives the same outputs"
     print(f"{total} pairs in {len(names)} cases")

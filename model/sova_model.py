@@ -192,6 +192,7 @@ class Sector:
     apriori: list = None
     pads_after: object = 0
     first_flag: bool = True
+    cut: bool = False
 
     @property
     def pairs(self):
@@ -543,8 +544,11 @@ class Detector:
         rebuild = False
 
         for number, sector in enumerate(sectors):
-            if sector.pairs < SECTOR_MIN_PAIRS or len(sector.samples) % 2:
+            # A sector cut short by the next one's smp_first may be as short as one pair.
+            if len(sector.samples) % 2 or sector.pairs < (1 if sector.cut else SECTOR_MIN_PAIRS):
                 raise ModelError(f"sector {number}: fewer than {SECTOR_MIN_PAIRS} pairs")
+            if sector.cut and (number == len(sectors) - 1 or sector.pads_after):
+                raise ModelError(f"sector {number}: a cut sector must be followed at once by the sector that cuts it")
 
             # apply writes issued up to the first pair, and swap to a rebuilt copy
             rebuild |= self.apply_writes(pairs_taken)
@@ -562,12 +566,14 @@ class Detector:
             half_length = config.cw_len // 2
 
             # run the real steps, with the ECO boundary mask next to every codeword end
+            # A cut sector has no last pair, so its last step ends a codeword
+            # only where the codeword length puts an end.
             scale = config.llr_scale
             previous_cw_end = False
             for j in range(sector.pairs):
                 if j > 0:
                     rebuild |= self.apply_writes(pairs_taken)
-                last = j == sector.pairs - 1
+                last = j == sector.pairs - 1 and not sector.cut
                 cw_end = (j + 1) % half_length == 0 or last
                 boundary = self.eco and j > 0 and (cw_end or previous_cw_end)
                 self.take_step(bm_rows[j], j == 0, j > 0, cw_end, False, j == 0, last, copy, boundary, scale)
@@ -575,7 +581,7 @@ class Detector:
                 previous_cw_end = cw_end
                 pairs_taken += 1
                 self.cw_count += int(cw_end)
-            self.sec_count += 1
+            self.sec_count += int(not sector.cut)
             report.last_step = len(self.records) - 1
             report.final_metrics = [self.pm[s] if self.alive[s] else None for s in range(NUM_STATES)]
             report.final_best = self.best
@@ -639,7 +645,7 @@ class Detector:
                     ext.append(extrinsic(bit, code, la, report.config.llr_scale))
                 bits += [bit_low, bit_high]
                 first = j == 0
-                last = step == report.last_step
+                last = step == report.last_step and not sector.cut
                 word = (bit_high << 1) | bit_low
                 word |= ((ext[1] & 63) << 6 | (ext[0] & 63)) << 2
                 word |= int(first) << 14 | int(last) << 15
@@ -649,6 +655,10 @@ class Detector:
                 result.extrinsic += ext
 
             # sum the error energy over the sector
+            # A cut sector's sum is dropped, and ERR keeps the last sector's.
+            if sector.cut:
+                report.error_energy = result.sectors[number - 1].error_energy if number else 0
+                continue
             energy = 0
             levels = [-1, -1, -1] + [2 * b - 1 for b in bits]
             for k, sample in enumerate(sector.samples):
@@ -680,10 +690,13 @@ def read_case(stem):
         first = (value >> 28) & 1
         last = (value >> 29) & 1
         pad_run = (value >> 30) & 1
+        if current is not None and first:
+            # smp_first inside a sector cuts it short
+            current.cut = True
+            sectors.append(current)
+            current = None
         if current is None:
             current = Sector([], [], 0, bool(first))
-        elif first:
-            raise ModelError("smp_first inside a sector")
         current.samples += [y0, y1]
         current.apriori += [la0, la1]
         if last:
