@@ -1,6 +1,5 @@
-diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
---- a/tb/sova_detector_tb.sv
-+++ b/tb/sova_detector_tb.sv
+--- a/tb/sova_detector_tb.sv	2026-12-20 14:24:16.317225367 +0000
++++ b/tb/sova_detector_tb.sv	2026-12-20 14:24:16.331016287 +0000
 @@ -132,6 +132,8 @@
    bit pair_last [MAX_PAIRS];
    bit pair_pad [MAX_PAIRS];
@@ -43,7 +42,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
      commit_pending = 1'b0;
      table_copy = 1'b0;
      apr_count = 0;
-@@ -483,6 +488,7 @@
+@@ -484,6 +489,7 @@
        if (pair_first[i]) begin
          sector_step = 0;
          sector_apr = ctrl[0];
@@ -51,7 +50,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
          steps_per_codeword = used_cw_len(cw_len) / 2;
          if (commit_pending) begin
            table_copy = !table_copy;
-@@ -492,6 +498,8 @@
+@@ -493,6 +499,8 @@
        end
        pair_sector[i] = sector_count - 1;
        pair_need_apr[i] = sector_apr;
@@ -60,7 +59,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
  
        // Check that the case gives a full pad run wherever the decoder holds its a priori pairs
        if (decoder_holds_apr && apr_held(i) && !pair_pad[i - 1])
-@@ -715,6 +723,7 @@
+@@ -716,6 +724,7 @@
      last_output_cycle = cycle;
      first_output_cycle = -1;
      sectors_done = 0;
@@ -68,7 +67,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
      next_write = 0;
      writes_landed = 0;
      write_due = next_write_due();
-@@ -727,7 +736,7 @@
+@@ -728,7 +737,7 @@
    // The tables run does not hold it, because a held input stalls the pipeline and hides a rebuild that
    // waits for a copy to be freed by a stall.
    function automatic bit sample_may_start();
@@ -77,7 +76,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
        return 1'b0;
      if (smp_gap_left > 0) begin
        smp_gap_left--;
-@@ -798,6 +807,48 @@
+@@ -799,6 +808,48 @@
      return $sformatf(", a priori pairs of sector %0d held for the end of the pad run", pair_sector[pair]);
    endfunction
  
@@ -126,7 +125,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
    // Check one output pair against the model and the sign rule
    task automatic check_output(input logic [15:0] actual);
      logic [15:0] expected;
-@@ -807,6 +858,8 @@
+@@ -808,6 +859,8 @@
        report_error($sformatf("extra output pair %0d: %s", out_taken, pair_text(actual)));
        return;
      end
@@ -135,7 +134,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
      if (actual !== expected)
        report_error($sformatf("pair %0d (sector %0d): expected %s, got %s", out_taken, pair_sector[out_taken],
                               pair_text(expected), pair_text(actual)));
-@@ -827,6 +880,17 @@
+@@ -828,6 +881,17 @@
          report_error($sformatf("pair %0d bit %0d: ext_llr -32 is outside -31 to +31", out_taken, b));
          continue;
        end
@@ -153,7 +152,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
        if (ext == 31 || ext == -31)
          continue;
        if (ext == 0 && (decision ? la < -20 : la > 20))
-@@ -1452,6 +1516,110 @@
+@@ -1453,6 +1517,110 @@
      sweep_reset_release();
    endtask
  
@@ -264,7 +263,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
    // Set the stream settings of one test
    task automatic set_stimulus();
      ext_low_per_mille = 0;
-@@ -1469,7 +1637,7 @@
+@@ -1470,7 +1638,7 @@
          hold_for_writes = 1'b0;
          expect_ready = 1'b1;
        end
@@ -273,16 +272,16 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
        "backpressure": begin
          ext_low_per_mille = 250;
          smp_gap_per_mille = 100;
-@@ -1491,7 +1659,7 @@
+@@ -1492,7 +1660,7 @@
          apr_gap_max = 6;
          decoder_holds_apr = 1'b1;
        end
--      "cwlen", "r3", "config", "drain", "commit", "ends", "start": begin
-+      "cwlen", "r3", "config", "drain", "commit", "ends", "start", "boundary", "scaling": begin
+-      "cwlen", "r3", "config", "drain", "commit", "ends", "start", "cuts": begin
++      "cwlen", "r3", "config", "drain", "commit", "ends", "start", "cuts", "boundary", "scaling", "cut_runs": begin
          ext_low_per_mille = 60;
          smp_gap_per_mille = 5;
          smp_gap_max = 3;
-@@ -1532,6 +1700,7 @@
+@@ -1533,6 +1701,7 @@
      last_ack_rise = 0;
      ack_rises = 0;
      write_due = 1'b0;
@@ -290,7 +289,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
      pad_status_request = 1'b0;
      apr_status_request = 1'b0;
      decoder_holds_apr = 1'b0;
-@@ -1555,7 +1724,7 @@
+@@ -1556,7 +1725,7 @@
        test_list = "workload";
      split_tests();
      if (!$value$plusargs("cases=%s", cases_dir))
@@ -299,7 +298,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      rng_smp = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
-@@ -1570,6 +1739,8 @@
+@@ -1571,6 +1740,8 @@
        test_name = test_names[i];
        if (test_names.size() > 1 || !$value$plusargs("case=%s", case_name))
          case_name = test_name;
@@ -308,7 +307,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
        $display("test=%s case=%s seed=%0d clk_det period %0.3f ns, clk_cfg phase %0.3f ns", test_name, case_name,
                 seed, period_ns, cfg_phase_ns);
        set_stimulus();
-@@ -1578,7 +1749,7 @@
+@@ -1579,7 +1750,7 @@
        if (test_name != "backpressure")
          backpressure_from_pair = in_count / 2;
        watchdog_cycles = cycle + 20 * in_count + 100000;
@@ -317,7 +316,7 @@ diff -ru a/tb/sova_detector_tb.sv b/tb/sova_detector_tb.sv
          watchdog_cycles = cycle + 2 * (20 * in_count + 100000);
        mode = MODE_IDLE;
        clear_stream_state();
-@@ -1586,6 +1757,8 @@
+@@ -1587,6 +1758,8 @@
        power_on_reset();
        if (test_name == "resets")
          run_resets();

@@ -474,11 +474,12 @@ module sova_detector_tb;
 
       pair_last[i] = in_words[i][29];
       pair_pad[i] = in_words[i][30];
-      pair_first[i] = (i == 0) || pair_last[i - 1];
+      // A pair with smp_first inside a sector cuts that sector short and starts a new one
+      if (i > 0 && in_words[i][28] && !pair_last[i - 1])
+        note($sformatf("pair %0d has smp_first inside a sector and cuts it short", i));
+      pair_first[i] = (i == 0) || pair_last[i - 1] || in_words[i][28];
       if (pair_pad[i] && !pair_last[i])
         fail($sformatf("pair %0d asks for a pad run but does not end a sector", i));
-      if (in_words[i][28] && !pair_first[i])
-        note($sformatf("pair %0d has smp_first inside a sector", i));
 
       if (pair_first[i]) begin
         sector_step = 0;
@@ -1491,7 +1492,7 @@ module sova_detector_tb;
         apr_gap_max = 6;
         decoder_holds_apr = 1'b1;
       end
-      "cwlen", "r3", "config", "drain", "commit", "ends", "start": begin
+      "cwlen", "r3", "config", "drain", "commit", "ends", "start", "cuts": begin
         ext_low_per_mille = 60;
         smp_gap_per_mille = 5;
         smp_gap_max = 3;
