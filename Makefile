@@ -23,6 +23,8 @@ include model/model.mk
 include tests/bench.mk
 include scripts/scripts.mk
 include eco/eco.mk
+include eco/fix.mk
+include tests/start.mk
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 # Slow-corner views, for the equivalence check
@@ -120,7 +122,8 @@ $(ECO_KEYS)/eco_plan.key: $(KEYS)/eco.key $(ECO_KEYS)/eco_core.key $(ECO_KEYS)/s
 
 $(ECO_BUILD)/eco_edits.tcl: $(ECO_KEYS)/eco_plan.key | $(BUILD)/final.odb $(ECO_CORE) $(ECO_DIR)/synth/$(TOP).v
 	@mkdir -p $(ECO_LOGS)
-	python3 flow/eco_plan.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) --scale-core $(ECO_CORE) \
+	python3 flow/eco_plan.py --changes boundary,scaling,energy --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
+	    --scale-core $(ECO_CORE) \
 	    --registers $(ECO_DIR)/synth/registers.tsv --edits $@.new --report $(ECO_BUILD)/eco_plan.json \
 	    2>&1 | tee $(ECO_LOGS)/eco_plan.log
 	mv $@.new $@
@@ -246,14 +249,20 @@ equivalence: $(BUILD)/6_place.odb
 early: $(BUILD)/6_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/6_place.def
 
-# Run what CI runs: the bench checks of sign-off on both revisions, the flow
+# Run what CI runs: the bench checks of sign-off on every revision, the
+# sector-start bench with its check seen to fail, the flow
 # through global placement with its checks, equivalence and the early sign-off
 ci: check-tools
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/ci
+	$(MAKE) fix-src
+	signoff run signoff/$(TOP)_fix.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/ci_fix
 	$(MAKE) eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/ci_eco
+	$(MAKE) start-bench
+	$(MAKE) start-bench-early
 	$(MAKE) check
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -290,13 +299,18 @@ own-checks-eco: $(ECO_RTL_LIST)
 # applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+# The base as frozen keeps the open rows of signoff/pending, so it is run
+# without the release bars and passes when it ends SIGNOFF OPEN.
+signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds
 	@failed=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(TOP)_fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks-fix || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 4 steps failed"; \
+	$(MAKE) --no-print-directory start-bench || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 7 steps failed"; \
 	test $$failed -eq 0
 
 clean:

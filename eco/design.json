@@ -71,10 +71,10 @@
    "+test=backpressure +seed=2",
    "+test=apriori +seed=3",
    "+test=cwlen +seed=4",
-   "+test=r3,boundary +seed=5",
+   "+test=r3,boundary,cut_runs +seed=5",
    "+test=config +seed=6",
    "+test=resets,scale_timing +seed=7",
-   "+test=drain,scaling +seed=8",
+   "+test=drain,scaling,cuts +seed=8",
    "+test=tables +seed=9",
    "+test=repeat +seed=10",
    "+test=commit,ends,start +seed=11"

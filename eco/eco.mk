@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_KEYS := $(ECO_DIR)/keys
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_BENCH_DIR := $(ECO_DIR)/bench
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := eco/fix.patch eco/rtl.patch eco/tb.patch
 ECO_RTL_LIST := $(ECO_SRC)/files.f
 
 .PHONY: eco-src eco-bench eco-bench-4state eco-synth
@@ -33,17 +33,17 @@ eco-src: $(ECO_RTL_LIST)
 # Bench runs of the ECO revision
 # Runs that the ECO leaves alone keep the base plusargs. The new vector cases
 # ride in runs that already exist, because sign-off takes twelve at most.
-ECO_BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3_boundary config resets_scale \
-  drain_scaling tables repeat commit_ends_start
+ECO_BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3_boundary_cut_runs config resets_scale \
+  drain_scaling_cuts tables repeat commit_ends_start
 ECO_BENCH_ARGS_workload := $(BENCH_ARGS_workload)
 ECO_BENCH_ARGS_backpressure_1 := $(BENCH_ARGS_backpressure_1)
 ECO_BENCH_ARGS_backpressure_2 := $(BENCH_ARGS_backpressure_2)
 ECO_BENCH_ARGS_apriori := $(BENCH_ARGS_apriori)
 ECO_BENCH_ARGS_cwlen := $(BENCH_ARGS_cwlen)
-ECO_BENCH_ARGS_r3_boundary := +test=r3,boundary +seed=5
+ECO_BENCH_ARGS_r3_boundary_cut_runs := +test=r3,boundary,cut_runs +seed=5
 ECO_BENCH_ARGS_config := $(BENCH_ARGS_config)
 ECO_BENCH_ARGS_resets_scale := +test=resets,scale_timing +seed=7
-ECO_BENCH_ARGS_drain_scaling := +test=drain,scaling +seed=8
+ECO_BENCH_ARGS_drain_scaling_cuts := +test=drain,scaling,cuts +seed=8
 ECO_BENCH_ARGS_tables := $(BENCH_ARGS_tables)
 ECO_BENCH_ARGS_repeat := $(BENCH_ARGS_repeat)
 ECO_BENCH_ARGS_commit_ends_start := $(BENCH_ARGS_commit_ends_start)

@@ -674,6 +674,87 @@ def read_core(path):
     return {'inputs': ports['input'], 'outputs': ports['output'], 'cells': cells}
 
 
+# Change 3: error energy restarts at every sector's first step
+
+def register_loads(plan, net):
+    """Names of the registers and macros that a net reaches through logic."""
+    netlist = plan.netlist
+    cone = netlist.fanout_cone([net])
+    loads = set()
+    for out in [net] + [netlist.pins[cell][pin] for cell in cone for pin in netlist.outputs(cell)]:
+        for instance, _ in netlist.sinks.get(out, []):
+            if instance not in cone:
+                loads.add(instance)
+    return loads
+
+
+def move_loads(plan, old, new, targets):
+    """Feed the logic that reaches only the target registers from new in place of old."""
+    netlist = plan.netlist
+    source = netlist.driver.get(new, ('', ''))[0]
+    for instance, pin in list(netlist.sinks.get(old, [])):
+        if instance == source:
+            continue
+        if instance == 'PIN' or instance not in netlist.combinational_set:
+            if instance in targets:
+                plan.editor.connect(instance, pin, new)
+            continue
+        loads = set()
+        for output in netlist.outputs(instance):
+            loads |= register_loads(plan, netlist.pins[instance][output])
+        if not loads & targets:
+            continue
+        if loads <= targets:
+            plan.editor.connect(instance, pin, new)
+            continue
+
+        # Copy a cell shared with other loads and split its fanout in turn
+        pins = {p: netlist.pins[instance][p] for p in netlist.inputs(instance)}
+        pins[pin] = new
+        outputs = {}
+        for output in netlist.outputs(instance):
+            outputs[output] = plan.editor.new_net('split')
+            pins[output] = outputs[output]
+        plan.cell('split', netlist.master[instance], pins, netlist.location[instance])
+        plan.refresh()
+        for output, net in outputs.items():
+            move_loads(plan, netlist.pins[instance][output], net, targets)
+
+
+def energy_change(plan):
+    netlist = plan.netlist
+    monitor = 'u_back.u_monitor'
+    near = netlist.location[plan.flop(f'{monitor}.square_valid_q')]
+
+    # Carry the first-step flag beside the valid flag of each stage
+    stages = [f'{monitor}.capture_{{}}_q', f'{monitor}.error_{{}}_q', f'{monitor}.square_{{}}_q']
+    for stage in stages:
+        plan.new_flop(stage.format('first'), stage.format('valid'))
+    plan.refresh()
+    first = positive(plan, read_entry_hits(plan, 9)[0], near)
+    capture = plan.flop(stages[0].format('first'))
+    plan.editor.connect(capture, 'D', plan.gate('AND2x2_ASAP7_75t_R',
+                                               {'A': plan.d_net(stages[0].format('valid')), 'B': first}, 'Y', near))
+    for earlier, later in zip(stages, stages[1:]):
+        mapping = {plan.q_net(earlier.format('valid')): plan.q_net(earlier.format('first'))}
+        plan.editor.connect(plan.flop(later.format('first')), 'D',
+                            plan.clone_net(plan.d_net(later.format('valid')), mapping, {}))
+    plan.refresh()
+
+    # Restart the sum on the first step as on the cycle after a last step
+    update_n = plan.q_net(f'{monitor}.update_q')
+    restart_n = plan.gate('AND2x2_ASAP7_75t_R', {'A': update_n, 'B': plan.q_net(stages[2].format('first'))},
+                          'Y', near)
+    plan.refresh()
+    targets = {instance for name, instance in netlist._registers.items()
+               if name.startswith(f'{monitor}.energy_q')}
+    if len(targets) != 32:
+        raise RuntimeError(f'found {len(targets)} error energy registers, expected 32')
+    move_loads(plan, update_n, restart_n, targets)
+    plan.refresh()
+    plan.report['energy_loads'] = len(netlist.sinks.get(restart_n, []))
+
+
 def dead_cells(netlist):
     dead = set()
     for cell in netlist.combinational:
@@ -698,7 +779,9 @@ def main():
     parser = argparse.ArgumentParser(description='Plan the functional ECO on the routed base netlist.')
     parser.add_argument('--def', dest='def_path', required=True)
     parser.add_argument('--platform', required=True)
-    parser.add_argument('--scale-core', required=True)
+    parser.add_argument('--changes', default='boundary,scaling,energy',
+                        help='comma-separated: boundary, scaling, energy')
+    parser.add_argument('--scale-core')
     parser.add_argument('--registers', required=True)
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
@@ -712,12 +795,25 @@ def main():
             fields = line.rstrip('\n').split('\t')
             if len(fields) > 2:
                 instance_names[fields[0]] = fields[2]
+    changes = args.changes.split(',')
+    unknown = set(changes) - {'boundary', 'scaling', 'energy'}
+    if unknown:
+        parser.error(f'unknown changes {sorted(unknown)}')
     plan = Plan(netlist, Names('eco'), instance_names)
-    print('eco_plan: boundary run limit', flush=True)
-    boundary_change(plan)
-    print('eco_plan: LLR scaling', flush=True)
+    if 'boundary' in changes:
+        print('eco_plan: boundary run limit', flush=True)
+        boundary_change(plan)
+
+    # Keep what the boundary change and the base left without loads
     dead_before = dead_cells(netlist)
-    scaling_change(plan, read_core(args.scale_core))
+    if 'scaling' in changes:
+        print('eco_plan: LLR scaling', flush=True)
+        if not args.scale_core:
+            parser.error('the scaling change needs --scale-core')
+        scaling_change(plan, read_core(args.scale_core))
+    if 'energy' in changes:
+        print('eco_plan: error energy restart at each first step', flush=True)
+        energy_change(plan)
     print('eco_plan: removing the logic that the changes left without loads', flush=True)
     sweep(plan, dead_before)
     with open(args.edits, 'w') as edits:

@@ -16,7 +16,8 @@ start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 # The ECO's new flops join existing leaves of the tree, each beside the
 # register it copies: the boundary class bit, CTRL[1], the scaling bit on its
-# way from the input stage to the output FIFO, and the FIFO's new bits.
+# way from the input stage to the output FIFO, the FIFO's new bits and the
+# error monitor's first-step flags.
 except = [
     "u_front.u_metrics.bm_boundary_q*",
     "u_regs.llr_scale_q*",
@@ -28,8 +29,11 @@ except = [
     "u_back.g_engine*.u_engine.held_q*137*",
     "u_back.u_reorder.scale_q*",
     "u_back.u_output.extra_q*",
+    "u_back.u_monitor.capture_first_q*",
+    "u_back.u_monitor.error_first_q*",
+    "u_back.u_monitor.square_first_q*",
 ]
-reason = "new registers of the two late changes, each clocked from the leaf of the register beside it"
+reason = "new registers of the two late changes and of the error-energy fix, each clocked from the leaf of the register beside it"
 
 [[goal]]
 figure = "eco_cells_changed"
