@@ -172,7 +172,8 @@ endef
 
 .PHONY: views-base views-eco check-views check-views-eco
 
-views: views-base views-eco
+# The released revisions are the fixed base and the ECO revision
+views: views-fix views-eco
 
 views-base: $(BUILD)/final.gds
 	$(call write_views,$(BUILD))
