@@ -676,14 +676,17 @@ def read_core(path):
 
 # Change 3: error energy restarts at every sector's first step
 
+SCAN_PINS = ('SI', 'SE', 'CLK')
+
+
 def register_loads(plan, net):
-    """Names of the registers and macros that a net reaches through logic."""
+    """Names of the registers and macros whose data a net reaches through logic."""
     netlist = plan.netlist
     cone = netlist.fanout_cone([net])
     loads = set()
     for out in [net] + [netlist.pins[cell][pin] for cell in cone for pin in netlist.outputs(cell)]:
-        for instance, _ in netlist.sinks.get(out, []):
-            if instance not in cone:
+        for instance, pin in netlist.sinks.get(out, []):
+            if instance not in cone and pin not in SCAN_PINS:
                 loads.add(instance)
     return loads
 
@@ -695,8 +698,9 @@ def move_loads(plan, old, new, targets):
     for instance, pin in list(netlist.sinks.get(old, [])):
         if instance == source:
             continue
+        # Leave the scan path alone, which runs on through the flop's output
         if instance == 'PIN' or instance not in netlist.combinational_set:
-            if instance in targets:
+            if instance in targets and pin not in SCAN_PINS:
                 plan.editor.connect(instance, pin, new)
             continue
         loads = set()
