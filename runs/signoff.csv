@@ -18,20 +18,40 @@ sova_detector,wire_length_um,339686
 sova_detector_eco,bench_cycles,17420
 sova_detector_eco,bench_latency_cycles,139
 sova_detector_eco,bench_throughput_mbps,1800.18
-sova_detector_eco,cell_area_um2,7083.11
+sova_detector_eco,cell_area_um2,7084.71
 sova_detector_eco,core_area_um2,16070.1
 sova_detector_eco,die_area_um2,16656.8
-sova_detector_eco,eco_cells_changed,338
+sova_detector_eco,eco_cells_changed,348
 sova_detector_eco,eco_cells_removed,52
 sova_detector_eco,eco_cells_resized,0
-sova_detector_eco,eco_nets_rerouted,991
+sova_detector_eco,eco_nets_rerouted,983
 sova_detector_eco,excepted_endpoints,1076
 sova_detector_eco,exceptions,14
-sova_detector_eco,hold_slack_ns,0.009727
+sova_detector_eco,hold_slack_ns,0.009732
 sova_detector_eco,max_delays_ns,1.1
 sova_detector_eco,period_ns,1.111
-sova_detector_eco,power_mw,82.5185
-sova_detector_eco,setup_slack_ns,0.038678
-sova_detector_eco,synth_cells,44094
-sova_detector_eco,timed_endpoints,28984
-sova_detector_eco,wire_length_um,342503
+sova_detector_eco,power_mw,82.5218
+sova_detector_eco,setup_slack_ns,0.038884
+sova_detector_eco,synth_cells,44426
+sova_detector_eco,timed_endpoints,28996
+sova_detector_eco,wire_length_um,342403
+sova_detector_fix,bench_cycles,17420
+sova_detector_fix,bench_latency_cycles,139
+sova_detector_fix,bench_throughput_mbps,1800.18
+sova_detector_fix,cell_area_um2,7043.99
+sova_detector_fix,core_area_um2,16070.1
+sova_detector_fix,die_area_um2,16656.8
+sova_detector_fix,eco_cells_changed,10
+sova_detector_fix,eco_cells_removed,0
+sova_detector_fix,eco_cells_resized,0
+sova_detector_fix,eco_nets_rerouted,24
+sova_detector_fix,excepted_endpoints,1072
+sova_detector_fix,exceptions,14
+sova_detector_fix,hold_slack_ns,0.009775
+sova_detector_fix,max_delays_ns,1.1
+sova_detector_fix,period_ns,1.111
+sova_detector_fix,power_mw,82.395
+sova_detector_fix,setup_slack_ns,0.039459
+sova_detector_fix,synth_cells,44344
+sova_detector_fix,timed_endpoints,28776
+sova_detector_fix,wire_length_um,339760
