@@ -8,7 +8,7 @@ FIX_BENCH_DIR := $(FIX_DIR)/bench
 FIX_PATCHES := eco/fix.patch
 FIX_RTL_LIST := $(FIX_SRC)/files.f
 
-.PHONY: fix-src fix-bench fix-synth
+.PHONY: fix-src fix-bench fix-bench-4state fix-synth
 
 # Key the patched copy by the content of the base sources and the patch
 $(FIX_KEYS)/src.key: $(sort $(wildcard rtl/* tb/* sim/*)) $(FIX_PATCHES) FORCE
@@ -41,6 +41,13 @@ fix-bench: $(FIX_RTL_LIST)
 	  -Mdir $(FIX_BENCH_DIR)/verilator -o $(BENCH_TOP) -j $(THREADS) > $(FIX_BENCH_DIR)/logs/build.log 2>&1 \
 	  || { tail -n 30 $(FIX_BENCH_DIR)/logs/build.log; exit 1; }
 	@$(call bench_loop,$(FIX_BENCH_DIR)/verilator/$(BENCH_TOP),$(FIX_BENCH_DIR)/logs)
+
+fix-bench-4state: $(FIX_RTL_LIST)
+	@test -n "$(FOUR_STATE_SIM_VERSION)" || { echo "fix-bench-4state: the four-state simulator is not installed"; exit 1; }
+	@mkdir -p $(FIX_BENCH_DIR)/4state
+	@grep -v '^[[:space:]]*\(//\|#\|$$\)' $(FIX_RTL_LIST) > $(FIX_BENCH_DIR)/4state/files.f
+	@printf '%s\n' $(FIX_BENCH_MODELS) $(FIX_BENCH_SOURCES) >> $(FIX_BENCH_DIR)/4state/files.f
+	@$(call bench_loop,$(call FOUR_STATE_RUN,$(FIX_BENCH_DIR)/4state/files.f,$(BENCH_TOP),$${seed:-1}),$(FIX_BENCH_DIR)/4state)
 
 # Synthesize the fixed revision for its plan and equivalence check
 $(FIX_KEYS)/synth.key: $(FIX_KEYS)/src.key tools/synth.tcl constraints/$(TOP)_func.sdc FORCE
