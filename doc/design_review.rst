@@ -12,10 +12,12 @@ that covers it. The covers of R1 to R12 passed in the whole sign-off run
 R12 again, passed in the whole sign-off run ``final-w32`` and in ``make
 own-checks`` on its database. A review of the ECO revision's sections by a
 reviewer who had no part in them, given only the requirements and those
-sections, gave R18 onward, whose fixes are in the specification and the
-interface. The covers of R18 onward that name a bench run or a check
+sections, gave R18 to R27, whose fixes are in the specification and the
+interface. The covers of R18 to R27 that name a bench run or a check
 passed in the release run ``release-1.0`` (the ECO revision's whole sign-off
-and ``make own-checks-eco``); those marked not covered have no test.
+and ``make own-checks-eco``), apart from R20 to R22, which had no test
+then. The tests of release 1.1 reached R20 to R22 and gave R28 and R29. Their
+covers passed in the release run ``release-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +218,13 @@ and ``make own-checks-eco``); those marked not covered have no test.
      - The cut sector's last step is not a codeword end and not a boundary
        step, so its last two bits keep the limit of three. The base limit
        holds in every real step with ``run_en``.
-     - Not covered. The model refuses cut sectors, so no vector has one, and
-       only the RTL's class formula carries the rule.
+     - Bench run ``test=drain,cuts`` on the fixed base and ``test=drain,scaling,cuts``
+       on the ECO revision (case ``cuts``: cuts in the first codeword, a later one,
+       the codeword-end step, the step after it and one pair before a codeword end,
+       at ``CW_LEN`` 128 and 40, back to back, a priori input on and off); ECO run
+       ``test=r3,boundary,cut_runs`` (case ``cut_runs``: runs ending at a cut
+       sector's last two bits kept, the next sector's first boundary pruned where
+       its own count puts it)
    * - R21
      - A first pair transferred at the port but held in the input buffer by
        ``ext_ready`` back-pressure, a table rebuild or missing a priori LLRs,
@@ -228,9 +235,12 @@ and ``make own-checks-eco``); those marked not covered have no test.
        pair leaves the input buffer into the pipeline, so a held pair takes
        the value in force when it leaves. The interface says so once under
        When configuration takes effect, and in its ECO table.
-     - Base bench runs ``test=config`` and ``test=commit,ends,start`` and
-       ECO bench run ``test=drain,scaling`` for writes between sectors. The
-       held-back case is not covered by a directed test.
+     - Sector-start bench (``make start-bench``) on the base, the fixed base
+       and the ECO revision: a ``CTRL`` write performed, by its probes, while a
+       first pair waits in the input buffer behind ``ext_ready`` back-pressure,
+       a missing a priori pair and a table rebuild, each sector checked against
+       the model; base runs ``test=config`` and ``test=commit,ends,start`` for
+       writes between sectors
    * - R22
      - A ``CTRL`` write performed in the same ``clk_det`` cycle in which a
        sector's first pair is taken into the pipeline.
@@ -238,8 +248,10 @@ and ``make own-checks-eco``); those marked not covered have no test.
      - The sector gets the old value and the new one applies from the next
        sector, because the first step samples the register before the write
        lands. The interface's table of requests that meet has this row.
-     - Not covered by a directed test, because the vectors keep writes away
-       from sector starts. Only the RTL shows it.
+     - Sector-start bench, sector 4 of case ``ctrl_start``: the write strobe
+       and the take strobe probed in the same cycle, the sector checked with the
+       old value and the next one with the new; ``make start-bench-early``
+       moves the write one cycle earlier and passes only when that check fails
    * - R23
      - A test of ``ERR_LO``/``ERR_HI`` or of the scan chains written for the
        base fails on the ECO revision with the same stimulus, while the
@@ -294,3 +306,31 @@ and ``make own-checks-eco``); those marked not covered have no test.
        functional change that the late changes do not ask for.
      - Model self-test (``CTRL`` reads 0x0001 in the base and 0x0003 in the
        ECO revision after a write of 0xFFFF)
+   * - R28
+     - Bench run ``test=drain,cuts``: after a sector cut short by
+       ``smp_first``, ``ERR_LO``/``ERR_HI`` of the sector that cut it held the
+       cut sector's energy as well (357,291 against 191,666 after sector 7 of
+       case ``cuts``), because the error monitor restarted its sum only after a
+       pair with ``smp_last``.
+     - moderate
+     - A fault of the base. The fixed base and the ECO revision restart the sum
+       at every sector's first step (``eco/fix.patch``), made as a functional
+       ECO on the base's routed database with its own sign-off configuration.
+       The base as frozen keeps the failing run as an open row.
+     - Bench run ``test=drain,cuts`` on the fixed base and
+       ``test=drain,scaling,cuts`` on the ECO revision; the same run fails on
+       the base, listed in ``signoff/pending``
+   * - R29
+     - A cut sector ends, but the interface did not say whether it has a last
+       pair, so ``ext_last``, ``SEC_COUNT``, ``ERR`` and the codeword count at
+       the cut were undefined, and the counter rule "a codeword ends at the
+       sector's last pair" disagreed with "the sector it cuts ends without a
+       codeword end".
+     - minor
+     - A cut sector has no last pair. None of its pairs carries ``ext_last``,
+       the cut ends no codeword, it is not counted in ``SEC_COUNT`` and its
+       error energy is not reported. The counters count a codeword end at
+       every ``CW_LEN`` bits and at a pair with ``smp_last``.
+     - Case ``cuts`` in both revisions, with the counters and ``ERR`` read
+       against the model after its full pad run and at the end; model
+       self-test of cut sectors (``make model-check``)

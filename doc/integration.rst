@@ -11,12 +11,18 @@ Revisions
 ---------
 
 The block is delivered in two revisions with the same outline, pins, SRAMs,
-clock tree and timing budgets. The base is the design as frozen. The ECO
-revision adds two late changes, made as an ECO on the base's routed database
-(``make eco-final``), and is a separate set of views.
+clock tree and timing budgets, each made as an ECO on the routed database of
+the base as frozen. The fixed base adds the error-energy fix (``make
+fix-final``): the error monitor restarts its sum at every sector's first step,
+so ``ERR_LO``/``ERR_HI`` after a sector that cut another short by
+``smp_first`` hold that sector's own energy. The ECO revision adds the same
+fix and two late changes (``make eco-final``). Each revision is a separate set
+of views. Do not use the base as frozen, which reports a cut sector's energy
+with the next sector's. It is kept as the database that both revisions start
+from.
 
 ==============================  ==============================  ==============================
-Item                            Base                            ECO revision
+Item                            Fixed base                      ECO revision
 ==============================  ==============================  ==============================
 Ports                           as in the interface document    the same
 ``CTRL[1]``                     reserved: reads 0, ignores      ``llr_scale``: reads back as
@@ -28,7 +34,7 @@ Extrinsic LLRs                  ``ext = L - La``, clamped       scaled by 3/4 be
 Latency, throughput             139 cycles, 1.8 Gb/s            the same
 ==============================  ==============================  ==============================
 
-Use the base with the drive maker's present code, whose data may hold a
+Use the fixed base with the drive maker's present code, whose data may hold a
 three-transition run next to a codeword boundary. The ECO revision prunes
 those runs, so on data written with the present code it decides such bits
 wrongly; it suits only the revised code, which the drive maker has not yet
@@ -90,11 +96,12 @@ FF       157 ps              34 ps
 
 The registers of ``clk_det`` lie within 30 ps of each other, its port
 registers within 13 ps of the mean at every corner, and the clock pins see
-at most 40 ps of slew at TT. The figures are those of the base in the
-release sign-off run ``release-1.0`` on the final layout, with extracted
-wires and 5% derates. In the ECO revision, whose 53 new flops sit on
-existing leaves of the tree, the mean arrivals and the skew are the same
-within 0.2 ps and the clock-pin slew at TT is 43.1 ps.
+at most 40 ps of slew at TT. The figures are those of the fixed base in the
+release sign-off run ``release-1.1`` on the final layout, with extracted
+wires and 5% derates, and they equal the base's within 0.1 ps. In the ECO
+revision, whose 56 new flops sit on existing leaves of the tree, the mean
+arrivals and the skew are the same within 0.3 ps and the clock-pin slew at
+TT is 43.1 ps.
 
 Supply grid
 -----------
@@ -125,8 +132,8 @@ script with ``FEED_PITCH`` set to it, and run the sign-off again.
 IR budget
 ~~~~~~~~~
 
-The block takes 82.4 mW at TT on the sustained workload (run ``release-1.0``,
-base; 82.5 mW in the ECO revision).
+The block takes 82.4 mW at TT on the sustained workload (run ``release-1.1``,
+fixed base; 82.5 mW in the ECO revision).
 Of that, 41.0 mW is in the SRAMs, their Liberty power together with the
 1.2 mW for each 32x46 and 0.9 mW for each 64x28 macro that the specification
 adds. Its own static
@@ -165,11 +172,12 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make views`` writes the views of both revisions with the same commands,
-each from the revision's own routed database: the base from
-``build/flow/final.odb`` into ``build/flow/views``, and the ECO revision from
-``build/eco/flow/final.odb`` into ``build/eco/flow/views``. ``make views-base``
-and ``make views-eco`` write one revision, and ``ECO_VIEWS_FLOW`` points the
-second at another folder. Each views folder contains:
+each from the revision's own routed database: the fixed base from
+``build/fix/flow/final.odb`` into ``build/fix/flow/views``, and the ECO
+revision from ``build/eco/flow/final.odb`` into ``build/eco/flow/views``.
+``make views-fix`` and ``make views-eco`` write one revision, ``make
+views-base`` the base as frozen, and ``ECO_VIEWS_FLOW`` points the ECO
+revision's at another folder. Each views folder contains:
 
 =============================  ================================================
 File                           Content
@@ -197,18 +205,18 @@ delay from that register to the clock port by the register's arrival. An
 input delay grows by the arrival and an output delay shrinks by it. As in
 OpenSTA, a ``-max`` delay takes the late arrival and a ``-min`` delay the
 early one. The first lines of each file name its generator and the arrivals
-it used, which were these on the base:
+it used, which were these on the fixed base:
 
 =============  ======================  ======================
 Clock          Late arrival (-max)     Early arrival (-min)
 =============  ======================  ======================
-``clk_det``    278.48 ps               235.87 ps
+``clk_det``    278.49 ps               235.87 ps
 ``clk_cfg``    61.36 ps                52.09 ps
 =============  ======================  ======================
 
 The 450 ps budget of the sample inputs, for example, becomes
-``set_input_delay -max 728.48`` and ``-min 235.87``, and that of
-``smp_ready`` becomes ``set_output_delay -max 171.52`` and ``-min -235.87``.
+``set_input_delay -max 728.49`` and ``-min 235.87``, and that of
+``smp_ready`` becomes ``set_output_delay -max 171.51`` and ``-min -235.87``.
 The delays count from the clock edge at the input of the BUFx4 that the
 constraints place at every input, the clock ports included.
 
@@ -220,17 +228,17 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The table gives the arrival of the rising edge at the clock pins of every
-flop and SRAM, 6,761 pins on ``clk_det`` and 37 on ``clk_cfg``, with the
+flop and SRAM, 6,764 pins on ``clk_det`` and 37 on ``clk_cfg``, with the
 constraints' 5% derates and BUFx4 clock drivers. ``make views`` in run
-``release-1.0`` measured it on the base database with the SPEF of the views,
+``release-1.1`` measured it on the fixed base's database with the SPEF of the views,
 and each revision's figures stand in its ``logs/views_clock_SS.log`` (and
-``_TT``, ``_FF``). The ECO revision's 6,814 ``clk_det`` pins arrive within
-0.2 ps of these means.
+``_TT``, ``_FF``). The ECO revision's 6,817 ``clk_det`` pins arrive within
+0.3 ps of these means.
 
 ======  =============  =========  ===============  ==========
 Corner  Clock          Late mean  Late range       Early mean
 ======  =============  =========  ===============  ==========
-SS      ``clk_det``    278.0 ps   263.8-295.4 ps   236.3 ps
+SS      ``clk_det``    278.0 ps   263.7-295.4 ps   236.4 ps
 SS      ``clk_cfg``    61.4 ps    60.8-61.8 ps     52.1 ps
 TT      ``clk_det``    207.6 ps   196.6-222.7 ps   177.6 ps
 TT      ``clk_cfg``    45.2 ps    44.6-45.5 ps     38.6 ps
@@ -247,7 +255,7 @@ constraints and the figures above follow the views' SPEF.
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` (``make check-views-eco`` for the ECO revision) reads
+``make check-views-fix`` (``make check-views-eco`` for the ECO revision) reads
 each mode in a fresh OpenSTA session with only the written netlist and SPEF,
 that mode's hand-off constraints and the kit's SS Liberty. It fails on any
 warning while the constraints are read, such as a port name that matches
@@ -258,25 +266,25 @@ files. check_setup lists the two reset inputs and the first stages of their
 three synchronizers, and the check accepts them only because a
 ``set_max_delay`` from the reset ports times each of them.
 
-On the base in functional mode at SS (run ``release-1.0``), every endpoint
-was constrained and every slack agreed within 0.12 ps (worst slack of each
-group, in ps):
+On the fixed base in functional mode at SS (run ``release-1.1``), every
+endpoint was constrained and every slack agreed within 0.07 ps (worst slack
+of each group, in ps):
 
 =================  ========  ========  ========  ========
 Ports              Setup,    Setup,    Hold,     Hold,
                    hand-off  own       hand-off  own
 =================  ========  ========  ========  ========
-``apr`` inputs     84.67     84.65     92.66     92.77
-``apr`` outputs    171.79    171.81    172.31    172.19
+``apr`` inputs     84.69     84.62     92.74     92.81
+``apr`` outputs    171.73    171.81    172.21    172.14
 ``cfg`` inputs     2103.48   2103.49   66.15     66.16
 ``cfg`` outputs    2222.42   2222.41   179.75    179.74
-``ext`` inputs     127.88    127.86    70.28     70.39
-``ext`` outputs    273.82    273.84    131.67    131.55
+``ext`` inputs     127.89    127.82    69.91     69.99
+``ext`` outputs    273.31    273.38    131.59    131.52
 ``rst`` inputs     955.10    955.10    none      none
-``scan`` inputs    249.35    249.34    45.17     45.17
-``scan`` outputs   192.16    192.17    174.20    174.09
-``smp`` inputs     185.52    185.50    76.04     76.15
-``smp`` outputs    210.39    210.41    270.86    270.75
+``scan`` inputs    249.41    249.34    45.17     45.17
+``scan`` outputs   192.10    192.17    174.16    174.09
+``smp`` inputs     185.56    185.48    76.08     76.15
+``smp`` outputs    210.33    210.41    270.79    270.72
 whole block        32.32     32.32     36.16     36.16
 =================  ========  ========  ========  ========
 
@@ -313,7 +321,8 @@ The models leave out the path exceptions given with ``-to`` or
 and a ``set_false_path -hold`` in each direction. An exception that is left
 out can only make a model tighter than the block, because the path it
 relaxes is then held to an ordinary clock check. No port path crosses
-between the two clocks (``make check-views`` reports none on the base), so
+between the two clocks (``make check-views-fix`` reports none on the fixed
+base), so
 no arc of the models changes. The reset inputs keep what a model can carry
 of their exceptions, a setup arc against each clock whose synchronizer they
 reach and no hold arc. The block bounds them by 1100 ps whatever the clock,

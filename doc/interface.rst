@@ -67,13 +67,18 @@ stream:
 A sector is the run of pairs from a pair with ``smp_first`` to the next pair
 with ``smp_last``. The first pair after a reset and the first pair after a
 pair with ``smp_last`` also start a sector, whether or not ``smp_first`` is
-set. A pair with ``smp_first`` inside a sector starts a new sector at once,
-and the sector it cuts ends without a codeword end. Sectors may follow each
-other with no idle cycle. A sector
-holds at least 64 pairs, and every codeword in it is complete: the sector's
-last pair ends a codeword, whose length may then be shorter than the
-configured one. ``ext_first`` and ``ext_last`` mark the same pairs at the
-output.
+set. Sectors may follow each other with no idle cycle. A sector holds at
+least 64 pairs, and every codeword in it is complete: the sector's last pair
+ends a codeword, whose length may then be shorter than the configured one.
+``ext_first`` and ``ext_last`` mark the same pairs at the output.
+
+A pair with ``smp_first`` inside a sector starts a new sector at once and cuts
+the running sector short, as a read retry or a servo event does. The cut
+sector may be as short as one pair, and its last codeword is incomplete. It
+has no last pair: none of its output pairs carries ``ext_last``, the cut ends
+no codeword, the sector is not counted in ``SEC_COUNT`` and its error energy
+is not reported. Its decisions and LLRs leave in order like any others, and
+the new sector starts its codewords afresh from its own first pair.
 
 With the a priori input enabled for a sector, each of its sample pairs is
 matched with one a priori pair, in order, and the detector advances only when
@@ -183,10 +188,11 @@ Address  Name              Access  Reset    Fields
                                             [2] error energy; reads 0
 0x0C     ``CW_COUNT_LO``   RO      0        codewords ended, [15:0]; reading it captures [31:16]
 0x0D     ``CW_COUNT_HI``   RO      0        [31:16] as captured by the last read of 0x0C
-0x0E     ``SEC_COUNT_LO``  RO      0        sectors ended, [15:0]; reading it captures [31:16]
+0x0E     ``SEC_COUNT_LO``  RO      0        sectors ended by ``smp_last``, [15:0]; reading it captures
+                                            [31:16]
 0x0F     ``SEC_COUNT_HI``  RO      0        [31:16] as captured by the last read of 0x0E
-0x10     ``ERR_LO``        RO      0        error energy of the last sector, [15:0]; reading it
-                                            captures [31:16]
+0x10     ``ERR_LO``        RO      0        error energy of the last sector ended by ``smp_last``,
+                                            [15:0]; reading it captures [31:16]
 0x11     ``ERR_HI``        RO      0        [31:16] as captured by the last read of 0x10
 0x12     ``TABLE_COMMIT``  WO      .        write 1 to [0] to commit the staged table registers;
                                             reads 0
@@ -194,8 +200,10 @@ Address  Name              Access  Reset    Fields
 
 ``CW_LEN`` is taken as written, with bit 0 cleared and the value limited to
 40 to 128. The codeword and sector counters count steps taken into the
-detector: a codeword ends at every ``CW_LEN`` bits of a sector and at the
-sector's last pair. Both wrap at 2^32. The error energy is described in the
+detector: a codeword ends at every ``CW_LEN`` bits of a sector and at a pair
+with ``smp_last``, and a sector ends at a pair with ``smp_last``. A sector cut
+short by ``smp_first`` counts only the codeword ends that its length reached.
+Both counters wrap at 2^32. The error energy is described in the
 specification. A clear and a count in the same cycle leave the counter at 0. A clear does
 not change a HI half already captured by a LO read.
 
@@ -254,6 +262,9 @@ Next sector's samples wait for their   Pad steps run as with idle input, so the 
 a priori LLRs after a sector end       whole previous sector before it must supply those LLRs.
 A sector starts during pad steps       The pad steps stop, and the sector starts at once. Its outputs
                                        are then those of the model with the same number of pad steps.
+``smp_first`` inside a sector          The running sector is cut short and the new one starts at once
+                                       (see Streams). A commit, ``CTRL`` or ``CW_LEN`` write waiting for
+                                       a sector start takes effect at the cutting sector's first pair.
 =====================================  ==================================================================
 
 Scan
@@ -266,16 +277,37 @@ running at 100 MHz, each chain shifts one bit a cycle from ``scan_in[i]`` to
 inverts the data once for each such cell. The chain map in the run record
 gives the length and polarity of each chain.
 
+Revisions
+---------
+
+The block is built in three revisions on one outline. The base is the design
+as frozen at RTL freeze. The fixed base adds the error-energy fix below, and
+the ECO revision adds the two late changes as well as that fix. Both are made
+as ECOs on the base's routed database, so they keep its pins, outline, macros
+and clock tree. Use the fixed base or the ECO revision. The base is kept only
+as the database that both start from.
+
+Error-energy fix
+~~~~~~~~~~~~~~~~
+
+In the base, the error monitor's sum restarts only after a pair with
+``smp_last``. A sector cut short by ``smp_first`` has no such pair, so its sum
+runs on into the sector that cut it, and ``ERR_LO``/``ERR_HI`` after that
+sector include the cut sector's bits. The fixed base and the ECO revision
+restart the sum at every sector's first step, so ``ERR_LO``/``ERR_HI`` give
+the energy of the last sector ended by ``smp_last`` over its own bits. Nothing
+else changes at the ports. The scan chains hold three more flops, each joined
+to an existing chain just ahead of the error monitor's flag of its stage.
+
 ECO revision
 ------------
 
-The block ships in two revisions, the base and the ECO revision. The ECO
-revision has the same ports, streams, latency and resets as the base. It
-differs in one register bit, in some output and register values and in its
-scan chains:
+The ECO revision has the same ports, streams, latency and resets as the fixed
+base. It differs in one register bit, in some output and register values and
+in its scan chains:
 
 ============  ==============================  ===============================================
-Item          Base                            ECO revision
+Item          Fixed base                      ECO revision
 ============  ==============================  ===============================================
 Ports         as listed above                 no change
 Registers     ``CTRL[1]`` reserved, reads 0   ``CTRL[1]`` ``llr_scale``, RW, reset 0, copied
@@ -293,8 +325,8 @@ LLRs          base rule                       scaled by 3/4 before the clamp in 
                                               boundaries
 Error energy  ``ERR_LO``, ``ERR_HI`` as       can differ for the same stimulus, because
               specified                       decisions near codeword boundaries differ
-Scan          chains as mapped by the base's  53 more flops, each joined to an existing chain
-              scan-shift check                just ahead of the register it copies, so the
+Scan          chains as mapped by the fixed   53 more flops, each joined to an existing chain
+              base's scan-shift check         just ahead of the register it copies, so the
                                               chains are 53 flops longer in total. The ECO
                                               revision's own scan-shift check prints its
                                               chain map.

@@ -194,7 +194,7 @@ Class bit      Set when
 ``run_en``     a real step that is not a sector's first step
 ``cw_end``     a real step that ends a codeword: step L/2 - 1 of each
                codeword counted from the sector's first step, or the
-               sector's last step
+               sector's last step (its pair has ``smp_last``)
 ``pad``        a pad step
 =============  ==========================================================
 
@@ -418,7 +418,11 @@ with the decided bits, the delayed samples and the taps of the table copy in
 bit [136] of the step's word. Bits before the sector's first bit are taken as
 bit value 0 (level -1). The sum over the sector's bits, saturated at 2^32 - 1, is copied to
 ``ERR_LO``/``ERR_HI`` when the sector's last output pair leaves the output
-stage, and the sum then restarts at 0.
+stage. The sum restarts at 0 with the first bit of every sector. A sector cut
+short by ``smp_first`` has no last pair, so its sum is dropped and
+``ERR_LO``/``ERR_HI`` keep the energy of the last sector ended by
+``smp_last``. The base as frozen restarts the sum only after a last pair, so
+there a cut sector's sum runs on into the next sector (see Error-energy fix).
 
 Sectors, pad steps and flow control
 -----------------------------------
@@ -428,6 +432,14 @@ Sectors follow each other directly (R1). The first step of a sector is a
 step, so a pass that reaches it continues into the previous sector from that
 state. Trackers stop there, and the end entries of the word start new ones in
 the previous sector.
+
+A pair with ``smp_first`` inside a sector cuts that sector short. Its step is
+the new sector's first step, a ``restart`` step that follows the cut sector's
+last real step at once, with no pad step between. The cut sector's last step
+has no ``last`` flag and ends a codeword only where the codeword length puts
+an end, so in the ECO revision it is a boundary step only then. Its outputs
+are formed like any others, and the traceback treats the cut exactly as a
+sector end followed at once by the next sector.
 
 Pad steps run only after a sector's last step, while the next step cannot be
 taken: no sample pair waits, or the waiting pair needs an a priori pair and
@@ -562,9 +574,15 @@ write at least 64 pairs ahead of the next sector, so that the register port
 has finished, and leaves a commit 96 pairs for its rebuild, counted from
 the later of the commit and the point where the inactive copy is free (192
 pairs after the first pair of the last sector that swapped copies). The next
-sector then never waits for a rebuild. The ``apr_llr`` field is 0 in sectors
+sector then never waits for a rebuild. Case ``ctrl_start`` is the
+exception: its own testbench performs its writes at sector starts and places
+each by probes, so a write at a sector's first pair index lands while that
+pair waits in the input buffer, and one at the index after it lands in the
+cycle that takes the first pair. The ``apr_llr`` field is 0 in sectors
 without a priori input, and whether a sector uses it follows from the
-``CTRL`` writes. Bit 30 is also set on the last pair of each case.
+``CTRL`` writes. Bit 30 is also set on the last pair of each case. A pair
+with bit 28 set that does not follow a pair with bit 29 cuts the sector
+before it.
 
 Quality of the window
 ---------------------
@@ -689,15 +707,43 @@ table copies hold their 32 entries and 16 raw entries in flops. All timing figur
 macros' typical-only Liberty views with a 10% derate, so they are estimates
 for the paths that touch the macros.
 
+Error-energy fix
+----------------
+
+The design above is the base as frozen, apart from one rule of the error
+monitor. The base restarts the monitor's sum only in the cycle after a
+sector's last step reaches it, so a sector cut short by ``smp_first`` adds
+its sum to that of the sector that cut it (R28). The fixed base restarts the
+sum at every sector's first step as well, as Error monitor above states. It
+carries a first-step flag beside the valid flag of each of the monitor's three
+stages, and the sum stage takes 0 as its base when that flag or the update
+flag is set.
+
+The fix is a functional ECO on the base's routed database, made in the same
+way as the late changes below. ``eco/fix.patch`` changes the error monitor in
+a copy of the sources under ``build/fix/src``, and ``make fix-final`` runs
+``flow/eco_plan.py --changes energy`` and the ECO stage
+``flow/eco_change.tcl`` on the base's final layout. The plan adds the three
+flops, each beside the valid flag of its stage, on its clock leaf and ahead of
+it in its scan chain, and moves only the energy registers' loads of the
+update flag onto the new restart net. The fixed base has its own sign-off
+configuration, ``signoff/sova_detector_fix.toml``, with the same locked
+limits, a ``[frozen]`` table that keeps the base's pins, pin order, outline
+and clock tree except for the three flops, and the goal of at most 400 cells
+added or moved. Run ``release-1.1`` counted 10 cells added (three flops and
+seven gates) and none moved, resized or removed. The ECO revision carries the
+same fix.
+
 ECO revision
 ------------
 
-The block ships in two revisions. The base is the design described above,
-and its outputs do not change. The ECO revision adds two late changes, made
-as ECOs on the routed base database: a tighter run limit next to codeword
-boundaries, which is always on, and a scaling of the extrinsic LLRs, which
-``CTRL[1]`` turns on. The ports, the pipeline, the latency and the memories
-are those of the base.
+The block ships in two revisions, the fixed base and the ECO revision. The
+fixed base is the design described above, and its outputs do not change. The
+ECO revision adds two late changes and the error-energy fix, made as ECOs on
+the routed base database: a tighter run limit next to codeword boundaries,
+which is always on, and a scaling of the extrinsic LLRs, which ``CTRL[1]``
+turns on. The ports, the pipeline, the latency and the memories are those of
+the base.
 
 The drive maker has not yet qualified the revised code, and the decoder's
 owners have not yet approved the scaling.
@@ -849,10 +895,13 @@ ECO vectors
 ``tests/cases/eco/`` holds the vectors of the ECO revision in the formats
 given under Test vectors. Every base case is there under its own name, with the
 same sample pairs and writes and the outputs of the ECO model, so a
-testbench can run the ECO RTL on them. Two directed cases differ from the
-base model on their own stimulus and therefore fail on the base RTL:
-``boundary`` (runs of three transitions next to codeword and sector ends)
-and ``scaling`` (``CTRL[1]`` set and cleared between sectors). Their
+testbench can run the ECO RTL on them. The exception is ``ctrl_start``,
+whose ``CTRL`` writes set ``CTRL[1]`` as well in the ECO revision. Three
+directed cases differ from the base model on their own stimulus and therefore
+fail on the base RTL: ``boundary`` (runs of three transitions next to codeword
+and sector ends), ``scaling`` (``CTRL[1]`` set and cleared between sectors)
+and ``cut_runs`` (runs ending at a cut sector's last two bits, which are kept,
+and next to the first boundary of the sector that cut it). Their
 contents and the outputs that differ are listed in the reference model's
 notes, section ECO revision. The testbench's directed test ``scale_timing``
 replays ``resets`` with ``CTRL[1]`` written in the first ``clk_cfg`` cycle
@@ -862,16 +911,17 @@ and checks the read-back and the next sector's outputs.
 Building and signing off the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base RTL and testbench stay frozen. The RTL and testbench changes of the
-ECO revision are kept as patches (``eco/rtl.patch``, ``eco/tb.patch``), which
-make applies to a copy of the base sources under ``build/eco/src``. The
+The base RTL stays frozen. The RTL and testbench changes of the ECO revision
+are kept as patches (``eco/fix.patch``, ``eco/rtl.patch``, ``eco/tb.patch``,
+applied in that order), which make applies to a copy of the base sources
+under ``build/eco/src``. The
 model's revision switch and the vectors in ``tests/cases/eco/`` are test
 inputs that the project writes, and they are kept with the model and the base
 vectors, so only the testbench change is a patch.
 
 ``make eco-final`` builds the layout as a scripted stage on the base's
 routed database. ``flow/eco_plan.py`` finds the nets that the two changes
-attach to and writes the edits, and ``flow/eco_change.tcl`` applies them with
+and the error-energy fix attach to and writes the edits, and ``flow/eco_change.tcl`` applies them with
 every base cell locked, routes the changed nets and repairs timing.
 
 The ECO revision has its own sign-off configuration with the same locked
@@ -886,22 +936,24 @@ timing models of each revision.
 Cell budget
 ~~~~~~~~~~~
 
-The requirements allow 400 added or moved cells. The ECO as built gives
-these counts in its release sign-off (run ``release-1.0``), as it did in
-run ``eco-dev-1`` on the earlier base:
+The requirements allow 400 added or moved cells for the two changes
+together. The ECO as built gives these counts in its release sign-off (run
+``release-1.1``). Release 1.0, without the error-energy fix, counted 338
+added and 52 removed.
 
 ========  =====  ===========================================================
 Cells     Count  Content
 ========  =====  ===========================================================
-added     338    53 flops, the mask and shared-logic copies in the ACS, the
-                 copied transport of the scaling bit, and the output LLR core
-                 of 50 cells a lane
+added     348    53 flops, the mask and shared-logic copies in the ACS, the
+                 copied transport of the scaling bit, the output LLR core
+                 of 50 cells a lane, and the 10 cells of the error-energy
+                 fix
 moved     0
 resized   0
 removed   52     cells that the ECO leaves without loads
 ========  =====  ===========================================================
 
-The sign-off also counted 991 rerouted nets. A queue of per-sector scaling
+The sign-off also counted 983 rerouted nets. A queue of per-sector scaling
 bits was rejected in favour of carrying the bit with every step, because a
 sector cut by ``smp_first`` can be a single pair long, so up to about 139
 sectors can be in flight.

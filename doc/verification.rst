@@ -80,10 +80,11 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
        at 20 phases of a read and of a write and released at 20 phases of a waiting
        request, each access acknowledged exactly once with the value of its time (R4, R6,
        R15); table writes without a commit start no rebuild (R17)
-   * - ``+test=drain +seed=8``
-     - as ``cwlen``
-     - a full pad run with idle input, a first pair without ``smp_first``, status after
-       the pad run
+   * - ``+test=drain,cuts +seed=8``
+     - two cases in turn, as ``cwlen``
+     - ``drain``: a full pad run with idle input, a first pair without ``smp_first``,
+       status after the pad run; ``cuts``: sectors cut short by ``smp_first`` (R20, R28,
+       R29), below
    * - ``+test=tables +seed=9``
      - no gaps, ``ext_ready`` high, writes served without holding the input
      - a rebuild started before any output has left, a rebuild into a copy freed with no
@@ -166,15 +167,18 @@ cwlen               6,028       125 ms       483 ms
 r3                  576         37 ms        361 ms
 config              10,240      191 ms       722 ms
 resets              164         132 ms       419 ms
-drain               6,144       134 ms       600 ms
+drain_cuts          7,527       220 ms       1,423 ms
 tables              2,561       58 ms        483 ms
 repeat              5,120       115 ms       677 ms
 commit_ends_start   11,399      287 ms       929 ms
-total               72,952      1.8 s        7.5 s
+total               74,335      1.9 s        8.3 s
 ==================  ==========  ===========  ==========
 
 The Verilator figures exclude the build (about 40 s), and the total stays far
-below the 40 s that sign-off allows for all runs together. ``make bench``
+below the 40 s that sign-off allows for all runs together. The ``drain_cuts``
+row was measured on the fixed base in release 1.1, while other runs shared
+the machine (``make fix-bench`` and ``make fix-bench-4state``), because the
+run fails on the base as frozen. The other rows are those of release 1.0. ``make bench``
 enables assertions (``--assert``), as sign-off does.
 
 Four-state runs
@@ -201,6 +205,11 @@ saturation of the error monitor's 32-bit sum
 256 squared (65,536) to the sum, so a sector must hold at least 32,768 pairs of
 extreme samples to reach 2^32. The longest bench sector holds 3,072 pairs.
 
+In release 1.1 the base as frozen fails the run ``test=drain,cuts`` (see Cut
+sectors), so sign-off measures its coverage no more. The fixed base, with the
+same twelve runs, reached 100% of lines and 99.7% of branches in run
+``release-1.1``, the same branch left untaken.
+
 Mutants
 -------
 
@@ -217,6 +226,11 @@ nine runs, before ``tables``           26 of 30           17 of 20
 ten runs, with ``tables``              28 of 30           19 of 20
 twelve runs, ``final-w32``             28 of 30           19 of 20
 =====================================  =================  ==================
+
+In release 1.1 the fixed base caught 28 of 30 and 19 of 20 in run
+``release-1.1``, with survivors 11, 19 and 94, the same three changes as in
+``final-w32``. The base as frozen is not judged, because one of its runs
+fails with no mutant on.
 
 The draw of ``final-w32``, on the RTL with the fixes of R13 to R17, left
 three survivors: 11 (``bm_run_en_q`` loses its reset), 19 (``ack_q`` stuck at
@@ -284,6 +298,129 @@ metrics saturate and compete with unsaturated ones. The model, with each
 mutant applied to its branch metrics, predicts 420 differing output pairs for
 mutant 19 and 23 in four places for mutant 12.
 
+Cut sectors
+-----------
+
+Case ``cuts`` plays 16 sectors, twelve of them cut short by the next sector's
+``smp_first`` and each followed by the cutting sector at once. The cuts fall
+at these places, counted in pairs kept:
+
+===========================================  ============  ===========
+Place of the cut                             ``CW_LEN``    Pairs kept
+===========================================  ============  ===========
+first codeword                               128, 40       10, 7
+a single pair                                128           1
+inside a later codeword                      128, 40       150, 90
+codeword-end step                            128, 40       64, 20
+step after a codeword end                    128, 40       65, 41
+one pair before a codeword end               128, 40       63, 39
+a short sector after a whole one             40            5
+===========================================  ============  ===========
+
+The a priori input is off for the first cuts and on from the cutting sector
+of the 150-pair cut, whose ``CTRL`` write lands inside the cut sector and
+takes effect at the cutting sector's first pair. A sector with a full pad run
+in the middle of the case receives two writes each to ``CW_LEN`` and ``CTRL``,
+of which the second must apply, and the last cut runs with the input off
+again. Every output pair, with its ``ext_first`` and ``ext_last``, is compared
+with the model, and ``STATUS``, ``ERR``, ``CW_COUNT`` and ``SEC_COUNT`` are
+read after the full pad run and at the end.
+
+On the base as frozen the run ``test=drain,cuts`` fails: every output pair
+matches, but ``ERR`` after sector 7 reads 357,291 where the model gives
+191,666 (R28). The fixed base and the ECO revision pass it. The failing run
+stays in the base's bench and is listed in ``signoff/pending``, with the base's
+coverage and mutants, which sign-off judges only when every run passes.
+
+Sector starts
+-------------
+
+A second testbench, ``sector_start_tb``, plays case ``ctrl_start`` (six sectors
+of 128 pairs) and places a ``CTRL`` write against the start of each of four
+sectors. It observes the design through probes of the input stage and the
+register file (the take of a first pair into the pipeline, the register write
+strobe, the request synchronizer, ``out_room``, the rebuild and the pad run),
+so it is not part of sign-off's bench, which must stay at the ports. ``make
+start-bench`` runs it on the base, the fixed base and the ECO revision, and
+``make start-bench-early`` runs the base and the ECO revision with the last
+write moved one cycle earlier, which passes only when the output check fails.
+Each scenario also asserts from the probes that the write landed where it
+should. Seed 3 gives these cycles:
+
+==========  =============================================  ===========  ===============
+Sector      First pair held by                             CTRL write   First pair taken
+==========  =============================================  ===========  ===============
+1 (R21)     ``ext_ready`` back-pressure (``out_room`` 0)   185          387
+2 (R21)     its missing a priori pair                      685          686, ECO 687
+3 (R21)     a table rebuild, committed at cycle 1085       1117         1149
+4 (R22)     its a priori pair, offered from the request    1495, ECO    1495, ECO 1549
+            synchronizer so that the take meets the write  1549
+==========  =============================================  ===========  ===============
+
+Back-pressure can hold a first pair only while the output side is full, which
+pad steps never make it, so sector 1's first pair arrives while ``ext_ready``
+has stalled sector 0's pad run. Its write sets ``apr_en``, so after the
+release the pair waits for its a priori pair until the pad run has ended, and
+the model's full pad run holds. In the base, the write to sector 2 clears
+``apr_en`` and the pair leaves at once without a priori input. In the ECO
+revision it changes only ``llr_scale`` and the pair leaves once its a priori
+pair is offered. The sector takes the value in force when its first pair
+leaves in every case, and with the write one cycle early, sector 4 takes the
+new value and the output check fails at pair 512 (base) and 517 (ECO
+revision, whose first five pairs scale to the same values). The bench checks
+the outputs, the output hold, the read-back of every write and the register
+port protocol. It does not compare the counters or the error energy.
+
+Requests that meet
+------------------
+
+Each row of the interface's tables of requests that meet is reached by these
+tests. Base runs are those above, ECO runs those under ECO revision.
+
+=====================================  =====================================================
+Row                                    Reached by
+=====================================  =====================================================
+Register read during traffic           ``tables``, which reads back every write with the
+                                       input running; a counter's value between request and
+                                       acknowledge is not checked
+Configuration write in mid-sector      ``config``, ``cwlen``, ``apriori``, ``cuts``
+``CTRL`` write performed in the        sector-start bench, sector 4, and its early run
+cycle of a sector's first pair
+Table write without a commit           ``resets`` (staging check), ``commit`` (a write staged
+                                       after a commit)
+Table write between a commit and the   ``commit`` (``PRED1`` staged while the commit waits)
+start of its rebuild
+Commit during a rebuild                ``commit`` (second commit), whose landing inside the
+                                       rebuild is not confirmed, see below
+Commit with the free copy still in     ``commit`` (commit just after a swap), ``tables``
+use by a sector's outputs
+Two commits before a sector starts     ``config`` (two commits before sector 1)
+Two writes before a sector starts      ``cuts`` (two writes each to ``CW_LEN`` and ``CTRL``)
+Write to ``CLEAR`` and a count in      not reached, because no case writes ``CLEAR``
+one cycle
+Back-to-back sectors                   ``workload`` and most other cases
+Sector end with idle input             ``drain``, ``backpressure``, ``ends``, ``start``
+Next sector's samples wait for their   ``repeat``; sector-start bench, sectors 1, 2 and 4
+a priori LLRs after a sector end
+A sector starts during pad steps       not reached, because the testbench offers a first pair
+                                       only with no pad run or after a full one, and the
+                                       number of pad steps before it would have to be
+                                       predicted for the model
+``smp_first`` inside a sector          ``cuts``
+ECO, write in mid-sector               ECO ``scaling``, ``cuts``
+ECO, two writes before a sector        ECO ``cuts`` (``CTRL`` 3, then 1)
+starts
+ECO, back-to-back sectors with         ECO ``scaling``; sector-start bench, sectors 4 and 5
+different values
+ECO, sector end with idle input, or    ECO ``scaling`` (full pad run), sector-start bench,
+waiting for a priori LLRs              sector 2
+ECO, register request and              ECO ``scale_timing``
+``rst_det_n``
+ECO, register request cut by           not reached for ``CTRL[1]``: ``resets`` cuts a read of
+``rst_cfg_n``                          ``ID`` only, and the outcome of a cut write depends on
+                                       the clock phase
+=====================================  =====================================================
+
 What is not verified
 --------------------
 
@@ -302,8 +439,12 @@ What is not verified
 * The testbench holds ``scan_en`` at 0 and checks ``scan_out`` only for
   unknown values. Scan shift is simulated on the final netlist by the
   project's own scan-shift check (see Sign-off scripts below), not on the RTL.
-* No case cuts a sector with ``smp_first`` inside it.
 * No run writes ``CLEAR``. Its clear logic is reached only through reset.
+* No sector starts during a pad run, so the rule that its outputs are those of
+  the model with the same number of pad steps is not run.
+* Of the settings that a sector takes at its first pair, only ``CTRL`` is run
+  taking effect at a sector that cuts another. A commit or a ``CW_LEN`` write
+  reaches a sector that follows a pair with ``smp_last`` in every case.
 * The counters are not run to their wrap at 2^32, and the error energy is not
   run to its saturation.
 * ``STATUS`` is read only after pad runs, at the end of a case and around
@@ -371,30 +512,32 @@ LLR range and sign rule   in a scaled sector every ``ext_llr`` must equal the sc
 Runs
 ~~~~
 
-Sign-off allows twelve runs, so the two directed vector cases and
+Sign-off allows twelve runs, so the three directed vector cases and
 ``scale_timing`` ride in runs that the base already has. The other nine runs
 play the base cases on the ECO vectors with the base plusargs and stimulus,
 and cover what they cover in the base. The times are those of ``make
 eco-bench`` and ``make eco-bench-4state`` on the committed vectors, without
-the build.
+the build. The rows of the two runs that now carry the cut cases were
+measured in release 1.1 while other runs shared the machine, the others in
+release 1.0.
 
-=================  =====================================  ==========  ==========  ==========
-Run                Plusargs                               Pairs       Verilator   Four-state
-=================  =====================================  ==========  ==========  ==========
-workload           ``+test=workload``                     16,384      345 ms      1,055 ms
-backpressure_1     ``+test=backpressure +seed=1``         3,072       118 ms      682 ms
-backpressure_2     ``+test=backpressure +seed=2``         3,072       128 ms      540 ms
-apriori            ``+test=apriori +seed=3``              8,192       180 ms      709 ms
-cwlen              ``+test=cwlen +seed=4``                6,028       160 ms      586 ms
-r3_boundary        ``+test=r3,boundary +seed=5``          923         65 ms       393 ms
-config             ``+test=config +seed=6``               10,240      208 ms      759 ms
-resets_scale       ``+test=resets,scale_timing +seed=7``  328         196 ms      516 ms
-drain_scaling      ``+test=drain,scaling +seed=8``        6,848       197 ms      621 ms
-tables             ``+test=tables +seed=9``               2,561       84 ms       463 ms
-repeat             ``+test=repeat +seed=10``              5,120       156 ms      624 ms
-commit_ends_start  ``+test=commit,ends,start +seed=11``   11,399      418 ms      672 ms
-total                                                     74,167      2.3 s       7.6 s
-=================  =====================================  ==========  ==========  ==========
+====================  ======================================  ======  =========  ==========
+Run                   Plusargs                                Pairs   Verilator  Four-state
+====================  ======================================  ======  =========  ==========
+workload              ``+test=workload``                      16,384  345 ms     1,055 ms
+backpressure_1        ``+test=backpressure +seed=1``          3,072   118 ms     682 ms
+backpressure_2        ``+test=backpressure +seed=2``          3,072   128 ms     540 ms
+apriori               ``+test=apriori +seed=3``               8,192   180 ms     709 ms
+cwlen                 ``+test=cwlen +seed=4``                 6,028   160 ms     586 ms
+r3_boundary_cut_runs  ``+test=r3,boundary,cut_runs +seed=5``  1,153   84 ms      1,267 ms
+config                ``+test=config +seed=6``                10,240  208 ms     759 ms
+resets_scale          ``+test=resets,scale_timing +seed=7``   328     196 ms     516 ms
+drain_scaling_cuts    ``+test=drain,scaling,cuts +seed=8``    8,231   287 ms     1,591 ms
+tables                ``+test=tables +seed=9``                2,561   84 ms      463 ms
+repeat                ``+test=repeat +seed=10``               5,120   156 ms     624 ms
+commit_ends_start     ``+test=commit,ends,start +seed=11``    11,399  418 ms     672 ms
+total                                                         75,780  2.4 s      9.5 s
+====================  ======================================  ======  =========  ==========
 
 The new cases cover the following:
 
@@ -406,7 +549,7 @@ The new cases cover the following:
      - Run
      - Covers
    * - ``boundary``
-     - r3_boundary
+     - r3_boundary_cut_runs
      - four sectors back to back at noise sigma 4, two at ``CW_LEN`` 128 and two at 40
        (written in the second sector), the last one ending in a codeword of two bits.
        Runs of three transitions end in the bits next to codeword and sector ends, in the
@@ -414,13 +557,26 @@ The new cases cover the following:
        Control runs end inside a codeword, at a sector's fourth bit and two bits after a
        boundary, where both revisions keep them.
    * - ``scaling``
-     - drain_scaling
+     - drain_scaling_cuts
      - five sectors. ``CTRL[1]`` is set with the a priori input for the second sector,
        which is almost noiseless, so every bit leaves at the top code while its a priori
        LLRs step L - La through -51 to +52 in both decisions (ties of both signs,
        negative values, the top-code rule, saturation). The bit is cleared for the third
        sector, set again for the fourth, which replays the third at s = 8 where the codes
        spread, after a full pad run, and kept for the fifth without a priori input.
+   * - ``cut_runs``
+     - r3_boundary_cut_runs
+     - three sectors back to back at noise sigma 4 and ``CW_LEN`` 128. Two are cut short,
+       one with a run of three transitions ending at its last bit and one at the bit
+       before, which the ECO revision keeps, because a cut sector's last step is no
+       boundary step (R20). In the sector that cuts the second, a run ending next to its
+       first codeword end and one ending at its last bit are pruned, while runs ending
+       where a boundary would lie if the codeword count went on from the cut sector, and
+       inside a codeword, are kept.
+   * - ``cuts``
+     - drain_scaling_cuts
+     - the base case on the ECO vectors, with ``CTRL`` written 3 and then 1 before one
+       sector, so that ``llr_scale`` is set and cleared again before it starts
    * - ``scale_timing``
      - resets_scale
      - the two sectors of the ECO ``resets`` case, played twice. First ``rst_cfg_n`` cuts
@@ -442,7 +598,10 @@ Coverage and mutants
 
 Sign-off run ``eco_function`` (``signoff run signoff/sova_detector_eco.toml
 --only lock,design,bench,coverage,mutants``) passed all five checks on the
-committed ECO vectors.
+committed ECO vectors of release 1.0. In run ``release-1.1``, with the cut
+cases and the error-energy fix, the ECO revision reached 100% of lines and
+99.7% of branches and caught 28 of 30 and 19 of 20 mutants, with survivors
+11, 19 and 95. Survivor 28 of release 1.0 was proved this time.
 
 ==========================  =======================  ====================
 Check                       Bar                      ``eco_function``
@@ -502,12 +661,6 @@ What is not verified in the ECO revision
 * The bench shows that the RTL equals the model. Whether the boundary rule,
   as the specification reads it, is the limit that the drive maker wants is
   open until the revised code is qualified.
-* A ``CTRL`` write performed in the same ``clk_det`` cycle as a sector's first
-  pair is not run, because which value that sector takes is not specified.
-  Every write in the runs lands at least several cycles before the next first
-  pair.
-* No case cuts a sector with ``smp_first``, so the rule that such a sector's
-  last step is no boundary step is not run.
 * The runs simulate the patched RTL. Runs on the ECO netlists, the frozen
   layout check and the ECO's cell goal belong to the whole ECO sign-off and
   are not reported here.

@@ -180,3 +180,33 @@ macros are estimates.
      - 0
      - 48,396 base, 48,682 ECO
      - 7,042 base, 7,083 ECO
+   * - ``fix-dev-1``
+     - 36ed282
+     - error-energy fix to GDS and whole sign-off (failed record, no row yet), own checks (failed scan shift)
+     - +39.5
+     - 0
+     - +9.8 (FF)
+     - incremental only
+     - 0
+     - 48,406
+     - 7,044
+   * - ``fix-dev-2``
+     - a019e75
+     - fixed base and ECO revision with the fix, whole sign-off with ``--record`` (SIGNOFF PASS on both), own checks of the fixed base
+     - +39.5 fix, +38.9 ECO
+     - 0
+     - +9.8 fix, +9.7 ECO (FF)
+     - incremental only
+     - 0
+     - 48,406 fix, 48,692 ECO
+     - 7,044 fix, 7,085 ECO
+   * - ``release-1.1``
+     - fe359fd
+     - base, fixed base and ECO revision from a clean checkout, sign-off with release bars on the two released revisions, own checks, sector-start testbench, views (SIGNOFF PASS on both released revisions, OPEN on the base as frozen)
+     - +39.5 base and fix, +38.9 ECO
+     - 0
+     - +9.8 base and fix, +9.7 ECO (FF)
+     - 0 on every layer (base); incremental only (fix, ECO)
+     - 0
+     - 48,396 base, 48,406 fix, 48,692 ECO
+     - 7,042 base, 7,044 fix, 7,085 ECO

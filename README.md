@@ -8,16 +8,19 @@ returns two decisions with two extrinsic LLRs, sustained at 1.8 Gb/s. Twelve
 32x46 SRAMs hold the traceback and four 64x28 SRAMs delay the samples to
 match it. A four-phase register port on `clk_cfg` configures it.
 
-The block is released in two revisions on one outline. The base is the
-design as frozen. The ECO revision adds two late changes, made as an ECO on
-the base's routed database: a run limit of two transitions in the two bit
-positions either side of each codeword boundary, and `CTRL[1]`
-(`llr_scale`), which scales the extrinsic LLRs by 3/4 before their clamp.
-The base suits the drive maker's present code. The ECO revision waits for
-the drive maker to qualify the revised code and for the decoder's owners to
-approve the scaling.
+The block is released in two revisions on one outline, each made as an ECO on
+the routed database of the base as frozen. The fixed base adds the
+error-energy fix: the base restarted its error monitor's sum only after a
+pair with `smp_last`, so a sector cut short by `smp_first` added its energy to
+that of the next sector. The ECO revision adds the same fix and two late
+changes: a run limit of two transitions in the two bit positions either side
+of each codeword boundary, and `CTRL[1]` (`llr_scale`), which scales the
+extrinsic LLRs by 3/4 before their clamp. The fixed base suits the drive
+maker's present code. The ECO revision waits for the drive maker to qualify
+the revised code and for the decoder's owners to approve the scaling. The
+base as frozen is kept only as the database that both start from.
 
-![Routed layout of the base](doc/images/routed.png)
+![Routed layout of the base, which both revisions keep](doc/images/routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
@@ -26,56 +29,60 @@ review findings in `doc/design_review.rst`, the verification in
 
 ## Targets and results
 
-Both revisions were built from a clean checkout of commit a640653 with an
+Both revisions were built from a clean checkout of commit fe359fd with an
 empty build folder by `make signoff SIGNOFF_FLAGS=--release` (run
-`release-1.0`): the base through the whole flow, the ECO revision by the
-functional ECO on the base's routed database. Sign-off (`signoff run
---release`) and the project's own checks ran on each. Timing through the
-SRAMs rests on their typical-only views with a 10% derate, so those paths
-are estimates.
+`release-1.1`): the base through the whole flow, the fixed base and the ECO
+revision by their functional ECOs on the base's routed database. Sign-off
+(`signoff run --release`) and the project's own checks ran on each released
+revision. Timing through the SRAMs rests on their typical-only views with a
+10% derate, so those paths are estimates.
 
-| Target | Limit | Base | ECO revision |
+| Target | Limit | Fixed base | ECO revision |
 |---|---|---|---|
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable |
 | Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s |
 | Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles |
-| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.5 ps func, +451.4 ps shift | +38.7 ps func, +426.8 ps shift |
+| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.5 ps func, +451.4 ps shift | +38.9 ps func, +426.7 ps shift |
 | Hold at SS, TT and FF | slack at least 0 | +9.8 ps (FF) | +9.7 ps (FF) |
-| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.7 ps latest, 269.6 ps mean at SS |
-| Clock skew, clk_det | at most 80 ps | 30.0 ps at SS, 24.2 at TT, 24.7 at FF | 30.1 ps at SS |
-| Port registers against the mean arrival | within 55 ps | 12.7 ps | 12.7 ps |
+| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.8 ps latest, 269.7 ps mean at SS |
+| Clock skew, clk_det | at most 80 ps | 30.0 ps at SS, 24.2 at TT, 24.7 at FF | 30.1 ps at SS, 24.2 at TT, 24.8 at FF |
+| Port registers against the mean arrival | within 55 ps | 12.7 ps | 12.6 ps |
 | Clock-pin slew at TT | at most 60 ps | 39.8 ps | 43.1 ps |
-| Placed cells | about 48,000 | 48,396 (248 clock, 1,007 hold buffers) | 48,682 |
-| ECO cells added and moved | at most 400 | . | 338 added, 0 moved (52 removed, 0 resized, 991 nets rerouted) |
-| Macros and clock tree in the ECO | unchanged | . | frozen check passed, 53 new flops on existing leaves |
+| Placed cells | about 48,000 | 48,406 (248 clock, 1,007 hold buffers) | 48,692 |
+| ECO cells added and moved | at most 400 | 10 added, 0 moved (0 removed, 0 resized, 24 nets rerouted) | 348 added, 0 moved (52 removed, 0 resized, 983 nets rerouted) |
+| Macros and clock tree in the ECO | unchanged | frozen check passed, 3 new flops on existing leaves | frozen check passed, 56 new flops on existing leaves |
 | Die area | 16,600 to 16,700 um2 | 16,656.8 um2 (182.52 x 91.26 um) | the same |
 | Utilization | 46% at the start | 45.9% at floorplan, 51.6% final | 51.9% final |
-| SLVT share | at most 32% | 5.1% of 48,396 cells | 5.1% of 48,682 cells |
+| SLVT share | at most 32% | 5.1% of 48,406 cells | 5.1% of 48,692 cells |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
 | Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% |
 | Power, sustained workload at TT | . | 82.4 mW | 82.5 mW |
 | DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
-| Mutants | 85% and 70% caught | 93.3% and 95% | 90.0% and 95% |
-| Scan shift through every chain | every chain | 8 chains of 6,782 flops, all pass | 8 chains of 6,835 flops, all pass |
+| Mutants | 85% and 70% caught | 93.3% and 95% | 93.3% and 95% |
+| Scan shift through every chain | every chain | 8 chains of 6,785 flops, all pass | 8 chains of 6,838 flops, all pass |
 | Four-state reset check | no unknown output | pass | pass |
+| Sector-start testbench | pass, and fail with the write one cycle early | pass; the early run fails (CI run at the same commit) | pass; the early run fails (CI run at the same commit) |
 
-Both revisions are signed off at these targets in run `release-1.0`, with
-nothing pending. The run record is `runs/release-1.0.rst`; the ECO's earlier
+Both revisions are signed off at these targets in run `release-1.1`, with
+nothing pending for either. The base as frozen ended SIGNOFF OPEN in the same
+run: it fails the cut-sector bench run, and with it its coverage, mutant and
+gate-level checks, which `signoff/pending` lists. Its layout checks passed as
+in release 1.0. The run record is `runs/release-1.1.rst`, and the earlier
 runs, failed ones included, are in `runs/runs.rst`. The figures of each
 configuration are recorded in `runs/signoff.csv`.
 
 What stays open is written in the run record and the documents, mainly:
 the revised code and the scaling await the drive maker's and the decoder's
-owners' approval; the SRAM views are typical only; a sector cut short by
-`smp_first` and a `CTRL` write in the cycle that a sector's first pair is
-taken are specified but reached by no test (review findings R20 to R22);
-and the hand-off constraints hold at SS, with the other corners' insertion
-delays given in the integration notes.
+owners' approval; the SRAM views are typical only; no test starts a sector
+during a pad run or writes `CLEAR`, and a commit or `CW_LEN` write is not run
+taking effect at a sector that cuts another; the hand-off constraints hold at
+SS, with the other corners' insertion delays given in the integration notes.
 
 The RTL is frozen at commit 8321cc7 and the base's layout scripts with it,
 apart from the hand-off margins of the timing ECO stage (run
-`base-margins`). The late changes live only in `eco/`, applied to a copy.
+`base-margins`). The error-energy fix and the late changes live only in
+`eco/`, applied to copies.
 
 ## Running
 
@@ -88,23 +95,28 @@ The test command, which CI runs, is:
     make ci
 
 It runs sign-off's bench checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`) on both revisions, the flow through global placement with its
+`mutants`) on the base, the fixed base and the ECO revision (the base ends
+SIGNOFF PARTIAL with its open rows), the sector-start testbench on all three
+and its check with the write one cycle early, the flow through global
+placement with its
 checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), the equivalence of
 the placed netlist with the RTL, and `signoff run --early` on the placed DEF.
 
-`make signoff` builds both revisions from their sources to GDS, the ECO
-revision by `make eco-final` on the base's routed database, and runs the whole
-`signoff run` on `signoff/sova_detector.toml` and
-`signoff/sova_detector_eco.toml` and the project's own checks on each (scan
-shift through every chain, the four-state reset check, clock insertion and
-skew at every corner, SLVT share and the bench figures). Add
-`SIGNOFF_FLAGS=--release` for the release bars. It runs outside CI.
+`make signoff` builds the base from its sources to GDS and the two revisions
+by `make fix-final` and `make eco-final` on the base's routed database, and
+runs the whole `signoff run` on `signoff/sova_detector.toml`,
+`signoff/sova_detector_fix.toml` and `signoff/sova_detector_eco.toml`, the
+project's own checks on each (scan shift through every chain, the four-state
+reset check, clock insertion and skew at every corner, SLVT share and the
+bench figures) and the sector-start testbench. Add `SIGNOFF_FLAGS=--release`
+for the release bars of the two released revisions. It runs outside CI.
 
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
 `make cases` (the model's vectors), `make model-check`, `make quality`, `make
-place`, `make final` (to GDS), `make eco-final` (the ECO revision to GDS),
-`make eco-bench`, `make views` (the hand-off views of both revisions), `make
-check-views` and `make check-views-eco` (the hand-off constraints alone time
-every endpoint), `make margins`, `make picture`, `make picture-routed`, `make
+place`, `make final` (to GDS), `make fix-final` and `make eco-final` (the
+revisions to GDS), `make fix-bench`, `make eco-bench`, `make start-bench`,
+`make views` (the hand-off views of both released revisions), `make
+check-views-fix` and `make check-views-eco` (the hand-off constraints alone
+time every endpoint), `make margins`, `make picture`, `make picture-routed`, `make
 doc-images`. Keep `build/` a link to a folder outside the checkout.
