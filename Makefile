@@ -16,7 +16,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco final eco-final views check equivalence early picture picture-routed \
-    signoff own-checks-eco ci clean FORCE
+    signoff own-checks-eco ci check-released clean FORCE
 
 include tools/tools.mk
 include model/model.mk
@@ -267,6 +267,12 @@ ci: check-tools
 	$(MAKE) check
 	$(MAKE) equivalence
 	$(MAKE) early
+
+# Compare the routed databases of the released revisions with release 1.1
+# The base, the fixed base and the ECO revision must rebuild as released: their
+# final DEFs, header lines left out, against the digests recorded at fe359fd.
+check-released:
+	scripts/def_digests.sh build runs/release-1.1-defs.sha256
 
 # Draw the placed layout
 picture: $(BUILD)/placed.png

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Print the digest of each routed database, its final DEF without the header
+# lines, or compare them with a recorded list.
+# Usage: def_digests.sh BUILD_DIR [RECORD]
+# The header (VERSION to UNITS) ends before DIEAREA; what follows is the
+# layout itself. Each line names a revision, its DEF and its sha256. With a
+# record, every revision in it must be present and equal.
+set -o pipefail
+build=${1:?usage: def_digests.sh BUILD_DIR [RECORD]}
+record=${2:-}
+declare -A defs=([base]=flow/final.def [fix]=fix/flow/final.def [eco]=eco/flow/final.def)
+fail() { echo "def_digests: FAIL $*"; exit 1; }
+current=$(mktemp)
+trap 'rm -f "$current"' EXIT
+for revision in base fix eco; do
+    def=$build/${defs[$revision]}
+    if [ ! -s "$def" ]; then
+        [ -z "$record" ] && fail "no $def"
+        echo "$revision ${defs[$revision]} missing" >> "$current"
+        continue
+    fi
+    grep -q '^DIEAREA' "$def" || fail "$def has no DIEAREA line"
+    digest=$(sed -n '/^DIEAREA/,$p' "$def" | sha256sum | cut -d' ' -f1) || fail "cannot read $def"
+    echo "$revision ${defs[$revision]} $digest" >> "$current"
+done
+if [ -z "$record" ]; then
+    cat "$current"
+    exit 0
+fi
+[ -s "$record" ] || fail "no record $record"
+failed=0
+while read -r revision def digest; do
+    case $revision in ''|\#*) continue ;; esac
+    now=$(awk -v r="$revision" '$1 == r { print $3 }' "$current")
+    [ -n "$now" ] || fail "revision $revision of $record is not known"
+    if [ "$now" = "$digest" ]; then
+        echo "def_digests: $revision same as recorded ($digest)"
+    else
+        echo "def_digests: $revision DIFFERS: recorded $digest, now $now"
+        failed=$((failed + 1))
+    fi
+done < "$record"
+[ $failed -eq 0 ] || fail "$failed of the recorded databases differ"
+echo "def_digests: pass, every recorded database is unchanged"
