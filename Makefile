@@ -3,6 +3,8 @@
 TOP := sova_detector
 THREADS ?= 8
 RTL_LIST ?= rtl/files.f
+SDC_NAME ?= $(TOP)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 KEYS := $(BUILD)/keys
@@ -11,6 +13,7 @@ REPORTS := $(BUILD)/reports
 
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 export FLOW_DIR := $(BUILD)
+export SDC_NAME
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -25,6 +28,7 @@ include scripts/scripts.mk
 include eco/eco.mk
 include eco/fix.mk
 include tests/start.mk
+include fast/fast.mk
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 # Slow-corner views, for the equivalence check
@@ -49,12 +53,12 @@ define update_key
 endef
 
 # Synthesize
-$(KEYS)/synth.key: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/$(TOP)_func.sdc FORCE
+$(KEYS)/synth.key: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/$(SDC_NAME)_func.sdc FORCE
 	$(call update_key,$^,$(SYNTHESIS_VERSION) $(TOP))
 
 $(SYNTH_DIR)/$(TOP).v: $(KEYS)/synth.key
 	@mkdir -p $(LOGS)
-	$(SYNTHESIS) $(TOP) $(RTL_LIST) constraints/$(TOP)_func.sdc $(SYNTH_DIR) $(THREADS) 2>&1 | tee $(LOGS)/synth.log
+	$(SYNTHESIS) $(TOP) $(RTL_LIST) constraints/$(SDC_NAME)_func.sdc $(SYNTH_DIR) $(THREADS) 2>&1 | tee $(LOGS)/synth.log
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -75,12 +79,12 @@ $(eval $(call stage,macros,2_macros.odb,floorplan,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,pins,3_pins.odb,macros,$(BUILD)/2_macros.odb))
 $(eval $(call stage,pdn,4_pdn.odb,pins,$(BUILD)/3_pins.odb))
 $(eval $(call stage,scan_swap,5_scan.odb,pdn,$(BUILD)/4_pdn.odb))
-$(eval $(call stage,place,6_place.odb,scan_swap,$(BUILD)/5_scan.odb,flow/scan_stitch.tcl constraints/$(TOP)_func.sdc))
+$(eval $(call stage,place,6_place.odb,scan_swap,$(BUILD)/5_scan.odb,flow/scan_stitch.tcl constraints/$(SDC_NAME)_func.sdc))
 
-$(eval $(call stage,cts,7_cts.odb,place,$(BUILD)/6_place.odb,flow/corners.tcl constraints/$(TOP)_func.sdc))
-$(eval $(call stage,route_global,8_groute.odb,cts,$(BUILD)/7_cts.odb,flow/corners.tcl constraints/$(TOP)_func.sdc))
-$(eval $(call stage,route_detail,9_route.odb,route_global,$(BUILD)/8_groute.odb,flow/corners.tcl flow/routing.tcl constraints/$(TOP)_func.sdc))
-$(eval $(call stage,eco,final.odb,route_detail,$(BUILD)/9_route.odb,flow/corners.tcl flow/routing.tcl constraints/$(TOP)_func.sdc))
+$(eval $(call stage,cts,7_cts.odb,place,$(BUILD)/6_place.odb,flow/corners.tcl constraints/$(SDC_NAME)_func.sdc))
+$(eval $(call stage,route_global,8_groute.odb,cts,$(BUILD)/7_cts.odb,flow/corners.tcl constraints/$(SDC_NAME)_func.sdc))
+$(eval $(call stage,route_detail,9_route.odb,route_global,$(BUILD)/8_groute.odb,flow/corners.tcl flow/routing.tcl constraints/$(SDC_NAME)_func.sdc))
+$(eval $(call stage,eco,final.odb,route_detail,$(BUILD)/9_route.odb,flow/corners.tcl flow/routing.tcl constraints/$(SDC_NAME)_func.sdc))
 
 floorplan: $(BUILD)/4_pdn.odb
 place: $(BUILD)/6_place.odb
@@ -248,7 +252,7 @@ equivalence: $(BUILD)/6_place.odb
 
 # Run the early sign-off on the placed design
 early: $(BUILD)/6_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/6_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def
 
 # Run what CI runs: the bench checks of sign-off on every revision, the
 # sector-start bench with its check seen to fail, the flow

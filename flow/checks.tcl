@@ -8,7 +8,7 @@ foreach lib $kit_liberty { read_liberty $lib }
 set failures {}
 
 # Read the constraints, failing on any object that matches nothing
-with_output_to_variable sdc_log { read_sdc constraints/${top}_$mode.sdc }
+with_output_to_variable sdc_log { read_sdc constraints/${sdc_name}_$mode.sdc }
 puts -nonewline $sdc_log
 foreach line [split $sdc_log \n] {
     if {[regexp {WARNING STA-\d+\] .*(not found|does nothing)} $line]} {

@@ -28,7 +28,7 @@ proc read_corners {mode {corners {ss ff}}} {
             read_liberty -corner $corner $lib
         }
     }
-    read_sdc constraints/$::top\_$mode.sdc
+    read_sdc constraints/$::sdc_name\_$mode.sdc
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
 }

@@ -144,7 +144,7 @@ foreach port {clk_det clk_cfg} {
 
 # Time the tree and let the port budgets follow it
 set ::clock_tree_built 1
-read_sdc constraints/$top\_func.sdc
+read_sdc constraints/$sdc_name\_func.sdc
 free_scan_enable
 estimate_parasitics -placement
 report_corners cts_tree

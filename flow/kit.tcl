@@ -4,6 +4,9 @@ set top sova_detector
 set platform $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
 
+# Pick the constraints of the build: the base's, or a speed grade's
+set sdc_name [expr {[info exists ::env(SDC_NAME)] ? $::env(SDC_NAME) : $top}]
+
 # List the technology, cell and SRAM views
 set kit_lefs [list \
     $platform/lef/asap7_tech_1x_201209.lef \
@@ -29,7 +32,7 @@ lappend kit_liberty $platform/lib/NLDM/fakeram_32x46.lib $platform/lib/NLDM/fake
 # Load the libraries, a mode's constraints and the wire values for timing
 proc read_timing {mode} {
     foreach lib $::kit_liberty { read_liberty $lib }
-    read_sdc constraints/$::top\_$mode.sdc
+    read_sdc constraints/$::sdc_name\_$mode.sdc
     source $::platform/setRC.tcl
 }
 

@@ -1,0 +1,86 @@
+# Gallatin-SOVA detector, 1.0 GHz speed grade: the block implementation
+# specification's limits with clk_det at 1000 ps and 2.0 Gb/s
+kind = "block"
+kit = "asap7"
+
+# about 48,000 placed cells planned; the bar is twice that
+cells = 96000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+
+# macro power taken for static IR drop, scaled from 900 MHz to 1.0 GHz
+[power]
+macro_mw.fakeram_32x46 = 1.34
+macro_mw.fakeram7_64x28 = 1.0
+
+# crossings held to one clk_det period
+[timing]
+max_delay_ns = 1.0
+
+# clocks by mode
+[[timing.clock]]
+name = "clk_det"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# sample stream, equalizer adjacent: the same 450 ps outside as at 900 MHz
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# a priori and extrinsic streams, decoder across the die: the same 610 ps
+[[timing.port]]
+name = ["apr_*", "ext_*"]
+modes = ["func"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# register port
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# every port in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# sustained 2 bits a cycle at 1.0 GHz
+[[goal]]
+figure = "bench_throughput_mbps"
+min = 2000
+
+# the base's outline and pins, so the grade drops into the same place:
+# 182.52 x 91.26 um
+[[goal]]
+figure = "die_area_um2"
+min = 16600
+max = 16700
