@@ -5,10 +5,11 @@ set def_file $::env(CLOCK_DEF)
 set spef_file $::env(CLOCK_SPEF)
 set table_file $::env(CLOCK_TABLE)
 set platform $::env(PLATFORM_DIR)
+set sdc_file $::env(CLOCK_SDC)
 
 set insertion_limit 350.0
 set skew_limit 80.0
-set port_limit 55.0
+set port_limit $::env(CLOCK_PORT_LIMIT)
 
 set clock_ports {
     clk_det {
@@ -93,7 +94,7 @@ read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
 
 # Read the functional constraints with propagated clocks
 set ::clock_tree_built 1
-read_sdc constraints/sova_detector_func.sdc
+read_sdc $sdc_file
 
 # Read the parasitics, or estimate them from placement
 # A SPEF older than the DEF belongs to an earlier layout and is not used.

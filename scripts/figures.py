@@ -4,10 +4,10 @@
 import argparse
 import re
 import sys
+import tomllib
 
 SLVT_LIMIT_PCT = 32.0
 LATENCY_LIMIT_CYCLES = 140
-THROUGHPUT_GOAL_MBPS = 1800.0
 START_UTILIZATION_PCT = 46.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -68,11 +68,24 @@ def bench_figures(path):
     return float(figures["latency_cycles"]), float(figures["throughput_mbps"])
 
 
+def throughput_goal(path):
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except tomllib.TOMLDecodeError as error:
+        raise FigureError(f"{path} is no TOML file: {error}")
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "bench_throughput_mbps"]
+    if len(goals) != 1 or "min" not in goals[0]:
+        raise FigureError(f"{path} has no single throughput goal with a minimum")
+    return float(goals[0]["min"])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--bench-log", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--limits", required=True)
     args = parser.parse_args()
 
     try:
@@ -81,6 +94,8 @@ def main():
         masters, rows, units, text = read_def(args.def_file)
         print(f"figures: reading {args.bench_log}")
         latency, throughput = bench_figures(args.bench_log)
+        print(f"figures: reading the throughput goal from {args.limits}")
+        goal = throughput_goal(args.limits)
     except (OSError, FigureError) as error:
         print(f"figures: FAIL {error}")
         return 1
@@ -106,14 +121,14 @@ def main():
          slvt_pct <= SLVT_LIMIT_PCT),
         ("latency", f"{latency:.0f} cycles", f"<= {LATENCY_LIMIT_CYCLES}", latency <= LATENCY_LIMIT_CYCLES),
         ("utilization", f"{utilization_pct:.1f}%", f"{START_UTILIZATION_PCT:.0f}% at the start", None),
-        ("throughput", f"{throughput:.2f} Mb/s", f">= {THROUGHPUT_GOAL_MBPS:.0f}, a sign-off goal", None),
+        ("throughput", f"{throughput:.2f} Mb/s", f">= {goal:.0f}", throughput >= goal),
     ]
     print(f"{'figure':<12} {'value':<32} {'limit':<26} result")
     for name, value, limit, passed in results:
         result = "shown" if passed is None else ("pass" if passed else "FAIL")
         failed += passed is False
         print(f"{name:<12} {value:<32} {limit:<26} {result}")
-    print(f"figures: {'FAIL' if failed else 'pass'}, {failed} of 2 limits missed")
+    print(f"figures: {'FAIL' if failed else 'pass'}, {failed} of 3 limits missed")
     return 1 if failed else 0
 
 

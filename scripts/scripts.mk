@@ -12,6 +12,9 @@ CLOCK_SPEF_DIR ?= build/signoff/sova_detector/parasitics
 CLOCK_CORNERS := SS TT FF
 FIGURES_DEF ?= $(firstword $(wildcard build/flow/final.def) build/flow/6_place.def)
 FIGURES_BENCH_LOG ?= $(firstword $(wildcard build/bench/logs/workload.log) $(SCRIPTS_DIR)/bench/logs/workload.log)
+FIGURES_LIMITS ?= signoff/sova_detector.limits.toml
+CLOCK_SDC ?= constraints/sova_detector_func.sdc
+CLOCK_PORT_LIMIT ?= 55
 MARGINS_LAYOUT ?= build/flow/final.def
 MARGINS_SPEF_DIR ?= $(CLOCK_SPEF_DIR)
 MARGINS_CORNERS := SS FF
@@ -46,6 +49,7 @@ clock-report:
 	    echo "clock-report: $$corner corner, log in $(SCRIPTS_DIR)/clock/$$corner.log"; \
 	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
 	    CLOCK_TABLE=$(SCRIPTS_DIR)/clock/$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CLOCK_SDC=$(CLOCK_SDC) CLOCK_PORT_LIMIT=$(CLOCK_PORT_LIMIT) \
 	        openroad -exit -no_splash scripts/clock_report.tcl > $(SCRIPTS_DIR)/clock/$$corner.log 2>&1 \
 	        || failed=$$((failed + 1)); \
 	    grep '^clock_report:' $(SCRIPTS_DIR)/clock/$$corner.log \
@@ -82,7 +86,8 @@ figures:
 	    echo "figures: no workload log, running the workload"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench BENCH_RUNS=workload BENCH_DIR=$(SCRIPTS_DIR)/bench; \
 	fi
-	@python3 scripts/figures.py --def $(FIGURES_DEF) --bench-log $(FIGURES_BENCH_LOG) --platform $(PLATFORM_DIR)
+	@python3 scripts/figures.py --def $(FIGURES_DEF) --bench-log $(FIGURES_BENCH_LOG) --platform $(PLATFORM_DIR) \
+	    --limits $(FIGURES_LIMITS)
 
 # Run every check above, each even when another fails
 own-checks:
