@@ -73,3 +73,63 @@ fast-early: $(FAST_RTL_LIST)
 # Reset the grade's RTL in four states, as the base's own check does
 fast-reset-check: $(FAST_RTL_LIST)
 	+@$(MAKE) --no-print-directory reset-check RTL_LIST=$(FAST_RTL_LIST) SCRIPTS_DIR=build/scripts_fast
+
+# Write the sector-start bench at the grade's period
+# Its source fixes the clk_det half periods at 0.556 and 0.555 ns. The copy
+# takes 0.5 ns for both, and the rule stops unless each line is found once.
+FAST_START_DIR := $(FAST_DIR)/start
+FAST_START_TB := $(FAST_START_DIR)/sector_start_tb.sv
+FAST_START_BINARY := $(FAST_START_DIR)/verilator/$(START_TOP)
+
+$(FAST_START_TB): tb/sector_start_tb.sv
+	@mkdir -p $(@D)
+	@test "$$(grep -c '^ *#0\.556 clk_det = 1.b1;$$' $<)" = 1 && test "$$(grep -c '^ *#0\.555 clk_det = 1.b0;$$' $<)" = 1 \
+	    || { echo "fast: the clk_det half periods of $< are not as expected"; exit 1; }
+	@sed -e 's/#0\.556 clk_det = /#0.5 clk_det = /' -e 's/#0\.555 clk_det = /#0.5 clk_det = /' $< > $@.new
+	@mv $@.new $@
+	@echo "fast: wrote $@ with clk_det at $(FAST_PERIOD_NS) ns"
+
+$(FAST_START_BINARY): $(FAST_START_TB) tb/sova_cfg_checker.sv $(FAST_RTL_LIST)
+	@command -v verilator > /dev/null || { echo "fast-start-bench: verilator not found"; exit 1; }
+	@echo "building $(START_TOP) on the grade's RTL at $(FAST_PERIOD_NS) ns"
+	@verilator --binary --timing -Wno-fatal --assert --top-module $(START_TOP) \
+	  -f $(FAST_RTL_LIST) $(sort $(wildcard $(FAST_SRC)/sim/*.sv)) tb/sova_cfg_checker.sv $(FAST_START_TB) \
+	  -Mdir $(FAST_START_DIR)/verilator -o $(START_TOP) -j $(THREADS) > $(FAST_START_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(FAST_START_DIR)/build.log; exit 1; }
+
+.PHONY: fast-start-bench fast-start-bench-early own-checks-fast
+
+# Run the sector-start bench on the grade, pass only on a closing BENCH PASS
+fast-start-bench: $(FAST_START_BINARY)
+	@echo "run fast: +cases=tests/cases +seed=$(START_SEED)"
+	@$(FAST_START_BINARY) +cases=tests/cases +seed=$(START_SEED) > $(FAST_START_DIR)/run.log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v '^- ' $(FAST_START_DIR)/run.log | grep -v '^[[:space:]]*$$' | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(FAST_START_DIR)/run.log; then \
+	    echo "  pass, $$(grep -m 1 '^summary: ' $(FAST_START_DIR)/run.log | sed 's/^summary: //')"; \
+	else \
+	    echo "  FAIL: exit status $$status, $$last, log in $(FAST_START_DIR)/run.log"; exit 1; \
+	fi
+
+# Move the R22 write one cycle early, pass only where the output check fails
+fast-start-bench-early: $(FAST_START_BINARY)
+	@echo "run fast: +cases=tests/cases +seed=$(START_SEED) +early=1"
+	@$(FAST_START_BINARY) +cases=tests/cases +seed=$(START_SEED) +early=1 > $(FAST_START_DIR)/early.log 2>&1; \
+	placed=$$(grep -m 1 'R22: CTRL write in cycle' $(FAST_START_DIR)/early.log | sed 's/.*R22: //'); \
+	result=$$(grep -m 1 '^BENCH ' $(FAST_START_DIR)/early.log); \
+	echo "  placement: $${placed:-not reached}"; \
+	echo "  result: $${result:-no result line}"; \
+	if [ -n "$$placed" ] && echo "$$result" | grep -q '^BENCH FAIL R22: output pair'; then \
+	    echo "  fails as expected"; \
+	else \
+	    echo "  UNEXPECTED: the R22 output check did not fail, log in $(FAST_START_DIR)/early.log"; exit 1; \
+	fi
+
+# Run the project's own checks on the grade, with its period, limits and port offset
+own-checks-fast: $(FAST_RTL_LIST)
+	$(MAKE) --no-print-directory fast-bench
+	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_fast RTL_LIST=$(FAST_RTL_LIST) \
+	    SCAN_NETLIST=$(FAST_BUILD)/final.v CLOCK_DEF=$(FAST_BUILD)/final.def \
+	    CLOCK_SPEF_DIR=build/signoff/sova_detector_fast/parasitics CLOCK_SDC=constraints/sova_detector_fast_func.sdc \
+	    CLOCK_PORT_LIMIT=50 FIGURES_DEF=$(FAST_BUILD)/final.def FIGURES_BENCH_LOG=$(FAST_BENCH_DIR)/logs/workload.log \
+	    FIGURES_LIMITS=signoff/sova_detector_fast.limits.toml
