@@ -176,8 +176,8 @@ endef
 
 .PHONY: views-base views-eco check-views check-views-eco
 
-# The released revisions are the fixed base and the ECO revision
-views: views-fix views-eco
+# The released revisions are the fixed base, the ECO revision and the grade
+views: views-fix views-eco views-fast
 
 views-base: $(BUILD)/final.gds
 	$(call write_views,$(BUILD))
@@ -210,7 +210,7 @@ define check_views
 	    for role in reference handoff; do \
 	        log=$(1)/views_check/$${mode}_$$role.log; \
 	        echo "check-views: $$mode mode, $$role session, log in $$log"; \
-	        if [ $$role = reference ]; then read_sdc=constraints/$(TOP)_$$mode.sdc; else read_sdc=$$sdc; fi; \
+	        if [ $$role = reference ]; then read_sdc=constraints/$(SDC_NAME)_$$mode.sdc; else read_sdc=$$sdc; fi; \
 	        HANDOFF_ROLE=$$role HANDOFF_MODE=$$mode HANDOFF_VIEWS=$(1)/views HANDOFF_SDC=$$read_sdc \
 	        HANDOFF_SLACKS=$(1)/views_check/$${mode}_$$role.txt \
 	        HANDOFF_REFERENCE=$(1)/views_check/$${mode}_reference.txt \
@@ -255,8 +255,10 @@ early: $(BUILD)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def
 
 # Run what CI runs: the bench checks of sign-off on every revision, the
-# sector-start bench with its check seen to fail, the flow
-# through global placement with its checks, equivalence and the early sign-off
+# sector-start bench with its check seen to fail, and for the base and the
+# grade the flow through global placement with its checks, equivalence and the
+# early sign-off. The grade's RTL is the fixed base's, whose bench checks run
+# above; the grade's own runs at 1.0 ns are left to make signoff.
 ci: check-tools
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/ci
@@ -271,6 +273,9 @@ ci: check-tools
 	$(MAKE) check
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) fast-check
+	$(MAKE) fast-equivalence
+	$(MAKE) fast-early
 
 # Compare the routed databases of the released revisions with release 1.1
 # The base, the fixed base and the ECO revision must rebuild as released: their
@@ -305,23 +310,29 @@ own-checks-eco: $(ECO_RTL_LIST)
 	    CLOCK_SPEF_DIR=build/signoff/$(TOP)_eco/parasitics FIGURES_DEF=$(ECO_BUILD)/final.def \
 	    FIGURES_BENCH_LOG=$(ECO_BENCH_DIR)/logs/workload.log
 
-# Build both revisions to GDS and sign both off
-# Every step runs even when one before it fails. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# Build every configuration to GDS and sign each off
+# The fixed base, the ECO revision and the 1.0 GHz grade are released. Every
+# step runs even when one before it fails. SIGNOFF_FLAGS=--release applies the
+# release bars. The last step compares the three 900 MHz databases with
+# release 1.1.
 SIGNOFF_FLAGS ?=
 
 # The base as frozen keeps the open rows of signoff/pending, so it is run
 # without the release bars and passes when it ends SIGNOFF OPEN.
-signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-final
 	@failed=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=$$((failed + 1)); \
 	signoff run signoff/$(TOP)_fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-fix || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks-fast || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory start-bench || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 7 steps failed"; \
+	$(MAKE) --no-print-directory fast-start-bench || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-released || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 11 steps failed"; \
 	test $$failed -eq 0
 
 clean:

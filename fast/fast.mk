@@ -133,3 +133,12 @@ own-checks-fast: $(FAST_RTL_LIST)
 	    CLOCK_SPEF_DIR=build/signoff/sova_detector_fast/parasitics CLOCK_SDC=constraints/sova_detector_fast_func.sdc \
 	    CLOCK_PORT_LIMIT=50 FIGURES_DEF=$(FAST_BUILD)/final.def FIGURES_BENCH_LOG=$(FAST_BENCH_DIR)/logs/workload.log \
 	    FIGURES_LIMITS=signoff/sova_detector_fast.limits.toml
+
+.PHONY: views-fast check-views-fast
+
+# Write and check the grade's hand-off views
+views-fast: $(FAST_RTL_LIST)
+	+$(FAST_MAKE) views-base
+
+check-views-fast: $(FAST_RTL_LIST)
+	+$(FAST_MAKE) check-views

@@ -10,7 +10,7 @@ foreach lib [corner_liberty $corner] {
 }
 read_spef $flow_dir/views/$top.spef
 set ::clock_tree_built 1
-read_sdc constraints/$top\_func.sdc
+read_sdc constraints/$sdc_name\_func.sdc
 
 # Report the arrival at every flop and SRAM
 # The clock ports keep the constraints' driving cell, so the figures count

@@ -20,7 +20,7 @@ read_spef $views/$top.spef
 # write_timing_model would count the assumed driver into every arc from an
 # input, so the parent adds its own drivers instead.
 set ::clock_tree_built 1
-set sdc [open constraints/$top\_func.sdc]
+set sdc [open constraints/$sdc_name\_func.sdc]
 set kept [open $work/$top\_func_model.sdc w]
 while {[gets $sdc line] >= 0} {
     if {![string match "set_driving_cell*" [string trim $line]]} {
