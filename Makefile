@@ -120,17 +120,26 @@ $(ECO_CORE): $(ECO_KEYS)/eco_core.key
 	$(SYNTHESIS) llr_output_core $(ECO_BUILD)/core/files.f flow/eco_scale.sdc $(ECO_BUILD)/core $(THREADS) \
 	    2>&1 | tee $(ECO_LOGS)/eco_core.log
 
-$(ECO_KEYS)/eco_plan.key: $(KEYS)/eco.key $(ECO_KEYS)/eco_core.key $(ECO_KEYS)/synth.key flow/eco_plan.py \
-    flow/eco_netlist.py FORCE
-	$(call update_key,$^,eco plan)
+# Apply the released edits
+# Up to release 1.1 the plan's cell order followed the string hashing of its
+# Python process, so a new run can number its copies and gates differently and
+# route a different database. The edits of release 1.1 are therefore kept in
+# eco/eco_edits.tcl and applied as they are. make eco-plan writes a new plan
+# beside them, for a later change.
+$(ECO_KEYS)/eco_plan.key: $(KEYS)/eco.key eco/eco_edits.tcl FORCE
+	$(call update_key,$^,eco edits)
 
-$(ECO_BUILD)/eco_edits.tcl: $(ECO_KEYS)/eco_plan.key | $(BUILD)/final.odb $(ECO_CORE) $(ECO_DIR)/synth/$(TOP).v
-	@mkdir -p $(ECO_LOGS)
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_KEYS)/eco_plan.key | $(BUILD)/final.odb $(ECO_DIR)/synth/$(TOP).v
+	@mkdir -p $(@D)
+	cp eco/eco_edits.tcl $@
+
+.PHONY: eco-plan
+eco-plan: $(BUILD)/final.odb $(ECO_CORE) $(ECO_DIR)/synth/$(TOP).v
+	@mkdir -p $(ECO_BUILD) $(ECO_LOGS)
 	python3 flow/eco_plan.py --changes boundary,scaling,energy --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
 	    --scale-core $(ECO_CORE) \
-	    --registers $(ECO_DIR)/synth/registers.tsv --edits $@.new --report $(ECO_BUILD)/eco_plan.json \
-	    2>&1 | tee $(ECO_LOGS)/eco_plan.log
-	mv $@.new $@
+	    --registers $(ECO_DIR)/synth/registers.tsv --edits $(ECO_BUILD)/eco_plan_new.tcl \
+	    --report $(ECO_BUILD)/eco_plan.json 2>&1 | tee $(ECO_LOGS)/eco_plan.log
 
 $(ECO_KEYS)/eco_change.key: $(ECO_KEYS)/eco_plan.key flow/eco_change.tcl flow/kit.tcl flow/corners.tcl \
     flow/routing.tcl constraints/$(TOP)_func.sdc FORCE

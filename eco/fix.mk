@@ -65,15 +65,21 @@ fix-synth: $(FIX_DIR)/synth/$(TOP).v
 # energy restart alone; the same ECO stage as the late changes applies them.
 FIX_BUILD := $(FIX_DIR)/flow
 
-$(FIX_KEYS)/eco_plan.key: $(KEYS)/eco.key $(FIX_KEYS)/synth.key flow/eco_plan.py flow/eco_netlist.py FORCE
-	$(call update_key,$^,fix plan)
+# Apply the released edits, as the ECO revision does
+# make fix-plan writes a new plan beside them.
+$(FIX_KEYS)/eco_plan.key: $(KEYS)/eco.key eco/fix_edits.tcl FORCE
+	$(call update_key,$^,fix edits)
 
 $(FIX_BUILD)/eco_edits.tcl: $(FIX_KEYS)/eco_plan.key | $(BUILD)/final.odb $(FIX_DIR)/synth/$(TOP).v
+	@mkdir -p $(@D)
+	cp eco/fix_edits.tcl $@
+
+.PHONY: fix-plan
+fix-plan: $(BUILD)/final.odb $(FIX_DIR)/synth/$(TOP).v
 	@mkdir -p $(FIX_BUILD) $(FIX_LOGS)
 	python3 flow/eco_plan.py --changes energy --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
-	    --registers $(FIX_DIR)/synth/registers.tsv --edits $@.new --report $(FIX_BUILD)/eco_plan.json \
-	    2>&1 | tee $(FIX_LOGS)/eco_plan.log
-	mv $@.new $@
+	    --registers $(FIX_DIR)/synth/registers.tsv --edits $(FIX_BUILD)/eco_plan_new.tcl \
+	    --report $(FIX_BUILD)/eco_plan.json 2>&1 | tee $(FIX_LOGS)/eco_plan.log
 
 $(FIX_KEYS)/eco_change.key: $(FIX_KEYS)/eco_plan.key flow/eco_change.tcl flow/kit.tcl flow/corners.tcl \
     flow/routing.tcl constraints/$(TOP)_func.sdc FORCE

@@ -190,14 +190,16 @@ class Netlist:
                 if direction == 'input' and pin in self.pins[instance]]
 
     def topological(self, cells):
-        cells = set(cells)
+        # Walk the cells in netlist order: a set's order follows the string
+        # hashing of the process, which made the plan differ from run to run.
+        members = set(cells)
         waiting = {}
         users = defaultdict(list)
         for cell in cells:
             count = 0
             for pin in self.inputs(cell):
                 driver = self.driver.get(self.pins[cell][pin])
-                if driver and driver[0] in cells:
+                if driver and driver[0] in members:
                     count += 1
                     users[driver[0]].append(cell)
             waiting[cell] = count
@@ -210,8 +212,8 @@ class Netlist:
                 waiting[user] -= 1
                 if waiting[user] == 0:
                     ready.append(user)
-        if len(order) != len(cells):
-            raise RuntimeError(f'combinational loop among {len(cells) - len(order)} cells')
+        if len(order) != len(members):
+            raise RuntimeError(f'combinational loop among {len(members) - len(order)} cells')
         return order
 
     def simulate(self, seed=1, forced=None):
