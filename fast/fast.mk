@@ -142,3 +142,31 @@ views-fast: $(FAST_RTL_LIST)
 
 check-views-fast: $(FAST_RTL_LIST)
 	+$(FAST_MAKE) check-views
+
+# Report the grade's threshold plan
+THRESHOLD_DIR := build/scripts_fast/threshold
+THRESHOLD_DEF ?= $(FAST_BUILD)/final.def
+THRESHOLD_SPEF_DIR ?= build/signoff/sova_detector_fast/parasitics
+THRESHOLD_SDC ?= constraints/sova_detector_fast_func.sdc
+THRESHOLD_CORNERS := SS FF
+THRESHOLD_THREADS ?= 4
+
+.PHONY: threshold-report
+
+threshold-report:
+	@mkdir -p $(THRESHOLD_DIR)
+	@rm -f $(THRESHOLD_DIR)/*.txt build/scripts_fast/threshold_report.txt
+	@failed=0; \
+	for corner in $(THRESHOLD_CORNERS); do \
+	    echo "threshold-report: $$corner corner, log in $(THRESHOLD_DIR)/$$corner.log"; \
+	    THRESHOLD_CORNER=$$corner THRESHOLD_DEF=$(THRESHOLD_DEF) THRESHOLD_SPEF_DIR=$(THRESHOLD_SPEF_DIR) \
+	    THRESHOLD_SDC=$(THRESHOLD_SDC) THRESHOLD_TABLE=$(THRESHOLD_DIR)/$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	        openroad -exit -no_splash -threads $(THRESHOLD_THREADS) scripts/threshold_report.tcl 2>&1 \
+	        | tee $(THRESHOLD_DIR)/$$corner.log | grep --line-buffered '^threshold_report:'; \
+	    if [ $${PIPESTATUS[0]} -ne 0 ] || [ ! -s $(THRESHOLD_DIR)/$$corner.txt ]; then \
+	        echo "threshold-report: $$corner FAILED"; failed=$$((failed + 1)); \
+	    fi; \
+	    if [ -f $(THRESHOLD_DIR)/$$corner.txt ]; then cat $(THRESHOLD_DIR)/$$corner.txt >> build/scripts_fast/threshold_report.txt; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "threshold-report: FAIL at $$failed corners"; exit 1; fi; \
+	echo "threshold-report: done, table in build/scripts_fast/threshold_report.txt"
