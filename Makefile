@@ -320,20 +320,32 @@ own-checks-eco: $(ECO_RTL_LIST)
 	    FIGURES_BENCH_LOG=$(ECO_BENCH_DIR)/logs/workload.log
 
 # Build every configuration to GDS and sign each off
-# The fixed base, the ECO revision and the 1.0 GHz grade are released. Every
-# step runs even when one before it fails. SIGNOFF_FLAGS=--release applies the
-# release bars. The last step compares the three 900 MHz databases with
-# release 1.1.
+# The fixed base, the ECO revision and the 1.0 GHz grade are released. The
+# four sign-off runs go two at a time, each with SIGNOFF_JOBS cores and its log
+# in build/signoff/NAME.log. Every step runs even when one before it fails.
+# SIGNOFF_FLAGS=--release applies the release bars. The last step compares the
+# three 900 MHz databases with release 1.1.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 # The base as frozen keeps the open rows of signoff/pending, so it is run
 # without the release bars and passes when it ends SIGNOFF OPEN.
 signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-final
-	@failed=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=$$((failed + 1)); \
-	signoff run signoff/$(TOP)_fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	@mkdir -p build/signoff; \
+	failed=0; \
+	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" -j $(SIGNOFF_JOBS) > $$log 2>&1; }; \
+	show() { log=build/signoff/$$(basename $$1 .toml).log; echo "signoff: $$1, log in $$log"; tail -n 1 $$log; }; \
+	run signoff/$(TOP).toml & first=$$!; \
+	run signoff/$(TOP)_fix.toml $(SIGNOFF_FLAGS) & second=$$!; \
+	wait $$first || failed=$$((failed + 1)); \
+	wait $$second || failed=$$((failed + 1)); \
+	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) & first=$$!; \
+	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) & second=$$!; \
+	wait $$first || failed=$$((failed + 1)); \
+	wait $$second || failed=$$((failed + 1)); \
+	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG); do \
+	    show $$config; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-fix || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
