@@ -208,6 +208,56 @@ if {$corner eq "SS"} {
     say [format "SLVT share %.1f%% of %d cells against the %.0f%% cap, headroom %d cells" \
         [expr {100.0 * $slvt / $cells}] $cells $slvt_cap $headroom]
 
+    # Trace the logic ahead of each register family
+    # A family is a register's hierarchy and name with the indexes dropped.
+    # Logic that feeds several families counts in each, so the rows overlap.
+    puts "threshold_report: $corner tracing the logic ahead of each register family"
+    set cones {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(SDF|DFF)} $master_name]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        regsub {\$.*$} $name {} name
+        regsub -all {\[\d+\]} $name {} family
+        set seen {}
+        set queue {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE CLK} && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set cell [$driver getInst]
+                set cell_master [[$cell getMaster] getName]
+                if {[[$cell getMaster] isBlock] || [is_flop $cell_master] || [dict exists $seen [$cell getName]]} continue
+                dict set seen [$cell getName] [threshold $cell_master]
+                foreach input [$cell getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+                }
+            }
+        }
+        if {![dict exists $cones $family]} { dict set cones $family {} }
+        dict set cones $family [dict merge [dict get $cones $family] $seen]
+    }
+    if {[dict size $cones] == 0} { stop "no register family found in $def_file" }
+    set families {}
+    dict for {family members} $cones {
+        set counts {LVT 0 RVT 0 SLVT 0}
+        foreach vt [dict values $members] { dict incr counts $vt }
+        lappend families [list $family [dict size $members] {*}[dict values $counts]]
+    }
+    say ""
+    say "Logic ahead of each register family, the 25 with the most SLVT cells"
+    say [format "%-52s %7s %7s %7s %7s %7s" family cells LVT RVT SLVT "SLVT %"]
+    foreach entry [lrange [lsort -integer -decreasing -index 4 $families] 0 24] {
+        lassign $entry family size lvt rvt slvt
+        say [format "%-52s %7d %7d %7d %7d %7.1f" $family $size $lvt $rvt $slvt \
+            [expr {$size ? 100.0 * $slvt / $size : 0.0}]]
+    }
+
     # Time the hold buffer outputs
     puts "threshold_report: $corner timing the hold buffers"
     if {[llength $hold_buffers] == 0} { stop "no hold buffers (instance names hold*) in $def_file" }
