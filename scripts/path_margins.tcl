@@ -6,7 +6,7 @@ set spef_file $::env(MARGINS_SPEF)
 set table_file $::env(MARGINS_TABLE)
 set paths_file $::env(MARGINS_PATHS)
 set platform $::env(PLATFORM_DIR)
-set sdc_file constraints/sova_detector_func.sdc
+set sdc_file [expr {[info exists ::env(MARGINS_SDC)] ? $::env(MARGINS_SDC) : "constraints/sova_detector_func.sdc"}]
 
 # Name the timing groups by start cells and end pins
 # A "-" leaves that side open. An open end skips the scan pins (SI, SE),
