@@ -210,3 +210,13 @@ macros are estimates.
      - 0
      - 48,396 base, 48,406 fix, 48,692 ECO
      - 7,042 base, 7,044 fix, 7,085 ECO
+   * - ``fast-groups``
+     - the commit that adds ``scripts/fast_groups.tcl`` (layout of fe359fd)
+     - timing session on the released layout
+     - -71.5 (clk_det at 1000 ps)
+     - -17,104.8
+     - not timed
+     - not read (released layout)
+     - not run
+     - 48,406
+     - not measured

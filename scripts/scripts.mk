@@ -99,3 +99,26 @@ own-checks:
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The routed layout, its SS parasitics and the grade's constraints
+GROUPS_DIR := build/scripts_fast/groups
+GROUPS_DEF ?= build/fix/flow/final.def
+GROUPS_SPEF ?= build/signoff/sova_detector_fix/parasitics/SS.spef
+GROUPS_SDC = constraints/sova_detector_fast_func.sdc
+GROUPS_THREADS ?= 4
+
+.PHONY: fast-groups
+
+# Group the grade's failing endpoints
+# One SS session; the table and each group's worst path go to GROUPS_DIR.
+fast-groups:
+	@mkdir -p $(GROUPS_DIR)
+	@rm -f $(GROUPS_DIR)/groups.txt $(GROUPS_DIR)/groups.paths
+	@echo "fast-groups: log in $(GROUPS_DIR)/groups.log"
+	@GROUPS_DEF=$(GROUPS_DEF) GROUPS_SPEF=$(GROUPS_SPEF) GROUPS_SDC=$(GROUPS_SDC) \
+	GROUPS_TABLE=$(GROUPS_DIR)/groups.txt GROUPS_PATHS=$(GROUPS_DIR)/groups.paths PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -threads $(GROUPS_THREADS) -exit -no_splash scripts/fast_groups.tcl 2>&1 \
+	    | tee $(GROUPS_DIR)/groups.log | grep --line-buffered '^fast_groups:'; \
+	if [ $${PIPESTATUS[0]} -ne 0 ] || ! grep -q '^fast_groups: done' $(GROUPS_DIR)/groups.log; then \
+	    echo "fast-groups: FAIL, log in $(GROUPS_DIR)/groups.log"; exit 1; fi; \
+	echo "fast-groups: done, table in $(GROUPS_DIR)/groups.txt, paths in $(GROUPS_DIR)/groups.paths"
