@@ -170,3 +170,10 @@ threshold-report:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "threshold-report: FAIL at $$failed corners"; exit 1; fi; \
 	echo "threshold-report: done, table in build/scripts_fast/threshold_report.txt"
+
+.PHONY: fast-picture
+
+# Draw the grade's routed layout for the documents
+fast-picture: $(FAST_RTL_LIST)
+	+$(FAST_MAKE) picture-routed
+	convert $(FAST_BUILD)/routed.png -resize 900x -colors 64 -strip doc/images/routed_fast.png
