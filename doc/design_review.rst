@@ -17,7 +17,9 @@ interface. The covers of R18 to R27 that name a bench run or a check
 passed in the release run ``release-1.0`` (the ECO revision's whole sign-off
 and ``make own-checks-eco``), apart from R20 to R22, which had no test
 then. The tests of release 1.1 reached R20 to R22 and gave R28 and R29. Their
-covers passed in the release run ``release-1.1``.
+covers passed in the release run ``release-1.1``. The review of the plan for
+the 1.0 GHz speed grade gave S1 to S5. Their covers passed in run
+``fast-dev-1`` and again in the release run ``release-1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +336,60 @@ covers passed in the release run ``release-1.1``.
      - Case ``cuts`` in both revisions, with the counters and ``ERR`` read
        against the model after its full pad run and at the end; model
        self-test of cut sectors (``make model-check``)
+   * - S1
+     - The trial that gained 160 ps ran from ``table_select_q[2]`` to
+       ``u_error1.magnitude_q[113]``, in the branch errors of the branch
+       metrics, on the sample-to-LLR path, while the sibling endpoint
+       ``magnitude_q[23]`` behind the untreated ``table_select_q[3]`` kept
+       about -75 ps at 1000 ps. The error monitor's own worst path
+       (``capture_bits_q[4]`` to ``error_q[17]``) had no trial.
+     - serious
+     - Families are named by unit, and a family counts as closed only when
+       every endpoint is. The branch errors of both units and the error
+       monitor are separate groups.
+     - Run ``fast-groups`` (each family a row of its own); the grade's
+       sign-off, whose setup check covers every endpoint (worst +37.0 ps at
+       SS, at ``u_error0.magnitude_q[102]``)
+   * - S2
+     - The group table of the plan missed the ACS restart (+58.8 ps at
+       1111 ps, -52.2 ps at 1000 ps) and the LLR address (+67.1 ps, -43.9 ps),
+       and the timing ECO stopped at +25 ps, so many more endpoints lie under
+       +111 ps.
+     - serious
+     - The released database is timed at 1000 ps first, and every failing
+       endpoint is grouped by unit with the means and SLVT count of its group.
+     - Run ``fast-groups`` (``make fast-groups``), committed as a run record
+   * - S3
+     - The latency cap is 140 cycles and the bench measures 139, so one
+       stage can be added on the sample-to-LLR path, but two on-path families
+       miss by about 75 and 44 ps and one stage serves only one.
+     - serious
+     - At most one stage on that path, given to the family that thresholds
+       and placement close worst; a stage ahead of the ACS moves the
+       delay-line distance from 134 to 135 entries. Thresholds, sizing and
+       placement closed every family, so no stage was added.
+     - Bench run ``test=workload`` at 1.0 ns: latency 139 cycles (sign-off
+       bench and ``make fast-bench``)
+   * - S4
+     - An SLVT scan flop's clock-to-output at FF is about 12 ps shorter than
+       RVT's, so the worst hold path (+9.8 ps between two ``bit_metric_q``
+       flops) and the SRAM data inputs (14.2 ps) fall under their targets if
+       their launch flops are swapped.
+     - serious
+     - Hold is budgeted with the threshold plan, the hold buffers are counted
+       with their setup cost, and the SRAM-input hold repair runs after the
+       swaps (specification, section Hold budget).
+     - The grade's sign-off, hold at FF +11.4 ps; ``make threshold-report``:
+       ``bit_metric_q`` scan paths +14.6 ps with RVT launch flops, SRAM inputs
+       +13.7 ps worst, 907 hold buffers with at least +53.7 ps of setup
+   * - S5
+     - The testbench takes its clock from ``+period_ns`` with a default of
+       1.111, and the project's own bench targets, power workload and figure
+       check did not add it, so they would read 1800.2 Mb/s and 900 MHz
+       activity.
+     - serious
+     - Every bench and power run of the grade is at 1.0 ns, and the figure
+       check takes its throughput goal from the limits it is given.
+     - The grade's sign-off bench and power at 1.0 ns (2000.0 Mb/s, 91.9 mW
+       at TT); ``make own-checks-fast`` (figures against 2000 Mb/s); the same
+       check fails the fixed base's 1.111 ns log (1800.18 Mb/s)

@@ -44,6 +44,38 @@ decoder's owners have not yet approved the scaling. Both approvals are
 outstanding at this hand-off. The interface document gives the register and
 the rule of each change, and the specification the algorithm.
 
+Speed grade
+~~~~~~~~~~~
+
+A third configuration, the 1.0 GHz grade ``sova_detector_fast``, has the
+fixed base's function at 2.0 Gb/s. It is laid out anew from RTL (``make
+fast-final``), with the fixed base's outline, pins, pin order, clock entry,
+SRAM places, supply grid and feed points, so it drops into the same place in
+your floorplan, and its views come from ``build/fast/flow``.
+
+==============================  ==============================  ==============================
+Item                            Fixed base and ECO revision     1.0 GHz grade
+==============================  ==============================  ==============================
+``clk_det``                     1111 ps, 900 MHz                1000 ps, 1.0 GHz
+Throughput                      1800.2 Mb/s                     2000.0 Mb/s
+Outside port budgets            450, 610 and 2500 ps            the same
+Port registers against the      within 55 ps                    within 50 ps
+mean arrival
+Crossing and reset bounds       1.1 ns                          1.0 ns
+``clk_cfg``, scan shift         200 MHz, 100 MHz                the same
+Function, latency               fixed base: 139 cycles          the fixed base's, 139 cycles
+Module, ports, outline, pins    as in the interface document    the same
+Netlist and placement           base database and its ECOs      its own, so not interchangeable
+                                                                cell for cell
+Power, sustained workload       82.4 mW at TT                   91.9 mW at TT
+==============================  ==============================  ==============================
+
+The grade's ``clk_det`` tree arrives at its port registers in 249 ps at SS,
+189 ps at TT and 158 ps at FF (sign-off run ``fast-dev-1``), within 1 ps of
+the 900 MHz revisions, so the same balancing serves all three. Use its own
+views and constraints, since its netlist, SPEF and timing models differ from
+the fixed base's.
+
 Outline and pins
 ----------------
 
@@ -171,13 +203,14 @@ estimate.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` writes the views of both revisions with the same commands,
-each from the revision's own routed database: the fixed base from
-``build/fix/flow/final.odb`` into ``build/fix/flow/views``, and the ECO
-revision from ``build/eco/flow/final.odb`` into ``build/eco/flow/views``.
-``make views-fix`` and ``make views-eco`` write one revision, ``make
-views-base`` the base as frozen, and ``ECO_VIEWS_FLOW`` points the ECO
-revision's at another folder. Each views folder contains:
+``make views`` writes the views of both revisions and the grade with the
+same commands, each from its own routed database: the fixed base from
+``build/fix/flow/final.odb`` into ``build/fix/flow/views``, the ECO revision
+from ``build/eco/flow/final.odb`` into ``build/eco/flow/views``, and the grade
+from ``build/fast/flow/final.odb`` into ``build/fast/flow/views``, with the
+grade's constraints. ``make views-fix``, ``make views-eco`` and ``make
+views-fast`` write one of them, ``make views-base`` the base as frozen, and
+``ECO_VIEWS_FLOW`` points the ECO revision's at another folder. Each views folder contains:
 
 =============================  ================================================
 File                           Content

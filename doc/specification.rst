@@ -957,3 +957,159 @@ The sign-off also counted 983 rerouted nets. A queue of per-sector scaling
 bits was rejected in favour of carrying the bit with every step, because a
 sector cut by ``smp_first`` can be a single pair long, so up to about 139
 sectors can be in flight.
+
+Speed grade: 1.0 GHz
+--------------------
+
+The block has a second speed grade, ``sova_detector_fast``, for drives that
+read at 2.0 Gb/s. It runs ``clk_det`` at 1000 ps and has the fixed base's
+function, the error-energy fix included from the first synthesis. What the
+SoC sees is the base's: the top module and its ports, the outline (182.52 x
+91.26 um), the pin sides and pin order, the clock entry at the south-west
+corner, ``clk_cfg`` at 200 MHz and scan shift at 100 MHz with the same chains
+by domain. The grade drops into the same place in the SoC floorplan.
+
+The grade is implemented from RTL and not as an ECO. ``make fast-final``
+applies ``eco/fix.patch`` to a copy of ``rtl/`` under ``build/fast/src``,
+synthesizes it against ``constraints/sova_detector_fast_func.sdc`` and runs
+the base's floorplan, macro, pin, power-grid, scan, placement, clock-tree,
+routing and timing-ECO scripts in ``build/fast/flow``. The scripts choose the
+constraints by ``SDC_NAME``, so the base's three released databases do not
+change. No grade patch of the RTL was needed (see Timing closure below), so
+the grade's RTL is the fixed base's and its latency stays 139 cycles.
+
+Budgets at 1000 ps
+~~~~~~~~~~~~~~~~~~
+
+The outside port budgets stay at the base's absolute times, because the
+equalizer and the decoder around the block do not get faster. The inside
+budget of a port path is the period less the outside budget and the 35 ps of
+setup uncertainty, so the whole 111 ps that the period loses comes out of the
+block's share.
+
+==========================================  ===========  ===========
+Item                                        900 MHz      1.0 GHz
+==========================================  ===========  ===========
+``clk_det`` period                          1111 ps      1000 ps
+setup uncertainty                           35 ps        35 ps
+sample inputs, outside                      450 ps       450 ps
+sample inputs, inside (period - 450 - 35)   626 ps       515 ps
+a priori in and LLRs out, outside           610 ps       610 ps
+a priori in and LLRs out, inside            466 ps       355 ps
+register port, outside (``clk_cfg``)        2500 ps      2500 ps
+scan ports in functional mode               555 ps       500 ps
+port registers against the mean arrival     55 ps        50 ps
+crossing and reset bound                    1.1 ns       1.0 ns
+throughput, back-to-back sectors            1800.2 Mb/s  2000.0 Mb/s
+macro power for the IR-drop analysis        1.2, 0.9 mW  1.34, 1.0 mW
+==========================================  ===========  ===========
+
+The port budgets count from the mean clock arrival at the registers. A port
+register clocked t later than the mean gains t on its input paths and loses t
+on its output paths, so its clock is held within 5% of the period of the mean,
+which is 50 ps at 1000 ps. The scan ports keep half a period in functional
+mode, as in the base. Each crossing and each reset pin is bounded by one
+``clk_det`` period, the shortest time a synchronizer's first stage waits for
+the next edge. At 1.0 ns the sustained workload moves 2 x (N - 1) bits in
+(N - 1) cycles, 2000.0 Mb/s, with no bubble to spare.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Timed at 1000 ps, the fixed base's released database fails at every endpoint
+with less than 111 ps of setup slack at 1111 ps: 715 endpoints, worst
+-71.5 ps, in 19 groups by unit and family (run ``fast-groups``). The worst are
+the error monitor (``capture_bits_q`` to ``error_q``, -71.5 ps, off the
+sample-to-LLR path), the branch errors of both branch-metric units
+(``table_select_q`` to ``magnitude_q``, -68.0 and -65.3 ps), the ACS
+recursion (-66.3 ps), the ACS restart (-52.2 ps) and the LLR address
+(-44.0 ps). The means are, in order, thresholds and sizing, then placement,
+then a pipeline stage. Wire delay is at most 2% of any group's worst path, so
+placement has little to give. Swapping the LVT and RVT cells on the failing
+paths to SLVT in that session, without sizing, closes 14 of the 19 groups on
+their own swaps, and all of them once 5,150 cells are swapped (15.7% SLVT),
+with only +0.3 ps left.
+Latency is 139 of at most 140 cycles, so one stage could be added on the
+sample-to-LLR path, and a stage ahead of the ACS would move the delay-line
+distance from 134 to 135 entries. The error monitor lies off that path and
+could take a stage freely.
+
+The grade's own synthesis at 1000 ps and the base's layout scripts closed
+every family without a stage, so none was added. Synthesis maps the logic
+onto all three thresholds with the period in view, and the placement, clock
+tree, global-route and timing-ECO repairs size and swap the cells of the paths
+that remain short. The first build (run ``fast-dev-1``) ended with +30.6 ps
+of setup at SS by the flow's own timing, and sign-off measured +37.0 ps
+(func, SS, with OCV) and +11.4 ps of hold at FF.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+At most 32% of the cells may be SLVT, about 15,600 of the grade's 48,755, and
+the ACS array and branch metrics alone hold more logic than that, so
+thresholds are given path by path and never unit by unit. The flops stay on
+the scan flop's RVT view (6,600 of 6,797) unless a repair picks a faster one
+for a late launch, and the clock tree uses SLVT buffers as in the base
+(242 cells). The logic is mapped by synthesis and repaired at each stage
+with all three thresholds open. The table counts the cells ahead of each
+register family on the grade's layout (``make threshold-report``, run
+``fast-dev-1``). A cell that feeds several families counts in each.
+
+=========================================  ======  =====  ==============================
+Logic ahead of                             Cells   SLVT   Why it is fast
+=========================================  ======  =====  ==============================
+branch errors, ``magnitude_q`` (unit 0)    4,146   19.9%  carry chains of the error sums
+branch errors, ``magnitude_q`` (unit 1)    4,232   18.5%  the same
+ACS decision records, ``dw_records_q``     4,727   18.6%  compare and select of the
+                                                          recursion
+ACS sums, ``sigma_q``                      3,906   16.9%  add of the recursion
+ACS selects, ``select_q``                  5,553   12.1%  compare of the recursion
+best-state tree (``group_q``, ``low_q``,   971     30.6%  three compare levels in one
+``high_q``, ``best_q``)                                   cycle
+error monitor (``capture_bits_q``,         117 to  20 to  squares and the energy sum
+``energy_q``, ``history_q``)               230     25%
+pass engines and reorder buffer            about   3.3 to memory-paced, slack to spare
+                                           2,400   3.8%
+=========================================  ======  =====  ==============================
+
+The whole grade is 7.8% SLVT (3,801 cells), against 5.1% in the base at
+900 MHz, which leaves about 11,800 cells of headroom under the cap. LVT holds
+8,927 cells and RVT the rest.
+
+Hold budget
+~~~~~~~~~~~
+
+Hold does not depend on the period, but an SLVT launch flop's
+clock-to-output at FF is about 12 ps shorter than RVT's, so each swap of a
+flop costs that much hold. The repairs swap only 105 flops to SLVT, and none
+of the tight hold paths in the table below is launched by one. Of the 748
+hold endpoints under 20 ps at FF, 27 have an SLVT launch flop. The timing
+ECO stage runs the SRAM-input hold repair after every other repair, so after
+the threshold swaps. Figures from ``make threshold-report`` on the grade's
+sign-off parasitics (run ``fast-dev-1``):
+
+==========================================  ===========================
+Item                                        1.0 GHz grade
+==========================================  ===========================
+worst hold at FF                            +11.4 ps (a table copy's
+                                            scan input)
+scan paths between ``bit_metric_q`` flops   +14.6 ps, RVT launch
+SRAM data inputs at FF                      +13.7 ps worst, 4 of 776
+                                            under the flow's 15 ps
+                                            target, none under 0
+hold buffers                                907 (base 1,007), 71.4 um2
+setup cost of the hold buffers              smallest setup slack through
+                                            one +53.7 ps at SS, none
+                                            under 50 ps
+==========================================  ===========================
+
+The four SRAM inputs under 15 ps remained after the stage's third and last
+round. They keep at least 13.7 ps at FF, which sign-off passes.
+
+Power
+~~~~~
+
+Dynamic power rises with the clock. The sustained workload at 1.0 ns draws
+91.9 mW at TT against the fixed base's 82.4 mW at 900 MHz, and the static
+drop with 1.34 mW per 32x46 and 1.0 mW per 64x28 macro is 1.39% on the worse
+rail, under the 2% limit (run ``fast-dev-1``).

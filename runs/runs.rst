@@ -211,7 +211,7 @@ macros are estimates.
      - 48,396 base, 48,406 fix, 48,692 ECO
      - 7,042 base, 7,044 fix, 7,085 ECO
    * - ``fast-groups``
-     - the commit that adds ``scripts/fast_groups.tcl`` (layout of fe359fd)
+     - 9ed79b9 (layout of fe359fd)
      - timing session on the released layout
      - -71.5 (clk_det at 1000 ps)
      - -17,104.8
@@ -220,3 +220,23 @@ macros are estimates.
      - not run
      - 48,406
      - not measured
+   * - ``fast-dev-1``
+     - d425c35 (sign-off row recorded at fe451a6)
+     - 1.0 GHz grade from RTL to GDS, whole sign-off (SIGNOFF PASS with ``--record``), own checks, threshold report, margins
+     - +37.0 (clk_det at 1000 ps)
+     - 0
+     - +11.4 (FF)
+     - 0 on every layer
+     - 0
+     - 48,755
+     - 7,107
+   * - ``rebuild-1.1``
+     - d425c35 and 9cd1084
+     - base, fixed base and ECO revision rebuilt and compared with release 1.1 (ECO revision differed, then equal with the released edits)
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged

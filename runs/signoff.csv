@@ -35,6 +35,22 @@ sova_detector_eco,setup_slack_ns,0.038884
 sova_detector_eco,synth_cells,44426
 sova_detector_eco,timed_endpoints,28996
 sova_detector_eco,wire_length_um,342403
+sova_detector_fast,bench_cycles,17483
+sova_detector_fast,bench_latency_cycles,139
+sova_detector_fast,bench_throughput_mbps,2000
+sova_detector_fast,cell_area_um2,7107.05
+sova_detector_fast,core_area_um2,16070.1
+sova_detector_fast,die_area_um2,16656.8
+sova_detector_fast,excepted_endpoints,1072
+sova_detector_fast,exceptions,14
+sova_detector_fast,hold_slack_ns,0.011386
+sova_detector_fast,max_delays_ns,1
+sova_detector_fast,period_ns,1
+sova_detector_fast,power_mw,91.851
+sova_detector_fast,setup_slack_ns,0.036964
+sova_detector_fast,synth_cells,44554
+sova_detector_fast,timed_endpoints,28776
+sova_detector_fast,wire_length_um,350115
 sova_detector_fix,bench_cycles,17420
 sova_detector_fix,bench_latency_cycles,139
 sova_detector_fix,bench_throughput_mbps,1800.18
