@@ -221,7 +221,7 @@ macros are estimates.
      - 48,406
      - not measured
    * - ``fast-dev-1``
-     - d425c35 (sign-off row recorded at fe451a6)
+     - d425c35 (layout; the sign-off row was recorded on it later)
      - 1.0 GHz grade from RTL to GDS, whole sign-off (SIGNOFF PASS with ``--record``), own checks, threshold report, margins
      - +37.0 (clk_det at 1000 ps)
      - 0
