@@ -666,3 +666,36 @@ What is not verified in the ECO revision
   are not reported here.
 * The points listed for the base under What is not verified apply to the ECO
   revision as well.
+
+1.0 GHz grade
+-------------
+
+The grade's RTL is the fixed base's, so it is verified by the same bench,
+vectors and runs, which are locked and unchanged since release 1.1. Every
+run of the grade takes ``+period_ns=1.0``: sign-off adds its clock's period to
+its own bench runs, ``make fast-bench`` sets it for the project's runs, and
+the power workload is that run's activity at 1.0 GHz. The figure check of
+``make own-checks-fast`` takes its throughput goal from the grade's limits
+(2000 Mb/s) and fails the fixed base's 1.111 ns workload log, which reads
+1800.18 Mb/s.
+
+======================================  =====================================
+Check                                   Grade, run ``fast-dev-1``
+======================================  =====================================
+sign-off bench, twelve runs at 1.0 ns   pass; 2000.0 Mb/s, latency 139 cycles
+coverage                                100% of lines, 99.7% of branches
+mutants                                 28 of 30 and 19 of 20 caught
+gate-level runs on the final netlist    pass
+scan shift, reset check, clock report,  pass (``make own-checks-fast``)
+figures
+sector-start testbench at 1.0 ns        pass; the early run fails at pair 512
+======================================  =====================================
+
+The sector-start testbench fixes ``clk_det`` at 1.111 ns in its source,
+which is locked. ``make fast-start-bench`` builds a copy under
+``build/fast/start`` with both half periods at 0.5 ns and stops unless each
+replaced line is found exactly once. With ``clk_cfg`` still at 5 ns, the
+register writes land on other ``clk_det`` cycles than at 1.111 ns (cycles
+190, 695, 1140 and 1525), and the bench places them against the same held
+and taken first pairs. Equivalence of the placed and the final netlist with
+the grade's RTL is checked as for the base.
