@@ -14,7 +14,7 @@ Ports
 ===============  ===  ====  =========  ==========================================================
 Port             Dir  Bits  Clock      Function
 ===============  ===  ====  =========  ==========================================================
-``clk_det``      in   1     .          detector clock, 900 MHz
+``clk_det``      in   1     .          detector clock, 900 MHz (1.0 GHz in the 1.0 GHz grade)
 ``rst_det_n``    in   1     async      detector reset, active low
 ``smp_valid``    in   1     clk_det    a sample pair is offered
 ``smp_ready``    out  1     clk_det    the detector takes the pair offered in this cycle
@@ -62,7 +62,8 @@ stream:
 * Every sample pair taken yields exactly one output pair, in order. Output
   pairs are never lost or repeated, whatever ``ext_ready`` does.
 * With ``ext_ready`` held high and both inputs offered every cycle, one pair
-  leaves every cycle (1.8 Gb/s at 900 MHz), across sector boundaries too.
+  leaves every cycle (1.8 Gb/s at 900 MHz, 2.0 Gb/s in the 1.0 GHz grade),
+  across sector boundaries too.
 
 A sector is the run of pairs from a pair with ``smp_first`` to the next pair
 with ``smp_last``. The first pair after a reset and the first pair after a
