@@ -279,9 +279,17 @@ ci: check-tools
 	    --out build/signoff/ci_eco
 	$(MAKE) start-bench
 	$(MAKE) start-bench-early
+	$(MAKE) -j 2 --output-sync=recurse ci-flow ci-fast-flow
+
+# Run the base's and the grade's flow checks, side by side in CI
+# They share no build folder and no sign-off folder.
+.PHONY: ci-flow ci-fast-flow
+ci-flow:
 	$(MAKE) check
 	$(MAKE) equivalence
 	$(MAKE) early
+
+ci-fast-flow:
 	$(MAKE) fast-check
 	$(MAKE) fast-equivalence
 	$(MAKE) fast-early
