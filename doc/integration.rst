@@ -279,6 +279,11 @@ FF      ``clk_det``    170.8 ps   159.4-185.5 ps   147.0 ps
 FF      ``clk_cfg``    37.1 ps    36.5-37.4 ps     31.9 ps
 ======  =============  =========  ===============  ==========
 
+The grade's views (run ``release-1.2``) give ``clk_det`` a late mean of
+277.5 ps at SS (267.9 to 287.5 ps), 207.2 ps at TT and 170.7 ps at FF, and
+an early mean of 236.4 ps at SS, within 1 ps of the means above, and
+``clk_cfg`` a late mean of 50.8 ps at SS.
+
 The views' SPEF is extracted by the layout tool, and the sign-off extracts
 its own. With the sign-off's SS extraction on the same netlist, an OpenSTA
 session gave ``clk_det`` a late mean of 269.4 ps and a latest arrival of

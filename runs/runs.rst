@@ -240,3 +240,13 @@ macros are estimates.
      - unchanged
      - unchanged
      - unchanged
+   * - ``release-1.2``
+     - e6b3be2
+     - base, fixed base, ECO revision and 1.0 GHz grade from a clean checkout, sign-off with release bars on the three released configurations, own checks, sector-start testbench at both periods, comparison with release 1.1, views (SIGNOFF PASS on all three released configurations, OPEN on the base as frozen)
+     - +39.5 base and fix, +38.9 ECO, +37.0 grade at 1000 ps
+     - 0
+     - +9.8 base and fix, +9.7 ECO, +11.4 grade (FF)
+     - 0 on every layer (base, grade); incremental only (fix, ECO)
+     - 0
+     - 48,396 base, 48,406 fix, 48,692 ECO, 48,755 grade
+     - 7,042 base, 7,044 fix, 7,085 ECO, 7,107 grade
