@@ -116,7 +116,10 @@ the early sign-off::
 
 That run shared the machine with the release run (load about 20 on 15
 cores), and the grade's flow ran after the base's. Commit 19c5ea1 runs the two
-flows side by side in CI.
+flows side by side in CI. A clean clone of e1d7772, which differs from
+e6b3be2 in that CI change, one script that hashes the grade's database too,
+and documents, ran ``.ci/run`` alone on the machine with an empty home
+folder and passed in 1,204 s.
 
 What changed since 1.1
 ----------------------
