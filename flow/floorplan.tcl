@@ -24,10 +24,11 @@ foreach inst [$block getInsts] {
 
 # Fix the outline frozen at RTL freeze
 # The die is the 2:1 outline sized for 46% utilization of the netlist at
-# freeze. Pins, macro places, straps and the supply feed points all follow
-# from it, so a netlist that grows shows as utilization instead.
-set die_width 182.52
-set die_height 91.26
+# freeze (a derivative sets its own in its floorplan settings). Pins, macro
+# places, straps and the supply feed points all follow from it, so a netlist
+# that grows shows as utilization instead.
+set die_width $floor(die_width)
+set die_height $floor(die_height)
 set margin 1.08
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
@@ -36,8 +37,9 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, co
     $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
 
 # Stop on a netlist that no longer fits
-# Above 47% the placement margin that the timing closure counted on is gone.
-set max_utilization 0.47
+# Above 47% (the base's ceiling) the placement margin that the timing closure
+# counted on is gone.
+set max_utilization $floor(max_utilization)
 if {[info exists ::env(MAX_UTILIZATION)]} {
     set max_utilization $::env(MAX_UTILIZATION)
 }

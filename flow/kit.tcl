@@ -7,6 +7,34 @@ set flow_dir $::env(FLOW_DIR)
 # Pick the constraints of the build: the base's, or a speed grade's
 set sdc_name [expr {[info exists ::env(SDC_NAME)] ? $::env(SDC_NAME) : $top}]
 
+# Floorplan settings of the build
+# The base's values stand here. A configuration with an outline of its own
+# names a settings file in FLOOR_SETTINGS, which overrides some of them.
+#   die_width, die_height   outline in um, on the row and site grid
+#   max_utilization         ceiling at the floorplan
+#   target_utilization      the utilization the outline was sized for, in %
+#   macro_west_x            x of the west traceback column, or "" to centre the group
+#   channel                 width of the traceback channel in um
+#   density                 global placement target density
+#   padding                 list of {instance-pattern left right} site padding
+#   sram_m6_pitch           pitch of the M6 straps over the SRAMs
+#   pin_plan                file of the base's pin order, or "" to let the pins be placed freely
+array set floor {
+    die_width 182.52
+    die_height 91.26
+    max_utilization 0.47
+    target_utilization 46
+    macro_west_x ""
+    channel 24.0
+    density 0.55
+    padding {}
+    sram_m6_pitch 1.35
+    pin_plan ""
+}
+if {[info exists ::env(FLOOR_SETTINGS)] && $::env(FLOOR_SETTINGS) ne ""} {
+    source $::env(FLOOR_SETTINGS)
+}
+
 # List the technology, cell and SRAM views
 set kit_lefs [list \
     $platform/lef/asap7_tech_1x_201209.lef \
@@ -90,3 +118,46 @@ proc remove_idle_drivers {} {
 # Convert between microns and database units
 proc microns {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# Collect registers by name pattern and the logic of their fan-in cones
+# Synthesis names combinational cells by number, so a unit's logic is found
+# from its registers: each register's D input is traced back through
+# combinational cells up to other registers, macros or ports. Returns dbInst
+# handles, registers first.
+proc register_cone {patterns} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict set found $name $inst
+                lappend queue $inst
+                break
+            }
+        }
+    }
+    if {[llength $queue] == 0} { error "register_cone: no instance matches $patterns" }
+    while {[llength $queue] > 0} {
+        set inst [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match {SDF*} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {SI SE}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set cell [$driver getInst]
+                set master [$cell getMaster]
+                if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} [$master getName]]} continue
+                set name [$cell getName]
+                if {[dict exists $found $name]} continue
+                dict set found $name $cell
+                lappend queue $cell
+            }
+        }
+    }
+    return [dict values $found]
+}

@@ -51,7 +51,7 @@ set halo 2.16
 # (bank control, the decision-word register, read registers and both pass
 # engines, about 8,000 cells or 800 um2) need 20 um at 60% fill along a 67 um
 # column. With a keep-out on each side the channel is 24 um wide.
-set channel 24.0
+set channel $floor(channel)
 set banks {}
 foreach inst [instances_of fakeram_32x46] {
     if {![regexp {g_bank\\?\[(\d+)\\?\][./\\]+g_slice\\?\[(\d+)\\?\]} [$inst getName] -> bank slice]} {
@@ -75,9 +75,17 @@ if {$column_height + 2 * $halo > $core_uy - $core_ly} {
     error "macros: a column of six ($column_height um) does not fit the core height"
 }
 set bottom [on_grid [expr {($core_ly + $core_uy - $column_height) / 2}] $y_grid]
-set centre [expr {($core_lx + $core_ux) / 2}]
-set west_x [on_grid [expr {$centre - $channel / 2 - $width}] $x_grid]
-set east_x [on_grid [expr {$centre + $channel / 2}] $x_grid up]
+# The group stands at the centre of the core, unless the floorplan settings
+# put the west column at the x that the area split of the units west and east
+# of it gives.
+if {$floor(macro_west_x) eq ""} {
+    set centre [expr {($core_lx + $core_ux) / 2}]
+    set west_x [on_grid [expr {$centre - $channel / 2 - $width}] $x_grid]
+    set east_x [on_grid [expr {$centre + $channel / 2}] $x_grid up]
+} else {
+    set west_x [on_grid $floor(macro_west_x) $x_grid]
+    set east_x [on_grid [expr {$west_x + $width + $channel}] $x_grid up]
+}
 
 # Mirror the west column so that both pin edges face the channel
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $banks]] {

@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # four of each supply to the M7 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch $floor(sram_m6_pitch) -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -50,6 +50,49 @@ set_io_pin_constraint -pin_names [ports clk_cfg rst_cfg_n cfg_* scan_*] \
     -region bottom:$south_begin-$south_end
 
 # Place the rest on M4 across the side edges and M5 across the south edge
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# A derivative with an outline of its own keeps the base's pin order from a
+# pin plan instead: each run of pins keeps its spacing, and its first pin
+# moves with the edge, scaled by the new length of that edge's pin range.
+if {$floor(pin_plan) eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+} else {
+    set extent_now [dict create left $die_height right $east_top bottom $die_width]
+    set plan [open $floor(pin_plan)]
+    set runs [dict create]
+    set extent_then [dict create]
+    while {[gets $plan line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[lindex $line 0] eq "extent"} {
+            dict set extent_then [lindex $line 1] [lindex $line 2]
+            continue
+        }
+        lassign $line edge name layer along
+        if {$name eq "clk_det"} continue
+        dict lappend runs $edge [list $name $layer $along]
+    }
+    close $plan
+    set placed 0
+    dict for {edge pins} $runs {
+        set scale [expr {[dict get $extent_now $edge] / [dict get $extent_then $edge]}]
+        set previous ""
+        foreach pin [lsort -real -index 2 $pins] {
+            lassign $pin name layer along
+            if {$previous eq "" || $along - $previous > 1.0} {
+                set anchor [expr {round($along * $scale / 0.048) * 0.048}]
+                set first $along
+            }
+            set previous $along
+            set place [expr {$anchor + $along - $first}]
+            switch $edge {
+                left { set location [list 0.0 $place] }
+                right { set location [list $die_width $place] }
+                bottom { set location [list $place 0.0] }
+            }
+            place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+            incr placed
+        }
+    }
+    puts "pins: $placed pins placed in the order of $floor(pin_plan)"
+}
 
 write_db $flow_dir/3_pins.odb

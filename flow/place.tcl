@@ -15,9 +15,25 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # Place globally, timing-driven
-# A target density of 0.55 over a 46% core leaves room for the clock tree,
-# hold buffers and the later functional changes.
-global_placement -timing_driven -density 0.55
+# The base's target density of 0.55 over a 46% core leaves room for the clock
+# tree, hold buffers and the later functional changes. A derivative sets its
+# own, with site padding on the units that keep a lower density.
+# Each padding entry names a unit by its registers; the padding goes on them
+# and on the logic of their fan-in cones.
+foreach entry $floor(padding) {
+    lassign $entry patterns left right
+    set cone [register_cone $patterns]
+    set names {}
+    set area 0.0
+    foreach inst $cone {
+        lappend names [$inst getName]
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set_placement_padding -instances [get_cells $names] -left $left -right $right
+    puts [format "place: padding %d and %d sites on %d cells (%.1f um2) of %s" $left $right [llength $cone] $area $patterns]
+}
+global_placement -timing_driven -density $floor(density)
 write_db $flow_dir/6_global.odb
 
 # Stitch the scan chains by location

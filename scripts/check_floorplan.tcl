@@ -36,7 +36,8 @@ if {[file tail $database] eq "1_floorplan.odb"} {
     }
     set core [$block getCoreArea]
     set utilization [expr {100 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-    result [expr {abs($utilization - 46) <= 1}] [format "utilization %.1f%% at the floorplan (46 +- 1)" $utilization]
+    set want [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 46}]
+    result [expr {abs($utilization - $want) <= 1}] [format "utilization %.1f%% at the floorplan (%s +- 1)" $utilization $want]
     exit [expr {$failures > 0}]
 }
 
@@ -68,7 +69,17 @@ result [expr {[llength $intruders] == 0}] "keep-out of $keepout um around [lleng
 # Check the traceback columns
 # Two columns of six, the west one mirrored (MY) and the east one not (R0),
 # each with its signal pins on the edge that faces the channel.
-set centre [expr {[microns [$die xMin]] + $die_width / 2}]
+# The columns are told apart by the middle of the twelve macros, which is the
+# channel's centre wherever the group stands.
+set middle 0.0
+set count 0
+foreach macro $macros {
+    if {[[$macro getMaster] getName] ne "fakeram_32x46"} continue
+    set box [$macro getBBox]
+    set middle [expr {$middle + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    incr count
+}
+set centre [expr {$count ? $middle / $count : [microns [$die xMin]] + $die_width / 2}]
 set columns [dict create west {} east {}]
 foreach macro $macros {
     if {[[$macro getMaster] getName] ne "fakeram_32x46"} continue
