@@ -5,6 +5,8 @@ THREADS ?= 8
 RTL_LIST ?= rtl/files.f
 SDC_NAME ?= $(TOP)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# A configuration with an outline of its own names its floorplan settings
+FLOOR_SETTINGS ?=
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 KEYS := $(BUILD)/keys
@@ -14,11 +16,12 @@ REPORTS := $(BUILD)/reports
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 export FLOW_DIR := $(BUILD)
 export SDC_NAME
+export FLOOR_SETTINGS
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final eco-final views check equivalence early picture picture-routed \
+.PHONY: all synth floorplan place cts groute route eco final eco-final views check equivalence early picture picture-routed \
     signoff own-checks-eco ci check-released clean FORCE
 
 include tools/tools.mk
@@ -27,6 +30,7 @@ include tests/bench.mk
 include scripts/scripts.mk
 include eco/eco.mk
 include eco/fix.mk
+include compact/compact.mk
 include tests/start.mk
 include fast/fast.mk
 
@@ -66,7 +70,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # Arguments: stage, its checkpoint, the stage before, that stage's checkpoint,
 # further inputs.
 define stage
-$(KEYS)/$(1).key: $(KEYS)/$(3).key flow/$(1).tcl flow/kit.tcl $(5) FORCE
+$(KEYS)/$(1).key: $(KEYS)/$(3).key flow/$(1).tcl flow/kit.tcl $(5) $(FLOOR_SETTINGS) $(FLOOR_INPUTS) FORCE
 	$$(call update_key,$$^,$$(LAYOUT_VERSION))
 
 $(BUILD)/$(2): $(KEYS)/$(1).key | $(4)
@@ -89,6 +93,7 @@ $(eval $(call stage,eco,final.odb,route_detail,$(BUILD)/9_route.odb,flow/corners
 floorplan: $(BUILD)/4_pdn.odb
 place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
+groute: $(BUILD)/8_groute.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/final.odb
 
@@ -185,8 +190,8 @@ endef
 
 .PHONY: views-base views-eco check-views check-views-eco
 
-# The released revisions are the fixed base, the ECO revision and the grade
-views: views-fix views-eco views-fast
+# The released revisions are the fixed base, the ECO revision, the grade and the compact
+views: views-fix views-eco views-fast views-compact
 
 views-base: $(BUILD)/final.gds
 	$(call write_views,$(BUILD))
@@ -248,12 +253,16 @@ $(REPORTS)/summary.txt: $(KEYS)/report.key | $(BUILD)/6_place.odb
 	$(LAYOUT) flow/report.tcl 2>&1 | tee $(LOGS)/report.log
 
 # Check the placed design, as CI does
+# CHECK_UTILIZATION is the starting utilization that the outline was sized for.
+CHECK_UTILIZATION ?= 46
 check: $(BUILD)/6_place.odb $(REPORTS)/summary.txt
 	@mkdir -p $(LOGS)
 	CHECK_MODE=func $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/checks_func.log
 	CHECK_MODE=shift $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/checks_shift.log
-	CHECK_DB=$(BUILD)/1_floorplan.odb $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
-	CHECK_DB=$(BUILD)/6_place.odb $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
+	CHECK_DB=$(BUILD)/1_floorplan.odb CHECK_UTILIZATION=$(CHECK_UTILIZATION) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(LOGS)/check_floorplan.log
+	CHECK_DB=$(BUILD)/6_place.odb CHECK_UTILIZATION=$(CHECK_UTILIZATION) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 \
+	    | tee -a $(LOGS)/check_floorplan.log
 
 # Prove the placed netlist equal to the RTL
 equivalence: $(BUILD)/6_place.odb
@@ -279,11 +288,11 @@ ci: check-tools
 	    --out build/signoff/ci_eco
 	$(MAKE) start-bench
 	$(MAKE) start-bench-early
-	$(MAKE) -j 2 --output-sync=recurse ci-flow ci-fast-flow
+	$(MAKE) -j 3 --output-sync=recurse ci-flow ci-fast-flow ci-compact-flow
 
-# Run the base's and the grade's flow checks, side by side in CI
+# Run the base's, the grade's and the compact's flow checks, side by side in CI
 # They share no build folder and no sign-off folder.
-.PHONY: ci-flow ci-fast-flow
+.PHONY: ci-flow ci-fast-flow ci-compact-flow
 ci-flow:
 	$(MAKE) check
 	$(MAKE) equivalence
@@ -294,11 +303,18 @@ ci-fast-flow:
 	$(MAKE) fast-equivalence
 	$(MAKE) fast-early
 
-# Compare the routed databases of the released revisions with release 1.1
-# The base, the fixed base and the ECO revision must rebuild as released: their
-# final DEFs, header lines left out, against the digests recorded at fe359fd.
+ci-compact-flow:
+	$(MAKE) compact-check
+	$(MAKE) compact-pin-order
+	$(MAKE) compact-equivalence
+	$(MAKE) compact-early
+
+# Compare the routed databases of the released revisions with release 1.2
+# The base, the fixed base, the ECO revision and the grade must rebuild as
+# released: their final DEFs, header lines left out, against the digests
+# recorded at e6b3be2.
 check-released:
-	scripts/def_digests.sh build runs/release-1.1-defs.sha256
+	scripts/def_digests.sh build runs/release-1.2-defs.sha256
 
 # Draw the placed layout
 picture: $(BUILD)/placed.png
@@ -328,40 +344,44 @@ own-checks-eco: $(ECO_RTL_LIST)
 	    FIGURES_BENCH_LOG=$(ECO_BENCH_DIR)/logs/workload.log
 
 # Build every configuration to GDS and sign each off
-# The fixed base, the ECO revision and the 1.0 GHz grade are released. The
-# four sign-off runs go two at a time, each with SIGNOFF_JOBS cores and its log
-# in build/signoff/NAME.log. Every step runs even when one before it fails.
-# SIGNOFF_FLAGS=--release applies the release bars. The last step compares the
-# three 900 MHz databases with release 1.1.
+# The fixed base, the ECO revision, the 1.0 GHz grade and the compact are
+# released. The five sign-off runs go in two rounds of up to three, each run
+# with SIGNOFF_JOBS cores and its log in build/signoff/NAME.log. Every step
+# runs even when one before it fails. SIGNOFF_FLAGS=--release applies the
+# release bars. The last step compares the four released databases with
+# release 1.2.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_JOBS ?= 5
 
 # The base as frozen keeps the open rows of signoff/pending, so it is run
 # without the release bars and passes when it ends SIGNOFF OPEN.
-signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-final
+signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-final compact-final
 	@mkdir -p build/signoff; \
 	failed=0; \
 	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" -j $(SIGNOFF_JOBS) > $$log 2>&1; }; \
 	show() { log=build/signoff/$$(basename $$1 .toml).log; echo "signoff: $$1, log in $$log"; tail -n 1 $$log; }; \
 	run signoff/$(TOP).toml & first=$$!; \
 	run signoff/$(TOP)_fix.toml $(SIGNOFF_FLAGS) & second=$$!; \
+	run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
 	wait $$first || failed=$$((failed + 1)); \
 	wait $$second || failed=$$((failed + 1)); \
+	wait $$third || failed=$$((failed + 1)); \
 	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) & first=$$!; \
 	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) & second=$$!; \
 	wait $$first || failed=$$((failed + 1)); \
 	wait $$second || failed=$$((failed + 1)); \
-	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG); do \
+	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG) $(COMPACT_CONFIG); do \
 	    show $$config; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-fix || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-fast || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks-compact || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory start-bench || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fast-start-bench || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-released || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 11 steps failed"; \
+	echo "signoff: $$failed of 13 steps failed"; \
 	test $$failed -eq 0
 
 clean:

@@ -8,7 +8,6 @@ import tomllib
 
 SLVT_LIMIT_PCT = 32.0
 LATENCY_LIMIT_CYCLES = 140
-START_UTILIZATION_PCT = 46.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_32x46.lef", "fakeram7_64x28.lef"]
@@ -86,6 +85,8 @@ def main():
     parser.add_argument("--bench-log", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--start-utilization", type=float, default=46.0,
+                        help="utilization in percent that the outline was sized for")
     args = parser.parse_args()
 
     try:
@@ -114,13 +115,20 @@ def main():
     # Measure utilization as cells, taps and macros over the core
     placed = sum(sizes[master] for master in masters if not re.match(r"^(FILLER|DECAP)", master))
     utilization_pct = 100.0 * placed / core_area(rows, units, text)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not die:
+        print(f"figures: FAIL {args.def_file} has no DIEAREA line")
+        return 1
+    die_width = (int(die.group(3)) - int(die.group(1))) / units
+    die_height = (int(die.group(4)) - int(die.group(2))) / units
 
     failed = 0
     results = [
         ("SLVT share", f"{slvt_pct:.1f}% of {len(logic_cells)} logic cells", f"<= {SLVT_LIMIT_PCT:.0f}%",
          slvt_pct <= SLVT_LIMIT_PCT),
         ("latency", f"{latency:.0f} cycles", f"<= {LATENCY_LIMIT_CYCLES}", latency <= LATENCY_LIMIT_CYCLES),
-        ("utilization", f"{utilization_pct:.1f}%", f"{START_UTILIZATION_PCT:.0f}% at the start", None),
+        ("die", f"{die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2", "", None),
+        ("utilization", f"{utilization_pct:.1f}%", f"{args.start_utilization:.0f}% at the start", None),
         ("throughput", f"{throughput:.2f} Mb/s", f">= {goal:.0f}", throughput >= goal),
     ]
     print(f"{'figure':<12} {'value':<32} {'limit':<26} result")

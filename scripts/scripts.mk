@@ -13,6 +13,7 @@ CLOCK_CORNERS := SS TT FF
 FIGURES_DEF ?= $(firstword $(wildcard build/flow/final.def) build/flow/6_place.def)
 FIGURES_BENCH_LOG ?= $(firstword $(wildcard build/bench/logs/workload.log) $(SCRIPTS_DIR)/bench/logs/workload.log)
 FIGURES_LIMITS ?= signoff/sova_detector.limits.toml
+FIGURES_START_UTILIZATION ?= 46
 CLOCK_SDC ?= constraints/sova_detector_func.sdc
 CLOCK_PORT_LIMIT ?= 55
 MARGINS_LAYOUT ?= build/flow/final.def
@@ -87,7 +88,7 @@ figures:
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench BENCH_RUNS=workload BENCH_DIR=$(SCRIPTS_DIR)/bench; \
 	fi
 	@python3 scripts/figures.py --def $(FIGURES_DEF) --bench-log $(FIGURES_BENCH_LOG) --platform $(PLATFORM_DIR) \
-	    --limits $(FIGURES_LIMITS)
+	    --limits $(FIGURES_LIMITS) --start-utilization $(FIGURES_START_UTILIZATION)
 
 # Run every check above, each even when another fails
 own-checks:
@@ -122,3 +123,39 @@ fast-groups:
 	if [ $${PIPESTATUS[0]} -ne 0 ] || ! grep -q '^fast_groups: done' $(GROUPS_DIR)/groups.log; then \
 	    echo "fast-groups: FAIL, log in $(GROUPS_DIR)/groups.log"; exit 1; fi; \
 	echo "fast-groups: done, table in $(GROUPS_DIR)/groups.txt, paths in $(GROUPS_DIR)/groups.paths"
+
+# The checkpoint whose traceback columns are measured, and the folder for the results
+CROSS_DB ?= build/compact/flow/6_place.odb
+CROSS_OUT ?= $(SCRIPTS_DIR)/crossings
+CROSS_HALO ?= 2.16
+CROSS_NAME = $(basename $(notdir $(CROSS_DB)))
+
+.PHONY: crossings
+
+# Count the east-west wires across each traceback column against its free tracks
+# A global-route checkpoint (8_groute.odb) adds the routes at each column.
+crossings:
+	@mkdir -p $(CROSS_OUT)
+	@rm -f $(CROSS_OUT)/$(CROSS_NAME).txt
+	@echo "crossings: $(CROSS_DB), log in $(CROSS_OUT)/$(CROSS_NAME).log"
+	@CROSS_DB=$(CROSS_DB) CROSS_TABLE=$(CROSS_OUT)/$(CROSS_NAME).txt CROSS_HALO=$(CROSS_HALO) \
+	    $(LAYOUT) scripts/crossings.tcl 2>&1 \
+	    | tee $(CROSS_OUT)/$(CROSS_NAME).log | grep --line-buffered '^crossings:'; \
+	if [ $${PIPESTATUS[0]} -ne 0 ] || ! grep -q '^crossings: done' $(CROSS_OUT)/$(CROSS_NAME).log; then \
+	    echo "crossings: FAIL, log in $(CROSS_OUT)/$(CROSS_NAME).log"; exit 1; fi; \
+	echo "crossings: pass, table in $(CROSS_OUT)/$(CROSS_NAME).txt"
+
+# The checkpoint whose density is reported by region
+DENSITY_DB ?= build/compact/flow/6_place.odb
+DENSITY_OUT ?= $(SCRIPTS_DIR)/density
+
+.PHONY: region-density
+
+# Report the placement density west of the macro group, in its channel and east of it
+region-density:
+	@mkdir -p $(DENSITY_OUT)
+	@name=$$(basename $(DENSITY_DB) .odb); \
+	DENSITY_DB=$(DENSITY_DB) DENSITY_TABLE=$(DENSITY_OUT)/$$name.txt $(LAYOUT) scripts/region_density.tcl 2>&1 \
+	    | tee $(DENSITY_OUT)/$$name.log | grep --line-buffered '^region_density:'; \
+	if [ $${PIPESTATUS[0]} -ne 0 ] || ! grep -q '^region_density: done' $(DENSITY_OUT)/$$name.log; then \
+	    echo "region-density: FAIL, log in $(DENSITY_OUT)/$$name.log"; exit 1; fi

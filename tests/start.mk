@@ -2,7 +2,7 @@
 #
 # Run from the project root, included by the top Makefile after eco/eco.mk
 # and eco/fix.mk:
-#   make start-bench        CTRL writes at sector starts on the base, fixed and ECO RTL
+#   make start-bench        CTRL writes at sector starts on the base, fixed, ECO and compact RTL
 #   make start-bench-early  the sector 4 write one cycle early, which must fail
 
 ifndef FIX_RTL_LIST
@@ -11,12 +11,15 @@ endif
 ifndef ECO_RTL_LIST
 $(error tests/start.mk: ECO_RTL_LIST is not set, include eco/eco.mk first)
 endif
+ifndef COMPACT_RTL_LIST
+$(error tests/start.mk: COMPACT_RTL_LIST is not set, include compact/compact.mk first)
+endif
 
 START_TOP := sector_start_tb
 START_DIR := build/start
 START_SOURCES := tb/sova_cfg_checker.sv tb/sector_start_tb.sv
 START_SEED := 3
-START_VARIANTS := base fix eco
+START_VARIANTS := base fix eco compact
 START_EARLY_VARIANTS := base eco
 
 START_LIST_base := rtl/files.f
@@ -28,6 +31,9 @@ START_MODELS_eco := $(ECO_SRC)/sim
 START_ARGS_base := +cases=tests/cases
 START_ARGS_fix := +cases=tests/cases
 START_ARGS_eco := +revision=eco +cases=tests/cases/eco
+START_LIST_compact := $(COMPACT_RTL_LIST)
+START_MODELS_compact := $(COMPACT_SRC)/sim
+START_ARGS_compact := +cases=tests/cases
 
 start_space := $(subst ,, )
 start_binary = $(START_DIR)/$(1)/verilator/$(START_TOP)
@@ -50,6 +56,7 @@ endef
 $(eval $(call start_build,base,$(shell cat rtl/files.f) $(wildcard sim/*.sv)))
 $(eval $(call start_build,fix,))
 $(eval $(call start_build,eco,))
+$(eval $(call start_build,compact,))
 
 .PHONY: start-bench start-bench-early
 
