@@ -155,7 +155,26 @@ DENSITY_OUT ?= $(SCRIPTS_DIR)/density
 region-density:
 	@mkdir -p $(DENSITY_OUT)
 	@name=$$(basename $(DENSITY_DB) .odb); \
-	DENSITY_DB=$(DENSITY_DB) DENSITY_TABLE=$(DENSITY_OUT)/$$name.txt $(LAYOUT) scripts/region_density.tcl 2>&1 \
-	    | tee $(DENSITY_OUT)/$$name.log | grep --line-buffered '^region_density:'; \
-	if [ $${PIPESTATUS[0]} -ne 0 ] || ! grep -q '^region_density: done' $(DENSITY_OUT)/$$name.log; then \
-	    echo "region-density: FAIL, log in $(DENSITY_OUT)/$$name.log"; exit 1; fi
+	DENSITY_DB=$(DENSITY_DB) DENSITY_TABLE=$(DENSITY_OUT)/density_$$name.txt $(LAYOUT) scripts/region_density.tcl 2>&1 \
+	    | tee $(DENSITY_OUT)/density_$$name.log | grep --line-buffered '^region_density:'; \
+	if [ $${PIPESTATUS[0]} -ne 0 ] || ! grep -q '^region_density: done' $(DENSITY_OUT)/density_$$name.log; then \
+	    echo "region-density: FAIL, log in $(DENSITY_OUT)/density_$$name.log"; exit 1; fi
+
+# The checkpoint whose cells are drawn by unit, and the picture
+UNIT_DB ?= build/compact/flow/6_place.odb
+UNIT_IMAGE ?= $(SCRIPTS_DIR)/units.png
+UNIT_WORK = $(SCRIPTS_DIR)/unit_map/$(notdir $(basename $(UNIT_IMAGE)))
+
+.PHONY: unit-map
+
+# Draw where each unit's cells stand
+# Colours: ACS red, best-state tree orange, branch metrics blue, tables cyan,
+# input stage black, pass engines green, bank control brown, back end purple,
+# register port grey; macros outlined.
+unit-map:
+	@mkdir -p $(dir $(UNIT_IMAGE)) $(UNIT_WORK)
+	UNIT_DB=$(UNIT_DB) UNIT_POINTS=$(UNIT_WORK)/points.txt $(LAYOUT) scripts/unit_map.tcl 2>&1 \
+	    | tee $(UNIT_WORK)/unit_map.log | grep --line-buffered '^unit_map:'; \
+	test $${PIPESTATUS[0]} -eq 0 && grep -q '^unit_map: done' $(UNIT_WORK)/unit_map.log
+	python3 scripts/unit_map.py $(UNIT_WORK)/points.txt $(UNIT_WORK)/units.ppm
+	convert $(UNIT_WORK)/units.ppm -resize 900x -colors 64 -strip $(UNIT_IMAGE)
