@@ -15,6 +15,22 @@ sova_detector,setup_slack_ns,0.039476
 sova_detector,synth_cells,44243
 sova_detector,timed_endpoints,28764
 sova_detector,wire_length_um,339686
+sova_detector_compact,bench_cycles,17420
+sova_detector_compact,bench_latency_cycles,139
+sova_detector_compact,bench_throughput_mbps,1800.18
+sova_detector_compact,cell_area_um2,7016.74
+sova_detector_compact,core_area_um2,13385.2
+sova_detector_compact,die_area_um2,13921.1
+sova_detector_compact,excepted_endpoints,1072
+sova_detector_compact,exceptions,14
+sova_detector_compact,hold_slack_ns,0.002241
+sova_detector_compact,max_delays_ns,1.1
+sova_detector_compact,period_ns,1.111
+sova_detector_compact,power_mw,81.6828
+sova_detector_compact,setup_slack_ns,0.048074
+sova_detector_compact,synth_cells,44344
+sova_detector_compact,timed_endpoints,28776
+sova_detector_compact,wire_length_um,291219
 sova_detector_eco,bench_cycles,17420
 sova_detector_eco,bench_latency_cycles,139
 sova_detector_eco,bench_throughput_mbps,1800.18
