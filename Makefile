@@ -176,7 +176,8 @@ define write_views
 	@mkdir -p $(1)/views $(1)/logs
 	FLOW_DIR=$(1) $(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views.log
 	for mode in $(VIEW_MODES); do \
-	    FLOW_DIR=$(1) VIEW_MODE=$$mode $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(1)/logs/views_$$mode.log || exit 1; \
+	    FLOW_DIR=$(1) VIEW_MODE=$$mode sta -no_init -no_splash -threads $(THREADS) -exit flow/views_sdc.tcl 2>&1 \
+	        | tee $(1)/logs/views_$$mode.log || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
 	    FLOW_DIR=$(1) VIEW_CORNER=$$corner $(LAYOUT) flow/views_clock.tcl 2>&1 \

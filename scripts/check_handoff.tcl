@@ -9,12 +9,10 @@ set platform $::env(PLATFORM_DIR)
 set top sova_detector
 set corner SS
 
-# Allow for rounding and for the two timers' clock arrivals, which differed
-# by about 0.1 ps at the reference registers. In shift mode OpenSTA chooses
-# the project's reference registers among the registers it sees clocked,
-# which leaves out those behind the clock gates. That moved the clk_det
-# reference by 6.5 ps on the base layout.
-set tolerance [expr {$mode eq "shift" ? 10.0 : 0.5}]
+# Allow for rounding
+# The hand-off constraints are written in the same timer that reads them
+# here, so both sessions choose the same reference registers.
+set tolerance 0.5
 
 proc say {text} { puts "check_handoff: $text" }
 proc fail {text} {
