@@ -19,7 +19,10 @@ and ``make own-checks-eco``), apart from R20 to R22, which had no test
 then. The tests of release 1.1 reached R20 to R22 and gave R28 and R29. Their
 covers passed in the release run ``release-1.1``. The review of the plan for
 the 1.0 GHz speed grade gave S1 to S5. Their covers passed in run
-``fast-dev-1`` and again in the release run ``release-1.2``.
+``fast-dev-1`` and again in the release run ``release-1.2``. The review of
+the plan for the compact derivative gave C1 to C5. Their covers are the
+baseline run ``compact-baseline``, the designed floorplan's run
+``compact-dev-2`` and its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +396,54 @@ the 1.0 GHz speed grade gave S1 to S5. Their covers passed in run
      - The grade's sign-off bench and power at 1.0 ns (2000.0 Mb/s, 91.9 mW
        at TT); ``make own-checks-fast`` (figures against 2000 Mb/s); the same
        check fails the fixed base's 1.111 ns log (1800.18 Mb/s)
+   * - C1
+     - A centred macro group leaves about 4,880 um2 of rows west of the west
+       column for about 4,890 um2 of branch metrics, tables, ACS and
+       best-state logic before taps, tree and repair, so logic spills past
+       both columns.
+     - serious
+     - The west column stands at x = 99 um, from the area split of the units
+       at 60% (specification, section Compact derivative).
+     - Run ``compact-baseline``: the branch metrics straddle both columns and
+       880 and 913 placed nets cross them against 907 free tracks; run
+       ``compact-dev-2``: 519 and 451 (``make crossings``, ``make unit-map``)
+   * - C2
+     - Stacks of three north and south around one straight channel still put
+       six macros at every x of a column, so they give no more east-west room.
+     - serious
+     - The columns stay straight unless the crossings exceed the free tracks;
+       a regrouping would stagger the stacks so that a west-east line meets
+       one stack at each x.
+     - Run ``compact-dev-2``: each straight column carries about half of its
+       free tracks at global route (492 and 439 routes against 948 and 907),
+       so no regrouping was made
+   * - C3
+     - The global-route gate compared the compact with the base's sign-off
+       slack after the timing ECO, which the base itself misses at that stage
+       by about 61 ps.
+     - serious
+     - The compact is judged stage by stage against the base's figures from
+       the same scripts and corner; at global route within 10 ps of -21.5 ps
+       of setup at SS and +7.9 ps of hold at FF, with no overflow in the final
+       congestion table.
+     - Stage tables in runs ``compact-baseline`` (hold -7.1 ps at FF, missed)
+       and ``compact-dev-2`` (setup +20.6 ps, hold +11.9 ps, no overflow)
+   * - C4
+     - The plan's track supply over a column was overstated.
+     - minor
+     - The supply is counted from the layout's own tracks, straps and macro
+       obstructions, and the sparser M6 grid over the SRAMs is held back
+       unless the crossings need it and the IR drop allows it.
+     - ``make crossings``: 948 and 907 free M4 and M6 tracks a column (537 and
+       502 of them over the macros); the compact's sign-off IR drop with the
+       base's grid
+   * - C5
+     - The base's global target density of 0.55 is used up by a core that
+       starts at 55%, so every region spreads to that and the ACS ends above
+       the base's worst tile.
+     - minor
+     - The target density is 0.68, and the ACS state registers and their
+       fan-in cones are padded by one site on each side.
+     - ``make region-density`` on the global-route checkpoint of run
+       ``compact-dev-2``; ``make margins`` on the compact's sign-off
+       parasitics (ACS and output-stage densities)

@@ -49,9 +49,13 @@ Speed grade
 
 A third configuration, the 1.0 GHz grade ``sova_detector_fast``, has the
 fixed base's function at 2.0 Gb/s. It is laid out anew from RTL (``make
-fast-final``), with the fixed base's outline, pins, pin order, clock entry,
-SRAM places, supply grid and feed points, so it drops into the same place in
-your floorplan, and its views come from ``build/fast/flow``.
+fast-final``), with the fixed base's outline, pin edges and layers, clock
+entry, SRAM places, supply grid and feed points, so it drops into the same
+place in your floorplan, and its views come from ``build/fast/flow``. Its
+pins were placed by its own pin step, so their order and places along each
+edge differ from the fixed base's (the west pins span y = 58.8 to 71.1 um
+against 59.6 to 70.7 um, and the east pins start with ``ext_valid`` rather
+than ``ext_ready``). Route to the grade by its own LEF.
 
 ==============================  ==============================  ==============================
 Item                            Fixed base and ECO revision     1.0 GHz grade
@@ -75,6 +79,51 @@ The grade's ``clk_det`` tree arrives at its port registers in 249 ps at SS,
 the 900 MHz revisions, so the same balancing serves all three. Use its own
 views and constraints, since its netlist, SPEF and timing models differ from
 the fixed base's.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+A fourth configuration, ``sova_detector_compact``, has the fixed base's
+function at 900 MHz on a die of 166.86 x 83.43 um (13,921 um2), 16% less than
+the fixed base's, for SoCs that carry two detectors. It is laid out anew from
+RTL (``make compact-final``), and its views come from
+``build/compact/flow``. Its ports, pin edges and layers, pin order, clock
+entry, constraints and timing budgets are the fixed base's. The pins of each
+edge keep the fixed base's order and spacing, moved with the shorter edges.
+
+==========================================  =====  =====  ==========================
+Ports of the compact                        Edge   Layer  Place along the edge
+==========================================  =====  =====  ==========================
+``clk_det``                                 south  M5     x = 3.0
+``rst_det_n``                               south  M5     x = 9.1
+``smp_*``                                   west   M4     y = 54.5 to 65.3
+``apr_*``, ``ext_*``                        east   M4     y = 47.0 to 55.8
+``clk_cfg``, ``rst_cfg_n``, ``cfg_*``,      south  M5     x = 50.1 to 117.1
+``scan_en``, ``scan_in``, ``scan_out``
+``VDD``, ``VSS``                            top    M7     straps over the whole height
+==========================================  =====  =====  ==========================
+
+==============================  ==============================  ==============================
+Item                            Fixed base                      Compact derivative
+==============================  ==============================  ==============================
+Die                             182.52 x 91.26 um               166.86 x 83.43 um
+SRAM places                     traceback columns at x = 73.1   traceback columns at x = 98.9
+                                and 103.4 um, delay macros in   and 129.1 um, delay macros in
+                                the north-east corner           the north-east corner
+Supply feed points              on its M7 straps every 10.8 um  the same rule on its own straps
+                                                                (304 VDD and 266 VSS points)
+``clk_det`` at the port         248 ps at SS, 188 at TT,        223 ps at SS, 169 at TT,
+registers                       157 at FF                       140 at FF
+Power, sustained workload       82.4 mW at TT                   81.7 mW at TT
+Netlist and placement           base database and its ECOs      its own, so not interchangeable
+                                                                cell for cell
+==============================  ==============================  ==============================
+
+Balance your clocks to the compact's own arrival at its port registers
+(sign-off run ``compact-dev-2``), which is about 25 ps earlier than the fixed
+base's. The compact keeps no room for the late changes. If the drive maker
+and the decoder's owners approve them, they come to the compact as RTL at its
+next layout.
 
 Outline and pins
 ----------------
@@ -203,13 +252,14 @@ estimate.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` writes the views of both revisions and the grade with the
-same commands, each from its own routed database: the fixed base from
-``build/fix/flow/final.odb`` into ``build/fix/flow/views``, the ECO revision
-from ``build/eco/flow/final.odb`` into ``build/eco/flow/views``, and the grade
-from ``build/fast/flow/final.odb`` into ``build/fast/flow/views``, with the
-grade's constraints. ``make views-fix``, ``make views-eco`` and ``make
-views-fast`` write one of them, ``make views-base`` the base as frozen, and
+``make views`` writes the views of both revisions, the grade and the compact
+with the same commands, each from its own routed database: the fixed base
+from ``build/fix/flow/final.odb`` into ``build/fix/flow/views``, the ECO
+revision from ``build/eco/flow/final.odb`` into ``build/eco/flow/views``, the
+grade from ``build/fast/flow/final.odb`` into ``build/fast/flow/views``, with
+the grade's constraints, and the compact from ``build/compact/flow`` into
+``build/compact/flow/views``. ``make views-fix``, ``make views-eco``, ``make
+views-fast`` and ``make views-compact`` write one of them, ``make views-base`` the base as frozen, and
 ``ECO_VIEWS_FLOW`` points the ECO revision's at another folder. Each views folder contains:
 
 =============================  ================================================
@@ -232,8 +282,9 @@ The block's own constraints count each port budget from the clock arrival
 at a register close to the mean of its tree, which a procedure of the
 sign-off tools finds when the file is read. The hand-off constraints are
 plain SDC and name only ports, clocks and library cells. ``flow/views_sdc.tcl``
-generates them from the routed database: it reads the block's constraints
-at SS with the extracted wires, writes them out again, and moves every port
+generates them in OpenSTA, the timer of sign-off, from the written netlist
+and SPEF: it reads the block's constraints at SS with the extracted wires,
+writes them out again, and moves every port
 delay from that register to the clock port by the register's arrival. An
 input delay grows by the arrival and an output delay shrinks by it. As in
 OpenSTA, a ``-max`` delay takes the late arrival and a ``-min`` delay the
@@ -243,13 +294,13 @@ it used, which were these on the fixed base:
 =============  ======================  ======================
 Clock          Late arrival (-max)     Early arrival (-min)
 =============  ======================  ======================
-``clk_det``    278.49 ps               235.87 ps
-``clk_cfg``    61.36 ps                52.09 ps
+``clk_det``    278.56 ps               235.94 ps
+``clk_cfg``    61.35 ps                52.09 ps
 =============  ======================  ======================
 
 The 450 ps budget of the sample inputs, for example, becomes
-``set_input_delay -max 728.49`` and ``-min 235.87``, and that of
-``smp_ready`` becomes ``set_output_delay -max 171.51`` and ``-min -235.87``.
+``set_input_delay -max 728.56`` and ``-min 235.94``, and that of
+``smp_ready`` becomes ``set_output_delay -max 171.44`` and ``-min -235.94``.
 The delays count from the clock edge at the input of the BUFx4 that the
 constraints place at every input, the clock ports included.
 
@@ -282,7 +333,10 @@ FF      ``clk_cfg``    37.1 ps    36.5-37.4 ps     31.9 ps
 The grade's views (run ``release-1.2``) give ``clk_det`` a late mean of
 277.5 ps at SS (267.9 to 287.5 ps), 207.2 ps at TT and 170.7 ps at FF, and
 an early mean of 236.4 ps at SS, within 1 ps of the means above, and
-``clk_cfg`` a late mean of 50.8 ps at SS.
+``clk_cfg`` a late mean of 50.8 ps at SS. The compact's views give
+``clk_det`` a late mean of 234.6 ps at SS (217.7 to 244.5 ps), 174.3 ps at TT
+and 142.9 ps at FF, and an early mean of 197.8 ps at SS, and ``clk_cfg`` a
+late mean of 66.0 ps at SS (run ``compact-dev-2``).
 
 The views' SPEF is extracted by the layout tool, and the sign-off extracts
 its own. With the sign-off's SS extraction on the same netlist, an OpenSTA
@@ -298,13 +352,16 @@ each mode in a fresh OpenSTA session with only the written netlist and SPEF,
 that mode's hand-off constraints and the kit's SS Liberty. It fails on any
 warning while the constraints are read, such as a port name that matches
 nothing, on an unconstrained endpoint or input, and on a port or block
-slack that differs by more than 0.5 ps in functional mode, or 10 ps in
-shift mode, from the slack that the block's own constraints give on the same
-files. check_setup lists the two reset inputs and the first stages of their
+slack that differs by more than 0.5 ps from the slack that the block's own
+constraints give on the same files. ``make check-views-fast`` and ``make
+check-views-compact`` check the grade and the compact. check_setup lists the two reset inputs and the first stages of their
 three synchronizers, and the check accepts them only because a
 ``set_max_delay`` from the reset ports times each of them.
 
-On the fixed base in functional mode at SS (run ``release-1.1``), every
+Up to release 1.2 the hand-off constraints were written by the layout tool,
+whose choice of reference register could differ from OpenSTA's. Now both run
+in OpenSTA, and every configuration agrees within 0.01 ps in both modes. On
+the fixed base in functional mode at SS (run ``release-1.1``), every
 endpoint was constrained and every slack agreed within 0.07 ps (worst slack
 of each group, in ps):
 

@@ -1113,3 +1113,220 @@ Dynamic power rises with the clock. The sustained workload at 1.0 ns draws
 91.9 mW at TT against the fixed base's 82.4 mW at 900 MHz, and the static
 drop with 1.34 mW per 32x46 and 1.0 mW per 64x28 macro is 1.39% on the worse
 rail, under the 2% limit (run ``fast-dev-1``).
+
+Compact derivative
+------------------
+
+The derivative ``sova_detector_compact`` has the fixed base's function at
+900 MHz on an outline sized at 55% starting utilization instead of 46%, so
+that the two detectors of an SoC take 16% less area. Everything else that the
+SoC sees is the fixed base's: the top module and its ports, the pin sides and
+pin order, ``clk_det`` at 1111 ps entering at the south-west corner,
+``clk_cfg`` at 200 MHz, scan shift at 100 MHz with eight chains by domain, the
+outside port budgets, the port-register window of 55 ps and the supply limits.
+The compact uses the base's functional and shift constraints as they are.
+
+The compact is implemented from RTL (``make compact-final``). Make applies
+``eco/fix.patch`` to a copy of ``rtl/`` under ``build/compact/src``,
+synthesizes it at 1111 ps and runs the base's layout scripts in
+``build/compact/flow`` with the floorplan settings of ``compact/``. The
+settings give the outline, the macro group's place, the placement density,
+the ACS padding and the pin plan. Without them the scripts build the released
+databases unchanged.
+
+Outline
+~~~~~~~
+
+The first netlist of the compact is the fixed base's RTL synthesized at
+1111 ps: 6,214.1 um2 of cells and 1,168.3 um2 of macros. At 55% it needs a
+core of 13,422 um2. The die is a 2:1 rectangle on the row grid (0.27 um) and
+the site grid (0.054 um), with the core 1.08 um in from each edge as in the
+base.
+
+=========================  ====================  ====================  ====================
+Item                       fixed base            309 rows (chosen)     310 rows
+=========================  ====================  ====================  ====================
+die                        182.52 x 91.26 um     166.86 x 83.43 um     167.40 x 83.70 um
+die area                   16,657 um2            13,921 um2            14,011 um2
+core                       180.36 x 89.10 um     164.70 x 81.27 um     165.24 x 81.54 um
+utilization at floorplan   45.9%                 55.2%                 54.8%
+=========================  ====================  ====================  ====================
+
+Both candidates lie inside the locked die-area goal of 13,800 to 14,100 um2,
+and 309 rows come nearer to 55%. The floorplan stops on a netlist above 56%.
+
+Floorplan
+~~~~~~~~~
+
+The base's floorplan does not scale to the smaller core. With the macro group
+at the centre, the rows west of the west column are 62 x 81 um, about
+4,880 um2, while the units that belong west of it hold about 4,890 um2 of
+cells before taps, the clock tree and repair. The table counts the cells of
+each unit by its registers' fan-in cones on the compact's first netlist
+(``make unit-map``).
+
+==========================================  ======  ==========
+Unit                                        Cells   Area (um2)
+==========================================  ======  ==========
+branch metrics                              18,525  2,549
+ACS array, 16 state slices                  7,632   1,098
+best-state tree and decision-word register  4,851   592
+target tables                               3,259   578
+input stage                                 530     74
+pass engines                                4,494   632
+reorder buffer, delay line, output stage,   3,726   512
+error monitor
+register port and resets                    1,062   157
+bank control                                207     15
+==========================================  ======  ==========
+
+The macro group's place comes from this split. About 4,890 um2 at 60% need
+about 100 um of rows, and the west column stands at x = 99 um (98.93 on the
+site grid). The channel stays 24 um wide, because the buses along it are the
+base's. The east column's keep-out ends at x = 137.30 um, which leaves a strip
+28.5 um wide for the delay macros, flush with the north-east corner, and the
+output stage. The macros keep the base's orientations: the west column
+mirrored (MY) and the east column not (R0), so that both pin edges face the
+channel.
+
+East-west wires must cross the columns. Over a macro only M6 runs east-west,
+and beside a column only the 13.7 um of core above and below it. ``make
+crossings`` counts the signal nets with pins on both sides of each column
+against the M4 and M6 tracks that run free along the column's whole width,
+from the placed design, and the routes across each column at global route.
+At the design's minimum spacing the west column leaves 948 tracks free (537
+over the macros, 411 beside) and the east column 907 (502 and 405); with the
+wide-metal spacing next to the straps, 882 and 847.
+
+===============================  ======================  ======================
+Nets across a column             centred group           group at x = 99 um
+                                 (run                    (run
+                                 ``compact-baseline``)   ``compact-dev-2``)
+===============================  ======================  ======================
+west column, placed              880                     519
+east column, placed              913                     451
+west column, global routes       856                     492
+east column, global routes       886                     439
+free M4 and M6 tracks            907 and 907             948 and 907
+===============================  ======================  ======================
+
+With the centred group the branch metrics spread over both columns and the
+crossings use every free track. With the group at x = 99 um the branch metrics
+and the ACS array stay west, and each column carries about half of its
+supply. The stacks therefore stay in two straight columns. Stacks staggered
+north and south around two channel segments, and the sparser M6 grid over the
+32x46 macros, were not needed.
+
+Densities
+~~~~~~~~~
+
+The cells fill about 55% of the free rows from the start, so the base's
+global target density of 0.55 would spread every region to 55% and leave no
+room where the tree and repair need it. The compact places at a target
+density of 0.68, and the ACS array's state registers and their fan-in cones,
+7,632 cells, are padded by one site on each side. The padding keeps the array
+near the base's density while the other regions pack tighter. ``make
+region-density`` reports the mean and the fullest 10 um tile of each region
+on the global-route checkpoint:
+
+==========================  ========================  ========================
+Region                      centred group             group at x = 99 um
+==========================  ========================  ========================
+west of the group           61.5%, tile 64.2%         61.8%, tile 70.9%
+group and channel           66.5%, tile 69.9%         63.2%, tile 83.7%
+east of the group           62.8%, tile 67.0%         63.4%, tile 70.3%
+die above 100% of routing   4.0%                      2.1%
+==========================  ========================  ========================
+
+Pins
+~~~~
+
+The pins keep the fixed base's order on each edge. ``compact/pins.txt``
+lists each pin with its edge, layer and place in the fixed base's routed
+database (``make compact-pin-plan`` writes it). The pin step keeps the spacing
+within each run of pins and moves the run's first pin by the ratio of the edge
+lengths: the die height for the west edge, the die width for the south edge,
+and the height below the delay macros' keep-out for the east edge (63.70 um
+in the base, 55.87 um in the compact). ``clk_det`` stays 3.0 um from the
+south-west corner. ``make compact-pin-order`` checks the order on every edge
+against the plan.
+
+Power grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+The compact keeps the base's grid: M5 straps every 5.4 um, M6 every 5.4 um,
+M7 every 4.32 um and the SRAMs' M6 straps every 1.35 um, with the feed points
+of ``flow/power_sources.tcl`` on its own outline (304 for VDD, 266 for VSS).
+The same power in 16% less area raised the expected drop, but the analysis
+gave 1.18% on VDD and 1.04% on VSS with 1.2 and 0.9 mW per macro (sign-off of
+run ``compact-dev-2``), under the 2% limit and below the base's 1.26%. The
+worst point lies at a delay macro, as in the base. The crossings fit the columns with the base's SRAM grid, so
+no strap was taken out.
+
+``clk_det`` enters at the south-west corner as in the base. Most registers
+lie west of the macro group, so the sinks' centre is at (75.5, 41.5) um and
+the trunk runs 113.9 um through three buffers (base: (99.3, 45.8) um, 142.1 um
+and four). The tree reaches the registers in 239.8 ps at SS at the latest
+(228.8 ps mean) with 26.2 ps of skew, and the port registers lie within
+8.4 ps of the mean arrival.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The compact is judged stage by stage against the base's figures from the same
+scripts at the same corner, and at global route it must come within 10 ps of
+the base's -21.5 ps of setup at SS and +7.9 ps of hold at FF, with no overflow
+in the final congestion table. The flow's own timing at each stage:
+
+=====================  ==============  ==============  ==============
+Stage                  base            compact,        compact,
+                                       centred group   designed
+=====================  ==============  ==============  ==============
+placement, setup       +45.3 ps        +49.1 ps        +47.3 ps
+clock tree             +40.1, +14.9    +34.6, +15.0    +33.7, +15.0
+global route, first    +0.4, +4.7      -49.6, -19.9    +2.1, +7.2
+global route, repaired -21.5, +7.9     +1.8, -7.1      +20.6, +11.9
+detailed route         +10.2, +10.3    not routed      +35.2, 0.0
+final                  +30.2, +10.3    .               +35.2, +11.7
+sign-off               +39.5, +9.8     .               +48.1, +2.2
+hold buffers, final    1,007           1,851 at        1,264
+                                       global route
+=====================  ==============  ==============  ==============
+
+Pairs give setup at SS and hold at FF. The base's sign-off figures are the
+fixed base's. The centred group misses the hold gate by 5 ps and needs
+1,851 hold buffers at global route. The designed floorplan passes the gate
+with 32 ps of setup and 4 ps of hold to spare, routes with no rule
+violation, and signs off with +48.1 ps of setup and +2.2 ps of hold.
+
+The worst hold path at sign-off runs from ``scan_in[6]`` to the first flop of
+its chain. The port budgets count from the clock arrival at a reference
+register, and the flow's reference arrives 8.4 ps later at FF than
+sign-off's, so the flow read +11.7 ps on the same path. The margins of the
+electrical limits are 40 ps of slew (0.280 ns at a hold buffer against
+0.32 ns, at SS) and 18 fF of capacitance (4.8 fF against 23 fF).
+
+Final figures
+~~~~~~~~~~~~~
+
+==========================================  ===================  ===================
+Figure                                      compact              fixed base
+==========================================  ===================  ===================
+die, core                                   166.86 x 83.43 um,   182.52 x 91.26 um,
+                                            13,921 um2           16,657 um2
+utilization at floorplan, final             55.2%, 61.7%         45.9%, 51.6%
+placed cells, clock cells                   48,149, 219          48,406, 248
+SLVT share                                  3.6%                 5.1%
+ACS array density, mean and worst tile      59.2%, 72.6%         52.3%, 58.3%
+output stage density, mean and worst tile   64.5%, 83.0%         46.4%, 59.9%
+power of the workload at TT                 81.7 mW              82.4 mW
+==========================================  ===================  ===================
+
+The densities come from ``make margins`` on the sign-off parasitics. The ACS
+array's worst tile lies against the east side of the west column, where the
+best-state tree and the decision-word register meet the channel, and the
+output stage's in the channel beside the east column. A second site of
+padding on each side of the ACS cells and one on the output stage lowered the
+share of the die above routing capacity from 2.1% to 1.6%, but cost 27 ps of
+setup at global route and drew the ACS registers further into the channel, so
+it was not kept.

@@ -699,3 +699,37 @@ register writes land on other ``clk_det`` cycles than at 1.111 ns (cycles
 190, 695, 1140 and 1525), and the bench places them against the same held
 and taken first pairs. Equivalence of the placed and the final netlist with
 the grade's RTL is checked as for the base.
+
+Compact derivative
+------------------
+
+The compact's RTL is the fixed base's, so it is verified by the same bench,
+vectors and runs at 1.111 ns. Its own checks are those of its layout: the
+floorplan and scan checks with a starting utilization of 55 +- 1%, the pin
+order, equivalence of the placed and the final netlist with its RTL, and the
+project's own checks with the compact's limits.
+
+======================================  =====================================
+Check                                   Compact, run ``compact-dev-2``
+======================================  =====================================
+sign-off bench, twelve runs             pass; 1800.2 Mb/s, latency 139 cycles
+coverage                                100% of lines, 99.7% of branches
+mutants                                 28 of 30 and 19 of 20 caught
+gate-level runs on the synthesized and  pass
+final netlists
+scan shift, reset check, clock report,  pass (``make own-checks-compact``)
+figures
+pin order on every edge                 pass (``make compact-pin-order``, and
+                                        in ``make own-checks-compact`` on the
+                                        final DEF)
+sector-start testbench                  pass (``make start-bench``, variant
+                                        ``compact``)
+hand-off views                          pass (``make check-views-compact``)
+======================================  =====================================
+
+The pin-order check (``scripts/pin_plan.py check``) was run on the 1.0 GHz
+grade's final DEF, whose pins were placed freely, and failed on all three
+edges (first difference on the west edge at place 1, ``smp_ready`` where
+``smp_last`` stands). The crossing count fails on a checkpoint with no placed
+macros (``1_floorplan.odb``), on a missing file and on a placement checkpoint
+named as a global-route one. The density report fails on a missing file.

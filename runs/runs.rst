@@ -250,3 +250,33 @@ macros are estimates.
      - 0
      - 48,396 base, 48,406 fix, 48,692 ECO, 48,755 grade
      - 7,042 base, 7,044 fix, 7,085 ECO, 7,107 grade
+   * - ``compact-baseline``
+     - 3cdfd0d
+     - compact outline with the base's floorplan (centred macros, density 0.55), through global route; hold gate missed
+     - +1.8 (global route)
+     - 0
+     - -7.1 (FF, global route)
+     - 0 on every layer (4.0% of the die above capacity)
+     - not routed
+     - 49,209 at global route
+     - not routed
+   * - ``compact-dev-1``
+     - working tree before e5011a6 (pins placed freely)
+     - compact, designed floorplan, to GDS, whole sign-off (failed only ``record``)
+     - +41.9
+     - 0
+     - +9.4 (FF)
+     - 0 on every layer
+     - 0
+     - 48,366
+     - 7,049
+   * - ``compact-dev-2``
+     - 3cdfd0d
+     - compact with the fixed base's pin order, to GDS, whole sign-off (SIGNOFF PASS with ``--record``), own checks, margins, views; padding trial at global route
+     - +48.1
+     - 0
+     - +2.2 (FF)
+     - 0 on every layer
+     - 0
+     - 48,149
+     - 7,017
