@@ -286,7 +286,9 @@ as frozen at RTL freeze. The fixed base adds the error-energy fix below, and
 the ECO revision adds the two late changes as well as that fix. Both are made
 as ECOs on the base's routed database, so they keep its pins, outline, macros
 and clock tree. Use the fixed base or the ECO revision. The base is kept only
-as the database that both start from.
+as the database that both start from. The 1.0 GHz grade and the compact
+derivative have the fixed base's ports, registers and function on layouts of
+their own; the integration notes give their clocks, outlines and pins.
 
 Error-energy fix
 ~~~~~~~~~~~~~~~~
