@@ -310,12 +310,12 @@ ci-compact-flow:
 	$(MAKE) compact-equivalence
 	$(MAKE) compact-early
 
-# Compare the routed databases of the released revisions with release 1.2
-# The base, the fixed base, the ECO revision and the grade must rebuild as
-# released: their final DEFs, header lines left out, against the digests
-# recorded at e6b3be2.
+# Compare the routed databases of the released revisions with release 1.3
+# The base, the fixed base, the ECO revision, the grade and the compact must
+# rebuild as released: their final DEFs, header lines left out, against the
+# digests recorded at 391439d. The first four equal release 1.2's.
 check-released:
-	scripts/def_digests.sh build runs/release-1.2-defs.sha256
+	scripts/def_digests.sh build runs/release-1.3-defs.sha256
 
 # Draw the placed layout
 picture: $(BUILD)/placed.png
@@ -349,8 +349,8 @@ own-checks-eco: $(ECO_RTL_LIST)
 # released. The five sign-off runs go in two rounds of up to three, each run
 # with SIGNOFF_JOBS cores and its log in build/signoff/NAME.log. Every step
 # runs even when one before it fails. SIGNOFF_FLAGS=--release applies the
-# release bars. The last step compares the four released databases with
-# release 1.2.
+# release bars. The last step compares the released databases with
+# release 1.3.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
 

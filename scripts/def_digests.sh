@@ -8,11 +8,12 @@
 set -o pipefail
 build=${1:?usage: def_digests.sh BUILD_DIR [RECORD]}
 record=${2:-}
-declare -A defs=([base]=flow/final.def [fix]=fix/flow/final.def [eco]=eco/flow/final.def [fast]=fast/flow/final.def)
+declare -A defs=([base]=flow/final.def [fix]=fix/flow/final.def [eco]=eco/flow/final.def [fast]=fast/flow/final.def
+    [compact]=compact/flow/final.def)
 fail() { echo "def_digests: FAIL $*"; exit 1; }
 current=$(mktemp)
 trap 'rm -f "$current"' EXIT
-for revision in base fix eco fast; do
+for revision in base fix eco fast compact; do
     def=$build/${defs[$revision]}
     if [ ! -s "$def" ]; then
         [ -z "$record" ] && fail "no $def"

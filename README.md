@@ -157,8 +157,9 @@ in two rounds of up to three. It then runs the project's own checks on each
 and skew at every corner, SLVT share and the bench figures against each
 configuration's limits, and the compact's pin order), the sector-start
 testbench at 1.111 ns and, on the grade, at 1.0 ns, and `make
-check-released`, which compares the base's, the two revisions' and the
-grade's databases with release 1.2. Add `SIGNOFF_FLAGS=--release` for the
+check-released`, which compares the base's, the two revisions', the grade's
+and the compact's databases with release 1.3 (`runs/release-1.3-defs.sha256`;
+the first four equal release 1.2's). Add `SIGNOFF_FLAGS=--release` for the
 release bars of the four released configurations. It runs outside CI.
 
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
