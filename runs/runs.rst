@@ -280,3 +280,13 @@ macros are estimates.
      - 0
      - 48,149
      - 7,017
+   * - ``release-1.3``
+     - 391439d
+     - base, fixed base, ECO revision, grade and compact from a clean checkout, sign-off with release bars on the four released configurations, own checks, sector-start testbench at both periods, comparison with release 1.2, views (SIGNOFF PASS on all four released configurations, OPEN on the base as frozen)
+     - +39.5 base and fix, +38.9 ECO, +37.0 grade at 1000 ps, +48.1 compact
+     - 0
+     - +9.8 base and fix, +9.7 ECO, +11.4 grade, +2.2 compact (FF)
+     - 0 on every layer (base, grade, compact); incremental only (fix, ECO)
+     - 0
+     - 48,396 base, 48,406 fix, 48,692 ECO, 48,755 grade, 48,149 compact
+     - 7,042 base, 7,044 fix, 7,085 ECO, 7,107 grade, 7,017 compact

@@ -144,7 +144,7 @@ floorplan and scan targets, and for the compact its 55% utilization and the
 fixed base's pin order), the equivalence of the placed netlist with the RTL,
 and `signoff run --early` on the placed DEF. The grade's and the compact's
 RTL is the fixed base's, whose bench checks run above. A clean checkout ran
-it in 1,353 s (commit 5066b88).
+it in 1,434 s (commit 80e4b2e, beside another run).
 
 `make signoff` builds the base from its sources to GDS, the two revisions by
 `make fix-final` and `make eco-final` on the base's routed database, the
