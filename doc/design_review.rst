@@ -22,7 +22,8 @@ the 1.0 GHz speed grade gave S1 to S5. Their covers passed in run
 ``fast-dev-1`` and again in the release run ``release-1.2``. The review of
 the plan for the compact derivative gave C1 to C5. Their covers are the
 baseline run ``compact-baseline``, the designed floorplan's run
-``compact-dev-2`` and its sign-off.
+``compact-dev-2`` and its sign-off, which passed again in the release run
+``release-1.3``.
 
 .. list-table::
    :header-rows: 1
