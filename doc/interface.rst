@@ -81,6 +81,12 @@ no codeword, the sector is not counted in ``SEC_COUNT`` and its error energy
 is not reported. Its decisions and LLRs leave in order like any others, and
 the new sector starts its codewords afresh from its own first pair.
 
+A cutting first pair that cannot start at once, because the table rebuild
+that it must start with has not finished or because its a priori pair is
+missing, waits in the input buffer while pad steps run, as after a sector's
+last pair (see Latency). The cut sector's outputs therefore keep leaving while
+it waits.
+
 With the a priori input enabled for a sector, each of its sample pairs is
 matched with one a priori pair, in order, and the detector advances only when
 both are present. With it disabled, ``apr_ready`` stays low, ``apr_valid`` is
@@ -88,12 +94,30 @@ ignored and the a priori LLRs are taken as 0. ``apr_ready`` is high when
 either the running sector or the next one uses the a priori input, so the
 decoder can supply the next sector's LLRs ahead of its samples.
 
+The decoder may run up to two a priori pairs ahead of the samples, which the
+detector holds. When a sector that uses the a priori input is cut, the pairs
+held at that moment belong to the cut sector and lie beyond its last sample
+pair, so the detector drops them (at most two) in the cycle before the
+cutting pair can be taken, with ``apr_ready`` low in that cycle. Because the
+decoder cannot know in advance where the equalizer will cut, it must follow
+two rules. It learns of the cut from the drive controller, by the event that
+sets ``smp_first``, and stops the cut sector's a priori stream no later than
+the cycle in which the cutting first pair is transferred. If the cutting
+sector uses the a priori input, the decoder offers that sector's a priori
+pairs only after it has received the cut sector's last output pair, as it
+does after a sector end. When the cut sector does not use the a priori input,
+the pairs held are the next sector's and are kept.
+
 Latency
 -------
 
-Without back-pressure, the output pair of a sample pair is offered at most
-140 ``clk_det`` cycles after the pair was taken, for every ``WINDOW_BITS``
-from 20 to 48. The latency does not depend on the window.
+The output pair of a sample pair is offered at most 140 ``clk_det`` cycles
+after the pair was taken, for every ``WINDOW_BITS`` from 20 to 48, when the
+sector's pairs are offered without gaps and ``ext_ready`` stays high. The
+latency does not depend on the window. Inside a sector the detector takes a
+step only when the next pair can be taken, so a gap in the sample input, a
+missing a priori pair or a low ``ext_ready`` holds the pairs already taken,
+and their outputs leave later by the length of that hold.
 
 When no step can be taken after a sector's last pair, because no pair is
 offered, or the next pair's a priori LLRs are missing, or the table rebuild
@@ -102,6 +126,12 @@ through, and its last output pair leaves within
 the same latency. Pad steps produce no output. The pad run ends at most 40
 cycles after the sector's last output pair has been transferred, and the next
 sector's first pair then starts a new 32-step epoch of the traceback memory.
+
+A cutting first pair that waits for the table rebuild or for its a priori
+pair starts pad steps in the same way, so the cut sector's last output pair
+also leaves within 140 cycles of its sample pair. These pad steps have no end
+of their own: they stop when the cutting pair is taken, which need not be at
+an epoch boundary. ``STATUS[4]`` shows only the pad run after a last pair.
 
 Resets
 ------
@@ -184,7 +214,7 @@ Address  Name              Access  Reset    Fields
 0x09     ``PRED2``         RW      0x0000   [5:0] predictor tap p2 in units of 1/32
 0x0A     ``STATUS``        RO      0x0000   [0] table rebuild pending or running; [1] a rebuilt copy
                                             waits for the next sector; [2] active table copy;
-                                            [3] inside a sector; [4] pad steps running
+                                            [3] inside a sector; [4] pad run after a last pair
 0x0B     ``CLEAR``         WO      .        write 1 to clear: [0] codeword count, [1] sector count,
                                             [2] error energy; reads 0
 0x0C     ``CW_COUNT_LO``   RO      0        codewords ended, [15:0]; reading it captures [31:16]
@@ -250,6 +280,12 @@ Table write without a commit           Staged only. Sectors keep the last commit
 Table write between a commit and the   Staged only. The rebuild uses the values committed.
 start of its rebuild
 Commit during a rebuild                The rebuild restarts, and the next sector waits for it if needed.
+Commit performed in the ``clk_det``    A commit performed in cycle T reaches the table in cycle T+2. A
+cycle in which a sector's first pair   first pair that leaves the input buffer in cycle T or T+1 starts
+leaves the input buffer, or in one of  with the set that applied before (or with a copy of an earlier
+the two cycles before                  commit that was waiting), and the new set applies from the next
+                                       sector. A first pair that would leave in cycle T+2 or later waits
+                                       for the rebuild and starts with the new set.
 Commit with the free copy still in     The rebuild waits until the older sector's outputs have left.
 use by a sector's outputs
 Two commits before a sector starts     The last values committed apply.
@@ -263,9 +299,18 @@ Next sector's samples wait for their   Pad steps run as with idle input, so the 
 a priori LLRs after a sector end       whole previous sector before it must supply those LLRs.
 A sector starts during pad steps       The pad steps stop, and the sector starts at once. Its outputs
                                        are then those of the model with the same number of pad steps.
+                                       With ``ext_ready`` high that number equals the idle cycles at the
+                                       sample input between the last pair and the first pair.
 ``smp_first`` inside a sector          The running sector is cut short and the new one starts at once
                                        (see Streams). A commit, ``CTRL`` or ``CW_LEN`` write waiting for
                                        a sector start takes effect at the cutting sector's first pair.
+Cutting first pair that waits for the  Pad steps run until the pair is taken, so the cut sector's
+table rebuild or for its a priori      outputs leave and a rebuild that waits for their copy can start.
+pair                                   The first pad step ends the cut sector as a last step does.
+A priori pairs held for a cut sector   Dropped in the cycle before the cutting pair can be taken, at most
+                                       two. The decoder stops the cut sector's stream by the cutting
+                                       pair's transfer, and supplies the cutting sector's pairs only
+                                       after the cut sector's last output pair (see Streams).
 =====================================  ==================================================================
 
 Scan
@@ -301,6 +346,22 @@ restart the sum at every sector's first step, so ``ERR_LO``/``ERR_HI`` give
 the energy of the last sector ended by ``smp_last`` over its own bits. Nothing
 else changes at the ports. The scan chains hold three more flops, each joined
 to an existing chain just ahead of the error monitor's flag of its stage.
+
+Cut fix
+~~~~~~~
+
+In the base and in releases up to 1.3, no step is taken while a cutting
+first pair waits, and a priori pairs held for a cut sector stay in the
+buffer. A cutting pair that waits for a rebuild whose copy the cut sector's
+outputs still hold, or for a priori pairs that the decoder sends only after
+those outputs, then hangs the detector until ``rst_det_n``, and held a
+priori pairs are taken by the cutting sector or by the next sector that uses
+the a priori input, which shifts its LLRs. From release 1.4 the fixed base,
+the ECO revision, the 1.0 GHz grade and the compact derivative run pad steps
+while a cutting pair waits and drop the held pairs, as described under
+Streams and Latency. Nothing else changes at the ports. The scan chains hold
+one more flop, joined to an existing chain just ahead of the input stage's
+sector flag.
 
 ECO revision
 ------------

@@ -469,6 +469,36 @@ sector's). The enable is formed from registers alone. Only the output skid
 buffer at the east edge uses ``ext_ready`` directly (R7). The FIFO absorbs
 the steps already in flight when the enable falls.
 
+Cuts that wait
+~~~~~~~~~~~~~~
+
+In the base as frozen a cutting first pair that cannot go starts no pad
+step, because the pad run follows only a last step. When the wait depends on
+the cut sector's outputs leaving (a rebuild whose target copy they still
+hold, or a decoder that sends the cutting sector's a priori pairs only after
+it has received them), no step is ever taken again (V1). The a priori pairs
+that the decoder sent ahead for the cut sector also stay in the skid buffer
+and are taken by the cutting sector or by the next sector that uses the a
+priori input (V2). From release 1.4 every released configuration carries the
+cut fix, which changes only the input stage:
+
+    cut waits       = sample pair waits and it has smp_first and inside a sector
+    a priori drop   = cut waits and the running sector uses a priori
+                      and no drop yet for this pair
+    real step ready = sample pair waits
+                      and (a priori not needed or (a priori pair waits and not a priori drop))
+                      and not (the pair is a first pair and the rebuild is unfinished)
+    pad step due    = (pad run or cut waits) and not real step ready
+
+A drop clears both entries of the a priori skid buffer and holds ``apr_ready``
+low for that cycle. One flop notes that the drop was made for the waiting
+pair and clears when a pair is taken, so a pair sent after the drop is kept.
+The first pad step after any real step is a ``restart`` step, so the cut
+sector's last step is followed by a restart word exactly as a last step is,
+and the traceback ends it at its best state. The pad steps of a cut stop when
+the cutting pair is taken. They do not set the pad run flag, so ``STATUS[4]``
+and the end of a pad run after a last step are unchanged.
+
 Configuration and table copies
 ------------------------------
 
