@@ -32,6 +32,7 @@ include eco/eco.mk
 include eco/fix.mk
 include compact/compact.mk
 include tests/start.mk
+include tests/limits.mk
 include fast/fast.mk
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)

@@ -128,6 +128,9 @@ module limits_tb;
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
     $finish;
+    // Stop this process here, because the run ends only at the end of the time step
+    forever
+      #1000;
   endtask
 
   task automatic report_error(input string text);
