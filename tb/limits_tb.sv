@@ -27,6 +27,7 @@ module limits_tb;
   localparam int COUNT_PAIRS = 100;
   localparam int COUNT_CODEWORDS = 5;
   localparam int TRAFFIC_SECTORS = 8;
+  localparam int TRAFFIC_CYCLES = 1200;
   localparam logic [31:0] CW_PRELOAD = 32'hFFFF_FFF8;
   localparam logic [31:0] SEC_PRELOAD = 32'hFFFF_FFFE;
   localparam logic [31:0] CW_TRAFFIC_PRELOAD = 32'hFFFF_FFF4;
@@ -331,21 +332,32 @@ module limits_tb;
   endfunction
 
   // Read LO just before a counter wraps in mid-traffic and HI just after
-  // The reads are timed from the counter inside the design.
-  task automatic straddle(input bit sectors, input logic [31:0] start, input logic [31:0] total);
+  // The reads are timed from the counter inside the design. Each wait ends
+  // with the traffic, so a counter that never wraps fails instead of hanging.
+  task automatic straddle(input bit sectors);
     logic [5:0] low_addr;
     string name;
     logic [15:0] low;
     logic [15:0] high;
+    int waited;
     low_addr = sectors ? ADDR_SEC_COUNT_LO : ADDR_CW_COUNT_LO;
     name = sectors ? "SEC_COUNT" : "CW_COUNT";
-    do
+    waited = 0;
+    do begin
       @(negedge clk_det);
-    while (probe(sectors) < 32'hFFFF_FFFE);
+      if (++waited > TRAFFIC_CYCLES) begin
+        report_error($sformatf("%s never reached FFFFFFFE in the traffic", name));
+        return;
+      end
+    end while (probe(sectors) < 32'hFFFF_FFFE);
     cfg_read(low_addr, low);
-    do
+    do begin
       @(negedge clk_det);
-    while (probe(sectors) >= 32'hFFFF_0000);
+      if (++waited > TRAFFIC_CYCLES) begin
+        report_error($sformatf("%s did not wrap in the traffic, it stays at %h", name, probe(sectors)));
+        return;
+      end
+    end while (probe(sectors) >= 32'hFFFF_0000);
     cfg_read(low_addr + 6'd1, high);
     $display("[%0.1f ns] %s read across the wrap: LO %h before it, HI %h after it, the counter now %h", $realtime,
              name, low, high, probe(sectors));
@@ -368,8 +380,8 @@ module limits_tb;
       for (int n = 0; n < TRAFFIC_SECTORS; n++)
         play_sector(COUNT_PAIRS, 1'b0);
       begin
-        straddle(1'b0, CW_TRAFFIC_PRELOAD, TRAFFIC_SECTORS * COUNT_CODEWORDS);
-        straddle(1'b1, SEC_TRAFFIC_PRELOAD, TRAFFIC_SECTORS);
+        straddle(1'b0);
+        straddle(1'b1);
       end
     join
     drain();

@@ -89,7 +89,8 @@ $(foreach model,base eco,$(foreach window,$(WINDOWS),$(eval $(call window_vector
 # Sign-off's bench must not set parameters, so only this copy does. The copy
 # stops unless each replaced line is found exactly once.
 define window_build
-$(LIMITS_OUT_$(1))/w$(2)/sova_detector_tb.sv: $(LIMITS_LIST_$(1)) $(if $(filter base,$(1)),tb/sova_detector_tb.sv)
+$(LIMITS_OUT_$(1))/w$(2)/sova_detector_tb.sv: tests/limits.mk $(LIMITS_LIST_$(1)) \
+    $(if $(filter base,$(1)),tb/sova_detector_tb.sv)
 	@mkdir -p $$(@D)
 	@source=$(LIMITS_SRC_$(1))/tb/sova_detector_tb.sv; \
 	for line in '  localparam int LATENCY_LIMIT = 140;' '  sova_detector dut ('; do \
@@ -167,7 +168,7 @@ windows: $(foreach revision,$(LIMITS_REVISIONS),$(foreach window,$(WINDOWS),\
 	      echo "  UNEXPECTED in $$millis ms, the listed miss did not fail on ERR: $$last ($$log)"; \
 	      failed=$$((failed + 1)); \
 	    fi; \
-	  elif [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	  elif [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -n "$$latency" ] && [ $$latency -le $$bound ]; then \
 	    echo "  pass in $$millis ms, largest latency $$latency cycles, bound $$bound"; \
 	  else \
 	    [ $$status -eq 0 ] || last="exit status $$status, $$last"; \
