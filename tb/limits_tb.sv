@@ -278,9 +278,10 @@ module limits_tb;
       report_error($sformatf("%0d pairs with ext_first but %0d with ext_last", firsts_out, lasts_out));
   endtask
 
-  // Preload both counters in a quiet clk_det half cycle
-  // RTL only: the counters are written inside the register file, because
-  // 2^32 codewords cannot be played. No netlist has these names.
+  // Preload both counters between two clk_det edges
+  // This works on RTL only. The counters are written inside the register
+  // file, because 2^32 codewords cannot be played, and a netlist keeps none
+  // of these names.
   task automatic preload_counters(input logic [31:0] codewords, input logic [31:0] sectors);
     @(negedge clk_det);
     dut.u_regs.cw_count_q = codewords;

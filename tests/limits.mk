@@ -1,9 +1,4 @@
 # Limit tests of sova_detector
-#
-# Run from the project root, included by the top Makefile after eco/eco.mk
-# and eco/fix.mk:
-#   make limits    counter wrap and error-energy saturation on the base, fixed and ECO RTL
-#   make windows   WINDOW_BITS 20 and 48 against the model's vectors on the same three
 
 ifndef FIX_RTL_LIST
 $(error tests/limits.mk: FIX_RTL_LIST is not set, include eco/fix.mk first)
@@ -16,7 +11,6 @@ LIMITS_DIR := build/limits
 LIMITS_THREADS := 4
 LIMITS_REVISIONS := base fix eco
 LIMITS_TESTS := counters traffic energy
-LIMITS_PYTHON ?= python3
 
 # Where each revision's sources are and where its builds go
 # The fixed and ECO builds sit under their own folders, so that another
@@ -78,7 +72,7 @@ define window_vectors
 $(LIMITS_DIR)/cases/$(1)/w$(2)/written: model/gen_cases.py model/sova_model.py model/channel.py
 	@mkdir -p $$(@D)
 	@echo "writing the $(1) vectors at WINDOW_BITS $(2)"
-	@$(LIMITS_PYTHON) model/gen_cases.py --revision $(1) --window $(2) --out $$(@D) $(WINDOW_CASES) \
+	@$(PYTHON) model/gen_cases.py --revision $(1) --window $(2) --out $$(@D) $(WINDOW_CASES) \
 	  > $$(@D)/gen.log 2>&1 || { tail -n 20 $$(@D)/gen.log; exit 1; }
 	@touch $$@
 endef
@@ -121,7 +115,8 @@ WINDOW_ENTRIES := $(foreach revision,$(LIMITS_REVISIONS),$(foreach window,$(WIND
 
 .PHONY: limits windows
 
-# Run every test on every revision, pass only on a closing BENCH PASS
+# Run the counter wrap and energy saturation tests on every revision
+# A run passes only on a closing BENCH PASS.
 limits: $(foreach revision,$(LIMITS_REVISIONS),$(call limits_binary,$(revision)))
 	@failed=0; \
 	for entry in $(LIMITS_ENTRIES); do \
