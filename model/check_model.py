@@ -287,6 +287,9 @@ def check_vectors(names, revision="base"):
         if revision == "eco" and name in gen_cases.CASES:
             suffixes = (".in.hex",) if name in gen_cases.DIRECTED_CASES else (".in.hex", ".cfg.hex")
             same = all(model.read_hex(stem + suffix) == model.read_hex(base_stem + suffix) for suffix in suffixes)
+            if os.path.exists(base_stem + ".pad.hex") or os.path.exists(stem + ".pad.hex"):
+                same &= os.path.exists(stem + ".pad.hex") and os.path.exists(base_stem + ".pad.hex") and \
+                    model.read_hex(stem + ".pad.hex") == model.read_hex(base_stem + ".pad.hex")
             check(f"{name}: same sample pairs{'' if len(suffixes) == 1 else ' and writes'} as the base case", same)
 
 

@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from dataclasses import dataclass
 
 import sova_model as model
 from channel import EPR4, Channel
@@ -31,6 +32,21 @@ UNHELD_SPACING_PAIRS = 96
 # cases whose writes their own bench places at sector starts
 DIRECTED_CASES = ("ctrl_start",)
 
+# Cases whose sector starts wait for a table rebuild on purpose. Their commits
+# are placed against the counted pad steps rather than the margins above.
+WAITING_CASES = ("cut_waits",)
+
+# How the bench times a sector start after counted pad steps
+START_GAP = 1
+START_CUT = 2
+START_WITHHELD = 3
+
+# The bench keeps ext_ready high and offers pairs without gaps from this many
+# pairs before a counted start until the start's first output pair is taken,
+# about 150 pairs later. It postpones a write due in that span until it ends.
+QUIET_BEFORE_PAIRS = 16
+QUIET_AFTER_PAIRS = 160
+
 ADDR_CTRL = model.ADDR_CTRL
 ADDR_CW_LEN = model.ADDR_CW_LEN
 ADDR_METRIC_SHIFT = model.ADDR_METRIC_SHIFT
@@ -40,6 +56,21 @@ ADDR_TABLE_COMMIT = model.ADDR_TABLE_COMMIT
 
 # bits around a codeword end that drive the compared sums to the bound
 R3_PATTERN = "110010010110" + "011111101000"
+
+
+# A sector start that follows a stated number of pad steps. The kind says how
+# the bench times it: START_GAP offers the first pair after wait idle cycles,
+# with ext_ready low for the first low of them; START_CUT offers the cutting
+# pair at once; START_WITHHELD offers it at once and transfers its a priori
+# pair wait cycles later. ahead is the number of a priori pairs that the
+# decoder offers beyond the cut sector's last pair.
+@dataclass
+class Start:
+    kind: int
+    pads: int
+    wait: int = 0
+    low: int = 0
+    ahead: int = 0
 
 
 class Case:
@@ -53,13 +84,17 @@ class Case:
         self.writes = []
         self.bits = []
         self.repeats = []
+        self.starts = {}
 
     @property
     def pairs(self):
         return sum(s.pairs for s in self.sectors)
 
     def add(self, pairs, cw_len=128, taps=EPR4, sigma=9.0, correlation=0.0, pads_after=0,
-            first_flag=True, fixed=None, cut=None):
+            first_flag=True, fixed=None, cut=None, start=None):
+        if start is not None:
+            self.sectors[-1].pads_after = start.pads
+            self.starts[len(self.sectors)] = start
         tail = list(self.channel.bits)
         bits, samples = self.channel.sector(pairs, cw_len, taps, sigma, correlation, fixed)
 
@@ -142,8 +177,25 @@ def check_writes(case):
     if case.name in DIRECTED_CASES:
         return
 
-    # config writes must land inside one sector and well before the next one
+    # Writes due close to a counted start are postponed by the bench, so they
+    # must not be table writes, and they must still land before the next sector.
     firsts = case.first_pairs()
+    for number, start in case.starts.items():
+        begin = firsts[number]
+        for write in case.writes:
+            if not begin - QUIET_BEFORE_PAIRS <= write.pairs_taken <= begin + QUIET_AFTER_PAIRS:
+                continue
+            assert write.address in (ADDR_CTRL, ADDR_CW_LEN), \
+                f"{case.name}: table write at pair {write.pairs_taken} inside the quiet span of the start at {begin}"
+            later = [k for k, first in enumerate(firsts) if first >= write.pairs_taken]
+            if later and later[0] > 0:
+                held = case.sectors[later[0] - 1].pads_after == "full"
+                assert held or firsts[later[0]] >= begin + QUIET_AFTER_PAIRS + BRIDGE_PAIRS, \
+                    f"{case.name}: write at pair {write.pairs_taken} may be postponed past the next sector"
+    if case.name in WAITING_CASES:
+        return
+
+    # config writes must land inside one sector and well before the next one
     last_swap = None
     pending_table = False
     for number, first in enumerate(firsts):
@@ -155,6 +207,12 @@ def check_writes(case):
             if not first < write.pairs_taken <= first + case.sectors[number].pairs:
                 continue
             if next_first is None:
+                continue
+
+            # The bench holds the input for a full pad run and for a write due
+            # at its end, so a CTRL write may wait there for the next sector.
+            idle = case.sectors[number].pads_after == "full" and case.name not in UNHELD_CASES
+            if idle and write.pairs_taken == next_first and write.address == ADDR_CTRL:
                 continue
             assert write.pairs_taken + BRIDGE_PAIRS <= next_first, \
                 f"{case.name}: write at pair {write.pairs_taken} too close to the next sector"
@@ -485,6 +543,47 @@ def case_cuts(case):
     case.add(128, cw_len=40, sigma=10.0)
 
 
+# idle cycles between a sector's last pair and the next first pair
+PAD_START_GAPS = (1, 2, 15, 16, 17, 31, 32, 100, 135)
+
+# The start with ext_ready low comes 100 idle cycles after the last pair, and
+# ext_ready is low in the first 24 of them while the sector's outputs stream.
+# The output stage holds as many pairs after the stall as before it, so each
+# low cycle costs exactly one step and 76 pad steps remain. The bench counted
+# 76 on the fixed RTL.
+LOW_START_WAIT = 100
+LOW_START_CYCLES = 24
+
+
+def case_pad_starts(case):
+    # pairs 1 and 2: METRIC_SHIFT = 4 (s = 8) and its commit, so that the codes spread
+    case.write(1, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(2)
+    case.add(200, sigma=10.0)
+
+    # Sectors of 64 pairs start during the pad run of the sector before,
+    # 1 to 135 idle cycles after its last pair, first without a priori input
+    # and after a full pad run with it. CTRL is written while the pad run idles.
+    for apr_en in (0, 1):
+        if apr_en:
+            case.sectors[-1].pads_after = "full"
+            case.write(case.pairs, ADDR_CTRL, 0x0001)
+            sector = case.add(64, sigma=10.0)
+            sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+        for gap in PAD_START_GAPS:
+            sector = case.add(64, sigma=10.0, start=Start(START_GAP, gap, wait=gap))
+            if apr_en:
+                sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+    # a sector without a priori input after a full pad run, long enough for
+    # its outputs to leave while ext_ready falls at the start of its pad run
+    case.sectors[-1].pads_after = "full"
+    case.write(case.pairs, ADDR_CTRL, 0x0000)
+    case.add(200, sigma=10.0)
+    pads = LOW_START_WAIT - LOW_START_CYCLES
+    case.add(128, sigma=10.0, start=Start(START_GAP, pads, wait=LOW_START_WAIT, low=LOW_START_CYCLES))
+
+
 # CTRL values written at the sector starts of the case below: in the base the
 # defined bit CTRL[0], in the ECO revision CTRL[1] as well
 START_WRITES = {
@@ -537,6 +636,7 @@ CASES = {
     "commit": case_commit,
     "cuts": case_cuts,
     "ctrl_start": case_ctrl_start,
+    "pad_starts": case_pad_starts,
 }
 
 
@@ -678,7 +778,8 @@ ALL_CASES = {**CASES, **ECO_CASES}
 
 # Each case's seed follows its place in this list, which only grows at the end
 SEED_ORDER = ("workload", "backpressure", "apriori", "cwlen", "r3", "config", "resets", "drain", "tables", "repeat",
-              "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs")
+              "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs",
+              "pad_starts", "cut_waits", "cut_apriori")
 
 
 # files
@@ -720,6 +821,18 @@ def write_case(case, result, directory, revision="base"):
             value = report.error_energy | report.cw_count << 32 | report.sec_count << 64
             handle.write(f"{value:024x}\n")
 
+    # One line for each sector start after counted pad steps: [19:0] its first
+    # pair, [31:20] the pad steps before it, [43:32] wait, [47:44] kind,
+    # [51:48] a priori pairs ahead, [59:52] cycles of ext_ready low.
+    if case.starts:
+        firsts = case.first_pairs()
+        with open(stem + ".pad.hex", "w") as handle:
+            handle.write(header)
+            for number, start in sorted(case.starts.items()):
+                value = firsts[number] | start.pads << 20 | start.wait << 32 | start.kind << 44
+                value |= start.ahead << 48 | start.low << 52
+                handle.write(f"{value:016x}\n")
+
 
 # The stimulus of a case does not depend on the revision, so the ECO vectors
 # of a base case play the same pairs and writes.
@@ -728,6 +841,10 @@ def build(name, window_bits, revision="base"):
         raise ValueError(f"case {name} exists only in the ECO revision")
     case = Case(name, SEED + SEED_ORDER.index(name), window_bits, revision)
     ALL_CASES[name](case)
+    for number, start in case.starts.items():
+        cut = case.sectors[number - 1].cut
+        assert cut == (start.kind != START_GAP), f"{name}: start of sector {number} does not match its kind"
+        assert 0 <= start.pads < 4096 and 0 <= start.wait < 4096 and 0 <= start.low < 256 and 0 <= start.ahead <= 2
     for number, sector in enumerate(case.sectors):
         assert sector.pairs >= (1 if sector.cut else model.SECTOR_MIN_PAIRS)
         assert not sector.cut or (number + 1 < len(case.sectors) and case.sectors[number + 1].first_flag), \

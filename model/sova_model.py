@@ -2,6 +2,7 @@
 # sova_detector reference model
 
 import argparse
+import os
 import sys
 from dataclasses import dataclass, field
 
@@ -547,8 +548,9 @@ class Detector:
             # A sector cut short by the next one's smp_first may be as short as one pair.
             if len(sector.samples) % 2 or sector.pairs < (1 if sector.cut else SECTOR_MIN_PAIRS):
                 raise ModelError(f"sector {number}: fewer than {SECTOR_MIN_PAIRS} pairs")
-            if sector.cut and (number == len(sectors) - 1 or sector.pads_after):
-                raise ModelError(f"sector {number}: a cut sector must be followed at once by the sector that cuts it")
+            # A cutting pair that waits runs pad steps, but no full pad run follows a cut.
+            if sector.cut and (number == len(sectors) - 1 or sector.pads_after == "full"):
+                raise ModelError(f"sector {number}: a cut sector must be followed by the sector that cuts it")
 
             # apply writes issued up to the first pair, and swap to a rebuilt copy
             rebuild |= self.apply_writes(pairs_taken)
@@ -705,6 +707,20 @@ def read_case(stem):
             current = None
     if current is not None:
         raise ModelError("last sector has no smp_last")
+
+    # pad steps counted before a sector start, where the case states them
+    if os.path.exists(stem + ".pad.hex"):
+        firsts = {}
+        total = 0
+        for number, sector in enumerate(sectors):
+            firsts[total] = number
+            total += sector.pairs
+        for value in read_hex(stem + ".pad.hex"):
+            pair = value & 0xFFFFF
+            number = firsts.get(pair, 0)
+            if number == 0 or sectors[number - 1].pads_after == "full":
+                raise ModelError(f"pad steps stated before pair {pair}, which starts no sector after a counted wait")
+            sectors[number - 1].pads_after = (value >> 20) & 0xFFF
     writes = []
     for value in read_hex(stem + ".cfg.hex"):
         writes.append(Write(value >> 22, (value >> 16) & 0x3F, value & 0xFFFF))

@@ -5,6 +5,8 @@ module sova_detector_tb;
 
   localparam int MAX_PAIRS = 1 << 17;
   localparam int MAX_WRITES = 4096;
+  localparam int MAX_STARTS = 256;
+  localparam int QUIET_BEFORE = 16;
   localparam int LATENCY_LIMIT = 140;
   localparam int PAD_WAIT = 48;
   localparam int STALL_LIMIT = 4000;
@@ -35,6 +37,10 @@ module sova_detector_tb;
   localparam int MODE_IDLE = 0;
   localparam int MODE_RUN = 1;
   localparam int MODE_FROZEN = 2;
+
+  localparam int START_GAP = 1;
+  localparam int START_CUT = 2;
+  localparam int START_WITHHELD = 3;
 
   // DUT ports
   logic        clk_det;
@@ -145,6 +151,18 @@ module sova_detector_tb;
   bit counts_checkable;
   bit case_uses_apr;
 
+  // Sector starts after counted pad steps
+  logic [63:0] start_words [MAX_STARTS];
+  int start_count;
+  int start_pair [MAX_STARTS];
+  int start_pads [MAX_STARTS];
+  int start_wait [MAX_STARTS];
+  int start_kind [MAX_STARTS];
+  int start_ahead [MAX_STARTS];
+  int start_low [MAX_STARTS];
+  int pair_start [MAX_PAIRS];
+  int apr_extra_count;
+
   // Stream stimulus settings
   int ext_low_per_mille;
   int smp_gap_per_mille;
@@ -197,6 +215,12 @@ module sova_detector_tb;
   int sectors_done;
   int progress_stride;
   int watchdog_cycles;
+  int quiet_start;
+  int ext_low_forced;
+  int apr_extra_left;
+  bit apr_offering_extra;
+  int apr_extras_taken;
+  int starts_counted;
 
   // Register port state
   int next_write;
@@ -267,8 +291,9 @@ module sova_detector_tb;
     return decoder_holds_apr && pair > 0 && pair < in_count && pair_first[pair] && pair_need_apr[pair];
   endfunction
 
+  // A write that falls due close to a counted start waits until that start's first output pair is taken
   function automatic bit next_write_due();
-    return next_write < cfg_count && cfg_pairs[next_write] <= smp_next;
+    return next_write < cfg_count && cfg_pairs[next_write] <= smp_next && !quiet();
   endfunction
 
   task automatic note(input string text);
@@ -388,6 +413,20 @@ module sova_detector_tb;
         sector_word_count++;
     end
 
+    // Read the sector starts that follow counted pad steps, where the case has them
+    start_count = 0;
+    path = {cases_dir, "/", case_name, ".pad.hex"};
+    file = $fopen(path, "r");
+    if (file != 0) begin
+      $fclose(file);
+      for (int i = 0; i < MAX_STARTS; i++)
+        start_words[i] = {64{1'b1}};
+      $display("loading %s", path);
+      $readmemh(path, start_words);
+      while (start_count < MAX_STARTS && start_words[start_count][63:60] === 4'h0)
+        start_count++;
+    end
+
     in_count = 0;
     while (in_count < MAX_PAIRS && in_words[in_count][31] === 1'b0)
       in_count++;
@@ -400,7 +439,7 @@ module sova_detector_tb;
 
     if (in_count == 0)
       fail($sformatf("no sample pairs in %s/%s.in.hex", cases_dir, case_name));
-    if (in_count == MAX_PAIRS || cfg_count == MAX_WRITES)
+    if (in_count == MAX_PAIRS || cfg_count == MAX_WRITES || start_count == MAX_STARTS)
       fail("case longer than the testbench arrays");
     if (out_count != in_count)
       fail($sformatf("case has %0d sample pairs but %0d output pairs", in_count, out_count));
@@ -474,6 +513,7 @@ module sova_detector_tb;
 
       pair_last[i] = in_words[i][29];
       pair_pad[i] = in_words[i][30];
+      pair_start[i] = -1;
       // A pair with smp_first inside a sector cuts that sector short and starts a new one
       if (i > 0 && in_words[i][28] && !pair_last[i - 1])
         note($sformatf("pair %0d has smp_first inside a sector and cuts it short", i));
@@ -526,11 +566,79 @@ module sova_detector_tb;
     end
     if (sector_word_count == 0)
       err_checkable = 1'b0;
+    plan_starts();
 
     expected_status = {11'h0, 1'b0, 1'b0, table_copy, commit_pending, 1'b0};
     progress_stride = (sector_count + 15) / 16;
     $display("case %s: %0d sectors, %0d a priori pairs, expecting %0d codewords",
              case_name, sector_count, apr_count, expected_cw_count);
+  endtask
+
+  // Check the counted sector starts against the sectors
+  task automatic plan_starts();
+    apr_extra_count = 0;
+    for (int k = 0; k < start_count; k++) begin
+      int pair;
+      pair = int'(start_words[k][19:0]);
+      start_pair[k] = pair;
+      start_pads[k] = int'(start_words[k][31:20]);
+      start_wait[k] = int'(start_words[k][43:32]);
+      start_kind[k] = int'(start_words[k][47:44]);
+      start_ahead[k] = int'(start_words[k][51:48]);
+      start_low[k] = int'(start_words[k][59:52]);
+      if (pair <= 0 || pair >= in_count || !pair_first[pair] || (k > 0 && pair <= start_pair[k - 1]))
+        fail($sformatf("counted start %0d at pair %0d starts no sector or is out of order", k, pair));
+      if (start_kind[k] == START_GAP ? !pair_last[pair - 1] || pair_pad[pair - 1] : pair_last[pair - 1])
+        fail($sformatf("counted start at pair %0d: kind %0d does not fit the sector end before it", pair,
+                       start_kind[k]));
+      if (!(start_kind[k] inside {START_GAP, START_CUT, START_WITHHELD}) ||
+          (start_kind[k] == START_WITHHELD && !pair_need_apr[pair]) ||
+          (start_ahead[k] > 0 && (start_ahead[k] > 2 || !pair_need_apr[pair - 1] || start_kind[k] == START_GAP)))
+        fail($sformatf("counted start at pair %0d: kind %0d with %0d a priori pairs ahead does not fit its sectors",
+                       pair, start_kind[k], start_ahead[k]));
+      pair_start[pair] = k;
+      apr_extra_count += start_ahead[k];
+    end
+    if (start_count > 0)
+      $display("case %s: %0d sector starts after counted pad steps", case_name, start_count);
+  endtask
+
+  // Keep the streams free of gaps and back-pressure around a counted start, from a few pairs before it until
+  // its first output pair is taken, so that the idle output cycles between the sectors equal the pad steps
+  function automatic bit quiet();
+    return quiet_start < start_count && smp_next + QUIET_BEFORE >= start_pair[quiet_start];
+  endfunction
+
+  function automatic bit withheld(int pair);
+    return pair_start[pair] >= 0 && start_kind[pair_start[pair]] == START_WITHHELD;
+  endfunction
+
+  // A withheld a priori pair goes the stated number of cycles after its cutting pair, and only once the cut
+  // sector's last output pair has been received
+  function automatic bit withheld_due(int pair);
+    if (smp_next <= pair || cycle + 1 < accept_cycle[pair] + start_wait[pair_start[pair]])
+      return 1'b0;
+    return out_taken >= pair;
+  endfunction
+
+  // A cutting pair waits until the decoder has sent the a priori pairs that it runs ahead
+  function automatic bit ahead_sent(int pair);
+    if (pair_start[pair] < 0 || start_ahead[pair_start[pair]] == 0)
+      return 1'b1;
+    return !apr_offering_extra && apr_extra_left == 0 && (apr_ptr >= apr_count || apr_list[apr_ptr] >= pair);
+  endfunction
+
+  // Compare the idle output cycles before a counted start with the pad steps that the vectors state
+  task automatic check_pad_count(input int idle);
+    int index;
+    index = pair_start[out_taken];
+    starts_counted++;
+    if (idle != start_pads[index])
+      report_error($sformatf("sector %0d: %0d pad steps counted before its first output pair %0d, the vectors state %0d",
+                             pair_sector[out_taken], idle, out_taken, start_pads[index]));
+    else
+      $display("[%0.1f ns] cycle %0d: sector %0d started after %0d pad steps", $realtime, cycle + 1,
+               pair_sector[out_taken], idle);
   endtask
 
   // Make one access on the four-phase register port
@@ -705,6 +813,12 @@ module sova_detector_tb;
     pad_status_sent = 1'b0;
     pad_status_request = 1'b0;
     out_taken = 0;
+    quiet_start = 0;
+    ext_low_forced = 0;
+    apr_extra_left = 0;
+    apr_offering_extra = 1'b0;
+    apr_extras_taken = 0;
+    starts_counted = 0;
     head_seen = 1'b0;
     ext_valid_last = 1'b0;
     ext_taken_last = 1'b0;
@@ -734,7 +848,9 @@ module sova_detector_tb;
       smp_gap_left--;
       return 1'b0;
     end
-    if (smp_next > 0 && !pair_first[smp_next] && smp_gap_per_mille > 0) begin
+    if (!ahead_sent(smp_next))
+      return 1'b0;
+    if (smp_next > 0 && !pair_first[smp_next] && smp_gap_per_mille > 0 && !quiet()) begin
       rng_smp = next_random(rng_smp);
       if (rng_smp % 1000 < smp_gap_per_mille) begin
         rng_smp = next_random(rng_smp);
@@ -752,11 +868,13 @@ module sova_detector_tb;
     pair = apr_list[apr_ptr];
     if (apr_held(pair) && apr_released_pair != pair)
       return 1'b0;
+    if (withheld(pair) && !withheld_due(pair))
+      return 1'b0;
     if (apr_gap_left > 0) begin
       apr_gap_left--;
       return 1'b0;
     end
-    if (!pair_first[pair] && apr_gap_per_mille > 0) begin
+    if (!pair_first[pair] && apr_gap_per_mille > 0 && !quiet()) begin
       rng_apr = next_random(rng_apr);
       if (rng_apr % 1000 < apr_gap_per_mille) begin
         rng_apr = next_random(rng_apr);
@@ -770,7 +888,11 @@ module sova_detector_tb;
   // Keep ext_ready high while a write is due, so that the pairs already taken reach the counters before
   // a CLEAR lands.
   function automatic bit choose_ext_ready();
-    if (ext_low_per_mille == 0 || smp_next < backpressure_from_pair || write_due)
+    if (ext_low_forced > 0) begin
+      ext_low_forced--;
+      return 1'b0;
+    end
+    if (ext_low_per_mille == 0 || smp_next < backpressure_from_pair || write_due || quiet())
       return 1'b1;
     if (ext_low_left > 0) begin
       ext_low_left--;
@@ -791,6 +913,9 @@ module sova_detector_tb;
     if (apr_ptr >= apr_count)
       return "";
     pair = apr_list[apr_ptr];
+    if (withheld(pair) && smp_next > pair)
+      return $sformatf(", a priori pairs of sector %0d withheld for output pair %0d of the cut sector",
+                       pair_sector[pair], pair - 1);
     if (!apr_held(pair) || apr_released_pair == pair)
       return "";
     if (out_taken < pair)
@@ -900,6 +1025,8 @@ module sova_detector_tb;
             report_error($sformatf("pair %0d: latency %0d cycles, accepted at cycle %0d, offered at cycle %0d",
                                    out_taken, latency, accept_cycle[out_taken], head_offer_cycle));
         end
+        if (out_taken < in_count && pair_start[out_taken] >= 0)
+          check_pad_count(cycle - last_output_cycle);
         if (first_output_cycle < 0)
           first_output_cycle = cycle + 1;
         last_output_cycle = cycle + 1;
@@ -911,6 +1038,8 @@ module sova_detector_tb;
         end
         out_taken++;
         head_seen = 1'b0;
+        while (quiet_start < start_count && out_taken > start_pair[quiet_start])
+          quiet_start++;
       end
       ext_valid_last = (ext_valid === 1'b1);
       ext_taken_last = ext_take;
@@ -961,6 +1090,12 @@ module sova_detector_tb;
           rng_misc = next_random(rng_misc);
           pad_wait_left = PAD_WAIT + rng_misc % 8;
         end
+        // Time the next sector start after the stated idle cycles, with ext_ready low in the first ones
+        if (smp_next + 1 < in_count && pair_start[smp_next + 1] >= 0 && start_kind[pair_start[smp_next + 1]] == START_GAP)
+        begin
+          smp_gap_left = start_wait[pair_start[smp_next + 1]];
+          ext_low_forced = start_low[pair_start[smp_next + 1]];
+        end
         smp_next++;
         smp_offering = 1'b0;
       end
@@ -989,7 +1124,21 @@ module sova_detector_tb;
 
       // Offer and take a priori pairs
       if (case_uses_apr) begin
-        if (!apr_offering && apr_may_start()) begin
+        // Report a withheld a priori pair that falls due before the cut sector's last output pair is in
+        if (apr_ptr < apr_count && withheld(apr_list[apr_ptr]) && smp_next > apr_list[apr_ptr] &&
+            cycle + 1 == accept_cycle[apr_list[apr_ptr]] + start_wait[pair_start[apr_list[apr_ptr]]] &&
+            out_taken < apr_list[apr_ptr])
+          report_error($sformatf("sector %0d: a priori pairs due %0d cycles after the cutting pair, but output pair %0d %s",
+                                 pair_sector[apr_list[apr_ptr]], start_wait[pair_start[apr_list[apr_ptr]]],
+                                 apr_list[apr_ptr] - 1, "of the cut sector has not been received"));
+
+        // Run ahead of a cut with junk a priori pairs, or offer the next pair
+        if (!apr_offering && apr_extra_left > 0) begin
+          apr_offering = 1'b1;
+          apr_offering_extra = 1'b1;
+          rng_apr = next_random(rng_apr);
+          apr_llr = rng_apr[27:16];
+        end else if (!apr_offering && apr_may_start()) begin
           apr_offering = 1'b1;
           apr_llr = in_words[apr_list[apr_ptr]][27:16];
         end
@@ -997,7 +1146,15 @@ module sova_detector_tb;
         if (!apr_offering && apr_ready === 1'b1 && apr_ptr < apr_count)
           last_disturb_cycle = cycle + 1;
         apr_take = apr_offering && (apr_ready === 1'b1);
-        if (apr_take) begin
+        if (apr_take && apr_offering_extra) begin
+          apr_extra_left--;
+          apr_extras_taken++;
+          apr_offering_extra = 1'b0;
+          apr_offering = 1'b0;
+          last_apr_cycle = cycle + 1;
+        end else if (apr_take) begin
+          if (apr_list[apr_ptr] + 1 < in_count && pair_start[apr_list[apr_ptr] + 1] >= 0)
+            apr_extra_left = start_ahead[pair_start[apr_list[apr_ptr] + 1]];
           apr_ptr++;
           apr_offering = 1'b0;
           last_apr_cycle = cycle + 1;
@@ -1085,6 +1242,9 @@ module sova_detector_tb;
     wait (next_write == cfg_count && cfg_idle);
     if (apr_ptr != apr_count)
       report_error($sformatf("only %0d of %0d a priori pairs were taken", apr_ptr, apr_count));
+    if (apr_extras_taken != apr_extra_count || starts_counted != start_count)
+      report_error($sformatf("%0d of %0d a priori pairs ahead of cuts taken, %0d of %0d counted starts checked",
+                             apr_extras_taken, apr_extra_count, starts_counted, start_count));
   endtask
 
   // Read the counters and the status once the case has drained
@@ -1493,6 +1653,13 @@ module sova_detector_tb;
         decoder_holds_apr = 1'b1;
       end
       "cwlen", "r3", "config", "drain", "commit", "ends", "start", "cuts": begin
+        ext_low_per_mille = 60;
+        smp_gap_per_mille = 5;
+        smp_gap_max = 3;
+        apr_gap_per_mille = 5;
+        apr_gap_max = 3;
+      end
+      "pad_starts", "cut_waits", "cut_apriori": begin
         ext_low_per_mille = 60;
         smp_gap_per_mille = 5;
         smp_gap_max = 3;

@@ -14,8 +14,8 @@ BENCH_EXTRA_ARGS :=
 
 # One entry per run, with its plusargs
 # Sign-off takes twelve runs at most, so the last one plays three cases in turn.
-BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3 config resets drain_cuts tables repeat \
-  commit_ends_start
+BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3 config resets drain_cuts tables \
+  repeat_pad_starts commit_ends_start
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_backpressure_1 := +test=backpressure +seed=1
 BENCH_ARGS_backpressure_2 := +test=backpressure +seed=2
@@ -26,7 +26,7 @@ BENCH_ARGS_config := +test=config +seed=6
 BENCH_ARGS_resets := +test=resets +seed=7
 BENCH_ARGS_drain_cuts := +test=drain,cuts +seed=8
 BENCH_ARGS_tables := +test=tables +seed=9
-BENCH_ARGS_repeat := +test=repeat +seed=10
+BENCH_ARGS_repeat_pad_starts := +test=repeat,pad_starts +seed=10
 BENCH_ARGS_commit_ends_start := +test=commit,ends,start +seed=11
 
 bench_space := $(subst ,, )
@@ -69,7 +69,7 @@ bench:
 	@echo "building $(BENCH_TOP)"
 	@verilator --binary --timing -Wno-fatal --assert --top-module $(BENCH_TOP) \
 	  -f $(BENCH_RTL_LIST) $(BENCH_MODELS) $(BENCH_SOURCES) \
-	  -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) -j 0 > $(BENCH_DIR)/logs/build.log 2>&1 \
+	  -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) -j $(THREADS) > $(BENCH_DIR)/logs/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/logs/build.log; exit 1; }
 	@$(call bench_loop,$(BENCH_DIR)/verilator/$(BENCH_TOP),$(BENCH_DIR)/logs)
 
