@@ -74,7 +74,7 @@
    "+test=r3,boundary,cut_runs +seed=5",
    "+test=config +seed=6",
    "+test=resets,scale_timing +seed=7",
-   "+test=drain,scaling,cuts +seed=8",
+   "+test=drain,scaling,cuts,cut_waits +seed=8",
    "+test=tables +seed=9",
    "+test=repeat,pad_starts +seed=10",
    "+test=commit,ends,start +seed=11"

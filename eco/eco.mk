@@ -34,7 +34,7 @@ eco-src: $(ECO_RTL_LIST)
 # Runs that the ECO leaves alone keep the base plusargs. The new vector cases
 # ride in runs that already exist, because sign-off takes twelve at most.
 ECO_BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3_boundary_cut_runs config resets_scale \
-  drain_scaling_cuts tables repeat_pad_starts commit_ends_start
+  drain_scaling_cuts_waits tables repeat_pad_starts commit_ends_start
 ECO_BENCH_ARGS_workload := $(BENCH_ARGS_workload)
 ECO_BENCH_ARGS_backpressure_1 := $(BENCH_ARGS_backpressure_1)
 ECO_BENCH_ARGS_backpressure_2 := $(BENCH_ARGS_backpressure_2)
@@ -43,7 +43,7 @@ ECO_BENCH_ARGS_cwlen := $(BENCH_ARGS_cwlen)
 ECO_BENCH_ARGS_r3_boundary_cut_runs := +test=r3,boundary,cut_runs +seed=5
 ECO_BENCH_ARGS_config := $(BENCH_ARGS_config)
 ECO_BENCH_ARGS_resets_scale := +test=resets,scale_timing +seed=7
-ECO_BENCH_ARGS_drain_scaling_cuts := +test=drain,scaling,cuts +seed=8
+ECO_BENCH_ARGS_drain_scaling_cuts_waits := +test=drain,scaling,cuts,cut_waits +seed=8
 ECO_BENCH_ARGS_tables := $(BENCH_ARGS_tables)
 ECO_BENCH_ARGS_repeat_pad_starts := $(BENCH_ARGS_repeat_pad_starts)
 ECO_BENCH_ARGS_commit_ends_start := $(BENCH_ARGS_commit_ends_start)

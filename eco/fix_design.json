@@ -74,7 +74,7 @@
    "+test=r3 +seed=5",
    "+test=config +seed=6",
    "+test=resets +seed=7",
-   "+test=drain,cuts +seed=8",
+   "+test=drain,cuts,cut_waits +seed=8",
    "+test=tables +seed=9",
    "+test=repeat,pad_starts +seed=10",
    "+test=commit,ends,start +seed=11"

@@ -584,6 +584,57 @@ def case_pad_starts(case):
     case.add(128, sigma=10.0, start=Start(START_GAP, pads, wait=LOW_START_WAIT, low=LOW_START_CYCLES))
 
 
+# Pad steps while a cutting pair waits for a table rebuild. The bench counted
+# them at the ports on the fixed RTL, and they are not derived from the
+# interface. They fit 200 - d, where d counts the steps from the first step
+# on the other copy to the cutting pair: that step frees the copy when it
+# reaches the output stage 137 steps after it was taken, and the rebuild then
+# takes 63 cycles.
+CUT_FIRST_REBUILD_PADS = 140
+CUT_REBUILD_PADS = 150
+
+# cycles from a cutting pair to its withheld a priori pair
+CUT_WITHHELD_WAIT = 160
+
+
+def case_cut_waits(case):
+    # METRIC_SHIFT = 4 (s = 8) committed before the first pair, so that sector 0
+    # runs on copy 1, the first swap since reset
+    case.write(0, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(0)
+
+    # A commit in sector 0 before any output has left waits for the first one.
+    # The pair that cuts sector 0 after 60 pairs waits for that rebuild.
+    case.write(8, ADDR_METRIC_SHIFT, 0x0003)
+    case.commit(10)
+    case.add(300, sigma=10.0, cut=60)
+
+    # Sector 1 runs on copy 0 at s = 7, and a commit in it rebuilds copy 1 at
+    # s = 9 for sector 2, which follows at once.
+    first = case.pairs
+    case.add(400, sigma=10.0, start=Start(START_CUT, CUT_FIRST_REBUILD_PADS))
+    case.write(first + 200, ADDR_METRIC_SHIFT, 0x0005)
+    case.commit(first + 202)
+
+    # A commit 20 pairs into sector 2 waits for copy 0 until sector 1 has left
+    # the output stage, and the pair that cuts sector 2 after 50 pairs waits
+    # for that rebuild.
+    first = case.pairs
+    case.add(300, sigma=10.0, cut=50)
+    case.write(first + 18, ADDR_METRIC_SHIFT, 0x0002)
+    case.commit(first + 20)
+    case.add(300, sigma=10.0, start=Start(START_CUT, CUT_REBUILD_PADS))
+
+    # Sector 4 runs without a priori input and is cut after 150 pairs by
+    # sector 5, which uses it. The decoder sends sector 5's a priori pairs
+    # only once it has the whole of sector 4.
+    first = case.pairs
+    case.add(200, sigma=10.0, cut=150)
+    case.write(first + 10, ADDR_CTRL, 0x0001)
+    sector = case.add(300, sigma=10.0, start=Start(START_WITHHELD, CUT_WITHHELD_WAIT, wait=CUT_WITHHELD_WAIT))
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+
 # CTRL values written at the sector starts of the case below: in the base the
 # defined bit CTRL[0], in the ECO revision CTRL[1] as well
 START_WRITES = {
@@ -637,6 +688,7 @@ CASES = {
     "cuts": case_cuts,
     "ctrl_start": case_ctrl_start,
     "pad_starts": case_pad_starts,
+    "cut_waits": case_cut_waits,
 }
 
 
