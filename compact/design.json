@@ -76,7 +76,7 @@
    "+test=resets +seed=7",
    "+test=drain,cuts,cut_waits +seed=8",
    "+test=tables +seed=9",
-   "+test=repeat,pad_starts +seed=10",
+   "+test=repeat,pad_starts,cut_apriori +seed=10",
    "+test=commit,ends,start +seed=11"
   ]
  },

@@ -76,7 +76,7 @@
    "+test=resets,scale_timing +seed=7",
    "+test=drain,scaling,cuts,cut_waits +seed=8",
    "+test=tables +seed=9",
-   "+test=repeat,pad_starts +seed=10",
+   "+test=repeat,pad_starts,cut_apriori +seed=10",
    "+test=commit,ends,start +seed=11"
   ]
  },

@@ -34,7 +34,8 @@ eco-src: $(ECO_RTL_LIST)
 # Runs that the ECO leaves alone keep the base plusargs. The new vector cases
 # ride in runs that already exist, because sign-off takes twelve at most.
 ECO_BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3_boundary_cut_runs config resets_scale \
-  drain_scaling_cuts_waits tables repeat_pad_starts commit_ends_start
+  drain_scaling_cuts_waits tables repeat_pad_starts_cut_apriori \
+  commit_ends_start
 ECO_BENCH_ARGS_workload := $(BENCH_ARGS_workload)
 ECO_BENCH_ARGS_backpressure_1 := $(BENCH_ARGS_backpressure_1)
 ECO_BENCH_ARGS_backpressure_2 := $(BENCH_ARGS_backpressure_2)
@@ -45,7 +46,7 @@ ECO_BENCH_ARGS_config := $(BENCH_ARGS_config)
 ECO_BENCH_ARGS_resets_scale := +test=resets,scale_timing +seed=7
 ECO_BENCH_ARGS_drain_scaling_cuts_waits := +test=drain,scaling,cuts,cut_waits +seed=8
 ECO_BENCH_ARGS_tables := $(BENCH_ARGS_tables)
-ECO_BENCH_ARGS_repeat_pad_starts := $(BENCH_ARGS_repeat_pad_starts)
+ECO_BENCH_ARGS_repeat_pad_starts_cut_apriori := $(BENCH_ARGS_repeat_pad_starts_cut_apriori)
 ECO_BENCH_ARGS_commit_ends_start := $(BENCH_ARGS_commit_ends_start)
 ECO_BENCH_ENTRIES := $(foreach run,$(ECO_BENCH_RUNS),$(run):$(subst $(bench_space),:,$(ECO_BENCH_ARGS_$(run))))
 

@@ -635,6 +635,37 @@ def case_cut_waits(case):
     sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
 
 
+def case_cut_apriori(case):
+    # pairs 1 and 2: METRIC_SHIFT = 4 (s = 8) and its commit, pair 10: CTRL.apr_en = 1 for sector 1 on
+    case.write(1, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(2)
+    case.write(10, ADDR_CTRL, 0x0001)
+    case.add(200, sigma=10.0)
+
+    def apriori_sector(pairs, cut, start=None):
+        sector = case.add(pairs, sigma=10.0, cut=cut, start=start)
+        sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+    # Sectors 1 and 3 use the a priori input and are cut by sectors without
+    # it, which start at once. The decoder runs one and two pairs ahead of the
+    # cut, and those pairs must reach neither the cutting sector nor the next
+    # sector with a priori input.
+    for ahead in (1, 2):
+        first = case.pairs
+        apriori_sector(300, 250)
+        case.write(first + 170, ADDR_CTRL, 0x0000)
+        first = case.pairs
+        case.add(300, sigma=10.0, start=Start(START_CUT, 0, ahead=ahead))
+        case.write(first + 180, ADDR_CTRL, 0x0001)
+
+    # Sectors 5 and 6 are cut in the same way by sectors with a priori
+    # input, whose pairs the decoder sends once it has the whole cut sector.
+    apriori_sector(300, 100)
+    for ahead, pairs in ((1, 200), (2, None)):
+        apriori_sector(300 if pairs else 200, pairs,
+                       Start(START_WITHHELD, CUT_WITHHELD_WAIT, wait=CUT_WITHHELD_WAIT, ahead=ahead))
+
+
 # CTRL values written at the sector starts of the case below: in the base the
 # defined bit CTRL[0], in the ECO revision CTRL[1] as well
 START_WRITES = {
@@ -689,6 +720,7 @@ CASES = {
     "ctrl_start": case_ctrl_start,
     "pad_starts": case_pad_starts,
     "cut_waits": case_cut_waits,
+    "cut_apriori": case_cut_apriori,
 }
 
 
@@ -893,6 +925,13 @@ def build(name, window_bits, revision="base"):
         raise ValueError(f"case {name} exists only in the ECO revision")
     case = Case(name, SEED + SEED_ORDER.index(name), window_bits, revision)
     ALL_CASES[name](case)
+    # A cutting pair held for a priori pairs ahead stalls the pipeline, which
+    # would add idle output cycles before a counted start shortly before it.
+    firsts = case.first_pairs()
+    for number, start in case.starts.items():
+        if start.ahead:
+            assert all(firsts[number] - firsts[k] >= QUIET_AFTER_PAIRS for k in case.starts if k < number), \
+                f"{name}: the cut held for a priori pairs ahead at sector {number} follows a counted start too closely"
     for number, start in case.starts.items():
         cut = case.sectors[number - 1].cut
         assert cut == (start.kind != START_GAP), f"{name}: start of sector {number} does not match its kind"

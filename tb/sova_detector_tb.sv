@@ -161,6 +161,7 @@ module sova_detector_tb;
   int start_ahead [MAX_STARTS];
   int start_low [MAX_STARTS];
   int pair_start [MAX_PAIRS];
+  int pair_cut_before [MAX_PAIRS];
   int apr_extra_count;
 
   // Stream stimulus settings
@@ -599,6 +600,13 @@ module sova_detector_tb;
       pair_start[pair] = k;
       apr_extra_count += start_ahead[k];
     end
+
+    // Mark the pairs behind a counted cut of a sector that uses the a priori input
+    for (int i = 0, cut = -1; i < in_count; i++) begin
+      if (pair_start[i] >= 0 && start_kind[pair_start[i]] != START_GAP && pair_need_apr[i - 1])
+        cut = i;
+      pair_cut_before[i] = cut;
+    end
     if (start_count > 0)
       $display("case %s: %0d sector starts after counted pad steps", case_name, start_count);
   endtask
@@ -870,6 +878,13 @@ module sova_detector_tb;
       return 1'b0;
     if (withheld(pair) && !withheld_due(pair))
       return 1'b0;
+    // Send nothing past a cut sector's stream until the cycle after the cutting pair, because the detector
+    // drops the pairs that it holds then
+    if (pair_cut_before[pair] >= 0 &&
+        (smp_next <= pair_cut_before[pair] || cycle + 1 <= accept_cycle[pair_cut_before[pair]]))
+      return 1'b0;
+    if (quiet())
+      apr_gap_left = 0;
     if (apr_gap_left > 0) begin
       apr_gap_left--;
       return 1'b0;
@@ -1070,7 +1085,8 @@ module sova_detector_tb;
       if (expect_ready && smp_offering && smp_next > 0 && smp_ready !== 1'b1)
         report_error($sformatf("pair %0d of sector %0d waits with smp_ready low, although nothing stalls the pipeline",
                                smp_next, pair_sector[smp_next]));
-      if (!smp_offering && smp_ready === 1'b1 && smp_next > 0 && smp_next < in_count && !pair_first[smp_next])
+      // A gap before a cutting pair stalls the pipeline too, because no pad run covers it
+      if (!smp_offering && smp_ready === 1'b1 && smp_next > 0 && smp_next < in_count && !pair_last[smp_next - 1])
         last_disturb_cycle = cycle + 1;
       if (smp_offering && smp_ready !== 1'b1)
         last_disturb_cycle = cycle + 1;

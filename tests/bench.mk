@@ -15,7 +15,7 @@ BENCH_EXTRA_ARGS :=
 # One entry per run, with its plusargs
 # Sign-off takes twelve runs at most, so the last one plays three cases in turn.
 BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3 config resets drain_cuts_waits tables \
-  repeat_pad_starts commit_ends_start
+  repeat_pad_starts_cut_apriori commit_ends_start
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_backpressure_1 := +test=backpressure +seed=1
 BENCH_ARGS_backpressure_2 := +test=backpressure +seed=2
@@ -26,7 +26,7 @@ BENCH_ARGS_config := +test=config +seed=6
 BENCH_ARGS_resets := +test=resets +seed=7
 BENCH_ARGS_drain_cuts_waits := +test=drain,cuts,cut_waits +seed=8
 BENCH_ARGS_tables := +test=tables +seed=9
-BENCH_ARGS_repeat_pad_starts := +test=repeat,pad_starts +seed=10
+BENCH_ARGS_repeat_pad_starts_cut_apriori := +test=repeat,pad_starts,cut_apriori +seed=10
 BENCH_ARGS_commit_ends_start := +test=commit,ends,start +seed=11
 
 bench_space := $(subst ,, )
