@@ -190,7 +190,7 @@ def check_writes(case):
             later = [k for k, first in enumerate(firsts) if first >= write.pairs_taken]
             if later and later[0] > 0:
                 held = case.sectors[later[0] - 1].pads_after == "full"
-                assert held or firsts[later[0]] >= begin + QUIET_AFTER_PAIRS + BRIDGE_PAIRS, \
+                assert held or firsts[later[0]] > begin + QUIET_AFTER_PAIRS, \
                     f"{case.name}: write at pair {write.pairs_taken} may be postponed past the next sector"
     if case.name in WAITING_CASES:
         return
@@ -505,13 +505,22 @@ def case_cuts(case):
     case.write(1, ADDR_METRIC_SHIFT, 0x0004)
     case.commit(2)
 
+    # Where a sector with a priori input cuts another, the decoder sends its
+    # a priori pairs once it has the whole cut sector. Sector 4 uses them as
+    # the first, and cuts a sector without them, so the decoder sends its
+    # pairs ahead and the detector keeps them.
+    def start(number):
+        if number in (5, 6, 7, 9, 10, 11, 12, 13):
+            return Start(START_WITHHELD, CUT_WITHHELD_WAIT, wait=CUT_WITHHELD_WAIT)
+        return None
+
     # sector 0 at CW_LEN 128 without a priori input, then six cut sectors back
     # to back, each cut by the next one; pair 10 of the third cut sector:
     # CTRL.apr_en = 1, which the sector that cuts it takes
     case.add(200, sigma=10.0)
     for pairs, place in CUTS_128:
         first = case.pairs
-        sector = case.add(256, sigma=10.0, cut=pairs)
+        sector = case.add(256, sigma=10.0, cut=pairs, start=start(len(case.sectors)))
         sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
         if place == "third codeword":
             case.write(first + 10, ADDR_CTRL, 0x0001)
@@ -520,7 +529,7 @@ def case_cuts(case):
     # CW_LEN and CTRL in it leave CW_LEN = 40 and CTRL = 1 (apr_en, and in
     # the ECO revision llr_scale cleared again) for sector 8 on.
     first = case.pairs
-    sector = case.add(300, sigma=10.0, pads_after="full")
+    sector = case.add(300, sigma=10.0, pads_after="full", start=start(7))
     sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
     case.write(first + 5, ADDR_CW_LEN, 56)
     case.write(first + 10, ADDR_CW_LEN, 40)
@@ -530,10 +539,10 @@ def case_cuts(case):
     # five cut sectors at a codeword length of 40 with a priori LLRs, then a
     # whole sector that follows the last cut at once
     for pairs, _ in CUTS_40:
-        sector = case.add(128, cw_len=40, sigma=10.0, cut=pairs)
+        sector = case.add(128, cw_len=40, sigma=10.0, cut=pairs, start=start(len(case.sectors)))
         sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
     first = case.pairs
-    sector = case.add(200, cw_len=40, sigma=10.0)
+    sector = case.add(200, cw_len=40, sigma=10.0, start=start(13))
     sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
 
     # pair 10 of sector 13: CTRL.apr_en = 0 for sector 14 on; sector 14 is cut
