@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from dataclasses import dataclass
 
 import sova_model as model
 from channel import EPR4, Channel
@@ -31,6 +32,21 @@ UNHELD_SPACING_PAIRS = 96
 # cases whose writes their own bench places at sector starts
 DIRECTED_CASES = ("ctrl_start",)
 
+# Cases whose sector starts wait for a table rebuild on purpose. Their commits
+# are placed against the counted pad steps rather than the margins above.
+WAITING_CASES = ("cut_waits",)
+
+# How the bench times a sector start after counted pad steps
+START_GAP = 1
+START_CUT = 2
+START_WITHHELD = 3
+
+# The bench keeps ext_ready high and offers pairs without gaps from this many
+# pairs before a counted start until the start's first output pair is taken,
+# about 150 pairs later. It postpones a write due in that span until it ends.
+QUIET_BEFORE_PAIRS = 16
+QUIET_AFTER_PAIRS = 160
+
 ADDR_CTRL = model.ADDR_CTRL
 ADDR_CW_LEN = model.ADDR_CW_LEN
 ADDR_METRIC_SHIFT = model.ADDR_METRIC_SHIFT
@@ -40,6 +56,21 @@ ADDR_TABLE_COMMIT = model.ADDR_TABLE_COMMIT
 
 # bits around a codeword end that drive the compared sums to the bound
 R3_PATTERN = "110010010110" + "011111101000"
+
+
+# A sector start that follows a stated number of pad steps. The kind says how
+# the bench times it: START_GAP offers the first pair after wait idle cycles,
+# with ext_ready low for the first low of them; START_CUT offers the cutting
+# pair at once; START_WITHHELD offers it at once and transfers its a priori
+# pair wait cycles later. ahead is the number of a priori pairs that the
+# decoder offers beyond the cut sector's last pair.
+@dataclass
+class Start:
+    kind: int
+    pads: int
+    wait: int = 0
+    low: int = 0
+    ahead: int = 0
 
 
 class Case:
@@ -53,13 +84,17 @@ class Case:
         self.writes = []
         self.bits = []
         self.repeats = []
+        self.starts = {}
 
     @property
     def pairs(self):
         return sum(s.pairs for s in self.sectors)
 
     def add(self, pairs, cw_len=128, taps=EPR4, sigma=9.0, correlation=0.0, pads_after=0,
-            first_flag=True, fixed=None, cut=None):
+            first_flag=True, fixed=None, cut=None, start=None):
+        if start is not None:
+            self.sectors[-1].pads_after = start.pads
+            self.starts[len(self.sectors)] = start
         tail = list(self.channel.bits)
         bits, samples = self.channel.sector(pairs, cw_len, taps, sigma, correlation, fixed)
 
@@ -142,8 +177,25 @@ def check_writes(case):
     if case.name in DIRECTED_CASES:
         return
 
-    # config writes must land inside one sector and well before the next one
+    # Writes due close to a counted start are postponed by the bench, so they
+    # must not be table writes, and they must still land before the next sector.
     firsts = case.first_pairs()
+    for number, start in case.starts.items():
+        begin = firsts[number]
+        for write in case.writes:
+            if not begin - QUIET_BEFORE_PAIRS <= write.pairs_taken <= begin + QUIET_AFTER_PAIRS:
+                continue
+            assert write.address in (ADDR_CTRL, ADDR_CW_LEN), \
+                f"{case.name}: table write at pair {write.pairs_taken} inside the quiet span of the start at {begin}"
+            later = [k for k, first in enumerate(firsts) if first >= write.pairs_taken]
+            if later and later[0] > 0:
+                held = case.sectors[later[0] - 1].pads_after == "full"
+                assert held or firsts[later[0]] > begin + QUIET_AFTER_PAIRS, \
+                    f"{case.name}: write at pair {write.pairs_taken} may be postponed past the next sector"
+    if case.name in WAITING_CASES:
+        return
+
+    # config writes must land inside one sector and well before the next one
     last_swap = None
     pending_table = False
     for number, first in enumerate(firsts):
@@ -155,6 +207,12 @@ def check_writes(case):
             if not first < write.pairs_taken <= first + case.sectors[number].pairs:
                 continue
             if next_first is None:
+                continue
+
+            # The bench holds the input for a full pad run and for a write due
+            # at its end, so a CTRL write may wait there for the next sector.
+            idle = case.sectors[number].pads_after == "full" and case.name not in UNHELD_CASES
+            if idle and write.pairs_taken == next_first and write.address == ADDR_CTRL:
                 continue
             assert write.pairs_taken + BRIDGE_PAIRS <= next_first, \
                 f"{case.name}: write at pair {write.pairs_taken} too close to the next sector"
@@ -447,13 +505,22 @@ def case_cuts(case):
     case.write(1, ADDR_METRIC_SHIFT, 0x0004)
     case.commit(2)
 
+    # Where a sector with a priori input cuts another, the decoder sends its
+    # a priori pairs once it has the whole cut sector. Sector 4 uses them as
+    # the first, and cuts a sector without them, so the decoder sends its
+    # pairs ahead and the detector keeps them.
+    def start(number):
+        if number in (5, 6, 7, 9, 10, 11, 12, 13):
+            return Start(START_WITHHELD, CUT_WITHHELD_WAIT, wait=CUT_WITHHELD_WAIT)
+        return None
+
     # sector 0 at CW_LEN 128 without a priori input, then six cut sectors back
     # to back, each cut by the next one; pair 10 of the third cut sector:
     # CTRL.apr_en = 1, which the sector that cuts it takes
     case.add(200, sigma=10.0)
     for pairs, place in CUTS_128:
         first = case.pairs
-        sector = case.add(256, sigma=10.0, cut=pairs)
+        sector = case.add(256, sigma=10.0, cut=pairs, start=start(len(case.sectors)))
         sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
         if place == "third codeword":
             case.write(first + 10, ADDR_CTRL, 0x0001)
@@ -462,7 +529,7 @@ def case_cuts(case):
     # CW_LEN and CTRL in it leave CW_LEN = 40 and CTRL = 1 (apr_en, and in
     # the ECO revision llr_scale cleared again) for sector 8 on.
     first = case.pairs
-    sector = case.add(300, sigma=10.0, pads_after="full")
+    sector = case.add(300, sigma=10.0, pads_after="full", start=start(7))
     sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
     case.write(first + 5, ADDR_CW_LEN, 56)
     case.write(first + 10, ADDR_CW_LEN, 40)
@@ -472,10 +539,10 @@ def case_cuts(case):
     # five cut sectors at a codeword length of 40 with a priori LLRs, then a
     # whole sector that follows the last cut at once
     for pairs, _ in CUTS_40:
-        sector = case.add(128, cw_len=40, sigma=10.0, cut=pairs)
+        sector = case.add(128, cw_len=40, sigma=10.0, cut=pairs, start=start(len(case.sectors)))
         sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
     first = case.pairs
-    sector = case.add(200, cw_len=40, sigma=10.0)
+    sector = case.add(200, cw_len=40, sigma=10.0, start=start(13))
     sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
 
     # pair 10 of sector 13: CTRL.apr_en = 0 for sector 14 on; sector 14 is cut
@@ -483,6 +550,129 @@ def case_cuts(case):
     case.write(first + 10, ADDR_CTRL, 0x0000)
     case.add(100, cw_len=40, sigma=10.0, cut=5)
     case.add(128, cw_len=40, sigma=10.0)
+
+
+# idle cycles between a sector's last pair and the next first pair
+PAD_START_GAPS = (1, 2, 15, 16, 17, 31, 32, 100, 135)
+
+# The start with ext_ready low comes 100 idle cycles after the last pair, and
+# ext_ready is low in the first 24 of them while the sector's outputs stream.
+# The output stage holds as many pairs after the stall as before it, so each
+# low cycle costs exactly one step and 76 pad steps remain. The bench counted
+# 76 on the fixed RTL.
+LOW_START_WAIT = 100
+LOW_START_CYCLES = 24
+
+
+def case_pad_starts(case):
+    # pairs 1 and 2: METRIC_SHIFT = 4 (s = 8) and its commit, so that the codes spread
+    case.write(1, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(2)
+    case.add(200, sigma=10.0)
+
+    # Sectors of 64 pairs start during the pad run of the sector before,
+    # 1 to 135 idle cycles after its last pair, first without a priori input
+    # and after a full pad run with it. CTRL is written while the pad run idles.
+    for apr_en in (0, 1):
+        if apr_en:
+            case.sectors[-1].pads_after = "full"
+            case.write(case.pairs, ADDR_CTRL, 0x0001)
+            sector = case.add(64, sigma=10.0)
+            sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+        for gap in PAD_START_GAPS:
+            sector = case.add(64, sigma=10.0, start=Start(START_GAP, gap, wait=gap))
+            if apr_en:
+                sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+    # a sector without a priori input after a full pad run, long enough for
+    # its outputs to leave while ext_ready falls at the start of its pad run
+    case.sectors[-1].pads_after = "full"
+    case.write(case.pairs, ADDR_CTRL, 0x0000)
+    case.add(200, sigma=10.0)
+    pads = LOW_START_WAIT - LOW_START_CYCLES
+    case.add(128, sigma=10.0, start=Start(START_GAP, pads, wait=LOW_START_WAIT, low=LOW_START_CYCLES))
+
+
+# Pad steps while a cutting pair waits for a table rebuild. The bench counted
+# them at the ports on the fixed RTL, and they are not derived from the
+# interface. They fit 200 - d, where d counts the steps from the first step
+# on the other copy to the cutting pair: that step frees the copy when it
+# reaches the output stage 137 steps after it was taken, and the rebuild then
+# takes 63 cycles.
+CUT_FIRST_REBUILD_PADS = 140
+CUT_REBUILD_PADS = 150
+
+# cycles from a cutting pair to its withheld a priori pair
+CUT_WITHHELD_WAIT = 160
+
+
+def case_cut_waits(case):
+    # METRIC_SHIFT = 4 (s = 8) committed before the first pair, so that sector 0
+    # runs on copy 1, the first swap since reset
+    case.write(0, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(0)
+
+    # A commit in sector 0 before any output has left waits for the first one.
+    # The pair that cuts sector 0 after 60 pairs waits for that rebuild.
+    case.write(8, ADDR_METRIC_SHIFT, 0x0003)
+    case.commit(10)
+    case.add(300, sigma=10.0, cut=60)
+
+    # Sector 1 runs on copy 0 at s = 7, and a commit in it rebuilds copy 1 at
+    # s = 9 for sector 2, which follows at once.
+    first = case.pairs
+    case.add(400, sigma=10.0, start=Start(START_CUT, CUT_FIRST_REBUILD_PADS))
+    case.write(first + 200, ADDR_METRIC_SHIFT, 0x0005)
+    case.commit(first + 202)
+
+    # A commit 20 pairs into sector 2 waits for copy 0 until sector 1 has left
+    # the output stage, and the pair that cuts sector 2 after 50 pairs waits
+    # for that rebuild.
+    first = case.pairs
+    case.add(300, sigma=10.0, cut=50)
+    case.write(first + 18, ADDR_METRIC_SHIFT, 0x0002)
+    case.commit(first + 20)
+    case.add(300, sigma=10.0, start=Start(START_CUT, CUT_REBUILD_PADS))
+
+    # Sector 4 runs without a priori input and is cut after 150 pairs by
+    # sector 5, which uses it. The decoder sends sector 5's a priori pairs
+    # only once it has the whole of sector 4.
+    first = case.pairs
+    case.add(200, sigma=10.0, cut=150)
+    case.write(first + 10, ADDR_CTRL, 0x0001)
+    sector = case.add(300, sigma=10.0, start=Start(START_WITHHELD, CUT_WITHHELD_WAIT, wait=CUT_WITHHELD_WAIT))
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+
+def case_cut_apriori(case):
+    # pairs 1 and 2: METRIC_SHIFT = 4 (s = 8) and its commit, pair 10: CTRL.apr_en = 1 for sector 1 on
+    case.write(1, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(2)
+    case.write(10, ADDR_CTRL, 0x0001)
+    case.add(200, sigma=10.0)
+
+    def apriori_sector(pairs, cut, start=None):
+        sector = case.add(pairs, sigma=10.0, cut=cut, start=start)
+        sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+    # Sectors 1 and 3 use the a priori input and are cut by sectors without
+    # it, which start at once. The decoder runs one and two pairs ahead of the
+    # cut, and those pairs must reach neither the cutting sector nor the next
+    # sector with a priori input.
+    for ahead in (1, 2):
+        first = case.pairs
+        apriori_sector(300, 250)
+        case.write(first + 170, ADDR_CTRL, 0x0000)
+        first = case.pairs
+        case.add(300, sigma=10.0, start=Start(START_CUT, 0, ahead=ahead))
+        case.write(first + 180, ADDR_CTRL, 0x0001)
+
+    # Sectors 5 and 6 are cut in the same way by sectors with a priori
+    # input, whose pairs the decoder sends once it has the whole cut sector.
+    apriori_sector(300, 100)
+    for ahead, pairs in ((1, 200), (2, None)):
+        apriori_sector(300 if pairs else 200, pairs,
+                       Start(START_WITHHELD, CUT_WITHHELD_WAIT, wait=CUT_WITHHELD_WAIT, ahead=ahead))
 
 
 # CTRL values written at the sector starts of the case below: in the base the
@@ -537,6 +727,9 @@ CASES = {
     "commit": case_commit,
     "cuts": case_cuts,
     "ctrl_start": case_ctrl_start,
+    "pad_starts": case_pad_starts,
+    "cut_waits": case_cut_waits,
+    "cut_apriori": case_cut_apriori,
 }
 
 
@@ -678,7 +871,8 @@ ALL_CASES = {**CASES, **ECO_CASES}
 
 # Each case's seed follows its place in this list, which only grows at the end
 SEED_ORDER = ("workload", "backpressure", "apriori", "cwlen", "r3", "config", "resets", "drain", "tables", "repeat",
-              "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs")
+              "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs",
+              "pad_starts", "cut_waits", "cut_apriori")
 
 
 # files
@@ -720,6 +914,18 @@ def write_case(case, result, directory, revision="base"):
             value = report.error_energy | report.cw_count << 32 | report.sec_count << 64
             handle.write(f"{value:024x}\n")
 
+    # One line for each sector start after counted pad steps: [19:0] its first
+    # pair, [31:20] the pad steps before it, [43:32] wait, [47:44] kind,
+    # [51:48] a priori pairs ahead, [59:52] cycles of ext_ready low.
+    if case.starts:
+        firsts = case.first_pairs()
+        with open(stem + ".pad.hex", "w") as handle:
+            handle.write(header)
+            for number, start in sorted(case.starts.items()):
+                value = firsts[number] | start.pads << 20 | start.wait << 32 | start.kind << 44
+                value |= start.ahead << 48 | start.low << 52
+                handle.write(f"{value:016x}\n")
+
 
 # The stimulus of a case does not depend on the revision, so the ECO vectors
 # of a base case play the same pairs and writes.
@@ -728,6 +934,17 @@ def build(name, window_bits, revision="base"):
         raise ValueError(f"case {name} exists only in the ECO revision")
     case = Case(name, SEED + SEED_ORDER.index(name), window_bits, revision)
     ALL_CASES[name](case)
+    # A cutting pair held for a priori pairs ahead stalls the pipeline, which
+    # would add idle output cycles before a counted start shortly before it.
+    firsts = case.first_pairs()
+    for number, start in case.starts.items():
+        if start.ahead:
+            assert all(firsts[number] - firsts[k] >= QUIET_AFTER_PAIRS for k in case.starts if k < number), \
+                f"{name}: the cut held for a priori pairs ahead at sector {number} follows a counted start too closely"
+    for number, start in case.starts.items():
+        cut = case.sectors[number - 1].cut
+        assert cut == (start.kind != START_GAP), f"{name}: start of sector {number} does not match its kind"
+        assert 0 <= start.pads < 4096 and 0 <= start.wait < 4096 and 0 <= start.low < 256 and 0 <= start.ahead <= 2
     for number, sector in enumerate(case.sectors):
         assert sector.pairs >= (1 if sector.cut else model.SECTOR_MIN_PAIRS)
         assert not sector.cut or (number + 1 < len(case.sectors) and case.sectors[number + 1].first_flag), \
