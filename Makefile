@@ -34,6 +34,7 @@ include compact/compact.mk
 include tests/start.mk
 include tests/limits.mk
 include fast/fast.mk
+include eco/cut.mk
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 # Slow-corner views, for the equivalence check
@@ -130,22 +131,24 @@ $(ECO_CORE): $(ECO_KEYS)/eco_core.key
 # Up to release 1.1 the plan's cell order followed the string hashing of its
 # Python process, so a new run can number its copies and gates differently and
 # route a different database. The edits of release 1.1 are therefore kept in
-# eco/eco_edits.tcl and applied as they are. make eco-plan writes a new plan
-# beside them, for a later change.
-$(ECO_KEYS)/eco_plan.key: $(KEYS)/eco.key eco/eco_edits.tcl FORCE
+# eco/eco_edits.tcl and applied as they are, followed by the cut fix's edits,
+# which were planned on the netlist that the first ones leave. make eco-plan
+# plans the cut fix again beside them.
+ECO_EDITS := eco/eco_edits.tcl eco/eco_cut_edits.tcl
+
+$(ECO_KEYS)/eco_plan.key: $(KEYS)/eco.key $(ECO_EDITS) FORCE
 	$(call update_key,$^,eco edits)
 
 $(ECO_BUILD)/eco_edits.tcl: $(ECO_KEYS)/eco_plan.key | $(BUILD)/final.odb $(ECO_DIR)/synth/$(TOP).v
 	@mkdir -p $(@D)
-	cp eco/eco_edits.tcl $@
+	cat $(ECO_EDITS) > $@
 
 .PHONY: eco-plan
-eco-plan: $(BUILD)/final.odb $(ECO_CORE) $(ECO_DIR)/synth/$(TOP).v
+eco-plan: $(BUILD)/final.odb $(ECO_DIR)/synth/$(TOP).v
 	@mkdir -p $(ECO_BUILD) $(ECO_LOGS)
-	python3 flow/eco_plan.py --changes boundary,scaling,energy --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
-	    --scale-core $(ECO_CORE) \
-	    --registers $(ECO_DIR)/synth/registers.tsv --edits $(ECO_BUILD)/eco_plan_new.tcl \
-	    --report $(ECO_BUILD)/eco_plan.json 2>&1 | tee $(ECO_LOGS)/eco_plan.log
+	python3 flow/eco_plan.py --changes cut --after eco/eco_edits.tcl --prefix cut --def $(BUILD)/final.def \
+	    --platform $(PLATFORM_DIR) --registers $(ECO_DIR)/synth/registers.tsv \
+	    --edits $(ECO_BUILD)/eco_plan_new.tcl --report $(ECO_BUILD)/eco_plan.json 2>&1 | tee $(ECO_LOGS)/eco_plan.log
 
 $(ECO_KEYS)/eco_change.key: $(ECO_KEYS)/eco_plan.key flow/eco_change.tcl flow/kit.tcl flow/corners.tcl \
     flow/routing.tcl constraints/$(TOP)_func.sdc FORCE

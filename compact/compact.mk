@@ -111,21 +111,22 @@ compact-floorplan-report: $(COMPACT_RTL_LIST)
 
 # Run the project's own checks on the compact, with its limits and starting utilization
 .PHONY: own-checks-compact views-compact check-views-compact compact-picture
-own-checks-compact: $(COMPACT_RTL_LIST)
-	$(MAKE) --no-print-directory compact-bench
-	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_compact RTL_LIST=$(COMPACT_RTL_LIST) \
-	    SCAN_NETLIST=$(COMPACT_BUILD)/final.v CLOCK_DEF=$(COMPACT_BUILD)/final.def \
-	    CLOCK_SPEF_DIR=build/signoff/sova_detector_compact/parasitics FIGURES_DEF=$(COMPACT_BUILD)/final.def \
+own-checks-compact: $(COMPACT_DIR)/cut/src/files.f
+	$(MAKE) --no-print-directory bench BENCH_RTL_LIST=$(COMPACT_DIR)/cut/src/files.f BENCH_DIR=$(COMPACT_BENCH_DIR) \
+	    BENCH_MODELS="$(sort $(wildcard $(COMPACT_DIR)/cut/src/sim/*.sv))" BENCH_PERIOD_NS=$(COMPACT_PERIOD_NS)
+	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_compact RTL_LIST=$(COMPACT_DIR)/cut/src/files.f \
+	    SCAN_NETLIST=$(COMPACT_DIR)/cut/flow/final.v CLOCK_DEF=$(COMPACT_DIR)/cut/flow/final.def \
+	    CLOCK_SPEF_DIR=build/signoff/sova_detector_compact/parasitics FIGURES_DEF=$(COMPACT_DIR)/cut/flow/final.def \
 	    FIGURES_BENCH_LOG=$(COMPACT_BENCH_DIR)/logs/workload.log FIGURES_LIMITS=signoff/sova_detector_compact.limits.toml \
 	    FIGURES_START_UTILIZATION=55
-	python3 scripts/pin_plan.py check --def $(COMPACT_BUILD)/final.def --plan compact/pins.txt
+	python3 scripts/pin_plan.py check --def $(COMPACT_DIR)/cut/flow/final.def --plan compact/pins.txt
 
 # Write and check the compact's hand-off views
-views-compact: $(COMPACT_RTL_LIST)
-	+$(COMPACT_MAKE) views-base
+views-compact: $(COMPACT_DIR)/cut/flow/final.gds
+	$(call write_views,$(COMPACT_DIR)/cut/flow)
 
-check-views-compact: $(COMPACT_RTL_LIST)
-	+$(COMPACT_MAKE) check-views
+check-views-compact:
+	$(call check_views,$(COMPACT_DIR)/cut/flow)
 
 # Draw the compact's routed layout for the documents
 compact-picture: $(COMPACT_RTL_LIST)

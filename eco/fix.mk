@@ -5,7 +5,7 @@ FIX_SRC := $(FIX_DIR)/src
 FIX_KEYS := $(FIX_DIR)/keys
 FIX_LOGS := $(FIX_DIR)/logs
 FIX_BENCH_DIR := $(FIX_DIR)/bench
-FIX_PATCHES := eco/fix.patch
+FIX_PATCHES := eco/fix.patch eco/cut.patch
 FIX_RTL_LIST := $(FIX_SRC)/files.f
 
 .PHONY: fix-src fix-bench fix-bench-4state fix-synth
@@ -61,25 +61,26 @@ $(FIX_DIR)/synth/$(TOP).v: $(FIX_KEYS)/synth.key | $(FIX_RTL_LIST)
 fix-synth: $(FIX_DIR)/synth/$(TOP).v
 
 # Apply the fix to the routed base database
-# The plan reads the base's final netlist and writes the edits of the error
-# energy restart alone; the same ECO stage as the late changes applies them.
+# The released edits of the error-energy restart come first, then those of
+# the cut fix, which were planned on the netlist that the first ones leave.
+# The same ECO stage as the late changes applies them.
 FIX_BUILD := $(FIX_DIR)/flow
+FIX_EDITS := eco/fix_edits.tcl eco/fix_cut_edits.tcl
 
-# Apply the released edits, as the ECO revision does
-# make fix-plan writes a new plan beside them.
-$(FIX_KEYS)/eco_plan.key: $(KEYS)/eco.key eco/fix_edits.tcl FORCE
+$(FIX_KEYS)/eco_plan.key: $(KEYS)/eco.key $(FIX_EDITS) FORCE
 	$(call update_key,$^,fix edits)
 
 $(FIX_BUILD)/eco_edits.tcl: $(FIX_KEYS)/eco_plan.key | $(BUILD)/final.odb $(FIX_DIR)/synth/$(TOP).v
 	@mkdir -p $(@D)
-	cp eco/fix_edits.tcl $@
+	cat $(FIX_EDITS) > $@
 
+# Plan the cut fix again beside the kept edits
 .PHONY: fix-plan
 fix-plan: $(BUILD)/final.odb $(FIX_DIR)/synth/$(TOP).v
 	@mkdir -p $(FIX_BUILD) $(FIX_LOGS)
-	python3 flow/eco_plan.py --changes energy --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
-	    --registers $(FIX_DIR)/synth/registers.tsv --edits $(FIX_BUILD)/eco_plan_new.tcl \
-	    --report $(FIX_BUILD)/eco_plan.json 2>&1 | tee $(FIX_LOGS)/eco_plan.log
+	python3 flow/eco_plan.py --changes cut --after eco/fix_edits.tcl --prefix cut --def $(BUILD)/final.def \
+	    --platform $(PLATFORM_DIR) --registers $(FIX_DIR)/synth/registers.tsv \
+	    --edits $(FIX_BUILD)/eco_plan_new.tcl --report $(FIX_BUILD)/eco_plan.json 2>&1 | tee $(FIX_LOGS)/eco_plan.log
 
 $(FIX_KEYS)/eco_change.key: $(FIX_KEYS)/eco_plan.key flow/eco_change.tcl flow/kit.tcl flow/corners.tcl \
     flow/routing.tcl constraints/$(TOP)_func.sdc FORCE

@@ -125,23 +125,27 @@ fast-start-bench-early: $(FAST_START_BINARY)
 	    echo "  UNEXPECTED: the R22 output check did not fail, log in $(FAST_START_DIR)/early.log"; exit 1; \
 	fi
 
-# Run the project's own checks on the grade, with its period, limits and port offset
-own-checks-fast: $(FAST_RTL_LIST)
-	$(MAKE) --no-print-directory fast-bench
-	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_fast RTL_LIST=$(FAST_RTL_LIST) \
-	    SCAN_NETLIST=$(FAST_BUILD)/final.v CLOCK_DEF=$(FAST_BUILD)/final.def \
+# Run the project's own checks on the released grade, the cut fix's ECO on
+# the database built from RTL, with its period, limits and port offset
+own-checks-fast: $(FAST_DIR)/cut/src/files.f
+	$(MAKE) --no-print-directory bench BENCH_RTL_LIST=$(FAST_DIR)/cut/src/files.f BENCH_DIR=$(FAST_BENCH_DIR) \
+	    BENCH_MODELS="$(sort $(wildcard $(FAST_DIR)/cut/src/sim/*.sv))" BENCH_PERIOD_NS=$(FAST_PERIOD_NS)
+	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_fast RTL_LIST=$(FAST_DIR)/cut/src/files.f \
+	    SCAN_NETLIST=$(FAST_DIR)/cut/flow/final.v CLOCK_DEF=$(FAST_DIR)/cut/flow/final.def \
 	    CLOCK_SPEF_DIR=build/signoff/sova_detector_fast/parasitics CLOCK_SDC=constraints/sova_detector_fast_func.sdc \
-	    CLOCK_PORT_LIMIT=50 FIGURES_DEF=$(FAST_BUILD)/final.def FIGURES_BENCH_LOG=$(FAST_BENCH_DIR)/logs/workload.log \
+	    CLOCK_PORT_LIMIT=50 FIGURES_DEF=$(FAST_DIR)/cut/flow/final.def FIGURES_BENCH_LOG=$(FAST_BENCH_DIR)/logs/workload.log \
 	    FIGURES_LIMITS=signoff/sova_detector_fast.limits.toml
 
 .PHONY: views-fast check-views-fast
 
-# Write and check the grade's hand-off views
-views-fast: $(FAST_RTL_LIST)
-	+$(FAST_MAKE) views-base
+# Write and check the released grade's hand-off views
+views-fast check-views-fast: SDC_NAME := sova_detector_fast
 
-check-views-fast: $(FAST_RTL_LIST)
-	+$(FAST_MAKE) check-views
+views-fast: $(FAST_DIR)/cut/flow/final.gds
+	$(call write_views,$(FAST_DIR)/cut/flow)
+
+check-views-fast:
+	$(call check_views,$(FAST_DIR)/cut/flow)
 
 # Report the grade's threshold plan
 THRESHOLD_DIR := build/scripts_fast/threshold

@@ -283,8 +283,9 @@ class Netlist:
 class Editor:
     """Edits of the netlist, kept for the layout script."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, prefix='eco'):
         self.netlist = netlist
+        self.prefix = prefix
         self.cells = []
         self.connections = []
         self.removed = []
@@ -292,7 +293,7 @@ class Editor:
 
     def new_net(self, stem):
         self.count += 1
-        name = f'eco_net_{stem}_{self.count}'
+        name = f'{self.prefix}_net_{stem}_{self.count}'
         self.netlist.nets[name] = []
         return name
 
@@ -315,6 +316,37 @@ class Editor:
         netlist.nets.setdefault(net, []).append((instance, pin))
         self.connections.append((instance, pin, net))
 
+    def replay(self, path):
+        """Apply edits written earlier, without recording them again."""
+        netlist = self.netlist
+        with open(path) as text:
+            for line in text:
+                words = [unescape(word.strip('{}').replace('\\[', '[').replace('\\]', ']'))
+                         for word in line.split()]
+                if not words or words[0].startswith('#'):
+                    continue
+                if words[0] == 'eco_cell':
+                    netlist.master[words[1]] = words[2]
+                    netlist.location[words[1]] = (float(words[3]), float(words[4]))
+                    netlist.pins[words[1]] = {}
+                elif words[0] == 'eco_net':
+                    netlist.nets.setdefault(words[1], [])
+                elif words[0] == 'eco_connect':
+                    instance, pin, net = words[1:4]
+                    old = netlist.pins[instance].get(pin)
+                    if old is not None:
+                        netlist.nets[old].remove((instance, pin))
+                    netlist.pins[instance][pin] = net
+                    netlist.nets.setdefault(net, []).append((instance, pin))
+                elif words[0] == 'eco_remove':
+                    for pin, net in list(netlist.pins[words[1]].items()):
+                        netlist.nets[net].remove((words[1], pin))
+                    del netlist.pins[words[1]]
+                    del netlist.master[words[1]]
+                    netlist.location.pop(words[1], None)
+                else:
+                    raise RuntimeError(f'{path}: unknown edit {words[0]}')
+
     def remove_cell(self, instance):
         netlist = self.netlist
         for pin, net in list(netlist.pins[instance].items()):
@@ -330,7 +362,7 @@ class Editor:
         for cell in self.cells:
             name = cell['name'].replace('[', '\\[').replace(']', '\\]')
             lines.append(f'eco_cell {{{name}}} {cell["master"]} {cell["near"][0]:.3f} {cell["near"][1]:.3f}')
-        nets = sorted({net for _, _, net in self.connections if net.startswith('eco_')})
+        nets = sorted({net for _, _, net in self.connections if net.startswith(f'{self.prefix}_net_')})
         for net in nets:
             lines.append(f'eco_net {{{net}}}')
         for instance, pin, net in self.connections:

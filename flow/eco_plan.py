@@ -35,7 +35,7 @@ class Plan:
     def __init__(self, netlist, names, instance_names):
         self.netlist = netlist
         self.instance_names = instance_names
-        self.editor = Editor(netlist)
+        self.editor = Editor(netlist, names.prefix)
         self.names = names
         self.report = defaultdict(list)
         self.refresh()
@@ -759,6 +759,120 @@ def energy_change(plan):
     plan.report['energy_loads'] = len(netlist.sinks.get(restart_n, []))
 
 
+
+# Sector cuts: pad steps while a cutting pair waits, a priori pairs dropped
+
+def port_net(plan, port):
+    if port not in plan.netlist.port_net:
+        raise RuntimeError(f'no net at port {port}')
+    return plan.netlist.port_net[port]
+
+
+def cut_change(plan):
+    netlist = plan.netlist
+    stage = 'u_input'
+    near = netlist.location[plan.flop(f'{stage}.smp_head_valid_q')]
+
+    # Find the cutting pair at the head of the input buffer
+    head_cut = plan.gate('NOR3x2_ASAP7_75t_R', {'A': plan.q_net(f'{stage}.smp_head_valid_q'),
+                                                  'B': plan.q_net(f'{stage}.smp_head_q[16]'),
+                                                  'C': plan.q_net(f'{stage}.in_sector_q')}, 'Y', near)
+    head_cut_n = plan.gate('INVx1_ASAP7_75t_R', {'A': head_cut}, 'Y', near)
+
+    # Add the flag that the drop was done for the waiting pair
+    dropped = f'{stage}.cut_dropped_q'
+    plan.new_flop(dropped, f'{stage}.in_sector_q')
+    plan.refresh()
+
+    # Drop once, where the cut sector takes a priori pairs
+    # The a priori ports get a NAND of their own between the input stage and
+    # the east edge, so their paths see one level and a short load.
+    run_apr = plan.gate('INVx1_ASAP7_75t_R', {'A': plan.q_net(f'{stage}.run_apr_en_q')}, 'Y', near)
+    drop_inputs = {'A': head_cut, 'B': run_apr, 'C': plan.q_net(dropped)}
+    keep_n = plan.gate('NAND3x1_ASAP7_75t_R', drop_inputs, 'Y', near)
+    drop = plan.gate('INVx1_ASAP7_75t_R', {'A': keep_n}, 'Y', near)
+    ready = port_net(plan, 'apr_ready')
+    ready_driver = netlist.driver[ready]
+    east = netlist.location[ready_driver[0]]
+    midway = ((near[0] + east[0]) / 2, (near[1] + east[1]) / 2)
+    port_keep_n = plan.gate('NAND3x2_ASAP7_75t_R', drop_inputs, 'Y', midway)
+    plan.refresh()
+
+    # Block the a priori port and clear the buffer in the drop cycle
+    # Place each port gate among the loads or beside the driver that it splits
+    apr_valid = port_net(plan, 'apr_valid')
+    valid_n = plan.gate('AND2x2_ASAP7_75t_R', {'A': apr_valid, 'B': port_keep_n}, 'Y', plan.net_place(apr_valid))
+    for instance, pin in list(netlist.sinks.get(apr_valid, [])):
+        if instance in ('PIN', plan.netlist.driver.get(valid_n, ('',))[0]):
+            continue
+        plan.editor.connect(instance, pin, valid_n)
+    plan.refresh()
+    ready_n = plan.editor.new_net('apr_ready')
+    plan.editor.connect(ready_driver[0], ready_driver[1], ready_n)
+    plan.cell('gate', 'AND2x4_ASAP7_75t_R', {'A': ready_n, 'B': port_keep_n, 'Y': ready}, east)
+    plan.refresh()
+
+    # Hide both buffer entries in the drop cycle
+    # With no push and no pop, each valid flag's next state is its own value
+    # as its loads see it, 0, so the drop needs no gate at the flops' inputs.
+    # The head entry is hidden from every load, the take included; the tail
+    # entry only from its own flag, which keeps the drop off apr_ready's path.
+    head_qn = plan.q_net(f'{stage}.apr_head_valid_q')
+    hidden_qn = plan.gate('OR2x2_ASAP7_75t_R', {'A': head_qn, 'B': drop}, 'Y', near)
+    for instance, pin in list(netlist.sinks.get(head_qn, [])):
+        if pin in SCAN_PINS or instance == netlist.driver.get(hidden_qn, ('',))[0]:
+            continue
+        plan.editor.connect(instance, pin, hidden_qn)
+    plan.refresh()
+    tail = f'{stage}.apr_tail_valid_q'
+    tail_qn = plan.q_net(tail)
+    hidden_tail_qn = plan.gate('OR2x2_ASAP7_75t_R', {'A': tail_qn, 'B': drop}, 'Y', near)
+    plan.refresh()
+    move_loads(plan, tail_qn, hidden_tail_qn, {plan.flop(tail)})
+    plan.refresh()
+
+    # Restart on the first pad step after any real step
+    restart = f'{stage}.stp_restart_q'
+    mapping = {plan.q_net(f'{stage}.stp_last_q'): plan.q_net(f'{stage}.stp_valid_q')}
+    restart_d = plan.clone_net(plan.d_net(restart), mapping, {})
+    if restart_d == plan.d_net(restart):
+        raise RuntimeError('the restart flag does not read the last-step flag')
+    plan.editor.connect(plan.flop(restart), 'D', restart_d)
+    plan.refresh()
+
+    # Pad at a waiting cut as after a last pair
+    # The pad run flag keeps its own next state and its STATUS bit, so every
+    # other load sees the flag or a cut.
+    pad_qn = plan.q_net(f'{stage}.pad_run_q')
+    padding_qn = plan.gate('AND2x2_ASAP7_75t_R', {'A': pad_qn, 'B': head_cut_n}, 'Y', near)
+    plan.refresh()
+    loads = register_loads(plan, pad_qn)
+    targets = {instance for instance in loads
+               if instance != plan.flop(f'{stage}.pad_run_q') and not instance.startswith('u_regs.')}
+    plan.report['cut_pad_loads'] = sorted(loads)
+    move_loads(plan, pad_qn, padding_qn, targets)
+    plan.refresh()
+
+    # Clear the drop flag at the take and in reset
+    values = plan.values
+    positive_value = plan.value
+    hv = positive_value(f'{stage}.smp_head_valid_q')
+    first = positive_value(f'{stage}.smp_head_q[16]') | positive_value(f'{stage}.after_last_q')
+    needed = (first & positive_value('u_regs.apr_en_q')) | (~first & positive_value(f'{stage}.run_apr_en_q'))
+    cut = hv & positive_value(f'{stage}.smp_head_q[16]') & positive_value(f'{stage}.in_sector_q')
+    dropping = cut & positive_value(f'{stage}.run_apr_en_q') & ~positive_value(dropped)
+    apr_seen = positive_value(f'{stage}.apr_head_valid_q') & ~dropping
+    ready_now = hv & (~needed | apr_seen) & ~(first & positive_value('u_front.u_table.busy_q'))
+    rst = positive_value('u_reset_det.stage2_q')
+    take = ~rst & positive_value('u_back.u_output.out_room_q') & ready_now & MASK
+    take_hit = plan.nearest(plan.find(take, 'take of a real pair', values), near)
+    take_n = take_hit[0] if take_hit[1] else plan.gate('INVx1_ASAP7_75t_R', {'A': take_hit[0]}, 'Y', near)
+    reset_n = plan.q_net('u_reset_det.stage2_q')
+    plan.editor.connect(plan.flop(dropped), 'D',
+                        plan.gate('AND3x1_ASAP7_75t_R', {'A': head_cut, 'B': take_n, 'C': reset_n}, 'Y', near))
+    plan.refresh()
+
+
 def dead_cells(netlist):
     dead = set()
     for cell in netlist.combinational:
@@ -783,10 +897,13 @@ def main():
     parser = argparse.ArgumentParser(description='Plan the functional ECO on the routed base netlist.')
     parser.add_argument('--def', dest='def_path', required=True)
     parser.add_argument('--platform', required=True)
-    parser.add_argument('--changes', default='boundary,scaling,energy',
-                        help='comma-separated: boundary, scaling, energy')
+    parser.add_argument('--changes', default='boundary,scaling,energy,cut',
+                        help='comma-separated: boundary, scaling, energy, cut')
     parser.add_argument('--scale-core')
     parser.add_argument('--registers', required=True)
+    parser.add_argument('--after', action='append', default=[],
+                        help='edits applied before this plan, in order')
+    parser.add_argument('--prefix', default='eco', help='stem of the new cell and net names')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -800,10 +917,15 @@ def main():
             if len(fields) > 2:
                 instance_names[fields[0]] = fields[2]
     changes = args.changes.split(',')
-    unknown = set(changes) - {'boundary', 'scaling', 'energy'}
+    unknown = set(changes) - {'boundary', 'scaling', 'energy', 'cut'}
     if unknown:
         parser.error(f'unknown changes {sorted(unknown)}')
-    plan = Plan(netlist, Names('eco'), instance_names)
+    replay = Editor(netlist)
+    for path in args.after:
+        print(f'eco_plan: applying {path}', flush=True)
+        replay.replay(path)
+    netlist.index()
+    plan = Plan(netlist, Names(args.prefix), instance_names)
     if 'boundary' in changes:
         print('eco_plan: boundary run limit', flush=True)
         boundary_change(plan)
@@ -818,6 +940,9 @@ def main():
     if 'energy' in changes:
         print('eco_plan: error energy restart at each first step', flush=True)
         energy_change(plan)
+    if 'cut' in changes:
+        print('eco_plan: pad steps and a priori drop at a waiting cut', flush=True)
+        cut_change(plan)
     print('eco_plan: removing the logic that the changes left without loads', flush=True)
     sweep(plan, dead_before)
     with open(args.edits, 'w') as edits:

@@ -1,19 +1,22 @@
 #!/usr/bin/env bash
 # Print the digest of each routed database, its final DEF without the header
 # lines, or compare them with a recorded list.
-# Usage: def_digests.sh BUILD_DIR [RECORD]
+# Usage: def_digests.sh BUILD_DIR [RECORD [REVISIONS]]
 # The header (VERSION to UNITS) ends before DIEAREA; what follows is the
 # layout itself. Each line names a revision, its DEF and its sha256. With a
-# record, every revision in it must be present and equal.
+# record, every revision in it must be present and equal; with a
+# comma-separated list of revisions as well, only those are compared, and the
+# digests of the others are printed.
 set -o pipefail
-build=${1:?usage: def_digests.sh BUILD_DIR [RECORD]}
+build=${1:?usage: def_digests.sh BUILD_DIR [RECORD [REVISIONS]]}
 record=${2:-}
+only=${3:-}
 declare -A defs=([base]=flow/final.def [fix]=fix/flow/final.def [eco]=eco/flow/final.def [fast]=fast/flow/final.def
-    [compact]=compact/flow/final.def)
+    [compact]=compact/flow/final.def [fast-cut]=fast/cut/flow/final.def [compact-cut]=compact/cut/flow/final.def)
 fail() { echo "def_digests: FAIL $*"; exit 1; }
 current=$(mktemp)
 trap 'rm -f "$current"' EXIT
-for revision in base fix eco fast compact; do
+for revision in base fix eco fast compact fast-cut compact-cut; do
     def=$build/${defs[$revision]}
     if [ ! -s "$def" ]; then
         [ -z "$record" ] && fail "no $def"
@@ -30,8 +33,17 @@ if [ -z "$record" ]; then
 fi
 [ -s "$record" ] || fail "no record $record"
 failed=0
+if [ -n "$only" ]; then
+    for revision in base fix eco fast compact fast-cut compact-cut; do
+        case ",$only," in *",$revision,"*) continue ;; esac
+        awk -v r="$revision" '$1 == r { print "def_digests: " $1 " not compared, now " $3 }' "$current"
+    done
+fi
 while read -r revision def digest; do
     case $revision in ''|\#*) continue ;; esac
+    if [ -n "$only" ]; then
+        case ",$only," in *",$revision,"*) ;; *) continue ;; esac
+    fi
     now=$(awk -v r="$revision" '$1 == r { print $3 }' "$current")
     [ -n "$now" ] || fail "revision $revision of $record is not known"
     if [ "$now" = "$digest" ]; then

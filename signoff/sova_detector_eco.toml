@@ -32,8 +32,9 @@ except = [
     "u_back.u_monitor.capture_first_q*",
     "u_back.u_monitor.error_first_q*",
     "u_back.u_monitor.square_first_q*",
+    "u_input.cut_dropped_q*",
 ]
-reason = "new registers of the two late changes and of the error-energy fix, each clocked from the leaf of the register beside it"
+reason = "new registers of the two late changes, the error-energy fix and the cut fix, each clocked from the leaf of the register beside it"
 
 [[goal]]
 figure = "eco_cells_changed"

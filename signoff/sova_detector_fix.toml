@@ -16,12 +16,15 @@ start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 # The fix's three flops carry a sector's first-step flag beside the valid
 # flag of each stage of the error monitor, each on that flag's clock leaf.
+# The cut fix's flop notes the a priori drop beside the input stage's sector
+# flag, on its leaf.
 except = [
     "u_back.u_monitor.capture_first_q*",
     "u_back.u_monitor.error_first_q*",
     "u_back.u_monitor.square_first_q*",
+    "u_input.cut_dropped_q*",
 ]
-reason = "new registers of the error-energy fix, each clocked from the leaf of the register beside it"
+reason = "new registers of the error-energy fix and the cut fix, each clocked from the leaf of the register beside it"
 
 [[goal]]
 figure = "eco_cells_changed"
