@@ -118,7 +118,11 @@ module sova_detector_tb;
   real period_ns;
   int det_high_ps;
   int det_low_ps;
+  real cfg_period_ns;
+  int cfg_high_ps;
+  int cfg_low_ps;
   real cfg_phase_ns;
+  realtime det_rise_time;
 
   // Vectors
   logic [31:0] in_words [MAX_PAIRS];
@@ -320,10 +324,14 @@ module sova_detector_tb;
     clk_cfg = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period_ns))
+      cfg_period_ns = 5.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     det_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     det_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - det_high_ps;
+    cfg_low_ps = $rtoi(cfg_period_ns * 1000.0 + 0.5) / 2;
+    cfg_high_ps = $rtoi(cfg_period_ns * 1000.0 + 0.5) - cfg_low_ps;
     cfg_phase_ns = 0.2 + 0.001 * ((seed * 7919) % 4600);
     fork
       forever begin
@@ -333,11 +341,21 @@ module sova_detector_tb;
       begin
         #(cfg_phase_ns);
         forever begin
-          #2.5 clk_cfg = 1'b1;
-          #2.5 clk_cfg = 1'b0;
+          #(cfg_low_ps / 1000.0) clk_cfg = 1'b1;
+          #(cfg_high_ps / 1000.0) clk_cfg = 1'b0;
         end
       end
     join_none
+  end
+
+  // Report where clk_cfg rises against clk_det
+  always @(posedge clk_det)
+    det_rise_time = $realtime;
+
+  initial begin
+    @(posedge clk_cfg);
+    $display("clk_cfg period %0.3f ns, first rising edge %0.3f ns after a rising edge of clk_det", cfg_period_ns,
+             $realtime - det_rise_time);
   end
 
   // Count cycles and reset edges
