@@ -1,5 +1,5 @@
---- a/tb/sova_detector_tb.sv	2026-12-21 04:44:06.798592873 +0000
-+++ b/tb/sova_detector_tb.sv	2026-12-21 04:44:06.798592873 +0000
+--- a/tb/sova_detector_tb.sv	2026-12-21 04:57:17.405105132 +0000
++++ b/tb/sova_detector_tb.sv	2026-12-21 04:57:17.405105132 +0000
 @@ -136,6 +136,8 @@
    bit pair_last [MAX_PAIRS];
    bit pair_pad [MAX_PAIRS];
@@ -152,10 +152,13 @@
        if (ext == 31 || ext == -31)
          continue;
        if (ext == 0 && (decision ? la < -20 : la > 20))
-@@ -1471,6 +1535,110 @@
+@@ -1610,6 +1674,111 @@
+     sweep_reset_fall(1'b1);
      sweep_reset_release();
-   endtask
- 
+     sweep_port_reset(ADDR_CW_LEN, 16'h0040, 16'h0062);
++    sweep_port_reset(ADDR_CTRL, 16'h0000, 16'h0002);
++  endtask
++
 +  // Expect the outputs of one sector scaled, from the model's unscaled values
 +  // Without a priori input the model's extrinsic value is the signed reliability value itself, so its scaled
 +  // value follows exactly.
@@ -258,12 +261,10 @@
 +    hold_at_pair = -1;
 +    finish_stream();
 +    check_counters();
-+  endtask
-+
+   endtask
+ 
    // Set the stream settings of one test
-   task automatic set_stimulus();
-     ext_low_per_mille = 0;
-@@ -1488,7 +1656,7 @@
+@@ -1629,7 +1798,7 @@
          hold_for_writes = 1'b0;
          expect_ready = 1'b1;
        end
@@ -272,7 +273,7 @@
        "backpressure": begin
          ext_low_per_mille = 250;
          smp_gap_per_mille = 100;
-@@ -1510,7 +1678,7 @@
+@@ -1651,7 +1820,7 @@
          apr_gap_max = 6;
          decoder_holds_apr = 1'b1;
        end
@@ -281,7 +282,7 @@
          ext_low_per_mille = 60;
          smp_gap_per_mille = 5;
          smp_gap_max = 3;
-@@ -1551,6 +1719,7 @@
+@@ -1692,6 +1861,7 @@
      last_ack_rise = 0;
      ack_rises = 0;
      write_due = 1'b0;
@@ -289,7 +290,7 @@
      pad_status_request = 1'b0;
      apr_status_request = 1'b0;
      decoder_holds_apr = 1'b0;
-@@ -1574,7 +1743,7 @@
+@@ -1715,7 +1885,7 @@
        test_list = "workload";
      split_tests();
      if (!$value$plusargs("cases=%s", cases_dir))
@@ -298,7 +299,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      rng_smp = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
-@@ -1589,6 +1758,8 @@
+@@ -1730,6 +1900,8 @@
        test_name = test_names[i];
        if (test_names.size() > 1 || !$value$plusargs("case=%s", case_name))
          case_name = test_name;
@@ -307,7 +308,7 @@
        $display("test=%s case=%s seed=%0d clk_det period %0.3f ns, clk_cfg phase %0.3f ns", test_name, case_name,
                 seed, period_ns, cfg_phase_ns);
        set_stimulus();
-@@ -1597,7 +1768,7 @@
+@@ -1738,7 +1910,7 @@
        if (test_name != "backpressure")
          backpressure_from_pair = in_count / 2;
        watchdog_cycles = cycle + 20 * in_count + 100000;
@@ -316,7 +317,7 @@
          watchdog_cycles = cycle + 2 * (20 * in_count + 100000);
        mode = MODE_IDLE;
        clear_stream_state();
-@@ -1605,6 +1776,8 @@
+@@ -1746,6 +1918,8 @@
        power_on_reset();
        if (test_name == "resets")
          run_resets();

@@ -1363,6 +1363,146 @@ module sova_detector_tb;
     end
   endtask
 
+  // Cut a register write with rst_cfg_n at 20 phases of the access
+  // clk_det performs the write at the third clk_det edge after the clk_cfg edge that first sees cfg_req, and by the
+  // fourth after the clk_cfg edge that follows. rst_cfg_n reaches the request synchronizer on clk_det through a
+  // two-flop synchronizer, so it clears the request level from the third clk_det edge after the fall, and a write
+  // at that edge still lands. The old value must therefore remain where that edge comes before the earliest write,
+  // and the new one must be read where the reset falls after the latest. Either is right in between. cfg_ack may
+  // still rise at the first two clk_cfg edges of the reset, as the reset passes the bridge's own synchronizer, but
+  // only for a write that landed, and never later.
+  task automatic sweep_port_reset(input logic [5:0] addr, input logic [15:0] old_value, input logic [15:0] new_value);
+    int old_count;
+    int new_count;
+    int open_count;
+    old_count = 0;
+    new_count = 0;
+    open_count = 0;
+    $display("[%0.1f ns] sweeping rst_cfg_n over a write of %h to address %h", $realtime, new_value, addr);
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      realtime request_time;
+      realtime capture_offset;
+      realtime reset_time;
+      realtime reset_reached;
+      realtime earliest;
+      realtime latest;
+      real offset;
+      int rises_before;
+      int rises_at_fall;
+      int rises_in_reset;
+      bit acknowledged;
+      logic [15:0] actual;
+      string what;
+      string outcome;
+
+      // Start from the old value with the handshake at rest
+      // Step finely across the clk_cfg edge that takes the request, then coarsely over the rest of the handshake.
+      cfg_write(addr, old_value);
+      repeat (4) @(posedge clk_cfg);
+      offset = phase < SWEEP_PHASES / 2 ? 0.53 * phase + 0.2 : 4.7 * (phase - SWEEP_PHASES / 2) + 6.1;
+      what = $sformatf("write of %h to address %h cut by rst_cfg_n %0.2f ns after cfg_req", new_value, addr, offset);
+      rises_before = ack_rises;
+
+      fork
+        // Raise the request, and finish the handshake if it completes before the reset
+        begin
+          @(negedge clk_cfg);
+          cfg_we = 1'b1;
+          cfg_addr = addr;
+          cfg_wdata = new_value;
+          cfg_req = 1'b1;
+          do
+            @(negedge clk_cfg);
+          while (rst_cfg_n && cfg_ack !== 1'b1);
+          if (rst_cfg_n) begin
+            @(negedge clk_cfg);
+            cfg_req = 1'b0;
+          end
+        end
+
+        // Cut the request with the reset and abandon it
+        begin
+          @(posedge cfg_req);
+          request_time = $realtime;
+          #(offset);
+          reset_time = $realtime;
+          rises_at_fall = ack_rises;
+          rst_cfg_n = 1'b0;
+          cfg_req = 1'b0;
+          repeat (2) @(posedge clk_cfg);
+          @(negedge clk_cfg);
+          rises_in_reset = ack_rises;
+          repeat (4) @(posedge clk_cfg);
+          #1.2;
+          rst_cfg_n = 1'b1;
+        end
+        begin
+          @(negedge rst_cfg_n);
+          repeat (3) @(posedge clk_det);
+          reset_reached = $realtime;
+        end
+
+        // Record the edges that bound the write
+        begin
+          @(posedge cfg_req);
+          @(posedge clk_cfg);
+          capture_offset = $realtime - det_rise_time;
+          repeat (3) @(posedge clk_det);
+          earliest = $realtime;
+          @(posedge clk_cfg);
+          repeat (4) @(posedge clk_det);
+          latest = $realtime;
+        end
+      join
+      repeat (4) @(posedge clk_cfg);
+
+      // Check the acknowledge and read the register back
+      acknowledged = rises_in_reset > rises_before;
+      if (ack_rises != rises_in_reset)
+        report_error($sformatf("%s: cfg_ack rose %0d times after the second clk_cfg edge of the reset", what,
+                               ack_rises - rises_in_reset));
+      if (rises_in_reset - rises_before > 1)
+        report_error($sformatf("%s: cfg_ack rose %0d times", what, rises_in_reset - rises_before));
+      cfg_read(addr, actual);
+      outcome = "either value";
+      if (reset_reached < earliest)
+        outcome = "the old value";
+      else if (reset_time > latest)
+        outcome = "the new value";
+      if (actual !== old_value && actual !== new_value)
+        report_error($sformatf("%s: reads %h, neither the old %h nor the new %h", what, actual, old_value, new_value));
+      else if (actual === new_value && reset_reached < earliest)
+        report_error($sformatf("%s: reads the new %h, but the reset reached clk_det before the write could", what,
+                               actual));
+      else if (actual === old_value && reset_time > latest)
+        report_error($sformatf("%s: reads the old %h, but clk_det must have written it before the reset", what,
+                               actual));
+      else if (actual === old_value && acknowledged)
+        report_error($sformatf("%s: cfg_ack rose, but the old %h reads back", what, actual));
+      else begin
+        string acknowledge;
+        acknowledge = "";
+        if (rises_at_fall > rises_before)
+          acknowledge = ", acknowledged before the reset";
+        else if (acknowledged)
+          acknowledge = ", acknowledged in the reset";
+        $display("[%0.1f ns] phase %0d: %s, clk_cfg edge %0.3f ns after clk_det, %s allowed, reads %h%s", $realtime,
+                 phase, what, capture_offset, outcome, actual, acknowledge);
+      end
+      if (actual === old_value)
+        old_count++;
+      if (actual === new_value)
+        new_count++;
+      if (outcome == "either value")
+        open_count++;
+    end
+    $display("[%0.1f ns] rst_cfg_n sweep of address %h: %0d old, %0d new, %0d phases open to either", $realtime, addr,
+             old_count, new_count, open_count);
+    if (old_count == 0 || new_count == 0)
+      report_error($sformatf("the rst_cfg_n sweep of address %h read the old value %0d times and the new one %0d times",
+                             addr, old_count, new_count));
+  endtask
+
   // Apply each reset alone in mid-traffic and across register accesses
   task automatic run_resets();
     int trigger_pair;
@@ -1469,6 +1609,7 @@ module sova_detector_tb;
     sweep_reset_fall(1'b0);
     sweep_reset_fall(1'b1);
     sweep_reset_release();
+    sweep_port_reset(ADDR_CW_LEN, 16'h0040, 16'h0062);
   endtask
 
   // Set the stream settings of one test
