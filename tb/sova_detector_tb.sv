@@ -213,6 +213,8 @@ module sova_detector_tb;
   realtime last_ack_rise;
   int ack_rises;
   int notes;
+  logic [31:0] cw_count_base;
+  logic [31:0] sec_count_base;
 
   // Random number streams
   int unsigned rng_smp;
@@ -688,13 +690,74 @@ module sova_detector_tb;
     if (counts_checkable) begin
       cfg_read(ADDR_CW_COUNT_LO, low);
       cfg_read(ADDR_CW_COUNT_HI, high);
-      if ({high, low} !== record[63:32])
-        report_error($sformatf("CW_COUNT %0d after sector %0d, expected %0d", {high, low}, sector, record[63:32]));
+      if ({high, low} !== record[63:32] - cw_count_base)
+        report_error($sformatf("CW_COUNT %0d after sector %0d, expected %0d", {high, low}, sector,
+                               record[63:32] - cw_count_base));
       cfg_read(ADDR_SEC_COUNT_LO, low);
       cfg_read(ADDR_SEC_COUNT_HI, high);
-      if ({high, low} !== record[95:64])
+      if ({high, low} !== record[95:64] - sec_count_base)
         report_error($sformatf("SEC_COUNT %0d after sector %0d, expected %0d", {high, low}, sector,
-                               record[95:64]));
+                               record[95:64] - sec_count_base));
+    end
+    if (test_name == "drain" && input_held)
+      check_clear(sector);
+  endtask
+
+  // Read all three counters, each LO half before its HI half
+  task automatic expect_counts(input logic [31:0] cw, input logic [31:0] sec, input logic [31:0] err,
+                               input string what);
+    cfg_expect(ADDR_CW_COUNT_LO, cw[15:0], {"CW_COUNT_LO ", what});
+    cfg_expect(ADDR_CW_COUNT_HI, cw[31:16], {"CW_COUNT_HI ", what});
+    cfg_expect(ADDR_SEC_COUNT_LO, sec[15:0], {"SEC_COUNT_LO ", what});
+    cfg_expect(ADDR_SEC_COUNT_HI, sec[31:16], {"SEC_COUNT_HI ", what});
+    cfg_expect(ADDR_ERR_LO, err[15:0], {"ERR_LO ", what});
+    cfg_expect(ADDR_ERR_HI, err[31:16], {"ERR_HI ", what});
+  endtask
+
+  // Clear the counters one bit at a time at the sector ends of the drain case
+  // The input is held and the pad run has ended, so no count meets a clear and every value is known. The first
+  // sector's end clears the codeword count and the error energy, later ones the sector count, and from then on
+  // the counters are checked as counts since the clear. Each HI half is read after its clear, because a clear
+  // must leave the half that a LO read captured before it.
+  task automatic check_clear(input int sector);
+    logic [95:0] record;
+    logic [31:0] cw;
+    logic [31:0] sec;
+    logic [31:0] err;
+    if (sector >= sector_word_count || !err_checkable || !counts_checkable)
+      return;
+    record = sector_words[sector];
+    cw = record[63:32] - cw_count_base;
+    sec = record[95:64] - sec_count_base;
+    err = record[31:0];
+    $display("[%0.1f ns] cycle %0d: clearing counters after sector %0d at %0d codewords, %0d sectors, energy %0d",
+             $realtime, cycle, sector, cw, sec, err);
+
+    // Write the reserved bits alone
+    cfg_write(ADDR_CLEAR, 16'hFFF8);
+    cfg_expect(ADDR_CLEAR, 16'h0000, "CLEAR read back");
+    expect_counts(cw, sec, err, "after a CLEAR of reserved bits");
+
+    if (sector == 0) begin
+      // Clear the error energy
+      cfg_expect(ADDR_ERR_LO, err[15:0], "ERR_LO before its clear");
+      cfg_write(ADDR_CLEAR, 16'h0004);
+      cfg_expect(ADDR_ERR_HI, err[31:16], "ERR_HI captured before its clear");
+      expect_counts(cw, sec, 0, "after a CLEAR of the error energy");
+
+      // Clear the codeword count
+      cfg_expect(ADDR_CW_COUNT_LO, cw[15:0], "CW_COUNT_LO before its clear");
+      cfg_write(ADDR_CLEAR, 16'h0001);
+      cfg_expect(ADDR_CW_COUNT_HI, cw[31:16], "CW_COUNT_HI captured before its clear");
+      expect_counts(0, sec, 0, "after a CLEAR of the codeword count");
+      cw_count_base = record[63:32];
+    end else begin
+      // Clear the sector count
+      cfg_expect(ADDR_SEC_COUNT_LO, sec[15:0], "SEC_COUNT_LO before its clear");
+      cfg_write(ADDR_CLEAR, 16'h0002);
+      cfg_expect(ADDR_SEC_COUNT_HI, sec[31:16], "SEC_COUNT_HI captured before its clear");
+      expect_counts(cw, 0, err, "after a CLEAR of the sector count");
+      sec_count_base = record[95:64];
     end
   endtask
 
@@ -1053,6 +1116,8 @@ module sova_detector_tb;
   task automatic power_on_reset();
     rst_det_n = 1'b0;
     rst_cfg_n = 1'b0;
+    cw_count_base = 0;
+    sec_count_base = 0;
     fork
       begin
         repeat (16) @(posedge clk_det);
@@ -1113,12 +1178,12 @@ module sova_detector_tb;
     cfg_take();
     cfg_read(ADDR_CW_COUNT_LO, low);
     cfg_read(ADDR_CW_COUNT_HI, high);
-    if ({high, low} !== expected_cw_count)
-      report_error($sformatf("CW_COUNT %0d, expected %0d", {high, low}, expected_cw_count));
+    if ({high, low} !== expected_cw_count - cw_count_base)
+      report_error($sformatf("CW_COUNT %0d, expected %0d", {high, low}, expected_cw_count - cw_count_base));
     cfg_read(ADDR_SEC_COUNT_LO, low);
     cfg_read(ADDR_SEC_COUNT_HI, high);
-    if ({high, low} !== expected_sec_count)
-      report_error($sformatf("SEC_COUNT %0d, expected %0d", {high, low}, expected_sec_count));
+    if ({high, low} !== expected_sec_count - sec_count_base)
+      report_error($sformatf("SEC_COUNT %0d, expected %0d", {high, low}, expected_sec_count - sec_count_base));
     if (err_checkable) begin
       cfg_read(ADDR_ERR_LO, low);
       cfg_read(ADDR_ERR_HI, high);
@@ -1131,8 +1196,8 @@ module sova_detector_tb;
     cfg_read(ADDR_STATUS, status);
     if (status !== expected_status)
       report_error($sformatf("STATUS %h at the end, expected %h", status, expected_status));
-    $display("[%0.1f ns] counters: %0d codewords, %0d sectors, STATUS %h", $realtime, expected_cw_count,
-             expected_sec_count, status);
+    $display("[%0.1f ns] counters: %0d codewords, %0d sectors, STATUS %h", $realtime,
+             expected_cw_count - cw_count_base, expected_sec_count - sec_count_base, status);
     cfg_auto = 1'b1;
   endtask
 
