@@ -13,6 +13,9 @@ module sova_detector_tb;
   localparam int SWEEP_PHASES = 20;
   localparam int SWEEP_RESET_CYCLES = 40;
   localparam real ACK_AFTER_RESET_NS = 25.0;
+  localparam int REBUILD_CYCLES = 64;
+  localparam int WATCH_SLACK = 8;
+  localparam int WATCH_GAP = 48;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
@@ -211,10 +214,25 @@ module sova_detector_tb;
   int cfg_accesses;
   logic [15:0] shadow [64];
   realtime last_ack_rise;
+  int last_ack_cycle;
   int ack_rises;
   int notes;
   logic [31:0] cw_count_base;
   logic [31:0] sec_count_base;
+
+  // Table status watch
+  bit watch_enabled;
+  bit watch_active;
+  bit watch_due;
+  int watch_pair;
+  bit watch_copy;
+  int watch_phase;
+  int watch_start_pair;
+  int watch_free_pair;
+  int watch_free_cycle;
+  int watch_commit_cycle;
+  int watch_busy_cycles;
+  string watch_trace;
 
   // Random number streams
   int unsigned rng_smp;
@@ -627,7 +645,7 @@ module sova_detector_tb;
   initial begin
     cfg_idle = 1'b1;
     forever begin
-      wait (cfg_auto && (write_due || pad_status_request || apr_status_request));
+      wait (cfg_auto && (write_due || pad_status_request || apr_status_request || watch_due));
       cfg_idle = 1'b0;
       @(posedge clk_det);
       if (write_due) begin
@@ -639,15 +657,22 @@ module sova_detector_tb;
                  cfg_pairs[next_write]);
         cfg_write(addr, data);
         writes_landed++;
+        if (watch_enabled && addr == ADDR_TABLE_COMMIT && data[0]) begin
+          start_watch(next_write);
+          if (!write_near(next_write + 1))
+            poll_status();
+        end
         cfg_check_readback(addr, data);
         next_write++;
         write_due = next_write_due();
       end else if (pad_status_request) begin
         check_sector_end(pad_wait_pair, 1'b1);
         pad_status_request = 1'b0;
-      end else begin
+      end else if (apr_status_request) begin
         check_sector_end(apr_wait_pair - 1, 1'b0);
         apr_status_request = 1'b0;
+      end else if (watch_due) begin
+        poll_status();
       end
       cfg_idle = 1'b1;
     end
@@ -758,6 +783,144 @@ module sova_detector_tb;
       cfg_expect(ADDR_SEC_COUNT_HI, sec[31:16], "SEC_COUNT_HI captured before its clear");
       expect_counts(cw, 0, err, "after a CLEAR of the sector count");
       sec_count_base = record[95:64];
+    end
+  endtask
+
+  // Follow STATUS from a commit until the rebuilt copy is swapped in
+  // Every write lands before the pair that it is due at, so the active copy at the commit, the last pair that used
+  // the other copy and the next sector's first pair all follow from the vectors.
+  task automatic start_watch(input int index);
+    bit copy;
+    bit pending;
+    int last_used [2];
+    int w;
+    if (watch_active)
+      $display("[%0.1f ns] cycle %0d: STATUS after the commit due after %0d pairs: %s%s, restarted by a commit",
+               $realtime, cycle, watch_pair, watch_trace, busy_text());
+    watch_active = 1'b0;
+    watch_due = 1'b0;
+    watch_pair = cfg_pairs[index];
+
+    // Replay the copies up to the commit
+    copy = 1'b0;
+    pending = 1'b0;
+    last_used[0] = -1;
+    last_used[1] = -1;
+    w = 0;
+    for (int i = 0; i < watch_pair && i < in_count; i++) begin
+      while (w < index && cfg_pairs[w] <= i) begin
+        if (cfg_words[w][21:16] == ADDR_TABLE_COMMIT && cfg_words[w][0])
+          pending = 1'b1;
+        w++;
+      end
+      if (pair_first[i] && pending) begin
+        copy = !copy;
+        pending = 1'b0;
+      end
+      last_used[copy] = i;
+    end
+    watch_start_pair = -1;
+    for (int i = watch_pair; i < in_count && watch_start_pair < 0; i++)
+      if (pair_first[i])
+        watch_start_pair = i;
+    if (watch_start_pair >= 0 && smp_next > watch_start_pair) begin
+      note($sformatf("commit due after %0d pairs landed after sector start %0d, STATUS not followed", watch_pair,
+                     watch_start_pair));
+      return;
+    end
+
+    watch_copy = copy;
+    watch_free_pair = last_used[!copy];
+    watch_commit_cycle = last_ack_cycle;
+    watch_free_cycle = -1;
+    if (watch_free_pair < 0 || out_taken > watch_free_pair)
+      watch_free_cycle = watch_commit_cycle;
+    watch_phase = 0;
+    watch_busy_cycles = -1;
+    watch_trace = "";
+    watch_active = 1'b1;
+    $display("[%0.1f ns] cycle %0d: following STATUS after the commit due after %0d pairs, copy %0d active",
+             $realtime, cycle, watch_pair, watch_copy);
+  endtask
+
+  // Poll only while no write is near
+  // A poll delays a write by up to one access, which the tables run cannot afford just before a sector start.
+  function automatic bit write_near(input int index);
+    return index < cfg_count && cfg_pairs[index] <= smp_next + WATCH_GAP;
+  endfunction
+
+  // Note when the copy to rebuild is free
+  always @(negedge clk_det) begin
+    if (watch_active && watch_free_cycle < 0 && out_taken > watch_free_pair)
+      watch_free_cycle = cycle + 1;
+    watch_due = watch_active && !write_near(next_write);
+  end
+
+  function automatic string busy_text();
+    if (watch_busy_cycles < 0)
+      return "";
+    return $sformatf(", last busy read %0d cycles after the copy was free", watch_busy_cycles);
+  endfunction
+
+  // Read STATUS once and place it in the rebuild's sequence
+  // The states are busy with the old copy active, then waiting, then the other copy active. Busy must end within
+  // 64 cycles of the copy being free and the swap needs the next first pair taken. Where nothing stalls the
+  // pipeline, waiting must also end within a few cycles of that pair.
+  task automatic poll_status();
+    logic [15:0] status;
+    int request_cycle;
+    bit start_taken;
+    int phase;
+    string what;
+    if (!watch_active)
+      return;
+    request_cycle = cycle;
+    start_taken = watch_start_pair >= 0 && smp_next > watch_start_pair;
+    cfg_read(ADDR_STATUS, status);
+    what = $sformatf("STATUS %h read %0d cycles after the commit due after %0d pairs", status,
+                     request_cycle - watch_commit_cycle, watch_pair);
+    phase = -1;
+    if (status[2:0] === {watch_copy, 2'b01})
+      phase = 0;
+    else if (status[2:0] === {watch_copy, 2'b10})
+      phase = 1;
+    else if (status[2:0] === {!watch_copy, 2'b00})
+      phase = 2;
+
+    if (phase < 0)
+      report_error($sformatf("%s: expected a rebuild busy or waiting with copy %0d active, or copy %0d active",
+                             what, watch_copy, !watch_copy));
+    else if (phase < watch_phase)
+      report_error($sformatf("%s: the rebuild went back after %s", what, watch_trace));
+    else if (phase == 0 && watch_free_cycle >= 0 && request_cycle > watch_free_cycle + REBUILD_CYCLES + WATCH_SLACK)
+      report_error($sformatf("%s: still busy %0d cycles after copy %0d was free", what,
+                             request_cycle - watch_free_cycle, !watch_copy));
+    else if (phase == 2 && (watch_start_pair < 0 || smp_next <= watch_start_pair))
+      report_error($sformatf("%s: copy %0d active before the next sector's first pair was taken", what,
+                             !watch_copy));
+    else if (phase == 1 && expect_ready && start_taken &&
+             request_cycle > accept_cycle[watch_start_pair] + WATCH_SLACK)
+      report_error($sformatf("%s: still waiting %0d cycles after pair %0d started the next sector", what,
+                             request_cycle - accept_cycle[watch_start_pair], watch_start_pair));
+    if (phase < 0) begin
+      watch_active = 1'b0;
+      watch_due = 1'b0;
+      return;
+    end
+
+    if (phase == 0 && watch_free_cycle >= 0)
+      watch_busy_cycles = request_cycle - watch_free_cycle;
+    case (phase)
+      0: watch_trace = {watch_trace, "b"};
+      1: watch_trace = {watch_trace, "w"};
+      default: watch_trace = {watch_trace, "s"};
+    endcase
+    watch_phase = phase;
+    if (phase == 2 || (phase == 1 && watch_start_pair < 0)) begin
+      $display("[%0.1f ns] cycle %0d: STATUS after the commit due after %0d pairs: %s%s (b busy, w waiting, s swapped)",
+               $realtime, cycle, watch_pair, watch_trace, busy_text());
+      watch_active = 1'b0;
+      watch_due = 1'b0;
     end
   endtask
 
@@ -1118,6 +1281,9 @@ module sova_detector_tb;
     rst_cfg_n = 1'b0;
     cw_count_base = 0;
     sec_count_base = 0;
+    watch_enabled = test_name == "commit" || test_name == "tables";
+    watch_active = 1'b0;
+    watch_due = 1'b0;
     fork
       begin
         repeat (16) @(posedge clk_det);
@@ -1135,6 +1301,7 @@ module sova_detector_tb;
 
   always @(posedge cfg_ack) begin
     last_ack_rise = $realtime;
+    last_ack_cycle = cycle;
     ack_rises++;
   end
 
