@@ -15,7 +15,7 @@ module sova_detector_tb;
   localparam real ACK_AFTER_RESET_NS = 25.0;
   localparam int REBUILD_CYCLES = 64;
   localparam int WATCH_SLACK = 8;
-  localparam int WATCH_GAP = 48;
+  localparam int ACCESS_CFG_CYCLES = 16;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
@@ -659,7 +659,7 @@ module sova_detector_tb;
         writes_landed++;
         if (watch_enabled && addr == ADDR_TABLE_COMMIT && data[0]) begin
           start_watch(next_write);
-          if (!write_near(next_write + 1))
+          if (!write_near(next_write + 1, 2))
             poll_status();
         end
         cfg_check_readback(addr, data);
@@ -844,16 +844,19 @@ module sova_detector_tb;
   endtask
 
   // Poll only while no write is near
-  // A poll delays a write by up to one access, which the tables run cannot afford just before a sector start.
-  function automatic bit write_near(input int index);
-    return index < cfg_count && cfg_pairs[index] <= smp_next + WATCH_GAP;
+  // A poll delays the next write by up to one access, which the tables run cannot afford just before a sector
+  // start, so polls stop while that write is due within the given number of accesses (a pair a cycle at most).
+  function automatic bit write_near(input int index, input int accesses);
+    int cycles;
+    cycles = $rtoi(accesses * ACCESS_CFG_CYCLES * cfg_period_ns / period_ns);
+    return index < cfg_count && cfg_pairs[index] <= smp_next + cycles;
   endfunction
 
   // Note when the copy to rebuild is free
   always @(negedge clk_det) begin
     if (watch_active && watch_free_cycle < 0 && out_taken > watch_free_pair)
       watch_free_cycle = cycle + 1;
-    watch_due = watch_active && !write_near(next_write);
+    watch_due = watch_active && !write_near(next_write, 1);
   end
 
   function automatic string busy_text();
