@@ -1,5 +1,5 @@
---- a/tb/sova_detector_tb.sv	2026-12-21 04:58:23.290505892 +0000
-+++ b/tb/sova_detector_tb.sv	2026-12-21 04:58:23.290505892 +0000
+--- a/tb/sova_detector_tb.sv	2026-12-21 05:06:10.014061551 +0000
++++ b/tb/sova_detector_tb.sv	2026-12-21 05:06:10.014061551 +0000
 @@ -139,6 +139,8 @@
    bit pair_last [MAX_PAIRS];
    bit pair_pad [MAX_PAIRS];
@@ -17,7 +17,7 @@
    bit expect_ready;
    bit decoder_holds_apr;
  
-@@ -305,7 +308,7 @@
+@@ -306,7 +309,7 @@
    function automatic logic [15:0] written_value(logic [5:0] addr, logic [15:0] data);
      case (addr)
        ADDR_ID: return ID_VALUE;
@@ -26,7 +26,7 @@
        ADDR_CW_LEN: return data & 16'h00FE;
        ADDR_METRIC_SHIFT: return data & 16'h0007;
        6'h04, 6'h05, 6'h06, 6'h07, 6'h08, 6'h09: return data & 16'h003F;
-@@ -461,6 +464,7 @@
+@@ -462,6 +465,7 @@
      int sector_step;
      int steps_per_codeword;
      bit sector_apr;
@@ -34,7 +34,7 @@
      bit commit_pending;
      bit table_copy;
  
-@@ -471,6 +475,7 @@
+@@ -472,6 +476,7 @@
      sector_step = 0;
      steps_per_codeword = 64;
      sector_apr = 1'b0;
@@ -42,7 +42,7 @@
      commit_pending = 1'b0;
      table_copy = 1'b0;
      apr_count = 0;
-@@ -522,6 +527,7 @@
+@@ -523,6 +528,7 @@
        if (pair_first[i]) begin
          sector_step = 0;
          sector_apr = ctrl[0];
@@ -50,7 +50,7 @@
          steps_per_codeword = used_cw_len(cw_len) / 2;
          if (commit_pending) begin
            table_copy = !table_copy;
-@@ -531,6 +537,8 @@
+@@ -532,6 +538,8 @@
        end
        pair_sector[i] = sector_count - 1;
        pair_need_apr[i] = sector_apr;
@@ -59,7 +59,7 @@
  
        // Check that the case gives a full pad run wherever the decoder holds its a priori pairs
        if (decoder_holds_apr && apr_held(i) && !pair_pad[i - 1])
-@@ -963,6 +971,7 @@
+@@ -1005,6 +1013,7 @@
      last_output_cycle = cycle;
      first_output_cycle = -1;
      sectors_done = 0;
@@ -67,7 +67,7 @@
      next_write = 0;
      writes_landed = 0;
      write_due = next_write_due();
-@@ -975,7 +984,7 @@
+@@ -1017,7 +1026,7 @@
    // The tables run does not hold it, because a held input stalls the pipeline and hides a rebuild that
    // waits for a copy to be freed by a stall.
    function automatic bit sample_may_start();
@@ -76,7 +76,7 @@
        return 1'b0;
      if (smp_gap_left > 0) begin
        smp_gap_left--;
-@@ -1046,6 +1055,48 @@
+@@ -1088,6 +1097,48 @@
      return $sformatf(", a priori pairs of sector %0d held for the end of the pad run", pair_sector[pair]);
    endfunction
  
@@ -125,7 +125,7 @@
    // Check one output pair against the model and the sign rule
    task automatic check_output(input logic [15:0] actual);
      logic [15:0] expected;
-@@ -1055,6 +1106,8 @@
+@@ -1097,6 +1148,8 @@
        report_error($sformatf("extra output pair %0d: %s", out_taken, pair_text(actual)));
        return;
      end
@@ -134,7 +134,7 @@
      if (actual !== expected)
        report_error($sformatf("pair %0d (sector %0d): expected %s, got %s", out_taken, pair_sector[out_taken],
                               pair_text(expected), pair_text(actual)));
-@@ -1075,6 +1128,17 @@
+@@ -1117,6 +1170,17 @@
          report_error($sformatf("pair %0d bit %0d: ext_llr -32 is outside -31 to +31", out_taken, b));
          continue;
        end
@@ -152,7 +152,7 @@
        if (ext == 31 || ext == -31)
          continue;
        if (ext == 0 && (decision ? la < -20 : la > 20))
-@@ -1845,6 +1909,111 @@
+@@ -1887,6 +1951,111 @@
      sweep_reset_fall(1'b1);
      sweep_reset_release();
      sweep_port_reset(ADDR_CW_LEN, 16'h0040, 16'h0062);
@@ -264,7 +264,7 @@
    endtask
  
    // Set the stream settings of one test
-@@ -1864,7 +2033,7 @@
+@@ -1906,7 +2075,7 @@
          hold_for_writes = 1'b0;
          expect_ready = 1'b1;
        end
@@ -273,7 +273,7 @@
        "backpressure": begin
          ext_low_per_mille = 250;
          smp_gap_per_mille = 100;
-@@ -1886,7 +2055,7 @@
+@@ -1928,7 +2097,7 @@
          apr_gap_max = 6;
          decoder_holds_apr = 1'b1;
        end
@@ -282,7 +282,7 @@
          ext_low_per_mille = 60;
          smp_gap_per_mille = 5;
          smp_gap_max = 3;
-@@ -1927,6 +2096,7 @@
+@@ -1969,6 +2138,7 @@
      last_ack_rise = 0;
      ack_rises = 0;
      write_due = 1'b0;
@@ -290,7 +290,7 @@
      pad_status_request = 1'b0;
      apr_status_request = 1'b0;
      decoder_holds_apr = 1'b0;
-@@ -1950,7 +2120,7 @@
+@@ -1992,7 +2162,7 @@
        test_list = "workload";
      split_tests();
      if (!$value$plusargs("cases=%s", cases_dir))
@@ -299,7 +299,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      rng_smp = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
-@@ -1965,6 +2135,8 @@
+@@ -2007,6 +2177,8 @@
        test_name = test_names[i];
        if (test_names.size() > 1 || !$value$plusargs("case=%s", case_name))
          case_name = test_name;
@@ -308,7 +308,7 @@
        $display("test=%s case=%s seed=%0d clk_det period %0.3f ns, clk_cfg phase %0.3f ns", test_name, case_name,
                 seed, period_ns, cfg_phase_ns);
        set_stimulus();
-@@ -1973,7 +2145,7 @@
+@@ -2015,7 +2187,7 @@
        if (test_name != "backpressure")
          backpressure_from_pair = in_count / 2;
        watchdog_cycles = cycle + 20 * in_count + 100000;
@@ -317,7 +317,7 @@
          watchdog_cycles = cycle + 2 * (20 * in_count + 100000);
        mode = MODE_IDLE;
        clear_stream_state();
-@@ -1981,6 +2153,8 @@
+@@ -2023,6 +2195,8 @@
        power_on_reset();
        if (test_name == "resets")
          run_resets();

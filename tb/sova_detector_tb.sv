@@ -233,6 +233,7 @@ module sova_detector_tb;
   int watch_commit_cycle;
   int watch_busy_cycles;
   string watch_trace;
+  int late_commit_pair;
 
   // Random number streams
   int unsigned rng_smp;
@@ -724,8 +725,11 @@ module sova_detector_tb;
         report_error($sformatf("SEC_COUNT %0d after sector %0d, expected %0d", {high, low}, sector,
                                record[95:64] - sec_count_base));
     end
-    if (test_name == "drain" && input_held)
+    if (test_name == "drain" && input_held) begin
       check_clear(sector);
+      if (sector == 0 && $test$plusargs("commit_after_pad"))
+        commit_after_pad(pair + 1);
+    end
   endtask
 
   // Read all three counters, each LO half before its HI half
@@ -787,50 +791,14 @@ module sova_detector_tb;
   endtask
 
   // Follow STATUS from a commit until the rebuilt copy is swapped in
-  // Every write lands before the pair that it is due at, so the active copy at the commit, the last pair that used
-  // the other copy and the next sector's first pair all follow from the vectors.
-  task automatic start_watch(input int index);
-    bit copy;
-    bit pending;
-    int last_used [2];
-    int w;
+  task automatic arm_watch(input int pair, input bit copy, input int free_pair, input int start_pair);
     if (watch_active)
       $display("[%0.1f ns] cycle %0d: STATUS after the commit due after %0d pairs: %s%s, restarted by a commit",
                $realtime, cycle, watch_pair, watch_trace, busy_text());
-    watch_active = 1'b0;
-    watch_due = 1'b0;
-    watch_pair = cfg_pairs[index];
-
-    // Replay the copies up to the commit
-    copy = 1'b0;
-    pending = 1'b0;
-    last_used[0] = -1;
-    last_used[1] = -1;
-    w = 0;
-    for (int i = 0; i < watch_pair && i < in_count; i++) begin
-      while (w < index && cfg_pairs[w] <= i) begin
-        if (cfg_words[w][21:16] == ADDR_TABLE_COMMIT && cfg_words[w][0])
-          pending = 1'b1;
-        w++;
-      end
-      if (pair_first[i] && pending) begin
-        copy = !copy;
-        pending = 1'b0;
-      end
-      last_used[copy] = i;
-    end
-    watch_start_pair = -1;
-    for (int i = watch_pair; i < in_count && watch_start_pair < 0; i++)
-      if (pair_first[i])
-        watch_start_pair = i;
-    if (watch_start_pair >= 0 && smp_next > watch_start_pair) begin
-      note($sformatf("commit due after %0d pairs landed after sector start %0d, STATUS not followed", watch_pair,
-                     watch_start_pair));
-      return;
-    end
-
+    watch_pair = pair;
     watch_copy = copy;
-    watch_free_pair = last_used[!copy];
+    watch_free_pair = free_pair;
+    watch_start_pair = start_pair;
     watch_commit_cycle = last_ack_cycle;
     watch_free_cycle = -1;
     if (watch_free_pair < 0 || out_taken > watch_free_pair)
@@ -842,6 +810,80 @@ module sova_detector_tb;
     $display("[%0.1f ns] cycle %0d: following STATUS after the commit due after %0d pairs, copy %0d active",
              $realtime, cycle, watch_pair, watch_copy);
   endtask
+
+  // Follow a commit of the vectors
+  // Every write lands before the pair that it is due at, so the active copy at the commit, the last pair that used
+  // the other copy and the next sector's first pair all follow from the vectors.
+  task automatic start_watch(input int index);
+    int pair;
+    bit copy;
+    bit pending;
+    int last_used [2];
+    int start_pair;
+    int w;
+    pair = cfg_pairs[index];
+
+    // Replay the copies up to the commit
+    copy = 1'b0;
+    pending = 1'b0;
+    last_used[0] = -1;
+    last_used[1] = -1;
+    w = 0;
+    for (int i = 0; i < pair && i < in_count; i++) begin
+      while (w < index && cfg_pairs[w] <= i) begin
+        if (cfg_words[w][21:16] == ADDR_TABLE_COMMIT && cfg_words[w][0])
+          pending = 1'b1;
+        w++;
+      end
+      if (pair_first[i] && pending) begin
+        copy = !copy;
+        pending = 1'b0;
+      end
+      last_used[copy] = i;
+    end
+    start_pair = -1;
+    for (int i = pair; i < in_count && start_pair < 0; i++)
+      if (pair_first[i])
+        start_pair = i;
+    if (start_pair >= 0 && smp_next > start_pair) begin
+      note($sformatf("commit due after %0d pairs landed after sector start %0d, STATUS not followed", pair,
+                     start_pair));
+      watch_active = 1'b0;
+      watch_due = 1'b0;
+      return;
+    end
+    arm_watch(pair, copy, last_used[!copy], start_pair);
+  endtask
+
+  // Commit twice around a sector start that follows a full pad run
+  // The first commit, made with the input held, rebuilds the free copy with the same values, so the next sector
+  // swaps it in and its outputs do not change. The second lands once that sector's first pair is taken. Every
+  // output of the sector before has left by then, so the old copy is free at once and must be rebuilt within 64
+  // cycles. The released RTL holds that rebuild until the new sector's first output has left.
+  task automatic commit_after_pad(input int first);
+    logic [15:0] status;
+    $display("[%0.1f ns] cycle %0d: committing before and after the start of pair %0d", $realtime, cycle, first);
+    cfg_write(ADDR_TABLE_COMMIT, 16'h0001);
+    do
+      cfg_read(ADDR_STATUS, status);
+    while (status[0] === 1'b1);
+    if (status[2:0] !== 3'b010)
+      report_error($sformatf("STATUS %h after a commit with the input held, expected a rebuilt copy waiting", status));
+    expected_status = 16'h0006;
+    late_commit_pair = first;
+  endtask
+
+  initial begin
+    late_commit_pair = -1;
+    forever begin
+      wait (late_commit_pair >= 0 && smp_next > late_commit_pair);
+      cfg_take();
+      cfg_write(ADDR_TABLE_COMMIT, 16'h0001);
+      arm_watch(late_commit_pair, 1'b1, late_commit_pair - 1, -1);
+      late_commit_pair = -1;
+      cfg_auto = 1'b1;
+    end
+  end
 
   // Poll only while no write is near
   // A poll delays the next write by up to one access, which the tables run cannot afford just before a sector
