@@ -15,6 +15,9 @@ module sova_detector_tb;
   localparam int SWEEP_PHASES = 20;
   localparam int SWEEP_RESET_CYCLES = 40;
   localparam real ACK_AFTER_RESET_NS = 25.0;
+  localparam int REBUILD_CYCLES = 64;
+  localparam int WATCH_SLACK = 8;
+  localparam int ACCESS_CFG_CYCLES = 16;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
@@ -124,7 +127,11 @@ module sova_detector_tb;
   real period_ns;
   int det_high_ps;
   int det_low_ps;
+  real cfg_period_ns;
+  int cfg_high_ps;
+  int cfg_low_ps;
   real cfg_phase_ns;
+  realtime det_rise_time;
 
   // Vectors
   logic [31:0] in_words [MAX_PAIRS];
@@ -232,8 +239,26 @@ module sova_detector_tb;
   int cfg_accesses;
   logic [15:0] shadow [64];
   realtime last_ack_rise;
+  int last_ack_cycle;
   int ack_rises;
   int notes;
+  logic [31:0] cw_count_base;
+  logic [31:0] sec_count_base;
+
+  // Table status watch
+  bit watch_enabled;
+  bit watch_active;
+  bit watch_due;
+  int watch_pair;
+  bit watch_copy;
+  int watch_phase;
+  int watch_start_pair;
+  int watch_free_pair;
+  int watch_free_cycle;
+  int watch_commit_cycle;
+  int watch_busy_cycles;
+  string watch_trace;
+  int late_commit_pair;
 
   // Random number streams
   int unsigned rng_smp;
@@ -346,10 +371,14 @@ module sova_detector_tb;
     clk_cfg = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period_ns))
+      cfg_period_ns = 5.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     det_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     det_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - det_high_ps;
+    cfg_low_ps = $rtoi(cfg_period_ns * 1000.0 + 0.5) / 2;
+    cfg_high_ps = $rtoi(cfg_period_ns * 1000.0 + 0.5) - cfg_low_ps;
     cfg_phase_ns = 0.2 + 0.001 * ((seed * 7919) % 4600);
     fork
       forever begin
@@ -359,11 +388,21 @@ module sova_detector_tb;
       begin
         #(cfg_phase_ns);
         forever begin
-          #2.5 clk_cfg = 1'b1;
-          #2.5 clk_cfg = 1'b0;
+          #(cfg_low_ps / 1000.0) clk_cfg = 1'b1;
+          #(cfg_high_ps / 1000.0) clk_cfg = 1'b0;
         end
       end
     join_none
+  end
+
+  // Report where clk_cfg rises against clk_det
+  always @(posedge clk_det)
+    det_rise_time = $realtime;
+
+  initial begin
+    @(posedge clk_cfg);
+    $display("clk_cfg period %0.3f ns, first rising edge %0.3f ns after a rising edge of clk_det", cfg_period_ns,
+             $realtime - det_rise_time);
   end
 
   // Count cycles and reset edges
@@ -723,7 +762,7 @@ module sova_detector_tb;
   initial begin
     cfg_idle = 1'b1;
     forever begin
-      wait (cfg_auto && (write_due || pad_status_request || apr_status_request));
+      wait (cfg_auto && (write_due || pad_status_request || apr_status_request || watch_due));
       cfg_idle = 1'b0;
       @(posedge clk_det);
       if (write_due) begin
@@ -735,15 +774,22 @@ module sova_detector_tb;
                  cfg_pairs[next_write]);
         cfg_write(addr, data);
         writes_landed++;
+        if (watch_enabled && addr == ADDR_TABLE_COMMIT && data[0]) begin
+          start_watch(next_write);
+          if (!write_near(next_write + 1, 2))
+            poll_status();
+        end
         cfg_check_readback(addr, data);
         next_write++;
         write_due = next_write_due();
       end else if (pad_status_request) begin
         check_sector_end(pad_wait_pair, 1'b1);
         pad_status_request = 1'b0;
-      end else begin
+      end else if (apr_status_request) begin
         check_sector_end(apr_wait_pair - 1, 1'b0);
         apr_status_request = 1'b0;
+      end else if (watch_due) begin
+        poll_status();
       end
       cfg_idle = 1'b1;
     end
@@ -786,13 +832,256 @@ module sova_detector_tb;
     if (counts_checkable) begin
       cfg_read(ADDR_CW_COUNT_LO, low);
       cfg_read(ADDR_CW_COUNT_HI, high);
-      if ({high, low} !== record[63:32])
-        report_error($sformatf("CW_COUNT %0d after sector %0d, expected %0d", {high, low}, sector, record[63:32]));
+      if ({high, low} !== record[63:32] - cw_count_base)
+        report_error($sformatf("CW_COUNT %0d after sector %0d, expected %0d", {high, low}, sector,
+                               record[63:32] - cw_count_base));
       cfg_read(ADDR_SEC_COUNT_LO, low);
       cfg_read(ADDR_SEC_COUNT_HI, high);
-      if ({high, low} !== record[95:64])
+      if ({high, low} !== record[95:64] - sec_count_base)
         report_error($sformatf("SEC_COUNT %0d after sector %0d, expected %0d", {high, low}, sector,
-                               record[95:64]));
+                               record[95:64] - sec_count_base));
+    end
+    if (test_name == "drain" && input_held) begin
+      check_clear(sector);
+      if (sector == 0 && $test$plusargs("commit_after_pad"))
+        commit_after_pad(pair + 1);
+    end
+  endtask
+
+  // Read all three counters, each LO half before its HI half
+  task automatic expect_counts(input logic [31:0] cw, input logic [31:0] sec, input logic [31:0] err,
+                               input string what);
+    cfg_expect(ADDR_CW_COUNT_LO, cw[15:0], {"CW_COUNT_LO ", what});
+    cfg_expect(ADDR_CW_COUNT_HI, cw[31:16], {"CW_COUNT_HI ", what});
+    cfg_expect(ADDR_SEC_COUNT_LO, sec[15:0], {"SEC_COUNT_LO ", what});
+    cfg_expect(ADDR_SEC_COUNT_HI, sec[31:16], {"SEC_COUNT_HI ", what});
+    cfg_expect(ADDR_ERR_LO, err[15:0], {"ERR_LO ", what});
+    cfg_expect(ADDR_ERR_HI, err[31:16], {"ERR_HI ", what});
+  endtask
+
+  // Clear the counters one bit at a time at the sector ends of the drain case
+  // The input is held and the pad run has ended, so no count meets a clear and every value is known. The first
+  // sector's end clears the codeword count and the error energy, later ones the sector count, and from then on
+  // the counters are checked as counts since the clear. Each HI half is read after its clear, because a clear
+  // must leave the half that a LO read captured before it.
+  task automatic check_clear(input int sector);
+    logic [95:0] record;
+    logic [31:0] cw;
+    logic [31:0] sec;
+    logic [31:0] err;
+    if (sector >= sector_word_count || !err_checkable || !counts_checkable)
+      return;
+    record = sector_words[sector];
+    cw = record[63:32] - cw_count_base;
+    sec = record[95:64] - sec_count_base;
+    err = record[31:0];
+    $display("[%0.1f ns] cycle %0d: clearing counters after sector %0d at %0d codewords, %0d sectors, energy %0d",
+             $realtime, cycle, sector, cw, sec, err);
+
+    // Write the reserved bits alone
+    cfg_write(ADDR_CLEAR, 16'hFFF8);
+    cfg_expect(ADDR_CLEAR, 16'h0000, "CLEAR read back");
+    expect_counts(cw, sec, err, "after a CLEAR of reserved bits");
+
+    if (sector == 0) begin
+      // Clear the error energy
+      cfg_expect(ADDR_ERR_LO, err[15:0], "ERR_LO before its clear");
+      cfg_write(ADDR_CLEAR, 16'h0004);
+      cfg_expect(ADDR_ERR_HI, err[31:16], "ERR_HI captured before its clear");
+      expect_counts(cw, sec, 0, "after a CLEAR of the error energy");
+
+      // Clear the codeword count
+      cfg_expect(ADDR_CW_COUNT_LO, cw[15:0], "CW_COUNT_LO before its clear");
+      cfg_write(ADDR_CLEAR, 16'h0001);
+      cfg_expect(ADDR_CW_COUNT_HI, cw[31:16], "CW_COUNT_HI captured before its clear");
+      expect_counts(0, sec, 0, "after a CLEAR of the codeword count");
+      cw_count_base = record[63:32];
+    end else begin
+      // Clear the sector count
+      cfg_expect(ADDR_SEC_COUNT_LO, sec[15:0], "SEC_COUNT_LO before its clear");
+      cfg_write(ADDR_CLEAR, 16'h0002);
+      cfg_expect(ADDR_SEC_COUNT_HI, sec[31:16], "SEC_COUNT_HI captured before its clear");
+      expect_counts(cw, 0, err, "after a CLEAR of the sector count");
+      sec_count_base = record[95:64];
+    end
+  endtask
+
+  // Follow STATUS from a commit until the rebuilt copy is swapped in
+  task automatic arm_watch(input int pair, input bit copy, input int free_pair, input int start_pair);
+    if (watch_active)
+      $display("[%0.1f ns] cycle %0d: STATUS after the commit due after %0d pairs: %s%s, restarted by a commit",
+               $realtime, cycle, watch_pair, watch_trace, busy_text());
+    watch_pair = pair;
+    watch_copy = copy;
+    watch_free_pair = free_pair;
+    watch_start_pair = start_pair;
+    watch_commit_cycle = last_ack_cycle;
+    watch_free_cycle = -1;
+    if (watch_free_pair < 0 || out_taken > watch_free_pair)
+      watch_free_cycle = watch_commit_cycle;
+    watch_phase = 0;
+    watch_busy_cycles = -1;
+    watch_trace = "";
+    watch_active = 1'b1;
+    $display("[%0.1f ns] cycle %0d: following STATUS after the commit due after %0d pairs, copy %0d active",
+             $realtime, cycle, watch_pair, watch_copy);
+  endtask
+
+  // Follow a commit of the vectors
+  // Every write lands before the pair that it is due at, so the active copy at the commit, the last pair that used
+  // the other copy and the next sector's first pair all follow from the vectors.
+  task automatic start_watch(input int index);
+    int pair;
+    bit copy;
+    bit pending;
+    int last_used [2];
+    int start_pair;
+    int w;
+    pair = cfg_pairs[index];
+
+    // Replay the copies up to the commit
+    copy = 1'b0;
+    pending = 1'b0;
+    last_used[0] = -1;
+    last_used[1] = -1;
+    w = 0;
+    for (int i = 0; i < pair && i < in_count; i++) begin
+      while (w < index && cfg_pairs[w] <= i) begin
+        if (cfg_words[w][21:16] == ADDR_TABLE_COMMIT && cfg_words[w][0])
+          pending = 1'b1;
+        w++;
+      end
+      if (pair_first[i] && pending) begin
+        copy = !copy;
+        pending = 1'b0;
+      end
+      last_used[copy] = i;
+    end
+    start_pair = -1;
+    for (int i = pair; i < in_count && start_pair < 0; i++)
+      if (pair_first[i])
+        start_pair = i;
+    if (start_pair >= 0 && smp_next > start_pair) begin
+      note($sformatf("commit due after %0d pairs landed after sector start %0d, STATUS not followed", pair,
+                     start_pair));
+      watch_active = 1'b0;
+      watch_due = 1'b0;
+      return;
+    end
+    arm_watch(pair, copy, last_used[!copy], start_pair);
+  endtask
+
+  // Commit twice around a sector start that follows a full pad run
+  // The first commit, made with the input held, rebuilds the free copy with the same values, so the next sector
+  // swaps it in and its outputs do not change. The second lands once that sector's first pair is taken. Every
+  // output of the sector before has left by then, so the old copy is free at once and must be rebuilt within 64
+  // cycles. The released RTL holds that rebuild until the new sector's first output has left.
+  task automatic commit_after_pad(input int first);
+    logic [15:0] status;
+    $display("[%0.1f ns] cycle %0d: committing before and after the start of pair %0d", $realtime, cycle, first);
+    cfg_write(ADDR_TABLE_COMMIT, 16'h0001);
+    do
+      cfg_read(ADDR_STATUS, status);
+    while (status[0] === 1'b1);
+    if (status[2:0] !== 3'b010)
+      report_error($sformatf("STATUS %h after a commit with the input held, expected a rebuilt copy waiting", status));
+    expected_status = 16'h0006;
+    late_commit_pair = first;
+  endtask
+
+  initial begin
+    late_commit_pair = -1;
+    forever begin
+      wait (late_commit_pair >= 0 && smp_next > late_commit_pair);
+      cfg_take();
+      cfg_write(ADDR_TABLE_COMMIT, 16'h0001);
+      arm_watch(late_commit_pair, 1'b1, late_commit_pair - 1, -1);
+      late_commit_pair = -1;
+      cfg_auto = 1'b1;
+    end
+  end
+
+  // Poll only while no write is near
+  // A poll delays the next write by up to one access, which the tables run cannot afford just before a sector
+  // start, so polls stop while that write is due within the given number of accesses (a pair a cycle at most).
+  function automatic bit write_near(input int index, input int accesses);
+    int cycles;
+    cycles = $rtoi(accesses * ACCESS_CFG_CYCLES * cfg_period_ns / period_ns);
+    return index < cfg_count && cfg_pairs[index] <= smp_next + cycles;
+  endfunction
+
+  // Note when the copy to rebuild is free
+  always @(negedge clk_det) begin
+    if (watch_active && watch_free_cycle < 0 && out_taken > watch_free_pair)
+      watch_free_cycle = cycle + 1;
+    watch_due = watch_active && !write_near(next_write, 1);
+  end
+
+  function automatic string busy_text();
+    if (watch_busy_cycles < 0)
+      return "";
+    return $sformatf(", last busy read %0d cycles after the copy was free", watch_busy_cycles);
+  endfunction
+
+  // Read STATUS once and place it in the rebuild's sequence
+  // The states are busy with the old copy active, then waiting, then the other copy active. Busy must end within
+  // 64 cycles of the copy being free and the swap needs the next first pair taken. Where nothing stalls the
+  // pipeline, waiting must also end within a few cycles of that pair.
+  task automatic poll_status();
+    logic [15:0] status;
+    int request_cycle;
+    bit start_taken;
+    int phase;
+    string what;
+    if (!watch_active)
+      return;
+    request_cycle = cycle;
+    start_taken = watch_start_pair >= 0 && smp_next > watch_start_pair;
+    cfg_read(ADDR_STATUS, status);
+    what = $sformatf("STATUS %h read %0d cycles after the commit due after %0d pairs", status,
+                     request_cycle - watch_commit_cycle, watch_pair);
+    phase = -1;
+    if (status[2:0] === {watch_copy, 2'b01})
+      phase = 0;
+    else if (status[2:0] === {watch_copy, 2'b10})
+      phase = 1;
+    else if (status[2:0] === {!watch_copy, 2'b00})
+      phase = 2;
+
+    if (phase < 0)
+      report_error($sformatf("%s: expected a rebuild busy or waiting with copy %0d active, or copy %0d active",
+                             what, watch_copy, !watch_copy));
+    else if (phase < watch_phase)
+      report_error($sformatf("%s: the rebuild went back after %s", what, watch_trace));
+    else if (phase == 0 && watch_free_cycle >= 0 && request_cycle > watch_free_cycle + REBUILD_CYCLES + WATCH_SLACK)
+      report_error($sformatf("%s: still busy %0d cycles after copy %0d was free", what,
+                             request_cycle - watch_free_cycle, !watch_copy));
+    else if (phase == 2 && (watch_start_pair < 0 || smp_next <= watch_start_pair))
+      report_error($sformatf("%s: copy %0d active before the next sector's first pair was taken", what,
+                             !watch_copy));
+    else if (phase == 1 && expect_ready && start_taken &&
+             request_cycle > accept_cycle[watch_start_pair] + WATCH_SLACK)
+      report_error($sformatf("%s: still waiting %0d cycles after pair %0d started the next sector", what,
+                             request_cycle - accept_cycle[watch_start_pair], watch_start_pair));
+    if (phase < 0) begin
+      watch_active = 1'b0;
+      watch_due = 1'b0;
+      return;
+    end
+
+    if (phase == 0 && watch_free_cycle >= 0)
+      watch_busy_cycles = request_cycle - watch_free_cycle;
+    case (phase)
+      0: watch_trace = {watch_trace, "b"};
+      1: watch_trace = {watch_trace, "w"};
+      default: watch_trace = {watch_trace, "s"};
+    endcase
+    watch_phase = phase;
+    if (phase == 2 || (phase == 1 && watch_start_pair < 0)) begin
+      $display("[%0.1f ns] cycle %0d: STATUS after the commit due after %0d pairs: %s%s (b busy, w waiting, s swapped)",
+               $realtime, cycle, watch_pair, watch_trace, busy_text());
+      watch_active = 1'b0;
+      watch_due = 1'b0;
     end
   endtask
 
@@ -1208,6 +1497,11 @@ module sova_detector_tb;
   task automatic power_on_reset();
     rst_det_n = 1'b0;
     rst_cfg_n = 1'b0;
+    cw_count_base = 0;
+    sec_count_base = 0;
+    watch_enabled = test_name == "commit" || test_name == "tables";
+    watch_active = 1'b0;
+    watch_due = 1'b0;
     fork
       begin
         repeat (16) @(posedge clk_det);
@@ -1225,6 +1519,7 @@ module sova_detector_tb;
 
   always @(posedge cfg_ack) begin
     last_ack_rise = $realtime;
+    last_ack_cycle = cycle;
     ack_rises++;
   end
 
@@ -1271,12 +1566,12 @@ module sova_detector_tb;
     cfg_take();
     cfg_read(ADDR_CW_COUNT_LO, low);
     cfg_read(ADDR_CW_COUNT_HI, high);
-    if ({high, low} !== expected_cw_count)
-      report_error($sformatf("CW_COUNT %0d, expected %0d", {high, low}, expected_cw_count));
+    if ({high, low} !== expected_cw_count - cw_count_base)
+      report_error($sformatf("CW_COUNT %0d, expected %0d", {high, low}, expected_cw_count - cw_count_base));
     cfg_read(ADDR_SEC_COUNT_LO, low);
     cfg_read(ADDR_SEC_COUNT_HI, high);
-    if ({high, low} !== expected_sec_count)
-      report_error($sformatf("SEC_COUNT %0d, expected %0d", {high, low}, expected_sec_count));
+    if ({high, low} !== expected_sec_count - sec_count_base)
+      report_error($sformatf("SEC_COUNT %0d, expected %0d", {high, low}, expected_sec_count - sec_count_base));
     if (err_checkable) begin
       cfg_read(ADDR_ERR_LO, low);
       cfg_read(ADDR_ERR_HI, high);
@@ -1289,8 +1584,8 @@ module sova_detector_tb;
     cfg_read(ADDR_STATUS, status);
     if (status !== expected_status)
       report_error($sformatf("STATUS %h at the end, expected %h", status, expected_status));
-    $display("[%0.1f ns] counters: %0d codewords, %0d sectors, STATUS %h", $realtime, expected_cw_count,
-             expected_sec_count, status);
+    $display("[%0.1f ns] counters: %0d codewords, %0d sectors, STATUS %h", $realtime,
+             expected_cw_count - cw_count_base, expected_sec_count - sec_count_base, status);
     cfg_auto = 1'b1;
   endtask
 
@@ -1521,6 +1816,146 @@ module sova_detector_tb;
     end
   endtask
 
+  // Cut a register write with rst_cfg_n at 20 phases of the access
+  // clk_det performs the write at the third clk_det edge after the clk_cfg edge that first sees cfg_req, and by the
+  // fourth after the clk_cfg edge that follows. rst_cfg_n reaches the request synchronizer on clk_det through a
+  // two-flop synchronizer, so it clears the request level from the third clk_det edge after the fall, and a write
+  // at that edge still lands. The old value must therefore remain where that edge comes before the earliest write,
+  // and the new one must be read where the reset falls after the latest. Either is right in between. cfg_ack may
+  // still rise at the first two clk_cfg edges of the reset, as the reset passes the bridge's own synchronizer, but
+  // only for a write that landed, and never later.
+  task automatic sweep_port_reset(input logic [5:0] addr, input logic [15:0] old_value, input logic [15:0] new_value);
+    int old_count;
+    int new_count;
+    int open_count;
+    old_count = 0;
+    new_count = 0;
+    open_count = 0;
+    $display("[%0.1f ns] sweeping rst_cfg_n over a write of %h to address %h", $realtime, new_value, addr);
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      realtime request_time;
+      realtime capture_offset;
+      realtime reset_time;
+      realtime reset_reached;
+      realtime earliest;
+      realtime latest;
+      real offset;
+      int rises_before;
+      int rises_at_fall;
+      int rises_in_reset;
+      bit acknowledged;
+      logic [15:0] actual;
+      string what;
+      string outcome;
+
+      // Start from the old value with the handshake at rest
+      // Step finely across the clk_cfg edge that takes the request, then coarsely over the rest of the handshake.
+      cfg_write(addr, old_value);
+      repeat (4) @(posedge clk_cfg);
+      offset = phase < SWEEP_PHASES / 2 ? 0.53 * phase + 0.2 : 4.7 * (phase - SWEEP_PHASES / 2) + 6.1;
+      what = $sformatf("write of %h to address %h cut by rst_cfg_n %0.2f ns after cfg_req", new_value, addr, offset);
+      rises_before = ack_rises;
+
+      fork
+        // Raise the request, and finish the handshake if it completes before the reset
+        begin
+          @(negedge clk_cfg);
+          cfg_we = 1'b1;
+          cfg_addr = addr;
+          cfg_wdata = new_value;
+          cfg_req = 1'b1;
+          do
+            @(negedge clk_cfg);
+          while (rst_cfg_n && cfg_ack !== 1'b1);
+          if (rst_cfg_n) begin
+            @(negedge clk_cfg);
+            cfg_req = 1'b0;
+          end
+        end
+
+        // Cut the request with the reset and abandon it
+        begin
+          @(posedge cfg_req);
+          request_time = $realtime;
+          #(offset);
+          reset_time = $realtime;
+          rises_at_fall = ack_rises;
+          rst_cfg_n = 1'b0;
+          cfg_req = 1'b0;
+          repeat (2) @(posedge clk_cfg);
+          @(negedge clk_cfg);
+          rises_in_reset = ack_rises;
+          repeat (4) @(posedge clk_cfg);
+          #1.2;
+          rst_cfg_n = 1'b1;
+        end
+        begin
+          @(negedge rst_cfg_n);
+          repeat (3) @(posedge clk_det);
+          reset_reached = $realtime;
+        end
+
+        // Record the edges that bound the write
+        begin
+          @(posedge cfg_req);
+          @(posedge clk_cfg);
+          capture_offset = $realtime - det_rise_time;
+          repeat (3) @(posedge clk_det);
+          earliest = $realtime;
+          @(posedge clk_cfg);
+          repeat (4) @(posedge clk_det);
+          latest = $realtime;
+        end
+      join
+      repeat (4) @(posedge clk_cfg);
+
+      // Check the acknowledge and read the register back
+      acknowledged = rises_in_reset > rises_before;
+      if (ack_rises != rises_in_reset)
+        report_error($sformatf("%s: cfg_ack rose %0d times after the second clk_cfg edge of the reset", what,
+                               ack_rises - rises_in_reset));
+      if (rises_in_reset - rises_before > 1)
+        report_error($sformatf("%s: cfg_ack rose %0d times", what, rises_in_reset - rises_before));
+      cfg_read(addr, actual);
+      outcome = "either value";
+      if (reset_reached < earliest)
+        outcome = "the old value";
+      else if (reset_time > latest)
+        outcome = "the new value";
+      if (actual !== old_value && actual !== new_value)
+        report_error($sformatf("%s: reads %h, neither the old %h nor the new %h", what, actual, old_value, new_value));
+      else if (actual === new_value && reset_reached < earliest)
+        report_error($sformatf("%s: reads the new %h, but the reset reached clk_det before the write could", what,
+                               actual));
+      else if (actual === old_value && reset_time > latest)
+        report_error($sformatf("%s: reads the old %h, but clk_det must have written it before the reset", what,
+                               actual));
+      else if (actual === old_value && acknowledged)
+        report_error($sformatf("%s: cfg_ack rose, but the old %h reads back", what, actual));
+      else begin
+        string acknowledge;
+        acknowledge = "";
+        if (rises_at_fall > rises_before)
+          acknowledge = ", acknowledged before the reset";
+        else if (acknowledged)
+          acknowledge = ", acknowledged in the reset";
+        $display("[%0.1f ns] phase %0d: %s, clk_cfg edge %0.3f ns after clk_det, %s allowed, reads %h%s", $realtime,
+                 phase, what, capture_offset, outcome, actual, acknowledge);
+      end
+      if (actual === old_value)
+        old_count++;
+      if (actual === new_value)
+        new_count++;
+      if (outcome == "either value")
+        open_count++;
+    end
+    $display("[%0.1f ns] rst_cfg_n sweep of address %h: %0d old, %0d new, %0d phases open to either", $realtime, addr,
+             old_count, new_count, open_count);
+    if (old_count == 0 || new_count == 0)
+      report_error($sformatf("the rst_cfg_n sweep of address %h read the old value %0d times and the new one %0d times",
+                             addr, old_count, new_count));
+  endtask
+
   // Apply each reset alone in mid-traffic and across register accesses
   task automatic run_resets();
     int trigger_pair;
@@ -1627,6 +2062,7 @@ module sova_detector_tb;
     sweep_reset_fall(1'b0);
     sweep_reset_fall(1'b1);
     sweep_reset_release();
+    sweep_port_reset(ADDR_CW_LEN, 16'h0040, 16'h0062);
   endtask
 
   // Set the stream settings of one test
