@@ -29,7 +29,7 @@ UNHELD_CASES = ("tables",)
 UNHELD_SPACING_PAIRS = 96
 
 # cases whose writes their own bench places at sector starts
-DIRECTED_CASES = ("ctrl_start",)
+DIRECTED_CASES = ("ctrl_start", "start_edges")
 
 ADDR_CTRL = model.ADDR_CTRL
 ADDR_CW_LEN = model.ADDR_CW_LEN
@@ -521,6 +521,66 @@ def case_ctrl_start(case):
     case.write(firsts[4] + 1, ADDR_CTRL, values["take"])
 
 
+def case_start_edges(case):
+    # Sectors for the sector-start bench's exact-cycle runs. White noise
+    # sigma 10, CW_LEN 128 unless written otherwise.
+
+    # Sectors 0 to 4: the bench performs the commits of pairs 129 and 257 in
+    # the take cycle of their sector's first pair and one cycle before it, so
+    # the model applies them after that pair. The commit of pair 512 comes two
+    # cycles before sector 4's first pair could leave, which then waits.
+    firsts = []
+    for number in range(5):
+        firsts.append(case.pairs)
+        case.add(128, sigma=10.0, pads_after="full")
+    case.write(firsts[0] + 10, ADDR_METRIC_SHIFT, 0x0003)
+    case.commit(firsts[1] + 1)
+    case.write(firsts[1] + 20, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(firsts[2] + 1)
+    case.write(firsts[2] + 20, ADDR_METRIC_SHIFT, 0x0005)
+    case.commit(firsts[4])
+
+    # Sectors 5 to 8 back to back for CLEAR against the count events. Each
+    # sector of 1024 bits brings the error energy above 2^16.
+    for pairs in (512, 512, 512, 256):
+        case.add(pairs, sigma=10.0, pads_after="full" if pairs == 256 else 0)
+
+    # Sectors 9 to 12 and 13 to 16: a whole sector commits a set for the
+    # next one, which is cut after 128 pairs and commits another. The sector
+    # that cuts it stages a third set, CW_LEN and, in the second group, CTRL,
+    # and is cut in turn. That commit's rebuild targets the copy that the
+    # first cut sector's outputs hold. After 300 pairs it is done before the
+    # cutting pair arrives, after 32 that pair waits for it.
+    cw_len = 128
+    for kept, shifts, length, ctrl in ((300, (2, 3, 4), 80, None), (32, (3, 2, 4), 112, 0x0001)):
+        first = case.pairs
+        case.add(128, cw_len=cw_len, sigma=10.0, pads_after="full")
+        case.write(first + 10, ADDR_METRIC_SHIFT, shifts[0])
+        case.commit(first + 11)
+        first = case.pairs
+        case.add(256, cw_len=cw_len, sigma=10.0, cut=128)
+        case.write(first + 10, ADDR_METRIC_SHIFT, shifts[1])
+        case.commit(first + 11)
+        first = case.pairs
+        case.add(512, cw_len=cw_len, sigma=10.0, cut=kept)
+        case.write(first + 8, ADDR_METRIC_SHIFT, shifts[2])
+        case.write(first + 8, ADDR_CW_LEN, length)
+        if ctrl is not None:
+            case.write(first + 8, ADDR_CTRL, ctrl)
+        case.commit(first + 8)
+        cw_len = length
+        sector = case.add(128, cw_len=cw_len, sigma=10.0, pads_after="full")
+        if ctrl is not None:
+            sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+    # Sectors 17 and 18 with a priori input: the first is cut after 70 pairs
+    # while the bench still offers its a priori pairs.
+    sector = case.add(256, cw_len=cw_len, sigma=10.0, cut=70)
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    sector = case.add(128, cw_len=cw_len, sigma=10.0, pads_after="full")
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -537,6 +597,7 @@ CASES = {
     "commit": case_commit,
     "cuts": case_cuts,
     "ctrl_start": case_ctrl_start,
+    "start_edges": case_start_edges,
 }
 
 
@@ -678,7 +739,8 @@ ALL_CASES = {**CASES, **ECO_CASES}
 
 # Each case's seed follows its place in this list, which only grows at the end
 SEED_ORDER = ("workload", "backpressure", "apriori", "cwlen", "r3", "config", "resets", "drain", "tables", "repeat",
-              "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs")
+              "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs",
+              "start_edges")
 
 
 # files
