@@ -3,17 +3,30 @@
 
 module sector_start_tb;
 
-  localparam int MAX_PAIRS = 1024;
-  localparam int MAX_WRITES = 16;
+  localparam int MAX_PAIRS = 8192;
+  localparam int MAX_WRITES = 64;
+  localparam int MAX_SECTORS = 32;
   localparam int SECTORS = 6;
   localparam int SECTOR_PAIRS = 128;
   localparam int CFG_TIMEOUT = 400;
-  localparam int WATCHDOG_CYCLES = 20000;
   localparam int TAIL_CYCLES = 300;
   localparam int ERROR_LIMIT = 10;
+  localparam int PROGRESS_CYCLES = 4000;
+  localparam int EPOCH_STEPS = 32;
+  localparam real CFG_PERIOD_NS = 5.0;
+  localparam int PLAN_LEAD = 3;
 
   localparam logic [5:0] ADDR_CTRL = 6'h01;
+  localparam logic [5:0] ADDR_CW_LEN = 6'h02;
   localparam logic [5:0] ADDR_METRIC_SHIFT = 6'h03;
+  localparam logic [5:0] ADDR_STATUS = 6'h0A;
+  localparam logic [5:0] ADDR_CLEAR = 6'h0B;
+  localparam logic [5:0] ADDR_CW_COUNT_LO = 6'h0C;
+  localparam logic [5:0] ADDR_CW_COUNT_HI = 6'h0D;
+  localparam logic [5:0] ADDR_SEC_COUNT_LO = 6'h0E;
+  localparam logic [5:0] ADDR_SEC_COUNT_HI = 6'h0F;
+  localparam logic [5:0] ADDR_ERR_LO = 6'h10;
+  localparam logic [5:0] ADDR_ERR_HI = 6'h11;
   localparam logic [5:0] ADDR_TABLE_COMMIT = 6'h12;
 
   // Sectors whose first pair meets a CTRL write
@@ -97,8 +110,11 @@ module sector_start_tb;
   // Run options
   string revision;
   string cases_dir;
+  string test;
   int seed;
   int early;
+  int late;
+  int watchdog_cycles;
   real cfg_phase_ns;
   logic [15:0] ctrl_mask;
 
@@ -106,13 +122,21 @@ module sector_start_tb;
   logic [31:0] in_words [MAX_PAIRS];
   logic [31:0] out_words [MAX_PAIRS];
   logic [63:0] cfg_words [MAX_WRITES];
+  logic [95:0] reg_words [MAX_SECTORS];
   int in_count;
   int cfg_count;
   int write_pair [MAX_WRITES];
   logic [5:0] write_addr [MAX_WRITES];
   logic [15:0] write_data [MAX_WRITES];
-  int first_pair [SECTORS + 1];
-  bit sector_apr [SECTORS];
+  bit write_placed [MAX_WRITES];
+  bit write_served [MAX_WRITES];
+  int sector_count;
+  int first_pair [MAX_SECTORS + 1];
+  bit sector_apr [MAX_SECTORS];
+  bit sector_cut [MAX_SECTORS];
+  bit sector_pad [MAX_SECTORS];
+  bit sector_copy [MAX_SECTORS];
+  bit sector_waiting [MAX_SECTORS];
   int apr_list [MAX_PAIRS];
   int apr_count;
 
@@ -143,13 +167,59 @@ module sector_start_tb;
   int pad_runs_ended;
   string write_scenario;
   int write_sector;
-  int ctrl_write_cycle [SECTORS];
-  int take_first_cycle [SECTORS];
+  int ctrl_write_cycle [MAX_SECTORS];
+  int take_first_cycle [MAX_SECTORS];
   int commit_cycle;
   int busy_rise_cycle;
   int busy_fall_cycle;
   bit busy_last;
   int last_take_cycle;
+
+  // Planned accesses and the runs at exact cycles
+  real det_rise_time;
+  real det_period;
+  int planned_cycle;
+  int smp_gate_pair;
+  int smp_gate_cycle;
+  int watch_cycle;
+  bit watch_head;
+  bit watch_take;
+  bit watch_busy;
+  int apr_gate_sector;
+  int apr_gate_outputs;
+  int junk_sector;
+  bit junk_offering;
+  int junk_taken;
+  bit drop_seen;
+  bit drop_check;
+  int drop_held;
+  int pads_since_take;
+  int pads_total;
+  bit write_running_last;
+  int running_rise_cycle;
+  bit running_last;
+  int cw_event_cycle;
+  int sector_event_cycle;
+  int err_event_cycle;
+  int last_out_cycle;
+  int last_transfer_cycle;
+  int cut_pads [MAX_SECTORS];
+  int cut_gap [MAX_SECTORS];
+  bit cut_busy [MAX_SECTORS];
+  bit take_swap [MAX_SECTORS];
+  bit pad_waited [MAX_SECTORS];
+  int end_pair;
+
+  // Test processes
+  bit play_start;
+  bit play_done;
+
+  // Register port requests
+  bit port_start;
+  bit port_write;
+  logic [5:0] port_addr;
+  logic [15:0] port_wdata;
+  logic [15:0] port_rdata;
 
   // Errors
   int error_count;
@@ -164,6 +234,14 @@ module sector_start_tb;
   endfunction
 
   function automatic string sector_tag(int sector);
+    case (test)
+      "start": ;
+      "edges": return sector < 5 ? "V4" : "V5";
+      "cut_ready": return "cut without a wait";
+      "cut_rebuild": return "V1";
+      "cut_apriori": return "V2";
+      default: return test;
+    endcase
     case (sector)
       SECTOR_BACKPRESSURE: return "R21a";
       SECTOR_APRIORI: return "R21c";
@@ -174,7 +252,7 @@ module sector_start_tb;
   endfunction
 
   function automatic int sector_of(int pair);
-    for (int s = SECTORS - 1; s >= 0; s--)
+    for (int s = sector_count - 1; s >= 0; s--)
       if (pair >= first_pair[s])
         return s;
     return 0;
@@ -234,6 +312,12 @@ module sector_start_tb;
   always @(posedge clk_det)
     cycle <= cycle + 1;
 
+  // Keep the time of the last clk_det rising edge for planned accesses
+  always @(posedge clk_det) begin
+    det_period = $realtime - det_rise_time;
+    det_rise_time = $realtime;
+  end
+
   // Load the case and check that it has the layout the scenarios need
   task automatic load_case();
     string path;
@@ -270,6 +354,7 @@ module sector_start_tb;
     end
 
     // Six sectors of 128 pairs, full pad runs except after sector 4
+    sector_count = SECTORS;
     if (in_count != SECTORS * SECTOR_PAIRS)
       fail($sformatf("layout: %0d sample pairs, expected %0d", in_count, SECTORS * SECTOR_PAIRS));
     for (int i = 0; i < in_count; i++) begin
@@ -341,31 +426,48 @@ module sector_start_tb;
     return -1;
   endfunction
 
-  // Make one access on the four-phase register port
+  // Make the accesses on the four-phase register port, one at a time
+  // The handshake runs in this one process and cfg_access hands each access
+  // to it, because every call of a task gets its own copy of the body in the
+  // compiled bench, and with dozens of calls the build took a minute.
+  initial begin
+    int waited;
+    port_start = 1'b0;
+    forever begin
+      wait (port_start);
+      @(negedge clk_cfg);
+      cfg_we = port_write;
+      cfg_addr = port_addr;
+      cfg_wdata = port_wdata;
+      cfg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge clk_cfg);
+        waited++;
+        if (waited > CFG_TIMEOUT)
+          fail($sformatf("no cfg_ack for the access to address %h after %0d clk_cfg cycles", port_addr, CFG_TIMEOUT));
+      end while (cfg_ack !== 1'b1);
+      port_rdata = cfg_rdata;
+      cfg_req = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge clk_cfg);
+        waited++;
+        if (waited > CFG_TIMEOUT)
+          fail($sformatf("cfg_ack stuck high after the request for address %h fell", port_addr));
+      end while (cfg_ack !== 1'b0);
+      port_start = 1'b0;
+    end
+  end
+
   task automatic cfg_access(input bit write, input logic [5:0] addr, input logic [15:0] data,
                             output logic [15:0] rdata);
-    int waited;
-    @(negedge clk_cfg);
-    cfg_we = write;
-    cfg_addr = addr;
-    cfg_wdata = data;
-    cfg_req = 1'b1;
-    waited = 0;
-    do begin
-      @(negedge clk_cfg);
-      waited++;
-      if (waited > CFG_TIMEOUT)
-        fail($sformatf("no cfg_ack for the access to address %h after %0d clk_cfg cycles", addr, CFG_TIMEOUT));
-    end while (cfg_ack !== 1'b1);
-    rdata = cfg_rdata;
-    cfg_req = 1'b0;
-    waited = 0;
-    do begin
-      @(negedge clk_cfg);
-      waited++;
-      if (waited > CFG_TIMEOUT)
-        fail($sformatf("cfg_ack stuck high after the request for address %h fell", addr));
-    end while (cfg_ack !== 1'b0);
+    port_write = write;
+    port_addr = addr;
+    port_wdata = data;
+    port_start = 1'b1;
+    wait (!port_start);
+    rdata = port_rdata;
   endtask
 
   // Perform every write due at one pair, then read each back
@@ -374,7 +476,8 @@ module sector_start_tb;
     int sector;
     sector = sector_of(pair);
     for (int i = 0; i < cfg_count; i++)
-      if (write_pair[i] == pair) begin
+      if (write_pair[i] == pair && !write_placed[i]) begin
+        write_served[i] = 1'b1;
         write_scenario = (write_addr[i] == ADDR_CTRL) ? scenario : "";
         write_sector = sector;
         $display("[%0.1f ns] cycle %0d: write %h to address %h at pair %0d%s", $realtime, cycle, write_data[i],
@@ -383,7 +486,7 @@ module sector_start_tb;
       end
     write_scenario = "";
     for (int i = 0; i < cfg_count; i++)
-      if (write_pair[i] == pair) begin
+      if (write_pair[i] == pair && !write_placed[i]) begin
         cfg_access(1'b0, write_addr[i], 16'h0000, rdata);
         if (rdata !== written_value(write_addr[i], write_data[i]))
           report_error($sformatf("write %h to address %h reads back %h, expected %h", write_data[i],
@@ -504,6 +607,7 @@ module sector_start_tb;
     bit ext_take;
     bit smp_take;
     bit apr_take;
+    bit junk_allowed;
 
     if (rst_det_n) begin
       // record register strobes
@@ -514,7 +618,24 @@ module sector_start_tb;
         end
         if (dut.u_regs.request_addr == ADDR_CTRL && write_scenario != "")
           check_ctrl_write();
+        write_running_last = dut.u_front.u_table.running_q === 1'b1;
+        if (planned_cycle >= 0) begin
+          if (cycle != planned_cycle)
+            report_error($sformatf("placement: write to address %h performed in cycle %0d, planned for cycle %0d",
+                                   dut.u_regs.request_addr, cycle, planned_cycle));
+          planned_cycle = -1;
+        end
       end
+
+      // record the count events
+      if (dut.u_regs.cw_end_event === 1'b1)
+        cw_event_cycle = cycle;
+      if (dut.u_regs.sector_end_event === 1'b1)
+        sector_event_cycle = cycle;
+      if (dut.u_regs.err_update === 1'b1)
+        err_event_cycle = cycle;
+      if (dut.u_back.last_out === 1'b1)
+        last_out_cycle = cycle;
 
       // record the rebuild
       if (dut.u_input.table_busy === 1'b1 && !busy_last)
@@ -525,13 +646,57 @@ module sector_start_tb;
                  cycle - busy_rise_cycle);
       end
       busy_last = dut.u_input.table_busy === 1'b1;
+      if (dut.u_front.u_table.running_q === 1'b1 && !running_last)
+        running_rise_cycle = cycle;
+      running_last = dut.u_front.u_table.running_q === 1'b1;
+
+      // record the planned take
+      if (cycle == watch_cycle) begin
+        watch_head = dut.u_input.smp_head_valid_q === 1'b1 && takes == smp_gate_pair;
+        watch_take = dut.u_input.take_real === 1'b1;
+        watch_busy = dut.u_input.table_busy === 1'b1;
+      end
+
+      // check that the a priori pairs held at a cut are dropped
+      if (drop_check) begin
+        drop_check = 1'b0;
+        if (dut.u_input.apr_head_valid_q !== 1'b0 || dut.u_input.apr_tail_valid_q !== 1'b0)
+          report_error($sformatf("V2: %0d a priori pair(s) held when sector %0d's first pair was next, still held a cycle later",
+                                 drop_held, junk_sector + 1));
+        else
+          $display("[%0.1f ns] cycle %0d: V2: the %0d a priori pair(s) held at the cut were dropped", $realtime, cycle,
+                   drop_held);
+      end
+      if (junk_sector >= 0 && !drop_seen && takes == first_pair[junk_sector + 1] &&
+          dut.u_input.smp_head_valid_q === 1'b1 && dut.u_input.head_first === 1'b1) begin
+        drop_seen = 1'b1;
+        drop_held = int'(dut.u_input.apr_head_valid_q === 1'b1) + int'(dut.u_input.apr_tail_valid_q === 1'b1);
+        $display("[%0.1f ns] cycle %0d: sector %0d's first pair is next, %0d a priori pair(s) held, %0d junk taken",
+                 $realtime, cycle, junk_sector + 1, drop_held, junk_taken);
+        if (drop_held == 0)
+          report_error("V2 layout: no a priori pair held when the cutting pair was next");
+        else if (dut.u_input.take_real === 1'b1)
+          report_error($sformatf("V2: sector %0d's first pair taken with an a priori pair held for the cut sector",
+                                 junk_sector + 1));
+        else
+          drop_check = 1'b1;
+      end
 
       // record takes and pad runs
-      if (dut.u_input.take_first === 1'b1)
-        check_take_first(sector_of(takes));
+      if (dut.u_input.take_first === 1'b1) begin
+        if (test == "start")
+          check_take_first(sector_of(takes));
+        else
+          record_take_first(sector_of(takes));
+      end
       if (dut.u_input.take_real === 1'b1) begin
         takes++;
         last_take_cycle = cycle;
+        pads_since_take = 0;
+      end
+      if (dut.u_input.take_pad === 1'b1) begin
+        pads_since_take++;
+        pads_total++;
       end
       if (dut.u_input.pad_run_q !== 1'b1 && pad_run_last)
         pad_runs_ended++;
@@ -563,8 +728,9 @@ module sector_start_tb;
     ext_taken_last = ext_take;
     ext_word_last = word_now;
 
-    // Offer and take sample pairs
-    if (!smp_offering && smp_next < smp_limit) begin
+    // Offer and take sample pairs, the gated one not before its cycle
+    junk_allowed = junk_sector >= 0 && smp_next <= first_pair[junk_sector + 1];
+    if (!smp_offering && smp_next < smp_limit && (smp_next != smp_gate_pair || cycle >= smp_gate_cycle)) begin
       smp_offering = 1'b1;
       smp_data = in_words[smp_next][15:0];
       smp_first = in_words[smp_next][28];
@@ -592,7 +758,27 @@ module sector_start_tb;
     if (gate_fired && gate_ticks == 0)
       gate_open = 1'b1;
 
-    // Offer and take a priori pairs
+    // Open the cutting sector's a priori gate after whole epochs of pad steps
+    // The model gives a sector the outputs it has after no pad steps when
+    // the pad steps before it fill whole epochs of the traceback memory.
+    if (apr_gate_sector >= 0 && !gate_open && takes == first_pair[apr_gate_sector] &&
+        dut.u_input.smp_head_valid_q === 1'b1 && dut.u_input.table_busy === 1'b0 && out_taken >= apr_gate_outputs &&
+        pads_since_take > 0 && pads_since_take % EPOCH_STEPS == 0) begin
+      gate_open = 1'b1;
+      $display("[%0.1f ns] cycle %0d: %0d pad steps, sector %0d's first a priori pair offered", $realtime, cycle,
+               pads_since_take, apr_gate_sector);
+    end
+
+    // Offer and take a priori pairs, and run a cut sector's stream on with junk until the cutting pair is transferred
+    if (apr_offering && junk_offering && !junk_allowed) begin
+      apr_offering = 1'b0;
+      junk_offering = 1'b0;
+    end
+    if (!apr_offering && junk_allowed && apr_ptr < apr_count && apr_list[apr_ptr] == first_pair[junk_sector + 1]) begin
+      apr_offering = 1'b1;
+      junk_offering = 1'b1;
+      apr_llr = junk_taken[0] ? 12'b100001_011111 : 12'b011111_100001;
+    end
     if (!apr_offering && apr_ptr < apr_count && apr_list[apr_ptr] < apr_limit &&
         (apr_list[apr_ptr] != gate_pair || gate_open)) begin
       apr_offering = 1'b1;
@@ -601,16 +787,560 @@ module sector_start_tb;
     apr_valid = apr_offering;
     apr_take = apr_offering && apr_ready === 1'b1;
     if (apr_take) begin
-      apr_ptr++;
+      if (junk_offering)
+        junk_taken++;
+      else
+        apr_ptr++;
       apr_offering = 1'b0;
+      junk_offering = 1'b0;
     end
 
-    if (cycle > WATCHDOG_CYCLES)
+    // Fail on a deadlock
+    if (!rst_det_n || smp_take || apr_take || ext_take)
+      last_transfer_cycle = cycle;
+    if (cycle - last_transfer_cycle > PROGRESS_CYCLES)
+      fail($sformatf("progress: no sample, a priori or output pair transferred for %0d cycles, %0d of %0d pairs in, %0d out (%s)%s",
+                     PROGRESS_CYCLES, smp_next, end_pair, out_taken, probe_text(),
+                     error_count > 0 ? {", after ", first_error} : ""));
+
+    if (cycle > watchdog_cycles)
       fail($sformatf("watchdog: run longer than %0d clk_det cycles, %0d of %0d pairs in, %0d a priori, %0d out",
-                     WATCHDOG_CYCLES, smp_next, in_count, apr_ptr, out_taken));
+                     watchdog_cycles, smp_next, in_count, apr_ptr, out_taken));
     if (cfg_port_errors > 0 && error_count == 0)
       report_error("register port protocol error, see above");
   end
+
+
+  // Load the vectors of a case and split them into sectors as the model does
+  task automatic load_vectors(input string name);
+    string path;
+    bit open_sector;
+    logic [15:0] ctrl;
+    bit swap;
+
+    for (int i = 0; i < MAX_PAIRS; i++) begin
+      in_words[i] = 32'hFFFF_FFFF;
+      out_words[i] = 32'hFFFF_FFFF;
+    end
+    for (int i = 0; i < MAX_WRITES; i++)
+      cfg_words[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i < MAX_SECTORS; i++)
+      reg_words[i] = '1;
+    path = {cases_dir, "/", name};
+    $display("loading %s.in.hex, .out.hex, .cfg.hex and .reg.hex", path);
+    $readmemh({path, ".in.hex"}, in_words);
+    $readmemh({path, ".out.hex"}, out_words);
+    $readmemh({path, ".cfg.hex"}, cfg_words);
+    $readmemh({path, ".reg.hex"}, reg_words);
+
+    in_count = 0;
+    while (in_count < MAX_PAIRS && in_words[in_count][31] === 1'b0)
+      in_count++;
+    cfg_count = 0;
+    while (cfg_count < MAX_WRITES && cfg_words[cfg_count][63:42] === 22'h0)
+      cfg_count++;
+    for (int i = 0; i < cfg_count; i++) begin
+      write_pair[i] = int'(cfg_words[i][41:22]);
+      write_addr[i] = cfg_words[i][21:16];
+      write_data[i] = cfg_words[i][15:0];
+      write_placed[i] = 1'b0;
+      write_served[i] = 1'b0;
+    end
+    for (int i = 0; i < in_count; i++)
+      if (out_words[i][31:16] !== 16'h0000)
+        fail($sformatf("layout: no output pair %0d in the vectors", i));
+
+    // split at smp_first and after smp_last
+    sector_count = 0;
+    open_sector = 1'b0;
+    for (int i = 0; i < in_count; i++) begin
+      if (in_words[i][28] && open_sector) begin
+        sector_cut[sector_count - 1] = 1'b1;
+        open_sector = 1'b0;
+      end
+      if (!open_sector) begin
+        if (sector_count == MAX_SECTORS)
+          fail($sformatf("layout: more than %0d sectors", MAX_SECTORS));
+        first_pair[sector_count] = i;
+        sector_cut[sector_count] = 1'b0;
+        sector_pad[sector_count] = 1'b0;
+        sector_count++;
+        open_sector = 1'b1;
+      end
+      if (in_words[i][29]) begin
+        sector_pad[sector_count - 1] = in_words[i][30];
+        open_sector = 1'b0;
+      end
+    end
+    if (open_sector)
+      fail("layout: the last sector has no last pair");
+    first_pair[sector_count] = in_count;
+
+    // Derive each sector's a priori use, table copy and waiting copy as the model applies the writes
+    ctrl = 16'h0000;
+    apr_count = 0;
+    for (int s = 0; s < sector_count; s++) begin
+      swap = 1'b0;
+      sector_waiting[s] = 1'b0;
+      for (int i = 0; i < cfg_count; i++) begin
+        if (write_addr[i] == ADDR_CTRL && write_pair[i] <= first_pair[s])
+          ctrl = write_data[i];
+        if (write_addr[i] == ADDR_TABLE_COMMIT && write_data[i][0] && write_pair[i] <= first_pair[s] &&
+            (s == 0 || write_pair[i] > first_pair[s - 1]))
+          swap = 1'b1;
+        if (write_addr[i] == ADDR_TABLE_COMMIT && write_data[i][0] && write_pair[i] > first_pair[s] &&
+            write_pair[i] <= first_pair[s + 1])
+          sector_waiting[s] = 1'b1;
+      end
+      sector_apr[s] = ctrl[0];
+      sector_copy[s] = (s == 0 ? 1'b0 : sector_copy[s - 1]) ^ swap;
+      for (int i = first_pair[s]; i < first_pair[s + 1]; i++)
+        if (ctrl[0]) begin
+          apr_list[apr_count] = i;
+          apr_count++;
+        end
+    end
+    $display("case %s: %0d pairs, %0d sectors, %0d writes, %0d a priori pairs", name, in_count, sector_count,
+             cfg_count, apr_count);
+  endtask
+
+  function automatic int find_write(int pair, logic [5:0] addr);
+    for (int i = 0; i < cfg_count; i++)
+      if (write_pair[i] == pair && write_addr[i] == addr)
+        return i;
+    return -1;
+  endfunction
+
+  // Mark a write of the case that the bench places at an exact cycle
+  task automatic place_write(input int pair, input logic [5:0] addr);
+    int index;
+    index = find_write(pair, addr);
+    if (index < 0)
+      fail($sformatf("layout: no write to address %h at pair %0d", addr, pair));
+    write_placed[index] = 1'b1;
+  endtask
+
+  task automatic expect_layout(input int sector, input int pairs, input bit cut, input bit pad);
+    if (first_pair[sector + 1] - first_pair[sector] != pairs || sector_cut[sector] != cut || sector_pad[sector] != pad)
+      fail($sformatf("layout: sector %0d has %0d pairs, cut %b, pad run %b, expected %0d, %b, %b", sector,
+                     first_pair[sector + 1] - first_pair[sector], sector_cut[sector], sector_pad[sector], pairs, cut,
+                     pad));
+  endtask
+
+  // Record the take of a sector's first pair, and how a cutting pair waited
+  task automatic record_take_first(input int sector);
+    take_first_cycle[sector] = cycle;
+    take_swap[sector] = dut.u_front.u_table.waiting_q === 1'b1;
+    if (sector > 0 && sector_cut[sector - 1]) begin
+      cut_pads[sector] = pads_since_take;
+      cut_gap[sector] = cycle - last_take_cycle;
+      $display("[%0.1f ns] cycle %0d: cutting sector %0d's first pair taken, %0d cycles after the last pair, %0d pad steps",
+               $realtime, cycle, sector, cut_gap[sector], cut_pads[sector]);
+    end else
+      $display("[%0.1f ns] cycle %0d: sector %0d's first pair taken", $realtime, cycle, sector);
+  endtask
+
+  // Offer the pairs before a limit, serving the case's writes on the way
+  // A sector after a full pad run is offered only once that run has ended,
+  // because the model runs it whole.
+  task automatic play_to(input int pair);
+    int stop;
+    int pad_sector;
+    forever begin
+      stop = pair;
+      pad_sector = -1;
+      for (int i = 0; i < cfg_count; i++)
+        if (!write_placed[i] && !write_served[i] && write_pair[i] < stop)
+          stop = write_pair[i];
+      for (int s = 1; s < sector_count; s++)
+        if (sector_pad[s - 1] && first_pair[s] >= smp_next && first_pair[s] <= stop && !pad_waited[s]) begin
+          stop = first_pair[s];
+          pad_sector = s;
+        end
+      send_until(stop);
+      if (pad_sector >= 0 && smp_limit == first_pair[pad_sector]) begin
+        int ended;
+        wait (takes == stop);
+        ended = pad_runs_ended;
+        wait (pad_runs_ended > ended);
+        pad_waited[pad_sector] = 1'b1;
+        $display("[%0.1f ns] cycle %0d: pad run of sector %0d ended", $realtime, cycle, pad_sector - 1);
+      end
+      writes_at(stop, "");
+      if (stop == pair)
+        break;
+      if (pad_sector >= 0) begin
+        smp_limit = stop + 1;
+        wait (takes > stop);
+      end
+    end
+  endtask
+
+  task automatic wait_bridge_idle();
+    do
+      @(negedge clk_cfg);
+    while (!(dut.u_bridge.request_q === 1'b0 && dut.u_bridge.ack_q === 1'b0 &&
+             dut.u_bridge.acknowledge_sync === 1'b0 && dut.u_regs.ack_q === 1'b0));
+  endtask
+
+  // Write a register in a predicted clk_det cycle and gate a sample pair's take relative to it
+  // The request rises at a clk_cfg falling edge PLAN_LEAD cycles ahead, the
+  // bridge passes it on at the next rising edge, and the second clk_det edge
+  // after that performs it. The probe checks the cycle. The two clocks drift
+  // by 0.5 ps a clk_cfg cycle, so an edge that lies within 10 ps of a clk_det
+  // edge is skipped rather than trusted to the rounding of the prediction.
+  task automatic planned_write(input logic [5:0] addr, input logic [15:0] data, input int gate, input int take_offset,
+                               input int limit, output int due);
+    real raise;
+    real bridge;
+    real margin;
+    int edges;
+    logic [15:0] rdata;
+    wait_bridge_idle();
+    do begin
+      @(negedge clk_cfg);
+      raise = $realtime + PLAN_LEAD * CFG_PERIOD_NS;
+      bridge = raise + CFG_PERIOD_NS / 2.0;
+      edges = int'($floor((bridge - det_rise_time) / det_period)) + 1;
+      margin = det_rise_time + edges * det_period - bridge;
+    end while (margin < 0.01 || det_period - margin < 0.01);
+    due = cycle + edges + 1;
+    planned_cycle = due;
+    smp_gate_pair = gate;
+    smp_gate_cycle = due + take_offset - 1;
+    watch_cycle = due + take_offset;
+    watch_head = 1'b0;
+    watch_take = 1'b0;
+    watch_busy = 1'b0;
+    if (gate >= 0 && smp_gate_cycle <= cycle + 1)
+      fail($sformatf("plan: gate cycle %0d too close to cycle %0d", smp_gate_cycle, cycle));
+    smp_limit = limit;
+    $display("[%0.1f ns] cycle %0d: write %h to address %h planned for cycle %0d, pair %0d due to leave in cycle %0d",
+             $realtime, cycle, data, addr, due, gate, watch_cycle);
+    repeat (PLAN_LEAD - 1)
+      @(negedge clk_cfg);
+    cfg_access(1'b1, addr, data, rdata);
+  endtask
+
+  // Read a register and compare it
+  task automatic expect_read(input logic [5:0] addr, input logic [15:0] expected, input string tag);
+    logic [15:0] rdata;
+    cfg_access(1'b0, addr, 16'h0000, rdata);
+    if (rdata !== expected)
+      report_error($sformatf("%s: address %h reads %h, expected %h", tag, addr, rdata, expected));
+    else
+      $display("[%0.1f ns] cycle %0d: %s: address %h reads %h", $realtime, cycle, tag, addr, rdata);
+  endtask
+
+  function automatic logic [15:0] status_value(bit busy, bit waiting, bit copy);
+    return {11'd0, 1'b0, 1'b0, copy, waiting, busy};
+  endfunction
+
+  // Start a play at a sector after a full pad run, from reset
+  // The writes that the model applies before that sector are replayed
+  // without traffic, and a sector after a full pad run starts a new epoch,
+  // as after reset, so its outputs are those of the whole case.
+  task automatic start_section(input int sector);
+    logic [15:0] rdata;
+    int replayed;
+    if (sector > 0 && !sector_pad[sector - 1])
+      fail($sformatf("layout: sector %0d does not follow a full pad run", sector));
+    replayed = 0;
+    for (int i = 0; i < cfg_count; i++)
+      if (write_pair[i] <= first_pair[sector]) begin
+        if (write_addr[i] != ADDR_CLEAR) begin
+          cfg_access(1'b1, write_addr[i], write_data[i], rdata);
+          replayed++;
+        end
+        write_served[i] = 1'b1;
+      end
+    do
+      @(negedge clk_det);
+    while (dut.u_input.table_busy !== 1'b0);
+    $display("[%0.1f ns] cycle %0d: %0d writes replayed ahead of sector %0d", $realtime, cycle, replayed, sector);
+    for (int s = 0; s <= sector; s++)
+      pad_waited[s] = 1'b1;
+    smp_next = first_pair[sector];
+    smp_limit = first_pair[sector];
+    takes = first_pair[sector];
+    out_taken = first_pair[sector];
+    apr_ptr = 0;
+    while (apr_ptr < apr_count && apr_list[apr_ptr] < first_pair[sector])
+      apr_ptr++;
+    apr_limit = in_count;
+  endtask
+
+  // V4: commit in a known cycle against the take of a sector's first pair
+  // A take offset of 0 or 1 lets the pair leave with the old set, and 2
+  // makes it wait for the rebuild and leave with the new one.
+  task automatic run_commit_edge(input int sector, input int take_offset);
+    int due;
+    string tag;
+    tag = $sformatf("V4 sector %0d", sector);
+    play_to(first_pair[sector]);
+    planned_write(ADDR_TABLE_COMMIT, 16'h0001, first_pair[sector], take_offset, first_pair[sector] + 1, due);
+    if (take_offset < 2) begin
+      wait (take_first_cycle[sector] >= 0);
+      if (take_first_cycle[sector] != due + take_offset)
+        report_error($sformatf("%s placement: commit in cycle %0d, first pair taken in cycle %0d, expected %0d", tag,
+                               due, take_first_cycle[sector], due + take_offset));
+      else
+        $display("[%0.1f ns] cycle %0d: %s: commit in cycle %0d, first pair taken in cycle %0d", $realtime, cycle,
+                 tag, due, take_first_cycle[sector]);
+    end else begin
+      if (!watch_head || watch_take || !watch_busy)
+        report_error($sformatf("%s placement: in cycle %0d the first pair is %s at the head, taken %b, rebuild %b", tag,
+                               watch_cycle, watch_head ? "" : "not", watch_take, watch_busy));
+      else
+        $display("[%0.1f ns] cycle %0d: %s: commit in cycle %0d, first pair at the head in cycle %0d waits for the rebuild",
+                 $realtime, cycle, tag, due, watch_cycle);
+      expect_read(ADDR_STATUS, status_value(1'b1, 1'b0, sector_copy[sector - 1]), {tag, " STATUS while waiting"});
+      wait (take_first_cycle[sector] >= 0);
+      if (take_first_cycle[sector] < busy_fall_cycle || busy_fall_cycle < due)
+        report_error($sformatf("%s: first pair taken in cycle %0d, rebuild done in cycle %0d", tag,
+                               take_first_cycle[sector], busy_fall_cycle));
+    end
+  endtask
+
+  // V5: CLEAR performed a number of cycles after a count event (negative for before)
+  // A sample pair's codeword or sector end is counted in the cycle after its
+  // take, and the error energy four cycles after the take that pushes a
+  // sector's last step into the output stage.
+  task automatic run_clear(input string event_name, input int pair, input int delta, input logic [15:0] clear);
+    int due;
+    int seen;
+    string tag;
+    if (delta == 0)
+      tag = $sformatf("V5 %s at pair %0d, CLEAR in the same cycle", event_name, pair);
+    else if (delta < 0)
+      tag = $sformatf("V5 %s at pair %0d, CLEAR %0d cycle before", event_name, pair, -delta);
+    else
+      tag = $sformatf("V5 %s at pair %0d, CLEAR %0d cycle after", event_name, pair, delta);
+    if (event_name == "error energy") begin
+      planned_write(ADDR_CLEAR, clear, pair, -delta - 4, pair + 1, due);
+      seen = err_event_cycle;
+    end else begin
+      planned_write(ADDR_CLEAR, clear, pair, -delta - 1, event_name == "sector end" ? pair + 2 : pair + 1, due);
+      seen = event_name == "sector end" ? sector_event_cycle : cw_event_cycle;
+    end
+    if (seen != due - delta)
+      report_error($sformatf("%s placement: CLEAR in cycle %0d, event in cycle %0d, expected %0d", tag, due, seen,
+                             due - delta));
+    else
+      $display("[%0.1f ns] cycle %0d: %s: CLEAR in cycle %0d, event in cycle %0d", $realtime, cycle, tag, due, seen);
+  endtask
+
+  // Offer single pairs until the next advance pushes the last step of the sector before
+  function automatic bit next_push_last();
+    logic [11:0] entry;
+    entry = dut.u_back.u_reorder.read_data;
+    return dut.u_back.u_reorder.filled_q === 1'b1 && entry[8] === 1'b1 && entry[10] === 1'b1;
+  endfunction
+
+  task automatic step_to_last_push(input int sector);
+    int limit;
+    limit = smp_next + 300;
+    while (!next_push_last()) begin
+      if (smp_next >= limit)
+        fail($sformatf("V5 layout: sector %0d's last step never reaches the output stage", sector));
+      smp_limit = smp_next + 1;
+      wait (takes == smp_limit);
+      @(negedge clk_det);
+    end
+    $display("[%0.1f ns] cycle %0d: sector %0d's last step leaves with the next advance, %0d pairs taken", $realtime,
+             cycle, sector, takes);
+  endtask
+
+  // Play sectors 0 to 8 of start_edges: V4 at sectors 1, 2 and 4, V5 in sectors 5 to 8
+  task automatic run_edges();
+    logic [31:0] energy;
+    for (int s = 0; s < 5; s++)
+      expect_layout(s, 128, 1'b0, 1'b1);
+    for (int s = 5; s < 8; s++)
+      expect_layout(s, 512, 1'b0, 1'b0);
+    expect_layout(8, 256, 1'b0, 1'b1);
+    place_write(first_pair[1] + 1, ADDR_TABLE_COMMIT);
+    place_write(first_pair[2] + 1, ADDR_TABLE_COMMIT);
+    place_write(first_pair[4], ADDR_TABLE_COMMIT);
+    for (int s = 5; s < 8; s++)
+      if (reg_words[s][31:0] < 32'h0001_0000)
+        fail($sformatf("layout: sector %0d's error energy %0d fits in 16 bits", s, reg_words[s][31:0]));
+    end_pair = first_pair[9];
+    apr_limit = in_count;
+
+    // commits in the take cycle, one before it and two before it
+    run_commit_edge(1, 0);
+    play_to(first_pair[2]);
+    expect_read(ADDR_STATUS, status_value(1'b0, sector_waiting[1], sector_copy[1]), "V4 sector 1 STATUS after");
+    run_commit_edge(2, 1 + late);
+    play_to(first_pair[3]);
+    expect_read(ADDR_STATUS, status_value(1'b0, sector_waiting[2], sector_copy[2]), "V4 sector 2 STATUS after");
+    run_commit_edge(4, 2);
+    play_to(first_pair[5]);
+    expect_read(ADDR_STATUS, status_value(1'b0, sector_waiting[4], sector_copy[4]), "V4 sector 4 STATUS after");
+
+    // CLEAR one cycle before, in and one after each count event
+    for (int s = 5; s < 8; s++) begin
+      int delta;
+      delta = s - 6;
+      play_to(first_pair[s] + 255);
+      wait (takes == first_pair[s] + 255);
+      run_clear("codeword end", first_pair[s] + 255, delta, 16'h0001);
+      expect_read(ADDR_CW_COUNT_LO, delta < 0 ? 16'd1 : 16'd0, "V5 codeword end CW_COUNT_LO");
+      expect_read(ADDR_CW_COUNT_HI, 16'd0, "V5 codeword end CW_COUNT_HI");
+
+      play_to(first_pair[s + 1] - 1);
+      wait (takes == first_pair[s + 1] - 1);
+      run_clear("sector end", first_pair[s + 1] - 1, delta, 16'h0003);
+      expect_read(ADDR_CW_COUNT_LO, delta < 0 ? 16'd1 : 16'd0, "V5 sector end CW_COUNT_LO");
+      expect_read(ADDR_SEC_COUNT_LO, delta < 0 ? 16'd1 : 16'd0, "V5 sector end SEC_COUNT_LO");
+      expect_read(ADDR_CW_COUNT_HI, 16'd0, "V5 sector end CW_COUNT_HI");
+      expect_read(ADDR_SEC_COUNT_HI, 16'd0, "V5 sector end SEC_COUNT_HI");
+
+      wait (takes == first_pair[s + 1] + 1);
+      @(negedge clk_det);
+      step_to_last_push(s);
+      run_clear("error energy", smp_next, delta, 16'h0004);
+      energy = reg_words[s][31:0];
+      if (delta < 0) begin
+        expect_read(ADDR_ERR_LO, energy[15:0], "V5 error energy ERR_LO");
+        expect_read(ADDR_ERR_HI, energy[31:16], "V5 error energy ERR_HI");
+      end else begin
+        // The HI half captured by the last ERR_LO read survives the clear
+        if (delta == 0)
+          expect_read(ADDR_ERR_HI, reg_words[s - 1][31:16], "V5 error energy ERR_HI captured before the clear");
+        expect_read(ADDR_ERR_LO, 16'd0, "V5 error energy ERR_LO");
+        expect_read(ADDR_ERR_HI, 16'd0, "V5 error energy ERR_HI");
+      end
+    end
+
+    // counts of sector 8 alone, since the last clears
+    play_to(first_pair[9]);
+    energy = reg_words[8][31:0];
+    expect_read(ADDR_CW_COUNT_LO, 16'(reg_words[8][63:32] - reg_words[7][63:32]), "V5 after sector 8 CW_COUNT_LO");
+    expect_read(ADDR_SEC_COUNT_LO, 16'(reg_words[8][95:64] - reg_words[7][95:64]), "V5 after sector 8 SEC_COUNT_LO");
+    expect_read(ADDR_ERR_LO, energy[15:0], "V5 after sector 8 ERR_LO");
+    expect_read(ADDR_ERR_HI, energy[31:16], "V5 after sector 8 ERR_HI");
+  endtask
+
+  // Play one group of start_edges: a whole sector, a sector cut after 300
+  // pairs and one cut in turn, whose commit the cutting sector takes
+  task automatic run_cut_group(input int first_sector, input int kept, input bit apriori);
+    int cutting;
+    cutting = first_sector + 3;
+    expect_layout(first_sector, 128, 1'b0, 1'b1);
+    expect_layout(first_sector + 1, 300, 1'b1, 1'b0);
+    expect_layout(first_sector + 2, kept, 1'b1, 1'b0);
+    expect_layout(cutting, 128, 1'b0, 1'b1);
+    if (find_write(first_pair[first_sector + 2] + 8, ADDR_TABLE_COMMIT) < 0 ||
+        find_write(first_pair[first_sector + 2] + 8, ADDR_CW_LEN) < 0)
+      fail($sformatf("layout: no commit and CW_LEN write at pair %0d", first_pair[first_sector + 2] + 8));
+    if (sector_apr[cutting] != apriori)
+      fail($sformatf("layout: sector %0d a priori use %b", cutting, sector_apr[cutting]));
+    end_pair = first_pair[cutting + 1];
+    if (apriori) begin
+      apr_gate_sector = cutting;
+      gate_pair = first_pair[cutting];
+    end
+    start_section(first_sector);
+    play_to(end_pair);
+
+    // the commit in the sector that is cut in turn
+    $display("commit in cycle %0d, rebuild requested from cycle %0d, running from cycle %0d, done in cycle %0d",
+             commit_cycle, busy_rise_cycle, running_rise_cycle, busy_fall_cycle);
+    if (!(running_rise_cycle > busy_rise_cycle + 1))
+      report_error($sformatf("layout: the rebuild of the commit in sector %0d did not wait for a copy", first_sector + 2));
+    if (cut_pads[first_sector + 2] != 0 || cut_gap[first_sector + 2] != 1)
+      report_error($sformatf("cut of sector %0d: the cutting pair waited %0d cycles", first_sector + 1,
+                             cut_gap[first_sector + 2]));
+    if (!apriori) begin
+      if (cut_pads[cutting] != 0 || cut_gap[cutting] != 1)
+        report_error($sformatf("cut without a wait: sector %0d's first pair taken %0d cycles after the last pair",
+                               cutting, cut_gap[cutting]));
+    end else if (cut_pads[cutting] == 0 || cut_pads[cutting] % EPOCH_STEPS != 0)
+      report_error($sformatf("V1: sector %0d's first pair taken after %0d pad steps, expected whole epochs", cutting,
+                             cut_pads[cutting]));
+    else if (busy_fall_cycle <= take_first_cycle[cutting] - cut_gap[cutting])
+      report_error($sformatf("V1 layout: the rebuild ended in cycle %0d, before the cutting pair came", busy_fall_cycle));
+  endtask
+
+  // Play sectors 17 and 18 of start_edges: the decoder runs the cut sector's a
+  // priori stream on until the cutting pair is transferred, and offers the
+  // cutting sector's pairs once the cut sector's last output has arrived
+  task automatic run_cut_apriori();
+    int cut;
+    cut = 17;
+    expect_layout(cut, 70, 1'b1, 1'b0);
+    expect_layout(cut + 1, 128, 1'b0, 1'b1);
+    if (!sector_apr[cut] || !sector_apr[cut + 1])
+      fail("layout: sectors 17 and 18 must use a priori LLRs");
+    end_pair = first_pair[cut + 2];
+    junk_sector = cut;
+    apr_gate_sector = cut + 1;
+    apr_gate_outputs = first_pair[cut + 1];
+    gate_pair = first_pair[cut + 1];
+    start_section(cut);
+    play_to(end_pair);
+    if (cut_pads[cut + 1] == 0 || cut_pads[cut + 1] % EPOCH_STEPS != 0)
+      report_error($sformatf("V2: sector %0d's first pair taken after %0d pad steps, expected whole epochs", cut + 1,
+                             cut_pads[cut + 1]));
+  endtask
+
+  // Play the commit case with its first commit in the take cycle of sector 2
+  // and its second while the rebuild that it restarts runs
+  // The second commit is written once the rebuild has started, which can be
+  // ahead of pair 2194. Nothing is written in between, so sector 3 gets the
+  // same set.
+  task automatic run_restart();
+    int due;
+    int second;
+    int running_from;
+    for (int s = 0; s < 5; s++)
+      expect_layout(s, 1024, 1'b0, s == 4);
+    place_write(2049, ADDR_TABLE_COMMIT);
+    place_write(2194, ADDR_TABLE_COMMIT);
+    end_pair = in_count;
+
+    // pair 2047 ends sector 1, so pair 2048 follows it in the next cycle
+    play_to(2047);
+    wait (takes == 2047);
+    planned_write(ADDR_TABLE_COMMIT, 16'h0001, 2047, -1, 2049, due);
+    wait (take_first_cycle[2] >= 0);
+    if (take_first_cycle[2] != due)
+      report_error($sformatf("restart placement: commit in cycle %0d, sector 2's first pair taken in cycle %0d", due,
+                             take_first_cycle[2]));
+    else
+      $display("[%0.1f ns] cycle %0d: V4: commit in cycle %0d, the take cycle of sector 2's first pair", $realtime,
+               cycle, due);
+
+    // the second commit, once the rebuild runs
+    play_to(2052);
+    smp_limit = first_pair[3] - 256;
+    wait (dut.u_front.u_table.running_q === 1'b1 || smp_next >= smp_limit);
+    smp_limit = smp_next;
+    @(negedge clk_det);
+    if (dut.u_front.u_table.running_q !== 1'b1)
+      fail("restart layout: the rebuild of the first commit did not start in sector 2");
+    running_from = running_rise_cycle;
+    $display("[%0.1f ns] cycle %0d: restart: rebuild running since cycle %0d, input held at pair %0d", $realtime,
+             cycle, running_from, smp_next);
+    planned_write(ADDR_TABLE_COMMIT, 16'h0001, -1, 0, smp_next, second);
+    if (!write_running_last)
+      report_error($sformatf("restart: the commit of pair 2194 in cycle %0d found no rebuild running (last started in cycle %0d)",
+                             second, running_from));
+    else
+      $display("[%0.1f ns] cycle %0d: restart: commit in cycle %0d while the rebuild started in cycle %0d runs",
+               $realtime, cycle, second, running_from);
+    wait (busy_fall_cycle > second);
+    $display("[%0.1f ns] cycle %0d: restart: the rebuild runs on and ends in cycle %0d, %0d cycles after the commit",
+             $realtime, cycle, busy_fall_cycle, busy_fall_cycle - second);
+    if (busy_fall_cycle - second < 60)
+      report_error($sformatf("restart: the rebuild ended %0d cycles after the second commit, so it did not restart",
+                             busy_fall_cycle - second));
+    play_to(end_pair);
+    if (!take_swap[3])
+      report_error("restart: sector 3's first pair took no rebuilt copy");
+  endtask
 
   // Reset both domains together
   task automatic power_on_reset();
@@ -718,6 +1448,75 @@ module sector_start_tb;
       report_error("R22 placement: the a priori gate never opened");
   endtask
 
+
+  // Play each test in a process of its own
+  // Every call of a task is compiled as a copy of its body, so one process
+  // for all tests took the build a minute.
+  initial begin
+    wait (play_start);
+    if (test == "start") begin
+      load_case();
+      end_pair = in_count;
+      power_on_reset();
+      send_until(first_pair[1]);
+      run_backpressure();
+      run_apriori();
+      run_rebuild();
+      run_take();
+      play_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (play_start);
+    if (test == "edges") begin
+      load_edges();
+      run_edges();
+      play_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (play_start);
+    if (test == "cut_ready" || test == "cut_rebuild") begin
+      load_edges();
+      if (test == "cut_ready")
+        run_cut_group(9, 300, 1'b0);
+      else
+        run_cut_group(13, 32, 1'b1);
+      play_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (play_start);
+    if (test == "cut_apriori") begin
+      load_edges();
+      run_cut_apriori();
+      play_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (play_start);
+    if (test == "restart") begin
+      load_vectors("commit");
+      watchdog_cycles = 20 * in_count + 30000;
+      power_on_reset();
+      apr_limit = in_count;
+      run_restart();
+      play_done = 1'b1;
+    end
+  end
+
+  task automatic load_edges();
+    load_vectors("start_edges");
+    if (sector_count != 19)
+      fail($sformatf("layout: %0d sectors in start_edges, expected 19", sector_count));
+    watchdog_cycles = 20 * in_count + 30000;
+    power_on_reset();
+  endtask
+
   initial begin
     int tail_start;
 
@@ -750,10 +1549,40 @@ module sector_start_tb;
     busy_fall_cycle = -1;
     busy_last = 1'b0;
     last_take_cycle = -1;
-    for (int s = 0; s < SECTORS; s++) begin
+    for (int s = 0; s < MAX_SECTORS; s++) begin
       ctrl_write_cycle[s] = -1;
       take_first_cycle[s] = -1;
+      cut_pads[s] = 0;
+      cut_gap[s] = 0;
+      take_swap[s] = 1'b0;
+      pad_waited[s] = 1'b0;
     end
+    play_start = 1'b0;
+    play_done = 1'b0;
+    det_rise_time = 0.0;
+    det_period = 1.0;
+    planned_cycle = -1;
+    smp_gate_pair = -1;
+    smp_gate_cycle = 0;
+    watch_cycle = -1;
+    apr_gate_sector = -1;
+    apr_gate_outputs = 0;
+    junk_sector = -1;
+    junk_offering = 1'b0;
+    junk_taken = 0;
+    drop_seen = 1'b0;
+    drop_check = 1'b0;
+    pads_since_take = 0;
+    pads_total = 0;
+    running_rise_cycle = -1;
+    running_last = 1'b0;
+    cw_event_cycle = -1;
+    sector_event_cycle = -1;
+    err_event_cycle = -1;
+    last_out_cycle = -1;
+    last_transfer_cycle = 0;
+    end_pair = 0;
+    watchdog_cycles = 20000;
     smp_valid = 1'b0;
     smp_data = '0;
     smp_first = 1'b0;
@@ -781,21 +1610,24 @@ module sector_start_tb;
       early = 0;
     if (early != 0 && early != 1)
       fail($sformatf("+early=%0d, expected 0 or 1", early));
+    if (!$value$plusargs("late=%d", late))
+      late = 0;
+    if (late != 0 && late != 1)
+      fail($sformatf("+late=%0d, expected 0 or 1", late));
+    if (!$value$plusargs("test=%s", test))
+      test = "start";
     #0;
-    $display("revision %s, seed %0d, clk_cfg phase %0.3f ns, early %0d", revision, seed, cfg_phase_ns, early);
+    $display("test %s, revision %s, seed %0d, clk_cfg phase %0.3f ns, early %0d, late %0d", test, revision, seed,
+             cfg_phase_ns, early, late);
 
-    load_case();
-    power_on_reset();
-
-    // play the sectors
-    send_until(first_pair[1]);
-    run_backpressure();
-    run_apriori();
-    run_rebuild();
-    run_take();
+    // play the sectors in the test's own process
+    if (!(test inside {"start", "edges", "cut_ready", "cut_rebuild", "cut_apriori", "restart"}))
+      fail($sformatf("unknown test %s", test));
+    play_start = 1'b1;
+    wait (play_done);
 
     // Wait for every output pair and watch the idle tail
-    wait (out_taken == in_count);
+    wait (out_taken == end_pair);
     tail_start = cycle;
     $display("[%0.1f ns] cycle %0d: all %0d output pairs checked", $realtime, cycle, out_taken);
     while (cycle < tail_start + TAIL_CYCLES) begin
@@ -804,16 +1636,28 @@ module sector_start_tb;
         report_error($sformatf("output pair offered after the last expected one: %s",
                                pair_text({ext_last, ext_first, ext_llr, ext_bit})));
     end
-    if (apr_ptr != apr_count)
-      report_error($sformatf("only %0d of %0d a priori pairs were taken", apr_ptr, apr_count));
-    if (takes != in_count)
-      report_error($sformatf("%0d pairs taken into the pipeline, expected %0d", takes, in_count));
+    if (apr_ptr < apr_count && apr_list[apr_ptr] < end_pair)
+      report_error($sformatf("a priori pair for pair %0d was never taken", apr_list[apr_ptr]));
+    if (takes != end_pair)
+      report_error($sformatf("%0d pairs taken into the pipeline, expected %0d", takes, end_pair));
     if (cfg_port_errors > 0 && error_count == 0)
       report_error("register port protocol error, see above");
 
-    $display("summary: CTRL writes in cycles %0d %0d %0d %0d, first pairs taken in cycles %0d %0d %0d %0d",
-             ctrl_write_cycle[1], ctrl_write_cycle[2], ctrl_write_cycle[3], ctrl_write_cycle[4],
-             take_first_cycle[1], take_first_cycle[2], take_first_cycle[3], take_first_cycle[4]);
+    case (test)
+      "start":
+        $display("summary: CTRL writes in cycles %0d %0d %0d %0d, first pairs taken in cycles %0d %0d %0d %0d",
+                 ctrl_write_cycle[1], ctrl_write_cycle[2], ctrl_write_cycle[3], ctrl_write_cycle[4],
+                 take_first_cycle[1], take_first_cycle[2], take_first_cycle[3], take_first_cycle[4]);
+      "edges":
+        $display("summary: %0d pairs, first pairs of sectors 1, 2 and 4 taken in cycles %0d %0d %0d", end_pair,
+                 take_first_cycle[1], take_first_cycle[2], take_first_cycle[4]);
+      "restart":
+        $display("summary: %0d pairs, sector 2 taken in cycle %0d, sector 3 in cycle %0d", end_pair,
+                 take_first_cycle[2], take_first_cycle[3]);
+      default:
+        $display("summary: up to pair %0d, %0d pad steps before sector %0d's first pair, %0d junk a priori pairs taken",
+                 end_pair, cut_pads[sector_of(end_pair - 1)], sector_of(end_pair - 1), junk_taken);
+    endcase
     if (error_count > 0)
       fail($sformatf("%s (%0d errors)", first_error, error_count));
     $display("BENCH PASS");

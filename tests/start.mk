@@ -2,8 +2,11 @@
 #
 # Run from the project root, included by the top Makefile after eco/eco.mk
 # and eco/fix.mk:
-#   make start-bench        CTRL writes at sector starts on the base, fixed, ECO and compact RTL
+#   make start-bench        every run on the base, fixed, ECO and compact RTL
 #   make start-bench-early  the sector 4 write one cycle early, which must fail
+#   make start-bench-late   the sector 2 commit one cycle late, which must fail
+# With START_PATCHES=eco/cut.patch each variant's RTL is patched first, in
+# its own folder under build/start-patched.
 
 ifndef FIX_RTL_LIST
 $(error tests/start.mk: FIX_RTL_LIST is not set, include eco/fix.mk first)
@@ -16,24 +19,60 @@ $(error tests/start.mk: COMPACT_RTL_LIST is not set, include compact/compact.mk 
 endif
 
 START_TOP := sector_start_tb
-START_DIR := build/start
 START_SOURCES := tb/sova_cfg_checker.sv tb/sector_start_tb.sv
 START_SEED := 3
+START_THREADS ?= 4
 START_VARIANTS := base fix eco compact
 START_EARLY_VARIANTS := base eco
+START_PATCHES ?=
+
+# One run per test, each from reset
+START_TESTS := start edges cut_ready cut_rebuild cut_apriori restart
+
+# Runs that fail without the cut fix: the detector takes no step while a
+# cutting pair waits, so it hangs once the wait depends on the cut sector's
+# outputs leaving. They run and are reported, but do not fail the target.
+START_MISSES := $(if $(filter eco/cut.patch,$(START_PATCHES)),,cut_rebuild cut_apriori)
 
 START_LIST_base := rtl/files.f
 START_LIST_fix := $(FIX_RTL_LIST)
 START_LIST_eco := $(ECO_RTL_LIST)
+START_LIST_compact := $(COMPACT_RTL_LIST)
 START_MODELS_base := sim
 START_MODELS_fix := $(FIX_SRC)/sim
 START_MODELS_eco := $(ECO_SRC)/sim
+START_MODELS_compact := $(COMPACT_SRC)/sim
 START_ARGS_base := +cases=tests/cases
 START_ARGS_fix := +cases=tests/cases
 START_ARGS_eco := +revision=eco +cases=tests/cases/eco
-START_LIST_compact := $(COMPACT_RTL_LIST)
-START_MODELS_compact := $(COMPACT_SRC)/sim
 START_ARGS_compact := +cases=tests/cases
+START_INPUTS_base := $(shell cat rtl/files.f) $(wildcard sim/*.sv)
+
+# Patch a copy of each variant's RTL and models
+ifneq ($(strip $(START_PATCHES)),)
+START_DIR := build/start-patched
+start_origin = $(if $(filter base,$(1)),.,$(patsubst %/sim,%,$(START_MODELS_$(1))))
+
+define start_patch
+$(START_DIR)/$(1)/src/files.f: $(START_LIST_$(1)) $(START_PATCHES) $(START_INPUTS_$(1))
+	@echo "start: patching a copy of the $(1) RTL in $(START_DIR)/$(1)/src"
+	@rm -rf $(START_DIR)/$(1)/src && mkdir -p $(START_DIR)/$(1)/src
+	@cp -r $(call start_origin,$(1))/rtl $(call start_origin,$(1))/sim $(START_DIR)/$(1)/src/
+	@for patch in $(START_PATCHES); do \
+	    echo "start: applying $$$$patch"; \
+	    patch -d $(START_DIR)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$$$patch \
+	        || { echo "start: $$$$patch does not apply to the $(1) RTL"; exit 1; }; \
+	done
+	@sed 's|^\([[:space:]]*\)[^[:space:]]*rtl/|\1$(START_DIR)/$(1)/src/rtl/|' $(START_DIR)/$(1)/src/rtl/files.f > $$@
+endef
+
+$(foreach variant,$(START_VARIANTS),$(eval $(call start_patch,$(variant))))
+$(foreach variant,$(START_VARIANTS),$(eval START_INPUTS_$(variant) :=))
+$(foreach variant,$(START_VARIANTS),$(eval START_MODELS_$(variant) := $(START_DIR)/$(variant)/src/sim))
+$(foreach variant,$(START_VARIANTS),$(eval START_LIST_$(variant) := $(START_DIR)/$(variant)/src/files.f))
+else
+START_DIR := build/start
+endif
 
 start_space := $(subst ,, )
 start_binary = $(START_DIR)/$(1)/verilator/$(START_TOP)
@@ -43,46 +82,57 @@ start_entries = $(foreach variant,$(1),$(variant):$(subst $(start_space),:,$(STA
 # The patched copies are written anew whenever their sources or patches
 # change, so the date of their file list is enough to rebuild.
 define start_build
-$(call start_binary,$(1)): $(START_SOURCES) $(START_LIST_$(1)) $(2)
+$(call start_binary,$(1)): $(START_SOURCES) $(START_LIST_$(1)) $(START_INPUTS_$(1))
 	@command -v verilator > /dev/null || { echo "start-bench: verilator not found"; exit 1; }
 	@mkdir -p $(START_DIR)/$(1)
 	@echo "building $(START_TOP) on the $(1) RTL"
 	@verilator --binary --timing -Wno-fatal --assert --top-module $(START_TOP) \
 	  -f $(START_LIST_$(1)) $$(sort $$(wildcard $(START_MODELS_$(1))/*.sv)) $(START_SOURCES) \
-	  -Mdir $(START_DIR)/$(1)/verilator -o $(START_TOP) -j $(THREADS) > $(START_DIR)/$(1)/build.log 2>&1 \
+	  -Mdir $(START_DIR)/$(1)/verilator -o $(START_TOP) -j $(START_THREADS) > $(START_DIR)/$(1)/build.log 2>&1 \
 	  || { tail -n 30 $(START_DIR)/$(1)/build.log; exit 1; }
 endef
 
-$(eval $(call start_build,base,$(shell cat rtl/files.f) $(wildcard sim/*.sv)))
-$(eval $(call start_build,fix,))
-$(eval $(call start_build,eco,))
-$(eval $(call start_build,compact,))
+$(foreach variant,$(START_VARIANTS),$(eval $(call start_build,$(variant))))
 
-.PHONY: start-bench start-bench-early
+.PHONY: start-bench start-bench-early start-bench-late
 
-# Run every variant, pass only on a closing BENCH PASS
+# Run every test on every variant, pass only on a closing BENCH PASS
+# A listed miss must fail, and one that passes fails the target, so that the
+# list is kept true.
 start-bench: $(foreach variant,$(START_VARIANTS),$(call start_binary,$(variant)))
-	@failed=0; \
+	@failed=0; missed=0; \
 	for entry in $(call start_entries,$(START_VARIANTS)); do \
 	  variant=$${entry%%:*}; \
-	  args="$$(echo $${entry#*:} | tr ':' ' ') +seed=$(START_SEED)"; \
-	  log=$(START_DIR)/$$variant/run.log; \
-	  echo "run $$variant: $$args"; \
-	  start=$$(date +%s%N); \
-	  $(START_DIR)/$$variant/verilator/$(START_TOP) $$args > $$log 2>&1; \
-	  status=$$?; \
-	  millis=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  last=$$(grep -v '^- ' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "  pass in $$millis ms, $$(grep -m 1 '^summary: ' $$log | sed 's/^summary: //')"; \
-	  else \
+	  for test in $(START_TESTS); do \
+	    args="$$(echo $${entry#*:} | tr ':' ' ') +seed=$(START_SEED) +test=$$test"; \
+	    log=$(START_DIR)/$$variant/$$test.log; \
+	    echo "run $$variant $$test: $$args"; \
+	    start=$$(date +%s%N); \
+	    $(START_DIR)/$$variant/verilator/$(START_TOP) $$args > $$log 2>&1; \
+	    status=$$?; \
+	    millis=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    last=$$(grep -v '^- ' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
 	    if [ $$status -ne 0 ]; then last="exit status $$status, $$last"; fi; \
-	    echo "  FAIL in $$millis ms: $$last"; \
-	    failed=$$((failed + 1)); \
-	  fi; \
+	    case " $(START_MISSES) " in *" $$test "*) miss=1 ;; *) miss=0 ;; esac; \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      if [ $$miss -eq 1 ]; then \
+	        echo "  UNEXPECTED pass of a listed miss in $$millis ms"; \
+	        failed=$$((failed + 1)); \
+	      else \
+	        echo "  pass in $$millis ms, $$(grep -m 1 '^summary: ' $$log | sed 's/^summary: //')"; \
+	      fi; \
+	    elif [ $$miss -eq 1 ]; then \
+	      echo "  listed miss in $$millis ms: $$last"; \
+	      missed=$$((missed + 1)); \
+	    else \
+	      echo "  FAIL in $$millis ms: $$last"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
 	done; \
+	if [ $$missed -ne 0 ]; then echo "$$missed listed miss(es): $(START_MISSES)"; fi; \
 	if [ $$failed -ne 0 ]; then echo "$$failed run(s) failed, logs in $(START_DIR)"; exit 1; fi; \
-	echo "all runs passed, logs in $(START_DIR)"
+	echo "all other runs passed, logs in $(START_DIR)"
 
 # Run with the write one cycle ahead of the take, pass only where the R22 output check fails
 # A failure with any other message, or a pass, means the check was not shown to work.
@@ -107,3 +157,28 @@ start-bench-early: $(foreach variant,$(START_EARLY_VARIANTS),$(call start_binary
 	done; \
 	if [ $$failed -ne 0 ]; then echo "$$failed early run(s) did not fail as expected, logs in $(START_DIR)"; exit 1; fi; \
 	echo "every early run failed the R22 output check, logs in $(START_DIR)"
+
+# Run edges with sector 2's first pair one cycle later against its commit, so
+# that it waits for the rebuild and takes the new set a sector early
+# Pass only where the V4 output check fails after the wait was placed.
+start-bench-late: $(foreach variant,$(START_EARLY_VARIANTS),$(call start_binary,$(variant)))
+	@failed=0; \
+	for entry in $(call start_entries,$(START_EARLY_VARIANTS)); do \
+	  variant=$${entry%%:*}; \
+	  args="$$(echo $${entry#*:} | tr ':' ' ') +seed=$(START_SEED) +test=edges +late=1"; \
+	  log=$(START_DIR)/$$variant/late.log; \
+	  echo "run $$variant: $$args"; \
+	  $(START_DIR)/$$variant/verilator/$(START_TOP) $$args > $$log 2>&1; \
+	  placed=$$(grep -m 1 'V4 sector 2: commit in cycle' $$log | sed 's/.*V4 sector 2: //'); \
+	  result=$$(grep -m 1 '^BENCH ' $$log); \
+	  echo "  placement: $${placed:-not reached}"; \
+	  echo "  result: $${result:-no result line}"; \
+	  if [ -n "$$placed" ] && echo "$$result" | grep -q '^BENCH FAIL V4: output pair [0-9]* of sector 2 '; then \
+	    echo "  fails as expected"; \
+	  else \
+	    echo "  UNEXPECTED: the V4 output check did not fail on sector 2"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "$$failed late run(s) did not fail as expected, logs in $(START_DIR)"; exit 1; fi; \
+	echo "every late run failed the V4 output check, logs in $(START_DIR)"
