@@ -546,11 +546,13 @@ def case_start_edges(case):
         case.add(pairs, sigma=10.0, pads_after="full" if pairs == 256 else 0)
 
     # Sectors 9 to 12 and 13 to 16: a whole sector commits a set for the
-    # next one, which is cut after 128 pairs and commits another. The sector
-    # that cuts it stages a third set, CW_LEN and, in the second group, CTRL,
-    # and is cut in turn. That commit's rebuild targets the copy that the
-    # first cut sector's outputs hold. After 300 pairs it is done before the
-    # cutting pair arrives, after 32 that pair waits for it.
+    # next one, which is cut after 300 pairs and commits another. Its rebuild
+    # waits until the first of these pairs has left the output stage, since
+    # the pad steps before carry the older copy. The sector that cuts it
+    # stages a third set, CW_LEN and, in the second group, CTRL, and is cut
+    # in turn. That commit's rebuild targets the copy that the first cut
+    # sector's outputs hold. After 300 pairs it is done before the cutting
+    # pair arrives, after 32 that pair waits for it.
     cw_len = 128
     for kept, shifts, length, ctrl in ((300, (2, 3, 4), 80, None), (32, (3, 2, 4), 112, 0x0001)):
         first = case.pairs
@@ -558,7 +560,7 @@ def case_start_edges(case):
         case.write(first + 10, ADDR_METRIC_SHIFT, shifts[0])
         case.commit(first + 11)
         first = case.pairs
-        case.add(256, cw_len=cw_len, sigma=10.0, cut=128)
+        case.add(512, cw_len=cw_len, sigma=10.0, cut=300)
         case.write(first + 10, ADDR_METRIC_SHIFT, shifts[1])
         case.commit(first + 11)
         first = case.pairs
