@@ -1,4 +1,4 @@
-// CTRL writes at sector starts
+// Register writes at sector starts and cuts
 `timescale 1ns/1ps
 
 module sector_start_tb;
