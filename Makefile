@@ -293,6 +293,7 @@ ci: check-tools
 	    --out build/signoff/ci_eco
 	$(MAKE) start-bench
 	$(MAKE) start-bench-early
+	$(MAKE) start-bench-late
 	$(MAKE) -j 3 --output-sync=recurse ci-flow ci-fast-flow ci-compact-flow
 
 # Run the base's, the grade's and the compact's flow checks, side by side in CI

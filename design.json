@@ -73,7 +73,7 @@
    "+test=cwlen +seed=4",
    "+test=r3 +seed=5",
    "+test=config +seed=6",
-   "+test=resets +seed=7",
+   "+test=resets +seed=7 +cfg_period_ns=5.037",
    "+test=drain,cuts,cut_waits +seed=8",
    "+test=tables +seed=9",
    "+test=repeat,pad_starts,cut_apriori +seed=10",

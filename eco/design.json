@@ -73,7 +73,7 @@
    "+test=cwlen +seed=4",
    "+test=r3,boundary,cut_runs +seed=5",
    "+test=config +seed=6",
-   "+test=resets,scale_timing +seed=7",
+   "+test=resets,scale_timing +seed=7 +cfg_period_ns=5.037",
    "+test=drain,scaling,cuts,cut_waits +seed=8",
    "+test=tables +seed=9",
    "+test=repeat,pad_starts,cut_apriori +seed=10",

@@ -43,7 +43,7 @@ ECO_BENCH_ARGS_apriori := $(BENCH_ARGS_apriori)
 ECO_BENCH_ARGS_cwlen := $(BENCH_ARGS_cwlen)
 ECO_BENCH_ARGS_r3_boundary_cut_runs := +test=r3,boundary,cut_runs +seed=5
 ECO_BENCH_ARGS_config := $(BENCH_ARGS_config)
-ECO_BENCH_ARGS_resets_scale := +test=resets,scale_timing +seed=7
+ECO_BENCH_ARGS_resets_scale := +test=resets,scale_timing +seed=7 +cfg_period_ns=5.037
 ECO_BENCH_ARGS_drain_scaling_cuts_waits := +test=drain,scaling,cuts,cut_waits +seed=8
 ECO_BENCH_ARGS_tables := $(BENCH_ARGS_tables)
 ECO_BENCH_ARGS_repeat_pad_starts_cut_apriori := $(BENCH_ARGS_repeat_pad_starts_cut_apriori)

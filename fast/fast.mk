@@ -89,11 +89,11 @@ $(FAST_START_TB): tb/sector_start_tb.sv
 	@mv $@.new $@
 	@echo "fast: wrote $@ with clk_det at $(FAST_PERIOD_NS) ns"
 
-$(FAST_START_BINARY): $(FAST_START_TB) tb/sova_cfg_checker.sv $(FAST_RTL_LIST)
+$(FAST_START_BINARY): $(FAST_START_TB) tb/sova_cfg_checker.sv $(FAST_DIR)/cut/src/files.f
 	@command -v verilator > /dev/null || { echo "fast-start-bench: verilator not found"; exit 1; }
 	@echo "building $(START_TOP) on the grade's RTL at $(FAST_PERIOD_NS) ns"
 	@verilator --binary --timing -Wno-fatal --assert --top-module $(START_TOP) \
-	  -f $(FAST_RTL_LIST) $(sort $(wildcard $(FAST_SRC)/sim/*.sv)) tb/sova_cfg_checker.sv $(FAST_START_TB) \
+	  -f $(FAST_DIR)/cut/src/files.f $$(ls $(FAST_DIR)/cut/src/sim/*.sv) tb/sova_cfg_checker.sv $(FAST_START_TB) \
 	  -Mdir $(FAST_START_DIR)/verilator -o $(START_TOP) -j $(THREADS) > $(FAST_START_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(FAST_START_DIR)/build.log; exit 1; }
 

@@ -23,7 +23,7 @@ BENCH_ARGS_apriori := +test=apriori +seed=3
 BENCH_ARGS_cwlen := +test=cwlen +seed=4
 BENCH_ARGS_r3 := +test=r3 +seed=5
 BENCH_ARGS_config := +test=config +seed=6
-BENCH_ARGS_resets := +test=resets +seed=7
+BENCH_ARGS_resets := +test=resets +seed=7 +cfg_period_ns=5.037
 BENCH_ARGS_drain_cuts_waits := +test=drain,cuts,cut_waits +seed=8
 BENCH_ARGS_tables := +test=tables +seed=9
 BENCH_ARGS_repeat_pad_starts_cut_apriori := +test=repeat,pad_starts,cut_apriori +seed=10

@@ -5,8 +5,6 @@
 #   make start-bench        every run on the base, fixed, ECO and compact RTL
 #   make start-bench-early  the sector 4 write one cycle early, which must fail
 #   make start-bench-late   the sector 2 commit one cycle late, which must fail
-# With START_PATCHES=eco/cut.patch each variant's RTL is patched first, in
-# its own folder under build/start-patched.
 
 ifndef FIX_RTL_LIST
 $(error tests/start.mk: FIX_RTL_LIST is not set, include eco/fix.mk first)
@@ -24,55 +22,31 @@ START_SEED := 3
 START_THREADS ?= 4
 START_VARIANTS := base fix eco compact
 START_EARLY_VARIANTS := base eco
-START_PATCHES ?=
 
 # One run per test, each from reset
 START_TESTS := start edges cut_ready cut_rebuild cut_apriori restart
 
-# Runs that fail without the cut fix: the detector takes no step while a
-# cutting pair waits, so it hangs once the wait depends on the cut sector's
-# outputs leaving. They run and are reported, but do not fail the target.
-START_MISSES := $(if $(filter eco/cut.patch,$(START_PATCHES)),,cut_rebuild cut_apriori)
+# Runs that fail on the base as frozen, which lacks the cut fix: the detector
+# takes no step while a cutting pair waits, so it hangs once the wait depends
+# on the cut sector's outputs leaving. They run and are reported, but do not
+# fail the target.
+START_MISSES := base:cut_rebuild base:cut_apriori
 
 START_LIST_base := rtl/files.f
 START_LIST_fix := $(FIX_RTL_LIST)
 START_LIST_eco := $(ECO_RTL_LIST)
-START_LIST_compact := $(COMPACT_RTL_LIST)
+START_LIST_compact := $(COMPACT_DIR)/cut/src/files.f
 START_MODELS_base := sim
 START_MODELS_fix := $(FIX_SRC)/sim
 START_MODELS_eco := $(ECO_SRC)/sim
-START_MODELS_compact := $(COMPACT_SRC)/sim
+START_MODELS_compact := $(COMPACT_DIR)/cut/src/sim
 START_ARGS_base := +cases=tests/cases
 START_ARGS_fix := +cases=tests/cases
 START_ARGS_eco := +revision=eco +cases=tests/cases/eco
 START_ARGS_compact := +cases=tests/cases
 START_INPUTS_base := $(shell cat rtl/files.f) $(wildcard sim/*.sv)
 
-# Patch a copy of each variant's RTL and models
-ifneq ($(strip $(START_PATCHES)),)
-START_DIR := build/start-patched
-start_origin = $(if $(filter base,$(1)),.,$(patsubst %/sim,%,$(START_MODELS_$(1))))
-
-define start_patch
-$(START_DIR)/$(1)/src/files.f: $(START_LIST_$(1)) $(START_PATCHES) $(START_INPUTS_$(1))
-	@echo "start: patching a copy of the $(1) RTL in $(START_DIR)/$(1)/src"
-	@rm -rf $(START_DIR)/$(1)/src && mkdir -p $(START_DIR)/$(1)/src
-	@cp -r $(call start_origin,$(1))/rtl $(call start_origin,$(1))/sim $(START_DIR)/$(1)/src/
-	@for patch in $(START_PATCHES); do \
-	    echo "start: applying $$$$patch"; \
-	    patch -d $(START_DIR)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$$$patch \
-	        || { echo "start: $$$$patch does not apply to the $(1) RTL"; exit 1; }; \
-	done
-	@sed 's|^\([[:space:]]*\)[^[:space:]]*rtl/|\1$(START_DIR)/$(1)/src/rtl/|' $(START_DIR)/$(1)/src/rtl/files.f > $$@
-endef
-
-$(foreach variant,$(START_VARIANTS),$(eval $(call start_patch,$(variant))))
-$(foreach variant,$(START_VARIANTS),$(eval START_INPUTS_$(variant) :=))
-$(foreach variant,$(START_VARIANTS),$(eval START_MODELS_$(variant) := $(START_DIR)/$(variant)/src/sim))
-$(foreach variant,$(START_VARIANTS),$(eval START_LIST_$(variant) := $(START_DIR)/$(variant)/src/files.f))
-else
 START_DIR := build/start
-endif
 
 start_space := $(subst ,, )
 start_binary = $(START_DIR)/$(1)/verilator/$(START_TOP)
@@ -113,7 +87,7 @@ start-bench: $(foreach variant,$(START_VARIANTS),$(call start_binary,$(variant))
 	    millis=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    last=$$(grep -v '^- ' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
 	    if [ $$status -ne 0 ]; then last="exit status $$status, $$last"; fi; \
-	    case " $(START_MISSES) " in *" $$test "*) miss=1 ;; *) miss=0 ;; esac; \
+	    case " $(START_MISSES) " in *" $$variant:$$test "*) miss=1 ;; *) miss=0 ;; esac; \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	      if [ $$miss -eq 1 ]; then \
 	        echo "  UNEXPECTED pass of a listed miss in $$millis ms"; \
