@@ -163,10 +163,13 @@ Register request and ``rst_det_n``     An access that the ``clk_det`` side perfo
                                        access not yet performed waits and is performed in the first
                                        ``clk_det`` cycle after the reset, on the reset values. Either
                                        way it is performed exactly once, and ``cfg_ack`` rises once.
-Register request cut by ``rst_cfg_n``  The request is abandoned and no acknowledge is given. A write took
-                                       effect if the request level had reached the ``clk_det`` side before
-                                       the reset, which depends on the phase of the two clocks. Read the
-                                       register back to find out.
+Register request cut by ``rst_cfg_n``  The request is abandoned. A write took effect if the request level
+                                       had reached the ``clk_det`` side before the reset, which depends on
+                                       the phase of the two clocks. Read the register back to find out.
+                                       ``cfg_ack`` can still rise at the first two ``clk_cfg`` edges after
+                                       ``rst_cfg_n`` falls, for a write already performed, because the
+                                       port's reset passes a two-flop synchronizer. No later acknowledge
+                                       is given.
 =====================================  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset: the stream
@@ -261,8 +264,11 @@ next commit.
 
 The branch-metric table has two copies. A commit starts a rebuild of the copy
 that is not in use, which takes at most 64 ``clk_det`` cycles once that copy
-is free. A copy is free once the last output of the sectors that used it has
-left the output stage. At the next sector's first pair the rebuilt copy
+is free. A copy is free once a step of the other copy has left the output
+stage. Pad steps carry the copy that is active while they run, so after a
+pad run the previous sector's copy becomes free only when the first output
+of a sector on the other copy leaves, about 140 cycles after that sector
+starts. At the next sector's first pair the rebuilt copy
 becomes active. If the rebuild has not finished by then, that pair waits in
 the input buffer (``smp_ready`` falls once the buffer is full) until it has.
 A commit during a rebuild restarts the rebuild with the newly committed

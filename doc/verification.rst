@@ -39,8 +39,9 @@ Testbench
 ---------
 
 The testbench instantiates the detector once, with ``clk_det`` at the period
-given by ``+period_ns`` (1.111 ns) and ``clk_cfg`` at 5 ns, at a phase that
-the seed sets. ``+test`` selects the case and the stimulus, and ``+seed``
+given by ``+period_ns`` (1.111 ns) and ``clk_cfg`` at the period given by
+``+cfg_period_ns`` (5 ns), at a phase that the seed sets. Every run prints
+where ``clk_cfg`` first rises against ``clk_det``. ``+test`` selects the case and the stimulus, and ``+seed``
 seeds the random gaps, back-pressure and register-port hold times. A run
 passes when its last line is ``BENCH PASS``. It stops at the tenth error with
 ``BENCH FAIL`` and the first error.
@@ -73,13 +74,16 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
      - as ``cwlen``
      - table writes and commits in mid-sector, a restarted rebuild, both predictor taps,
        coloured noise (R5)
-   * - ``+test=resets +seed=7``
-     - reset values and write masks of all 64 addresses, two short sectors
+   * - ``+test=resets +seed=7 +cfg_period_ns=5.037``
+     - reset values and write masks of all 64 addresses, two short sectors; ``clk_cfg``
+       at 5.037 ns, so that the sweeps meet ``clk_det`` at every phase
      - ``rst_det_n`` in mid-traffic after a committed write, ``rst_cfg_n`` in mid-traffic
        and across a read, an access in the first cycle after each reset, ``rst_det_n``
        at 20 phases of a read and of a write and released at 20 phases of a waiting
        request, each access acknowledged exactly once with the value of its time (R4, R6,
-       R15); table writes without a commit start no rebuild (R17)
+       R15); table writes without a commit start no rebuild (R17); ``rst_cfg_n`` at 20
+       points of a ``CW_LEN`` write (and of a ``CTRL[1]`` write in the ECO revision),
+       judged by reading the register back
    * - ``+test=drain,cuts +seed=8``
      - two cases in turn, as ``cwlen``
      - ``drain``: a full pad run with idle input, a first pair without ``smp_first``,
@@ -375,7 +379,8 @@ Requests that meet
 ------------------
 
 Each row of the interface's tables of requests that meet is reached by these
-tests. Base runs are those above, ECO runs those under ECO revision.
+tests. Base runs are those above, ECO runs those under ECO revision, and the
+sector-start runs those of the sector-start bench below.
 
 =====================================  =====================================================
 Row                                    Reached by
@@ -384,50 +389,116 @@ Register read during traffic           ``tables``, which reads back every write 
                                        input running; a counter's value between request and
                                        acknowledge is not checked
 Configuration write in mid-sector      ``config``, ``cwlen``, ``apriori``, ``cuts``
-``CTRL`` write performed in the        sector-start bench, sector 4, and its early run
+``CTRL`` write performed in the        sector-start ``start``, sector 4, and its early run
 cycle of a sector's first pair
 Table write without a commit           ``resets`` (staging check), ``commit`` (a write staged
                                        after a commit)
 Table write between a commit and the   ``commit`` (``PRED1`` staged while the commit waits)
 start of its rebuild
-Commit during a rebuild                ``commit`` (second commit), whose landing inside the
-                                       rebuild is not confirmed, see below
-Commit with the free copy still in     ``commit`` (commit just after a swap), ``tables``
-use by a sector's outputs
+Commit during a rebuild                ``commit`` (second commit); sector-start ``restart``
+                                       shows by probe that it is performed while the rebuild
+                                       runs
+Commit performed beside a sector's     sector-start ``edges``: in the take cycle and one
+first pair leaving the buffer          cycle before (the next sector takes the new set), two
+                                       cycles before (the pair waits for the rebuild), and
+                                       ``start-bench-late``
+Commit with the free copy still in     ``commit`` (commit just after a swap), ``tables``,
+use by a sector's outputs              ``cut_waits``; ``STATUS`` followed from each commit
+                                       of ``commit`` and ``tables``
 Two commits before a sector starts     ``config`` (two commits before sector 1)
 Two writes before a sector starts      ``cuts`` (two writes each to ``CW_LEN`` and ``CTRL``)
-Write to ``CLEAR`` and a count in      not reached, because no case writes ``CLEAR``
-one cycle
+Write to ``CLEAR`` and a count in      sector-start ``edges``: one cycle before, in and one
+one cycle                              cycle after a codeword end, a sector end and an error
+                                       update; ``drain`` writes ``CLEAR`` alone, a bit at a
+                                       time, and checks the counts since
 Back-to-back sectors                   ``workload`` and most other cases
 Sector end with idle input             ``drain``, ``backpressure``, ``ends``, ``start``
-Next sector's samples wait for their   ``repeat``; sector-start bench, sectors 1, 2 and 4
+Next sector's samples wait for their   ``repeat``; sector-start ``start``, sectors 1, 2 and 4
 a priori LLRs after a sector end
-A sector starts during pad steps       not reached, because the testbench offers a first pair
-                                       only with no pad run or after a full one, and the
-                                       number of pad steps before it would have to be
-                                       predicted for the model
-``smp_first`` inside a sector          ``cuts``
+A sector starts during pad steps       ``pad_starts``
+``smp_first`` inside a sector          ``cuts``; a commit, ``CW_LEN`` and ``CTRL`` taking
+                                       effect at a cutting pair: sector-start ``cut_ready``
+                                       and ``cut_rebuild``
+Cutting first pair that waits          ``cut_waits``, ``cuts``; sector-start ``cut_rebuild``
+A priori pairs held for a cut sector   ``cut_apriori``; sector-start ``cut_apriori`` (drop
+                                       seen by probe)
 ECO, write in mid-sector               ECO ``scaling``, ``cuts``
 ECO, two writes before a sector        ECO ``cuts`` (``CTRL`` 3, then 1)
 starts
-ECO, back-to-back sectors with         ECO ``scaling``; sector-start bench, sectors 4 and 5
+ECO, back-to-back sectors with         ECO ``scaling``; sector-start ``start``, sectors 4 and 5
 different values
-ECO, sector end with idle input, or    ECO ``scaling`` (full pad run), sector-start bench,
+ECO, sector end with idle input, or    ECO ``scaling`` (full pad run), sector-start ``start``,
 waiting for a priori LLRs              sector 2
 ECO, register request and              ECO ``scale_timing``
 ``rst_det_n``
-ECO, register request cut by           not reached for ``CTRL[1]``: ``resets`` cuts a read of
-``rst_cfg_n``                          ``ID`` only, and the outcome of a cut write depends on
-                                       the clock phase
+ECO, register request cut by           ECO ``resets``: ``rst_cfg_n`` at 20 points of a
+``rst_cfg_n``                          ``CTRL[1]`` write, read back
+Register request cut by ``rst_cfg_n``  ``resets``: 20 points of a ``CW_LEN`` write at
+                                       ``clk_cfg`` 5.037 ns, read back; where the outcome
+                                       depends on the clock phase either value is accepted
 =====================================  =====================================================
+
+Sector-start bench runs
+-----------------------
+
+``make start-bench`` plays six runs of the sector-start bench on the base,
+the fixed base, the ECO revision and the compact. The bench predicts the
+``clk_det`` cycle that performs a register write from the edge times of both
+clocks, releases a sample pair against it and checks the cycle at the write
+strobe.
+
+==============  ====================================================================
+Run             Covers
+==============  ====================================================================
+``start``       ``CTRL`` writes at held and taken first pairs (R21, R22)
+``edges``       ``TABLE_COMMIT`` performed in the take cycle of a first pair, one and
+                two cycles before it (V4); ``CLEAR`` one cycle before, in and after a
+                codeword end, a sector end and an error-energy update (V5)
+``cut_ready``   a commit, ``CW_LEN`` and ``CTRL`` written in a sector that is cut and
+                taken by the cutting sector without a wait
+``cut_rebuild`` the same, with the cutting pair waiting for a rebuild whose copy the
+                earlier cut sector's outputs hold (V1)
+``cut_apriori`` a priori pairs offered past a cut until the cutting pair is
+                transferred, dropped (V2)
+``restart``     the ``commit`` case, its second commit performed while the rebuild
+                runs (probe of the rebuild's running flag)
+==============  ====================================================================
+
+On the base as frozen ``cut_rebuild`` and ``cut_apriori`` are listed misses:
+the detector takes no step while the cutting pair waits, and the bench's
+progress check ends the run after 4,000 cycles without a transfer. The model
+runs no pad steps after a cut sector in this case's vectors, so the bench
+holds the cutting sector's first a priori pair until the pad steps fill
+whole 32-step epochs, after which the outputs are those without pad steps.
+``make start-bench-late`` makes sector 2's first pair one cycle late against
+its commit and must fail the V4 output check at pair 256.
+
+Limits
+------
+
+``make limits`` runs a second testbench, ``limits_tb``, on the base, the fixed
+base and the ECO revision's RTL. It preloads ``CW_COUNT`` and ``SEC_COUNT``
+just below 2^32 inside the register file and checks the LO and HI reads
+before, across and after the wrap, with the detector idle and in traffic.
+With all taps 0 it plays sectors of sample -128 of 131,071, 131,072, 131,200
+and 64 pairs, which must give ``ERR`` values of FFFF8000, FFFFFFFF, FFFFFFFF
+and 00200000. Because the preload and the timing of the reads use names
+inside the design, the bench runs on RTL only.
+
+``make windows`` writes the model's workload, cwlen, apriori and cuts vectors
+at ``WINDOW_BITS`` 20 and 48 and plays them with the sign-off plusargs on a
+copy of each revision's testbench whose detector takes the window and whose
+latency bound is 140 cycles plus one per two window bits above 32. The
+sign-off bench itself sets no parameter. The largest latency measured is 139
+cycles at both windows, within the interface's 140 as well. On the base as
+frozen the cuts run fails on ``ERR`` (R28), as at window 32, and is listed as
+a miss.
 
 What is not verified
 --------------------
 
-* Only the default ``WINDOW_BITS`` of 32 is simulated at the top level (the
-  vectors were 46 before the fixes of R13 to R17 moved the window back to its
-  planned value). ``gen_cases.py --window N`` writes vectors for other window
-  sizes, but no run uses them.
+* Windows 20 and 48 are simulated on four cases in Verilator only. The other
+  cases, the four-state runs and sign-off use 32.
 * No vector shows whether the tracker of end entry 2 is compared at
   ``WINDOW_BITS``/2 - 1 steps or one more, because paths merge well within
   the window in every case. Only the RTL's code and the model's follow the
@@ -439,20 +510,27 @@ What is not verified
 * The testbench holds ``scan_en`` at 0 and checks ``scan_out`` only for
   unknown values. Scan shift is simulated on the final netlist by the
   project's own scan-shift check (see Sign-off scripts below), not on the RTL.
-* No run writes ``CLEAR``. Its clear logic is reached only through reset.
-* No sector starts during a pad run, so the rule that its outputs are those of
-  the model with the same number of pad steps is not run.
-* Of the settings that a sector takes at its first pair, only ``CTRL`` is run
-  taking effect at a sector that cuts another. A commit or a ``CW_LEN`` write
-  reaches a sector that follows a pair with ``smp_last`` in every case.
-* The counters are not run to their wrap at 2^32, and the error energy is not
-  run to its saturation.
-* ``STATUS`` is read only after pad runs, at the end of a case and around
-  the staging check, so its rebuild bits are not checked while a rebuild
-  runs, and no run confirms that the second commit of ``commit`` lands during
-  the rebuild it is meant to restart (the outputs are the same either way).
-* ``clk_det`` runs only at 1.111 ns and ``clk_cfg`` only at 5 ns, and one
-  phase between them is used in each run.
+* The wrap and the saturation are run by ``make limits`` on RTL in Verilator
+  only, outside sign-off's coverage, so the saturation branch stays untaken
+  there. The HI halves of the counters are 0 around every ``CLEAR``, so only
+  ``ERR_HI`` shows that a clear keeps a captured half.
+* The pad counts before the two rebuild waits of ``cut_waits`` (140 and 150)
+  and the ``ext_ready``-low start of ``pad_starts`` (76) were counted by the
+  bench on the fixed RTL and reasoned afterwards, not derived beforehand. In
+  ``cuts`` and some starts of ``pad_starts`` the outputs do not depend on the
+  count, so only the bench's count at the ports pins it. ``apr_ready`` low in
+  the drop cycle and ``STATUS[4]`` during the pad steps of a cut are not
+  checked at the ports.
+* A commit made just after a sector start that follows a pad run keeps the
+  rebuild busy until that sector's first output leaves, about 150 cycles,
+  because the pad steps carry the earlier copy. The interface stated it
+  loosely until release 1.4 and now states the rule that the RTL and the
+  specification follow. The bench's opt-in check ``+commit_after_pad``
+  still encodes the earlier statement and fails on every revision; it is in
+  no run list.
+* In the ``rst_cfg_n`` sweeps either value is accepted between the two bounds
+  (7 to 9 of 20 points), and an acknowledge at the first two ``clk_cfg``
+  edges of the reset is accepted for a write that landed.
 * The runs here simulate the RTL with the project's macro models. Runs on the
   synthesized and final netlists belong to sign-off and are not reported here.
 * The detector's error rate against a max-log-MAP detector is measured on the
