@@ -81,7 +81,7 @@ compact-check: $(COMPACT_RTL_LIST)
 compact-equivalence: $(COMPACT_RTL_LIST)
 	+$(COMPACT_MAKE) equivalence
 
-compact-early: $(COMPACT_RTL_LIST)
+compact-early: $(COMPACT_RTL_LIST) $(COMPACT_DIR)/cut/src/files.f
 	+$(COMPACT_MAKE) early
 
 # Reset the compact's RTL in four states, as the base's own check does

@@ -67,7 +67,7 @@ fast-check: $(FAST_RTL_LIST)
 fast-equivalence: $(FAST_RTL_LIST)
 	+$(FAST_MAKE) equivalence
 
-fast-early: $(FAST_RTL_LIST)
+fast-early: $(FAST_RTL_LIST) $(FAST_DIR)/cut/src/files.f
 	+$(FAST_MAKE) early
 
 # Reset the grade's RTL in four states, as the base's own check does
