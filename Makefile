@@ -315,12 +315,14 @@ ci-compact-flow:
 	$(MAKE) compact-equivalence
 	$(MAKE) compact-early
 
-# Compare the routed databases of the released revisions with release 1.3
-# The base, the fixed base, the ECO revision, the grade and the compact must
+# Compare the routed databases that release 1.4 leaves unchanged with release 1.3
+# The base and the grade's and the compact's databases built from RTL must
 # rebuild as released: their final DEFs, header lines left out, against the
-# digests recorded at 391439d. The first four equal release 1.2's.
+# digests recorded at 391439d. The fixed base, the ECO revision and the cut
+# fix's ECOs of the grade and the compact are new, and their digests are
+# printed.
 check-released:
-	scripts/def_digests.sh build runs/release-1.3-defs.sha256
+	scripts/def_digests.sh build runs/release-1.3-defs.sha256 base,fast,compact
 
 # Draw the placed layout
 picture: $(BUILD)/placed.png
@@ -361,7 +363,7 @@ SIGNOFF_JOBS ?= 5
 
 # The base as frozen keeps the open rows of signoff/pending, so it is run
 # without the release bars and passes when it ends SIGNOFF OPEN.
-signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-final compact-final
+signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-cut-final compact-cut-final
 	@mkdir -p build/signoff; \
 	failed=0; \
 	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" -j $(SIGNOFF_JOBS) > $$log 2>&1; }; \
@@ -386,8 +388,10 @@ signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-f
 	$(MAKE) --no-print-directory own-checks-compact || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory start-bench || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fast-start-bench || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory limits || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory windows || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-released || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 13 steps failed"; \
+	echo "signoff: $$failed of 15 steps failed"; \
 	test $$failed -eq 0
 
 clean:
