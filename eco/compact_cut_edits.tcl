@@ -27,8 +27,7 @@ eco_cell {cut_split_23} OR2x2_ASAP7_75t_SL 137.430 34.290
 eco_cell {cut_split_24} AO32x1_ASAP7_75t_SL 149.310 39.690
 eco_cell {cut_split_25} INVx2_ASAP7_75t_R 149.202 41.310
 eco_cell {cut_split_26} AND2x2_ASAP7_75t_SL 148.176 49.950
-eco_cell {cut_split_27} AO32x1_ASAP7_75t_SL 149.310 39.690
-eco_cell {cut_gate_28} AND3x1_ASAP7_75t_R 115.128 53.730
+eco_cell {cut_gate_27} AND3x1_ASAP7_75t_R 115.128 53.730
 eco_net {cut_net_apr_ready_9}
 eco_net {cut_net_copy_15}
 eco_net {cut_net_copy_16}
@@ -37,7 +36,7 @@ eco_net {cut_net_gate_10}
 eco_net {cut_net_gate_11}
 eco_net {cut_net_gate_17}
 eco_net {cut_net_gate_2}
-eco_net {cut_net_gate_29}
+eco_net {cut_net_gate_28}
 eco_net {cut_net_gate_4}
 eco_net {cut_net_gate_5}
 eco_net {cut_net_gate_6}
@@ -57,7 +56,6 @@ eco_net {cut_net_split_24}
 eco_net {cut_net_split_25}
 eco_net {cut_net_split_26}
 eco_net {cut_net_split_27}
-eco_net {cut_net_split_28}
 eco_connect {cut_gate_1} {A} {_006691_}
 eco_connect {cut_gate_1} {B} {_000965_}
 eco_connect {cut_gate_1} {C} {_006749_}
@@ -106,8 +104,8 @@ eco_connect {cut_split_12} {A} {_029290_}
 eco_connect {cut_split_12} {B} {net3021}
 eco_connect {cut_split_12} {C} {cut_net_split_12}
 eco_connect {cut_split_12} {Y} {cut_net_split_13}
-eco_connect {_070940_} {B2} {cut_net_split_13}
 eco_connect {_070940_} {B1} {cut_net_split_13}
+eco_connect {_070940_} {B2} {cut_net_split_13}
 eco_connect {cut_split_13} {A} {cut_net_gate_11}
 eco_connect {cut_split_13} {Y} {cut_net_split_14}
 eco_connect {_070940_} {A1} {cut_net_split_14}
@@ -148,7 +146,7 @@ eco_connect {_076313_} {A} {cut_net_split_24}
 eco_connect {cut_split_24} {A1} {_011876_}
 eco_connect {cut_split_24} {A2} {_029391_}
 eco_connect {cut_split_24} {A3} {_011873_}
-eco_connect {cut_split_24} {B1} {_036367_}
+eco_connect {cut_split_24} {B1} {cut_net_split_24}
 eco_connect {cut_split_24} {B2} {cut_net_split_24}
 eco_connect {cut_split_24} {Y} {cut_net_split_25}
 eco_connect {cut_split_25} {A} {cut_net_split_25}
@@ -167,21 +165,14 @@ eco_connect {cut_split_26} {Y} {cut_net_split_27}
 eco_connect {_076332_} {A} {cut_net_split_27}
 eco_connect {_076325_} {A} {cut_net_split_27}
 eco_connect {rebuffer4050} {A} {cut_net_split_27}
-eco_connect {cut_split_27} {A1} {_011876_}
-eco_connect {cut_split_27} {A2} {_029391_}
-eco_connect {cut_split_27} {A3} {_011873_}
-eco_connect {cut_split_27} {B1} {cut_net_split_24}
-eco_connect {cut_split_27} {B2} {_036367_}
-eco_connect {cut_split_27} {Y} {cut_net_split_28}
 eco_connect {rebuffer1623} {A} {cut_net_split_23}
 eco_connect {_076116_} {A} {cut_net_split_23}
 eco_connect {_070851_} {A} {cut_net_split_22}
 eco_connect {_079723_} {A} {cut_net_split_22}
 eco_connect {load_slew3916} {A} {cut_net_split_21}
-eco_connect {cut_gate_28} {A} {cut_net_gate_1}
-eco_connect {cut_gate_28} {B} {_028931_}
-eco_connect {cut_gate_28} {C} {_006682_}
-eco_connect {cut_gate_28} {Y} {cut_net_gate_29}
-eco_connect {u_input.cut_dropped_q$_SDFF_PP0_} {D} {cut_net_gate_29}
+eco_connect {cut_gate_27} {A} {cut_net_gate_1}
+eco_connect {cut_gate_27} {B} {_028931_}
+eco_connect {cut_gate_27} {C} {_006682_}
+eco_connect {cut_gate_27} {Y} {cut_net_gate_28}
+eco_connect {u_input.cut_dropped_q$_SDFF_PP0_} {D} {cut_net_gate_28}
 eco_remove {_070093_}
-eco_remove {cut_split_27}

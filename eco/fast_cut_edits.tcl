@@ -21,16 +21,15 @@ eco_cell {cut_gate_17} AND2x2_ASAP7_75t_R 148.662 52.380
 eco_cell {cut_split_18} INVx1_ASAP7_75t_R 153.792 44.820
 eco_cell {cut_split_19} AO32x1_ASAP7_75t_R 151.254 45.360
 eco_cell {cut_split_20} INVx1_ASAP7_75t_R 150.174 46.170
-eco_cell {cut_split_21} AO32x1_ASAP7_75t_R 151.254 45.360
-eco_cell {cut_split_22} INVx1_ASAP7_75t_R 151.578 44.820
-eco_cell {cut_split_23} AO21x2_ASAP7_75t_L 151.200 44.820
-eco_cell {cut_split_24} AO21x2_ASAP7_75t_R 166.374 32.130
-eco_cell {cut_split_25} OR3x1_ASAP7_75t_R 167.400 31.050
-eco_cell {cut_split_26} INVx2_ASAP7_75t_SL 167.130 31.050
-eco_cell {cut_split_27} AND2x2_ASAP7_75t_R 164.754 45.900
-eco_cell {cut_split_28} INVx3_ASAP7_75t_R 167.022 47.520
-eco_cell {cut_split_29} OR2x2_ASAP7_75t_R 165.240 47.520
-eco_cell {cut_gate_30} AND3x1_ASAP7_75t_R 148.662 52.380
+eco_cell {cut_split_21} INVx1_ASAP7_75t_R 151.578 44.820
+eco_cell {cut_split_22} AO21x2_ASAP7_75t_L 151.200 44.820
+eco_cell {cut_split_23} AO21x2_ASAP7_75t_R 166.374 32.130
+eco_cell {cut_split_24} OR3x1_ASAP7_75t_R 167.400 31.050
+eco_cell {cut_split_25} INVx2_ASAP7_75t_SL 167.130 31.050
+eco_cell {cut_split_26} AND2x2_ASAP7_75t_R 164.754 45.900
+eco_cell {cut_split_27} INVx3_ASAP7_75t_R 167.022 47.520
+eco_cell {cut_split_28} OR2x2_ASAP7_75t_R 165.240 47.520
+eco_cell {cut_gate_29} AND3x1_ASAP7_75t_R 148.662 52.380
 eco_net {cut_net_apr_ready_9}
 eco_net {cut_net_copy_16}
 eco_net {cut_net_copy_17}
@@ -39,7 +38,7 @@ eco_net {cut_net_gate_10}
 eco_net {cut_net_gate_11}
 eco_net {cut_net_gate_18}
 eco_net {cut_net_gate_2}
-eco_net {cut_net_gate_31}
+eco_net {cut_net_gate_30}
 eco_net {cut_net_gate_4}
 eco_net {cut_net_gate_5}
 eco_net {cut_net_gate_6}
@@ -61,7 +60,6 @@ eco_net {cut_net_split_26}
 eco_net {cut_net_split_27}
 eco_net {cut_net_split_28}
 eco_net {cut_net_split_29}
-eco_net {cut_net_split_30}
 eco_connect {cut_gate_1} {A} {_006691_}
 eco_connect {cut_gate_1} {B} {_000965_}
 eco_connect {cut_gate_1} {C} {_006749_}
@@ -119,8 +117,8 @@ eco_connect {cut_split_13} {C} {net6218}
 eco_connect {cut_split_13} {Y} {cut_net_split_14}
 eco_connect {cut_split_14} {A} {cut_net_split_14}
 eco_connect {cut_split_14} {Y} {cut_net_split_15}
-eco_connect {_073795_} {B2} {cut_net_split_15}
 eco_connect {_073795_} {B1} {cut_net_split_15}
+eco_connect {_073795_} {B2} {cut_net_split_15}
 eco_connect {cut_copy_15} {A} {_006762_}
 eco_connect {cut_copy_15} {B} {net2448}
 eco_connect {cut_copy_15} {Y} {cut_net_copy_16}
@@ -134,7 +132,7 @@ eco_connect {cut_gate_17} {B} {cut_net_gate_2}
 eco_connect {cut_gate_17} {Y} {cut_net_gate_18}
 eco_connect {cut_split_18} {A} {cut_net_gate_18}
 eco_connect {cut_split_18} {Y} {cut_net_split_19}
-eco_connect {cut_split_19} {A1} {_016923_}
+eco_connect {cut_split_19} {A1} {cut_net_split_19}
 eco_connect {cut_split_19} {A2} {net1409}
 eco_connect {cut_split_19} {A3} {cut_net_gate_10}
 eco_connect {cut_split_19} {B1} {cut_net_split_19}
@@ -147,64 +145,57 @@ eco_connect {cut_split_20} {Y} {cut_net_split_21}
 eco_connect {_073610_} {C} {cut_net_split_21}
 eco_connect {_073582_} {B} {cut_net_split_21}
 eco_connect {cut_copy_16} {A2} {cut_net_split_20}
-eco_connect {cut_split_21} {A1} {cut_net_split_19}
-eco_connect {cut_split_21} {A2} {net1409}
-eco_connect {cut_split_21} {A3} {cut_net_gate_10}
-eco_connect {cut_split_21} {B1} {_016923_}
-eco_connect {cut_split_21} {B2} {_026259_}
+eco_connect {cut_split_21} {A} {cut_net_split_19}
 eco_connect {cut_split_21} {Y} {cut_net_split_22}
-eco_connect {cut_split_22} {A} {cut_net_split_19}
+eco_connect {cut_split_22} {A1} {cut_net_split_22}
+eco_connect {cut_split_22} {A2} {net5808}
+eco_connect {cut_split_22} {B} {_024148_}
 eco_connect {cut_split_22} {Y} {cut_net_split_23}
-eco_connect {cut_split_23} {A1} {cut_net_split_23}
-eco_connect {cut_split_23} {A2} {net5808}
-eco_connect {cut_split_23} {B} {_024148_}
+eco_connect {rebuffer1674} {A} {cut_net_split_23}
+eco_connect {cut_split_23} {A1} {net4842}
+eco_connect {cut_split_23} {A2} {net4841}
+eco_connect {cut_split_23} {B} {cut_net_split_23}
 eco_connect {cut_split_23} {Y} {cut_net_split_24}
-eco_connect {rebuffer1674} {A} {cut_net_split_24}
-eco_connect {cut_split_24} {A1} {net4842}
-eco_connect {cut_split_24} {A2} {net4841}
+eco_connect {rebuffer4196} {A} {cut_net_split_24}
+eco_connect {_086966_} {B2} {cut_net_split_24}
+eco_connect {_084996_} {A} {cut_net_split_24}
+eco_connect {_084995_} {A2} {cut_net_split_24}
+eco_connect {_084994_} {A2} {cut_net_split_24}
+eco_connect {cut_split_24} {A} {_015584_}
 eco_connect {cut_split_24} {B} {cut_net_split_24}
+eco_connect {cut_split_24} {C} {_006700_}
 eco_connect {cut_split_24} {Y} {cut_net_split_25}
-eco_connect {rebuffer4196} {A} {cut_net_split_25}
-eco_connect {_086966_} {B2} {cut_net_split_25}
-eco_connect {_084996_} {A} {cut_net_split_25}
-eco_connect {_084995_} {A2} {cut_net_split_25}
-eco_connect {_084994_} {A2} {cut_net_split_25}
-eco_connect {cut_split_25} {A} {_015584_}
-eco_connect {cut_split_25} {B} {cut_net_split_25}
-eco_connect {cut_split_25} {C} {_006700_}
+eco_connect {cut_split_25} {A} {cut_net_split_25}
 eco_connect {cut_split_25} {Y} {cut_net_split_26}
+eco_connect {_084883_} {A2} {cut_net_split_26}
+eco_connect {u_back.u_monitor.capture_valid_q$_SDFF_PP0_} {D} {cut_net_split_26}
 eco_connect {cut_split_26} {A} {cut_net_split_26}
+eco_connect {cut_split_26} {B} {_015734_}
 eco_connect {cut_split_26} {Y} {cut_net_split_27}
-eco_connect {_084883_} {A2} {cut_net_split_27}
-eco_connect {u_back.u_monitor.capture_valid_q$_SDFF_PP0_} {D} {cut_net_split_27}
-eco_connect {cut_split_27} {A} {cut_net_split_27}
-eco_connect {cut_split_27} {B} {_015734_}
+eco_connect {_084917_} {CI} {cut_net_split_27}
+eco_connect {_086962_} {A2} {cut_net_split_26}
+eco_connect {_087061_} {A1} {cut_net_split_26}
+eco_connect {_084886_} {A1} {cut_net_split_26}
+eco_connect {cut_split_27} {A} {cut_net_split_26}
 eco_connect {cut_split_27} {Y} {cut_net_split_28}
-eco_connect {_084917_} {CI} {cut_net_split_28}
-eco_connect {_086962_} {A2} {cut_net_split_27}
-eco_connect {_087061_} {A1} {cut_net_split_27}
-eco_connect {_084886_} {A1} {cut_net_split_27}
-eco_connect {cut_split_28} {A} {cut_net_split_27}
+eco_connect {rebuffer1953} {A} {cut_net_split_28}
+eco_connect {cut_split_28} {A} {cut_net_split_28}
+eco_connect {cut_split_28} {B} {_015733_}
 eco_connect {cut_split_28} {Y} {cut_net_split_29}
-eco_connect {rebuffer1953} {A} {cut_net_split_29}
-eco_connect {cut_split_29} {A} {cut_net_split_29}
-eco_connect {cut_split_29} {B} {_015733_}
-eco_connect {cut_split_29} {Y} {cut_net_split_30}
-eco_connect {_084921_} {B} {cut_net_split_30}
-eco_connect {_084919_} {A} {cut_net_split_30}
-eco_connect {_084923_} {CI} {cut_net_split_29}
-eco_connect {_086962_} {B3} {cut_net_split_29}
-eco_connect {_086963_} {A3} {cut_net_split_29}
-eco_connect {_086964_} {A3} {cut_net_split_29}
-eco_connect {_086965_} {A} {cut_net_split_29}
-eco_connect {_084882_} {A} {cut_net_split_29}
-eco_connect {_084911_} {A} {cut_net_split_29}
-eco_connect {remap6617} {B} {cut_net_split_24}
-eco_connect {remap6702} {A} {cut_net_split_24}
-eco_connect {cut_gate_30} {A} {cut_net_gate_1}
-eco_connect {cut_gate_30} {B} {net1497}
-eco_connect {cut_gate_30} {C} {_006682_}
-eco_connect {cut_gate_30} {Y} {cut_net_gate_31}
-eco_connect {u_input.cut_dropped_q$_SDFF_PP0_} {D} {cut_net_gate_31}
+eco_connect {_084921_} {B} {cut_net_split_29}
+eco_connect {_084919_} {A} {cut_net_split_29}
+eco_connect {_084923_} {CI} {cut_net_split_28}
+eco_connect {_086962_} {B3} {cut_net_split_28}
+eco_connect {_086963_} {A3} {cut_net_split_28}
+eco_connect {_086964_} {A3} {cut_net_split_28}
+eco_connect {_086965_} {A} {cut_net_split_28}
+eco_connect {_084882_} {A} {cut_net_split_28}
+eco_connect {_084911_} {A} {cut_net_split_28}
+eco_connect {remap6617} {B} {cut_net_split_23}
+eco_connect {remap6702} {A} {cut_net_split_23}
+eco_connect {cut_gate_29} {A} {cut_net_gate_1}
+eco_connect {cut_gate_29} {B} {net1497}
+eco_connect {cut_gate_29} {C} {_006682_}
+eco_connect {cut_gate_29} {Y} {cut_net_gate_30}
+eco_connect {u_input.cut_dropped_q$_SDFF_PP0_} {D} {cut_net_gate_30}
 eco_remove {_073611_}
-eco_remove {cut_split_21}

@@ -695,6 +695,7 @@ def move_loads(plan, old, new, targets):
     """Feed the logic that reaches only the target registers from new in place of old."""
     netlist = plan.netlist
     source = netlist.driver.get(new, ('', ''))[0]
+    done = set()
     for instance, pin in list(netlist.sinks.get(old, [])):
         if instance == source:
             continue
@@ -703,18 +704,26 @@ def move_loads(plan, old, new, targets):
             if instance in targets and pin not in SCAN_PINS:
                 plan.editor.connect(instance, pin, new)
             continue
+
+        # A cell may read the net on several pins, which all move together
+        if instance in done:
+            continue
+        done.add(instance)
+        old_pins = [p for p in netlist.inputs(instance) if netlist.pins[instance][p] == old]
         loads = set()
         for output in netlist.outputs(instance):
             loads |= register_loads(plan, netlist.pins[instance][output])
         if not loads & targets:
             continue
         if loads <= targets:
-            plan.editor.connect(instance, pin, new)
+            for old_pin in old_pins:
+                plan.editor.connect(instance, old_pin, new)
             continue
 
         # Copy a cell shared with other loads and split its fanout in turn
         pins = {p: netlist.pins[instance][p] for p in netlist.inputs(instance)}
-        pins[pin] = new
+        for old_pin in old_pins:
+            pins[old_pin] = new
         outputs = {}
         for output in netlist.outputs(instance):
             outputs[output] = plan.editor.new_net('split')
