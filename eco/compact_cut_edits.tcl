@@ -7,8 +7,8 @@ eco_cell {cut_gate_3} INVx1_ASAP7_75t_R 115.128 53.730
 eco_cell {cut_gate_4} NAND3x1_ASAP7_75t_R 115.128 53.730
 eco_cell {cut_gate_5} INVx1_ASAP7_75t_R 115.128 53.730
 eco_cell {cut_gate_6} NAND3x2_ASAP7_75t_R 135.810 53.190
-eco_cell {cut_gate_7} AND2x2_ASAP7_75t_R 165.402 52.650
-eco_cell {cut_gate_8} AND2x4_ASAP7_75t_R 156.492 52.650
+eco_cell {cut_gate_7} AND2x2_ASAP7_75t_R 154.530 52.740
+eco_cell {cut_gate_8} AND2x2_ASAP7_75t_R 156.492 52.650
 eco_cell {cut_gate_9} OR2x2_ASAP7_75t_R 115.128 53.730
 eco_cell {cut_gate_10} OR2x2_ASAP7_75t_R 115.128 53.730
 eco_cell {cut_split_11} OA211x2_ASAP7_75t_L 125.550 53.730
@@ -28,7 +28,6 @@ eco_cell {cut_split_24} AO32x1_ASAP7_75t_SL 149.310 39.690
 eco_cell {cut_split_25} INVx2_ASAP7_75t_R 149.202 41.310
 eco_cell {cut_split_26} AND2x2_ASAP7_75t_SL 148.176 49.950
 eco_cell {cut_gate_27} AND3x1_ASAP7_75t_R 115.128 53.730
-eco_net {cut_net_apr_ready_9}
 eco_net {cut_net_copy_15}
 eco_net {cut_net_copy_16}
 eco_net {cut_net_gate_1}
@@ -42,6 +41,7 @@ eco_net {cut_net_gate_5}
 eco_net {cut_net_gate_6}
 eco_net {cut_net_gate_7}
 eco_net {cut_net_gate_8}
+eco_net {cut_net_gate_9}
 eco_net {cut_net_q_3}
 eco_net {cut_net_split_12}
 eco_net {cut_net_split_13}
@@ -79,14 +79,15 @@ eco_connect {cut_gate_6} {A} {cut_net_gate_1}
 eco_connect {cut_gate_6} {B} {cut_net_gate_4}
 eco_connect {cut_gate_6} {C} {cut_net_q_3}
 eco_connect {cut_gate_6} {Y} {cut_net_gate_7}
-eco_connect {cut_gate_7} {A} {apr_valid}
+eco_connect {cut_gate_7} {A} {net3021}
 eco_connect {cut_gate_7} {B} {cut_net_gate_7}
 eco_connect {cut_gate_7} {Y} {cut_net_gate_8}
-eco_connect {input3021} {A} {cut_net_gate_8}
-eco_connect {output3068} {Y} {cut_net_apr_ready_9}
-eco_connect {cut_gate_8} {A} {cut_net_apr_ready_9}
+eco_connect {_070928_} {B} {cut_net_gate_8}
+eco_connect {_070899_} {A2} {cut_net_gate_8}
+eco_connect {cut_gate_8} {A} {net3068}
 eco_connect {cut_gate_8} {B} {cut_net_gate_7}
-eco_connect {cut_gate_8} {Y} {apr_ready}
+eco_connect {cut_gate_8} {Y} {cut_net_gate_9}
+eco_connect {output3068} {A} {cut_net_gate_9}
 eco_connect {cut_gate_9} {A} {_006694_}
 eco_connect {cut_gate_9} {B} {cut_net_gate_6}
 eco_connect {cut_gate_9} {Y} {cut_net_gate_10}
@@ -101,7 +102,7 @@ eco_connect {cut_split_11} {B} {net1747}
 eco_connect {cut_split_11} {C} {cut_net_gate_11}
 eco_connect {cut_split_11} {Y} {cut_net_split_12}
 eco_connect {cut_split_12} {A} {_029290_}
-eco_connect {cut_split_12} {B} {net3021}
+eco_connect {cut_split_12} {B} {cut_net_gate_8}
 eco_connect {cut_split_12} {C} {cut_net_split_12}
 eco_connect {cut_split_12} {Y} {cut_net_split_13}
 eco_connect {_070940_} {B1} {cut_net_split_13}

@@ -7,8 +7,8 @@ eco_cell {cut_gate_3} INVx1_ASAP7_75t_R 148.230 56.160
 eco_cell {cut_gate_4} NAND3x1_ASAP7_75t_R 148.230 56.160
 eco_cell {cut_gate_5} INVx1_ASAP7_75t_R 148.230 56.160
 eco_cell {cut_gate_6} NAND3x2_ASAP7_75t_R 164.646 57.645
-eco_cell {cut_gate_7} AND2x2_ASAP7_75t_R 180.846 58.860
-eco_cell {cut_gate_8} AND2x4_ASAP7_75t_R 181.062 59.130
+eco_cell {cut_gate_7} AND2x2_ASAP7_75t_R 180.900 59.130
+eco_cell {cut_gate_8} AND2x2_ASAP7_75t_R 181.062 59.130
 eco_cell {cut_gate_9} OR2x2_ASAP7_75t_R 148.230 56.160
 eco_cell {cut_gate_10} OR2x2_ASAP7_75t_R 148.230 56.160
 eco_cell {cut_split_11} INVx1_ASAP7_75t_R 173.070 58.590
@@ -33,7 +33,6 @@ eco_cell {cut_split_29} INVx1_ASAP7_75t_SL 173.070 50.220
 eco_cell {cut_split_30} AND2x2_ASAP7_75t_SL 173.016 46.710
 eco_cell {cut_split_31} INVx1_ASAP7_75t_SL 164.160 46.440
 eco_cell {cut_gate_32} AND3x1_ASAP7_75t_R 148.230 56.160
-eco_net {cut_net_apr_ready_9}
 eco_net {cut_net_copy_16}
 eco_net {cut_net_copy_17}
 eco_net {cut_net_copy_18}
@@ -49,6 +48,7 @@ eco_net {cut_net_gate_5}
 eco_net {cut_net_gate_6}
 eco_net {cut_net_gate_7}
 eco_net {cut_net_gate_8}
+eco_net {cut_net_gate_9}
 eco_net {cut_net_q_3}
 eco_net {cut_net_split_12}
 eco_net {cut_net_split_13}
@@ -89,14 +89,14 @@ eco_connect {cut_gate_6} {A} {cut_net_gate_1}
 eco_connect {cut_gate_6} {B} {cut_net_gate_4}
 eco_connect {cut_gate_6} {C} {cut_net_q_3}
 eco_connect {cut_gate_6} {Y} {cut_net_gate_7}
-eco_connect {cut_gate_7} {A} {apr_valid}
+eco_connect {cut_gate_7} {A} {net6222}
 eco_connect {cut_gate_7} {B} {cut_net_gate_7}
 eco_connect {cut_gate_7} {Y} {cut_net_gate_8}
-eco_connect {hold7122} {A} {cut_net_gate_8}
-eco_connect {output4026} {Y} {cut_net_apr_ready_9}
-eco_connect {cut_gate_8} {A} {cut_net_apr_ready_9}
+eco_connect {input3982} {A} {cut_net_gate_8}
+eco_connect {cut_gate_8} {A} {net4026}
 eco_connect {cut_gate_8} {B} {cut_net_gate_7}
-eco_connect {cut_gate_8} {Y} {apr_ready}
+eco_connect {cut_gate_8} {Y} {cut_net_gate_9}
+eco_connect {output4026} {A} {cut_net_gate_9}
 eco_connect {cut_gate_9} {A} {_006694_}
 eco_connect {cut_gate_9} {B} {cut_net_gate_6}
 eco_connect {cut_gate_9} {Y} {cut_net_gate_10}

@@ -7,8 +7,8 @@ eco_cell {cut_gate_3} INVx1_ASAP7_75t_R 148.662 52.380
 eco_cell {cut_gate_4} NAND3x1_ASAP7_75t_R 148.662 52.380
 eco_cell {cut_gate_5} INVx1_ASAP7_75t_R 148.662 52.380
 eco_cell {cut_gate_6} NAND3x2_ASAP7_75t_R 164.862 55.485
-eco_cell {cut_gate_7} AND2x2_ASAP7_75t_R 180.684 58.860
-eco_cell {cut_gate_8} AND2x4_ASAP7_75t_R 181.062 58.590
+eco_cell {cut_gate_7} AND2x2_ASAP7_75t_R 176.904 58.725
+eco_cell {cut_gate_8} AND2x2_ASAP7_75t_R 181.062 58.590
 eco_cell {cut_gate_9} OR2x2_ASAP7_75t_R 148.662 52.380
 eco_cell {cut_gate_10} OR2x2_ASAP7_75t_R 148.662 52.380
 eco_cell {cut_split_11} INVx1_ASAP7_75t_R 172.044 58.050
@@ -30,7 +30,6 @@ eco_cell {cut_split_26} AND2x2_ASAP7_75t_R 164.754 45.900
 eco_cell {cut_split_27} INVx3_ASAP7_75t_R 167.022 47.520
 eco_cell {cut_split_28} OR2x2_ASAP7_75t_R 165.240 47.520
 eco_cell {cut_gate_29} AND3x1_ASAP7_75t_R 148.662 52.380
-eco_net {cut_net_apr_ready_9}
 eco_net {cut_net_copy_16}
 eco_net {cut_net_copy_17}
 eco_net {cut_net_gate_1}
@@ -44,6 +43,7 @@ eco_net {cut_net_gate_5}
 eco_net {cut_net_gate_6}
 eco_net {cut_net_gate_7}
 eco_net {cut_net_gate_8}
+eco_net {cut_net_gate_9}
 eco_net {cut_net_q_3}
 eco_net {cut_net_split_12}
 eco_net {cut_net_split_13}
@@ -83,14 +83,14 @@ eco_connect {cut_gate_6} {A} {cut_net_gate_1}
 eco_connect {cut_gate_6} {B} {cut_net_gate_4}
 eco_connect {cut_gate_6} {C} {cut_net_q_3}
 eco_connect {cut_gate_6} {Y} {cut_net_gate_7}
-eco_connect {cut_gate_7} {A} {apr_valid}
+eco_connect {cut_gate_7} {A} {net4563}
 eco_connect {cut_gate_7} {B} {cut_net_gate_7}
 eco_connect {cut_gate_7} {Y} {cut_net_gate_8}
-eco_connect {input4563} {A} {cut_net_gate_8}
-eco_connect {output4606} {Y} {cut_net_apr_ready_9}
-eco_connect {cut_gate_8} {A} {cut_net_apr_ready_9}
+eco_connect {hold7232} {A} {cut_net_gate_8}
+eco_connect {cut_gate_8} {A} {net4606}
 eco_connect {cut_gate_8} {B} {cut_net_gate_7}
-eco_connect {cut_gate_8} {Y} {apr_ready}
+eco_connect {cut_gate_8} {Y} {cut_net_gate_9}
+eco_connect {output4606} {A} {cut_net_gate_9}
 eco_connect {cut_gate_9} {A} {_006694_}
 eco_connect {cut_gate_9} {B} {cut_net_gate_6}
 eco_connect {cut_gate_9} {Y} {cut_net_gate_10}

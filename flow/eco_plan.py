@@ -777,6 +777,27 @@ def port_net(plan, port):
     return plan.netlist.port_net[port]
 
 
+def is_buffer(plan, instance):
+    return instance != 'PIN' and plan.netlist.master[instance].startswith('BUF')
+
+
+def buffered_input(plan, port):
+    """The net behind a port's input buffer, which logic may load."""
+    net = port_net(plan, port)
+    sinks = plan.netlist.sinks.get(net, [])
+    if len(sinks) != 1 or not is_buffer(plan, sinks[0][0]):
+        raise RuntimeError(f'port {port} does not feed one buffer')
+    return plan.netlist.pins[sinks[0][0]]['Y']
+
+
+def output_buffer(plan, port):
+    """The buffer that drives a port, which logic must not replace."""
+    driver = plan.netlist.driver.get(port_net(plan, port))
+    if driver is None or not is_buffer(plan, driver[0]):
+        raise RuntimeError(f'port {port} is not driven by a buffer')
+    return driver[0]
+
+
 def cut_change(plan):
     netlist = plan.netlist
     stage = 'u_input'
@@ -800,25 +821,25 @@ def cut_change(plan):
     drop_inputs = {'A': head_cut, 'B': run_apr, 'C': plan.q_net(dropped)}
     keep_n = plan.gate('NAND3x1_ASAP7_75t_R', drop_inputs, 'Y', near)
     drop = plan.gate('INVx1_ASAP7_75t_R', {'A': keep_n}, 'Y', near)
-    ready = port_net(plan, 'apr_ready')
-    ready_driver = netlist.driver[ready]
-    east = netlist.location[ready_driver[0]]
+    ready_buffer = output_buffer(plan, 'apr_ready')
+    east = netlist.location[ready_buffer]
     midway = ((near[0] + east[0]) / 2, (near[1] + east[1]) / 2)
     port_keep_n = plan.gate('NAND3x2_ASAP7_75t_R', drop_inputs, 'Y', midway)
     plan.refresh()
 
     # Block the a priori port and clear the buffer in the drop cycle
-    # Place each port gate among the loads or beside the driver that it splits
-    apr_valid = port_net(plan, 'apr_valid')
+    # Each port gate stands behind the port's own buffer, among the loads or
+    # beside the buffer.
+    apr_valid = buffered_input(plan, 'apr_valid')
     valid_n = plan.gate('AND2x2_ASAP7_75t_R', {'A': apr_valid, 'B': port_keep_n}, 'Y', plan.net_place(apr_valid))
     for instance, pin in list(netlist.sinks.get(apr_valid, [])):
         if instance in ('PIN', plan.netlist.driver.get(valid_n, ('',))[0]):
             continue
         plan.editor.connect(instance, pin, valid_n)
     plan.refresh()
-    ready_n = plan.editor.new_net('apr_ready')
-    plan.editor.connect(ready_driver[0], ready_driver[1], ready_n)
-    plan.cell('gate', 'AND2x4_ASAP7_75t_R', {'A': ready_n, 'B': port_keep_n, 'Y': ready}, east)
+    ready_logic = netlist.pins[ready_buffer]['A']
+    ready_n = plan.gate('AND2x2_ASAP7_75t_R', {'A': ready_logic, 'B': port_keep_n}, 'Y', east)
+    plan.editor.connect(ready_buffer, 'A', ready_n)
     plan.refresh()
 
     # Hide both buffer entries in the drop cycle
