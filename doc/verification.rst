@@ -185,6 +185,23 @@ the machine (``make fix-bench`` and ``make fix-bench-4state``), because the
 run fails on the base as frozen. The other rows are those of release 1.0. ``make bench``
 enables assertions (``--assert``), as sign-off does.
 
+Where the runs are made
+-----------------------
+
+=====================================  ===========================================================
+Runs                                   Made by
+=====================================  ===========================================================
+main testbench, all twelve runs        CI on the RTL of the base, the fixed base and the ECO
+                                       revision (sign-off's bench, coverage and mutant checks);
+                                       ``make signoff`` on the RTL, the synthesized and the final
+                                       netlists of every configuration
+sector-start bench, six runs           CI (``make start-bench``, ``start-bench-early``,
+                                       ``start-bench-late``) and ``make signoff``, on the base,
+                                       fixed base, ECO revision and compact RTL; the grade's copy
+                                       runs ``start`` alone at 1.0 ns in ``make signoff``
+``make limits``, ``make windows``      ``make signoff`` only, on the base, fixed base and ECO RTL
+=====================================  ===========================================================
+
 Four-state runs
 ---------------
 

@@ -7,8 +7,9 @@ Before any RTL change the new cases were run on the RTL as released in 1.3
 ``make bench``, ``make fix-bench`` and ``make eco-bench``, and on the fixed
 base's netlists of release 1.3 by sign-off's bench and gate-level checks
 (``signoff run --only bench,gatesim`` on a checkout of 391439d with only the
-new bench, vectors and the two changed runs in its run list, on the
-release-1.3 build).
+new bench, vectors and the two changed runs in its run lists, on the
+release-1.3 build), and likewise on the ECO revision's, the grade's and the
+compact's netlists.
 
 Main testbench
 --------------
@@ -44,9 +45,11 @@ a gap in the tests and shows no fault.
 Released netlists
 -----------------
 
-Sign-off's bench and gate-level simulation of the fixed base of release 1.3,
-on its synthesized and its final netlist, from three random starts and from
-all ones::
+Sign-off's bench and gate-level simulation of each released configuration
+of release 1.3 (fixed base, ECO revision, grade and compact), on its
+synthesized and its final netlist, from three random starts and from all
+ones, fail both new runs in the same way in all four. The fixed base's
+report::
 
   FAIL  bench   0 of 2 items passed
         fail run/test=drain,cuts,cut_waits,seed=8: BENCH FAIL deadlock: no sample, a priori or

@@ -26,7 +26,12 @@ edges. The compact derivative `sova_detector_compact` has the fixed base's
 function at 900 MHz on a die of 166.86 x 83.43 um, sized at 55% starting
 utilization instead of 46%, 16% less area, with the fixed base's pins in the
 same order; it too is laid out from RTL, with the macro group placed by the
-area split of the units west and east of it.
+area split of the units west and east of it. From release 1.4 all four
+carry the cut fix, a functional ECO on each one's routed database: a first
+pair with `smp_first` that must wait for a table rebuild or its a priori
+pair now starts pad steps, so the sector it cuts still leaves, and a priori
+pairs that the decoder sent ahead of a cut are dropped instead of being
+taken by the next sector.
 
 ![Routed layout of the base, which both revisions keep](doc/images/routed.png)
 
