@@ -44,6 +44,22 @@ decoder's owners have not yet approved the scaling. Both approvals are
 outstanding at this hand-off. The interface document gives the register and
 the rule of each change, and the specification the algorithm.
 
+Cuts and the decoder
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 every released configuration carries the cut fix. Where
+your read channel cuts a sector with ``smp_first`` (a retry or a servo
+event) while the decoder supplies a priori LLRs, the decoder must learn of
+the cut from the drive controller, stop the cut sector's a priori stream by
+the cycle in which the cutting first pair is transferred, and send the
+cutting sector's a priori pairs only after it has received the cut sector's
+last output pair. Up to two pairs that it sent ahead of the cut are dropped
+by the detector. The cut fix adds a little logic in front of ``apr_ready``
+and behind ``apr_valid``, which keep their budgets of 610 ps outside the
+block. The grade's and the compact's views now come from their ECO folders
+(``build/fast/cut/flow`` and ``build/compact/cut/flow``); their pins, macro
+places and clock trees are those of release 1.3.
+
 Speed grade
 ~~~~~~~~~~~
 
@@ -51,7 +67,7 @@ A third configuration, the 1.0 GHz grade ``sova_detector_fast``, has the
 fixed base's function at 2.0 Gb/s. It is laid out anew from RTL (``make
 fast-final``), with the fixed base's outline, pin edges and layers, clock
 entry, SRAM places, supply grid and feed points, so it drops into the same
-place in your floorplan, and its views come from ``build/fast/flow``. Its
+place in your floorplan, and its views come from ``build/fast/cut/flow``. Its
 pins were placed by its own pin step, so their order and places along each
 edge differ from the fixed base's (the west pins span y = 58.8 to 71.1 um
 against 59.6 to 70.7 um, and the east pins start with ``ext_valid`` rather
@@ -86,8 +102,8 @@ Compact derivative
 A fourth configuration, ``sova_detector_compact``, has the fixed base's
 function at 900 MHz on a die of 166.86 x 83.43 um (13,921 um2), 16% less than
 the fixed base's, for SoCs that carry two detectors. It is laid out anew from
-RTL (``make compact-final``), and its views come from
-``build/compact/flow``. Its ports, pin edges and layers, pin order, clock
+RTL (``make compact-final``) and takes the cut fix as an ECO (``make
+compact-cut-final``), and its views come from ``build/compact/cut/flow``. Its ports, pin edges and layers, pin order, clock
 entry, constraints and timing budgets are the fixed base's. The pins of each
 edge keep the fixed base's order and spacing, moved with the shorter edges.
 
@@ -256,9 +272,9 @@ Hand-off views
 with the same commands, each from its own routed database: the fixed base
 from ``build/fix/flow/final.odb`` into ``build/fix/flow/views``, the ECO
 revision from ``build/eco/flow/final.odb`` into ``build/eco/flow/views``, the
-grade from ``build/fast/flow/final.odb`` into ``build/fast/flow/views``, with
-the grade's constraints, and the compact from ``build/compact/flow`` into
-``build/compact/flow/views``. ``make views-fix``, ``make views-eco``, ``make
+grade from ``build/fast/cut/flow/final.odb`` into
+``build/fast/cut/flow/views``, with the grade's constraints, and the compact
+from ``build/compact/cut/flow`` into ``build/compact/cut/flow/views``. ``make views-fix``, ``make views-eco``, ``make
 views-fast`` and ``make views-compact`` write one of them, ``make views-base`` the base as frozen, and
 ``ECO_VIEWS_FLOW`` points the ECO revision's at another folder. Each views folder contains:
 
