@@ -290,3 +290,23 @@ macros are estimates.
      - 0
      - 48,396 base, 48,406 fix, 48,692 ECO, 48,755 grade, 48,149 compact
      - 7,042 base, 7,044 fix, 7,085 ECO, 7,107 grade, 7,017 compact
+   * - ``cut-tests``
+     - 3f9922e
+     - the collision cases (V1 to V3) on the RTL and netlists of release 1.3 and on the RTL with the cut fix (RTL benches and sign-off's bench and gate-level checks; no layout)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - ``cut-eco``
+     - f0511f0
+     - the cut fix as an ECO on the routed databases of the fixed base, ECO revision, grade and compact, layout flow and sign-off's timing, equivalence, frozen and electrical checks with ``--record``
+     - +29.3 fix, +28.5 ECO, +6.1 grade, +35.2 compact (flow)
+     - 0
+     - +10.3 fix, +10.2 ECO, +8.7 grade, +11.8 compact (FF, flow)
+     - incremental only
+     - 0
+     - 48,438 fix, 48,724 ECO, 48,784 grade, 48,176 compact
+     - .
