@@ -39,9 +39,11 @@ WINDOW_ARGS_cwlen := +test=cwlen +seed=4
 WINDOW_ARGS_apriori := +test=apriori +seed=3
 WINDOW_ARGS_cuts := +test=cuts +seed=8
 
-# The base as frozen keeps a cut sector's energy in the next sector's ERR
-# (R28), so its cuts run is a listed miss. It must fail with ERR errors
-# alone, and a pass or any other error fails the target.
+# The base as frozen takes no step while a cutting pair waits for its a
+# priori pairs (V1), which the cuts case's decoder withholds until the cut
+# sector's last output, so its cuts run is a listed miss. It must end in the
+# bench's deadlock check with no error but the withheld pairs' report, and a
+# pass or any other failure fails the target.
 WINDOW_MISSES := base:cuts
 
 # Latency bound: 140 cycles, and one more for every two window bits above 32
@@ -156,11 +158,11 @@ windows: $(foreach revision,$(LIMITS_REVISIONS),$(foreach window,$(WINDOWS),\
 	  latency=$$(sed -n 's/^summary: .*largest \([0-9]*\) cycles.*/\1/p' $$log); \
 	  bound=$$(sed -n 's/^  localparam int LATENCY_LIMIT = \([0-9]*\);/\1/p' $$(dirname $$(dirname $$binary))/sova_detector_tb.sv); \
 	  if echo " $(WINDOW_MISSES) " | grep -q " $$revision:$$case "; then \
-	    if [ $$status -eq 0 ] && echo "$$last" | grep -q '^BENCH FAIL [0-9]* errors, first: ERR ' \
-	      && ! grep '^ERROR ' $$log | grep -v -q '^ERROR cycle [0-9]*: ERR '; then \
+	    if [ $$status -eq 0 ] && echo "$$last" | grep -q '^BENCH FAIL deadlock: ' \
+	      && ! grep '^ERROR ' $$log | grep -v -q '^ERROR cycle [0-9]*: sector [0-9]*: a priori pairs due '; then \
 	      echo "  listed miss in $$millis ms: $$last"; \
 	    else \
-	      echo "  UNEXPECTED in $$millis ms, the listed miss did not fail on ERR: $$last ($$log)"; \
+	      echo "  UNEXPECTED in $$millis ms, the listed miss did not end in the deadlock check: $$last ($$log)"; \
 	      failed=$$((failed + 1)); \
 	    fi; \
 	  elif [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -n "$$latency" ] && [ $$latency -le $$bound ]; then \
