@@ -508,8 +508,9 @@ copy of each revision's testbench whose detector takes the window and whose
 latency bound is 140 cycles plus one per two window bits above 32. The
 sign-off bench itself sets no parameter. The largest latency measured is 139
 cycles at both windows, within the interface's 140 as well. On the base as
-frozen the cuts run fails on ``ERR`` (R28), as at window 32, and is listed as
-a miss.
+frozen the cuts run ends in the bench's deadlock check at sector 5, whose a
+priori pairs the decoder withholds (V1), as at window 32, and is listed as a
+miss.
 
 What is not verified
 --------------------

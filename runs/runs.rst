@@ -310,3 +310,13 @@ macros are estimates.
      - 0
      - 48,438 fix, 48,724 ECO, 48,784 grade, 48,176 compact
      - .
+   * - ``release-1.4``
+     - 41a9ba2
+     - base, fixed base, ECO revision, grade and compact from a clean checkout with the cut fix's ECOs, sign-off with release bars on the four released configurations, own checks, sector-start testbench, limit tests, comparison with release 1.3, views (SIGNOFF PASS on all four released configurations, OPEN on the base as frozen; ``make windows`` failed on the base's listed miss and passed after befce87)
+     - +39.4 fix, +39.0 ECO, +23.0 grade at 1000 ps, +48.1 compact
+     - 0
+     - +9.8 fix, +9.7 ECO, +11.4 grade, +3.6 compact (FF)
+     - incremental only (the four ECOs)
+     - 0
+     - 48,396 base, 48,438 fix, 48,724 ECO, 48,784 grade, 48,176 compact
+     - 7,042 base, 7,047 fix, 7,088 ECO, 7,110 grade, 7,020 compact

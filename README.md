@@ -51,81 +51,91 @@ review findings in `doc/design_review.rst`, the verification in
 ## Targets and results
 
 The four released configurations were built from a clean checkout of commit
-391439d with an empty build folder by `make signoff
-SIGNOFF_FLAGS=--release` (run `release-1.3`): the base through the whole
+41a9ba2 with an empty build folder by `make signoff
+SIGNOFF_FLAGS=--release` (run `release-1.4`): the base through the whole
 flow, the fixed base and the ECO revision by their functional ECOs on the
 base's routed database, and the grade and the compact from their RTL through
-the whole flow. Sign-off (`signoff run --release`) and the project's own
+the whole flow and then by the cut fix's functional ECO on their own routed
+databases. Sign-off (`signoff run --release`) and the project's own
 checks ran on each released configuration. Timing through the SRAMs rests on
 their typical-only views with a 10% derate, so those paths are estimates.
 Where a configuration's limit differs, it is given in its column.
 
 | Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable |
 | Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s | 2000.0 Mb/s (limit 2000) | 1800.2 Mb/s |
 | Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles |
-| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.5 ps func, +451.4 ps shift | +38.9 ps func, +426.7 ps shift | +37.0 ps func at 1000 ps, +306.1 ps shift | +48.1 ps func, +318.9 ps shift |
-| Hold at SS, TT and FF | slack at least 0 | +9.8 ps (FF) | +9.7 ps (FF) | +11.4 ps (FF) | +2.2 ps (FF, a scan input) |
-| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.8 ps latest, 269.7 ps mean at SS | 278.7 ps latest, 269.4 ps mean at SS | 239.8 ps latest, 228.8 ps mean at SS |
-| Clock skew, clk_det | at most 80 ps | 30.0 ps at SS, 24.2 at TT, 24.7 at FF | 30.1 ps at SS, 24.2 at TT, 24.8 at FF | 18.2 ps at SS, 15.2 at TT, 16.7 at FF | 26.2 ps at SS, 17.4 at TT, 19.4 at FF |
-| Port registers against the mean arrival | within 55 ps | 12.7 ps | 12.6 ps | 7.7 ps (within 50) | 8.4 ps |
+| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.4 ps func, +451.3 ps shift | +39.0 ps func, +429.8 ps shift | +23.0 ps func at 1000 ps (`apr_valid`), +306.0 ps shift | +48.1 ps func, +319.2 ps shift |
+| Hold at SS, TT and FF | slack at least 0 | +9.8 ps (FF) | +9.7 ps (FF) | +11.4 ps (FF) | +3.6 ps (FF, a scan input) |
+| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.8 ps latest, 269.6 ps mean at SS | 278.7 ps latest, 269.5 ps mean at SS | 239.9 ps latest, 228.9 ps mean at SS |
+| Clock skew, clk_det | at most 80 ps | 29.9 ps at SS, 24.2 at TT, 24.7 at FF | 30.0 ps at SS, 24.2 at TT, 24.8 at FF | 18.1 ps at SS, 15.2 at TT, 16.7 at FF | 26.2 ps at SS, 17.6 at TT, 19.5 at FF |
+| Port registers against the mean arrival (sign-off) | within 55 ps | 12.7 ps | 12.7 ps | 4.8 ps (within 50) | 8.5 ps |
 | Clock-pin slew at TT | at most 60 ps | 39.8 ps | 43.1 ps | 45.8 ps | 38.1 ps |
-| Placed cells | about 48,000 | 48,406 (248 clock, 1,007 hold buffers) | 48,692 | 48,755 (254 clock, 907 hold buffers) | 48,149 (219 clock, 1,264 hold buffers) |
-| ECO cells added and moved | at most 400 | 10 added, 0 moved (0 removed, 0 resized, 24 nets rerouted) | 348 added, 0 moved (52 removed, 0 resized, 983 nets rerouted) | not an ECO | not an ECO |
-| Macros and clock tree in the ECO | unchanged | frozen check passed, 3 new flops on existing leaves | frozen check passed, 56 new flops on existing leaves | not an ECO; macro places and grid as the base | not an ECO; macro group at x = 98.9 um, orientations as the base |
+| Placed cells | about 48,000 | 48,438 (248 clock, 1,007 hold buffers) | 48,724 | 48,784 (254 clock, 907 hold buffers) | 48,176 (219 clock, 1,264 hold buffers) |
+| ECO cells added and moved | at most 400 | 43 added (10 error-energy fix, 33 cut fix), 0 moved (1 removed, 0 resized, 103 nets rerouted) | 381 added (348 late changes, 33 cut fix), 0 moved (53 removed, 0 resized, 1,053 nets rerouted) | cut fix: 30 added, 0 moved (1 removed, 76 nets rerouted) | cut fix: 28 added, 0 moved (1 removed, 109 nets rerouted) |
+| Macros and clock tree in the ECO | unchanged | frozen check passed, 4 new flops on existing leaves | frozen check passed, 57 new flops on existing leaves | frozen check passed against the grade's database of release 1.3, 1 new flop | frozen check passed against the compact's database of release 1.3, 1 new flop |
 | Die area | 16,600 to 16,700 um2 | 16,656.8 um2 (182.52 x 91.26 um) | the same | the same | 13,921.1 um2 (166.86 x 83.43 um; limit 13,800 to 14,100) |
 | Utilization | 46% at the start | 45.9% at floorplan, 51.6% final | 51.9% final | 46.1% at floorplan, 52.0% final | 55.2% at floorplan (55% planned), 61.7% final |
-| SLVT share | at most 32% | 5.1% of 48,406 cells | 5.1% of 48,692 cells | 7.8% of 48,755 cells | 3.6% of 48,149 cells |
+| SLVT share | at most 32% | 5.1% of 48,438 cells | 5.1% of 48,724 cells | 7.8% of 48,784 cells | 3.6% of 48,176 cells |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
 | Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% | VDD 1.39%, VSS 1.14% (1.34 and 1.0 mW a macro) | VDD 1.18%, VSS 1.04% |
 | Power, sustained workload at TT | . | 82.4 mW | 82.5 mW | 91.9 mW at 1.0 GHz | 81.7 mW |
 | DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same | the same | the same |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
 | Mutants | 85% and 70% caught | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% |
-| Scan shift through every chain | every chain | 8 chains of 6,785 flops, all pass | 8 chains of 6,838 flops, all pass | 8 chains of 6,785 flops, all pass | 8 chains of 6,785 flops, all pass |
+| Scan shift through every chain | every chain | 8 chains of 6,786 flops, all pass | 8 chains of 6,839 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,786 flops, all pass |
 | Four-state reset check | no unknown output | pass | pass | pass | pass |
-| Sector-start testbench | pass, and fail with the write one cycle early | pass; the early run fails (CI run at the same commit) | pass; the early run fails (CI run at the same commit) | pass at 1.0 ns; the early run fails | pass (its RTL is the fixed base's) |
+| Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail (CI run at 0110ae4) | pass; the early and late runs fail (CI run at 0110ae4) | `start` passes at 1.0 ns | pass |
 
 The four configurations are signed off at these targets in run
-`release-1.3`, with nothing pending for any of them. The fixed base's, the
-ECO revision's and the grade's figures are those of earlier releases: their
-routed databases are unchanged (the final DEFs equal release 1.2's, `make
-check-released`). The base as frozen ended SIGNOFF OPEN in the same run: it
-fails the cut-sector bench run, and with it its coverage, mutant and
-gate-level checks, which `signoff/pending` lists. The run record is
-`runs/release-1.3.rst`, the compact's floorplan runs are
-`runs/compact-baseline.rst`, `runs/compact-dev-1.rst` and
-`runs/compact-dev-2.rst`, and the earlier runs, failed ones included, are in
-`runs/runs.rst`. The figures of each configuration are recorded in
-`runs/signoff.csv`.
+`release-1.4`, with nothing pending for any of them. Release 1.4 adds the
+cut fix to all four (runs `cut-tests` and `cut-eco`): the new cases
+`cut_waits`, `cut_apriori` and `pad_starts` of the sign-off bench, and the
+sector-start bench's new runs, failed on the RTL and netlists of release 1.3
+where the review traced a fault (a cutting pair that waits hangs the
+detector, and a priori pairs sent ahead of a cut shift a later sector's
+LLRs) and pass with the fix. The base and the grade's and the compact's
+databases built from RTL equal release 1.3's (`make check-released`). The
+base as frozen ended SIGNOFF OPEN in the same run: it fails the cut-sector
+runs, and with them its coverage, mutant and gate-level checks, which
+`signoff/pending` lists. One step of the release run failed: `make windows`
+expected the base's listed cuts miss to fail on its error energy, where it
+now deadlocks first; the expectation was corrected after the run and the
+target passed in a clean clone of befce87. The run record is
+`runs/release-1.4.rst`, and the
+earlier runs, failed ones included, are in `runs/runs.rst`. The figures of
+each configuration are recorded in `runs/signoff.csv`.
 
 What stays open is written in the run records and the documents, mainly:
 the revised code and the scaling await the drive maker's and the decoder's
-owners' approval; the SRAM views are typical only; no test starts a sector
-during a pad run or writes `CLEAR`, and a commit or `CW_LEN` write is not run
-taking effect at a sector that cuts another; the hand-off constraints hold at
-SS, with the other corners' insertion delays given in the integration notes;
-four SRAM data inputs of the grade keep 13.7 to 15.0 ps of hold at FF, under
-the flow's own 15 ps target though above sign-off's 0, and one hold buffer of
-the grade drives a slew of 0.3176 ns at SS against the 0.32 ns limit. The
-grade's pins stand on the fixed base's edges but not in its order, which
-release 1.2 claimed and did not check; release 1.3 leaves the grade's
-database unchanged, so its pins stay as they are. The compact's worst hold
-path, from `scan_in[6]` to its chain's first flop, keeps only +2.2 ps at FF,
-because the flow's reference for the port budgets arrives 8.4 ps later than
-sign-off's and the flow read +11.7 ps. The compact's ACS array ends at 59.2%
-mean density against the base's 52.3%. The sector-start testbench fixes its
-clock in its source, so the grade's run uses a copy with the period changed
-by make.
+owners' approval; the SRAM views are typical only; the hand-off constraints
+hold at SS, with the other corners' insertion delays given in the
+integration notes; four SRAM data inputs of the grade keep 13.7 to 15.0 ps of
+hold at FF, under the flow's own 15 ps target though above sign-off's 0. The
+cut fix put the grade's `apr_valid` and `apr_ready` paths against their
+610 ps outside budgets at 1.0 ns, so its setup margin fell from +37.0 to
++23.0 ps. The compact's worst hold path, from `scan_in[6]` to its chain's
+first flop, keeps +3.6 ps at FF. A decoder must follow the interface's two
+rules at a cut, which no hardware enforces. The pad counts of two rebuild
+waits and of one start under back-pressure were counted by the bench on the
+fixed RTL and are checked against that count, not derived beforehand. A
+commit made just after a start that follows a pad run waits for the new
+sector's first output, as the specification always said; the interface now
+says so too, and the bench's opt-in check of the earlier wording still fails
+(doc/verification.rst, What is not verified). The new cases have not run in
+the four-state simulator, and the counter wrap and the windows of 20 and 48
+bits run on RTL only. The grade's pins stand on the fixed base's edges but
+not in its order. The sector-start testbench fixes its clock in its source,
+so the grade's run uses a copy with the period changed by make.
 
 The RTL is frozen at commit 8321cc7 and the base's layout scripts with it,
 apart from the hand-off margins of the timing ECO stage (run
 `base-margins`), the choice of constraints by `SDC_NAME` and the floorplan
 settings by `FLOOR_SETTINGS`, which leave the released databases unchanged.
-The error-energy fix and the late changes live only in `eco/`, applied to
-copies, and the released ECO edits are kept there as applied (run
-`rebuild-1.1`). The grade's own files are in `fast/` and the compact's in
+The error-energy fix, the cut fix and the late changes live only in `eco/`,
+applied to copies, and the released ECO edits are kept there as applied
+(run `rebuild-1.1`), each ECO's cut edits after them. The grade's own files are in `fast/` and the compact's in
 `compact/`.
 
 ## Running
@@ -141,7 +151,8 @@ The test command, which CI runs, is:
 It runs sign-off's bench checks (`lock`, `design`, `bench`, `coverage`,
 `mutants`) on the base, the fixed base and the ECO revision (the base ends
 SIGNOFF PARTIAL with its open rows), the sector-start testbench on the base,
-fixed, ECO and compact RTL and its check with the write one cycle early, and,
+fixed, ECO and compact RTL and its checks with a write one cycle early and a
+first pair one cycle late, and,
 side by side for the base, the 1.0 GHz grade and the compact, the flow
 through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections,
@@ -149,22 +160,25 @@ floorplan and scan targets, and for the compact its 55% utilization and the
 fixed base's pin order), the equivalence of the placed netlist with the RTL,
 and `signoff run --early` on the placed DEF. The grade's and the compact's
 RTL is the fixed base's, whose bench checks run above. A clean checkout ran
-it in 1,434 s (commit 80e4b2e, beside another run).
+it in 1,536 s (commit 0110ae4, beside the release run).
 
 `make signoff` builds the base from its sources to GDS, the two revisions by
 `make fix-final` and `make eco-final` on the base's routed database, the
-grade by `make fast-final` and the compact by `make compact-final` from their
-RTL, and runs the whole `signoff run` on `signoff/sova_detector.toml`,
+grade and the compact from their RTL (`make fast-final`, `make
+compact-final`) and then by the cut fix's ECO on those databases (`make
+fast-cut-final`, `make compact-cut-final`), and runs the whole `signoff run` on `signoff/sova_detector.toml`,
 `signoff/sova_detector_fix.toml`, `signoff/sova_detector_eco.toml`,
 `signoff/sova_detector_fast.toml` and `signoff/sova_detector_compact.toml`,
 in two rounds of up to three. It then runs the project's own checks on each
 (scan shift through every chain, the four-state reset check, clock insertion
 and skew at every corner, SLVT share and the bench figures against each
 configuration's limits, and the compact's pin order), the sector-start
-testbench at 1.111 ns and, on the grade, at 1.0 ns, and `make
-check-released`, which compares the base's, the two revisions', the grade's
-and the compact's databases with release 1.3 (`runs/release-1.3-defs.sha256`;
-the first four equal release 1.2's). Add `SIGNOFF_FLAGS=--release` for the
+testbench at 1.111 ns and, on the grade, at 1.0 ns, the counter wrap and
+saturation (`make limits`) and `WINDOW_BITS` 20 and 48 (`make windows`) on
+RTL, and `make check-released`, which compares the databases that release
+1.4 leaves unchanged (the base's and the grade's and the compact's built
+from RTL) with release 1.3 (`runs/release-1.3-defs.sha256`) and prints the
+digests of the others. Add `SIGNOFF_FLAGS=--release` for the
 release bars of the four released configurations. It runs outside CI.
 
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
