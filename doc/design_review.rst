@@ -23,7 +23,13 @@ the 1.0 GHz speed grade gave S1 to S5. Their covers passed in run
 the plan for the compact derivative gave C1 to C5. Their covers are the
 baseline run ``compact-baseline``, the designed floorplan's run
 ``compact-dev-2`` and its sign-off, which passed again in the release run
-``release-1.3``.
+``release-1.3``. A review of the requests that meet, after release 1.3, by a
+reviewer who had no part in the design and who traced each case through the
+RTL by hand, gave V1 to V6. Each traced fault was first run on the released
+RTL, where V1 and V2 failed and V3 passed (run ``cut-tests``). Their
+covers passed in the release run ``release-1.4`` (sign-off's bench on every
+configuration and the sector-start bench), and ``make windows`` in a clean
+clone of befce87.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +454,60 @@ baseline run ``compact-baseline``, the designed floorplan's run
      - ``make region-density`` on the global-route checkpoint of run
        ``compact-dev-2``; ``make margins`` on the compact's sign-off
        parasitics (ACS and output-stage densities)
+   * - V1
+     - A cutting first pair that waits for a table rebuild whose copy the cut
+       sector's outputs still hold, or for a priori pairs that the decoder
+       sends only after those outputs, takes no step, because pad steps
+       followed only a last pair, so the detector hangs.
+     - serious
+     - Pad steps also run while a cutting first pair waits, and the first of
+       them restarts the trellis (the cut fix, eco/cut.patch, as a functional
+       ECO in every released configuration).
+     - Case ``cut_waits`` (a commit 20 pairs into a sector on the other copy
+       and a cut 50 pairs in, a commit before any output then a cut, a
+       cutting pair whose a priori pairs are withheld until the cut sector's
+       last output) and the changed decoder of ``cuts``: deadlock on the
+       released RTL, pass with the fix
+   * - V2
+     - A priori pairs that the decoder sent ahead for a sector that is then
+       cut stay in the skid buffer and are taken by the cutting sector or by
+       the next sector with a priori input.
+     - serious
+     - The pairs held for a cut sector are dropped once, when the cutting
+       pair is next, and the interface states the decoder's two rules
+       (interface, sections Streams and Requests that meet).
+     - Case ``cut_apriori`` (one and two pairs ahead, cutting sectors with and
+       without a priori input, a later sector with it): pair 750 fails on
+       the released RTL, pass with the fix
+   * - V3
+     - A sector that starts during pad steps, the usual short gap between
+       sectors, was never run.
+     - serious
+     - The bench counts the pad steps before each such start at the ports and
+       the vectors state them for the model.
+     - Case ``pad_starts``: gaps of 1, 2, 15, 16, 17, 31, 32, 100 and 135
+       cycles and a full pad run, with and without a priori input, and one
+       with ``ext_ready`` low; passes on the released RTL, so no fault
+   * - V4
+     - A commit performed in the take cycle of a first pair or in the cycle
+       before has no stated outcome.
+     - minor
+     - The interface states the window of two cycles and its outcome
+       (section Requests that meet).
+     - Sector-start bench, commits at the take cycle and at each of the two
+       cycles before it
+   * - V5
+     - No run writes ``CLEAR``, alone or in the cycle of a count.
+     - minor
+     - Runs write it alone and in the cycle of each count event.
+     - Main bench ``CLEAR`` checks; sector-start bench at the codeword end,
+       the sector end and the error update
+   * - V6
+     - The latency statement excludes back-pressure but not an input gap
+       inside a sector.
+     - minor
+     - The interface states that the 140 cycles hold for gap-free sectors
+       without back-pressure, and that a hold delays the outputs by its
+       length (section Latency).
+     - The bench's latency check, which exempts pairs held by gaps, stalls
+       and back-pressure; ``make windows`` (139 cycles at 20 and 48 bits)

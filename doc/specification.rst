@@ -597,6 +597,13 @@ File               Line
 ``NAME.reg.hex``   one sector: [31:0] the error energy after its last output
                    pair, [63:32] the codeword count and [95:64] the sector
                    count after its last pair
+``NAME.pad.hex``   one sector start after a stated number of pad steps:
+                   [19:0] its first pair, [31:20] the pad steps before it,
+                   [43:32] the wait in cycles, [47:44] how the bench times
+                   it (1 after an input gap, 2 a cut at once, 3 a cut whose
+                   a priori pairs are withheld), [51:48] the a priori pairs
+                   sent ahead of a cut, [59:52] the cycles of ``ext_ready``
+                   low at the start of a gap
 =================  =============================================================
 
 A write at pair index k applies before pair k. The generator keeps every

@@ -84,25 +84,30 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
        R15); table writes without a commit start no rebuild (R17); ``rst_cfg_n`` at 20
        points of a ``CW_LEN`` write (and of a ``CTRL[1]`` write in the ECO revision),
        judged by reading the register back
-   * - ``+test=drain,cuts +seed=8``
-     - two cases in turn, as ``cwlen``
+   * - ``+test=drain,cuts,cut_waits +seed=8``
+     - three cases in turn, as ``cwlen``
      - ``drain``: a full pad run with idle input, a first pair without ``smp_first``,
-       status after the pad run; ``cuts``: sectors cut short by ``smp_first`` (R20, R28,
-       R29), below
+       status after the pad run, then ``CLEAR`` written a bit at a time and every
+       counter and HI half checked as counts since the clear (V5); ``cuts``: sectors cut short by ``smp_first`` (R20, R28,
+       R29); ``cut_waits``: cutting pairs that wait for a rebuild or for their a priori
+       pairs (V1), below
    * - ``+test=tables +seed=9``
      - no gaps, ``ext_ready`` high, writes served without holding the input
      - a rebuild started before any output has left, a rebuild into a copy freed with no
        stall, saturated branch metrics at s = 4 with a priori costs
-   * - ``+test=repeat +seed=10``
-     - three sectors, each read twice; the a priori pairs of each repeat pass are given
-       only after the first pass's last output has been taken and ``STATUS`` shows the
-       pad run ended, while its first sample pair is offered at once
-     - pad steps while a first pair waits for its a priori pair (R13); the run deadlocked
-       on the RTL before the fix
+   * - ``+test=repeat,pad_starts,cut_apriori +seed=10``
+     - ``repeat``: three sectors, each read twice; the a priori pairs of each repeat pass
+       are given only after the first pass's last output has been taken and ``STATUS``
+       shows the pad run ended, while its first sample pair is offered at once;
+       ``pad_starts`` and ``cut_apriori`` time each sector start as their vectors state
+     - ``repeat``: pad steps while a first pair waits for its a priori pair (R13), which
+       deadlocked on the RTL before that fix; ``pad_starts``: sectors that start during
+       pad steps (V3); ``cut_apriori``: a priori pairs sent ahead of a cut (V2), below
    * - ``+test=commit,ends,start +seed=11``
      - three cases in turn, each from a reset of both domains, as ``cwlen``
      - ``commit``: a new target and predictor written over six writes across a sector
-       boundary and committed later, a second commit during a rebuild (R17); ``ends``:
+       boundary and committed later, a second commit during a rebuild (R17), and
+       ``STATUS`` read from each commit until the rebuilt copy is swapped in; ``ends``:
        sectors at s = 8 whose last three bits get codes below 7 (R14); ``start``: a
        predictor of 16 and -6 with sectors back to back and after pad runs (R16)
 
@@ -171,18 +176,21 @@ cwlen               6,028       125 ms       483 ms
 r3                  576         37 ms        361 ms
 config              10,240      191 ms       722 ms
 resets              164         132 ms       419 ms
-drain_cuts          7,527       220 ms       1,423 ms
+drain_cuts_waits    8,787       265 ms       not run
 tables              2,561       58 ms        483 ms
-repeat              5,120       115 ms       677 ms
+repeat_pad_starts_  8,664       260 ms       not run
+cut_apriori
 commit_ends_start   11,399      287 ms       929 ms
-total               74,335      1.9 s        8.3 s
+total               78,403      2.2 s        .
 ==================  ==========  ===========  ==========
 
 The Verilator figures exclude the build (about 40 s), and the total stays far
-below the 40 s that sign-off allows for all runs together. The ``drain_cuts``
-row was measured on the fixed base in release 1.1, while other runs shared
-the machine (``make fix-bench`` and ``make fix-bench-4state``), because the
-run fails on the base as frozen. The other rows are those of release 1.0. ``make bench``
+below the 40 s that sign-off allows for all runs together. The
+``drain_cuts_waits`` and ``repeat_pad_starts_cut_apriori`` rows were measured
+on the fixed base with the cut fix (``make fix-bench``), because both runs fail
+on the base as frozen, while other runs shared the machine, and the
+four-state simulator has not run them. The other rows are those of release
+1.0. ``make bench``
 enables assertions (``--assert``), as sign-off does.
 
 Where the runs are made
@@ -352,6 +360,50 @@ matches, but ``ERR`` after sector 7 reads 357,291 where the model gives
 191,666 (R28). The fixed base and the ECO revision pass it. The failing run
 stays in the base's bench and is listed in ``signoff/pending``, with the base's
 coverage and mutants, which sign-off judges only when every run passes.
+
+In release 1.4 the decoder of ``cuts`` follows the interface's rule for a
+priori pairs at a cut: where a sector with a priori input cuts another with a
+priori input, it sends the cutting sector's a priori pairs 160 cycles after
+the cutting pair, once it has received the cut sector's last output pair,
+because the detector drops the a priori pairs that it holds when a cutting
+pair is next to be taken. Before, it sent them right behind the cut sector's
+pairs, which the interface now forbids. The case keeps its sectors, cuts,
+writes and checks, and its vectors are unchanged apart from the new pad
+file. The outputs do not depend on the 160 pad steps, so only the bench's
+count at the ports pins them.
+
+Case ``cut_waits`` (V1) plays three cuts whose cutting pair must wait. In the
+first, a commit lands after the first swap since reset, before any output has
+left, and the cut follows. In the second, sector Z runs on one copy, sector A
+on the other copy back to back, a commit lands 20 pairs into A and A is cut
+50 pairs in, so the rebuild needs the copy that Z's outputs hold. In the
+third, the cutting sector uses the a priori input and the decoder withholds
+its pairs for 160 cycles, checking that the cut sector's last output pair has
+arrived first. The pad steps before the two rebuild waits (140 and 150) were
+counted by the bench on the fixed RTL and follow from the rebuild's timing
+(about 200 steps less the steps from the swap to the cut), and the generator
+states them. Case ``cut_apriori`` (V2) cuts sectors whose decoder has sent one
+and two a priori pairs beyond the cut, as a decoder that cannot know the cut
+would, with the cutting sector's a priori input off (it then starts at once,
+and a later sector with a priori input must get its own pairs) and on (its
+pairs withheld for 160 cycles).
+
+Sector starts during pad steps
+------------------------------
+
+Case ``pad_starts`` (V3) starts sectors 1, 2, 15, 16, 17, 31, 32, 100 and 135
+idle cycles after the previous sector's last pair, each with and without a
+priori input (its pairs sent ahead, so they never hold the start), after a
+full pad run with and without a priori input, and once after a gap of 100
+cycles whose first 24 have ``ext_ready`` low. Each such start, and each cut in
+the cases above, has a line in ``NAME.pad.hex`` with the pad steps before it,
+which the model runs. The bench times the start as the line says and counts
+the pad steps at the ports: with ``ext_ready`` high and no gaps in the new
+sector, they equal the idle output cycles between the old sector's last
+output pair and the new sector's first. A count that differs from the line
+fails the run (shown with a count of 16 stated for the 15-cycle gap). The
+count under ``ext_ready`` low, 76, follows because each low cycle while
+outputs are leaving costs one step.
 
 Sector starts
 -------------
