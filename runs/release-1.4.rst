@@ -37,7 +37,7 @@ sector 5 (V1) before its ``ERR`` fault (R28) can show, and the target still
 expected the ``ERR`` failure; every other window run passed with a latency of
 139 cycles against 140 at 20 bits and 148 at 48. The target's expectation was
 corrected in befce87, and ``make windows`` in a clean clone of that commit
-passed (WINDOWS_RERUN). Commit befce87 differs from 41a9ba2 in that
+passed in 388 s (both base cuts runs listed misses ending in the deadlock check, every other run passing with a largest latency of 139 cycles). Commit befce87 differs from 41a9ba2 in that
 target and in documents only.
 
 The base as frozen ends open by the four rows of ``signoff/pending``, now
