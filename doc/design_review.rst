@@ -30,6 +30,9 @@ RTL, where V1 and V2 failed and V3 passed (run ``cut-tests``). Their
 covers passed in the release run ``release-1.4`` (sign-off's bench on every
 configuration and the sector-start bench), and ``make windows`` in a clean
 clone of befce87.
+The review of the plan for the low-power revision, whose macro clocks stop
+when the macros are not accessed, gave L1 and L2. Their covers are the
+revision's sign-off run and its power split beside the fixed base's.
 
 .. list-table::
    :header-rows: 1
@@ -511,3 +514,25 @@ clone of befce87.
        length (section Latency).
      - The bench's latency check, which exempts pairs held by gaps, stalls
        and back-pressure; ``make windows`` (139 cycles at 20 and 48 bits)
+   * - L1
+     - A gate on one delay macro drives its clock pin with no buffer: about
+       220 ps of slew at TT and 184 ps of delay at SS, since the clock tree
+       builder leaves a net with one sink alone.
+     - serious
+     - Step n writes delay macro n mod 4 and reads macro (n + 2) mod 4, so
+       one gate serves each pair accessed together (0 and 2, 1 and 3) and
+       every gated net has two or three clock pins, which the tree builder
+       buffers and balances. The enables' budget counts the gate and the
+       buffers behind it (specification, section Low-power revision).
+     - The revision's sign-off run: clock-pin slew at every macro and
+       register at TT, the gates' output transitions at SS, insertion delay,
+       skew and port registers by the project's clock script, the enables'
+       setup at the gates and the SRAM input hold at FF
+   * - L2
+     - Holding the write word at banks not written saves about 0.15 mW, not
+       the 2.4 mW stated.
+     - minor
+     - The item is dropped: all data, address and control pins of the
+       sixteen macros take about 0.2 mW on the workload.
+     - The power split of the revision's sign-off run beside the fixed
+       base's (specification, section Low-power revision)

@@ -1367,3 +1367,117 @@ padding on each side of the ACS cells and one on the output stage lowered the
 share of the die above routing capacity from 2.1% to 1.6%, but cost 27 ps of
 setup at global route and drew the ACS registers further into the channel, so
 it was not kept.
+
+Low-power revision
+------------------
+
+Every SoC carries two detectors, so the block's power counts twice. The
+revision ``sova_detector_lp`` has the fixed base's function with the cut fix
+(``rtl/`` with ``eco/fix.patch`` and ``eco/cut.patch``) at 900 MHz, and stops
+the clock of each SRAM macro in every cycle in which the macro is neither
+read nor written. Everything that the SoC sees is the fixed base's: the top
+module and its ports, the outline (182.52 x 91.26 um), the pin sides and pin
+order, ``clk_det`` at 1111 ps entering at the south-west corner, ``clk_cfg``
+at 200 MHz, scan shift at 100 MHz with eight chains by domain, the outside
+port budgets, the clock, skew, port-register, SLVT and supply limits, the
+throughput and the latency. Its sign-off configuration includes the
+revision's limits, which are the base's with a goal of at most 74.0 mW for
+the sustained workload's power at TT.
+
+The revision is implemented from RTL (``make lp-final``). Make applies the
+two released patches and ``lp/lp.patch`` to a copy of ``rtl/`` and ``sim/``
+under ``build/lp/src``, synthesizes it against the base's constraints and runs
+the base's floorplan, macro, pin, power-grid, scan, placement, clock-tree,
+routing and timing-ECO scripts in ``build/lp/flow``, on the base's outline,
+pin plan, macro places and grid. The released databases do not change.
+
+Power of the fixed base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check of the fixed base (run ``release-1.4``, the
+sustained workload on the final netlist at TT) splits its 82.4 mW as follows.
+
+=================================  =======  ==========================================
+Part                               mW       Where it goes
+=================================  =======  ==========================================
+macros                             59.0     18.0 added by the limits (12 x 1.2 and
+                                            4 x 0.9 mW), 38.7 at the clock pins,
+                                            2.1 leakage, about 0.2 at the other pins
+clock tree                         2.8      buffers and wires of ``clk_det`` and
+                                            ``clk_cfg``
+sequential                         8.8      flops and clock gates
+combinational                      11.9     logic
+total                              82.4     internal 51.4, switching 10.9,
+                                            leakage 2.1
+=================================  =======  ==========================================
+
+The macros' Liberty views charge 1.345 pJ on each clock edge, rising and
+falling, whatever ``ce_in`` holds: 2.69 pJ a cycle, 2.42 mW a macro at
+900 MHz, 38.7 mW for the sixteen. Every macro's ``clk`` hangs on the ungated
+``clk_det`` tree, because the traceback and delay-line units give their
+macro wrappers ``clk`` and not their gated pipeline clock, so all sixteen are
+charged in every cycle, stalls included.
+
+In each step one bank waits (Banks and epochs above: step n writes bank
+``write_bank``, converges bank ``write_bank - 1`` and decodes bank
+``write_bank + 1``), so its three 32x46 macros are idle. Step n writes delay
+macro n mod 4 and reads macro (n + 2) mod 4, since the read distance, 134, is
+2 mod 4; so macros 0 and 2 are accessed together in even steps and 1 and 3 in
+odd ones, and two of the four 64x28 macros are idle in every step. Stopping
+those five clocks saves 5 x 2.42 = 12.1 mW in a cycle with a step, and all
+sixteen clocks stop in a stall. The expected workload power is therefore
+82.4 - 12.1 = 70.3 mW plus the gates' own power and the buffers behind them,
+about 70.5 mW, against the goal of 74.0 mW. Gating the traceback banks alone
+would save 7.3 mW (75.1 mW), short of the goal. Holding the write word at
+banks that are not written would save at most about 0.15 mW, since all data,
+address and control pins of the sixteen macros take about 0.2 mW, and is not
+done (design review, L2).
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+================================  ==========================  =====================================
+Gate (``clock_gate`` instance)    Clock pins                  Enable
+================================  ==========================  =====================================
+``u_back.u_banks.g_bank[b]``      the three 32x46 macros of   ``bank_read[b] | bank_write[b]``
+``.u_bank_cg``, b = 0 to 3        bank b
+``u_back.u_delay.g_pair[p]``      delay macros p and p + 2    ``ram_read[p] | ram_write[p] |``
+``.u_pair_cg``, p = 0, 1                                      ``ram_read[p + 2] | ram_write[p + 2]``
+================================  ==========================  =====================================
+
+Each gate is the project's clock-gate wrapper, the kit's ICG cell, with the
+free ``clk_det`` at its clock input. Its enable is exactly the access that its
+macros' ``ce_in`` take (``read_en | write_en`` in the wrappers), so a macro's
+clock runs in every cycle in which its ``ce_in`` is high and in no other
+outside shift. The accesses already hold the pipeline enable and the reset
+(``step_go = pipe_en & ~rst & present``), so no access and no edge reaches a
+macro in a stall or during reset. The test enable is ``scan_en``, as at the
+pipeline gates: in shift every macro clock runs, as in the fixed base. In
+each of a delay pair's steps one macro of the pair is written and the other
+read, so running the two clocks together costs no edge. Each gated net has two or three clock pins, so the clock
+tree builder buffers and balances it; a gate on a single 25 fF pin would be
+left unbuffered with about 220 ps of slew at TT (design review, L1).
+
+There is one gate level from the clock root to every macro pin, as to the
+flops behind the pipeline gates. The ICG's latch closes at the rising edge of
+its own clock pin, which comes earlier than the macro pins' by the gate and
+the buffers behind it, so the enable has that much less of the period than
+``ce_in`` has at the macro. The enables are a decode of the step counters and
+``pipe_en`` (``advance | rst`` of the input stage), whose path sets the limit.
+The clock tree balances the gated macro pins with the flops, and the
+insertion delay, the skew and the port registers' window are measured against
+the base's limits.
+
+Read data where the clock stops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro whose clock stops keeps ``rd_out`` as its last read left it, because
+its output changes only at a clock edge. The logic reads a macro's output only
+in the cycle after a read access (Memories above), so the kept value is never
+used. The project's macro models drive X on ``rd_out`` at every edge without
+a read, so that a sample one cycle late reads X. With the clock stopped that
+edge does not come, so the revision's copies of the models (``lp/lp.patch``)
+also let read data lapse to X 1.667 ns, one and a half periods, after the
+edge of its read unless another edge came first. A sample taken one cycle
+late then reads X as it does under a free clock. The models are simulation
+only; the hardware is unchanged by them.
