@@ -31,6 +31,7 @@ include scripts/scripts.mk
 include eco/eco.mk
 include eco/fix.mk
 include compact/compact.mk
+include lp/lp.mk
 include tests/start.mk
 include tests/limits.mk
 include fast/fast.mk
