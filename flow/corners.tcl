@@ -18,6 +18,55 @@ proc corner_liberty {corner} {
     return $files
 }
 
+# Corner whose reference register the port budgets count from
+# Empty: the constraints' helper picks the register nearest the mean clock
+# arrival over both corners loaded, at the time the constraints are read, as
+# the released layouts were built. A corner name (the low-power revision's
+# PORT_REFERENCE=ff): the helper sees that corner's scene alone, as in
+# sign-off's sessions of one corner, and the constraints are read again once
+# the session has its wires, so the port budgets count from the register that
+# sign-off picks. One reference serves both corners, so setup at the other
+# corner counts from that register's arrival there.
+set port_reference [expr {[info exists ::env(PORT_REFERENCE)] ? $::env(PORT_REFERENCE) : ""}]
+set scan_enable_free 0
+
+# Read a mode's constraints, with the port reference above
+proc read_constraints {mode} {
+    set file constraints/$::sdc_name\_$mode.sdc
+    if {$::port_reference eq ""} {
+        read_sdc $file
+        return
+    }
+    rename ::sta::scenes ::sta::scenes_all
+    proc ::sta::scenes {} {
+        set found {}
+        foreach scene [::sta::scenes_all] {
+            if {[$scene name] eq $::port_reference} { lappend found $scene }
+        }
+        return $found
+    }
+    set status [catch {read_sdc $file} result options]
+    rename ::sta::scenes {}
+    rename ::sta::scenes_all ::sta::scenes
+    if {$status} { return -options $options $result }
+    if {[llength [lsearch -all -exact [lmap scene [sta::scenes] { $scene name }] $::port_reference]] != 1} {
+        error "read_constraints: no scene $::port_reference for the port reference"
+    }
+    if {$::scan_enable_free} { unset_case_analysis [get_ports scan_en] }
+}
+
+# Read the constraints again once the session's wires are in place
+# Only with a port reference corner, and then it returns 1: the caller times
+# the wires again, since an output load set after them is timed wrongly until
+# they are read or estimated anew. The released layouts keep the reference
+# read before the wires, and 0 comes back.
+proc refresh_port_reference {} {
+    if {$::port_reference eq ""} { return 0 }
+    read_constraints func
+    puts "port_reference: budgets count from sign-off's register at $::port_reference"
+    return 1
+}
+
 # Load the slow and fast corners, a mode's constraints and the wire values
 # The clock wires are estimated on M5, where the tree is routed, and not at
 # the platform's clock value, which is nearly three times as resistive.
@@ -28,7 +77,7 @@ proc read_corners {mode {corners {ss ff}}} {
             read_liberty -corner $corner $lib
         }
     }
-    read_sdc constraints/$::sdc_name\_$mode.sdc
+    read_constraints $mode
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
 }
@@ -39,6 +88,7 @@ proc time_extracted {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
+    if {[refresh_port_reference]} { read_spef $spef }
 }
 
 # Time the scan paths in the functional session
@@ -46,6 +96,7 @@ proc time_extracted {spef} {
 # timed and repaired for hold along with the functional ones.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
+    set ::scan_enable_free 1
 }
 
 # Print slack and clock arrival at each corner

@@ -144,9 +144,10 @@ foreach port {clk_det clk_cfg} {
 
 # Time the tree and let the port budgets follow it
 set ::clock_tree_built 1
-read_sdc constraints/$sdc_name\_func.sdc
+read_constraints func
 free_scan_enable
 estimate_parasitics -placement
+if {[refresh_port_reference]} { estimate_parasitics -placement }
 report_corners cts_tree
 
 # Repair slew, setup and hold at both corners

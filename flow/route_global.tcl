@@ -20,6 +20,7 @@ global_route -congestion_report_file $reports/congestion_groute.rpt -verbose
 
 # Judge timing on the global routes
 estimate_parasitics -global_routing
+if {[refresh_port_reference]} { estimate_parasitics -global_routing }
 report_corners groute_first
 
 # Repair what the routes cost and route the changes
