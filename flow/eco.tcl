@@ -88,6 +88,63 @@ if {$round == 0} {
     puts "eco: nothing to repair"
 }
 
+# Route again where the router left markers
+# A route that ends clean is left as it is. Otherwise the wires of every net
+# that a marker names, and of every net whose wires' box covers a marker, are
+# taken off and routed again, up to two passes; the router can then use the
+# tracks that those wires held.
+proc marker_nets {report} {
+    set named {}
+    set boxes {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] { lappend named $name }
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]
+        }
+    }
+    close $file
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [lsort -unique $named] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire_box [$wire getBBox]
+        if {$wire_box eq "NULL"} continue
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$wire_box xMin] <= $x1 && [$wire_box xMax] >= $x0 && [$wire_box yMin] <= $y1 && [$wire_box yMax] >= $y0} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+set pass 0
+while {[set markers [check_routes $reports/drc_check_final.rpt]] > 0 && $pass < 2} {
+    incr pass
+    set nets [marker_nets $reports/drc_check_final.rpt]
+    puts [format "eco: %d markers left, routing pass %d on %d nets" $markers $pass [llength $nets]]
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args -output_drc $reports/drc_eco.rpt -verbose 0
+    global_connect
+    write_db $flow_dir/final.odb
+    write_def $flow_dir/final.def
+    write_verilog $flow_dir/final.v
+    time_extracted $flow_dir/eco_markers_$pass.spef
+    report_corners eco_markers_$pass
+}
+
 # Count what the router left
 puts "eco: [check_routes $reports/drc_check_final.rpt] rule violations, [check_antennas] antenna violations"
 
