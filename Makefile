@@ -7,6 +7,9 @@ SDC_NAME ?= $(TOP)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # A configuration with an outline of its own names its floorplan settings
 FLOOR_SETTINGS ?=
+# The corner whose sign-off reference register the flow's port budgets count
+# from; empty for the released layouts (see flow/corners.tcl)
+PORT_REFERENCE ?=
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 KEYS := $(BUILD)/keys
@@ -17,6 +20,7 @@ export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 export FLOW_DIR := $(BUILD)
 export SDC_NAME
 export FLOOR_SETTINGS
+export PORT_REFERENCE
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -74,7 +78,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # further inputs.
 define stage
 $(KEYS)/$(1).key: $(KEYS)/$(3).key flow/$(1).tcl flow/kit.tcl $(5) $(FLOOR_SETTINGS) $(FLOOR_INPUTS) FORCE
-	$$(call update_key,$$^,$$(LAYOUT_VERSION))
+	$$(call update_key,$$^,$$(LAYOUT_VERSION)$$(if $$(PORT_REFERENCE), port reference $$(PORT_REFERENCE)))
 
 $(BUILD)/$(2): $(KEYS)/$(1).key | $(4)
 	@mkdir -p $(LOGS)
@@ -196,8 +200,9 @@ endef
 
 .PHONY: views-base views-eco check-views check-views-eco
 
-# The released revisions are the fixed base, the ECO revision, the grade and the compact
-views: views-fix views-eco views-fast views-compact
+# The released revisions are the fixed base, the ECO revision, the grade, the
+# compact and the low-power revision
+views: views-fix views-eco views-fast views-compact views-lp
 
 views-base: $(BUILD)/final.gds
 	$(call write_views,$(BUILD))
@@ -316,14 +321,12 @@ ci-compact-flow:
 	$(MAKE) compact-equivalence
 	$(MAKE) compact-early
 
-# Compare the routed databases that release 1.4 leaves unchanged with release 1.3
-# The base and the grade's and the compact's databases built from RTL must
-# rebuild as released: their final DEFs, header lines left out, against the
-# digests recorded at 391439d. The fixed base, the ECO revision and the cut
-# fix's ECOs of the grade and the compact are new, and their digests are
-# printed.
+# Compare the routed databases that release 1.5 leaves unchanged with release 1.4
+# The seven released databases must rebuild as released: their final DEFs,
+# header lines left out, against the digests recorded at 41a9ba2. The
+# low-power revision is new, and its digest is printed.
 check-released:
-	scripts/def_digests.sh build runs/release-1.3-defs.sha256 base,fast,compact
+	scripts/def_digests.sh build runs/release-1.4-defs.sha256 base,fix,eco,fast,compact,fast-cut,compact-cut
 
 # Draw the placed layout
 picture: $(BUILD)/placed.png
@@ -353,18 +356,18 @@ own-checks-eco: $(ECO_RTL_LIST)
 	    FIGURES_BENCH_LOG=$(ECO_BENCH_DIR)/logs/workload.log
 
 # Build every configuration to GDS and sign each off
-# The fixed base, the ECO revision, the 1.0 GHz grade and the compact are
-# released. The five sign-off runs go in two rounds of up to three, each run
-# with SIGNOFF_JOBS cores and its log in build/signoff/NAME.log. Every step
-# runs even when one before it fails. SIGNOFF_FLAGS=--release applies the
-# release bars. The last step compares the released databases with
-# release 1.3.
+# The fixed base, the ECO revision, the 1.0 GHz grade, the compact and the
+# low-power revision are released. The six sign-off runs go in two rounds of
+# three, each run with SIGNOFF_JOBS cores and its log in
+# build/signoff/NAME.log. Every step runs even when one before it fails.
+# SIGNOFF_FLAGS=--release applies the release bars. The last step compares the
+# released databases with release 1.4.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
 
 # The base as frozen keeps the open rows of signoff/pending, so it is run
 # without the release bars and passes when it ends SIGNOFF OPEN.
-signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-cut-final compact-cut-final
+signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-cut-final compact-cut-final lp-final
 	@mkdir -p build/signoff; \
 	failed=0; \
 	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" -j $(SIGNOFF_JOBS) > $$log 2>&1; }; \
@@ -377,9 +380,12 @@ signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-c
 	wait $$third || failed=$$((failed + 1)); \
 	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) & first=$$!; \
 	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) & second=$$!; \
+	run $(LP_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
 	wait $$first || failed=$$((failed + 1)); \
 	wait $$second || failed=$$((failed + 1)); \
-	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG) $(COMPACT_CONFIG); do \
+	wait $$third || failed=$$((failed + 1)); \
+	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG) $(COMPACT_CONFIG) \
+	    $(LP_CONFIG); do \
 	    show $$config; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
@@ -387,12 +393,13 @@ signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-c
 	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-fast || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks-compact || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks-lp || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory start-bench || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fast-start-bench || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory limits || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory windows || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-released || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 15 steps failed"; \
+	echo "signoff: $$failed of 17 steps failed"; \
 	test $$failed -eq 0
 
 clean:

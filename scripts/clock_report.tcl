@@ -103,6 +103,11 @@ if {[file exists $spef_file] && [file mtime $spef_file] >= [file mtime $def_file
     set parasitics "extracted ($spef_file)"
 } else {
     source $platform/setRC.tcl
+    # A stage before routing is measured with the clock wires on the layer
+    # that the flow estimates them on, where CLOCK_ESTIMATE_LAYER names it.
+    if {[info exists ::env(CLOCK_ESTIMATE_LAYER)] && $::env(CLOCK_ESTIMATE_LAYER) ne ""} {
+        set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
+    }
     estimate_parasitics -placement
     set reason [expr {[file exists $spef_file] ? "$spef_file is older than the DEF" : "no $spef_file"}]
     set parasitics "estimated from placement, $reason"

@@ -16,6 +16,8 @@ FIGURES_LIMITS ?= signoff/sova_detector.limits.toml
 FIGURES_START_UTILIZATION ?= 46
 CLOCK_SDC ?= constraints/sova_detector_func.sdc
 CLOCK_PORT_LIMIT ?= 55
+# The macro models that the reset check simulates; the low-power revision has its own
+RESET_MODELS ?= $(sort $(wildcard sim/*.sv))
 MARGINS_LAYOUT ?= build/flow/final.def
 MARGINS_SPEF_DIR ?= $(CLOCK_SPEF_DIR)
 MARGINS_CORNERS := SS FF
@@ -36,7 +38,7 @@ reset-check:
 	@test -n "$(FOUR_STATE_SIM_VERSION)" || { echo "reset-check: the four-state simulator is not installed"; exit 1; }
 	@mkdir -p $(SCRIPTS_DIR)/reset
 	@grep -v '^[[:space:]]*\(//\|#\|$$\)' $(RTL_LIST) > $(SCRIPTS_DIR)/reset/files.f
-	@printf '%s\n' $(sort $(wildcard sim/*.sv)) tb/reset_idle_tb.sv >> $(SCRIPTS_DIR)/reset/files.f
+	@printf '%s\n' $(RESET_MODELS) tb/reset_idle_tb.sv >> $(SCRIPTS_DIR)/reset/files.f
 	@$(call FOUR_STATE_RUN,$(SCRIPTS_DIR)/reset/files.f,reset_idle_tb,1) 2>&1 | tee $(SCRIPTS_DIR)/reset/run.log \
 	    && grep -q '^RESET CHECK PASS' $(SCRIPTS_DIR)/reset/run.log \
 	    || { echo "reset-check: FAIL, log in $(SCRIPTS_DIR)/reset/run.log"; exit 1; }
@@ -178,3 +180,57 @@ unit-map:
 	test $${PIPESTATUS[0]} -eq 0 && grep -q '^unit_map: done' $(UNIT_WORK)/unit_map.log
 	python3 scripts/unit_map.py $(UNIT_WORK)/points.txt $(UNIT_WORK)/units.ppm
 	convert $(UNIT_WORK)/units.ppm -resize 900x -colors 64 -strip $(UNIT_IMAGE)
+
+# Report the macro clock gates of the low-power revision at each corner
+# One session a corner on the sign-off parasitics: each gate's output
+# transition, its macros' clock-pin slew and arrival against the registers'
+# mean, the setup and hold slack at its enable and the worst hold slack at its
+# macros' inputs.
+GATE_DEF ?= build/lp/flow/final.def
+GATE_SPEF_DIR ?= build/signoff/sova_detector_lp/parasitics
+GATE_SDC ?= constraints/sova_detector_func.sdc
+GATE_CORNERS := SS TT FF
+
+.PHONY: gate-report
+
+gate-report:
+	@mkdir -p $(SCRIPTS_DIR)/gates
+	@rm -f $(SCRIPTS_DIR)/gates/*.txt $(SCRIPTS_DIR)/gate_report.txt
+	@failed=0; \
+	for corner in $(GATE_CORNERS); do \
+	    echo "gate-report: $$corner corner, log in $(SCRIPTS_DIR)/gates/$$corner.log"; \
+	    GATE_CORNER=$$corner GATE_DEF=$(GATE_DEF) GATE_SPEF=$(GATE_SPEF_DIR)/$$corner.spef GATE_SDC=$(GATE_SDC) \
+	    GATE_TABLE=$(SCRIPTS_DIR)/gates/$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	        openroad -exit -no_splash scripts/gate_report.tcl > $(SCRIPTS_DIR)/gates/$$corner.log 2>&1 \
+	        || failed=$$((failed + 1)); \
+	    grep '^gate_report:' $(SCRIPTS_DIR)/gates/$$corner.log \
+	        || { echo "gate-report: $$corner gave no report"; failed=$$((failed + 1)); }; \
+	    cat $(SCRIPTS_DIR)/gates/$$corner.txt >> $(SCRIPTS_DIR)/gate_report.txt 2>/dev/null; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "gate-report: FAIL at $$failed corners"; exit 1; fi; \
+	echo "gate-report: done, table in $(SCRIPTS_DIR)/gate_report.txt"
+
+# Clock figures of a build after its clock tree, on placement-estimated wires
+# STAGE_BUILD names the flow folder (the base's build/flow or the low-power
+# revision's build/lp/flow); its 7_cts.odb is written as DEF and measured by
+# the clock report at each corner with no SPEF, the clock wires estimated on
+# M5 as the flow estimates them. These are stage figures for comparing builds:
+# a limit that a corner misses shows as FAIL in its table, and the target
+# fails only where a corner gives no table.
+STAGE_BUILD ?= $(BUILD)
+STAGE_DIR = $(SCRIPTS_DIR)/stage_clocks/$(subst /,_,$(STAGE_BUILD))
+
+.PHONY: stage-clocks
+
+stage-clocks:
+	@test -f $(STAGE_BUILD)/7_cts.odb || { echo "stage-clocks: no $(STAGE_BUILD)/7_cts.odb"; exit 1; }
+	@mkdir -p $(STAGE_DIR)
+	STAGE_DB=$(STAGE_BUILD)/7_cts.odb STAGE_DEF=$(STAGE_DIR)/7_cts.def $(LAYOUT) scripts/stage_def.tcl \
+	    > $(STAGE_DIR)/def.log 2>&1 || { tail -n 20 $(STAGE_DIR)/def.log; exit 1; }
+	@CLOCK_ESTIMATE_LAYER=M5 $(MAKE) --no-print-directory clock-report SCRIPTS_DIR=$(STAGE_DIR) \
+	    CLOCK_DEF=$(STAGE_DIR)/7_cts.def CLOCK_SPEF_DIR=$(STAGE_DIR)/no_spef; \
+	for corner in $(CLOCK_CORNERS); do \
+	    grep -q '^clk_det ' $(STAGE_DIR)/clock/$$corner.txt 2>/dev/null \
+	        || { echo "stage-clocks: no table at $$corner"; exit 1; }; \
+	done; \
+	echo "stage-clocks: stage figures of $(STAGE_BUILD) in $(STAGE_DIR)/clock_report.txt"

@@ -6,10 +6,13 @@ endif
 ifndef ECO_RTL_LIST
 $(error tests/limits.mk: ECO_RTL_LIST is not set, include eco/eco.mk first)
 endif
+ifndef LP_RTL_LIST
+$(error tests/limits.mk: LP_RTL_LIST is not set, include lp/lp.mk first)
+endif
 
 LIMITS_DIR := build/limits
 LIMITS_THREADS := 4
-LIMITS_REVISIONS := base fix eco
+LIMITS_REVISIONS := base fix eco lp
 LIMITS_TESTS := counters traffic energy
 
 # Where each revision's sources are and where its builds go
@@ -18,18 +21,23 @@ LIMITS_TESTS := counters traffic energy
 LIMITS_LIST_base := rtl/files.f
 LIMITS_LIST_fix := $(FIX_RTL_LIST)
 LIMITS_LIST_eco := $(ECO_RTL_LIST)
+LIMITS_LIST_lp := $(LP_RTL_LIST)
 LIMITS_SRC_base := .
 LIMITS_SRC_fix := $(FIX_SRC)
 LIMITS_SRC_eco := $(ECO_SRC)
+LIMITS_SRC_lp := $(LP_SRC)
 LIMITS_OUT_base := $(LIMITS_DIR)/base
 LIMITS_OUT_fix := $(FIX_DIR)/limits
 LIMITS_OUT_eco := $(ECO_DIR)/limits
+LIMITS_OUT_lp := $(LP_DIR)/limits
 LIMITS_DEPS_base := $(shell cat rtl/files.f 2>/dev/null) $(wildcard sim/*.sv)
 LIMITS_DEPS_fix := $(FIX_RTL_LIST)
 LIMITS_DEPS_eco := $(ECO_RTL_LIST)
+LIMITS_DEPS_lp := $(LP_RTL_LIST)
 LIMITS_MODEL_base := base
 LIMITS_MODEL_fix := base
 LIMITS_MODEL_eco := eco
+LIMITS_MODEL_lp := base
 
 # Window runs, with their plusargs
 WINDOWS := 20 48
