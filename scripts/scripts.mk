@@ -234,3 +234,19 @@ stage-clocks:
 	        || { echo "stage-clocks: no table at $$corner"; exit 1; }; \
 	done; \
 	echo "stage-clocks: stage figures of $(STAGE_BUILD) in $(STAGE_DIR)/clock_report.txt"
+
+# Hold at the scan and register-port inputs in the layout flow's own timing
+# The flow's final session on its last extracted wires (or PORT_HOLD_SPEF,
+# such as sign-off's FF parasitics), with the flow's port reference, for
+# setting beside sign-off's figures. PORT_HOLD_BUILD names the flow folder.
+PORT_HOLD_BUILD ?= build/lp/flow
+PORT_HOLD_SPEF ?= $(firstword $(shell ls -t $(PORT_HOLD_BUILD)/eco_*.spef 2>/dev/null))
+
+.PHONY: port-hold
+
+port-hold:
+	@test -n "$(PORT_HOLD_SPEF)" || { echo "port-hold: no extracted wires in $(PORT_HOLD_BUILD)"; exit 1; }
+	@mkdir -p $(SCRIPTS_DIR)
+	@FLOW_DIR=$(PORT_HOLD_BUILD) PORT_HOLD_SPEF=$(PORT_HOLD_SPEF) $(LAYOUT) scripts/port_hold.tcl \
+	    > $(SCRIPTS_DIR)/port_hold.log 2>&1 || { tail -n 20 $(SCRIPTS_DIR)/port_hold.log; exit 1; }
+	@grep '^port_hold:' $(SCRIPTS_DIR)/port_hold.log
