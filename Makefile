@@ -287,7 +287,10 @@ early: $(BUILD)/6_place.odb
 # sector-start bench with its check seen to fail, and for the base and the
 # grade the flow through global placement with its checks, equivalence and the
 # early sign-off. The grade's RTL is the fixed base's, whose bench checks run
-# above; the grade's own runs at 1.0 ns are left to make signoff.
+# above; the grade's own runs at 1.0 ns are left to make signoff. The
+# low-power revision's bench and coverage checks and its gate check, with the
+# gate check's planted fault, run beside the flows; its mutants, gate-level
+# runs and layout are left to make signoff.
 ci: check-tools
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/ci
@@ -300,11 +303,12 @@ ci: check-tools
 	$(MAKE) start-bench
 	$(MAKE) start-bench-early
 	$(MAKE) start-bench-late
-	$(MAKE) -j 3 --output-sync=recurse ci-flow ci-fast-flow ci-compact-flow
+	$(MAKE) -j 4 --output-sync=recurse ci-flow ci-fast-flow ci-compact-flow ci-lp-checks
 
-# Run the base's, the grade's and the compact's flow checks, side by side in CI
+# Run the base's, the grade's and the compact's flow checks and the low-power
+# revision's checks, side by side in CI
 # They share no build folder and no sign-off folder.
-.PHONY: ci-flow ci-fast-flow ci-compact-flow
+.PHONY: ci-flow ci-fast-flow ci-compact-flow ci-lp-checks
 ci-flow:
 	$(MAKE) check
 	$(MAKE) equivalence
@@ -320,6 +324,12 @@ ci-compact-flow:
 	$(MAKE) compact-pin-order
 	$(MAKE) compact-equivalence
 	$(MAKE) compact-early
+
+ci-lp-checks:
+	$(MAKE) lp-src
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage -j 4 --out build/signoff/ci_lp
+	$(MAKE) lp-gate-check THREADS=4
+	$(MAKE) lp-gate-check-fault THREADS=4
 
 # Compare the routed databases that release 1.5 leaves unchanged with release 1.4
 # The seven released databases must rebuild as released: their final DEFs,

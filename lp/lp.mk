@@ -96,7 +96,7 @@ own-checks-lp: $(LP_RTL_LIST)
 	    RESET_MODELS="$(LP_BENCH_MODELS)" \
 	    SCAN_NETLIST=$(LP_BUILD)/final.v CLOCK_DEF=$(LP_BUILD)/final.def \
 	    CLOCK_SPEF_DIR=build/signoff/sova_detector_lp/parasitics FIGURES_DEF=$(LP_BUILD)/final.def \
-	    FIGURES_BENCH_LOG=$(LP_BENCH_DIR)/logs/workload.log
+	    FIGURES_BENCH_LOG=$(LP_BENCH_DIR)/logs/workload.log FIGURES_LIMITS=signoff/sova_detector_lp.limits.toml
 
 .PHONY: views-lp check-views-lp
 

@@ -95,3 +95,19 @@ sova_detector_fix,setup_slack_ns,0.03935
 sova_detector_fix,synth_cells,43907
 sova_detector_fix,timed_endpoints,28780
 sova_detector_fix,wire_length_um,340191
+sova_detector_lp,bench_cycles,17420
+sova_detector_lp,bench_latency_cycles,139
+sova_detector_lp,bench_throughput_mbps,1800.18
+sova_detector_lp,cell_area_um2,7018.35
+sova_detector_lp,core_area_um2,16070.1
+sova_detector_lp,die_area_um2,16656.8
+sova_detector_lp,excepted_endpoints,1072
+sova_detector_lp,exceptions,14
+sova_detector_lp,hold_slack_ns,0.004962
+sova_detector_lp,max_delays_ns,1.1
+sova_detector_lp,period_ns,1.111
+sova_detector_lp,power_mw,68.9261
+sova_detector_lp,setup_slack_ns,0.037638
+sova_detector_lp,synth_cells,43889
+sova_detector_lp,timed_endpoints,28792
+sova_detector_lp,wire_length_um,343885
