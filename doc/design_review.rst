@@ -31,8 +31,8 @@ covers passed in the release run ``release-1.4`` (sign-off's bench on every
 configuration and the sector-start bench), and ``make windows`` in a clean
 clone of befce87.
 The review of the plan for the low-power revision, whose macro clocks stop
-when the macros are not accessed, gave L1 and L2. Their covers are the
-revision's sign-off run and its power split beside the fixed base's.
+when the macros are not accessed, gave L1 and L2. Their covers passed in the
+revision's sign-off run ``lp-dev-2``.
 
 .. list-table::
    :header-rows: 1
@@ -524,15 +524,20 @@ revision's sign-off run and its power split beside the fixed base's.
        every gated net has two or three clock pins, which the tree builder
        buffers and balances. The enables' budget counts the gate and the
        buffers behind it (specification, section Low-power revision).
-     - The revision's sign-off run: clock-pin slew at every macro and
-       register at TT, the gates' output transitions at SS, insertion delay,
-       skew and port registers by the project's clock script, the enables'
-       setup at the gates and the SRAM input hold at FF
+     - Sign-off run ``lp-dev-2`` and ``make gate-report`` on its
+       parasitics: clock-pin slew 50.6 ps at TT (every macro and register),
+       the gates' output transitions at most 41.8 ps at SS, insertion 293.8
+       ps latest and skew 30.4 ps at SS and port registers within 9.4 ps of
+       the mean by the project's clock script, the enables' setup at the
+       gates at least +245.6 ps at SS and the SRAM input hold at least
+       +11.4 ps at FF; ``make lp-gate-check`` with its planted fault
    * - L2
      - Holding the write word at banks not written saves about 0.15 mW, not
        the 2.4 mW stated.
      - minor
      - The item is dropped: all data, address and control pins of the
        sixteen macros take about 0.2 mW on the workload.
-     - The power split of the revision's sign-off run beside the fixed
-       base's (specification, section Low-power revision)
+     - The power split of sign-off run ``lp-dev-2`` beside the fixed
+       base's of ``release-1.4`` (specification, section Low-power revision,
+       Layout and measured power): the macros' power fell by 13.52 mW, at
+       their clock pins, whose Liberty energy dwarfs the other pins'

@@ -141,6 +141,45 @@ base's. The compact keeps no room for the late changes. If the drive maker
 and the decoder's owners approve them, they come to the compact as RTL at its
 next layout.
 
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+A fifth configuration, ``sova_detector_lp``, has the fixed base's function
+with the cut fix at 900 MHz and stops the clock of each SRAM macro in every
+cycle in which it is neither read nor written. It is laid out anew from RTL
+(``make lp-final``) on the fixed base's outline, pin plan, macro places and
+grid, and its views come from ``build/lp/flow`` (``make views-lp``). Its
+ports, pin edges, layers and pin order, clock entry, constraints, timing
+budgets and latency are the fixed base's, and so is every register and
+stream rule of the interface document.
+
+==============================  ==============================  ==============================
+Item                            Fixed base                      Low-power revision
+==============================  ==============================  ==============================
+Power, sustained workload       82.4 mW at TT                   68.9 mW at TT (run
+                                                                ``lp-dev-2``)
+SRAM clock pins                 on the ungated ``clk_det``      behind six clock gates, one a
+                                tree, clocked in every cycle    traceback bank and one a pair
+                                                                of delay macros, clocked only
+                                                                in cycles with an access
+                                                                (and in scan shift)
+``clk_det`` at the port         248 ps at SS, 188 at TT,        257 ps at SS, 197 at TT,
+registers (sign-off's mean)     157 at FF                       166 at FF
+Static IR drop, worse rail      1.26%                           0.80%
+Netlist and placement           base database and its ECOs      its own, so not interchangeable
+                                                                cell for cell
+==============================  ==============================  ==============================
+
+The gates change no port behaviour: the power falls most where the input
+stalls, since then no SRAM clock runs. Balance your clocks to the
+revision's own arrival at its port registers, about 9 ps later than the
+fixed base's. Its views give ``clk_det`` a late mean of 285.1 ps at SS
+(269.2 to 299.4 ps, the SRAM clock pins included), 215.0 ps at TT and 178.7
+ps at FF, and an early mean of 242.5 ps at SS, and ``clk_cfg`` a late mean of
+41.3 ps at SS. With a supply plan that counts the block's dynamic power, use
+the revision's figure; the limits' 1.2 and 0.9 mW per macro for the static
+drop stay as for the fixed base.
+
 Outline and pins
 ----------------
 
@@ -268,14 +307,17 @@ estimate.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` writes the views of both revisions, the grade and the compact
-with the same commands, each from its own routed database: the fixed base
-from ``build/fix/flow/final.odb`` into ``build/fix/flow/views``, the ECO
-revision from ``build/eco/flow/final.odb`` into ``build/eco/flow/views``, the
-grade from ``build/fast/cut/flow/final.odb`` into
-``build/fast/cut/flow/views``, with the grade's constraints, and the compact
-from ``build/compact/cut/flow`` into ``build/compact/cut/flow/views``. ``make views-fix``, ``make views-eco``, ``make
-views-fast`` and ``make views-compact`` write one of them, ``make views-base`` the base as frozen, and
+``make views`` writes the views of both revisions, the grade, the compact and
+the low-power revision with the same commands, each from its own routed
+database: the fixed base from ``build/fix/flow/final.odb`` into
+``build/fix/flow/views``, the ECO revision from ``build/eco/flow/final.odb``
+into ``build/eco/flow/views``, the grade from
+``build/fast/cut/flow/final.odb`` into ``build/fast/cut/flow/views``, with the
+grade's constraints, the compact from ``build/compact/cut/flow`` into
+``build/compact/cut/flow/views``, and the low-power revision from
+``build/lp/flow`` into ``build/lp/flow/views``. ``make views-fix``, ``make
+views-eco``, ``make views-fast``, ``make views-compact`` and ``make views-lp``
+write one of them, ``make views-base`` the base as frozen, and
 ``ECO_VIEWS_FLOW`` points the ECO revision's at another folder. Each views folder contains:
 
 =============================  ================================================

@@ -1481,3 +1481,36 @@ also let read data lapse to X 1.667 ns, one and a half periods, after the
 edge of its read unless another edge came first. A sample taken one cycle
 late then reads X as it does under a free clock. The models are simulation
 only; the hardware is unchanged by them.
+
+Layout and measured power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's flow counts its port budgets from the reference register that
+sign-off picks at FF (``PORT_REFERENCE=ff``): the constraints' helper sees
+the FF corner alone, as in sign-off's sessions of one corner, and the
+constraints are read again once the wires are estimated or extracted. The
+released layouts keep their reference, chosen over both corners before any
+wires, and build unchanged. On sign-off's wires the flow's port hold then
+equals sign-off's within 0.13 ps at the scan inputs (run ``lp-dev-2``); on its
+own extraction it reads up to 2.1 ps more.
+
+Run ``lp-dev-2`` gave these sign-off figures on the workload at TT, beside
+the fixed base's of run ``release-1.4``:
+
+==========================  ===========  ===========  ==========
+Figure                      fixed base   revision     change
+==========================  ===========  ===========  ==========
+``power_mw``                82.40 mW     68.93 mW     -13.47 mW
+``macro_power_mw``          58.99 mW     45.48 mW     -13.52 mW
+``clock_power_mw``          2.77 mW      2.78 mW      +0.01 mW
+``sequential_power_mw``     8.78 mW      8.82 mW      +0.05 mW
+``combinational_power_mw``  11.85 mW     11.84 mW     -0.02 mW
+``internal_power_mw``       51.40 mW     37.88 mW     -13.52 mW
+``switching_power_mw``      10.89 mW     10.94 mW     +0.05 mW
+``leakage_power_mw``        2.10 mW      2.10 mW      0.00 mW
+==========================  ===========  ===========  ==========
+
+The saving exceeds the 12.1 mW derived above because the workload has cycles
+without a step, in which all sixteen clocks stop: each 32x46 macro's clock
+ran in 71% of the cycles and each 64x28 macro's in 48%. The six gates draw
+0.010 mW and the 22 clock buffers behind them 0.232 mW.

@@ -200,14 +200,18 @@ Where the runs are made
 Runs                                   Made by
 =====================================  ===========================================================
 main testbench, all twelve runs        CI on the RTL of the base, the fixed base and the ECO
-                                       revision (sign-off's bench, coverage and mutant checks);
+                                       revision (sign-off's bench, coverage and mutant checks)
+                                       and of the low-power revision (bench and coverage);
                                        ``make signoff`` on the RTL, the synthesized and the final
                                        netlists of every configuration
 sector-start bench, six runs           CI (``make start-bench``, ``start-bench-early``,
                                        ``start-bench-late``) and ``make signoff``, on the base,
-                                       fixed base, ECO revision and compact RTL; the grade's copy
-                                       runs ``start`` alone at 1.0 ns in ``make signoff``
-``make limits``, ``make windows``      ``make signoff`` only, on the base, fixed base and ECO RTL
+                                       fixed base, ECO revision, compact and low-power RTL; the
+                                       grade's copy runs ``start`` alone at 1.0 ns in ``make
+                                       signoff``
+``make limits``, ``make windows``      ``make signoff`` only, on the base, fixed base, ECO and
+                                       low-power RTL
+low-power gate check                   CI, with its planted fault (see Low-power revision)
 =====================================  ===========================================================
 
 Four-state runs
@@ -881,3 +885,84 @@ edges (first difference on the west edge at place 1, ``smp_ready`` where
 ``smp_last`` stands). The crossing count fails on a checkpoint with no placed
 macros (``1_floorplan.odb``), on a missing file and on a placement checkpoint
 named as a global-route one. The density report fails on a missing file.
+
+Low-power revision
+------------------
+
+The revision's RTL is the fixed base's with the cut fix and the six macro
+clock gates, so it runs the same bench, vectors and runs at 1.111 ns. Its
+macro models are the released ones with the read lapse (specification, Read
+data where the clock stops). The locked testbenches are used as released; the
+revision's own tests stand beside them.
+
+======================================  ==============================================
+Check                                   Low-power revision, run ``lp-dev-2``
+======================================  ==============================================
+sign-off bench, twelve runs             pass; 1800.2 Mb/s, latency 139 cycles
+coverage                                100% of lines (823 of 823), 99.7% of
+                                        branches (372 of 373, the error sum's
+                                        saturation, see Coverage)
+mutants                                 28 of 30 and 19 of 20 caught; survivors 11,
+                                        19 and 95, the same changes as the fixed
+                                        base's (see Mutants)
+gate-level runs on the synthesized and  pass (sign-off's ``gatesim``)
+final netlists
+late read in a stall                    sign-off's ``faults`` check: the bench fails
+(``tests/faults/lp_late_read.patch``)   with the patch
+scan shift, four-state reset check,     pass (``make own-checks-lp``; the reset check
+clock report, figures                   simulates the revision's models)
+sector-start testbench, six runs        pass (``make start-bench``, variant ``lp``)
+``make limits``, ``make windows``       pass, revision ``lp``
+gate check, twelve runs                 pass (``make lp-gate-check``); its planted
+                                        fault fails (``make lp-gate-check-fault``)
+hand-off views                          pass (``make check-views-lp``)
+======================================  ==============================================
+
+Read lapse. A stopped macro clock leaves ``rd_out`` as its last read left it,
+so the released models' X at the next edge without a read no longer comes
+where a gate stops the clock, and logic that samples read data a cycle late
+would read the right word. The revision's models therefore also drive X 1.667
+ns after a read's edge unless another edge came first. The fault
+``lp_late_read`` makes the delay line sample a macro's read data again one
+cycle late in a stall. With the revision's models, 9 of the twelve runs fail
+on it (``ERR`` or output pairs against the model); with the released models,
+all twelve pass (run ``lp-tests``). Sign-off's ``faults`` check plants it in
+every sign-off run of the revision.
+
+Gate check. ``tests/lp/gate_check.sv`` is bound into the banks and the delay
+line beside the locked main bench. For each of the six gates it counts the
+rises of the gated clock and the ``clk_det`` edges whose enable before the
+edge was the access of its macros or ``scan_en``, and stops the run where
+the two counts differ at a falling edge. It therefore holds the rule of
+the specification, that a macro's clock runs in every cycle in which its
+``ce_in`` is high and in no other outside shift. ``make lp-gate-check-fault``
+opens bank 2's gate for good (``tests/lp/bank_gate_open.patch``) and passes
+only where the workload run stops on that gate; it stops at 2 ns. The main
+bench alone passes all twelve runs with that fault, because an edge without
+an access changes no output. The check binds to RTL names and runs on RTL
+only. Sign-off's mutant draw put one mutant on a gate's enable (98,
+``g_bank[2].u_bank_cg.enable`` stuck at 1) and set it aside by its rule as a
+change of an idle RAM's pins only; the gate check's planted fault is that
+same change.
+
+Where each check of the revision runs:
+
+=====================================  ===========================================================
+Runs                                   Made by
+=====================================  ===========================================================
+sign-off's bench and coverage checks   CI (``ci-lp-checks``) and ``make signoff``
+sign-off's mutants, gate-level runs,   ``make signoff``
+faults and every layout check
+gate check and its planted fault       CI (``ci-lp-checks``)
+sector-start bench                     CI (``make start-bench``) and ``make signoff``
+``make limits``, ``make windows``      ``make signoff``
+own checks                             ``make signoff`` (``make own-checks-lp``)
+=====================================  ===========================================================
+
+Not verified for the revision: the gate check and the limit and window runs
+use RTL only, and the new runs were not made in the four-state simulator
+except the reset check. The models' lapse is fixed at 1.667 ns, one and a
+half periods of 1.111 ns, so it serves this clock only; a grade at another
+period needs its own value. Power comes from sign-off's power check on the
+final netlist's workload run without cell delays, so glitches are left out,
+and the macros' power is what their Liberty views and the limits state.

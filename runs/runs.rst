@@ -320,3 +320,23 @@ macros are estimates.
      - 0
      - 48,396 base, 48,438 fix, 48,724 ECO, 48,784 grade, 48,176 compact
      - 7,042 base, 7,047 fix, 7,088 ECO, 7,110 grade, 7,020 compact
+   * - ``lp-dev-1``
+     - b2292dd
+     - low-power revision from RTL to GDS with the base's scripts, whole sign-off (FAIL: ``mutants`` could not read the models' time literal, ``record`` had no row)
+     - +31.5 (flow), +37.3 (sign-off)
+     - 0
+     - +5.7 flow, +6.2 sign-off (FF)
+     - 10 edges after repair at global route, 0 in the final route
+     - 0
+     - 48,204
+     - 7,040
+   * - ``lp-dev-2``
+     - 321c42e
+     - low-power revision from RTL to GDS with the port reference at FF and the ECO stage's marker pass, whole sign-off with ``--record`` (SIGNOFF PASS, 68.93 mW)
+     - +27.8 (flow), +37.6 (sign-off)
+     - 0
+     - +4.1 flow in-session, +5.0 sign-off (FF)
+     - 3 edges after repair at global route, 0 in the final route; 3 markers after detailed route, 0 after the marker pass
+     - 0
+     - 48,136
+     - 7,018

@@ -8,8 +8,8 @@ returns two decisions with two extrinsic LLRs, sustained at 1.8 Gb/s. Twelve
 32x46 SRAMs hold the traceback and four 64x28 SRAMs delay the samples to
 match it. A four-phase register port on `clk_cfg` configures it.
 
-The block is released in two revisions and one speed grade on one outline,
-and as a compact derivative on a smaller one.
+The block is released in two revisions, one speed grade and a low-power
+revision on one outline, and as a compact derivative on a smaller one.
 The two revisions are ECOs on the routed database of the base as frozen. The fixed base adds the
 error-energy fix: the base restarted its error monitor's sum only after a
 pair with `smp_last`, so a sector cut short by `smp_first` added its energy to
@@ -31,13 +31,21 @@ carry the cut fix, a functional ECO on each one's routed database: a first
 pair with `smp_first` that must wait for a table rebuild or its a priori
 pair now starts pad steps, so the sector it cuts still leaves, and a priori
 pairs that the decoder sent ahead of a cut are dropped instead of being
-taken by the next sector.
+taken by the next sector. The low-power revision `sova_detector_lp` (release
+1.5) has the fixed base's function with the cut fix at 900 MHz and stops the
+clock of each SRAM macro in every cycle without an access, with one clock
+gate for each traceback bank and one for each pair of delay macros accessed
+together; it is laid out from RTL on the fixed base's outline, pins and
+floorplan, and draws 68.9 mW on the sustained workload against the fixed
+base's 82.4 mW.
 
 ![Routed layout of the base, which both revisions keep](doc/images/routed.png)
 
 ![Routed layout of the 1.0 GHz grade, drawn by make fast-picture](doc/images/routed_fast.png)
 
 ![Routed layout of the compact derivative, drawn by make compact-picture](doc/images/routed_compact.png)
+
+![Routed layout of the low-power revision, drawn by make lp-picture](doc/images/routed_lp.png)
 
 ![Cells by unit on the compact's outline with the base's centred macro group, run compact-baseline: the branch metrics (blue) straddle both columns](doc/images/units_compact_baseline.png)
 
@@ -61,32 +69,32 @@ checks ran on each released configuration. Timing through the SRAMs rests on
 their typical-only views with a 10% derate, so those paths are estimates.
 Where a configuration's limit differs, it is given in its column.
 
-| Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative |
-|---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable |
-| Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s | 2000.0 Mb/s (limit 2000) | 1800.2 Mb/s |
-| Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles |
-| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.4 ps func, +451.3 ps shift | +39.0 ps func, +429.8 ps shift | +23.0 ps func at 1000 ps (`apr_valid`), +306.0 ps shift | +48.1 ps func, +319.2 ps shift |
-| Hold at SS, TT and FF | slack at least 0 | +9.8 ps (FF) | +9.7 ps (FF) | +11.4 ps (FF) | +3.6 ps (FF, a scan input) |
-| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.8 ps latest, 269.6 ps mean at SS | 278.7 ps latest, 269.5 ps mean at SS | 239.9 ps latest, 228.9 ps mean at SS |
-| Clock skew, clk_det | at most 80 ps | 29.9 ps at SS, 24.2 at TT, 24.7 at FF | 30.0 ps at SS, 24.2 at TT, 24.8 at FF | 18.1 ps at SS, 15.2 at TT, 16.7 at FF | 26.2 ps at SS, 17.6 at TT, 19.5 at FF |
-| Port registers against the mean arrival (sign-off) | within 55 ps | 12.7 ps | 12.7 ps | 4.8 ps (within 50) | 8.5 ps |
-| Clock-pin slew at TT | at most 60 ps | 39.8 ps | 43.1 ps | 45.8 ps | 38.1 ps |
-| Placed cells | about 48,000 | 48,438 (248 clock, 1,007 hold buffers) | 48,724 | 48,784 (254 clock, 907 hold buffers) | 48,176 (219 clock, 1,264 hold buffers) |
-| ECO cells added and moved | at most 400 | 43 added (10 error-energy fix, 33 cut fix), 0 moved (1 removed, 0 resized, 103 nets rerouted) | 381 added (348 late changes, 33 cut fix), 0 moved (53 removed, 0 resized, 1,053 nets rerouted) | cut fix: 30 added, 0 moved (1 removed, 76 nets rerouted) | cut fix: 28 added, 0 moved (1 removed, 109 nets rerouted) |
-| Macros and clock tree in the ECO | unchanged | frozen check passed, 4 new flops on existing leaves | frozen check passed, 57 new flops on existing leaves | frozen check passed against the grade's database of release 1.3, 1 new flop | frozen check passed against the compact's database of release 1.3, 1 new flop |
-| Die area | 16,600 to 16,700 um2 | 16,656.8 um2 (182.52 x 91.26 um) | the same | the same | 13,921.1 um2 (166.86 x 83.43 um; limit 13,800 to 14,100) |
-| Utilization | 46% at the start | 45.9% at floorplan, 51.6% final | 51.9% final | 46.1% at floorplan, 52.0% final | 55.2% at floorplan (55% planned), 61.7% final |
-| SLVT share | at most 32% | 5.1% of 48,438 cells | 5.1% of 48,724 cells | 7.8% of 48,784 cells | 3.6% of 48,176 cells |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
-| Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% | VDD 1.39%, VSS 1.14% (1.34 and 1.0 mW a macro) | VDD 1.18%, VSS 1.04% |
-| Power, sustained workload at TT | . | 82.4 mW | 82.5 mW | 91.9 mW at 1.0 GHz | 81.7 mW |
-| DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same | the same | the same |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
-| Mutants | 85% and 70% caught | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% |
-| Scan shift through every chain | every chain | 8 chains of 6,786 flops, all pass | 8 chains of 6,839 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,786 flops, all pass |
-| Four-state reset check | no unknown output | pass | pass | pass | pass |
-| Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail (CI run at 0110ae4) | pass; the early and late runs fail (CI run at 0110ae4) | `start` passes at 1.0 ns | pass |
+| Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative | Low-power revision |
+|---|---|---|---|---|---|---|
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable |
+| Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s | 2000.0 Mb/s (limit 2000) | 1800.2 Mb/s | 1800.2 Mb/s |
+| Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles |
+| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.4 ps func, +451.3 ps shift | +39.0 ps func, +429.8 ps shift | +23.0 ps func at 1000 ps (`apr_valid`), +306.0 ps shift | +48.1 ps func, +319.2 ps shift | +37.6 ps func, +389.7 ps shift |
+| Hold at SS, TT and FF | slack at least 0 | +9.8 ps (FF) | +9.7 ps (FF) | +11.4 ps (FF) | +3.6 ps (FF, a scan input) | +5.0 ps (FF, a scan shift path) |
+| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.8 ps latest, 269.6 ps mean at SS | 278.7 ps latest, 269.5 ps mean at SS | 239.9 ps latest, 228.9 ps mean at SS | 293.8 ps latest, 278.8 ps mean at SS, SRAM pins behind their gates included |
+| Clock skew, clk_det | at most 80 ps | 29.9 ps at SS, 24.2 at TT, 24.7 at FF | 30.0 ps at SS, 24.2 at TT, 24.8 at FF | 18.1 ps at SS, 15.2 at TT, 16.7 at FF | 26.2 ps at SS, 17.6 at TT, 19.5 at FF | 30.4 ps at SS, 27.4 at TT, 29.1 at FF |
+| Port registers against the mean arrival (sign-off) | within 55 ps | 12.7 ps | 12.7 ps | 4.8 ps (within 50) | 8.5 ps | 12.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 39.8 ps | 43.1 ps | 45.8 ps | 38.1 ps | 50.6 ps |
+| Placed cells | about 48,000 | 48,438 (248 clock, 1,007 hold buffers) | 48,724 | 48,784 (254 clock, 907 hold buffers) | 48,176 (219 clock, 1,264 hold buffers) | 48,136 (269 clock, 1,016 hold buffers) |
+| ECO cells added and moved | at most 400 | 43 added (10 error-energy fix, 33 cut fix), 0 moved (1 removed, 0 resized, 103 nets rerouted) | 381 added (348 late changes, 33 cut fix), 0 moved (53 removed, 0 resized, 1,053 nets rerouted) | cut fix: 30 added, 0 moved (1 removed, 76 nets rerouted) | cut fix: 28 added, 0 moved (1 removed, 109 nets rerouted) | none: laid out from RTL |
+| Macros and clock tree in the ECO | unchanged | frozen check passed, 4 new flops on existing leaves | frozen check passed, 57 new flops on existing leaves | frozen check passed against the grade's database of release 1.3, 1 new flop | frozen check passed against the compact's database of release 1.3, 1 new flop | no ECO; macro places, pins, grid and outline of the base |
+| Die area | 16,600 to 16,700 um2 | 16,656.8 um2 (182.52 x 91.26 um) | the same | the same | 13,921.1 um2 (166.86 x 83.43 um; limit 13,800 to 14,100) | the same as the fixed base |
+| Utilization | 46% at the start | 45.9% at floorplan, 51.6% final | 51.9% final | 46.1% at floorplan, 52.0% final | 55.2% at floorplan (55% planned), 61.7% final | 45.7% at floorplan, 51.4% final |
+| SLVT share | at most 32% | 5.1% of 48,438 cells | 5.1% of 48,724 cells | 7.8% of 48,784 cells | 3.6% of 48,176 cells | 4.3% of 48,136 cells |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
+| Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% | VDD 1.39%, VSS 1.14% (1.34 and 1.0 mW a macro) | VDD 1.18%, VSS 1.04% | VDD 0.80%, VSS 0.80% |
+| Power, sustained workload at TT | at most 74.0 mW for the low-power revision | 82.4 mW | 82.5 mW | 91.9 mW at 1.0 GHz | 81.7 mW | 68.9 mW (goal at most 74.0) |
+| DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same | the same | the same | the same |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
+| Mutants | 85% and 70% caught | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% |
+| Scan shift through every chain | every chain | 8 chains of 6,786 flops, all pass | 8 chains of 6,839 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,786 flops, all pass |
+| Four-state reset check | no unknown output | pass | pass | pass | pass | pass |
+| Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail (CI run at 0110ae4) | pass; the early and late runs fail (CI run at 0110ae4) | `start` passes at 1.0 ns | pass | pass |
 
 The four configurations are signed off at these targets in run
 `release-1.4`, with nothing pending for any of them. Release 1.4 adds the
@@ -151,51 +159,63 @@ The test command, which CI runs, is:
 It runs sign-off's bench checks (`lock`, `design`, `bench`, `coverage`,
 `mutants`) on the base, the fixed base and the ECO revision (the base ends
 SIGNOFF PARTIAL with its open rows), the sector-start testbench on the base,
-fixed, ECO and compact RTL and its checks with a write one cycle early and a
-first pair one cycle late, and,
-side by side for the base, the 1.0 GHz grade and the compact, the flow
-through global placement with its checks (unconstrained endpoints,
-constraints that match nothing, macro legality, supply connections,
-floorplan and scan targets, and for the compact its 55% utilization and the
-fixed base's pin order), the equivalence of the placed netlist with the RTL,
-and `signoff run --early` on the placed DEF. The grade's and the compact's
-RTL is the fixed base's, whose bench checks run above. A clean checkout ran
-it in 1,536 s (commit 0110ae4, beside the release run).
+fixed, ECO, compact and low-power RTL and its checks with a write one cycle
+early and a first pair one cycle late, and, side by side: for the base, the
+1.0 GHz grade and the compact, the flow through global placement with its
+checks (unconstrained endpoints, constraints that match nothing, macro
+legality, supply connections, floorplan and scan targets, and for the
+compact its 55% utilization and the fixed base's pin order), the
+equivalence of the placed netlist with the RTL, and `signoff run --early` on
+the placed DEF; for the low-power revision, sign-off's `bench` and
+`coverage` checks and the gate check with its planted fault. The grade's
+and the compact's RTL is the fixed base's, whose bench checks run above.
 
 `make signoff` builds the base from its sources to GDS, the two revisions by
 `make fix-final` and `make eco-final` on the base's routed database, the
 grade and the compact from their RTL (`make fast-final`, `make
 compact-final`) and then by the cut fix's ECO on those databases (`make
-fast-cut-final`, `make compact-cut-final`), and runs the whole `signoff run` on `signoff/sova_detector.toml`,
-`signoff/sova_detector_fix.toml`, `signoff/sova_detector_eco.toml`,
-`signoff/sova_detector_fast.toml` and `signoff/sova_detector_compact.toml`,
-in two rounds of up to three. It then runs the project's own checks on each
-(scan shift through every chain, the four-state reset check, clock insertion
-and skew at every corner, SLVT share and the bench figures against each
+fast-cut-final`, `make compact-cut-final`), the low-power revision from its
+RTL (`make lp-final`), and runs the whole `signoff run` on
+`signoff/sova_detector.toml`, `signoff/sova_detector_fix.toml`,
+`signoff/sova_detector_eco.toml`, `signoff/sova_detector_fast.toml`,
+`signoff/sova_detector_compact.toml` and `signoff/sova_detector_lp.toml`, in
+two rounds of three. It then runs the project's own checks on each (scan
+shift through every chain, the four-state reset check, clock insertion and
+skew at every corner, SLVT share and the bench figures against each
 configuration's limits, and the compact's pin order), the sector-start
 testbench at 1.111 ns and, on the grade, at 1.0 ns, the counter wrap and
 saturation (`make limits`) and `WINDOW_BITS` 20 and 48 (`make windows`) on
-RTL, and `make check-released`, which compares the databases that release
-1.4 leaves unchanged (the base's and the grade's and the compact's built
-from RTL) with release 1.3 (`runs/release-1.3-defs.sha256`) and prints the
-digests of the others. Add `SIGNOFF_FLAGS=--release` for the
-release bars of the four released configurations. It runs outside CI.
+RTL, and `make check-released`, which compares the seven databases of
+release 1.4 (base, fixed base, ECO revision, and the grade's and the
+compact's built from RTL and after the cut fix) with
+`runs/release-1.4-defs.sha256` and prints the low-power revision's digest.
+Add `SIGNOFF_FLAGS=--release` for the release bars of the five released
+configurations. It runs outside CI.
 
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
 `make cases` (the model's vectors), `make model-check`, `make quality`, `make
 place`, `make final` (to GDS), `make fix-final` and `make eco-final` (the
 revisions to GDS), `make fast-final` (the grade to GDS), `make compact-final`
-(the compact to GDS) and `make compact-baseline` (the base's floorplan on the
+(the compact to GDS), `make lp-final` (the low-power revision to GDS) and
+`make compact-baseline` (the base's floorplan on the
 compact's outline, through global route), `make fix-bench`, `make
 eco-bench`, `make fast-bench` (at 1.0 ns), `make compact-bench`, `make
-start-bench`, `make fast-start-bench`, `make views` (the hand-off views of the
-four released configurations), `make check-views-fix`, `make
-check-views-eco`, `make check-views-fast` and `make check-views-compact` (the
-hand-off constraints alone time every endpoint), `make crossings` (the wires
+lp-bench`, `make lp-gate-check` and `make lp-gate-check-fault` (the
+low-power gates cycle by cycle, and a gate that never stops, which must
+fail), `make start-bench`, `make fast-start-bench`, `make views` (the
+hand-off views of the five released configurations), `make
+check-views-fix`, `make check-views-eco`, `make check-views-fast`, `make
+check-views-compact` and `make check-views-lp` (the hand-off constraints
+alone time every endpoint), `make gate-report` (the low-power gates'
+transitions, clock-pin slew and arrival, enable setup and SRAM input hold at
+each corner on the sign-off parasitics), `make port-hold
+PORT_REFERENCE=ff` (the flow's own hold at the scan and register-port
+inputs), `make stage-clocks STAGE_BUILD=DIR` (clock figures after a build's
+tree), `make crossings` (the wires
 across each traceback column against its free tracks), `make
 region-density`, `make unit-map`, `make compact-floorplan-report`, `make
 compact-pin-order`, `make fast-groups` (the released fixed base timed at
 1000 ps), `make threshold-report` (the grade's thresholds and hold budget),
 `make margins`, `make eco-plan` and `make fix-plan` (a new ECO plan beside
 the released edits), `make picture`, `make picture-routed`, `make
-doc-images`. Keep `build/` a link to a folder outside the checkout.
+doc-images`, `make lp-picture`. Keep `build/` a link to a folder outside the checkout.
