@@ -99,6 +99,8 @@ tree gave the same databases).
 =======================================  ==================  ==================
 Stage figure                             base from RTL       lp-dev-2
 =======================================  ==================  ==================
+placement, ideal clocks, setup at SS     +45.3 ps            +22.7 ps
+placement, legalized wire length (HPWL)  298.8 mm            305.5 mm
 after the tree, SS, estimated wires      308.6 / 293.4 ps,   307.5 / 291.1 ps,
 (``make stage-clocks``): latest / mean   skew 21.7 ps,       skew 25.1 ps,
 insertion, skew, port registers          3.5 ps              4.3 ps
@@ -115,7 +117,10 @@ final flow timing, setup SS / hold FF    +30.2 / +10.3 ps    +27.8 / +4.1 ps
 placed cells (clock, hold buffers)       48,396 (248, 1,007) 48,136 (269, 1,016)
 =======================================  ==================  ==================
 
-The tree's figures at the stage are those of the base within 2.3 ps of
+The placement, with the ideal clocks of that stage, kept half the base's
+setup margin and 2.2% more wire; the six gates and their enables pull logic
+toward the banks' and delay macros' pins. The tree's figures at the stage
+are those of the base within 2.3 ps of
 insertion, 3.4 ps of skew and 0.8 ps at the port registers, so the gated
 macro pins were balanced with the flops. Setup at global route is better
 than the base's because the revision's global placement, timing-driven on
