@@ -118,8 +118,8 @@ placed cells (clock, hold buffers)       48,396 (248, 1,007) 48,136 (269, 1,016)
 =======================================  ==================  ==================
 
 The placement, with the ideal clocks of that stage, kept half the base's
-setup margin and 2.2% more wire; the six gates and their enables pull logic
-toward the banks' and delay macros' pins. The tree's figures at the stage
+setup margin and 2.2% more wire; the paths behind that were not traced,
+since the margin came back after the tree and at global route. The tree's figures at the stage
 are those of the base within 2.3 ps of
 insertion, 3.4 ps of skew and 0.8 ps at the port registers, so the gated
 macro pins were balanced with the flops. Setup at global route is better
