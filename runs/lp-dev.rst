@@ -122,10 +122,9 @@ setup margin and 2.2% more wire; the paths behind that were not traced,
 since the margin came back after the tree and at global route. The tree's figures at the stage
 are those of the base within 2.3 ps of
 insertion, 3.4 ps of skew and 0.8 ps at the port registers, so the gated
-macro pins were balanced with the flops. Setup at global route is better
-than the base's because the revision's global placement, timing-driven on
-the revision's own netlist, came out differently; hold at FF is better by
-4.8 ps.
+macro pins were balanced with the flops. Setup at global route came out
+41.6 ps better than the base's and hold at FF 4.8 ps better; the paths behind
+the setup difference were not traced.
 
 The detailed router left three markers on M6 where the clock trunk's third
 segment crosses the west bank column beside bank 0's third macro (two
