@@ -32,7 +32,9 @@ configuration and the sector-start bench), and ``make windows`` in a clean
 clone of befce87.
 The review of the plan for the low-power revision, whose macro clocks stop
 when the macros are not accessed, gave L1 and L2. Their covers passed in the
-revision's sign-off run ``lp-dev-2``.
+revision's sign-off run ``lp-dev-2`` and again in the release run
+``release-1.5``, where ``make gate-report`` on the release build gave the
+same figures.
 
 .. list-table::
    :header-rows: 1

@@ -165,24 +165,24 @@ four-state runs. Both print one line for each run and leave the logs in
 plusargs are in ``tests/bench.mk``, and ``design.json`` repeats the plusargs
 for sign-off.
 
-==================  ==========  ===========  ==========
-Run                 Pairs       Verilator    Four-state
-==================  ==========  ===========  ==========
-workload            16,384      258 ms       1,035 ms
-backpressure_1      3,072       107 ms       512 ms
-backpressure_2      3,072       103 ms       578 ms
-apriori             8,192       233 ms       710 ms
-cwlen               6,028       125 ms       483 ms
-r3                  576         37 ms        361 ms
-config              10,240      191 ms       722 ms
-resets              164         132 ms       419 ms
-drain_cuts_waits    8,787       265 ms       not run
-tables              2,561       58 ms        483 ms
-repeat_pad_starts_  8,664       260 ms       not run
+===================  ==========  ===========  ==========
+Run                  Pairs       Verilator    Four-state
+===================  ==========  ===========  ==========
+workload             16,384      258 ms       1,035 ms
+backpressure_1       3,072       107 ms       512 ms
+backpressure_2       3,072       103 ms       578 ms
+apriori              8,192       233 ms       710 ms
+cwlen                6,028       125 ms       483 ms
+r3                   576         37 ms        361 ms
+config               10,240      191 ms       722 ms
+resets               164         132 ms       419 ms
+drain_cuts_waits     8,787       265 ms       not run
+tables               2,561       58 ms        483 ms
+repeat_pad_starts\_  8,664       260 ms       not run
 cut_apriori
-commit_ends_start   11,399      287 ms       929 ms
-total               78,403      2.2 s        .
-==================  ==========  ===========  ==========
+commit_ends_start    11,399      287 ms       929 ms
+total                78,403      2.2 s        .
+===================  ==========  ===========  ==========
 
 The Verilator figures exclude the build (about 40 s), and the total stays far
 below the 40 s that sign-off allows for all runs together. The
@@ -515,27 +515,27 @@ Sector-start bench runs
 -----------------------
 
 ``make start-bench`` plays six runs of the sector-start bench on the base,
-the fixed base, the ECO revision and the compact. The bench predicts the
-``clk_det`` cycle that performs a register write from the edge times of both
-clocks, releases a sample pair against it and checks the cycle at the write
-strobe.
+the fixed base, the ECO revision, the compact and the low-power revision.
+The bench predicts the ``clk_det`` cycle that performs a register write from
+the edge times of both clocks, releases a sample pair against it and checks
+the cycle at the write strobe.
 
-==============  ====================================================================
-Run             Covers
-==============  ====================================================================
-``start``       ``CTRL`` writes at held and taken first pairs (R21, R22)
-``edges``       ``TABLE_COMMIT`` performed in the take cycle of a first pair, one and
-                two cycles before it (V4); ``CLEAR`` one cycle before, in and after a
-                codeword end, a sector end and an error-energy update (V5)
-``cut_ready``   a commit, ``CW_LEN`` and ``CTRL`` written in a sector that is cut and
-                taken by the cutting sector without a wait
-``cut_rebuild`` the same, with the cutting pair waiting for a rebuild whose copy the
-                earlier cut sector's outputs hold (V1)
-``cut_apriori`` a priori pairs offered past a cut until the cutting pair is
-                transferred, dropped (V2)
-``restart``     the ``commit`` case, its second commit performed while the rebuild
-                runs (probe of the rebuild's running flag)
-==============  ====================================================================
+===============  ====================================================================
+Run              Covers
+===============  ====================================================================
+``start``        ``CTRL`` writes at held and taken first pairs (R21, R22)
+``edges``        ``TABLE_COMMIT`` performed in the take cycle of a first pair, one and
+                 two cycles before it (V4); ``CLEAR`` one cycle before, in and after a
+                 codeword end, a sector end and an error-energy update (V5)
+``cut_ready``    a commit, ``CW_LEN`` and ``CTRL`` written in a sector that is cut and
+                 taken by the cutting sector without a wait
+``cut_rebuild``  the same, with the cutting pair waiting for a rebuild whose copy the
+                 earlier cut sector's outputs hold (V1)
+``cut_apriori``  a priori pairs offered past a cut until the cutting pair is
+                 transferred, dropped (V2)
+``restart``      the ``commit`` case, its second commit performed while the rebuild
+                 runs (probe of the rebuild's running flag)
+===============  ====================================================================
 
 On the base as frozen ``cut_rebuild`` and ``cut_apriori`` are listed misses:
 the detector takes no step while the cutting pair waits, and the bench's
@@ -896,7 +896,8 @@ data where the clock stops). The locked testbenches are used as released; the
 revision's own tests stand beside them.
 
 ======================================  ==============================================
-Check                                   Low-power revision, run ``lp-dev-2``
+Check                                   Low-power revision, runs ``lp-dev-2``
+                                        and ``release-1.5``
 ======================================  ==============================================
 sign-off bench, twelve runs             pass; 1800.2 Mb/s, latency 139 cycles
 coverage                                100% of lines (823 of 823), 99.7% of

@@ -340,3 +340,13 @@ macros are estimates.
      - 0
      - 48,136
      - 7,018
+   * - ``release-1.5``
+     - 72f8d9f
+     - base, fixed base, ECO revision, grade and compact as in release 1.4 and the low-power revision from RTL, from a clean checkout; sign-off with release bars on the five released configurations, own checks, sector-start testbench, limit and window runs, comparison with release 1.4, views (SIGNOFF PASS on all five, OPEN on the base as frozen; 0 of 17 steps failed)
+     - +39.4 fix, +39.0 ECO, +23.0 grade at 1000 ps, +48.1 compact, +37.6 low-power
+     - 0
+     - +9.8 fix, +9.7 ECO, +11.4 grade, +3.6 compact, +5.0 low-power (FF)
+     - incremental only (the four ECOs); low-power 3 edges after repair at global route, 0 in the final route
+     - 0
+     - 48,396 base, 48,438 fix, 48,724 ECO, 48,784 grade, 48,176 compact, 48,136 low-power
+     - 7,042 base, 7,047 fix, 7,088 ECO, 7,110 grade, 7,020 compact, 7,018 low-power

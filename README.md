@@ -58,16 +58,20 @@ review findings in `doc/design_review.rst`, the verification in
 
 ## Targets and results
 
-The four released configurations were built from a clean checkout of commit
-41a9ba2 with an empty build folder by `make signoff
-SIGNOFF_FLAGS=--release` (run `release-1.4`): the base through the whole
+The five released configurations were built from a clean checkout of commit
+72f8d9f with an empty build folder by `make signoff
+SIGNOFF_FLAGS=--release` (run `release-1.5`): the base through the whole
 flow, the fixed base and the ECO revision by their functional ECOs on the
-base's routed database, and the grade and the compact from their RTL through
+base's routed database, the grade and the compact from their RTL through
 the whole flow and then by the cut fix's functional ECO on their own routed
-databases. Sign-off (`signoff run --release`) and the project's own
-checks ran on each released configuration. Timing through the SRAMs rests on
-their typical-only views with a 10% derate, so those paths are estimates.
-Where a configuration's limit differs, it is given in its column.
+databases, and the low-power revision from its RTL through the whole flow.
+Sign-off (`signoff run --release`) and the project's own checks ran on each
+released configuration. Every figure below is of that run; the four earlier
+configurations' databases and figures equal those of run `release-1.4`, and
+the low-power revision's those of its development run `lp-dev-2`. Timing
+through the SRAMs rests on their typical-only views with a 10% derate, so
+those paths are estimates. Where a configuration's limit differs, it is
+given in its column.
 
 | Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative | Low-power revision |
 |---|---|---|---|---|---|---|
@@ -96,32 +100,27 @@ Where a configuration's limit differs, it is given in its column.
 | Four-state reset check | no unknown output | pass | pass | pass | pass | pass |
 | Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail (CI run at 0110ae4) | pass; the early and late runs fail (CI run at 0110ae4) | `start` passes at 1.0 ns | pass | pass |
 
-The four configurations are signed off at these targets in run
-`release-1.4`, with nothing pending for any of them. Release 1.4 adds the
-cut fix to all four (runs `cut-tests` and `cut-eco`): the new cases
-`cut_waits`, `cut_apriori` and `pad_starts` of the sign-off bench, and the
-sector-start bench's new runs, failed on the RTL and netlists of release 1.3
-where the review traced a fault (a cutting pair that waits hangs the
-detector, and a priori pairs sent ahead of a cut shift a later sector's
-LLRs) and pass with the fix. The base and the grade's and the compact's
-databases built from RTL equal release 1.3's (`make check-released`). The
-base as frozen ended SIGNOFF OPEN in the same run: it fails the cut-sector
-runs, and with them its coverage, mutant and gate-level checks, which
-`signoff/pending` lists. One step of the release run failed: `make windows`
-expected the base's listed cuts miss to fail on its error energy, where it
-now deadlocks first; the expectation was corrected after the run and the
-target passed in a clean clone of befce87. The run record is
-`runs/release-1.4.rst`, and the
-earlier runs, failed ones included, are in `runs/runs.rst`. The figures of
-each configuration are recorded in `runs/signoff.csv`.
+The five configurations are signed off at these targets in run
+`release-1.5`, with nothing pending for any of them. Release 1.5 adds the
+low-power revision `sova_detector_lp` (runs `lp-dev-1`, `lp-dev-2` and
+`release-1.5`): 68.9 mW on the workload against its goal of at most 74.0 mW
+and the fixed base's 82.4 mW, a saving of 13.5 mW where the plan derived
+12.1 mW, at the base's limits. `make check-released` showed the seven
+databases of release 1.4 unchanged and printed the revision's digest; the
+hand-off views of the five configurations and their checks passed in the
+same checkout. The base as frozen ended SIGNOFF OPEN in the same run, by the
+rows of `signoff/pending`, as in release 1.4. The run record is
+`runs/release-1.5.rst`, the revision's development is in `runs/lp-dev.rst`,
+the earlier runs, failed ones included, are in `runs/runs.rst`, and the
+figures of each configuration are recorded in `runs/signoff.csv`.
 
-What stays open is written in the run records and the documents, mainly:
-the revised code and the scaling await the drive maker's and the decoder's
+What stays open is written in the run records and the documents, mainly: the
+revised code and the scaling await the drive maker's and the decoder's
 owners' approval; the SRAM views are typical only; the hand-off constraints
 hold at SS, with the other corners' insertion delays given in the
-integration notes; four SRAM data inputs of the grade keep 13.7 to 15.0 ps of
-hold at FF, under the flow's own 15 ps target though above sign-off's 0. The
-cut fix put the grade's `apr_valid` and `apr_ready` paths against their
+integration notes; four SRAM data inputs of the grade keep 13.7 to 15.0 ps
+of hold at FF, under the flow's own 15 ps target though above sign-off's 0.
+The cut fix put the grade's `apr_valid` and `apr_ready` paths against their
 610 ps outside budgets at 1.0 ns, so its setup margin fell from +37.0 to
 +23.0 ps. The compact's worst hold path, from `scan_in[6]` to its chain's
 first flop, keeps +3.6 ps at FF. A decoder must follow the interface's two
@@ -135,7 +134,21 @@ says so too, and the bench's opt-in check of the earlier wording still fails
 the four-state simulator, and the counter wrap and the windows of 20 and 48
 bits run on RTL only. The grade's pins stand on the fixed base's edges but
 not in its order. The sector-start testbench fixes its clock in its source,
-so the grade's run uses a copy with the period changed by make.
+so the grade's run uses a copy with the period changed by make. The
+low-power revision's worst hold path, a scan shift from an ACS decision
+record's QN to a branch-metric register's SI, keeps +5.0 ps at FF, and its
+SRAM inputs +11.4 ps at FF at worst (bank 3), under the flow's own 15 ps
+target though above sign-off's 0. With its port reference at FF the flow
+reads up to 2.1 ps more hold at the scan inputs on its own extraction than
+sign-off (within 0.13 ps on sign-off's wires). The timing ECO stage's report
+in the revision's run read +4.1 ps of hold at FF on `cfg_req` after the
+marker pass, where a new session on the same database reads +14.15 ps and
+sign-off +14.23 ps; the cause was not found. The revision's macro models let
+read data lapse 1.667 ns after a read, a value that serves the 1.111 ns
+clock only. Its gate check, limit and window runs use RTL only; its power
+leaves out glitches, and the macros' power is what their Liberty views and
+the limits state. The main bench cannot see a macro gate that never stops,
+which changes no output; the gate check is what sees it.
 
 The RTL is frozen at commit 8321cc7 and the base's layout scripts with it,
 apart from the hand-off margins of the timing ECO stage (run
@@ -169,6 +182,8 @@ equivalence of the placed netlist with the RTL, and `signoff run --early` on
 the placed DEF; for the low-power revision, sign-off's `bench` and
 `coverage` checks and the gate check with its planted fault. The grade's
 and the compact's RTL is the fixed base's, whose bench checks run above.
+A clean clone of 72f8d9f passed it in 1,241 s alone on a machine of 15 cores (run
+`release-1.5`).
 
 `make signoff` builds the base from its sources to GDS, the two revisions by
 `make fix-final` and `make eco-final` on the base's routed database, the
@@ -190,7 +205,8 @@ release 1.4 (base, fixed base, ECO revision, and the grade's and the
 compact's built from RTL and after the cut fix) with
 `runs/release-1.4-defs.sha256` and prints the low-power revision's digest.
 Add `SIGNOFF_FLAGS=--release` for the release bars of the five released
-configurations. It runs outside CI.
+configurations. It runs outside CI; from a clean checkout it took 9,223 s
+at `THREADS=8` (run `release-1.5`).
 
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
 `make cases` (the model's vectors), `make model-check`, `make quality`, `make
