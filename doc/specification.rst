@@ -455,7 +455,7 @@ sector arriving during the pad run stops it at once. Because the next sector
 then starts at word 0 of an epoch and every tracker stops at the restart word,
 the outputs do not depend on P.
 
-The pipeline advances on one enable:
+The pipeline advances on one enable::
 
     real step ready = sample pair waits
                       and (a priori not needed or a priori pair waits)
@@ -480,7 +480,7 @@ it has received them), no step is ever taken again (V1). The a priori pairs
 that the decoder sent ahead for the cut sector also stay in the skid buffer
 and are taken by the cutting sector or by the next sector that uses the a
 priori input (V2). From release 1.4 every released configuration carries the
-cut fix, which changes only the input stage:
+cut fix, which changes only the input stage::
 
     cut waits       = sample pair waits and it has smp_first and inside a sector
     a priori drop   = cut waits and the running sector uses a priori
@@ -1092,22 +1092,22 @@ with all three thresholds open. The table counts the cells ahead of each
 register family on the grade's layout (``make threshold-report``, run
 ``fast-dev-1``). A cell that feeds several families counts in each.
 
-=========================================  ======  =====  ==============================
-Logic ahead of                             Cells   SLVT   Why it is fast
-=========================================  ======  =====  ==============================
-branch errors, ``magnitude_q`` (unit 0)    4,146   19.9%  carry chains of the error sums
-branch errors, ``magnitude_q`` (unit 1)    4,232   18.5%  the same
-ACS decision records, ``dw_records_q``     4,727   18.6%  compare and select of the
-                                                          recursion
-ACS sums, ``sigma_q``                      3,906   16.9%  add of the recursion
-ACS selects, ``select_q``                  5,553   12.1%  compare of the recursion
-best-state tree (``group_q``, ``low_q``,   971     30.6%  three compare levels in one
-``high_q``, ``best_q``)                                   cycle
-error monitor (``capture_bits_q``,         117 to  20 to  squares and the energy sum
+=========================================  ======  ======  ==============================
+Logic ahead of                             Cells   SLVT    Why it is fast
+=========================================  ======  ======  ==============================
+branch errors, ``magnitude_q`` (unit 0)    4,146   19.9%   carry chains of the error sums
+branch errors, ``magnitude_q`` (unit 1)    4,232   18.5%   the same
+ACS decision records, ``dw_records_q``     4,727   18.6%   compare and select of the
+                                                           recursion
+ACS sums, ``sigma_q``                      3,906   16.9%   add of the recursion
+ACS selects, ``select_q``                  5,553   12.1%   compare of the recursion
+best-state tree (``group_q``, ``low_q``,   971     30.6%   three compare levels in one
+``high_q``, ``best_q``)                                    cycle
+error monitor (``capture_bits_q``,         117 to  20 to   squares and the energy sum
 ``energy_q``, ``history_q``)               230     25%
-pass engines and reorder buffer            about   3.3 to memory-paced, slack to spare
+pass engines and reorder buffer            about   3.3 to  memory-paced, slack to spare
                                            2,400   3.8%
-=========================================  ======  =====  ==============================
+=========================================  ======  ======  ==============================
 
 The whole grade is 7.8% SLVT (3,801 cells), against 5.1% in the base at
 900 MHz, which leaves about 11,800 cells of headroom under the cap. LVT holds
@@ -1315,20 +1315,20 @@ scripts at the same corner, and at global route it must come within 10 ps of
 the base's -21.5 ps of setup at SS and +7.9 ps of hold at FF, with no overflow
 in the final congestion table. The flow's own timing at each stage:
 
-=====================  ==============  ==============  ==============
-Stage                  base            compact,        compact,
-                                       centred group   designed
-=====================  ==============  ==============  ==============
-placement, setup       +45.3 ps        +49.1 ps        +47.3 ps
-clock tree             +40.1, +14.9    +34.6, +15.0    +33.7, +15.0
-global route, first    +0.4, +4.7      -49.6, -19.9    +2.1, +7.2
-global route, repaired -21.5, +7.9     +1.8, -7.1      +20.6, +11.9
-detailed route         +10.2, +10.3    not routed      +35.2, 0.0
-final                  +30.2, +10.3    .               +35.2, +11.7
-sign-off               +39.5, +9.8     .               +48.1, +2.2
-hold buffers, final    1,007           1,851 at        1,264
-                                       global route
-=====================  ==============  ==============  ==============
+======================  ==============  ==============  ==============
+Stage                   base            compact,        compact,
+                                        centred group   designed
+======================  ==============  ==============  ==============
+placement, setup        +45.3 ps        +49.1 ps        +47.3 ps
+clock tree              +40.1, +14.9    +34.6, +15.0    +33.7, +15.0
+global route, first     +0.4, +4.7      -49.6, -19.9    +2.1, +7.2
+global route, repaired  -21.5, +7.9     +1.8, -7.1      +20.6, +11.9
+detailed route          +10.2, +10.3    not routed      +35.2, 0.0
+final                   +30.2, +10.3    .               +35.2, +11.7
+sign-off                +39.5, +9.8     .               +48.1, +2.2
+hold buffers, final     1,007           1,851 at        1,264
+                                        global route
+======================  ==============  ==============  ==============
 
 Pairs give setup at SS and hold at FF. The base's sign-off figures are the
 fixed base's. The centred group misses the hold gate by 5 ps and needs

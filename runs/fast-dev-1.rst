@@ -42,7 +42,7 @@ Figure                                      1.0 GHz grade                 fixed 
 setup, func, SS with OCV                    +37.0 ps                      +39.5 ps
 setup, shift, SS                            +306.1 ps                     +451.4 ps
 hold, worst corner (FF)                     +11.4 ps                      +9.8 ps
-throughput and latency of the workload     2000.0 Mb/s, 139 cycles       1800.2 Mb/s, 139
+throughput and latency of the workload      2000.0 Mb/s, 139 cycles       1800.2 Mb/s, 139
 power of the workload at TT                 91.9 mW                       82.4 mW
 static IR drop, worse rail                  1.39%                         1.26%
 clk_det insertion at SS, latest and mean    278.7 ps, 269.4 ps            286.7 ps, 269.4 ps

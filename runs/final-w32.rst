@@ -1,5 +1,5 @@
 final-w32: the design after review findings R13 to R17, signed off
-=================================================================
+==================================================================
 
 The second review of the plan gave five findings (R13 to R17 in Design
 review). Each was first tested on the design as it stood, and each failed

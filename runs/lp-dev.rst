@@ -55,15 +55,15 @@ and pairs' pins: x = 81.5 um east of the west bank column (its pins face
 east), x = 98.6 um west of the east column, and x = 162.2 to 162.4 um beside
 the delay macros' west edge.
 
-=======================================  ==================  ==================
-Stage figure                             base from RTL       lp-dev-1
-=======================================  ==================  ==================
-global route, setup at SS                -21.5 ps            +25.1 ps
-global route, hold at FF                 +7.9 ps             +6.0 ps
-global route, final congestion           0 overflow          0 overflow
-final flow timing, setup SS / hold FF    +30.2 / +10.3 ps    +31.5 / +5.7 ps
-placed cells (clock, hold buffers)       48,396 (248, 1,007) 48,204 (269, 1,063)
-=======================================  ==================  ==================
+=======================================  ===================  ===================
+Stage figure                             base from RTL        lp-dev-1
+=======================================  ===================  ===================
+global route, setup at SS                -21.5 ps             +25.1 ps
+global route, hold at FF                 +7.9 ps              +6.0 ps
+global route, final congestion           0 overflow           0 overflow
+final flow timing, setup SS / hold FF    +30.2 / +10.3 ps     +31.5 / +5.7 ps
+placed cells (clock, hold buffers)       48,396 (248, 1,007)  48,204 (269, 1,063)
+=======================================  ===================  ===================
 
 Sign-off ended SIGNOFF FAIL with 28 checks passed: ``mutants`` could not
 read the macro models' parameters (the read lapse was written as a time
@@ -96,26 +96,26 @@ The same RTL and netlist, laid out again from the floorplan with the port
 reference (the stage keys carry it, so every stage ran; the stages before the
 tree gave the same databases).
 
-=======================================  ==================  ==================
-Stage figure                             base from RTL       lp-dev-2
-=======================================  ==================  ==================
-placement, ideal clocks, setup at SS     +45.3 ps            +22.7 ps
-placement, legalized wire length (HPWL)  298.8 mm            305.5 mm
-after the tree, SS, estimated wires      308.6 / 293.4 ps,   307.5 / 291.1 ps,
-(``make stage-clocks``): latest / mean   skew 21.7 ps,       skew 25.1 ps,
-insertion, skew, port registers          3.5 ps              4.3 ps
+=======================================  ===================  ===================
+Stage figure                             base from RTL        lp-dev-2
+=======================================  ===================  ===================
+placement, ideal clocks, setup at SS     +45.3 ps             +22.7 ps
+placement, legalized wire length (HPWL)  298.8 mm             305.5 mm
+after the tree, SS, estimated wires      308.6 / 293.4 ps,    307.5 / 291.1 ps,
+(``make stage-clocks``): latest / mean   skew 21.7 ps,        skew 25.1 ps,
+insertion, skew, port registers          3.5 ps               4.3 ps
 against the mean
-clock buffers, levels                    231, 8 to 9         250, 8 to 10
-global route, setup at SS                -21.5 ps            +20.1 ps
-global route, hold at FF                 +7.9 ps             +12.7 ps
-global route, overflow after repair      6 edges, then 0 in  3 edges, then 0 in
-                                         the final route     the final route
-detailed route, markers                  0                   3, M6 at (77.7,
-                                                             35.2) um
-final flow timing, setup SS / hold FF    +30.2 / +10.3 ps    +27.8 / +4.1 ps
-                                                             (in-session)
-placed cells (clock, hold buffers)       48,396 (248, 1,007) 48,136 (269, 1,016)
-=======================================  ==================  ==================
+clock buffers, levels                    231, 8 to 9          250, 8 to 10
+global route, setup at SS                -21.5 ps             +20.1 ps
+global route, hold at FF                 +7.9 ps              +12.7 ps
+global route, overflow after repair      6 edges, then 0 in   3 edges, then 0 in
+                                         the final route      the final route
+detailed route, markers                  0                    3, M6 at (77.7,
+                                                              35.2) um
+final flow timing, setup SS / hold FF    +30.2 / +10.3 ps     +27.8 / +4.1 ps
+                                                              (in-session)
+placed cells (clock, hold buffers)       48,396 (248, 1,007)  48,136 (269, 1,016)
+=======================================  ===================  ===================
 
 The placement, with the ideal clocks of that stage, kept half the base's
 setup margin and 2.2% more wire; the paths behind that were not traced,
@@ -208,17 +208,17 @@ Port hold, flow and sign-off
 session (both corners, the flow's reference, scan_en free) against sign-off's
 FF figures of the same paths:
 
-=============  ===================  ===================  ===================
-Input          flow, its own wires  flow, sign-off's     sign-off, FF
-                                    FF wires
-=============  ===================  ===================  ===================
-``scan_in[2]`` +15.24 ps            +13.24 ps            +13.11 ps
-``scan_in[7]`` +15.85 ps            +16.14 ps            +16.14 ps
-``scan_in[3]`` +21.07 ps            +18.95 ps            +18.91 ps
-``scan_in[6]`` +22.72 ps            +21.80 ps            +21.69 ps
-``scan_in[5]`` +26.02 ps            +24.07 ps            +23.98 ps
-``cfg_req``    +14.15 ps            +14.17 ps            +14.23 ps
-=============  ===================  ===================  ===================
+==============  ===================  ===================  ===================
+Input           flow, its own wires  flow, sign-off's     sign-off, FF
+                                     FF wires
+==============  ===================  ===================  ===================
+``scan_in[2]``  +15.24 ps            +13.24 ps            +13.11 ps
+``scan_in[7]``  +15.85 ps            +16.14 ps            +16.14 ps
+``scan_in[3]``  +21.07 ps            +18.95 ps            +18.91 ps
+``scan_in[6]``  +22.72 ps            +21.80 ps            +21.69 ps
+``scan_in[5]``  +26.02 ps            +24.07 ps            +23.98 ps
+``cfg_req``     +14.15 ps            +14.17 ps            +14.23 ps
+==============  ===================  ===================  ===================
 
 On sign-off's wires the flow's reference gives sign-off's figures within
 0.13 ps. On its own extraction the flow picks another register near the mean

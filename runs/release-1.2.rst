@@ -54,22 +54,22 @@ release are kept in ``runs/release-1.2-defs.sha256``.
 Figures of the grade
 --------------------
 
-====================================  ==============================  ======================
-Figure                                Grade                           Limit
-====================================  ==============================  ======================
-setup, func, SS with OCV              +37.0 ps at 1000 ps             at least 0
-setup, shift, SS                      +306.1 ps                       at least 0
-hold, worst corner                    +11.4 ps (FF)                   at least 0
-throughput, latency (bench, 1.0 ns)   2000.0 Mb/s, 139 cycles         2000 Mb/s, 140 cycles
-clock insertion, skew at SS           278.7 ps latest, 18.2 ps        350 ps, 80 ps
-port registers against the mean       7.7 ps                          50 ps
-SLVT share                            7.8% of 48,755 cells            32%
-static IR drop                        VDD 1.39%, VSS 1.14%            2% per rail
-power of the workload at TT           91.9 mW                         .
-utilization                           46.1% at floorplan, 52.0% final 46% at the start
-coverage, mutants                     100% and 99.7%, 28 of 30 and    90%, 85% and 70%
+====================================  ===============================  ======================
+Figure                                Grade                            Limit
+====================================  ===============================  ======================
+setup, func, SS with OCV              +37.0 ps at 1000 ps              at least 0
+setup, shift, SS                      +306.1 ps                        at least 0
+hold, worst corner                    +11.4 ps (FF)                    at least 0
+throughput, latency (bench, 1.0 ns)   2000.0 Mb/s, 139 cycles          2000 Mb/s, 140 cycles
+clock insertion, skew at SS           278.7 ps latest, 18.2 ps         350 ps, 80 ps
+port registers against the mean       7.7 ps                           50 ps
+SLVT share                            7.8% of 48,755 cells             32%
+static IR drop                        VDD 1.39%, VSS 1.14%             2% per rail
+power of the workload at TT           91.9 mW                          .
+utilization                           46.1% at floorplan, 52.0% final  46% at the start
+coverage, mutants                     100% and 99.7%, 28 of 30 and     90%, 85% and 70%
                                       19 of 20
-====================================  ==============================  ======================
+====================================  ===============================  ======================
 
 Lines of the grade's sign-off report (``build/signoff/sova_detector_fast``)::
 

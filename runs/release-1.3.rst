@@ -46,24 +46,24 @@ check-released`` reads from commit 80e4b2e on.
 Figures of the compact
 ----------------------
 
-====================================  ==============================  ======================
-Figure                                Compact                         Limit
-====================================  ==============================  ======================
-setup, func, SS with OCV              +48.1 ps                        at least 0
-setup, shift, SS                      +318.9 ps                       at least 0
-hold, worst corner                    +2.2 ps (FF)                    at least 0
-throughput, latency (bench)           1800.2 Mb/s, 139 cycles         1800 Mb/s, 140 cycles
-clock insertion, skew at SS           239.8 ps latest, 26.2 ps        350 ps, 80 ps
-skew at TT and FF                     17.4 ps, 19.4 ps                80 ps
-port registers against the mean       8.4 ps                          55 ps
-SLVT share                            3.6% of 48,149 cells            32%
-static IR drop                        VDD 1.18%, VSS 1.04%            2% per rail
-power of the workload at TT           81.7 mW                         .
-die area                              13,921 um2, 166.86 x 83.43 um   13,800 to 14,100 um2
-utilization                           55.2% at floorplan, 61.7% final 55% at the start
-coverage, mutants                     100% and 99.7%, 28 of 30 and    90%, 85% and 70%
+====================================  ===============================  ======================
+Figure                                Compact                          Limit
+====================================  ===============================  ======================
+setup, func, SS with OCV              +48.1 ps                         at least 0
+setup, shift, SS                      +318.9 ps                        at least 0
+hold, worst corner                    +2.2 ps (FF)                     at least 0
+throughput, latency (bench)           1800.2 Mb/s, 139 cycles          1800 Mb/s, 140 cycles
+clock insertion, skew at SS           239.8 ps latest, 26.2 ps         350 ps, 80 ps
+skew at TT and FF                     17.4 ps, 19.4 ps                 80 ps
+port registers against the mean       8.4 ps                           55 ps
+SLVT share                            3.6% of 48,149 cells             32%
+static IR drop                        VDD 1.18%, VSS 1.04%             2% per rail
+power of the workload at TT           81.7 mW                          .
+die area                              13,921 um2, 166.86 x 83.43 um    13,800 to 14,100 um2
+utilization                           55.2% at floorplan, 61.7% final  55% at the start
+coverage, mutants                     100% and 99.7%, 28 of 30 and     90%, 85% and 70%
                                       19 of 20
-====================================  ==============================  ======================
+====================================  ===============================  ======================
 
 Lines of the compact's sign-off report (``build/signoff/sova_detector_compact``)::
 

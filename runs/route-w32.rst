@@ -1,5 +1,5 @@
 route-w32: first clock tree, routing and whole sign-off at WINDOW_BITS = 32
-==========================================================================
+===========================================================================
 
 The placed design of ``trial-place-1`` was taken through the clock tree,
 global and detailed routing, the ECO stage and the GDS merge, and the whole
