@@ -79,6 +79,16 @@ $(1)-cut-synth: $(2)/cut/synth/$$(TOP).v
 # Build the routed database from RTL first, then the ECO on it
 $(1)-cut-final: $(1)-final
 	+@$$(MAKE) --no-print-directory $(2)/cut/flow/final.gds
+
+# Draw the released routed layout for the documents
+# The picture is drawn from the DEF as it stands, so that drawing never
+# rebuilds a released database.
+.PHONY: $(1)-cut-picture
+$(1)-cut-picture:
+	@test -f $(2)/cut/flow/final.def || { echo "$(1)-cut-picture: no $(2)/cut/flow/final.def, run make $(1)-cut-final first"; exit 1; }
+	@rm -f $(2)/cut/flow/routed.png
+	FLOW_DIR=$(2)/cut/flow QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl
+	convert $(2)/cut/flow/routed.png -resize 900x -colors 64 -strip doc/images/routed_$(1)_cut.png
 endef
 
 $(eval $(call cut_eco,fast,$(FAST_DIR),$(FAST_BUILD),$(FAST_PATCHES),sova_detector_fast,))

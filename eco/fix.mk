@@ -113,3 +113,14 @@ views-fix: $(FIX_BUILD)/final.gds
 
 check-views-fix:
 	$(call check_views,$(FIX_BUILD))
+
+.PHONY: fix-picture
+
+# Draw the fixed base's released routed layout for the documents
+# The picture is drawn from the DEF as it stands, so that drawing never
+# rebuilds a released database.
+fix-picture:
+	@test -f $(FIX_BUILD)/final.def || { echo "fix-picture: no $(FIX_BUILD)/final.def, run make fix-final first"; exit 1; }
+	@rm -f $(FIX_BUILD)/routed.png
+	FLOW_DIR=$(FIX_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl
+	convert $(FIX_BUILD)/routed.png -resize 900x -colors 64 -strip doc/images/routed_fix.png

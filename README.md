@@ -39,11 +39,11 @@ together; it is laid out from RTL on the fixed base's outline, pins and
 floorplan, and draws 68.9 mW on the sustained workload against the fixed
 base's 82.4 mW.
 
-![Routed layout of the base, which both revisions keep](doc/images/routed.png)
+![Routed layout of the fixed base with the cut fix, the release 1.5 database of run release-1.5, drawn by make fix-picture](doc/images/routed_fix.png)
 
-![Routed layout of the 1.0 GHz grade, drawn by make fast-picture](doc/images/routed_fast.png)
+![Routed layout of the 1.0 GHz grade with the cut fix, the release 1.5 database of run release-1.5, drawn by make fast-cut-picture](doc/images/routed_fast_cut.png)
 
-![Routed layout of the compact derivative, drawn by make compact-picture](doc/images/routed_compact.png)
+![Routed layout of the compact derivative with the cut fix, the release 1.5 database of run release-1.5, drawn by make compact-cut-picture](doc/images/routed_compact_cut.png)
 
 ![Routed layout of the low-power revision, drawn by make lp-picture](doc/images/routed_lp.png)
 
