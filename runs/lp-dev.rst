@@ -113,7 +113,8 @@ global route, overflow after repair      6 edges, then 0 in   3 edges, then 0 in
 detailed route, markers                  0                    3, M6 at (77.7,
                                                               35.2) um
 final flow timing, setup SS / hold FF    +30.2 / +10.3 ps     +27.8 / +4.1 ps
-                                                              (in-session)
+                                                              (in-session,
+                                                              every endpoint)
 placed cells (clock, hold buffers)       48,396 (248, 1,007)  48,136 (269, 1,016)
 =======================================  ===================  ===================
 
@@ -134,9 +135,12 @@ the column on M6. The first layout had none there. The timing ECO stage's new
 pass took the wires of the 219 nets whose routes cover the markers off and
 routed them again: 0 markers. The ECO's three rounds before it each buffered
 SRAM inputs that the flow read under its 15 ps hold target (6, 3 and 1
-inputs). The stage's in-session report then read +4.1 ps of hold at FF on
-``cfg_req``; a new session on the same database and wires (``make
-port-hold``) reads +14.15 ps there, as sign-off does (+14.23 ps).
+inputs). The stage's in-session summary then read +4.1 ps of hold at FF,
+the worst endpoint over the whole design, a scan shift path (sign-off's
+worst, +5.0 ps, is the same path). An earlier version of this record gave it
+as the figure of ``cfg_req``, which the same session reads at +14.15 ps, as a
+new session (``make port-hold``) does and as sign-off does (+14.23 ps); run
+``eco-session-hold`` traced it.
 
 Sign-off: ``SIGNOFF PASS sova_detector_lp: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, record`` (the run wrote the revision's row
