@@ -37,6 +37,7 @@ include eco/fix.mk
 include compact/compact.mk
 include lp/lp.mk
 include tests/start.mk
+include tests/pad_commit.mk
 include tests/limits.mk
 include fast/fast.mk
 include eco/cut.mk
@@ -284,7 +285,8 @@ early: $(BUILD)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def
 
 # Run what CI runs: the bench checks of sign-off on every revision, the
-# sector-start bench with its check seen to fail, and for the base and the
+# sector-start bench and the commit-after-pad bench with their checks seen to
+# fail, and for the base and the
 # grade the flow through global placement with its checks, equivalence and the
 # early sign-off. The grade's RTL is the fixed base's, whose bench checks run
 # above; the grade's own runs at 1.0 ns are left to make signoff. The
@@ -303,6 +305,8 @@ ci: check-tools
 	$(MAKE) start-bench
 	$(MAKE) start-bench-early
 	$(MAKE) start-bench-late
+	$(MAKE) pad-commit
+	$(MAKE) pad-commit-fault
 	$(MAKE) -j 4 --output-sync=recurse ci-flow ci-fast-flow ci-compact-flow ci-lp-checks
 
 # Run the base's, the grade's and the compact's flow checks and the low-power

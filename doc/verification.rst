@@ -212,6 +212,8 @@ sector-start bench, six runs           CI (``make start-bench``, ``start-bench-e
 ``make limits``, ``make windows``      ``make signoff`` only, on the base, fixed base, ECO and
                                        low-power RTL
 low-power gate check                   CI, with its planted fault (see Low-power revision)
+commit-after-pad bench, two seeds      CI (``make pad-commit``, ``pad-commit-fault``), on the base,
+                                       fixed base, ECO revision, compact and low-power RTL
 =====================================  ===========================================================
 
 Four-state runs
@@ -546,6 +548,33 @@ whole 32-step epochs, after which the outputs are those without pad steps.
 ``make start-bench-late`` makes sector 2's first pair one cycle late against
 its commit and must fail the V4 output check at pair 256.
 
+Commit after a pad run
+----------------------
+
+``tests/pad_commit/pad_commit_tb.sv`` checks at the ports the interface's
+rule for a commit made just after a sector start that follows a pad run: the
+pad steps carry the earlier copy, so the rebuild stays busy until that
+sector's first output leaves, and finishes within 64 cycles after it. In each
+of two rounds a sector starts on a copy rebuilt during the sector before,
+after the pad run has ended (round 1) or 100 cycles after the last pair,
+during the pad run (round 2), and ``TABLE_COMMIT`` is written as soon as its
+first pair is transferred. Every ``STATUS`` read performed by the cycle of
+that first output must show the rebuild busy with the new copy active, and
+every read requested more than 64 cycles after it must show the rebuild
+finished. The first output must leave within 140 cycles of the start. In
+round 2 the next sector follows with no gap, so its first pair waits, and
+``smp_ready`` must stay low until after that output and rise within 66
+cycles of it. Two commits whose copy is free at once serve as controls and
+must finish within 66 cycles.
+
+``make pad-commit`` runs seeds 3 and 7 on the base, fixed base, ECO revision,
+compact and low-power RTL. On every run the first output left 139 cycles
+after the start and, in round 2, the waiting pair 62 cycles after that
+output. ``make pad-commit-fault`` plants ``tests/faults/pad_commit_early.patch``
+in a copy of the fixed base, whose pad steps carry the copy that the next
+sector takes, and passes only when the run fails with round 1's early finish
+and round 2's early take. CI runs both.
+
 Limits
 ------
 
@@ -595,13 +624,12 @@ What is not verified
   count, so only the bench's count at the ports pins it. ``apr_ready`` low in
   the drop cycle and ``STATUS[4]`` during the pad steps of a cut are not
   checked at the ports.
-* A commit made just after a sector start that follows a pad run keeps the
-  rebuild busy until that sector's first output leaves, about 150 cycles,
-  because the pad steps carry the earlier copy. The interface stated it
-  loosely until release 1.4 and now states the rule that the RTL and the
-  specification follow. The bench's opt-in check ``+commit_after_pad``
-  still encodes the earlier statement and fails on every revision; it is in
-  no run list.
+* The main bench's opt-in check ``+commit_after_pad`` encodes the
+  interface's wording before release 1.4 for a commit made just after a
+  sector start that follows a pad run, and fails on every revision; it is in
+  no run list. The stated outcome is checked by the commit-after-pad bench
+  above. A STATUS read takes about 32 ``clk_det`` cycles, so in round 1 the
+  reads only bracket the rebuild's end; round 2 gives its exact cycle.
 * In the ``rst_cfg_n`` sweeps either value is accepted between the two bounds
   (7 to 9 of 20 points), and an acknowledge at the first two ``clk_cfg``
   edges of the reset is accepted for a write that landed.
