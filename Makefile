@@ -10,6 +10,8 @@ FLOOR_SETTINGS ?=
 # The corner whose sign-off reference register the flow's port budgets count
 # from; empty for the released layouts (see flow/corners.tcl)
 PORT_REFERENCE ?=
+# Spare cells go in after global placement when set (see flow/spares.tcl)
+SPARE_CELLS ?=
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 KEYS := $(BUILD)/keys
@@ -21,6 +23,7 @@ export FLOW_DIR := $(BUILD)
 export SDC_NAME
 export FLOOR_SETTINGS
 export PORT_REFERENCE
+export SPARE_CELLS
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -36,6 +39,7 @@ include eco/eco.mk
 include eco/fix.mk
 include compact/compact.mk
 include lp/lp.mk
+include spare/spare.mk
 include tests/start.mk
 include tests/pad_commit.mk
 include tests/limits.mk
@@ -79,7 +83,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # further inputs.
 define stage
 $(KEYS)/$(1).key: $(KEYS)/$(3).key flow/$(1).tcl flow/kit.tcl $(5) $(FLOOR_SETTINGS) $(FLOOR_INPUTS) FORCE
-	$$(call update_key,$$^,$$(LAYOUT_VERSION)$$(if $$(PORT_REFERENCE), port reference $$(PORT_REFERENCE)))
+	$$(call update_key,$$^,$$(LAYOUT_VERSION)$$(if $$(PORT_REFERENCE), port reference $$(PORT_REFERENCE))$$(if $$(SPARE_CELLS), spare cells))
 
 $(BUILD)/$(2): $(KEYS)/$(1).key | $(4)
 	@mkdir -p $(LOGS)
@@ -91,7 +95,8 @@ $(eval $(call stage,macros,2_macros.odb,floorplan,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,pins,3_pins.odb,macros,$(BUILD)/2_macros.odb))
 $(eval $(call stage,pdn,4_pdn.odb,pins,$(BUILD)/3_pins.odb))
 $(eval $(call stage,scan_swap,5_scan.odb,pdn,$(BUILD)/4_pdn.odb))
-$(eval $(call stage,place,6_place.odb,scan_swap,$(BUILD)/5_scan.odb,flow/scan_stitch.tcl constraints/$(SDC_NAME)_func.sdc))
+$(eval $(call stage,place,6_place.odb,scan_swap,$(BUILD)/5_scan.odb,flow/scan_stitch.tcl flow/spares.tcl \
+    constraints/$(SDC_NAME)_func.sdc))
 
 $(eval $(call stage,cts,7_cts.odb,place,$(BUILD)/6_place.odb,flow/corners.tcl constraints/$(SDC_NAME)_func.sdc))
 $(eval $(call stage,route_global,8_groute.odb,cts,$(BUILD)/7_cts.odb,flow/corners.tcl constraints/$(SDC_NAME)_func.sdc))
@@ -286,13 +291,14 @@ early: $(BUILD)/6_place.odb
 
 # Run what CI runs: the bench checks of sign-off on every revision, the
 # sector-start bench and the commit-after-pad bench with their checks seen to
-# fail, and for the base and the
-# grade the flow through global placement with its checks, equivalence and the
-# early sign-off. The grade's RTL is the fixed base's, whose bench checks run
-# above; the grade's own runs at 1.0 ns are left to make signoff. The
-# low-power revision's bench and coverage checks and its gate check, with the
-# gate check's planted fault, run beside the flows; its mutants, gate-level
-# runs and layout are left to make signoff.
+# fail, and for the base and the grade the flow through global placement with
+# its checks, equivalence and the early sign-off. The grade's RTL is the fixed
+# base's, whose bench checks run above; the grade's own runs at 1.0 ns are
+# left to make signoff. The low-power revision's bench and coverage checks and
+# its gate check, with the gate check's planted fault, run beside the flows;
+# its mutants, gate-level runs and layout are left to make signoff. The spare
+# revision is placed with its spares and checked, and its spare report is
+# seen to fail once on a placement with one group removed.
 ci: check-tools
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/ci
@@ -307,10 +313,10 @@ ci: check-tools
 	$(MAKE) start-bench-late
 	$(MAKE) pad-commit
 	$(MAKE) pad-commit-fault
-	$(MAKE) -j 4 --output-sync=recurse ci-flow ci-fast-flow ci-compact-flow ci-lp-checks
+	$(MAKE) -j 5 --output-sync=recurse ci-flow ci-fast-flow ci-compact-flow ci-lp-checks ci-spare-flow
 
 # Run the base's, the grade's and the compact's flow checks and the low-power
-# revision's checks, side by side in CI
+# revision's and the spare revision's checks, side by side in CI
 # They share no build folder and no sign-off folder.
 .PHONY: ci-flow ci-fast-flow ci-compact-flow ci-lp-checks
 ci-flow:
@@ -335,12 +341,12 @@ ci-lp-checks:
 	$(MAKE) lp-gate-check THREADS=4
 	$(MAKE) lp-gate-check-fault THREADS=4
 
-# Compare the routed databases that release 1.5 leaves unchanged with release 1.4
-# The seven released databases must rebuild as released: their final DEFs,
-# header lines left out, against the digests recorded at 41a9ba2. The
-# low-power revision is new, and its digest is printed.
+# Compare the released routed databases with release 1.5
+# The eight databases of release 1.5 must rebuild as released: their final
+# DEFs, header lines left out, against the digests recorded at 72f8d9f. The
+# spare revision is new, and its digest is printed.
 check-released:
-	scripts/def_digests.sh build runs/release-1.4-defs.sha256 base,fix,eco,fast,compact,fast-cut,compact-cut
+	scripts/def_digests.sh build runs/release-1.5-defs.sha256 base,fix,eco,fast,compact,fast-cut,compact-cut,lp
 
 # Draw the placed layout
 picture: $(BUILD)/placed.png
@@ -370,50 +376,44 @@ own-checks-eco: $(ECO_RTL_LIST)
 	    FIGURES_BENCH_LOG=$(ECO_BENCH_DIR)/logs/workload.log
 
 # Build every configuration to GDS and sign each off
-# The fixed base, the ECO revision, the 1.0 GHz grade, the compact and the
-# low-power revision are released. The six sign-off runs go in two rounds of
-# three, each run with SIGNOFF_JOBS cores and its log in
-# build/signoff/NAME.log. Every step runs even when one before it fails.
+# The fixed base, the ECO revision, the 1.0 GHz grade, the compact, the
+# low-power revision and the spare revision are released. The sign-off runs go
+# in rounds of three, each run with SIGNOFF_JOBS cores and its log in
+# build/signoff/NAME.log. The spare revision's run follows alone with
+# SIGNOFF_SOLO_JOBS. Every step runs even when one before it fails.
 # SIGNOFF_FLAGS=--release applies the release bars. The last step compares the
-# released databases with release 1.4.
+# released databases with release 1.5.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
+SIGNOFF_SOLO_JOBS ?= 12
 
 # The base as frozen keeps the open rows of signoff/pending, so it is run
 # without the release bars and passes when it ends SIGNOFF OPEN.
-signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-cut-final compact-cut-final lp-final
+signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-cut-final compact-cut-final lp-final \
+    spare-final
 	@mkdir -p build/signoff; \
-	failed=0; \
-	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" -j $(SIGNOFF_JOBS) > $$log 2>&1; }; \
+	failed=0; steps=0; \
+	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" > $$log 2>&1; }; \
 	show() { log=build/signoff/$$(basename $$1 .toml).log; echo "signoff: $$1, log in $$log"; tail -n 1 $$log; }; \
-	run signoff/$(TOP).toml & first=$$!; \
-	run signoff/$(TOP)_fix.toml $(SIGNOFF_FLAGS) & second=$$!; \
-	run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
-	wait $$first || failed=$$((failed + 1)); \
-	wait $$second || failed=$$((failed + 1)); \
-	wait $$third || failed=$$((failed + 1)); \
-	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) & first=$$!; \
-	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) & second=$$!; \
-	run $(LP_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
-	wait $$first || failed=$$((failed + 1)); \
-	wait $$second || failed=$$((failed + 1)); \
-	wait $$third || failed=$$((failed + 1)); \
+	step() { steps=$$((steps + 1)); "$$@" || failed=$$((failed + 1)); }; \
+	run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) & first=$$!; \
+	run signoff/$(TOP)_fix.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & second=$$!; \
+	run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & third=$$!; \
+	step wait $$first; step wait $$second; step wait $$third; \
+	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & first=$$!; \
+	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & second=$$!; \
+	run $(LP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & third=$$!; \
+	step wait $$first; step wait $$second; step wait $$third; \
+	step run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_SOLO_JOBS); \
 	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG) $(COMPACT_CONFIG) \
-	    $(LP_CONFIG); do \
+	    $(LP_CONFIG) $(SPARE_CONFIG); do \
 	    show $$config; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks-fix || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks-fast || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks-compact || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks-lp || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory start-bench || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory fast-start-bench || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory limits || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory windows || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory check-released || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 17 steps failed"; \
+	for target in own-checks own-checks-fix own-checks-eco own-checks-fast own-checks-compact own-checks-lp \
+	    own-checks-spare spare-report-fault start-bench fast-start-bench limits windows check-released; do \
+	    step $(MAKE) --no-print-directory $$target; \
+	done; \
+	echo "signoff: $$failed of $$steps steps failed"; \
 	test $$failed -eq 0
 
 clean:

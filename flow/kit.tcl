@@ -87,13 +87,14 @@ proc port_net {name} {
 }
 
 # Remove tie cells and buffers left driving nothing, and their idle nets
+# Spare cells are dont_touch and stay.
 proc remove_idle_drivers {} {
     set block [ord::get_db_block]
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
             set loaded 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]

@@ -36,6 +36,12 @@ foreach entry $floor(padding) {
 global_placement -timing_driven -density $floor(density)
 write_db $flow_dir/6_global.odb
 
+# Add the spare cells of a revision that carries them
+# They go in before the stitch, so that the spare flops join the chains.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    source [file dirname [info script]]/spares.tcl
+}
+
 # Stitch the scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl
 

@@ -1,0 +1,107 @@
+{
+ "top": "sova_detector",
+ "files": [
+  "build/spare/src/rtl/sova_pkg.sv",
+  "build/spare/src/rtl/clock_gate.sv",
+  "build/spare/src/rtl/sync_2ff.sv",
+  "build/spare/src/rtl/reset_sync.sv",
+  "build/spare/src/rtl/input_stage.sv",
+  "build/spare/src/rtl/register_file.sv",
+  "build/spare/src/rtl/register_bridge.sv",
+  "build/spare/src/rtl/target_table.sv",
+  "build/spare/src/rtl/whitening.sv",
+  "build/spare/src/rtl/branch_error.sv",
+  "build/spare/src/rtl/branch_square.sv",
+  "build/spare/src/rtl/branch_sum.sv",
+  "build/spare/src/rtl/branch_metrics.sv",
+  "build/spare/src/rtl/acs_state.sv",
+  "build/spare/src/rtl/best_state.sv",
+  "build/spare/src/rtl/acs_array.sv",
+  "build/spare/src/rtl/detector_front.sv",
+  "build/spare/src/rtl/ram_32x46.sv",
+  "build/spare/src/rtl/ram_64x28.sv",
+  "build/spare/src/rtl/trace_banks.sv",
+  "build/spare/src/rtl/pass_engine.sv",
+  "build/spare/src/rtl/reorder_buffer.sv",
+  "build/spare/src/rtl/delay_line.sv",
+  "build/spare/src/rtl/error_monitor.sv",
+  "build/spare/src/rtl/output_stage.sv",
+  "build/spare/src/rtl/detector_back.sv",
+  "build/spare/src/rtl/sova_detector.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_det",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  },
+  {
+   "port": "clk_cfg",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  }
+ ],
+ "reset": {
+  "port": "rst_det_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_cfg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "sova_detector_tb",
+  "files": [
+   "tb/sova_cfg_checker.sv",
+   "tb/sova_detector_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=backpressure +seed=1",
+   "+test=backpressure +seed=2",
+   "+test=apriori +seed=3",
+   "+test=cwlen +seed=4",
+   "+test=r3 +seed=5",
+   "+test=config +seed=6",
+   "+test=resets +seed=7 +cfg_period_ns=5.037",
+   "+test=drain,cuts,cut_waits +seed=8",
+   "+test=tables +seed=9",
+   "+test=repeat,pad_starts,cut_apriori +seed=10",
+   "+test=commit,ends,start +seed=11"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/sova_model.py",
+ "macros": [
+  "fakeram_32x46",
+  "fakeram7_64x28"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/sova_detector_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_throughput_mbps",
+  "claimed": 1800.18
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Area Efficient and Low Power Folding Viterbi Detector for EPRML Read Channels Application",
+   "A New Symbol Timing Algorithm for High Storage Density HDD"
+  ]
+ }
+}
