@@ -543,3 +543,56 @@ same figures.
        base's of ``release-1.4`` (specification, section Low-power revision,
        Layout and measured power): the macros' power fell by 13.52 mW, at
        their clock pins, whose Liberty energy dwarfs the other pins'
+   * - M1
+     - Gating ``cfg_ack`` with the ``rst_cfg_n`` pin puts a path under both
+       the reset's 1.1 ns bound and the port's 2.5 ns output budget, whose
+       required time is then -1.4 ns at any length, and lets ``cfg_ack`` fall
+       at any phase of ``clk_cfg``, where the register master's flop can catch
+       it metastable.
+     - serious
+     - The payload is dropped, and the finding that ``cfg_ack`` should be
+       held low from the pin's fall is withdrawn. The acknowledge stays
+       registered, with the two edges after ``rst_cfg_n`` falls at which it
+       can still rise for a write already performed (interface, section
+       Resets; specification, section Spare cells and metal-only fixes).
+     - The specification's text; no run
+   * - M2
+     - Spare scan flops with every input tied never shift and fail the scan
+       checks, spares added after the stitch are on no chain, and the
+       stitch's removal of idle drivers deletes every spare buffer.
+     - serious
+     - Spares go in between global placement and the stitch. Spare flops
+       keep their clock on their domain's ungated tree, scan enable on
+       ``scan_en`` and only D tied, so the stitch chains them, and the
+       removal of idle drivers leaves dont_touch cells.
+     - The floorplan and scan check on the spare revision's placement, and
+       the scan-shift simulation through every chain of its final netlist
+       with the spare flops in them (run ``spare-dev-1``)
+   * - M3
+     - An incremental route on the routed database moves neighbouring wires
+       and the clock trunk, and the released ECO stages refill and repair,
+       which breaks the base layers and the held layers of a metal-only fix.
+     - serious
+     - The metal-only stage routes in a scratch session read from the DEF,
+       with every other net as special wiring, splices only the new
+       connections back, runs no filler, antenna or repair step, and reads
+       hold at FF as sign-off does before it names the changed masks. A trial
+       that keeps the function qualifies it.
+     - The trial's sign-off run with its frozen check on the base layers and
+       the held layers, and its hold at FF beside the spare revision's (run
+       ``metal-trial``)
+   * - M4
+     - The kit has no two-input multiplexer, and the spare set had no AND2.
+     - minor
+     - The set names AND2 and AO22 and no multiplexer.
+     - The spare report on the spare revision's final database (run
+       ``spare-dev-1``)
+   * - M5
+     - A 15 um reach needs a grid of about 21 um, some 45 groups, and spare
+       flops beside a gated leaf would be clocked only when that unit runs.
+     - minor
+     - Groups stand on a grid of 20.04 by 17.82 um, 45 sites, plus the port
+       and control groups, and every spare flop hangs on the ungated tree.
+     - The spare report on the spare revision's final database: the
+       farthest point from a spare of each kind and each spare flop's clock
+       (run ``spare-dev-1``)

@@ -1514,3 +1514,114 @@ The saving exceeds the 12.1 mW derived above because the workload has cycles
 without a step, in which all sixteen clocks stop: each 32x46 macro's clock
 ran in 71% of the cycles and each 64x28 macro's in 48%. The six gates draw
 0.010 mW and the 22 clock buffers behind them 0.232 mW.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+A block that has taped out is mended in metal: the base layers (wells,
+diffusion, poly, the cells and their places, fill included) stay, and only
+wires and vias change, using spare cells placed for that purpose. The
+revision ``sova_detector_lp_spare`` is the low-power revision laid out again
+from RTL with spare cells (``make spare-final``). It has the low-power
+revision's function, RTL (``lp/lp.patch`` on the fixed base with the cut fix,
+applied to its own copy under ``build/spare/src``), outline, pin plan, macro
+places and grid, and is signed off at the low-power revision's limits (at
+most 74.0 mW on the workload). It is the database for any later fix of the
+low-power revision. The released databases do not change.
+
+Spare set
+~~~~~~~~~
+
+Spares stand in groups of ten, each with one tie-low cell that holds their
+inputs:
+
+==================  =======================  =========  =========================================
+Kind                Cell                     Per group  Use
+==================  =======================  =========  =========================================
+``nand2``           ``NAND2x1_ASAP7_75t_R``  1          any two-input function with inverters
+``nor2``            ``NOR2x1_ASAP7_75t_R``   1
+``and2``            ``AND2x2_ASAP7_75t_R``   1          an enable or a qualifier
+``inv0``, ``inv1``  ``INVx2_ASAP7_75t_R``    2          polarity
+``aoi22``           ``AOI22x1_ASAP7_75t_R``  1          a select, with an inverter
+``oai22``           ``OAI22x1_ASAP7_75t_R``  1
+``ao22``            ``AO22x1_ASAP7_75t_R``   1          a two-input select (the kit has no
+                                                        two-input multiplexer)
+``buf``             ``BUFx4_ASAP7_75t_R``    1          a hold or a slew fix
+``flop``            ``SDFHx1_ASAP7_75t_R``   1          a register, on the ungated clock
+``tie``             ``TIELOx1_ASAP7_75t_R``  1          the inputs' tie-low net ``spare_gNN_low``
+==================  =======================  =========  =========================================
+
+Spares are named ``spare_gNN_KIND``, with NN the group's number. The cells
+are RVT, the threshold of most of the block's flops, so that a spare flop or
+buffer put into a path behaves like its neighbours. A group is 4.86 um of one
+row, 1.31 um2; 54 groups hold 540 spares and 54 tie cells, about 71 um2 or
+1% of the standard-cell area, and 1.2% of the cells.
+
+Groups stand on a regular grid over the core, 9 columns by 5 rows at 20.04
+by 17.82 um, so that every point of the standard-cell area is within 13.4 um
+of a grid site. A site that falls on a macro or its 2.16 um keep-out moves to
+the nearest point of the standard-cell area, and a group is added wherever a
+point is still more than 14 um from a group. One more group stands 5 um
+inside each port group (the sample pins on the west edge, the decoder pins on
+the east edge, the register port on the south edge) and beside each bank's
+and delay pair's clock gate, where the macros' controls are. The reach that
+you can rely on is 15 um from every point of the standard-cell area to a
+spare of each kind, which the spare report measures on the final database.
+
+Spares go in after global placement and before the scan stitch
+(``flow/spares.tcl``, set by ``SPARE_CELLS=1``), and the legalizer places
+them where the placement leaves room. Combinational spares and the tie cells
+are dont_touch, with every input on the tie-low net and the output open, so
+that no repair sizes, buffers or removes them; the stitch's removal of idle
+drivers leaves dont_touch cells. Spare flops are left free, because the
+clock tree builder stops at a dont_touch flop. Their clock pin is on the
+ungated ``clk_det`` tree, or on ``clk_cfg`` for the group beside the register
+port, never behind a pipeline or macro clock gate, since a register moved
+onto a spare keeps its timing only where both run every cycle. Their scan
+enable is ``scan_en`` and only D is tied, so the stitch chains them with the
+other flops of their domain and they shift with the rest. A spare flop holds
+0 in functional mode.
+
+The spares' power is their leakage and the spare flops' clock pins, about
+0.3 mW expected, and it is measured with the rest against the goal.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix starts from a netlist difference: the new cells by function, with
+their connections, and the pins of existing cells that move (an old gate's
+inputs to a tie-low net, its output left open). The metal-only stage maps
+each new cell onto the nearest free spare of its function and rewires the
+spare's pins and the tie-offs. A spare is free while its inputs are on its
+group's tie-low net and its output drives nothing.
+
+The router moves neighbouring wires and clock trunks when it routes
+incrementally on a routed database, whatever the wires' type. The stage
+therefore routes in a scratch session read from the DEF, in which every net
+that the fix does not touch is special wiring, routes only the changed nets
+there, and splices their new wiring into the DEF. It runs no filler,
+antenna, repair, placement or sizing step, so the base layers stay as they
+are; a fix that would need any of these is no metal-only fix. It writes the
+DEF, GDS and netlist, reads hold at FF and setup at SS one corner a session
+as sign-off does, and names the masks (metal and via layers) whose shapes
+changed. Hold comes first, because a metal-only fix cannot resize a cell to
+mend a hold miss that it makes.
+
+The stage is qualified by a trial on a copy of the spare revision's routed
+database, which keeps the function: a spare buffer put into the SRAM input
+net with the least hold at FF, one gate's function moved onto a spare gate
+of the same kind at least 10 um away with the old gate's inputs tied, and the
+function of one register on the ungated ``clk_det`` tree moved onto a spare
+flop. The trial is signed off like a release, with the frozen check holding
+the base layers, pins, pin order, outline and clock tree to the spare
+revision's database and every layer that the trial does not need to its
+shapes. It is never released and never changes the spare revision's
+database.
+
+The register port's acknowledge stays registered: ``cfg_ack`` can still rise
+at the first two ``clk_cfg`` edges after ``rst_cfg_n`` falls, for a write
+already performed, as the interface states. Gating it with the reset pin
+would make it fall at any phase of ``clk_cfg``, which the register master's
+flop could catch metastable, and its path would have to meet both the reset's
+1.1 ns bound and the port's 2.5 ns output budget, which cannot hold together
+(design review, M1).
