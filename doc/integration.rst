@@ -180,6 +180,57 @@ ps at FF, and an early mean of 242.5 ps at SS, and ``clk_cfg`` a late mean of
 the revision's figure; the limits' 1.2 and 0.9 mW per macro for the static
 drop stay as for the fixed base.
 
+Spare revision and metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sova_detector_lp_spare`` is the low-power revision laid out again from
+its RTL (``make spare-final``) with 54 groups of spare cells, so that a fix
+after tape-out can be made in metal. Its function, ports, pins, outline,
+macro places, grid, constraints and limits are the low-power revision's,
+and its views come from ``build/spare/flow`` (``make views-spare``, checked
+by ``make check-views-spare``).
+
+==============================  ==============================  ==============================
+Item                            Low-power revision              Spare revision
+==============================  ==============================  ==============================
+Spare cells                     none                            540 spares and 54 tie cells,
+                                                                every point of the cell area
+                                                                within 15 um of each kind
+Scan chains                     6,786 flops                     6,840 flops: the 54 spare
+                                                                flops shift with the rest
+``clk_det`` sinks               6,765                           6,818
+``clk_det`` late mean at the    285.1 ps at SS, 215.0 at TT,    289.0 ps at SS, 218.8 at TT,
+views                           178.7 at FF                     182.1 at FF
+Power, sustained workload       68.9 mW at TT                   69.1 mW at TT (run
+                                                                ``spare-dev-1``)
+Netlist and placement           its own                         its own, so not interchangeable
+                                                                cell for cell
+==============================  ==============================  ==============================
+
+The spares change no port behaviour. A spare flop holds 0 in functional
+mode, and in shift it is one more stage of its chain, so a test program for
+this revision must count the chains' lengths from its netlist. Balance your
+clocks to the revision's own arrival, about 4 ps later than the low-power
+revision's. ``make spare-report`` lists the spares by kind and region, each
+spare flop's clock, and the farthest point from a spare of each kind, on
+the final database.
+
+To make a metal-only fix, write the netlist difference (``eco/trial`` holds
+the format's example and ``flow/eco_metal_map.py`` its rules) and run::
+
+  make metal-eco METAL_EDITS=your_change.json METAL_START=build/spare/flow/final.def \
+      METAL_OUT=build/your_fix
+
+The stage maps each new cell onto the nearest free spare of its function,
+rewires the pins and tie-offs, routes only the changed nets in a session
+where every other net is held, and writes ``final.def``, ``final.gds``,
+``final.v``, the timing at FF and SS and ``masks.json``, which names the
+metal and via layers that changed. It never adds, moves or resizes a cell,
+so a fix that needs more than the spares give is no metal-only fix. Sign the
+result off with a configuration like ``signoff/trial_metal_eco.toml``, whose
+frozen check holds the base layers, pins, outline and clock tree to the start
+and the unchanged layers to their shapes.
+
 Outline and pins
 ----------------
 

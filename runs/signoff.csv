@@ -111,3 +111,19 @@ sova_detector_lp,setup_slack_ns,0.037638
 sova_detector_lp,synth_cells,43889
 sova_detector_lp,timed_endpoints,28792
 sova_detector_lp,wire_length_um,343885
+sova_detector_lp_spare,bench_cycles,17420
+sova_detector_lp_spare,bench_latency_cycles,139
+sova_detector_lp_spare,bench_throughput_mbps,1800.18
+sova_detector_lp_spare,cell_area_um2,7119.87
+sova_detector_lp_spare,core_area_um2,16070.1
+sova_detector_lp_spare,die_area_um2,16656.8
+sova_detector_lp_spare,excepted_endpoints,1072
+sova_detector_lp_spare,exceptions,14
+sova_detector_lp_spare,hold_slack_ns,0.010923
+sova_detector_lp_spare,max_delays_ns,1.1
+sova_detector_lp_spare,period_ns,1.111
+sova_detector_lp_spare,power_mw,69.1229
+sova_detector_lp_spare,setup_slack_ns,0.035382
+sova_detector_lp_spare,synth_cells,43889
+sova_detector_lp_spare,timed_endpoints,28900
+sova_detector_lp_spare,wire_length_um,347488

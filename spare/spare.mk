@@ -123,7 +123,13 @@ views-spare: $(SPARE_BUILD)/final.gds
 check-views-spare:
 	$(call check_views,$(SPARE_BUILD))
 
-# Draw the revision's routed layout for the documents
-spare-picture: $(SPARE_RTL_LIST)
-	+$(SPARE_MAKE) picture-routed
-	convert $(SPARE_BUILD)/routed.png -resize 900x -colors 64 -strip doc/images/routed_spare.png
+# Draw the revision's routed layout with its spare groups ringed
+# The picture is drawn from the DEF as it stands, so that drawing never
+# rebuilds the database.
+spare-picture:
+	@test -f $(SPARE_BUILD)/final.def || { echo "spare-picture: no $(SPARE_BUILD)/final.def, run make spare-final first"; exit 1; }
+	@rm -f $(SPARE_BUILD)/routed_spares.png
+	FLOW_DIR=$(SPARE_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_spares.tcl
+	python3 flow/picture_spares.py $(SPARE_BUILD)/final.def $(SPARE_BUILD)/routed_spares.png \
+	    $(SPARE_BUILD)/routed_spares_marked.png 182.52 91.26
+	convert $(SPARE_BUILD)/routed_spares_marked.png -resize 900x -colors 64 -strip doc/images/routed_spare.png
