@@ -45,6 +45,7 @@ include tests/pad_commit.mk
 include tests/limits.mk
 include fast/fast.mk
 include eco/cut.mk
+include eco/metal.mk
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 # Slow-corner views, for the equivalence check
@@ -377,40 +378,46 @@ own-checks-eco: $(ECO_RTL_LIST)
 
 # Build every configuration to GDS and sign each off
 # The fixed base, the ECO revision, the 1.0 GHz grade, the compact, the
-# low-power revision and the spare revision are released. The sign-off runs go
-# in rounds of three, each run with SIGNOFF_JOBS cores and its log in
-# build/signoff/NAME.log. The spare revision's run follows alone with
-# SIGNOFF_SOLO_JOBS. Every step runs even when one before it fails.
-# SIGNOFF_FLAGS=--release applies the release bars. The last step compares the
-# released databases with release 1.5.
+# low-power revision and the spare revision are released; the metal-only
+# trial on the spare revision's database is signed off and never released.
+# The sign-off runs go in two rounds of four, each run with SIGNOFF_JOBS cores
+# and its log in build/signoff/NAME.log, the trial built between them. Every
+# step runs even when one before it fails. SIGNOFF_FLAGS=--release applies
+# the release bars. The last step compares the released databases with
+# release 1.5.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
-SIGNOFF_SOLO_JOBS ?= 12
+SIGNOFF_JOBS ?= 4
 
-# The base as frozen keeps the open rows of signoff/pending, so it is run
-# without the release bars and passes when it ends SIGNOFF OPEN.
+# The base as frozen and the metal-only trial keep open rows of
+# signoff/pending, so they are run without the release bars and pass when
+# they end SIGNOFF OPEN.
+SIGNOFF_CHECKS := own-checks own-checks-fix own-checks-eco own-checks-fast own-checks-compact own-checks-lp \
+    own-checks-spare spare-report-fault own-checks-trial metal-trial-fault start-bench fast-start-bench limits \
+    windows check-released
+
 signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-cut-final compact-cut-final lp-final \
     spare-final
 	@mkdir -p build/signoff; \
 	failed=0; steps=0; \
-	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" > $$log 2>&1; }; \
+	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" -j $(SIGNOFF_JOBS) > $$log 2>&1; }; \
 	show() { log=build/signoff/$$(basename $$1 .toml).log; echo "signoff: $$1, log in $$log"; tail -n 1 $$log; }; \
 	step() { steps=$$((steps + 1)); "$$@" || failed=$$((failed + 1)); }; \
-	run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) & first=$$!; \
-	run signoff/$(TOP)_fix.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & second=$$!; \
-	run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & third=$$!; \
-	step wait $$first; step wait $$second; step wait $$third; \
-	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & first=$$!; \
-	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & second=$$!; \
-	run $(LP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) & third=$$!; \
-	step wait $$first; step wait $$second; step wait $$third; \
-	step run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_SOLO_JOBS); \
+	run signoff/$(TOP).toml & first=$$!; \
+	run signoff/$(TOP)_fix.toml $(SIGNOFF_FLAGS) & second=$$!; \
+	run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
+	run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) & fourth=$$!; \
+	step $(MAKE) --no-print-directory metal-trial; \
+	step wait $$first; step wait $$second; step wait $$third; step wait $$fourth; \
+	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) & first=$$!; \
+	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) & second=$$!; \
+	run $(LP_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
+	run $(METAL_TRIAL_CONFIG) & fourth=$$!; \
+	step wait $$first; step wait $$second; step wait $$third; step wait $$fourth; \
 	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG) $(COMPACT_CONFIG) \
-	    $(LP_CONFIG) $(SPARE_CONFIG); do \
+	    $(LP_CONFIG) $(SPARE_CONFIG) $(METAL_TRIAL_CONFIG); do \
 	    show $$config; \
 	done; \
-	for target in own-checks own-checks-fix own-checks-eco own-checks-fast own-checks-compact own-checks-lp \
-	    own-checks-spare spare-report-fault start-bench fast-start-bench limits windows check-released; do \
+	for target in $(SIGNOFF_CHECKS); do \
 	    step $(MAKE) --no-print-directory $$target; \
 	done; \
 	echo "signoff: $$failed of $$steps steps failed"; \

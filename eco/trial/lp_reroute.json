@@ -1,0 +1,3 @@
+{
+ "reroute": ["_034409_", "_011678_", "_024548_"]
+}
