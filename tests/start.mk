@@ -2,7 +2,7 @@
 #
 # Run from the project root, included by the top Makefile after eco/eco.mk
 # and eco/fix.mk:
-#   make start-bench        every run on the base, fixed, ECO, compact and low-power RTL
+#   make start-bench        every run on the base, fixed, ECO, compact, low-power and spare RTL
 #   make start-bench-early  the sector 4 write one cycle early, which must fail
 #   make start-bench-late   the sector 2 commit one cycle late, which must fail
 
@@ -18,12 +18,15 @@ endif
 ifndef LP_RTL_LIST
 $(error tests/start.mk: LP_RTL_LIST is not set, include lp/lp.mk first)
 endif
+ifndef SPARE_RTL_LIST
+$(error tests/start.mk: SPARE_RTL_LIST is not set, include spare/spare.mk first)
+endif
 
 START_TOP := sector_start_tb
 START_SOURCES := tb/sova_cfg_checker.sv tb/sector_start_tb.sv
 START_SEED := 3
 START_THREADS ?= 4
-START_VARIANTS := base fix eco compact lp
+START_VARIANTS := base fix eco compact lp spare
 START_EARLY_VARIANTS := base eco
 
 # One run per test, each from reset
@@ -40,16 +43,19 @@ START_LIST_fix := $(FIX_RTL_LIST)
 START_LIST_eco := $(ECO_RTL_LIST)
 START_LIST_compact := $(COMPACT_DIR)/cut/src/files.f
 START_LIST_lp := $(LP_RTL_LIST)
+START_LIST_spare := $(SPARE_RTL_LIST)
 START_MODELS_base := sim
 START_MODELS_fix := $(FIX_SRC)/sim
 START_MODELS_eco := $(ECO_SRC)/sim
 START_MODELS_compact := $(COMPACT_DIR)/cut/src/sim
 START_MODELS_lp := $(LP_SRC)/sim
+START_MODELS_spare := $(SPARE_SRC)/sim
 START_ARGS_base := +cases=tests/cases
 START_ARGS_fix := +cases=tests/cases
 START_ARGS_eco := +revision=eco +cases=tests/cases/eco
 START_ARGS_compact := +cases=tests/cases
 START_ARGS_lp := +cases=tests/cases
+START_ARGS_spare := +cases=tests/cases
 START_INPUTS_base := $(shell cat rtl/files.f) $(wildcard sim/*.sv)
 
 START_DIR := build/start
