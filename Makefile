@@ -208,8 +208,8 @@ endef
 .PHONY: views-base views-eco check-views check-views-eco
 
 # The released revisions are the fixed base, the ECO revision, the grade, the
-# compact and the low-power revision
-views: views-fix views-eco views-fast views-compact views-lp
+# compact, the low-power revision and the spare revision
+views: views-fix views-eco views-fast views-compact views-lp views-spare
 
 views-base: $(BUILD)/final.gds
 	$(call write_views,$(BUILD))

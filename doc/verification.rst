@@ -995,3 +995,41 @@ half periods of 1.111 ns, so it serves this clock only; a grade at another
 period needs its own value. Power comes from sign-off's power check on the
 final netlist's workload run without cell delays, so glitches are left out,
 and the macros' power is what their Liberty views and the limits state.
+
+Spare revision and the metal-only trial
+---------------------------------------
+
+The spare revision has the low-power revision's RTL, so its bench, coverage,
+mutant, gate-level and reset runs are those of that RTL on its own copy and
+netlists. What is new is checked on its layout and on the trial:
+
+=====================================  ===========================================================
+Check                                  Made by
+=====================================  ===========================================================
+placement with spares, floorplan and   CI (``ci-spare-flow``: ``make spare-check``)
+scan targets
+spare report on the placement, and     CI (``ci-spare-flow``)
+with one group removed, which must
+fail
+sector-start bench on the spare RTL    CI (``make start-bench``) and ``make signoff``
+sign-off, release bars                 ``make signoff``
+own checks (scan shift through every   ``make signoff`` (``make own-checks-spare``)
+chain with the spare flops, reset,
+clocks, figures) and the spare report
+on the final database
+spare report with a group removed      ``make signoff`` (``make spare-report-fault``)
+metal-only trial, built and signed     ``make signoff`` (``make metal-trial``, then
+off with the frozen check              ``signoff/trial_metal_eco.toml``)
+trial's scan shift and reset           ``make signoff`` (``make own-checks-trial``)
+splice given a route that dropped a    ``make signoff`` (``make metal-trial-fault``)
+pin, which must fail
+=====================================  ===========================================================
+
+Not verified: sign-off's ``rtl`` check pairs registers by name and reads the
+trial's moved register as a changed next state and the spare flop as a
+register without a partner, so it fails on the trial (a tool row in
+``signoff/pending``); ``equiv`` proves the trial's netlist equal to the
+spare revision's synthesized netlist. The trial's netlist ran in sign-off's
+gate-level runs but in no other simulation. The spare flops hold 0 in
+functional mode and only shift in test, and no test drives a function
+through a spare except the trial.

@@ -37,7 +37,11 @@ clock of each SRAM macro in every cycle without an access, with one clock
 gate for each traceback bank and one for each pair of delay macros accessed
 together; it is laid out from RTL on the fixed base's outline, pins and
 floorplan, and draws 68.9 mW on the sustained workload against the fixed
-base's 82.4 mW.
+base's 82.4 mW. The spare revision `sova_detector_lp_spare` is the low-power
+revision laid out again from its RTL with 540 spare cells in 54 groups, so
+that a fix after tape-out can be made in metal alone; a metal-only ECO stage
+was qualified on a copy of its database by a trial that keeps the function
+and is never released.
 
 ![Routed layout of the fixed base with the cut fix, the release 1.5 database of run release-1.5, drawn by make fix-picture](doc/images/routed_fix.png)
 
@@ -46,6 +50,8 @@ base's 82.4 mW.
 ![Routed layout of the compact derivative with the cut fix, the release 1.5 database of run release-1.5, drawn by make compact-cut-picture](doc/images/routed_compact_cut.png)
 
 ![Routed layout of the low-power revision, drawn by make lp-picture](doc/images/routed_lp.png)
+
+![Routed layout of the spare revision with its 54 spare groups ringed in yellow, run spare-dev-1, drawn by make spare-picture](doc/images/routed_spare.png)
 
 ![Cells by unit on the compact's outline with the base's centred macro group, run compact-baseline: the branch metrics (blue) straddle both columns](doc/images/units_compact_baseline.png)
 
@@ -73,32 +79,32 @@ through the SRAMs rests on their typical-only views with a 10% derate, so
 those paths are estimates. Where a configuration's limit differs, it is
 given in its column.
 
-| Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative | Low-power revision |
-|---|---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable |
-| Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s | 2000.0 Mb/s (limit 2000) | 1800.2 Mb/s | 1800.2 Mb/s |
-| Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles |
-| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.4 ps func, +451.3 ps shift | +39.0 ps func, +429.8 ps shift | +23.0 ps func at 1000 ps (`apr_valid`), +306.0 ps shift | +48.1 ps func, +319.2 ps shift | +37.6 ps func, +389.7 ps shift |
-| Hold at SS, TT and FF | slack at least 0 | +9.8 ps (FF) | +9.7 ps (FF) | +11.4 ps (FF) | +3.6 ps (FF, a scan input) | +5.0 ps (FF, a scan shift path) |
-| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.8 ps latest, 269.6 ps mean at SS | 278.7 ps latest, 269.5 ps mean at SS | 239.9 ps latest, 228.9 ps mean at SS | 293.8 ps latest, 278.8 ps mean at SS, SRAM pins behind their gates included |
-| Clock skew, clk_det | at most 80 ps | 29.9 ps at SS, 24.2 at TT, 24.7 at FF | 30.0 ps at SS, 24.2 at TT, 24.8 at FF | 18.1 ps at SS, 15.2 at TT, 16.7 at FF | 26.2 ps at SS, 17.6 at TT, 19.5 at FF | 30.4 ps at SS, 27.4 at TT, 29.1 at FF |
-| Port registers against the mean arrival (sign-off) | within 55 ps | 12.7 ps | 12.7 ps | 4.8 ps (within 50) | 8.5 ps | 12.2 ps |
-| Clock-pin slew at TT | at most 60 ps | 39.8 ps | 43.1 ps | 45.8 ps | 38.1 ps | 50.6 ps |
-| Placed cells | about 48,000 | 48,438 (248 clock, 1,007 hold buffers) | 48,724 | 48,784 (254 clock, 907 hold buffers) | 48,176 (219 clock, 1,264 hold buffers) | 48,136 (269 clock, 1,016 hold buffers) |
-| ECO cells added and moved | at most 400 | 43 added (10 error-energy fix, 33 cut fix), 0 moved (1 removed, 0 resized, 103 nets rerouted) | 381 added (348 late changes, 33 cut fix), 0 moved (53 removed, 0 resized, 1,053 nets rerouted) | cut fix: 30 added, 0 moved (1 removed, 76 nets rerouted) | cut fix: 28 added, 0 moved (1 removed, 109 nets rerouted) | none: laid out from RTL |
-| Macros and clock tree in the ECO | unchanged | frozen check passed, 4 new flops on existing leaves | frozen check passed, 57 new flops on existing leaves | frozen check passed against the grade's database of release 1.3, 1 new flop | frozen check passed against the compact's database of release 1.3, 1 new flop | no ECO; macro places, pins, grid and outline of the base |
-| Die area | 16,600 to 16,700 um2 | 16,656.8 um2 (182.52 x 91.26 um) | the same | the same | 13,921.1 um2 (166.86 x 83.43 um; limit 13,800 to 14,100) | the same as the fixed base |
-| Utilization | 46% at the start | 45.9% at floorplan, 51.6% final | 51.9% final | 46.1% at floorplan, 52.0% final | 55.2% at floorplan (55% planned), 61.7% final | 45.7% at floorplan, 51.4% final |
-| SLVT share | at most 32% | 5.1% of 48,438 cells | 5.1% of 48,724 cells | 7.8% of 48,784 cells | 3.6% of 48,176 cells | 4.3% of 48,136 cells |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
-| Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% | VDD 1.39%, VSS 1.14% (1.34 and 1.0 mW a macro) | VDD 1.18%, VSS 1.04% | VDD 0.80%, VSS 0.80% |
-| Power, sustained workload at TT | at most 74.0 mW for the low-power revision | 82.4 mW | 82.5 mW | 91.9 mW at 1.0 GHz | 81.7 mW | 68.9 mW (goal at most 74.0) |
-| DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same | the same | the same | the same |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
-| Mutants | 85% and 70% caught | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% |
-| Scan shift through every chain | every chain | 8 chains of 6,786 flops, all pass | 8 chains of 6,839 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,786 flops, all pass |
-| Four-state reset check | no unknown output | pass | pass | pass | pass | pass |
-| Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail (CI run at 0110ae4) | pass; the early and late runs fail (CI run at 0110ae4) | `start` passes at 1.0 ns | pass | pass |
+| Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative | Low-power revision | Spare revision (run `spare-dev-1`) |
+|---|---|---|---|---|---|---|---|
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | 29 of 30 passed with the release bars, `record` without a row yet; SIGNOFF PASS, 29 checks passed, with `--record` |
+| Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s | 2000.0 Mb/s (limit 2000) | 1800.2 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s |
+| Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles |
+| Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.4 ps func, +451.3 ps shift | +39.0 ps func, +429.8 ps shift | +23.0 ps func at 1000 ps (`apr_valid`), +306.0 ps shift | +48.1 ps func, +319.2 ps shift | +37.6 ps func, +389.7 ps shift | +35.4 ps func, +392.7 ps shift |
+| Hold at SS, TT and FF | slack at least 0 | +9.8 ps (FF) | +9.7 ps (FF) | +11.4 ps (FF) | +3.6 ps (FF, a scan input) | +5.0 ps (FF, a scan shift path) | +10.9 ps (FF) |
+| Clock insertion delay, clk_det | at most 350 ps | 286.7 ps latest, 269.4 ps mean at SS | 286.8 ps latest, 269.6 ps mean at SS | 278.7 ps latest, 269.5 ps mean at SS | 239.9 ps latest, 228.9 ps mean at SS | 293.8 ps latest, 278.8 ps mean at SS, SRAM pins behind their gates included | 304.2 ps latest, 280.4 ps mean at SS, SRAM pins included |
+| Clock skew, clk_det | at most 80 ps | 29.9 ps at SS, 24.2 at TT, 24.7 at FF | 30.0 ps at SS, 24.2 at TT, 24.8 at FF | 18.1 ps at SS, 15.2 at TT, 16.7 at FF | 26.2 ps at SS, 17.6 at TT, 19.5 at FF | 30.4 ps at SS, 27.4 at TT, 29.1 at FF | 39.6 ps at SS, 36.2 at TT, 33.8 at FF |
+| Port registers against the mean arrival (sign-off) | within 55 ps | 12.7 ps | 12.7 ps | 4.8 ps (within 50) | 8.5 ps | 12.2 ps | 13.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 39.8 ps | 43.1 ps | 45.8 ps | 38.1 ps | 50.6 ps | 39.2 ps |
+| Placed cells | about 48,000 | 48,438 (248 clock, 1,007 hold buffers) | 48,724 | 48,784 (254 clock, 907 hold buffers) | 48,176 (219 clock, 1,264 hold buffers) | 48,136 (269 clock, 1,016 hold buffers) | 49,100 (245 clock, 1,200 hold buffers, 594 spare and tie cells) |
+| ECO cells added and moved | at most 400 | 43 added (10 error-energy fix, 33 cut fix), 0 moved (1 removed, 0 resized, 103 nets rerouted) | 381 added (348 late changes, 33 cut fix), 0 moved (53 removed, 0 resized, 1,053 nets rerouted) | cut fix: 30 added, 0 moved (1 removed, 76 nets rerouted) | cut fix: 28 added, 0 moved (1 removed, 109 nets rerouted) | none: laid out from RTL | none: laid out from RTL |
+| Macros and clock tree in the ECO | unchanged | frozen check passed, 4 new flops on existing leaves | frozen check passed, 57 new flops on existing leaves | frozen check passed against the grade's database of release 1.3, 1 new flop | frozen check passed against the compact's database of release 1.3, 1 new flop | no ECO; macro places, pins, grid and outline of the base | no ECO; the low-power revision's macro places, pins, grid and outline |
+| Die area | 16,600 to 16,700 um2 | 16,656.8 um2 (182.52 x 91.26 um) | the same | the same | 13,921.1 um2 (166.86 x 83.43 um; limit 13,800 to 14,100) | the same as the fixed base | the same as the fixed base |
+| Utilization | 46% at the start | 45.9% at floorplan, 51.6% final | 51.9% final | 46.1% at floorplan, 52.0% final | 55.2% at floorplan (55% planned), 61.7% final | 45.7% at floorplan, 51.4% final | 45.7% at floorplan, 52.1% final |
+| SLVT share | at most 32% | 5.1% of 48,438 cells | 5.1% of 48,724 cells | 7.8% of 48,784 cells | 3.6% of 48,176 cells | 4.3% of 48,136 cells | 4.4% of 49,100 cells |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
+| Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% | VDD 1.39%, VSS 1.14% (1.34 and 1.0 mW a macro) | VDD 1.18%, VSS 1.04% | VDD 0.80%, VSS 0.80% | 0.80% on the worse rail |
+| Power, sustained workload at TT | at most 74.0 mW for the low-power revision | 82.4 mW | 82.5 mW | 91.9 mW at 1.0 GHz | 81.7 mW | 68.9 mW (goal at most 74.0) | 69.1 mW (goal at most 74.0), 0.2 mW above the low-power revision |
+| DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same | the same | the same | the same | the same |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
+| Mutants | 85% and 70% caught | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% |
+| Scan shift through every chain | every chain | 8 chains of 6,786 flops, all pass | 8 chains of 6,839 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,786 flops, all pass | 8 chains of 6,840 flops, the 54 spare flops included, all pass |
+| Four-state reset check | no unknown output | pass | pass | pass | pass | pass | pass |
+| Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail (CI run at 0110ae4) | pass; the early and late runs fail (CI run at 0110ae4) | `start` passes at 1.0 ns | pass | pass | pass |
 
 The five configurations are signed off at these targets in run
 `release-1.5`, with nothing pending for any of them. Release 1.5 adds the
@@ -113,6 +119,30 @@ rows of `signoff/pending`, as in release 1.4. The run record is
 `runs/release-1.5.rst`, the revision's development is in `runs/lp-dev.rst`,
 the earlier runs, failed ones included, are in `runs/runs.rst`, and the
 figures of each configuration are recorded in `runs/signoff.csv`.
+
+The spare revision `sova_detector_lp_spare` (run `spare-dev-1`) has the
+low-power revision's function, RTL, outline, pins, macro places and grid
+with 54 groups of ten spares (NAND2, NOR2, AND2, two inverters, AOI22,
+OAI22, AO22, a buffer and a scan flop) and a tie-low cell, on a grid of
+20.04 by 17.82 um with one more group beside each port group and each bank's
+and delay pair's clock gate. Its spare report finds every point of the
+standard-cell area within 14.4 um of a spare of each kind and every spare
+flop on an ungated tree, and fails when one group is removed. It passed
+sign-off (SIGNOFF PASS with its recorded row; the release bars failed only
+on that missing row before it was written), its own checks, the
+sector-start testbench and its hand-off views, at 69.1 mW. The metal-only
+ECO stage (`make metal-eco`) was qualified by the trial of run
+`metal-trial-1` on a copy of that database: a spare buffer into the SRAM
+input with the least hold at FF, a NOR2 moved onto a spare 12 um away and a
+register on the ungated tree moved onto a spare flop, with only M1 to M5 and
+V1 to V4 changed. Its sign-off passed the frozen check (base layers, pins,
+pin order, outline, clock tree and M6 to M9 with V5 to V8 unchanged, no cell
+added, moved, removed or resized) and every other check but `rtl`, which
+pairs registers by name and cannot follow a register moved onto a spare;
+that item stands in `signoff/pending` as a tool row, and `equiv` proves the
+trial's netlist equal to the spare revision's. Release 1.6, one clean-checkout
+`make signoff SIGNOFF_FLAGS=--release` over the six released configurations
+and the trial, has not been run yet.
 
 What stays open is written in the run records and the documents, mainly: the
 revised code and the scaling await the drive maker's and the decoder's
@@ -140,15 +170,22 @@ record's QN to a branch-metric register's SI, keeps +5.0 ps at FF, and its
 SRAM inputs +11.4 ps at FF at worst (bank 3), under the flow's own 15 ps
 target though above sign-off's 0. With its port reference at FF the flow
 reads up to 2.1 ps more hold at the scan inputs on its own extraction than
-sign-off (within 0.13 ps on sign-off's wires). The timing ECO stage's report
-in the revision's run read +4.1 ps of hold at FF on `cfg_req` after the
-marker pass, where a new session on the same database reads +14.15 ps and
-sign-off +14.23 ps; the cause was not found. The revision's macro models let
+sign-off (within 0.13 ps on sign-off's wires). The timing ECO stage's +4.1 ps
+of hold at FF in the revision's run, once read as the figure of `cfg_req`,
+is the worst hold over every endpoint, a scan shift path; its session reads
+`cfg_req` at +14.15 ps, as a new session does and as sign-off does within
+0.1 ps (run `eco-session-hold`). The revision's macro models let
 read data lapse 1.667 ns after a read, a value that serves the 1.111 ns
 clock only. Its gate check, limit and window runs use RTL only; its power
 leaves out glitches, and the macros' power is what their Liberty views and
 the limits state. The main bench cannot see a macro gate that never stops,
-which changes no output; the gate check is what sees it.
+which changes no output; the gate check is what sees it. The spare
+revision's tree hung the ACS unit's clock gate on the trunk's tap net with a
+77 um wire, which the global-route estimate read 55 ps slow at FF, so it
+carries 184 more hold buffers than the low-power revision and 9 ps more
+skew at SS (39.6 ps, under the 80 ps cap). The metal-only stage rips up and
+reroutes a changed net whole, so every layer that its old route used
+changes; the trial's `rtl` item stays a tool row.
 
 The RTL is frozen at commit 8321cc7 and the base's layout scripts with it,
 apart from the hand-off margins of the timing ECO stage (run
@@ -172,15 +209,19 @@ The test command, which CI runs, is:
 It runs sign-off's bench checks (`lock`, `design`, `bench`, `coverage`,
 `mutants`) on the base, the fixed base and the ECO revision (the base ends
 SIGNOFF PARTIAL with its open rows), the sector-start testbench on the base,
-fixed, ECO, compact and low-power RTL and its checks with a write one cycle
-early and a first pair one cycle late, and, side by side: for the base, the
+fixed, ECO, compact, low-power and spare RTL and its checks with a write one
+cycle early and a first pair one cycle late, the commit-after-pad testbench
+on the base, fixed, ECO, compact and low-power RTL with its planted fault,
+and, side by side: for the base, the
 1.0 GHz grade and the compact, the flow through global placement with its
 checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets, and for the
 compact its 55% utilization and the fixed base's pin order), the
 equivalence of the placed netlist with the RTL, and `signoff run --early` on
 the placed DEF; for the low-power revision, sign-off's `bench` and
-`coverage` checks and the gate check with its planted fault. The grade's
+`coverage` checks and the gate check with its planted fault; for the spare
+revision, the flow through placement with its floorplan and scan checks and
+the spare report on the placement, with a group removed to see it fail. The grade's
 and the compact's RTL is the fixed base's, whose bench checks run above.
 A clean clone of 72f8d9f passed it in 1,241 s alone on a machine of 15 cores (run
 `release-1.5`).
@@ -189,39 +230,51 @@ A clean clone of 72f8d9f passed it in 1,241 s alone on a machine of 15 cores (ru
 `make fix-final` and `make eco-final` on the base's routed database, the
 grade and the compact from their RTL (`make fast-final`, `make
 compact-final`) and then by the cut fix's ECO on those databases (`make
-fast-cut-final`, `make compact-cut-final`), the low-power revision from its
-RTL (`make lp-final`), and runs the whole `signoff run` on
-`signoff/sova_detector.toml`, `signoff/sova_detector_fix.toml`,
+fast-cut-final`, `make compact-cut-final`), the low-power and the spare
+revision from their RTL (`make lp-final`, `make spare-final`) and the
+metal-only trial on the spare revision's database (`make metal-trial`), and
+runs the whole `signoff run` on `signoff/sova_detector.toml`,
+`signoff/sova_detector_fix.toml`, `signoff/sova_detector_compact.toml` and
+`signoff/sova_detector_lp_spare.toml`, then on
 `signoff/sova_detector_eco.toml`, `signoff/sova_detector_fast.toml`,
-`signoff/sova_detector_compact.toml` and `signoff/sova_detector_lp.toml`, in
-two rounds of three. It then runs the project's own checks on each (scan
-shift through every chain, the four-state reset check, clock insertion and
-skew at every corner, SLVT share and the bench figures against each
-configuration's limits, and the compact's pin order), the sector-start
-testbench at 1.111 ns and, on the grade, at 1.0 ns, the counter wrap and
-saturation (`make limits`) and `WINDOW_BITS` 20 and 48 (`make windows`) on
-RTL, and `make check-released`, which compares the seven databases of
-release 1.4 (base, fixed base, ECO revision, and the grade's and the
-compact's built from RTL and after the cut fix) with
-`runs/release-1.4-defs.sha256` and prints the low-power revision's digest.
-Add `SIGNOFF_FLAGS=--release` for the release bars of the five released
-configurations. It runs outside CI; from a clean checkout it took 9,223 s
-at `THREADS=8` (run `release-1.5`).
+`signoff/sova_detector_lp.toml` and `signoff/trial_metal_eco.toml`, in two
+rounds of four. The base as frozen and the trial run without the release
+bars and pass when they end SIGNOFF OPEN by their rows of
+`signoff/pending`. It then runs the project's own checks on each (scan shift
+through every chain, the four-state reset check, clock insertion and skew at
+every corner, SLVT share and the bench figures against each configuration's
+limits, the compact's pin order, and the spare report with its planted
+fault), the splice's check of the trial with its planted fault, the
+sector-start testbench at 1.111 ns and, on the grade, at 1.0 ns, the counter
+wrap and saturation (`make limits`) and `WINDOW_BITS` 20 and 48 (`make
+windows`) on RTL, and `make check-released`, which compares the eight
+databases of release 1.5 with `runs/release-1.5-defs.sha256` and prints the
+spare revision's digest. Add `SIGNOFF_FLAGS=--release` for the release bars
+of the six released configurations. It runs outside CI; in release 1.5,
+with five configurations in two rounds of three, it took 9,223 s from a
+clean checkout at `THREADS=8` (run `release-1.5`).
 
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
 `make cases` (the model's vectors), `make model-check`, `make quality`, `make
 place`, `make final` (to GDS), `make fix-final` and `make eco-final` (the
 revisions to GDS), `make fast-final` (the grade to GDS), `make compact-final`
-(the compact to GDS), `make lp-final` (the low-power revision to GDS) and
+(the compact to GDS), `make lp-final` (the low-power revision to GDS), `make spare-final` (the
+spare revision to GDS), `make spare-report` and `make spare-report-fault`
+(the spares by kind and region, their clocks and reach, and the same with a
+group removed, which must fail), `make metal-eco METAL_EDITS=...
+METAL_START=... METAL_OUT=...` (a metal-only fix on a routed DEF), `make
+metal-trial` and `make metal-trial-fault` (the trial, and the splice given a
+route that dropped a pin, which must fail), `make pad-commit` and `make
+pad-commit-fault` (the commit-after-pad testbench and its planted fault) and
 `make compact-baseline` (the base's floorplan on the
 compact's outline, through global route), `make fix-bench`, `make
 eco-bench`, `make fast-bench` (at 1.0 ns), `make compact-bench`, `make
 lp-bench`, `make lp-gate-check` and `make lp-gate-check-fault` (the
 low-power gates cycle by cycle, and a gate that never stops, which must
 fail), `make start-bench`, `make fast-start-bench`, `make views` (the
-hand-off views of the five released configurations), `make
+hand-off views of the six released configurations), `make
 check-views-fix`, `make check-views-eco`, `make check-views-fast`, `make
-check-views-compact` and `make check-views-lp` (the hand-off constraints
+check-views-compact`, `make check-views-lp` and `make check-views-spare` (the hand-off constraints
 alone time every endpoint), `make gate-report` (the low-power gates'
 transitions, clock-pin slew and arrival, enable setup and SRAM input hold at
 each corner on the sign-off parasitics), `make port-hold
@@ -234,4 +287,5 @@ compact-pin-order`, `make fast-groups` (the released fixed base timed at
 1000 ps), `make threshold-report` (the grade's thresholds and hold budget),
 `make margins`, `make eco-plan` and `make fix-plan` (a new ECO plan beside
 the released edits), `make picture`, `make picture-routed`, `make
-doc-images`, `make lp-picture`. Keep `build/` a link to a folder outside the checkout.
+doc-images`, `make lp-picture`, `make spare-picture`, `make fix-picture`,
+`make fast-cut-picture`, `make compact-cut-picture`. Keep `build/` a link to a folder outside the checkout.
