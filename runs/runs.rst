@@ -350,3 +350,33 @@ macros are estimates.
      - 0
      - 48,396 base, 48,438 fix, 48,724 ECO, 48,784 grade, 48,176 compact, 48,136 low-power
      - 7,042 base, 7,047 fix, 7,088 ECO, 7,110 grade, 7,020 compact, 7,018 low-power
+   * - ``eco-session-hold``
+     - ff31ba9
+     - timing reads of the low-power revision's final database in the layout tool, FF (the timing ECO stage's +4.1 ps is the worst hold over every endpoint, a shift path; ``cfg_req`` reads +14.15 ps in every session)
+     - .
+     - .
+     - +4.09 shift path, +14.15 ``cfg_req`` (FF)
+     - .
+     - .
+     - 48,136
+     - 7,018
+   * - ``spare-dev-1``
+     - 6e51545
+     - spare revision from RTL with 54 spare groups, to GDS; sign-off with release bars (29 passed, ``record`` without a row), then SIGNOFF PASS with ``--record``; own checks, spare report, views
+     - +35.4
+     - 0
+     - +10.9 (FF); -14.1 at FF on global routes, the ACS gate's clock wire
+     - 0 in the final global route
+     - 0
+     - 49,100
+     - 7,120
+   * - ``metal-trial-1``
+     - f22950b
+     - metal-only trial on a copy of the spare revision's database: hold buffer, NOR2 and register moved onto spares, 11 nets rerouted on M2 to M4; sign-off 29 passed, ``rtl`` failed by pairing registers by name (tool row), ``record`` without a row
+     - +35.4
+     - 0
+     - +10.9 (FF)
+     - incremental only
+     - 0
+     - 49,100
+     - 7,120

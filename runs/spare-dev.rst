@@ -18,7 +18,7 @@ Spares at placement
 -------------------
 
 ``flow/spares.tcl`` ran on the global placement, before the stitch. The grid
-came out at 9 by 5 sites, 20.04 by 17.82 um apart; ten sites on a macro or
+came out at 9 by 5 sites, 20.04 by 17.82 um apart; eleven sites on a macro or
 its keep-out moved to the nearest point of the standard-cell area, and no
 fill group was needed (the farthest point was 13.2 um from a site). Three
 port groups and six gate groups followed::
