@@ -127,3 +127,21 @@ sova_detector_lp_spare,setup_slack_ns,0.035382
 sova_detector_lp_spare,synth_cells,43889
 sova_detector_lp_spare,timed_endpoints,28900
 sova_detector_lp_spare,wire_length_um,347488
+trial_metal_eco,bench_cycles,17420
+trial_metal_eco,bench_latency_cycles,139
+trial_metal_eco,bench_throughput_mbps,1800.18
+trial_metal_eco,cell_area_um2,7119.87
+trial_metal_eco,core_area_um2,16070.1
+trial_metal_eco,die_area_um2,16656.8
+trial_metal_eco,excepted_endpoints,1072
+trial_metal_eco,exceptions,14
+trial_metal_eco,hold_slack_ns,0.010923
+trial_metal_eco,max_delays_ns,1.1
+trial_metal_eco,metal_cells_changed,0
+trial_metal_eco,metal_nets_rerouted,11
+trial_metal_eco,period_ns,1.111
+trial_metal_eco,power_mw,69.1238
+trial_metal_eco,setup_slack_ns,0.035382
+trial_metal_eco,synth_cells,43889
+trial_metal_eco,timed_endpoints,28900
+trial_metal_eco,wire_length_um,347536
