@@ -34,7 +34,11 @@ The review of the plan for the low-power revision, whose macro clocks stop
 when the macros are not accessed, gave L1 and L2. Their covers passed in the
 revision's sign-off run ``lp-dev-2`` and again in the release run
 ``release-1.5``, where ``make gate-report`` on the release build gave the
-same figures.
+same figures. The review of the plan for spare cells and a metal-only ECO
+gave M1 to M5. M1 is covered by the specification's text, M2, M4 and M5 by
+the spare revision's run ``spare-dev-1`` (its floorplan and scan check,
+scan shift and spare report), and M3 by the trial's run ``metal-trial-1``,
+whose frozen check passed and whose ``rtl`` item stays a tool row.
 
 .. list-table::
    :header-rows: 1
