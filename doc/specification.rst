@@ -1583,7 +1583,10 @@ other flops of their domain and they shift with the rest. A spare flop holds
 0 in functional mode.
 
 The spares' power is their leakage and the spare flops' clock pins, about
-0.3 mW expected, and it is measured with the rest against the goal.
+0.3 mW expected, and it is measured with the rest against the goal. Run
+``spare-dev-1`` measured 69.12 mW on the workload, 0.20 mW above the
+low-power revision: 0.06 mW in the spare flops, 0.13 mW more in the clock
+tree that reaches them, and about 0.1 uW of leakage in the other spares.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
