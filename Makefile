@@ -380,13 +380,16 @@ own-checks-eco: $(ECO_RTL_LIST)
 # The fixed base, the ECO revision, the 1.0 GHz grade, the compact, the
 # low-power revision and the spare revision are released; the metal-only
 # trial on the spare revision's database is signed off and never released.
-# The sign-off runs go in two rounds of four, each run with SIGNOFF_JOBS cores
-# and its log in build/signoff/NAME.log, the trial built between them. Every
-# step runs even when one before it fails. SIGNOFF_FLAGS=--release applies
-# the release bars. The last step compares the released databases with
-# release 1.5.
+# The sign-off runs go in a round of four and a round of three, each run with
+# SIGNOFF_JOBS cores and its log in build/signoff/NAME.log, and the trial,
+# built during the first round, is signed off alone with SIGNOFF_SOLO_JOBS:
+# a fourth run beside the second round's three ran out of memory on a
+# machine of 47 GB. Every step runs even when one before it fails.
+# SIGNOFF_FLAGS=--release applies the release bars. The last step compares the
+# released databases with release 1.5.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
+SIGNOFF_SOLO_JOBS ?= 12
 
 # The base as frozen and the metal-only trial keep open rows of
 # signoff/pending, so they are run without the release bars and pass when
@@ -399,7 +402,7 @@ signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-c
     spare-final
 	@mkdir -p build/signoff; \
 	failed=0; steps=0; \
-	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run "$$@" -j $(SIGNOFF_JOBS) > $$log 2>&1; }; \
+	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run -j $(SIGNOFF_JOBS) "$$@" > $$log 2>&1; }; \
 	show() { log=build/signoff/$$(basename $$1 .toml).log; echo "signoff: $$1, log in $$log"; tail -n 1 $$log; }; \
 	step() { steps=$$((steps + 1)); "$$@" || failed=$$((failed + 1)); }; \
 	run signoff/$(TOP).toml & first=$$!; \
@@ -411,8 +414,8 @@ signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-c
 	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) & first=$$!; \
 	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) & second=$$!; \
 	run $(LP_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
-	run $(METAL_TRIAL_CONFIG) & fourth=$$!; \
-	step wait $$first; step wait $$second; step wait $$third; step wait $$fourth; \
+	step wait $$first; step wait $$second; step wait $$third; \
+	step run $(METAL_TRIAL_CONFIG) -j $(SIGNOFF_SOLO_JOBS); \
 	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG) $(COMPACT_CONFIG) \
 	    $(LP_CONFIG) $(SPARE_CONFIG) $(METAL_TRIAL_CONFIG); do \
 	    show $$config; \

@@ -236,10 +236,10 @@ metal-only trial on the spare revision's database (`make metal-trial`), and
 runs the whole `signoff run` on `signoff/sova_detector.toml`,
 `signoff/sova_detector_fix.toml`, `signoff/sova_detector_compact.toml` and
 `signoff/sova_detector_lp_spare.toml`, then on
-`signoff/sova_detector_eco.toml`, `signoff/sova_detector_fast.toml`,
-`signoff/sova_detector_lp.toml` and `signoff/trial_metal_eco.toml`, in two
-rounds of four. The base as frozen and the trial run without the release
-bars and pass when they end SIGNOFF OPEN by their rows of
+`signoff/sova_detector_eco.toml`, `signoff/sova_detector_fast.toml` and
+`signoff/sova_detector_lp.toml` (a round of four and one of three), and then
+`signoff/trial_metal_eco.toml` alone. The base as frozen and the trial run
+without the release bars and pass when they end SIGNOFF OPEN by their rows of
 `signoff/pending`. It then runs the project's own checks on each (scan shift
 through every chain, the four-state reset check, clock insertion and skew at
 every corner, SLVT share and the bench figures against each configuration's
