@@ -38,7 +38,8 @@ same figures. The review of the plan for spare cells and a metal-only ECO
 gave M1 to M5. M1 is covered by the specification's text, M2, M4 and M5 by
 the spare revision's run ``spare-dev-1`` (its floorplan and scan check,
 scan shift and spare report), and M3 by the trial's run ``metal-trial-1``,
-whose frozen check passed and whose ``rtl`` item stays a tool row.
+whose frozen check passed and whose ``rtl`` item stays a tool row. They
+passed again in the release run ``release-1.6``.
 
 .. list-table::
    :header-rows: 1

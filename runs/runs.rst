@@ -380,3 +380,13 @@ macros are estimates.
      - 0
      - 49,100
      - 7,120
+   * - ``release-1.6``
+     - f03e013
+     - the five configurations of release 1.5 and the spare revision from a clean checkout, with the metal-only trial; sign-off with release bars on the six released configurations (SIGNOFF PASS on all six, OPEN on the base as frozen), own checks, spare report and splice faults, sector-start, limit and window runs, comparison with release 1.5, views; the trial's sign-off killed by lack of memory in the run and signed off alone after it (OPEN on its tool row); 1 of 24 steps failed
+     - +39.4 fix, +39.0 ECO, +23.0 grade at 1000 ps, +48.1 compact, +37.6 low-power, +35.4 spare
+     - 0
+     - +9.8 fix, +9.7 ECO, +11.4 grade, +3.6 compact, +5.0 low-power, +10.9 spare (FF)
+     - as in release 1.5; spare 0 in the final route
+     - 0
+     - 48,438 fix, 48,724 ECO, 48,784 grade, 48,176 compact, 48,136 low-power, 49,100 spare
+     - 7,047 fix, 7,088 ECO, 7,110 grade, 7,020 compact, 7,018 low-power, 7,120 spare

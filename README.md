@@ -64,24 +64,27 @@ review findings in `doc/design_review.rst`, the verification in
 
 ## Targets and results
 
-The five released configurations were built from a clean checkout of commit
-72f8d9f with an empty build folder by `make signoff
-SIGNOFF_FLAGS=--release` (run `release-1.5`): the base through the whole
+The six released configurations were built from a clean checkout of commit
+f03e013 with an empty build folder by `make signoff
+SIGNOFF_FLAGS=--release` (run `release-1.6`): the base through the whole
 flow, the fixed base and the ECO revision by their functional ECOs on the
 base's routed database, the grade and the compact from their RTL through
 the whole flow and then by the cut fix's functional ECO on their own routed
-databases, and the low-power revision from its RTL through the whole flow.
-Sign-off (`signoff run --release`) and the project's own checks ran on each
-released configuration. Every figure below is of that run; the four earlier
-configurations' databases and figures equal those of run `release-1.4`, and
-the low-power revision's those of its development run `lp-dev-2`. Timing
+databases, and the low-power and spare revisions from their RTL through the
+whole flow. Sign-off (`signoff run --release`) and the project's own checks
+ran on each released configuration. Every figure below is of that run; the
+five earlier configurations' databases and figures equal those of run
+`release-1.5`, and the spare revision's those of its development run
+`spare-dev-1`. The clone had no locked limits beside it, so each run read
+`lock` as not applicable; `lock` passed for each in a run of its own at the
+same commit. Timing
 through the SRAMs rests on their typical-only views with a 10% derate, so
 those paths are estimates. Where a configuration's limit differs, it is
 given in its column.
 
-| Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative | Low-power revision | Spare revision (run `spare-dev-1`) |
+| Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative | Low-power revision | Spare revision |
 |---|---|---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 31 checks passed, 3 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | 29 of 30 passed with the release bars, `record` without a row yet; SIGNOFF PASS, 29 checks passed, with `--record` |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | SIGNOFF PASS, 29 checks passed, 5 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 29 checks passed, 5 not applicable | SIGNOFF PASS, 29 checks passed, 5 not applicable |
 | Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s | 2000.0 Mb/s (limit 2000) | 1800.2 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s |
 | Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles |
 | Setup at SS, 0.63 V, with OCV | slack at least 0 | +39.4 ps func, +451.3 ps shift | +39.0 ps func, +429.8 ps shift | +23.0 ps func at 1000 ps (`apr_valid`), +306.0 ps shift | +48.1 ps func, +319.2 ps shift | +37.6 ps func, +389.7 ps shift | +35.4 ps func, +392.7 ps shift |
@@ -106,19 +109,19 @@ given in its column.
 | Four-state reset check | no unknown output | pass | pass | pass | pass | pass | pass |
 | Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail (CI run at 0110ae4) | pass; the early and late runs fail (CI run at 0110ae4) | `start` passes at 1.0 ns | pass | pass | pass |
 
-The five configurations are signed off at these targets in run
-`release-1.5`, with nothing pending for any of them. Release 1.5 adds the
-low-power revision `sova_detector_lp` (runs `lp-dev-1`, `lp-dev-2` and
-`release-1.5`): 68.9 mW on the workload against its goal of at most 74.0 mW
-and the fixed base's 82.4 mW, a saving of 13.5 mW where the plan derived
-12.1 mW, at the base's limits. `make check-released` showed the seven
-databases of release 1.4 unchanged and printed the revision's digest; the
-hand-off views of the five configurations and their checks passed in the
+The six configurations are signed off at these targets in run
+`release-1.6`, with nothing pending for any of them. Release 1.6 adds the
+spare revision `sova_detector_lp_spare` (runs `spare-dev-1` and
+`release-1.6`) at the low-power revision's limits, 69.1 mW against the goal
+of at most 74.0 mW. `make check-released` showed the eight databases of
+release 1.5 unchanged and printed the spare revision's digest, and the
+hand-off views of the six configurations and their checks passed in the
 same checkout. The base as frozen ended SIGNOFF OPEN in the same run, by the
-rows of `signoff/pending`, as in release 1.4. The run record is
-`runs/release-1.5.rst`, the revision's development is in `runs/lp-dev.rst`,
-the earlier runs, failed ones included, are in `runs/runs.rst`, and the
-figures of each configuration are recorded in `runs/signoff.csv`.
+rows of `signoff/pending`, as before. The run record is
+`runs/release-1.6.rst`, the spare revision's development is in
+`runs/spare-dev.rst` and the trial's in `runs/metal-trial.rst`, the earlier
+runs, failed ones included, are in `runs/runs.rst`, and the figures of each
+configuration are recorded in `runs/signoff.csv`.
 
 The spare revision `sova_detector_lp_spare` (run `spare-dev-1`) has the
 low-power revision's function, RTL, outline, pins, macro places and grid
@@ -128,21 +131,21 @@ OAI22, AO22, a buffer and a scan flop) and a tie-low cell, on a grid of
 and delay pair's clock gate. Its spare report finds every point of the
 standard-cell area within 14.4 um of a spare of each kind and every spare
 flop on an ungated tree, and fails when one group is removed. It passed
-sign-off (SIGNOFF PASS with its recorded row; the release bars failed only
-on that missing row before it was written), its own checks, the
-sector-start testbench and its hand-off views, at 69.1 mW. The metal-only
+sign-off with the release bars, its own checks, the sector-start testbench
+and its hand-off views, at 69.1 mW. The metal-only
 ECO stage (`make metal-eco`) was qualified by the trial of run
 `metal-trial-1` on a copy of that database: a spare buffer into the SRAM
 input with the least hold at FF, a NOR2 moved onto a spare 12 um away and a
 register on the ungated tree moved onto a spare flop, with only M1 to M5 and
-V1 to V4 changed. Its sign-off passed the frozen check (base layers, pins,
-pin order, outline, clock tree and M6 to M9 with V5 to V8 unchanged, no cell
-added, moved, removed or resized) and every other check but `rtl`, which
-pairs registers by name and cannot follow a register moved onto a spare;
-that item stands in `signoff/pending` as a tool row, and `equiv` proves the
-trial's netlist equal to the spare revision's. Release 1.6, one clean-checkout
-`make signoff SIGNOFF_FLAGS=--release` over the six released configurations
-and the trial, has not been run yet.
+V1 to V4 changed. Its sign-off at the release's commit passed the frozen
+check (base layers, pins, pin order, outline, clock tree and M6 to M9 with
+V5 to V8 unchanged, no cell added, moved, removed or resized) and every
+other check but `rtl`, which pairs registers by name and cannot follow a
+register moved onto a spare; that item stands in `signoff/pending` as a tool
+row, so the trial ends SIGNOFF OPEN, and `equiv` proves the trial's netlist
+equal to the spare revision's. In the release run the trial's sign-off was
+killed when the machine ran out of memory beside three other runs, and it
+was signed off alone at the same commit afterwards (run `release-1.6`).
 
 What stays open is written in the run records and the documents, mainly: the
 revised code and the scaling await the drive maker's and the decoder's
@@ -223,8 +226,8 @@ the placed DEF; for the low-power revision, sign-off's `bench` and
 revision, the flow through placement with its floorplan and scan checks and
 the spare report on the placement, with a group removed to see it fail. The grade's
 and the compact's RTL is the fixed base's, whose bench checks run above.
-A clean clone of 72f8d9f passed it in 1,241 s alone on a machine of 15 cores (run
-`release-1.5`).
+A clean clone of 5bfd894 passed it in 1,463 s with an empty home folder on
+a machine of 15 cores, beside a sign-off run (run `release-1.6`).
 
 `make signoff` builds the base from its sources to GDS, the two revisions by
 `make fix-final` and `make eco-final` on the base's routed database, the
@@ -250,9 +253,10 @@ wrap and saturation (`make limits`) and `WINDOW_BITS` 20 and 48 (`make
 windows`) on RTL, and `make check-released`, which compares the eight
 databases of release 1.5 with `runs/release-1.5-defs.sha256` and prints the
 spare revision's digest. Add `SIGNOFF_FLAGS=--release` for the release bars
-of the six released configurations. It runs outside CI; in release 1.5,
-with five configurations in two rounds of three, it took 9,223 s from a
-clean checkout at `THREADS=8` (run `release-1.5`).
+of the six released configurations. It runs outside CI; from a clean checkout
+at `THREADS=8` it took 12,079 s (run `release-1.6`), in which the trial's
+sign-off, then fourth in its round, ran out of memory and was signed off
+alone afterwards.
 
 Other targets: `make bench` (the testbench in Verilator), `make bench-4state`,
 `make cases` (the model's vectors), `make model-check`, `make quality`, `make
