@@ -25,8 +25,8 @@ differs from the development runs' commits in records and documents only::
   SIGNOFF PASS sova_detector_lp_spare: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 The clone stood in a folder without the locked limits beside it, so every
-run reported ``lock`` as not applicable (``there is no ../shared/lock``),
-where release 1.5's clone had them. Once they were linked beside the clone,
+run reported ``lock`` as not applicable, where release 1.5's clone had them.
+Once they were linked beside the clone,
 ``signoff run CONFIG --only lock`` passed on each of the seven
 configurations at the same commit (``PASS lock``, 2 or 3 items each), and
 ``signoff lock`` printed ``LOCK PASS``.
