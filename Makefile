@@ -28,7 +28,7 @@ export SPARE_CELLS
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route eco final eco-final views check equivalence early picture picture-routed \
+.PHONY: all synth floorplan place cts groute route eco final views check equivalence early picture picture-routed \
     signoff own-checks-eco ci check-released clean FORCE
 
 include tools/tools.mk
@@ -44,7 +44,6 @@ include tests/start.mk
 include tests/pad_commit.mk
 include tests/limits.mk
 include fast/fast.mk
-include eco/cut.mk
 include eco/metal.mk
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
@@ -122,60 +121,6 @@ $(BUILD)/final.gds: $(KEYS)/gds.key | $(BUILD)/final.odb
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 final: $(BUILD)/final.gds
-
-# Apply the functional ECO to the routed base database
-# Synthesis maps the output LLR core alone. The plan reads the base's final
-# netlist, finds the nets that the late changes attach to and writes the
-# edits; the ECO stage applies them, routes the changed nets and repairs.
-ECO_BUILD := $(ECO_DIR)/flow
-ECO_CORE := $(ECO_BUILD)/core/llr_output_core.v
-
-$(ECO_KEYS)/eco_core.key: flow/eco_scale.sv flow/eco_scale.sdc tools/synth.tcl FORCE
-	$(call update_key,$^,$(SYNTHESIS_VERSION) llr_output_core)
-
-$(ECO_CORE): $(ECO_KEYS)/eco_core.key
-	@mkdir -p $(ECO_BUILD)/core $(ECO_LOGS)
-	echo flow/eco_scale.sv > $(ECO_BUILD)/core/files.f
-	$(SYNTHESIS) llr_output_core $(ECO_BUILD)/core/files.f flow/eco_scale.sdc $(ECO_BUILD)/core $(THREADS) \
-	    2>&1 | tee $(ECO_LOGS)/eco_core.log
-
-# Apply the released edits
-# Up to release 1.1 the plan's cell order followed the string hashing of its
-# Python process, so a new run can number its copies and gates differently and
-# route a different database. The edits of release 1.1 are therefore kept in
-# eco/eco_edits.tcl and applied as they are, followed by the cut fix's edits,
-# which were planned on the netlist that the first ones leave. make eco-plan
-# plans the cut fix again beside them.
-ECO_EDITS := eco/eco_edits.tcl eco/eco_cut_edits.tcl
-
-$(ECO_KEYS)/eco_plan.key: $(KEYS)/eco.key $(ECO_EDITS) FORCE
-	$(call update_key,$^,eco edits)
-
-$(ECO_BUILD)/eco_edits.tcl: $(ECO_KEYS)/eco_plan.key | $(BUILD)/final.odb $(ECO_DIR)/synth/$(TOP).v
-	@mkdir -p $(@D)
-	cat $(ECO_EDITS) > $@
-
-.PHONY: eco-plan
-eco-plan: $(BUILD)/final.odb $(ECO_DIR)/synth/$(TOP).v
-	@mkdir -p $(ECO_BUILD) $(ECO_LOGS)
-	python3 flow/eco_plan.py --changes cut --after eco/eco_edits.tcl --prefix cut --def $(BUILD)/final.def \
-	    --platform $(PLATFORM_DIR) --registers $(ECO_DIR)/synth/registers.tsv \
-	    --edits $(ECO_BUILD)/eco_plan_new.tcl --report $(ECO_BUILD)/eco_plan.json 2>&1 | tee $(ECO_LOGS)/eco_plan.log
-
-$(ECO_KEYS)/eco_change.key: $(ECO_KEYS)/eco_plan.key flow/eco_change.tcl flow/kit.tcl flow/corners.tcl \
-    flow/routing.tcl constraints/$(TOP)_func.sdc FORCE
-	$(call update_key,$^,$(LAYOUT_VERSION))
-
-$(ECO_BUILD)/final.odb: $(ECO_KEYS)/eco_change.key | $(ECO_BUILD)/eco_edits.tcl
-	FLOW_DIR=$(ECO_BUILD) BASE_FLOW_DIR=$(BUILD) $(LAYOUT) flow/eco_change.tcl 2>&1 | tee $(ECO_LOGS)/eco_change.log
-
-$(ECO_KEYS)/gds.key: $(ECO_KEYS)/eco_change.key flow/merge_gds.py FORCE
-	$(call update_key,$^,$(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
-
-$(ECO_BUILD)/final.gds: $(ECO_KEYS)/gds.key | $(ECO_BUILD)/final.odb
-	$(PYTHON_EXE) flow/merge_gds.py $(ECO_BUILD)/final.def $@ 2>&1 | tee $(ECO_LOGS)/gds.log
-
-eco-final: $(ECO_BUILD)/final.gds
 
 # Write the hand-off views of one revision into its views folder
 # GDS, netlist, LEF, SPEF, the stand-alone constraints of each mode, the
@@ -290,10 +235,11 @@ equivalence: $(BUILD)/6_place.odb
 early: $(BUILD)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def
 
-# Run what CI runs: the bench checks of sign-off on every revision, the
-# sector-start bench and the commit-after-pad bench with their checks seen to
-# fail, and for the base and the grade the flow through global placement with
-# its checks, equivalence and the early sign-off. The grade's RTL is the fixed
+# Run what CI runs: the bench checks of sign-off on the fixed and the ECO
+# revision, the sector-start bench and the commit-after-pad bench with their
+# checks seen to fail, and for the fixed revision, the grade and the compact
+# the flow through global placement with its checks, equivalence and the
+# early sign-off. The grade's RTL is the fixed
 # base's, whose bench checks run above; the grade's own runs at 1.0 ns are
 # left to make signoff. The low-power revision's bench and coverage checks and
 # its gate check, with the gate check's planted fault, run beside the flows;
@@ -301,8 +247,6 @@ early: $(BUILD)/6_place.odb
 # revision is placed with its spares and checked, and its spare report is
 # seen to fail once on a placement with one group removed.
 ci: check-tools
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out build/signoff/ci
 	$(MAKE) fix-src
 	signoff run signoff/$(TOP)_fix.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/ci_fix
@@ -316,14 +260,14 @@ ci: check-tools
 	$(MAKE) pad-commit-fault
 	$(MAKE) -j 5 --output-sync=recurse ci-flow ci-fast-flow ci-compact-flow ci-lp-checks ci-spare-flow
 
-# Run the base's, the grade's and the compact's flow checks and the low-power
+# Run the fixed revision's, the grade's and the compact's flow checks and the low-power
 # revision's and the spare revision's checks, side by side in CI
 # They share no build folder and no sign-off folder.
 .PHONY: ci-flow ci-fast-flow ci-compact-flow ci-lp-checks
 ci-flow:
-	$(MAKE) check
-	$(MAKE) equivalence
-	$(MAKE) early
+	$(MAKE) fix-check
+	$(MAKE) fix-equivalence
+	$(MAKE) fix-early
 
 ci-fast-flow:
 	$(MAKE) fast-check
@@ -342,12 +286,13 @@ ci-lp-checks:
 	$(MAKE) lp-gate-check THREADS=4
 	$(MAKE) lp-gate-check-fault THREADS=4
 
-# Compare the released routed databases with release 1.5
-# The eight databases of release 1.5 must rebuild as released: their final
-# DEFs, header lines left out, against the digests recorded at 72f8d9f. The
-# spare revision is new, and its digest is printed.
+# Compare the released routed databases with the recorded digests
+# The six databases of the release must rebuild as released: their final
+# DEFs, header lines left out, against the digests of RELEASED_DIGESTS. With
+# no record given, the digests are printed.
+RELEASED_DIGESTS ?=
 check-released:
-	scripts/def_digests.sh build runs/release-1.5-defs.sha256 base,fix,eco,fast,compact,fast-cut,compact-cut,lp
+	scripts/def_digests.sh build $(RELEASED_DIGESTS)
 
 # Draw the placed layout
 picture: $(BUILD)/placed.png
@@ -378,46 +323,34 @@ own-checks-eco: $(ECO_RTL_LIST)
 
 # Build every configuration to GDS and sign each off
 # The fixed base, the ECO revision, the 1.0 GHz grade, the compact, the
-# low-power revision and the spare revision are released; the metal-only
-# trial on the spare revision's database is signed off and never released.
-# The sign-off runs go in a round of four and a round of three, each run with
-# SIGNOFF_JOBS cores and its log in build/signoff/NAME.log, and the trial,
-# built during the first round, is signed off alone with SIGNOFF_SOLO_JOBS:
-# a fourth run beside the second round's three ran out of memory on a
-# machine of 47 GB. Every step runs even when one before it fails.
-# SIGNOFF_FLAGS=--release applies the release bars. The last step compares the
-# released databases with release 1.5.
+# low-power revision and the spare revision are released, each laid out from
+# its RTL. The sign-off runs go in two rounds of three, each run with
+# SIGNOFF_JOBS cores and its log in build/signoff/NAME.log: four runs side by
+# side ran out of memory on a machine of 47 GB. Every step runs even when one
+# before it fails. SIGNOFF_FLAGS=--release applies the release bars. The last
+# step prints the digests of the released databases, or compares them with
+# RELEASED_DIGESTS.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-SIGNOFF_SOLO_JOBS ?= 12
 
-# The base as frozen and the metal-only trial keep open rows of
-# signoff/pending, so they are run without the release bars and pass when
-# they end SIGNOFF OPEN.
-SIGNOFF_CHECKS := own-checks own-checks-fix own-checks-eco own-checks-fast own-checks-compact own-checks-lp \
-    own-checks-spare spare-report-fault own-checks-trial metal-trial-fault start-bench fast-start-bench limits \
-    windows check-released
+SIGNOFF_CHECKS := own-checks-fix own-checks-eco own-checks-fast own-checks-compact own-checks-lp own-checks-spare \
+    spare-report-fault start-bench fast-start-bench pad-commit limits windows check-released
 
-signoff: $(BUILD)/final.gds $(FIX_BUILD)/final.gds $(ECO_BUILD)/final.gds fast-cut-final compact-cut-final lp-final \
-    spare-final
+signoff: fix-final eco-final fast-final compact-final lp-final spare-final
 	@mkdir -p build/signoff; \
 	failed=0; steps=0; \
 	run() { log=build/signoff/$$(basename $$1 .toml).log; signoff run -j $(SIGNOFF_JOBS) "$$@" > $$log 2>&1; }; \
 	show() { log=build/signoff/$$(basename $$1 .toml).log; echo "signoff: $$1, log in $$log"; tail -n 1 $$log; }; \
 	step() { steps=$$((steps + 1)); "$$@" || failed=$$((failed + 1)); }; \
-	run signoff/$(TOP).toml & first=$$!; \
-	run signoff/$(TOP)_fix.toml $(SIGNOFF_FLAGS) & second=$$!; \
-	run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
-	run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) & fourth=$$!; \
-	step $(MAKE) --no-print-directory metal-trial; \
-	step wait $$first; step wait $$second; step wait $$third; step wait $$fourth; \
-	run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) & first=$$!; \
+	run $(FIX_CONFIG) $(SIGNOFF_FLAGS) & first=$$!; \
+	run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) & second=$$!; \
+	run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
+	step wait $$first; step wait $$second; step wait $$third; \
+	run $(ECO_CONFIG) $(SIGNOFF_FLAGS) & first=$$!; \
 	run $(FAST_CONFIG) $(SIGNOFF_FLAGS) & second=$$!; \
 	run $(LP_CONFIG) $(SIGNOFF_FLAGS) & third=$$!; \
 	step wait $$first; step wait $$second; step wait $$third; \
-	step run $(METAL_TRIAL_CONFIG) -j $(SIGNOFF_SOLO_JOBS); \
-	for config in signoff/$(TOP).toml signoff/$(TOP)_fix.toml signoff/$(TOP)_eco.toml $(FAST_CONFIG) $(COMPACT_CONFIG) \
-	    $(LP_CONFIG) $(SPARE_CONFIG) $(METAL_TRIAL_CONFIG); do \
+	for config in $(FIX_CONFIG) $(ECO_CONFIG) $(FAST_CONFIG) $(COMPACT_CONFIG) $(LP_CONFIG) $(SPARE_CONFIG); do \
 	    show $$config; \
 	done; \
 	for target in $(SIGNOFF_CHECKS); do \

@@ -7,7 +7,7 @@ COMPACT_KEYS := $(COMPACT_DIR)/keys
 COMPACT_BUILD := $(COMPACT_DIR)/flow
 COMPACT_BASELINE := $(COMPACT_DIR)/baseline
 COMPACT_BENCH_DIR := $(COMPACT_DIR)/bench
-COMPACT_PATCHES := eco/fix.patch
+COMPACT_PATCHES := eco/fix.patch eco/cut.patch eco/stream.patch
 COMPACT_RTL_LIST := $(COMPACT_SRC)/files.f
 COMPACT_CONFIG := signoff/sova_detector_compact.toml
 COMPACT_PERIOD_NS := 1.111
@@ -26,11 +26,12 @@ COMPACT_BASELINE_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BASELINE) R
 .PHONY: compact-src compact-bench compact-synth compact-floorplan compact-place compact-groute compact-route \
     compact-final compact-check compact-equivalence compact-early compact-reset-check compact-baseline
 
-# Key the compact's copy by the base sources and the patch
+# Key the compact's copy by the base sources and the patches
 $(COMPACT_KEYS)/src.key: $(sort $(wildcard rtl/* sim/*)) $(COMPACT_PATCHES) FORCE
 	$(call update_key,$^,compact sources)
 
-# Copy the base RTL and models and apply the error-energy fix
+# Copy the base RTL and models and apply the error-energy fix, the cut fix and
+# the stream repairs
 $(COMPACT_RTL_LIST): $(COMPACT_KEYS)/src.key
 	@echo "compact: patching a copy of rtl and sim in $(COMPACT_SRC)"
 	@rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC)
@@ -81,7 +82,7 @@ compact-check: $(COMPACT_RTL_LIST)
 compact-equivalence: $(COMPACT_RTL_LIST)
 	+$(COMPACT_MAKE) equivalence
 
-compact-early: $(COMPACT_RTL_LIST) $(COMPACT_DIR)/cut/src/files.f
+compact-early: $(COMPACT_RTL_LIST) $(COMPACT_RTL_LIST)
 	+$(COMPACT_MAKE) early
 
 # Reset the compact's RTL in four states, as the base's own check does
@@ -111,22 +112,22 @@ compact-floorplan-report: $(COMPACT_RTL_LIST)
 
 # Run the project's own checks on the compact, with its limits and starting utilization
 .PHONY: own-checks-compact views-compact check-views-compact compact-picture
-own-checks-compact: $(COMPACT_DIR)/cut/src/files.f
-	$(MAKE) --no-print-directory bench BENCH_RTL_LIST=$(COMPACT_DIR)/cut/src/files.f BENCH_DIR=$(COMPACT_BENCH_DIR) \
-	    BENCH_MODELS="$(sort $(wildcard $(COMPACT_DIR)/cut/src/sim/*.sv))" BENCH_PERIOD_NS=$(COMPACT_PERIOD_NS)
-	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_compact RTL_LIST=$(COMPACT_DIR)/cut/src/files.f \
-	    SCAN_NETLIST=$(COMPACT_DIR)/cut/flow/final.v CLOCK_DEF=$(COMPACT_DIR)/cut/flow/final.def \
-	    CLOCK_SPEF_DIR=build/signoff/sova_detector_compact/parasitics FIGURES_DEF=$(COMPACT_DIR)/cut/flow/final.def \
+own-checks-compact: $(COMPACT_RTL_LIST)
+	$(MAKE) --no-print-directory bench BENCH_RTL_LIST=$(COMPACT_RTL_LIST) BENCH_DIR=$(COMPACT_BENCH_DIR) \
+	    BENCH_MODELS="$(sort $(wildcard $(COMPACT_SRC)/sim/*.sv))" BENCH_PERIOD_NS=$(COMPACT_PERIOD_NS)
+	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_compact RTL_LIST=$(COMPACT_RTL_LIST) \
+	    SCAN_NETLIST=$(COMPACT_BUILD)/final.v CLOCK_DEF=$(COMPACT_BUILD)/final.def \
+	    CLOCK_SPEF_DIR=build/signoff/sova_detector_compact/parasitics FIGURES_DEF=$(COMPACT_BUILD)/final.def \
 	    FIGURES_BENCH_LOG=$(COMPACT_BENCH_DIR)/logs/workload.log FIGURES_LIMITS=signoff/sova_detector_compact.limits.toml \
 	    FIGURES_START_UTILIZATION=55
-	python3 scripts/pin_plan.py check --def $(COMPACT_DIR)/cut/flow/final.def --plan compact/pins.txt
+	python3 scripts/pin_plan.py check --def $(COMPACT_BUILD)/final.def --plan compact/pins.txt
 
 # Write and check the compact's hand-off views
-views-compact: $(COMPACT_DIR)/cut/flow/final.gds
-	$(call write_views,$(COMPACT_DIR)/cut/flow)
+views-compact: $(COMPACT_BUILD)/final.gds
+	$(call write_views,$(COMPACT_BUILD))
 
 check-views-compact:
-	$(call check_views,$(COMPACT_DIR)/cut/flow)
+	$(call check_views,$(COMPACT_BUILD))
 
 # Draw the compact's routed layout for the documents
 compact-picture: $(COMPACT_RTL_LIST)

@@ -1,33 +1,33 @@
 {
  "top": "sova_detector",
  "files": [
-  "build/compact/cut/src/rtl/sova_pkg.sv",
-  "build/compact/cut/src/rtl/clock_gate.sv",
-  "build/compact/cut/src/rtl/sync_2ff.sv",
-  "build/compact/cut/src/rtl/reset_sync.sv",
-  "build/compact/cut/src/rtl/input_stage.sv",
-  "build/compact/cut/src/rtl/register_file.sv",
-  "build/compact/cut/src/rtl/register_bridge.sv",
-  "build/compact/cut/src/rtl/target_table.sv",
-  "build/compact/cut/src/rtl/whitening.sv",
-  "build/compact/cut/src/rtl/branch_error.sv",
-  "build/compact/cut/src/rtl/branch_square.sv",
-  "build/compact/cut/src/rtl/branch_sum.sv",
-  "build/compact/cut/src/rtl/branch_metrics.sv",
-  "build/compact/cut/src/rtl/acs_state.sv",
-  "build/compact/cut/src/rtl/best_state.sv",
-  "build/compact/cut/src/rtl/acs_array.sv",
-  "build/compact/cut/src/rtl/detector_front.sv",
-  "build/compact/cut/src/rtl/ram_32x46.sv",
-  "build/compact/cut/src/rtl/ram_64x28.sv",
-  "build/compact/cut/src/rtl/trace_banks.sv",
-  "build/compact/cut/src/rtl/pass_engine.sv",
-  "build/compact/cut/src/rtl/reorder_buffer.sv",
-  "build/compact/cut/src/rtl/delay_line.sv",
-  "build/compact/cut/src/rtl/error_monitor.sv",
-  "build/compact/cut/src/rtl/output_stage.sv",
-  "build/compact/cut/src/rtl/detector_back.sv",
-  "build/compact/cut/src/rtl/sova_detector.sv"
+  "build/compact/src/rtl/sova_pkg.sv",
+  "build/compact/src/rtl/clock_gate.sv",
+  "build/compact/src/rtl/sync_2ff.sv",
+  "build/compact/src/rtl/reset_sync.sv",
+  "build/compact/src/rtl/input_stage.sv",
+  "build/compact/src/rtl/register_file.sv",
+  "build/compact/src/rtl/register_bridge.sv",
+  "build/compact/src/rtl/target_table.sv",
+  "build/compact/src/rtl/whitening.sv",
+  "build/compact/src/rtl/branch_error.sv",
+  "build/compact/src/rtl/branch_square.sv",
+  "build/compact/src/rtl/branch_sum.sv",
+  "build/compact/src/rtl/branch_metrics.sv",
+  "build/compact/src/rtl/acs_state.sv",
+  "build/compact/src/rtl/best_state.sv",
+  "build/compact/src/rtl/acs_array.sv",
+  "build/compact/src/rtl/detector_front.sv",
+  "build/compact/src/rtl/ram_32x46.sv",
+  "build/compact/src/rtl/ram_64x28.sv",
+  "build/compact/src/rtl/trace_banks.sv",
+  "build/compact/src/rtl/pass_engine.sv",
+  "build/compact/src/rtl/reorder_buffer.sv",
+  "build/compact/src/rtl/delay_line.sv",
+  "build/compact/src/rtl/error_monitor.sv",
+  "build/compact/src/rtl/output_stage.sv",
+  "build/compact/src/rtl/detector_back.sv",
+  "build/compact/src/rtl/sova_detector.sv"
  ],
  "inc": [],
  "clocks": [
@@ -71,12 +71,12 @@
    "+test=backpressure +seed=2",
    "+test=apriori +seed=3",
    "+test=cwlen +seed=4",
-   "+test=r3 +seed=5",
+   "+test=r3,exact +seed=5",
    "+test=config +seed=6",
    "+test=resets +seed=7 +cfg_period_ns=5.037",
-   "+test=drain,cuts,cut_waits +seed=8",
+   "+test=drain,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap +seed=8",
    "+test=tables +seed=9",
-   "+test=repeat,pad_starts,cut_apriori +seed=10",
+   "+test=repeat,pad_starts,cut_apriori,apriori_clear +seed=10",
    "+test=commit,ends,start +seed=11"
   ]
  },

@@ -39,7 +39,10 @@ gave M1 to M5. M1 is covered by the specification's text, M2, M4 and M5 by
 the spare revision's run ``spare-dev-1`` (its floorplan and scan check,
 scan shift and spare report), and M3 by the trial's run ``metal-trial-1``,
 whose frozen check passed and whose ``rtl`` item stays a tool row. They
-passed again in the release run ``release-1.6``.
+passed again in the release run ``release-1.6``. Simulation of the fixed base
+and the ECO revision at their ports after release 1.6 showed P1 to P4, each
+with inputs that the interface allows. Each was first run on the released
+RTL, where all four failed (run ``stream-tests``).
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +230,8 @@ passed again in the release run ``release-1.6``.
      - minor
      - The interface limits runs ending in the two bits before or after each
        codeword boundary inside a sector and in a sector's last two bits.
-       Runs that reach back across a sector's start are not limited, because
-       a sector's first step has no run mask.
+       Runs that reach back across a sector's start are not limited to two,
+       because a sector's first step has no run mask.
      - ECO bench run ``test=r3,boundary`` (case ``boundary``, four sectors
        back to back, with a control run ending at bit 3 of a sector that
        follows another at once)
@@ -471,10 +474,10 @@ passed again in the release run ``release-1.6``.
        followed only a last pair, so the detector hangs.
      - serious
      - Pad steps also run while a cutting first pair waits, and the first of
-       them restarts the trellis (the cut fix, eco/cut.patch, as a functional
-       ECO in every released configuration).
-     - Case ``cut_waits`` (a commit 20 pairs into a sector on the other copy
-       and a cut 50 pairs in, a commit before any output then a cut, a
+       them restarts the trellis (the cut fix, eco/cut.patch, in every
+       released configuration).
+     - Case ``cut_waits`` (a commit 4 pairs into a sector on the other copy
+       and a cut 150 pairs in, a commit before any output then a cut, a
        cutting pair whose a priori pairs are withheld until the cut sector's
        last output) and the changed decoder of ``cuts``: deadlock on the
        released RTL, pass with the fix
@@ -601,3 +604,46 @@ passed again in the release run ``release-1.6``.
      - The spare report on the spare revision's final database: the
        farthest point from a spare of each kind and each spare flop's clock
        (run ``spare-dev-1``)
+   * - P1
+     - A sector that has started stalls, for a missing a priori pair or a
+       sample gap, while the last outputs of the sector before are still in
+       the pipeline. No step runs until the stall ends, so a decoder that
+       waits for those outputs (one or two pairs sent ahead after a sector
+       end, or the kept pairs of a cut sector without a priori input) hangs
+       the block.
+     - serious
+     - Hold steps run while the running sector stalls and the last real
+       step of the sector before is on its way to the output FIFO; they move
+       the pipeline on and leave the trellis as it is (eco/stream.patch).
+     - Cases ``stall_ahead``, ``stall_ahead_two`` and ``stall_cut``: deadlock
+       on the RTL without the repair, pass with it (run ``stream-tests``)
+   * - P2
+     - The same stall by a sample gap early in the next sector delays the
+       last outputs of the sector before by the gap, beyond 140 cycles,
+       although their own pairs came without a gap.
+     - serious
+     - The hold steps of P1.
+     - Case ``stall_gap``: latency of 539 cycles on the RTL without the
+       repair, within 140 with it (run ``stream-tests``)
+   * - P3
+     - A priori pairs sent ahead for a sector that then starts without the
+       a priori input stay in the skid buffer, and the next sector with the
+       a priori input takes them, two pairs late from then on.
+     - serious
+     - A first pair taken while ``CTRL[0]`` is 0 clears the skid buffer
+       (eco/stream.patch).
+     - Case ``apriori_clear``: sector C's first output pair carries the LLRs
+       of the stale pairs on the RTL without the repair, pass with it (run
+       ``stream-tests``)
+   * - P4
+     - The mirrored reference -T(~q) is G(q) >>> s plus one whenever 2^s
+       does not divide G(q), so decisions and LLRs differ from the exact
+       metric, as with a predictor at s = 8 (24 of 32 mirrored references
+       one too high).
+     - major
+     - Each table entry carries a flag set when the shift drops a set bit,
+       and the mirrored reference subtracts it (eco/stream.patch); the model
+       and the vectors follow.
+     - Case ``exact`` (predictor 10 and 6 at s = 8, twelve noisy sectors of
+       150 to 300 pairs): fails on the RTL without the repair, pass with it
+       (run ``stream-tests``); the model's table checks

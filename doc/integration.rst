@@ -47,18 +47,21 @@ the rule of each change, and the specification the algorithm.
 Cuts and the decoder
 ~~~~~~~~~~~~~~~~~~~~
 
-From release 1.4 every released configuration carries the cut fix. Where
-your read channel cuts a sector with ``smp_first`` (a retry or a servo
-event) while the decoder supplies a priori LLRs, the decoder must learn of
-the cut from the drive controller, stop the cut sector's a priori stream by
-the cycle in which the cutting first pair is transferred, and send the
-cutting sector's a priori pairs only after it has received the cut sector's
-last output pair. Up to two pairs that it sent ahead of the cut are dropped
-by the detector. The cut fix adds a little logic in front of ``apr_ready``
-and behind ``apr_valid``, which keep their budgets of 610 ps outside the
-block. The grade's and the compact's views now come from their ECO folders
-(``build/fast/cut/flow`` and ``build/compact/cut/flow``); their pins, macro
-places and clock trees are those of release 1.3.
+Every released configuration carries the cut fix. Where your read channel
+cuts a sector with ``smp_first`` (a retry or a servo event) while the
+decoder supplies a priori LLRs, the decoder must learn of the cut from the
+drive controller, send no a priori pair beyond the cut sector's transferred
+sample pairs after the cycle in which the cutting first pair is transferred,
+and send the cutting sector's a priori pairs only after it has received the
+cut sector's last output pair. The pairs that it sent ahead of the cut (at
+most two) have one outcome each way: where the cut sector uses the a priori
+input they are its own and the detector drops them; where it does not they
+are the cutting sector's and are kept; and pairs held when a sector starts
+without the a priori input are discarded. A sector that stalls while the
+sector before it is still leaving runs hold steps, so the decoder always
+receives that sector's last output pair within 140 cycles of its sample pair
+and may wait for it before sending more. The logic in front of ``apr_ready``
+and behind ``apr_valid`` keeps their budgets of 610 ps outside the block.
 
 Speed grade
 ~~~~~~~~~~~

@@ -50,11 +50,12 @@ Streams
 -------
 
 A transfer takes place in each ``clk_det`` cycle in which both valid and
-ready are high at the rising edge. The detector follows these rules on every
-stream:
+ready are high at the rising edge. The source of an input stream may lower
+valid, or change its data, in a cycle without a transfer. The detector follows
+these rules on every stream:
 
-* An input stream's ready is driven from a register. It never depends on the
-  same cycle's valid.
+* An input stream's ready is formed from registers alone. It never depends on
+  the same cycle's valid.
 * ``ext_valid`` and the output data are driven from registers. Once
   ``ext_valid`` is high it stays high, with ``ext_bit``, ``ext_llr``,
   ``ext_first`` and ``ext_last`` unchanged, until the cycle in which
@@ -101,12 +102,17 @@ pair, so the detector drops them (at most two) in the cycle before the
 cutting pair can be taken, with ``apr_ready`` low in that cycle. Because the
 decoder cannot know in advance where the equalizer will cut, it must follow
 two rules. It learns of the cut from the drive controller, by the event that
-sets ``smp_first``, and stops the cut sector's a priori stream no later than
-the cycle in which the cutting first pair is transferred. If the cutting
-sector uses the a priori input, the decoder offers that sector's a priori
-pairs only after it has received the cut sector's last output pair, as it
-does after a sector end. When the cut sector does not use the a priori input,
-the pairs held are the next sector's and are kept.
+sets ``smp_first``, still sends the a priori pairs of the cut sector's sample
+pairs already transferred, and sends none beyond them after the cycle in which
+the cutting first pair is transferred (a pair beyond them transferred in that
+cycle is dropped with the others). If the cutting sector uses the a priori
+input, the decoder offers that sector's a priori pairs only after it has
+received the cut sector's last output pair, as it does after a sector end.
+When the cut sector does not use the a priori input, the pairs held are the
+next sector's and are kept. Pairs held when a sector's first pair is taken
+while ``CTRL[0]`` is 0, the pair transferred in that cycle included, belong
+to no sector and are discarded, so a later sector that uses the a priori
+input starts with its own.
 
 Latency
 -------
@@ -114,10 +120,14 @@ Latency
 The output pair of a sample pair is offered at most 140 ``clk_det`` cycles
 after the pair was taken, for every ``WINDOW_BITS`` from 20 to 48, when the
 sector's pairs are offered without gaps and ``ext_ready`` stays high. The
-latency does not depend on the window. Inside a sector the detector takes a
-step only when the next pair can be taken, so a gap in the sample input, a
-missing a priori pair or a low ``ext_ready`` holds the pairs already taken,
-and their outputs leave later by the length of that hold.
+latency does not depend on the window. Inside a sector a gap in the sample
+input, a missing a priori pair or a low ``ext_ready`` holds the pairs of that
+sector already taken, and their outputs leave later by the length of that
+hold. A gap or a missing a priori pair in a sector that has started does not
+hold the sector before it: while that sector's last pair is still on its way
+through, the detector runs internal hold steps, which push it on and leave
+the running sector as it is, so its outputs leave within the same latency
+(see Requests that meet).
 
 When no step can be taken after a sector's last pair, because no pair is
 offered, or the next pair's a priori LLRs are missing, or the table rebuild
@@ -181,11 +191,13 @@ high until ``cfg_req`` falls.
 Register port
 -------------
 
-The master drives ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` and then raises
-``cfg_req``, and holds all four until ``cfg_ack`` is high. The block raises
-``cfg_ack`` once the access is done, with the read data on ``cfg_rdata``. The
-master then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The master
-may start the next request once ``cfg_ack`` is low.
+The master drives ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` no later than it
+raises ``cfg_req``, and holds all four until ``cfg_ack`` is high. The block
+raises ``cfg_ack`` once the access is done, with the read data on
+``cfg_rdata``. The master then lowers ``cfg_req``, and the block lowers
+``cfg_ack``. The master may start the next request once ``cfg_ack`` is low.
+``clk_cfg`` may stop while no access is in progress, with ``cfg_req`` and
+``cfg_ack`` low.
 
 ``cfg_ack`` rises about 4 ``clk_cfg`` cycles after ``cfg_req``, with two
 synchronizers on the way, and a whole four-phase access takes about 9. The request is performed in one
@@ -306,7 +318,13 @@ a priori LLRs after a sector end       whole previous sector before it must supp
 A sector starts during pad steps       The pad steps stop, and the sector starts at once. Its outputs
                                        are then those of the model with the same number of pad steps.
                                        With ``ext_ready`` high that number equals the idle cycles at the
-                                       sample input between the last pair and the first pair.
+                                       sample input between the last pair and the first pair, counted
+                                       from or to the transfer of that pair's a priori pair where the
+                                       last or the first pair waited for it. With ``ext_ready`` low
+                                       during the gap, with pairs left in the input buffer by earlier
+                                       back-pressure, before a first pair that waits for a table rebuild,
+                                       or at a cut that waits, the number follows the pipeline's timing
+                                       and is not specified.
 ``smp_first`` inside a sector          The running sector is cut short and the new one starts at once
                                        (see Streams). A commit, ``CTRL`` or ``CW_LEN`` write waiting for
                                        a sector start takes effect at the cutting sector's first pair.
@@ -314,9 +332,20 @@ Cutting first pair that waits for the  Pad steps run until the pair is taken, so
 table rebuild or for its a priori      outputs leave and a rebuild that waits for their copy can start.
 pair                                   The first pad step ends the cut sector as a last step does.
 A priori pairs held for a cut sector   Dropped in the cycle before the cutting pair can be taken, at most
-                                       two. The decoder stops the cut sector's stream by the cutting
-                                       pair's transfer, and supplies the cutting sector's pairs only
-                                       after the cut sector's last output pair (see Streams).
+                                       two. The decoder sends none beyond the cut sector's transferred
+                                       sample pairs after the cutting pair's transfer, and supplies the
+                                       cutting sector's pairs only after the cut sector's last output
+                                       pair (see Streams).
+A priori pairs held when a sector      Discarded, the pair transferred in the cycle of its first pair
+starts without the a priori input      included. A later sector with the a priori input takes its own.
+A started sector stalls while the      Hold steps run, one a cycle while the output FIFO has room, until
+sector before is still leaving         the sector before has reached the output FIFO, so its last output
+                                       pair leaves within 140 cycles of its sample pair. A stall that
+                                       lasts until the decoder has that pair, such as a missing a priori
+                                       pair after a sector end or after a cut whose kept pairs run out,
+                                       therefore ends. The running sector's outputs are then those of the
+                                       model with hold steps where they ran; their number follows the
+                                       stall's timing.
 =====================================  ==================================================================
 
 Scan
@@ -388,8 +417,9 @@ Decisions     run limit of three transitions  run limit of two transitions for r
                                               boundary inside a sector, or in the last two
                                               bits of a sector that ends with ``smp_last``,
                                               so decisions there can differ. Runs that reach
-                                              back across a sector's start are not limited,
-                                              because a sector's first step has no run mask.
+                                              back across a sector's start are not limited
+                                              to two, because a sector's first step has no
+                                              run mask.
 LLRs          base rule                       scaled by 3/4 before the clamp in sectors with
                                               ``llr_scale`` set, and changed near codeword
                                               boundaries

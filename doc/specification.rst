@@ -96,22 +96,29 @@ noiseless whitened sample
 
     G(q) = H0 x(k) + H1 x(k-1) + ... + H5 x(k-5)
 
-so G lies within -18432..+18432. The complement of q has -G(q), so the table holds only the
-32 patterns with a(k-5) = 0:
+so G lies within -18432..+18432. The reference of every pattern is exact:
+
+    R(q) = G(q) >>> s
+
+The complement of q has -G(q), so the table holds only the 32 patterns with
+a(k-5) = 0, each with a flag that is set when the shift drops a set bit:
 
     T(i) = G({0, i}) >>> s,   i = 0..31   (12 bits)
+    F(i) = 1 when 2^s does not divide G({0, i}), else 0
 
-and the reference for any pattern is
+Since (-G) >>> s is -(G >>> s) - 1 exactly when 2^s does not divide G, the
+reference for any pattern is
 
-    R(q) = T(q[4:0])            when q[5] = 0
-    R(q) = -T(~q[4:0])          when q[5] = 1
+    R(q) = T(q[4:0])                     when q[5] = 0
+    R(q) = -T(~q[4:0]) - F(~q[4:0])      when q[5] = 1
 
-so one table entry and one adder serve both signs.
+so one table entry and one adder serve both signs, the flag entering the
+adder as its carry.
 
 The raw table T0 is built in the same way with p1 = p2 = 0, so that
 H0..H3 = 32 t0..32 t3 and H4 = H5 = 0. T0(i) depends only on i[3:0], and
-each copy holds its 16 values. The first step of a sector uses R0(q), formed
-from T0 as R(q) is from T.
+each copy holds its 16 values with their flags F0. The first step of a
+sector uses R0(q), formed from T0 and F0 as R(q) is from T and F.
 
 Squared errors and branch metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,7 +139,7 @@ bit 0. Its metric is
     BM(P) = min(100, sq(2n, P[6:1]) + sq(2n+1, P[5:0])
                      + cost(La(2n), P[1]) + cost(La(2n+1), P[0]))
 
-In a pad step every BM(P) is 0.
+In a pad step every BM(P) is 0. A hold step uses no branch metric.
 
 Trellis
 -------
@@ -177,8 +184,10 @@ A candidate is valid when all of the following hold:
   step), or the run mask is off;
 * the step does not end a codeword, or the successor's parity S[0] is 0.
 
-The run mask is on in every real step except the first step of a sector. Pad
-steps have no mask beyond dead predecessors.
+The run mask is on in every real step except the first step of a sector. In a
+sector's second step it covers runs that begin with the two bits before the
+sector, which the first step assumes, so the data written must keep the run
+limit across a sector's start. Pad steps have no mask beyond dead predecessors.
 
 Step classes
 ~~~~~~~~~~~~
@@ -196,7 +205,13 @@ Class bit      Set when
                codeword counted from the sector's first step, or the
                sector's last step (its pair has ``smp_last``)
 ``pad``        a pad step
+``hold``       a hold step (see Sectors, pad steps and flow control)
 =============  ==========================================================
+
+A hold step leaves every path metric, survivor record and best state as it
+is, and the whitening filter's history of samples and the ECO revision's
+note of the codeword end before a step pass over it, so the real step after
+it sees the real step before it.
 
 Add-compare-select
 ~~~~~~~~~~~~~~~~~~
@@ -292,7 +307,8 @@ Traceback
 Decision words
 ~~~~~~~~~~~~~~
 
-Every step, real or pad, writes one 138-bit word into the traceback memory:
+Every step, real, pad or hold, writes one 138-bit word into the traceback
+memory:
 
 ==========  ==================================================================
 Bits        Content
@@ -302,7 +318,8 @@ Bits        Content
 [128]       ``valid``: a real step, whose output leaves the block
 [129]       ``restart``: as the step class
 [130]       ``last``: the sector's last step
-[131]       ``first``: the sector's first step
+[131]       ``first``: the sector's first step, or a hold step (a hold word
+            has ``first`` set and ``valid`` clear, which no other word has)
 [135:132]   for a ``restart`` step, the best state after the step before (0 for
             the first step after reset); else 0
 [136]       the table copy that the step used
@@ -310,7 +327,7 @@ Bits        Content
 ==========  ==================================================================
 
 The end entries describe the final states of the step before a ``restart``
-step, which is a sector's last step or a pad step. Let B be the stored state
+step, which is a sector's last step, a pad step or a hold step. Let B be the stored state
 and PM the path metrics after that step. Entry e (e = 0, 1, 2) concerns state
 bit b = 3 - e. Its state A_e is the live state whose bit b differs from that
 of B and whose path metric is lowest by the modular order, the lowest state
@@ -349,6 +366,13 @@ reads, for step m, it takes the record r of state M_m. If the word is a
 ``restart`` word, the path continues at the stored state in bits [135:132]:
 M_(m-1) = that state. Otherwise M_(m-1) = pred(M_m, r.c). In the decode half
 the step's decisions are a(2m) = M_m[2] and a(2m+1) = M_m[3].
+
+A hold word is passed over: the path stays at its state (M_(m-1) = M_m),
+no tracker starts, moves, is compared or ages there, and its step yields no
+output. Because the words of a bank keep their places, hold steps inside a
+sector shift the epochs against its real steps, so the sector's outputs
+depend on where its hold steps fall, as they depend on the number of pad
+steps before it.
 
 Trackers and reliabilities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,12 +441,15 @@ For each output bit k of a sector the monitor computes
 with the decided bits, the delayed samples and the taps of the table copy in
 bit [136] of the step's word. Bits before the sector's first bit are taken as
 bit value 0 (level -1). The sum over the sector's bits, saturated at 2^32 - 1, is copied to
-``ERR_LO``/``ERR_HI`` when the sector's last output pair leaves the output
-stage. The sum restarts at 0 with the first bit of every sector. A sector cut
-short by ``smp_first`` has no last pair, so its sum is dropped and
-``ERR_LO``/``ERR_HI`` keep the energy of the last sector ended by
-``smp_last``. The base as frozen restarts the sum only after a last pair, so
-there a cut sector's sum runs on into the next sector (see Error-energy fix).
+``ERR_LO``/``ERR_HI`` after the sector's last output pair enters the output
+FIFO, so ``ERR_LO`` reads the new value no later than 3 ``clk_det`` cycles
+after the cycle in which that pair is transferred at the port, or earlier,
+while the pair still waits with ``ext_ready`` low. The sum restarts at 0 with
+the first bit of every sector. A sector cut short by ``smp_first`` has no
+last pair, so its sum is dropped and ``ERR_LO``/``ERR_HI`` keep the energy
+of the last sector ended by ``smp_last``. The base as frozen restarts the sum
+only after a last pair, so there a cut sector's sum runs on into the next
+sector (see Error-energy fix).
 
 Sectors, pad steps and flow control
 -----------------------------------
@@ -498,6 +525,45 @@ sector's last step is followed by a restart word exactly as a last step is,
 and the traceback ends it at its best state. The pad steps of a cut stop when
 the cutting pair is taken. They do not set the pad run flag, so ``STATUS[4]``
 and the end of a pad run after a last step are unchanged.
+
+Stalls inside a sector
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once a sector's first pair is taken, the pad run is over, and a missing
+sample pair or a priori pair would stop every step. The last outputs of the
+sector before, still in the pipeline, would then wait for the running
+sector's later steps: a decoder that sends the running sector's a priori
+pairs only after it has received them, or a cut of a sector without a priori
+input whose kept pairs run out, would never see them. The input stage
+therefore runs hold steps while the running sector stalls and the last real
+step of the sector before is on its way to the output FIFO, which it reaches
+P = 136 advances after it was taken::
+
+    end age         = advances since the last real step of the sector before the
+                      running one (counted up to P, and P after reset)
+    hold step due   = inside a sector and end age < P
+                      and not cut waits and not real step ready
+    advance         = output FIFO has room
+                      and (real step ready or pad step due or hold step due)
+
+Two counters of eight bits hold the end age: one counts the advances since
+the last real step, and a sector's first pair copies it, plus one, into the
+other, which then counts on with every advance. A hold step leaves the
+trellis as it is (see Step classes), writes a hold word, which the passes
+pass over (see Main path), and yields no output pair. It takes no sample or
+a priori pair and does not move the codeword position. The sector before
+thus leaves within the latency of an unbroken stream, whatever the running
+sector does, and once the end age has reached P a stall stops every step as
+before. A stall that lasts until the sector before has left, such as a
+decoder that waits for its last output pair, gets the whole remaining room of
+hold steps; a shorter one gets one hold step a cycle while the output FIFO
+has room. The number of hold steps inside a sector follows the stall's
+timing, and the sector's outputs follow that number.
+
+A first pair taken while ``CTRL[0]`` is 0 clears both entries of the a priori
+skid buffer, the pair transferred in the same cycle included. Pairs that the
+decoder sent ahead for that sector belong to no sector, so a later sector
+with the a priori input starts with its own pairs.
 
 Configuration and table copies
 ------------------------------
@@ -584,27 +650,36 @@ Test vectors
 The model writes each bench case into ``tests/cases/`` as hex files, one
 value a line:
 
-=================  =============================================================
-File               Line
-=================  =============================================================
-``NAME.in.hex``    one sample pair: [15:0] ``smp_data``, [27:16] ``apr_llr``,
-                   [28] ``smp_first``, [29] ``smp_last``, [30] the pad run
-                   completes after this last pair before the next pair is offered
-``NAME.cfg.hex``   one register write: [15:0] data, [21:16] address,
-                   [41:22] the number of pairs taken before the write is issued
-``NAME.out.hex``   one output pair: [1:0] ``ext_bit``, [13:2] ``ext_llr``,
-                   [14] ``ext_first``, [15] ``ext_last``
-``NAME.reg.hex``   one sector: [31:0] the error energy after its last output
-                   pair, [63:32] the codeword count and [95:64] the sector
-                   count after its last pair
-``NAME.pad.hex``   one sector start after a stated number of pad steps:
-                   [19:0] its first pair, [31:20] the pad steps before it,
-                   [43:32] the wait in cycles, [47:44] how the bench times
-                   it (1 after an input gap, 2 a cut at once, 3 a cut whose
-                   a priori pairs are withheld), [51:48] the a priori pairs
-                   sent ahead of a cut, [59:52] the cycles of ``ext_ready``
-                   low at the start of a gap
-=================  =============================================================
+==================  =============================================================
+File                Line
+==================  =============================================================
+``NAME.in.hex``     one sample pair: [15:0] ``smp_data``, [27:16] ``apr_llr``,
+                    [28] ``smp_first``, [29] ``smp_last``, [30] the pad run
+                    completes after this last pair before the next pair is offered
+``NAME.cfg.hex``    one register write: [15:0] data, [21:16] address,
+                    [41:22] the number of pairs taken before the write is issued
+``NAME.out.hex``    one output pair: [1:0] ``ext_bit``, [13:2] ``ext_llr``,
+                    [14] ``ext_first``, [15] ``ext_last``
+``NAME.reg.hex``    one sector: [31:0] the error energy after its last output
+                    pair, [63:32] the codeword count and [95:64] the sector
+                    count after its last pair
+``NAME.pad.hex``    one sector start after a stated number of pad steps:
+                    [19:0] its first pair, [31:20] the pad steps before it,
+                    [43:32] the wait in cycles, [47:44] how the bench times
+                    it (1 after an input gap, 2 a cut at once, 3 a cut whose
+                    a priori pairs are withheld), [51:48] the a priori pairs
+                    sent ahead of a cut, [59:52] the cycles of ``ext_ready``
+                    low at the start of a gap
+``NAME.sched.hex``  one offer on the case's schedule: [19:0] its pair, [21:20]
+                    what is offered (0 the sample pair, 1 its a priori pair, 2
+                    a junk a priori pair sent just before that a priori pair),
+                    [33:22] the cycle of its transfer, counted in ``clk_det``
+                    rising edges from the release of ``rst_det_n`` (0 for
+                    none), [45:34] the number of output pairs received before
+                    it is offered, [57:46] for a sample pair the pad steps
+                    before it if it starts a sector, else the hold steps
+                    before it
+==================  =============================================================
 
 A write at pair index k applies before pair k. The generator keeps every
 write at least 64 pairs ahead of the next sector, so that the register port
@@ -620,6 +695,18 @@ without a priori input, and whether a sector uses it follows from the
 ``CTRL`` writes. Bit 30 is also set on the last pair of each case. A pair
 with bit 28 set that does not follow a pair with bit 29 cuts the sector
 before it.
+
+A case with ``NAME.sched.hex`` is played on that schedule with ``ext_ready``
+high and no random gaps. A pair that the schedule does not time follows the
+one before it on its stream as soon as the detector takes it. A pair
+transferred in cycle c is taken in cycle c + 1, so the pad steps before a
+first pair equal the idle cycles between its transfer and that of the last
+pair before it. A sector that stalls until the decoder has received the last
+output pair of the sector before runs as many hold steps as fit before that
+sector's last step reaches the output FIFO, 136 steps after it was taken. The
+model runs the steps that the lines state, and the testbench counts the hold
+steps at the ports as idle output cycles. The generator places the writes of
+these cases against their schedule rather than by the margins above.
 
 Quality of the window
 ---------------------

@@ -67,9 +67,12 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
    * - ``+test=cwlen +seed=4``
      - ``ext_ready`` low in 6% of cycles in the second half of the case, rare input gaps
      - codeword lengths 40 to 128, the limits of ``CW_LEN``, short last codewords
-   * - ``+test=r3 +seed=5``
-     - as ``cwlen``
-     - compared sums at the bound of 500 (R3)
+   * - ``+test=r3,exact +seed=5``
+     - two cases in turn, as ``cwlen``
+     - ``r3``: compared sums at the bound of 500 (R3); ``exact``: a predictor of 10
+       and 6 at s = 8, where 24 of the 32 table entries are inexact, over twelve
+       noisy sectors of 150 to 300 pairs, so that every mirrored reference must
+       carry its entry's flag (P4)
    * - ``+test=config +seed=6``
      - as ``cwlen``
      - table writes and commits in mid-sector, a restarted rebuild, both predictor taps,
@@ -84,25 +87,30 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
        R15); table writes without a commit start no rebuild (R17); ``rst_cfg_n`` at 20
        points of a ``CW_LEN`` write (and of a ``CTRL[1]`` write in the ECO revision),
        judged by reading the register back
-   * - ``+test=drain,cuts,cut_waits +seed=8``
-     - three cases in turn, as ``cwlen``
+   * - ``+test=drain,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap +seed=8``
+     - seven cases in turn, the first three as ``cwlen``, the four stall cases on
+       their schedules
      - ``drain``: a full pad run with idle input, a first pair without ``smp_first``,
        status after the pad run, then ``CLEAR`` written a bit at a time and every
        counter and HI half checked as counts since the clear (V5); ``cuts``: sectors cut short by ``smp_first`` (R20, R28,
        R29); ``cut_waits``: cutting pairs that wait for a rebuild or for their a priori
-       pairs (V1), below
+       pairs (V1); the stall cases: sectors that stall once started while the sector
+       before still has outputs in the pipeline, below
    * - ``+test=tables +seed=9``
      - no gaps, ``ext_ready`` high, writes served without holding the input
      - a rebuild started before any output has left, a rebuild into a copy freed with no
        stall, saturated branch metrics at s = 4 with a priori costs
-   * - ``+test=repeat,pad_starts,cut_apriori +seed=10``
+   * - ``+test=repeat,pad_starts,cut_apriori,apriori_clear +seed=10``
      - ``repeat``: three sectors, each read twice; the a priori pairs of each repeat pass
        are given only after the first pass's last output has been taken and ``STATUS``
        shows the pad run ended, while its first sample pair is offered at once;
-       ``pad_starts`` and ``cut_apriori`` time each sector start as their vectors state
+       ``pad_starts`` and ``cut_apriori`` time each sector start as their vectors state;
+       ``apriori_clear`` on its schedule
      - ``repeat``: pad steps while a first pair waits for its a priori pair (R13), which
        deadlocked on the RTL before that fix; ``pad_starts``: sectors that start during
-       pad steps (V3); ``cut_apriori``: a priori pairs sent ahead of a cut (V2), below
+       pad steps (V3); ``cut_apriori``: a priori pairs sent ahead of a cut (V2);
+       ``apriori_clear``: a priori pairs sent ahead for a sector that runs without them,
+       below
    * - ``+test=commit,ends,start +seed=11``
      - three cases in turn, each from a reset of both domains, as ``cwlen``
      - ``commit``: a new target and predictor written over six writes across a sector
@@ -111,9 +119,9 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
        sectors at s = 8 whose last three bits get codes below 7 (R14); ``start``: a
        predictor of 16 and -6 with sectors back to back and after pad runs (R16)
 
-The R numbers refer to Design review. In every run but ``tables`` the bench
-holds the sample input while it serves a vector write, so that the write lands
-before the next sector even under back-pressure. A held input stalls the
+The R numbers refer to Design review. In every run but ``tables`` and the
+stall cases the bench holds the sample input while it serves a vector write,
+so that the write lands before the next sector even under back-pressure. A held input stalls the
 pipeline, which can hide a rebuild that starts only after a stall. ``tables``
 therefore serves its writes with the input running, so that its sectors start
 on time only if the rebuild rules hold with no stall at all.
@@ -176,19 +184,19 @@ cwlen                6,028       125 ms       483 ms
 r3                   576         37 ms        361 ms
 config               10,240      191 ms       722 ms
 resets               164         132 ms       419 ms
-drain_cuts_waits     8,787       265 ms       not run
+drain_cuts_waits     9,691       230 ms       not run
 tables               2,561       58 ms        483 ms
-repeat_pad_starts\_  8,664       260 ms       not run
+repeat_pad_starts\_  8,904       385 ms       not run
 cut_apriori
 commit_ends_start    11,399      287 ms       929 ms
-total                78,403      2.2 s        .
+total                79,547      2.1 s        .
 ===================  ==========  ===========  ==========
 
 The Verilator figures exclude the build (about 40 s), and the total stays far
 below the 40 s that sign-off allows for all runs together. The
 ``drain_cuts_waits`` and ``repeat_pad_starts_cut_apriori`` rows were measured
-on the fixed base with the cut fix (``make fix-bench``), because both runs fail
-on the base as frozen, while other runs shared the machine, and the
+on the fixed base with the cut fix and the repair of stalls (``make
+fix-bench``), because both runs fail on the base as frozen, while other runs shared the machine, and the
 four-state simulator has not run them. The other rows are those of release
 1.0. ``make bench``
 enables assertions (``--assert``), as sign-off does.
@@ -411,6 +419,73 @@ fails the run (shown with a count of 16 stated for the 15-cycle gap). The
 count under ``ext_ready`` low, 76, follows because each low cycle while
 outputs are leaving costs one step.
 
+Stalls after a sector start
+---------------------------
+
+Four cases stall a sector after its first pair has been taken, while the last
+outputs of the sector before are still in the pipeline, and a fifth sends a
+priori pairs ahead for a sector that then runs without them. The bench plays
+each from a reset of both domains, with ``ext_ready`` high and no random
+gaps, on the schedule in its ``NAME.sched.hex``. Cycles are counted in
+``clk_det`` rising edges from the release of ``rst_det_n``, and pairs that
+the schedule does not time follow one a cycle.
+
+===================  ==============================================================
+Case                 Schedule
+===================  ==============================================================
+``stall_ahead``      ``CTRL[0]`` set, sector A (100 pairs) in cycles 105 to 204 with
+                     its a priori pairs, one a priori pair of sector B in cycle 205,
+                     B's first pairs from cycle 220, and B's next a priori pair only
+                     after A's last output pair has been received
+``stall_ahead_two``  the same with two of B's a priori pairs, in cycles 205 and 206
+``stall_cut``        sector A without a priori input, pairs 0 to 40 in cycles 33 to
+                     73 and 41 to 119 in cycles 175 to 253, ``CTRL[0]`` written 1 in
+                     the pause, B's a priori pairs 0 and 1 in cycles 135 and 136, B's
+                     first pair cutting A in cycle 254, and B's a priori pair 2 only
+                     after A's last output pair
+``stall_gap``        sector A (184 pairs) in cycles 36 to 219 and sector B, both
+                     without a priori input, B's pairs 0 to 14 from cycle 293 and the
+                     rest from cycle 708
+``apriori_clear``    sector A with a priori input and a full pad run, two junk a
+                     priori pairs sent after A's, ``CTRL[0]`` written 0 for sector B
+                     and 1 for sector C, whose a priori pairs the decoder sends from
+                     C's first
+===================  ==============================================================
+
+The bench fails a timed pair that is not transferred in its cycle. It checks
+the latency of every output pair except those whose own sector stalled after
+they were taken, so the sector before a stall is always checked, and it fails
+an output pair that escapes the check for any other reason. It counts the
+hold steps at the ports: once the stalled pair is taken the pipeline moves on
+without a break, so the hold steps before a pair show as idle output cycles
+before its output pair. The generator derives the counts from the schedule
+and the model, as given in sova_detector specification, section Test
+vectors, and the fixed base shows the same counts:
+
+===================  ==========  ==========  =======================================
+Case                 Pad steps   Hold steps  Stall
+===================  ==========  ==========  =======================================
+``stall_ahead``      15          120         B's pair 1 waits for its a priori pair
+``stall_ahead_two``  15          119         B's pair 2 waits for its a priori pair
+``stall_cut``        0 (a cut)   134         B's pair 2 waits for its a priori pair
+``stall_gap``        73          48          B's pair 15 waits for the equalizer
+===================  ==========  ==========  =======================================
+
+In the first three the decoder sends the waiting a priori pair in the cycle
+after it has received A's last output pair, so the stall ends only once the
+hold steps have filled the room. Before the repair of these stalls
+(``eco/stream.patch``), the fixed base failed every one of these cases:
+
+===================  ==============================================================
+Case                 First error on the fixed base without the repair
+===================  ==============================================================
+``stall_ahead``      deadlock after 4,000 cycles with none of A's output pairs taken
+``stall_ahead_two``  the same
+``stall_cut``        the same
+``stall_gap``        latency of 539 cycles from A's pair 136 on
+``apriori_clear``    output pair 160, C's first, with LLRs of the junk pairs
+===================  ==============================================================
+
 Sector starts
 -------------
 
@@ -624,6 +699,11 @@ What is not verified
   count, so only the bench's count at the ports pins it. ``apr_ready`` low in
   the drop cycle and ``STATUS[4]`` during the pad steps of a cut are not
   checked at the ports.
+* The model gives the stall cases the same outputs with no pad or hold steps
+  at all, because their sectors decode almost entirely at the top code. Only
+  the bench's count at the ports pins the hold steps, and nothing pins the pad
+  steps before their second sectors beyond the rule that they equal the idle
+  input cycles, which ``pad_starts`` checks.
 * The main bench's opt-in check ``+commit_after_pad`` encodes the
   interface's wording before release 1.4 for a commit made just after a
   sector start that follows a pad run, and fails on every revision; it is in

@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_KEYS := $(ECO_DIR)/keys
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_BENCH_DIR := $(ECO_DIR)/bench
-ECO_PATCHES := eco/fix.patch eco/rtl.patch eco/tb.patch eco/cut.patch
+ECO_PATCHES := eco/fix.patch eco/rtl.patch eco/tb.patch eco/cut.patch eco/stream_eco.patch
 ECO_RTL_LIST := $(ECO_SRC)/files.f
 
 .PHONY: eco-src eco-bench eco-bench-4state eco-synth
@@ -41,10 +41,11 @@ ECO_BENCH_ARGS_backpressure_1 := $(BENCH_ARGS_backpressure_1)
 ECO_BENCH_ARGS_backpressure_2 := $(BENCH_ARGS_backpressure_2)
 ECO_BENCH_ARGS_apriori := $(BENCH_ARGS_apriori)
 ECO_BENCH_ARGS_cwlen := $(BENCH_ARGS_cwlen)
-ECO_BENCH_ARGS_r3_boundary_cut_runs := +test=r3,boundary,cut_runs +seed=5
+ECO_BENCH_ARGS_r3_boundary_cut_runs := +test=r3,boundary,cut_runs,exact +seed=5
 ECO_BENCH_ARGS_config := $(BENCH_ARGS_config)
 ECO_BENCH_ARGS_resets_scale := +test=resets,scale_timing +seed=7 +cfg_period_ns=5.037
-ECO_BENCH_ARGS_drain_scaling_cuts_waits := +test=drain,scaling,cuts,cut_waits +seed=8
+ECO_BENCH_ARGS_drain_scaling_cuts_waits := +test=drain,scaling,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap \
+  +seed=8
 ECO_BENCH_ARGS_tables := $(BENCH_ARGS_tables)
 ECO_BENCH_ARGS_repeat_pad_starts_cut_apriori := $(BENCH_ARGS_repeat_pad_starts_cut_apriori)
 ECO_BENCH_ARGS_commit_ends_start := $(BENCH_ARGS_commit_ends_start)
@@ -73,14 +74,42 @@ eco-bench-4state: $(ECO_RTL_LIST)
 	@printf '%s\n' $(ECO_BENCH_MODELS) $(ECO_BENCH_SOURCES) >> $(ECO_BENCH_DIR)/4state/files.f
 	@$(call bench_loop,$(call FOUR_STATE_RUN,$(ECO_BENCH_DIR)/4state/files.f,$(BENCH_TOP),$${seed:-1}),$(ECO_BENCH_DIR)/4state)
 
-# Synthesize the ECO revision for its equivalence check
-# Same script and constraints as the base, on the patched file list.
-$(ECO_KEYS)/synth.key: $(ECO_KEYS)/src.key tools/synth.tcl constraints/$(TOP)_func.sdc FORCE
-	$(call update_key,$^,$(SYNTHESIS_VERSION) $(TOP))
+# Lay out the ECO revision from its RTL with the base's scripts
+# The outline, pins and floorplan are the base's, and the port budgets count
+# from sign-off's reference register at FF, as for the fixed revision.
+ECO_BUILD := $(ECO_DIR)/flow
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+    PORT_REFERENCE=ff
 
-$(ECO_DIR)/synth/$(TOP).v: $(ECO_KEYS)/synth.key | $(ECO_RTL_LIST)
-	@mkdir -p $(ECO_LOGS)
-	$(SYNTHESIS) $(TOP) $(ECO_RTL_LIST) constraints/$(TOP)_func.sdc $(ECO_DIR)/synth $(THREADS) 2>&1 \
-	    | tee $(ECO_LOGS)/synth.log
+.PHONY: eco-floorplan eco-place eco-cts eco-groute eco-route eco-final eco-check eco-equivalence eco-early
 
-eco-synth: $(ECO_DIR)/synth/$(TOP).v
+eco-synth: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) synth
+
+eco-floorplan: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) floorplan
+
+eco-place: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) place
+
+eco-cts: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) cts
+
+eco-groute: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) groute
+
+eco-route: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) route
+
+eco-final: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) final
+
+eco-check: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) check
+
+eco-equivalence: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) equivalence
+
+eco-early: $(ECO_RTL_LIST)
+	+$(ECO_MAKE) early

@@ -5,7 +5,7 @@ FIX_SRC := $(FIX_DIR)/src
 FIX_KEYS := $(FIX_DIR)/keys
 FIX_LOGS := $(FIX_DIR)/logs
 FIX_BENCH_DIR := $(FIX_DIR)/bench
-FIX_PATCHES := eco/fix.patch eco/cut.patch
+FIX_PATCHES := eco/fix.patch eco/cut.patch eco/stream.patch
 FIX_RTL_LIST := $(FIX_SRC)/files.f
 
 .PHONY: fix-src fix-bench fix-bench-4state fix-synth
@@ -49,55 +49,49 @@ fix-bench-4state: $(FIX_RTL_LIST)
 	@printf '%s\n' $(FIX_BENCH_MODELS) $(FIX_BENCH_SOURCES) >> $(FIX_BENCH_DIR)/4state/files.f
 	@$(call bench_loop,$(call FOUR_STATE_RUN,$(FIX_BENCH_DIR)/4state/files.f,$(BENCH_TOP),$${seed:-1}),$(FIX_BENCH_DIR)/4state)
 
-# Synthesize the fixed revision for its plan and equivalence check
-$(FIX_KEYS)/synth.key: $(FIX_KEYS)/src.key tools/synth.tcl constraints/$(TOP)_func.sdc FORCE
-	$(call update_key,$^,$(SYNTHESIS_VERSION) $(TOP))
-
-$(FIX_DIR)/synth/$(TOP).v: $(FIX_KEYS)/synth.key | $(FIX_RTL_LIST)
-	@mkdir -p $(FIX_LOGS)
-	$(SYNTHESIS) $(TOP) $(FIX_RTL_LIST) constraints/$(TOP)_func.sdc $(FIX_DIR)/synth $(THREADS) 2>&1 \
-	    | tee $(FIX_LOGS)/synth.log
-
-fix-synth: $(FIX_DIR)/synth/$(TOP).v
-
-# Apply the fix to the routed base database
-# The released edits of the error-energy restart come first, then those of
-# the cut fix, which were planned on the netlist that the first ones leave.
-# The same ECO stage as the late changes applies them.
+# Lay out the fixed revision from its RTL with the base's scripts
+# The outline, pins and floorplan are the base's. Its port budgets count from
+# the reference register that sign-off picks at FF, as the low-power
+# revision's do (flow/corners.tcl).
 FIX_BUILD := $(FIX_DIR)/flow
-FIX_EDITS := eco/fix_edits.tcl eco/fix_cut_edits.tcl
+FIX_CONFIG := signoff/$(TOP)_fix.toml
+FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX_BUILD) RTL_LIST=$(FIX_RTL_LIST) SIGNOFF_CONFIG=$(FIX_CONFIG) \
+    PORT_REFERENCE=ff
 
-$(FIX_KEYS)/eco_plan.key: $(KEYS)/eco.key $(FIX_EDITS) FORCE
-	$(call update_key,$^,fix edits)
+.PHONY: fix-synth fix-floorplan fix-place fix-cts fix-groute fix-route fix-check fix-equivalence fix-early
 
-$(FIX_BUILD)/eco_edits.tcl: $(FIX_KEYS)/eco_plan.key | $(BUILD)/final.odb $(FIX_DIR)/synth/$(TOP).v
-	@mkdir -p $(@D)
-	cat $(FIX_EDITS) > $@
+fix-synth: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) synth
 
-# Plan the cut fix again beside the kept edits
-.PHONY: fix-plan
-fix-plan: $(BUILD)/final.odb $(FIX_DIR)/synth/$(TOP).v
-	@mkdir -p $(FIX_BUILD) $(FIX_LOGS)
-	python3 flow/eco_plan.py --changes cut --after eco/fix_edits.tcl --prefix cut --def $(BUILD)/final.def \
-	    --platform $(PLATFORM_DIR) --registers $(FIX_DIR)/synth/registers.tsv \
-	    --edits $(FIX_BUILD)/eco_plan_new.tcl --report $(FIX_BUILD)/eco_plan.json 2>&1 | tee $(FIX_LOGS)/eco_plan.log
+fix-floorplan: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) floorplan
 
-$(FIX_KEYS)/eco_change.key: $(FIX_KEYS)/eco_plan.key flow/eco_change.tcl flow/kit.tcl flow/corners.tcl \
-    flow/routing.tcl constraints/$(TOP)_func.sdc FORCE
-	$(call update_key,$^,$(LAYOUT_VERSION))
+fix-place: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) place
 
-$(FIX_BUILD)/final.odb: $(FIX_KEYS)/eco_change.key | $(FIX_BUILD)/eco_edits.tcl
-	FLOW_DIR=$(FIX_BUILD) BASE_FLOW_DIR=$(BUILD) $(LAYOUT) flow/eco_change.tcl 2>&1 | tee $(FIX_LOGS)/eco_change.log
+fix-cts: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) cts
 
-$(FIX_KEYS)/gds.key: $(FIX_KEYS)/eco_change.key flow/merge_gds.py FORCE
-	$(call update_key,$^,$(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
+fix-groute: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) groute
 
-$(FIX_BUILD)/final.gds: $(FIX_KEYS)/gds.key | $(FIX_BUILD)/final.odb
-	$(PYTHON_EXE) flow/merge_gds.py $(FIX_BUILD)/final.def $@ 2>&1 | tee $(FIX_LOGS)/gds.log
+fix-route: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) route
+
+# Check the placed revision as CI does
+fix-check: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) check
+
+fix-equivalence: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) equivalence
+
+fix-early: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) early
 
 .PHONY: fix-final own-checks-fix views-fix check-views-fix
 
-fix-final: $(FIX_BUILD)/final.gds
+fix-final: $(FIX_RTL_LIST)
+	+$(FIX_MAKE) final
 
 # Run the project's own checks on the fixed revision
 own-checks-fix: $(FIX_RTL_LIST)

@@ -71,12 +71,12 @@
    "+test=backpressure +seed=2",
    "+test=apriori +seed=3",
    "+test=cwlen +seed=4",
-   "+test=r3 +seed=5",
+   "+test=r3,exact +seed=5",
    "+test=config +seed=6",
    "+test=resets +seed=7 +cfg_period_ns=5.037",
-   "+test=drain,cuts,cut_waits +seed=8",
+   "+test=drain,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap +seed=8",
    "+test=tables +seed=9",
-   "+test=repeat,pad_starts,cut_apriori +seed=10",
+   "+test=repeat,pad_starts,cut_apriori,apriori_clear +seed=10",
    "+test=commit,ends,start +seed=11"
   ]
  },

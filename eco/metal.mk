@@ -71,7 +71,9 @@ metal-eco: metal-views
 # Trial of the stage on a copy of the spare revision's routed database
 # It keeps the function and is no product: a hold buffer into an SRAM input,
 # one gate and one register moved onto spares. The start must be the spare
-# revision's database whose digest the trial was planned on.
+# revision's database whose digest the trial was planned on, which is that of
+# release 1.6; the trial therefore runs at commit f03e013, and make signoff
+# and CI leave it out.
 METAL_TRIAL_DIR := build/metal_trial
 METAL_TRIAL_EDITS := eco/trial/spare_trial.json
 METAL_TRIAL_START := eco/trial/spare_start.sha256

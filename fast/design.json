@@ -1,33 +1,33 @@
 {
  "top": "sova_detector",
  "files": [
-  "build/fast/cut/src/rtl/sova_pkg.sv",
-  "build/fast/cut/src/rtl/clock_gate.sv",
-  "build/fast/cut/src/rtl/sync_2ff.sv",
-  "build/fast/cut/src/rtl/reset_sync.sv",
-  "build/fast/cut/src/rtl/input_stage.sv",
-  "build/fast/cut/src/rtl/register_file.sv",
-  "build/fast/cut/src/rtl/register_bridge.sv",
-  "build/fast/cut/src/rtl/target_table.sv",
-  "build/fast/cut/src/rtl/whitening.sv",
-  "build/fast/cut/src/rtl/branch_error.sv",
-  "build/fast/cut/src/rtl/branch_square.sv",
-  "build/fast/cut/src/rtl/branch_sum.sv",
-  "build/fast/cut/src/rtl/branch_metrics.sv",
-  "build/fast/cut/src/rtl/acs_state.sv",
-  "build/fast/cut/src/rtl/best_state.sv",
-  "build/fast/cut/src/rtl/acs_array.sv",
-  "build/fast/cut/src/rtl/detector_front.sv",
-  "build/fast/cut/src/rtl/ram_32x46.sv",
-  "build/fast/cut/src/rtl/ram_64x28.sv",
-  "build/fast/cut/src/rtl/trace_banks.sv",
-  "build/fast/cut/src/rtl/pass_engine.sv",
-  "build/fast/cut/src/rtl/reorder_buffer.sv",
-  "build/fast/cut/src/rtl/delay_line.sv",
-  "build/fast/cut/src/rtl/error_monitor.sv",
-  "build/fast/cut/src/rtl/output_stage.sv",
-  "build/fast/cut/src/rtl/detector_back.sv",
-  "build/fast/cut/src/rtl/sova_detector.sv"
+  "build/fast/src/rtl/sova_pkg.sv",
+  "build/fast/src/rtl/clock_gate.sv",
+  "build/fast/src/rtl/sync_2ff.sv",
+  "build/fast/src/rtl/reset_sync.sv",
+  "build/fast/src/rtl/input_stage.sv",
+  "build/fast/src/rtl/register_file.sv",
+  "build/fast/src/rtl/register_bridge.sv",
+  "build/fast/src/rtl/target_table.sv",
+  "build/fast/src/rtl/whitening.sv",
+  "build/fast/src/rtl/branch_error.sv",
+  "build/fast/src/rtl/branch_square.sv",
+  "build/fast/src/rtl/branch_sum.sv",
+  "build/fast/src/rtl/branch_metrics.sv",
+  "build/fast/src/rtl/acs_state.sv",
+  "build/fast/src/rtl/best_state.sv",
+  "build/fast/src/rtl/acs_array.sv",
+  "build/fast/src/rtl/detector_front.sv",
+  "build/fast/src/rtl/ram_32x46.sv",
+  "build/fast/src/rtl/ram_64x28.sv",
+  "build/fast/src/rtl/trace_banks.sv",
+  "build/fast/src/rtl/pass_engine.sv",
+  "build/fast/src/rtl/reorder_buffer.sv",
+  "build/fast/src/rtl/delay_line.sv",
+  "build/fast/src/rtl/error_monitor.sv",
+  "build/fast/src/rtl/output_stage.sv",
+  "build/fast/src/rtl/detector_back.sv",
+  "build/fast/src/rtl/sova_detector.sv"
  ],
  "inc": [],
  "clocks": [
@@ -71,12 +71,12 @@
    "+test=backpressure +seed=2",
    "+test=apriori +seed=3",
    "+test=cwlen +seed=4",
-   "+test=r3 +seed=5",
+   "+test=r3,exact +seed=5",
    "+test=config +seed=6",
    "+test=resets +seed=7 +cfg_period_ns=5.037",
-   "+test=drain,cuts,cut_waits +seed=8",
+   "+test=drain,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap +seed=8",
    "+test=tables +seed=9",
-   "+test=repeat,pad_starts,cut_apriori +seed=10",
+   "+test=repeat,pad_starts,cut_apriori,apriori_clear +seed=10",
    "+test=commit,ends,start +seed=11"
   ]
  },

@@ -5,7 +5,7 @@ FAST_SRC := $(FAST_DIR)/src
 FAST_KEYS := $(FAST_DIR)/keys
 FAST_BUILD := $(FAST_DIR)/flow
 FAST_BENCH_DIR := $(FAST_DIR)/bench
-FAST_PATCHES := eco/fix.patch $(wildcard fast/grade.patch)
+FAST_PATCHES := eco/fix.patch eco/cut.patch eco/stream.patch $(wildcard fast/grade.patch)
 FAST_RTL_LIST := $(FAST_SRC)/files.f
 FAST_CONFIG := signoff/sova_detector_fast.toml
 FAST_PERIOD_NS := 1.0
@@ -22,7 +22,8 @@ $(FAST_KEYS)/src.key: $(sort $(wildcard rtl/* sim/*)) $(FAST_PATCHES) FORCE
 	$(call update_key,$^,fast sources)
 
 # Copy the base RTL and models and patch them
-# The error-energy fix comes first, then the grade's own changes.
+# The error-energy fix comes first, then the cut fix and the stream repairs,
+# then the grade's own changes.
 $(FAST_RTL_LIST): $(FAST_KEYS)/src.key
 	@echo "fast: patching a copy of rtl and sim in $(FAST_SRC)"
 	@rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
@@ -67,7 +68,7 @@ fast-check: $(FAST_RTL_LIST)
 fast-equivalence: $(FAST_RTL_LIST)
 	+$(FAST_MAKE) equivalence
 
-fast-early: $(FAST_RTL_LIST) $(FAST_DIR)/cut/src/files.f
+fast-early: $(FAST_RTL_LIST) $(FAST_RTL_LIST)
 	+$(FAST_MAKE) early
 
 # Reset the grade's RTL in four states, as the base's own check does
@@ -89,11 +90,11 @@ $(FAST_START_TB): tb/sector_start_tb.sv
 	@mv $@.new $@
 	@echo "fast: wrote $@ with clk_det at $(FAST_PERIOD_NS) ns"
 
-$(FAST_START_BINARY): $(FAST_START_TB) tb/sova_cfg_checker.sv $(FAST_DIR)/cut/src/files.f
+$(FAST_START_BINARY): $(FAST_START_TB) tb/sova_cfg_checker.sv $(FAST_RTL_LIST)
 	@command -v verilator > /dev/null || { echo "fast-start-bench: verilator not found"; exit 1; }
 	@echo "building $(START_TOP) on the grade's RTL at $(FAST_PERIOD_NS) ns"
 	@verilator --binary --timing -Wno-fatal --assert --top-module $(START_TOP) \
-	  -f $(FAST_DIR)/cut/src/files.f $$(ls $(FAST_DIR)/cut/src/sim/*.sv) tb/sova_cfg_checker.sv $(FAST_START_TB) \
+	  -f $(FAST_RTL_LIST) $$(ls $(FAST_SRC)/sim/*.sv) tb/sova_cfg_checker.sv $(FAST_START_TB) \
 	  -Mdir $(FAST_START_DIR)/verilator -o $(START_TOP) -j $(THREADS) > $(FAST_START_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(FAST_START_DIR)/build.log; exit 1; }
 
@@ -125,27 +126,26 @@ fast-start-bench-early: $(FAST_START_BINARY)
 	    echo "  UNEXPECTED: the R22 output check did not fail, log in $(FAST_START_DIR)/early.log"; exit 1; \
 	fi
 
-# Run the project's own checks on the released grade, the cut fix's ECO on
-# the database built from RTL, with its period, limits and port offset
-own-checks-fast: $(FAST_DIR)/cut/src/files.f
-	$(MAKE) --no-print-directory bench BENCH_RTL_LIST=$(FAST_DIR)/cut/src/files.f BENCH_DIR=$(FAST_BENCH_DIR) \
-	    BENCH_MODELS="$(sort $(wildcard $(FAST_DIR)/cut/src/sim/*.sv))" BENCH_PERIOD_NS=$(FAST_PERIOD_NS)
-	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_fast RTL_LIST=$(FAST_DIR)/cut/src/files.f \
-	    SCAN_NETLIST=$(FAST_DIR)/cut/flow/final.v CLOCK_DEF=$(FAST_DIR)/cut/flow/final.def \
+# Run the project's own checks on the grade, with its period, limits and port offset
+own-checks-fast: $(FAST_RTL_LIST)
+	$(MAKE) --no-print-directory bench BENCH_RTL_LIST=$(FAST_RTL_LIST) BENCH_DIR=$(FAST_BENCH_DIR) \
+	    BENCH_MODELS="$(sort $(wildcard $(FAST_SRC)/sim/*.sv))" BENCH_PERIOD_NS=$(FAST_PERIOD_NS)
+	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=build/scripts_fast RTL_LIST=$(FAST_RTL_LIST) \
+	    SCAN_NETLIST=$(FAST_BUILD)/final.v CLOCK_DEF=$(FAST_BUILD)/final.def \
 	    CLOCK_SPEF_DIR=build/signoff/sova_detector_fast/parasitics CLOCK_SDC=constraints/sova_detector_fast_func.sdc \
-	    CLOCK_PORT_LIMIT=50 FIGURES_DEF=$(FAST_DIR)/cut/flow/final.def FIGURES_BENCH_LOG=$(FAST_BENCH_DIR)/logs/workload.log \
+	    CLOCK_PORT_LIMIT=50 FIGURES_DEF=$(FAST_BUILD)/final.def FIGURES_BENCH_LOG=$(FAST_BENCH_DIR)/logs/workload.log \
 	    FIGURES_LIMITS=signoff/sova_detector_fast.limits.toml
 
 .PHONY: views-fast check-views-fast
 
-# Write and check the released grade's hand-off views
+# Write and check the grade's hand-off views
 views-fast check-views-fast: SDC_NAME := sova_detector_fast
 
-views-fast: $(FAST_DIR)/cut/flow/final.gds
-	$(call write_views,$(FAST_DIR)/cut/flow)
+views-fast: $(FAST_BUILD)/final.gds
+	$(call write_views,$(FAST_BUILD))
 
 check-views-fast:
-	$(call check_views,$(FAST_DIR)/cut/flow)
+	$(call check_views,$(FAST_BUILD))
 
 # Report the grade's threshold plan
 THRESHOLD_DIR := build/scripts_fast/threshold

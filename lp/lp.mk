@@ -6,7 +6,7 @@ LP_SRC := $(LP_DIR)/src
 LP_KEYS := $(LP_DIR)/keys
 LP_BUILD := $(LP_DIR)/flow
 LP_BENCH_DIR := $(LP_DIR)/bench
-LP_PATCHES := eco/fix.patch eco/cut.patch lp/lp.patch
+LP_PATCHES := eco/fix.patch eco/cut.patch eco/stream.patch lp/lp.patch
 LP_RTL_LIST := $(LP_SRC)/files.f
 LP_CONFIG := signoff/sova_detector_lp.toml
 LP_PERIOD_NS := 1.111
@@ -26,7 +26,8 @@ $(LP_KEYS)/src.key: $(sort $(wildcard rtl/* tb/* sim/*)) $(LP_PATCHES) FORCE
 	$(call update_key,$^,lp sources)
 
 # Copy the base RTL, bench and models and patch them: the error-energy fix,
-# the cut fix, then the gated macro clocks and the models' read lapse. The
+# the cut fix, the stream repairs, then the gated macro clocks and the
+# models' read lapse. The
 # bench copy is unchanged and serves the window runs.
 $(LP_RTL_LIST): $(LP_KEYS)/src.key
 	@echo "lp: patching a copy of rtl, tb and sim in $(LP_SRC)"

@@ -61,13 +61,15 @@ def check_arithmetic():
     table = model.TableConfig(pred=(5, 0))
     entries = table.table()
     references = table.references()
-    mirrored = [q for q in range(32, 64) if references[q] != -entries[~q & 31]]
-    check("mirrored references use -T(~q)", not mirrored)
+    flags = table.inexact()
+    mirrored = [q for q in range(32, 64) if references[q] != -entries[~q & 31] - int(flags[~q & 31])]
+    check("mirrored references use -T(~q), less one where the entry is inexact", not mirrored)
+    check(f"{sum(flags)} of 32 entries are inexact at this setting", 0 < sum(flags) < 32)
     taps_h = table.whitened_target()
     direct = [sum(taps_h[j] * (2 * ((q >> j) & 1) - 1) for j in range(6)) >> table.shift for q in range(64)]
-    differs = [q for q in range(32, 64) if direct[q] != references[q]]
-    check(f"mirror rounding differs from G(q) >>> s for {len(differs)} patterns", len(differs) > 0)
-    check("direct patterns use T", direct[:32] == references[:32])
+    check("every reference equals G(q) >>> s", direct == references)
+    sharing = [q for q in range(32, 64) if direct[q] != -entries[~q & 31]]
+    check(f"plain negation would miss {len(sharing)} mirrored references", len(sharing) > 0)
 
     cases = [((0, 7, 31), 0), ((0, 6, 31), -17), ((1, 7, -32), 0), ((0, 3, -32), 31), ((1, 0, 0), 0),
              ((1, 7, 0), -20), ((0, 7, -5), 25)]
@@ -267,6 +269,33 @@ def check_cuts():
     check("a cut sector with no sector after it is refused", refused)
 
 
+def check_holds():
+    print("hold steps")
+    channel = Channel(13)
+    sectors = []
+    for pads in (10, 0):
+        _, samples = channel.sector(100, 128, sigma=10.0)
+        sectors.append(model.Sector(samples, None, pads))
+
+    # The last step of sector 0 is step 99, and pair 5 of sector 1 follows 10 pad steps and 5 real ones.
+    sectors[1].holds = {5: "fill"}
+    detector = model.Detector(keep_words=True)
+    result = detector.run(sectors)
+    room = model.PAD_LATENCY_DEFAULT - 15
+    check("a stall that fills the room takes P less the steps since the last step before",
+          result.sectors[1].holds == {5: room}, f"got {result.sectors[1].holds}")
+    flags = [(word >> 128 & 1, word >> 131 & 1) for word in result.words[115:115 + room]]
+    check("hold words have first set and valid clear", flags == [(0, 1)] * room)
+    check("hold steps produce no output pair", len(result.outputs) == 200)
+    sectors[1].holds = {5: room + 1}
+    try:
+        model.Detector().run(sectors)
+        refused = False
+    except model.ModelError:
+        refused = True
+    check("more hold steps than the room are refused", refused)
+
+
 def check_vectors(names, revision="base"):
     print("vectors" if revision == "base" else "ECO vectors")
     directory = ECO_CASES_DIR if revision == "eco" else CASES_DIR
@@ -287,9 +316,10 @@ def check_vectors(names, revision="base"):
         if revision == "eco" and name in gen_cases.CASES:
             suffixes = (".in.hex",) if name in gen_cases.DIRECTED_CASES else (".in.hex", ".cfg.hex")
             same = all(model.read_hex(stem + suffix) == model.read_hex(base_stem + suffix) for suffix in suffixes)
-            if os.path.exists(base_stem + ".pad.hex") or os.path.exists(stem + ".pad.hex"):
-                same &= os.path.exists(stem + ".pad.hex") and os.path.exists(base_stem + ".pad.hex") and \
-                    model.read_hex(stem + ".pad.hex") == model.read_hex(base_stem + ".pad.hex")
+            for suffix in (".pad.hex", ".sched.hex"):
+                if os.path.exists(base_stem + suffix) or os.path.exists(stem + suffix):
+                    same &= os.path.exists(stem + suffix) and os.path.exists(base_stem + suffix) and \
+                        model.read_hex(stem + suffix) == model.read_hex(base_stem + suffix)
             check(f"{name}: same sample pairs{'' if len(suffixes) == 1 else ' and writes'} as the base case", same)
 
 
@@ -479,12 +509,13 @@ def main():
     check_commit()
     check_eco()
     check_cuts()
+    check_holds()
     if args.all_vectors:
         names = sorted(os.path.basename(p)[:-len(".in.hex")] for p in glob.glob(os.path.join(CASES_DIR, "*.in.hex")))
         eco_names = list(gen_cases.ALL_CASES)
     else:
-        names = ["resets", "r3", "cuts"]
-        eco_names = ["resets", "r3", "boundary", "scaling", "cut_runs"]
+        names = ["resets", "r3", "cuts", "stall_gap"]
+        eco_names = ["resets", "r3", "boundary", "scaling", "cut_runs", "stall_gap"]
     check_vectors(names)
     check_vectors(eco_names, "eco")
     check_reachability()

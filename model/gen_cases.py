@@ -41,6 +41,15 @@ START_GAP = 1
 START_CUT = 2
 START_WITHHELD = 3
 
+# Cases that the bench plays on a schedule, cycle by cycle from the release
+# of rst_det_n, with no random gaps. Their writes are placed against it.
+SCHEDULED_CASES = ("stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap", "apriori_clear")
+
+# what a line of a schedule times
+OFFER_SAMPLE = 0
+OFFER_APRIORI = 1
+OFFER_JUNK = 2
+
 # The bench keeps ext_ready high and offers pairs without gaps from this many
 # pairs before a counted start until the start's first output pair is taken,
 # about 150 pairs later. It postpones a write due in that span until it ends.
@@ -73,6 +82,19 @@ class Start:
     ahead: int = 0
 
 
+# One line of a case's schedule: the sample pair, its a priori pair or a junk
+# a priori pair sent just before that a priori pair. The bench transfers it in
+# the cycle given, counted in clk_det rising edges from the release of
+# rst_det_n, and offers it only once the given number of output pairs has been
+# received. Zero leaves either condition out.
+@dataclass
+class Offer:
+    pair: int
+    what: int = OFFER_SAMPLE
+    cycle: int = 0
+    outputs: int = 0
+
+
 class Case:
 
     def __init__(self, name, seed, window_bits=model.WINDOW_DEFAULT, revision="base"):
@@ -85,6 +107,7 @@ class Case:
         self.bits = []
         self.repeats = []
         self.starts = {}
+        self.schedule = []
 
     @property
     def pairs(self):
@@ -115,6 +138,9 @@ class Case:
 
     def write(self, pairs_taken, address, data):
         self.writes.append(model.Write(pairs_taken, address, data))
+
+    def offer(self, pair, what=OFFER_SAMPLE, cycle=0, outputs=0):
+        self.schedule.append(Offer(pair, what, cycle, outputs))
 
     def commit(self, pairs_taken):
         self.write(pairs_taken, ADDR_TABLE_COMMIT, 1)
@@ -192,7 +218,7 @@ def check_writes(case):
                 held = case.sectors[later[0] - 1].pads_after == "full"
                 assert held or firsts[later[0]] > begin + QUIET_AFTER_PAIRS, \
                     f"{case.name}: write at pair {write.pairs_taken} may be postponed past the next sector"
-    if case.name in WAITING_CASES:
+    if case.name in WAITING_CASES or case.name in SCHEDULED_CASES:
         return
 
     # config writes must land inside one sector and well before the next one
@@ -322,6 +348,25 @@ def case_r3(case):
         for k, bit in enumerate(R3_PATTERN):
             fixed[boundary - 12 + k] = int(bit)
     case.add(320, cw_len=40, sigma=0.0, fixed=fixed)
+
+
+# Sector lengths of case exact, 150 to 300 pairs
+EXACT_SECTOR_PAIRS = (150, 300, 170, 280, 190, 260, 210, 240, 230, 220, 250, 200)
+
+
+def case_exact(case):
+    # Sector 0 at the reset configuration. Pairs 8 to 15: the reset taps,
+    # PRED1 = 10, PRED2 = 6, METRIC_SHIFT = 4 (s = 8) and a commit for sector
+    # 1 on. With this target 24 of the 32 table entries are inexact, so the
+    # mirrored references rely on the flag.
+    case.add(256)
+    case.write_table(8, EPR4, (10, 6))
+    case.write(14, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(15)
+
+    # noisy EPR4 sectors back to back, white noise sigma 8
+    for pairs in EXACT_SECTOR_PAIRS:
+        case.add(pairs, sigma=8.0)
 
 
 def case_config(case):
@@ -600,7 +645,7 @@ def case_pad_starts(case):
 # reaches the output stage 137 steps after it was taken, and the rebuild then
 # takes 63 cycles.
 CUT_FIRST_REBUILD_PADS = 140
-CUT_REBUILD_PADS = 150
+CUT_REBUILD_PADS = 50
 
 # cycles from a cutting pair to its withheld a priori pair
 CUT_WITHHELD_WAIT = 160
@@ -625,13 +670,14 @@ def case_cut_waits(case):
     case.write(first + 200, ADDR_METRIC_SHIFT, 0x0005)
     case.commit(first + 202)
 
-    # A commit 20 pairs into sector 2 waits for copy 0 until sector 1 has left
-    # the output stage, and the pair that cuts sector 2 after 50 pairs waits
-    # for that rebuild.
+    # A commit 4 pairs into sector 2 waits for copy 0 until sector 1 has left
+    # the output stage, and the pair that cuts sector 2 after 150 pairs waits
+    # for that rebuild. Both writes go out while the pairs flow, since sector
+    # 1's last outputs are still on their way, and land before the cut.
     first = case.pairs
-    case.add(300, sigma=10.0, cut=50)
-    case.write(first + 18, ADDR_METRIC_SHIFT, 0x0002)
-    case.commit(first + 20)
+    case.add(300, sigma=10.0, cut=150)
+    case.write(first + 2, ADDR_METRIC_SHIFT, 0x0002)
+    case.commit(first + 4)
     case.add(300, sigma=10.0, start=Start(START_CUT, CUT_REBUILD_PADS))
 
     # Sector 4 runs without a priori input and is cut after 150 pairs by
@@ -669,10 +715,129 @@ def case_cut_apriori(case):
 
     # Sectors 5 and 6 are cut in the same way by sectors with a priori
     # input, whose pairs the decoder sends once it has the whole cut sector.
-    apriori_sector(300, 100)
+    apriori_sector(300, 160)
     for ahead, pairs in ((1, 200), (2, None)):
         apriori_sector(300 if pairs else 200, pairs,
                        Start(START_WITHHELD, CUT_WITHHELD_WAIT, wait=CUT_WITHHELD_WAIT, ahead=ahead))
+
+
+# Sectors that stall once started while the last outputs of the sector before
+# are still on their way. The bench transfers a scheduled pair in its cycle,
+# and the pairs after it follow one a cycle while the detector takes them. A
+# pair transferred in cycle c is taken in cycle c + 1, so the pad steps before
+# a first pair equal the idle cycles between its transfer and that of the last
+# pair before it. A stall that lasts until the decoder has received the
+# sector before's last output pair runs hold steps until that sector's last
+# step reaches the output FIFO, so it fills the room that the model allows.
+
+STALL_END_FIRST = 105
+STALL_END_PAIRS = 100
+STALL_END_NEXT = 220
+
+
+def stall_end(case, ahead):
+    # CTRL.apr_en = 1 before any pair
+    case.write(0, ADDR_CTRL, 0x0001)
+
+    # Sector A: pairs 0 to 99 in cycles 105 to 204, each with its a priori
+    # pair. Its last pair is transferred in cycle 204, and sector B's first
+    # in cycle 220, 15 idle cycles later, so 15 pad steps run between them.
+    a_last = STALL_END_FIRST + STALL_END_PAIRS - 1
+    sector = case.add(STALL_END_PAIRS, sigma=10.0, pads_after=STALL_END_NEXT - a_last - 1)
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    case.offer(0, cycle=STALL_END_FIRST)
+    case.offer(0, OFFER_APRIORI, cycle=STALL_END_FIRST)
+
+    # The decoder sends B's first a priori pairs in the cycles after A's last
+    # (205, and 206 for a second), then nothing until it has received A's
+    # last output pair. B's pairs 0 to 2 come in cycles 220 to 222, so B's
+    # pair 1, or 2 with two pairs ahead, waits and fills the room with hold
+    # steps. A's last step is taken in cycle 205, and 15 pad steps and B's
+    # first step follow, which leaves 136 - 16 = 120 hold steps before B's
+    # pair 1, or 119 before pair 2 after B's second step.
+    first = case.pairs
+    sector = case.add(100, sigma=10.0)
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    sector.holds = {ahead: "fill"}
+    for k in range(ahead):
+        case.offer(first + k, OFFER_APRIORI, cycle=a_last + 1 + k)
+    case.offer(first, cycle=STALL_END_NEXT)
+    case.offer(first + ahead, OFFER_APRIORI, outputs=first)
+
+
+def case_stall_ahead(case):
+    stall_end(case, 1)
+
+
+def case_stall_ahead_two(case):
+    stall_end(case, 2)
+
+
+def case_stall_cut(case):
+    # Sector A runs without a priori input. Its pairs 0 to 40 come in cycles
+    # 33 to 73, and CTRL.apr_en = 1 is written while the equalizer pauses, so
+    # that the decoder sends sector B's a priori pairs 0 and 1 in cycles 135
+    # and 136. A is the first sector since reset and has no sector before, so
+    # its pause runs no hold steps.
+    case.add(200, sigma=10.0, cut=120)
+    case.offer(0, cycle=33)
+    case.write(41, ADDR_CTRL, 0x0001)
+
+    # A's pairs 41 to 119 come in cycles 175 to 253, and B's first pair cuts
+    # A in cycle 254, with B's pairs 1 to 3 behind it. B's first two steps
+    # take the kept a priori pairs right after A's last step, and its pair 2
+    # waits for the decoder, which sends the rest of B's a priori pairs once
+    # it has received A's last output pair, so pair 2 fills the room. A's
+    # last step is taken in cycle 254 and B's first two in cycles 255 and
+    # 256, which leaves 136 - 2 = 134 hold steps.
+    case.offer(41, cycle=175)
+    first = case.pairs
+    sector = case.add(100, sigma=10.0)
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    sector.holds = {2: "fill"}
+    case.offer(first, cycle=254)
+    case.offer(first, OFFER_APRIORI, cycle=135)
+    case.offer(first + 1, OFFER_APRIORI, cycle=136)
+    case.offer(first + 2, OFFER_APRIORI, outputs=first)
+
+
+def case_stall_gap(case):
+    # Sector A: 184 pairs in cycles 36 to 219, no a priori input
+    case.add(184, sigma=10.0, pads_after=293 - 219 - 1)
+    case.offer(0, cycle=36)
+
+    # Sector B's first pair comes in cycle 293, 73 idle cycles after A's
+    # last, during A's pad run, and its pairs 1 to 14 follow. The equalizer
+    # pauses for 400 cycles, far longer than the room, and B goes on from
+    # cycle 708. A's last step is taken in cycle 220, and 73 pad steps and
+    # B's first 15 steps follow, which leaves 136 - 88 = 48 hold steps.
+    first = case.pairs
+    sector = case.add(100, sigma=10.0)
+    sector.holds = {15: "fill"}
+    case.offer(first, cycle=293)
+    case.offer(first + 15, cycle=708)
+
+
+def case_apriori_clear(case):
+    # CTRL.apr_en = 1 before any pair
+    case.write(0, ADDR_CTRL, 0x0001)
+
+    # Sector A uses the a priori input and ends in a full pad run. The
+    # decoder then sends two junk a priori pairs ahead, before CTRL.apr_en = 0
+    # lands for sector B, so they belong to no sector.
+    sector = case.add(80, sigma=10.0, pads_after="full")
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    case.write(case.pairs, ADDR_CTRL, 0x0000)
+    sector = case.add(80, sigma=10.0, pads_after="full")
+
+    # CTRL.apr_en = 1 for sector C, whose a priori pairs the decoder sends
+    # from C's first
+    first = case.pairs
+    case.write(first, ADDR_CTRL, 0x0001)
+    sector = case.add(80, sigma=10.0)
+    sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+    for _ in range(2):
+        case.offer(first, OFFER_JUNK)
 
 
 # CTRL values written at the sector starts of the case below: in the base the
@@ -793,6 +958,12 @@ CASES = {
     "cut_waits": case_cut_waits,
     "cut_apriori": case_cut_apriori,
     "start_edges": case_start_edges,
+    "stall_ahead": case_stall_ahead,
+    "stall_ahead_two": case_stall_ahead_two,
+    "stall_cut": case_stall_cut,
+    "stall_gap": case_stall_gap,
+    "apriori_clear": case_apriori_clear,
+    "exact": case_exact,
 }
 
 
@@ -935,7 +1106,8 @@ ALL_CASES = {**CASES, **ECO_CASES}
 # Each case's seed follows its place in this list, which only grows at the end
 SEED_ORDER = ("workload", "backpressure", "apriori", "cwlen", "r3", "config", "resets", "drain", "tables", "repeat",
               "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs",
-              "pad_starts", "cut_waits", "cut_apriori", "start_edges")
+              "pad_starts", "cut_waits", "cut_apriori", "start_edges", "stall_ahead", "stall_ahead_two",
+              "stall_cut", "stall_gap", "apriori_clear", "exact")
 
 
 # files
@@ -989,6 +1161,29 @@ def write_case(case, result, directory, revision="base"):
                 value |= start.ahead << 48 | start.low << 52
                 handle.write(f"{value:016x}\n")
 
+    # One line for each timed offer and each sample pair with steps before
+    # it: [19:0] the pair, [21:20] what, [33:22] cycle, [45:34] output pairs
+    # received, [57:46] pad steps before a first pair or hold steps before
+    # another pair.
+    if case.schedule:
+        firsts = case.first_pairs()
+        lines = {(offer.pair, offer.what): [offer.cycle, offer.outputs, 0] for offer in case.schedule
+                 if offer.what != OFFER_JUNK}
+        for number, sector in enumerate(case.sectors):
+            if number > 0 and case.sectors[number - 1].pads_after not in (0, "full"):
+                lines.setdefault((firsts[number], OFFER_SAMPLE), [0, 0, 0])[2] = case.sectors[number - 1].pads_after
+            for j, holds in result.sectors[number].holds.items():
+                lines.setdefault((firsts[number] + j, OFFER_SAMPLE), [0, 0, 0])[2] = holds
+        entries = [(pair, what, *fields) for (pair, what), fields in lines.items()]
+        entries += [(offer.pair, offer.what, offer.cycle, offer.outputs, 0) for offer in case.schedule
+                    if offer.what == OFFER_JUNK]
+        with open(stem + ".sched.hex", "w") as handle:
+            handle.write(header)
+            for pair, what, cycle, outputs, steps in sorted(entries, key=lambda e: (e[0], -e[1])):
+                assert cycle < 4096 and outputs < 4096 and steps < 4096
+                value = pair | what << 20 | cycle << 22 | outputs << 34 | steps << 46
+                handle.write(f"{value:016x}\n")
+
 
 # The stimulus of a case does not depend on the revision, so the ECO vectors
 # of a base case play the same pairs and writes.
@@ -1008,6 +1203,9 @@ def build(name, window_bits, revision="base"):
         cut = case.sectors[number - 1].cut
         assert cut == (start.kind != START_GAP), f"{name}: start of sector {number} does not match its kind"
         assert 0 <= start.pads < 4096 and 0 <= start.wait < 4096 and 0 <= start.low < 256 and 0 <= start.ahead <= 2
+    for offer in case.schedule:
+        assert offer.pair < case.pairs and offer.what in (OFFER_SAMPLE, OFFER_APRIORI, OFFER_JUNK), \
+            f"{name}: schedule line for pair {offer.pair} outside the case"
     for number, sector in enumerate(case.sectors):
         assert sector.pairs >= (1 if sector.cut else model.SECTOR_MIN_PAIRS)
         assert not sector.cut or (number + 1 < len(case.sectors) and case.sectors[number + 1].first_flag), \
@@ -1182,7 +1380,8 @@ def main():
             config = report.config
             print(f"  sector {number}: steps {report.first_step}..{report.last_step}, taps {config.table.taps}, "
                   f"pred {config.table.pred}, s {config.table.shift}, L {config.cw_len}, apr_en {int(config.apr_en)}, "
-                  f"copy {config.copy}, {report.bit_errors} bit errors")
+                  f"copy {config.copy}, {report.bit_errors} bit errors"
+                  + "".join(f", {holds} hold steps before pair {j}" for j, holds in sorted(report.holds.items())))
         if name == "r3":
             assert result.max_sum_spread == 500, "r3 case no longer reaches the bound"
         if name == "ends":

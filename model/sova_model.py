@@ -152,26 +152,40 @@ class TableConfig:
             -p2 * t3,
         )
 
-    def table(self):
+    # noiseless whitened samples G({0, i}) of the 32 patterns with a(k-5) = 0
+    def targets(self):
         taps_h = self.whitened_target()
-        entries = []
+        values = []
         for i in range(32):
             g = -taps_h[5]
             for j in range(5):
                 g += taps_h[j] * (2 * ((i >> j) & 1) - 1)
             if abs(g) > 18432:
                 raise ModelError(f"noiseless sample {g} out of range")
+            values.append(g)
+        return values
+
+    def table(self):
+        entries = []
+        for g in self.targets():
             entry = g >> self.shift
             if not -2048 <= entry < 2048:
                 raise ModelError(f"table entry {entry} exceeds 12 bits")
             entries.append(entry)
         return entries
 
+    # entries whose shift drops a set bit
+    def inexact(self):
+        return [g % (1 << self.shift) != 0 for g in self.targets()]
+
     # Mirrored patterns share one entry, as in "Area Efficient and Low Power
-    # Folding Viterbi Detector for EPRML Read Channels", section IV.
+    # Folding Viterbi Detector for EPRML Read Channels", section IV. G(q) of a
+    # pattern with a(k-5) = 1 is -G({0, ~q}), so its reference is -T(~q) less
+    # one where the entry is inexact.
     def references(self):
         entries = self.table()
-        return [entries[q] if q < 32 else -entries[~q & 31] for q in range(64)]
+        flags = self.inexact()
+        return [entries[q] if q < 32 else -entries[~q & 31] - int(flags[~q & 31]) for q in range(64)]
 
     # references of a sector's first step, from the target without the predictor
     def raw_references(self):
@@ -194,6 +208,7 @@ class Sector:
     pads_after: object = 0
     first_flag: bool = True
     cut: bool = False
+    holds: dict = field(default_factory=dict)
 
     @property
     def pairs(self):
@@ -218,6 +233,7 @@ class SectorReport:
     bit_errors: int = -1
     final_metrics: list = None
     final_best: int = -1
+    holds: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -462,6 +478,21 @@ class Detector:
         self.flags.append((not pad, restart, last, first, stored, copy, scale))
         self.best_after.append(self.best)
 
+    # Hold steps run only while the last real step of the sector before is on
+    # its way to the output FIFO, which it reaches pad_latency steps later.
+    def hold_room(self, previous_end):
+        if previous_end is None:
+            return 0
+        return max(0, self.pad_latency - (len(self.records) - 1 - previous_end))
+
+    # A hold step leaves the trellis as it is. Its word has first set and
+    # valid clear, and the passes step over it.
+    def take_hold(self, copy, scale=False):
+        self.records.append(list(self.records[-1]) if self.records else [0] * NUM_STATES)
+        self.flags.append((False, False, False, True, 0, copy, scale))
+        self.best_after.append(self.best)
+        self.hold_steps.add(len(self.records) - 1)
+
     def word_value(self, step):
         records = self.records[step]
         valid, restart, last, first, stored, copy, scale = self.flags[step]
@@ -487,6 +518,8 @@ class Detector:
         trackers = []
 
         for m in range(top, bottom - 1, -1):
+            if m in self.hold_steps:
+                continue
             records = self.records[m]
             restart = self.flags[m][1]
             record = records[state]
@@ -537,12 +570,14 @@ class Detector:
         self.best_after = []
         self.entries = {}
         self.decoded = {}
+        self.hold_steps = set()
         self.writes = sorted(writes, key=lambda w: w.pairs_taken)
         self.write_index = 0
         pairs_taken = 0
         copy = 0
         pad_bm = [0] * 128
         rebuild = False
+        previous_end = None
 
         for number, sector in enumerate(sectors):
             # A sector cut short by the next one's smp_first may be as short as one pair.
@@ -575,6 +610,17 @@ class Detector:
             for j in range(sector.pairs):
                 if j > 0:
                     rebuild |= self.apply_writes(pairs_taken)
+                    # A stall that lasts until the sector before has left fills the room.
+                    holds = sector.holds.get(j, 0)
+                    room = self.hold_room(previous_end)
+                    if holds == "fill":
+                        holds = room
+                    if holds > room:
+                        raise ModelError(f"sector {number}: {holds} hold steps before pair {j}, room for {room}")
+                    if holds:
+                        report.holds[j] = holds
+                    for _ in range(holds):
+                        self.take_hold(copy, scale)
                 last = j == sector.pairs - 1 and not sector.cut
                 cw_end = (j + 1) % half_length == 0 or last
                 boundary = self.eco and j > 0 and (cw_end or previous_cw_end)
@@ -585,6 +631,7 @@ class Detector:
                 self.cw_count += int(cw_end)
             self.sec_count += int(not sector.cut)
             report.last_step = len(self.records) - 1
+            previous_end = report.last_step
             report.final_metrics = [self.pm[s] if self.alive[s] else None for s in range(NUM_STATES)]
             report.final_best = self.best
             report.cw_count = self.cw_count
@@ -637,11 +684,11 @@ class Detector:
             apriori = sector.apriori if report.config.apr_en and sector.apriori is not None \
                 else [0] * len(sector.samples)
             bits = []
-            for step in range(report.first_step, report.last_step + 1):
+            real_steps = [n for n in range(report.first_step, report.last_step + 1) if n not in self.hold_steps]
+            for j, step in enumerate(real_steps):
                 if step not in self.decoded:
                     raise ModelError(f"step {step} was never decoded")
                 bit_low, bit_high, code_low, code_high = self.decoded[step]
-                j = step - report.first_step
                 ext = []
                 for bit, code, la in ((bit_low, code_low, apriori[2 * j]), (bit_high, code_high, apriori[2 * j + 1])):
                     ext.append(extrinsic(bit, code, la, report.config.llr_scale))
@@ -721,6 +768,27 @@ def read_case(stem):
             if number == 0 or sectors[number - 1].pads_after == "full":
                 raise ModelError(f"pad steps stated before pair {pair}, which starts no sector after a counted wait")
             sectors[number - 1].pads_after = (value >> 20) & 0xFFF
+
+    # pad and hold steps that a case's schedule gives before its sample pairs
+    if os.path.exists(stem + ".sched.hex"):
+        starts = []
+        total = 0
+        for sector in sectors:
+            starts.append(total)
+            total += sector.pairs
+        for value in read_hex(stem + ".sched.hex"):
+            pair = value & 0xFFFFF
+            steps = (value >> 46) & 0xFFF
+            if (value >> 20) & 3 or not steps:
+                continue
+            number = max(n for n, first in enumerate(starts) if first <= pair)
+            if pair > starts[number]:
+                sectors[number].holds[pair - starts[number]] = steps
+            elif number == 0 or sectors[number - 1].pads_after == "full":
+                raise ModelError(f"pad steps scheduled before pair {pair}, which starts the case or follows a full "
+                                 f"pad run")
+            else:
+                sectors[number - 1].pads_after = steps
     writes = []
     for value in read_hex(stem + ".cfg.hex"):
         writes.append(Write(value >> 22, (value >> 16) & 0x3F, value & 0xFFFF))

@@ -11,13 +11,13 @@ set -o pipefail
 build=${1:?usage: def_digests.sh BUILD_DIR [RECORD [REVISIONS]]}
 record=${2:-}
 only=${3:-}
-declare -A defs=([base]=flow/final.def [fix]=fix/flow/final.def [eco]=eco/flow/final.def [fast]=fast/flow/final.def
-    [compact]=compact/flow/final.def [fast-cut]=fast/cut/flow/final.def [compact-cut]=compact/cut/flow/final.def
-    [lp]=lp/flow/final.def [spare]=spare/flow/final.def)
+declare -A defs=([fix]=fix/flow/final.def [eco]=eco/flow/final.def [fast]=fast/flow/final.def
+    [compact]=compact/flow/final.def [lp]=lp/flow/final.def [spare]=spare/flow/final.def)
+revisions="fix eco fast compact lp spare"
 fail() { echo "def_digests: FAIL $*"; exit 1; }
 current=$(mktemp)
 trap 'rm -f "$current"' EXIT
-for revision in base fix eco fast compact fast-cut compact-cut lp spare; do
+for revision in $revisions; do
     def=$build/${defs[$revision]}
     if [ ! -s "$def" ]; then
         [ -z "$record" ] && fail "no $def"
@@ -35,7 +35,7 @@ fi
 [ -s "$record" ] || fail "no record $record"
 failed=0
 if [ -n "$only" ]; then
-    for revision in base fix eco fast compact fast-cut compact-cut lp spare; do
+    for revision in $revisions; do
         case ",$only," in *",$revision,"*) continue ;; esac
         awk -v r="$revision" '$1 == r { print "def_digests: " $1 " not compared, now " $3 }' "$current"
     done

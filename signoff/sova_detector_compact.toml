@@ -4,38 +4,9 @@ design = "compact/design.json"
 patience = 2
 
 [files]
-synth = "build/compact/cut/synth/sova_detector.v"
-def = "build/compact/cut/flow/final.def"
-gds = "build/compact/cut/flow/final.gds"
-
-# Cut fix as a functional ECO on the compact's routed database
-# The database built from RTL stays as released, and the fix adds cells
-# without changing its pins, outline or clock tree.
-[frozen]
-start = "build/compact/flow/final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-# The cut fix's flop notes the a priori drop beside the input stage's sector
-# flag, on its leaf.
-except = ["u_input.cut_dropped_q*"]
-reason = "new register of the cut fix, clocked from the leaf of the register beside it"
-
-[[goal]]
-figure = "eco_cells_changed"
-value = "cells_added + cells_moved"
-max = 400
-
-# Recorded beside it, with no bound
-[[goal]]
-figure = "eco_cells_removed"
-value = "cells_removed"
-
-[[goal]]
-figure = "eco_cells_resized"
-value = "cells_resized"
-
-[[goal]]
-figure = "eco_nets_rerouted"
-value = "nets_rerouted"
+synth = "build/compact/flow/synth/sova_detector.v"
+def = "build/compact/flow/final.def"
+gds = "build/compact/flow/final.gds"
 
 # Modes
 [[mode]]

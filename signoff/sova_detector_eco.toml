@@ -1,58 +1,14 @@
-# Sign-off configuration of the sova_detector ECO revision
+# Sign-off configuration of the ECO revision of sova_detector: the fixed
+# base's function with the two late changes, laid out from RTL on the base's
+# outline, pins and floorplan
 include = "signoff/sova_detector.limits.toml"
 design = "eco/design.json"
 patience = 2
 
 [files]
-synth = "build/eco/synth/sova_detector.v"
+synth = "build/eco/flow/synth/sova_detector.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
-
-# ECO on the routed base
-# The ECO may add and move cells, but keeps the pins, the outline and the
-# clock tree of the base database.
-[frozen]
-start = "build/flow/final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-# The ECO's new flops join existing leaves of the tree, each beside the
-# register it copies: the boundary class bit, CTRL[1], the scaling bit on its
-# way from the input stage to the output FIFO, the FIFO's new bits and the
-# error monitor's first-step flags.
-except = [
-    "u_front.u_metrics.bm_boundary_q*",
-    "u_regs.llr_scale_q*",
-    "u_input.stp_scale_q*",
-    "u_front.u_metrics.scale_q*",
-    "u_front.u_metrics.bm_scale_q*",
-    "u_front.u_acs.acs_scale_q*",
-    "u_front.u_acs.dw_scale_q*",
-    "u_back.g_engine*.u_engine.held_q*137*",
-    "u_back.u_reorder.scale_q*",
-    "u_back.u_output.extra_q*",
-    "u_back.u_monitor.capture_first_q*",
-    "u_back.u_monitor.error_first_q*",
-    "u_back.u_monitor.square_first_q*",
-    "u_input.cut_dropped_q*",
-]
-reason = "new registers of the two late changes, the error-energy fix and the cut fix, each clocked from the leaf of the register beside it"
-
-[[goal]]
-figure = "eco_cells_changed"
-value = "cells_added + cells_moved"
-max = 400
-
-# Recorded beside it, with no bound
-[[goal]]
-figure = "eco_cells_removed"
-value = "cells_removed"
-
-[[goal]]
-figure = "eco_cells_resized"
-value = "cells_resized"
-
-[[goal]]
-figure = "eco_nets_rerouted"
-value = "nets_rerouted"
 
 # Modes
 [[mode]]

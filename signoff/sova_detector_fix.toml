@@ -1,48 +1,14 @@
-# Sign-off configuration of the sova_detector error-energy fix
+# Sign-off configuration of the fixed base of sova_detector: the error-energy
+# fix, the cut fix and the stream repairs, laid out from RTL on the base's
+# outline, pins and floorplan
 include = "signoff/sova_detector.limits.toml"
 design = "eco/fix_design.json"
 patience = 2
 
 [files]
-synth = "build/fix/synth/sova_detector.v"
+synth = "build/fix/flow/synth/sova_detector.v"
 def = "build/fix/flow/final.def"
 gds = "build/fix/flow/final.gds"
-
-# ECO on the routed base
-# The fix adds cells, but keeps the pins, the outline and the clock tree of
-# the base database.
-[frozen]
-start = "build/flow/final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-# The fix's three flops carry a sector's first-step flag beside the valid
-# flag of each stage of the error monitor, each on that flag's clock leaf.
-# The cut fix's flop notes the a priori drop beside the input stage's sector
-# flag, on its leaf.
-except = [
-    "u_back.u_monitor.capture_first_q*",
-    "u_back.u_monitor.error_first_q*",
-    "u_back.u_monitor.square_first_q*",
-    "u_input.cut_dropped_q*",
-]
-reason = "new registers of the error-energy fix and the cut fix, each clocked from the leaf of the register beside it"
-
-[[goal]]
-figure = "eco_cells_changed"
-value = "cells_added + cells_moved"
-max = 400
-
-# Recorded beside it, with no bound
-[[goal]]
-figure = "eco_cells_removed"
-value = "cells_removed"
-
-[[goal]]
-figure = "eco_cells_resized"
-value = "cells_resized"
-
-[[goal]]
-figure = "eco_nets_rerouted"
-value = "nets_rerouted"
 
 # Modes
 [[mode]]

@@ -45,6 +45,10 @@ module sova_detector_tb;
   localparam int START_CUT = 2;
   localparam int START_WITHHELD = 3;
 
+  localparam int OFFER_SAMPLE = 0;
+  localparam int OFFER_APRIORI = 1;
+  localparam int OFFER_JUNK = 2;
+
   // DUT ports
   logic        clk_det;
   logic        rst_det_n;
@@ -146,6 +150,7 @@ module sova_detector_tb;
   bit pair_pad [MAX_PAIRS];
   bit pair_need_apr [MAX_PAIRS];
   int pair_sector [MAX_PAIRS];
+  int pair_sector_start [MAX_PAIRS];
   int apr_list [MAX_PAIRS];
   int apr_count;
   int sector_count;
@@ -170,6 +175,18 @@ module sova_detector_tb;
   int pair_start [MAX_PAIRS];
   int pair_cut_before [MAX_PAIRS];
   int apr_extra_count;
+
+  // Scheduled offers
+  logic [63:0] sched_words [MAX_STARTS];
+  int sched_count;
+  int sched_pair [MAX_STARTS];
+  int sched_what [MAX_STARTS];
+  int sched_cycle [MAX_STARTS];
+  int sched_outputs [MAX_STARTS];
+  int sched_steps [MAX_STARTS];
+  int smp_sched [MAX_PAIRS];
+  int apr_sched [MAX_PAIRS];
+  int junk_lines [$];
 
   // Stream stimulus settings
   int ext_low_per_mille;
@@ -229,6 +246,12 @@ module sova_detector_tb;
   bit apr_offering_extra;
   int apr_extras_taken;
   int starts_counted;
+  int out_received;
+  int junk_next;
+  int holds_counted;
+  int stall_cycle_of [int];
+  int latency_checked_case;
+  int latency_stalled_case;
 
   // Register port state
   int next_write;
@@ -311,6 +334,19 @@ module sova_detector_tb;
     if (error_count >= 10)
       fail($sformatf("%0d errors, first: %s", error_count, first_error));
   endtask
+
+  // A sector that stalls while the last output pair of the sector before has not been received runs hold
+  // steps, as many as the stall's timing gives, so random gaps and holds for writes stay out of that span
+  function automatic bit in_hold_window(int pair);
+    int prior;
+    prior = pair_sector_start[pair] - 1;
+    return prior >= 0 && !pair_pad[prior] && out_taken <= prior;
+  endfunction
+
+  // A write due inside a hold window goes out while the pairs flow, and lands before the next sector starts
+  function automatic bit write_flows(int pair);
+    return !pair_first[pair] && in_hold_window(pair);
+  endfunction
 
   // A repeat pass needs the decoder's a priori LLRs, which it computes from the whole previous pass
   function automatic bit apr_held(int pair);
@@ -467,6 +503,20 @@ module sova_detector_tb;
         start_count++;
     end
 
+    // Read the schedule of offers, where the case has one
+    sched_count = 0;
+    path = {cases_dir, "/", case_name, ".sched.hex"};
+    file = $fopen(path, "r");
+    if (file != 0) begin
+      $fclose(file);
+      for (int i = 0; i < MAX_STARTS; i++)
+        sched_words[i] = {64{1'b1}};
+      $display("loading %s", path);
+      $readmemh(path, sched_words);
+      while (sched_count < MAX_STARTS && sched_words[sched_count][63:58] === 6'h00)
+        sched_count++;
+    end
+
     in_count = 0;
     while (in_count < MAX_PAIRS && in_words[in_count][31] === 1'b0)
       in_count++;
@@ -479,7 +529,7 @@ module sova_detector_tb;
 
     if (in_count == 0)
       fail($sformatf("no sample pairs in %s/%s.in.hex", cases_dir, case_name));
-    if (in_count == MAX_PAIRS || cfg_count == MAX_WRITES || start_count == MAX_STARTS)
+    if (in_count == MAX_PAIRS || cfg_count == MAX_WRITES || start_count == MAX_STARTS || sched_count == MAX_STARTS)
       fail("case longer than the testbench arrays");
     if (out_count != in_count)
       fail($sformatf("case has %0d sample pairs but %0d output pairs", in_count, out_count));
@@ -500,6 +550,7 @@ module sova_detector_tb;
     logic [15:0] cw_len;
     int write_index;
     int sector_step;
+    int sector_start_pair;
     int steps_per_codeword;
     bit sector_apr;
     bit commit_pending;
@@ -570,8 +621,10 @@ module sova_detector_tb;
           commit_pending = 1'b0;
         end
         sector_count++;
+        sector_start_pair = i;
       end
       pair_sector[i] = sector_count - 1;
+      pair_sector_start[i] = sector_start_pair;
       pair_need_apr[i] = sector_apr;
 
       // Check that the case gives a full pad run wherever the decoder holds its a priori pairs
@@ -607,6 +660,7 @@ module sova_detector_tb;
     if (sector_word_count == 0)
       err_checkable = 1'b0;
     plan_starts();
+    plan_schedule();
 
     expected_status = {11'h0, 1'b0, 1'b0, table_copy, commit_pending, 1'b0};
     progress_stride = (sector_count + 15) / 16;
@@ -649,6 +703,93 @@ module sova_detector_tb;
     if (start_count > 0)
       $display("case %s: %0d sector starts after counted pad steps", case_name, start_count);
   endtask
+
+  // Index the scheduled offers by pair
+  task automatic plan_schedule();
+    junk_lines.delete();
+    for (int i = 0; i < in_count; i++) begin
+      smp_sched[i] = -1;
+      apr_sched[i] = -1;
+    end
+    for (int k = 0; k < sched_count; k++) begin
+      int pair;
+      pair = int'(sched_words[k][19:0]);
+      sched_pair[k] = pair;
+      sched_what[k] = int'(sched_words[k][21:20]);
+      sched_cycle[k] = int'(sched_words[k][33:22]);
+      sched_outputs[k] = int'(sched_words[k][45:34]);
+      sched_steps[k] = int'(sched_words[k][57:46]);
+      if (pair >= in_count || !(sched_what[k] inside {OFFER_SAMPLE, OFFER_APRIORI, OFFER_JUNK}) ||
+          (sched_what[k] != OFFER_SAMPLE && (!pair_need_apr[pair] || sched_steps[k] > 0)))
+        fail($sformatf("schedule line %0d for pair %0d does not fit the case", k, pair));
+      case (sched_what[k])
+        OFFER_SAMPLE: smp_sched[pair] = k;
+        OFFER_APRIORI: apr_sched[pair] = k;
+        default: junk_lines.push_back(k);
+      endcase
+    end
+    apr_extra_count += junk_lines.size();
+    if (sched_count > 0)
+      $display("case %s: %0d scheduled offers, cycles counted from the release of rst_det_n", case_name, sched_count);
+  endtask
+
+  // A scheduled offer goes in its cycle, once the stated number of output pairs has been received
+  function automatic bit sched_open(int line);
+    if (line < 0)
+      return 1'b1;
+    if (sched_cycle[line] > 0 && det_edges_since_release + 1 < sched_cycle[line])
+      return 1'b0;
+    return out_received >= sched_outputs[line];
+  endfunction
+
+  // Report a scheduled offer transferred in another cycle than stated
+  task automatic check_sched_cycle(input int line, input string what);
+    if (sched_cycle[line] > 0 && det_edges_since_release + 1 != sched_cycle[line])
+      report_error($sformatf("%s transferred in cycle %0d, the schedule states cycle %0d", what,
+                             det_edges_since_release + 1, sched_cycle[line]));
+    else if (sched_cycle[line] > 0 || sched_outputs[line] > 0)
+      $display("[%0.1f ns] cycle %0d: %s transferred in cycle %0d after the release, %0d output pairs received",
+               $realtime, cycle + 1, what, det_edges_since_release + 1, out_received);
+  endtask
+
+  // Send a junk a priori pair that the schedule puts before the next a priori pair
+  function automatic bit junk_due();
+    int line;
+    if (junk_next >= junk_lines.size() || apr_ptr >= apr_count)
+      return 1'b0;
+    line = junk_lines[junk_next];
+    return apr_list[apr_ptr] == sched_pair[line] && sched_open(line);
+  endfunction
+
+  // Compare the idle output cycles before a pair with the hold steps that the schedule states
+  // A hold step, like a pad step, leaves one output cycle empty once the pipeline moves on without a stall.
+  task automatic check_hold_count(input int idle);
+    int line;
+    line = smp_sched[out_taken];
+    if (line < 0 || pair_first[out_taken] || sched_steps[line] == 0)
+      return;
+    holds_counted++;
+    if (idle != sched_steps[line])
+      report_error($sformatf("sector %0d: %0d hold steps counted before output pair %0d, the schedule states %0d",
+                             pair_sector[out_taken], idle, out_taken, sched_steps[line]));
+    else
+      $display("[%0.1f ns] cycle %0d: %0d hold steps counted before output pair %0d of sector %0d", $realtime,
+               cycle + 1, idle, out_taken, pair_sector[out_taken]);
+  endtask
+
+  // Note a stall of the input streams for the latency check
+  // In a scheduled case a stall holds only the pairs of the running sector, because the sector before moves on by
+  // pad or hold steps, so its pairs stay checked.
+  task automatic note_stall();
+    if (sched_count == 0)
+      last_disturb_cycle = cycle + 1;
+    else if (smp_next > 0 && !pair_last[smp_next - 1])
+      stall_cycle_of[pair_sector[smp_next - 1]] = cycle + 1;
+  endtask
+
+  function automatic bit stalled_after(int pair);
+    return stall_cycle_of.exists(pair_sector[pair]) && stall_cycle_of[pair_sector[pair]] >= accept_cycle[pair];
+  endfunction
 
   // Keep the streams free of gaps and back-pressure around a counted start, from a few pairs before it until
   // its first output pair is taken, so that the idle output cycles between the sectors equal the pad steps
@@ -1116,6 +1257,12 @@ module sova_detector_tb;
     apr_offering_extra = 1'b0;
     apr_extras_taken = 0;
     starts_counted = 0;
+    out_received = 0;
+    junk_next = 0;
+    holds_counted = 0;
+    stall_cycle_of.delete();
+    latency_checked_case = 0;
+    latency_stalled_case = 0;
     head_seen = 1'b0;
     ext_valid_last = 1'b0;
     ext_taken_last = 1'b0;
@@ -1139,15 +1286,15 @@ module sova_detector_tb;
   // The tables run does not hold it, because a held input stalls the pipeline and hides a rebuild that
   // waits for a copy to be freed by a stall.
   function automatic bit sample_may_start();
-    if (smp_next >= in_count || (write_due && hold_for_writes) || pad_wait)
+    if (smp_next >= in_count || (write_due && hold_for_writes && !write_flows(smp_next)) || pad_wait)
       return 1'b0;
     if (smp_gap_left > 0) begin
       smp_gap_left--;
       return 1'b0;
     end
-    if (!ahead_sent(smp_next))
+    if (!ahead_sent(smp_next) || !sched_open(smp_sched[smp_next]))
       return 1'b0;
-    if (smp_next > 0 && !pair_first[smp_next] && smp_gap_per_mille > 0 && !quiet()) begin
+    if (smp_next > 0 && !pair_first[smp_next] && smp_gap_per_mille > 0 && !quiet() && !in_hold_window(smp_next)) begin
       rng_smp = next_random(rng_smp);
       if (rng_smp % 1000 < smp_gap_per_mille) begin
         rng_smp = next_random(rng_smp);
@@ -1167,6 +1314,8 @@ module sova_detector_tb;
       return 1'b0;
     if (withheld(pair) && !withheld_due(pair))
       return 1'b0;
+    if (!sched_open(apr_sched[pair]))
+      return 1'b0;
     // Send nothing past a cut sector's stream until the cycle after the cutting pair, because the detector
     // drops the pairs that it holds then
     if (pair_cut_before[pair] >= 0 &&
@@ -1178,7 +1327,7 @@ module sova_detector_tb;
       apr_gap_left--;
       return 1'b0;
     end
-    if (!pair_first[pair] && apr_gap_per_mille > 0 && !quiet()) begin
+    if (!pair_first[pair] && apr_gap_per_mille > 0 && !quiet() && !in_hold_window(pair)) begin
       rng_apr = next_random(rng_apr);
       if (rng_apr % 1000 < apr_gap_per_mille) begin
         rng_apr = next_random(rng_apr);
@@ -1214,9 +1363,16 @@ module sova_detector_tb;
   // Describe what the stimulus waits for in a stall report
   function automatic string stall_text();
     int pair;
+    if (smp_next < in_count && smp_sched[smp_next] >= 0 && out_received < sched_outputs[smp_sched[smp_next]])
+      return $sformatf(", sample pair %0d scheduled after output pair %0d", smp_next,
+                       sched_outputs[smp_sched[smp_next]] - 1);
     if (apr_ptr >= apr_count)
       return "";
     pair = apr_list[apr_ptr];
+    if (apr_sched[pair] >= 0 && out_received < sched_outputs[apr_sched[pair]])
+      return $sformatf(", a priori pair %0d of sector %0d scheduled after output pair %0d of sector %0d", pair,
+                       pair_sector[pair], sched_outputs[apr_sched[pair]] - 1,
+                       pair_sector[sched_outputs[apr_sched[pair]] - 1]);
     if (withheld(pair) && smp_next > pair)
       return $sformatf(", a priori pairs of sector %0d withheld for output pair %0d of the cut sector",
                        pair_sector[pair], pair - 1);
@@ -1296,6 +1452,7 @@ module sova_detector_tb;
       bit smp_take;
       bit apr_take;
       bit ext_take;
+      out_received = out_taken;
 
       // Check that an offered pair stays until taken
       if (ext_valid_last && !ext_taken_last && (ext_valid !== 1'b1 || word_now !== ext_word_last))
@@ -1316,21 +1473,31 @@ module sova_detector_tb;
       ext_take = (ext_valid === 1'b1) && ext_ready;
       // Latency counts edges from the one that takes a sample pair to the first one that offers its output
       // pair. It is checked only when ext_ready stayed high since the pipeline was last empty and nothing
-      // disturbed the stream between those two edges.
+      // disturbed the stream between those two edges. A scheduled case must check every pair but those whose
+      // own sector stalled after they were taken.
       if (ext_take) begin
         check_output(word_now);
-        if (out_taken < in_count && accept_clean[out_taken] && last_disturb_cycle < accept_cycle[out_taken]) begin
+        if (out_taken < in_count && accept_clean[out_taken] && last_disturb_cycle < accept_cycle[out_taken] &&
+            !stalled_after(out_taken)) begin
           int latency;
           latency = head_offer_cycle - accept_cycle[out_taken];
           latency_checked++;
+          latency_checked_case++;
           if (latency > latency_max)
             latency_max = latency;
           if (latency > LATENCY_LIMIT)
             report_error($sformatf("pair %0d: latency %0d cycles, accepted at cycle %0d, offered at cycle %0d",
                                    out_taken, latency, accept_cycle[out_taken], head_offer_cycle));
+        end else if (out_taken < in_count && stalled_after(out_taken)) begin
+          latency_stalled_case++;
+        end else if (out_taken < in_count && sched_count > 0) begin
+          report_error($sformatf("pair %0d (sector %0d): latency not checked, but its sector did not stall after it",
+                                 out_taken, pair_sector[out_taken]));
         end
         if (out_taken < in_count && pair_start[out_taken] >= 0)
           check_pad_count(cycle - last_output_cycle);
+        if (out_taken < in_count && sched_count > 0)
+          check_hold_count(cycle - last_output_cycle);
         if (first_output_cycle < 0)
           first_output_cycle = cycle + 1;
         last_output_cycle = cycle + 1;
@@ -1376,14 +1543,16 @@ module sova_detector_tb;
                                smp_next, pair_sector[smp_next]));
       // A gap before a cutting pair stalls the pipeline too, because no pad run covers it
       if (!smp_offering && smp_ready === 1'b1 && smp_next > 0 && smp_next < in_count && !pair_last[smp_next - 1])
-        last_disturb_cycle = cycle + 1;
+        note_stall();
       if (smp_offering && smp_ready !== 1'b1)
-        last_disturb_cycle = cycle + 1;
+        note_stall();
       smp_take = smp_offering && (smp_ready === 1'b1);
       if (smp_take) begin
         if (pair_first[smp_next] && writes_landed < cfg_count && cfg_pairs[writes_landed] <= smp_next)
           report_error($sformatf("sector %0d starts at pair %0d before the write due after %0d pairs has landed",
                                  pair_sector[smp_next], smp_next, cfg_pairs[writes_landed]));
+        if (smp_sched[smp_next] >= 0)
+          check_sched_cycle(smp_sched[smp_next], $sformatf("sample pair %0d", smp_next));
         accept_cycle[smp_next] = cycle + 1;
         accept_clean[smp_next] = !backpressure_since_empty;
         last_accept_cycle = cycle + 1;
@@ -1437,6 +1606,12 @@ module sova_detector_tb;
                                  pair_sector[apr_list[apr_ptr]], start_wait[pair_start[apr_list[apr_ptr]]],
                                  apr_list[apr_ptr] - 1, "of the cut sector has not been received"));
 
+        // Queue a junk a priori pair where the schedule puts one
+        if (!apr_offering && apr_extra_left == 0 && junk_due()) begin
+          apr_extra_left = 1;
+          junk_next++;
+        end
+
         // Run ahead of a cut with junk a priori pairs, or offer the next pair
         if (!apr_offering && apr_extra_left > 0) begin
           apr_offering = 1'b1;
@@ -1449,7 +1624,7 @@ module sova_detector_tb;
         end
         apr_valid = apr_offering;
         if (!apr_offering && apr_ready === 1'b1 && apr_ptr < apr_count)
-          last_disturb_cycle = cycle + 1;
+          note_stall();
         apr_take = apr_offering && (apr_ready === 1'b1);
         if (apr_take && apr_offering_extra) begin
           apr_extra_left--;
@@ -1458,6 +1633,8 @@ module sova_detector_tb;
           apr_offering = 1'b0;
           last_apr_cycle = cycle + 1;
         end else if (apr_take) begin
+          if (apr_sched[apr_list[apr_ptr]] >= 0)
+            check_sched_cycle(apr_sched[apr_list[apr_ptr]], $sformatf("a priori pair %0d", apr_list[apr_ptr]));
           if (apr_list[apr_ptr] + 1 < in_count && pair_start[apr_list[apr_ptr] + 1] >= 0)
             apr_extra_left = start_ahead[pair_start[apr_list[apr_ptr] + 1]];
           apr_ptr++;
@@ -1556,6 +1733,17 @@ module sova_detector_tb;
     if (apr_extras_taken != apr_extra_count || starts_counted != start_count)
       report_error($sformatf("%0d of %0d a priori pairs ahead of cuts taken, %0d of %0d counted starts checked",
                              apr_extras_taken, apr_extra_count, starts_counted, start_count));
+    if (sched_count > 0) begin
+      int holds_stated;
+      holds_stated = 0;
+      for (int k = 0; k < sched_count; k++)
+        if (sched_what[k] == OFFER_SAMPLE && sched_steps[k] > 0 && !pair_first[sched_pair[k]])
+          holds_stated++;
+      if (holds_counted != holds_stated)
+        report_error($sformatf("%0d of %0d scheduled hold counts checked", holds_counted, holds_stated));
+      $display("[%0.1f ns] latency checked on %0d output pairs, %0d held by a stall of their own sector", $realtime,
+               latency_checked_case, latency_stalled_case);
+    end
   endtask
 
   // Read the counters and the status once the case has drained
@@ -2104,7 +2292,7 @@ module sova_detector_tb;
         apr_gap_max = 6;
         decoder_holds_apr = 1'b1;
       end
-      "cwlen", "r3", "config", "drain", "commit", "ends", "start", "cuts": begin
+      "cwlen", "r3", "exact", "config", "drain", "commit", "ends", "start", "cuts": begin
         ext_low_per_mille = 60;
         smp_gap_per_mille = 5;
         smp_gap_max = 3;
@@ -2118,6 +2306,10 @@ module sova_detector_tb;
         apr_gap_per_mille = 5;
         apr_gap_max = 3;
       end
+      // The stall cases do not hold the input for a write, which would move their scheduled pairs. Each of
+      // their writes lands long before the sector that it is for.
+      "stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap": hold_for_writes = 1'b0;
+      "apriori_clear": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -13,7 +13,7 @@ BENCH_PERIOD_NS := 1.111
 BENCH_EXTRA_ARGS :=
 
 # One entry per run, with its plusargs
-# Sign-off takes twelve runs at most, so the last one plays three cases in turn.
+# Sign-off takes twelve runs at most, so some runs play several cases in turn.
 BENCH_RUNS := workload backpressure_1 backpressure_2 apriori cwlen r3 config resets drain_cuts_waits tables \
   repeat_pad_starts_cut_apriori commit_ends_start
 BENCH_ARGS_workload := +test=workload
@@ -21,12 +21,12 @@ BENCH_ARGS_backpressure_1 := +test=backpressure +seed=1
 BENCH_ARGS_backpressure_2 := +test=backpressure +seed=2
 BENCH_ARGS_apriori := +test=apriori +seed=3
 BENCH_ARGS_cwlen := +test=cwlen +seed=4
-BENCH_ARGS_r3 := +test=r3 +seed=5
+BENCH_ARGS_r3 := +test=r3,exact +seed=5
 BENCH_ARGS_config := +test=config +seed=6
 BENCH_ARGS_resets := +test=resets +seed=7 +cfg_period_ns=5.037
-BENCH_ARGS_drain_cuts_waits := +test=drain,cuts,cut_waits +seed=8
+BENCH_ARGS_drain_cuts_waits := +test=drain,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap +seed=8
 BENCH_ARGS_tables := +test=tables +seed=9
-BENCH_ARGS_repeat_pad_starts_cut_apriori := +test=repeat,pad_starts,cut_apriori +seed=10
+BENCH_ARGS_repeat_pad_starts_cut_apriori := +test=repeat,pad_starts,cut_apriori,apriori_clear +seed=10
 BENCH_ARGS_commit_ends_start := +test=commit,ends,start +seed=11
 
 bench_space := $(subst ,, )

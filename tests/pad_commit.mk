@@ -37,12 +37,12 @@ PAD_COMMIT_MISSES :=
 PAD_COMMIT_LIST_base := rtl/files.f
 PAD_COMMIT_LIST_fix := $(FIX_RTL_LIST)
 PAD_COMMIT_LIST_eco := $(ECO_RTL_LIST)
-PAD_COMMIT_LIST_compact := $(COMPACT_DIR)/cut/src/files.f
+PAD_COMMIT_LIST_compact := $(COMPACT_RTL_LIST)
 PAD_COMMIT_LIST_lp := $(LP_RTL_LIST)
 PAD_COMMIT_MODELS_base := sim
 PAD_COMMIT_MODELS_fix := $(FIX_SRC)/sim
 PAD_COMMIT_MODELS_eco := $(ECO_SRC)/sim
-PAD_COMMIT_MODELS_compact := $(COMPACT_DIR)/cut/src/sim
+PAD_COMMIT_MODELS_compact := $(COMPACT_SRC)/sim
 PAD_COMMIT_MODELS_lp := $(LP_SRC)/sim
 PAD_COMMIT_INPUTS_base := $(shell cat rtl/files.f) $(wildcard sim/*.sv)
 

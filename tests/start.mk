@@ -41,13 +41,13 @@ START_MISSES := base:cut_rebuild base:cut_apriori
 START_LIST_base := rtl/files.f
 START_LIST_fix := $(FIX_RTL_LIST)
 START_LIST_eco := $(ECO_RTL_LIST)
-START_LIST_compact := $(COMPACT_DIR)/cut/src/files.f
+START_LIST_compact := $(COMPACT_RTL_LIST)
 START_LIST_lp := $(LP_RTL_LIST)
 START_LIST_spare := $(SPARE_RTL_LIST)
 START_MODELS_base := sim
 START_MODELS_fix := $(FIX_SRC)/sim
 START_MODELS_eco := $(ECO_SRC)/sim
-START_MODELS_compact := $(COMPACT_DIR)/cut/src/sim
+START_MODELS_compact := $(COMPACT_SRC)/sim
 START_MODELS_lp := $(LP_SRC)/sim
 START_MODELS_spare := $(SPARE_SRC)/sim
 START_ARGS_base := +cases=tests/cases
