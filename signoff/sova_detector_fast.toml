@@ -106,7 +106,7 @@ reason = "every writable register is at most eight bits wide, so the upper write
 # (R4); the patch drops the reset from the pipeline's gate enable.
 [[fault]]
 name = "r4_gate_reset"
-patch = "tests/faults/r4_gate_reset.patch"
+patch = "tests/faults/r4_gate_reset_stream.patch"
 command = "make fast-reset-check"
 says = "RESET CHECK FAIL"
 
