@@ -15,6 +15,10 @@ module sector_start_tb;
   localparam int EPOCH_STEPS = 32;
   localparam real CFG_PERIOD_NS = 5.0;
   localparam int PLAN_LEAD = 3;
+  localparam int STOP_LEAD = 8;
+  localparam int STOP_CYCLES = 4;
+  localparam int STOP_TIMEOUT = 100;
+  localparam int RELEASE_LEAD = 2;
 
   localparam logic [5:0] ADDR_CTRL = 6'h01;
   localparam logic [5:0] ADDR_CW_LEN = 6'h02;
@@ -144,6 +148,9 @@ module sector_start_tb;
   int smp_limit;
   int apr_limit;
   bit ext_hold;
+  bit ext_stop;
+  int ext_release;
+  int ext_release_cycle;
   int gate_pair;
   bit gate_open;
   bit gate_armed;
@@ -174,6 +181,7 @@ module sector_start_tb;
   int busy_fall_cycle;
   bit busy_last;
   int last_take_cycle;
+  int hold_steps;
 
   // Planned accesses and the runs at exact cycles
   real det_rise_time;
@@ -181,6 +189,7 @@ module sector_start_tb;
   int planned_cycle;
   int smp_gate_pair;
   int smp_gate_cycle;
+  int watch_pair;
   int watch_cycle;
   bit watch_head;
   bit watch_take;
@@ -499,7 +508,86 @@ module sector_start_tb;
   // Offer the pairs up to a limit and wait until the port has taken them
   task automatic send_until(input int pair);
     smp_limit = pair;
+    ext_stop = 1'b0;
+    ext_release = 0;
     wait (smp_next >= pair);
+  endtask
+
+  // Tell whether a stall before a pair would run hold steps
+  // The window stays open until the last output pair of the sector before
+  // has been taken, which is a few cycles past the last hold step it allows.
+  function automatic bit in_hold_window(int pair);
+    int sector;
+    if (pair >= in_count)
+      return 1'b0;
+    sector = sector_of(pair);
+    return sector > 0 && pair > first_pair[sector] && !sector_pad[sector - 1] && out_taken < first_pair[sector];
+  endfunction
+
+  // Wait until back-pressure has stopped every advance
+  task automatic wait_stopped();
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < STOP_CYCLES) begin
+      @(negedge clk_det);
+      quiet = dut.u_input.out_room === 1'b0 ? quiet + 1 : 0;
+      waited++;
+      if (waited > STOP_TIMEOUT)
+        fail($sformatf("stop: no stop %0d cycles after ext_ready fell (%s)", STOP_TIMEOUT, probe_text()));
+    end
+  endtask
+
+  // Take one output pair while stopped, which lets exactly one pair in
+  task automatic step_output();
+    int taken;
+    int waited;
+    taken = takes;
+    waited = 0;
+    while (dut.u_input.real_ready !== 1'b1) begin
+      @(negedge clk_det);
+      waited++;
+      if (waited > STOP_TIMEOUT)
+        fail($sformatf("stop: pair %0d not ready to step (%s)", takes, probe_text()));
+    end
+    ext_release_cycle = cycle;
+    ext_release = 1;
+    while (takes == taken) begin
+      @(negedge clk_det);
+      waited++;
+      if (waited > STOP_TIMEOUT)
+        fail($sformatf("stop: pair %0d not taken after its output step (%s)", takes, probe_text()));
+    end
+    wait_stopped();
+    if (takes != taken + 1)
+      fail($sformatf("stop: one output step took %0d pairs", takes - taken));
+  endtask
+
+  // Stop the stream with the given pair next
+  // Inside a hold window, and where the pairs are then released against an
+  // exact cycle, a starved input would run hold steps. There ext_ready falls
+  // a few pairs ahead instead, the output FIFO fills with the sector before's
+  // outputs, and single output pairs step the pipeline up to the pair.
+  task automatic stop_at(input int pair, input bit press);
+    if (ext_stop && pair - takes > STOP_LEAD)
+      ext_stop = 1'b0;
+    smp_limit = pair;
+    if (!ext_stop)
+      wait (takes >= pair - STOP_LEAD);
+    if (!press && !in_hold_window(pair)) begin
+      send_until(pair);
+      return;
+    end
+    if (!ext_stop) begin
+      ext_stop = 1'b1;
+      wait_stopped();
+    end
+    if (takes > pair)
+      fail($sformatf("stop: %0d pairs taken, past pair %0d", takes, pair));
+    while (takes < pair)
+      step_output();
+    $display("[%0.1f ns] cycle %0d: stopped by ext_ready with %0d pairs taken", $realtime, cycle, takes);
   endtask
 
   // Send the rest of a sector, holding the input at each mid-sector write until it has landed
@@ -652,7 +740,7 @@ module sector_start_tb;
 
       // record the planned take
       if (cycle == watch_cycle) begin
-        watch_head = dut.u_input.smp_head_valid_q === 1'b1 && takes == smp_gate_pair;
+        watch_head = dut.u_input.smp_head_valid_q === 1'b1 && takes == watch_pair;
         watch_take = dut.u_input.take_real === 1'b1;
         watch_busy = dut.u_input.table_busy === 1'b1;
       end
@@ -694,6 +782,11 @@ module sector_start_tb;
         last_take_cycle = cycle;
         pads_since_take = 0;
       end
+      if (dut.u_input.take_hold === 1'b1) begin
+        hold_steps++;
+        if (hold_steps == 1)
+          report_error($sformatf("hold step with %0d pairs taken, which the vectors do not have", takes));
+      end
       if (dut.u_input.take_pad === 1'b1) begin
         pads_since_take++;
         pads_total++;
@@ -710,8 +803,10 @@ module sector_start_tb;
                              pair_text(ext_word_last), ext_valid, pair_text(word_now)));
 
     // Take and compare output pairs
-    ext_ready = !ext_hold;
+    ext_ready = !ext_hold && (!ext_stop || (ext_release > 0 && cycle >= ext_release_cycle));
     ext_take = rst_det_n && ext_valid === 1'b1 && ext_ready;
+    if (ext_take && ext_stop && ext_release > 0)
+      ext_release--;
     if (ext_take) begin
       if (out_taken >= in_count)
         report_error($sformatf("extra output pair %0d: %s", out_taken, pair_text(word_now)));
@@ -942,8 +1037,9 @@ module sector_start_tb;
 
   // Offer the pairs before a limit, serving the case's writes on the way
   // A sector after a full pad run is offered only once that run has ended,
-  // because the model runs it whole.
-  task automatic play_to(input int pair);
+  // because the model runs it whole. With press set the stream ends stopped
+  // by ext_ready.
+  task automatic play_to(input int pair, input bit press = 1'b0);
     int stop;
     int pad_sector;
     forever begin
@@ -957,7 +1053,7 @@ module sector_start_tb;
           stop = first_pair[s];
           pad_sector = s;
         end
-      send_until(stop);
+      stop_at(stop, press && stop == pair);
       if (pad_sector >= 0 && smp_limit == first_pair[pad_sector]) begin
         int ended;
         wait (takes == stop);
@@ -989,8 +1085,11 @@ module sector_start_tb;
   // after that performs it. The probe checks the cycle. The two clocks drift
   // by 0.5 ps a clk_cfg cycle, so an edge that lies within 10 ps of a clk_det
   // edge is skipped rather than trusted to the rounding of the prediction.
+  // With releases set the stream must be stopped by ext_ready with the gated
+  // pair next. That many output pairs are then taken, one a cycle, from
+  // RELEASE_LEAD cycles ahead of the take, and each lets one pair in.
   task automatic planned_write(input logic [5:0] addr, input logic [15:0] data, input int gate, input int take_offset,
-                               input int limit, output int due);
+                               input int limit, input int releases, output int due);
     real raise;
     real bridge;
     real margin;
@@ -1006,14 +1105,25 @@ module sector_start_tb;
     end while (margin < 0.01 || det_period - margin < 0.01);
     due = cycle + edges + 1;
     planned_cycle = due;
-    smp_gate_pair = gate;
-    smp_gate_cycle = due + take_offset - 1;
+    watch_pair = gate;
     watch_cycle = due + take_offset;
     watch_head = 1'b0;
     watch_take = 1'b0;
     watch_busy = 1'b0;
-    if (gate >= 0 && smp_gate_cycle <= cycle + 1)
-      fail($sformatf("plan: gate cycle %0d too close to cycle %0d", smp_gate_cycle, cycle));
+    if (releases > 0) begin
+      if (!ext_stop || takes != gate)
+        fail($sformatf("plan: pair %0d is not next in a stream stopped by ext_ready (%0d pairs taken)", gate, takes));
+      smp_gate_pair = -1;
+      ext_release_cycle = watch_cycle - RELEASE_LEAD;
+      ext_release = releases;
+      if (ext_release_cycle <= cycle + 1)
+        fail($sformatf("plan: release cycle %0d too close to cycle %0d", ext_release_cycle, cycle));
+    end else begin
+      smp_gate_pair = gate;
+      smp_gate_cycle = watch_cycle - 1;
+      if (gate >= 0 && smp_gate_cycle <= cycle + 1)
+        fail($sformatf("plan: gate cycle %0d too close to cycle %0d", smp_gate_cycle, cycle));
+    end
     smp_limit = limit;
     $display("[%0.1f ns] cycle %0d: write %h to address %h planned for cycle %0d, pair %0d due to leave in cycle %0d",
              $realtime, cycle, data, addr, due, gate, watch_cycle);
@@ -1078,7 +1188,7 @@ module sector_start_tb;
     string tag;
     tag = $sformatf("V4 sector %0d", sector);
     play_to(first_pair[sector]);
-    planned_write(ADDR_TABLE_COMMIT, 16'h0001, first_pair[sector], take_offset, first_pair[sector] + 1, due);
+    planned_write(ADDR_TABLE_COMMIT, 16'h0001, first_pair[sector], take_offset, first_pair[sector] + 1, 0, due);
     if (take_offset < 2) begin
       wait (take_first_cycle[sector] >= 0);
       if (take_first_cycle[sector] != due + take_offset)
@@ -1105,8 +1215,10 @@ module sector_start_tb;
   // V5: CLEAR performed a number of cycles after a count event (negative for before)
   // A sample pair's codeword or sector end is counted in the cycle after its
   // take, and the error energy four cycles after the take that pushes a
-  // sector's last step into the output stage.
-  task automatic run_clear(input string event_name, input int pair, input int delta, input logic [15:0] clear);
+  // sector's last step into the output stage. A sector end takes the next
+  // sector's first pair along, so that no pad step runs between them.
+  task automatic run_clear(input string event_name, input int pair, input int delta, input logic [15:0] clear,
+                           input int releases);
     int due;
     int seen;
     string tag;
@@ -1117,10 +1229,11 @@ module sector_start_tb;
     else
       tag = $sformatf("V5 %s at pair %0d, CLEAR %0d cycle after", event_name, pair, delta);
     if (event_name == "error energy") begin
-      planned_write(ADDR_CLEAR, clear, pair, -delta - 4, pair + 1, due);
+      planned_write(ADDR_CLEAR, clear, pair, -delta - 4, pair + 1, releases, due);
       seen = err_event_cycle;
     end else begin
-      planned_write(ADDR_CLEAR, clear, pair, -delta - 1, event_name == "sector end" ? pair + 2 : pair + 1, due);
+      planned_write(ADDR_CLEAR, clear, pair, -delta - 1, event_name == "sector end" ? pair + 2 : pair + 1, releases,
+                    due);
       seen = event_name == "sector end" ? sector_event_cycle : cw_event_cycle;
     end
     if (seen != due - delta)
@@ -1130,7 +1243,10 @@ module sector_start_tb;
       $display("[%0.1f ns] cycle %0d: %s: CLEAR in cycle %0d, event in cycle %0d", $realtime, cycle, tag, due, seen);
   endtask
 
-  // Offer single pairs until the next advance pushes the last step of the sector before
+  // Step single pairs until the next advance pushes the last step of the sector before
+  // The steps run inside the running sector's hold window, so the stream
+  // stays stopped by ext_ready with pairs waiting, and each output pair
+  // taken lets one of them in.
   function automatic bit next_push_last();
     logic [11:0] entry;
     entry = dut.u_back.u_reorder.read_data;
@@ -1139,13 +1255,14 @@ module sector_start_tb;
 
   task automatic step_to_last_push(input int sector);
     int limit;
-    limit = smp_next + 300;
+    limit = takes + 300;
+    if (!ext_stop)
+      fail($sformatf("V5 layout: sector %0d's last step is stepped without a stop by ext_ready", sector));
     while (!next_push_last()) begin
-      if (smp_next >= limit)
+      if (takes >= limit)
         fail($sformatf("V5 layout: sector %0d's last step never reaches the output stage", sector));
-      smp_limit = smp_next + 1;
-      wait (takes == smp_limit);
-      @(negedge clk_det);
+      smp_limit = takes + 2;
+      step_output();
     end
     $display("[%0.1f ns] cycle %0d: sector %0d's last step leaves with the next advance, %0d pairs taken", $realtime,
              cycle, sector, takes);
@@ -1185,13 +1302,13 @@ module sector_start_tb;
       delta = s - 6;
       play_to(first_pair[s] + 255);
       wait (takes == first_pair[s] + 255);
-      run_clear("codeword end", first_pair[s] + 255, delta, 16'h0001);
+      run_clear("codeword end", first_pair[s] + 255, delta, 16'h0001, 0);
       expect_read(ADDR_CW_COUNT_LO, delta < 0 ? 16'd1 : 16'd0, "V5 codeword end CW_COUNT_LO");
       expect_read(ADDR_CW_COUNT_HI, 16'd0, "V5 codeword end CW_COUNT_HI");
 
-      play_to(first_pair[s + 1] - 1);
-      wait (takes == first_pair[s + 1] - 1);
-      run_clear("sector end", first_pair[s + 1] - 1, delta, 16'h0003);
+      // the next sector's first pair starts a hold window
+      play_to(first_pair[s + 1] - 1, 1'b1);
+      run_clear("sector end", first_pair[s + 1] - 1, delta, 16'h0003, 2);
       expect_read(ADDR_CW_COUNT_LO, delta < 0 ? 16'd1 : 16'd0, "V5 sector end CW_COUNT_LO");
       expect_read(ADDR_SEC_COUNT_LO, delta < 0 ? 16'd1 : 16'd0, "V5 sector end SEC_COUNT_LO");
       expect_read(ADDR_CW_COUNT_HI, 16'd0, "V5 sector end CW_COUNT_HI");
@@ -1200,7 +1317,7 @@ module sector_start_tb;
       wait (takes == first_pair[s + 1] + 1);
       @(negedge clk_det);
       step_to_last_push(s);
-      run_clear("error energy", smp_next, delta, 16'h0004);
+      run_clear("error energy", takes, delta, 16'h0004, 1);
       energy = reg_words[s][31:0];
       if (delta < 0) begin
         expect_read(ADDR_ERR_LO, energy[15:0], "V5 error energy ERR_LO");
@@ -1302,9 +1419,8 @@ module sector_start_tb;
     end_pair = in_count;
 
     // pair 2047 ends sector 1, so pair 2048 follows it in the next cycle
-    play_to(2047);
-    wait (takes == 2047);
-    planned_write(ADDR_TABLE_COMMIT, 16'h0001, 2047, -1, 2049, due);
+    play_to(2047, 1'b1);
+    planned_write(ADDR_TABLE_COMMIT, 16'h0001, 2047, -1, 2049, 2, due);
     wait (take_first_cycle[2] >= 0);
     if (take_first_cycle[2] != due)
       report_error($sformatf("restart placement: commit in cycle %0d, sector 2's first pair taken in cycle %0d", due,
@@ -1314,8 +1430,11 @@ module sector_start_tb;
                cycle, due);
 
     // the second commit, once the rebuild runs
+    // Sector 1 has left the output stage once the rebuild runs, so the input
+    // can stall there without a hold step.
     play_to(2052);
     smp_limit = first_pair[3] - 256;
+    ext_stop = 1'b0;
     wait (dut.u_front.u_table.running_q === 1'b1 || smp_next >= smp_limit);
     smp_limit = smp_next;
     @(negedge clk_det);
@@ -1324,7 +1443,7 @@ module sector_start_tb;
     running_from = running_rise_cycle;
     $display("[%0.1f ns] cycle %0d: restart: rebuild running since cycle %0d, input held at pair %0d", $realtime,
              cycle, running_from, smp_next);
-    planned_write(ADDR_TABLE_COMMIT, 16'h0001, -1, 0, smp_next, second);
+    planned_write(ADDR_TABLE_COMMIT, 16'h0001, -1, 0, smp_next, 0, second);
     if (!write_running_last)
       report_error($sformatf("restart: the commit of pair 2194 in cycle %0d found no rebuild running (last started in cycle %0d)",
                              second, running_from));
@@ -1526,6 +1645,9 @@ module sector_start_tb;
     smp_limit = 0;
     apr_limit = 0;
     ext_hold = 1'b0;
+    ext_stop = 1'b0;
+    ext_release = 0;
+    ext_release_cycle = 0;
     gate_pair = -1;
     gate_open = 1'b0;
     gate_armed = 1'b0;
@@ -1549,6 +1671,7 @@ module sector_start_tb;
     busy_fall_cycle = -1;
     busy_last = 1'b0;
     last_take_cycle = -1;
+    hold_steps = 0;
     for (int s = 0; s < MAX_SECTORS; s++) begin
       ctrl_write_cycle[s] = -1;
       take_first_cycle[s] = -1;
@@ -1564,6 +1687,7 @@ module sector_start_tb;
     planned_cycle = -1;
     smp_gate_pair = -1;
     smp_gate_cycle = 0;
+    watch_pair = -1;
     watch_cycle = -1;
     apr_gate_sector = -1;
     apr_gate_outputs = 0;

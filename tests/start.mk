@@ -2,7 +2,7 @@
 #
 # Run from the project root, included by the top Makefile after eco/eco.mk
 # and eco/fix.mk:
-#   make start-bench        every run on the base, fixed, ECO, compact, low-power and spare RTL
+#   make start-bench        every run on the fixed, ECO, compact, low-power and spare RTL
 #   make start-bench-early  the sector 4 write one cycle early, which must fail
 #   make start-bench-late   the sector 2 commit one cycle late, which must fail
 
@@ -26,37 +26,35 @@ START_TOP := sector_start_tb
 START_SOURCES := tb/sova_cfg_checker.sv tb/sector_start_tb.sv
 START_SEED := 3
 START_THREADS ?= 4
-START_VARIANTS := base fix eco compact lp spare
-START_EARLY_VARIANTS := base eco
+
+# The base as frozen is retired. Its outputs no longer match the vectors, and
+# it lacks the hold steps that the bench probes, so it is not built.
+START_VARIANTS := fix eco compact lp spare
+START_EARLY_VARIANTS := fix eco
 
 # One run per test, each from reset
 START_TESTS := start edges cut_ready cut_rebuild cut_apriori restart
 
-# Runs that fail on the base as frozen, which lacks the cut fix: the detector
-# takes no step while a cutting pair waits, so it hangs once the wait depends
-# on the cut sector's outputs leaving. They run and are reported, but do not
-# fail the target.
-START_MISSES := base:cut_rebuild base:cut_apriori
+# Runs known to fail, as variant:test. They run and are reported, but do not
+# fail the target. Every variant built here carries the cut fix and the stall
+# repair, so none is listed.
+START_MISSES :=
 
-START_LIST_base := rtl/files.f
 START_LIST_fix := $(FIX_RTL_LIST)
 START_LIST_eco := $(ECO_RTL_LIST)
 START_LIST_compact := $(COMPACT_RTL_LIST)
 START_LIST_lp := $(LP_RTL_LIST)
 START_LIST_spare := $(SPARE_RTL_LIST)
-START_MODELS_base := sim
 START_MODELS_fix := $(FIX_SRC)/sim
 START_MODELS_eco := $(ECO_SRC)/sim
 START_MODELS_compact := $(COMPACT_SRC)/sim
 START_MODELS_lp := $(LP_SRC)/sim
 START_MODELS_spare := $(SPARE_SRC)/sim
-START_ARGS_base := +cases=tests/cases
 START_ARGS_fix := +cases=tests/cases
 START_ARGS_eco := +revision=eco +cases=tests/cases/eco
 START_ARGS_compact := +cases=tests/cases
 START_ARGS_lp := +cases=tests/cases
 START_ARGS_spare := +cases=tests/cases
-START_INPUTS_base := $(shell cat rtl/files.f) $(wildcard sim/*.sv)
 
 START_DIR := build/start
 
