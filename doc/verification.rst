@@ -181,24 +181,25 @@ backpressure_1       3,072       107 ms       512 ms
 backpressure_2       3,072       103 ms       578 ms
 apriori              8,192       233 ms       710 ms
 cwlen                6,028       125 ms       483 ms
-r3                   576         37 ms        361 ms
+r3 (with ``exact``)  3,532       66 ms        not run
 config               10,240      191 ms       722 ms
 resets               164         132 ms       419 ms
-drain_cuts_waits     9,691       230 ms       not run
+drain_cuts_waits     9,791       171 ms       not run
 tables               2,561       58 ms        483 ms
-repeat_pad_starts\_  8,904       385 ms       not run
+repeat_pad_starts\_  8,964       145 ms       not run
 cut_apriori
 commit_ends_start    11,399      287 ms       929 ms
-total                79,547      2.1 s        .
+total                83,399      1.8 s        .
 ===================  ==========  ===========  ==========
 
 The Verilator figures exclude the build (about 40 s), and the total stays far
-below the 40 s that sign-off allows for all runs together. The
-``drain_cuts_waits`` and ``repeat_pad_starts_cut_apriori`` rows were measured
-on the fixed base with the cut fix and the repair of stalls (``make
-fix-bench``), because both runs fail on the base as frozen, while other runs shared the machine, and the
-four-state simulator has not run them. The other rows are those of release
-1.0. ``make bench``
+below the 40 s that sign-off allows for all runs together. The ``r3``,
+``drain_cuts_waits`` and ``repeat_pad_starts_cut_apriori`` rows were
+measured on the fixed base with the stream repairs (``make fix-bench`` in
+the record run ``release-1.7-record``, beside other runs), because they
+carry the stall, a priori and exact-reference cases that the base as frozen
+fails, and the four-state simulator has not run them. The other rows are
+those of release 1.0. ``make bench``
 enables assertions (``--assert``), as sign-off does.
 
 Where the runs are made
@@ -207,14 +208,14 @@ Where the runs are made
 =====================================  ===========================================================
 Runs                                   Made by
 =====================================  ===========================================================
-main testbench, all twelve runs        CI on the RTL of the base, the fixed base and the ECO
-                                       revision (sign-off's bench, coverage and mutant checks)
+main testbench, all twelve runs        CI on the RTL of the fixed base and the ECO revision
+                                       (sign-off's bench, coverage and mutant checks)
                                        and of the low-power revision (bench and coverage);
                                        ``make signoff`` on the RTL, the synthesized and the final
                                        netlists of every configuration
 sector-start bench, six runs           CI (``make start-bench``, ``start-bench-early``,
-                                       ``start-bench-late``) and ``make signoff``, on the base,
-                                       fixed base, ECO revision, compact and low-power RTL; the
+                                       ``start-bench-late``) and ``make signoff``, on the fixed
+                                       base, ECO revision, compact, low-power and spare RTL; the
                                        grade's copy runs ``start`` alone at 1.0 ns in ``make
                                        signoff``
 ``make limits``, ``make windows``      ``make signoff`` only, on the base, fixed base, ECO and
@@ -268,12 +269,41 @@ Sign-off run                           All (bar 85%)      Control (bar 70%)
 nine runs, before ``tables``           26 of 30           17 of 20
 ten runs, with ``tables``              28 of 30           19 of 20
 twelve runs, ``final-w32``             28 of 30           19 of 20
+twelve runs, ``release-1.7``           27 of 30           19 of 20
 =====================================  =================  ==================
 
 In release 1.1 the fixed base caught 28 of 30 and 19 of 20 in run
 ``release-1.1``, with survivors 11, 19 and 94, the same three changes as in
 ``final-w32``. The base as frozen is not judged, because one of its runs
 fails with no mutant on.
+
+On the RTL with the stream repairs every configuration of run
+``release-1.7`` draws the same mutants and left survivors 8, 13 and 19 of
+the whole RTL and 95 of the control logic (96 in the ECO revision). 13, 19
+and 95 are the changes of survivors 10, 18 and 94 below. Survivor 8 sticks
+``restart_due_q`` at 1 in ``pad_due & restart_due_q``, so every pad step
+restarts the trellis, not only the first after a real step. It cannot show
+at the ports, by the argument below, which is not a proof.
+
+The first pad step after a real step restarts in both designs, also after
+hold steps, because ``restart_due_q`` changes only on real and pad steps.
+Pad steps have zero branch metrics, so from that step on every live state's
+metric is 0 in both designs and the best state is 0. The mutant changes only
+the decision words of the later pad steps of a run and the end entries of
+the first word of a sector that starts after them. A traceback meets those
+words going backward only before the first pad step's restart word, which
+is the same in both designs, sets the main path and ends every tracker. Pad
+words push no output, and the restart flag feeds no control, so the stream
+handshakes, the outputs, their timing and the registers are unchanged. The
+mutant applied by hand to a copy of the fixed base's RTL passed all twelve
+sign-off runs in Verilator. A random bench that ran both designs side by
+side on the same inputs (sectors of 1 to 400 pairs, a quarter of them cut,
+gaps of up to 700 cycles, ``ext_ready`` low at random, register writes with
+commits, ``CLEAR`` and reads), over twelve seeds of a million cycles with
+1.2 million pad steps and 0.85 million hold steps, found no port difference
+and no difference in the decoded steps, while about 100,000 decision words a
+seed differed. That bench held ``scan_en`` at 0, used one clock ratio and
+is not kept in the project.
 
 The draw of ``final-w32``, on the RTL with the fixes of R13 to R17, left
 three survivors: 11 (``bm_run_en_q`` loses its reset), 19 (``ack_q`` stuck at
@@ -495,8 +525,9 @@ sectors. It observes the design through probes of the input stage and the
 register file (the take of a first pair into the pipeline, the register write
 strobe, the request synchronizer, ``out_room``, the rebuild and the pad run),
 so it is not part of sign-off's bench, which must stay at the ports. ``make
-start-bench`` runs it on the base, the fixed base and the ECO revision, and
-``make start-bench-early`` runs the base and the ECO revision with the last
+start-bench`` runs it on the fixed base, the ECO revision, the compact, the
+low-power and the spare revision, and ``make start-bench-early`` runs the
+fixed base and the ECO revision with the last
 write moved one cycle earlier, which passes only when the output check fails.
 Each scenario also asserts from the probes that the write landed where it
 should. Seed 3 gives these cycles:
@@ -591,8 +622,8 @@ Register request cut by ``rst_cfg_n``  ``resets``: 20 points of a ``CW_LEN`` wri
 Sector-start bench runs
 -----------------------
 
-``make start-bench`` plays six runs of the sector-start bench on the base,
-the fixed base, the ECO revision, the compact and the low-power revision.
+``make start-bench`` plays six runs of the sector-start bench on the fixed
+base, the ECO revision, the compact, the low-power and the spare revision.
 The bench predicts the ``clk_det`` cycle that performs a register write from
 the edge times of both clocks, releases a sample pair against it and checks
 the cycle at the write strobe.
@@ -614,9 +645,11 @@ Run              Covers
                  runs (probe of the rebuild's running flag)
 ===============  ====================================================================
 
-On the base as frozen ``cut_rebuild`` and ``cut_apriori`` are listed misses:
-the detector takes no step while the cutting pair waits, and the bench's
-progress check ends the run after 4,000 cycles without a transfer. The model
+The vectors hold no hold steps, so the bench never starves the input after
+a sector's first pair while the sector before is still leaving. Where a
+write must land at an exact cycle there, it lowers ``ext_ready`` a few pairs
+ahead until no step advances, and then takes single output pairs, each of
+which lets exactly one pair in. A hold step fails the run. The model
 runs no pad steps after a cut sector in this case's vectors, so the bench
 holds the cutting sector's first a priori pair until the pad steps fill
 whole 32-step epochs, after which the outputs are those without pad steps.
@@ -675,6 +708,13 @@ miss.
 What is not verified
 --------------------
 
+* ``check_model.py --all-vectors`` fails one item, ``ctrl_start: same
+  sample pairs as the base case``. The ECO copy of ``ctrl_start`` gives
+  sector 2 the a priori input where the base case does not, so the a priori
+  fields of that sector's words differ while the samples are equal, and the
+  item compares whole words. ``make model-check`` does not run it.
+* The sector-start bench avoids hold steps and fails on one, so hold steps
+  are exercised only by the main bench's stall cases.
 * Windows 20 and 48 are simulated on four cases in Verilator only. The other
   cases, the four-state runs and sign-off use 32.
 * No vector shows whether the tracker of end entry 2 is compared at
@@ -777,9 +817,11 @@ Sign-off allows twelve runs, so the three directed vector cases and
 play the base cases on the ECO vectors with the base plusargs and stimulus,
 and cover what they cover in the base. The times are those of ``make
 eco-bench`` and ``make eco-bench-4state`` on the committed vectors, without
-the build. The rows of the two runs that now carry the cut cases were
-measured in release 1.1 while other runs shared the machine, the others in
-release 1.0.
+the build. The rows of the three runs that carry the cut, stall, a priori
+and exact-reference cases were measured in the record run
+``release-1.7-record`` (``make eco-bench``) while other runs shared the
+machine, and the four-state simulator has not run them. The others are
+those of release 1.0.
 
 ====================  ======================================  ======  =========  ==========
 Run                   Plusargs                                Pairs   Verilator  Four-state
@@ -789,14 +831,19 @@ backpressure_1        ``+test=backpressure +seed=1``          3,072   118 ms    
 backpressure_2        ``+test=backpressure +seed=2``          3,072   128 ms     540 ms
 apriori               ``+test=apriori +seed=3``               8,192   180 ms     709 ms
 cwlen                 ``+test=cwlen +seed=4``                 6,028   160 ms     586 ms
-r3_boundary_cut_runs  ``+test=r3,boundary,cut_runs +seed=5``  1,153   84 ms      1,267 ms
+r3_boundary_cut_runs  ``+test=r3,boundary,cut_runs,exact``    4,109   88 ms      not run
+                      ``+seed=5``
 config                ``+test=config +seed=6``                10,240  208 ms     759 ms
 resets_scale          ``+test=resets,scale_timing +seed=7``   328     196 ms     516 ms
-drain_scaling_cuts    ``+test=drain,scaling,cuts +seed=8``    8,231   287 ms     1,591 ms
+drain_scaling\_       ``+test=drain,scaling,cuts,``           10,495  204 ms     not run
+cuts_waits            ``cut_waits,stall_ahead,``
+                      ``stall_ahead_two,stall_cut,``
+                      ``stall_gap +seed=8``
 tables                ``+test=tables +seed=9``                2,561   84 ms      463 ms
-repeat                ``+test=repeat +seed=10``               5,120   156 ms     624 ms
+repeat_pad_starts\_   ``+test=repeat,pad_starts,``            8,964   155 ms     not run
+cut_apriori           ``cut_apriori,apriori_clear +seed=10``
 commit_ends_start     ``+test=commit,ends,start +seed=11``    11,399  418 ms     672 ms
-total                                                         75,780  2.4 s      9.5 s
+total                                                         84,844  2.3 s      .
 ====================  ======================================  ======  =========  ==========
 
 The new cases cover the following:
@@ -817,7 +864,7 @@ The new cases cover the following:
        Control runs end inside a codeword, at a sector's fourth bit and two bits after a
        boundary, where both revisions keep them.
    * - ``scaling``
-     - drain_scaling_cuts
+     - drain_scaling_cuts_waits
      - five sectors. ``CTRL[1]`` is set with the a priori input for the second sector,
        which is almost noiseless, so every bit leaves at the top code while its a priori
        LLRs step L - La through -51 to +52 in both decisions (ties of both signs,
@@ -834,7 +881,7 @@ The new cases cover the following:
        where a boundary would lie if the codeword count went on from the cut sector, and
        inside a codeword, are kept.
    * - ``cuts``
-     - drain_scaling_cuts
+     - drain_scaling_cuts_waits
      - the base case on the ECO vectors, with ``CTRL`` written 3 and then 1 before one
        sector, so that ``llr_scale`` is set and cleared again before it starts
    * - ``scale_timing``
@@ -861,7 +908,11 @@ Sign-off run ``eco_function`` (``signoff run signoff/sova_detector_eco.toml
 committed ECO vectors of release 1.0. In run ``release-1.1``, with the cut
 cases and the error-energy fix, the ECO revision reached 100% of lines and
 99.7% of branches and caught 28 of 30 and 19 of 20 mutants, with survivors
-11, 19 and 95. Survivor 28 of release 1.0 was proved this time.
+11, 19 and 95. Survivor 28 of release 1.0 was proved this time. In run
+``release-1.7``, with the stream repairs and their cases, it reached 100% of
+lines (878 of 878) and 99.7% of branches (396 of 397) and caught 27 of 30
+and 19 of 20, with survivors 8, 13, 19 and 96, the changes of the fixed
+base's survivors 8, 13, 19 and 95 (see Mutants).
 
 ==========================  =======================  ====================
 Check                       Bar                      ``eco_function``
@@ -931,7 +982,7 @@ What is not verified in the ECO revision
 -------------
 
 The grade's RTL is the fixed base's, so it is verified by the same bench,
-vectors and runs, which are locked and unchanged since release 1.1. Every
+vectors and runs. Every
 run of the grade takes ``+period_ns=1.0``: sign-off adds its clock's period to
 its own bench runs, ``make fast-bench`` sets it for the project's runs, and
 the power workload is that run's activity at 1.0 GHz. The figure check of
@@ -951,8 +1002,8 @@ figures
 sector-start testbench at 1.0 ns        pass; the early run fails at pair 512
 ======================================  =====================================
 
-The sector-start testbench fixes ``clk_det`` at 1.111 ns in its source,
-which is locked. ``make fast-start-bench`` builds a copy under
+The sector-start testbench fixes ``clk_det`` at 1.111 ns in its source.
+``make fast-start-bench`` builds a copy under
 ``build/fast/start`` with both half periods at 0.5 ns and stops unless each
 replaced line is found exactly once. With ``clk_cfg`` still at 5 ns, the
 register writes land on other ``clk_det`` cycles than at 1.111 ns (cycles
@@ -1000,8 +1051,8 @@ Low-power revision
 The revision's RTL is the fixed base's with the cut fix and the six macro
 clock gates, so it runs the same bench, vectors and runs at 1.111 ns. Its
 macro models are the released ones with the read lapse (specification, Read
-data where the clock stops). The locked testbenches are used as released; the
-revision's own tests stand beside them.
+data where the clock stops). The project's testbenches are used unchanged,
+and the revision's own tests stand beside them.
 
 ======================================  ==============================================
 Check                                   Low-power revision, runs ``lp-dev-2``
@@ -1039,7 +1090,7 @@ all twelve pass (run ``lp-tests``). Sign-off's ``faults`` check plants it in
 every sign-off run of the revision.
 
 Gate check. ``tests/lp/gate_check.sv`` is bound into the banks and the delay
-line beside the locked main bench. For each of the six gates it counts the
+line beside the main bench. For each of the six gates it counts the
 rises of the gated clock and the ``clk_det`` edges whose enable before the
 edge was the access of its macros or ``scan_en``, and stops the run where
 the two counts differ at a falling edge. It therefore holds the rule of

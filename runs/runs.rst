@@ -390,3 +390,13 @@ macros are estimates.
      - 0
      - 48,438 fix, 48,724 ECO, 48,784 grade, 48,176 compact, 48,136 low-power, 49,100 spare
      - 7,047 fix, 7,088 ECO, 7,110 grade, 7,020 compact, 7,018 low-power, 7,120 spare
+   * - ``stream-tests``
+     - 384d0a0
+     - the stall, a priori and reference cases (P1 to P4) on the RTL of release 1.6 without the repair (fixed base, ECO and low-power stacks) and on the fixed base's netlists of release 1.6 rebuilt at f03e013 (sign-off's gate-level check); all fail, and pass with the repair on the RTL of all six configurations (no layout)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
