@@ -276,24 +276,35 @@ def check_holds():
     for pads in (10, 0):
         _, samples = channel.sector(100, 128, sigma=10.0)
         sectors.append(model.Sector(samples, None, pads))
+    plain = model.Detector(keep_words=True).run(sectors)
 
-    # The last step of sector 0 is step 99, and pair 5 of sector 1 follows 10 pad steps and 5 real ones.
+    # The last step of sector 0 is step 99, and pair 5 of sector 1 follows 10 pad steps and 5 real ones,
+    # so the hold window has 136 - 15 advances left: one lap.
     sectors[1].holds = {5: "fill"}
     detector = model.Detector(keep_words=True)
     result = detector.run(sectors)
-    room = model.PAD_LATENCY_DEFAULT - 15
-    check("a stall that fills the room takes P less the steps since the last step before",
-          result.sectors[1].holds == {5: room}, f"got {result.sectors[1].holds}")
-    flags = [(word >> 128 & 1, word >> 131 & 1) for word in result.words[115:115 + room]]
-    check("hold words have first set and valid clear", flags == [(0, 1)] * room)
-    check("hold steps produce no output pair", len(result.outputs) == 200)
-    sectors[1].holds = {5: room + 1}
+    check("a stall inside the hold window runs one lap of 128 hold steps",
+          result.sectors[1].holds == {5: model.LAP_STEPS}, f"got {result.sectors[1].holds}")
+    check("hold steps write no word", result.words == plain.words)
+    check("hold steps leave the outputs as they are without the stall", result.outputs == plain.outputs)
+
+    # Pair 1 right after the sector before leaves 134 advances, more than a lap: two laps.
+    sectors[1].holds = {}
+    sectors[0].pads_after = 0
+    plain = model.Detector().run(sectors)
+    sectors[1].holds = {1: "fill"}
+    result = model.Detector().run(sectors)
+    check("a stall with more than a lap of the hold window left runs two laps",
+          result.sectors[1].holds == {1: 2 * model.LAP_STEPS}, f"got {result.sectors[1].holds}")
+    check("two laps leave the outputs as they are", result.outputs == plain.outputs)
+
+    sectors[1].holds = {1: model.LAP_STEPS}
     try:
         model.Detector().run(sectors)
         refused = False
     except model.ModelError:
         refused = True
-    check("more hold steps than the room are refused", refused)
+    check("a hold count other than the laps due is refused", refused)
 
 
 def check_vectors(names, revision="base"):

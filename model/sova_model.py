@@ -13,6 +13,9 @@ PM_MODULUS = 1024
 BM_MAX = 100
 SUM_LIMIT = 511
 EPOCH_WORDS = 32
+# Hold steps come in laps of four epochs, after which the banks, passes and
+# delay line of the RTL repeat.
+LAP_STEPS = 4 * EPOCH_WORDS
 LLR_LIMIT = 31
 CODE_TOP = 7
 DEAD_RECORD = (CODE_TOP << 5) | (CODE_TOP << 2)
@@ -479,19 +482,18 @@ class Detector:
         self.best_after.append(self.best)
 
     # Hold steps run only while the last real step of the sector before is on
-    # its way to the output FIFO, which it reaches pad_latency steps later.
-    def hold_room(self, previous_end):
+    # its way to the output FIFO, which it reaches pad_latency steps later,
+    # and they come in laps of LAP_STEPS. A lap begins while that step is
+    # still on its way, and laps follow each other until it has arrived.
+    def hold_steps_due(self, previous_end):
         if previous_end is None:
             return 0
-        return max(0, self.pad_latency - (len(self.records) - 1 - previous_end))
-
-    # A hold step leaves the trellis as it is. Its word has first set and
-    # valid clear, and the passes step over it.
-    def take_hold(self, copy, scale=False):
-        self.records.append(list(self.records[-1]) if self.records else [0] * NUM_STATES)
-        self.flags.append((False, False, False, True, 0, copy, scale))
-        self.best_after.append(self.best)
-        self.hold_steps.add(len(self.records) - 1)
+        room = self.pad_latency - (len(self.records) - 1 - previous_end)
+        laps = 0
+        while room > 0:
+            laps += 1
+            room -= LAP_STEPS
+        return laps * LAP_STEPS
 
     def word_value(self, step):
         records = self.records[step]
@@ -518,8 +520,6 @@ class Detector:
         trackers = []
 
         for m in range(top, bottom - 1, -1):
-            if m in self.hold_steps:
-                continue
             records = self.records[m]
             restart = self.flags[m][1]
             record = records[state]
@@ -570,7 +570,6 @@ class Detector:
         self.best_after = []
         self.entries = {}
         self.decoded = {}
-        self.hold_steps = set()
         self.writes = sorted(writes, key=lambda w: w.pairs_taken)
         self.write_index = 0
         pairs_taken = 0
@@ -610,17 +609,18 @@ class Detector:
             for j in range(sector.pairs):
                 if j > 0:
                     rebuild |= self.apply_writes(pairs_taken)
-                    # A stall that lasts until the sector before has left fills the room.
+                    # A stall inside the hold window runs its laps of hold
+                    # steps. They write no word and leave the sector's steps
+                    # and outputs as they are, so only their number is kept.
                     holds = sector.holds.get(j, 0)
-                    room = self.hold_room(previous_end)
+                    due = self.hold_steps_due(previous_end)
                     if holds == "fill":
-                        holds = room
-                    if holds > room:
-                        raise ModelError(f"sector {number}: {holds} hold steps before pair {j}, room for {room}")
+                        holds = due
+                    if holds not in (0, due):
+                        raise ModelError(f"sector {number}: {holds} hold steps before pair {j}, where a stall "
+                                         f"runs {due}")
                     if holds:
                         report.holds[j] = holds
-                    for _ in range(holds):
-                        self.take_hold(copy, scale)
                 last = j == sector.pairs - 1 and not sector.cut
                 cw_end = (j + 1) % half_length == 0 or last
                 boundary = self.eco and j > 0 and (cw_end or previous_cw_end)
@@ -684,7 +684,7 @@ class Detector:
             apriori = sector.apriori if report.config.apr_en and sector.apriori is not None \
                 else [0] * len(sector.samples)
             bits = []
-            real_steps = [n for n in range(report.first_step, report.last_step + 1) if n not in self.hold_steps]
+            real_steps = range(report.first_step, report.last_step + 1)
             for j, step in enumerate(real_steps):
                 if step not in self.decoded:
                     raise ModelError(f"step {step} was never decoded")
