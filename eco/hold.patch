@@ -137,7 +137,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
    logic idle_step;
    logic advance;
    logic take_real;
-@@ -97,10 +99,14 @@
+@@ -97,10 +99,16 @@
    logic [7:0] since_real_q;
    logic [7:0] end_age_q;
    logic [7:0] end_age_next;
@@ -147,41 +147,42 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
    logic [2:0] lasts_pending_q;
    logic in_sector_q;
 +  logic [6:0] lap_step_q;
++  logic lap_running_q;
 +  logic [1:0] laps_q;
 +  logic [8:0] drop_q;
++  logic out_drop_q;
    logic cw_end_event_q;
    logic sector_end_event_q;
  
-@@ -206,17 +212,24 @@
+@@ -206,17 +214,23 @@
    // Pad whenever the waiting first pair cannot go, after a sector's last pair
    // or at a cut, so that a table rebuild or a repeat pass waiting for a priori
    // LLRs never holds back the sector before it.
 -  assign pad_due = (pad_run_q | head_cut) & ~real_ready;
-+  assign pad_due = (pad_run_q | head_cut) & ~real_ready & ~hold_due;
++  assign pad_due = (pad_run_q | head_cut) & ~real_ready & ~lap_running;
  
    // While the last real step of the sector before is on its way to the output
    // FIFO, a stalled sector runs hold steps, which move the pipeline on and
 -  // leave the trellis as it is.
 +  // leave the trellis as it is. They come in laps of 128, four epochs, after
-+  // which the banks, the passes and the delay line repeat: a hold word
-+  // is not written to the banks and the delay line, so after a lap they stand
-+  // where they stood before it, and the running sector goes on as if it had
-+  // not stalled. Laps follow each other
-+  // while the sector before is still on its way, and a lap once begun runs
-+  // to its end.
++  // which the banks, the passes and the delay line repeat. A hold word is not
++  // written to the banks or the delay line, so after a lap they stand where
++  // they stood before it, and the running sector goes on as if it had not
++  // stalled. A lap once begun runs to its end, and laps follow each other
++  // while the sector before is still on its way.
    assign end_pending = end_pending_q;
 -  assign hold_due = in_sector_q & end_pending & ~head_cut & ~real_ready;
-+  assign lap_running = lap_step_q != 7'd0;
-+  assign hold_due = lap_running | (in_sector_q & end_pending & ((laps_q != 2'd0) | (~head_cut & ~real_ready)));
++  assign lap_running = lap_running_q;
++  assign hold_due = lap_running | (in_sector_q & end_pending & ~head_cut & ~real_ready);
    assign idle_step = pad_due | hold_due;
  
    // decide the advance from registers
 -  assign take_real = ~rst & out_room & real_ready;
-+  assign take_real = ~rst & out_room & real_ready & ~hold_due;
++  assign take_real = ~rst & out_room & real_ready & ~lap_running;
    assign take_pad = ~rst & out_room & pad_due;
    assign take_hold = ~rst & out_room & hold_due;
    assign advance = take_real | take_pad | take_hold;
-@@ -283,6 +296,7 @@
+@@ -283,6 +297,7 @@
    endfunction
  
    assign end_age_next = age_after(take_first ? since_real_q : end_age_q);
@@ -189,7 +190,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -292,7 +306,7 @@
+@@ -292,7 +307,7 @@
      end else if (advance) begin
        since_real_q <= take_real ? 8'd0 : age_after(since_real_q);
        end_age_q <= end_age_next;
@@ -198,7 +199,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
      end
    end
  
-@@ -320,6 +334,35 @@
+@@ -320,6 +335,42 @@
        lasts_pending_q <= lasts_pending_q + {2'd0, take_real & head_last} - {2'd0, last_out};
    end
  
@@ -206,13 +207,16 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      lap_step_q <= '0;
++      lap_running_q <= 1'b0;
 +      laps_q <= '0;
 +    end else begin
-+      if (take_hold)
++      if (take_hold) begin
 +        lap_step_q <= lap_step_q + 7'd1;
++        lap_running_q <= (lap_step_q != 7'd127) | end_pending_next;
++      end
 +      if (take_first)
 +        laps_q <= '0;
-+      else if (take_hold & ~lap_running & (laps_q != 2'd3))
++      else if (take_hold & (lap_step_q == 7'd0) & (laps_q != 2'd3))
 +        laps_q <= laps_q + 2'd1;
 +    end
 +  end
@@ -223,22 +227,26 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
 +  // only after as many laps as ran do they yield those steps as the sector
 +  // runs on: drop the output steps of those advances.
 +  always_ff @(posedge clk) begin
-+    if (rst)
++    if (rst) begin
 +      drop_q <= '0;
-+    else if (advance & end_pending_q & ~end_pending_next & (laps_q != 2'd0))
++      out_drop_q <= 1'b0;
++    end else if (advance & end_pending_q & ~end_pending_next & (laps_q != 2'd0)) begin
 +      drop_q <= {laps_q, 7'd0};
-+    else if (advance & (drop_q != 9'd0))
++      out_drop_q <= 1'b1;
++    end else if (advance & out_drop_q) begin
 +      drop_q <= drop_q - 9'd1;
++      out_drop_q <= drop_q != 9'd1;
++    end
 +  end
 +
    // flag counter events
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -391,5 +434,6 @@
+@@ -391,5 +442,6 @@
    assign sector_end_event = sector_end_event_q;
    assign in_sector = in_sector_q;
    assign pad_running = pad_run_q;
-+  assign out_drop = drop_q != 9'd0;
++  assign out_drop = out_drop_q;
  
  endmodule
 diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
@@ -382,7 +390,7 @@ diff -ruN a/rtl/trace_banks.sv b/rtl/trace_banks.sv
  
    logic [6:0] step_q;
    logic [1:0] epochs_q;
-+  logic [NUM_BANKS-1:0][3:0] start_state_q;
++  logic [1:0][3:0] start_state_q;
  
    clock_gate u_cg (
      .clk(clk),
@@ -397,20 +405,21 @@ diff -ruN a/rtl/trace_banks.sv b/rtl/trace_banks.sv
    assign write_bank = step_q[6:5];
    assign write_word = step_q[4:0];
  
-@@ -71,9 +78,21 @@
+@@ -71,9 +78,22 @@
      assign pass_start[g] = step_go & converge_live & ~read_decode[g] & (write_word == 5'd0);
    end
  
 +  // A pass starts at the best state after the last step written. A pass that
-+  // starts at a hold word takes the state that the pass starting at the same
-+  // place a lap before took, so that it runs as that pass ran.
-+  assign start_state = dw_hold ? start_state_q[write_bank] : dw_prev_best;
++  // starts at a hold word takes the state at which its engine last started
++  // after a real or pad step, so that the last two passes of a lap run as
++  // the two passes that a stall found running.
++  assign start_state = dw_hold ? start_state_q[write_bank[0]] : dw_prev_best;
 +
 +  always_ff @(posedge gclk) begin
 +    if (rst)
 +      start_state_q <= '0;
 +    else if (dw_present & ~dw_hold & (write_word == 5'd0))
-+      start_state_q[write_bank] <= dw_prev_best;
++      start_state_q[write_bank[0]] <= dw_prev_best;
 +  end
 +
    // drive the bank accesses
