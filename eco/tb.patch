@@ -1,5 +1,5 @@
---- a/tb/sova_detector_tb.sv	2026-12-22 05:38:39.380153341 +0000
-+++ b/tb/sova_detector_tb.sv	2026-12-22 05:38:42.470096743 +0000
+--- a/tb/sova_detector_tb.sv	2026-12-22 16:50:33.454247403 +0000
++++ b/tb/sova_detector_tb.sv	2026-12-22 16:50:33.462266991 +0000
 @@ -149,6 +149,8 @@
    bit pair_last [MAX_PAIRS];
    bit pair_pad [MAX_PAIRS];
@@ -9,7 +9,7 @@
    int pair_sector [MAX_PAIRS];
    int pair_sector_start [MAX_PAIRS];
    int apr_list [MAX_PAIRS];
-@@ -196,6 +198,7 @@
+@@ -197,6 +199,7 @@
    int apr_gap_max;
    int backpressure_from_pair;
    bit hold_for_writes;
@@ -17,7 +17,7 @@
    bit expect_ready;
    bit decoder_holds_apr;
  
-@@ -368,7 +371,7 @@
+@@ -359,7 +362,7 @@
    function automatic logic [15:0] written_value(logic [5:0] addr, logic [15:0] data);
      case (addr)
        ADDR_ID: return ID_VALUE;
@@ -26,7 +26,7 @@
        ADDR_CW_LEN: return data & 16'h00FE;
        ADDR_METRIC_SHIFT: return data & 16'h0007;
        6'h04, 6'h05, 6'h06, 6'h07, 6'h08, 6'h09: return data & 16'h003F;
-@@ -553,6 +556,7 @@
+@@ -544,6 +547,7 @@
      int sector_start_pair;
      int steps_per_codeword;
      bit sector_apr;
@@ -34,7 +34,7 @@
      bit commit_pending;
      bit table_copy;
  
-@@ -563,6 +567,7 @@
+@@ -554,6 +558,7 @@
      sector_step = 0;
      steps_per_codeword = 64;
      sector_apr = 1'b0;
@@ -42,7 +42,7 @@
      commit_pending = 1'b0;
      table_copy = 1'b0;
      apr_count = 0;
-@@ -615,6 +620,7 @@
+@@ -606,6 +611,7 @@
        if (pair_first[i]) begin
          sector_step = 0;
          sector_apr = ctrl[0];
@@ -50,7 +50,7 @@
          steps_per_codeword = used_cw_len(cw_len) / 2;
          if (commit_pending) begin
            table_copy = !table_copy;
-@@ -626,6 +632,8 @@
+@@ -617,6 +623,8 @@
        pair_sector[i] = sector_count - 1;
        pair_sector_start[i] = sector_start_pair;
        pair_need_apr[i] = sector_apr;
@@ -59,7 +59,7 @@
  
        // Check that the case gives a full pad run wherever the decoder holds its a priori pairs
        if (decoder_holds_apr && apr_held(i) && !pair_pad[i - 1])
-@@ -1274,6 +1282,7 @@
+@@ -1327,6 +1335,7 @@
      last_output_cycle = cycle;
      first_output_cycle = -1;
      sectors_done = 0;
@@ -67,16 +67,16 @@
      next_write = 0;
      writes_landed = 0;
      write_due = next_write_due();
-@@ -1286,7 +1295,7 @@
+@@ -1339,7 +1348,7 @@
    // The tables run does not hold it, because a held input stalls the pipeline and hides a rebuild that
    // waits for a copy to be freed by a stall.
    function automatic bit sample_may_start();
--    if (smp_next >= in_count || (write_due && hold_for_writes && !write_flows(smp_next)) || pad_wait)
-+    if (smp_next >= in_count || (write_due && hold_for_writes && !write_flows(smp_next)) || pad_wait || smp_next == hold_at_pair)
+-    if (smp_next >= in_count || (write_due && hold_for_writes) || pad_wait)
++    if (smp_next >= in_count || (write_due && hold_for_writes) || pad_wait || smp_next == hold_at_pair)
        return 1'b0;
      if (smp_gap_left > 0) begin
        smp_gap_left--;
-@@ -1384,6 +1393,48 @@
+@@ -1437,6 +1446,48 @@
      return $sformatf(", a priori pairs of sector %0d held for the end of the pad run", pair_sector[pair]);
    endfunction
  
@@ -125,7 +125,7 @@
    // Check one output pair against the model and the sign rule
    task automatic check_output(input logic [15:0] actual);
      logic [15:0] expected;
-@@ -1393,6 +1444,8 @@
+@@ -1446,6 +1497,8 @@
        report_error($sformatf("extra output pair %0d: %s", out_taken, pair_text(actual)));
        return;
      end
@@ -134,7 +134,7 @@
      if (actual !== expected)
        report_error($sformatf("pair %0d (sector %0d): expected %s, got %s", out_taken, pair_sector[out_taken],
                               pair_text(expected), pair_text(actual)));
-@@ -1413,6 +1466,17 @@
+@@ -1466,6 +1519,17 @@
          report_error($sformatf("pair %0d bit %0d: ext_llr -32 is outside -31 to +31", out_taken, b));
          continue;
        end
@@ -152,7 +152,7 @@
        if (ext == 31 || ext == -31)
          continue;
        if (ext == 0 && (decision ? la < -20 : la > 20))
-@@ -2251,6 +2315,111 @@
+@@ -2308,6 +2372,111 @@
      sweep_reset_fall(1'b1);
      sweep_reset_release();
      sweep_port_reset(ADDR_CW_LEN, 16'h0040, 16'h0062);
@@ -264,7 +264,7 @@
    endtask
  
    // Set the stream settings of one test
-@@ -2270,7 +2439,7 @@
+@@ -2327,7 +2496,7 @@
          hold_for_writes = 1'b0;
          expect_ready = 1'b1;
        end
@@ -273,7 +273,7 @@
        "backpressure": begin
          ext_low_per_mille = 250;
          smp_gap_per_mille = 100;
-@@ -2292,7 +2461,7 @@
+@@ -2349,7 +2518,7 @@
          apr_gap_max = 6;
          decoder_holds_apr = 1'b1;
        end
@@ -282,7 +282,7 @@
          ext_low_per_mille = 60;
          smp_gap_per_mille = 5;
          smp_gap_max = 3;
-@@ -2344,6 +2513,7 @@
+@@ -2402,6 +2571,7 @@
      last_ack_rise = 0;
      ack_rises = 0;
      write_due = 1'b0;
@@ -290,7 +290,7 @@
      pad_status_request = 1'b0;
      apr_status_request = 1'b0;
      decoder_holds_apr = 1'b0;
-@@ -2367,7 +2537,7 @@
+@@ -2425,7 +2595,7 @@
        test_list = "workload";
      split_tests();
      if (!$value$plusargs("cases=%s", cases_dir))
@@ -298,8 +298,8 @@
 +      cases_dir = "tests/cases/eco";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
-     rng_smp = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
-@@ -2382,6 +2552,8 @@
+     if (!$value$plusargs("error_limit=%d", error_limit))
+@@ -2442,6 +2612,8 @@
        test_name = test_names[i];
        if (test_names.size() > 1 || !$value$plusargs("case=%s", case_name))
          case_name = test_name;
@@ -308,7 +308,7 @@
        $display("test=%s case=%s seed=%0d clk_det period %0.3f ns, clk_cfg phase %0.3f ns", test_name, case_name,
                 seed, period_ns, cfg_phase_ns);
        set_stimulus();
-@@ -2390,7 +2562,7 @@
+@@ -2450,7 +2622,7 @@
        if (test_name != "backpressure")
          backpressure_from_pair = in_count / 2;
        watchdog_cycles = cycle + 20 * in_count + 100000;
@@ -317,7 +317,7 @@
          watchdog_cycles = cycle + 2 * (20 * in_count + 100000);
        mode = MODE_IDLE;
        clear_stream_state();
-@@ -2398,6 +2570,8 @@
+@@ -2458,6 +2630,8 @@
        power_on_reset();
        if (test_name == "resets")
          run_resets();

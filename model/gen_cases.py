@@ -43,7 +43,9 @@ START_WITHHELD = 3
 
 # Cases that the bench plays on a schedule, cycle by cycle from the release
 # of rst_det_n, with no random gaps. Their writes are placed against it.
-SCHEDULED_CASES = ("stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap", "apriori_clear")
+SCHEDULED_CASES = ("stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap", "apriori_clear", "stall_noisy_ahead",
+                   "stall_noisy_gap", "stall_noisy_cut", "stall_noisy_late", "stall_window_edge",
+                   "stall_apriori_laps")
 
 # what a line of a schedule times
 OFFER_SAMPLE = 0
@@ -643,9 +645,10 @@ def case_pad_starts(case):
 # interface. They fit 200 - d, where d counts the steps from the first step
 # on the other copy to the cutting pair: that step frees the copy when it
 # reaches the output stage 137 steps after it was taken, and the rebuild then
-# takes 63 cycles.
+# takes 63 cycles. Hold steps count in neither, because a lap delays that
+# step's output as much as it delays the cut.
 CUT_FIRST_REBUILD_PADS = 140
-CUT_REBUILD_PADS = 50
+CUT_REBUILD_PADS = 150
 
 # cycles from a cutting pair to its withheld a priori pair
 CUT_WITHHELD_WAIT = 160
@@ -670,14 +673,13 @@ def case_cut_waits(case):
     case.write(first + 200, ADDR_METRIC_SHIFT, 0x0005)
     case.commit(first + 202)
 
-    # A commit 4 pairs into sector 2 waits for copy 0 until sector 1 has left
-    # the output stage, and the pair that cuts sector 2 after 150 pairs waits
-    # for that rebuild. Both writes go out while the pairs flow, since sector
-    # 1's last outputs are still on their way, and land before the cut.
+    # A commit 20 pairs into sector 2 waits for copy 0 until sector 1 has left
+    # the output stage, and the pair that cuts sector 2 after 50 pairs waits
+    # for that rebuild.
     first = case.pairs
-    case.add(300, sigma=10.0, cut=150)
-    case.write(first + 2, ADDR_METRIC_SHIFT, 0x0002)
-    case.commit(first + 4)
+    case.add(300, sigma=10.0, cut=50)
+    case.write(first + 18, ADDR_METRIC_SHIFT, 0x0002)
+    case.commit(first + 20)
     case.add(300, sigma=10.0, start=Start(START_CUT, CUT_REBUILD_PADS))
 
     # Sector 4 runs without a priori input and is cut after 150 pairs by
@@ -715,7 +717,7 @@ def case_cut_apriori(case):
 
     # Sectors 5 and 6 are cut in the same way by sectors with a priori
     # input, whose pairs the decoder sends once it has the whole cut sector.
-    apriori_sector(300, 160)
+    apriori_sector(300, 100)
     for ahead, pairs in ((1, 200), (2, None)):
         apriori_sector(300 if pairs else 200, pairs,
                        Start(START_WITHHELD, CUT_WITHHELD_WAIT, wait=CUT_WITHHELD_WAIT, ahead=ahead))
@@ -816,6 +818,166 @@ def case_stall_gap(case):
     sector.holds = {15: "fill"}
     case.offer(first, cycle=293)
     case.offer(first + 15, cycle=708)
+
+
+# Groups of two sectors A and B in which B stalls inside A's hold window,
+# each B followed by a full pad run. B's outputs must be those without the
+# stall wherever the stall falls and however long it lasts, so the noisy
+# cases below place it at many points of the window. A Stall gives B's pair
+# that comes late, the idle cycles of the sample gap before it (None where
+# the decoder holds back its a priori pair instead), the idle cycles between
+# A and B, and the pairs of A kept where B's first pair cuts it.
+@dataclass
+class Stall:
+    pair: int
+    gap: int = None
+    pads: int = 0
+    cut: int = None
+
+
+# The bench receives the sector before's last output pair about 140 cycles
+# after its step, and the pad wait, STATUS and counter reads after B take
+# about 400 more, so the next A is timed well after that.
+STALL_GROUP_MARGIN = 700
+
+
+# laps of hold steps that the stall runs, to time the next group
+def hold_laps_due(stall):
+    room = model.PAD_LATENCY_DEFAULT - stall.pads - stall.pair
+    return -(-room // model.LAP_STEPS) if room > 0 else 0
+
+
+def stall_groups(case, first_cycle, groups, a_pairs, b_pairs, sigma, apriori=False):
+    cycle = first_cycle
+    for number, stall in enumerate(groups):
+        # Sector A from the cycle given, back to back, each pair with its a
+        # priori pair. In later groups the decoder sends A's a priori pairs
+        # once it has the outputs of the B before.
+        first = case.pairs
+        sector = case.add(a_pairs, sigma=sigma, pads_after=stall.pads, cut=stall.cut)
+        if apriori:
+            sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+            case.offer(first, OFFER_APRIORI, **({"cycle": cycle} if number == 0 else {"outputs": first}))
+        case.offer(first, cycle=cycle)
+        a_last = cycle + (stall.cut or a_pairs) - 1
+
+        # Sector B after the stated idle cycles, whose pair stall.pair comes
+        # gap idle cycles late. Without a gap the decoder sends that pair's a
+        # priori pair only once it has A's last output pair.
+        first = case.pairs
+        b_first = a_last + 1 + stall.pads
+        sector = case.add(b_pairs, sigma=sigma, pads_after="full")
+        if apriori:
+            sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
+        sector.holds = {stall.pair: "fill"}
+        if stall.pads:
+            case.offer(first, cycle=b_first)
+        if stall.gap is None:
+            case.offer(first + stall.pair, OFFER_APRIORI, outputs=first)
+            arrival = a_last + model.PAD_LATENCY_DEFAULT + 8
+        else:
+            arrival = b_first + stall.pair + stall.gap
+            case.offer(first + stall.pair, cycle=arrival)
+        resume = max(arrival, b_first + stall.pair + hold_laps_due(stall) * model.LAP_STEPS)
+        cycle = resume + b_pairs - stall.pair + STALL_GROUP_MARGIN
+
+
+# The bench serves the writes before the first pair one at a time while the
+# input waits for the schedule, so A's first pair comes once all have landed.
+STALL_AHEAD_FIRST = 600
+
+
+# A's pairs come back to back from cycle STALL_AHEAD_FIRST, each with its a
+# priori pair, and B's 120 pairs follow at once. The decoder sends B's a
+# priori pairs 0 and 1 right after A's, and the rest once it has A's last
+# output pair, so B's pair 2 stalls two steps after A's last and runs two
+# laps. In later groups the decoder sends A's a priori pairs once it has the
+# B before.
+def stall_ahead_groups(case, groups, a_pairs, apriori):
+    for number in range(groups):
+        first = case.pairs
+        sector = case.add(a_pairs, sigma=10.0)
+        sector.apriori = apriori(case.bits[-1])
+        if number == 0:
+            case.offer(first, cycle=STALL_AHEAD_FIRST)
+            case.offer(first, OFFER_APRIORI, cycle=STALL_AHEAD_FIRST)
+        else:
+            case.offer(first, OFFER_APRIORI, outputs=first)
+        first = case.pairs
+        sector = case.add(120, sigma=10.0, pads_after="full")
+        sector.apriori = apriori(case.bits[-1])
+        sector.holds = {2: "fill"}
+        case.offer(first + 2, OFFER_APRIORI, outputs=first)
+
+
+def case_stall_noisy_ahead(case):
+    # METRIC_SHIFT = 4 (s = 8), its commit and CTRL.apr_en = 1 before any
+    # pair, then five groups of A and B of 120 pairs each at white noise
+    # sigma 10, with every a priori LLR 0.
+    case.write(0, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(0)
+    case.write(0, ADDR_CTRL, 0x0001)
+    stall_ahead_groups(case, 5, 120, lambda bits: [0] * len(bits))
+
+
+def case_stall_apriori_laps(case):
+    # As above with A of 200 pairs and a priori LLRs that agree with the
+    # written bits but for a tenth of them. A's last pairs leave during the
+    # second lap, so their extrinsic LLRs show the a priori LLRs that the
+    # output stage took for them.
+    case.write(0, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(0)
+    case.write(0, ADDR_CTRL, 0x0001)
+    stall_ahead_groups(case, 3, 200, lambda bits: agreeing_apriori(case.channel.source, bits, wrong=0.1))
+
+
+def case_stall_noisy_gap(case):
+    # Reset configuration (s = 6) without a priori input, white noise sigma
+    # 4. Each A has 128 pairs, B's first pair comes 40 idle cycles after A's
+    # last, and the equalizer pauses 400 cycles before B's pair 1, far longer
+    # than the lap of 128 hold steps that the stall runs.
+    stall_groups(case, 40, [Stall(1, gap=400, pads=40)] * 2, 128, 128, 4.0)
+
+
+def case_stall_noisy_cut(case):
+    # Each A of 200 pairs is cut after 90, 60 and 100 pairs by B's first
+    # pair, with no idle cycle, and B stalls early by a sample gap, s = 8 at
+    # white noise sigma 10 without a priori input. Pair 3 after a gap of 20
+    # cycles runs two laps and waits for their end, pair 10 after 300 cycles
+    # runs one lap and the pipeline then waits for it, and pair 1 after one
+    # idle cycle runs two laps.
+    case.write(0, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(0)
+    groups = [Stall(3, gap=20, cut=90), Stall(10, gap=300, cut=60), Stall(1, gap=1, cut=100)]
+    stall_groups(case, 400, groups, 200, 100, 10.0)
+
+
+def case_stall_noisy_late(case):
+    # Stalls late in the hold window, with the a priori input, s = 8 at
+    # white noise sigma 10. B follows A at once. The decoder holds B's a
+    # priori pair 100 until it has A's last output pair, B's pair 128 comes
+    # after a sample gap of 200 cycles, so its lap ends the window in its
+    # eighth advance, and pair 6 after a gap of 30 cycles runs a second lap
+    # that ends the window in its second advance.
+    case.write(0, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(0)
+    case.write(0, ADDR_CTRL, 0x0001)
+    groups = [Stall(100), Stall(128, gap=200), Stall(6, gap=30)]
+    stall_groups(case, 600, groups, 128, 160, 10.0, apriori=True)
+
+
+def case_stall_window_edge(case):
+    # Laps that begin in the last advances of the hold window, with the a
+    # priori input, s = 8 at white noise sigma 10: B's pair 135 right after
+    # A, so that its lap ends the window in its first advance, pair 94 after
+    # 35 pad steps, where the lap ends it in its seventh, and pair 7, whose
+    # second lap ends it in its first. A's last pairs leave during that
+    # second lap.
+    case.write(0, ADDR_METRIC_SHIFT, 0x0004)
+    case.commit(0)
+    case.write(0, ADDR_CTRL, 0x0001)
+    groups = [Stall(135, gap=20), Stall(94, gap=200, pads=35), Stall(7, gap=30)]
+    stall_groups(case, 600, groups, 128, 140, 10.0, apriori=True)
 
 
 def case_apriori_clear(case):
@@ -964,6 +1126,12 @@ CASES = {
     "stall_gap": case_stall_gap,
     "apriori_clear": case_apriori_clear,
     "exact": case_exact,
+    "stall_noisy_ahead": case_stall_noisy_ahead,
+    "stall_noisy_gap": case_stall_noisy_gap,
+    "stall_noisy_cut": case_stall_noisy_cut,
+    "stall_noisy_late": case_stall_noisy_late,
+    "stall_window_edge": case_stall_window_edge,
+    "stall_apriori_laps": case_stall_apriori_laps,
 }
 
 
@@ -1107,7 +1275,8 @@ ALL_CASES = {**CASES, **ECO_CASES}
 SEED_ORDER = ("workload", "backpressure", "apriori", "cwlen", "r3", "config", "resets", "drain", "tables", "repeat",
               "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs",
               "pad_starts", "cut_waits", "cut_apriori", "start_edges", "stall_ahead", "stall_ahead_two",
-              "stall_cut", "stall_gap", "apriori_clear", "exact")
+              "stall_cut", "stall_gap", "apriori_clear", "exact", "stall_noisy_ahead", "stall_noisy_gap",
+              "stall_noisy_cut", "stall_noisy_late", "stall_window_edge", "stall_apriori_laps")
 
 
 # files

@@ -187,6 +187,7 @@ module sova_detector_tb;
   int smp_sched [MAX_PAIRS];
   int apr_sched [MAX_PAIRS];
   int junk_lines [$];
+  int hold_line_of [int];
 
   // Stream stimulus settings
   int ext_low_per_mille;
@@ -228,6 +229,7 @@ module sova_detector_tb;
   bit ext_taken_last;
   logic [15:0] ext_word_last;
   int accept_cycle [MAX_PAIRS];
+  int apr_accept_cycle [MAX_PAIRS];
   bit accept_clean [MAX_PAIRS];
   bit backpressure_since_empty;
   int last_disturb_cycle;
@@ -249,7 +251,9 @@ module sova_detector_tb;
   int out_received;
   int junk_next;
   int holds_counted;
+  int error_limit;
   int stall_cycle_of [int];
+  bit window_stalls [int];
   int latency_checked_case;
   int latency_stalled_case;
 
@@ -331,22 +335,9 @@ module sova_detector_tb;
     if (error_count == 1)
       first_error = text;
     $display("ERROR cycle %0d: %s", cycle, text);
-    if (error_count >= 10)
+    if (error_count >= error_limit)
       fail($sformatf("%0d errors, first: %s", error_count, first_error));
   endtask
-
-  // A sector that stalls while the last output pair of the sector before has not been received runs hold
-  // steps, as many as the stall's timing gives, so random gaps and holds for writes stay out of that span
-  function automatic bit in_hold_window(int pair);
-    int prior;
-    prior = pair_sector_start[pair] - 1;
-    return prior >= 0 && !pair_pad[prior] && out_taken <= prior;
-  endfunction
-
-  // A write due inside a hold window goes out while the pairs flow, and lands before the next sector starts
-  function automatic bit write_flows(int pair);
-    return !pair_first[pair] && in_hold_window(pair);
-  endfunction
 
   // A repeat pass needs the decoder's a priori LLRs, which it computes from the whole previous pass
   function automatic bit apr_held(int pair);
@@ -707,6 +698,7 @@ module sova_detector_tb;
   // Index the scheduled offers by pair
   task automatic plan_schedule();
     junk_lines.delete();
+    hold_line_of.delete();
     for (int i = 0; i < in_count; i++) begin
       smp_sched[i] = -1;
       apr_sched[i] = -1;
@@ -727,6 +719,14 @@ module sova_detector_tb;
         OFFER_APRIORI: apr_sched[pair] = k;
         default: junk_lines.push_back(k);
       endcase
+      if (sched_what[k] == OFFER_SAMPLE && sched_steps[k] > 0 && !pair_first[pair]) begin
+        int gap_pair;
+        gap_pair = pair_sector_start[pair] + (pair - pair_sector_start[pair] > 128 ?
+                                              pair - pair_sector_start[pair] - 128 : 0);
+        if (hold_line_of.exists(gap_pair))
+          fail($sformatf("schedule states hold steps twice in sector %0d", pair_sector[pair]));
+        hold_line_of[gap_pair] = k;
+      end
     end
     apr_extra_count += junk_lines.size();
     if (sched_count > 0)
@@ -761,30 +761,75 @@ module sova_detector_tb;
     return apr_list[apr_ptr] == sched_pair[line] && sched_open(line);
   endfunction
 
-  // Compare the idle output cycles before a pair with the hold steps that the schedule states
-  // A hold step, like a pad step, leaves one output cycle empty once the pipeline moves on without a stall.
+  // Give the cycle from which a pair's step can be taken, or -1 until its sample and a priori pairs are in
+  function automatic int step_ready(int pair);
+    if (pair_need_apr[pair] && (apr_accept_cycle[pair] < 0 || apr_accept_cycle[pair] > accept_cycle[pair]))
+      return apr_accept_cycle[pair];
+    return accept_cycle[pair];
+  endfunction
+
+  // Compare the idle output cycles before a stalled sector with the pad and hold steps that the schedule states
+  // The sector before leaves during the hold laps, and the stalled sector's outputs then follow as they would
+  // without the stall, so its whole wait shows before its first output pair. A stall after more than 128 of its
+  // pairs has let the output pairs of all but the last 128 leave before the laps reach the banks, so there the gap
+  // comes before the output pair 128 ahead of the stalled one. The gap holds the pad steps if it is the first
+  // pair's, the hold steps and the cycles in which the stalled step was still missing after the laps, because
+  // ext_ready stays high and the pipeline waits in no other cycle. The other output pairs follow without a gap.
   task automatic check_hold_count(input int idle);
     int line;
+    int stalled;
+    int pads;
+    int wait_cycles;
+    int expected;
+    string parts;
     line = smp_sched[out_taken];
-    if (line < 0 || pair_first[out_taken] || sched_steps[line] == 0)
+    if (line >= 0 && !pair_first[out_taken] && sched_steps[line] > 0 && idle != 0)
+      report_error($sformatf("sector %0d: %0d idle cycles before the stalled pair's output pair %0d",
+                             pair_sector[out_taken], idle, out_taken));
+    if (!hold_line_of.exists(out_taken))
       return;
+
+    // Count the cycles that the stalled step waited beyond the laps
+    line = hold_line_of[out_taken];
+    stalled = sched_pair[line];
+    if (step_ready(stalled) < 0) begin
+      report_error($sformatf("sector %0d: output pair %0d offered before the stalled pair %0d was taken",
+                             pair_sector[out_taken], out_taken, stalled));
+      return;
+    end
+    pads = pair_first[out_taken] && smp_sched[out_taken] >= 0 ? sched_steps[smp_sched[out_taken]] : 0;
+    wait_cycles = step_ready(stalled) - step_ready(stalled - 1) - 1 - sched_steps[line];
+    if (wait_cycles < 0)
+      wait_cycles = 0;
+    expected = pads + sched_steps[line] + wait_cycles;
+
     holds_counted++;
-    if (idle != sched_steps[line])
-      report_error($sformatf("sector %0d: %0d hold steps counted before output pair %0d, the schedule states %0d",
-                             pair_sector[out_taken], idle, out_taken, sched_steps[line]));
+    parts = $sformatf("%0d pad steps, %0d hold steps before pair %0d and %0d cycles waiting for it", pads,
+                      sched_steps[line], stalled, wait_cycles);
+    if (idle != expected)
+      report_error($sformatf("sector %0d: %0d idle cycles before its output pair %0d, expected %0d: %s",
+                             pair_sector[out_taken], idle, out_taken, expected, parts));
     else
-      $display("[%0.1f ns] cycle %0d: %0d hold steps counted before output pair %0d of sector %0d", $realtime,
-               cycle + 1, idle, out_taken, pair_sector[out_taken]);
+      $display("[%0.1f ns] cycle %0d: %0d idle cycles before output pair %0d of sector %0d: %s", $realtime,
+               cycle + 1, idle, out_taken, pair_sector[out_taken], parts);
   endtask
 
   // Note a stall of the input streams for the latency check
   // In a scheduled case a stall holds only the pairs of the running sector, because the sector before moves on by
   // pad or hold steps, so its pairs stay checked.
   task automatic note_stall();
+    int prior;
     if (sched_count == 0)
       last_disturb_cycle = cycle + 1;
     else if (smp_next > 0 && !pair_last[smp_next - 1])
       stall_cycle_of[pair_sector[smp_next - 1]] = cycle + 1;
+
+    // Count the sectors that stall while the last output pair of the sector before is still to come
+    if (smp_next > 0 && !pair_last[smp_next - 1]) begin
+      prior = pair_sector_start[smp_next - 1] - 1;
+      if (prior >= 0 && out_taken <= prior)
+        window_stalls[pair_sector[smp_next - 1]] = 1'b1;
+    end
   endtask
 
   function automatic bit stalled_after(int pair);
@@ -1047,6 +1092,14 @@ module sova_detector_tb;
     end
   endtask
 
+  // Tell whether the copy to rebuild is free
+  // A copy is free once a step of the other copy has left the output stage, which is the first output pair after
+  // the last one on the old copy. Pad steps carry the old copy, and the outputs dropped after hold laps count as
+  // none, so the old copy's last output pair alone does not free it.
+  function automatic bit copy_freed();
+    return watch_free_pair < 0 || out_taken > watch_free_pair + 1;
+  endfunction
+
   // Follow STATUS from a commit until the rebuilt copy is swapped in
   task automatic arm_watch(input int pair, input bit copy, input int free_pair, input int start_pair);
     if (watch_active)
@@ -1058,7 +1111,7 @@ module sova_detector_tb;
     watch_start_pair = start_pair;
     watch_commit_cycle = last_ack_cycle;
     watch_free_cycle = -1;
-    if (watch_free_pair < 0 || out_taken > watch_free_pair)
+    if (copy_freed())
       watch_free_cycle = watch_commit_cycle;
     watch_phase = 0;
     watch_busy_cycles = -1;
@@ -1153,7 +1206,7 @@ module sova_detector_tb;
 
   // Note when the copy to rebuild is free
   always @(negedge clk_det) begin
-    if (watch_active && watch_free_cycle < 0 && out_taken > watch_free_pair)
+    if (watch_active && watch_free_cycle < 0 && copy_freed())
       watch_free_cycle = cycle + 1;
     watch_due = watch_active && !write_near(next_write, 1);
   end
@@ -1261,6 +1314,11 @@ module sova_detector_tb;
     junk_next = 0;
     holds_counted = 0;
     stall_cycle_of.delete();
+    window_stalls.delete();
+    for (int i = 0; i < in_count; i++) begin
+      accept_cycle[i] = -1;
+      apr_accept_cycle[i] = -1;
+    end
     latency_checked_case = 0;
     latency_stalled_case = 0;
     head_seen = 1'b0;
@@ -1286,7 +1344,7 @@ module sova_detector_tb;
   // The tables run does not hold it, because a held input stalls the pipeline and hides a rebuild that
   // waits for a copy to be freed by a stall.
   function automatic bit sample_may_start();
-    if (smp_next >= in_count || (write_due && hold_for_writes && !write_flows(smp_next)) || pad_wait)
+    if (smp_next >= in_count || (write_due && hold_for_writes) || pad_wait)
       return 1'b0;
     if (smp_gap_left > 0) begin
       smp_gap_left--;
@@ -1294,7 +1352,7 @@ module sova_detector_tb;
     end
     if (!ahead_sent(smp_next) || !sched_open(smp_sched[smp_next]))
       return 1'b0;
-    if (smp_next > 0 && !pair_first[smp_next] && smp_gap_per_mille > 0 && !quiet() && !in_hold_window(smp_next)) begin
+    if (smp_next > 0 && !pair_first[smp_next] && smp_gap_per_mille > 0 && !quiet()) begin
       rng_smp = next_random(rng_smp);
       if (rng_smp % 1000 < smp_gap_per_mille) begin
         rng_smp = next_random(rng_smp);
@@ -1327,7 +1385,7 @@ module sova_detector_tb;
       apr_gap_left--;
       return 1'b0;
     end
-    if (!pair_first[pair] && apr_gap_per_mille > 0 && !quiet() && !in_hold_window(pair)) begin
+    if (!pair_first[pair] && apr_gap_per_mille > 0 && !quiet()) begin
       rng_apr = next_random(rng_apr);
       if (rng_apr % 1000 < apr_gap_per_mille) begin
         rng_apr = next_random(rng_apr);
@@ -1635,6 +1693,7 @@ module sova_detector_tb;
         end else if (apr_take) begin
           if (apr_sched[apr_list[apr_ptr]] >= 0)
             check_sched_cycle(apr_sched[apr_list[apr_ptr]], $sformatf("a priori pair %0d", apr_list[apr_ptr]));
+          apr_accept_cycle[apr_list[apr_ptr]] = cycle + 1;
           if (apr_list[apr_ptr] + 1 < in_count && pair_start[apr_list[apr_ptr] + 1] >= 0)
             apr_extra_left = start_ahead[pair_start[apr_list[apr_ptr] + 1]];
           apr_ptr++;
@@ -1733,6 +1792,9 @@ module sova_detector_tb;
     if (apr_extras_taken != apr_extra_count || starts_counted != start_count)
       report_error($sformatf("%0d of %0d a priori pairs ahead of cuts taken, %0d of %0d counted starts checked",
                              apr_extras_taken, apr_extra_count, starts_counted, start_count));
+    if (window_stalls.size() > 0)
+      $display("[%0.1f ns] sectors that stalled while the sector before was still leaving: %0d", $realtime,
+               window_stalls.size());
     if (sched_count > 0) begin
       int holds_stated;
       holds_stated = 0;
@@ -2308,7 +2370,8 @@ module sova_detector_tb;
       end
       // The stall cases do not hold the input for a write, which would move their scheduled pairs. Each of
       // their writes lands long before the sector that it is for.
-      "stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap": hold_for_writes = 1'b0;
+      "stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap", "stall_noisy_ahead", "stall_noisy_gap",
+      "stall_noisy_cut", "stall_noisy_late", "stall_window_edge", "stall_apriori_laps": hold_for_writes = 1'b0;
       "apriori_clear": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2370,6 +2433,8 @@ module sova_detector_tb;
       cases_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 10;
     rng_smp = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
     rng_apr = 32'h2468_ACE1 ^ (seed * 32'h85EB_CA6B);
     rng_ext = 32'h1357_9BDF ^ (seed * 32'hC2B2_AE35);
