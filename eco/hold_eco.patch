@@ -13,34 +13,36 @@ diff -ruN a/rtl/delay_line.sv b/rtl/delay_line.sv
    logic [DELAY_WORD_WIDTH-1:0] word;
  
    logic [7:0] write_index_q;
-+  logic [6:0] lap_step_q;
++  logic [7:0] hold_count_q;
    logic [1:0] read_ram_q;
    logic macro_fresh_q;
    logic [DELAY_WORD_WIDTH-1:0] held_q;
-@@ -50,25 +52,33 @@
+@@ -50,25 +52,35 @@
    );
  
    // count present steps
 +  // A hold step is not written and leaves the write index as it is, while
-+  // the read index moves on with the lap's count. After a lap of 128 that
-+  // count is 0 again, and the steps after the lap find the words that they
-+  // would have found without it.
++  // the read index moves on with the count of hold steps in a row. The first
++  // step after the laps clears that count, so the steps after them find the
++  // words that they would have found without the laps.
    assign step_go = pipe_en & ~rst & stp_present;
 -  assign read_index = write_index_q - 8'(READ_DISTANCE);
-+  assign read_index = write_index_q + 8'(lap_step_q) - 8'(READ_DISTANCE);
++  assign read_index = write_index_q + hold_count_q - 8'(READ_DISTANCE);
    assign write_word = {stp_la1, stp_la0, stp_y1, stp_y0};
  
    always_ff @(posedge gclk) begin
      if (rst) begin
        write_index_q <= '0;
-+      lap_step_q <= '0;
++      hold_count_q <= '0;
        read_ram_q <= '0;
      end else if (stp_present) begin
 -      write_index_q <= write_index_q + 8'd1;
-+      if (stp_hold)
-+        lap_step_q <= lap_step_q + 7'd1;
-+      else
++      if (stp_hold) begin
++        hold_count_q <= hold_count_q + 8'd1;
++      end else begin
++        hold_count_q <= '0;
 +        write_index_q <= write_index_q + 8'd1;
++      end
        read_ram_q <= read_index[1:0];
      end
    end
@@ -137,7 +139,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
    logic idle_step;
    logic advance;
    logic take_real;
-@@ -99,10 +101,16 @@
+@@ -99,10 +101,21 @@
    logic [7:0] since_real_q;
    logic [7:0] end_age_q;
    logic [7:0] end_age_next;
@@ -151,10 +153,15 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
 +  logic [1:0] laps_q;
 +  logic [8:0] drop_q;
 +  logic out_drop_q;
++  logic drop_armed_q;
++  logic [1:0] laps_now;
++  logic window_end;
++  logic drop_early;
++  logic drop_fire;
    logic cw_end_event_q;
    logic sector_end_event_q;
  
-@@ -209,17 +217,23 @@
+@@ -209,17 +222,23 @@
    // Pad whenever the waiting first pair cannot go, after a sector's last pair
    // or at a cut, so that a table rebuild or a repeat pass waiting for a priori
    // LLRs never holds back the sector before it.
@@ -182,7 +189,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
    assign take_pad = ~rst & out_room & pad_due;
    assign take_hold = ~rst & out_room & hold_due;
    assign advance = take_real | take_pad | take_hold;
-@@ -286,6 +300,7 @@
+@@ -286,6 +305,7 @@
    endfunction
  
    assign end_age_next = age_after(take_first ? since_real_q : end_age_q);
@@ -190,7 +197,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -295,7 +310,7 @@
+@@ -295,7 +315,7 @@
      end else if (advance) begin
        since_real_q <= take_real ? 8'd0 : age_after(since_real_q);
        end_age_q <= end_age_next;
@@ -199,7 +206,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
      end
    end
  
-@@ -323,6 +338,42 @@
+@@ -323,6 +343,59 @@
        lasts_pending_q <= lasts_pending_q + {2'd0, take_real & head_last} - {2'd0, last_out};
    end
  
@@ -222,27 +229,44 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
 +  end
 +
 +  // The last step of the sector before reaches the output FIFO during the
-+  // laps, in the advance that ends its hold window. The advances after it
-+  // then yield what the laps' passes made of the steps that follow it, and
-+  // only after as many laps as ran do they yield those steps as the sector
-+  // runs on: drop the output steps of those advances.
++  // laps, in the hold step that ends its hold window. From the eighth hold
++  // step, whose word is the first to reach the banks, the advances yield the
++  // laps' view of the steps, and they yield the same again after each lap.
++  // Drop the output steps of 128 advances for each lap, from the later of
++  // the advance after that last step and the eighth hold step; the outputs
++  // in between, if any, are the running sector's own.
++  assign laps_now = laps_q + {1'b0, take_hold & (lap_step_q == 7'd0)};
++  assign window_end = take_hold & end_pending_q & ~end_pending_next;
++  assign drop_early = (laps_now == 2'd1) & (lap_step_q < 7'd7);
++  assign drop_fire = take_hold & drop_armed_q & (lap_step_q == 7'd7);
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      drop_q <= '0;
 +      out_drop_q <= 1'b0;
-+    end else if (advance & end_pending_q & ~end_pending_next & (laps_q != 2'd0)) begin
-+      drop_q <= {laps_q, 7'd0};
-+      out_drop_q <= 1'b1;
-+    end else if (advance & out_drop_q) begin
-+      drop_q <= drop_q - 9'd1;
-+      out_drop_q <= drop_q != 9'd1;
++      drop_armed_q <= 1'b0;
++    end else begin
++      if (window_end & drop_early)
++        drop_armed_q <= 1'b1;
++      else if (drop_fire)
++        drop_armed_q <= 1'b0;
++      if (window_end & ~drop_early) begin
++        drop_q <= {laps_now, 7'd0};
++        out_drop_q <= 1'b1;
++      end else if (drop_fire) begin
++        drop_q <= 9'd128;
++        out_drop_q <= 1'b1;
++      end else if (advance & out_drop_q) begin
++        drop_q <= drop_q - 9'd1;
++        out_drop_q <= drop_q != 9'd1;
++      end
 +    end
 +  end
 +
    // flag counter events
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -398,5 +449,6 @@
+@@ -398,5 +471,6 @@
    assign sector_end_event = sector_end_event_q;
    assign in_sector = in_sector_q;
    assign pad_running = pad_run_q;
@@ -390,7 +414,7 @@ diff -ruN a/rtl/trace_banks.sv b/rtl/trace_banks.sv
  
    logic [6:0] step_q;
    logic [1:0] epochs_q;
-+  logic [1:0][3:0] start_state_q;
++  logic [NUM_BANKS-1:0][3:0] start_state_q;
  
    clock_gate u_cg (
      .clk(clk),
@@ -405,21 +429,20 @@ diff -ruN a/rtl/trace_banks.sv b/rtl/trace_banks.sv
    assign write_bank = step_q[6:5];
    assign write_word = step_q[4:0];
  
-@@ -71,9 +78,22 @@
+@@ -71,9 +78,21 @@
      assign pass_start[g] = step_go & converge_live & ~read_decode[g] & (write_word == 5'd0);
    end
  
 +  // A pass starts at the best state after the last step written. A pass that
-+  // starts at a hold word takes the state at which its engine last started
-+  // after a real or pad step, so that the last two passes of a lap run as
-+  // the two passes that a stall found running.
-+  assign start_state = dw_hold ? start_state_q[write_bank[0]] : dw_prev_best;
++  // starts at a hold word takes the state that the pass starting at the same
++  // place a lap before took, so that it runs as that pass ran.
++  assign start_state = dw_hold ? start_state_q[write_bank] : dw_prev_best;
 +
 +  always_ff @(posedge gclk) begin
 +    if (rst)
 +      start_state_q <= '0;
 +    else if (dw_present & ~dw_hold & (write_word == 5'd0))
-+      start_state_q[write_bank[0]] <= dw_prev_best;
++      start_state_q[write_bank] <= dw_prev_best;
 +  end
 +
    // drive the bank accesses
