@@ -57,7 +57,14 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # Synthesize, keeping the inner stages for the equivalence check
-synthesize -stages $out_dir/stages
+# A configuration whose netlist sits at its outline's utilization ceiling
+# sets SYNTH_FOR_AREA, which builds for area as well as balanced and keeps
+# the better.
+set goal {}
+if {[info exists ::env(SYNTH_FOR_AREA)] && $::env(SYNTH_FOR_AREA) eq "1"} {
+    set goal {-goal area}
+}
+synthesize -stages $out_dir/stages {*}$goal
 
 # Write reports and the netlist
 report_results > $out_dir/results.txt
