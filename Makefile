@@ -12,6 +12,8 @@ FLOOR_SETTINGS ?=
 PORT_REFERENCE ?=
 # Spare cells go in after global placement when set (see flow/spares.tcl)
 SPARE_CELLS ?=
+# Synthesis weighs area first when set to 1 (see eco/eco.mk)
+SYNTH_FOR_AREA ?=
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 KEYS := $(BUILD)/keys
@@ -24,6 +26,7 @@ export SDC_NAME
 export FLOOR_SETTINGS
 export PORT_REFERENCE
 export SPARE_CELLS
+export SYNTH_FOR_AREA
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -70,7 +73,7 @@ endef
 
 # Synthesize
 $(KEYS)/synth.key: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/$(SDC_NAME)_func.sdc FORCE
-	$(call update_key,$^,$(SYNTHESIS_VERSION) $(TOP))
+	$(call update_key,$^,$(SYNTHESIS_VERSION) $(TOP)$(if $(SYNTH_FOR_AREA), area))
 
 $(SYNTH_DIR)/$(TOP).v: $(KEYS)/synth.key
 	@mkdir -p $(LOGS)

@@ -79,8 +79,11 @@ eco-bench-4state: $(ECO_RTL_LIST)
 # from sign-off's reference register at FF, as for the fixed revision.
 ECO_BUILD := $(ECO_DIR)/flow
 ECO_CONFIG := signoff/$(TOP)_eco.toml
+# The ECO revision's netlist lies at the base outline's 47% ceiling, and a
+# balanced build of the hold-lap RTL came out at 47.6%: it is synthesized for
+# area (46.6% at 7,356.6 um2, the balanced build rated 2.2% worse).
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) SIGNOFF_CONFIG=$(ECO_CONFIG) \
-    PORT_REFERENCE=ff
+    PORT_REFERENCE=ff SYNTH_FOR_AREA=1
 
 .PHONY: eco-floorplan eco-place eco-cts eco-groute eco-route eco-final eco-check eco-equivalence eco-early
 
