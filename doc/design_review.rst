@@ -42,7 +42,15 @@ whose frozen check passed and whose ``rtl`` item stays a tool row. They
 passed again in the release run ``release-1.6``. Simulation of the fixed base
 and the ECO revision at their ports after release 1.6 showed P1 to P4, each
 with inputs that the interface allows. Each was first run on the released
-RTL, where all four failed (run ``stream-tests``).
+RTL, where all four failed (run ``stream-tests``). After release 1.7, stalls
+inside the hold window of noisy sectors showed P5, which the hold steps of P1
+brought in. Its fix, the hold laps, was reviewed by working concrete cases
+through it with a side-by-side stall bench, which runs each stream with and
+without its stall and compares every output pair and error energy. That
+review gave P6, three faults of an earlier form of the laps. The cases of P5
+fail on the RTL of release 1.7 and those of P6 on that earlier form (commit
+9368079), and all of them pass with the fix on the fixed base and the ECO
+revision (run ``hold-dev``).
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +484,8 @@ RTL, where all four failed (run ``stream-tests``).
      - Pad steps also run while a cutting first pair waits, and the first of
        them restarts the trellis (the cut fix, eco/cut.patch, in every
        released configuration).
-     - Case ``cut_waits`` (a commit 4 pairs into a sector on the other copy
-       and a cut 150 pairs in, a commit before any output then a cut, a
+     - Case ``cut_waits`` (a commit 20 pairs into a sector on the other copy
+       and a cut 50 pairs in, a commit before any output then a cut, a
        cutting pair whose a priori pairs are withheld until the cut sector's
        last output) and the changed decoder of ``cuts``: deadlock on the
        released RTL, pass with the fix
@@ -647,3 +655,51 @@ RTL, where all four failed (run ``stream-tests``).
      - Case ``exact`` (predictor 10 and 6 at s = 8, twelve noisy sectors of
        150 to 300 pairs): fails on the RTL without the repair, pass with it
        (run ``stream-tests``); the model's table checks
+   * - P5
+     - A stall of sector B inside the hold window of the sector A before
+       it, while A's last real step is fewer than 136 advances old, changes
+       B's outputs. With a decoder that sends two of B's a priori pairs ahead
+       and then waits for A's last output pair, at noise sigma 10, B's pair
+       1, written 0 then 1, leaves as 0, 0 with LLRs +20 and +20. Of 160 such
+       sectors 153 changed, and 77 of their 640 bits 0 to 3 were wrong, all
+       with a magnitude of at least 14, against 6 wrong and none that large
+       without the stall. An equalizer pause of 400 cycles after B's pair 0
+       turns 0, 1 with LLRs +20 and -20 into 1, 0 with -20 and +20.
+     - serious
+     - A stall runs one lap of 128 hold steps, or two when it begins fewer
+       than 8 advances after A's last real step. A hold word is not written
+       to the banks, and the delay line counts the hold steps in a row. A
+       pass that starts at a hold word takes the start state saved at the
+       same place a lap earlier. The output stage drops 128 advances per lap
+       from the later of the advance after A's last step and the ninth hold
+       step, so B decodes exactly as without the stall (eco/hold.patch on
+       the fixed base's stack, eco/hold_eco.patch on the ECO revision's).
+     - Cases ``stall_noisy_ahead``, ``stall_noisy_gap``, ``stall_noisy_cut``
+       and ``stall_noisy_late``, each stalled sector compared with its
+       outputs without the stall and its wait counted at the ports: they
+       fail on the RTL of release 1.7 and pass with the fix (run
+       ``hold-dev``). The side-by-side stall bench, 473 stall and 110
+       window-edge cases on the fixed base and the ECO revision
+   * - P6
+     - An earlier form of the hold laps had three faults. In a second lap the
+       delay line read 128 pairs back, so the last pairs of the sector before
+       that left then took the a priori LLRs and samples of the pair 128
+       earlier. A lap that began in the advance that ends the window was left
+       out of the drop, which fell one lap short (a stall 7 advances after
+       the sector before's last step repeated its last pair and hung the
+       block, and one at 135 dropped nothing). After a stall more than 128
+       steps into the window, the outputs that leave before the laps reach
+       the banks were lost.
+     - serious
+     - The delay line counts every hold step in a row with 8 bits and clears
+       the count on the next real or pad step. The drop is loaded once a lap
+       that starts in the same advance has been counted. It starts at the
+       later of the advance after the sector before's last step and the
+       ninth hold step, so the outputs before it, decided before the stall,
+       leave as they are.
+     - Case ``stall_apriori_laps`` (11 wrong pairs), case
+       ``stall_window_edge`` (531 wrong pairs and 141 extra ones, then the
+       watchdog) and the ECO run ``r3_boundary_cut_runs`` (a wrong pair
+       after a random gap at end age 135): they fail on that form (commit
+       9368079) and pass with the fix (run ``hold-dev``). The side-by-side
+       stall bench, which found all three

@@ -10,16 +10,21 @@ in the interface document (Interface of sova_detector).
 Revisions
 ---------
 
-The block is delivered in two revisions with the same outline, pins, SRAMs,
-clock tree and timing budgets, each made as an ECO on the routed database of
-the base as frozen. The fixed base adds the error-energy fix (``make
-fix-final``): the error monitor restarts its sum at every sector's first step,
-so ``ERR_LO``/``ERR_HI`` after a sector that cut another short by
-``smp_first`` hold that sector's own energy. The ECO revision adds the same
-fix and two late changes (``make eco-final``). Each revision is a separate set
-of views. Do not use the base as frozen, which reports a cut sector's energy
-with the next sector's. It is kept as the database that both revisions start
-from.
+The block is delivered in two revisions with the same outline, ports, pin
+edges and layers, SRAM places and timing budgets, each laid out from its own
+RTL on the base's outline, pin plan and floorplan. The fixed base (``make
+fix-final``) adds to the base as frozen the error-energy fix (the error
+monitor restarts its sum at every sector's first step, so
+``ERR_LO``/``ERR_HI`` after a sector that cut another short by
+``smp_first`` hold that sector's own energy), the cut fix and the stream
+repairs (hold steps, the a priori pairs discarded at a
+sector start without the a priori input, the exact reference). The ECO
+revision adds the same repairs and two late changes (``make eco-final``).
+Each revision is a separate set of views, with its own clock tree and its
+own pin places along each edge (the west pins span y = 47.4 to 68.1 um on
+the fixed base and 60.9 to 72.3 um on the ECO revision), so route to each by
+its own LEF. Do not use the base as frozen, which lacks all these repairs and
+is no longer built.
 
 ==============================  ==============================  ==============================
 Item                            Fixed base                      ECO revision
@@ -60,7 +65,9 @@ are the cutting sector's and are kept; and pairs held when a sector starts
 without the a priori input are discarded. A sector that stalls while the
 sector before it is still leaving runs hold steps, so the decoder always
 receives that sector's last output pair within 140 cycles of its sample pair
-and may wait for it before sending more. The logic in front of ``apr_ready``
+and may wait for it before sending more. The hold steps run in laps of 128
+and leave the stalled sector's decisions and LLRs as they are without the
+stall, while its outputs come 128 cycles later for each lap. The logic in front of ``apr_ready``
 and behind ``apr_valid`` keeps their budgets of 610 ps outside the block.
 
 Speed grade
@@ -70,11 +77,11 @@ A third configuration, the 1.0 GHz grade ``sova_detector_fast``, has the
 fixed base's function at 2.0 Gb/s. It is laid out anew from RTL (``make
 fast-final``), with the fixed base's outline, pin edges and layers, clock
 entry, SRAM places, supply grid and feed points, so it drops into the same
-place in your floorplan, and its views come from ``build/fast/cut/flow``. Its
+place in your floorplan, and its views come from ``build/fast/flow``. Its
 pins were placed by its own pin step, so their order and places along each
-edge differ from the fixed base's (the west pins span y = 58.8 to 71.1 um
-against 59.6 to 70.7 um, and the east pins start with ``ext_valid`` rather
-than ``ext_ready``). Route to the grade by its own LEF.
+edge differ from the fixed base's (the west pins span y = 43.3 to 60.6 um
+against 47.4 to 68.1 um, and the east pins start with ``apr_ready`` rather
+than ``ext_last``). Route to the grade by its own LEF.
 
 ==============================  ==============================  ==============================
 Item                            Fixed base and ECO revision     1.0 GHz grade
@@ -88,14 +95,15 @@ Crossing and reset bounds       1.1 ns                          1.0 ns
 ``clk_cfg``, scan shift         200 MHz, 100 MHz                the same
 Function, latency               fixed base: 139 cycles          the fixed base's, 139 cycles
 Module, ports, outline, pins    as in the interface document    the same
-Netlist and placement           base database and its ECOs      its own, so not interchangeable
+Netlist and placement           each its own                    its own, so not interchangeable
                                                                 cell for cell
-Power, sustained workload       82.4 mW at TT                   91.9 mW at TT
+Power, sustained workload       82.3 and 82.9 mW at TT          92.2 mW at TT
 ==============================  ==============================  ==============================
 
-The grade's ``clk_det`` tree arrives at its port registers in 249 ps at SS,
-189 ps at TT and 158 ps at FF (sign-off run ``fast-dev-1``), within 1 ps of
-the 900 MHz revisions, so the same balancing serves all three. Use its own
+The grade's ``clk_det`` tree arrives at its port registers in 255 ps at SS,
+195 ps at TT and 164 ps at FF (sign-off run ``release-1.7``), within 2 ps of
+the fixed base's and 7 to 9 ps later than the ECO revision's, so balance your
+clocks to the grade's own arrival. Use its own
 views and constraints, since its netlist, SPEF and timing models differ from
 the fixed base's.
 
@@ -104,11 +112,12 @@ Compact derivative
 
 A fourth configuration, ``sova_detector_compact``, has the fixed base's
 function at 900 MHz on a die of 166.86 x 83.43 um (13,921 um2), 16% less than
-the fixed base's, for SoCs that carry two detectors. It is laid out anew from
-RTL (``make compact-final``) and takes the cut fix as an ECO (``make
-compact-cut-final``), and its views come from ``build/compact/cut/flow``. Its ports, pin edges and layers, pin order, clock
-entry, constraints and timing budgets are the fixed base's. The pins of each
-edge keep the fixed base's order and spacing, moved with the shorter edges.
+the fixed base's, for SoCs that carry two detectors. It is laid out from
+RTL (``make compact-final``), and its views come from ``build/compact/flow``.
+Its ports, pin edges and layers, clock entry, constraints and timing
+budgets are the fixed base's. Its pins were placed by its own pin step on the
+shorter edges, so their order and spacing along each edge differ from the
+fixed base's.
 
 ==========================================  =====  =====  ==========================
 Ports of the compact                        Edge   Layer  Place along the edge
@@ -131,15 +140,15 @@ SRAM places                     traceback columns at x = 73.1   traceback column
                                 the north-east corner           the north-east corner
 Supply feed points              on its M7 straps every 10.8 um  the same rule on its own straps
                                                                 (304 VDD and 266 VSS points)
-``clk_det`` at the port         248 ps at SS, 188 at TT,        223 ps at SS, 169 at TT,
-registers                       157 at FF                       140 at FF
-Power, sustained workload       82.4 mW at TT                   81.7 mW at TT
-Netlist and placement           base database and its ECOs      its own, so not interchangeable
+``clk_det`` at the port         256 ps at SS, 197 at TT,        216 ps at SS, 164 at TT,
+registers                       165 at FF                       136 at FF
+Power, sustained workload       82.3 mW at TT                   81.8 mW at TT
+Netlist and placement           its own                         its own, so not interchangeable
                                                                 cell for cell
 ==============================  ==============================  ==============================
 
 Balance your clocks to the compact's own arrival at its port registers
-(sign-off run ``compact-dev-2``), which is about 25 ps earlier than the fixed
+(sign-off run ``release-1.7``), which is 29 to 40 ps earlier than the fixed
 base's. The compact keeps no room for the late changes. If the drive maker
 and the decoder's owners approve them, they come to the compact as RTL at its
 next layout.
@@ -152,34 +161,36 @@ with the cut fix at 900 MHz and stops the clock of each SRAM macro in every
 cycle in which it is neither read nor written. It is laid out anew from RTL
 (``make lp-final``) on the fixed base's outline, pin plan, macro places and
 grid, and its views come from ``build/lp/flow`` (``make views-lp``). Its
-ports, pin edges, layers and pin order, clock entry, constraints, timing
-budgets and latency are the fixed base's, and so is every register and
-stream rule of the interface document.
+ports, pin edges and layers, clock entry, constraints, timing budgets and
+latency are the fixed base's, and so is every register and stream rule of
+the interface document. Its pins were placed by its own pin step, so their
+order along each edge differs from the fixed base's (the west pins span
+y = 61.5 to 72.1 um and the east pins 53.4 to 62.3 um).
 
 ==============================  ==============================  ==============================
 Item                            Fixed base                      Low-power revision
 ==============================  ==============================  ==============================
-Power, sustained workload       82.4 mW at TT                   68.9 mW at TT (run
-                                                                ``lp-dev-2``)
+Power, sustained workload       82.3 mW at TT                   68.8 mW at TT (run
+                                                                ``release-1.7``)
 SRAM clock pins                 on the ungated ``clk_det``      behind six clock gates, one a
                                 tree, clocked in every cycle    traceback bank and one a pair
                                                                 of delay macros, clocked only
                                                                 in cycles with an access
                                                                 (and in scan shift)
-``clk_det`` at the port         248 ps at SS, 188 at TT,        257 ps at SS, 197 at TT,
-registers (sign-off's mean)     157 at FF                       166 at FF
+``clk_det`` at the port         256 ps at SS, 197 at TT,        248 ps at SS, 189 at TT,
+registers (sign-off's mean)     165 at FF                       159 at FF
 Static IR drop, worse rail      1.26%                           0.80%
-Netlist and placement           base database and its ECOs      its own, so not interchangeable
+Netlist and placement           its own                         its own, so not interchangeable
                                                                 cell for cell
 ==============================  ==============================  ==============================
 
 The gates change no port behaviour: the power falls most where the input
 stalls, since then no SRAM clock runs. Balance your clocks to the
-revision's own arrival at its port registers, about 9 ps later than the
-fixed base's. Its views give ``clk_det`` a late mean of 285.1 ps at SS
-(269.2 to 299.4 ps, the SRAM clock pins included), 215.0 ps at TT and 178.7
-ps at FF, and an early mean of 242.5 ps at SS, and ``clk_cfg`` a late mean of
-41.3 ps at SS. With a supply plan that counts the block's dynamic power, use
+revision's own arrival at its port registers, 6 to 8 ps earlier than the
+fixed base's. Its views give ``clk_det`` a late mean of 277.4 ps at SS
+(265.8 to 293.8 ps, the SRAM clock pins included), 207.8 ps at TT and 171.8
+ps at FF, and an early mean of 235.7 ps at SS, and ``clk_cfg`` a late mean of
+52.3 ps at SS. With a supply plan that counts the block's dynamic power, use
 the revision's figure; the limits' 1.2 and 0.9 mW per macro for the static
 drop stay as for the fixed base.
 
@@ -199,13 +210,13 @@ Item                            Low-power revision              Spare revision
 Spare cells                     none                            540 spares and 54 tie cells,
                                                                 every point of the cell area
                                                                 within 15 um of each kind
-Scan chains                     6,786 flops                     6,840 flops: the 54 spare
+Scan chains                     6,906 flops                     6,960 flops: the 54 spare
                                                                 flops shift with the rest
-``clk_det`` sinks               6,765                           6,818
-``clk_det`` late mean at the    285.1 ps at SS, 215.0 at TT,    289.0 ps at SS, 218.8 at TT,
-views                           178.7 at FF                     182.1 at FF
-Power, sustained workload       68.9 mW at TT                   69.1 mW at TT (run
-                                                                ``spare-dev-1``)
+``clk_det`` sinks               6,885                           6,938
+``clk_det`` late mean at the    277.4 ps at SS, 207.8 at TT,    277.7 ps at SS, 206.9 at TT,
+views                           171.8 at FF                     170.1 at FF
+Power, sustained workload       68.8 mW at TT                   69.0 mW at TT (run
+                                                                ``release-1.7``)
 Netlist and placement           its own                         its own, so not interchangeable
                                                                 cell for cell
 ==============================  ==============================  ==============================
@@ -213,7 +224,7 @@ Netlist and placement           its own                         its own, so not 
 The spares change no port behaviour. A spare flop holds 0 in functional
 mode, and in shift it is one more stage of its chain, so a test program for
 this revision must count the chains' lengths from its netlist. Balance your
-clocks to the revision's own arrival, about 4 ps later than the low-power
+clocks to the revision's own arrival, within 2 ps of the low-power
 revision's. ``make spare-report`` lists the spares by kind and region, each
 spare flop's clock, and the farthest point from a spare of each kind, on
 the final database.
@@ -239,15 +250,17 @@ Outline and pins
 
 Coordinates are in um from the lower-left corner of the die, and the final
 DEF gives the exact place of every pin. The core lies 1.08 um inside the die
-on every side.
+on every side. The table gives the fixed base's pins. Every configuration
+keeps these edges and layers, but its own pin step sets the order and places
+along each edge.
 
 ==========================================  =====  =====  ==========================
 Ports                                       Edge   Layer  Place along the edge
 ==========================================  =====  =====  ==========================
 ``clk_det``                                 south  M5     x = 3.0
 ``rst_det_n``                               south  M5     x = 10.0
-``smp_*``                                   west   M4     y = 59.6 to 70.7
-``apr_*``, ``ext_*``                        east   M4     y = 53.6 to 62.4
+``smp_*``                                   west   M4     y = 47.4 to 68.1
+``apr_*``, ``ext_*``                        east   M4     y = 45.4 to 61.9
 ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``,      south  M5     x = 54.8 to 127.7
 ``scan_en``, ``scan_in``, ``scan_out``
 ``VDD``, ``VSS``                            top    M7     straps over the whole height
@@ -264,8 +277,8 @@ Clocks
 ``clk_det`` enters at the south-west corner, beside the clock synthesizer of
 the front end. A trunk of four buffers on wide M5 and M6 wires carries it
 about 142 um to the centre of its sinks. From there a balanced tree of about
-230 buffers, whose upper levels also run on M5 and M6, drives the 6,745
-flops, the twelve clock gates and the clock pins of all sixteen SRAMs. The
+240 buffers, whose upper levels also run on M5 and M6, drives the 6,869
+flops, the fifteen clock gates and the clock pins of all sixteen SRAMs. The
 SRAMs hang on the same tree as the registers, so they are clocked with the
 registers and not ahead of them. ``clk_cfg`` drives only the register
 bridge, through a small tree by the south pins.
@@ -279,19 +292,21 @@ the same time.
 =======  ==================  ==================
 Corner   ``clk_det``         ``clk_cfg``
 =======  ==================  ==================
-SS       248 ps              56 ps
-TT       188 ps              42 ps
-FF       157 ps              34 ps
+SS       256 ps              59 ps
+TT       197 ps              43 ps
+FF       165 ps              35 ps
 =======  ==================  ==================
 
-The registers of ``clk_det`` lie within 30 ps of each other, its port
-registers within 13 ps of the mean at every corner, and the clock pins see
-at most 40 ps of slew at TT. The figures are those of the fixed base in the
-release sign-off run ``release-1.1`` on the final layout, with extracted
-wires and 5% derates, and they equal the base's within 0.1 ps. In the ECO
-revision, whose 56 new flops sit on existing leaves of the tree, the mean
-arrivals and the skew are the same within 0.3 ps and the clock-pin slew at
-TT is 43.1 ps.
+The registers of ``clk_det`` lie within 26 ps of each other, its port
+registers within 12 ps of the mean at every corner, and the clock pins see
+at most 39 ps of slew at TT. The figures are those of the fixed base in the
+release sign-off run ``release-1.7`` on the final layout, with extracted
+wires and 5% derates. The ECO revision has its own tree for its 6,960 flops,
+54 more than the fixed base. Its ``clk_det`` reaches the port registers in
+246 ps at SS, 188 ps at TT and 157 ps at FF, 8 to 10 ps earlier than the
+fixed base's, and its ``clk_cfg`` in 62, 46 and 39 ps. Its registers lie
+within 24 ps of each other and its clock-pin slew at TT is 43.5 ps. Balance
+your clocks to the arrival of the revision that you use.
 
 Supply grid
 -----------
@@ -322,9 +337,9 @@ script with ``FEED_PITCH`` set to it, and run the sign-off again.
 IR budget
 ~~~~~~~~~
 
-The block takes 82.4 mW at TT on the sustained workload (run ``release-1.1``,
-fixed base; 82.5 mW in the ECO revision).
-Of that, 41.0 mW is in the SRAMs, their Liberty power together with the
+The block takes 82.3 mW at TT on the sustained workload (run ``release-1.7``,
+fixed base; 82.9 mW in the ECO revision).
+Of that, 59.0 mW is in the SRAMs, their Liberty power together with the
 1.2 mW for each 32x46 and 0.9 mW for each 64x28 macro that the specification
 adds. Its own static
 drop, from the feed points to the cells, must stay within 2% of the supply on
@@ -361,17 +376,17 @@ estimate.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` writes the views of both revisions, the grade, the compact and
-the low-power revision with the same commands, each from its own routed
-database: the fixed base from ``build/fix/flow/final.odb`` into
-``build/fix/flow/views``, the ECO revision from ``build/eco/flow/final.odb``
-into ``build/eco/flow/views``, the grade from
-``build/fast/cut/flow/final.odb`` into ``build/fast/cut/flow/views``, with the
-grade's constraints, the compact from ``build/compact/cut/flow`` into
-``build/compact/cut/flow/views``, and the low-power revision from
-``build/lp/flow`` into ``build/lp/flow/views``. ``make views-fix``, ``make
-views-eco``, ``make views-fast``, ``make views-compact`` and ``make views-lp``
-write one of them, ``make views-base`` the base as frozen, and
+``make views`` writes the views of the six released configurations with the
+same commands, each from its own routed database: the fixed base from
+``build/fix/flow/final.odb`` into ``build/fix/flow/views``, the ECO revision
+from ``build/eco/flow/final.odb`` into ``build/eco/flow/views``, the grade
+from ``build/fast/flow/final.odb`` into ``build/fast/flow/views``, with the
+grade's constraints, the compact from ``build/compact/flow`` into
+``build/compact/flow/views``, the low-power revision from ``build/lp/flow``
+into ``build/lp/flow/views`` and the spare revision from
+``build/spare/flow`` into ``build/spare/flow/views``. ``make views-fix``,
+``make views-eco``, ``make views-fast``, ``make views-compact``, ``make
+views-lp`` and ``make views-spare`` write one of them, and
 ``ECO_VIEWS_FLOW`` points the ECO revision's at another folder. Each views folder contains:
 
 =============================  ================================================
@@ -401,18 +416,18 @@ delay from that register to the clock port by the register's arrival. An
 input delay grows by the arrival and an output delay shrinks by it. As in
 OpenSTA, a ``-max`` delay takes the late arrival and a ``-min`` delay the
 early one. The first lines of each file name its generator and the arrivals
-it used, which were these on the fixed base:
+it used, which were these in the functional constraints of the fixed base:
 
 =============  ======================  ======================
 Clock          Late arrival (-max)     Early arrival (-min)
 =============  ======================  ======================
-``clk_det``    278.56 ps               235.94 ps
-``clk_cfg``    61.35 ps                52.09 ps
+``clk_det``    286.46 ps               243.94 ps
+``clk_cfg``    63.73 ps                54.45 ps
 =============  ======================  ======================
 
 The 450 ps budget of the sample inputs, for example, becomes
-``set_input_delay -max 728.56`` and ``-min 235.94``, and that of
-``smp_ready`` becomes ``set_output_delay -max 171.44`` and ``-min -235.94``.
+``set_input_delay -max 736.46`` and ``-min 243.94``, and that of
+``smp_ready`` becomes ``set_output_delay -max 163.54`` and ``-min -243.94``.
 The delays count from the clock edge at the input of the BUFx4 that the
 constraints place at every input, the clock ports included.
 
@@ -424,37 +439,40 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The table gives the arrival of the rising edge at the clock pins of every
-flop and SRAM, 6,764 pins on ``clk_det`` and 37 on ``clk_cfg``, with the
+flop and SRAM, 6,885 pins on ``clk_det`` and 37 on ``clk_cfg``, with the
 constraints' 5% derates and BUFx4 clock drivers. ``make views`` in run
-``release-1.1`` measured it on the fixed base's database with the SPEF of the views,
-and each revision's figures stand in its ``logs/views_clock_SS.log`` (and
-``_TT``, ``_FF``). The ECO revision's 6,817 ``clk_det`` pins arrive within
-0.3 ps of these means.
+``release-1.7`` measured it on the fixed base's database with the SPEF of the views,
+and each configuration's figures stand in its ``logs/views_clock_SS.log`` (and
+``_TT``, ``_FF``).
 
 ======  =============  =========  ===============  ==========
 Corner  Clock          Late mean  Late range       Early mean
 ======  =============  =========  ===============  ==========
-SS      ``clk_det``    278.0 ps   263.7-295.4 ps   236.4 ps
-SS      ``clk_cfg``    61.4 ps    60.8-61.8 ps     52.1 ps
-TT      ``clk_det``    207.6 ps   196.6-222.7 ps   177.6 ps
-TT      ``clk_cfg``    45.2 ps    44.6-45.5 ps     38.6 ps
-FF      ``clk_det``    170.8 ps   159.4-185.5 ps   147.0 ps
-FF      ``clk_cfg``    37.1 ps    36.5-37.4 ps     31.9 ps
+SS      ``clk_det``    286.3 ps   270.3-300.9 ps   244.1 ps
+SS      ``clk_cfg``    63.7 ps    63.1-64.3 ps     54.5 ps
+TT      ``clk_det``    216.0 ps   205.9-230.1 ps   185.3 ps
+TT      ``clk_cfg``    46.5 ps    46.0-47.0 ps     39.9 ps
+FF      ``clk_det``    179.2 ps   169.4-193.1 ps   154.6 ps
+FF      ``clk_cfg``    38.0 ps    37.6-38.4 ps     32.8 ps
 ======  =============  =========  ===============  ==========
 
-The grade's views (run ``release-1.2``) give ``clk_det`` a late mean of
-277.5 ps at SS (267.9 to 287.5 ps), 207.2 ps at TT and 170.7 ps at FF, and
-an early mean of 236.4 ps at SS, within 1 ps of the means above, and
-``clk_cfg`` a late mean of 50.8 ps at SS. The compact's views give
-``clk_det`` a late mean of 234.6 ps at SS (217.7 to 244.5 ps), 174.3 ps at TT
-and 142.9 ps at FF, and an early mean of 197.8 ps at SS, and ``clk_cfg`` a
-late mean of 66.0 ps at SS (run ``compact-dev-2``).
+The ECO revision's views, from its own tree, give its 6,939 ``clk_det``
+pins a late mean of 274.6 ps at SS (261.1 to 290.7 ps), 205.7 ps at TT and
+169.9 ps at FF, and an early mean of 233.5 ps at SS, 9 to 12 ps less than
+the means above, and ``clk_cfg`` a late mean of 67.4 ps at SS. The grade's
+views give ``clk_det`` a late mean of 283.4 ps at SS (269.3 to 305.0 ps),
+213.2 ps at TT and 176.8 ps at FF, and an early mean of 241.1 ps at SS,
+within 3 ps of the means above, and ``clk_cfg`` a late mean of 43.3 ps at
+SS. The compact's views give ``clk_det`` a late mean of 241.2 ps at SS
+(232.5 to 252.1 ps), 179.1 ps at TT and 146.6 ps at FF, and an early mean of
+203.4 ps at SS, and ``clk_cfg`` a late mean of 68.0 ps at SS. All come from
+run ``release-1.7``.
 
 The views' SPEF is extracted by the layout tool, and the sign-off extracts
-its own. With the sign-off's SS extraction on the same netlist, an OpenSTA
-session gave ``clk_det`` a late mean of 269.4 ps and a latest arrival of
-286.7 ps at SS, 8.6 ps less than the views' SPEF gives. The hand-off
-constraints and the figures above follow the views' SPEF.
+its own. With the sign-off's SS extraction on the same netlist, the
+block's clock report gives ``clk_det`` a late mean of 277.6 ps and a latest
+arrival of 291.7 ps at SS, 8.7 and 9.2 ps less than the views' SPEF gives.
+The hand-off constraints and the figures above follow the views' SPEF.
 
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,37 +483,40 @@ that mode's hand-off constraints and the kit's SS Liberty. It fails on any
 warning while the constraints are read, such as a port name that matches
 nothing, on an unconstrained endpoint or input, and on a port or block
 slack that differs by more than 0.5 ps from the slack that the block's own
-constraints give on the same files. ``make check-views-fast`` and ``make
-check-views-compact`` check the grade and the compact. check_setup lists the two reset inputs and the first stages of their
-three synchronizers, and the check accepts them only because a
-``set_max_delay`` from the reset ports times each of them.
+constraints give on the same files. ``make check-views-fast``, ``make
+check-views-compact``, ``make check-views-lp`` and ``make check-views-spare``
+check the other four configurations. check_setup lists the two reset
+inputs and the first stages of their three synchronizers, and the check
+accepts them only because a ``set_max_delay`` from the reset ports times
+each of them.
 
 Up to release 1.2 the hand-off constraints were written by the layout tool,
 whose choice of reference register could differ from OpenSTA's. Now both run
 in OpenSTA, and every configuration agrees within 0.01 ps in both modes. On
-the fixed base in functional mode at SS (run ``release-1.1``), every
-endpoint was constrained and every slack agreed within 0.07 ps (worst slack
+the fixed base in functional mode at SS (run ``release-1.7``), every
+endpoint was constrained and every slack agreed within 0.01 ps (worst slack
 of each group, in ps):
 
 =================  ========  ========  ========  ========
 Ports              Setup,    Setup,    Hold,     Hold,
                    hand-off  own       hand-off  own
 =================  ========  ========  ========  ========
-``apr`` inputs     84.69     84.62     92.74     92.81
-``apr`` outputs    171.73    171.81    172.21    172.14
-``cfg`` inputs     2103.48   2103.49   66.15     66.16
-``cfg`` outputs    2222.42   2222.41   179.75    179.74
-``ext`` inputs     127.89    127.82    69.91     69.99
-``ext`` outputs    273.31    273.38    131.59    131.52
-``rst`` inputs     955.10    955.10    none      none
-``scan`` inputs    249.41    249.34    45.17     45.17
-``scan`` outputs   192.10    192.17    174.16    174.09
-``smp`` inputs     185.56    185.48    76.08     76.15
-``smp`` outputs    210.33    210.41    270.79    270.72
-whole block        32.32     32.32     36.16     36.16
+``apr`` inputs     112.26    112.26    75.67     75.67
+``apr`` outputs    189.87    189.87    171.86    171.87
+``cfg`` inputs     2136.74   2136.74   40.84     40.84
+``cfg`` outputs    2236.52   2236.53   164.01    164.01
+``ext`` inputs     80.55     80.55     75.65     75.65
+``ext`` outputs    283.41    283.41    118.70    118.71
+``rst`` inputs     968.08    968.08    none      none
+``scan`` inputs    275.71    275.71    50.99     50.98
+``scan`` outputs   272.35    272.34    120.46    120.47
+``smp`` inputs     143.30    143.30    93.89     93.88
+``smp`` outputs    270.23    270.23    298.84    298.85
+whole block        40.76     40.76     33.12     33.12
 =================  ========  ========  ========  ========
 
-The ECO revision's views passed the same check in the same run.
+The views of the other five configurations passed the same check in the
+same run.
 
 No path reaches ``cfg_wdata[15:8]``, which are unconnected, or ``scan_en``,
 which case analysis holds. The check failed, as it must, on a copy with
@@ -504,14 +525,16 @@ unconstrained) and on one with ``smp_data[0]`` misspelt
 (``VIEWS_DAMAGE=misspell``, a port not found).
 
 Shift mode is checked less fully. OpenSTA passes no clock edge through a
-clock gate whose SE is held at 1, so with ``scan_en`` at 1 it leaves 6,444
-endpoints behind the twelve clock gates unconstrained with either set of
-constraints. The check then requires the same endpoints with both, and it
-cannot show that the shift constraints time them. OpenSTA also chooses the
-reference register of the block's shift constraints among the registers
-that it sees clocked, so the ``clk_det`` port slacks differ by up to 6.49 ps
-from those of the hand-off constraints, whose reference is the one of
-functional mode.
+clock gate whose SE is held at 1, so with ``scan_en`` at 1 it leaves 6,546
+endpoints of the fixed base, most of them behind the fifteen clock gates,
+unconstrained with either set of constraints (6,591 in the ECO revision).
+The check then requires the same endpoints with both, and it cannot show
+that the shift constraints time them. OpenSTA also chooses the reference
+register of the shift constraints among the registers that it sees clocked,
+so the hand-off shift constraints are resolved at another register than the
+functional ones (on the fixed base a ``clk_det`` late arrival of 279.37 ps
+against 286.46 ps), and their port slacks agree with those of the block's
+shift constraints within 0.01 ps.
 
 Timing models
 ~~~~~~~~~~~~~

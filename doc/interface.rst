@@ -127,7 +127,13 @@ hold. A gap or a missing a priori pair in a sector that has started does not
 hold the sector before it: while that sector's last pair is still on its way
 through, the detector runs internal hold steps, which push it on and leave
 the running sector as it is, so its outputs leave within the same latency
-(see Requests that meet).
+(see Requests that meet). The running sector's decisions and LLRs are then
+exactly those that it gives without the stall. The hold steps run in laps of
+128 cycles, one or two, and a pair that arrives during them waits for their
+end, so the running sector's outputs leave as late as the stall or the laps
+make them, whichever is later. A gap just before a cutting pair is a stall of
+the cut sector, so the cutting sector's first pairs can wait for laps in the
+same way.
 
 When no step can be taken after a sector's last pair, because no pair is
 offered, or the next pair's a priori LLRs are missing, or the table rebuild
@@ -338,14 +344,16 @@ A priori pairs held for a cut sector   Dropped in the cycle before the cutting p
                                        pair (see Streams).
 A priori pairs held when a sector      Discarded, the pair transferred in the cycle of its first pair
 starts without the a priori input      included. A later sector with the a priori input takes its own.
-A started sector stalls while the      Hold steps run, one a cycle while the output FIFO has room, until
-sector before is still leaving         the sector before has reached the output FIFO, so its last output
-                                       pair leaves within 140 cycles of its sample pair. A stall that
-                                       lasts until the decoder has that pair, such as a missing a priori
-                                       pair after a sector end or after a cut whose kept pairs run out,
-                                       therefore ends. The running sector's outputs are then those of the
-                                       model with hold steps where they ran; their number follows the
-                                       stall's timing.
+A started sector stalls while the      Hold steps run, one a cycle while the output FIFO has room, in
+sector before is still leaving         laps of 128. Laps follow each other until the sector before has
+                                       reached the output FIFO, so its last output pair leaves within 140
+                                       cycles of its sample pair, and a lap once begun runs to its end. A
+                                       stall that lasts until the decoder has that pair, such as a missing
+                                       a priori pair after a sector end or after a cut whose kept pairs
+                                       run out, therefore ends. The running sector's decisions and LLRs
+                                       are those without the stall, at every stall length and position.
+                                       Its outputs leave as late as the stall or the laps make them,
+                                       whichever is later, and its pairs taken during the laps wait.
 =====================================  ==================================================================
 
 Scan

@@ -319,7 +319,8 @@ Bits        Content
 [129]       ``restart``: as the step class
 [130]       ``last``: the sector's last step
 [131]       ``first``: the sector's first step, or a hold step (a hold word
-            has ``first`` set and ``valid`` clear, which no other word has)
+            has ``first`` set and ``valid`` clear, which no other word has,
+            and is never written to a bank)
 [135:132]   for a ``restart`` step, the best state after the step before (0 for
             the first step after reset); else 0
 [136]       the table copy that the step used
@@ -367,12 +368,17 @@ reads, for step m, it takes the record r of state M_m. If the word is a
 M_(m-1) = that state. Otherwise M_(m-1) = pred(M_m, r.c). In the decode half
 the step's decisions are a(2m) = M_m[2] and a(2m+1) = M_m[3].
 
-A hold word is passed over: the path stays at its state (M_(m-1) = M_m),
-no tracker starts, moves, is compared or ages there, and its step yields no
-output. Because the words of a bank keep their places, hold steps inside a
-sector shift the epochs against its real steps, so the sector's outputs
-depend on where its hold steps fall, as they depend on the number of pad
-steps before it.
+A hold step keeps its place in the count of steps, but its word is not
+written, so the bank keeps the word that it held a lap of 128 steps (four
+epochs) before. A pass that starts at a hold word starts at the state at
+which its engine last started at a real or pad word. Hold steps come in
+whole laps (see Stalls inside a sector), so the last two passes of the laps
+run as the two passes that the stall found running, and after the laps the
+banks, both passes, the reorder buffer and the delay line stand as they stood
+before the first hold step. The steps that follow take the places that they
+take without the stall. A sector's outputs
+therefore do not depend on its hold steps, while they depend on the number of
+pad steps before it.
 
 Trackers and reliabilities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,24 +547,36 @@ P = 136 advances after it was taken::
 
     end age         = advances since the last real step of the sector before the
                       running one (counted up to P, and P after reset)
-    hold step due   = inside a sector and end age < P
-                      and not cut waits and not real step ready
+    hold step due   = a lap is running
+                      or (inside a sector and end age < P
+                          and not cut waits and not real step ready)
+    lap             = 128 hold steps, followed at once by another lap while
+                      the end age after its last step is below P
     advance         = output FIFO has room
                       and (real step ready or pad step due or hold step due)
 
 Two counters of eight bits hold the end age: one counts the advances since
 the last real step, and a sector's first pair copies it, plus one, into the
-other, which then counts on with every advance. A hold step leaves the
-trellis as it is (see Step classes), writes a hold word, which the passes
-pass over (see Main path), and yields no output pair. It takes no sample or
-a priori pair and does not move the codeword position. The sector before
-thus leaves within the latency of an unbroken stream, whatever the running
-sector does, and once the end age has reached P a stall stops every step as
-before. A stall that lasts until the sector before has left, such as a
-decoder that waits for its last output pair, gets the whole remaining room of
-hold steps; a shorter one gets one hold step a cycle while the output FIFO
-has room. The number of hold steps inside a sector follows the stall's
-timing, and the sector's outputs follow that number.
+other, which then counts on with every advance. Hold steps run in laps of
+128, and a lap once begun runs to its end even if the missing pair arrives.
+A stall inside the window therefore runs one lap, or two when it begins
+fewer than 8 advances after the last real step of the sector before. A hold step leaves the trellis as it is
+(see Step classes). Its word is not written to the banks, and the delay line
+neither writes nor moves its write index on it, while the delay line's read
+index moves on with the lap's count of hold steps (see Main path). It takes
+no sample or a priori pair and does not move the codeword position.
+
+The sector before thus leaves within the latency of an unbroken stream,
+whatever the running sector does. Its last step reaches the output FIFO in
+the advance in which the end age reaches P, during the laps. From the ninth
+hold step on, the advances yield the laps' view of the steps, and after each
+lap they yield the same again. The output stage therefore drops the steps of
+128 advances for each lap that ran, starting at the later of the advance
+after the sector before's last step and the ninth hold step. Output steps
+before that start, which a stall late in the window lets through, were
+decided before the stall. The running sector's outputs are thus exactly those
+without the stall. Once the end age has reached P and the last lap has ended,
+a stall stops every step as before.
 
 A first pair taken while ``CTRL[0]`` is 0 clears both entries of the a priori
 skid buffer, the pair transferred in the same cycle included. Pairs that the
@@ -702,10 +720,12 @@ one before it on its stream as soon as the detector takes it. A pair
 transferred in cycle c is taken in cycle c + 1, so the pad steps before a
 first pair equal the idle cycles between its transfer and that of the last
 pair before it. A sector that stalls until the decoder has received the last
-output pair of the sector before runs as many hold steps as fit before that
+output pair of the sector before runs laps of 128 hold steps until that
 sector's last step reaches the output FIFO, 136 steps after it was taken. The
-model runs the steps that the lines state, and the testbench counts the hold
-steps at the ports as idle output cycles. The generator places the writes of
+model takes the hold steps that the lines state, which must be the laps
+that the stall runs, and the testbench counts them at the ports as idle
+output cycles between the last output pair of the sector before and the
+first of the stalled sector. The generator places the writes of
 these cases against their schedule rather than by the margins above.
 
 Quality of the window
@@ -834,8 +854,12 @@ for the paths that touch the macros.
 Error-energy fix
 ----------------
 
-The design above is the base as frozen, apart from one rule of the error
-monitor. The base restarts the monitor's sum only in the cycle after a
+The design above is that of the fixed base, which every released
+configuration carries. The base as frozen (``rtl/``, commit 8321cc7) differs
+in the error monitor, below, in the cut handling (Cuts that wait), in having
+no hold steps and no clear of the a priori skid buffer at a sector start
+(Stalls inside a sector), and in its mirrored references, which are
+-T(~q[4:0]) with no flag. The base restarts the monitor's sum only in the cycle after a
 sector's last step reaches it, so a sector cut short by ``smp_first`` adds
 its sum to that of the sector that cut it (R28). The fixed base restarts the
 sum at every sector's first step as well, as Error monitor above states. It
@@ -843,30 +867,26 @@ carries a first-step flag beside the valid flag of each of the monitor's three
 stages, and the sum stage takes 0 as its base when that flag or the update
 flag is set.
 
-The fix is a functional ECO on the base's routed database, made in the same
-way as the late changes below. ``eco/fix.patch`` changes the error monitor in
-a copy of the sources under ``build/fix/src``, and ``make fix-final`` runs
-``flow/eco_plan.py --changes energy`` and the ECO stage
-``flow/eco_change.tcl`` on the base's final layout. The plan adds the three
-flops, each beside the valid flag of its stage, on its clock leaf and ahead of
-it in its scan chain, and moves only the energy registers' loads of the
-update flag onto the new restart net. The fixed base has its own sign-off
-configuration, ``signoff/sova_detector_fix.toml``, with the same locked
-limits, a ``[frozen]`` table that keeps the base's pins, pin order, outline
-and clock tree except for the three flops, and the goal of at most 400 cells
-added or moved. Run ``release-1.1`` counted 10 cells added (three flops and
-seven gates) and none moved, resized or removed. The ECO revision carries the
-same fix.
+The fixed base is laid out from its own RTL. ``eco/fix.patch`` changes the
+error monitor, ``eco/cut.patch`` the input stage (Cuts that wait) and
+``eco/stream.patch`` the input stage, the table, the branch errors, the
+whitening filter, the ACS array and the pass engines (Stalls inside a
+sector, Target table), each in a copy of the sources under ``build/fix/src``,
+and ``make fix-final`` runs the base's synthesis and layout scripts on that
+copy with the base's outline, pins and floorplan, its port budgets counted
+from sign-off's reference register at FF as in the low-power revision. The
+fixed base has its own sign-off configuration,
+``signoff/sova_detector_fix.toml``, with the same locked limits. The ECO
+revision carries the same repairs.
 
 ECO revision
 ------------
 
 The block ships in two revisions, the fixed base and the ECO revision. The
 fixed base is the design described above, and its outputs do not change. The
-ECO revision adds two late changes and the error-energy fix, made as ECOs on
-the routed base database: a tighter run limit next to codeword boundaries,
-which is always on, and a scaling of the extrinsic LLRs, which ``CTRL[1]``
-turns on. The ports, the pipeline, the latency and the memories are those of
+ECO revision adds two late changes to the fixed base's repairs: a tighter
+run limit next to codeword boundaries, which is always on, and a scaling of
+the extrinsic LLRs, which ``CTRL[1]`` turns on. The ports, the pipeline, the latency and the memories are those of
 the base.
 
 The drive maker has not yet qualified the revised code, and the decoder's
@@ -1037,33 +1057,28 @@ Building and signing off the ECO revision
 
 The base RTL stays frozen. The RTL and testbench changes of the ECO revision
 are kept as patches (``eco/fix.patch``, ``eco/rtl.patch``, ``eco/tb.patch``,
-applied in that order), which make applies to a copy of the base sources
-under ``build/eco/src``. The
+``eco/cut.patch`` and ``eco/stream_eco.patch``, applied in that order), which
+make applies to a copy of the base sources under ``build/eco/src``. The
 model's revision switch and the vectors in ``tests/cases/eco/`` are test
 inputs that the project writes, and they are kept with the model and the base
 vectors, so only the testbench change is a patch.
 
-``make eco-final`` builds the layout as a scripted stage on the base's
-routed database. ``flow/eco_plan.py`` finds the nets that the two changes
-and the error-energy fix attach to and writes the edits, and ``flow/eco_change.tcl`` applies them with
-every base cell locked, routes the changed nets and repairs timing.
-
-The ECO revision has its own sign-off configuration with the same locked
-limits as the base. Its ``[frozen]`` table starts at the base's final layout
-and keeps the pins, the pin order, the outline and the clock tree, except for
-the new flops, and a goal holds the cells added and moved to the budget
-below.
-Equivalence compares the final netlist with a new synthesis of the patched
-RTL. ``make views`` writes the GDS, netlist, LEF, SPEF, constraints and
+``make eco-final`` lays the revision out from that copy with the base's
+synthesis and layout scripts, outline, pins and floorplan, as the fixed base
+is. The ECO revision has its own sign-off configuration with the same locked
+limits as the base. Equivalence compares the final netlist with the
+revision's own synthesis of the patched RTL. ``make views`` writes the GDS, netlist, LEF, SPEF, constraints and
 timing models of each revision.
 
 Cell budget
 ~~~~~~~~~~~
 
-The requirements allow 400 added or moved cells for the two changes
-together. The ECO as built gives these counts in its release sign-off (run
-``release-1.1``). Release 1.0, without the error-energy fix, counted 338
-added and 52 removed.
+The requirements allow 400 added or moved cells for the two changes made as
+an ECO on the routed base. Releases 1.0 to 1.6 built the ECO revision that
+way, with the counts below (run ``release-1.1``; release 1.4 added 33 cells
+of the cut fix). The hold steps and the table's flags need more than the 19
+cells left, so the ECO revision is laid out from its RTL and no ECO count
+applies to it.
 
 ========  =====  ===========================================================
 Cells     Count  Content
@@ -1093,13 +1108,13 @@ SoC sees is the base's: the top module and its ports, the outline (182.52 x
 corner, ``clk_cfg`` at 200 MHz and scan shift at 100 MHz with the same chains
 by domain. The grade drops into the same place in the SoC floorplan.
 
-The grade is implemented from RTL and not as an ECO. ``make fast-final``
-applies ``eco/fix.patch`` to a copy of ``rtl/`` under ``build/fast/src``,
-synthesizes it against ``constraints/sova_detector_fast_func.sdc`` and runs
-the base's floorplan, macro, pin, power-grid, scan, placement, clock-tree,
-routing and timing-ECO scripts in ``build/fast/flow``. The scripts choose the
-constraints by ``SDC_NAME``, so the base's three released databases do not
-change. No grade patch of the RTL was needed (see Timing closure below), so
+The grade is implemented from RTL. ``make fast-final`` applies
+``eco/fix.patch``, ``eco/cut.patch`` and ``eco/stream.patch`` to a copy of
+``rtl/`` under ``build/fast/src``, synthesizes it against
+``constraints/sova_detector_fast_func.sdc`` and runs the base's floorplan,
+macro, pin, power-grid, scan, placement, clock-tree, routing and timing-ECO
+scripts in ``build/fast/flow``. The scripts choose the constraints by
+``SDC_NAME``. No grade patch of the RTL was needed (see Timing closure below), so
 the grade's RTL is the fixed base's and its latency stays 139 cycles.
 
 Budgets at 1000 ps

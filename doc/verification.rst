@@ -43,8 +43,9 @@ given by ``+period_ns`` (1.111 ns) and ``clk_cfg`` at the period given by
 ``+cfg_period_ns`` (5 ns), at a phase that the seed sets. Every run prints
 where ``clk_cfg`` first rises against ``clk_det``. ``+test`` selects the case and the stimulus, and ``+seed``
 seeds the random gaps, back-pressure and register-port hold times. A run
-passes when its last line is ``BENCH PASS``. It stops at the tenth error with
-``BENCH FAIL`` and the first error.
+passes when its last line is ``BENCH PASS``. It stops at the tenth error, or
+at the count that ``+error_limit`` gives, with ``BENCH FAIL`` and the first
+error.
 
 .. list-table::
    :header-rows: 1
@@ -100,24 +101,30 @@ passes when its last line is ``BENCH PASS``. It stops at the tenth error with
      - no gaps, ``ext_ready`` high, writes served without holding the input
      - a rebuild started before any output has left, a rebuild into a copy freed with no
        stall, saturated branch metrics at s = 4 with a priori costs
-   * - ``+test=repeat,pad_starts,cut_apriori,apriori_clear +seed=10``
+   * - ``+test=repeat,pad_starts,cut_apriori,apriori_clear,``
+       ``stall_noisy_gap,stall_noisy_cut,stall_noisy_late,``
+       ``stall_noisy_ahead,stall_apriori_laps +seed=10``
      - ``repeat``: three sectors, each read twice; the a priori pairs of each repeat pass
        are given only after the first pass's last output has been taken and ``STATUS``
        shows the pad run ended, while its first sample pair is offered at once;
        ``pad_starts`` and ``cut_apriori`` time each sector start as their vectors state;
-       ``apriori_clear`` on its schedule
+       ``apriori_clear`` and the five stall cases on their schedules
      - ``repeat``: pad steps while a first pair waits for its a priori pair (R13), which
        deadlocked on the RTL before that fix; ``pad_starts``: sectors that start during
        pad steps (V3); ``cut_apriori``: a priori pairs sent ahead of a cut (V2);
-       ``apriori_clear``: a priori pairs sent ahead for a sector that runs without them,
-       below
-   * - ``+test=commit,ends,start +seed=11``
-     - three cases in turn, each from a reset of both domains, as ``cwlen``
+       ``apriori_clear``: a priori pairs sent ahead for a sector that runs without them;
+       the stall cases: noisy sectors that stall inside the hold window and must decode
+       exactly as without the stall (P5, P6), below
+   * - ``+test=commit,ends,start,stall_window_edge +seed=11``
+     - four cases in turn, each from a reset of both domains, the first three as
+       ``cwlen`` and ``stall_window_edge`` on its schedule
      - ``commit``: a new target and predictor written over six writes across a sector
        boundary and committed later, a second commit during a rebuild (R17), and
        ``STATUS`` read from each commit until the rebuilt copy is swapped in; ``ends``:
        sectors at s = 8 whose last three bits get codes below 7 (R14); ``start``: a
-       predictor of 16 and -6 with sectors back to back and after pad runs (R16)
+       predictor of 16 and -6 with sectors back to back and after pad runs (R16);
+       ``stall_window_edge``: laps that begin in the last advances of the hold window
+       (P6), below
 
 The R numbers refer to Design review. In every run but ``tables`` and the
 stall cases the bench holds the sample input while it serves a vector write,
@@ -125,6 +132,13 @@ so that the write lands before the next sector even under back-pressure. A held 
 pipeline, which can hide a rebuild that starts only after a stall. ``tables``
 therefore serves its writes with the input running, so that its sectors start
 on time only if the rebuild rules hold with no stall at all.
+
+Random sample and a priori gaps and the input holds for writes fall anywhere
+in a sector, hold windows included, so sectors of the random runs also stall
+while the sector before is still leaving. The bench prints how many sectors
+of each case did. In run ``hold-dev`` that happened to 62 sectors outside the
+stall cases on the fixed base and to 68 on the ECO revision. The stall cases
+come last in their runs, because a run stops at its first failing case.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -176,31 +190,32 @@ for sign-off.
 ===================  ==========  ===========  ==========
 Run                  Pairs       Verilator    Four-state
 ===================  ==========  ===========  ==========
-workload             16,384      258 ms       1,035 ms
-backpressure_1       3,072       107 ms       512 ms
-backpressure_2       3,072       103 ms       578 ms
-apriori              8,192       233 ms       710 ms
-cwlen                6,028       125 ms       483 ms
-r3 (with ``exact``)  3,532       66 ms        not run
-config               10,240      191 ms       722 ms
-resets               164         132 ms       419 ms
-drain_cuts_waits     9,791       171 ms       not run
-tables               2,561       58 ms        483 ms
-repeat_pad_starts\_  8,964       145 ms       not run
+workload             16,384      237 ms       1,035 ms
+backpressure_1       3,072       96 ms        512 ms
+backpressure_2       3,072       98 ms        578 ms
+apriori              8,192       156 ms       710 ms
+cwlen                6,028       127 ms       483 ms
+r3 (with ``exact``)  3,532       105 ms       not run
+config               10,240      194 ms       722 ms
+resets               164         157 ms       419 ms
+drain_cuts_waits     9,691       286 ms       not run
+tables               2,561       68 ms        483 ms
+repeat_pad_starts\_  12,990      449 ms       not run
 cut_apriori
-commit_ends_start    11,399      287 ms       929 ms
-total                83,399      1.8 s        .
+commit_ends_start    12,203      302 ms       not run
+total                88,129      2.3 s        .
 ===================  ==========  ===========  ==========
 
-The Verilator figures exclude the build (about 40 s), and the total stays far
-below the 40 s that sign-off allows for all runs together. The ``r3``,
-``drain_cuts_waits`` and ``repeat_pad_starts_cut_apriori`` rows were
-measured on the fixed base with the stream repairs (``make fix-bench`` in
-the record run ``release-1.7-record``, beside other runs), because they
-carry the stall, a priori and exact-reference cases that the base as frozen
-fails, and the four-state simulator has not run them. The other rows are
-those of release 1.0. ``make bench``
-enables assertions (``--assert``), as sign-off does.
+The pairs and Verilator times are those of run ``hold-dev``, ``make
+fix-bench`` on the fixed base with every repair at commit 7de8e27, which
+carries the bench and vectors of a967a53. A run's pairs are the sum of the
+pairs that its log states for each case. The times exclude the build (about
+40 s), and the total stays far below the 40 s that sign-off allows for all
+runs together. The four-state figures are those of release 1.0. The
+four-state simulator has not run ``r3``, ``drain_cuts_waits``,
+``repeat_pad_starts_cut_apriori`` or ``commit_ends_start`` with the stall, a
+priori and exact-reference cases, which the base as frozen fails. ``make
+bench`` enables assertions (``--assert``), as sign-off does.
 
 Where the runs are made
 -----------------------
@@ -452,59 +467,135 @@ outputs are leaving costs one step.
 Stalls after a sector start
 ---------------------------
 
-Four cases stall a sector after its first pair has been taken, while the last
-outputs of the sector before are still in the pipeline, and a fifth sends a
-priori pairs ahead for a sector that then runs without them. The bench plays
-each from a reset of both domains, with ``ext_ready`` high and no random
-gaps, on the schedule in its ``NAME.sched.hex``. Cycles are counted in
+Ten cases stall a sector after its first pair has been taken, while the last
+outputs of the sector before are still in the pipeline, and an eleventh sends
+a priori pairs ahead for a sector that then runs without them. The bench
+plays each from a reset of both domains, with ``ext_ready`` high and no
+random gaps, on the schedule in its ``NAME.sched.hex``. Cycles are counted in
 ``clk_det`` rising edges from the release of ``rst_det_n``, and pairs that
-the schedule does not time follow one a cycle.
+the schedule does not time follow one a cycle. In the stall cases A is the
+sector before and B the sector that stalls, and B's pairs are counted from
+its first. The cases with groups time each later group well after the B
+before has left.
 
-===================  ==============================================================
-Case                 Schedule
-===================  ==============================================================
-``stall_ahead``      ``CTRL[0]`` set, sector A (100 pairs) in cycles 105 to 204 with
-                     its a priori pairs, one a priori pair of sector B in cycle 205,
-                     B's first pairs from cycle 220, and B's next a priori pair only
-                     after A's last output pair has been received
-``stall_ahead_two``  the same with two of B's a priori pairs, in cycles 205 and 206
-``stall_cut``        sector A without a priori input, pairs 0 to 40 in cycles 33 to
-                     73 and 41 to 119 in cycles 175 to 253, ``CTRL[0]`` written 1 in
-                     the pause, B's a priori pairs 0 and 1 in cycles 135 and 136, B's
-                     first pair cutting A in cycle 254, and B's a priori pair 2 only
-                     after A's last output pair
-``stall_gap``        sector A (184 pairs) in cycles 36 to 219 and sector B, both
-                     without a priori input, B's pairs 0 to 14 from cycle 293 and the
-                     rest from cycle 708
-``apriori_clear``    sector A with a priori input and a full pad run, two junk a
-                     priori pairs sent after A's, ``CTRL[0]`` written 0 for sector B
-                     and 1 for sector C, whose a priori pairs the decoder sends from
-                     C's first
-===================  ==============================================================
+======================  ==============================================================
+Case                    Schedule
+======================  ==============================================================
+``stall_ahead``         ``CTRL[0]`` set, sector A (100 pairs) in cycles 105 to 204 with
+                        its a priori pairs, one a priori pair of sector B in cycle 205,
+                        B's first pairs from cycle 220, and B's next a priori pair only
+                        after A's last output pair has been received
+``stall_ahead_two``     the same with two of B's a priori pairs, in cycles 205 and 206
+``stall_cut``           sector A without a priori input, pairs 0 to 40 in cycles 33 to
+                        73 and 41 to 119 in cycles 175 to 253, ``CTRL[0]`` written 1 in
+                        the pause, B's a priori pairs 0 and 1 in cycles 135 and 136, B's
+                        first pair cutting A in cycle 254, and B's a priori pair 2 only
+                        after A's last output pair
+``stall_gap``           sector A (184 pairs) in cycles 36 to 219 and sector B, both
+                        without a priori input, B's pairs 0 to 14 from cycle 293 and the
+                        rest from cycle 708
+``apriori_clear``       sector A with a priori input and a full pad run, two junk a
+                        priori pairs sent after A's, ``CTRL[0]`` written 0 for sector B
+                        and 1 for sector C, whose a priori pairs the decoder sends from
+                        C's first
+``stall_noisy_ahead``   ``METRIC_SHIFT`` 4 (s = 8) committed and ``CTRL[0]`` set before
+                        any pair, then five groups of A and B, each of 120 pairs at
+                        noise sigma 10 with every a priori LLR 0. A's pairs come back to
+                        back from cycle 600 with their a priori pairs, and B's follow at
+                        once. The decoder sends B's a priori pairs 0 and 1 right after
+                        A's and the rest once it has A's last output pair, so B's pair 2
+                        stalls two steps after A's last. It sends a later A's a priori
+                        pairs once it has the whole B before.
+``stall_apriori_laps``  the same with three groups, each A of 200 pairs, and a priori
+                        LLRs that agree with the written bits but for a tenth of them.
+                        A's last pairs leave during the second lap, so their LLRs show
+                        the a priori LLRs that the output stage took for them.
+``stall_noisy_gap``     the reset configuration (s = 6) without a priori input at noise
+                        sigma 4, two groups of A and B of 128 pairs each from cycle 40.
+                        B's first pair comes 40 idle cycles after A's last, and its pair
+                        1 after a pause of 400 cycles, far longer than the lap.
+``stall_noisy_cut``     s = 8 at noise sigma 10 without a priori input, three groups
+                        from cycle 400. Each A of 200 pairs is cut after 90, 60 and 100
+                        pairs by B (100 pairs) with no idle cycle. B's pair 3 comes
+                        after a gap of 20 cycles (two laps, then the pair waits for
+                        their end), pair 10 after 300 cycles (one lap, then the
+                        pipeline waits for the pair) and pair 1 after one cycle (two
+                        laps).
+``stall_noisy_late``    s = 8 at noise sigma 10 with the a priori input, three groups
+                        from cycle 600 of A (128 pairs) and B (160 pairs) at once. The
+                        decoder holds B's a priori pair 100 until it has A's last
+                        output pair. B's pair 128 comes after a gap of 200 cycles, so
+                        that its lap ends the window in its eighth advance, and pair 6
+                        after 30 cycles, so that a second lap ends it in its second.
+``stall_window_edge``   as ``stall_noisy_late``, with B of 140 pairs. Pair 135 comes
+                        after a gap of 20 cycles, and its lap ends the window in its
+                        first advance. Pair 94 comes after 200 cycles, with B started
+                        35 idle cycles after A, and its lap ends the window in its
+                        seventh. Pair 7 comes after 30 cycles, and its second lap ends
+                        the window in its first advance while A's last pairs leave.
+======================  ==============================================================
+
+A stall inside the hold window, while the last real step of the sector
+before is fewer than 136 advances old, runs one lap of 128 hold steps, or two
+when it begins fewer than 8 advances after that step (sova_detector
+specification, section Stalls inside a sector). The first four stall cases
+decode almost wholly at the top code. The six later ones place the stall at
+many points of the window in sectors that decode below it, so a hold step
+that disturbed the trellis, the banks, the passes or the delay line would
+change the stalled sector's outputs.
 
 The bench fails a timed pair that is not transferred in its cycle. It checks
 the latency of every output pair except those whose own sector stalled after
 they were taken, so the sector before a stall is always checked, and it fails
-an output pair that escapes the check for any other reason. It counts the
-hold steps at the ports: once the stalled pair is taken the pipeline moves on
-without a break, so the hold steps before a pair show as idle output cycles
-before its output pair. The generator derives the counts from the schedule
-and the model, as given in sova_detector specification, section Test
-vectors, and the fixed base shows the same counts:
+an output pair that escapes the check for any other reason. It compares every
+output pair of the stalled sector with the model, whose hold steps change no
+output, so that sector must decode exactly as it does without the stall.
 
-===================  ==========  ==========  =======================================
-Case                 Pad steps   Hold steps  Stall
-===================  ==========  ==========  =======================================
-``stall_ahead``      15          120         B's pair 1 waits for its a priori pair
-``stall_ahead_two``  15          119         B's pair 2 waits for its a priori pair
-``stall_cut``        0 (a cut)   134         B's pair 2 waits for its a priori pair
-``stall_gap``        73          48          B's pair 15 waits for the equalizer
-===================  ==========  ==========  =======================================
+The bench also counts the hold steps at the ports. The sector before leaves
+during the laps, and the stalled sector's outputs then follow as they would
+without the stall, so its whole wait shows as one gap in the output stream.
+The gap comes before the sector's first output pair or, after a stall more
+than 128 pairs into the sector, before the output pair 128 places earlier
+than the stalled one (pair 7 for a stall at pair 135), because the outputs of
+the pairs before that leave before the laps reach the banks. The bench
+expects the gap to equal the pad steps before the sector (only where the gap
+comes before its first pair), plus the hold steps that the schedule states,
+plus the cycles in which the stalled pair was still missing after the laps.
+Every other output pair of the sector must follow without a gap. The check
+was seen to fail with a stated count of 127 or 129 in ``stall_ahead``. The
+generator derives the counts from the schedule and the model, as given in
+sova_detector specification, section Test vectors. Run ``hold-dev`` measured
+the same gaps on the fixed base and the ECO revision:
 
-In the first three the decoder sends the waiting a priori pair in the cycle
-after it has received A's last output pair, so the stall ends only once the
-hold steps have filled the room. Before the repair of these stalls
-(``eco/stream.patch``), the fixed base failed every one of these cases:
+=================================  ==========  ========  =====  =======  ===
+Case                               Stalled     Pad       Hold   Waiting  Gap
+                                   pair of B   steps     steps
+=================================  ==========  ========  =====  =======  ===
+``stall_ahead``                    1           15        128    0        143
+``stall_ahead_two``                2           15        128    0        143
+``stall_cut``                      2           0 (cut)   256    0        256
+``stall_gap``                      15          73        128    272      473
+``stall_noisy_ahead``, 5 groups    2           0         256    0        256
+``stall_apriori_laps``, 3 groups   2           0         256    0        256
+``stall_noisy_gap``, 2 groups      1           40        128    272      440
+``stall_noisy_cut``                3           0 (cut)   256    0        256
+``stall_noisy_cut``                10          0 (cut)   128    172      300
+``stall_noisy_cut``                1           0 (cut)   256    0        256
+``stall_noisy_late``               100         0         128    0        128
+``stall_noisy_late``               128         0         128    72       200
+``stall_noisy_late``               6           0         256    0        256
+``stall_window_edge``              135         0         128    0        128
+``stall_window_edge``              94          35        128    72       235
+``stall_window_edge``              7           0         256    0        256
+=================================  ==========  ========  =====  =======  ===
+
+Where the decoder holds an a priori pair back, it receives A's last output
+pair during the laps and sends the pair before they end, so no cycle is
+spent waiting after them. Where a sample gap outlasts the laps, the rest of
+the gap shows as cycles waiting.
+
+Before the hold steps (``eco/stream.patch``), the fixed base failed each of
+the first five cases:
 
 ===================  ==============================================================
 Case                 First error on the fixed base without the repair
@@ -515,6 +606,31 @@ Case                 First error on the fixed base without the repair
 ``stall_gap``        latency of 539 cycles from A's pair 136 on
 ``apriori_clear``    output pair 160, C's first, with LLRs of the junk pairs
 ===================  ==============================================================
+
+The six later cases were also run on earlier RTL. On the RTL of release 1.7
+(the fixed base's and the ECO revision's stacks without ``eco/hold.patch``)
+the four noisy cases fail, and each fails the gap check as well. On an
+earlier form of the hold laps (commit 9368079) two cases failed, and so did
+the ECO run ``r3_boundary_cut_runs``. At commit 7de8e27 all twelve runs pass on both
+revisions (run ``hold-dev``).
+
+==============================  ===========  ==================================================
+Case                            RTL          Errors
+==============================  ===========  ==================================================
+``stall_noisy_ahead``           release 1.7  14 wrong output pairs in all five B sectors, the
+                                             first pair 120 with LLRs -20 and -20 where the
+                                             model gives -20 and -6
+``stall_noisy_gap``             release 1.7  2 wrong pairs, the first pair 128
+``stall_noisy_cut``             release 1.7  4 wrong pairs, the first pair 91
+``stall_noisy_late``            release 1.7  1 wrong pair on the fixed base, 8 on the ECO
+                                             revision
+``stall_apriori_laps``          9368079      11 wrong pairs, the last pairs of each A, pair 197
+                                             with LLRs 22 and 0 where the model gives 0 and 0
+``stall_window_edge``           9368079      531 wrong pairs and 141 extra output pairs, then
+                                             the watchdog
+ECO ``r3_boundary_cut_runs``    9368079      wrong pair 1735 after a random gap 135 advances
+                                             into a hold window
+==============================  ===========  ==================================================
 
 Sector starts
 -------------
@@ -603,6 +719,11 @@ A sector starts during pad steps       ``pad_starts``
 Cutting first pair that waits          ``cut_waits``, ``cuts``; sector-start ``cut_rebuild``
 A priori pairs held for a cut sector   ``cut_apriori``; sector-start ``cut_apriori`` (drop
                                        seen by probe)
+A priori pairs held when a sector      ``apriori_clear``
+starts without the a priori input
+A started sector stalls while the      the ten stall cases, random gaps and holds for writes
+sector before is still leaving         in the runs that have them, sector-start
+                                       ``cut_ready``, ``cut_rebuild`` and ``restart``
 ECO, write in mid-sector               ECO ``scaling``, ``cuts``
 ECO, two writes before a sector        ECO ``cuts`` (``CTRL`` 3, then 1)
 starts
@@ -645,11 +766,16 @@ Run              Covers
                  runs (probe of the rebuild's running flag)
 ===============  ====================================================================
 
-The vectors hold no hold steps, so the bench never starves the input after
-a sector's first pair while the sector before is still leaving. Where a
-write must land at an exact cycle there, it lowers ``ext_ready`` a few pairs
-ahead until no step advances, and then takes single output pairs, each of
-which lets exactly one pair in. A hold step fails the run. The model
+The bench stops the stream by starving the input wherever the stop falls,
+hold windows included, and a stop inside a window runs laps of hold steps
+(128 in ``cut_ready`` and ``cut_rebuild``, 384 in ``restart``). Hold steps
+change no output, so every output pair is compared with the vectors, which
+hold none. Where the pairs are then released against an exact cycle, and in
+the V5 error-energy steps, the bench lowers ``ext_ready`` a few pairs ahead
+until no step advances, and then takes single output pairs, each of which
+lets exactly one pair in. The error-energy steps must step the push of the
+sector before's last step one pair at a time inside a hold window, where a
+starved stall would run a whole lap. The model
 runs no pad steps after a cut sector in this case's vectors, so the bench
 holds the cutting sector's first a priori pair until the pad steps fill
 whole 32-step epochs, after which the outputs are those without pad steps.
@@ -713,8 +839,6 @@ What is not verified
   sector 2 the a priori input where the base case does not, so the a priori
   fields of that sector's words differ while the samples are equal, and the
   item compares whole words. ``make model-check`` does not run it.
-* The sector-start bench avoids hold steps and fails on one, so hold steps
-  are exercised only by the main bench's stall cases.
 * Windows 20 and 48 are simulated on four cases in Verilator only. The other
   cases, the four-state runs and sign-off use 32.
 * No vector shows whether the tracker of end entry 2 is compared at
@@ -739,11 +863,43 @@ What is not verified
   count, so only the bench's count at the ports pins it. ``apr_ready`` low in
   the drop cycle and ``STATUS[4]`` during the pad steps of a cut are not
   checked at the ports.
-* The model gives the stall cases the same outputs with no pad or hold steps
-  at all, because their sectors decode almost entirely at the top code. Only
-  the bench's count at the ports pins the hold steps, and nothing pins the pad
-  steps before their second sectors beyond the rule that they equal the idle
-  input cycles, which ``pad_starts`` checks.
+* The noisy stall cases decode below the top code, so their outputs pin the
+  hold behaviour. ``stall_ahead``, ``stall_ahead_two``, ``stall_cut`` and
+  ``stall_gap`` still decode almost wholly at the top code, and the model
+  gives them the same outputs with no pad or hold steps at all. In them only
+  the bench's gap check pins the hold steps, and nothing pins the pad steps
+  before their second sectors beyond the rule that they equal the idle input
+  cycles, which ``pad_starts`` checks.
+* Where the pause outlasts the laps (``stall_gap``, ``stall_noisy_gap``), the
+  gap at the ports equals the pad steps plus the pause whatever the number of
+  laps, so the ports show only that the hold steps fit within the pause.
+* ``cut_apriori`` cuts sector 5 at 100 pairs, inside the hold window of
+  sector 4. The decoder sends the a priori pair ahead of the cut before the
+  cutting pair, and the resulting one-cycle gap in the sample input is a
+  stall of sector 5 that runs a lap. That lap can push sector 5's last output
+  pair past the 160-cycle wait that the vectors state, so the stated 160 pad
+  steps before sector 6 hold only for the run's seed (10), where a random a
+  priori gap at sector 5's pair 9 ran the lap early. Seeds 22, 24 and 25
+  counted 138 pad steps against 160.
+* The sector-start bench's V5 error-energy steps stop the stream by
+  ``ext_ready`` inside a hold window, because a starved stall there runs a
+  whole lap and the push of the sector before's last step could then not be
+  stepped pair by pair. Every other stop of that bench inside a hold window
+  starves the input.
+* A side-by-side stall bench ran each stream with and without its stall and
+  compared every output pair and error energy, in Verilator on the fixed base
+  and the ECO revision. It played 473 cases (stalls 1 to 134 pairs into the
+  sector and 1 to 600 cycles long, by samples and by a priori pairs, after
+  cuts, with ``ext_ready`` low during a lap, two stalls in one window, and a
+  sector before of 64 pairs) and 110 window-edge cases, 149 epoch positions
+  on the fixed base, and the fixed base at ``WINDOW_BITS`` 20 and 48. It
+  found the three faults of an earlier form of the laps (Design review, P6)
+  and passed at commit 7de8e27, but for four runs whose stall comes before
+  the sector's first pair. Those run no hold step and differ from the run
+  without the stall as their different pad count gives. The bench is not
+  kept in the project, and it did not run the netlists, the four-state
+  simulator, a cut of a sector with a priori input by one without, a
+  rebuild during a lap or a reset during a lap.
 * The main bench's opt-in check ``+commit_after_pad`` encodes the
   interface's wording before release 1.4 for a commit made just after a
   sector start that follows a pad run, and fails on every revision; it is in
@@ -815,36 +971,43 @@ Runs
 Sign-off allows twelve runs, so the three directed vector cases and
 ``scale_timing`` ride in runs that the base already has. The other nine runs
 play the base cases on the ECO vectors with the base plusargs and stimulus,
-and cover what they cover in the base. The times are those of ``make
-eco-bench`` and ``make eco-bench-4state`` on the committed vectors, without
-the build. The rows of the three runs that carry the cut, stall, a priori
-and exact-reference cases were measured in the record run
-``release-1.7-record`` (``make eco-bench``) while other runs shared the
-machine, and the four-state simulator has not run them. The others are
-those of release 1.0.
+and cover what they cover in the base. The pairs are those that the logs of
+``make eco-bench`` state in run ``hold-dev``, at commit 7de8e27. That run's
+times were not recorded, so the three runs whose cases changed with the hold
+laps have none. The time of ``r3_boundary_cut_runs`` was measured in the
+record run ``release-1.7-record`` (``make eco-bench``) while other runs
+shared the machine, and the other times are those of ``make eco-bench`` and
+``make eco-bench-4state`` in release 1.0, without the build. The four-state
+simulator has not run the four runs that carry the cut, stall, a priori and
+exact-reference cases.
 
-====================  ======================================  ======  =========  ==========
-Run                   Plusargs                                Pairs   Verilator  Four-state
-====================  ======================================  ======  =========  ==========
-workload              ``+test=workload``                      16,384  345 ms     1,055 ms
-backpressure_1        ``+test=backpressure +seed=1``          3,072   118 ms     682 ms
-backpressure_2        ``+test=backpressure +seed=2``          3,072   128 ms     540 ms
-apriori               ``+test=apriori +seed=3``               8,192   180 ms     709 ms
-cwlen                 ``+test=cwlen +seed=4``                 6,028   160 ms     586 ms
-r3_boundary_cut_runs  ``+test=r3,boundary,cut_runs,exact``    4,109   88 ms      not run
+====================  ======================================  ======  ============  ==========
+Run                   Plusargs                                Pairs   Verilator     Four-state
+====================  ======================================  ======  ============  ==========
+workload              ``+test=workload``                      16,384  345 ms        1,055 ms
+backpressure_1        ``+test=backpressure +seed=1``          3,072   118 ms        682 ms
+backpressure_2        ``+test=backpressure +seed=2``          3,072   128 ms        540 ms
+apriori               ``+test=apriori +seed=3``               8,192   180 ms        709 ms
+cwlen                 ``+test=cwlen +seed=4``                 6,028   160 ms        586 ms
+r3_boundary_cut_runs  ``+test=r3,boundary,cut_runs,exact``    4,109   88 ms         not run
                       ``+seed=5``
-config                ``+test=config +seed=6``                10,240  208 ms     759 ms
-resets_scale          ``+test=resets,scale_timing +seed=7``   328     196 ms     516 ms
-drain_scaling\_       ``+test=drain,scaling,cuts,``           10,495  204 ms     not run
+config                ``+test=config +seed=6``                10,240  208 ms        759 ms
+resets_scale          ``+test=resets,scale_timing +seed=7``   328     196 ms        516 ms
+drain_scaling\_       ``+test=drain,scaling,cuts,``           10,395  not measured  not run
 cuts_waits            ``cut_waits,stall_ahead,``
                       ``stall_ahead_two,stall_cut,``
                       ``stall_gap +seed=8``
-tables                ``+test=tables +seed=9``                2,561   84 ms      463 ms
-repeat_pad_starts\_   ``+test=repeat,pad_starts,``            8,964   155 ms     not run
-cut_apriori           ``cut_apriori,apriori_clear +seed=10``
-commit_ends_start     ``+test=commit,ends,start +seed=11``    11,399  418 ms     672 ms
-total                                                         84,844  2.3 s      .
-====================  ======================================  ======  =========  ==========
+tables                ``+test=tables +seed=9``                2,561   84 ms         463 ms
+repeat_pad_starts\_   ``+test=repeat,pad_starts,``            12,990  not measured  not run
+cut_apriori           ``cut_apriori,apriori_clear,``
+                      ``stall_noisy_gap,stall_noisy_cut,``
+                      ``stall_noisy_late,``
+                      ``stall_noisy_ahead,``
+                      ``stall_apriori_laps +seed=10``
+commit_ends_start     ``+test=commit,ends,start,``            12,203  not measured  not run
+                      ``stall_window_edge +seed=11``
+total                                                         89,574  .             .
+====================  ======================================  ======  ============  ==========
 
 The new cases cover the following:
 
