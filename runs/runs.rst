@@ -400,3 +400,63 @@ macros are estimates.
      - .
      - .
      - .
+   * - ``stream-dev``
+     - 384d0a0
+     - the repaired RTL of release 1.7 laid out in all six configurations from copies of the patched sources; the first form over the grade's and the compact's ceilings, then every configuration to GDS
+     - see the record
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - ``release-1.7-record``
+     - 5100378
+     - the six configurations from a clean checkout; sign-off with ``--record`` renewed ``runs/signoff.csv`` (six SIGNOFF PASS); the sector-start testbench of that commit failed; views and their checks passed
+     - +46.0 fix, +61.9 ECO, +32.7 grade at 1000 ps, +40.4 compact, +42.7 low-power, +45.9 spare
+     - 0
+     - +11.1 fix, +8.3 ECO, +3.6 grade, +9.4 compact, +11.3 low-power, +13.6 spare (FF)
+     - 0
+     - 0
+     - 48,330 fix, 49,828 ECO, 49,402 grade, 47,660 compact, 48,397 low-power, 49,218 spare
+     - .
+   * - ``release-1.7``
+     - 22419d2
+     - the six configurations from a clean checkout with the release bars: six SIGNOFF PASS, 0 of 19 steps failed, the same databases as the record run; not handed off (the hold steps changed the stalled sector's outputs)
+     - as ``release-1.7-record``
+     - 0
+     - as ``release-1.7-record``
+     - 0
+     - 0
+     - as ``release-1.7-record``
+     - .
+   * - ``hold-dev``
+     - 9c25241
+     - hold laps: side-by-side stall cases and bench runs on three forms of the RTL (45dd520, 9368079, 7de8e27); the ECO revision synthesized for area; the six configurations laid out from a clean clone of 9c25241 to GDS (flow figures)
+     - +38.0 fix, +33.0 ECO, +30.3 grade at 1000 ps, +30.8 compact, +25.8 low-power, +34.4 spare
+     - 0
+     - +11.2 fix, +6.9 ECO, +6.4 grade, +8.4 compact, +11.4 low-power, +4.6 spare (FF)
+     - 0
+     - 0
+     - 49,000 fix, 49,412 ECO, 49,622 grade, 48,335 compact, 49,381 low-power, 49,264 spare
+     - .
+   * - ``release-1.8-record``
+     - 9c25241
+     - sign-off with ``--record`` and ``--only bench, size, placement, routing, power, slack, exceptions, constrained`` on the databases of ``hold-dev``: 8 checks passed on each of the six, ``runs/signoff.csv`` renewed (3315745)
+     - +45.2 fix, +45.8 ECO, +36.9 grade at 1000 ps, +41.1 compact, +35.9 low-power, +51.1 spare
+     - 0
+     - +10.4 fix, +6.5 ECO, +6.9 grade, +6.2 compact, +12.0 low-power, +4.6 spare (FF)
+     - 0
+     - 0
+     - as ``hold-dev``
+     - 7,149 fix, 7,192 ECO, 7,234 grade, 7,102 compact, 7,189 low-power, 7,211 spare
+   * - ``release-1.8``
+     - 3315745
+     - the six configurations with the hold laps from a clean checkout with the release bars: six SIGNOFF PASS, own checks, spare report and its fault, sector-start, commit-after-pad, limit and window runs, digests; 0 of 19 steps failed (89 minutes); the same databases as ``release-1.8-record``, views and their checks passed there
+     - +45.2 fix, +45.8 ECO, +36.9 grade at 1000 ps, +41.1 compact, +35.9 low-power, +51.1 spare
+     - 0
+     - +10.4 fix, +6.5 ECO, +6.9 grade, +6.2 compact, +12.0 low-power, +4.6 spare (FF)
+     - 0
+     - 0
+     - 49,000 fix, 49,412 ECO, 49,622 grade, 48,335 compact, 49,381 low-power, 49,264 spare
+     - 7,149 fix, 7,192 ECO, 7,234 grade, 7,102 compact, 7,189 low-power, 7,211 spare
