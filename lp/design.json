@@ -76,8 +76,8 @@
    "+test=resets +seed=7 +cfg_period_ns=5.037",
    "+test=drain,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap +seed=8",
    "+test=tables +seed=9",
-   "+test=repeat,pad_starts,cut_apriori,apriori_clear +seed=10",
-   "+test=commit,ends,start +seed=11"
+   "+test=repeat,pad_starts,cut_apriori,apriori_clear,stall_noisy_gap,stall_noisy_cut,stall_noisy_late,stall_noisy_ahead,stall_apriori_laps +seed=10",
+   "+test=commit,ends,start,stall_window_edge +seed=11"
   ]
  },
  "spec": "doc/specification.rst",
