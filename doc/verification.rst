@@ -834,13 +834,6 @@ miss.
 What is not verified
 --------------------
 
-* No case of the project's benches stalls a sector 130 or more steps after
-  the last real step of the sector before, so the drop that then starts at
-  the ninth hold step is not exercised there: sign-off's coverage of the
-  fixed base in run ``release-1.8`` lists the three branches of
-  ``drop_armed_q`` in the input stage as untaken. Only the side-by-side stall
-  bench of run ``hold-dev`` ran such stalls (window edges of 124 to 139
-  steps, with and without pad steps).
 * ``check_model.py --all-vectors`` fails one item, ``ctrl_start: same
   sample pairs as the base case``. The ECO copy of ``ctrl_start`` gives
   sector 2 the a priori input where the base case does not, so the a priori

@@ -5,9 +5,14 @@ A fresh clone of commit 3315745, with an empty build folder and the locked
 limits beside it, ran ``make -j3 signoff THREADS=4 SIGNOFF_FLAGS=--release``
 on a machine of 15 cores, from 18:00 to 19:29 (89 minutes): the six released
 configurations from their RTL to GDS, the whole ``signoff run`` with the
-release bars in two rounds of three, and the project's own checks. Commit
-3315745 differs from 9c25241, whose layouts the record run judged, only in
-``runs/signoff.csv``::
+release bars in two rounds of three, and the project's own checks. All six
+passed and 0 of 19 steps failed. Sign-off's bench run lists (the
+``design.json`` of each configuration) had not taken the new stall cases,
+so its bench, coverage, mutants and gate-level runs had not played them.
+Commit 3846577 adds them; ``signoff run CONFIG --only bench --record`` then
+passed on all six (16 of 16 items each, figures unchanged), and the whole run
+was repeated in a fresh clone of 3846577, with
+``RELEASED_DIGESTS=runs/release-1.8-defs.sha256``, from 20:00 to 21:33 (93 minutes)::
 
   SIGNOFF PASS sova_detector_fix: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS sova_detector_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -15,6 +20,7 @@ release bars in two rounds of three, and the project's own checks. Commit
   SIGNOFF PASS sova_detector_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS sova_detector_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS sova_detector_lp_spare: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  def_digests: pass, every recorded database is unchanged
   signoff: 0 of 19 steps failed
 
 The steps after the six runs were each configuration's own checks (scan
@@ -61,11 +67,11 @@ ps and its power from 82.35 to 82.56 mW; the design has 45 more registers
 (6,951) for the lap, drop and start-state logic, and the ECO revision is
 synthesized for area (46.6% at the floorplan, where its balanced build gave
 47.6%). Mutants: 27 of 30 and 19 of 20 caught on every configuration, the
-survivors those of release 1.7 (8, 13, 19 and control 96). Coverage of the
-fixed base is 99.2% of lines and 99.0% of branches; the untaken ones are the
-three branches of the late drop start (stalls 130 or more steps after the
-sector before's last step, which no bench case makes) and the saturation of
-the error monitor.
+survivors those of release 1.7 (8, 13, 19 and control 96). In the first run, whose
+bench lacked the new cases, coverage of the fixed base was 99.2% of lines and
+99.0% of branches, the three branches of the late drop start untaken; with
+them every configuration has 100% of lines and 99.8% of branches, only the
+saturation of the error monitor untaken.
 
 Not run in this release: the four-state bench runs of the new stall cases,
 gate-level runs beyond sign-off's ``gatesim``, and the metal-only trial on a

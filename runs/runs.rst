@@ -451,8 +451,8 @@ macros are estimates.
      - as ``hold-dev``
      - 7,149 fix, 7,192 ECO, 7,234 grade, 7,102 compact, 7,189 low-power, 7,211 spare
    * - ``release-1.8``
-     - 3315745
-     - the six configurations with the hold laps from a clean checkout with the release bars: six SIGNOFF PASS, own checks, spare report and its fault, sector-start, commit-after-pad, limit and window runs, digests; 0 of 19 steps failed (89 minutes); the same databases as ``release-1.8-record``, views and their checks passed there
+     - 3846577
+     - the six configurations with the hold laps from a clean checkout with the release bars: six SIGNOFF PASS, own checks, spare report and its fault, sector-start, commit-after-pad, limit and window runs, digests against the record; 0 of 19 steps failed; a first run at 3315745 passed the same but its sign-off bench lacked the new stall cases; the same databases as ``release-1.8-record``, views and their checks passed there
      - +45.2 fix, +45.8 ECO, +36.9 grade at 1000 ps, +41.1 compact, +35.9 low-power, +51.1 spare
      - 0
      - +10.4 fix, +6.5 ECO, +6.9 grade, +6.2 compact, +12.0 low-power, +4.6 spare (FF)

@@ -88,7 +88,7 @@ review findings in `doc/design_review.rst`, the verification in
 ## Targets and results
 
 The six released configurations were built from a clean checkout of commit
-3315745 with an empty build folder by `make -j3 signoff THREADS=4
+3846577 with an empty build folder by `make -j3 signoff THREADS=4
 SIGNOFF_FLAGS=--release` (run `release-1.8`), each from its own RTL through
 the whole flow, on the base's outline, pin edges and layers, macro places
 and grid (the compact on its own outline), each with its own pin places and
@@ -117,7 +117,7 @@ estimates. Where a configuration's limit differs, it is given in its column.
 | Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% | VDD 1.40%, VSS 1.14% | VDD 1.18%, VSS 1.04% | VDD 0.80%, VSS 0.80% | VDD 0.80%, VSS 0.80% |
 | Power, sustained workload at TT | at most 74.0 mW for the low-power revision | 82.6 mW | 82.8 mW | 92.2 mW at 1.0 GHz | 81.9 mW | 69.3 mW (goal at most 74.0) | 69.5 mW (goal at most 74.0), 0.1 mW above the low-power revision |
 | DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same | the same | the same | the same | the same |
-| Coverage | 90% lines and branches | 99.2% lines, 99.0% branches | 100% lines, 99.8% branches | 99.2% lines, 99.0% branches | 99.2% lines, 99.0% branches | 99.2% lines, 99.0% branches | 99.2% lines, 99.0% branches |
+| Coverage | 90% lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches |
 | Mutants | 85% and 70% caught | 90% and 95% | 90% and 95% | 90% and 95% | 90% and 95% | 90% and 95% | 90% and 95% |
 | Scan shift through every chain | every chain | 8 chains of 6,951 flops, all pass | 8 chains of 7,005 flops, all pass | 8 chains of 6,951 flops, all pass | 8 chains of 6,951 flops, all pass | 8 chains of 6,951 flops, all pass | 8 chains of 7,005 flops, the 54 spare flops included, all pass |
 | Four-state reset check | no unknown output | pass | pass | pass | pass | pass | pass |
@@ -165,11 +165,9 @@ owners' approval; the SRAM views are typical only; the hand-off constraints
 hold at SS, with the other corners' insertion delays given in the
 integration notes. A stall inside a hold window runs one or two whole laps
 of 128 hold steps, so pairs that arrive during them wait, also the first
-pairs of a sector that cuts one stalled just before. The project's own bench
-never stalls more than 129 steps after the sector before's last step, so the
-drop that then starts late (three branches of the input stage, uncovered in
-sign-off's coverage of the fixed base) is exercised only by a side-by-side
-stall bench that is not kept in the project. Case `cut_apriori` holds its
+pairs of a sector that cuts one stalled just before. The side-by-side stall
+bench that checked the laps at every stall length and position is not kept
+in the project; its cases stand in the run record. Case `cut_apriori` holds its
 stated pad count only at its run's seed, a pause that outlasts the laps hides
 their number at the ports, and the sector-start testbench still stops its
 stream by `ext_ready` for the error-energy steps of V5. Mutant 8 of the draw
@@ -249,7 +247,7 @@ testbench, the counter wrap and saturation (`make limits`) and
 `WINDOW_BITS` 20 and 48 (`make windows`) on RTL, and `make check-released`,
 which prints the digests of the six routed databases, or compares them with
 a record given as `RELEASED_DIGESTS`. Add `SIGNOFF_FLAGS=--release` for the
-release bars. It runs outside CI; run `release-1.8` took 89 minutes on 15
+release bars. It runs outside CI; run `release-1.8` took 93 minutes on 15
 cores with `make -j3 signoff THREADS=4`.
 
 Other targets: `make bench` (the testbench in Verilator on the base's RTL),
