@@ -77,7 +77,7 @@
    "+test=drain,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap +seed=8",
    "+test=tables +seed=9",
    "+test=repeat,pad_starts,cut_apriori,apriori_clear,stall_noisy_gap,stall_noisy_cut,stall_noisy_late,stall_noisy_ahead,stall_apriori_laps +seed=10",
-   "+test=commit,ends,start,stall_window_edge +seed=11"
+   "+test=commit,ends,start,stall_window_edge,stall_cut_lap,stall_one_gap +seed=11"
   ]
  },
  "spec": "doc/specification.rst",

@@ -306,6 +306,22 @@ def check_holds():
         refused = True
     check("a hold count other than the laps due is refused", refused)
 
+    # A sector cut after 20 pairs that stalls at pair 5 runs two laps, and the sector that cuts it stalls at its
+    # pair 3. The cut sector's laps left its steps where they stood, so its last step is 3 steps old and the
+    # window has 133 advances left: two laps again.
+    _, samples = channel.sector(20, 128, sigma=10.0)
+    cut = model.Sector(samples, None, 0, cut=True)
+    _, samples = channel.sector(100, 128, sigma=10.0)
+    chain = [sectors[0], cut, model.Sector(samples, None, 0)]
+    plain = model.Detector().run(chain)
+    chain[1].holds = {5: "fill"}
+    chain[2].holds = {3: "fill"}
+    result = model.Detector().run(chain)
+    check("a stall after a cut counts the window from the cut sector's last step, without its laps",
+          result.sectors[1].holds == {5: 2 * model.LAP_STEPS} and result.sectors[2].holds == {3: 2 * model.LAP_STEPS},
+          f"got {result.sectors[1].holds} and {result.sectors[2].holds}")
+    check("the laps of both stalls leave the outputs as they are", result.outputs == plain.outputs)
+
 
 def check_vectors(names, revision="base"):
     print("vectors" if revision == "base" else "ECO vectors")

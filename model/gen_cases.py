@@ -45,7 +45,7 @@ START_WITHHELD = 3
 # of rst_det_n, with no random gaps. Their writes are placed against it.
 SCHEDULED_CASES = ("stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap", "apriori_clear", "stall_noisy_ahead",
                    "stall_noisy_gap", "stall_noisy_cut", "stall_noisy_late", "stall_window_edge",
-                   "stall_apriori_laps")
+                   "stall_apriori_laps", "stall_cut_lap", "stall_one_gap")
 
 # what a line of a schedule times
 OFFER_SAMPLE = 0
@@ -842,8 +842,11 @@ STALL_GROUP_MARGIN = 700
 
 
 # laps of hold steps that the stall runs, to time the next group
+# A pair that is one cycle late is held for that cycle and runs no lap.
 def hold_laps_due(stall):
     room = model.PAD_LATENCY_DEFAULT - stall.pads - stall.pair
+    if stall.gap == 1:
+        return 0
     return -(-room // model.LAP_STEPS) if room > 0 else 0
 
 
@@ -869,7 +872,7 @@ def stall_groups(case, first_cycle, groups, a_pairs, b_pairs, sigma, apriori=Fal
         sector = case.add(b_pairs, sigma=sigma, pads_after="full")
         if apriori:
             sector.apriori = agreeing_apriori(case.channel.source, case.bits[-1], wrong=0.1)
-        sector.holds = {stall.pair: "fill"}
+        sector.holds = {stall.pair: 0 if stall.gap == 1 else "fill"}
         if stall.pads:
             case.offer(first, cycle=b_first)
         if stall.gap is None:
@@ -945,7 +948,7 @@ def case_stall_noisy_cut(case):
     # white noise sigma 10 without a priori input. Pair 3 after a gap of 20
     # cycles runs two laps and waits for their end, pair 10 after 300 cycles
     # runs one lap and the pipeline then waits for it, and pair 1 after one
-    # idle cycle runs two laps.
+    # idle cycle is held for that cycle.
     case.write(0, ADDR_METRIC_SHIFT, 0x0004)
     case.commit(0)
     groups = [Stall(3, gap=20, cut=90), Stall(10, gap=300, cut=60), Stall(1, gap=1, cut=100)]
@@ -978,6 +981,44 @@ def case_stall_window_edge(case):
     case.write(0, ADDR_CTRL, 0x0001)
     groups = [Stall(135, gap=20), Stall(94, gap=200, pads=35), Stall(7, gap=30)]
     stall_groups(case, 600, groups, 128, 140, 10.0, apriori=True)
+
+
+def case_stall_cut_lap(case):
+    # Reset configuration (s = 6) without a priori input, noiseless samples.
+    # Sector A of 128 pairs from cycle 40, and B of 33 pairs two idle cycles
+    # after A's last. The equalizer then pauses for 33 cycles before the
+    # first pair of C, which cuts B, so B stalls inside A's hold window and
+    # runs a lap. C's pairs 1 and 2 follow at once and wait for that lap to
+    # end, and C's pair 3 comes two idle cycles after pair 2, so C stalls in
+    # its turn inside B's window, three steps after B's last, and runs two
+    # laps. C has 128 pairs and a full pad run.
+    first = case.pairs
+    case.add(128, sigma=0.0, pads_after=2)
+    case.offer(first, cycle=40)
+    b_first = 40 + 128 + 2
+    first = case.pairs
+    case.add(33, sigma=0.0, cut=33)
+    case.offer(first, cycle=b_first)
+    b_last = b_first + 32
+    first = case.pairs
+    sector = case.add(128, sigma=0.0, pads_after="full")
+    case.offer(first, cycle=b_last + 34)
+    # B's lap takes the step after B's last and 128 more, after which C's
+    # pairs 0 and 1 are taken and pair 2 is transferred
+    c_pair_2 = b_last + 2 + model.LAP_STEPS + 2
+    sector.holds = {3: "fill"}
+    case.offer(first + 3, cycle=c_pair_2 + 3)
+
+
+def case_stall_one_gap(case):
+    # Reset configuration (s = 6) without a priori input, noiseless samples.
+    # Each B follows its A of 128 pairs at once, and the equalizer pauses for
+    # one cycle before B's pair 3, 20, 60 and 100 in turn. The pipeline
+    # holds that cycle and runs no lap, so B's pairs before the gap leave
+    # later by that cycle alone, and the pairs after it are taken one a
+    # cycle.
+    groups = [Stall(3, gap=1), Stall(20, gap=1), Stall(60, gap=1), Stall(100, gap=1)]
+    stall_groups(case, 40, groups, 128, 128, 0.0)
 
 
 def case_apriori_clear(case):
@@ -1132,6 +1173,8 @@ CASES = {
     "stall_noisy_late": case_stall_noisy_late,
     "stall_window_edge": case_stall_window_edge,
     "stall_apriori_laps": case_stall_apriori_laps,
+    "stall_cut_lap": case_stall_cut_lap,
+    "stall_one_gap": case_stall_one_gap,
 }
 
 
@@ -1276,7 +1319,8 @@ SEED_ORDER = ("workload", "backpressure", "apriori", "cwlen", "r3", "config", "r
               "ends", "start", "commit", "boundary", "scaling", "cuts", "ctrl_start", "cut_runs",
               "pad_starts", "cut_waits", "cut_apriori", "start_edges", "stall_ahead", "stall_ahead_two",
               "stall_cut", "stall_gap", "apriori_clear", "exact", "stall_noisy_ahead", "stall_noisy_gap",
-              "stall_noisy_cut", "stall_noisy_late", "stall_window_edge", "stall_apriori_laps")
+              "stall_noisy_cut", "stall_noisy_late", "stall_window_edge", "stall_apriori_laps", "stall_cut_lap",
+              "stall_one_gap")
 
 
 # files

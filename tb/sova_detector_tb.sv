@@ -253,9 +253,14 @@ module sova_detector_tb;
   int holds_counted;
   int error_limit;
   int stall_cycle_of [int];
+  int gap_cycle_of [int];
+  int gap_cycles_of [int];
   bit window_stalls [int];
   int latency_checked_case;
   int latency_stalled_case;
+  bit held_latency_checked;
+  int held_latency_case;
+  int held_latency_max;
 
   // Register port state
   int next_write;
@@ -770,7 +775,8 @@ module sova_detector_tb;
 
   // Compare the idle output cycles before a stalled sector with the pad and hold steps that the schedule states
   // The sector before leaves during the hold laps, and the stalled sector's outputs then follow as they would
-  // without the stall, so its whole wait shows before its first output pair. A stall after more than 128 of its
+  // without the stall, so its wait shows before its first output pair, but for the first cycle of the stall, which
+  // is held without a step and so delays the outputs of the sector before. A stall after more than 128 of its
   // pairs has let the output pairs of all but the last 128 leave before the laps reach the banks, so there the gap
   // comes before the output pair 128 ahead of the stalled one. The gap holds the pad steps if it is the first
   // pair's, the hold steps and the cycles in which the stalled step was still missing after the laps, because
@@ -798,7 +804,7 @@ module sova_detector_tb;
       return;
     end
     pads = pair_first[out_taken] && smp_sched[out_taken] >= 0 ? sched_steps[smp_sched[out_taken]] : 0;
-    wait_cycles = step_ready(stalled) - step_ready(stalled - 1) - 1 - sched_steps[line];
+    wait_cycles = step_ready(stalled) - step_ready(stalled - 1) - 2 - sched_steps[line];
     if (wait_cycles < 0)
       wait_cycles = 0;
     expected = pads + sched_steps[line] + wait_cycles;
@@ -817,12 +823,21 @@ module sova_detector_tb;
   // Note a stall of the input streams for the latency check
   // In a scheduled case a stall holds only the pairs of the running sector, because the sector before moves on by
   // pad or hold steps, so its pairs stay checked.
-  task automatic note_stall();
+  // A gap is a cycle in which the source offers nothing; the other stalls are cycles in which it waits for a ready.
+  task automatic note_stall(input bit gap);
     int prior;
+    int sector;
     if (sched_count == 0)
       last_disturb_cycle = cycle + 1;
-    else if (smp_next > 0 && !pair_last[smp_next - 1])
-      stall_cycle_of[pair_sector[smp_next - 1]] = cycle + 1;
+    else if (smp_next > 0 && !pair_last[smp_next - 1]) begin
+      sector = pair_sector[smp_next - 1];
+      stall_cycle_of[sector] = cycle + 1;
+      // count the cycles of the sources' gaps, each once whichever input left it
+      if (gap && (!gap_cycle_of.exists(sector) || gap_cycle_of[sector] != cycle + 1)) begin
+        gap_cycle_of[sector] = cycle + 1;
+        gap_cycles_of[sector] = gap_cycles_of.exists(sector) ? gap_cycles_of[sector] + 1 : 1;
+      end
+    end
 
     // Count the sectors that stall while the last output pair of the sector before is still to come
     if (smp_next > 0 && !pair_last[smp_next - 1]) begin
@@ -830,6 +845,19 @@ module sova_detector_tb;
       if (prior >= 0 && out_taken <= prior)
         window_stalls[pair_sector[smp_next - 1]] = 1'b1;
     end
+  endtask
+
+  // Where the case states it, a pair whose own sector stalled after it leaves later than the latency limit by no
+  // more than the cycles of the sources' gaps in that sector (Interface, Latency)
+  task automatic check_held_latency(input int latency);
+    int gaps;
+    gaps = gap_cycles_of.exists(pair_sector[out_taken]) ? gap_cycles_of[pair_sector[out_taken]] : 0;
+    held_latency_case++;
+    if (latency > held_latency_max)
+      held_latency_max = latency;
+    if (latency > LATENCY_LIMIT + gaps)
+      report_error($sformatf("pair %0d (sector %0d): latency %0d cycles, above the limit and the %0d gap cycles %s",
+                             out_taken, pair_sector[out_taken], latency, gaps, "in its sector's input"));
   endtask
 
   function automatic bit stalled_after(int pair);
@@ -1314,6 +1342,10 @@ module sova_detector_tb;
     junk_next = 0;
     holds_counted = 0;
     stall_cycle_of.delete();
+    gap_cycle_of.delete();
+    gap_cycles_of.delete();
+    held_latency_case = 0;
+    held_latency_max = 0;
     window_stalls.delete();
     for (int i = 0; i < in_count; i++) begin
       accept_cycle[i] = -1;
@@ -1548,6 +1580,8 @@ module sova_detector_tb;
                                    out_taken, latency, accept_cycle[out_taken], head_offer_cycle));
         end else if (out_taken < in_count && stalled_after(out_taken)) begin
           latency_stalled_case++;
+          if (held_latency_checked)
+            check_held_latency(head_offer_cycle - accept_cycle[out_taken]);
         end else if (out_taken < in_count && sched_count > 0) begin
           report_error($sformatf("pair %0d (sector %0d): latency not checked, but its sector did not stall after it",
                                  out_taken, pair_sector[out_taken]));
@@ -1601,9 +1635,9 @@ module sova_detector_tb;
                                smp_next, pair_sector[smp_next]));
       // A gap before a cutting pair stalls the pipeline too, because no pad run covers it
       if (!smp_offering && smp_ready === 1'b1 && smp_next > 0 && smp_next < in_count && !pair_last[smp_next - 1])
-        note_stall();
+        note_stall(1'b1);
       if (smp_offering && smp_ready !== 1'b1)
-        note_stall();
+        note_stall(1'b0);
       smp_take = smp_offering && (smp_ready === 1'b1);
       if (smp_take) begin
         if (pair_first[smp_next] && writes_landed < cfg_count && cfg_pairs[writes_landed] <= smp_next)
@@ -1682,7 +1716,7 @@ module sova_detector_tb;
         end
         apr_valid = apr_offering;
         if (!apr_offering && apr_ready === 1'b1 && apr_ptr < apr_count)
-          note_stall();
+          note_stall(1'b1);
         apr_take = apr_offering && (apr_ready === 1'b1);
         if (apr_take && apr_offering_extra) begin
           apr_extra_left--;
@@ -1805,6 +1839,12 @@ module sova_detector_tb;
         report_error($sformatf("%0d of %0d scheduled hold counts checked", holds_counted, holds_stated));
       $display("[%0.1f ns] latency checked on %0d output pairs, %0d held by a stall of their own sector", $realtime,
                latency_checked_case, latency_stalled_case);
+    end
+    if (held_latency_checked) begin
+      if (held_latency_case == 0)
+        report_error("no output pair held by a stall of its own sector had its latency checked");
+      $display("[%0.1f ns] latency of %0d output pairs held by a stall of their own sector checked, at most %0d cycles",
+               $realtime, held_latency_case, held_latency_max);
     end
   endtask
 
@@ -2326,6 +2366,7 @@ module sova_detector_tb;
     hold_for_writes = 1'b1;
     expect_ready = 1'b0;
     decoder_holds_apr = 1'b0;
+    held_latency_checked = 1'b0;
     case (test_name)
       "workload": expect_ready = 1'b1;
       "tables": begin
@@ -2371,7 +2412,15 @@ module sova_detector_tb;
       // The stall cases do not hold the input for a write, which would move their scheduled pairs. Each of
       // their writes lands long before the sector that it is for.
       "stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap", "stall_noisy_ahead", "stall_noisy_gap",
-      "stall_noisy_cut", "stall_noisy_late", "stall_window_edge", "stall_apriori_laps": hold_for_writes = 1'b0;
+      "stall_noisy_cut", "stall_noisy_late", "stall_window_edge", "stall_apriori_laps", "stall_cut_lap":
+        hold_for_writes = 1'b0;
+      // A gap of one cycle inside the hold window: every pair after it is taken at once, and the pairs before it
+      // leave later by that cycle alone
+      "stall_one_gap": begin
+        hold_for_writes = 1'b0;
+        expect_ready = 1'b1;
+        held_latency_checked = 1'b1;
+      end
       "apriori_clear": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -26,11 +26,11 @@ BENCH_ARGS_config := +test=config +seed=6
 BENCH_ARGS_resets := +test=resets +seed=7 +cfg_period_ns=5.037
 BENCH_ARGS_drain_cuts_waits := +test=drain,cuts,cut_waits,stall_ahead,stall_ahead_two,stall_cut,stall_gap +seed=8
 BENCH_ARGS_tables := +test=tables +seed=9
-# A run stops at its first failing case, so the noisy stall cases play after the others, and the window-edge case
-# ends another run
+# A run stops at its first failing case, so the noisy stall cases play after the others, and the window-edge, cut-lap
+# and one-gap cases end another run
 BENCH_NOISY_STALLS := stall_noisy_gap,stall_noisy_cut,stall_noisy_late,stall_noisy_ahead,stall_apriori_laps
 BENCH_ARGS_repeat_pad_starts_cut_apriori := +test=repeat,pad_starts,cut_apriori,apriori_clear,$(BENCH_NOISY_STALLS) +seed=10
-BENCH_ARGS_commit_ends_start := +test=commit,ends,start,stall_window_edge +seed=11
+BENCH_ARGS_commit_ends_start := +test=commit,ends,start,stall_window_edge,stall_cut_lap,stall_one_gap +seed=11
 
 bench_space := $(subst ,, )
 BENCH_ENTRIES := $(foreach run,$(BENCH_RUNS),$(run):$(subst $(bench_space),:,$(BENCH_ARGS_$(run))))
