@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_KEYS := $(ECO_DIR)/keys
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_BENCH_DIR := $(ECO_DIR)/bench
-ECO_PATCHES := eco/fix.patch eco/rtl.patch eco/tb.patch eco/cut.patch eco/stream_eco.patch eco/hold_eco.patch
+ECO_PATCHES := eco/fix.patch eco/rtl.patch eco/tb.patch eco/cut.patch eco/stream_eco.patch eco/hold_eco.patch eco/lap.patch
 ECO_RTL_LIST := $(ECO_SRC)/files.f
 
 .PHONY: eco-src eco-bench eco-bench-4state eco-synth

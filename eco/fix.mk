@@ -5,7 +5,7 @@ FIX_SRC := $(FIX_DIR)/src
 FIX_KEYS := $(FIX_DIR)/keys
 FIX_LOGS := $(FIX_DIR)/logs
 FIX_BENCH_DIR := $(FIX_DIR)/bench
-FIX_PATCHES := eco/fix.patch eco/cut.patch eco/stream.patch eco/hold.patch
+FIX_PATCHES := eco/fix.patch eco/cut.patch eco/stream.patch eco/hold.patch eco/lap.patch
 FIX_RTL_LIST := $(FIX_SRC)/files.f
 
 .PHONY: fix-src fix-bench fix-bench-4state fix-synth
