@@ -57,6 +57,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # Synthesize, keeping the inner stages for the equivalence check
+# High effort also builds at medium effort and keeps the better. It takes
+# about twice the time, well under a minute here, and came out 2 to 3% smaller
+# than medium on the grade and the fixed base, whose medium builds differ from
+# one text to the next by as much and can land above the outline's ceiling.
 # A configuration whose netlist sits at its outline's utilization ceiling
 # sets SYNTH_FOR_AREA, which builds for area as well as balanced and keeps
 # the better.
@@ -64,7 +68,7 @@ set goal {}
 if {[info exists ::env(SYNTH_FOR_AREA)] && $::env(SYNTH_FOR_AREA) eq "1"} {
     set goal {-goal area}
 }
-synthesize -stages $out_dir/stages {*}$goal
+synthesize -stages $out_dir/stages -effort high {*}$goal
 
 # Write reports and the netlist
 report_results > $out_dir/results.txt
