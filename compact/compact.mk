@@ -16,8 +16,11 @@ COMPACT_INPUTS := compact/outline.tcl compact/pins.txt
 
 # Run a target of the base's flow in the compact's folder, on its RTL and
 # floorplan settings, with the base's constraints
+# The compact's outline leaves the netlist least room, so it is synthesized
+# for area as well as balanced (SYNTH_FOR_AREA).
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_LIST=$(COMPACT_RTL_LIST) \
-    SIGNOFF_CONFIG=$(COMPACT_CONFIG) FLOOR_SETTINGS=$(COMPACT_SETTINGS) FLOOR_INPUTS=$(COMPACT_INPUTS)
+    SIGNOFF_CONFIG=$(COMPACT_CONFIG) FLOOR_SETTINGS=$(COMPACT_SETTINGS) FLOOR_INPUTS=$(COMPACT_INPUTS) \
+    SYNTH_FOR_AREA=1
 
 # The baseline: the base's floorplan scripts on the compact's outline
 COMPACT_BASELINE_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BASELINE) RTL_LIST=$(COMPACT_RTL_LIST) \
