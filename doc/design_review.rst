@@ -50,7 +50,9 @@ without its stall and compares every output pair and error energy. That
 review gave P6, three faults of an earlier form of the laps. The cases of P5
 fail on the RTL of release 1.7 and those of P6 on that earlier form (commit
 9368079), and all of them pass with the fix on the fixed base and the ECO
-revision (run ``hold-dev``).
+revision (run ``hold-dev``). After release 1.8, simulation at the ports showed
+P7 and P8, two faults of the laps. Their cases fail on the RTL of release 1.8
+and pass with the repair (run ``lap-dev``).
 
 .. list-table::
    :header-rows: 1
@@ -703,3 +705,33 @@ revision (run ``hold-dev``).
        after a random gap at end age 135): they fail on that form (commit
        9368079) and pass with the fix (run ``hold-dev``). The side-by-side
        stall bench, which found all three
+   * - P7
+     - Sector A of 128 pairs, B of 33 pairs two idle cycles later, then 33
+       idle cycles before the first pair of C, which cuts B; C pauses two
+       cycles after its pair 2. B stalls inside A's window and runs a lap,
+       and C stalls inside B's. B's 33 outputs leave without ``ext_first``
+       and carry A's decisions of pairs 38 on, at LLR magnitude 20.
+     - serious
+     - The count of steps since the last real step, which a first pair
+       copies into the end age, does not move on hold steps, since a lap
+       leaves the running sector's steps where they stood; the window of a
+       sector cut after its laps then counts from its last step without
+       them (eco/lap.patch).
+     - Case ``stall_cut_lap``: 113 wrong output pairs on the RTL of release
+       1.8, pass with the repair (run ``lap-dev``). The side-by-side stall
+       bench: 72 cut-chain variants, 80 random streams with cuts and gaps,
+       and a check that the drop is never loaded again while it runs
+   * - P8
+     - B right after A (128 pairs), with a one-cycle gap before B's pair 3:
+       the stall starts two laps, B's pairs 3 and 4 are taken and the source
+       then waits 255 cycles, and B's first output leaves 395 cycles after
+       its pair (267 with the gap at pair 20, 60 or 100).
+     - serious
+     - The first cycle of a stall inside the window takes no step, as a
+       stall outside it does, and laps start from its second cycle. That
+       cycle delays the sector before's pairs by one, to 140, so it is
+       taken once until no window is open; a later stall runs laps at once
+       (eco/lap.patch).
+     - Case ``stall_one_gap``: 510 cycles of ``smp_ready`` low and 169 pairs
+       late on the RTL of release 1.8; with the repair no wait and at most
+       140 cycles for the pairs before the gap (run ``lap-dev``)

@@ -36,7 +36,9 @@ Run limit next to a codeword    three transitions, as           two transitions 
 boundary                        everywhere                      positions either side
 Extrinsic LLRs                  ``ext = L - La``, clamped       scaled by 3/4 before the clamp
                                                                 while ``llr_scale`` is 1
-Latency, throughput             139 cycles, 1.8 Gb/s            the same
+Latency, throughput             139 cycles (140 for the         the same
+                                sector before a stall held one
+                                cycle), 1.8 Gb/s
 ==============================  ==============================  ==============================
 
 Use the fixed base with the drive maker's present code, whose data may hold a
@@ -63,11 +65,14 @@ most two) have one outcome each way: where the cut sector uses the a priori
 input they are its own and the detector drops them; where it does not they
 are the cutting sector's and are kept; and pairs held when a sector starts
 without the a priori input are discarded. A sector that stalls while the
-sector before it is still leaving runs hold steps, so the decoder always
-receives that sector's last output pair within 140 cycles of its sample pair
-and may wait for it before sending more. The hold steps run in laps of 128
-and leave the stalled sector's decisions and LLRs as they are without the
-stall, while its outputs come 128 cycles later for each lap. The logic in front of ``apr_ready``
+sector before it is still leaving is held for the stall's first cycle and
+then runs hold steps, so the decoder always receives that sector's last
+output pair within 140 cycles of its sample pair and may wait for it before
+sending more. A stall of one cycle costs the stalled sector that cycle alone.
+A longer one runs laps of 128 hold steps, which leave the stalled sector's
+decisions and LLRs as they are without the stall, while its outputs come
+after the held cycle and the laps, or after the stall if that is longer, and
+its pairs offered during the laps wait for their end. The logic in front of ``apr_ready``
 and behind ``apr_valid`` keeps their budgets of 610 ps outside the block.
 
 Speed grade

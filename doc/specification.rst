@@ -547,27 +547,40 @@ P = 136 advances after it was taken::
 
     end age         = advances since the last real step of the sector before the
                       running one (counted up to P, and P after reset)
-    hold step due   = a lap is running
-                      or (inside a sector and end age < P
-                          and not cut waits and not real step ready)
+    window stall    = inside a sector and end age < P
+                      and not cut waits and not real step ready
+    held            = set in a cycle with a window stall, no lap running and
+                      room in the output FIFO; cleared in a cycle whose end
+                      age is P
+    hold step due   = a lap is running or (window stall and held)
     lap             = 128 hold steps, followed at once by another lap while
                       the end age after its last step is below P
     advance         = output FIFO has room
                       and (real step ready or pad step due or hold step due)
 
-Two counters of eight bits hold the end age: one counts the advances since
-the last real step, and a sector's first pair copies it, plus one, into the
-other, which then counts on with every advance. Hold steps run in laps of
-128, and a lap once begun runs to its end even if the missing pair arrives.
-A stall inside the window therefore runs one lap, or two when it begins
-fewer than 8 advances after the last real step of the sector before. A hold step leaves the trellis as it is
+Two counters of eight bits hold the end age: one counts the real and pad
+steps since the last real step, and a sector's first pair copies it, plus
+one, into the other, which then counts on with every advance. A lap leaves
+the running sector's steps where they stood (see Main path), so its hold
+steps do not age that sector's last step, while the sector before's steps
+move on during the laps. The first cycle of a window stall takes no step, as
+a stall outside the window does, and hold steps run from its second cycle.
+That cycle delays the steps on their way to the output FIFO by one, which
+the latency limit leaves room for once (see Pipeline and latency), so it is
+taken only while ``held`` is clear, and a later stall before the end age
+has reached P runs hold steps from its first cycle. A stall of one cycle
+thus holds the running sector for that cycle alone. Hold steps run in laps
+of 128, and a lap once begun runs to its end even if the missing pair
+arrives. A longer stall inside the window therefore runs one lap, or two
+when it begins fewer than 8 advances after the last real step of the sector
+before. A hold step leaves the trellis as it is
 (see Step classes). Its word is not written to the banks, and the delay line
 neither writes nor moves its write index on it, while the delay line's read
 index moves on with the lap's count of hold steps (see Main path). It takes
 no sample or a priori pair and does not move the codeword position.
 
-The sector before thus leaves within the latency of an unbroken stream,
-whatever the running sector does. Its last step reaches the output FIFO in
+The sector before thus leaves within the latency limit, at most one cycle
+later than in an unbroken stream, whatever the running sector does. Its last step reaches the output FIFO in
 the advance in which the end age reaches P, during the laps. From the ninth
 hold step on, the advances yield the laps' view of the steps, and after each
 lap they yield the same again. The output stage therefore drops the steps of
@@ -618,7 +631,10 @@ sample to LLR, without back-pressure             at most 140
 ===============================================  ===========
 
 The schedule does not depend on ``WINDOW_BITS``, so the latency is the same
-at every window size.
+at every window size. Without back-pressure an output pair is offered 139
+cycles after its sample pair was taken. The held first cycle of a stall
+inside the hold window (see Stalls inside a sector) delays the pairs on their
+way by one cycle, to 140, once until the window closes.
 
 Clocks and resets
 -----------------
@@ -721,12 +737,15 @@ transferred in cycle c is taken in cycle c + 1, so the pad steps before a
 first pair equal the idle cycles between its transfer and that of the last
 pair before it. A sector that stalls until the decoder has received the last
 output pair of the sector before runs laps of 128 hold steps until that
-sector's last step reaches the output FIFO, 136 steps after it was taken. The
-model takes the hold steps that the lines state, which must be the laps
-that the stall runs, and the testbench counts them at the ports as idle
-output cycles between the last output pair of the sector before and the
-first of the stalled sector. The generator places the writes of
-these cases against their schedule rather than by the margins above.
+sector's last step reaches the output FIFO, 136 steps after it was taken. A
+pair that is one cycle late is held for that cycle and runs no lap, so its
+line states no hold steps. The model takes the hold steps that the lines
+state, which must be none or the laps that the stall runs, and the testbench
+counts them at the ports as idle output cycles between the last output pair
+of the sector before and the first of the stalled sector; the held first
+cycle of the stall shows among the outputs of the sector before instead. The
+generator places the writes of these cases against their schedule rather
+than by the margins above.
 
 Quality of the window
 ---------------------
@@ -829,7 +848,9 @@ traceback memory                 4 banks of 32 words; the schedule fills,
 delay line                       4 x 64 = 256 words; read distance R = 134, not a
                                  multiple of four, at most 255
 latency                          139 cycles measured against the limit of 140
-                                 (bench run ``test=workload``), one cycle of margin
+                                 (bench run ``test=workload``); the held cycle of
+                                 a stall inside the hold window takes the cycle of
+                                 margin (140, case ``stall_one_gap``)
 throughput                       one pair a cycle, 1800.2 Mb/s at 1.111 ns
 register access                  about 5 ``clk_cfg`` cycles from request to
                                  acknowledge, 9 for a whole four-phase access
@@ -868,10 +889,13 @@ stages, and the sum stage takes 0 as its base when that flag or the update
 flag is set.
 
 The fixed base is laid out from its own RTL. ``eco/fix.patch`` changes the
-error monitor, ``eco/cut.patch`` the input stage (Cuts that wait) and
+error monitor, ``eco/cut.patch`` the input stage (Cuts that wait),
 ``eco/stream.patch`` the input stage, the table, the branch errors, the
 whitening filter, the ACS array and the pass engines (Stalls inside a
-sector, Target table), each in a copy of the sources under ``build/fix/src``,
+sector, Target table), ``eco/hold.patch`` the input stage, the banks, the
+pass engines, the delay line and the output stage (the hold laps, Main path)
+and ``eco/lap.patch`` the input stage (Stalls inside a sector), applied in
+that order to a copy of the sources under ``build/fix/src``,
 and ``make fix-final`` runs the base's synthesis and layout scripts on that
 copy with the base's outline, pins and floorplan, its port budgets counted
 from sign-off's reference register at FF as in the low-power revision. The
@@ -1057,7 +1081,8 @@ Building and signing off the ECO revision
 
 The base RTL stays frozen. The RTL and testbench changes of the ECO revision
 are kept as patches (``eco/fix.patch``, ``eco/rtl.patch``, ``eco/tb.patch``,
-``eco/cut.patch`` and ``eco/stream_eco.patch``, applied in that order), which
+``eco/cut.patch``, ``eco/stream_eco.patch``, ``eco/hold_eco.patch`` and
+``eco/lap.patch``, applied in that order), which
 make applies to a copy of the base sources under ``build/eco/src``. The
 model's revision switch and the vectors in ``tests/cases/eco/`` are test
 inputs that the project writes, and they are kept with the model and the base
@@ -1074,28 +1099,11 @@ Cell budget
 ~~~~~~~~~~~
 
 The requirements allow 400 added or moved cells for the two changes made as
-an ECO on the routed base. Releases 1.0 to 1.6 built the ECO revision that
-way, with the counts below (run ``release-1.1``; release 1.4 added 33 cells
-of the cut fix). The hold steps and the table's flags need more than the 19
-cells left, so the ECO revision is laid out from its RTL and no ECO count
-applies to it.
-
-========  =====  ===========================================================
-Cells     Count  Content
-========  =====  ===========================================================
-added     348    53 flops, the mask and shared-logic copies in the ACS, the
-                 copied transport of the scaling bit, the output LLR core
-                 of 50 cells a lane, and the 10 cells of the error-energy
-                 fix
-moved     0
-resized   0
-removed   52     cells that the ECO leaves without loads
-========  =====  ===========================================================
-
-The sign-off also counted 983 rerouted nets. A queue of per-sector scaling
-bits was rejected in favour of carrying the bit with every step, because a
-sector cut by ``smp_first`` can be a single pair long, so up to about 139
-sectors can be in flight.
+an ECO on the routed base. The ECO revision is laid out from its RTL, as
+every released configuration is, so no ECO cell count applies to it. The
+scaling bit travels with every step rather than in a queue of per-sector
+bits, because a sector cut by ``smp_first`` can be a single pair long, so up
+to about 139 sectors can be in flight.
 
 Speed grade: 1.0 GHz
 --------------------
@@ -1109,7 +1117,8 @@ corner, ``clk_cfg`` at 200 MHz and scan shift at 100 MHz with the same chains
 by domain. The grade drops into the same place in the SoC floorplan.
 
 The grade is implemented from RTL. ``make fast-final`` applies
-``eco/fix.patch``, ``eco/cut.patch`` and ``eco/stream.patch`` to a copy of
+the fixed base's patches (``eco/fix.patch``, ``eco/cut.patch``,
+``eco/stream.patch``, ``eco/hold.patch`` and ``eco/lap.patch``) to a copy of
 ``rtl/`` under ``build/fast/src``, synthesizes it against
 ``constraints/sova_detector_fast_func.sdc`` and runs the base's floorplan,
 macro, pin, power-grid, scan, placement, clock-tree, routing and timing-ECO
@@ -1168,10 +1177,10 @@ placement has little to give. Swapping the LVT and RVT cells on the failing
 paths to SLVT in that session, without sizing, closes 14 of the 19 groups on
 their own swaps, and all of them once 5,150 cells are swapped (15.7% SLVT),
 with only +0.3 ps left.
-Latency is 139 of at most 140 cycles, so one stage could be added on the
-sample-to-LLR path, and a stage ahead of the ACS would move the delay-line
-distance from 134 to 135 entries. The error monitor lies off that path and
-could take a stage freely.
+Latency is 139 of at most 140 cycles, and the held cycle of a stall inside
+the hold window takes the cycle left, so no stage can be added on the
+sample-to-LLR path. The error monitor lies off that path and could take a
+stage freely.
 
 The grade's own synthesis at 1000 ps and the base's layout scripts closed
 every family without a stage, so none was added. Synthesis maps the logic
@@ -1266,7 +1275,7 @@ outside port budgets, the port-register window of 55 ps and the supply limits.
 The compact uses the base's functional and shift constraints as they are.
 
 The compact is implemented from RTL (``make compact-final``). Make applies
-``eco/fix.patch`` to a copy of ``rtl/`` under ``build/compact/src``,
+the fixed base's patches to a copy of ``rtl/`` under ``build/compact/src``,
 synthesizes it at 1111 ps and runs the base's layout scripts in
 ``build/compact/flow`` with the floorplan settings of ``compact/``. The
 settings give the outline, the macro group's place, the placement density,
@@ -1474,8 +1483,8 @@ Low-power revision
 ------------------
 
 Every SoC carries two detectors, so the block's power counts twice. The
-revision ``sova_detector_lp`` has the fixed base's function with the cut fix
-(``rtl/`` with ``eco/fix.patch`` and ``eco/cut.patch``) at 900 MHz, and stops
+revision ``sova_detector_lp`` has the fixed base's function (``rtl/`` with
+the fixed base's patches) at 900 MHz, and stops
 the clock of each SRAM macro in every cycle in which the macro is neither
 read nor written. Everything that the SoC sees is the fixed base's: the top
 module and its ports, the outline (182.52 x 91.26 um), the pin sides and pin
@@ -1487,7 +1496,7 @@ revision's limits, which are the base's with a goal of at most 74.0 mW for
 the sustained workload's power at TT.
 
 The revision is implemented from RTL (``make lp-final``). Make applies the
-two released patches and ``lp/lp.patch`` to a copy of ``rtl/`` and ``sim/``
+fixed base's patches and ``lp/lp.patch`` to a copy of ``rtl/`` and ``sim/``
 under ``build/lp/src``, synthesizes it against the base's constraints and runs
 the base's floorplan, macro, pin, power-grid, scan, placement, clock-tree,
 routing and timing-ECO scripts in ``build/lp/flow``, on the base's outline,
@@ -1625,7 +1634,7 @@ diffusion, poly, the cells and their places, fill included) stay, and only
 wires and vias change, using spare cells placed for that purpose. The
 revision ``sova_detector_lp_spare`` is the low-power revision laid out again
 from RTL with spare cells (``make spare-final``). It has the low-power
-revision's function, RTL (``lp/lp.patch`` on the fixed base with the cut fix,
+revision's function, RTL (``lp/lp.patch`` on the fixed base's patches,
 applied to its own copy under ``build/spare/src``), outline, pin plan, macro
 places and grid, and is signed off at the low-power revision's limits (at
 most 74.0 mW on the workload). It is the database for any later fix of the

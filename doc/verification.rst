@@ -115,16 +115,20 @@ error.
        ``apriori_clear``: a priori pairs sent ahead for a sector that runs without them;
        the stall cases: noisy sectors that stall inside the hold window and must decode
        exactly as without the stall (P5, P6), below
-   * - ``+test=commit,ends,start,stall_window_edge +seed=11``
-     - four cases in turn, each from a reset of both domains, the first three as
-       ``cwlen`` and ``stall_window_edge`` on its schedule
+   * - ``+test=commit,ends,start,stall_window_edge,``
+       ``stall_cut_lap,stall_one_gap +seed=11``
+     - six cases in turn, each from a reset of both domains, the first three as
+       ``cwlen`` and the three stall cases on their schedules
      - ``commit``: a new target and predictor written over six writes across a sector
        boundary and committed later, a second commit during a rebuild (R17), and
        ``STATUS`` read from each commit until the rebuilt copy is swapped in; ``ends``:
        sectors at s = 8 whose last three bits get codes below 7 (R14); ``start``: a
        predictor of 16 and -6 with sectors back to back and after pad runs (R16);
        ``stall_window_edge``: laps that begin in the last advances of the hold window
-       (P6), below
+       (P6); ``stall_cut_lap``: a cut sector that ran a lap, cut by a sector that
+       stalls in its turn (P7); ``stall_one_gap``: one-cycle gaps inside the hold
+       window, with the latency of the pairs before them and the source's waits
+       checked (P8), below
 
 The R numbers refer to Design review. In every run but ``tables`` and the
 stall cases the bench holds the sample input while it serves a vector write,
@@ -467,8 +471,8 @@ outputs are leaving costs one step.
 Stalls after a sector start
 ---------------------------
 
-Ten cases stall a sector after its first pair has been taken, while the last
-outputs of the sector before are still in the pipeline, and an eleventh sends
+Twelve cases stall a sector after its first pair has been taken, while the last
+outputs of the sector before are still in the pipeline, and a thirteenth sends
 a priori pairs ahead for a sector that then runs without them. The bench
 plays each from a reset of both domains, with ``ext_ready`` high and no
 random gaps, on the schedule in its ``NAME.sched.hex``. Cycles are counted in
@@ -519,8 +523,8 @@ Case                    Schedule
                         pairs by B (100 pairs) with no idle cycle. B's pair 3 comes
                         after a gap of 20 cycles (two laps, then the pair waits for
                         their end), pair 10 after 300 cycles (one lap, then the
-                        pipeline waits for the pair) and pair 1 after one cycle (two
-                        laps).
+                        pipeline waits for the pair) and pair 1 after one cycle (held
+                        for that cycle, no lap).
 ``stall_noisy_late``    s = 8 at noise sigma 10 with the a priori input, three groups
                         from cycle 600 of A (128 pairs) and B (160 pairs) at once. The
                         decoder holds B's a priori pair 100 until it has A's last
@@ -533,16 +537,29 @@ Case                    Schedule
                         35 idle cycles after A, and its lap ends the window in its
                         seventh. Pair 7 comes after 30 cycles, and its second lap ends
                         the window in its first advance while A's last pairs leave.
+``stall_cut_lap``       the reset configuration without a priori input, noiseless. A
+                        (128 pairs) in cycles 40 to 167, B (33 pairs) from cycle 170,
+                        then 33 idle cycles before C's first pair, which cuts B in
+                        cycle 236, so B runs a lap inside A's window. C's pairs 1 and 2
+                        wait for that lap, pair 2 is transferred in cycle 334 and pair
+                        3 in cycle 337, so C stalls three steps after B's last and runs
+                        two laps; C has 128 pairs.
+``stall_one_gap``       the reset configuration without a priori input, noiseless, four
+                        groups from cycle 40 of A and B of 128 pairs, B right after A.
+                        B's pair 3, 20, 60 and 100 in turn comes one cycle late. The
+                        case expects every offered pair to be taken at once, and holds
+                        each of B's pairs before the gap to the latency limit plus the
+                        one gap cycle.
 ======================  ==============================================================
 
 A stall inside the hold window, while the last real step of the sector
-before is fewer than 136 advances old, runs one lap of 128 hold steps, or two
-when it begins fewer than 8 advances after that step (sova_detector
-specification, section Stalls inside a sector). The first four stall cases
-decode almost wholly at the top code. The six later ones place the stall at
-many points of the window in sectors that decode below it, so a hold step
-that disturbed the trellis, the banks, the passes or the delay line would
-change the stalled sector's outputs.
+before is fewer than 136 advances old, is held for its first cycle and from
+its second runs one lap of 128 hold steps, or two when it begins fewer than 8
+advances after that step (sova_detector specification, section Stalls inside
+a sector). The first four stall cases decode almost wholly at the top code.
+The six noisy ones place the stall at many points of the window in sectors
+that decode below it, so a hold step that disturbed the trellis, the banks,
+the passes or the delay line would change the stalled sector's outputs.
 
 The bench fails a timed pair that is not transferred in its cycle. It checks
 the latency of every output pair except those whose own sector stalled after
@@ -553,18 +570,20 @@ output, so that sector must decode exactly as it does without the stall.
 
 The bench also counts the hold steps at the ports. The sector before leaves
 during the laps, and the stalled sector's outputs then follow as they would
-without the stall, so its whole wait shows as one gap in the output stream.
+without the stall, so its wait shows as one gap in the output stream, but for
+the held first cycle, which delays the outputs of the sector before instead.
 The gap comes before the sector's first output pair or, after a stall more
 than 128 pairs into the sector, before the output pair 128 places earlier
 than the stalled one (pair 7 for a stall at pair 135), because the outputs of
 the pairs before that leave before the laps reach the banks. The bench
 expects the gap to equal the pad steps before the sector (only where the gap
 comes before its first pair), plus the hold steps that the schedule states,
-plus the cycles in which the stalled pair was still missing after the laps.
+plus the cycles in which the stalled pair was still missing after the held
+cycle and the laps.
 Every other output pair of the sector must follow without a gap. The check
 was seen to fail with a stated count of 127 or 129 in ``stall_ahead``. The
 generator derives the counts from the schedule and the model, as given in
-sova_detector specification, section Test vectors. Run ``hold-dev`` measured
+sova_detector specification, section Test vectors. Run ``lap-dev`` measured
 the same gaps on the fixed base and the ECO revision:
 
 =================================  ==========  ========  =====  =======  ===
@@ -574,19 +593,19 @@ Case                               Stalled     Pad       Hold   Waiting  Gap
 ``stall_ahead``                    1           15        128    0        143
 ``stall_ahead_two``                2           15        128    0        143
 ``stall_cut``                      2           0 (cut)   256    0        256
-``stall_gap``                      15          73        128    272      473
+``stall_gap``                      15          73        128    271      472
 ``stall_noisy_ahead``, 5 groups    2           0         256    0        256
 ``stall_apriori_laps``, 3 groups   2           0         256    0        256
-``stall_noisy_gap``, 2 groups      1           40        128    272      440
+``stall_noisy_gap``, 2 groups      1           40        128    271      439
 ``stall_noisy_cut``                3           0 (cut)   256    0        256
-``stall_noisy_cut``                10          0 (cut)   128    172      300
-``stall_noisy_cut``                1           0 (cut)   256    0        256
+``stall_noisy_cut``                10          0 (cut)   128    171      299
 ``stall_noisy_late``               100         0         128    0        128
-``stall_noisy_late``               128         0         128    72       200
+``stall_noisy_late``               128         0         128    71       199
 ``stall_noisy_late``               6           0         256    0        256
 ``stall_window_edge``              135         0         128    0        128
-``stall_window_edge``              94          35        128    72       235
+``stall_window_edge``              94          35        128    71       234
 ``stall_window_edge``              7           0         256    0        256
+``stall_cut_lap`` (C of B)         3           0 (cut)   256    0        256
 =================================  ==========  ========  =====  =======  ===
 
 Where the decoder holds an a priori pair back, it receives A's last output
@@ -631,6 +650,29 @@ Case                            RTL          Errors
 ECO ``r3_boundary_cut_runs``    9368079      wrong pair 1735 after a random gap 135 advances
                                              into a hold window
 ==============================  ===========  ==================================================
+
+``stall_cut_lap`` and ``stall_one_gap`` were run on the RTL of release 1.8
+(the stacks without ``eco/lap.patch``, run ``lap-dev``), on the fixed base and
+the ECO revision alike, each case on its own and without the bench's error
+limit:
+
+==================  ==================================================================
+Case                Errors on the RTL of release 1.8
+==================  ==================================================================
+``stall_cut_lap``   113 wrong output pairs: B's 33 pairs carry A's decisions of pairs
+                    38 on without ``ext_first`` (pair 128 gives bits 01 where the model
+                    gives 11), and C's first output pair follows B's last with no idle
+                    cycle where the two laps' 256 are due
+``stall_one_gap``   510 cycles in which an offered pair waits with ``smp_ready`` low,
+                    169 of B's pairs above the latency limit and the gap cycle (395
+                    cycles at the gap before pair 3, 267 at the later ones), and the
+                    later groups' pairs late against the schedule
+==================  ==================================================================
+
+With ``eco/lap.patch`` all twelve runs pass on both revisions (run
+``lap-dev``, commit 63fc884). In ``stall_one_gap`` the 183 pairs held by a gap
+of their own sector leave at most 140 cycles after they were taken, and every
+offered pair is taken at once.
 
 Sector starts
 -------------

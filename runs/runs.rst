@@ -460,3 +460,13 @@ macros are estimates.
      - 0
      - 49,000 fix, 49,412 ECO, 49,622 grade, 48,335 compact, 49,381 low-power, 49,264 spare
      - 7,149 fix, 7,192 ECO, 7,234 grade, 7,102 compact, 7,189 low-power, 7,211 spare
+   * - ``lap-dev``
+     - 7447be7
+     - the hold laps' repair (eco/lap.patch at 63fc884): the new cases fail on the RTL of release 1.8 and pass with it, side-by-side stall cases; synthesis at high effort (3fb6e4c) and the compact for area (7447be7); the six configurations laid out from a clean clone of 7447be7 to GDS (flow figures)
+     - +25.3 fix, +32.6 ECO, +30.7 grade at 1000 ps, +27.4 compact, +42.2 low-power, +30.5 spare
+     - 0
+     - +11.0 fix, +11.3 ECO, +7.8 grade, +8.5 compact, +11.9 low-power, +11.2 spare (FF)
+     - 0
+     - 0
+     - 48,501 fix, 48,049 ECO, 47,716 grade, 47,072 compact, 48,968 low-power, 49,831 spare
+     - .

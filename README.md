@@ -20,10 +20,11 @@ sector), the cut fix (a first pair with `smp_first` that must wait for a
 table rebuild or its a priori pair starts pad steps, so the sector it cuts
 still leaves, and a priori pairs sent ahead of a cut are dropped) and the
 stream repairs: a sector that stalls after its first pair while the sector
-before it is still leaving runs hold steps in laps of 128, so that sector's
-outputs leave within 140 cycles and a decoder that waits for them never
-hangs the block, while the stalled sector's decisions and LLRs stay exactly
-those without the stall; a priori pairs held when a sector starts without
+before it is still leaving is held for the stall's first cycle and then runs
+hold steps in laps of 128, so that sector's outputs leave within 140 cycles
+and a decoder that waits for them never hangs the block, a one-cycle gap
+costs one cycle, and the stalled sector's decisions and LLRs stay exactly
+those without the stall, after a sector end and after a cut; a priori pairs held when a sector starts without
 the a priori input are discarded; and every branch-metric reference is the
 exact G(q) >>> s, the mirrored half too. The ECO revision adds the same
 repairs and two late changes: a run limit of two transitions in the two bit
@@ -45,26 +46,16 @@ outline, pins and floorplan. The spare revision `sova_detector_lp_spare` is
 the low-power revision with 540 spare cells in 54 groups, so that a fix after
 tape-out can be made in metal alone.
 
-Up to release 1.6 the two revisions were functional ECOs on the routed
-database of the base as frozen, and the grade and the compact took the cut
-fix as a functional ECO on their own routed databases. The hold steps touch
-the input stage, the whitening filter, the ACS array and both pass engines,
-and the exact reference adds a flag to each of the 96 table entries of the
-two copies, which is more than an ECO of at most 400 cells can carry on the
-ECO revision (381 cells already added), so from release 1.7 every
-configuration is laid out anew. Release 1.7 (run `release-1.7`) was signed
-off but not handed off: its hold steps changed the decisions and LLRs of a
-sector that stalled inside its hold window, which release 1.8 mends with the
-hold laps (run `hold-dev`). The base as frozen is retired with them: nothing
-starts from its database any more. Its sign-off configuration
-(`signoff/sova_detector.toml`), the scripts and patches of the functional
-ECO stages (`eco/cut.mk`, the edits in `eco/*_edits.tcl`,
-`flow/eco_change.tcl`, `flow/eco_plan.py`, `flow/eco_scale.*`) and the
-metal-only trial on the spare revision's database of release 1.6
-(`eco/trial/`, `signoff/trial_metal_eco.toml`) stay in the tree, outside the
-build and CI; they run, with the make rules that drove them, at commit
-f03e013. The metal-only stage itself (`make metal-eco`) is kept for the
-spare revision.
+Every released configuration is laid out from its own RTL. The scripts and
+patches of the functional ECO stages on routed databases that earlier
+releases used, the sign-off configuration of the base as frozen
+(`signoff/sova_detector.toml`), `eco/cut.mk`, the edits in
+`eco/*_edits.tcl`, `flow/eco_change.tcl`, `flow/eco_plan.py` and
+`flow/eco_scale.*`, and the metal-only trial on the spare revision's database
+of release 1.6 (`eco/trial/`, `signoff/trial_metal_eco.toml`) stay in the
+tree, outside the build and CI; they run, with the make rules that drove
+them, at commit f03e013. The metal-only stage itself (`make metal-eco`) is
+kept for the spare revision.
 
 ![Routed layout of the fixed base, the release 1.8 database of run release-1.8, drawn by make fix-picture](doc/images/routed_fix.png)
 
@@ -163,9 +154,11 @@ What stays open is written in the run records and the documents, mainly: the
 revised code and the scaling await the drive maker's and the decoder's
 owners' approval; the SRAM views are typical only; the hand-off constraints
 hold at SS, with the other corners' insertion delays given in the
-integration notes. A stall inside a hold window runs one or two whole laps
-of 128 hold steps, so pairs that arrive during them wait, also the first
-pairs of a sector that cuts one stalled just before. The side-by-side stall
+integration notes. A stall of two or more cycles inside a hold window runs
+one or two whole laps of 128 hold steps, so pairs that arrive during them
+wait, also the first pairs of a sector that cuts one stalled just before;
+only the first cycle of a stall can be held, once per window, because the
+sector before is at 139 of its 140 cycles. The side-by-side stall
 bench that checked the laps at every stall length and position is not kept
 in the project; its cases stand in the run record. Case `cut_apriori` holds its
 stated pad count only at its run's seed, a pause that outlasts the laps hides
@@ -173,8 +166,9 @@ their number at the ports, and the sector-start testbench still stops its
 stream by `ext_ready` for the error-energy steps of V5. Mutant 8 of the draw
 (every pad step a restart) survives on an argument and a random
 side-by-side run, not a proof. Synthesis varies by about 2% with any change
-of the text: the ECO revision is synthesized for area to stay under the
-base outline's 47% ceiling, and the grade sits at 47.0%. A decoder must
+of the text: every configuration is synthesized at high effort, and the ECO
+revision and the compact for area as well, to stay under their outlines'
+ceilings (47% and 56%). A decoder must
 follow the interface's two rules at a cut, which no hardware enforces. The
 pad counts of two rebuild waits and of one start under back-pressure were
 counted by the bench and are checked against that count, not derived
@@ -195,7 +189,7 @@ scripts with it, apart from the hand-off margins of the timing ECO stage
 floorplan settings by `FLOOR_SETTINGS`, the port reference by
 `PORT_REFERENCE`, the spares by `SPARE_CELLS` and synthesis for area by
 `SYNTH_FOR_AREA`. The error-energy fix, the
-cut fix, the stream repairs, the hold laps and the late changes live only in `eco/` as
+cut fix, the stream repairs, the hold laps with their repair and the late changes live only in `eco/` as
 patches applied to copies; the low-power revision's own patch is in `lp/`,
 the grade's files are in `fast/`, the compact's in `compact/` and the spare
 revision's in `spare/`.
