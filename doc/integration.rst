@@ -21,8 +21,8 @@ repairs (hold steps, the a priori pairs discarded at a
 sector start without the a priori input, the exact reference). The ECO
 revision adds the same repairs and two late changes (``make eco-final``).
 Each revision is a separate set of views, with its own clock tree and its
-own pin places along each edge (the west pins span y = 56.4 to 71.2 um on
-the fixed base and 63.4 to 74.2 um on the ECO revision), so route to each by
+own pin places along each edge (the west pins span y = 55.1 to 69.0 um on
+the fixed base and 46.0 to 55.6 um on the ECO revision), so route to each by
 its own LEF. Do not use the base as frozen, which lacks all these repairs and
 is no longer built.
 
@@ -84,9 +84,9 @@ fast-final``), with the fixed base's outline, pin edges and layers, clock
 entry, SRAM places, supply grid and feed points, so it drops into the same
 place in your floorplan, and its views come from ``build/fast/flow``. Its
 pins were placed by its own pin step, so their order and places along each
-edge differ from the fixed base's (the west pins span y = 42.3 to 67.8 um
-against 56.4 to 71.2 um, and the east pins start with ``apr_ready`` rather
-than ``ext_ready``). Route to the grade by its own LEF.
+edge differ from the fixed base's (the west pins span y = 61.8 to 73.2 um
+against 55.1 to 69.0 um, and the east pins start with ``ext_llr[6]`` rather
+than ``ext_valid``). Route to the grade by its own LEF.
 
 ==============================  ==============================  ==============================
 Item                            Fixed base and ECO revision     1.0 GHz grade
@@ -102,13 +102,13 @@ Function, latency               fixed base: 139 cycles          the fixed base's
 Module, ports, outline, pins    as in the interface document    the same
 Netlist and placement           each its own                    its own, so not interchangeable
                                                                 cell for cell
-Power, sustained workload       82.6 and 82.8 mW at TT          92.2 mW at TT
+Power, sustained workload       82.9 and 82.9 mW at TT          91.8 mW at TT
 ==============================  ==============================  ==============================
 
-The grade's ``clk_det`` tree arrives at its port registers in 237 ps at SS,
-180 ps at TT and 150 ps at FF (sign-off run ``release-1.8``), 16 to 22 ps
-earlier than the fixed base's and 11 to 16 ps earlier than the ECO
-revision's, so balance your clocks to the grade's own arrival. Use its own
+The grade's ``clk_det`` tree arrives at its port registers in 253 ps at SS,
+194 ps at TT and 163 ps at FF (sign-off run ``release-1.9``), 5 to 7 ps
+later than the fixed base's and about 3 ps earlier than the ECO revision's,
+so balance your clocks to the grade's own arrival. Use its own
 views and constraints, since its netlist, SPEF and timing models differ from
 the fixed base's.
 
@@ -145,15 +145,15 @@ SRAM places                     traceback columns at x = 73.1   traceback column
                                 the north-east corner           the north-east corner
 Supply feed points              on its M7 straps every 10.8 um  the same rule on its own straps
                                                                 (304 VDD and 266 VSS points)
-``clk_det`` at the port         258 ps at SS, 197 at TT,        213 ps at SS, 161 at TT,
-registers                       166 at FF                       134 at FF
-Power, sustained workload       82.6 mW at TT                   81.9 mW at TT
+``clk_det`` at the port         246 ps at SS, 187 at TT,        216 ps at SS, 162 at TT,
+registers                       157 at FF                       135 at FF
+Power, sustained workload       82.9 mW at TT                   81.7 mW at TT
 Netlist and placement           its own                         its own, so not interchangeable
                                                                 cell for cell
 ==============================  ==============================  ==============================
 
 Balance your clocks to the compact's own arrival at its port registers
-(sign-off run ``release-1.8``), which is 32 to 45 ps earlier than the fixed
+(sign-off run ``release-1.9``), which is 23 to 31 ps earlier than the fixed
 base's. The compact keeps no room for the late changes. If the drive maker
 and the decoder's owners approve them, they come to the compact as RTL at its
 next layout.
@@ -170,20 +170,20 @@ ports, pin edges and layers, clock entry, constraints, timing budgets and
 latency are the fixed base's, and so is every register and stream rule of
 the interface document. Its pins were placed by its own pin step, so their
 order along each edge differs from the fixed base's (the west pins span
-y = 60.5 to 72.1 um and the east pins 52.4 to 62.0 um).
+y = 64.1 to 71.1 um and the east pins 54.8 to 62.5 um).
 
 ==============================  ==============================  ==============================
 Item                            Fixed base                      Low-power revision
 ==============================  ==============================  ==============================
-Power, sustained workload       82.6 mW at TT                   69.3 mW at TT (run
-                                                                ``release-1.8``)
+Power, sustained workload       82.9 mW at TT                   69.3 mW at TT (run
+                                                                ``release-1.9``)
 SRAM clock pins                 on the ungated ``clk_det``      behind six clock gates, one a
                                 tree, clocked in every cycle    traceback bank and one a pair
                                                                 of delay macros, clocked only
                                                                 in cycles with an access
                                                                 (and in scan shift)
-``clk_det`` at the port         258 ps at SS, 197 at TT,        249 ps at SS, 191 at TT,
-registers (sign-off's mean)     166 at FF                       160 at FF
+``clk_det`` at the port         246 ps at SS, 187 at TT,        259 ps at SS, 199 at TT,
+registers (sign-off's mean)     157 at FF                       167 at FF
 Static IR drop, worse rail      1.26%                           0.80%
 Netlist and placement           its own                         its own, so not interchangeable
                                                                 cell for cell
@@ -191,11 +191,11 @@ Netlist and placement           its own                         its own, so not 
 
 The gates change no port behaviour: the power falls most where the input
 stalls, since then no SRAM clock runs. Balance your clocks to the
-revision's own arrival at its port registers, 6 to 9 ps earlier than the
-fixed base's. Its views give ``clk_det`` a late mean of 277.6 ps at SS
-(263.8 to 289.9 ps, the SRAM clock pins included), 208.4 ps at TT and 172.5
-ps at FF, and an early mean of 236.1 ps at SS, and ``clk_cfg`` a late mean of
-45.0 ps at SS. With a supply plan that counts the block's dynamic power, use
+revision's own arrival at its port registers, 10 to 13 ps later than the
+fixed base's. Its views give ``clk_det`` a late mean of 288.9 ps at SS
+(274.5 to 303.8 ps, the SRAM clock pins included), 217.8 ps at TT and 180.7
+ps at FF, and an early mean of 246.0 ps at SS, and ``clk_cfg`` a late mean of
+47.3 ps at SS. With a supply plan that counts the block's dynamic power, use
 the revision's figure; the limits' 1.2 and 0.9 mW per macro for the static
 drop stay as for the fixed base.
 
@@ -215,13 +215,13 @@ Item                            Low-power revision              Spare revision
 Spare cells                     none                            540 spares and 54 tie cells,
                                                                 every point of the cell area
                                                                 within 15 um of each kind
-Scan chains                     6,951 flops                     7,005 flops: the 54 spare
+Scan chains                     6,952 flops                     7,006 flops: the 54 spare
                                                                 flops shift with the rest
-``clk_det`` sinks               6,930                           6,983
-``clk_det`` late mean at the    277.6 ps at SS, 208.4 at TT,    275.8 ps at SS, 206.7 at TT,
-views                           172.5 at FF                     170.9 at FF
+``clk_det`` sinks               6,931                           6,984
+``clk_det`` late mean at the    288.9 ps at SS, 217.8 at TT,    287.4 ps at SS, 216.1 at TT,
+views                           180.7 at FF                     179.1 at FF
 Power, sustained workload       69.3 mW at TT                   69.5 mW at TT (run
-                                                                ``release-1.8``)
+                                                                ``release-1.9``)
 Netlist and placement           its own                         its own, so not interchangeable
                                                                 cell for cell
 ==============================  ==============================  ==============================
@@ -229,7 +229,7 @@ Netlist and placement           its own                         its own, so not 
 The spares change no port behaviour. A spare flop holds 0 in functional
 mode, and in shift it is one more stage of its chain, so a test program for
 this revision must count the chains' lengths from its netlist. Balance your
-clocks to the revision's own arrival, about 2 ps earlier than the
+clocks to the revision's own arrival, about 1 ps earlier than the
 low-power revision's. ``make spare-report`` lists the spares by kind and
 region, each spare flop's clock, and the farthest point from a spare of each
 kind, on the final database.
@@ -264,8 +264,8 @@ Ports                                       Edge   Layer  Place along the edge
 ==========================================  =====  =====  ==========================
 ``clk_det``                                 south  M5     x = 3.0
 ``rst_det_n``                               south  M5     x = 10.0
-``smp_*``                                   west   M4     y = 56.4 to 71.2
-``apr_*``, ``ext_*``                        east   M4     y = 52.5 to 62.0
+``smp_*``                                   west   M4     y = 55.1 to 69.0
+``apr_*``, ``ext_*``                        east   M4     y = 52.2 to 62.0
 ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``,      south  M5     x = 54.8 to 127.7
 ``scan_en``, ``scan_in``, ``scan_out``
 ``VDD``, ``VSS``                            top    M7     straps over the whole height
@@ -282,7 +282,7 @@ Clocks
 ``clk_det`` enters at the south-west corner, beside the clock synthesizer of
 the front end. A trunk of four buffers on wide M5 and M6 wires carries it
 about 142 um to the centre of its sinks. From there a balanced tree of about
-270 buffers, whose upper levels also run on M5 and M6, drives the 6,914
+250 buffers, whose upper levels also run on M5 and M6, drives the 6,915
 flops, the fifteen clock gates and the clock pins of all sixteen SRAMs. The
 SRAMs hang on the same tree as the registers, so they are clocked with the
 registers and not ahead of them. ``clk_cfg`` drives only the register
@@ -297,20 +297,20 @@ the same time.
 =======  ==================  ==================
 Corner   ``clk_det``         ``clk_cfg``
 =======  ==================  ==================
-SS       258 ps              47 ps
-TT       197 ps              35 ps
-FF       166 ps              28 ps
+SS       246 ps              54 ps
+TT       187 ps              40 ps
+FF       157 ps              33 ps
 =======  ==================  ==================
 
-The registers of ``clk_det`` lie within 23 ps of each other, its port
-registers within 7 ps of the mean at every corner, and the clock pins see
-at most 40 ps of slew at TT. The figures are those of the fixed base in the
-release sign-off run ``release-1.8`` on the final layout, with extracted
-wires and 5% derates. The ECO revision has its own tree for its 7,005 flops,
+The registers of ``clk_det`` lie within 32 ps of each other, its port
+registers within 13 ps of the mean at every corner, and the clock pins see
+at most 38 ps of slew at TT. The figures are those of the fixed base in the
+release sign-off run ``release-1.9`` on the final layout, with extracted
+wires and 5% derates. The ECO revision has its own tree for its 7,006 flops,
 54 more than the fixed base. Its ``clk_det`` reaches the port registers in
-252 ps at SS, 192 ps at TT and 161 ps at FF, 5 to 6 ps earlier than the
-fixed base's, and its ``clk_cfg`` in 39, 28 and 23 ps. Its registers lie
-within 27 ps of each other and its clock-pin slew at TT is 52.4 ps. Balance
+256 ps at SS, 196 ps at TT and 165 ps at FF, 8 to 10 ps later than the
+fixed base's, and its ``clk_cfg`` in 41, 30 and 25 ps. Its registers lie
+within 31 ps of each other and its clock-pin slew at TT is 37.5 ps. Balance
 your clocks to the arrival of the revision that you use.
 
 Supply grid
@@ -342,8 +342,8 @@ script with ``FEED_PITCH`` set to it, and run the sign-off again.
 IR budget
 ~~~~~~~~~
 
-The block takes 82.6 mW at TT on the sustained workload (run ``release-1.8``,
-fixed base; 82.8 mW in the ECO revision).
+The block takes 82.9 mW at TT on the sustained workload (run ``release-1.9``,
+fixed base; 82.9 mW in the ECO revision).
 Of that, 59.0 mW is in the SRAMs, their Liberty power together with the
 1.2 mW for each 32x46 and 0.9 mW for each 64x28 macro that the specification
 adds. Its own static
@@ -393,7 +393,7 @@ into ``build/lp/flow/views`` and the spare revision from
 ``make views-eco``, ``make views-fast``, ``make views-compact``, ``make
 views-lp`` and ``make views-spare`` write one of them, and
 ``ECO_VIEWS_FLOW`` points the ECO revision's at another folder. The views of
-run ``release-1.8`` were written and checked in a second clean clone, from
+run ``release-1.9`` were written and checked in a second clean clone, from
 routed databases whose digests equal those of the release run, so they are
 the views of the signed-off layouts. Each views folder contains:
 
@@ -429,13 +429,13 @@ it used, which were these in the functional constraints of the fixed base:
 =============  ======================  ======================
 Clock          Late arrival (-max)     Early arrival (-min)
 =============  ======================  ======================
-``clk_det``    287.29 ps               244.87 ps
-``clk_cfg``    52.49 ps                44.24 ps
+``clk_det``    273.87 ps               233.29 ps
+``clk_cfg``    58.93 ps                49.97 ps
 =============  ======================  ======================
 
 The 450 ps budget of the sample inputs, for example, becomes
-``set_input_delay -max 737.29`` and ``-min 244.87``, and that of
-``smp_ready`` becomes ``set_output_delay -max 162.71`` and ``-min -244.87``.
+``set_input_delay -max 723.87`` and ``-min 233.29``, and that of
+``smp_ready`` becomes ``set_output_delay -max 176.13`` and ``-min -233.29``.
 The delays count from the clock edge at the input of the BUFx4 that the
 constraints place at every input, the clock ports included.
 
@@ -447,39 +447,39 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The table gives the arrival of the rising edge at the clock pins of every
-flop and SRAM, 6,930 pins on ``clk_det`` and 37 on ``clk_cfg``, with the
+flop and SRAM, 6,931 pins on ``clk_det`` and 37 on ``clk_cfg``, with the
 constraints' 5% derates and BUFx4 clock drivers. ``make views`` in run
-``release-1.8`` measured it on the fixed base's database with the SPEF of the views,
+``release-1.9`` measured it on the fixed base's database with the SPEF of the views,
 and each configuration's figures stand in its ``logs/views_clock_SS.log`` (and
 ``_TT``, ``_FF``).
 
 ======  =============  =========  ===============  ==========
 Corner  Clock          Late mean  Late range       Early mean
 ======  =============  =========  ===============  ==========
-SS      ``clk_det``    287.1 ps   277.3-299.8 ps   245.0 ps
-SS      ``clk_cfg``    52.5 ps    51.8-53.1 ps     44.2 ps
-TT      ``clk_det``    215.9 ps   208.1-228.9 ps   185.4 ps
-TT      ``clk_cfg``    38.2 ps    37.6-38.9 ps     32.2 ps
-FF      ``clk_det``    179.1 ps   169.7-193.1 ps   154.5 ps
-FF      ``clk_cfg``    31.1 ps    30.5-31.8 ps     26.4 ps
+SS      ``clk_det``    274.1 ps   261.2-296.0 ps   233.0 ps
+SS      ``clk_cfg``    58.9 ps    58.3-59.2 ps     50.0 ps
+TT      ``clk_det``    205.2 ps   198.4-225.7 ps   175.7 ps
+TT      ``clk_cfg``    43.3 ps    42.8-43.7 ps     37.0 ps
+FF      ``clk_det``    169.7 ps   161.8-190.0 ps   146.0 ps
+FF      ``clk_cfg``    35.5 ps    35.1-35.9 ps     30.5 ps
 ======  =============  =========  ===============  ==========
 
-The ECO revision's views, from its own tree, give its 6,984 ``clk_det``
-pins a late mean of 279.3 ps at SS (266.8 to 299.1 ps), 208.8 ps at TT and
-172.1 ps at FF, and an early mean of 237.8 ps at SS, 7 to 8 ps less than
-the means above, and ``clk_cfg`` a late mean of 42.5 ps at SS. The grade's
-views give ``clk_det`` a late mean of 263.6 ps at SS (243.4 to 277.6 ps),
-196.5 ps at TT and 161.5 ps at FF, and an early mean of 223.5 ps at SS,
-18 to 24 ps less than the means above, and ``clk_cfg`` a late mean of
-58.2 ps at SS. The compact's views give ``clk_det`` a late mean of 237.1 ps
-at SS (219.5 to 248.4 ps), 176.2 ps at TT and 144.3 ps at FF, and an early
-mean of 200.1 ps at SS, and ``clk_cfg`` a late mean of 56.4 ps at SS. All
-come from run ``release-1.8``.
+The ECO revision's views, from its own tree, give its 6,985 ``clk_det``
+pins a late mean of 284.5 ps at SS (275.4 to 305.8 ps), 214.6 ps at TT and
+178.4 ps at FF, and an early mean of 242.1 ps at SS, 9 to 10 ps more than
+the means above, and ``clk_cfg`` a late mean of 44.8 ps at SS. The grade's
+views give ``clk_det`` a late mean of 283.6 ps at SS (267.5 to 297.3 ps),
+213.8 ps at TT and 177.3 ps at FF, and an early mean of 241.7 ps at SS,
+8 to 10 ps more than the means above, and ``clk_cfg`` a late mean of
+63.4 ps at SS. The compact's views give ``clk_det`` a late mean of 240.9 ps
+at SS (231.7 to 247.4 ps), 178.3 ps at TT and 145.4 ps at FF, and an early
+mean of 203.1 ps at SS, and ``clk_cfg`` a late mean of 36.4 ps at SS. All
+come from run ``release-1.9``.
 
 The views' SPEF is extracted by the layout tool, and the sign-off extracts
 its own. With the sign-off's SS extraction on the same netlist, the
-block's clock report in run ``release-1.8`` gives ``clk_det`` a late mean of
-279.4 ps and a latest arrival of 293.1 ps at SS, 7.7 and 6.7 ps less than
+block's clock report in run ``release-1.9`` gives ``clk_det`` a late mean of
+267.0 ps and a latest arrival of 287.3 ps at SS, 7.1 and 8.7 ps less than
 the views' SPEF gives.
 The hand-off constraints and the figures above follow the views' SPEF.
 
@@ -502,7 +502,7 @@ each of them.
 Up to release 1.2 the hand-off constraints were written by the layout tool,
 whose choice of reference register could differ from OpenSTA's. Now both run
 in OpenSTA, and every configuration agrees within 0.01 ps in both modes. On
-the fixed base in functional mode at SS (run ``release-1.8``), every
+the fixed base in functional mode at SS (run ``release-1.9``), every
 endpoint was constrained and every slack agreed within 0.01 ps (worst slack
 of each group, in ps):
 
@@ -510,18 +510,18 @@ of each group, in ps):
 Ports              Setup,    Setup,    Hold,     Hold,
                    hand-off  own       hand-off  own
 =================  ========  ========  ========  ========
-``apr`` inputs     141.79    141.79    66.31     66.31
-``apr`` outputs    109.18    109.18    162.12    162.13
-``cfg`` inputs     2128.25   2128.25   65.04     65.04
-``cfg`` outputs    2162.94   2162.94   162.88    162.88
-``ext`` inputs     124.54    124.54    54.71     54.70
-``ext`` outputs    262.64    262.64    144.82    144.82
-``rst`` inputs     902.11    902.11    none      none
-``scan`` inputs    297.20    297.20    52.23     52.22
-``scan`` outputs   221.40    221.40    140.33    140.34
-``smp`` inputs     197.54    197.54    114.89    114.88
-``smp`` outputs    231.76    231.76    296.53    296.53
-whole block        39.12     39.12     35.01     35.01
+``apr`` inputs     127.21    127.21    62.31     62.31
+``apr`` outputs    203.54    203.54    168.78    168.78
+``cfg`` inputs     1994.61   1994.61   34.43     34.44
+``cfg`` outputs    2246.34   2246.34   129.82    129.82
+``ext`` inputs     119.87    119.87    57.35     57.34
+``ext`` outputs    292.09    292.09    123.09    123.10
+``rst`` inputs     944.43    944.43    none      none
+``scan`` inputs    277.84    277.84    53.43     53.43
+``scan`` outputs   227.56    227.56    149.62    149.63
+``smp`` inputs     196.80    196.80    78.11     78.11
+``smp`` outputs    203.87    203.87    334.43    334.43
+whole block        25.38     25.38     18.59     18.59
 =================  ========  ========  ========  ========
 
 The views of the other five configurations passed the same check in the
@@ -529,7 +529,7 @@ same run.
 
 No path reaches ``cfg_wdata[15:8]``, which are unconnected, or ``scan_en``,
 which case analysis holds. On the fixed base's views of run
-``release-1.8`` the check failed, as it must, on a copy with every delay of
+``release-1.9`` the check failed, as it must, on a copy with every delay of
 ``apr_llr[0]`` deleted (``VIEWS_DAMAGE=drop``, the input
 unconstrained) and on one with ``smp_data[0]`` misspelt
 (``VIEWS_DAMAGE=misspell``, a port not found).
@@ -542,8 +542,8 @@ The check then requires the same endpoints with both, and it cannot show
 that the shift constraints time them. OpenSTA also chooses the reference
 register of the shift constraints among the registers that it sees clocked,
 so the hand-off shift constraints are resolved at another register than the
-functional ones (on the fixed base a ``clk_det`` late arrival of 283.50 ps
-against 287.29 ps), and their port slacks agree with those of the block's
+functional ones (on the fixed base a ``clk_det`` late arrival of 269.12 ps
+against 273.87 ps), and their port slacks agree with those of the block's
 shift constraints within 0.01 ps.
 
 Timing models
@@ -552,8 +552,7 @@ Timing models
 The models are written from the block's functional constraints without
 their input drivers, so your own drivers must be added in the parent. Their
 area is that of the die, 182.52 x 91.26 um = 16,656.775 um2, read from the
-database in place of the cell area that the model writer gives (8,192.2 um2
-for the fixed base's SS model of run ``release-1.8``).
+database in place of the cell area that the model writer gives.
 
 The models leave out the path exceptions given with ``-to`` or
 ``-through``. In the block these are the bounds on the crossings between

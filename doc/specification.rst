@@ -1505,8 +1505,8 @@ pin plan, macro places and grid. The released databases do not change.
 Power of the fixed base
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's power check of the fixed base (run ``release-1.8``, the
-sustained workload on the final netlist at TT) splits its 82.6 mW as follows.
+The sign-off's power check of the fixed base (run ``release-1.9``, the
+sustained workload on the final netlist at TT) splits its 82.9 mW as follows.
 
 =================================  =======  ==========================================
 Part                               mW       Where it goes
@@ -1514,11 +1514,11 @@ Part                               mW       Where it goes
 macros                             59.0     18.0 added by the limits (12 x 1.2 and
                                             4 x 0.9 mW), 38.7 at the clock pins,
                                             2.1 leakage, about 0.2 at the other pins
-clock tree                         2.9      buffers and wires of ``clk_det`` and
+clock tree                         3.0      buffers and wires of ``clk_det`` and
                                             ``clk_cfg``
 sequential                         8.9      flops and clock gates
-combinational                      11.7     logic
-total                              82.6     internal 51.5, switching 10.9,
+combinational                      12.0     logic
+total                              82.9     internal 51.7, switching 11.1,
                                             leakage 2.1
 =================================  =======  ==========================================
 
@@ -1537,9 +1537,9 @@ macro n mod 4 and reads macro (n + 2) mod 4, since the read distance, 134, is
 odd ones, and two of the four 64x28 macros are idle in every step. Stopping
 those five clocks saves 5 x 2.42 = 12.1 mW in a cycle with a step, and all
 sixteen clocks stop in a stall. The expected workload power is therefore
-82.6 - 12.1 = 70.5 mW plus the gates' own power and the buffers behind them,
-about 70.7 mW, against the goal of 74.0 mW. Gating the traceback banks alone
-would save 7.3 mW (75.3 mW), short of the goal. Holding the write word at
+82.9 - 12.1 = 70.8 mW plus the gates' own power and the buffers behind them,
+about 71.0 mW, against the goal of 74.0 mW. Gating the traceback banks alone
+would save 7.3 mW (75.6 mW), short of the goal. Holding the write word at
 banks that are not written would save at most about 0.15 mW, since all data,
 address and control pins of the sixteen macros take about 0.2 mW, and is not
 done (design review, L2).

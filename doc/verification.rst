@@ -194,25 +194,25 @@ for sign-off.
 ===================  ==========  ===========  ==========
 Run                  Pairs       Verilator    Four-state
 ===================  ==========  ===========  ==========
-workload             16,384      237 ms       1,035 ms
-backpressure_1       3,072       96 ms        512 ms
-backpressure_2       3,072       98 ms        578 ms
-apriori              8,192       156 ms       710 ms
-cwlen                6,028       127 ms       483 ms
-r3 (with ``exact``)  3,532       105 ms       not run
-config               10,240      194 ms       722 ms
-resets               164         157 ms       419 ms
-drain_cuts_waits     9,691       286 ms       not run
-tables               2,561       68 ms        483 ms
-repeat_pad_starts\_  12,990      449 ms       not run
+workload             16,384      146 ms       1,035 ms
+backpressure_1       3,072       58 ms        512 ms
+backpressure_2       3,072       55 ms        578 ms
+apriori              8,192       88 ms        710 ms
+cwlen                6,028       92 ms        483 ms
+r3 (with ``exact``)  3,532       58 ms        not run
+config               10,240      127 ms       722 ms
+resets               164         82 ms        419 ms
+drain_cuts_waits     9,691       231 ms       not run
+tables               2,561       77 ms        483 ms
+repeat_pad_starts\_  12,990      446 ms       not run
 cut_apriori
-commit_ends_start    12,203      302 ms       not run
-total                88,129      2.3 s        .
+commit_ends_start    13,516      222 ms       not run
+total                89,442      1.7 s        .
 ===================  ==========  ===========  ==========
 
-The pairs and Verilator times are those of run ``hold-dev``, ``make
-fix-bench`` on the fixed base with every repair at commit 7de8e27, which
-carries the bench and vectors of a967a53. A run's pairs are the sum of the
+The pairs and Verilator times are those of run ``lap-dev``, ``make
+fix-bench THREADS=4`` on the fixed base with every repair at commit 63fc884,
+which carries the bench and vectors of 3a72185, beside another bench run. A run's pairs are the sum of the
 pairs that its log states for each case. The times exclude the build (about
 40 s), and the total stays far below the 40 s that sign-off allows for all
 runs together. The four-state figures are those of release 1.0. The
@@ -289,6 +289,7 @@ nine runs, before ``tables``           26 of 30           17 of 20
 ten runs, with ``tables``              28 of 30           19 of 20
 twelve runs, ``final-w32``             28 of 30           19 of 20
 twelve runs, ``release-1.7``           27 of 30           19 of 20
+twelve runs, ``release-1.9``           27 of 30           19 of 20
 =====================================  =================  ==================
 
 In release 1.1 the fixed base caught 28 of 30 and 19 of 20 in run
@@ -298,7 +299,12 @@ fails with no mutant on.
 
 On the RTL with the stream repairs every configuration of run
 ``release-1.7`` draws the same mutants and left survivors 8, 13 and 19 of
-the whole RTL and 95 of the control logic (96 in the ECO revision). 13, 19
+the whole RTL and 95 of the control logic (96 in the ECO revision). Run
+``release-1.9``, with the hold laps and their repair, left the same changes
+as survivors 8, 13, 19 and 96 (97 in the ECO revision) on every
+configuration; none of its drawn mutants lies in the lines of
+``eco/lap.patch``, whose hand-made changes are under Stalls after a sector
+start. 13, 19
 and 95 are the changes of survivors 10, 18 and 94 below. Survivor 8 sticks
 ``restart_due_q`` at 1 in ``pad_due & restart_due_q``, so every pad step
 restarts the trellis, not only the first after a real step. It cannot show
@@ -674,6 +680,14 @@ With ``eco/lap.patch`` all twelve runs pass on both revisions (run
 of their own sector leave at most 140 cycles after they were taken, and every
 offered pair is taken at once.
 
+No mutant that sign-off draws lies in the lines of ``eco/lap.patch``. Five
+changes of those lines were made by hand and played on the fixed base (run
+``lap-dev``): taking laps from a window stall's first cycle, never clearing
+the held flag, never setting it, and moving the count since the last real
+step on hold steps each fail at least one run, while setting the held flag
+also in a cycle without room in the output FIFO passes every run (see What
+is not verified).
+
 Sector starts
 -------------
 
@@ -915,14 +929,21 @@ What is not verified
 * Where the pause outlasts the laps (``stall_gap``, ``stall_noisy_gap``), the
   gap at the ports equals the pad steps plus the pause whatever the number of
   laps, so the ports show only that the hold steps fit within the pause.
+* A stall cycle inside the hold window in which the output FIFO has no room
+  does not use up the held cycle. No case plays back-pressure at the start
+  of such a stall, so a design that counts that cycle as held, and starts
+  its lap one cycle sooner, passes every run of the main bench (run
+  ``lap-dev``).
 * ``cut_apriori`` cuts sector 5 at 100 pairs, inside the hold window of
   sector 4. The decoder sends the a priori pair ahead of the cut before the
-  cutting pair, and the resulting one-cycle gap in the sample input is a
-  stall of sector 5 that runs a lap. That lap can push sector 5's last output
-  pair past the 160-cycle wait that the vectors state, so the stated 160 pad
-  steps before sector 6 hold only for the run's seed (10), where a random a
-  priori gap at sector 5's pair 9 ran the lap early. Seeds 22, 24 and 25
-  counted 138 pad steps against 160.
+  cutting pair, and the resulting gap in the sample input is a stall of
+  sector 5. A gap of one cycle is held without a lap, but where a random gap
+  there lasts longer, the lap that it runs can push sector 5's last output
+  pair past the 160-cycle wait that the vectors state, and 138 pad steps are
+  counted before sector 6 against the stated 160. Over seeds 1 to 40 the run
+  missed the count at 4 seeds (2, 6, 13 and 33) with the lap repair and at
+  17 on the RTL of release 1.8 (run ``lap-dev``); the run's own seed (10)
+  passes on both.
 * The sector-start bench's V5 error-energy steps stop the stream by
   ``ext_ready`` inside a hold window, because a starved stall there runs a
   whole lap and the push of the sector before's last step could then not be

@@ -119,6 +119,36 @@ the fault, so the random streams add no evidence for the first repair beyond
 the cut chains. On the fixed base with the repair at ``WINDOW_BITS`` 20 and 48
 the 473 matrix cases pass at both, and the 72 cut chains at 20.
 
+Hand-made changes of the repair
+-------------------------------
+
+No mutant that sign-off draws lies in the lines of ``eco/lap.patch``, so
+five changes were made by hand, each as a patch on the fixed base's stack,
+and ``make fix-bench`` played the twelve runs on each:
+
+==========================================================  ==============================================
+Change                                                      Result
+==========================================================  ==============================================
+laps from a window stall's first cycle (held flag taken     fails: hold-count checks in three runs
+as always set)
+held flag never cleared                                     fails: hold-count checks in two runs
+held flag never set                                         fails: deadlock in ``stall_ahead``, and
+                                                            latencies of 539 and 159 cycles in two more
+                                                            runs
+the count since the last real step moves on hold steps      fails: ``stall_cut_lap``, 10 wrong pairs
+(the release-1.8 form)                                      before the error limit
+held flag also set in a cycle without room in the output    passes every run
+FIFO
+==========================================================  ==============================================
+
+The last change passes: it counts a stall cycle in which the output FIFO has
+no room as the held cycle, so a stall that begins under back-pressure runs
+its lap one cycle sooner. The side-by-side bench shows the difference (a
+sector after 128 pairs, ``ext_ready`` low for one cycle as B's pair 20 falls
+due and the pair two cycles late: no hold step with the repair, a lap of
+128 with the change), but no case of the main bench plays back-pressure at
+that cycle. It is listed as not verified.
+
 Synthesis
 ---------
 

@@ -470,3 +470,23 @@ macros are estimates.
      - 0
      - 48,501 fix, 48,049 ECO, 47,716 grade, 47,072 compact, 48,968 low-power, 49,831 spare
      - .
+   * - ``release-1.9-record``
+     - 7447be7
+     - sign-off with ``--record`` and ``--only bench, size, placement, routing, power, slack, exceptions, constrained`` on the databases of ``lap-dev``: 8 checks passed on each of the six, ``runs/signoff.csv`` renewed (c2bae67); views and their checks passed on the same databases
+     - +33.0 fix, +37.9 ECO, +41.5 grade at 1000 ps, +36.4 compact, +52.4 low-power, +40.9 spare
+     - 0
+     - +12.0 fix, +11.4 ECO, +2.1 grade, +5.4 compact, +11.8 low-power, +11.3 spare (FF)
+     - 0
+     - 0
+     - as ``lap-dev``
+     - 7,145 fix, 7,096 ECO, 7,097 grade, 7,011 compact, 7,165 low-power, 7,255 spare
+   * - ``release-1.9``
+     - c2bae67
+     - the six configurations with the repaired hold laps from a clean checkout with the release bars: six SIGNOFF PASS, own checks, spare report and its fault, sector-start, commit-after-pad, limit and window runs, digests equal to the record's; 0 of 19 steps failed (94 minutes)
+     - +33.0 fix, +37.9 ECO, +41.5 grade at 1000 ps, +36.4 compact, +52.4 low-power, +40.9 spare
+     - 0
+     - +12.0 fix, +11.4 ECO, +2.1 grade, +5.4 compact, +11.8 low-power, +11.3 spare (FF)
+     - 0
+     - 0
+     - 48,501 fix, 48,049 ECO, 47,716 grade, 47,072 compact, 48,968 low-power, 49,831 spare
+     - 7,145 fix, 7,096 ECO, 7,097 grade, 7,011 compact, 7,165 low-power, 7,255 spare

@@ -57,15 +57,15 @@ tree, outside the build and CI; they run, with the make rules that drove
 them, at commit f03e013. The metal-only stage itself (`make metal-eco`) is
 kept for the spare revision.
 
-![Routed layout of the fixed base, the release 1.8 database of run release-1.8, drawn by make fix-picture](doc/images/routed_fix.png)
+![Routed layout of the fixed base, the release 1.9 database of run release-1.9, drawn by make fix-picture](doc/images/routed_fix.png)
 
-![Routed layout of the 1.0 GHz grade, run release-1.8, drawn by make fast-picture](doc/images/routed_fast.png)
+![Routed layout of the 1.0 GHz grade, run release-1.9, drawn by make fast-picture](doc/images/routed_fast.png)
 
-![Routed layout of the compact derivative, run release-1.8, drawn by make compact-picture](doc/images/routed_compact.png)
+![Routed layout of the compact derivative, run release-1.9, drawn by make compact-picture](doc/images/routed_compact.png)
 
-![Routed layout of the low-power revision, run release-1.8, drawn by make lp-picture](doc/images/routed_lp.png)
+![Routed layout of the low-power revision, run release-1.9, drawn by make lp-picture](doc/images/routed_lp.png)
 
-![Routed layout of the spare revision with its 54 spare groups ringed in yellow, run release-1.8, drawn by make spare-picture](doc/images/routed_spare.png)
+![Routed layout of the spare revision with its 54 spare groups ringed in yellow, run release-1.9, drawn by make spare-picture](doc/images/routed_spare.png)
 
 ![Cells by unit on the compact's outline with the base's centred macro group, run compact-baseline: the branch metrics (blue) straddle both columns](doc/images/units_compact_baseline.png)
 
@@ -79,65 +79,66 @@ review findings in `doc/design_review.rst`, the verification in
 ## Targets and results
 
 The six released configurations were built from a clean checkout of commit
-3846577 with an empty build folder by `make -j3 signoff THREADS=4
-SIGNOFF_FLAGS=--release` (run `release-1.8`), each from its own RTL through
-the whole flow, on the base's outline, pin edges and layers, macro places
-and grid (the compact on its own outline), each with its own pin places and
-clock tree. Sign-off (`signoff run --release`) and the project's own checks
-ran on each. Every figure below is of that run. Timing through the SRAMs
-rests on their typical-only views with a 10% derate, so those paths are
-estimates. Where a configuration's limit differs, it is given in its column.
+c2bae67 with an empty build folder by `make -j3 signoff THREADS=4
+SIGNOFF_FLAGS=--release RELEASED_DIGESTS=runs/release-1.9-defs.sha256` (run
+`release-1.9`), each from its own RTL through the whole flow, on the base's
+outline, pin edges and layers, macro places and grid (the compact on its own
+outline), each with its own pin places and clock tree. Sign-off (`signoff
+run --release`) and the project's own checks ran on each. Every figure below
+is of that run, but the sector-start testbench's early and late runs, which
+CI makes. Timing through the SRAMs rests on their typical-only views with a
+10% derate, so those paths are estimates. Where a configuration's limit
+differs, it is given in its column.
 
 | Target | Limit | Fixed base | ECO revision | 1.0 GHz grade | Compact derivative | Low-power revision | Spare revision |
 |---|---|---|---|---|---|---|---|
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | SIGNOFF PASS, 29 checks passed, 5 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable |
 | Throughput, back-to-back sectors | at least 1800 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s | 2000.0 Mb/s (limit 2000) | 1800.2 Mb/s | 1800.2 Mb/s | 1800.2 Mb/s |
-| Latency without back-pressure | 140 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles | 139 cycles |
-| Setup at SS, 0.63 V, with OCV | slack at least 0 | +45.2 ps func, +472.5 ps shift | +45.8 ps func, +474.8 ps shift | +36.9 ps func at 1000 ps, +365.1 ps shift | +41.1 ps func, +371.2 ps shift | +35.9 ps func, +469.8 ps shift | +51.1 ps func, +469.2 ps shift |
-| Hold at SS, TT and FF | slack at least 0 | +10.4 ps (FF) | +6.5 ps (FF) | +6.9 ps (FF) | +6.2 ps (FF) | +12.0 ps (FF) | +4.6 ps (FF) |
-| Clock insertion delay, clk_det | at most 350 ps | 293.1 ps latest, 279.4 ps mean at SS | 292.4 ps latest, 273.2 ps mean at SS | 269.5 ps latest, 256.7 ps mean at SS | 242.5 ps latest, 231.6 ps mean at SS | 285.8 ps latest, 270.4 ps mean at SS, SRAM pins behind their gates included | 283.3 ps latest, 268.5 ps mean at SS, SRAM pins included |
-| Clock skew, clk_det | at most 80 ps | 22.6 ps at SS, 22.0 at TT, 24.5 at FF | 31.1 ps at SS, 27.2 at TT, 28.0 at FF | 31.3 ps at SS, 23.4 at TT, 20.6 at FF | 26.8 ps at SS, 18.0 at TT, 17.7 at FF | 28.6 ps at SS, 27.0 at TT, 28.4 at FF | 28.3 ps at SS, 24.4 at TT, 24.5 at FF |
-| Port registers against the mean arrival (sign-off) | within 55 ps | 6.7 ps | 9.7 ps | 9.3 ps (within 50) | 7.7 ps | 10.5 ps | 9.2 ps |
-| Clock-pin slew at TT | at most 60 ps | 40.2 ps | 52.4 ps | 39.4 ps | 42.1 ps | 41.4 ps | 40.2 ps |
-| Placed cells | about 48,000 | 49,000 (289 clock, 1,315 hold buffers) | 49,412 (250 clock, 1,401 hold buffers) | 49,622 (290 clock, 850 hold buffers) | 48,335 (282 clock, 1,323 hold buffers) | 49,381 (277 clock, 1,490 hold buffers) | 49,264 (274 clock, 936 hold buffers, 594 spare and tie cells) |
-| ECO cells added and moved | at most 400 | no ECO: laid out from RTL | no ECO: laid out from RTL (release 1.6 added 381 cells by ECO) | no ECO: laid out from RTL | no ECO: laid out from RTL | no ECO: laid out from RTL | no ECO: laid out from RTL |
+| Latency without back-pressure | 140 cycles | 139 cycles; 140 for the sector before a stall held for a cycle | the same | the same | the same | the same | the same |
+| Setup at SS, 0.63 V, with OCV | slack at least 0 | +33.0 ps func, +394.2 ps shift | +37.9 ps func, +412.7 ps shift | +41.5 ps func at 1000 ps, +284.1 ps shift | +36.4 ps func, +359.1 ps shift | +52.4 ps func, +442.6 ps shift | +40.9 ps func, +447.5 ps shift |
+| Hold at SS, TT and FF | slack at least 0 | +12.0 ps (FF) | +11.4 ps (FF) | +2.1 ps (FF) | +5.4 ps (FF) | +11.8 ps (FF) | +11.3 ps (FF) |
+| Clock insertion delay, clk_det | at most 350 ps | 287.3 ps latest, 267.0 ps mean at SS | 297.7 ps latest, 276.8 ps mean at SS | 287.7 ps latest, 273.9 ps mean at SS | 241.2 ps latest, 234.7 ps mean at SS | 296.7 ps latest, 281.0 ps mean at SS, SRAM pins behind their gates included | 289.8 ps latest, 280.2 ps mean at SS, SRAM pins included |
+| Clock skew, clk_det | at most 80 ps | 31.5 ps at SS, 26.8 at TT, 27.9 at FF | 30.3 ps at SS, 27.3 at TT, 26.7 at FF | 27.2 ps at SS, 21.2 at TT, 18.9 at FF | 15.3 ps at SS, 11.2 at TT, 13.5 at FF | 29.4 ps at SS, 19.1 at TT, 19.1 at FF | 19.9 ps at SS, 16.2 at TT, 18.1 at FF |
+| Port registers against the mean arrival (sign-off) | within 55 ps | 12.1 ps | 10.2 ps | 9.0 ps (within 50) | 6.3 ps | 10.8 ps | 7.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 37.5 ps | 37.5 ps | 42.9 ps | 40.9 ps | 41.3 ps | 39.1 ps |
+| Placed cells | about 48,000 | 48,501 (272 clock, 1,222 hold buffers) | 48,049 (287 clock, 1,265 hold buffers) | 47,716 (253 clock, 974 hold buffers) | 47,072 (238 clock, 1,305 hold buffers) | 48,968 (311 clock, 1,046 hold buffers) | 49,831 (285 clock, 1,294 hold buffers, 594 spare and tie cells) |
+| ECO cells added and moved | at most 400 | no ECO: laid out from RTL | no ECO: laid out from RTL | no ECO: laid out from RTL | no ECO: laid out from RTL | no ECO: laid out from RTL | no ECO: laid out from RTL |
 | Die area | 16,600 to 16,700 um2 | 16,656.8 um2 (182.52 x 91.26 um) | the same | the same | 13,921.1 um2 (166.86 x 83.43 um; limit 13,800 to 14,100) | the same as the fixed base | the same as the fixed base |
-| Utilization | 46% at the start | 46.3% at floorplan, 52.3% final | 46.6% at floorplan (synthesized for area), 52.5% final | 47.0% at floorplan, 52.8% final | 55.6% at floorplan (55% planned), 62.3% final | 46.3% at floorplan, 52.5% final | 46.3% at floorplan, 52.6% final |
-| SLVT share | at most 32% | 5.0% of 49,000 cells | 5.8% of 49,412 cells | 8.1% of 49,622 cells | 5.4% of 48,335 cells | 4.1% of 49,381 cells | 7.5% of 49,264 cells |
+| Utilization | 46% at the start | 46.4% at floorplan, 52.2% final | 46.0% at floorplan (synthesized for area), 51.9% final | 46.1% at floorplan, 51.9% final | 54.9% at floorplan (55% planned; synthesized for area), 61.6% final | 46.4% at floorplan, 52.4% final | 46.4% at floorplan, 52.9% final |
+| SLVT share | at most 32% | 5.1% of 48,501 cells | 4.2% of 48,049 cells | 7.7% of 47,716 cells | 4.7% of 47,072 cells | 5.6% of 48,968 cells | 5.0% of 49,831 cells |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
 | Static IR drop per rail | at most 2% | VDD 1.26%, VSS 1.03% | VDD 1.26%, VSS 1.03% | VDD 1.40%, VSS 1.14% | VDD 1.18%, VSS 1.04% | VDD 0.80%, VSS 0.80% | VDD 0.80%, VSS 0.80% |
-| Power, sustained workload at TT | at most 74.0 mW for the low-power revision | 82.6 mW | 82.8 mW | 92.2 mW at 1.0 GHz | 81.9 mW | 69.3 mW (goal at most 74.0) | 69.5 mW (goal at most 74.0), 0.1 mW above the low-power revision |
+| Power, sustained workload at TT | at most 74.0 mW for the low-power revision | 82.9 mW | 82.9 mW | 91.8 mW at 1.0 GHz | 81.7 mW | 69.3 mW (goal at most 74.0) | 69.5 mW (goal at most 74.0), 0.2 mW above the low-power revision |
 | DRC, LVS, antennas | clean | 0 markers beyond stock, LVS clean, no antenna rules in the kit | the same | the same | the same | the same | the same |
 | Coverage | 90% lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches |
 | Mutants | 85% and 70% caught | 90% and 95% | 90% and 95% | 90% and 95% | 90% and 95% | 90% and 95% | 90% and 95% |
-| Scan shift through every chain | every chain | 8 chains of 6,951 flops, all pass | 8 chains of 7,005 flops, all pass | 8 chains of 6,951 flops, all pass | 8 chains of 6,951 flops, all pass | 8 chains of 6,951 flops, all pass | 8 chains of 7,005 flops, the 54 spare flops included, all pass |
+| Scan shift through every chain | every chain | 8 chains of 6,952 flops, all pass | 8 chains of 7,006 flops, all pass | 8 chains of 6,952 flops, all pass | 8 chains of 6,952 flops, all pass | 8 chains of 6,952 flops, all pass | 8 chains of 7,006 flops, the 54 spare flops included, all pass |
 | Four-state reset check | no unknown output | pass | pass | pass | pass | pass | pass |
-| Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail | pass; the early and late runs fail | `start` passes at 1.0 ns | pass | pass | pass |
+| Sector-start testbench | six runs pass, and fail with a write one cycle early or a first pair one cycle late | pass; the early and late runs fail (CI) | pass; the early and late runs fail (CI) | `start` passes at 1.0 ns | pass | pass | pass |
 
 The six configurations are signed off at these targets in run
-`release-1.8`, with nothing pending for any of them. The make run ended
-`signoff: 0 of 19 steps failed`: besides the six sign-off runs, the own checks of each
-configuration, the spare report and its planted fault, the sector-start
-testbench with its early and late runs, the commit-after-pad testbench, the
-limit and window runs, and the digests of the six routed databases, kept in
-`runs/release-1.8-defs.sha256`. The hand-off views of the six configurations
-and their checks passed on the same databases, built in a second clone whose
-digests are equal. Each configuration's `record` check passed against its
-row of `runs/signoff.csv`, which sign-off with `--record` on the figures'
-checks wrote from those databases at 9c25241 (run `release-1.8-record`). The
-run record is `runs/release-1.8.rst`, the development of the hold laps is in
-`runs/hold-dev.rst`, release 1.7, signed off but not handed off, in
-`runs/release-1.7.rst`, and the earlier runs, failed ones included, in
-`runs/runs.rst`.
+`release-1.9`, with nothing pending for any of them. The make run ended
+`signoff: 0 of 19 steps failed`: besides the six sign-off runs, the own
+checks of each configuration, the spare report and its planted fault, the
+sector-start testbench on the five stacks and on the grade at 1.0 ns, the
+commit-after-pad testbench, the limit and window runs, and the digests of
+the six routed databases, kept in `runs/release-1.9-defs.sha256`. The
+hand-off views of the six configurations and their checks passed on the same
+databases, built in a second clone whose digests are equal. Each
+configuration's `record` check passed against its row of `runs/signoff.csv`,
+which sign-off with `--record` on the figures' checks wrote from those
+databases at 7447be7 (run `release-1.9-record`). The run record is
+`runs/release-1.9.rst`, the repair of the hold laps is in `runs/lap-dev.rst`,
+and the earlier runs, failed ones included, in `runs/runs.rst`.
 
 The spare revision `sova_detector_lp_spare` has the low-power revision's
 function, RTL, outline, pins, macro places and grid with 54 groups of ten
 spares (NAND2, NOR2, AND2, two inverters, AOI22, OAI22, AO22, a buffer and a
 scan flop) and a tie-low cell, on a grid of 20.04 by 17.82 um with one more
 group beside each port group and each bank's and delay pair's clock gate.
-Its spare report finds every point of the standard-cell area within 14.5 um
+Its spare report finds every point of the standard-cell area within 14.4 um
 of a spare of each kind and every spare flop on an ungated tree, and fails
-when one group is removed (run `release-1.8`). The metal-only ECO stage
+when one group is removed (run `release-1.9`). The metal-only ECO stage
 (`make metal-eco`) was qualified by the trial of run `metal-trial-1` on a
 copy of the spare revision's database of release 1.6: a spare buffer into
 the SRAM input with the least hold at FF, a NOR2 moved onto a spare 12 um
@@ -158,11 +159,14 @@ integration notes. A stall of two or more cycles inside a hold window runs
 one or two whole laps of 128 hold steps, so pairs that arrive during them
 wait, also the first pairs of a sector that cuts one stalled just before;
 only the first cycle of a stall can be held, once per window, because the
-sector before is at 139 of its 140 cycles. The side-by-side stall
-bench that checked the laps at every stall length and position is not kept
-in the project; its cases stand in the run record. Case `cut_apriori` holds its
-stated pad count only at its run's seed, a pause that outlasts the laps hides
-their number at the ports, and the sector-start testbench still stops its
+sector before is at 139 of its 140 cycles. A stall cycle in which the
+output FIFO has no room does not use up the held cycle, and the main bench
+cannot tell this from a design that counts such a cycle as held: a
+hand-made change that does so passes every run (run `lap-dev`). The side-by-side stall bench that checked the
+laps at every stall length and position is not kept in the project; its
+cases stand in the run records. Case `cut_apriori` holds its stated pad
+count at its run's seed and at 36 of seeds 1 to 40, a pause that outlasts
+the laps hides their number at the ports, and the sector-start testbench still stops its
 stream by `ext_ready` for the error-energy steps of V5. Mutant 8 of the draw
 (every pad step a restart) survives on an argument and a random
 side-by-side run, not a proof. Synthesis varies by about 2% with any change
@@ -221,8 +225,8 @@ the placed DEF; for the low-power revision, sign-off's `bench` and
 revision, the flow through placement with its floorplan and scan checks and
 the spare report on the placement, with a group removed to see it fail. The
 grade's and the compact's RTL is the fixed base's, whose bench checks run
-above. `.ci/run` passed on a clean checkout of 9c25241 with an empty home
-folder in 16 minutes.
+above. `.ci/run` passed on a clean checkout of 8b9574a with an empty home
+folder in 13 minutes.
 
 `make signoff` builds the six released configurations from their RTL to
 GDS (`make fix-final`, `make eco-final`, `make fast-final`, `make
@@ -241,7 +245,7 @@ testbench, the counter wrap and saturation (`make limits`) and
 `WINDOW_BITS` 20 and 48 (`make windows`) on RTL, and `make check-released`,
 which prints the digests of the six routed databases, or compares them with
 a record given as `RELEASED_DIGESTS`. Add `SIGNOFF_FLAGS=--release` for the
-release bars. It runs outside CI; run `release-1.8` took 93 minutes on 15
+release bars. It runs outside CI; run `release-1.9` took 94 minutes on 15
 cores with `make -j3 signoff THREADS=4`.
 
 Other targets: `make bench` (the testbench in Verilator on the base's RTL),
