@@ -46,6 +46,7 @@ include spare/spare.mk
 include tests/start.mk
 include tests/pad_commit.mk
 include tests/limits.mk
+include tests/stall_window.mk
 include fast/fast.mk
 include eco/metal.mk
 

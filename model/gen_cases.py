@@ -45,7 +45,8 @@ START_WITHHELD = 3
 # of rst_det_n, with no random gaps. Their writes are placed against it.
 SCHEDULED_CASES = ("stall_ahead", "stall_ahead_two", "stall_cut", "stall_gap", "apriori_clear", "stall_noisy_ahead",
                    "stall_noisy_gap", "stall_noisy_cut", "stall_noisy_late", "stall_window_edge",
-                   "stall_apriori_laps", "stall_cut_lap", "stall_one_gap")
+                   "stall_apriori_laps", "stall_cut_lap", "stall_one_gap", "stall_two_gap", "stall_late_gap",
+                   "stall_second_gap")
 
 # what a line of a schedule times
 OFFER_SAMPLE = 0
@@ -842,7 +843,8 @@ STALL_GROUP_MARGIN = 700
 
 
 # laps of hold steps that the stall runs, to time the next group
-# A pair that is one cycle late is held for that cycle and runs no lap.
+# A pair that is one cycle late at the first stall of its window, as every
+# stall of these groups is, is held for that cycle and runs no lap.
 def hold_laps_due(stall):
     room = model.PAD_LATENCY_DEFAULT - stall.pads - stall.pair
     if stall.gap == 1:
@@ -1021,6 +1023,54 @@ def case_stall_one_gap(case):
     stall_groups(case, 40, groups, 128, 128, 0.0)
 
 
+# Sector A and then sector B right after it, each of 128 pairs, and in B the
+# gaps given as (pair, idle cycles): no pair is offered for that many cycles
+# before that pair, and each pair but those is offered in the cycle after the
+# transfer of the one before. The lines state what the interface's Latency
+# paragraph asks of a stall inside a sector: every pair after a gap is due
+# at once, with no hold steps, and B's outputs are those of the stream
+# without the gaps. The detector runs laps for these stalls, so the cases
+# that use these groups fail on it and are in no bench run.
+def gap_groups(case, first_cycle, groups, sigma):
+    cycle = first_cycle
+    for gaps in groups:
+        first = case.pairs
+        case.add(128, sigma=sigma)
+        case.offer(first, cycle=cycle)
+        first = case.pairs
+        sector = case.add(128, sigma=sigma, pads_after="full")
+        sector.holds = {pair: 0 for pair, _ in gaps}
+        offered = cycle + 128
+        previous = 0
+        for pair, idle in gaps:
+            offered += pair - previous + idle
+            case.offer(first + pair, cycle=offered)
+            previous = pair
+        cycle = offered + 128 - previous + STALL_GROUP_MARGIN
+
+
+def case_stall_two_gap(case):
+    # Reset configuration (s = 6) without a priori input, noiseless samples.
+    # B's pair 0 follows A's last at once, and no pair comes in the two
+    # cycles after it.
+    gap_groups(case, 40, [((1, 2),)], 0.0)
+
+
+def case_stall_late_gap(case):
+    # As stall_two_gap, with a gap of two cycles before B's pair 20, 60 and
+    # 100 in turn, then of three cycles before pair 20 and of eight before
+    # pair 60.
+    groups = [((20, 2),), ((60, 2),), ((100, 2),), ((20, 3),), ((60, 8),)]
+    gap_groups(case, 40, groups, 0.0)
+
+
+def case_stall_second_gap(case):
+    # As stall_two_gap, with two gaps of one cycle in the same hold window:
+    # before B's pairs 20 and 30, 3 and 13, and 60 and 70.
+    groups = [((20, 1), (30, 1)), ((3, 1), (13, 1)), ((60, 1), (70, 1))]
+    gap_groups(case, 40, groups, 0.0)
+
+
 def case_apriori_clear(case):
     # CTRL.apr_en = 1 before any pair
     case.write(0, ADDR_CTRL, 0x0001)
@@ -1175,6 +1225,9 @@ CASES = {
     "stall_apriori_laps": case_stall_apriori_laps,
     "stall_cut_lap": case_stall_cut_lap,
     "stall_one_gap": case_stall_one_gap,
+    "stall_two_gap": case_stall_two_gap,
+    "stall_late_gap": case_stall_late_gap,
+    "stall_second_gap": case_stall_second_gap,
 }
 
 
@@ -1320,7 +1373,7 @@ SEED_ORDER = ("workload", "backpressure", "apriori", "cwlen", "r3", "config", "r
               "pad_starts", "cut_waits", "cut_apriori", "start_edges", "stall_ahead", "stall_ahead_two",
               "stall_cut", "stall_gap", "apriori_clear", "exact", "stall_noisy_ahead", "stall_noisy_gap",
               "stall_noisy_cut", "stall_noisy_late", "stall_window_edge", "stall_apriori_laps", "stall_cut_lap",
-              "stall_one_gap")
+              "stall_one_gap", "stall_two_gap", "stall_late_gap", "stall_second_gap")
 
 
 # files

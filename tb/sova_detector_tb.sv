@@ -2421,6 +2421,14 @@ module sova_detector_tb;
         expect_ready = 1'b1;
         held_latency_checked = 1'b1;
       end
+      // Gaps of two or more cycles, and a second gap, inside the hold window: every pair after a gap is taken at
+      // once, the pairs before it leave later by their sector's gap cycles alone, and the sector before within the
+      // latency limit
+      "stall_two_gap", "stall_late_gap", "stall_second_gap": begin
+        hold_for_writes = 1'b0;
+        expect_ready = 1'b1;
+        held_latency_checked = 1'b1;
+      end
       "apriori_clear": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
