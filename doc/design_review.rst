@@ -52,7 +52,10 @@ fail on the RTL of release 1.7 and those of P6 on that earlier form (commit
 9368079), and all of them pass with the fix on the fixed base and the ECO
 revision (run ``hold-dev``). After release 1.8, simulation at the ports showed
 P7 and P8, two faults of the laps. Their cases fail on the RTL of release 1.8
-and pass with the repair (run ``lap-dev``).
+and pass with the repair (run ``lap-dev``). After release 1.9, simulation at
+the ports showed P9, the laps of every other stall in the window; its cases
+fail on every released configuration, and it is not repaired (run
+``stall-window``).
 
 .. list-table::
    :header-rows: 1
@@ -735,3 +738,21 @@ and pass with the repair (run ``lap-dev``).
      - Case ``stall_one_gap``: 510 cycles of ``smp_ready`` low and 169 pairs
        late on the RTL of release 1.8; with the repair no wait and at most
        140 cycles for the pairs before the gap (run ``lap-dev``)
+   * - P9
+     - B right after A (128 pairs), with a gap of two cycles before B's pair
+       1: B's pairs 1 and 2 are taken, the source then waits 255 cycles and
+       B's pair 0 leaves 396 cycles after it was taken. A gap of two or
+       more cycles elsewhere in the window, or a second one-cycle gap in the
+       same window, waits up to 127 cycles and holds the pairs before it
+       for 268.
+     - serious
+     - Not made. The sector before's last outputs and the stalled sector's
+       first ones come from one pass, which must run on time for the one
+       and after the stall for the other; with four single-port banks and
+       both pass engines busy in every step only the held cycle or whole
+       laps keep the outputs exact (run record ``stall-window``). The cost
+       is stated in the interface (Latency, Requests that meet).
+     - Cases ``stall_two_gap``, ``stall_late_gap`` and ``stall_second_gap``
+       fail on the fixed base, the ECO revision, the low-power revision and
+       the grade (run ``stall-window``); they are a listed miss, in no
+       bench run

@@ -65,14 +65,16 @@ most two) have one outcome each way: where the cut sector uses the a priori
 input they are its own and the detector drops them; where it does not they
 are the cutting sector's and are kept; and pairs held when a sector starts
 without the a priori input are discarded. A sector that stalls while the
-sector before it is still leaving is held for the stall's first cycle and
-then runs hold steps, so the decoder always receives that sector's last
-output pair within 140 cycles of its sample pair and may wait for it before
-sending more. A stall of one cycle costs the stalled sector that cycle alone.
-A longer one runs laps of 128 hold steps, which leave the stalled sector's
-decisions and LLRs as they are without the stall, while its outputs come
-after the held cycle and the laps, or after the stall if that is longer, and
-its pairs offered during the laps wait for their end. The logic in front of ``apr_ready``
+sector before it is still leaving runs hold steps, so the decoder always
+receives that sector's last output pair within 140 cycles of its sample pair
+and may wait for it before sending more. The hold steps come in laps of 128,
+which leave the stalled sector's decisions and LLRs as they are without the
+stall, while its outputs come after the laps, or after the stall if that is
+longer, and its pairs offered during the laps wait for their end (Interface,
+Latency). Only the first such stall in that time, if it lasts one cycle,
+costs the stalled sector that cycle alone; a later one runs laps from its
+first cycle. Plan the decoder's buffering for a wait of up to 256 cycles on
+``smp_ready`` and ``apr_ready`` after such a stall. The logic in front of ``apr_ready``
 and behind ``apr_valid`` keeps their budgets of 610 ps outside the block.
 
 Speed grade

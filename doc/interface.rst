@@ -125,19 +125,19 @@ input, a missing a priori pair or a low ``ext_ready`` holds the pairs of that
 sector already taken, and their outputs leave later by the length of that
 hold. A gap or a missing a priori pair in a sector that has started holds the
 sector before it for one cycle at most, so that sector's outputs leave within
-the same latency: while its last pair is still on its way through, the first
-cycle of the stall is held as any other, and from the second cycle on the
+the same latency: while its last pair is still on its way through, the
 detector runs internal hold steps, which push it on and leave the running
-sector as it is (see Requests that meet). One cycle is held in this way until
-no sector before the running one is still on its way, and a later stall runs
-hold steps from its first cycle. The running sector's decisions and LLRs are
-exactly those that it gives without the stall. A stall of one cycle thus holds
-the running sector for that cycle alone. The hold steps run in laps of 128
-cycles, one or two, and a pair that arrives during them waits for their end,
-so a longer stall holds the running sector for its own length or for the held
-cycle and the laps, whichever is longer. A gap just before a cutting pair is
-a stall of the cut sector, so the cutting sector's first pairs can wait for
-laps in the same way.
+sector as it is (see Requests that meet). The running sector's decisions and
+LLRs are exactly those that it gives without the stall. The hold steps run in
+laps of 128 cycles, one or two, and a pair that arrives during them waits for
+their end, so such a stall holds the running sector for its own length or for
+the laps, whichever is longer. Only the first cycle of the first such stall is
+held without hold steps, as a stall after the sector before has left is: that
+stall, if it lasts one cycle, costs the running sector that cycle alone, and a
+longer one runs the laps from its second cycle. Every later stall before the
+sector before has left runs the laps from its first cycle, one of one cycle
+included. A gap just before a cutting pair is a stall of the cut sector, so
+the cutting sector's first pairs can wait for laps in the same way.
 
 When no step can be taken after a sector's last pair, because no pair is
 offered, or the next pair's a priori LLRs are missing, or the table rebuild
@@ -348,23 +348,23 @@ A priori pairs held for a cut sector   Dropped in the cycle before the cutting p
                                        pair (see Streams).
 A priori pairs held when a sector      Discarded, the pair transferred in the cycle of its first pair
 starts without the a priori input      included. A later sector with the a priori input takes its own.
-A started sector stalls while the      The first cycle of the stall takes no step, as a stall after the
-sector before is still leaving         sector before has left does, which delays the sector before's
-                                       pairs by that cycle. One cycle is held so until no sector before
-                                       the running one is still leaving; a later stall runs hold steps
-                                       from its first cycle. From the next cycle hold steps run, one a
-                                       cycle while the output FIFO has room, in laps of 128. Laps follow
-                                       each other until the sector before has reached the output FIFO, so
-                                       its last output pair leaves within 140 cycles of its sample pair,
-                                       and a lap once begun runs to its end. A stall that lasts until the
-                                       decoder has that pair, such as a missing a priori pair after a
-                                       sector end or after a cut whose kept pairs run out, therefore
-                                       ends. The running sector's decisions and LLRs are those without
-                                       the stall, at every stall length and position, after a sector end
-                                       and after a cut. A stall of one cycle holds its outputs for that
-                                       cycle alone; a longer one holds them for its own length or for the
-                                       held cycle and the laps, whichever is longer, and its pairs taken
-                                       during the laps wait.
+A started sector stalls while the      The first cycle of the first such stall takes no step, as a stall
+sector before is still leaving         after the sector before has left does, which delays the sector
+                                       before's pairs by that cycle. Every other cycle of it, and every
+                                       later stall until no sector before the running one is still
+                                       leaving, runs hold steps, one a cycle while the output FIFO has
+                                       room, in laps of 128. Laps follow each other until the sector
+                                       before has reached the output FIFO, so its last output pair leaves
+                                       within 140 cycles of its sample pair, and a lap once begun runs to
+                                       its end. A stall that lasts until the decoder has that pair, such
+                                       as a missing a priori pair after a sector end or after a cut whose
+                                       kept pairs run out, therefore ends. The running sector's decisions
+                                       and LLRs are those without the stall, at every stall length and
+                                       position, after a sector end and after a cut. The first stall, if
+                                       it lasts one cycle, holds the outputs for that cycle alone; any
+                                       other holds them for its own length or for the laps (and the held
+                                       cycle), whichever is longer, and its pairs taken during the laps
+                                       wait.
 =====================================  ==================================================================
 
 Scan

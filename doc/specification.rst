@@ -563,17 +563,19 @@ steps since the last real step, and a sector's first pair copies it, plus
 one, into the other, which then counts on with every advance. A lap leaves
 the running sector's steps where they stood (see Main path), so its hold
 steps do not age that sector's last step, while the sector before's steps
-move on during the laps. The first cycle of a window stall takes no step, as
-a stall outside the window does, and hold steps run from its second cycle.
-That cycle delays the steps on their way to the output FIFO by one, which
-the latency limit leaves room for once (see Pipeline and latency), so it is
-taken only while ``held`` is clear, and a later stall before the end age
-has reached P runs hold steps from its first cycle. A stall of one cycle
-thus holds the running sector for that cycle alone. Hold steps run in laps
-of 128, and a lap once begun runs to its end even if the missing pair
-arrives. A longer stall inside the window therefore runs one lap, or two
-when it begins fewer than 8 advances after the last real step of the sector
-before. A hold step leaves the trellis as it is
+move on during the laps. The first cycle of the first window stall takes no
+step, as a stall outside the window does, and hold steps run from its second
+cycle. That cycle delays the steps on their way to the output FIFO by one,
+which the latency limit leaves room for once (see Pipeline and latency), so
+it is taken only while ``held`` is clear, and a later stall before the end
+age has reached P runs hold steps from its first cycle. The first window
+stall, if it lasts one cycle, thus costs the running sector that cycle
+alone; a later one runs laps even if it lasts one cycle. Hold steps run in
+laps of 128, and a lap once begun runs to its end even if the missing pair
+arrives. Every other window stall therefore runs one lap, or two when it
+begins fewer than 8 advances after the last real step of the sector before,
+and holds the running sector for the laps (and the held cycle) or for its
+own length, whichever is longer. A hold step leaves the trellis as it is
 (see Step classes). Its word is not written to the banks, and the delay line
 neither writes nor moves its write index on it, while the delay line's read
 index moves on with the lap's count of hold steps (see Main path). It takes
@@ -738,8 +740,14 @@ first pair equal the idle cycles between its transfer and that of the last
 pair before it. A sector that stalls until the decoder has received the last
 output pair of the sector before runs laps of 128 hold steps until that
 sector's last step reaches the output FIFO, 136 steps after it was taken. A
-pair that is one cycle late is held for that cycle and runs no lap, so its
-line states no hold steps. The model takes the hold steps that the lines
+pair that is one cycle late at the first stall of a window is held for that
+cycle and runs no lap, so its line states no hold steps; every case plays at
+most one stall in a window but for ``stall_second_gap``. The cases
+``stall_two_gap``, ``stall_late_gap`` and ``stall_second_gap`` state no hold
+steps for stalls that do run laps: they state the behaviour that the
+interface's Latency paragraph asks of a stall inside a sector, fail on the
+released RTL and are kept outside the bench runs (Verification of
+sova_detector, section What is not verified). The model takes the hold steps that the lines
 state, which must be none or the laps that the stall runs, and the testbench
 counts them at the ports as idle output cycles between the last output pair
 of the sector before and the first of the stalled sector; the held first

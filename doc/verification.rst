@@ -556,12 +556,21 @@ Case                    Schedule
                         case expects every offered pair to be taken at once, and holds
                         each of B's pairs before the gap to the latency limit plus the
                         one gap cycle.
+``stall_two_gap``       as ``stall_one_gap``, one group, with no pair in the two cycles
+                        after B's pair 0. Not in any bench run: it fails on the released
+                        RTL (What is not verified).
+``stall_late_gap``      as ``stall_one_gap``, five groups, gaps of two cycles before B's
+                        pair 20, 60 and 100, of three before pair 20 and of eight before
+                        pair 60. Not in any bench run, as ``stall_two_gap``.
+``stall_second_gap``    as ``stall_one_gap``, three groups, each with two one-cycle gaps in
+                        B: before pairs 20 and 30, 3 and 13, and 60 and 70. Not in any
+                        bench run, as ``stall_two_gap``.
 ======================  ==============================================================
 
 A stall inside the hold window, while the last real step of the sector
-before is fewer than 136 advances old, is held for its first cycle and from
-its second runs one lap of 128 hold steps, or two when it begins fewer than 8
-advances after that step (sova_detector specification, section Stalls inside
+before is fewer than 136 advances old, runs one lap of 128 hold steps, or two
+when it begins fewer than 8 advances after that step, from its second cycle
+if it is the first stall of that window and from its first cycle if not (sova_detector specification, section Stalls inside
 a sector). The first four stall cases decode almost wholly at the top code.
 The six noisy ones place the stall at many points of the window in sectors
 that decode below it, so a hold step that disturbed the trellis, the banks,
@@ -963,6 +972,24 @@ What is not verified
   kept in the project, and it did not run the netlists, the four-state
   simulator, a cut of a sector with a priori input by one without, a
   rebuild during a lap or a reset during a lap.
+* A stall of two or more cycles inside the hold window, or a second stall in
+  one window, runs laps, so its sector's pairs after the stall wait and the
+  pairs before it leave up to 396 cycles after they were taken (Interface,
+  Latency, states this cost). The cases ``stall_two_gap`` (a gap of two
+  cycles before pair 1 of a sector B right after a sector A), ``stall_late_gap``
+  (two cycles before pair 20, 60 and 100, three before pair 20, eight before
+  pair 60) and ``stall_second_gap`` (one-cycle gaps before pairs 20 and 30, 3
+  and 13, 60 and 70) expect every pair after a gap to be taken at once, the
+  pairs before it to leave within 140 cycles plus their sector's gap cycles,
+  the sector before within 140 cycles and every output as without the gaps.
+  ``make stall-window-cases`` runs them on the fixed base's and the ECO
+  revision's RTL, and all six runs fail (run ``stall-window``): 255, 628 and
+  381 cycles with a pair offered and ``smp_ready`` low, 3, 270 and 119 pairs
+  late, at most 396, 268 and 268 cycles, on both revisions alike; every
+  output equals the vectors and the sector before stays within 140 cycles.
+  These cases are in no run list of the bench, CI or sign-off. Why the input
+  stage cannot take these pairs at once with the banks and engines of this
+  design is set out in run record ``stall-window``.
 * The main bench's opt-in check ``+commit_after_pad`` encodes the
   interface's wording before release 1.4 for a commit made just after a
   sector start that follows a pad run, and fails on every revision; it is in

@@ -20,12 +20,13 @@ sector), the cut fix (a first pair with `smp_first` that must wait for a
 table rebuild or its a priori pair starts pad steps, so the sector it cuts
 still leaves, and a priori pairs sent ahead of a cut are dropped) and the
 stream repairs: a sector that stalls after its first pair while the sector
-before it is still leaving is held for the stall's first cycle and then runs
-hold steps in laps of 128, so that sector's outputs leave within 140 cycles
-and a decoder that waits for them never hangs the block, a one-cycle gap
-costs one cycle, and the stalled sector's decisions and LLRs stay exactly
-those without the stall, after a sector end and after a cut; a priori pairs held when a sector starts without
-the a priori input are discarded; and every branch-metric reference is the
+before it is still leaving runs hold steps in laps of 128, so that sector's
+outputs leave within 140 cycles and a decoder that waits for them never
+hangs the block, and the stalled sector's decisions and LLRs stay exactly
+those without the stall, after a sector end and after a cut (only the first
+such stall, if it lasts one cycle, costs that cycle alone and runs no lap;
+a later one runs laps from its first cycle); a priori pairs held when a
+sector starts without the a priori input are discarded; and every branch-metric reference is the
 exact G(q) >>> s, the mirrored half too. The ECO revision adds the same
 repairs and two late changes: a run limit of two transitions in the two bit
 positions either side of each codeword boundary, and `CTRL[1]`
@@ -155,11 +156,19 @@ What stays open is written in the run records and the documents, mainly: the
 revised code and the scaling await the drive maker's and the decoder's
 owners' approval; the SRAM views are typical only; the hand-off constraints
 hold at SS, with the other corners' insertion delays given in the
-integration notes. A stall of two or more cycles inside a hold window runs
-one or two whole laps of 128 hold steps, so pairs that arrive during them
-wait, also the first pairs of a sector that cuts one stalled just before;
-only the first cycle of a stall can be held, once per window, because the
-sector before is at 139 of its 140 cycles. A stall cycle in which the
+integration notes. A stall of two or more cycles inside a hold window, or
+a second stall in one window, runs one or two whole laps of 128 hold steps,
+so pairs that arrive during them wait (up to 255 cycles) and the stalled
+sector's pairs before the stall leave up to 396 cycles after they were
+taken; so do the first pairs of a sector that cuts one stalled just before.
+The cases `stall_two_gap`, `stall_late_gap` and `stall_second_gap` expect
+these pairs to be taken at once and fail on the fixed base's and the ECO
+revision's RTL (`make stall-window-cases`, run `stall-window`, outside CI
+and sign-off). The repair is not made: with four single-port banks, two
+pass engines busy in every cycle and the sector before at 139 of its 140
+cycles, the sector before's last outputs and the stalled sector's first
+ones share one pass, which cannot run both on time and after the stall
+(run record `stall-window`). A stall cycle in which the
 output FIFO has no room does not use up the held cycle, and the main bench
 cannot tell this from a design that counts such a cycle as held: a
 hand-made change that does so passes every run (run `lap-dev`). The side-by-side stall bench that checked the
