@@ -350,10 +350,10 @@ A priori pairs held when a sector      Discarded, the pair transferred in the cy
 starts without the a priori input      included. A later sector with the a priori input takes its own.
 A started sector stalls while the      The first cycle of the first such stall takes no step, as a stall
 sector before is still leaving         after the sector before has left does, which delays the sector
-                                       before's pairs by that cycle. Every other cycle of it, and every
-                                       later stall until no sector before the running one is still
-                                       leaving, runs hold steps, one a cycle while the output FIFO has
-                                       room, in laps of 128. Laps follow each other until the sector
+                                       before's pairs by that cycle. From its second cycle, and from the
+                                       first cycle of every later stall until no sector before the
+                                       running one is still leaving, hold steps run, one a cycle while
+                                       the output FIFO has room, in laps of 128. Laps follow each other until the sector
                                        before has reached the output FIFO, so its last output pair leaves
                                        within 140 cycles of its sample pair, and a lap once begun runs to
                                        its end. A stall that lasts until the decoder has that pair, such
